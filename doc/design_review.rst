@@ -1,0 +1,166 @@
+quail-djt design review
+=======================
+
+The plan was reviewed against the statement of work by working concrete
+cases through it: traffic, limits and errors, mode changes, and the budgets.
+Each finding below gives the failing case, its severity, the fix now in the
+plan or the specification, and the testbench run or flow run that covers it.
+Runs are named by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A whole-lane clock gate on the feeder's valid froze cones in flight: at
+       quarter load the last cone of a crossing waited for 11 more cones, and
+       in an abort gap a crossing never closed.
+     - serious
+     - Valid bits run on the free clock, each stage is gated by the valid of
+       the word entering it, a higher gate uses the OR of all valids in
+       flight.
+     - ``quarter``, ``idle``, and ``errors`` (traffic that stops in
+       mid-crossing, record within 28 cycles)
+   * - R2
+     - Sorter banks clocked only at crossing boundaries kept the inserts of
+       one cycle and lost 66 of 68.
+     - serious
+     - A bank's gate is enabled by an insertion in the next cycle or by its
+       clear.
+     - ``workload``
+   * - R3
+     - One settings copy per tile mixed two configurations within a crossing,
+       and tiles on different edges used different settings.
+     - serious
+     - A commit applies from a crossing that no stream has started; each tile
+       keeps a copy per sorter bank; the merger follows the same rule.
+     - ``config`` (commits at every cycle of a crossing, largest edge offset)
+   * - R4
+     - The readout checked the age once and read the SRAMs over many cycles,
+       so later crossings overwrote part of an answer.
+     - serious
+     - Age check at dequeue, all eight SRAMs read in the same cycle into a
+       1,024-bit buffer, ages 510 and 511 treated as expired.
+     - ``readout`` (ages 508 to 512 with ``ro_ready`` low across the writes)
+   * - R5
+     - Ranking on the 13-bit energy field lost the more energetic of two cones
+       that differ in the sum's lowest bit, and a sum of 1 gave an energy
+       field of 0.
+     - serious
+     - Rank on the full 14-bit sum, publish (S+1)>>1, only matching cones are
+       candidates.
+     - ``boundary``
+   * - R6
+     - An unsigned time key sorted negative times last.
+     - serious
+     - Signed compares everywhere, key {~time[7], time[6:0], cell index}.
+     - ``boundary`` (mixed signs, -128 and 127)
+   * - R7
+     - The reset reached the request queue two cycles late and erased an
+       accepted request, and a gated sorter bank kept old candidates through
+       a reset.
+     - serious
+     - Ready and valid outputs forced low from the first cycle of a reset
+       until it has reached every tile; clock gates forced open during
+       reset.
+     - ``reset_core``
+   * - R8
+     - An AXI reset alone left the tiles on old thresholds while the
+       registers read back their reset values.
+     - serious
+     - Settings live on ``clk`` and the core reset; an AXI reset clears only
+       the slave's handshake state.
+     - ``reset_axi``
+   * - R9
+     - SRAM columns two and three were reachable only across column one on
+       M6, 106% to 121% of the tracks.
+     - serious
+     - Columns one and two face a shared 20 um channel, column three faces a
+       15 um channel on the east edge.
+     - Top placement and global route, and the floorplan check of macro
+       orientation
+   * - R10
+     - The result path and the track lanes overflowed the strips and the
+       centre channel.
+     - serious
+     - Two-beat results, track lanes in the strips, 30 um strips, a centre
+       channel with clock, configuration, reset and scan only.
+     - Top global route, and the latency assertion in every run
+   * - R11
+     - A 64 x 126 um tile could not hold 38,000 cells at 68%.
+     - serious
+     - Tile and die sized from the first synthesis.
+     - First synthesis, and the floorplan check of utilization
+   * - R12
+     - A lost end marker stalled a stream, and a readout after a core reset
+       could return old data.
+     - minor
+     - A crossing also closes on a later crossing's word or a time-out; a
+       crossing from before the last core reset reads as not available.
+     - ``errors``, ``reset_core``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After a core reset with the south and track streams 16 cycles ahead
+       of north, the south tiles never saw the crossing that the north tiles
+       reported first, and the merger waited for ever.
+     - serious
+     - The top picks a first crossing F that no stream has started, two
+       after the highest seen, and every unit starts there.
+     - ``reset_core`` (offset streams)
+   * - S2
+     - A lone end marker from an empty edge could come late in its window,
+       after the other streams' last words, and break the 28-cycle limit.
+     - minor
+     - Interface rule: a lone marker comes no later than the crossing's last
+       word on the other streams; the latency counts from the last marker
+       too.
+     - ``offsets`` (lone markers at the latest allowed cycle)
+   * - S3
+     - Two crossings ending in adjacent cycles gave 29 cycles for the second
+       header with a 25-cycle engine.
+     - serious
+     - The merge starts on the first result beat (24 cycles), and records
+       queue at the formatter, so the second header leaves at 28.
+     - ``offsets`` (adjacent crossing ends)
+   * - S4
+     - One missing track word at the head of a lane's FIFO blocked the rest
+       of the crossing, and dropping on any mismatch could discard good
+       pairs.
+     - serious
+     - Indices strictly increase on each lane within a crossing; when the
+       heads differ, the earlier one is dropped at once.
+     - ``errors`` (orphan at a join head)
+   * - S5
+     - With an ID that restarts every orbit, a 12-bit age refused crossings
+       across the wrap, and crossing 0 shared an address with 3,072.
+     - serious
+     - IDs wrap at 3,564; the age is computed modulo 3,564 and the buffer is
+       addressed by an internal sequence number.
+     - ``offsets`` and ``readout`` (runs across the wrap)
+   * - S6
+     - A settings update for crossing 101 chosen at cycle 0 could reach a far
+       tile after crossing 101 had started there.
+     - serious
+     - The commit applies from the newest started crossing plus two, which
+       leaves at least 34 cycles for the broadcast.
+     - ``config``

@@ -1,0 +1,326 @@
+quail-djt design plan
+=====================
+
+quail-djt is the delayed-jet trigger engine of a Level-1 calorimeter-tracker
+correlator. It takes up to 16 jet cones a cycle and a matched-track word for
+each, computes the energy-weighted median time and the late-energy fraction
+of every cone, matches the cone against four threshold sets and sends the
+eight leading candidates of each bunch crossing on a fixed-latency trigger
+stream. It also keeps the candidates of the last 512 crossings for readout on
+a Level-1 accept. The block is built in ASAP7 for 1.36 GHz (735 ps) at SS,
+0.63 V, 100 C, as eight hardened tiles, eight SRAMs and a top level.
+
+What is seen at the ports and registers is specified in ``interface.rst``.
+This document covers how the engine is built: units, pipeline, floorplan,
+clocking, power and test.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Description
+   * - ``djt_tile``
+     - Hardened partition, instances ``u_tile0`` to ``u_tile7``. One clock,
+       ``clk``. Metal M1 to M6.
+   * - ``djt_top``
+     - Top level: feeders, result path, merger, trigger formatter, readout
+       buffer with eight ``fakeram7_256x256``, AXI4-Lite registers. Signals
+       on M1 to M7, M8 and M9 for power only.
+   * - ``clk``
+     - Core clock, 735 ps.
+   * - ``axi_aclk``
+     - AXI clock, 1,470 ps, divided by two from ``clk`` outside the block.
+       The two clocks are synchronous, so paths between them are ordinary
+       single-cycle paths and need no synchronizer.
+   * - ``func``
+     - Functional mode, ``scan_en`` at 0.
+   * - ``scan_shift``
+     - Both clocks at 10 ns, ``scan_en`` at 1.
+
+The sizing parameter is ``LANES`` in ``djt_pkg``, the cone lanes per tile.
+It is 2, which gives the required 68 cones per crossing and tile. A hardened
+tile is instantiated without parameters, so the value lives in the package.
+
+Data flow
+---------
+
+A cone enters on the north or south edge, is registered once in the top's
+feeder right behind the pins and then enters a tile. Each tile has two cone
+lanes. A lane qualifies the cells, sums their energy, sorts the cells by time
+and finds the median time and the late fraction. The track word of the same
+cone comes in on the west edge and runs along the north or south strip to
+the tile, where it waits in a join FIFO. The joined cone is matched against
+the four threshold sets and, if it matches one, inserted into the tile's
+sorter, which keeps the four best candidates of the crossing. When a
+crossing closes, the tile sends its four candidates and its counts east in
+two beats. The merger in the east logic band waits for all eight tiles,
+picks the eight best of 32 candidates, forms the trigger record, and writes
+each tile's four candidates into that tile's readout SRAM.
+
+Tile units
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Operation
+     - Cycles
+   * - Input register
+     - Captures the lane from the top's feeder. Clock-gated by the
+       registered valid.
+     - 1
+   * - Qualifier
+     - Energy threshold and signed time window per cell, late flag.
+     - 1
+   * - Energy sums
+     - Qualified sum S and late sum L, 16-input adder trees.
+     - 2, beside the sort
+   * - Sorting network
+     - Batcher network on the key {~time[7], time[6:0], cell index},
+       carrying energy, two compare levels a cycle.
+     - 5
+   * - Prefix sums
+     - Running sums of the sorted energies.
+     - 2
+   * - Median select
+     - First sorted cell with twice the running sum at least S.
+     - 2
+   * - Late fraction
+     - floor(16 L / S) by a five-step restoring divider, beside the sort.
+     - beside the sort
+   * - Join
+     - Per-lane FIFOs of cones and track words, paired by crossing and
+       index, orphans dropped.
+     - 1
+   * - Match
+     - Four threshold sets.
+     - 1
+   * - Sorter
+     - Two banks by crossing parity, four candidates each, two insertions a
+       cycle, counts.
+     - 1
+   * - Close
+     - Crossing closes on both streams, the bank's result leaves in two
+       beats, and the bank clears.
+     - 2
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Place
+     - Operation
+   * - Cone feeders
+     - north and south strips
+     - One register stage a lane right behind the pins, clock-gated per lane
+       by the raw input valid through gates beside the pins.
+   * - Track feeder
+     - west strip, then north and south strips
+     - Input register and two stages along the strips.
+   * - Result path
+     - north and south strips
+     - Two register stages that carry each tile's two-beat result east.
+   * - Merger
+     - east logic band
+     - Waits for the eight results of a crossing and merges eight sorted
+       lists of four into eight, with counts and fire bits.
+   * - Trigger formatter
+     - east logic band
+     - Header and four candidate beats, a queue of two records.
+   * - Readout buffer
+     - east zone
+     - One SRAM a tile, two crossings a word, a staging register for the
+       first crossing of each pair, and a 1,024-bit read buffer.
+   * - Readout
+     - east zone
+     - Request queue of eight, age check at dequeue, header and 16 beats.
+   * - Registers
+     - west strip
+     - AXI4-Lite slave on ``axi_aclk``, register file on ``clk``, commit
+       and configuration broadcast, start after reset, error counters.
+
+Latency budget
+--------------
+
+The limit is 28 cycles from the later of a crossing's last cone, last track
+word and last marker to its header beat. The cone path sets the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - Cone feeder
+     - 1
+   * - Tile input register
+     - 1
+   * - Qualifier
+     - 1
+   * - Sorting network
+     - 5
+   * - Prefix sums
+     - 2
+   * - Median select
+     - 2
+   * - Join
+     - 1
+   * - Match
+     - 1
+   * - Sorter insertion
+     - 1
+   * - Close and first result beat
+     - 2
+   * - Result path
+     - 2
+   * - Merge, on the first result beat
+     - 3
+   * - Formatter and output register
+     - 2
+   * - Total
+     - 24
+
+A record takes five cycles on the trigger port, so when one crossing ends
+right after another (at the earliest one cycle later), its header waits up
+to four cycles behind the previous record: 24 + 4 = 28. The next crossing
+can start no sooner than 34 cycles after the previous one, so no third
+record can queue. The merge works on the first result beat, which carries
+the crossing ID, the four sums and the four indices. The second beat, with
+times, masks and counts, follows one cycle behind and is needed only by the
+formatter. The track path is shorter (three feeder stages, the tile's track
+register and the join), so a track word that comes last gives a lower
+latency than a cone that comes last.
+
+Join FIFO depth
+---------------
+
+A track word reaches the join LANE_LATENCY - 3 cycles before the cone of the
+same crossing would if both entered together, and the streams may be offset
+by 16 cycles either way. The track FIFO of a lane must hold up to
+16 + 8 = 24 words of one lane, and the cone FIFO up to 16 - 8 = 8 words. The
+tile code gives the depths it uses.
+
+Clock-gate enables
+------------------
+
+Every enable comes straight from a register, and must meet the gate's setup
+within one cycle. Below a gate the clock still has to reach the flops, so the
+gate sees the edge about 100 ps before its flops. The enable budget at the
+slow corner is then about 735 - 22 (uncertainty) - 100 (tree below the gate)
+- 30 (gate setup) - 60 (clock to output) = 520 ps for the enable's wire and
+buffer tree. The widest enables are the lane stage valids, each fanning out
+to about ten gates, and the sorter bank enables.
+
+Floorplan
+---------
+
+The first estimate of a tile was about 10,000 flops and 28,000 other
+cells. The first synthesis gives the measured figures, and the outline
+follows from them at 68% utilization with the height about twice the width.
+The tile's cone, track and result pins face its strip (north for the north
+row), and its clock, reset, configuration and scan pins face the centre
+channel.
+
+.. list-table:: Top regions
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Contents
+   * - North strip
+     - 30 um high
+     - North cone feeders (vertical wires on M3, M5 and M7), north track
+       lanes and the north result path (horizontal, on M4 and M6)
+   * - Tile array
+     - 4 columns x 2 rows, 12 um channels
+     - Tiles 0 to 3 north in R0, tiles 4 to 7 south in MX
+   * - Centre channel
+     - 12 um
+     - Clock trunk, configuration bus, reset, ``scan_en``, scan links
+   * - South strip
+     - 30 um
+     - As the north strip
+   * - West strip
+     - 10 um
+     - Track, AXI, clock and test pins, track input registers, AXI slave,
+       registers, reset synchronizers
+   * - East zone
+     - about 150 um
+     - Logic band (result path ends, merger, formatter), then SRAM columns
+       of three, three and two
+
+The SRAMs are 33.25 x 84 um with all pins on M4 along one long edge. The
+first column is placed MY and the second R0, so that their pin edges face a
+shared 20 um channel that holds the staging registers and the read buffer.
+The third column is MY and faces a 15 um channel on the east edge, which
+also holds the readout and the east pins. Every SRAM pin edge faces logic,
+so only the results and the 64-bit readout data cross a column, on M6.
+
+Tiles use M1 to M6, and the top may only run M7 (vertical) over them, with
+M8 and M9 for power. Every east-west top bus therefore runs in a strip or
+the centre channel. A strip of 30 um has 625 M4 tracks and 468 M6 tracks.
+The widest load is the result path at the east end of a strip: four tiles of
+106 bits (104 data, valid and first), 424 wires. The track lanes carry 141
+wires at the west end (eight lanes of valid, index and counts, with the
+crossing ID and marker) and fewer further east. The centre channel carries
+the configuration bus (36 wires), the reset, ``scan_en``, the clock trunk
+and the scan links between tile pairs (16).
+
+Clocks
+------
+
+The core tree starts at ``clk`` on the west edge and runs along the centre
+channel, with taps up the vertical channels to the strips and down to each
+tile's clock pin, and on to the east zone. The top tree is balanced against
+the insertion delay inside the tile, which the tile's timing view gives. The
+``axi_aclk`` tree starts beside it and is balanced to the core tree at the
+registers that cross between the two. The limits are 120 ps of skew across
+the whole hierarchy and 650 ps of insertion delay from the port.
+
+At least 90% of flops sit behind clock gates, which sit as high in the tree
+as their enables allow. The valid bits run on the free clock, and each
+pipeline stage is gated by the valid of the word that enters it. A sorter
+bank is enabled by an insertion into it in the next cycle or by its clear.
+The staging registers and the result path are gated by their crossing and
+result strobes. Every gate is forced open while its domain is in reset, so
+that the synchronous resets act behind it.
+
+Power
+-----
+
+SLVT cells are at most 28% of all cells, LVT is the base, and flops and
+clock buffers are LVT. The tile grid is M1 and M2 rails with M5 and M6
+straps, and its power pins are on M6. The top adds M7 straps over the tiles
+and SRAMs and an M8 and M9 mesh fed at bump sites. The static drop limit of
+3% per rail is shared out as 0.8% inside a tile and 2.2% in the top, because
+the two drops add. The IR-drop analysis takes 5 mW for each SRAM.
+
+Reset and test
+--------------
+
+``rst_n`` and ``axi_aresetn`` each enter a two-stage synchronizer with
+asynchronous reset, which asserts at once and releases on the second clock
+edge. Everything else uses synchronous resets, because ASAP7 scan flops have
+no asynchronous reset. The core reset is pipelined out to the tiles, and the
+ready and valid outputs stay low until it has reached the farthest tile.
+
+Every flop but the synchronizers' is a scan flop. Each tile has four chains,
+stitched by location, and the top joins each tile's chains with its
+neighbour's, giving 16 chains through tile pairs. The top has four chains of
+its own on ``clk`` and one on ``axi_aclk``. ``scan_en`` drives the clock
+gates' test pins and gets its own buffer tree.
+
+Verification
+------------
+
+The reference model under ``model/`` is written from ``interface.rst``. The
+testbench under ``tb/`` compares every trigger record and readout beat with
+it, asserts the 28-cycle latency on every crossing and prints the worst
+case. Its runs are listed in ``design_review.rst`` against the findings they
+cover.
