@@ -101,8 +101,8 @@ package djt_pkg;
   function automatic logic [XID_W-1:0] xid_add(input logic [XID_W-1:0] xid, input logic [XID_W-1:0] step);
     logic [XID_W:0] sum;
     sum = {1'b0, xid} + {1'b0, step};
-    if (sum >= XID_WRAP) begin
-      sum = sum - XID_WRAP;
+    if (sum >= (XID_W + 1)'(XID_WRAP)) begin
+      sum = sum - (XID_W + 1)'(XID_WRAP);
     end
     return sum[XID_W-1:0];
   endfunction
@@ -111,7 +111,7 @@ package djt_pkg;
     logic [XID_W:0] diff;
     diff = {1'b0, later} - {1'b0, earlier};
     if (diff[XID_W]) begin
-      diff = diff + XID_WRAP;
+      diff = diff + (XID_W + 1)'(XID_WRAP);
     end
     return diff[XID_W-1:0];
   endfunction
@@ -120,7 +120,7 @@ package djt_pkg;
   function automatic logic xid_before(input logic [XID_W-1:0] a, input logic [XID_W-1:0] b);
     logic [XID_W-1:0] distance;
     distance = xid_distance(b, a);
-    return (distance != 0) && (distance < XID_WRAP / 2);
+    return (distance != 0) && (distance < XID_W'(XID_WRAP / 2));
   endfunction
 
 endpackage
