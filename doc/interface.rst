@@ -375,7 +375,7 @@ write of one register offered together return the new value.
      - ``COMMIT``
      - WO
      - -
-     - any write sends the written settings to the engine
+     - any write sends the written settings to the engine; reads as 0
    * - 0x008
      - ``STATUS``
      - RO
@@ -390,7 +390,7 @@ write of one register offered together return the new value.
    * - 0x010
      - ``QUALIFIER``
      - RW
-     - 0x03FE0000
+     - 0x01FE0000
      - 9:0 ``cell_threshold`` (0.5 GeV), 17:10 ``window_low``, 25:18
        ``window_high`` (signed, 0.25 ns)
    * - 0x014
@@ -472,7 +472,9 @@ contents stay, but are reported as status 3. From the first cycle of the
 reset until the reset has been released everywhere behind a port, including
 the farthest tile, ``trig_valid``, ``ro_valid`` and ``l1a_ready`` are low, and
 the AXI slave accepts no address (``s_axi_awready`` and ``s_axi_arready``
-low). A request offered during the reset is not taken. The first request
+low). A request offered during the reset is not taken. An AXI transfer that
+the slave had already accepted completes with OKAY, and a write among them
+is lost. The first request
 taken after the reset is answered normally. A transfer that was under way on
 the readout port when the reset came is cut off and never completed.
 
