@@ -321,6 +321,15 @@ pair. In that same cycle every tile's buffer is read, and all beats of the
 response come from that read. A read that meets a buffer write is done one
 cycle later, after the write.
 
+The status is the first of these that applies. N counts from the last core
+reset, and is 0 until the first crossing has been merged.
+
+1. Status 2 when the age is over 509.
+2. Status 3 when the age is at least the number of crossings merged since
+   the last core reset.
+3. Status 1 when the age is 0 and N is the first crossing of its pair.
+4. Otherwise status 0.
+
 .. list-table:: Readout header beat
    :header-rows: 1
 

@@ -1,0 +1,92 @@
+// Result queue of one tile. Entry 0 is always the oldest crossing, so the
+// merger reads it without a multiplexer, and the entries move up by one when
+// the merger releases the head. The second beat of a result goes into the
+// entry that took its first beat in the cycle before.
+module djt_output_queue
+  import djt_pkg::*;
+#(
+  parameter int DEPTH = 2,
+  parameter int FIRST_LSB = RES0_SLOT_LSB,
+  parameter int FIRST_MSB = RES0_SLOT_LSB + TILE_SLOTS * RES0_SLOT_W - 1
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  // Result beats, and whether a first beat belongs to a crossing that is kept
+  input  logic in_valid,
+  input  logic in_first,
+  input  logic [RESULT_W-1:0] in_data,
+  input  logic in_keep,
+
+  // Release of the head at this edge, and its clock enable, which is also high in reset
+  input  logic release_head,
+  input  logic release_gate,
+
+  // Head entry
+  output logic ready_next,
+  output logic [FIRST_MSB:FIRST_LSB] head_first,
+  output logic [RESULT_W-1:0] head_second
+);
+
+  localparam int LEVEL_W = $clog2(DEPTH + 1);
+
+  logic [LEVEL_W-1:0] level_q;
+  logic [LEVEL_W-1:0] level_next;
+  logic second_due_q;
+  logic arrive_first;
+  logic write_first;
+  logic write_second;
+  logic [LEVEL_W-1:0] first_place;
+  logic [LEVEL_W-1:0] second_place;
+  logic [FIRST_MSB:FIRST_LSB] first_q [DEPTH];
+  logic [RESULT_W-1:0] second_q [DEPTH];
+  logic gated_clk;
+
+  // Occupancy. A first beat is always written into the next free entry, and only
+  // counted when it is kept, so that the late keep decision stays off the wide write select.
+  assign arrive_first = in_valid & in_first;
+  assign write_first = arrive_first & in_keep & ((level_q != LEVEL_W'(DEPTH)) | release_head);
+  assign write_second = in_valid & ~in_first & second_due_q;
+  assign first_place = level_q - LEVEL_W'(release_head);
+  assign second_place = level_q - LEVEL_W'(1) - LEVEL_W'(release_head);
+  assign level_next = level_q + LEVEL_W'(write_first) - LEVEL_W'(release_head);
+  assign ready_next = level_next != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      level_q <= '0;
+      second_due_q <= 1'b0;
+    end else begin
+      level_q <= level_next;
+      second_due_q <= write_first;
+    end
+  end
+
+  // Entries
+  djt_clock_gate u_gate (
+    .clk(clk),
+    .enable(in_valid | release_gate),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    always_ff @(posedge gated_clk) begin
+      if (arrive_first && first_place == LEVEL_W'(k)) begin
+        first_q[k] <= in_data[FIRST_MSB:FIRST_LSB];
+      end else if (release_head && k + 1 < DEPTH) begin
+        first_q[k] <= first_q[(k+1)%DEPTH];
+      end
+      if (write_second && second_place == LEVEL_W'(k)) begin
+        second_q[k] <= in_data;
+      end else if (release_head && k + 1 < DEPTH) begin
+        second_q[k] <= second_q[(k+1)%DEPTH];
+      end
+    end
+  end
+
+  assign head_first = first_q[0];
+  assign head_second = second_q[0];
+
+endmodule
