@@ -1,0 +1,288 @@
+// Close of the tile's crossings, one at a time and in order. The current crossing closes once
+// both streams have closed it at the join and no word of it is left at a join head. Two cycles
+// later its last insertion has reached the sorter, so the bank is read into the two result beats
+// and cleared. Results leave in crossing order through a queue of two, and a close waits while
+// the queue has no room.
+module djt_close
+  import djt_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+  input  logic scan_en,
+
+  // Start message
+  input  logic start,
+  input  logic [XID_W-1:0] start_xid,
+
+  // Streams at the join
+  input  logic cone_active,
+  input  logic [XID_W-1:0] cone_closed,
+  input  logic track_active,
+  input  logic [XID_W-1:0] track_closed,
+  input  logic [LANES-1:0] drained,
+
+  // Current crossing
+  output logic [XID_W-1:0] current,
+  output logic [XID_W-1:0] current_next,
+  output logic cone_closed_current,
+  output logic cone_closed_next,
+  output logic track_closed_current,
+  output logic track_closed_next,
+  output logic advance,
+
+  // Sorter banks
+  output logic [1:0] clear_soon,
+  input  logic [SUM_W-1:0] slot_sum [2][TILE_SLOTS],
+  input  logic [INDEX_W-1:0] slot_index [2][TILE_SLOTS],
+  input  logic [TIME_W-1:0] slot_time [2][TILE_SLOTS],
+  input  logic [SETS-1:0] slot_mask [2][TILE_SLOTS],
+  input  logic [COUNT_W-1:0] candidates [2],
+  input  logic [COUNT_W-1:0] set_matches [2][SETS],
+  input  logic [ERROR_COUNT_W-1:0] unmatched_cones [2],
+  input  logic [ERROR_COUNT_W-1:0] unmatched_tracks [2],
+
+  // Marker record and stale words from the stream framing
+  input  logic [3:0] cone_marked,
+  input  logic [3:0] track_marked,
+  output logic marked_clear,
+  output logic [1:0] marked_clear_slot,
+  input  logic [2:0] stale_words,
+
+  // Result
+  output logic res_valid,
+  output logic res_first,
+  output logic [RESULT_W-1:0] res_data
+);
+
+  // Current crossing, the one after it and the one before it
+  logic active_q;
+  logic [XID_W-1:0] current_q;
+  logic [XID_W-1:0] next_q;
+  logic [XID_W-1:0] previous_q;
+  logic go;
+  logic [1:0] results_q;
+  logic result_done;
+
+  // Every stream has closed the crossing before the current one, so one compare each tells
+  // whether a stream has closed the current crossing, and one more the next
+  assign cone_closed_current = cone_active && (cone_closed != previous_q);
+  assign cone_closed_next = cone_closed_current && (cone_closed != current_q);
+  assign track_closed_current = track_active && (track_closed != previous_q);
+  assign track_closed_next = track_closed_current && (track_closed != current_q);
+
+  assign go = active_q && !start && (&drained) && cone_closed_current && track_closed_current &&
+              (results_q != 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      active_q <= 1'b0;
+      current_q <= '0;
+      next_q <= XID_W'(1);
+      previous_q <= XID_W'(XID_WRAP - 1);
+    end else if (start) begin
+      active_q <= 1'b1;
+      current_q <= start_xid;
+      next_q <= xid_add(start_xid, XID_W'(1));
+      previous_q <= xid_add(start_xid, XID_W'(XID_WRAP - 1));
+    end else if (go) begin
+      previous_q <= current_q;
+      current_q <= next_q;
+      next_q <= xid_add(next_q, XID_W'(1));
+    end
+  end
+
+  assign current = current_q;
+  assign current_next = next_q;
+  assign advance = go;
+
+  // Close stages: wait one cycle for the last insertion, then read and clear the bank
+  logic wait_valid_q;
+  logic [XID_W-1:0] wait_xid_q;
+  logic read_valid_q;
+  logic [XID_W-1:0] read_xid_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wait_valid_q <= 1'b0;
+      wait_xid_q <= '0;
+      read_valid_q <= 1'b0;
+      read_xid_q <= '0;
+    end else begin
+      wait_valid_q <= go;
+      wait_xid_q <= current_q;
+      read_valid_q <= wait_valid_q;
+      read_xid_q <= wait_xid_q;
+    end
+  end
+
+  assign clear_soon = {wait_valid_q && wait_xid_q[0], wait_valid_q && !wait_xid_q[0]};
+  assign marked_clear = read_valid_q;
+  assign marked_clear_slot = read_xid_q[1:0];
+
+  // Stale words, counted in the next result read
+  logic [ERROR_COUNT_W-1:0] stale_q;
+  logic [ERROR_COUNT_W:0] stale_sum;
+  logic [ERROR_COUNT_W-1:0] stale_base;
+
+  assign stale_base = read_valid_q ? '0 : stale_q;
+  assign stale_sum = (ERROR_COUNT_W+1)'(stale_base) + (ERROR_COUNT_W+1)'(stale_words);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stale_q <= '0;
+    end else begin
+      stale_q <= stale_sum[ERROR_COUNT_W] ? '1 : stale_sum[ERROR_COUNT_W-1:0];
+    end
+  end
+
+  // Result beats of the bank being read
+  logic bank;
+  logic [RESULT_W-1:0] beat0;
+  logic [RESULT_W-1:0] beat1;
+
+  assign bank = read_xid_q[0];
+
+  always_comb begin
+    beat0 = '0;
+    beat0[RES0_XID_LSB +: XID_W] = read_xid_q;
+    for (int s = 0; s < TILE_SLOTS; s++) begin
+      beat0[RES0_SLOT_LSB + RES0_SLOT_W*s +: SUM_W] = slot_sum[bank][s];
+      beat0[RES0_SLOT_LSB + RES0_SLOT_W*s + SUM_W +: INDEX_W] = slot_index[bank][s];
+    end
+    beat0[RES0_CONE_MISSING_BIT] = !cone_marked[read_xid_q[1:0]];
+    beat0[RES0_TRACK_MISSING_BIT] = !track_marked[read_xid_q[1:0]];
+
+    beat1 = '0;
+    for (int s = 0; s < TILE_SLOTS; s++) begin
+      beat1[RES1_TIME_LSB + TIME_W*s +: TIME_W] = slot_time[bank][s];
+      beat1[RES1_MASK_LSB + SETS*s +: SETS] = slot_mask[bank][s];
+    end
+    beat1[RES1_CAND_COUNT_LSB +: COUNT_W] = candidates[bank];
+    for (int k = 0; k < SETS; k++) begin
+      beat1[RES1_SET_COUNT_LSB + COUNT_W*k +: COUNT_W] = set_matches[bank][k];
+    end
+    beat1[RES1_UNMATCHED_CONES_LSB +: ERROR_COUNT_W] = unmatched_cones[bank];
+    beat1[RES1_UNMATCHED_TRACKS_LSB +: ERROR_COUNT_W] = unmatched_tracks[bank];
+    beat1[RES1_STALE_LSB +: ERROR_COUNT_W] = stale_q;
+  end
+
+  // Output queue: the result on the port (first beat in res_data, second in the hold register)
+  // and one waiting result
+  logic res_valid_q;
+  logic res_first_q;
+  logic waiting_q;
+  logic out_load;
+  logic hold_load;
+  logic waiting_load;
+  logic from_waiting;
+
+  assign from_waiting = waiting_q;
+  assign out_load = (res_valid_q && res_first_q) || waiting_q || read_valid_q;
+  assign hold_load = !(res_valid_q && res_first_q) && (waiting_q || read_valid_q);
+  assign waiting_load = read_valid_q && ((res_valid_q && res_first_q) || waiting_q);
+  assign result_done = res_valid_q && res_first_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      res_valid_q <= 1'b0;
+      res_first_q <= 1'b0;
+      waiting_q <= 1'b0;
+      results_q <= '0;
+    end else begin
+      res_valid_q <= out_load;
+      res_first_q <= out_load && !(res_valid_q && res_first_q);
+      waiting_q <= waiting_load || (waiting_q && res_valid_q && res_first_q);
+      results_q <= results_q + 2'(go) - 2'(result_done);
+    end
+  end
+
+  // Enables for the wide registers, one cycle ahead
+  logic out_enable_q;
+  logic hold_enable_q;
+  logic waiting_enable_q;
+  logic first_soon;
+  logic waiting_soon;
+
+  assign first_soon = out_load && !(res_valid_q && res_first_q);
+  assign waiting_soon = waiting_load || (waiting_q && res_valid_q && res_first_q);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_enable_q <= 1'b1;
+      hold_enable_q <= 1'b0;
+      waiting_enable_q <= 1'b0;
+    end else begin
+      out_enable_q <= first_soon || waiting_soon || wait_valid_q;
+      hold_enable_q <= !first_soon && (waiting_soon || wait_valid_q);
+      waiting_enable_q <= wait_valid_q;
+    end
+  end
+
+  logic out_clk;
+  logic hold_clk;
+  logic waiting_clk;
+  logic [RESULT_W-1:0] res_data_q;
+  logic [RESULT_W-1:0] hold_q;
+  logic [RESULT_W-1:0] waiting_beat0_q;
+  logic [RESULT_W-1:0] waiting_beat1_q;
+
+  djt_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(out_enable_q || reset),
+    .test_enable(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  djt_clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(hold_enable_q),
+    .test_enable(scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  djt_clock_gate u_waiting_gate (
+    .clk(clk),
+    .enable(waiting_enable_q),
+    .test_enable(scan_en),
+    .gated_clk(waiting_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (reset) begin
+      res_data_q <= '0;
+    end else if (res_valid_q && res_first_q) begin
+      res_data_q <= hold_q;
+    end else if (from_waiting) begin
+      res_data_q <= waiting_beat0_q;
+    end else if (read_valid_q) begin
+      res_data_q <= beat0;
+    end
+  end
+
+  always_ff @(posedge hold_clk) begin
+    if (hold_load) begin
+      hold_q <= from_waiting ? waiting_beat1_q : beat1;
+    end
+  end
+
+  always_ff @(posedge waiting_clk) begin
+    if (waiting_load) begin
+      waiting_beat0_q <= beat0;
+      waiting_beat1_q <= beat1;
+    end
+  end
+
+  assign res_valid = res_valid_q;
+  assign res_first = res_first_q;
+  assign res_data = res_data_q;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(waiting_load && waiting_q && !(res_valid_q && res_first_q)))
+        else $error("tile result queue overflow");
+    end
+  end
+`endif
+
+endmodule

@@ -1,0 +1,167 @@
+// Join FIFO of one lane and one stream, with its two oldest words in registers.
+// Every word is written to the store, whose entry gates open from a register set a cycle
+// ahead. The two oldest words are mirrored in the window registers, so the join reads them
+// without a mux, and a word arriving into an empty FIFO is seen in the cycle it arrives.
+// The join may take up to two words a cycle.
+module djt_join_fifo #(
+  parameter int DEPTH = 16,
+  parameter int WIDTH = 32
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic scan_en,
+
+  // Arriving word, announced a cycle ahead
+  input  logic push_soon,
+  input  logic [WIDTH-1:0] push_data,
+  output logic refused,
+
+  // Oldest two words
+  output logic head_valid [2],
+  output logic [WIDTH-1:0] head_data [2],
+  input  logic [1:0] pop,
+  output logic ready_soon
+);
+
+  localparam int POINTER_W = $clog2(DEPTH);
+  localparam int COUNT_W = $clog2(DEPTH + 1);
+
+  // Pointers and occupancy
+  logic [POINTER_W-1:0] read_q;
+  logic [POINTER_W-1:0] write_q;
+  logic [COUNT_W-1:0] count_q;
+  logic push_q;
+  logic refused_q;
+  logic count_1_q;
+  logic count_ge1_q;
+  logic count_ge2_q;
+  logic count_ge3_q;
+  logic count_ge4_q;
+  logic [COUNT_W-1:0] count_next;
+  logic full_soon;
+  logic [POINTER_W-1:0] write_next;
+
+  assign count_next = count_q + COUNT_W'(push_q) - COUNT_W'(pop);
+  assign write_next = write_q + POINTER_W'(push_q);
+
+  // A pop in the same cycle is not counted, so that the entry enables come from registers
+  assign full_soon = (count_q + COUNT_W'(push_q)) >= COUNT_W'(DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_q <= '0;
+      write_q <= '0;
+      count_q <= '0;
+      push_q <= 1'b0;
+      refused_q <= 1'b0;
+      count_1_q <= 1'b0;
+      count_ge1_q <= 1'b0;
+      count_ge2_q <= 1'b0;
+      count_ge3_q <= 1'b0;
+      count_ge4_q <= 1'b0;
+    end else begin
+      read_q <= read_q + POINTER_W'(pop);
+      write_q <= write_next;
+      count_q <= count_next;
+      push_q <= push_soon && !full_soon;
+      refused_q <= push_soon && full_soon;
+      count_1_q <= count_next == COUNT_W'(1);
+      count_ge1_q <= count_next >= COUNT_W'(1);
+      count_ge2_q <= count_next >= COUNT_W'(2);
+      count_ge3_q <= count_next >= COUNT_W'(3);
+      count_ge4_q <= count_next >= COUNT_W'(4);
+    end
+  end
+
+  assign refused = refused_q;
+  assign ready_soon = (count_next != '0) || (push_soon && !full_soon);
+
+  // Store, one gate an entry
+  logic [DEPTH-1:0] entry_enable_q;
+  logic [WIDTH-1:0] entry [DEPTH];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_enable_q <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        entry_enable_q[i] <= push_soon && !full_soon && (write_next == POINTER_W'(i));
+      end
+    end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+    logic [WIDTH-1:0] entry_q;
+
+    djt_clock_gate u_gate (
+      .clk(clk),
+      .enable(entry_enable_q[i]),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= push_data;
+    end
+
+    assign entry[i] = entry_q;
+  end
+
+  // Window of the two oldest words, the arriving word standing in for a missing one
+  logic [WIDTH-1:0] window_q [2];
+  logic window_enable_q;
+  logic window_clk;
+  logic [WIDTH-1:0] third;
+  logic [WIDTH-1:0] fourth;
+
+  assign head_valid[0] = count_ge1_q || push_q;
+  assign head_data[0] = count_ge1_q ? window_q[0] : push_data;
+  assign head_valid[1] = count_ge2_q || (count_1_q && push_q);
+  assign head_data[1] = count_ge2_q ? window_q[1] : push_data;
+  assign third = count_ge3_q ? entry[read_q + POINTER_W'(2)] : push_data;
+  assign fourth = count_ge4_q ? entry[read_q + POINTER_W'(3)] : push_data;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      window_enable_q <= 1'b1;
+    end else begin
+      window_enable_q <= ready_soon;
+    end
+  end
+
+  djt_clock_gate u_window_gate (
+    .clk(clk),
+    .enable(window_enable_q),
+    .test_enable(scan_en),
+    .gated_clk(window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    case (pop)
+      2'd0: begin
+        window_q[0] <= head_data[0];
+        window_q[1] <= head_data[1];
+      end
+      2'd1: begin
+        window_q[0] <= head_data[1];
+        window_q[1] <= third;
+      end
+      default: begin
+        window_q[0] <= third;
+        window_q[1] <= fourth;
+      end
+    endcase
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (pop <= 2'd2) else $error("join FIFO popped %0d words", pop);
+      assert ((pop == 2'd0) || head_valid[0]) else $error("join FIFO popped while empty");
+      assert ((pop != 2'd2) || head_valid[1]) else $error("join FIFO popped two with one held");
+    end
+  end
+`endif
+
+endmodule

@@ -1,0 +1,318 @@
+// Join of one lane. Cones and track words wait in their FIFOs for the word of the same
+// crossing and index on the other stream. Indices rise on a lane, so when the two oldest
+// words differ the earlier one has no partner and is dropped, and so is a word whose crossing
+// the other stream has closed. Only the tile's current crossing and the next one are joined:
+// a later word waits until the current crossing has closed, so that it never meets a sorter
+// bank that is still in use. Two merge steps a cycle, with at most one pair, keep up with a
+// word a cycle on each stream however many words go unmatched.
+module djt_join_lane
+  import djt_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+  input  logic scan_en,
+
+  // Cones from the lane, announced a cycle ahead
+  input  logic cone_push_soon,
+  input  logic [XID_W-1:0] cone_xid,
+  input  logic [INDEX_W-1:0] cone_index,
+  input  logic [SUM_W-1:0] cone_sum,
+  input  logic signed [TIME_W-1:0] cone_time,
+  input  logic [FRACTION_W-1:0] cone_fraction,
+
+  // Track words, announced a cycle ahead
+  input  logic track_push_soon,
+  input  logic [XID_W-1:0] track_xid,
+  input  logic [INDEX_W-1:0] track_index,
+  input  logic [TRACK_W-1:0] track_count,
+
+  // Tile's current crossing, the one after it, and what each stream has closed
+  input  logic [XID_W-1:0] current,
+  input  logic [XID_W-1:0] current_next,
+  input  logic cone_closed_current,
+  input  logic cone_closed_next,
+  input  logic track_closed_current,
+  input  logic track_closed_next,
+  output logic drained,
+
+  // Joined pair
+  output logic pair_valid,
+  output logic pair_bank,
+  output logic [INDEX_W-1:0] pair_index,
+  output logic [SUM_W-1:0] pair_sum,
+  output logic signed [TIME_W-1:0] pair_time,
+  output logic [FRACTION_W-1:0] pair_fraction,
+  output logic [TRACK_W-1:0] pair_count,
+
+  // Dropped words by bank
+  output logic [1:0] cone_drops [2],
+  output logic [1:0] track_drops [2]
+);
+
+  // Track words wait for cones up to 24 cycles: a track word may reach the tile 16 cycles
+  // before its cone, and it reaches the join 3 cycles after the port where the cone takes
+  // LANE_LATENCY. Cones wait up to 8 cycles the other way. A later crossing may also wait a
+  // few cycles for the current one to close. 32 and 16 words leave room for both.
+  localparam int CONE_DEPTH = 16;
+  localparam int TRACK_DEPTH = 32;
+
+  typedef struct packed {
+    logic [XID_W-1:0] xid;
+    logic [INDEX_W-1:0] index;
+    logic [SUM_W-1:0] sum;
+    logic [TIME_W-1:0] median;
+    logic [FRACTION_W-1:0] fraction;
+  } cone_word_t;
+
+  typedef struct packed {
+    logic [XID_W-1:0] xid;
+    logic [INDEX_W-1:0] index;
+    logic [TRACK_W-1:0] count;
+  } track_word_t;
+
+  // Place of a word against the current crossing: 0 current, 1 next, 2 later
+  typedef struct packed {
+    logic valid;
+    logic [1:0] place;
+    logic [INDEX_W-1:0] index;
+  } head_t;
+
+  typedef struct packed {
+    logic pair;
+    logic drop_cone;
+    logic drop_track;
+  } step_t;
+
+  // FIFOs
+  cone_word_t cone_in;
+  track_word_t track_in;
+  logic cone_head_valid [2];
+  logic [$bits(cone_word_t)-1:0] cone_head_data [2];
+  logic track_head_valid [2];
+  logic [$bits(track_word_t)-1:0] track_head_data [2];
+  logic [1:0] cone_pop;
+  logic [1:0] track_pop;
+  logic cone_refused;
+  logic track_refused;
+  logic cone_ready_soon;
+  logic track_ready_soon;
+
+  assign cone_in = '{xid: cone_xid, index: cone_index, sum: cone_sum, median: cone_time, fraction: cone_fraction};
+  assign track_in = '{xid: track_xid, index: track_index, count: track_count};
+
+  djt_join_fifo #(
+    .DEPTH(CONE_DEPTH),
+    .WIDTH($bits(cone_word_t))
+  ) u_cone_fifo (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .push_soon(cone_push_soon),
+    .push_data(cone_in),
+    .refused(cone_refused),
+    .head_valid(cone_head_valid),
+    .head_data(cone_head_data),
+    .pop(cone_pop),
+    .ready_soon(cone_ready_soon)
+  );
+
+  djt_join_fifo #(
+    .DEPTH(TRACK_DEPTH),
+    .WIDTH($bits(track_word_t))
+  ) u_track_fifo (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .push_soon(track_push_soon),
+    .push_data(track_in),
+    .refused(track_refused),
+    .head_valid(track_head_valid),
+    .head_data(track_head_data),
+    .pop(track_pop),
+    .ready_soon(track_ready_soon)
+  );
+
+  // Heads
+  cone_word_t cone_head [2];
+  track_word_t track_head [2];
+  head_t cone_view [2];
+  head_t track_view [2];
+
+  function automatic logic [1:0] place_of(input logic [XID_W-1:0] xid, input logic [XID_W-1:0] now,
+                                         input logic [XID_W-1:0] after);
+    if (xid == now) begin
+      return 2'd0;
+    end
+    if (xid == after) begin
+      return 2'd1;
+    end
+    return 2'd2;
+  endfunction
+
+  for (genvar h = 0; h < 2; h++) begin : g_head
+    assign cone_head[h] = cone_word_t'(cone_head_data[h]);
+    assign track_head[h] = track_word_t'(track_head_data[h]);
+    assign cone_view[h] = '{valid: cone_head_valid[h], place: place_of(cone_head[h].xid, current, current_next),
+                            index: cone_head[h].index};
+    assign track_view[h] = '{valid: track_head_valid[h], place: place_of(track_head[h].xid, current, current_next),
+                             index: track_head[h].index};
+  end
+
+  // One merge step on a cone head and a track head
+  function automatic step_t merge(input head_t cone, input head_t track, input logic allow_pair,
+                                  input logic [1:0] cone_closed, input logic [1:0] track_closed);
+    step_t result;
+    logic cone_live;
+    logic track_live;
+    result = '0;
+    cone_live = cone.valid && (cone.place != 2'd2);
+    track_live = track.valid && (track.place != 2'd2);
+    if (cone.valid && track.valid) begin
+      if ((cone.place == track.place) && (cone.index == track.index)) begin
+        result.pair = cone_live && allow_pair;
+      end else if ((cone.place < track.place) || ((cone.place == track.place) && (cone.index < track.index))) begin
+        result.drop_cone = cone_live;
+      end else begin
+        result.drop_track = track_live;
+      end
+    end else if (cone.valid) begin
+      result.drop_cone = cone_live && track_closed[cone.place[0]];
+    end else if (track.valid) begin
+      result.drop_track = track_live && cone_closed[track.place[0]];
+    end
+    return result;
+  endfunction
+
+  logic [1:0] cone_closed;
+  logic [1:0] track_closed;
+  step_t first;
+  step_t second;
+
+  assign cone_closed = {cone_closed_next, cone_closed_current};
+  assign track_closed = {track_closed_next, track_closed_current};
+  assign first = merge(cone_view[0], track_view[0], 1'b1, cone_closed, track_closed);
+
+  always_comb begin
+    if (first.pair) begin
+      second = merge(cone_view[1], track_view[1], 1'b0, cone_closed, track_closed);
+    end else if (first.drop_cone) begin
+      second = merge(cone_view[1], track_view[0], 1'b1, cone_closed, track_closed);
+    end else if (first.drop_track) begin
+      second = merge(cone_view[0], track_view[1], 1'b1, cone_closed, track_closed);
+    end else begin
+      second = '0;
+    end
+  end
+
+  assign cone_pop = 2'(first.pair || first.drop_cone) + 2'(second.pair || second.drop_cone);
+  assign track_pop = 2'(first.pair || first.drop_track) + 2'(second.pair || second.drop_track);
+  assign drained = !(cone_view[0].valid && (cone_view[0].place == 2'd0)) &&
+                   !(track_view[0].valid && (track_view[0].place == 2'd0));
+
+  // Drops by bank, with a refused word in the bank of its own crossing
+  logic [1:0] cone_drop_count [2];
+  logic [1:0] track_drop_count [2];
+  logic first_cone_bank;
+  logic second_cone_bank;
+  logic first_track_bank;
+  logic second_track_bank;
+  logic second_cone_next;
+  logic second_track_next;
+
+  assign second_cone_next = first.drop_cone ? cone_view[1].place[0] : cone_view[0].place[0];
+  assign second_track_next = first.drop_track ? track_view[1].place[0] : track_view[0].place[0];
+  assign first_cone_bank = cone_view[0].place[0] ? current_next[0] : current[0];
+  assign first_track_bank = track_view[0].place[0] ? current_next[0] : current[0];
+  assign second_cone_bank = second_cone_next ? current_next[0] : current[0];
+  assign second_track_bank = second_track_next ? current_next[0] : current[0];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      cone_drop_count[b] = 2'(first.drop_cone && (first_cone_bank == b[0])) +
+                           2'(second.drop_cone && (second_cone_bank == b[0])) +
+                           2'(cone_refused && (cone_xid[0] == b[0]));
+      track_drop_count[b] = 2'(first.drop_track && (first_track_bank == b[0])) +
+                            2'(second.drop_track && (second_track_bank == b[0])) +
+                            2'(track_refused && (track_xid[0] == b[0]));
+    end
+  end
+
+  // Pair taken by the first step, or by the second after a drop
+  cone_word_t pair_cone;
+  logic [TRACK_W-1:0] pair_track_count;
+  logic pair_now;
+
+  assign pair_now = first.pair || second.pair;
+  assign pair_cone = (!first.pair && first.drop_cone) ? cone_head[1] : cone_head[0];
+  assign pair_track_count = (!first.pair && first.drop_track) ? track_head[1].count : track_head[0].count;
+
+  // Output registers
+  logic pair_valid_q;
+  logic pair_enable_q;
+  logic [1:0] cone_drops_q [2];
+  logic [1:0] track_drops_q [2];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pair_valid_q <= 1'b0;
+      pair_enable_q <= 1'b1;
+      cone_drops_q[0] <= '0;
+      cone_drops_q[1] <= '0;
+      track_drops_q[0] <= '0;
+      track_drops_q[1] <= '0;
+    end else begin
+      pair_valid_q <= pair_now;
+      pair_enable_q <= cone_ready_soon && track_ready_soon;
+      cone_drops_q <= cone_drop_count;
+      track_drops_q <= track_drop_count;
+    end
+  end
+
+  logic pair_clk;
+  logic pair_bank_q;
+  logic [INDEX_W-1:0] pair_index_q;
+  logic [SUM_W-1:0] pair_sum_q;
+  logic [TIME_W-1:0] pair_time_q;
+  logic [FRACTION_W-1:0] pair_fraction_q;
+  logic [TRACK_W-1:0] pair_count_q;
+
+  djt_clock_gate u_pair_gate (
+    .clk(clk),
+    .enable(pair_enable_q),
+    .test_enable(scan_en),
+    .gated_clk(pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair_bank_q <= pair_cone.xid[0];
+    pair_index_q <= pair_cone.index;
+    pair_sum_q <= pair_cone.sum;
+    pair_time_q <= pair_cone.median;
+    pair_fraction_q <= pair_cone.fraction;
+    pair_count_q <= pair_track_count;
+  end
+
+  assign pair_valid = pair_valid_q;
+  assign pair_bank = pair_bank_q;
+  assign pair_index = pair_index_q;
+  assign pair_sum = pair_sum_q;
+  assign pair_time = $signed(pair_time_q);
+  assign pair_fraction = pair_fraction_q;
+  assign pair_count = pair_count_q;
+  assign cone_drops = cone_drops_q;
+  assign track_drops = track_drops_q;
+
+`ifndef SYNTHESIS
+  logic [XID_W-1:0] pair_track_xid;
+
+  assign pair_track_xid = (!first.pair && first.drop_track) ? track_head[1].xid : track_head[0].xid;
+
+  always_ff @(posedge clk) begin
+    if (!reset && pair_now) begin
+      assert (pair_cone.xid == pair_track_xid) else $error("join paired words of crossings %0d and %0d",
+                                                          pair_cone.xid, pair_track_xid);
+    end
+  end
+`endif
+
+endmodule
