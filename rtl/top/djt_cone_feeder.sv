@@ -68,10 +68,16 @@ module djt_cone_feeder
     assign tile_last[tile] = last_q;
   end
 
-  // Stream tap
+  // Stream tap, one cycle behind the lane registers, because the valid pins
+  // are spread along the whole edge
+  logic tap_last_q;
+  logic [XID_W-1:0] tap_xid_q;
+
   always_ff @(posedge clk) begin
-    stream_shown <= (|cone_valid) | cone_last;
-    stream_xid <= cone_xid;
+    tap_last_q <= cone_last;
+    tap_xid_q <= cone_xid;
+    stream_shown <= (|lane_valid) | tap_last_q;
+    stream_xid <= tap_xid_q;
   end
 
 endmodule

@@ -37,6 +37,7 @@ module djt_track_feeder
   logic [TRACK_LANES-1:0] valid2_q;
   logic [XID_W-1:0] xid0_q;
   logic last0_q;
+  logic [XID_W-1:0] tap_xid_q;
   logic [STRIPS*XID_W-1:0] xid1;
   logic [STRIPS-1:0] last1;
   logic [TILES*XID_W-1:0] xid2;
@@ -49,7 +50,8 @@ module djt_track_feeder
     valid2_q <= valid1_q;
     xid0_q <= trk_xid;
     last0_q <= trk_last;
-    stream_shown <= (|trk_valid) | trk_last;
+    stream_shown <= (|valid0_q) | last0_q;
+    tap_xid_q <= xid0_q;
   end
 
   for (genvar strip = 0; strip < STRIPS; strip++) begin : g_strip
@@ -81,7 +83,9 @@ module djt_track_feeder
   assign lane_valid = valid2_q;
   assign tile_xid = xid2;
   assign tile_last = last2;
-  assign stream_xid = xid0_q;
+  // Stream tap, one cycle behind the input register, because the valid pins
+  // are spread along the west edge
+  assign stream_xid = tap_xid_q;
 
   // Words, one group of LANES lanes for each tile
   for (genvar tile = 0; tile < TILES; tile++) begin : g_group

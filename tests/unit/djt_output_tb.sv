@@ -429,11 +429,11 @@ module djt_output_tb;
       end
     end
 
-    // Timing: a merge starts the cycle after the last first beat, at most every other
+    // Timing: a merge starts two cycles after the last first beat, at most every third
     // cycle; the header follows 4 cycles later unless the record before it is still out
-    go = int'(entry.last_first) + 1;
-    if (go < previous_go + 2) begin
-      go = previous_go + 2;
+    go = int'(entry.last_first) + 2;
+    if (go < previous_go + 3) begin
+      go = previous_go + 3;
     end
     due = go + 4;
     if (due < previous_header + 5) begin
@@ -781,8 +781,8 @@ module djt_output_tb;
     send_crossing(next_xid, crossing, cycle + 3, offset, 1'b1);
     next_xid++;
     wait_records();
-    if (last_header_delay != 5) begin
-      fail($sformatf("header %0d cycles after the last first beat, expected 5", last_header_delay));
+    if (last_header_delay != 6) begin
+      fail($sformatf("header %0d cycles after the last first beat, expected 6", last_header_delay));
     end
 
     // Equal sums in several tiles: the lower tile first, also over index (60 in tile 0 before 0 in tile 1)
@@ -809,8 +809,8 @@ module djt_output_tb;
     send_crossing(next_xid, random_crossing(1'b1), cycle + 3, offset, 1'b1);
     next_xid++;
     wait_records();
-    if (last_header_delay != 5) begin
-      fail($sformatf("header %0d cycles after the last first beat, expected 5", last_header_delay));
+    if (last_header_delay != 6) begin
+      fail($sformatf("header %0d cycles after the last first beat, expected 6", last_header_delay));
     end
 
     // Crossings whose last first beats are two cycles apart, the closest that a
@@ -824,8 +824,8 @@ module djt_output_tb;
     send_crossing(next_xid + 1, random_crossing(1'b0), base, offset, 1'b1);
     next_xid += 2;
     wait_records();
-    if (last_header_delay != 8) begin
-      fail($sformatf("second header %0d cycles after its last first beat, expected 5 + 3", last_header_delay));
+    if (last_header_delay != 9) begin
+      fail($sformatf("second header %0d cycles after its last first beat, expected 6 + 3", last_header_delay));
     end
     base = cycle + 3;
     for (int k = 0; k < 3; k++) begin
@@ -834,8 +834,8 @@ module djt_output_tb;
       next_xid++;
     end
     wait_records();
-    if (last_header_delay != 15 - 4) begin
-      fail($sformatf("third header %0d cycles after its last first beat, expected 11", last_header_delay));
+    if (last_header_delay != 16 - 4) begin
+      fail($sformatf("third header %0d cycles after its last first beat, expected 12", last_header_delay));
     end
 
     // Random crossings with random spreads, ties and a multiplicity change

@@ -102,6 +102,7 @@ module djt_output_merger
   logic release_q;
   logic release_gate_q;
   logic [TILES-1:0] ready_next;
+  logic [TILES-1:0] ready_q;
   logic [FIRST_W-1:0] head_first [TILES];
   logic [RESULT_W-1:0] head_second [TILES];
 
@@ -148,7 +149,10 @@ module djt_output_merger
   end
 
   // Merge start. A merge starts once every head holds a first beat, at most
-  // every other cycle, because the heads are released in the cycle after it.
+  // every third cycle. The queues' ready flags are registered where they are
+  // made, because the queues lie spread over the east band and the flags
+  // would otherwise carry the keep compare across it. A flag that is still
+  // high from before a release is masked by release_q.
   logic s2_valid_q;
   logic s3_valid_q;
   logic stage1_clk;
@@ -157,12 +161,14 @@ module djt_output_merger
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      ready_q <= '0;
       go_q <= 1'b0;
       release_q <= 1'b0;
       s2_valid_q <= 1'b0;
       s3_valid_q <= 1'b0;
     end else begin
-      go_q <= (&ready_next) & ~go_q;
+      ready_q <= ready_next;
+      go_q <= (&ready_q) & ~go_q & ~release_q;
       release_q <= go_q;
       s2_valid_q <= release_q;
       s3_valid_q <= s2_valid_q;
