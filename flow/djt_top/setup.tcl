@@ -1,0 +1,15 @@
+# djt_top: libraries, paths and constraints of every stage
+
+set block djt_top
+set stage_dir $::env(FLOW_DIR)/djt_top
+set tile_views $::env(FLOW_DIR)/djt_tile/views
+set sdc_files {constraints/djt_top_func.sdc}
+
+source flow/lib/common.tcl
+source flow/lib/plan.tcl
+source flow/lib/scan.tcl
+
+# The tile is a macro from the abstract of its placed layout; the SRAM is the kit's fakeram
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+flow_read_lefs [list $platform/lef/fakeram7_256x256.lef $tile_views/djt_tile.lef]
+flow_read_liberty $corner [list $lib_dir/fakeram7_256x256.lib $tile_views/djt_tile_$corner.lib]
