@@ -14,16 +14,28 @@ TILE := $(FLOW_DIR)/djt_tile
 TOP := $(FLOW_DIR)/djt_top
 TILE_VIEWS := $(TILE)/views/djt_tile.lef $(TILE)/views/djt_tile_SS.lib $(TILE)/views/djt_tile_TT.lib $(TILE)/views/djt_tile_FF.lib
 
+# The GDS of a level: the routed DEF with the cells' layouts, and with the layouts of its blocks
+MERGE_GDS = klayout -zz -r flow/lib/merge_gds.py -rd def_file=$(1) -rd gds_file=$(2) -rd block_gds="$(3)"
+
 # Each run takes up to 8 threads
 .NOTPARALLEL:
 
-.PHONY: all tile top synth-tile synth-top floorplan-tile place-tile views-tile floorplan-top place-top \
-        check-floorplan check-floorplan-tile check-floorplan-top test-check-floorplan clean
+.PHONY: all tile top synth-tile synth-top floorplan-tile place-tile cts-tile groute-tile droute-tile final-tile \
+        views-tile floorplan-top place-top cts-top groute-top droute-top final-top handoff \
+        check-floorplan check-floorplan-tile check-floorplan-top test-check-floorplan ci-flow ci clean
 
-all: tile top
+all: tile top handoff
 
-tile: place-tile views-tile check-floorplan-tile
-top: place-top check-floorplan-top
+tile: final-tile views-tile check-floorplan-tile
+top: final-top check-floorplan-top
+
+# Each layout stage runs in a session of its own and adds its wall time to wall_times.log:
+# $(call stage,LOG,SCRIPT[,VARIABLES])
+define stage
+(start=$$(date +%s); $(3) $(PNR) $(1) $(2) > /dev/null; status=$$?; \
+echo "$(basename $(notdir $(1))) $(notdir $(patsubst %/,%,$(dir $(1)))) $$(( $$(date +%s) - start )) s exit $$status" >> $(FLOW_DIR)/wall_times.log; \
+exit $$status)
+endef
 
 # Synthesis: the tile alone, then the top with the tile as a black box
 synth-tile: $(TILE)/synth/djt_tile.v
@@ -44,33 +56,92 @@ $(TOP)/synth/djt_top.v: $(FILE_LIST) $(RTL_SOURCES) tools/synth.tcl constraints/
 # Tile layout
 floorplan-tile: $(TILE)/1_floorplan.odb
 place-tile: $(TILE)/2_place.odb
+cts-tile: $(TILE)/3_cts.odb
+groute-tile: $(TILE)/4_groute.odb
+droute-tile: $(TILE)/5_droute.odb
+final-tile: $(TILE)/final.gds
 views-tile: $(TILE_VIEWS)
 
 $(TILE)/1_floorplan.odb: $(TILE)/synth/djt_tile.v flow/djt_tile/setup.tcl flow/djt_tile/floorplan.tcl \
                          flow/djt_tile/pdn.tcl constraints/djt_tile_func.sdc $(FLOW_LIB)
-	$(PNR) $(TILE)/1_floorplan.log flow/djt_tile/floorplan.tcl > /dev/null
+	@$(call stage,$(TILE)/1_floorplan.log,flow/djt_tile/floorplan.tcl)
 
 $(TILE)/2_place.odb: $(TILE)/1_floorplan.odb flow/djt_tile/place.tcl
-	$(PNR) $(TILE)/2_place.log flow/djt_tile/place.tcl > /dev/null
+	@$(call stage,$(TILE)/2_place.log,flow/djt_tile/place.tcl)
 	cat $(TILE)/2_place.summary.rpt
 
-# The top's views of the placed tile, one session a corner
-$(TILE_VIEWS) &: $(TILE)/2_place.odb flow/djt_tile/abstract.tcl
+$(TILE)/3_cts.odb: $(TILE)/2_place.odb flow/djt_tile/clock.tcl
+	@$(call stage,$(TILE)/3_cts.log,flow/djt_tile/clock.tcl) || (tail -5 $(TILE)/3_cts.log; exit 1)
+	cat $(TILE)/3_cts.summary.rpt
+
+$(TILE)/4_groute.odb: $(TILE)/3_cts.odb flow/djt_tile/route.tcl
+	@$(call stage,$(TILE)/4_groute.log,flow/djt_tile/route.tcl,ROUTE_STEP=global) || (tail -5 $(TILE)/4_groute.log; exit 1)
+	cat $(TILE)/4_groute.summary.rpt
+
+$(TILE)/5_droute.odb: $(TILE)/4_groute.odb flow/djt_tile/route.tcl
+	@$(call stage,$(TILE)/5_droute.log,flow/djt_tile/route.tcl,ROUTE_STEP=detailed) || (tail -5 $(TILE)/5_droute.log; exit 1)
+	cat $(TILE)/5_droute.summary.rpt
+
+$(TILE)/final.def: $(TILE)/5_droute.odb flow/djt_tile/final.tcl
+	@$(call stage,$(TILE)/6_final.log,flow/djt_tile/final.tcl) || (tail -5 $(TILE)/6_final.log; exit 1)
+	cat $(TILE)/6_final.summary.rpt
+
+$(TILE)/final.gds: $(TILE)/final.def flow/lib/merge_gds.py
+	$(call MERGE_GDS,$(TILE)/final.def,$@) > $(TILE)/gds.log 2>&1 || (tail -5 $(TILE)/gds.log; exit 1)
+
+# The top's views of the routed tile, one session a corner
+$(TILE_VIEWS) &: $(TILE)/final.def flow/djt_tile/abstract.tcl
 	for corner in SS TT FF; do \
-	  CORNER=$$corner ABSTRACT_STAGE=2_place $(PNR) $(TILE)/views_$$corner.log flow/djt_tile/abstract.tcl > /dev/null || exit 1; \
+	  CORNER=$$corner $(PNR) $(TILE)/views_$$corner.log flow/djt_tile/abstract.tcl > /dev/null || exit 1; \
 	done
 
-# Top layout
+# Top layout, against the views of the routed tile
 floorplan-top: $(TOP)/1_floorplan.odb
 place-top: $(TOP)/2_place.odb
+cts-top: $(TOP)/3_cts.odb
+groute-top: $(TOP)/4_groute.odb
+droute-top: $(TOP)/5_droute.odb
+final-top: $(TOP)/final.gds
 
 $(TOP)/1_floorplan.odb: $(TOP)/synth/djt_top.v $(TILE_VIEWS) flow/djt_top/setup.tcl flow/djt_top/floorplan.tcl \
                         flow/djt_top/pdn.tcl constraints/djt_top_func.sdc $(FLOW_LIB)
-	$(PNR) $(TOP)/1_floorplan.log flow/djt_top/floorplan.tcl > /dev/null
+	@$(call stage,$(TOP)/1_floorplan.log,flow/djt_top/floorplan.tcl)
 
 $(TOP)/2_place.odb: $(TOP)/1_floorplan.odb flow/djt_top/place.tcl
-	$(PNR) $(TOP)/2_place.log flow/djt_top/place.tcl > /dev/null
+	@$(call stage,$(TOP)/2_place.log,flow/djt_top/place.tcl)
 	cat $(TOP)/2_place.summary.rpt
+
+$(TOP)/3_cts.odb: $(TOP)/2_place.odb flow/djt_top/clock.tcl
+	@$(call stage,$(TOP)/3_cts.log,flow/djt_top/clock.tcl) || (tail -5 $(TOP)/3_cts.log; exit 1)
+	cat $(TOP)/3_cts.summary.rpt
+
+$(TOP)/4_groute.odb: $(TOP)/3_cts.odb flow/djt_top/route.tcl
+	@$(call stage,$(TOP)/4_groute.log,flow/djt_top/route.tcl,ROUTE_STEP=global) || (tail -5 $(TOP)/4_groute.log; exit 1)
+	cat $(TOP)/4_groute.summary.rpt
+
+$(TOP)/5_droute.odb: $(TOP)/4_groute.odb flow/djt_top/route.tcl
+	@$(call stage,$(TOP)/5_droute.log,flow/djt_top/route.tcl,ROUTE_STEP=detailed) || (tail -5 $(TOP)/5_droute.log; exit 1)
+	cat $(TOP)/5_droute.summary.rpt
+
+$(TOP)/final.def: $(TOP)/5_droute.odb flow/djt_top/final.tcl
+	@$(call stage,$(TOP)/6_final.log,flow/djt_top/final.tcl) || (tail -5 $(TOP)/6_final.log; exit 1)
+	cat $(TOP)/6_final.summary.rpt
+
+$(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds flow/lib/merge_gds.py
+	$(call MERGE_GDS,$(TOP)/final.def,$@,$(TILE)/final.gds) > $(TOP)/gds.log 2>&1 || (tail -5 $(TOP)/gds.log; exit 1)
+
+# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
+HANDOFF := $(FLOW_DIR)/handoff
+
+handoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds
+	@$(call stage,$(TOP)/views.log,flow/djt_top/views.tcl)
+	for level in djt_tile djt_top; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(FLOW_DIR)/$$level/final.gds $(FLOW_DIR)/$$level/final.v $(FLOW_DIR)/$$level/final.spef \
+	     $(FLOW_DIR)/$$level/final.sdc $(HANDOFF)/$$level/ || exit 1; \
+	  cp $(FLOW_DIR)/$$level/views/*.lef $(FLOW_DIR)/$$level/views/*.lib $(HANDOFF)/$$level/ || exit 1; \
+	done
+	ls -l $(HANDOFF)/*
 
 # Floorplan and scan targets, on the placed DEF
 check-floorplan: check-floorplan-tile check-floorplan-top
@@ -88,9 +159,21 @@ test-check-floorplan:
 	if CHECK_LEVEL=djt_tile CHECK_DEF=tests/cases/check_floorplan_bad_tile.def \
 	   $(PNR) $(FLOW_DIR)/tests/check_floorplan_bad_tile.log scripts/check_floorplan.tcl; then \
 	  echo "check_floorplan passed a bad tile"; exit 1; \
-	else \
-	  echo "check_floorplan refused the bad tile, as it must"; \
 	fi
+	grep -q 'check_floorplan djt_tile: FAIL (6)' $(FLOW_DIR)/tests/check_floorplan_bad_tile.log \
+	  || (echo "check_floorplan did not refuse the bad tile on its six counts"; exit 1)
+	echo "check_floorplan refused the bad tile on its six counts, as it must"
+
+# The flow as CI runs it: both levels through detailed routing, with the wall time of each stage
+ci-flow:
+	rm -f $(FLOW_DIR)/wall_times.log
+	$(MAKE) droute-tile views-tile check-floorplan-tile
+	$(MAKE) droute-top check-floorplan-top
+	cat $(FLOW_DIR)/wall_times.log
+
+# What CI runs on every landing
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(FLOW_DIR)

@@ -15,6 +15,69 @@ sdc = ["constraints/djt_tile_func.sdc"]
 name = "scan_shift"
 sdc = ["constraints/djt_tile_scan_shift.sdc"]
 
+# Port budgets of the tile, derived from the top's floorplan in the tile's
+# functional constraints: the top's registers sit one wire run from the edge
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "cone_*"
+modes = ["func"]
+input_ns = [0.0, 0.260]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "trk_*"
+modes = ["func"]
+input_ns = [0.0, 0.260]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.260]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.260]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.260]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+output_ns = [0.0, 0.230]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.230]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -28,6 +28,39 @@ lef = "build/flow/djt_tile/views/djt_tile.lef"
 gds = "build/flow/djt_tile/final.gds"
 lib = { slow = "build/flow/djt_tile/views/djt_tile_SS.lib", typical = "build/flow/djt_tile/views/djt_tile_TT.lib", fast = "build/flow/djt_tile/views/djt_tile_FF.lib" }
 
+# Clock and reset ports, and the scan ends
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "axi_aclk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "axi_aresetn"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
