@@ -171,6 +171,12 @@ ci-flow:
 	$(MAKE) droute-top check-floorplan-top
 	cat $(FLOW_DIR)/wall_times.log
 
+# Layout picture of the placed top for the README, drawn by OpenROAD from the DEF
+image-top: $(TOP)/2_place.def
+	IMAGE_LEVEL=djt_top IMAGE_DEF=$(TOP)/2_place.def IMAGE_TILE_LEF=$(TILE)/views/djt_tile.lef \
+	  IMAGE_PNG=doc/images/djt_top_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_image.tcl > $(TOP)/image.log 2>&1
+
 # What CI runs on every landing
 ci:
 	scripts/ci.sh
