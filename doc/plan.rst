@@ -41,8 +41,36 @@ Levels, clocks and modes
      - Both clocks at 10 ns, ``scan_en`` at 1.
 
 The sizing parameter is ``LANES`` in ``djt_pkg``, the cone lanes per tile.
-It is 2, which gives the required 68 cones per crossing and tile. A hardened
-tile is instantiated without parameters, so the value lives in the package.
+A hardened tile is instantiated without parameters, so the value lives in the
+package. It is 2. The first synthesis gave 45,174 cells for a tile with two
+lanes, of which each lane is about 12,200, so one lane would give about
+27,000. Two lanes come nearest the planned 38,000, and only two lanes carry
+the 68 cones of a crossing in 34 cycles.
+
+.. list-table:: First synthesis
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flops
+     - Cell area (um2)
+     - Plan
+   * - ``djt_tile``
+     - 45,174
+     - 13,280
+     - 7,236
+     - 38,000 cells, 10,000 flops
+   * - ``djt_top``, own logic
+     - 56,330
+     - 17,445
+     - 8,791
+     - 30,000 cells
+
+The tile is 19% over its estimate, mostly in the join FIFOs, whose entries
+each carry a full crossing ID (3,870 flops). The top is 88% over, in the
+merger's result queues and comparator tree, the 1,024-bit staging register
+and the 1,024-bit read buffer. Both stay within the specification's limits
+of 76,000 and 60,000 cells.
 
 Data flow
 ---------
@@ -220,9 +248,14 @@ to about ten gates, and the sorter bank enables.
 Floorplan
 ---------
 
-The first estimate of a tile was about 10,000 flops and 28,000 other
-cells. The first synthesis gives the measured figures, and the outline
-follows from them at 68% utilization with the height about twice the width.
+The tile is sized from its synthesized cell area (7,236 um2) plus what the
+scan flops add when they replace plain flops (0.073 um2 a flop, 968 um2),
+8,204 um2 in all, at 68% utilization: a core of 12,065 um2. The outline's
+proportions are then chosen so that the die comes out at 1.4:1. Across, the
+die holds the 10 um west strip, four tile columns with three 12 um channels,
+and the 154.75 um east zone; up, two 30 um strips, two tile rows and the
+12 um centre channel. This gives a tile of 82.134 x 153.090 um and a die of
+529.286 x 378.180 um (plan: 69 x 132 um and 476 x 340 um).
 The tile's cone, track and result pins face its strip (north for the north
 row), and its clock, reset, configuration and scan pins face the centre
 channel.
