@@ -1,0 +1,2118 @@
+// Self-checking testbench of djt_top against the reference model
+module djt_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import djt_pkg::*;
+  import djt_model_pkg::*;
+  import djt_tb_pkg::*;
+
+  localparam int LATENCY_LIMIT = 28;
+  localparam int STREAM_START = 64;
+  localparam int MISMATCH_LIMIT = 20;
+  localparam int DEFER_LIMIT = 3000;
+
+  // Run options
+  string test_name;
+  int seed;
+  int crossings_option;
+  real period_ns;
+  int high_ps;
+  int low_ps;
+
+  // Clocks
+  logic clk;
+  logic axi_aclk;
+  int cyc = 0;
+  bit clock_ready = 0;
+
+  // Ports
+  logic rst_n;
+  logic axi_aresetn;
+  logic scan_en;
+  logic [TOP_CHAINS-1:0] scan_in;
+  logic [TOP_CHAINS-1:0] scan_out;
+  cone_beat_t drive_north;
+  cone_beat_t drive_south;
+  track_beat_t drive_track;
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [11:0] s_axi_awaddr;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [11:0] s_axi_araddr;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic trig_valid;
+  logic trig_last;
+  logic [63:0] trig_data;
+  logic l1a_valid;
+  logic l1a_ready;
+  logic [XID_W-1:0] l1a_xid;
+  logic ro_valid;
+  logic ro_ready;
+  logic ro_last;
+  logic [63:0] ro_data;
+
+  djt_top dut (
+    .clk(clk),
+    .axi_aclk(axi_aclk),
+    .rst_n(rst_n),
+    .axi_aresetn(axi_aresetn),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .cone_n_valid(drive_north.valid),
+    .cone_n_index(drive_north.index),
+    .cone_n_cells(drive_north.cells),
+    .cone_n_xid(drive_north.xid),
+    .cone_n_last(drive_north.last),
+    .cone_s_valid(drive_south.valid),
+    .cone_s_index(drive_south.index),
+    .cone_s_cells(drive_south.cells),
+    .cone_s_xid(drive_south.xid),
+    .cone_s_last(drive_south.last),
+    .trk_valid(drive_track.valid),
+    .trk_index(drive_track.index),
+    .trk_count(drive_track.count),
+    .trk_xid(drive_track.xid),
+    .trk_last(drive_track.last),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .trig_valid(trig_valid),
+    .trig_last(trig_last),
+    .trig_data(trig_data),
+    .l1a_valid(l1a_valid),
+    .l1a_ready(l1a_ready),
+    .l1a_xid(l1a_xid),
+    .ro_valid(ro_valid),
+    .ro_ready(ro_ready),
+    .ro_last(ro_last),
+    .ro_data(ro_data)
+  );
+
+  // Bench state
+  djt_model model;
+  djt_stimulus stim;
+  djt_content content;
+  djt_random rng;
+  djt_random ready_rng;
+
+  int mismatches;
+  int watchdog_limit;
+  bit finishing;
+
+  // Core reset as the monitor saw it
+  bit in_core_reset;
+  int core_reset_cycle;
+  int core_release_cycle;
+
+  // Trigger stream
+  int trig_beat;
+  djt_record trig_current;
+  djt_record record_queue[$];
+  int next_record_seq;
+  int last_record_seq;
+  int record_done_seq[$];
+  int record_done_cycle[$];
+  int records_checked;
+  int records_good;
+  longint cones_good;
+  int worst_latency;
+  int latency_checked;
+
+  // Level-1 requests and readout
+  int l1a_todo[$];
+  bit l1a_taken;
+  djt_request request_queue[$];
+  djt_response response_current;
+  int ro_beat;
+  bit ro_holding;
+  logic [63:0] ro_held_data;
+  logic ro_held_last;
+  djt_response response_queue[$];
+  int ro_ready_percent;
+  bit ro_hold_low;
+  int requests_taken;
+  int responses_checked;
+  int status_seen[4];
+  int status_at_age[int];
+
+  // Commits
+  int commit_w_cycle;
+  int last_commit_b_cycle;
+  bit axi_write_taken_flag;
+
+  // Stream plan
+  int plan_base;
+  int plan_seq;
+  int offset[3];
+  int pending_gap;
+
+  // Coverage of directed cases
+  bit seen_energy_one;
+  bit seen_median_low;
+  bit seen_median_high;
+  bit seen_fraction_full;
+  bit seen_fire_edge;
+
+  //--------------------------------------------------------------------------
+  // Reporting
+
+  function void phase(string text);
+    $display("cycle %0d: %s", cyc, text);
+  endfunction
+
+  function void mismatch(string text);
+    mismatches++;
+    if (mismatches <= MISMATCH_LIMIT) begin
+      $display("MISMATCH cycle %0d: %s", cyc, text);
+    end
+  endfunction
+
+  function void report_faults();
+    while (model.faults.size() > 0) begin
+      mismatch({"stimulus: ", model.faults.pop_front()});
+    end
+    while (stim.errors.size() > 0) begin
+      mismatch({"plan: ", stim.errors.pop_front()});
+    end
+  endfunction
+
+  task automatic finish_run();
+    report_faults();
+    $display("FIGURE worst_latency_cycles %0d", worst_latency);
+    $display("FIGURE records_checked %0d", records_checked);
+    $display("FIGURE readouts_checked %0d", responses_checked);
+    if (mismatches == 0 && latency_checked == 0 && test_name != "errors") begin
+      mismatch("no crossing had its latency checked");
+    end
+    if (mismatches > 0) begin
+      $display("BENCH FAIL: %0d mismatches in test %s", mismatches, test_name);
+      $error("test %s failed", test_name);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Clocks: clk from +period_ns, axi_aclk at half its rate, rising edges together
+
+  initial begin
+    clk = 0;
+    axi_aclk = 0;
+    cyc = 0;
+    wait (clock_ready);
+    forever begin
+      #(low_ps * 1ps);
+      cyc = cyc + 1;
+      clk = 1;
+      axi_aclk = ~axi_aclk;
+      #(high_ps * 1ps);
+      clk = 0;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Inputs change on the falling edge of clk, half a cycle before the engine samples them
+
+  initial begin
+    drive_north = '0;
+    drive_south = '0;
+    drive_track = '0;
+    l1a_valid = 0;
+    l1a_xid = '0;
+    ro_ready = 0;
+    forever begin
+      @(negedge clk);
+      drive_streams(cyc + 1);
+      drive_level1();
+    end
+  end
+
+  function void drive_streams(int cycle);
+    cone_beat_t north;
+    cone_beat_t south;
+    track_beat_t track;
+    north = '0;
+    south = '0;
+    track = '0;
+    north.xid = drive_north.xid;
+    south.xid = drive_south.xid;
+    track.xid = drive_track.xid;
+    if (stim != null) begin
+      if (stim.north.exists(cycle)) begin
+        north = stim.north[cycle];
+        stim.north.delete(cycle);
+      end
+      if (stim.south.exists(cycle)) begin
+        south = stim.south[cycle];
+        stim.south.delete(cycle);
+      end
+      if (stim.track.exists(cycle)) begin
+        track = stim.track[cycle];
+        stim.track.delete(cycle);
+      end
+    end
+    drive_north = north;
+    drive_south = south;
+    drive_track = track;
+  endfunction
+
+  function void drive_level1();
+    if (l1a_valid && l1a_taken) begin
+      l1a_valid = 0;
+      void'(l1a_todo.pop_front());
+    end
+    l1a_taken = 0;
+    if (!l1a_valid && l1a_todo.size() > 0) begin
+      l1a_valid = 1;
+      l1a_xid = l1a_todo[0][XID_W-1:0];
+    end
+    ro_ready = !ro_hold_low && (ro_ready_percent >= 100 || ready_rng.chance(ro_ready_percent));
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Monitor: every rising edge of clk
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      on_edge();
+    end
+  end
+
+  function void on_edge();
+    bit axi_edge;
+    axi_edge = (axi_aclk == 1);
+
+    if (rst_n !== 1'b1) begin
+      if (!in_core_reset) begin
+        in_core_reset = 1;
+        core_reset_cycle = cyc;
+        on_core_reset();
+      end
+    end else if (in_core_reset) begin
+      in_core_reset = 0;
+      core_release_cycle = cyc;
+      model.release_reset(cyc);
+    end
+
+    check_reset_outputs(axi_edge);
+    check_unknowns(axi_edge);
+    watch_level1();
+    if (!in_core_reset) begin
+      model.step(cyc, drive_north, drive_south, drive_track);
+    end
+    watch_trigger();
+    watch_readout();
+    judge_pending();
+    report_faults();
+
+    if (cyc > watchdog_limit && !finishing) begin
+      finishing = 1;
+      mismatch($sformatf("watchdog: test %s still running at cycle %0d", test_name, cyc));
+    end
+  endfunction
+
+  function void on_core_reset();
+    if (model.commit_open) begin
+      mismatch("core reset while a commit was being resolved");
+    end
+    judge_pending();
+    if (record_queue.size() > 0 || response_queue.size() > 0) begin
+      mismatch("core reset with records or responses not yet judged");
+      record_queue.delete();
+      response_queue.delete();
+    end
+    model.core_reset();
+    trig_beat = 0;
+    ro_beat = 0;
+    ro_holding = 0;
+    response_current = null;
+    request_queue.delete();
+    next_record_seq = -1;
+  endfunction
+
+  // Every ready and valid output is low from the first cycle of its domain's reset
+  function void check_reset_outputs(bit axi_edge);
+    if (in_core_reset && cyc > core_reset_cycle + 1 && cyc > 2) begin
+      if (trig_valid !== 1'b0 || ro_valid !== 1'b0 || l1a_ready !== 1'b0) begin
+        mismatch($sformatf("core reset: trig_valid %b ro_valid %b l1a_ready %b, all must be 0",
+                           trig_valid, ro_valid, l1a_ready));
+      end
+      if (axi_edge && (s_axi_awready !== 1'b0 || s_axi_arready !== 1'b0)) begin
+        mismatch($sformatf("core reset: s_axi_awready %b s_axi_arready %b, both must be 0",
+                           s_axi_awready, s_axi_arready));
+      end
+    end
+    if (axi_edge && axi_aresetn !== 1'b1 && cyc > 4) begin
+      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_bvalid !== 1'b0 ||
+          s_axi_arready !== 1'b0 || s_axi_rvalid !== 1'b0) begin
+        mismatch($sformatf("AXI reset: awready %b wready %b bvalid %b arready %b rvalid %b, all must be 0",
+                           s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
+      end
+    end
+  endfunction
+
+  function void check_unknowns(bit axi_edge);
+    if (in_core_reset || cyc < core_release_cycle + 64 || core_release_cycle == 0) begin
+      return;
+    end
+    if ($isunknown({trig_valid, ro_valid, l1a_ready})) begin
+      mismatch($sformatf("unknown value: trig_valid %b ro_valid %b l1a_ready %b", trig_valid, ro_valid, l1a_ready));
+    end
+    if (trig_valid === 1'b1 && $isunknown({trig_last, trig_data})) begin
+      mismatch("unknown bits in a trigger beat");
+    end
+    if (ro_valid === 1'b1 && $isunknown({ro_last, ro_data})) begin
+      mismatch("unknown bits in a readout beat");
+    end
+    if (axi_edge && axi_aresetn === 1'b1 &&
+        $isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid})) begin
+      mismatch("unknown value on an AXI handshake output");
+    end
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Level-1 requests
+
+  function int newest_record_before(int cycle);
+    int result;
+    result = -1;
+    for (int i = record_done_cycle.size() - 1; i >= 0; i--) begin
+      if (record_done_cycle[i] < cycle) begin
+        result = record_done_seq[i];
+        break;
+      end
+    end
+    return result;
+  endfunction
+
+  function void watch_level1();
+    if (l1a_valid === 1'b1 && l1a_ready === 1'b1) begin
+      djt_request request;
+      if (in_core_reset) begin
+        mismatch("a Level-1 request was taken during the core reset");
+      end
+      request = new();
+      request.xid = l1a_xid;
+      request.taken_cycle = cyc;
+      request.lower_seq = newest_record_before(cyc);
+      request_queue.push_back(request);
+      requests_taken++;
+      l1a_taken = 1;
+    end
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Trigger stream
+
+  function void watch_trigger();
+    if (in_core_reset) begin
+      return;
+    end
+    if (trig_valid === 1'b1) begin
+      if (trig_beat == 0) begin
+        trig_current = new();
+        trig_current.header_cycle = cyc;
+        trig_current.seq = record_seq(trig_data[11:0]);
+      end
+      trig_current.beat[trig_beat] = trig_data;
+      if (trig_last !== (trig_beat == 4)) begin
+        mismatch($sformatf("trigger beat %0d of crossing %0d has trig_last %b", trig_beat,
+                           trig_current.beat[0][11:0], trig_last));
+      end
+      trig_beat++;
+      if (trig_beat == 5) begin
+        trig_current.end_cycle = cyc;
+        record_queue.push_back(trig_current);
+        last_record_seq = trig_current.seq;
+        record_done_seq.push_back(trig_current.seq);
+        record_done_cycle.push_back(cyc);
+        if (record_done_seq.size() > 64) begin
+          void'(record_done_seq.pop_front());
+          void'(record_done_cycle.pop_front());
+        end
+        trig_beat = 0;
+      end
+    end else if (trig_beat != 0) begin
+      mismatch($sformatf("record of crossing %0d broken off after %0d beats", trig_current.beat[0][11:0], trig_beat));
+      trig_beat = 0;
+    end
+  endfunction
+
+  // Sequence number of a record from its header; the first after a reset fixes F
+  function int record_seq(logic [XID_W-1:0] xid);
+    int seq;
+    if (model.waiting_start) begin
+      string message;
+      if (!model.resolve_start(xid, message)) begin
+        mismatch({"start after reset: ", message});
+      end
+      next_record_seq = model.first_seq;
+    end
+    seq = next_record_seq;
+    next_record_seq++;
+    return seq;
+  endfunction
+
+  function void judge_pending();
+    while (record_queue.size() > 0 && (model.settled(record_queue[0].seq) || finishing)) begin
+      judge_record(record_queue.pop_front());
+    end
+    if (record_queue.size() > 0 && cyc - record_queue[0].end_cycle > DEFER_LIMIT) begin
+      mismatch($sformatf("record of crossing %0d waited too long for a commit to resolve", xid_of(record_queue[0].seq)));
+      void'(record_queue.pop_front());
+    end
+    while (response_queue.size() > 0 && (!model.commit_open || finishing)) begin
+      judge_response(response_queue.pop_front());
+    end
+  endfunction
+
+  function string candidate_text(logic [31:0] word);
+    return $sformatf("{E %0d, time %0d, index %0d, mask %b}", word[31:19], signed_time(word[18:11]),
+                     word[10:4], word[3:0]);
+  endfunction
+
+  function void judge_record(djt_record r);
+    djt_crossing x;
+    bit good;
+    logic [63:0] got;
+    logic [63:0] want;
+    string where;
+
+    records_checked++;
+    where = $sformatf("record of crossing %0d", xid_of(r.seq));
+    x = model.done_crossing(r.seq);
+    if (x == null) begin
+      mismatch($sformatf("%s (header %h): the crossing has not closed in the model", where, r.beat[0]));
+      return;
+    end
+    good = 1;
+    got = r.beat[0];
+    want = x.record[0];
+    if (got[11:0] !== want[11:0]) begin
+      mismatch($sformatf("%s: crossing ID got %0d expected %0d", where, got[11:0], want[11:0]));
+      good = 0;
+    end
+    if (got[21:12] !== want[21:12]) begin
+      mismatch($sformatf("%s: delayed-jet count got %0d expected %0d", where, got[21:12], want[21:12]));
+      good = 0;
+    end
+    if (got[25:22] !== want[25:22]) begin
+      mismatch($sformatf("%s: fire bits got %b expected %b (set counts %0d %0d %0d %0d)", where, got[25:22],
+                         want[25:22], x.set_count[0], x.set_count[1], x.set_count[2], x.set_count[3]));
+      good = 0;
+    end
+    if (got[29:26] !== want[29:26]) begin
+      mismatch($sformatf("%s: candidate count got %0d expected %0d", where, got[29:26], want[29:26]));
+      good = 0;
+    end
+    if (got[53:30] !== want[53:30] || got[63:54] !== want[63:54]) begin
+      for (int s = 0; s < TOP_SLOTS; s++) begin
+        if (got[30 + 3*s +: 3] !== want[30 + 3*s +: 3]) begin
+          mismatch($sformatf("%s: tile of slot %0d got %0d expected %0d", where, s, got[30 + 3*s +: 3],
+                             want[30 + 3*s +: 3]));
+        end
+      end
+      if (got[63:54] !== 0) begin
+        mismatch($sformatf("%s: header bits 63:54 got %h expected 0", where, got[63:54]));
+      end
+      good = 0;
+    end
+    for (int b = 1; b <= 4; b++) begin
+      for (int half = 0; half < 2; half++) begin
+        logic [31:0] got_word;
+        logic [31:0] want_word;
+        got_word = r.beat[b][32*half +: 32];
+        want_word = x.record[b][32*half +: 32];
+        if (got_word !== want_word) begin
+          mismatch($sformatf("%s: slot %0d got %s expected %s", where, 2*b - 2 + half, candidate_text(got_word),
+                             candidate_text(want_word)));
+          good = 0;
+        end
+        if (want_word[31:19] == 1) begin
+          seen_energy_one = 1;
+        end
+        if (want_word != 0 && want_word[18:11] == 8'h80) begin
+          seen_median_low = 1;
+        end
+        if (want_word != 0 && want_word[18:11] == 8'h7F) begin
+          seen_median_high = 1;
+        end
+      end
+    end
+    note_coverage(x);
+
+    if (!x.latency_exempt) begin
+      int latency;
+      latency = r.header_cycle - x.reference_cycle;
+      latency_checked++;
+      if (latency > worst_latency) begin
+        worst_latency = latency;
+      end
+      if (latency > LATENCY_LIMIT) begin
+        mismatch($sformatf("%s: header %0d cycles after the crossing's last word or marker, the limit is %0d",
+                           where, latency, LATENCY_LIMIT));
+        good = 0;
+      end
+    end
+    if (good) begin
+      records_good++;
+      cones_good += x.valid_cones;
+    end
+  endfunction
+
+  function void note_coverage(djt_crossing x);
+    djt_settings settings;
+    settings = model.settings_for(x.seq);
+    for (int k = 0; k < SETS; k++) begin
+      if (x.set_count[k] > 0 && x.set_count[k] == int'(settings.mult[k][9:0])) begin
+        seen_fire_edge = 1;
+      end
+    end
+    if (seen_fraction_full) begin
+      return;
+    end
+    foreach (x.cones[i]) begin
+      features_t f;
+      if (!x.cones[i].paired) begin
+        continue;
+      end
+      f = cone_features(x.cones[i].cells, settings);
+      if (f.sum != 0 && f.fraction == 16 && match_mask(f, x.cones[i].track, settings) != 0) begin
+        seen_fraction_full = 1;
+      end
+    end
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Readout port
+
+  function void watch_readout();
+    if (in_core_reset) begin
+      return;
+    end
+    if (ro_holding) begin
+      if (ro_valid !== 1'b1 || ro_data !== ro_held_data || ro_last !== ro_held_last) begin
+        mismatch($sformatf("readout beat %0d changed while ro_ready was low", ro_beat));
+      end
+    end
+    ro_holding = 0;
+    if (ro_valid !== 1'b1) begin
+      return;
+    end
+    if (response_current == null) begin
+      response_current = new();
+      response_current.first_cycle = cyc;
+      response_current.done_at_first = model.newest_done;
+      if (request_queue.size() == 0) begin
+        mismatch("readout response without a request");
+        response_current.request = null;
+      end else begin
+        response_current.request = request_queue.pop_front();
+      end
+    end
+    if (ro_ready !== 1'b1) begin
+      ro_holding = 1;
+      ro_held_data = ro_data;
+      ro_held_last = ro_last;
+      return;
+    end
+    response_current.beat[ro_beat] = ro_data;
+    if (ro_last !== (ro_beat == 16)) begin
+      mismatch($sformatf("readout beat %0d has ro_last %b", ro_beat, ro_last));
+    end
+    ro_beat++;
+    if (ro_beat == 17) begin
+      if (response_current.request != null) begin
+        response_queue.push_back(response_current);
+      end
+      response_current = null;
+      ro_beat = 0;
+    end
+  endfunction
+
+  function void judge_response(djt_response r);
+    logic [63:0] header;
+    logic [XID_W-1:0] newest_xid;
+    int newest_seq;
+    int status;
+    int want_status;
+    logic [63:0] want[16];
+    string where;
+
+    responses_checked++;
+    header = r.beat[0];
+    where = $sformatf("readout of crossing %0d taken at cycle %0d", r.request.xid, r.request.taken_cycle);
+    if (header[11:0] !== r.request.xid) begin
+      mismatch($sformatf("%s: header crossing got %0d", where, header[11:0]));
+      return;
+    end
+    if (header[15:14] !== 0 || header[63:28] !== 0) begin
+      mismatch($sformatf("%s: reserved header bits not 0 (%h)", where, header));
+    end
+    newest_xid = header[27:16];
+    status = int'(header[13:12]);
+    if (model.waiting_start || r.done_at_first < model.first_seq) begin
+      mismatch($sformatf("%s: answered before any crossing closed after the reset (N %0d)", where, newest_xid));
+      return;
+    end
+    newest_seq = seq_near(newest_xid, r.done_at_first);
+    if (newest_seq > r.done_at_first) begin
+      mismatch($sformatf("%s: N is %0d, which had not closed in every tile when the header came (newest %0d)",
+                         where, newest_xid, xid_of(r.done_at_first)));
+      return;
+    end
+    if (newest_seq < r.request.lower_seq || newest_seq < model.first_seq) begin
+      mismatch($sformatf("%s: N is %0d, older than crossing %0d whose record had left before the request",
+                         where, newest_xid, xid_of(r.request.lower_seq)));
+      return;
+    end
+    model.readout(r.request.xid, newest_seq, want_status, want);
+    status_seen[want_status]++;
+    status_at_age[(xid_of(newest_seq) - int'(r.request.xid) + XID_WRAP) % XID_WRAP] = want_status;
+    if (status != want_status) begin
+      mismatch($sformatf("%s: status got %0d expected %0d with N %0d", where, status, want_status, newest_xid));
+      return;
+    end
+    for (int b = 0; b < 16; b++) begin
+      for (int half = 0; half < 2; half++) begin
+        logic [31:0] word;
+        word = want[b][32*half +: 32];
+        seen_energy_one |= (word[31:19] == 1);
+        seen_median_low |= (word != 0 && word[18:11] == 8'h80);
+        seen_median_high |= (word != 0 && word[18:11] == 8'h7F);
+        if (r.beat[b + 1][32*half +: 32] !== want[b][32*half +: 32]) begin
+          mismatch($sformatf("%s: tile %0d slot %0d got %s expected %s", where, b / 2, 2 * (b % 2) + half,
+                             candidate_text(r.beat[b + 1][32*half +: 32]), candidate_text(want[b][32*half +: 32])));
+        end
+      end
+    end
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // AXI4-Lite master. Inputs change three quarters into an axi_aclk cycle, after the
+  // clk edge in its middle, and outputs are sampled on the rising edge of axi_aclk.
+
+  bit axi_write_busy;
+  bit axi_read_busy;
+
+  task automatic axi_drive_point();
+    @(negedge axi_aclk);
+    @(negedge clk);
+  endtask
+
+  task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                           output bit completed, input int w_delay = 0, input bit hold_b = 0,
+                           input bit now = 0);
+    bit aw_done;
+    bit w_done;
+    bit taken;
+    int waited;
+    logic [1:0] want;
+    while (axi_write_busy) begin
+      @(posedge axi_aclk);
+    end
+    axi_write_busy = 1;
+    if (!now) begin
+      axi_drive_point();
+    end
+    s_axi_awvalid = 1;
+    s_axi_awaddr = addr;
+    s_axi_wvalid = (w_delay == 0);
+    s_axi_wdata = data;
+    s_axi_wstrb = strb;
+    s_axi_bready = !hold_b;
+    aw_done = 0;
+    w_done = 0;
+    taken = 0;
+    completed = 0;
+    waited = 0;
+    forever begin
+      @(posedge axi_aclk);
+      if (axi_aresetn !== 1'b1) begin
+        break;
+      end
+      if (s_axi_awvalid && s_axi_awready === 1'b1) begin
+        aw_done = 1;
+      end
+      if (s_axi_wvalid && s_axi_wready === 1'b1) begin
+        w_done = 1;
+      end
+      if (s_axi_bvalid === 1'b1 && !taken) begin
+        mismatch($sformatf("AXI write to %h: response before the address and data were taken", addr));
+      end
+      if (taken && s_axi_bvalid === 1'b1 && s_axi_bready) begin
+        if (s_axi_bresp !== want) begin
+          mismatch($sformatf("AXI write to %h: response got %b expected %b", addr, s_axi_bresp, want));
+        end
+        last_commit_b_cycle = ({addr[11:2], 2'b00} == ADDR_COMMIT) ? cyc : last_commit_b_cycle;
+        completed = 1;
+      end
+      if (aw_done && w_done && !taken) begin
+        taken = 1;
+        axi_write_taken_flag = 1;
+        want = model.register_write(addr, data, strb);
+        if ({addr[11:2], 2'b00} == ADDR_COMMIT) begin
+          commit_w_cycle = cyc;
+          model.commit_taken(cyc);
+        end
+      end
+      waited++;
+      if (waited > 400) begin
+        mismatch($sformatf("AXI write to %h did not complete", addr));
+        break;
+      end
+      axi_drive_point();
+      if (aw_done) begin
+        s_axi_awvalid = 0;
+      end
+      if (w_done) begin
+        s_axi_wvalid = 0;
+      end
+      if (waited >= w_delay && !w_done) begin
+        s_axi_wvalid = 1;
+      end
+      if (completed) begin
+        s_axi_bready = 0;
+        break;
+      end
+    end
+    if (!completed) begin
+      axi_drive_point();
+      s_axi_awvalid = 0;
+      s_axi_wvalid = 0;
+      s_axi_bready = 0;
+    end
+    axi_write_busy = 0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp,
+                          output bit completed, output int ar_cycle, output int r_cycle, input bit hold_r = 0,
+                          input bit now = 0);
+    bit ar_done;
+    int waited;
+    while (axi_read_busy) begin
+      @(posedge axi_aclk);
+    end
+    axi_read_busy = 1;
+    if (!now) begin
+      axi_drive_point();
+    end
+    s_axi_arvalid = 1;
+    s_axi_araddr = addr;
+    s_axi_rready = !hold_r;
+    ar_done = 0;
+    completed = 0;
+    waited = 0;
+    data = '0;
+    resp = '0;
+    ar_cycle = 0;
+    r_cycle = 0;
+    forever begin
+      @(posedge axi_aclk);
+      if (axi_aresetn !== 1'b1) begin
+        break;
+      end
+      if (s_axi_rvalid === 1'b1 && !ar_done) begin
+        mismatch($sformatf("AXI read of %h: data before the address was taken", addr));
+      end
+      if (ar_done && s_axi_rvalid === 1'b1 && s_axi_rready) begin
+        data = s_axi_rdata;
+        resp = s_axi_rresp;
+        r_cycle = cyc;
+        completed = 1;
+      end
+      if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+        ar_done = 1;
+        ar_cycle = cyc;
+      end
+      waited++;
+      if (waited > 400) begin
+        mismatch($sformatf("AXI read of %h did not complete", addr));
+        break;
+      end
+      axi_drive_point();
+      if (ar_done) begin
+        s_axi_arvalid = 0;
+      end
+      if (completed) begin
+        s_axi_rready = 0;
+        break;
+      end
+    end
+    if (!completed) begin
+      axi_drive_point();
+      s_axi_arvalid = 0;
+      s_axi_rready = 0;
+    end
+    axi_read_busy = 0;
+  endtask
+
+  task automatic write_reg(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hF);
+    bit completed;
+    axi_write(addr, data, strb, completed);
+    if (!completed && axi_aresetn === 1'b1) begin
+      mismatch($sformatf("AXI write to %h was not answered", addr));
+    end
+  endtask
+
+  // Read a register and check it against the model
+  task automatic read_reg(input logic [11:0] addr, output logic [31:0] value, input bit now = 0);
+    logic [1:0] resp;
+    logic [31:0] want;
+    logic [1:0] want_resp;
+    bit completed;
+    int ar_cycle;
+    int r_cycle;
+    axi_read(addr, value, resp, completed, ar_cycle, r_cycle, 0, now);
+    if (!completed) begin
+      if (axi_aresetn === 1'b1) begin
+        mismatch($sformatf("AXI read of %h was not answered", addr));
+      end
+      return;
+    end
+    if ({addr[11:2], 2'b00} == ADDR_STATUS) begin
+      check_status(value, resp, r_cycle);
+    end else if ({addr[11:2], 2'b00} == ADDR_NEWEST) begin
+      check_newest(value, resp, ar_cycle, r_cycle);
+    end else if (model.register_value(addr, want, want_resp)) begin
+      if (resp !== want_resp || value !== want) begin
+        mismatch($sformatf("AXI read of %h: got %h response %b, expected %h response %b", addr, value, resp,
+                           want, want_resp));
+      end
+    end
+  endtask
+
+  function void check_status(logic [31:0] value, logic [1:0] resp, int r_cycle);
+    if (resp !== RESP_OKAY || value[31:28] !== 0 || value[15:14] !== 0) begin
+      mismatch($sformatf("STATUS read %h response %b", value, resp));
+    end
+    if (model.waiting_start) begin
+      if (value[12] === 1'b1) begin
+        string message;
+        if (!model.resolve_start(value[11:0], message)) begin
+          mismatch({"STATUS after reset: ", message});
+        end
+        next_record_seq = model.first_seq;
+      end
+      return;
+    end
+    if (value[12] !== 1'b1 || value[11:0] !== xid_of(model.first_seq)) begin
+      mismatch($sformatf("STATUS shows first crossing %0d started %b, expected %0d started 1", value[11:0],
+                         value[12], xid_of(model.first_seq)));
+    end
+    if (!model.commit_open) begin
+      int from;
+      from = model.applied_from[model.applied_from.size() - 1];
+      if (value[27:16] !== ((from < 0) ? 0 : xid_of(from))) begin
+        mismatch($sformatf("STATUS shows the last commit applying from %0d, expected %0d", value[27:16],
+                           (from < 0) ? 0 : xid_of(from)));
+      end
+      if (cyc - last_commit_b_cycle > 200 && value[13] !== 1'b0) begin
+        mismatch("STATUS shows a commit pending long after the last commit");
+      end
+    end
+  endfunction
+
+  function void check_newest(logic [31:0] value, logic [1:0] resp, int ar_cycle, int r_cycle);
+    int seq;
+    int lower;
+    int upper;
+    if (resp !== RESP_OKAY || value[31:12] !== 0) begin
+      mismatch($sformatf("NEWEST read %h response %b", value, resp));
+    end
+    upper = model.done_by(r_cycle);
+    lower = newest_record_before(ar_cycle);
+    if (upper < 0) begin
+      return;
+    end
+    seq = seq_near(value[11:0], upper);
+    if (seq > upper || seq < lower) begin
+      mismatch($sformatf("NEWEST shows %0d, closed crossings at the read run from %0d to %0d", value[11:0],
+                         xid_of(lower), xid_of(upper)));
+    end
+  endfunction
+
+  // Commit the written settings and learn from STATUS the crossing they apply from
+  task automatic commit();
+    bit completed;
+    int previous;
+    logic [31:0] value;
+    logic [1:0] resp;
+    int ar_cycle;
+    int r_cycle;
+    string message;
+    previous = model.applied_from[model.applied_from.size() - 1];
+    previous = (previous < 0) ? 0 : xid_of(previous);
+    axi_write(ADDR_COMMIT, 32'h1, 4'hF, completed);
+    if (!completed) begin
+      mismatch("COMMIT write was not answered");
+      return;
+    end
+    for (int poll = 0; poll < 40; poll++) begin
+      axi_read(ADDR_STATUS, value, resp, completed, ar_cycle, r_cycle);
+      if (completed && int'(value[27:16]) != previous) begin
+        break;
+      end
+    end
+    if (!model.commit_resolve(value[27:16], commit_w_cycle, r_cycle, message)) begin
+      mismatch(message);
+    end
+  endtask
+
+  task automatic write_settings(djt_settings s);
+    write_reg(ADDR_QUALIFIER, s.qualifier);
+    write_reg(ADDR_LATE_TIME, s.late_time);
+    for (int k = 0; k < SETS; k++) begin
+      write_reg(ADDR_SET0 + 12'(4 * k), s.set_word[k]);
+      write_reg(ADDR_MULT0 + 12'(4 * k), s.mult[k]);
+    end
+  endtask
+
+  task automatic configure(djt_settings s);
+    write_settings(s);
+    commit();
+  endtask
+
+  task automatic read_all_registers();
+    logic [31:0] value;
+    read_reg(ADDR_ID, value);
+    read_reg(ADDR_STATUS, value);
+    read_reg(ADDR_NEWEST, value);
+    read_reg(ADDR_QUALIFIER, value);
+    read_reg(ADDR_LATE_TIME, value);
+    for (int k = 0; k < SETS; k++) begin
+      read_reg(ADDR_SET0 + 12'(4 * k), value);
+      read_reg(ADDR_MULT0 + 12'(4 * k), value);
+    end
+    for (int i = 0; i < COUNTERS; i++) begin
+      read_reg(ADDR_COUNTER0 + 12'(4 * i), value);
+    end
+  endtask
+
+  task automatic read_counters();
+    logic [31:0] value;
+    for (int i = 0; i < COUNTERS; i++) begin
+      read_reg(ADDR_COUNTER0 + 12'(4 * i), value);
+    end
+  endtask
+
+  task automatic clear_counters();
+    for (int i = 0; i < COUNTERS; i++) begin
+      write_reg(ADDR_COUNTER0 + 12'(4 * i), 32'hFFFF_FFFF);
+    end
+  endtask
+
+  task automatic wait_started();
+    logic [31:0] value;
+    logic [1:0] resp;
+    bit completed;
+    int ar_cycle;
+    int r_cycle;
+    for (int poll = 0; poll < 200; poll++) begin
+      if (!model.waiting_start) begin
+        return;
+      end
+      axi_read(ADDR_STATUS, value, resp, completed, ar_cycle, r_cycle);
+      if (completed) begin
+        check_status(value, resp, r_cycle);
+      end
+      repeat (8) @(posedge clk);
+    end
+    mismatch("the engine did not report a first crossing");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Settings
+
+  function logic [31:0] qualifier_word(int threshold, int low, int high);
+    logic [31:0] w;
+    w = '0;
+    w[9:0] = threshold[9:0];
+    w[17:10] = low[7:0];
+    w[25:18] = high[7:0];
+    return w;
+  endfunction
+
+  function logic [31:0] set_word(bit enable, bit no_prompt, int displaced, int fraction, int time_min, int energy);
+    logic [31:0] w;
+    w = '0;
+    w[31] = enable;
+    w[30] = no_prompt;
+    w[29:26] = displaced[3:0];
+    w[25:21] = fraction[4:0];
+    w[20:13] = time_min[7:0];
+    w[12:0] = energy[12:0];
+    return w;
+  endfunction
+
+  function djt_settings busy_settings();
+    djt_settings s;
+    s = new();
+    s.qualifier = qualifier_word(8, -100, 100);
+    s.late_time = 32'(10) & 32'hFF;
+    s.set_word[0] = set_word(1, 0, 0, 0, -128, 20);
+    s.set_word[1] = set_word(1, 0, 0, 3, 0, 50);
+    s.set_word[2] = set_word(1, 1, 2, 0, -128, 30);
+    s.set_word[3] = set_word(1, 0, 0, 0, -128, 1500);
+    s.mult[0] = 300;
+    s.mult[1] = 100;
+    s.mult[2] = 60;
+    s.mult[3] = 20;
+    return s;
+  endfunction
+
+  function djt_settings other_settings();
+    djt_settings s;
+    s = new();
+    s.qualifier = qualifier_word(40, -20, 90);
+    s.late_time = 32'hF6;
+    s.set_word[0] = set_word(1, 0, 0, 0, -128, 300);
+    s.set_word[1] = set_word(1, 0, 0, 8, -10, 100);
+    s.set_word[2] = set_word(0, 1, 0, 0, -128, 0);
+    s.set_word[3] = set_word(1, 0, 10, 0, -128, 0);
+    s.mult[0] = 60;
+    s.mult[1] = 10;
+    s.mult[2] = 1;
+    s.mult[3] = 5;
+    return s;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Stream plans
+
+  function void plan_begin(int first_xid);
+    plan_base = STREAM_START;
+    plan_seq = 4 * XID_WRAP + first_xid;
+    offset = '{0, 0, 0};
+    pending_gap = 0;
+  endfunction
+
+  // Later offsets need a gap first, because a stream's crossings start at least 34 cycles apart
+  function void set_offsets(int north, int south, int track);
+    int need;
+    need = 0;
+    if (offset[NORTH] - north > need) begin
+      need = offset[NORTH] - north;
+    end
+    if (offset[SOUTH] - south > need) begin
+      need = offset[SOUTH] - south;
+    end
+    if (offset[TRACK] - track > need) begin
+      need = offset[TRACK] - track;
+    end
+    pending_gap += need;
+    offset = '{north, south, track};
+  endfunction
+
+  function djt_plan next_plan(int gap = 0);
+    djt_plan p;
+    plan_base += gap + pending_gap;
+    pending_gap = 0;
+    p = new(plan_seq);
+    for (int s = 0; s < 3; s++) begin
+      p.start[s] = plan_base + offset[s];
+    end
+    return p;
+  endfunction
+
+  function void commit_plan(djt_plan p);
+    stim.add(p);
+    plan_seq++;
+    plan_base += 34;
+  endfunction
+
+  function void plan_traffic(int count, int percent, int style);
+    for (int i = 0; i < count; i++) begin
+      djt_plan p;
+      p = next_plan();
+      if (percent > 0) begin
+        content.fill(p, percent, style);
+      end
+      commit_plan(p);
+    end
+  endfunction
+
+  // A full crossing and, right after its last word, a crossing of one cycle
+  function void plan_adjacent_ends(int style);
+    djt_plan full;
+    djt_plan short_one;
+    int last_word;
+    full = next_plan();
+    content.fill(full, 100, style);
+    commit_plan(full);
+    last_word = 0;
+    for (int s = 0; s < 3; s++) begin
+      if (full.start[s] + 33 > last_word) begin
+        last_word = full.start[s] + 33;
+      end
+    end
+    short_one = new(plan_seq);
+    for (int s = 0; s < 3; s++) begin
+      short_one.start[s] = last_word + 1;
+    end
+    for (int lane = 0; lane < TRACK_LANES; lane++) begin
+      short_one.add_pair(lane, lane % LANES, 0, content.random_cells(style), content.random_count(style));
+    end
+    stim.add(short_one);
+    plan_seq++;
+    plan_base = last_word + 1 + 34;
+  endfunction
+
+  // A crossing in which one stream has no word, so that its marker comes alone, as late as the
+  // rules allow: no later than the other streams' last word and within 16 cycles of their starts
+  function void plan_lone_marker(int stream, int percent);
+    djt_plan p;
+    djt_plan full;
+    int latest;
+    int marker_at;
+    full = next_plan();
+    content.fill(full, percent, STYLE_WORKLOAD);
+    p = new(full.seq);
+    p.start = full.start;
+    foreach (full.cone_rel[i]) begin
+      if (full.cone_edge[i] != stream && stream != TRACK) begin
+        p.add_pair(full.cone_edge[i] * EDGE_LANES + full.cone_lane[i], full.cone_index[i], full.cone_rel[i],
+                   full.cone_cells[i], full.track_count[i]);
+      end
+      if (stream == TRACK) begin
+        p.add_cone(full.cone_edge[i] * EDGE_LANES + full.cone_lane[i], full.cone_index[i], full.cone_rel[i],
+                   full.cone_cells[i]);
+      end
+    end
+    p.align_starts();
+    latest = 1 << 30;
+    for (int o = 0; o < 3; o++) begin
+      if (o != stream && p.start[o] + 16 < latest) begin
+        latest = p.start[o] + 16;
+      end
+    end
+    marker_at = 0;
+    foreach (p.cone_rel[i]) begin
+      if (p.start[p.cone_edge[i]] + p.cone_rel[i] > marker_at) begin
+        marker_at = p.start[p.cone_edge[i]] + p.cone_rel[i];
+      end
+    end
+    foreach (p.track_rel[i]) begin
+      if (p.start[TRACK] + p.track_rel[i] > marker_at) begin
+        marker_at = p.start[TRACK] + p.track_rel[i];
+      end
+    end
+    if (marker_at > latest) begin
+      marker_at = latest;
+    end
+    if (marker_at < p.start[stream]) begin
+      marker_at = p.start[stream];
+    end
+    p.lone_rel[stream] = marker_at - p.start[stream];
+    commit_plan(p);
+    pending_gap += p.lone_rel[stream];
+  endfunction
+
+  task automatic wait_cycle(int cycle);
+    while (cyc < cycle) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_record(int seq);
+    while (last_record_seq < seq || record_queue.size() > 0) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Wait for the record of the last planned crossing and for every response
+  task automatic wait_end();
+    wait_record(stim.last_seq);
+    while (l1a_todo.size() > 0 || request_queue.size() > 0 || response_current != null ||
+           response_queue.size() > 0) begin
+      @(posedge clk);
+    end
+    repeat (40) @(posedge clk);
+  endtask
+
+  task automatic request(int seq);
+    l1a_todo.push_back(xid_of(seq));
+  endtask
+
+  task automatic wait_requests_done();
+    while (l1a_todo.size() > 0 || request_queue.size() > 0 || response_current != null) begin
+      @(posedge clk);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Runs
+
+  function int crossings(int normal);
+    return (crossings_option > 0) ? crossings_option : normal;
+  endfunction
+
+  // Full or partial load, with readouts under back-pressure
+  task automatic test_load(int percent, bit quiet);
+    int count;
+    count = crossings(quiet ? 40 : 36);
+    plan_begin(1000);
+    plan_traffic(2 + count, percent, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+    $display("FIGURE load_start_ns %0d", (STREAM_START + 34 * 4) * (high_ps + low_ps) / 1000);
+    $display("FIGURE load_end_ns %0d", stim.last_cycle * (high_ps + low_ps) / 1000);
+    if (!quiet) begin
+      wait_started();
+      configure(busy_settings());
+      ro_ready_percent = 70;
+      while (last_record_seq < stim.last_seq - 4) begin
+        repeat (102) @(posedge clk);
+        if (last_record_seq > model.first_seq + 4) begin
+          request(last_record_seq - rng.range(0, 6));
+        end
+      end
+    end
+    wait_end();
+    read_all_registers();
+    if (percent == 100) begin
+      $display("FIGURE cones_per_crossing %0d", (records_good > 0) ? int'(cones_good / records_good) : 0);
+      $display("FIGURE cycles %0d", cyc);
+    end
+  endtask
+
+  task automatic test_offsets();
+    plan_begin(3554);
+    set_offsets(16, 0, 0);
+    plan_traffic(6, 40, STYLE_WORKLOAD);
+    plan_adjacent_ends(STYLE_WORKLOAD);
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    set_offsets(0, 16, 16);
+    plan_traffic(5, 40, STYLE_WORKLOAD);
+    plan_adjacent_ends(STYLE_WORKLOAD);
+    set_offsets(0, 16, 0);
+    plan_traffic(4, 40, STYLE_WORKLOAD);
+    set_offsets(16, 0, 16);
+    plan_traffic(4, 40, STYLE_WORKLOAD);
+    plan_adjacent_ends(STYLE_WORKLOAD);
+    set_offsets(16, 16, 0);
+    plan_traffic(4, 40, STYLE_WORKLOAD);
+    plan_lone_marker(NORTH, 40);
+    plan_traffic(1, 40, STYLE_WORKLOAD);
+    set_offsets(0, 0, 16);
+    plan_traffic(4, 40, STYLE_WORKLOAD);
+    plan_lone_marker(SOUTH, 40);
+    plan_traffic(1, 40, STYLE_WORKLOAD);
+    plan_lone_marker(TRACK, 40);
+    plan_traffic(1, 40, STYLE_WORKLOAD);
+    plan_adjacent_ends(STYLE_WORKLOAD);
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+
+    // Read out across the wrap of the crossing ID
+    wait_record(4 * XID_WRAP + XID_WRAP + 4);
+    for (int x = 3554; x < 3564; x++) begin
+      request(4 * XID_WRAP + x);
+    end
+    for (int x = 0; x < 5; x++) begin
+      request(5 * XID_WRAP + x);
+    end
+    request(5 * XID_WRAP + 40);
+    wait_requests_done();
+    wait_end();
+    read_counters();
+    if (status_seen[0] == 0 || status_seen[2] == 0 || status_seen[3] == 0) begin
+      mismatch("offsets: readout across the wrap did not give statuses 0, 2 and 3");
+    end
+  endtask
+
+  // Directed cones of the boundary run
+  function logic [LANE_CELLS_W-1:0] cone_of_sum(int sum, int t);
+    int energy[CONE_CELLS];
+    int cell_time[CONE_CELLS];
+    for (int j = 0; j < CONE_CELLS; j++) begin
+      energy[j] = 0;
+      cell_time[j] = 0;
+    end
+    for (int j = 0; j < CONE_CELLS && sum > 0; j++) begin
+      energy[j] = (sum > 1023) ? 1023 : sum;
+      cell_time[j] = t;
+      sum -= energy[j];
+    end
+    return content.cells_of(energy, cell_time);
+  endfunction
+
+  function logic [LANE_CELLS_W-1:0] cone_two_cells(int e0, int t0, int e1, int t1);
+    int energy[CONE_CELLS];
+    int cell_time[CONE_CELLS];
+    for (int j = 0; j < CONE_CELLS; j++) begin
+      energy[j] = 0;
+      cell_time[j] = 0;
+    end
+    energy[0] = e0;
+    cell_time[0] = t0;
+    energy[1] = e1;
+    cell_time[1] = t1;
+    return content.cells_of(energy, cell_time);
+  endfunction
+
+  function logic [LANE_CELLS_W-1:0] cone_flat(int e, int t);
+    int energy[CONE_CELLS];
+    int cell_time[CONE_CELLS];
+    for (int j = 0; j < CONE_CELLS; j++) begin
+      energy[j] = e;
+      cell_time[j] = t;
+    end
+    return content.cells_of(energy, cell_time);
+  endfunction
+
+  // Tile t's cone of a given index goes on the tile's lane index mod 2, at relative cycle index / 2
+  function void add_tile_cone(djt_plan p, int tile, int index, logic [LANE_CELLS_W-1:0] cells,
+                              logic [TRACK_W-1:0] count);
+    p.add_pair(tile * LANES + index % LANES, index, index / LANES, cells, count);
+  endfunction
+
+  function void plan_directed(djt_plan p);
+    logic [TRACK_W-1:0] displaced;
+    displaced = 8'hF0;
+    // Sorter: three cones of 400, then sums 199 and 200 that round to the same energy
+    add_tile_cone(p, 0, 0, cone_of_sum(400, 0), displaced);
+    add_tile_cone(p, 0, 1, cone_of_sum(400, 1), displaced);
+    add_tile_cone(p, 0, 2, cone_of_sum(400, 2), displaced);
+    add_tile_cone(p, 0, 3, cone_of_sum(199, 3), displaced);
+    add_tile_cone(p, 0, 5, cone_of_sum(200, 3), displaced);
+    // Merger: sums 201 and 202 in tiles 1 and 2, equal sums in tiles 3 and 5
+    add_tile_cone(p, 1, 0, cone_of_sum(201, 0), displaced);
+    add_tile_cone(p, 2, 0, cone_of_sum(202, 0), displaced);
+    add_tile_cone(p, 3, 2, cone_of_sum(300, 1), displaced);
+    add_tile_cone(p, 3, 7, cone_of_sum(300, 1), displaced);
+    add_tile_cone(p, 5, 1, cone_of_sum(300, 1), displaced);
+    add_tile_cone(p, 5, 3, cone_flat(1023, 0), 8'h0F);
+    // Smallest sums and a cone with no energy
+    add_tile_cone(p, 4, 0, cone_flat(0, 0), displaced);
+    add_tile_cone(p, 4, 4, cone_of_sum(1, 0), displaced);
+    add_tile_cone(p, 4, 6, cone_of_sum(2, 0), 8'h01);
+    // Median: mixed signs, equal times, the ends of the time range
+    add_tile_cone(p, 6, 0, cone_two_cells(10, -4, 10, 4), displaced);
+    add_tile_cone(p, 6, 1, cone_flat(5, 5), displaced);
+    add_tile_cone(p, 6, 2, cone_two_cells(10, -128, 30, 127), displaced);
+    add_tile_cone(p, 6, 3, cone_two_cells(30, -128, 10, 127), displaced);
+    add_tile_cone(p, 6, 4, cone_two_cells(512, -5, 511, 5), displaced);
+    add_tile_cone(p, 6, 5, cone_two_cells(512, 6, 1023, -6), displaced);
+    // Fraction: all late, just under 16, just over 0
+    add_tile_cone(p, 7, 0, cone_of_sum(50, 20), displaced);
+    add_tile_cone(p, 7, 1, cone_two_cells(16, 1, 1, -1), displaced);
+    add_tile_cone(p, 7, 2, cone_two_cells(1, 1, 16, -1), displaced);
+    add_tile_cone(p, 7, 3, cone_two_cells(16, 4, 1, 5), 8'hE0);
+  endfunction
+
+  // Set counts of a planned crossing under some settings, for multiplicities at their edge
+  function automatic void planned_counts(djt_plan p, djt_settings s, ref int counts[SETS]);
+    for (int k = 0; k < SETS; k++) begin
+      counts[k] = 0;
+    end
+    foreach (p.cone_rel[i]) begin
+      features_t f;
+      logic [SETS-1:0] mask;
+      f = cone_features(p.cone_cells[i], s);
+      mask = match_mask(f, p.track_count[i], s);
+      for (int k = 0; k < SETS; k++) begin
+        counts[k] += int'(mask[k]);
+      end
+    end
+  endfunction
+
+  task automatic test_boundary();
+    djt_settings config_list[4];
+    int batch_start[4];
+    int directed_seq[$];
+    plan_begin(200);
+
+    config_list[0] = new();
+    config_list[0].qualifier = qualifier_word(0, -128, 127);
+    config_list[0].late_time = 0;
+    config_list[0].set_word[0] = set_word(1, 0, 0, 0, -128, 0);
+    config_list[0].set_word[1] = set_word(1, 0, 0, 0, 0, 100);
+    config_list[0].set_word[2] = set_word(1, 0, 0, 16, -128, 0);
+    config_list[0].set_word[3] = set_word(1, 1, 15, 0, -128, 0);
+
+    config_list[1] = new();
+    config_list[1].qualifier = qualifier_word(512, -5, 5);
+    config_list[1].late_time = 4;
+    config_list[1].set_word[0] = set_word(1, 0, 0, 0, -128, 8184);
+    config_list[1].set_word[1] = set_word(1, 0, 0, 0, 5, 1);
+    config_list[1].set_word[2] = set_word(1, 0, 0, 17, -128, 0);
+    config_list[1].set_word[3] = set_word(1, 1, 14, 15, -5, 256);
+
+    config_list[2] = new();
+    config_list[2].qualifier = qualifier_word(1023, -128, -128);
+    config_list[2].late_time = 32'h80;
+    config_list[2].set_word[0] = set_word(1, 0, 0, 0, -128, 0);
+    config_list[2].set_word[1] = set_word(1, 0, 0, 0, 127, 0);
+    config_list[2].set_word[2] = set_word(1, 0, 0, 1, -128, 0);
+    config_list[2].set_word[3] = set_word(1, 0, 15, 0, -128, 0);
+
+    config_list[3] = new();
+    config_list[3].qualifier = qualifier_word(1, 127, 127);
+    config_list[3].late_time = 126;
+    config_list[3].set_word[0] = set_word(1, 0, 0, 16, 127, 1);
+    config_list[3].set_word[1] = set_word(1, 0, 0, 16, -128, 8184);
+    config_list[3].set_word[2] = set_word(0, 0, 0, 0, -128, 0);
+    config_list[3].set_word[3] = set_word(1, 1, 0, 0, 127, 0);
+
+    // Each batch: its commit at the first crossing, three crossings of lead-in, then the directed ones
+    plan_traffic(2, 30, STYLE_EDGE);
+    for (int b = 0; b < 4; b++) begin
+      int counts[SETS];
+      djt_plan first;
+      first = next_plan();
+      content.fill(first, 30, STYLE_EDGE);
+      batch_start[b] = first.start[NORTH];
+      commit_plan(first);
+      plan_traffic(3, 30, STYLE_EDGE);
+      for (int d = 0; d < 3; d++) begin
+        djt_plan p;
+        p = next_plan();
+        plan_directed(p);
+        if (d > 0) begin
+          for (int lane = 0; lane < TRACK_LANES; lane += 3) begin
+            p.add_pair(lane, 60 + lane % LANES, 30, content.random_cells(STYLE_EDGE),
+                       content.random_count(STYLE_EDGE));
+          end
+        end
+        if (d == 0) begin
+          planned_counts(p, config_list[b], counts);
+          config_list[b].mult[0] = counts[0];
+          config_list[b].mult[1] = counts[1] + 1;
+          config_list[b].mult[2] = 0;
+          config_list[b].mult[3] = (counts[3] > 0) ? counts[3] - 1 : 1023;
+        end
+        directed_seq.push_back(p.seq);
+        commit_plan(p);
+      end
+      plan_traffic(2, 30, STYLE_EDGE);
+    end
+    plan_traffic(2, 30, STYLE_EDGE);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    fork
+      begin
+        foreach (directed_seq[i]) begin
+          wait_record(directed_seq[i]);
+          request(directed_seq[i]);
+        end
+      end
+    join_none
+    for (int b = 0; b < 4; b++) begin
+      write_settings(config_list[b]);
+      wait_cycle(batch_start[b]);
+      commit();
+    end
+    wait_end();
+    read_counters();
+    if (!seen_energy_one || !seen_median_low || !seen_median_high || !seen_fraction_full || !seen_fire_edge) begin
+      mismatch($sformatf("boundary: a directed case was not reached (energy 1 %b, median -128 %b, 127 %b, fraction 16 %b, fire at multiplicity %b)",
+                         seen_energy_one, seen_median_low, seen_median_high, seen_fraction_full, seen_fire_edge));
+    end
+  endtask
+
+  function automatic int north_crossing_at(ref int north_start[$], input int cycle);
+    int k;
+    k = -1;
+    foreach (north_start[i]) begin
+      if (north_start[i] <= cycle) begin
+        k = i;
+      end
+    end
+    return k;
+  endfunction
+
+  task automatic test_config();
+    bit offset_hit[34];
+    int hits;
+    int lag;
+    logic [31:0] value;
+    bit completed;
+    djt_settings choice[2];
+    int north_start[$];
+
+    for (int o = 0; o < 34; o++) begin
+      offset_hit[o] = 0;
+    end
+    plan_begin(2000);
+    set_offsets(0, 16, 8);
+    for (int i = 0; i < crossings(110); i++) begin
+      djt_plan p;
+      // Every other crossing starts a cycle late, so that commits on axi_aclk reach both parities
+      p = next_plan(i % 2);
+      content.fill(p, 50, STYLE_WORKLOAD);
+      north_start.push_back(p.start[NORTH]);
+      commit_plan(p);
+    end
+    watchdog_limit = stim.last_cycle + 4000;
+    choice[0] = busy_settings();
+    choice[1] = other_settings();
+
+    wait_started();
+    configure(choice[0]);
+
+    // Commits at every cycle of a crossing on the north stream
+    hits = 0;
+    lag = 0;
+    for (int attempt = 0; attempt < 70 && hits < 34; attempt++) begin
+      int target;
+      int goal;
+      int k;
+      int reached;
+      target = 0;
+      while (offset_hit[target]) begin
+        target++;
+      end
+      write_reg(ADDR_SET0, choice[attempt % 2].set_word[0]);
+      write_reg(ADDR_QUALIFIER, choice[attempt % 2].qualifier);
+      write_reg(ADDR_MULT0, choice[attempt % 2].mult[0]);
+      goal = -1;
+      foreach (north_start[i]) begin
+        int at;
+        at = north_start[i] + target - lag;
+        if (goal < 0 && at > cyc + 12 && (at % 2) == 1) begin
+          goal = at;
+        end
+      end
+      if (goal < 0 || goal > stim.last_cycle - 300) begin
+        break;
+      end
+      wait_cycle(goal - 3);
+      commit();
+      lag = commit_w_cycle - goal;
+      phase($sformatf("commit aimed at cycle %0d of a crossing, taken %0d cycles late", target, lag));
+      k = north_crossing_at(north_start, commit_w_cycle);
+      reached = commit_w_cycle - north_start[k];
+      if (reached >= 0 && reached < 34 && !offset_hit[reached]) begin
+        offset_hit[reached] = 1;
+        hits++;
+      end
+    end
+    if (hits < 34) begin
+      string missed;
+      missed = "";
+      for (int o = 0; o < 34; o++) begin
+        if (!offset_hit[o]) begin
+          missed = {missed, $sformatf(" %0d", o)};
+        end
+      end
+      mismatch($sformatf("config: commits reached %0d of the 34 cycles of a crossing, not%s", hits, missed));
+    end
+
+    // A second commit waits until the first has applied
+    write_reg(ADDR_LATE_TIME, 32'h20);
+    commit();
+    write_reg(ADDR_LATE_TIME, 32'h05);
+    commit();
+    if (last_commit_b_cycle - commit_w_cycle > 100) begin
+      mismatch($sformatf("second commit answered %0d cycles after it was taken", last_commit_b_cycle - commit_w_cycle));
+    end
+
+    // Registers: read-back, strobes, unmapped addresses, read-only writes, write and read together
+    read_all_registers();
+    write_reg(ADDR_SET0 + 8, 32'hA5A5_5A5A, 4'b0101);
+    write_reg(ADDR_SET0 + 12, 32'h1234_5678, 4'b1010);
+    write_reg(ADDR_QUALIFIER + 3, 32'hFFFF_FFFF, 4'b0011);
+    read_reg(ADDR_SET0 + 8, value);
+    read_reg(ADDR_SET0 + 12, value);
+    read_reg(ADDR_QUALIFIER + 2, value);
+    write_reg(ADDR_ID, 32'h0);
+    write_reg(ADDR_STATUS, 32'h0);
+    write_reg(ADDR_NEWEST, 32'h0);
+    write_reg(12'h018, 32'h1);
+    write_reg(12'h044, 32'h1);
+    write_reg(12'hFFC, 32'h1);
+    read_reg(12'h018, value);
+    read_reg(12'h01C, value);
+    read_reg(12'h040, value);
+    read_reg(12'h07C, value);
+    read_reg(12'h098, value);
+    read_reg(12'hFFC, value);
+    fork
+      write_reg(ADDR_LATE_TIME, 32'h0000_0077);
+      read_reg(ADDR_LATE_TIME, value);
+    join
+    if (value !== 32'h77) begin
+      mismatch($sformatf("a read offered with a write of LATE_TIME returned %h, not the new value", value));
+    end
+    read_all_registers();
+    commit();
+    wait_end();
+    read_all_registers();
+  endtask
+
+  task automatic test_errors();
+    djt_plan p;
+    int unmatched_seq;
+    int marker_seq;
+    logic [XID_W-1:0] stale_xid;
+
+    plan_begin(500);
+    set_offsets(0, 4, 8);
+    plan_traffic(5, 40, STYLE_WORKLOAD);
+
+    // Missing track words
+    p = next_plan();
+    content.fill(p, 40, STYLE_WORKLOAD);
+    for (int i = 0; i < 3; i++) begin
+      int at;
+      at = p.track_lane.size() - 1 - 5 * i;
+      p.track_lane.delete(at);
+      p.track_index.delete(at);
+      p.track_rel.delete(at);
+      p.track_count.delete(at);
+    end
+    commit_plan(p);
+
+    // Extra track words on a lane with no cones
+    p = next_plan();
+    for (int lane = 0; lane < TRACK_LANES; lane++) begin
+      if (lane != 5) begin
+        p.add_pair(lane, 2 + lane % LANES, 1, content.random_cells(STYLE_WORKLOAD), content.random_count(STYLE_WORKLOAD));
+        p.add_pair(lane, 8 + lane % LANES, 4, content.random_cells(STYLE_WORKLOAD), content.random_count(STYLE_WORKLOAD));
+      end
+    end
+    p.add_track(5, 1, 0, 8'h30);
+    p.add_track(5, 3, 2, 8'h40);
+    p.align_starts();
+    commit_plan(p);
+
+    // Orphans at the head of a join: a track word on lane 0, a cone on lane 1
+    p = next_plan();
+    p.add_track(0, 2, 0, 8'h50);
+    p.add_pair(0, 4, 1, content.random_cells(STYLE_WORKLOAD), 8'h20);
+    p.add_pair(0, 6, 2, content.random_cells(STYLE_WORKLOAD), 8'h20);
+    p.add_cone(1, 1, 0, content.random_cells(STYLE_WORKLOAD));
+    p.add_pair(1, 3, 1, content.random_cells(STYLE_WORKLOAD), 8'h20);
+    p.add_pair(1, 5, 2, content.random_cells(STYLE_WORKLOAD), 8'h20);
+    for (int lane = 2; lane < TRACK_LANES; lane++) begin
+      p.add_pair(lane, lane % LANES, 0, content.random_cells(STYLE_WORKLOAD), content.random_count(STYLE_WORKLOAD));
+      p.add_pair(lane, 4 + lane % LANES, 2, content.random_cells(STYLE_WORKLOAD), content.random_count(STYLE_WORKLOAD));
+    end
+    commit_plan(p);
+    unmatched_seq = p.seq;
+
+    // Clean crossings while the counters are read and cleared
+    plan_traffic(6, 40, STYLE_WORKLOAD);
+
+    // North marker lost, closed by the next crossing
+    p = next_plan();
+    content.fill(p, 40, STYLE_WORKLOAD);
+    p.drop_marker[NORTH] = 1;
+    p.relaxed = 1;
+    commit_plan(p);
+    plan_traffic(1, 40, STYLE_WORKLOAD);
+
+    // Track marker lost, closed by the time-out because the next crossing comes late
+    p = next_plan();
+    content.fill(p, 40, STYLE_WORKLOAD);
+    p.drop_marker[TRACK] = 1;
+    p.relaxed = 1;
+    commit_plan(p);
+
+    // South skips a crossing entirely
+    p = next_plan(60);
+    for (int lane = 0; lane < EDGE_LANES; lane++) begin
+      p.add_pair(lane, lane % LANES, 0, content.random_cells(STYLE_WORKLOAD), content.random_count(STYLE_WORKLOAD));
+    end
+    p.skip[SOUTH] = 1;
+    p.relaxed = 1;
+    commit_plan(p);
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    marker_seq = plan_seq - 1;
+    plan_traffic(5, 40, STYLE_WORKLOAD);
+
+    // Stale words: a crossing with words only at its start, then old words in its free cycles
+    p = next_plan();
+    for (int lane = 0; lane < TRACK_LANES; lane++) begin
+      p.add_pair(lane, lane % LANES, 0, content.random_cells(STYLE_WORKLOAD), content.random_count(STYLE_WORKLOAD));
+    end
+    commit_plan(p);
+    stale_xid = xid_of(p.seq - 3);
+    stim.add_stale_cone(NORTH, p.start[NORTH] + 20, stale_xid, 0, 10, content.random_cells(STYLE_WORKLOAD));
+    stim.add_stale_cone(SOUTH, p.start[SOUTH] + 22, stale_xid, 5, 10, content.random_cells(STYLE_WORKLOAD));
+    stim.put_cone(SOUTH, p.start[SOUTH] + 22, stale_xid, 6, 11, content.random_cells(STYLE_WORKLOAD), 0, 1);
+    stim.add_stale_track(p.start[TRACK] + 24, stale_xid, 9, 10, 8'h11);
+
+    // Traffic that stops early in a crossing, then empty crossings
+    p = next_plan();
+    for (int rel = 0; rel < 5; rel++) begin
+      for (int lane = 0; lane < TRACK_LANES; lane += 2) begin
+        p.add_pair(lane, 2 * rel + lane % LANES, rel, content.random_cells(STYLE_WORKLOAD),
+                   content.random_count(STYLE_WORKLOAD));
+      end
+    end
+    commit_plan(p);
+    plan_traffic(3, 0, STYLE_WORKLOAD);
+    plan_traffic(3, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+
+    // Counters after the unmatched words, cleared, then after the markers, then the stale words
+    wait_record(unmatched_seq);
+    repeat (40) @(posedge clk);
+    read_counters();
+    clear_counters();
+    read_counters();
+    wait_record(marker_seq);
+    repeat (40) @(posedge clk);
+    read_counters();
+    clear_counters();
+    wait_end();
+    read_counters();
+    if (model.counter[COUNTER_STALE] == 0 || model.counter[COUNTER_MISSING_NORTH] != 0) begin
+      mismatch("errors: the stale words were not counted apart from the missing markers");
+    end
+    clear_counters();
+    read_counters();
+  endtask
+
+  task automatic test_readout();
+    int count;
+    int full_taken;
+    bit saw_full;
+    count = crossings(560);
+    plan_begin(100);
+    plan_traffic(2 + count, 3, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+    wait_record(model.first_seq + 6);
+
+    // Statuses: before F, not yet closed, and the newest crossing when it is the first of a pair
+    phase("readout: statuses");
+    request(model.first_seq - 2);
+    request(model.first_seq - 60);
+    request(last_record_seq + 30);
+    wait_requests_done();
+    for (int tries = 0; tries < 8 && status_seen[1] == 0; tries++) begin
+      int target;
+      target = last_record_seq + 1 + ((last_record_seq + 1 - model.first_seq) % 2);
+      wait_record(target);
+      request(target);
+      wait_requests_done();
+      judge_pending();
+    end
+    if (status_seen[1] == 0) begin
+      mismatch("readout: no request for the newest crossing found it unwritten");
+    end
+
+    // Bursts under back-pressure
+    phase("readout: bursts");
+    ro_ready_percent = 40;
+    for (int burst = 0; burst < 3; burst++) begin
+      for (int i = 0; i < 8; i++) begin
+        request(last_record_seq - rng.range(0, 5));
+      end
+      wait_requests_done();
+    end
+    ro_ready_percent = 100;
+
+    // A full queue
+    phase("readout: full queue");
+    ro_hold_low = 1;
+    full_taken = requests_taken;
+    for (int i = 0; i < 12; i++) begin
+      request(last_record_seq - i);
+    end
+    repeat (60) @(posedge clk);
+    full_taken = requests_taken - full_taken;
+    saw_full = (l1a_ready === 1'b0);
+    if (full_taken < 8 || full_taken > 9 || !saw_full) begin
+      mismatch($sformatf("readout: with ro_ready low the queue took %0d requests (l1a_ready %b)", full_taken, l1a_ready));
+    end
+    ro_hold_low = 0;
+    wait_requests_done();
+
+    // Requests that meet a buffer write, timed from the close of a pair's second crossing
+    phase("readout: requests against buffer writes");
+    for (int delay = 0; delay < 16; delay++) begin
+      while (model.newest_done < 0 || ((model.newest_done - model.first_seq) % 2) == 0 ||
+             cyc - model.crossings[model.newest_done].done_cycle > 1) begin
+        @(posedge clk);
+      end
+      repeat (delay) @(posedge clk);
+      request(model.newest_done - 2);
+      wait_requests_done();
+    end
+
+    // Ages 508 to 512, with ro_ready held low across the writes that overwrite them
+    phase("readout: ages 508 to 512");
+    wait_record(model.first_seq + 514);
+    for (int age = 508; age <= 512; age++) begin
+      int newest;
+      newest = last_record_seq;
+      wait_record(newest + 1);
+      ro_hold_low = 1;
+      request(last_record_seq - age);
+      repeat (150) @(posedge clk);
+      ro_hold_low = 0;
+      wait_requests_done();
+    end
+    wait_end();
+    if (!status_at_age.exists(509) || status_at_age[509] != 0 || !status_at_age.exists(510) ||
+        status_at_age[510] != 2) begin
+      mismatch("readout: the ages 509 and 510 were not both decided");
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (status_seen[s] == 0) begin
+        mismatch($sformatf("readout: no response had status %0d", s));
+      end
+    end
+    read_counters();
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] value;
+    plan_begin(1500);
+    set_offsets(16, 0, 0);
+    plan_traffic(22, 40, STYLE_WORKLOAD);
+    set_offsets(0, 16, 16);
+    plan_traffic(24, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    for (int round = 0; round < 2; round++) begin
+      bit completed;
+      int prior_seq;
+      wait_started();
+      configure(round == 0 ? busy_settings() : other_settings());
+      wait_record(model.first_seq + 4);
+      request(last_record_seq - 1);
+      request(last_record_seq - 2);
+      wait_requests_done();
+      wait_record(last_record_seq + 2 + round);
+      prior_seq = last_record_seq;
+      repeat (rng.range(0, 33)) @(posedge clk);
+
+      // A readout under way, then a request and a write offered on the reset edge
+      ro_hold_low = 1;
+      request(prior_seq - 1);
+      repeat (12) @(posedge clk);
+      fork
+        axi_write(ADDR_QUALIFIER, qualifier_word(3, -70, 70), 4'hF, completed);
+        begin
+          axi_drive_point();
+          rst_n = 0;
+          l1a_todo.push_back(xid_of(prior_seq));
+          l1a_valid = 1;
+          l1a_xid = xid_of(prior_seq);
+          repeat (8) @(negedge clk);
+          rst_n = 1;
+          l1a_valid = 0;
+          l1a_todo.delete();
+          ro_hold_low = 0;
+          // An access in the first cycle after the reset
+          read_reg(ADDR_ID, value, 1);
+        end
+      join
+      wait_started();
+      wait_record(model.first_seq + 1);
+      read_all_registers();
+      request(prior_seq);
+      request(model.first_seq);
+      wait_requests_done();
+    end
+    configure(busy_settings());
+    wait_end();
+    read_counters();
+    if (status_seen[3] == 0 || status_seen[0] == 0) begin
+      mismatch("reset_core: readouts after the reset did not give statuses 0 and 3");
+    end
+  endtask
+
+  task automatic test_reset_axi();
+    logic [31:0] value;
+    logic [1:0] resp;
+    bit completed;
+    int ar_cycle;
+    int r_cycle;
+    plan_begin(2500);
+    set_offsets(0, 8, 4);
+    plan_traffic(36, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+    wait_record(model.first_seq + 4);
+
+    // A write whose data was taken, then the reset before its response
+    axi_write_taken_flag = 0;
+    fork
+      axi_write(ADDR_SET0 + 4, set_word(1, 0, 1, 2, -3, 77), 4'hF, completed, 0, 1);
+      begin
+        while (!axi_write_taken_flag) begin
+          @(posedge axi_aclk);
+        end
+        axi_drive_point();
+        axi_aresetn = 0;
+        request(last_record_seq - 1);
+        repeat (6) axi_drive_point();
+        axi_aresetn = 1;
+        read_reg(ADDR_ID, value, 1);
+      end
+    join
+    read_all_registers();
+
+    // A write whose data was not taken, and a read under way
+    fork
+      axi_write(ADDR_SET0 + 8, set_word(1, 1, 1, 1, 1, 1), 4'hF, completed, 50);
+      axi_read(ADDR_QUALIFIER, value, resp, completed, ar_cycle, r_cycle, 1);
+      begin
+        repeat (6) axi_drive_point();
+        axi_aresetn = 0;
+        repeat (5) axi_drive_point();
+        axi_aresetn = 1;
+        read_reg(ADDR_LATE_TIME, value, 1);
+      end
+    join
+    read_reg(ADDR_SET0 + 8, value);
+    read_all_registers();
+    request(last_record_seq - 2);
+    commit();
+    wait_end();
+    read_all_registers();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Start
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("crossings=%d", crossings_option)) begin
+      crossings_option = 0;
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.735;
+    end
+    high_ps = $rtoi(period_ns * 500.0 + 0.5);
+    low_ps = $rtoi(period_ns * 1000.0 + 0.5) - high_ps;
+
+    rng = new(seed * 7919 + test_name.len());
+    ready_rng = new(seed * 104729 + 3);
+    content = new(rng);
+    model = new();
+    stim = new();
+    mismatches = 0;
+    watchdog_limit = 200000;
+    finishing = 0;
+    in_core_reset = 1;
+    core_reset_cycle = 0;
+    core_release_cycle = 0;
+    next_record_seq = -1;
+    last_record_seq = -1;
+    worst_latency = 0;
+    latency_checked = 0;
+    records_checked = 0;
+    records_good = 0;
+    cones_good = 0;
+    ro_ready_percent = 100;
+    ro_hold_low = 0;
+    l1a_taken = 0;
+    requests_taken = 0;
+    responses_checked = 0;
+    status_seen = '{0, 0, 0, 0};
+    last_commit_b_cycle = 0;
+    commit_w_cycle = 0;
+    axi_write_taken_flag = 0;
+    axi_write_busy = 0;
+    axi_read_busy = 0;
+    trig_beat = 0;
+    ro_beat = 0;
+    ro_holding = 0;
+    seen_energy_one = 0;
+    seen_median_low = 0;
+    seen_median_high = 0;
+    seen_fraction_full = 0;
+    seen_fire_edge = 0;
+    response_current = null;
+
+    rst_n = 0;
+    axi_aresetn = 0;
+    scan_en = 0;
+    scan_in = '0;
+    s_axi_awvalid = 0;
+    s_axi_awaddr = '0;
+    s_axi_wvalid = 0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_bready = 0;
+    s_axi_arvalid = 0;
+    s_axi_araddr = '0;
+    s_axi_rready = 0;
+    clock_ready = 1;
+
+    repeat (10) @(negedge clk);
+    rst_n = 1;
+    axi_aresetn = 1;
+
+    $display("test %s, seed %0d, clock period %0d ps", test_name, seed, high_ps + low_ps);
+    case (test_name)
+      "workload": test_load(100, 0);
+      "quarter": test_load(25, 0);
+      "idle": test_load(0, 1);
+      "offsets": test_offsets();
+      "boundary": test_boundary();
+      "config": test_config();
+      "errors": test_errors();
+      "readout": test_readout();
+      "reset_core": test_reset_core();
+      "reset_axi": test_reset_axi();
+      default: mismatch({"no test named ", test_name});
+    endcase
+    finishing = 1;
+    judge_pending();
+    finish_run();
+  end
+
+  // The watchdog also stops a run that hangs in a wait
+  initial begin
+    wait (clock_ready);
+    forever begin
+      @(posedge clk);
+      if (finishing && cyc > watchdog_limit) begin
+        finish_run();
+      end
+    end
+  end
+
+endmodule

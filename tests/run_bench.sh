@@ -1,0 +1,83 @@
+#!/usr/bin/env bash
+# Build the testbench once with Verilator and run each test, as the sign-off bench check does.
+# Usage: tests/run_bench.sh [--ports-only] [TEST ...]
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build="$root/build/bench/verilator"
+tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi"
+period_ns=0.735
+seed=${SEED:-1}
+
+ports_only=0
+tests=""
+for arg in "$@"; do
+  case "$arg" in
+    --ports-only) ports_only=1 ;;
+    *) tests="$tests $arg" ;;
+  esac
+done
+tests=${tests:-$tests_all}
+
+mkdir -p "$build/logs"
+cd "$root" || exit 1
+
+# RTL sources, or the top's port list alone while the RTL is not there
+rtl=()
+if [ "$ports_only" = 0 ] && [ -f rtl/files.f ]; then
+  while read -r line; do
+    line=${line%%//*}
+    line=$(echo "$line" | xargs)
+    [ -n "$line" ] && rtl+=("$line")
+  done < rtl/files.f
+else
+  awk '{print} /^\);/{print "endmodule"; exit}' rtl/top/djt_top.sv > "$build/djt_top_ports.sv"
+  rtl=(rtl/djt_pkg.sv "$build/djt_top_ports.sv")
+fi
+
+# Simulation models of the kit cells that the RTL instantiates
+cells=()
+if grep -q "ICGx" "${rtl[@]}" 2>/dev/null; then
+  cells+=(tb/cells/icg_model.sv)
+fi
+if grep -q "fakeram7_256x256" "${rtl[@]}" 2>/dev/null; then
+  cells+=(tb/cells/fakeram7_256x256.sv)
+fi
+
+echo "building the testbench in $build"
+if ! verilator --binary --timing -Wno-fatal -j 4 --build-jobs 4 --top-module djt_tb \
+    -Mdir "$build/obj" -o djt_tb \
+    "${rtl[0]}" model/djt_model.sv tb/djt_tb_pkg.sv "${rtl[@]:1}" "${cells[@]}" tb/djt_tb.sv \
+    > "$build/logs/build.log" 2>&1; then
+  tail -20 "$build/logs/build.log"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+passed=0
+failed=0
+total_start=$(date +%s.%N)
+for test in $tests; do
+  log="$build/logs/$test.log"
+  start=$(date +%s.%N)
+  timeout 300 "$build/obj/djt_tb" "+test=$test" "+seed=$seed" "+period_ns=$period_ns" > "$log" 2>&1
+  code=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  # Verilator's own closing lines start with "- " and come after the bench's last line
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  if [ "$code" = 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "%Error\|BENCH FAIL" "$log"; then
+    verdict=PASS
+    passed=$((passed + 1))
+  else
+    verdict=FAIL
+    failed=$((failed + 1))
+  fi
+  printf '%-11s %s  %5.1f s  %s\n' "$test" "$verdict" "$seconds" \
+    "$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')"
+  if [ "$verdict" = FAIL ]; then
+    grep -m 5 "MISMATCH\|%Error" "$log" | sed 's/^/    /'
+  fi
+done
+printf 'all runs %.1f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
+echo "$passed passed, $failed failed"
+[ "$failed" = 0 ]
