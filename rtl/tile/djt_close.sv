@@ -277,8 +277,24 @@ module djt_close
   assign res_data = res_data_q;
 
 `ifndef SYNTHESIS
+  // Checks start after seven cycles of reset, because the state before a reset is
+  // arbitrary and the reset pipeline itself starts from a random value
+  logic [2:0] reset_cycles = 3'd0;
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
     if (!reset) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd7) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd7) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset) begin
       assert (!(waiting_load && waiting_q && !(res_valid_q && res_first_q)))
         else $error("tile result queue overflow");
     end

@@ -155,8 +155,24 @@ module djt_join_fifo #(
   end
 
 `ifndef SYNTHESIS
+  // Checks start after seven cycles of reset, because the state before a reset is
+  // arbitrary and the reset pipeline itself starts from a random value
+  logic [2:0] reset_cycles = 3'd0;
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
     if (!reset) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd7) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd7) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset) begin
       assert (pop <= 2'd2) else $error("join FIFO popped %0d words", pop);
       assert ((pop == 2'd0) || head_valid[0]) else $error("join FIFO popped while empty");
       assert ((pop != 2'd2) || head_valid[1]) else $error("join FIFO popped two with one held");

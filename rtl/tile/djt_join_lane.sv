@@ -303,12 +303,28 @@ module djt_join_lane
   assign track_drops = track_drops_q;
 
 `ifndef SYNTHESIS
+  // Checks start after seven cycles of reset, because the state before a reset is
+  // arbitrary and the reset pipeline itself starts from a random value
+  logic [2:0] reset_cycles = 3'd0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd7) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd7) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic [XID_W-1:0] pair_track_xid;
 
   assign pair_track_xid = (!first.pair && first.drop_track) ? track_head[1].xid : track_head[0].xid;
 
   always_ff @(posedge clk) begin
-    if (!reset && pair_now) begin
+    if (checks_armed && !reset && pair_now) begin
       assert (pair_cone.xid == pair_track_xid) else $error("join paired words of crossings %0d and %0d",
                                                           pair_cone.xid, pair_track_xid);
     end

@@ -186,8 +186,24 @@ module djt_tile
   );
 
 `ifndef SYNTHESIS
+  // Checks start after seven cycles of reset, because the state before a reset is
+  // arbitrary and the reset pipeline itself starts from a random value
+  logic [2:0] reset_cycles = 3'd0;
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
     if (!reset) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd7) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd7) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset) begin
       for (int lane = 0; lane < LANES; lane++) begin
         assert (!cone_keep[lane] || lane_valid[lane]) else $error("lane %0d lost a kept cone", lane);
       end
