@@ -21,7 +21,7 @@ MERGE_GDS = klayout -zz -r flow/lib/merge_gds.py -rd def_file=$(1) -rd gds_file=
 .NOTPARALLEL:
 
 .PHONY: all tile top synth-tile synth-top floorplan-tile place-tile cts-tile groute-tile droute-tile final-tile \
-        views-tile floorplan-top place-top cts-top groute-top droute-top final-top handoff \
+        views-tile floorplan-top place-top cts-top groute-top droute-top final-top handoff handoff-tile handoff-top \
         check-floorplan check-floorplan-tile check-floorplan-top test-check-floorplan ci-flow ci clean
 
 all: tile top handoff
@@ -130,18 +130,28 @@ $(TOP)/final.def: $(TOP)/5_droute.odb flow/djt_top/final.tcl
 $(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds flow/lib/merge_gds.py
 	$(call MERGE_GDS,$(TOP)/final.def,$@,$(TILE)/final.gds) > $(TOP)/gds.log 2>&1 || (tail -5 $(TOP)/gds.log; exit 1)
 
-# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
+# The top's own views for integration, one session a corner
+TOP_VIEWS := $(TOP)/views/djt_top.lef $(TOP)/views/djt_top_SS.lib $(TOP)/views/djt_top_TT.lib $(TOP)/views/djt_top_FF.lib
+
+$(TOP_VIEWS) &: $(TOP)/final.def flow/djt_top/abstract.tcl
+	for corner in SS TT FF; do \
+	  CORNER=$$corner $(PNR) $(TOP)/views_$$corner.log flow/djt_top/abstract.tcl > /dev/null || exit 1; \
+	done
+
+# Hand-off views of each level under handoff/: GDS, LEF, Liberty, netlist, SPEF and SDC
 HANDOFF := $(FLOW_DIR)/handoff
 
-handoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds
-	@$(call stage,$(TOP)/views.log,flow/djt_top/views.tcl)
-	for level in djt_tile djt_top; do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $(FLOW_DIR)/$$level/final.gds $(FLOW_DIR)/$$level/final.v $(FLOW_DIR)/$$level/final.spef \
-	     $(FLOW_DIR)/$$level/final.sdc $(HANDOFF)/$$level/ || exit 1; \
-	  cp $(FLOW_DIR)/$$level/views/*.lef $(FLOW_DIR)/$$level/views/*.lib $(HANDOFF)/$$level/ || exit 1; \
-	done
-	ls -l $(HANDOFF)/*
+handoff-tile: $(TILE)/final.gds $(TILE_VIEWS)
+	mkdir -p $(HANDOFF)/djt_tile
+	cp $(TILE)/final.gds $(TILE)/final.v $(TILE)/final.spef $(TILE)/final.sdc $(TILE_VIEWS) $(HANDOFF)/djt_tile/
+	ls -l $(HANDOFF)/djt_tile
+
+handoff-top: $(TOP)/final.gds $(TOP_VIEWS)
+	mkdir -p $(HANDOFF)/djt_top
+	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.sdc $(TOP_VIEWS) $(HANDOFF)/djt_top/
+	ls -l $(HANDOFF)/djt_top
+
+handoff: handoff-tile handoff-top
 
 # Floorplan and scan targets, on the placed DEF
 check-floorplan: check-floorplan-tile check-floorplan-top

@@ -14,8 +14,12 @@ set_clock_uncertainty -hold 8 [get_clocks {clk axi_aclk}]
 # scan flops' SI checks carry no condition on SE, so hold repair still covers them.
 set_case_analysis 0 [get_ports scan_en]
 
-# Neighbours: every input, the clocks too, is driven by a BUFx2, every output drives 5 fF
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# Neighbours: every input, the clocks too, is driven by a BUFx2, every output drives 5 fF. The
+# hand-off timing views are written without the drivers, which write_timing_model would count
+# into every arc.
+if {![info exists ::sdc_without_drivers] || !$::sdc_without_drivers} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Derates

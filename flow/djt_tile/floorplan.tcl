@@ -48,4 +48,7 @@ source flow/djt_tile/pdn.tcl
 # Scan flops, so that placement and timing see them from the start
 scan_swap_flops scan_en
 
+# The swapped flops are new instances, whose supply pins the grid's connections have not seen
+global_connect
+
 flow_save 1_floorplan

@@ -8,7 +8,13 @@ source flow/lib/common.tcl
 source flow/lib/plan.tcl
 source flow/lib/scan.tcl
 
-# Layout runs at the slow corner; the views are written a corner a session
+# Placement runs at the slow corner and the views a corner a session. The tree and routing
+# stages set corners first, to repair setup at SS and hold at FF in one session.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 flow_read_lefs {}
-flow_read_liberty $corner {}
+if {[info exists corners] && [llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach scene $corners { flow_read_liberty $scene {} $scene }
+} else {
+  flow_read_liberty $corner {}
+}

@@ -145,4 +145,7 @@ source flow/djt_top/pdn.tcl
 # Scan flops of the top's own logic
 scan_swap_flops scan_en
 
+# The swapped flops are new instances, whose supply pins the grid's connections have not seen
+global_connect
+
 flow_save 1_floorplan

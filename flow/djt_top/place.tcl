@@ -30,6 +30,7 @@ estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
 check_placement
+global_connect
 
 estimate_parasitics -placement
 flow_report_timing 2_place

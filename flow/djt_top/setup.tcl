@@ -9,7 +9,15 @@ source flow/lib/common.tcl
 source flow/lib/plan.tcl
 source flow/lib/scan.tcl
 
-# The tile is a macro from the abstract of its placed layout; the SRAM is the kit's fakeram
+# The tile is a macro from the abstract of its routed layout; the SRAM is the kit's fakeram,
+# whose only view is typical. The tree and routing stages set corners first.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 flow_read_lefs [list $platform/lef/fakeram7_256x256.lef $tile_views/djt_tile.lef]
-flow_read_liberty $corner [list $lib_dir/fakeram7_256x256.lib $tile_views/djt_tile_$corner.lib]
+if {[info exists corners] && [llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach scene $corners {
+    flow_read_liberty $scene [list $lib_dir/fakeram7_256x256.lib $tile_views/djt_tile_$scene.lib] $scene
+  }
+} else {
+  flow_read_liberty $corner [list $lib_dir/fakeram7_256x256.lib $tile_views/djt_tile_$corner.lib]
+}
