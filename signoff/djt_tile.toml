@@ -7,6 +7,11 @@ synth = "build/flow/djt_tile/synth/djt_tile.v"
 def = "build/flow/djt_tile/final.def"
 gds = "build/flow/djt_tile/final.gds"
 
+# The tile is tested where it stands in the top's bench, which holds the SRAMs
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/cells/fakeram7_256x256.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/djt_tile_func.sdc"]
