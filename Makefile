@@ -14,8 +14,14 @@ TILE := $(FLOW_DIR)/djt_tile
 TOP := $(FLOW_DIR)/djt_top
 TILE_VIEWS := $(TILE)/views/djt_tile.lef $(TILE)/views/djt_tile_SS.lib $(TILE)/views/djt_tile_TT.lib $(TILE)/views/djt_tile_FF.lib
 
-# The GDS of a level: the routed DEF with the cells' layouts, and with the layouts of its blocks
-MERGE_GDS = klayout -zz -r flow/lib/merge_gds.py -rd def_file=$(1) -rd gds_file=$(2) -rd block_gds="$(3)"
+# The GDS of a level: the routed DEF with the cells' layouts, and with the layouts of its blocks.
+# $(call merge_gds,DEF,GDS[,BLOCK_GDS]) logs its wall time as the stages do.
+define merge_gds
+(start=$$(date +%s); klayout -zz -r flow/lib/merge_gds.py -rd def_file=$(1) -rd gds_file=$(2) -rd block_gds="$(3)" \
+  > $(dir $(2))gds.log 2>&1; status=$$?; \
+echo "gds $(notdir $(patsubst %/,%,$(dir $(2)))) $$(( $$(date +%s) - start )) s exit $$status" >> $(FLOW_DIR)/wall_times.log; \
+if [ $$status -ne 0 ]; then tail -5 $(dir $(2))gds.log; fi; exit $$status)
+endef
 
 # Each run takes up to 8 threads
 .NOTPARALLEL:
@@ -82,12 +88,11 @@ $(TILE)/5_droute.odb: $(TILE)/4_groute.odb flow/djt_tile/route.tcl
 	@$(call stage,$(TILE)/5_droute.log,flow/djt_tile/route.tcl,ROUTE_STEP=detailed) || (tail -5 $(TILE)/5_droute.log; exit 1)
 	cat $(TILE)/5_droute.summary.rpt
 
-$(TILE)/final.def: $(TILE)/5_droute.odb flow/djt_tile/final.tcl
+# The final stage and the GDS are one rule, so that no DEF is ever newer than its GDS
+$(TILE)/final.def $(TILE)/final.gds &: $(TILE)/5_droute.odb flow/djt_tile/final.tcl flow/lib/merge_gds.py
 	@$(call stage,$(TILE)/6_final.log,flow/djt_tile/final.tcl) || (tail -5 $(TILE)/6_final.log; exit 1)
 	cat $(TILE)/6_final.summary.rpt
-
-$(TILE)/final.gds: $(TILE)/final.def flow/lib/merge_gds.py
-	$(call MERGE_GDS,$(TILE)/final.def,$@) > $(TILE)/gds.log 2>&1 || (tail -5 $(TILE)/gds.log; exit 1)
+	@$(call merge_gds,$(TILE)/final.def,$(TILE)/final.gds)
 
 # The top's views of the routed tile, one session a corner
 $(TILE_VIEWS) &: $(TILE)/final.def flow/djt_tile/abstract.tcl
@@ -123,12 +128,10 @@ $(TOP)/5_droute.odb: $(TOP)/4_groute.odb flow/djt_top/route.tcl
 	@$(call stage,$(TOP)/5_droute.log,flow/djt_top/route.tcl,ROUTE_STEP=detailed) || (tail -5 $(TOP)/5_droute.log; exit 1)
 	cat $(TOP)/5_droute.summary.rpt
 
-$(TOP)/final.def: $(TOP)/5_droute.odb flow/djt_top/final.tcl
+$(TOP)/final.def $(TOP)/final.gds &: $(TOP)/5_droute.odb flow/djt_top/final.tcl flow/lib/merge_gds.py $(TILE)/final.gds
 	@$(call stage,$(TOP)/6_final.log,flow/djt_top/final.tcl) || (tail -5 $(TOP)/6_final.log; exit 1)
 	cat $(TOP)/6_final.summary.rpt
-
-$(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds flow/lib/merge_gds.py
-	$(call MERGE_GDS,$(TOP)/final.def,$@,$(TILE)/final.gds) > $(TOP)/gds.log 2>&1 || (tail -5 $(TOP)/gds.log; exit 1)
+	@$(call merge_gds,$(TOP)/final.def,$(TOP)/final.gds,$(TILE)/final.gds)
 
 # The top's own views for integration, one session a corner
 TOP_VIEWS := $(TOP)/views/djt_top.lef $(TOP)/views/djt_top_SS.lib $(TOP)/views/djt_top_TT.lib $(TOP)/views/djt_top_FF.lib

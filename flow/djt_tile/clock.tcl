@@ -31,6 +31,6 @@ global_connect
 
 estimate_parasitics -placement
 flow_report_timing 3_cts
-set misses [flow_check 3_cts {setup hold placement supply}]
+set misses [flow_check 3_cts {setup hold placement supply ports}]
 flow_save 3_cts
 flow_fail_on 3_cts $misses

@@ -4,10 +4,11 @@ source flow/djt_tile/setup.tcl
 
 read_verilog $stage_dir/synth/djt_tile.v
 link_design djt_tile
+flow_plain_names
 flow_read_constraints $sdc_files
 
-# Outline from the cell area at the planned utilization, counting the scan flops that replace
-# every DFFHQNx below
+# Outline as planned, with the utilization that the cell area gives, counting the scan flops
+# that replace every DFFHQNx below
 set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set scan_growth 0.0
@@ -18,10 +19,11 @@ foreach cell [get_cells -filter "ref_name =~ DFFHQNx*"] {
   set scan_growth [expr {$scan_growth + double($growth) * [[$db findMaster $ref] getHeight] / $dbu / $dbu}]
 }
 set cell_area [expr {[flow_cell_area] + $scan_growth}]
-set core_area [expr {$cell_area / $plan(tile_utilization)}]
-lassign [plan_tile_outline $core_area] tile_width tile_height
-puts [format "floorplan: cells %.1f um2 with scan, core %.1f um2, tile %s x %s um" \
-  $cell_area $core_area $tile_width $tile_height]
+set tile_width $plan(tile_width)
+set tile_height $plan(tile_height)
+set core_area [expr {($tile_width - 2 * $plan(tile_core_margin)) * ($tile_height - 2 * $plan(tile_core_margin))}]
+puts [format "floorplan: cells %.1f um2 with scan, core %.1f um2 (%.1f%%), tile %s x %s um" \
+  $cell_area $core_area [expr {100 * $cell_area / $core_area}] $tile_width $tile_height]
 
 set margin $plan(tile_core_margin)
 initialize_floorplan -site asap7sc7p5t \

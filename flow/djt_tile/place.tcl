@@ -11,6 +11,9 @@ global_placement -timing_driven -routability_driven -density 0.72
 # Chains by location, in a serpentine over the rows, cut into one chain a scan port
 set chain_flops [scan_flops_by_location "" [expr {int($plan(row_height) * [[ord::get_db_tech] getDbUnitsPerMicron])}]]
 scan_stitch $chain_flops [get_ports scan_in*] [get_ports scan_out*]
+
+# A buffer on every port that switches, scan ends included, so that no port net meets logic
+buffer_ports -inputs -outputs
 global_placement -incremental -timing_driven -routability_driven -density 0.72
 
 # Slew, load and fan-out, then setup, on estimated wires; scan_en is held by case analysis and

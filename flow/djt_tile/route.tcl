@@ -33,7 +33,7 @@ if {$step eq "global"} {
 
   estimate_parasitics -global_routing
   flow_report_timing 4_groute
-  set misses [flow_check 4_groute {hold placement supply}]
+  set misses [flow_check 4_groute {hold placement supply ports}]
   lappend misses {*}[flow_route_overflow $stage_dir/4_groute.congestion.rpt]
   # Detailed routing goes ahead while setup misses by under 2% of the period, which the
   # routed wires usually give back
@@ -58,7 +58,7 @@ if {$step eq "detailed"} {
   detailed_route -output_drc $stage_dir/5_droute.drc.rpt -verbose 1
 
   set markers [flow_drc_count $stage_dir/5_droute.drc.rpt]
-  set misses [flow_check 5_droute {placement supply routed}]
+  set misses [flow_check 5_droute {placement supply routed ports}]
   if {$markers > 0} { lappend misses "router: $markers DRC markers, in 5_droute.drc.rpt" }
 
   # The database is written ahead of extraction, which drops the router's patches

@@ -20,10 +20,12 @@ foreach inst [$block getInsts] {
 }
 
 # Trees of LVT buffers. The tiles' clock pins count with the insertion delay of their
-# timing views, so their registers and the top's come out together.
+# timing views, so their registers and the top's come out together. A buffer at least every
+# 80 um: the trunk wires of up to 230 um that the tree built otherwise have to detour around
+# the tiles, which global routing showed as 80 ps more insertion and 109 ps of skew.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
-  -max_skew 60 -max_sink_slew 75
+  -max_skew 60 -max_sink_slew 75 -distance_between_buffers 80
 report_cts -out_file $stage_dir/3_cts.cts.rpt
 
 # Each SRAM onto the nearest leaf of its clock's ungated tree, through a buffer of its own
@@ -62,12 +64,12 @@ foreach clock {clk axi_aclk} {
   }
 }
 
-# The AXI tree is far smaller than the core's and the tree builder leaves it about 190 ps
+# The AXI tree is far smaller than the core's and the tree builder leaves it about 420 ps
 # early. The registers that cross between the two want them together, so the AXI root gets
 # a chain of buffers until its mean arrival at SS is within 10 ps of the core's.
 estimate_parasitics -placement
 set ::clock_tree_built 1
-for {set step 0} {$step < 16} {incr step} {
+for {set step 0} {$step < 24} {incr step} {
   set gap [expr {[flow_mean_arrival clk] - [flow_mean_arrival axi_aclk]}]
   puts [format "clock: axi_aclk %.1f ps ahead of clk at SS" $gap]
   if {$gap < 10.0} break
@@ -91,6 +93,6 @@ global_connect
 
 estimate_parasitics -placement
 flow_report_timing 3_cts
-set misses [flow_check 3_cts {setup hold placement macros supply}]
+set misses [flow_check 3_cts {setup hold placement macros supply ports}]
 flow_save 3_cts
 flow_fail_on 3_cts $misses

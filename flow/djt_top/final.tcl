@@ -12,7 +12,7 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 filler_placement $fill_cells
 global_connect
 
-set misses [flow_check 6_final {placement macros supply routed}]
+set misses [flow_check 6_final {placement macros supply routed ports names}]
 detailed_route -check_only -output_drc $stage_dir/6_final.drc.rpt
 set markers [flow_drc_count $stage_dir/6_final.drc.rpt]
 if {$markers > 0} { lappend misses "router: $markers DRC markers after fill, in 6_final.drc.rpt" }

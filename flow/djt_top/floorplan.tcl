@@ -4,6 +4,7 @@ source flow/djt_top/setup.tcl
 
 read_verilog $stage_dir/synth/djt_top.v
 link_design djt_top
+flow_plain_names
 flow_read_constraints $sdc_files
 
 set db [ord::get_db]
@@ -26,17 +27,24 @@ if {[llength $tiles] != 8 || [llength $srams] != 8} {
   error "floorplan: found [llength $tiles] tiles and [llength $srams] SRAMs, not 8 and 8"
 }
 
-# Die: four tile columns with three channels and the west strip, then the east zone;
-# two tile rows with the centre channel between the north and south strips
+# Die: four tile columns with three channels and the west strip, then the east zone. Up, the
+# two tile rows and the centre channel, with north and south strips of equal height that make
+# the die 1.4:1; they also hold the input hold buffers of the cone lanes.
 set tile_master [$db findMaster djt_tile]
 set tile_width [expr {double([$tile_master getWidth]) / $dbu}]
 set tile_height [expr {double([$tile_master getHeight]) / $dbu}]
-set array_west $plan(strip_west)
-set array_east [expr {$array_west + 4 * $tile_width + 3 * $plan(tile_channel)}]
+# The tiles' pins lie on their own M3 and M5 tracks, which meet the top's only where a tile
+# stands on a multiple of 0.144 um in x, so the west strip and the tile pitch round to it
+set pin_grid 0.144
+set array_west [expr {ceil($plan(strip_west) / $pin_grid) * $pin_grid}]
+set tile_pitch [expr {floor(($tile_width + $plan(tile_channel)) / $pin_grid) * $pin_grid}]
+set array_east [expr {$array_west + 3 * $tile_pitch + $tile_width}]
 set die_width [expr {$array_east + [plan_east_zone]}]
-set die_height [expr {$plan(strip_south) + 2 * $tile_height + $plan(tile_channel) + $plan(strip_north)}]
-puts [format "floorplan: die %.3f x %.3f um (%.3f:1), tile %.3f x %.3f um" \
-  $die_width $die_height [expr {$die_width / $die_height}] $tile_width $tile_height]
+set strip [expr {($die_width / $plan(aspect) - 2 * $tile_height - $plan(tile_channel)) / 2}]
+set strip [expr {round($strip / $plan(row_height)) * $plan(row_height)}]
+set die_height [expr {2 * $strip + 2 * $tile_height + $plan(tile_channel)}]
+puts [format "floorplan: die %.3f x %.3f um (%.3f:1), tile %.3f x %.3f um, strips %.2f um, east zone %.2f um" \
+  $die_width $die_height [expr {$die_width / $die_height}] $tile_width $tile_height $strip [plan_east_zone]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -49,13 +57,13 @@ set_routing_layers -signal $plan(djt_top_signal_layers) -clock $plan(djt_top_clo
 # Tiles: 0 to 3 west to east in the north row in R0, 4 to 7 in the south row in MX, so that
 # every tile's cone, track and result pins face its strip and its clock, configuration, reset
 # and scan pins face the centre channel
-set south_row_y $plan(strip_south)
-set north_row_y [expr {$plan(strip_south) + $tile_height + $plan(tile_channel)}]
+set south_row_y $strip
+set north_row_y [expr {$strip + $tile_height + $plan(tile_channel)}]
 set centre_y [expr {$south_row_y + $tile_height + $plan(tile_channel) / 2}]
 foreach tile $tiles {
   set index [lsearch $tiles $tile]
   set column [expr {$index % 4}]
-  set x [expr {$array_west + $column * ($tile_width + $plan(tile_channel))}]
+  set x [expr {$array_west + $column * $tile_pitch}]
   set tile_x($index) $x
   if {$index < 4} {
     place_macro -macro_name $tile -location [list $x $north_row_y] -orientation R0 -exact
@@ -74,7 +82,8 @@ set column_x [list \
   [expr {$array_east + $plan(logic_band) + 2 * $plan(sram_width) + $plan(sram_channel)}]]
 set column_orient {MY R0 MY}
 set column_srams [list [lrange $srams 0 2] [lrange $srams 3 5] [lrange $srams 6 7]]
-set row_step [expr {$plan(row_height) * 4}]
+# SRAM rows on a 2.16 um step: whole rows, and the M4 pins on the top's M4 tracks
+set row_step [expr {$plan(row_height) * 8}]
 foreach x $column_x orient $column_orient members $column_srams {
   set count [llength $members]
   set gap [expr {($die_height - $count * $plan(sram_height)) / ($count + 1)}]

@@ -9,12 +9,15 @@ if {$step eq "global"} {
   flow_read_constraints_on_tree $sdc_files
   set_routing_layers -signal $plan(djt_top_signal_layers) -clock $plan(djt_top_clock_layers)
 
-  # A quarter of each layer kept back for detailed routing, as in the tile
-  set_global_routing_layer_adjustment M2-M7 0.25
+  # A tenth of each layer kept back for detailed routing. With a quarter, as in the tile, the
+  # shared SRAM channel and the east ends of the strips stayed crowded (85 gcells, 52 of them
+  # vertical in the channel beside the middle SRAMs), though every crowded edge had free tracks.
+  set_global_routing_layer_adjustment M2-M7 0.10
   global_route -allow_congestion -verbose \
     -congestion_report_file $stage_dir/4_groute.congestion.rpt
 
   # Repair on the routes, with the wires that repair moves routed again at the end
+  flow_hook djt_top_global_route
   estimate_parasitics -global_routing
   global_route -start_incremental
   repair_design -case_ports
@@ -31,7 +34,7 @@ if {$step eq "global"} {
 
   estimate_parasitics -global_routing
   flow_report_timing 4_groute
-  set misses [flow_check 4_groute {hold placement macros supply}]
+  set misses [flow_check 4_groute {hold placement macros supply ports}]
   lappend misses {*}[flow_route_overflow $stage_dir/4_groute.congestion.rpt]
   # Detailed routing goes ahead while setup misses by under 2% of the period, which the
   # routed wires usually give back
@@ -55,7 +58,7 @@ if {$step eq "detailed"} {
   detailed_route -output_drc $stage_dir/5_droute.drc.rpt -verbose 1
 
   set markers [flow_drc_count $stage_dir/5_droute.drc.rpt]
-  set misses [flow_check 5_droute {placement macros supply routed}]
+  set misses [flow_check 5_droute {placement macros supply routed ports}]
   if {$markers > 0} { lappend misses "router: $markers DRC markers, in 5_droute.drc.rpt" }
 
   # The database is written ahead of extraction, which drops the router's patches

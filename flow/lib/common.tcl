@@ -58,6 +58,37 @@ proc flow_read_constraints_on_tree {sdc_files} {
   flow_free_hold_cells
 }
 
+# Synthesis names each register after its bit with the cell type behind a '$'
+# (u_close.res_data_q[0]$_SDFFE_PP0P_). The suffix is dropped, so that every register in the
+# layout carries the name of its bit, which register pairing by name still finds; any other
+# '$' becomes '_'.
+proc flow_plain_names {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach kind {Inst Net} {
+    foreach object [$block get${kind}s] {
+      set name [$object getName]
+      if {[string first "\$" $name] < 0} continue
+      set plain [string map {$ _} [regsub {\$_[A-Za-z0-9_]*$} $name ""]]
+      set free $plain
+      for {set copy 1} {[$block find$kind $free] ne "NULL"} {incr copy} { set free ${plain}_$copy }
+      $object rename $free
+      incr renamed
+    }
+  }
+  puts "names: $renamed instances and nets renamed without '\$'"
+}
+
+# Settings that only the layout tool takes stand with its other files, one file a hook, and a
+# stage runs the hook of its name where that file exists
+proc flow_hook {name} {
+  set hook [file join $::env(FLOW_HOOKS) $name.tcl]
+  if {[file exists $hook]} {
+    puts "hook: $hook"
+    uplevel #0 [list source $hook]
+  }
+}
+
 # Every stage leaves a database, which the next one starts from, and a DEF for OpenROAD.
 proc flow_save {stage} {
   global stage_dir
@@ -226,6 +257,12 @@ proc flow_check {stage checks} {
       routed {
         lappend misses {*}[flow_routing_misses]
       }
+      names {
+        lappend misses {*}[flow_name_misses]
+      }
+      ports {
+        lappend misses {*}[flow_port_misses]
+      }
       default {
         error "flow_check: no check named $check"
       }
@@ -298,6 +335,50 @@ proc flow_routing_misses {} {
   set faults [check_wiring]
   if {$faults > 0} { lappend misses "check_wiring finds $faults faults in the wires" }
   return $misses
+}
+
+# No instance or net name holds a '$', and every bracket in an instance name is escaped, as
+# reading the netlist leaves it. OpenROAD's SPEF reader looks instances up by the escaped name.
+proc flow_name_misses {} {
+  set block [ord::get_db_block]
+  set misses {}
+  foreach kind {Inst Net} {
+    set named [lsearch -all -inline -glob [lmap object [$block get${kind}s] { $object getName }] "*\$*"]
+    if {[llength $named]} {
+      lappend misses "[llength $named] [string tolower $kind] names hold '\$', such as [lrange $named 0 2]"
+    }
+  }
+  set bare [lsearch -all -inline -regexp [lmap inst [$block getInsts] { $inst getName }] {(^|[^\\])[][]}]
+  if {[llength $bare]} {
+    lappend misses "[llength $bare] instance names hold an unescaped bracket, such as [lrange $bare 0 2]"
+  }
+  return $misses
+}
+
+# Every port that switches meets buffers or inverters alone, so that no logic sits on a port
+# net. Clock ports, which the tree's root buffer takes, and constant ports are left out.
+proc flow_port_misses {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+  }
+  set bare {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    set name [$port getName]
+    if {[$port getSigType] in {POWER GROUND} || $name in $clock_ports} continue
+    if {[sta::pin_sim_logic_value [sta::get_port_pin [get_ports $name]]] in {0 1}} continue
+    set net [$port getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![regexp {^(BUFx|HB[0-9]|INVx)} [$master getName]]} {
+        lappend bare "$name ([[$iterm getInst] getName])"
+        break
+      }
+    }
+  }
+  if {[llength $bare]} { return [list "[llength $bare] ports meet logic with no buffer, such as [lrange $bare 0 2]"] }
+  return {}
 }
 
 # Ends a stage that missed, after its database is saved

@@ -21,8 +21,8 @@ lef_files = [os.path.join(lef_dir, name) for name in
              ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
               "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram7_256x256.lef")]
 for gds in block_gds.split():
-    lef_files.append(os.path.join(os.path.dirname(gds), "views",
-                                  os.path.basename(os.path.dirname(gds)) + ".lef"))
+    folder = os.path.dirname(os.path.abspath(gds))
+    lef_files.append(os.path.join(folder, "views", os.path.basename(folder) + ".lef"))
 
 # The platform's technology gives the layer map. Its LEF paths count from the DEF's folder,
 # so they are replaced by absolute ones, or the vias would be lost without an error.
@@ -41,11 +41,17 @@ for gds in cell_gds:
 config.macro_layouts = libraries
 options.lefdef_config = config
 
+# KLayout ends with 0 on sys.exit with a message alone, so each failure prints and exits with 1
+def fail(message):
+    print(f"merge_gds: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cells()
 if len(top) != 1:
-    sys.exit(f"merge_gds: {len(top)} top cells after reading {def_file}")
+    fail(f"{len(top)} top cells after reading {def_file}")
 top = top[0]
 
 # Every cell under the top must have a layout, but the SRAM, which the kit ships without one
@@ -56,7 +62,7 @@ for index in top.each_child_cell():
         if not cell.name.startswith("fakeram7_"):
             empty.append(cell.name)
 if empty:
-    sys.exit(f"merge_gds: no layout for {len(empty)} cells, such as {', '.join(sorted(empty)[:5])}")
+    fail(f"no layout for {len(empty)} cells, such as {', '.join(sorted(empty)[:5])}")
 
 layout.write(gds_file)
 print(f"merge_gds: {gds_file} with top cell {top.name}, {len(list(top.each_child_cell()))} cells below it")

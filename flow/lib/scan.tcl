@@ -3,26 +3,27 @@
 # SDFH has only QN, so each chain inverts at every stage; the shift test accounts for it.
 
 # Swaps the flops in place. SI is tied to the flop's own QN until the chains are stitched.
+# The new flop takes the database's own name, whose brackets stay escaped: made from the
+# timer's unescaped name, it would not match its name in the SPEF that OpenROAD writes.
 proc scan_swap_flops {scan_enable} {
-  set enable_net [get_nets $scan_enable]
-  set swapped 0
-  foreach cell [get_cells -filter "ref_name =~ DFFHQNx*"] {
-    set name [get_full_name $cell]
-    set ref [get_property $cell ref_name]
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable_net [[$block findBTerm $scan_enable] getNet]
+  set flops [lsearch -all -inline -glob [lmap inst [$block getInsts] { list [[$inst getMaster] getName] $inst }] {DFFHQNx*}]
+  foreach entry $flops {
+    lassign $entry ref inst
     regsub {^DFFHQNx(\d+)_} $ref {SDFHx\1_} scan_ref
+    set name [$inst getName]
     set nets {}
-    foreach pin {CLK D QN} {
-      dict set nets $pin [get_full_name [get_nets -of_objects [get_pins $name/$pin]]]
-    }
-    delete_instance $name
-    make_instance $name $scan_ref
-    dict for {pin net} $nets { connect_pin $net $name/$pin }
-    connect_pin [get_full_name $enable_net] $name/SE
-    connect_pin [dict get $nets QN] $name/SI
-    incr swapped
+    foreach pin {CLK D QN} { dict set nets $pin [[$inst findITerm $pin] getNet] }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block [$db findMaster $scan_ref] $name]
+    dict for {pin net} $nets { [$flop findITerm $pin] connect $net }
+    [$flop findITerm SE] connect $enable_net
+    [$flop findITerm SI] connect [dict get $nets QN]
   }
-  puts "scan: $swapped flops swapped to SDFH"
-  return $swapped
+  puts "scan: [llength $flops] flops swapped to SDFH"
+  return [llength $flops]
 }
 
 # The scan flops of one clock, as {x y name}, in a serpentine over placement rows of the given pitch.
