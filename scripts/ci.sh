@@ -1,26 +1,42 @@
 #!/bin/bash
-# Checks that CI runs on every landing
+# Checks that CI runs on every landing. The function checks of both levels run
+# beside the layout flow, which keeps 8 of the 15 cores.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+mkdir -p build/ci
 passed=0
 failed=0
 failed_steps=()
 
-step() {
+# Runs one step into its log and records the verdict in build/ci/NAME.status
+run_step() {
   local name=$1
   shift
-  local log=build/ci/$name.log
-  echo "== $name"
   local start=$SECONDS
-  if "$@" > "$log" 2>&1; then
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    echo "passed $((SECONDS - start))" > "build/ci/$name.status"
+  else
+    echo "failed $((SECONDS - start))" > "build/ci/$name.status"
+  fi
+}
+
+# Prints a finished step's verdict and counts it; a step that left no verdict failed
+report_step() {
+  local name=$1
+  local verdict=failed
+  local seconds=0
+  if [ -f "build/ci/$name.status" ]; then
+    read -r verdict seconds < "build/ci/$name.status"
+  fi
+  if [ "$verdict" = passed ]; then
     passed=$((passed + 1))
-    echo "   passed in $((SECONDS - start)) s"
+    echo "== $name: passed in $seconds s"
   else
     failed=$((failed + 1))
     failed_steps+=("$name")
-    echo "   FAILED in $((SECONDS - start)) s, last lines of $log:"
-    tail -15 "$log" | sed 's/^/   | /'
+    echo "== $name: FAILED in $seconds s, last lines of build/ci/$name.log:"
+    tail -15 "build/ci/$name.log" | sed 's/^/   | /'
   fi
 }
 
@@ -32,22 +48,30 @@ signoff_step() {
   grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log"
 }
 
-mkdir -p build/ci
+rm -f build/ci/*.status
 
-# Function: design, bench and lock at both levels
-step signoff_tile_function signoff_step signoff/djt_tile.toml --only lock,design,bench --out build/signoff/ci_tile -j 4
-step signoff_top_function signoff_step signoff/djt_top.toml --only lock,design,bench --out build/signoff/ci_top -j 4
+# Function checks of both levels, one after the other, beside the flow
+(
+  run_step function_tile signoff_step signoff/djt_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_tile -j 3
+  run_step function_top signoff_step signoff/djt_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top -j 3
+) &
+function_jobs=$!
 
-# Flow at full size, as far as it goes
-step flow_tile make tile
-step flow_top make top
+# Layout flow at full size, as far as each level goes
+run_step flow make ci-flow
 
 # Early sign-off on each placed level
-step early_tile signoff_step signoff/djt_tile.toml --early build/flow/djt_tile/2_place.def --out build/signoff/ci_tile_early -j 4
-step early_top signoff_step signoff/djt_top.toml --early build/flow/djt_top/2_place.def --out build/signoff/ci_top_early -j 4
+run_step early_tile signoff_step signoff/djt_tile.toml --early build/flow/djt_tile/2_place.def --out build/signoff/ci_tile_early -j 4
+run_step early_top signoff_step signoff/djt_top.toml --early build/flow/djt_top/2_place.def --out build/signoff/ci_top_early -j 4
 
-# The floorplan check must fail on its bad input
-step floorplan_check_fails make test-check-floorplan
+# The floorplan check must refuse its bad input
+run_step floorplan_check_refuses make test-check-floorplan
+
+wait "$function_jobs"
+
+for name in function_tile function_top flow early_tile early_top floorplan_check_refuses; do
+  report_step "$name"
+done
 
 echo
 if [ "$failed" -ne 0 ]; then

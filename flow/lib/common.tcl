@@ -386,15 +386,35 @@ proc flow_fail_on {stage misses} {
   if {[llength $misses]} { error "$stage: [llength $misses] checks failed" }
 }
 
-# Overflow of global routing, from its congestion report: each marker is one crowded gcell
+# True when signoff/pending lists the key as an open item
+proc flow_listed {key} {
+  if {![file exists signoff/pending]} { return 0 }
+  set fh [open signoff/pending]
+  set rows [split [read $fh] "\n"]
+  close $fh
+  foreach row $rows {
+    if {[lindex $row 0] eq $key} { return 1 }
+  }
+  return 0
+}
+
+# Overflow of global routing, from its congestion report: each marker is one crowded gcell.
+# An overflow that signoff/pending lists as BLOCK_global_route_overflow is printed and passed on
+# to detailed routing, which then has to finish clean.
 proc flow_route_overflow {report} {
+  global block
   if {![file exists $report]} { return {} }
   set fh [open $report]
   set text [read $fh]
   close $fh
   set count [regexp -all -line {^violation type} $text]
-  if {$count > 0} { return [list "global route: $count crowded gcells, in [file tail $report]"] }
-  return {}
+  if {$count == 0} { return {} }
+  set miss "global route: $count crowded gcells, in [file tail $report]"
+  if {[flow_listed ${block}_global_route_overflow]} {
+    puts "open item, listed in signoff/pending: $miss"
+    return {}
+  }
+  return [list $miss]
 }
 
 # Markers in the router's DRC report; a report that is missing counts as a failed check
