@@ -30,9 +30,9 @@ SIM_DUMP = -vcd
 CHECK_PNR = PNR_THREADS=$(CHECK_THREADS) $(LAYPNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit -log
 
 # Equivalence of a level's netlist with the RTL, by tools/equiv.sh: $(EQUIV) --level TOP --netlist FILE
-# --stages DIR --out DIR --clock NAME... --reset NAME... --reset-cycles N [--box MODULE...]. Only a proof
-# passes. EQUIV_DIFFERS_LINE is the tool's own line for a difference that it found.
+# --synth FILE --stages DIR --out DIR --clock NAME... --reset NAME... --reset-cycles N [--box MODULE...].
+# EQUIV_WALL_S bounds each of its two proofs, and EQUIV_DIFFERS_LINE is the tool's line for a difference.
 EQUIV_THREADS ?= 4
-EQUIV_WALL_S ?= 3600
+EQUIV_WALL_S ?= 600
 EQUIV = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv.sh
-EQUIV_DIFFERS_LINE = Verdict: NOT EQUIVALENT (exit 1)
+EQUIV_DIFFERS_LINE = Verdict: NOT-EQUIVALENT (exit 1)
