@@ -190,6 +190,9 @@ image-top: $(TOP)/2_place.def
 	  IMAGE_PNG=doc/images/djt_top_placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/layout_image.tcl > $(TOP)/image.log 2>&1
 
+# Equivalence of each level's last netlist with the RTL
+include equiv.mk
+
 # What CI runs on every landing
 ci:
 	scripts/ci.sh

@@ -60,6 +60,10 @@ function_jobs=$!
 # Layout flow at full size, as far as each level goes
 run_step flow make ci-flow
 
+# The last netlist of each level against the RTL, and a flipped gate that must be refused
+run_step equivalence make equiv
+run_step equivalence_refuses make test-equiv
+
 # Early sign-off on each placed level
 run_step early_tile signoff_step signoff/djt_tile.toml --early build/flow/djt_tile/2_place.def --out build/signoff/ci_tile_early -j 4
 run_step early_top signoff_step signoff/djt_top.toml --early build/flow/djt_top/2_place.def --out build/signoff/ci_top_early -j 4
@@ -69,7 +73,7 @@ run_step floorplan_check_refuses make test-check-floorplan
 
 wait "$function_jobs"
 
-for name in function_tile function_top flow early_tile early_top floorplan_check_refuses; do
+for name in function_tile function_top flow equivalence equivalence_refuses early_tile early_top floorplan_check_refuses; do
   report_step "$name"
 done
 
