@@ -250,15 +250,22 @@ Floorplan
 
 The tile is sized from its synthesized cell area (7,236 um2) plus what the
 scan flops add when they replace plain flops (0.073 um2 a flop, 968 um2),
-8,204 um2 in all, at 68% utilization: a core of 12,065 um2. The outline's
-proportions are then chosen so that the die comes out at 1.4:1. Across, the
-die holds the 10 um west strip, four tile columns with three 12 um channels,
-and the 154.75 um east zone; up, two 30 um strips, two tile rows and the
-12 um centre channel. This gives a tile of 82.134 x 153.090 um and a die of
-529.286 x 378.180 um (plan: 69 x 132 um and 476 x 340 um).
-The tile's cone, track and result pins face its strip (north for the north
-row), and its clock, reset, configuration and scan pins face the centre
-channel.
+8,204 um2 in all, at 68% utilization: a core of 12,065 um2, drawn as
+82.134 x 153.090 um (plan: 69 x 132 um). The tile's pins face its strip and
+its clock, reset, configuration and scan pins face the centre channel.
+
+The die is built around the tiles. Across, it holds the 10.08 um west strip,
+four tile columns with three channels of 11.898 um, and the east zone of
+177.75 um: a logic band of 33 um, the first SRAM column (33.25 um), a shared
+channel of 30 um, two more SRAM columns and a 15 um channel on the east edge.
+The logic band is sized from the output logic other than the SRAMs' own
+flops, 6,360 um2 of cells, at half density over the die height. The shared
+channel leaves each SRAM about 6 um of its own cells (staging and read flops
+beside its pins) and 18 um for the wires that cross it. Up, the die holds
+two tile rows, the 12 um centre channel and two strips, whose height
+(38.07 um) then follows from the 1.4:1 outline. The die is
+552.060 x 394.320 um (plan: 476 x 340 um). The tiles sit on a 0.144 um grid,
+so that their pins line up with the top's routing tracks.
 
 .. list-table:: Top regions
    :header-rows: 1
@@ -267,37 +274,38 @@ channel.
      - Size
      - Contents
    * - North strip
-     - 30 um high
+     - 38.07 um high
      - North cone feeders (vertical wires on M3, M5 and M7), north track
        lanes and the north result path (horizontal, on M4 and M6)
    * - Tile array
-     - 4 columns x 2 rows, 12 um channels
+     - 4 columns x 2 rows, 11.898 um channels
      - Tiles 0 to 3 north in R0, tiles 4 to 7 south in MX
    * - Centre channel
      - 12 um
      - Clock trunk, configuration bus, reset, ``scan_en``, scan links
    * - South strip
-     - 30 um
+     - 38.07 um
      - As the north strip
    * - West strip
-     - 10 um
+     - 10.08 um
      - Track, AXI, clock and test pins, track input registers, AXI slave,
        registers, reset synchronizers
    * - East zone
-     - about 150 um
-     - Logic band (result path ends, merger, formatter), then SRAM columns
-       of three, three and two
+     - 177.75 um
+     - Logic band of 33 um (result path ends, merger, formatter), then SRAM
+       columns of three, three and two
 
 The SRAMs are 33.25 x 84 um with all pins on M4 along one long edge. The
 first column is placed MY and the second R0, so that their pin edges face a
-shared 20 um channel that holds the staging registers and the read buffer.
+shared 30 um channel that holds each SRAM's staging and read flops beside its pins.
 The third column is MY and faces a 15 um channel on the east edge, which
 also holds the readout and the east pins. Every SRAM pin edge faces logic,
 so only the results and the 64-bit readout data cross a column, on M6.
 
 Tiles use M1 to M6, and the top may only run M7 (vertical) over them, with
 M8 and M9 for power. Every east-west top bus therefore runs in a strip or
-the centre channel. A strip of 30 um has 625 M4 tracks and 468 M6 tracks.
+the centre channel. A strip of 38 um has about 790 M4 tracks and 590 M6
+tracks.
 The widest load is the result path at the east end of a strip: four tiles of
 106 bits (104 data, valid and first), 424 wires. The track lanes carry 141
 wires at the west end (eight lanes of valid, index and counts, with the
