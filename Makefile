@@ -190,8 +190,18 @@ image-top: $(TOP)/2_place.def
 	  IMAGE_PNG=doc/images/djt_top_placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/layout_image.tcl > $(TOP)/image.log 2>&1
 
-# Equivalence of each level's last netlist with the RTL
+# Equivalence of each level's last netlist with the RTL, and the project's own checks
 include equiv.mk
+include checks.mk
+
+# Sign-off of both levels from a clean build: the sign-off command at each level, then
+# equivalence and the project's own checks. Every part runs; the target fails if any failed.
+signoff: tile top handoff
+	status=0; \
+	signoff run signoff/djt_tile.toml -j 4 || status=1; \
+	signoff run signoff/djt_top.toml -j 2 || status=1; \
+	$(MAKE) -k equiv checks || status=1; \
+	exit $$status
 
 # What CI runs on every landing
 ci:
