@@ -10,50 +10,64 @@ read out on a Level-1 accept. It is built in ASAP7 for 1.36 GHz (735 ps) at
 SS, 0.63 V, 100 C, as eight hardened tiles (`djt_tile`), eight
 `fakeram7_256x256` SRAMs and a top level (`djt_top`).
 
-![Placed top level](doc/images/djt_top_placed.png)
+![Floorplan of the top level](doc/images/djt_top_placed.png)
 
 ## Status
 
-The RTL is complete at full size (`LANES` = 2, eight tiles, eight SRAMs) and
-both levels are synthesized and placed on the designed floorplan. No clock
-tree, routing or GDS exists yet, so nothing is signed off. The figures below
-come from the commit named in each row; `runs/` has the records.
+Both levels are built at full size (`LANES` = 2) from RTL to a routed
+database and a merged GDS. **The design is not signed off.** The sign-off
+command's verdicts and the open items are in `signoff/pending` and in the
+table below; `runs/runs.rst` has every run. The RTL is not frozen yet.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock period | 735 ps | 735 ps in every run | all |
-| Tile placed setup WNS, slow corner | >= -37 ps (milestone) | see `runs/runs.rst` | `runs/flow_m1.rst` |
-| Top placed setup WNS, slow corner | >= -37 ps (milestone) | see `runs/runs.rst` | `runs/flow_m1.rst` |
-| Trigger latency | <= 28 cycles | see `runs/runs.rst` | testbench |
-| Throughput | 544 cones a crossing | see `runs/runs.rst` | testbench `workload` |
-| SLVT share | <= 28% of cells | see `runs/runs.rst` | placement |
-| Clock gating | >= 90% of flops | see `runs/runs.rst` | synthesis |
-| Skew, insertion delay | 120 ps, 650 ps | not measured (no tree yet) | |
-| Idle and quarter-load power | 15%, 40% of full load | not measured (no routed netlist yet) | |
-| IR drop | 0.8% tile, 2.2% top | not measured | |
+| Clock period | 735 ps | 735 ps in every run | all runs |
+| Setup, hold at the tile (sign-off, SS and FF, both modes) | >= 0 | met (30 of 30 slack items) | sign-off run of the tile |
+| Setup, hold across the hierarchy (flat, SS and FF) | >= 0 | +4.5 ps, +7.7 ps | `make check-timing`, `runs/checks_m2.rst` |
+| Skew across the hierarchy | <= 120 ps | 54.6 ps (SS) | `make check-timing` |
+| Insertion delay from the port | <= 650 ps | 596.5 ps (SS) | `make check-timing` |
+| Trigger latency | <= 28 cycles | 24 in ordinary traffic, 28 with adjacent crossing ends | testbench |
+| Throughput | >= 544 cones a crossing | 544 | testbench `workload` |
+| Idle power | <= 15% of full load | 7.8% (30.9 of 395.4 mW) | `make check-power`, TT |
+| Quarter-load power | <= 40% of full load | 33.8% | `make check-power`, TT |
+| Flops behind clock gates | >= 90% | 96.1% | `make check-mix` |
+| SLVT share | <= 28% of cells | 8.2% | `make check-mix` |
+| Tile utilization | 68% at the floorplan | 70.5% placed, 75.8% routed | `make check-mix` |
+| Coverage | 90% of lines and branches | 99.0% lines, 97.0% branches | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | see `signoff/pending` | sign-off mutants |
+| Static IR drop | 0.8% tile, 2.2% top | see `signoff/pending` | sign-off ir |
+| Outline | 1.4:1 | die 552.060 x 394.320 um, tile 82.134 x 153.090 um | floorplan |
+
+Figures come from the commits that carry their run records. The SRAMs have a
+typical-only timing and power view, so every figure that includes them is an
+estimate.
 
 ## Layout of the repository
 
 | Path | Contents |
 |---|---|
-| `doc/` | `plan.rst` (the design plan), `interface.rst` (ports and registers, the specification), `design_review.rst` |
+| `doc/` | `plan.rst` (the design plan, with floorplan and clocking), `interface.rst` (ports and registers: the specification), `design_review.rst` |
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` gives the compile order |
 | `model/` | reference model used by the testbench |
 | `tb/` | top-level self-checking testbench; `tb/cells/` holds our own simulation models of the SRAM and the clock gate |
-| `tests/` | unit benches (`tests/unit/`), inputs for our own checks (`tests/cases/`), `run_bench.sh` |
+| `tests/` | unit benches (`tests/unit/`), bad inputs for our own checks (`tests/cases/`), `run_bench.sh` |
 | `constraints/` | SDC by level and mode |
-| `flow/` | layout scripts by level, and a small shared library |
-| `scripts/` | the floorplan and scan check |
-| `signoff/` | sign-off configurations and the specification's locked limits |
+| `flow/` | layout scripts by level and stage, and a small shared library |
+| `scripts/` | the project's own checks (floorplan, scan, four-state, flat timing, power, gating and Vt mix), the CI script and the layout picture |
+| `signoff/` | sign-off configurations, the specification's locked limits and the open items (`pending`) |
 | `runs/` | run table and run records |
-| `tools/` | everything that names our synthesis, layout, simulation and equivalence tools, with their versions |
+| `tools/` | everything that names our synthesis, layout, simulation and equivalence tools, with their versions and the step each one runs |
 
 ## Use
 
-    make ci             # what CI runs: bench and design checks, the flow through placement, early sign-off
-    make tile top       # synthesis and placement of both levels
-    tests/run_bench.sh  # every testbench run in Verilator
+    make ci             # what CI runs: function checks with mutants, the flow through routing,
+                        # equivalence, early sign-off, and the floorplan check's refusal test
+    make tile top       # both levels from RTL to GDS
+    make handoff        # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
+    make signoff        # everything from a clean checkout, the sign-off command and our own checks
+    tests/run_bench.sh  # every testbench run
 
-The project needs the installed `signoff` command (sign-off checks), Verilator,
-OpenROAD, and the synthesis, layout, simulation and equivalence tools listed
-in `tools/README.rst`. `build/` is a scratch folder and is not committed.
+The project needs the installed `signoff` command (the sign-off checks),
+Verilator, OpenROAD, KLayout, and the synthesis, layout, simulation and
+equivalence tools listed in `tools/README.rst`. `build/` is a scratch folder
+and is not committed.
