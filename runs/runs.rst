@@ -49,3 +49,43 @@ whose files the run used.
      - not routed
      - about 12,500
      - ``flow_m1.rst``
+   * - m2-route-1
+     - djt_tile
+     - GDS
+     - +13.9
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 9,116
+     - ``flow_m2_tile.rst``
+   * - m2-route-1
+     - djt_top
+     - global route (stopped)
+     - -79 after detours
+     - not read
+     - +6.1 at the tree
+     - 2,127 tracks on 1,747 edges
+     - not routed
+     - about 14,000
+     - ``flow_m2_top.rst``
+   * - m2-route-2 (east zone widened)
+     - djt_tile
+     - GDS, sign-off run
+     - +11.5
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 9,100
+     - ``flow_m2_tile_signoff_fixes.rst``
+   * - m2-route-2 (east zone widened)
+     - djt_top
+     - GDS
+     - +4.5
+     - 0
+     - +10.3 (FF)
+     - 19 gcells one track over the reserve
+     - 0
+     - 14,299
+     - ``flow_m2_top_east_zone.rst``
