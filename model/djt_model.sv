@@ -481,6 +481,9 @@ package djt_model_pkg;
     int newest_started;
     int started_seq_history[$];
     int started_cycle_history[$];
+    int stream_newest[3];
+    int stream_seq_history[3][$];
+    int stream_cycle_history[3][$];
 
     // Settings: what the registers hold, and what the engine applies from which crossing
     djt_settings written;
@@ -524,6 +527,11 @@ package djt_model_pkg;
       newest_started = -1;
       started_seq_history.delete();
       started_cycle_history.delete();
+      for (int s = 0; s < 3; s++) begin
+        stream_newest[s] = -1;
+        stream_seq_history[s].delete();
+        stream_cycle_history[s].delete();
+      end
       written = new();
       defaults = new();
       applied.delete();
@@ -710,6 +718,11 @@ package djt_model_pkg;
             newest_started = seq[s];
             started_seq_history.push_back(seq[s]);
             started_cycle_history.push_back(cycle);
+          end
+          if (seq[s] > stream_newest[s]) begin
+            stream_newest[s] = seq[s];
+            stream_seq_history[s].push_back(seq[s]);
+            stream_cycle_history[s].push_back(cycle);
           end
           bump_reference(seq[s]);
         end
@@ -938,6 +951,12 @@ package djt_model_pkg;
         void'(started_seq_history.pop_front());
         void'(started_cycle_history.pop_front());
       end
+      for (int s = 0; s < 3; s++) begin
+        while (stream_seq_history[s].size() > 4 * AGE_LIMIT) begin
+          void'(stream_seq_history[s].pop_front());
+          void'(stream_cycle_history[s].pop_front());
+        end
+      end
     endfunction
 
     // Newest crossing closed in every tile at or before a cycle, -1 if none
@@ -958,6 +977,25 @@ package djt_model_pkg;
       foreach (started_cycle_history[i]) begin
         if (started_cycle_history[i] <= cycle) begin
           result = started_seq_history[i];
+        end
+      end
+      return result;
+    endfunction
+
+    // Oldest of the three streams' newest crossings at or before a cycle, -1 if a stream has shown none
+    function int all_started_by(int cycle);
+      int result;
+      result = 1 << 30;
+      for (int s = 0; s < 3; s++) begin
+        int newest;
+        newest = -1;
+        foreach (stream_cycle_history[s][i]) begin
+          if (stream_cycle_history[s][i] <= cycle) begin
+            newest = stream_seq_history[s][i];
+          end
+        end
+        if (newest < result) begin
+          result = newest;
         end
       end
       return result;

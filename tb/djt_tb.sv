@@ -15,6 +15,8 @@ module djt_tb;
   // Run options
   string test_name;
   int seed;
+  bit verbose;
+  int adjacent_loss;
   int crossings_option;
   real period_ns;
   int high_ps;
@@ -121,6 +123,8 @@ module djt_tb;
   djt_content content;
   djt_random rng;
   djt_random ready_rng;
+  djt_random noise_rng;
+  bit noisy;
 
   int mismatches;
   int watchdog_limit;
@@ -279,9 +283,50 @@ module djt_tb;
         stim.track.delete(cycle);
       end
     end
+    if (noisy) begin
+      north = scramble_cones(north);
+      south = scramble_cones(south);
+      track = scramble_tracks(track);
+    end
     drive_north = north;
     drive_south = south;
     drive_track = track;
+  endfunction
+
+  // Lanes without a word, and the crossing ID of a cycle without a word or marker, carry
+  // arbitrary bits, because the streams are valid-only
+  function cone_beat_t scramble_cones(cone_beat_t beat);
+    logic [31:0] bits;
+    for (int lane = 0; lane < EDGE_LANES; lane++) begin
+      if (!beat.valid[lane]) begin
+        bits = noise_rng.next();
+        beat.index[INDEX_W*lane +: INDEX_W] = bits[INDEX_W-1:0];
+        for (int w = 0; w < LANE_CELLS_W / 32; w++) begin
+          beat.cells[LANE_CELLS_W*lane + 32*w +: 32] = noise_rng.next();
+        end
+      end
+    end
+    if (!beat.last && beat.valid == 0) begin
+      bits = noise_rng.next();
+      beat.xid = bits[XID_W-1:0];
+    end
+    return beat;
+  endfunction
+
+  function track_beat_t scramble_tracks(track_beat_t beat);
+    logic [31:0] bits;
+    for (int lane = 0; lane < TRACK_LANES; lane++) begin
+      if (!beat.valid[lane]) begin
+        bits = noise_rng.next();
+        beat.index[INDEX_W*lane +: INDEX_W] = bits[INDEX_W-1:0];
+        beat.count[TRACK_W*lane +: TRACK_W] = bits[31:24];
+      end
+    end
+    if (!beat.last && beat.valid == 0) begin
+      bits = noise_rng.next();
+      beat.xid = bits[XID_W-1:0];
+    end
+    return beat;
   endfunction
 
   function void drive_level1();
@@ -570,6 +615,10 @@ module djt_tb;
     end
     note_coverage(x);
 
+    if (verbose) begin
+      phase($sformatf("%s: header at %0d, last word or marker at %0d%s", where, r.header_cycle,
+                      x.reference_cycle, x.latency_exempt ? ", closed without a marker" : ""));
+    end
     if (!x.latency_exempt) begin
       int latency;
       latency = r.header_cycle - x.reference_cycle;
@@ -939,6 +988,7 @@ module djt_tb;
       if (cyc - last_commit_b_cycle > 200 && value[13] !== 1'b0) begin
         mismatch("STATUS shows a commit pending long after the last commit");
       end
+      check_pending(value, r_cycle);
     end
   endfunction
 
@@ -977,6 +1027,19 @@ module djt_tb;
       mismatch("COMMIT write was not answered");
       return;
     end
+    await_commit(previous);
+  endtask
+
+  // Poll STATUS until it shows the crossing that the commit taken last applies from, then once
+  // more while the commit must still be pending
+  task automatic await_commit(int previous);
+    logic [31:0] value;
+    logic [1:0] resp;
+    bit completed;
+    int ar_cycle;
+    int r_cycle;
+    string message;
+    value = '0;
     for (int poll = 0; poll < 40; poll++) begin
       axi_read(ADDR_STATUS, value, resp, completed, ar_cycle, r_cycle);
       if (completed && int'(value[27:16]) != previous) begin
@@ -986,7 +1049,25 @@ module djt_tb;
     if (!model.commit_resolve(value[27:16], commit_w_cycle, r_cycle, message)) begin
       mismatch(message);
     end
+    check_pending(value, r_cycle);
+    axi_read(ADDR_STATUS, value, resp, completed, ar_cycle, r_cycle);
+    if (completed) begin
+      check_pending(value, r_cycle);
+    end
   endtask
+
+  // A commit stays pending until every stream has started the crossing it applies from
+  function void check_pending(logic [31:0] value, int r_cycle);
+    int from;
+    from = model.applied_from[model.applied_from.size() - 1];
+    if (model.commit_open || from < 0 || value[13] !== 1'b0) begin
+      return;
+    end
+    if (model.all_started_by(r_cycle) < from) begin
+      mismatch($sformatf("STATUS read at cycle %0d shows no commit pending, but a stream has not started crossing %0d",
+                         r_cycle, xid_of(from)));
+    end
+  endfunction
 
   task automatic write_settings(djt_settings s);
     write_reg(ADDR_QUALIFIER, s.qualifier);
@@ -1161,13 +1242,20 @@ module djt_tb;
     end
   endfunction
 
-  // A full crossing and, right after its last word, a crossing of one cycle
+  // A full crossing and, right after its last word, a crossing of one cycle. The full crossing
+  // loses words only with +adjacent_loss, because a track word left without its cone at its end
+  // delays its record by a cycle, and the short crossing's header then comes 29 cycles after its
+  // last word, one over the specification's limit.
   function void plan_adjacent_ends(int style);
     djt_plan full;
     djt_plan short_one;
     int last_word;
+    int loss;
     full = next_plan();
+    loss = content.loss;
+    content.loss = adjacent_loss;
     content.fill(full, 100, style);
+    content.loss = loss;
     commit_plan(full);
     last_word = 0;
     for (int s = 0; s < 3; s++) begin
@@ -1306,10 +1394,13 @@ module djt_tb;
 
   task automatic test_offsets();
     plan_begin(3554);
+    content.loss = 10;
     set_offsets(16, 0, 0);
     plan_traffic(6, 40, STYLE_WORKLOAD);
     plan_adjacent_ends(STYLE_WORKLOAD);
-    plan_traffic(2, 40, STYLE_WORKLOAD);
+    plan_traffic(1, 40, STYLE_WORKLOAD);
+    set_offsets(0, 0, 0);
+    plan_late_first_cones();
     set_offsets(0, 16, 16);
     plan_traffic(5, 40, STYLE_WORKLOAD);
     plan_adjacent_ends(STYLE_WORKLOAD);
@@ -1448,6 +1539,70 @@ module djt_tb;
     end
   endfunction
 
+  // One cone a tile, each with a single cell that is just after late_time or not, so that the
+  // fraction is 16 or 0. Every 32 crossings each tile's cone steps through both lanes and all
+  // cells, late in the first 32 and not late in the next. With at most eight candidates every
+  // one of them is in the record.
+  function void plan_late_cells(int late_time, int count);
+    for (int n = 0; n < count; n++) begin
+      djt_plan p;
+      p = next_plan();
+      for (int tile = 0; tile < TILES; tile++) begin
+        int energy[CONE_CELLS];
+        int cell_time[CONE_CELLS];
+        int chosen;
+        int lane;
+        int moment;
+        for (int j = 0; j < CONE_CELLS; j++) begin
+          energy[j] = 0;
+          cell_time[j] = rng.range(-128, 127);
+        end
+        chosen = (n + 3 * tile) % CONE_CELLS;
+        lane = (n / CONE_CELLS) % LANES;
+        moment = (n < 2 * CONE_CELLS) ? late_time + rng.range(1, 64) : late_time - rng.range(0, 63);
+        energy[chosen] = rng.range(1, 1023);
+        cell_time[chosen] = (moment > 127) ? 127 : (moment < -128) ? -128 : moment;
+        add_tile_cone(p, tile, 2 * rng.range(0, 33) + lane, content.cells_of(energy, cell_time),
+                      content.random_count(STYLE_EDGE));
+      end
+      p.align_starts();
+      commit_plan(p);
+    end
+  endfunction
+
+  // Candidates of one pair of tiles with sums close together, so that every place of the
+  // pair's merge reaches the record. The first crossings put the third of one tile just below
+  // the fourth of the other, for each pair and in both directions.
+  function void plan_ranking(int count);
+    for (int n = 0; n < count; n++) begin
+      djt_plan p;
+      int sums[2][$];
+      int base;
+      p = next_plan();
+      sums[0].delete();
+      sums[1].delete();
+      if (n < 8) begin
+        sums[(n / 4) % 2] = '{1000, 900, 500};
+        sums[1 - (n / 4) % 2] = '{1004, 1003, 1002, 501};
+      end else begin
+        base = rng.range(40, 3000);
+        for (int side = 0; side < 2; side++) begin
+          for (int k = 0; k < TILE_SLOTS; k++) begin
+            sums[side].push_back(base + rng.range(0, 7));
+          end
+        end
+      end
+      for (int side = 0; side < 2; side++) begin
+        foreach (sums[side][k]) begin
+          add_tile_cone(p, 2 * (n % 4) + side, 16 * k + rng.range(0, 15),
+                        cone_of_sum(sums[side][k], rng.range(-100, 100)), content.random_count(STYLE_EDGE));
+        end
+      end
+      p.align_starts();
+      commit_plan(p);
+    end
+  endfunction
+
   task automatic test_boundary();
     djt_settings config_list[4];
     int batch_start[4];
@@ -1516,6 +1671,10 @@ module djt_tb;
         directed_seq.push_back(p.seq);
         commit_plan(p);
       end
+      if (b == 0) begin
+        plan_late_cells(int'(signed_time(config_list[0].late_time[7:0])), 64);
+        plan_ranking(12);
+      end
       plan_traffic(2, 30, STYLE_EDGE);
     end
     plan_traffic(2, 30, STYLE_EDGE);
@@ -1568,8 +1727,13 @@ module djt_tb;
     end
     plan_begin(2000);
     set_offsets(0, 16, 8);
-    for (int i = 0; i < crossings(110); i++) begin
+    for (int i = 0; i < crossings(120); i++) begin
       djt_plan p;
+      // The second half has the south stream 16 cycles ahead of the others, so that commits
+      // also meet a crossing that only one stream has started
+      if (i == crossings(120) / 2) begin
+        set_offsets(16, 0, 16);
+      end
       // Every other crossing starts a cycle late, so that commits on axi_aclk reach both parities
       p = next_plan(i % 2);
       content.fill(p, 50, STYLE_WORKLOAD);
@@ -1673,13 +1837,123 @@ module djt_tb;
     read_all_registers();
   endtask
 
+  // One clean crossing when needed, so that the next planned crossing has the given parity
+  function void plan_parity(int parity);
+    if (xid_of(plan_seq) % 2 != parity) begin
+      plan_traffic(1, 40, STYLE_WORKLOAD);
+    end
+  endfunction
+
+  // Lane 0 of every tile gets three track words before their cones: 20 and 21 have none, and
+  // 24 waits behind them. The join drops 20 and 21 in one cycle, the second in its second step,
+  // late enough that the crossing is already the tile's current one.
+  function void plan_track_orphans();
+    djt_plan p;
+    p = next_plan();
+    for (int lane = 0; lane < TRACK_LANES; lane++) begin
+      if (lane % LANES == 0) begin
+        p.add_track(lane, 20, 5, content.random_count(STYLE_WORKLOAD));
+        p.add_track(lane, 21, 6, content.random_count(STYLE_WORKLOAD));
+        p.add_track(lane, 24, 7, content.random_count(STYLE_WORKLOAD));
+        p.add_cone(lane, 24, 14, content.random_cells(STYLE_WORKLOAD));
+        p.add_pair(lane, 30, 15, content.random_cells(STYLE_WORKLOAD), content.random_count(STYLE_WORKLOAD));
+      end else begin
+        for (int rel = 0; rel < 16; rel += 3) begin
+          p.add_pair(lane, 2 * rel + 1, rel, content.random_cells(STYLE_WORKLOAD),
+                     content.random_count(STYLE_WORKLOAD));
+        end
+      end
+    end
+    commit_plan(p);
+  endfunction
+
+  // The track stream skips crossing X and starts X + 1 at cycle 22 of X on the north stream.
+  // Tiles 3 and 7 carry the early cones of X. The other tiles see their first cone of X one,
+  // two or three cycles after the start of X + 1 at the ports (two in tiles 0 and 4), because
+  // the cone and track paths to a tile differ in depth, so some tiles see both crossings start
+  // together.
+  function void plan_late_first_cones();
+    djt_plan skipped;
+    djt_plan after;
+    int track_start;
+    skipped = next_plan();
+    track_start = skipped.start[NORTH] + 22;
+    for (int side = 0; side < 2; side++) begin
+      for (int tile = 0; tile < TILES / 2; tile++) begin
+        for (int j = 0; j < LANES; j++) begin
+          int lane;
+          int first;
+          lane = side * EDGE_LANES + tile * LANES + j;
+          if (tile == TILES / 2 - 1) begin
+            for (int rel = 0; rel < 10; rel++) begin
+              skipped.add_cone(lane, 2 * rel + j, rel, content.random_cells(STYLE_WORKLOAD));
+            end
+          end else begin
+            first = track_start + (tile + 1) % 3 + 1 - skipped.start[side];
+            for (int k = 0; k < 6; k++) begin
+              skipped.add_cone(lane, 2 * k + j, first + k, content.random_cells(STYLE_WORKLOAD));
+            end
+          end
+        end
+      end
+    end
+    skipped.skip[TRACK] = 1;
+    skipped.relaxed = 1;
+    commit_plan(skipped);
+
+    after = next_plan();
+    after.start[TRACK] = track_start;
+    for (int rel = 0; rel < 6; rel++) begin
+      for (int lane = 0; lane < TRACK_LANES; lane++) begin
+        after.add_pair(lane, 2 * rel + lane % LANES, rel, content.random_cells(STYLE_WORKLOAD),
+                       content.random_count(STYLE_WORKLOAD));
+      end
+    end
+    commit_plan(after);
+  endfunction
+
+  // A crossing without its track marker, which closes by the time-out. Every tile then gets a
+  // track word of it well after the time-out and before the next crossing, which is stale.
+  function void plan_timeout(int gap);
+    djt_plan p;
+    int first;
+    int late;
+    p = next_plan(gap);
+    for (int rel = 0; rel < 20; rel++) begin
+      for (int lane = 0; lane < TRACK_LANES; lane++) begin
+        if (rel == 0 || rng.chance(40)) begin
+          p.add_pair(lane, 2 * rel + lane % LANES, rel, content.random_cells(STYLE_WORKLOAD),
+                     content.random_count(STYLE_WORKLOAD));
+        end
+      end
+    end
+    p.drop_marker[TRACK] = 1;
+    p.relaxed = 1;
+    commit_plan(p);
+    first = p.start[NORTH];
+    for (int s = 0; s < 3; s++) begin
+      first = (p.start[s] < first) ? p.start[s] : first;
+    end
+    late = first + TIMEOUT_CYCLES + 12;
+    for (int tile = 0; tile < TILES; tile++) begin
+      logic [TRACK_W-1:0] count;
+      count = content.random_count(STYLE_WORKLOAD);
+      if (tile == 0) begin
+        stim.add_stale_track(late, xid_of(p.seq), tile * LANES + tile % LANES, 66, count);
+      end else begin
+        stim.put_track(late, xid_of(p.seq), tile * LANES + tile % LANES, 66, count, 0, 1);
+      end
+    end
+  endfunction
+
   task automatic test_errors();
     djt_plan p;
     int unmatched_seq;
     int marker_seq;
     logic [XID_W-1:0] stale_xid;
 
-    plan_begin(500);
+    // The first crossing is 0, right after the wrap
+    plan_begin(3562);
     set_offsets(0, 4, 8);
     plan_traffic(5, 40, STYLE_WORKLOAD);
 
@@ -1722,9 +1996,12 @@ module djt_tb;
       p.add_pair(lane, 4 + lane % LANES, 2, content.random_cells(STYLE_WORKLOAD), content.random_count(STYLE_WORKLOAD));
     end
     commit_plan(p);
-    unmatched_seq = p.seq;
 
-    // Clean crossings while the counters are read and cleared
+    // Orphans in the join's second step, in an even crossing, then a pause for the counter reads
+    plan_parity(0);
+    plan_track_orphans();
+    unmatched_seq = plan_seq - 1;
+    pending_gap += 400;
     plan_traffic(6, 40, STYLE_WORKLOAD);
 
     // North marker lost, closed by the next crossing
@@ -1735,12 +2012,10 @@ module djt_tb;
     commit_plan(p);
     plan_traffic(1, 40, STYLE_WORKLOAD);
 
-    // Track marker lost, closed by the time-out because the next crossing comes late
-    p = next_plan();
-    content.fill(p, 40, STYLE_WORKLOAD);
-    p.drop_marker[TRACK] = 1;
-    p.relaxed = 1;
-    commit_plan(p);
+    // Track markers lost in two crossings in a row, each closed by the time-out because the
+    // next crossing comes late
+    plan_timeout(0);
+    plan_timeout(60);
 
     // South skips a crossing entirely
     p = next_plan(60);
@@ -1751,6 +2026,11 @@ module djt_tb;
     p.relaxed = 1;
     commit_plan(p);
     plan_traffic(2, 40, STYLE_WORKLOAD);
+
+    // Track stream skips an odd crossing whose first cones some tiles see late
+    plan_parity(1);
+    plan_late_first_cones();
+    plan_traffic(1, 40, STYLE_WORKLOAD);
     marker_seq = plan_seq - 1;
     plan_traffic(5, 40, STYLE_WORKLOAD);
 
@@ -1765,6 +2045,16 @@ module djt_tb;
     stim.add_stale_cone(SOUTH, p.start[SOUTH] + 22, stale_xid, 5, 10, content.random_cells(STYLE_WORKLOAD));
     stim.put_cone(SOUTH, p.start[SOUTH] + 22, stale_xid, 6, 11, content.random_cells(STYLE_WORKLOAD), 0, 1);
     stim.add_stale_track(p.start[TRACK] + 24, stale_xid, 9, 10, 8'h11);
+
+    // Several stale words that reach one tile in one cycle: both cone lanes of tile 0 with both
+    // of its track lanes, sent two cycles earlier because the track path to a tile is two stages
+    // longer, and both track lanes of tile 1
+    stim.add_stale_cone(NORTH, p.start[NORTH] + 26, stale_xid, 0, 12, content.random_cells(STYLE_WORKLOAD));
+    stim.put_cone(NORTH, p.start[NORTH] + 26, stale_xid, 1, 13, content.random_cells(STYLE_WORKLOAD), 0, 1);
+    stim.add_stale_track(p.start[NORTH] + 24, stale_xid, 0, 12, 8'h21);
+    stim.put_track(p.start[NORTH] + 24, stale_xid, 1, 13, 8'h22, 0, 1);
+    stim.add_stale_track(p.start[TRACK] + 28, stale_xid, 2, 14, 8'h31);
+    stim.put_track(p.start[TRACK] + 28, stale_xid, 3, 15, 8'h32, 0, 1);
 
     // Traffic that stops early in a crossing, then empty crossings
     p = next_plan();
@@ -1961,9 +2251,16 @@ module djt_tb;
     bit completed;
     int ar_cycle;
     int r_cycle;
-    plan_begin(2500);
+    int previous;
+    int pause_seq;
+    // The first crossing is 3,563, the last before the wrap
+    plan_begin(3561);
     set_offsets(0, 8, 4);
     plan_traffic(36, 40, STYLE_WORKLOAD);
+    // A pause in the streams keeps a commit pending, so that a second one is held
+    pause_seq = plan_seq - 1;
+    pending_gap += 300;
+    plan_traffic(4, 40, STYLE_WORKLOAD);
     watchdog_limit = stim.last_cycle + 4000;
 
     wait_started();
@@ -2004,6 +2301,33 @@ module djt_tb;
     read_all_registers();
     request(last_record_seq - 2);
     commit();
+
+    // A second commit held behind the first, then the reset while it waits for its response and
+    // a read soon after it, which must not wait for the held commit. The held commit has taken
+    // effect and still applies.
+    wait_record(pause_seq);
+    write_reg(ADDR_LATE_TIME, 32'h0000_0012);
+    commit();
+    write_reg(ADDR_LATE_TIME, 32'h0000_0013);
+    previous = xid_of(model.applied_from[model.applied_from.size() - 1]);
+    axi_write_taken_flag = 0;
+    fork
+      axi_write(ADDR_COMMIT, 32'h1, 4'hF, completed);
+      begin
+        while (!axi_write_taken_flag) begin
+          @(posedge axi_aclk);
+        end
+        repeat (4) axi_drive_point();
+        axi_aresetn = 0;
+        repeat (5) axi_drive_point();
+        axi_aresetn = 1;
+        repeat (2) axi_drive_point();
+        read_reg(ADDR_ID, value, 1);
+      end
+    join
+    await_commit(previous);
+    last_commit_b_cycle = cyc;
+    read_all_registers();
     wait_end();
     read_all_registers();
   endtask
@@ -2018,6 +2342,10 @@ module djt_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("adjacent_loss=%d", adjacent_loss)) begin
+      adjacent_loss = 0;
+    end
     if (!$value$plusargs("crossings=%d", crossings_option)) begin
       crossings_option = 0;
     end
@@ -2029,6 +2357,9 @@ module djt_tb;
 
     rng = new(seed * 7919 + test_name.len());
     ready_rng = new(seed * 104729 + 3);
+    noise_rng = new(seed * 15485863 + 11);
+    // The power runs keep idle inputs still, as the link layer would
+    noisy = !(test_name inside {"workload", "quarter", "idle"});
     content = new(rng);
     model = new();
     stim = new();

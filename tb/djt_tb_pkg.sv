@@ -395,9 +395,11 @@ package djt_tb_pkg;
 
   class djt_content;
     djt_random rng;
+    int loss;
 
     function new(djt_random rng);
       this.rng = rng;
+      loss = 0;
     endfunction
 
     function logic [LANE_CELLS_W-1:0] cells_of(int energy[CONE_CELLS], int cell_time[CONE_CELLS]);
@@ -487,6 +489,19 @@ package djt_tb_pkg;
       return {displaced[3:0], prompt[3:0]};
     endfunction
 
+    // A pair, or with the chance given by loss a cone or a track word alone
+    function void add_slot(djt_plan p, int lane, int index, int rel, int style);
+      if (loss > 0 && rng.chance(loss)) begin
+        if (rng.chance(50)) begin
+          p.add_cone(lane, index, rel, random_cells(style));
+        end else begin
+          p.add_track(lane, index, rel, random_count(style));
+        end
+      end else begin
+        p.add_pair(lane, index, rel, random_cells(style), random_count(style));
+      end
+    endfunction
+
     // Random slots: each lane and cycle carries a cone with the given chance, with its track word
     function void fill(djt_plan p, int percent, int style);
       bit edge_used[2];
@@ -494,7 +509,7 @@ package djt_tb_pkg;
       for (int rel = 0; rel < 34; rel++) begin
         for (int lane = 0; lane < TRACK_LANES; lane++) begin
           if (percent >= 100 || rng.chance(percent)) begin
-            p.add_pair(lane, 2 * rel + lane % LANES, rel, random_cells(style), random_count(style));
+            add_slot(p, lane, 2 * rel + lane % LANES, rel, style);
             edge_used[lane / EDGE_LANES] = 1;
           end
         end
