@@ -117,6 +117,22 @@ module djt_output_merger
     assign below_first = in_xid < first_xid_q;
     assign before_first = window_wraps_q ? (at_or_above_low | below_first) : (at_or_above_low & below_first);
 
+    // The half-orbit window only sorts out results from before F. Once the tile has
+    // given its first kept result, every later one is a later crossing and is kept,
+    // because the window would otherwise close again 1,783 crossings after F.
+    logic keep;
+    logic kept_once_q;
+
+    assign keep = started_q & (kept_once_q | ~before_first);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || start_valid) begin
+        kept_once_q <= 1'b0;
+      end else if (res_valid[t] && res_first[t] && keep) begin
+        kept_once_q <= 1'b1;
+      end
+    end
+
     // Tile 0 keeps the crossing ID and its marker flags, tile 4 its cone marker flag
     localparam int KEPT_LSB = (t == 0) ? RES0_XID_LSB : RES0_SLOT_LSB;
     localparam int KEPT_MSB = (t == 0) ? RES0_TRACK_MISSING_BIT
@@ -134,7 +150,7 @@ module djt_output_merger
       .in_valid(res_valid[t]),
       .in_first(res_first[t]),
       .in_data(res_data[t*RESULT_W +: RESULT_W]),
-      .in_keep(started_q & ~before_first),
+      .in_keep(keep),
       .release_head(release_q),
       .release_gate(release_gate_q),
       .ready_next(ready_next[t]),
