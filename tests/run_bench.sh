@@ -1,11 +1,23 @@
 #!/usr/bin/env bash
 # Build the testbench once with Verilator and run each test, as the sign-off bench check does.
 # Usage: tests/run_bench.sh [--ports-only] [TEST ...]
+# BENCH_BUILD names another build folder, SEED another seed.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build="$root/build/bench/verilator"
-tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi"
+build=${BENCH_BUILD:-$root/build/bench/verilator}
+tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss"
+
+# Runs beyond the sign-off bench's ten, with their plusargs. idle_long goes past 1,783 crossings
+# after the first one; offsets_loss loses track words next to adjacent crossing ends, and is
+# a listed miss in signoff/pending (one header at 29 cycles).
+extra_args() {
+  case "$1" in
+    idle_long) echo "+test=idle +crossings=1800" ;;
+    offsets_loss) echo "+test=offsets +adjacent_loss=10" ;;
+    *) echo "+test=$1" ;;
+  esac
+}
 period_ns=0.735
 seed=${SEED:-1}
 
@@ -60,7 +72,8 @@ total_start=$(date +%s.%N)
 for test in $tests; do
   log="$build/logs/$test.log"
   start=$(date +%s.%N)
-  timeout 300 "$build/obj/djt_tb" "+test=$test" "+seed=$seed" "+period_ns=$period_ns" > "$log" 2>&1
+  # shellcheck disable=SC2046
+  timeout 300 "$build/obj/djt_tb" $(extra_args "$test") "+seed=$seed" "+period_ns=$period_ns" > "$log" 2>&1
   code=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   # Verilator's own closing lines start with "- " and come after the bench's last line
