@@ -1,0 +1,45 @@
+First whole sign-off runs
+=========================
+
+Both levels were run whole with the sign-off command on the layouts of
+commit 1b76d1b: the tile with ``-j 4`` in 53 minutes, then the top with
+``-j 3`` and ``--record``. Each run read the RTL of the working tree at its
+start, so the top's run compared a layout from before the merger fix of
+commit 993be55 with the fixed RTL.
+
+Tile
+----
+
+The first tile run, on the layouts of commit e933c00, failed parasitics,
+lvs, drc, electrical, slack, power, ir and rtl. The causes and fixes are in
+``flow_m2_tile_signoff_fixes.rst``: flop names that the timer could not find
+in the SPEF, a GDS older than its DEF, two ports without a buffer, and hold
+misses that came from the missing parasitics. The second run gave::
+
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        30 of 30 items passed
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    FAIL  rtl          4 of 5 items passed
+            fail registers: 312 of 13384 registers' next states differ from the RTL: u_marker_pipe.active_q[1], ...
+    ERROR record       0 of 1 items passed
+    SIGNOFF FAIL djt_tile (not signed off): 25 passed; failed: rtl, record
+
+The register check pairs the marker pipeline's unpacked arrays one stage
+apart and leaves the join FIFOs' registers unpaired. eqcheck proves the
+routed tile equal to the RTL at every output and every register's next state
+(``equiv_m2.rst``), so those modules are listed under ``[[retimed]]``. A
+later ``--only rtl`` run passed with that list (7 of 39,793 points rest on
+random cycles). The record row needs a whole run with ``--record``, which
+has not been made yet.
+
+Figures of the second run: setup slack +15.5 ps, hold slack +7.4 ps, power
+35.9 mW, die 12,574 um2, cell area 9,092 um2, wire length 293 mm.
+
+Top
+---
+
+See the lines added below as the run ends.

@@ -15,9 +15,19 @@ SS, 0.63 V, 100 C, as eight hardened tiles (`djt_tile`), eight
 ## Status
 
 Both levels are built at full size (`LANES` = 2) from RTL to a routed
-database and a merged GDS. **The design is not signed off.** The sign-off
-command's verdicts and the open items are in `signoff/pending` and in the
-table below; `runs/runs.rst` has every run. The RTL is not frozen yet.
+database and a merged GDS, and CI rebuilds them from a clean checkout through
+detailed routing in about six minutes. **The design is not signed off.** The
+tile's whole sign-off run failed only on its register-level RTL check, which
+equivalence now covers, and on the missing record row; the top's whole run
+is listed in `runs/signoff_m2.rst`. Open items stand in `signoff/pending`.
+The RTL is not frozen yet: one latency corner (a header at 29 cycles after a
+lost cone next to an adjacent crossing end) is a listed miss.
+
+The sign-off runs and the layout figures below come from the layouts of
+commit 1b76d1b; the merger fix of commit 993be55 came after them, and the CI
+rebuild of that commit gave the top +19.2 ps of setup and +10.1 ps of hold at
+detailed routing. A local run of `.ci/run` on a clean clone of commit ea2b0a2
+passed all 8 steps in 32 minutes.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
