@@ -42,4 +42,23 @@ Figures of the second run: setup slack +15.5 ps, hold slack +7.4 ps, power
 Top
 ---
 
-See the lines added below as the run ends.
+The top's whole run had not ended when this record was written, after 94
+minutes. The checks that had ended::
+
+    PASS  size, design, equiv, placement, coverage, bench, grid, gatesim,
+          lvs, macros, crossings
+    FAIL  structure    5 of 6 items passed
+            fail unread_input: 4 unread inputs not listed under [[allow]] what = "unread_input":
+            s_axi_araddr[0], s_axi_araddr[1], s_axi_awaddr[0], s_axi_awaddr[1]
+    FAIL  rtl          5 of 6 items passed
+            fail registers: 2350 of 17534 registers' next states differ from the RTL:
+            u_output.u_merger.capture_words[1003], ...
+
+The four address bits are ignored by design, because the registers are word
+aligned; they are now listed under ``[[allow]]``, and ``--only structure``
+passes (7 of 7). The register check compared a layout from before the
+merger fix with the fixed RTL, and it pairs the merger's queue registers by
+name; eqcheck proves the current routed top equal to the current RTL. Timing,
+power, IR drop, routing, DRC and mutants of this run were still going, so the
+top has no verdict yet. The top's ``levels`` check will stay open until the
+tile's run is recorded and passes.

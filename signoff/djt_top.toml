@@ -67,6 +67,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after the floorplan and stitched after placement"
 
+# Registers are word aligned, and the interface ignores the two low address bits
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "AXI4-Lite registers are word aligned; the specification ignores the two low address bits"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_aresetn"]
