@@ -18,8 +18,11 @@ Both levels are built at full size (`LANES` = 2) from RTL to a routed
 database and a merged GDS, and CI rebuilds them from a clean checkout through
 detailed routing in about six minutes. **The design is not signed off.** The
 tile's whole sign-off run failed only on its register-level RTL check, which
-equivalence now covers, and on the missing record row; the top's whole run
-is listed in `runs/signoff_m2.rst`. Open items stand in `signoff/pending`.
+equivalence now covers, and on the missing record row. The top's first whole
+run had passed eleven checks and failed structure (now mended) and its
+register check when this was written; its timing, power, IR-drop, routing,
+DRC and mutation results are not in yet (`runs/signoff_m2.rst`). Open items
+stand in `signoff/pending`.
 The RTL is not frozen yet: one latency corner (a header at 29 cycles after a
 lost cone next to an adjacent crossing end) is a listed miss.
 
