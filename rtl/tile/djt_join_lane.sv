@@ -1,7 +1,9 @@
 // Join of one lane. Cones and track words wait in their FIFOs for the word of the same
 // crossing and index on the other stream. Indices rise on a lane, so when the two oldest
 // words differ the earlier one has no partner and is dropped, and so is a word whose crossing
-// the other stream has closed. Only the tile's current crossing and the next one are joined:
+// the other stream has closed. A track word is also dropped ahead of a later cone that the lane
+// announces a cycle early, so that a run of lost cones does not hold back the next pair.
+// Only the tile's current crossing and the next one are joined:
 // a later word waits until the current crossing has closed, so that it never meets a sorter
 // bank that is still in use. Two merge steps a cycle, with at most one pair, keep up with a
 // word a cycle on each stream however many words go unmatched.
@@ -19,6 +21,8 @@ module djt_join_lane
   input  logic [SUM_W-1:0] cone_sum,
   input  logic signed [TIME_W-1:0] cone_time,
   input  logic [FRACTION_W-1:0] cone_fraction,
+  input  logic [XID_W-1:0] cone_xid_soon,
+  input  logic [INDEX_W-1:0] cone_index_soon,
 
   // Track words, announced a cycle ahead
   input  logic track_push_soon,
@@ -190,17 +194,36 @@ module djt_join_lane
 
   assign cone_closed = {cone_closed_next, cone_closed_current};
   assign track_closed = {track_closed_next, track_closed_current};
-  assign first = merge(cone_view[0], track_view[0], 1'b1, cone_closed, track_closed);
+  // Announced cone, standing in for an empty cone FIFO. It can only drop track words ahead of
+  // it, since it is not in the FIFO yet.
+  head_t cone_soon_view;
+  head_t cone_front;
+  logic announced;
+  step_t first_step;
+  step_t second_step;
+
+  assign announced = !cone_view[0].valid;
+  assign cone_soon_view = '{valid: cone_push_soon, place: place_of(cone_xid_soon, current, current_next),
+                            index: cone_index_soon};
+  assign cone_front = announced ? cone_soon_view : cone_view[0];
+
+  assign first_step = merge(cone_front, track_view[0], !announced, cone_closed, track_closed);
+  assign first = announced ? '{pair: 1'b0, drop_cone: 1'b0, drop_track: first_step.drop_track} : first_step;
 
   always_comb begin
     if (first.pair) begin
-      second = merge(cone_view[1], track_view[1], 1'b0, cone_closed, track_closed);
+      second_step = merge(cone_view[1], track_view[1], 1'b0, cone_closed, track_closed);
     end else if (first.drop_cone) begin
-      second = merge(cone_view[1], track_view[0], 1'b1, cone_closed, track_closed);
+      second_step = merge(cone_view[1], track_view[0], 1'b1, cone_closed, track_closed);
     end else if (first.drop_track) begin
-      second = merge(cone_view[0], track_view[1], 1'b1, cone_closed, track_closed);
+      second_step = merge(cone_front, track_view[1], !announced, cone_closed, track_closed);
     end else begin
-      second = '0;
+      second_step = '0;
+    end
+    second = second_step;
+    if (announced && !first.pair && !first.drop_cone) begin
+      second.pair = 1'b0;
+      second.drop_cone = 1'b0;
     end
   end
 

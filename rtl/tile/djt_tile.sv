@@ -141,6 +141,8 @@ module djt_tile
   logic lane_valid [LANES];
   logic [INDEX_W-1:0] lane_index [LANES];
   logic [XID_W-1:0] lane_xid [LANES];
+  logic [INDEX_W-1:0] lane_index_soon [LANES];
+  logic [XID_W-1:0] lane_xid_soon [LANES];
   logic [SUM_W-1:0] lane_sum [LANES];
   logic signed [TIME_W-1:0] lane_time [LANES];
   logic [FRACTION_W-1:0] lane_fraction [LANES];
@@ -158,6 +160,8 @@ module djt_tile
       .out_valid(lane_valid[lane]),
       .out_index(lane_index[lane]),
       .out_xid(lane_xid[lane]),
+      .out_index_soon(lane_index_soon[lane]),
+      .out_xid_soon(lane_xid_soon[lane]),
       .out_sum(lane_sum[lane]),
       .out_time(lane_time[lane]),
       .out_fraction(lane_fraction[lane])
@@ -247,6 +251,8 @@ module djt_tile
       .cone_sum(lane_sum[lane]),
       .cone_time(lane_time[lane]),
       .cone_fraction(lane_fraction[lane]),
+      .cone_xid_soon(lane_xid_soon[lane]),
+      .cone_index_soon(lane_index_soon[lane]),
       .track_push_soon(track_keep_soon[lane]),
       .track_xid(track_xid),
       .track_index(track_index[lane]),
