@@ -140,7 +140,9 @@ set_io_pin_constraint -pin_names [port_names {clk axi_aclk rst_n axi_aresetn sca
 # East edge: trigger, Level-1 accept and readout
 set_io_pin_constraint -pin_names [port_names {trig_* l1a_* ro_*}] -region right:*
 
-place_pins -hor_layers {M4 M6} -ver_layers {M3 M5 M7} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+# North and south pins stay off M7. Two M7 pins two tracks apart had their M6 landings in the
+# die's last track, where the end-of-line rule could not be met (3 router markers at the north edge).
+place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
 # Keep-outs and taps. Rows stop 2 um short of every macro, which keeps cells off the tiles' pins
 # and leaves the SRAMs' pin edges room for the hold buffers that their inputs need. Taps every

@@ -9,10 +9,18 @@ if {$step eq "global"} {
   flow_read_constraints_on_tree $sdc_files
   set_routing_layers -signal $plan(djt_top_signal_layers) -clock $plan(djt_top_clock_layers)
 
-  # A tenth of each layer kept back for detailed routing. With a quarter, as in the tile, the
-  # shared SRAM channel and the east ends of the strips stayed crowded (85 gcells, 52 of them
-  # vertical in the channel beside the middle SRAMs), though every crowded edge had free tracks.
-  set_global_routing_layer_adjustment M2-M7 0.10
+  # A tenth of M2 to M4 kept back for detailed routing, which reaches the cells' and SRAMs' pins
+  # there. M5 to M7 keep none. The shared SRAM channel at the middle SRAMs' write pins and the
+  # strips along the tiles' edges are filled on every layer up to the reserve, while M5 and M7
+  # over the SRAMs and the strips' outer halves stay nearly empty, so the incremental route after
+  # the repairs left 2 to 19 gcells one track over a tenth (all with free tracks, and routed
+  # clean in detail).
+  set_global_routing_layer_adjustment M2-M4 0.10
+  set_global_routing_layer_adjustment M5-M7 0.0
+
+  # The router writes its report only when overflow is left, so the one of an earlier route
+  # must not stand, here and before the last route
+  file delete -force $stage_dir/4_groute.congestion.rpt
   global_route -allow_congestion -verbose \
     -congestion_report_file $stage_dir/4_groute.congestion.rpt
 
@@ -26,6 +34,7 @@ if {$step eq "global"} {
   repair_timing -hold -hold_margin 5
   detailed_placement
   global_connect
+  file delete -force $stage_dir/4_groute.congestion.rpt
   global_route -end_incremental -allow_congestion -congestion_report_file $stage_dir/4_groute.congestion.rpt
 
   # The kit states no antenna rules, so this finds nothing today; it stays for a kit that does
