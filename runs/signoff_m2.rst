@@ -39,6 +39,24 @@ has not been made yet.
 Figures of the second run: setup slack +15.5 ps, hold slack +7.4 ps, power
 35.9 mW, die 12,574 um2, cell area 9,092 um2, wire length 293 mm.
 
+Third run, on the tile of commit c44a539 (the frozen RTL), whole with
+``--record`` in 25 minutes::
+
+    PASS  lock, placement, size, structure, grid, design, crossings, equiv,
+          electrical, parasitics, slack (30 of 30), corners, lvs, bench (13 of 13),
+          coverage, drc, routing, mutants, rtl (6 of 6), exceptions,
+          constrained, clocks, sdc, gatesim (20 of 20), power, ir
+    N/A   rebuilt, frozen, antenna, macros, levels, goals, faults
+    FAIL  record       fail pending/*: nothing fails under the pending row djt_tile:record: remove the row
+    SIGNOFF FAIL djt_tile (not signed off): 26 passed; failed: record
+
+The run wrote its figures to ``runs/signoff.csv``: setup slack +20.3 ps,
+hold slack +6.9 ps, power 36.2 mW, 45,456 synthesized cells, die 12,574 um2,
+cell area 9,060 um2, wire length 285 mm, 544 cones a crossing. Its only
+failure was the pending row that the record itself closed, and the row is
+now gone, so the tile has passed every check that the command makes but has
+not had the whole run since that gives SIGNOFF PASS.
+
 Top
 ---
 
