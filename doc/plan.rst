@@ -254,6 +254,16 @@ scan flops add when they replace plain flops (0.073 um2 a flop, 968 um2),
 82.134 x 153.090 um (plan: 69 x 132 um). The tile's pins face its strip and
 its clock, reset, configuration and scan pins face the centre channel.
 
+The RTL is frozen at commit c44a539. Its tile netlist has 7,266.2 um2 of
+cells and 13,280 flops, so with the scan flops (969 um2) 8,236 um2 at 68%
+utilization needs a core of 12,111 um2. At the drawn width (a core 79.974 um
+wide) that is 561 rows, a tile of 82.134 x 153.630 um. The die then keeps its
+width, and at 1.4:1 and with the 11.898 um tile channels and the 12 um centre
+channel its strips come to 37.53 um, a die of 552.060 x 394.320 um
+(217,688 um2). That die area is the top's ``die_area_um2`` goal. The tile is
+still drawn 153.090 um high, where the frozen netlist sits at 68.2%, and the
+strips are 38.07 um.
+
 The die is built around the tiles. Across, it holds the 10.08 um west strip,
 four tile columns with three channels of 11.898 um, and the east zone of
 177.75 um: a logic band of 33 um, the first SRAM column (33.25 um), a shared

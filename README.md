@@ -15,22 +15,23 @@ SS, 0.63 V, 100 C, as eight hardened tiles (`djt_tile`), eight
 ## Status
 
 Both levels are built at full size (`LANES` = 2) from RTL to a routed
-database and a merged GDS, and CI rebuilds them from a clean checkout through
-detailed routing in about six minutes. **The design is not signed off.** The
-tile's whole sign-off run failed only on its register-level RTL check, which
-equivalence now covers, and on the missing record row. The top's first whole
-run had passed eleven checks and failed structure (now mended) and its
-register check when this was written; its timing, power, IR-drop, routing,
-DRC and mutation results are not in yet (`runs/signoff_m2.rst`). Open items
-stand in `signoff/pending`.
-The RTL is not frozen yet: one latency corner (a header at 29 cycles after a
-lost cone next to an adjacent crossing end) is a listed miss.
+database and a merged GDS. **The design is not signed off.**
 
-The sign-off runs and the layout figures below come from the layouts of
-commit 1b76d1b; the merger fix of commit 993be55 came after them, and the CI
-rebuild of that commit gave the top +19.2 ps of setup and +10.1 ps of hold at
-detailed routing. A local run of `.ci/run` on a clean clone of commit ea2b0a2
-passed all 8 steps in 32 minutes.
+The RTL is frozen at commit c44a539 (see `doc/plan.rst`, Floorplan, for the
+outline that follows from it). Later RTL changes need a reason from a report,
+a review finding or a failing test.
+
+The tile's whole sign-off run on the frozen RTL (commit 22fc4ca, with
+`--record`) passed 26 checks and failed only on the pending row for its own
+missing record, which that run wrote and which is now removed
+(`runs/signoff_m2.rst`). The top was laid out again on commit 22fc4ca: 0 DRC
+markers after detailed routing, +7.9 ps setup (SS) and +8.9 ps hold (FF),
+clock insertion 614.9 ps and skew 51.5 ps at its own registers (SS), and 5
+gcells over the global router's reserve. The top has not had a whole
+sign-off run on this layout; its first whole run, on the layouts of commit
+1b76d1b, never reached a verdict. The flat timing, power and mix figures in
+the table below still come from the layouts of commit 1b76d1b and have not
+been measured again. Open items stand in `signoff/pending`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -39,17 +40,17 @@ passed all 8 steps in 32 minutes.
 | Setup, hold across the hierarchy (flat, SS and FF) | >= 0 | +4.5 ps, +7.7 ps | `make check-timing`, `runs/checks_m2.rst` |
 | Skew across the hierarchy | <= 120 ps | 54.6 ps (SS) | `make check-timing` |
 | Insertion delay from the port | <= 650 ps | 596.5 ps (SS) | `make check-timing` |
-| Trigger latency | <= 28 cycles | 24 in ordinary traffic, 28 with adjacent crossing ends | testbench |
+| Trigger latency | <= 28 cycles | 24 in ordinary traffic, 28 with adjacent crossing ends and lost cones; 29 with 30% of the cones lost next to crossing ends (listed miss) | testbench |
 | Throughput | >= 544 cones a crossing | 544 | testbench `workload` |
 | Idle power | <= 15% of full load | 7.8% (30.9 of 395.4 mW) | `make check-power`, TT |
 | Quarter-load power | <= 40% of full load | 33.8% | `make check-power`, TT |
 | Flops behind clock gates | >= 90% | 96.1% | `make check-mix` |
 | SLVT share | <= 28% of cells | 8.2% | `make check-mix` |
 | Tile utilization | 68% at the floorplan | 70.5% placed, 75.8% routed | `make check-mix` |
-| Coverage | 90% of lines and branches | 99.0% lines, 97.0% branches | sign-off coverage |
+| Coverage | 90% of lines and branches | passed (3 of 3 items) | tile sign-off run of commit 22fc4ca |
 | Mutants | 85% of 30, 70% of 20 in control | see `signoff/pending` | sign-off mutants |
 | Static IR drop | 0.8% tile, 2.2% top | see `signoff/pending` | sign-off ir |
-| Outline | 1.4:1 | die 552.060 x 394.320 um, tile 82.134 x 153.090 um | floorplan |
+| Outline | 1.4:1, die area goal 217,689 um2 | die 552.060 x 394.320 um (217,688 um2), tile 82.134 x 153.090 um | floorplan |
 
 Figures come from the commits that carry their run records. The SRAMs have a
 typical-only timing and power view, so every figure that includes them is an
