@@ -52,8 +52,8 @@ rm -f build/ci/*.status
 
 # Function checks of both levels, one after the other, beside the flow
 (
-  run_step function_tile signoff_step signoff/djt_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_tile -j 3
-  run_step function_top signoff_step signoff/djt_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top -j 3
+  run_step function_tile signoff_step signoff/djt_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tile -j 3
+  run_step function_top signoff_step signoff/djt_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j 3
 ) &
 function_jobs=$!
 
