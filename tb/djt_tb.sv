@@ -11,6 +11,9 @@ module djt_tb;
   localparam int STREAM_START = 64;
   localparam int MISMATCH_LIMIT = 20;
   localparam int DEFER_LIMIT = 3000;
+  // A held commit can keep its write response back for about 90 cycles, and a read offered just
+  // after an AXI reset must not wait for one that the reset dropped
+  localparam int AXI_RESET_READ_LIMIT = 40;
 
   // Run options
   string test_name;
@@ -373,6 +376,9 @@ module djt_tb;
     watch_level1();
     if (!in_core_reset) begin
       model.step(cyc, drive_north, drive_south, drive_track);
+    end
+    if (axi_edge) begin
+      watch_axi();
     end
     watch_trigger();
     watch_readout();
@@ -763,6 +769,70 @@ module djt_tb;
                              candidate_text(r.beat[b + 1][32*half +: 32]), candidate_text(want[b][32*half +: 32])));
         end
       end
+    end
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // AXI4-Lite responses
+
+  int axi_addresses_taken;
+  int axi_data_taken;
+  int axi_writes_open;
+  int axi_reads_open;
+  bit axi_stray_b;
+  bit axi_stray_r;
+
+  // Every B and R answers a write or read that the slave took and has not answered yet. An AXI
+  // reset drops the transfers under way, so none of them may be answered after it.
+  function void watch_axi();
+    if (axi_aresetn !== 1'b1) begin
+      axi_addresses_taken = 0;
+      axi_data_taken = 0;
+      axi_writes_open = 0;
+      axi_reads_open = 0;
+      axi_stray_b = 0;
+      axi_stray_r = 0;
+      return;
+    end
+
+    // Responses
+    if (s_axi_bvalid === 1'b1 && axi_writes_open == 0) begin
+      if (!axi_stray_b) begin
+        mismatch("AXI write response (s_axi_bvalid) with no write taken and unanswered");
+      end
+      axi_stray_b = 1;
+    end else begin
+      axi_stray_b = 0;
+    end
+    if (s_axi_rvalid === 1'b1 && axi_reads_open == 0) begin
+      if (!axi_stray_r) begin
+        mismatch("AXI read response (s_axi_rvalid) with no read taken and unanswered");
+      end
+      axi_stray_r = 1;
+    end else begin
+      axi_stray_r = 0;
+    end
+    if (s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1 && axi_writes_open > 0) begin
+      axi_writes_open--;
+    end
+    if (s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1 && axi_reads_open > 0) begin
+      axi_reads_open--;
+    end
+
+    // Requests
+    if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1) begin
+      axi_addresses_taken++;
+    end
+    if (s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1) begin
+      axi_data_taken++;
+    end
+    if (axi_addresses_taken > 0 && axi_data_taken > 0) begin
+      axi_addresses_taken--;
+      axi_data_taken--;
+      axi_writes_open++;
+    end
+    if (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1) begin
+      axi_reads_open++;
     end
   endfunction
 
@@ -2253,12 +2323,19 @@ module djt_tb;
     int r_cycle;
     int previous;
     int pause_seq;
+    int quiet_seq;
+    int offered;
+    bit read_done;
+    int first_from;
     // The first crossing is 3,563, the last before the wrap
     plan_begin(3561);
     set_offsets(0, 8, 4);
     plan_traffic(36, 40, STYLE_WORKLOAD);
-    // A pause in the streams keeps a commit pending, so that a second one is held
+    // Pauses in the streams keep a commit pending, so that a second one is held
     pause_seq = plan_seq - 1;
+    pending_gap += 300;
+    plan_traffic(8, 40, STYLE_WORKLOAD);
+    quiet_seq = plan_seq - 1;
     pending_gap += 300;
     plan_traffic(4, 40, STYLE_WORKLOAD);
     watchdog_limit = stim.last_cycle + 4000;
@@ -2322,9 +2399,54 @@ module djt_tb;
         repeat (5) axi_drive_point();
         axi_aresetn = 1;
         repeat (2) axi_drive_point();
-        read_reg(ADDR_ID, value, 1);
+        offered = cyc;
+        axi_read(ADDR_ID, value, resp, read_done, ar_cycle, r_cycle, 0, 1);
+        if (!read_done) begin
+          mismatch("reset_axi: the read after the AXI reset that dropped a held COMMIT was not answered");
+        end else if (r_cycle - offered > AXI_RESET_READ_LIMIT) begin
+          mismatch($sformatf("reset_axi: the read after the AXI reset that dropped a held COMMIT took %0d cycles, the limit is %0d",
+                             r_cycle - offered, AXI_RESET_READ_LIMIT));
+        end else if (value !== ID_VALUE || resp !== RESP_OKAY) begin
+          mismatch($sformatf("AXI read of %h: got %h response %b, expected %h response %b", ADDR_ID, value, resp,
+                             ID_VALUE, RESP_OKAY));
+        end
       end
     join
+    if (completed) begin
+      mismatch("reset_axi: the second COMMIT was answered before the AXI reset, so no held commit was dropped");
+    end
+    await_commit(previous);
+    last_commit_b_cycle = cyc;
+    read_all_registers();
+
+    // The same, with the bus quiet until 100 cycles after every stream has started the crossing
+    // that the first commit applies from. The dropped COMMIT must get no response when it applies.
+    wait_record(quiet_seq);
+    write_reg(ADDR_LATE_TIME, 32'h0000_0014);
+    commit();
+    write_reg(ADDR_LATE_TIME, 32'h0000_0015);
+    first_from = model.applied_from[model.applied_from.size() - 1];
+    previous = xid_of(first_from);
+    axi_write_taken_flag = 0;
+    fork
+      axi_write(ADDR_COMMIT, 32'h1, 4'hF, completed);
+      begin
+        while (!axi_write_taken_flag) begin
+          @(posedge axi_aclk);
+        end
+        repeat (4) axi_drive_point();
+        axi_aresetn = 0;
+        repeat (5) axi_drive_point();
+        axi_aresetn = 1;
+      end
+    join
+    if (completed) begin
+      mismatch("reset_axi: the second COMMIT was answered before the AXI reset, so no held commit was dropped");
+    end
+    while (model.all_started_by(cyc) < first_from) begin
+      @(posedge clk);
+    end
+    repeat (100) @(posedge clk);
     await_commit(previous);
     last_commit_b_cycle = cyc;
     read_all_registers();
@@ -2387,6 +2509,12 @@ module djt_tb;
     axi_write_taken_flag = 0;
     axi_write_busy = 0;
     axi_read_busy = 0;
+    axi_addresses_taken = 0;
+    axi_data_taken = 0;
+    axi_writes_open = 0;
+    axi_reads_open = 0;
+    axi_stray_b = 0;
+    axi_stray_r = 0;
     trig_beat = 0;
     ro_beat = 0;
     ro_holding = 0;
