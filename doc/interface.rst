@@ -493,7 +493,10 @@ An AXI reset (``axi_aresetn``) alone clears only the slave's handshake state:
 transfer under way is dropped. The settings, the error counters and the
 engine are not touched, and the engine keeps running. A write whose data
 had not been taken before the reset is lost; one whose data was taken has
-taken effect.
+taken effect. A held write to ``COMMIT`` whose response the reset dropped
+still applies later, but gets no response. The first request taken after
+the reset is answered normally and never waits for that held commit, except
+another write to ``COMMIT``, which waits as any second commit does.
 
 Port timing
 -----------

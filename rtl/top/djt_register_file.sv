@@ -18,6 +18,7 @@ module djt_register_file
   input  logic [3:0] request_strobe,
   output logic [31:0] reply_data,
   output logic reply_error,
+  output logic reply_commit,
 
   // Settings as written, and the commit
   output logic [CFG_WORDS*CFG_DATA_W-1:0] tile_words,
@@ -177,6 +178,7 @@ module djt_register_file
     if (take) begin
       reply_data <= read_value;
       reply_error <= request_write ? ~writable : ~mapped;
+      reply_commit <= request_write & (request_word == COMMIT_WORD);
     end
   end
 

@@ -134,6 +134,7 @@ module djt_top
   logic reply_error;
   logic commit;
   logic commit_hold;
+  logic reply_commit;
   logic [CFG_WORDS*CFG_DATA_W-1:0] tile_words;
   logic [SETS*10-1:0] mult_settings;
   logic [XID_W-1:0] first_xid;
@@ -514,7 +515,7 @@ module djt_top
     .request_word(request_word),
     .request_data(request_data),
     .request_strobe(request_strobe),
-    .reply_busy(commit_hold),
+    .reply_busy(commit_hold & reply_commit),
     .reply_data(reply_data),
     .reply_error(reply_error)
   );
@@ -530,6 +531,7 @@ module djt_top
     .request_strobe(request_strobe),
     .reply_data(reply_data),
     .reply_error(reply_error),
+    .reply_commit(reply_commit),
     .tile_words(tile_words),
     .mult_settings(mult_settings),
     .commit(commit),
