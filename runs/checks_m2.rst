@@ -213,3 +213,38 @@ the timer's for ideal clocks, which may differ from the tree's. The
 checks run their OpenROAD scripts in the layout tool; running them in
 OpenROAD itself through ``CHECK_PNR`` was not tried. The scan check proves
 chain lengths and inversions, not which clock domain a chain holds.
+
+Layouts of the frozen RTL
+-------------------------
+
+All six checks ran again with ``make -k checks`` on the routed tile of
+commit c44a539 and the routed top of commit 22fc4ca, and all passed. Flat
+timing read each level's ``final.v`` and ``final.spef``, with the tile's
+parasitics under each of ``u_tile0`` to ``u_tile7``.
+
+===========================  =========================  ==========  ===================
+Check                        Figure                     Limit       Routed (22fc4ca)
+===========================  =========================  ==========  ===================
+Scan shift, tile             chains, flops on them      4, all      4, 13,280
+Scan shift, top              chains, flops on them      21, all     21, 123,687
+Four-state RTL               unknown control outputs    0           0
+Flat setup, functional       WNS at SS                  >= 0        +15.0 ps
+Flat hold, functional        WNS at FF                  >= 0        +7.9 ps
+Flat setup, scan shift       WNS at SS                  >= 0        +135.2 ps
+Flat hold, scan shift        WNS at FF                  >= 0        +7.9 ps
+Clock skew                   spread, SS / TT / FF       <= 120 ps   52.3 / 38.7 / 35.6 ps
+Insertion delay              latest arrival, SS         <= 650 ps   614.9 ps
+Clock gating                 flops behind gates         >= 90%      96.1%
+SLVT share                   cells                      <= 28%      8.3%
+Tile utilization             cells and taps over core   reported    75.5%
+Full-load power              cells, clock, SRAMs (TT)   reported    400.6 mW
+Idle power                   idle over full load        <= 15%      8.1% (32.6 mW)
+Quarter-load power           quarter over full load     <= 40%      34.0% (136.1 mW)
+===========================  =========================  ==========  ===================
+
+The clock figures cover 123,693 registers, 106,240 of them in the tiles.
+The SRAMs' power (30.3 mW in every run) comes from their typical-only view,
+so the three power figures are estimates. The flat functional hold at SS
+(+20.0 ps) is above the one at FF, as expected. Chains 16 to 19 now hold
+4,339 flops each (4,337 before), still an odd count, so they and chain 20
+(91 flops) invert as the check expects.

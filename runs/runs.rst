@@ -89,3 +89,23 @@ whose files the run used.
      - 0
      - 14,299
      - ``flow_m2_top_east_zone.rst``
+   * - m2-route-3 (frozen RTL, commit c44a539)
+     - djt_tile
+     - GDS, sign-off run
+     - +16.5
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 9,055
+     - ``signoff_m2.rst``
+   * - m2-route-3 (pins off M7, commit 22fc4ca)
+     - djt_top
+     - GDS
+     - +7.9
+     - 0
+     - +8.9 (FF)
+     - 5 gcells one track over the reserve
+     - 0
+     - 14,977
+     - ``signoff_m2.rst``
