@@ -190,6 +190,15 @@ image-top: $(TOP)/2_place.def
 	  IMAGE_PNG=doc/images/djt_top_placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/layout_image.tcl > $(TOP)/image.log 2>&1
 
+# Pictures of the routed levels, wires included
+images-routed: $(TILE)/final.def $(TOP)/final.def
+	IMAGE_LEVEL=djt_tile IMAGE_DEF=$(TILE)/final.def IMAGE_METAL=1 \
+	  IMAGE_PNG=doc/images/djt_tile_routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_image.tcl > $(TILE)/image.log 2>&1
+	IMAGE_LEVEL=djt_top IMAGE_DEF=$(TOP)/final.def IMAGE_TILE_LEF=$(TILE)/views/djt_tile.lef IMAGE_METAL=1 \
+	  IMAGE_PNG=doc/images/djt_top_routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_image.tcl > $(TOP)/image_routed.log 2>&1
+
 # Equivalence of each level's last netlist with the RTL, and the project's own checks
 include equiv.mk
 include checks.mk

@@ -57,6 +57,23 @@ failure was the pending row that the record itself closed, and the row is
 now gone, so the tile has passed every check that the command makes but has
 not had the whole run since that gives SIGNOFF PASS.
 
+Fourth run, the same layouts, whole with ``--record`` and ``-j 4`` in 56
+minutes (it shared the machine with a top layout and the project's checks).
+It started on commit aaf8f8f. The testbench and the top's RTL changed during
+the run (commits 35ee954 and 45b7dc1), but no file of the tile's RTL did::
+
+    PASS  lock, placement, size, structure, design, grid, lvs, equiv, crossings,
+          parasitics, electrical, slack (30 of 30), corners, routing, rtl (6 of 6),
+          power, ir, bench (13 of 13), coverage, exceptions, clocks, constrained,
+          sdc, drc, gatesim (20 of 20), mutants
+    N/A   rebuilt, frozen, antenna, macros, levels, goals, faults, record
+    SIGNOFF PASS djt_tile: 26 passed
+
+Its figures equal the third run's, and ``runs/signoff.csv`` did not change.
+The drc check ran its deck on 36 of the tile's 144 windows, as it does by
+default, and did not judge 16,796 markers in 12 rules that stock blocks
+break too.
+
 Top
 ---
 

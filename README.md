@@ -17,37 +17,39 @@ SS, 0.63 V, 100 C, as eight hardened tiles (`djt_tile`), eight
 Both levels are built at full size (`LANES` = 2) from RTL to a routed
 database and a merged GDS. **The design is not signed off.**
 
-The RTL is frozen at commit c44a539 (see `doc/plan.rst`, Floorplan, for the
-outline that follows from it). Later RTL changes need a reason from a report,
-a review finding or a failing test.
+The RTL was frozen at commit c44a539 (see `doc/plan.rst`, Floorplan, for the
+outline that follows from it). One change followed, for a failing test: after
+an AXI reset dropped a held `COMMIT`, the next read waited for that commit,
+and since commit 45b7dc1 only a `COMMIT` write waits. Later RTL changes need a
+reason from a report, a review finding or a failing test.
 
-The tile's whole sign-off run on the frozen RTL (commit 22fc4ca, with
-`--record`) passed 26 checks and failed only on the pending row for its own
-missing record, which that run wrote and which is now removed
-(`runs/signoff_m2.rst`). The top was laid out again on commit 22fc4ca: 0 DRC
-markers after detailed routing, +7.9 ps setup (SS) and +8.9 ps hold (FF),
-clock insertion 614.9 ps and skew 51.5 ps at its own registers (SS), and 5
-gcells over the global router's reserve. The top has not had a whole
-sign-off run on this layout; its first whole run, on the layouts of commit
-1b76d1b, never reached a verdict. The flat timing, power and mix figures in
-the table below still come from the layouts of commit 1b76d1b and have not
-been measured again. Open items stand in `signoff/pending`.
+The tile's whole sign-off run on its layout of the frozen RTL gave
+**SIGNOFF PASS** (26 checks, `runs/signoff_m2.rst`). The top was laid out
+again on commit 45b7dc1: 0 DRC markers after detailed routing, +12.4 ps setup
+(SS) and +7.0 ps hold (FF) in its own report, and one gcell edge one track
+over the global router's reserve. Flat timing, clock, power and mix figures
+below come from `make checks` on these layouts (tile of c44a539, top of
+45b7dc1), recorded in `runs/checks_m2.rst`. The top's whole sign-off run on
+this layout is described in `runs/signoff_m2.rst`. Open items stand in
+`signoff/pending`.
+
+![Routed top level](doc/images/djt_top_routed.png)
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock period | 735 ps | 735 ps in every run | all runs |
-| Setup, hold at the tile (sign-off, SS and FF, both modes) | >= 0 | met (30 of 30 slack items) | sign-off run of the tile |
-| Setup, hold across the hierarchy (flat, SS and FF) | >= 0 | +4.5 ps, +7.7 ps | `make check-timing`, `runs/checks_m2.rst` |
-| Skew across the hierarchy | <= 120 ps | 54.6 ps (SS) | `make check-timing` |
-| Insertion delay from the port | <= 650 ps | 596.5 ps (SS) | `make check-timing` |
+| Setup, hold at the tile (sign-off, SS and FF, both modes) | >= 0 | +20.3 ps, +6.9 ps (30 of 30 slack items) | tile sign-off run, `runs/signoff.csv` |
+| Setup, hold across the hierarchy (flat, SS and FF) | >= 0 | +2.0 ps, +7.0 ps | `make check-timing`, `runs/checks_m2.rst` |
+| Skew across the hierarchy | <= 120 ps | 52.9 ps (SS) | `make check-timing` |
+| Insertion delay from the port | <= 650 ps | 598.0 ps (SS) | `make check-timing` |
 | Trigger latency | <= 28 cycles | 24 in ordinary traffic, 28 with adjacent crossing ends and lost cones; 29 with 30% of the cones lost next to crossing ends (listed miss) | testbench |
 | Throughput | >= 544 cones a crossing | 544 | testbench `workload` |
-| Idle power | <= 15% of full load | 7.8% (30.9 of 395.4 mW) | `make check-power`, TT |
-| Quarter-load power | <= 40% of full load | 33.8% | `make check-power`, TT |
+| Idle power | <= 15% of full load | 8.1% (32.6 of 401.1 mW) | `make check-power`, TT |
+| Quarter-load power | <= 40% of full load | 34.0% | `make check-power`, TT |
 | Flops behind clock gates | >= 90% | 96.1% | `make check-mix` |
-| SLVT share | <= 28% of cells | 8.2% | `make check-mix` |
-| Tile utilization | 68% at the floorplan | 70.5% placed, 75.8% routed | `make check-mix` |
-| Coverage | 90% of lines and branches | passed (3 of 3 items) | tile sign-off run of commit 22fc4ca |
+| SLVT share | <= 28% of cells | 7.6% | `make check-mix` |
+| Tile utilization | 68% at the floorplan | 75.5% routed | `make check-mix` |
+| Coverage | 90% of lines and branches | passed (3 of 3 items) | tile sign-off run |
 | Mutants | 85% of 30, 70% of 20 in control | see `signoff/pending` | sign-off mutants |
 | Static IR drop | 0.8% tile, 2.2% top | see `signoff/pending` | sign-off ir |
 | Outline | 1.4:1, die area goal 217,689 um2 | die 552.060 x 394.320 um (217,688 um2), tile 82.134 x 153.090 um | floorplan |
@@ -74,10 +76,11 @@ estimate.
 
 ## Use
 
-    make ci             # what CI runs: function checks with mutants, the flow through routing,
+    make ci             # what CI runs: function checks with coverage and mutants, the flow through routing,
                         # equivalence, early sign-off, and the floorplan check's refusal test
     make tile top       # both levels from RTL to GDS
     make handoff        # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
+    make images-routed  # pictures of both routed levels under doc/images
     make signoff        # everything from a clean checkout, the sign-off command and our own checks
     tests/run_bench.sh  # every testbench run
 
