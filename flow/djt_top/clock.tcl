@@ -83,7 +83,7 @@ flow_read_constraints_on_tree $sdc_files
 estimate_parasitics -placement
 
 # Setup, then hold with the tile's margin of 5 ps
-repair_design -case_ports
+repair_design_scan_free
 set_opt_config -close_reachable 1
 repair_timing -setup
 repair_timing -hold -hold_margin 5

@@ -120,10 +120,9 @@ buffer_ports -inputs -outputs
 global_placement -incremental -timing_driven -routability_driven -density 0.70
 place_sram_side_cells
 
-# Slew, load and fan-out, then setup, on estimated wires; scan_en is held by case analysis and
-# still needs its tree
+# Slew, load and fan-out, then setup, on estimated wires
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_scan_free
 set_opt_config -close_reachable 1
 repair_timing -setup
 detailed_placement
@@ -131,7 +130,7 @@ improve_placement
 
 # The annealing can stretch a few nets past their slew limit again
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_scan_free
 detailed_placement
 check_placement
 global_connect

@@ -28,9 +28,13 @@ if {$step eq "global"} {
   flow_hook djt_top_global_route
   estimate_parasitics -global_routing
   global_route -start_incremental
-  repair_design -case_ports
+
+  # A fifth of the slew limit and 10 ps of setup kept in hand for the routed wires. With scan_en
+  # held, its tree reached 432 ps of slew at sign-off (limit 320), and an input port path with
+  # hold cells missed setup there by 3.6 ps where our own report gave at least +12.4 ps.
+  repair_design_scan_free -slew_margin 20
   set_opt_config -close_reachable 1
-  repair_timing -setup
+  repair_timing -setup -setup_margin 10
   repair_timing -hold -hold_margin 5
   detailed_placement
   global_connect
@@ -62,7 +66,7 @@ if {$step eq "detailed"} {
 
   # Repair on extracted wires, routed again
   set rules $platform/rcx_patterns.rules
-  repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $rules] \
+  repair_routed_timing -setup_margin 10 -hold_margin 5 -extract_args [list -ext_model_file $rules] \
     -design_args -case_ports
   detailed_route -output_drc $stage_dir/5_droute.drc.rpt -verbose 1
 

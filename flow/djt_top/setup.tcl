@@ -21,3 +21,11 @@ if {[info exists corners] && [llength $corners] > 1} {
 } else {
   flow_read_liberty $corner [list $lib_dir/fakeram7_256x256.lib $tile_views/djt_tile_$corner.lib]
 }
+
+# Slew and load repair with scan_en free. Case analysis holds it constant, and the timer then
+# gives the nets of its buffer tree no slew at all, so repair never sees them; sign-off does.
+proc repair_design_scan_free {args} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -case_ports {*}$args
+  set_case_analysis 0 [get_ports scan_en]
+}
