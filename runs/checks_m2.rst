@@ -217,40 +217,41 @@ chain lengths and inversions, not which clock domain a chain holds.
 Layouts of the frozen RTL
 -------------------------
 
-All six checks ran twice with ``make -k checks``: on the routed tile of
-commit c44a539 with the routed top of commit 22fc4ca, and again after the
-AXI slave fix of commit 45b7dc1 had laid the top out anew (the tile did not
-change). Every check passed both times. Flat timing read each level's
+All six checks ran three times with ``make -k checks``, on the routed tile of
+commit c44a539 and three routed tops: that of commit 22fc4ca, that of the AXI
+slave fix of commit 45b7dc1, and that of commit aa411a9, whose flow repairs
+the ``scan_en`` tree and keeps 10 ps of setup in hand (the tile did not
+change). Every check passed each time. Flat timing read each level's
 ``final.v`` and ``final.spef``, with the tile's parasitics under each of
 ``u_tile0`` to ``u_tile7``.
 
-===========================  =========================  ==========  ===================  ===================
-Check                        Figure                     Limit       Top of 22fc4ca       Top of 45b7dc1
-===========================  =========================  ==========  ===================  ===================
-Scan shift, tile             chains, flops on them      4, all      4, 13,280            4, 13,280
-Scan shift, top              chains, flops on them      21, all     21, 123,687          21, 123,688
-Four-state RTL               unknown control outputs    0           0                    0
-Flat setup, functional       WNS at SS                  >= 0        +15.0 ps             +2.0 ps
-Flat hold, functional        WNS at FF                  >= 0        +7.9 ps              +7.0 ps
-Flat setup, scan shift       WNS at SS                  >= 0        +135.2 ps            +211.3 ps
-Flat hold, scan shift        WNS at FF                  >= 0        +7.9 ps              +7.0 ps
-Clock skew                   spread, SS / TT / FF       <= 120 ps   52.3 / 38.7 / 35.6   52.9 / 40.0 / 35.1
-Insertion delay              latest arrival, SS         <= 650 ps   614.9 ps             598.0 ps
-Clock gating                 flops behind gates         >= 90%      96.1%                96.1%
-SLVT share                   cells                      <= 28%      8.3%                 7.6%
-Tile utilization             cells and taps over core   reported    75.5%                75.5%
-Full-load power              cells, clock, SRAMs (TT)   reported    400.6 mW             401.1 mW
-Idle power                   idle over full load        <= 15%      8.1% (32.6 mW)       8.1% (32.6 mW)
-Quarter-load power           quarter over full load     <= 40%      34.0% (136.1 mW)     34.0% (136.3 mW)
-===========================  =========================  ==========  ===================  ===================
+===========================  ==========================  =========  =================  =================  =================
+Check                        Figure                      Limit      Top of 22fc4ca     Top of 45b7dc1     Top of aa411a9
+===========================  ==========================  =========  =================  =================  =================
+Scan shift, tile             chains, flops on them       4, all     4, 13,280          4, 13,280          4, 13,280
+Scan shift, top              chains, flops on them       21, all    21, 123,687        21, 123,688        21, 123,688
+Four-state RTL               unknown control outputs     0          0                  0                  0
+Flat setup, functional       WNS at SS                   >= 0       +15.0 ps           +2.0 ps            +15.6 ps
+Flat hold, functional        WNS at FF                   >= 0       +7.9 ps            +7.0 ps            +7.9 ps
+Flat setup, scan shift       WNS at SS                   >= 0       +135.2 ps          +211.3 ps          +154.2 ps
+Flat hold, scan shift        WNS at FF                   >= 0       +7.9 ps            +7.0 ps            +7.9 ps
+Clock skew                   spread, SS / TT / FF (ps)   <= 120     52.3 / 38.7 / 35.6 52.9 / 40.0 / 35.1 61.0 / 41.2 / 35.9
+Insertion delay              latest arrival, SS          <= 650 ps  614.9 ps           598.0 ps           624.5 ps
+Clock gating                 flops behind gates          >= 90%     96.1%              96.1%              96.1%
+SLVT share                   cells                       <= 28%     8.3%               7.6%               8.1%
+Tile utilization             cells and taps over core    reported   75.5%              75.5%              75.5%
+Full-load power              cells, clock, SRAMs (TT)    reported   400.6 mW           401.1 mW           400.1 mW
+Idle power                   idle over full load         <= 15%     8.1%               8.1%               8.0% (31.9 mW)
+Quarter-load power           quarter over full load      <= 40%     34.0%              34.0%              33.9% (135.5 mW)
+===========================  ==========================  =========  =================  =================  =================
 
 The clock figures cover 123,694 registers, 106,240 of them in the tiles. The
-clock network takes 84.1 mW of the full load and 19.8 mW at idle. The SRAMs'
-30.3 mW in every run comes from their typical-only view, so the three power
-figures are estimates. The top's own report after routing gave +12.4 ps of
-setup slack. The worst flat paths run from the cone and track input ports to
-the feeders' first registers (``cone_s_cells[439]`` to
-``u_feeder_south.g_lane[1].cells_q[151]``, +2.0 ps), within the 330 ps and
-370 ps of the port budgets.
-Chains 16 to 19 hold 4,339, 4,339, 4,339 and 4,340 flops, and the check
-found the inversion that each length calls for.
+clock network takes about 84 mW of the full load and 20 mW at idle. The
+SRAMs' 30.3 mW in every run comes from their typical-only view, so the three
+power figures are estimates. The worst flat setup paths run from the cone and
+track input ports to the feeders' first registers (on the top of 45b7dc1,
+``cone_s_cells[439]`` to ``u_feeder_south.g_lane[1].cells_q[151]`` at
++2.0 ps; on the top of aa411a9, ``trk_index[61]`` to
+``u_track_feeder.g_group[4].word0_q[13]`` at +15.6 ps). Chains 16 to 19 hold
+4,339, 4,339, 4,339 and 4,340 flops, and the check found the inversion that
+each length calls for.

@@ -109,3 +109,23 @@ whose files the run used.
      - 0
      - 14,977
      - ``signoff_m2.rst``
+   * - m2-route-4 (AXI slave fix, commit 45b7dc1)
+     - djt_top
+     - GDS, whole sign-off run
+     - +12.4
+     - 0
+     - +7.0 (FF)
+     - 1 gcell edge one track over the reserve
+     - 0
+     - 15,303
+     - ``signoff_m2.rst``
+   * - m2-route-5 (scan enable tree, commit aa411a9)
+     - djt_top
+     - GDS, sign-off groups
+     - +13.5
+     - 0
+     - +9.9 (FF)
+     - 1 gcell edge one track over the reserve
+     - 0
+     - 14,996
+     - ``signoff_m2.rst``

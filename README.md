@@ -24,13 +24,16 @@ and since commit 45b7dc1 only a `COMMIT` write waits. Later RTL changes need a
 reason from a report, a review finding or a failing test.
 
 The tile's whole sign-off run on its layout of the frozen RTL gave
-**SIGNOFF PASS** (26 checks, `runs/signoff_m2.rst`). The top was laid out
-again on commit 45b7dc1: 0 DRC markers after detailed routing, +12.4 ps setup
-(SS) and +7.0 ps hold (FF) in its own report, and one gcell edge one track
-over the global router's reserve. Flat timing, clock, power and mix figures
-below come from `make checks` on these layouts (tile of c44a539, top of
-45b7dc1), recorded in `runs/checks_m2.rst`. The top's whole sign-off run on
-this layout is described in `runs/signoff_m2.rst`. Open items stand in
+**SIGNOFF PASS** (26 checks, `runs/signoff_m2.rst`). The top's whole run on
+its layout of commit 45b7dc1 failed electrical (211 scan enable pins over the
+slew limit at SS) and slack (one input port path 3.6 ps short at SS), and
+the top's flow was changed for both in commit aa411a9. On that layout the
+sign-off command passes slack (42 of 42 items, +2.5 ps setup, +9.6 ps hold),
+electrical and parasitics; `runs/signoff_m2.rst` says which other checks ran
+on which layout. The layout has 0 DRC markers after detailed routing and one
+gcell edge one track over the global router's reserve. Flat timing, clock,
+power and mix figures below come from `make checks` on the tile of c44a539
+and the top of aa411a9 (`runs/checks_m2.rst`). Open items stand in
 `signoff/pending`.
 
 ![Routed top level](doc/images/djt_top_routed.png)
@@ -39,18 +42,19 @@ this layout is described in `runs/signoff_m2.rst`. Open items stand in
 |---|---|---|---|
 | Clock period | 735 ps | 735 ps in every run | all runs |
 | Setup, hold at the tile (sign-off, SS and FF, both modes) | >= 0 | +20.3 ps, +6.9 ps (30 of 30 slack items) | tile sign-off run, `runs/signoff.csv` |
-| Setup, hold across the hierarchy (flat, SS and FF) | >= 0 | +2.0 ps, +7.0 ps | `make check-timing`, `runs/checks_m2.rst` |
-| Skew across the hierarchy | <= 120 ps | 52.9 ps (SS) | `make check-timing` |
-| Insertion delay from the port | <= 650 ps | 598.0 ps (SS) | `make check-timing` |
+| Setup, hold at the top (sign-off, SS and FF, both modes) | >= 0 | +2.5 ps, +9.6 ps (42 of 42 slack items) | top sign-off slack group, layout of aa411a9 |
+| Setup, hold across the hierarchy (flat, SS and FF) | >= 0 | +15.6 ps, +7.9 ps | `make check-timing`, `runs/checks_m2.rst` |
+| Skew across the hierarchy | <= 120 ps | 61.0 ps (SS) | `make check-timing` |
+| Insertion delay from the port | <= 650 ps | 624.5 ps (SS) | `make check-timing` |
 | Trigger latency | <= 28 cycles | 24 in ordinary traffic, 28 with adjacent crossing ends and lost cones; 29 with 30% of the cones lost next to crossing ends (listed miss) | testbench |
 | Throughput | >= 544 cones a crossing | 544 | testbench `workload` |
-| Idle power | <= 15% of full load | 8.1% (32.6 of 401.1 mW) | `make check-power`, TT |
-| Quarter-load power | <= 40% of full load | 34.0% | `make check-power`, TT |
+| Idle power | <= 15% of full load | 8.0% (31.9 of 400.1 mW) | `make check-power`, TT |
+| Quarter-load power | <= 40% of full load | 33.9% | `make check-power`, TT |
 | Flops behind clock gates | >= 90% | 96.1% | `make check-mix` |
-| SLVT share | <= 28% of cells | 7.6% | `make check-mix` |
+| SLVT share | <= 28% of cells | 8.1% | `make check-mix` |
 | Tile utilization | 68% at the floorplan | 75.5% routed | `make check-mix` |
 | Coverage | 90% of lines and branches | passed (3 of 3 items) | tile sign-off run |
-| Mutants | 85% of 30, 70% of 20 in control | see `signoff/pending` | sign-off mutants |
+| Mutants | 85% of 30, 70% of 20 in control | tile passed; top 26 of 30 and 15 of 20 | sign-off mutants |
 | Static IR drop | 0.8% tile, 2.2% top | see `signoff/pending` | sign-off ir |
 | Outline | 1.4:1, die area goal 217,689 um2 | die 552.060 x 394.320 um (217,688 um2), tile 82.134 x 153.090 um | floorplan |
 
