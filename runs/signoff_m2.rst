@@ -97,3 +97,72 @@ name; eqcheck proves the current routed top equal to the current RTL. Timing,
 power, IR drop, routing, DRC and mutants of this run were still going, so the
 top has no verdict yet. The top's ``levels`` check will stay open until the
 tile's run is recorded and passes.
+
+Second whole run of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was laid out again on commit 45b7dc1 (the AXI slave fix) against
+the tile of commit c44a539, and run whole with ``-j 5`` and ``--record``
+and was stopped after four and a half hours, unfinished. By then it had
+judged these checks::
+
+    PASS  lock, size, structure (7 of 7), design, equiv (6 of 6), bench (14 of 14),
+          placement, coverage, crossings, gatesim (20 of 20), grid, lvs, macros (11 of 11),
+          parasitics, corners, drc, power (4 of 4)
+    FAIL  mutants      2 of 3 items passed
+            fail pending/all: nothing fails under the pending row djt_top:mutants:all: remove the row
+    FAIL  electrical   9 of 13 items passed
+            fail slew/func/SS: 211 pins over; worst load_slew59602/A 0.4323 ns (at most 0.32),
+            u_results.g_tile[2].far_data_q[6]/SE 0.4323 ns (at most 0.32)
+            (the same at TT with 2 pins, and in scan_shift)
+    FAIL  slack        41 of 42 items passed
+            fail setup/func/SS: -0.003553 ns (at least 0), trk_xid[2] to u_track_feeder.xid0_q[2]/D;
+            1 of 42579 endpoints miss, by 0.003553 ns in all
+
+Its constraint audit (the input to exceptions, clocks, constrained and sdc)
+took 95 minutes in functional mode at SS and was still running in scan
+shift mode, and routing, rtl and ir had not reported. Those checks have no
+verdict on this layout, and the run wrote no record.
+
+Mutants. 26 of 30 in the main draw and 15 of 20 in the control draw were
+caught, which meets both bars (26 and 14). Mutant 18 of the AXI slave is now
+caught by the new response monitor of ``reset_axi``. The only failure was
+the pending row that said otherwise, and the row is gone.
+
+Slew. All 211 pins sit on the ``scan_en`` buffer tree. The flow reads the
+functional constraints, where ``scan_en`` is held at 0 by case analysis, so
+our timer gave those nets no slew and repair never touched them. With the
+case analysis lifted, the router's own extraction showed the same pins at up
+to 477 ps. Since commit aa411a9 the top's flow lifts it around every slew
+repair, and keeps a fifth of the slew limit in hand at global route.
+
+Setup. The one miss is an input port path through two hold cells
+(``HB1xp67``, 76 and 96 ps) to a feeder register, 3.6 ps short where our own
+report after routing gave the whole design +12.4 ps. Since commit aa411a9
+the global route and routed repairs keep 10 ps of setup in hand.
+
+Layout of commit aa411a9
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow change gave setup +13.5 ps, hold +9.9 ps, 136,552 cells and 0 DRC
+markers in our own report, and no slew violator with ``scan_en`` free. While
+the whole run above was still going, the layout's checks ran as sign-off
+groups with ``--only`` (no verdict of sign-off comes from such runs)::
+
+    PASS  parasitics, electrical (13 of 13), slack (42 of 42)
+          figures: setup_slack_ns=0.00254 hold_slack_ns=0.009606
+    PASS  size, structure, design, equiv, grid, gatesim, crossings, power,
+          lvs, drc, placement, macros, corners, ir, routing
+    OPEN  rtl          5 of 6 items passed
+            fail registers: 2350 of 17543 registers' next states differ from the RTL:
+            u_output.u_merger.capture_words[1003], ... [open: the pending row]
+          note: 168 registers of the final netlist have no partner: u_output.u_merger.g_tile[1].u_queue.first_q[0][84], ...
+
+The register check pairs registers by name and does not pair the merger's
+capture words and queues. eqcheck proves this routed top equal to the RTL
+with registers free (``make equiv-top``, PASS), so the row
+``djt_top:rtl:registers`` stays. The RTL is the same as in the whole run
+above, so its bench, coverage and mutant results hold for this layout too.
+The constraint audit groups (exceptions, clocks, constrained, sdc) have not
+been judged on either layout of the top this session, and the top has had
+no whole run on this layout.

@@ -25,11 +25,16 @@ reason from a report, a review finding or a failing test.
 
 The tile's whole sign-off run on its layout of the frozen RTL gave
 **SIGNOFF PASS** (26 checks, `runs/signoff_m2.rst`). The top's whole run on
-its layout of commit 45b7dc1 failed electrical (211 scan enable pins over the
+its layout of commit 45b7dc1, stopped unfinished after four and a half
+hours, failed electrical (211 scan enable pins over the
 slew limit at SS) and slack (one input port path 3.6 ps short at SS), and
 the top's flow was changed for both in commit aa411a9. On that layout the
 sign-off command passes slack (42 of 42 items, +2.5 ps setup, +9.6 ps hold),
-electrical and parasitics; `runs/signoff_m2.rst` says which other checks ran
+electrical and parasitics, and every layout check that was run on it (drc,
+lvs, routing, ir, power and others) passed, except the register pairing of
+`rtl`, which stays open. The top has had no whole run on this layout, and the
+constraint audit groups (exceptions, clocks, constrained, sdc) have not been
+judged on a current top layout. `runs/signoff_m2.rst` says which checks ran
 on which layout. The layout has 0 DRC markers after detailed routing and one
 gcell edge one track over the global router's reserve. Flat timing, clock,
 power and mix figures below come from `make checks` on the tile of c44a539
@@ -55,7 +60,7 @@ and the top of aa411a9 (`runs/checks_m2.rst`). Open items stand in
 | Tile utilization | 68% at the floorplan | 75.5% routed | `make check-mix` |
 | Coverage | 90% of lines and branches | passed (3 of 3 items) | tile sign-off run |
 | Mutants | 85% of 30, 70% of 20 in control | tile passed; top 26 of 30 and 15 of 20 | sign-off mutants |
-| Static IR drop | 0.8% tile, 2.2% top | see `signoff/pending` | sign-off ir |
+| Static IR drop | 0.8% tile, 2.2% top | passed at both levels (2 of 2 items each) | sign-off ir, tile run and top layout of aa411a9 |
 | Outline | 1.4:1, die area goal 217,689 um2 | die 552.060 x 394.320 um (217,688 um2), tile 82.134 x 153.090 um | floorplan |
 
 Figures come from the commits that carry their run records. The SRAMs have a
