@@ -50,12 +50,11 @@ signoff_step() {
 
 rm -f build/ci/*.status
 
-# Function checks of both levels, one after the other, beside the flow
-(
-  run_step function_tile signoff_step signoff/djt_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tile -j 3
-  run_step function_top signoff_step signoff/djt_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j 3
-) &
-function_jobs=$!
+# Function checks of both levels side by side, beside the flow
+run_step function_tile signoff_step signoff/djt_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tile -j 3 &
+tile_job=$!
+run_step function_top signoff_step signoff/djt_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j 3 &
+top_job=$!
 
 # Layout flow at full size, as far as each level goes
 run_step flow make ci-flow
@@ -71,7 +70,7 @@ run_step early_top signoff_step signoff/djt_top.toml --early build/flow/djt_top/
 # The floorplan check must refuse its bad input
 run_step floorplan_check_refuses make test-check-floorplan
 
-wait "$function_jobs"
+wait "$tile_job" "$top_job"
 
 for name in function_tile function_top flow equivalence equivalence_refuses early_tile early_top floorplan_check_refuses; do
   report_step "$name"
