@@ -36,3 +36,5 @@ EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 600
 EQUIV = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv.sh
 EQUIV_DIFFERS_LINE = Verdict: NOT-EQUIVALENT (exit 1)
+# EQUIV_REPORT is the file, in each proof's folder, where the tool writes its verdict.
+EQUIV_REPORT = eqcheck.out
