@@ -38,7 +38,7 @@ test-equiv:
 	     > $(EQUIV_DIR)/tests/djt_tile_flipped_gate.log 2>&1; then \
 	  echo "the equivalence check passed a tile with a flipped gate"; exit 1; \
 	fi
-	grep -q "$(EQUIV_DIFFERS_LINE)" $(EQUIV_DIR)/tests/djt_tile_flipped_gate/synth_layout/eqcheck.out \
+	grep -q "$(EQUIV_DIFFERS_LINE)" $(EQUIV_DIR)/tests/djt_tile_flipped_gate/synth_layout/$(EQUIV_REPORT) \
 	  || (tail -5 $(EQUIV_DIR)/tests/djt_tile_flipped_gate.log; \
 	      echo "the equivalence check failed on the flipped gate, but not by finding the difference"; exit 1)
 	echo "the equivalence check refused the tile with a flipped gate, as it must"

@@ -29,7 +29,7 @@ misses that came from the missing parasitics. The second run gave::
     SIGNOFF FAIL djt_tile (not signed off): 25 passed; failed: rtl, record
 
 The register check pairs the marker pipeline's unpacked arrays one stage
-apart and leaves the join FIFOs' registers unpaired. eqcheck proves the
+apart and leaves the join FIFOs' registers unpaired. The equivalence checker proves the
 routed tile equal to the RTL at every output and every register's next state
 (``equiv_m2.rst``), so those modules are listed under ``[[retimed]]``. A
 later ``--only rtl`` run passed with that list (7 of 39,793 points rest on
@@ -93,7 +93,7 @@ The four address bits are ignored by design, because the registers are word
 aligned; they are now listed under ``[[allow]]``, and ``--only structure``
 passes (7 of 7). The register check compared a layout from before the
 merger fix with the fixed RTL, and it pairs the merger's queue registers by
-name; eqcheck proves the current routed top equal to the current RTL. Timing,
+name; the equivalence checker proves the current routed top equal to the current RTL. Timing,
 power, IR drop, routing, DRC and mutants of this run were still going, so the
 top has no verdict yet. The top's ``levels`` check will stay open until the
 tile's run is recorded and passes.
@@ -159,7 +159,7 @@ groups with ``--only`` (no verdict of sign-off comes from such runs)::
           note: 168 registers of the final netlist have no partner: u_output.u_merger.g_tile[1].u_queue.first_q[0][84], ...
 
 The register check pairs registers by name and does not pair the merger's
-capture words and queues. eqcheck proves this routed top equal to the RTL
+capture words and queues. The equivalence checker proves this routed top equal to the RTL
 with registers free (``make equiv-top``, PASS), so the row
 ``djt_top:rtl:registers`` stays. The RTL is the same as in the whole run
 above, so its bench, coverage and mutant results hold for this layout too.
