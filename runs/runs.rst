@@ -121,7 +121,7 @@ whose files the run used.
      - ``signoff_m2.rst``
    * - m2-route-5 (scan enable tree, commit aa411a9)
      - djt_top
-     - GDS, sign-off groups
+     - GDS, whole sign-off run (FAIL: clocks, levels)
      - +13.5
      - 0
      - +9.9 (FF)

@@ -18,3 +18,23 @@ djt_tile,setup_slack_ns,0.020274
 djt_tile,synth_cells,45456
 djt_tile,timed_endpoints,53422
 djt_tile,wire_length_um,284713
+djt_top,bench_cones_per_crossing,544
+djt_top,bench_cycles,1612
+djt_top,bench_load_end_ns,995
+djt_top,bench_load_start_ns,147
+djt_top,bench_readouts_checked,10
+djt_top,bench_records_checked,36
+djt_top,bench_worst_latency_cycles,24
+djt_top,cell_area_um2,15000.2
+djt_top,core_area_um2,216594
+djt_top,die_area_um2,217688
+djt_top,excepted_endpoints,24
+djt_top,exceptions,10
+djt_top,hold_slack_ns,0.009606
+djt_top,max_delays_ns,0.735
+djt_top,period_ns,0.735
+djt_top,power_mw,101.991
+djt_top,setup_slack_ns,0.00254
+djt_top,synth_cells,56299
+djt_top,timed_endpoints,85560
+djt_top,wire_length_um,1.56809e+06

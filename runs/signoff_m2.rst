@@ -166,3 +166,73 @@ above, so its bench, coverage and mutant results hold for this layout too.
 The constraint audit groups (exceptions, clocks, constrained, sdc) have not
 been judged on either layout of the top this session, and the top has had
 no whole run on this layout.
+
+Third whole run of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels were rebuilt from commit ab510fd (``make -B tile top handoff``,
+8 threads): the tile's DEF and netlist came out byte for byte equal to those
+of its passing run, and the top matched the layout of commit aa411a9 (setup
++13.5 ps, hold +9.9 ps, 136,552 cells). The top then ran whole with ``-j 8``
+and ``--record`` from 21:39 to 02:02 UTC (4 h 22 min)::
+
+    PASS  lock, size, structure (7 of 7), design (14 of 14), bench (14 of 14),
+          equiv (6 of 6), coverage, placement, gatesim (20 of 20), lvs, mutants,
+          crossings, grid, drc, macros (11 of 11), parasitics, electrical (13 of 13),
+          slack (42 of 42), corners (11 of 11), power, exceptions, constrained (19 of 19),
+          sdc (21 of 21), ir, routing (6 of 6), goals
+    N/A   frozen, rebuilt, antenna, faults, record
+    OPEN  rtl          5 of 6 items passed
+            fail registers: 2350 of 17543 registers' next states differ from the RTL [open]
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 62.045 ps (at most 60), u_output.u_formatter.record_valid_q[1]/CLK;
+            10 of 17454 pins over
+            fail slew/scan_shift/TT: the same
+    FAIL  levels       0 of 1 items passed
+            fail djt_tile: no run of its own has judged this GDS
+    SIGNOFF FAIL djt_top (not signed off): 26 passed; failed: clocks, levels; open: rtl
+
+Figures (``runs/signoff.csv``): setup slack +2.5 ps, hold slack +9.6 ps,
+85,560 timed endpoints, power 102.0 mW in the command's own workload, cell
+area 15,000 um2, wire length 1,568 mm, clock insertion 583 ps and skew 55.6
+ps over the top's own registers, IR drop 0.77%, 0 router violations, lines
+99.5% and branches 98.2% covered, mutants 26 of 30 and 15 of 20 caught. The
+constraint audit took 89 minutes in scan shift mode and 88 in functional
+mode, one after the other.
+
+Clock slew. The ten pins are all the register clock pins of one leaf buffer,
+``clkbuf_leaf_114_clk`` (``BUFx6f``, 13 pins), that clocks the output
+formatter's control flops. A single-corner TT report of that net gives
+62.0 ps with the command's parasitics and 59.5 ps with the flow's own SPEF:
+sign-off sets the cut layers' resistances before it extracts, and the flow's
+extraction does not. Clock tree synthesis thus kept no margin under the
+60 ps limit. The flow's summary of the same layout gives 47.4 ps as the
+worst TT clock slew at the registers, which does not agree with the 59.5 ps
+of a single-corner report on the same SPEF; that figure of the summary is
+not to be trusted until the cause is found. Fix for the next layout: the
+flow's extraction sets the cut resistances as sign-off does, and the clock
+tree is repaired against a slew target below 60 ps. Until then the row
+``djt_top:clocks:slew/*/TT`` stands in ``signoff/pending``.
+
+Levels. The rebuild made a new tile GDS: its DEF is unchanged, but the GDS
+merge writes the time of writing into the file, so the GDS's bytes differ
+from those of the tile's passing run, and ``levels`` found no tile run on
+this GDS. The merge's time stamps are an open weakness of the flow.
+The tile then ran whole again on the rebuilt GDS (``-j 8``, ``--record``,
+34 minutes)::
+
+    PASS  lock, placement, size, structure, grid, design, crossings, lvs, parasitics,
+          electrical, slack (30 of 30), corners, equiv, routing, coverage, exceptions,
+          constrained, clocks (10 of 10), sdc, rtl (6 of 6), bench (13 of 13),
+          gatesim (20 of 20), drc, mutants, power, ir
+    N/A   frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS djt_tile: 26 passed
+
+with the same figures as before (``runs/signoff.csv`` unchanged), and the
+top's ``levels`` alone (``--only levels``) then passed, 1 of 1. The top's
+whole run is not repeated for it, so its verdict stays as above.
+
+Further DRC draws. The drc check runs its deck on a draw of windows (36 of
+the tile's 144, 448 of the top's 2240). ``--only drc`` with ``--seed`` 2 to
+5 at the tile and 2 to 3 at the top passed each time (3 of 3 items); the
+draws may overlap, so the share of windows judged is not known.

@@ -23,23 +23,21 @@ an AXI reset dropped a held `COMMIT`, the next read waited for that commit,
 and since commit 45b7dc1 only a `COMMIT` write waits. Later RTL changes need a
 reason from a report, a review finding or a failing test.
 
-The tile's whole sign-off run on its layout of the frozen RTL gave
+The tile's whole sign-off runs on its layout of the frozen RTL gave
 **SIGNOFF PASS** (26 checks, `runs/signoff_m2.rst`). The top's whole run on
-its layout of commit 45b7dc1, stopped unfinished after four and a half
-hours, failed electrical (211 scan enable pins over the
-slew limit at SS) and slack (one input port path 3.6 ps short at SS), and
-the top's flow was changed for both in commit aa411a9. On that layout the
-sign-off command passes slack (42 of 42 items, +2.5 ps setup, +9.6 ps hold),
-electrical and parasitics, and every layout check that was run on it (drc,
-lvs, routing, ir, power and others) passed, except the register pairing of
-`rtl`, which stays open. The top has had no whole run on this layout, and the
-constraint audit groups (exceptions, clocks, constrained, sdc) have not been
-judged on a current top layout. `runs/signoff_m2.rst` says which checks ran
-on which layout. The layout has 0 DRC markers after detailed routing and one
-gcell edge one track over the global router's reserve. Flat timing, clock,
-power and mix figures below come from `make checks` on the tile of c44a539
-and the top of aa411a9 (`runs/checks_m2.rst`). Open items stand in
-`signoff/pending`.
+its layout of commit aa411a9 (rebuilt from commit ab510fd) gave **SIGNOFF
+FAIL**: 26 checks passed, among them slack (42 of 42, +2.5 ps setup, +9.6 ps
+hold), electrical, the constraint audit groups, drc, lvs, ir, routing and the
+function groups; `clocks` failed on one leaf of the clock tree whose ten
+register clock pins reach 62.0 ps of slew at TT (limit 60 ps); `levels`
+failed because the rebuild wrote a tile GDS with new time stamps that no tile
+run had judged; `rtl` stays open on its register pairing. The tile's run on
+the rebuilt GDS then gave SIGNOFF PASS again, and `levels` alone passed at
+the top after it (`runs/signoff_m2.rst`). The layout has 0 DRC
+markers after detailed routing and one gcell edge one track over the global
+router's reserve. Flat timing, clock, power and mix figures below come from
+`make checks` on the tile of c44a539 and the top of aa411a9
+(`runs/checks_m2.rst`). Open items stand in `signoff/pending`.
 
 ![Routed top level](doc/images/djt_top_routed.png)
 
@@ -47,7 +45,8 @@ and the top of aa411a9 (`runs/checks_m2.rst`). Open items stand in
 |---|---|---|---|
 | Clock period | 735 ps | 735 ps in every run | all runs |
 | Setup, hold at the tile (sign-off, SS and FF, both modes) | >= 0 | +20.3 ps, +6.9 ps (30 of 30 slack items) | tile sign-off run, `runs/signoff.csv` |
-| Setup, hold at the top (sign-off, SS and FF, both modes) | >= 0 | +2.5 ps, +9.6 ps (42 of 42 slack items) | top sign-off slack group, layout of aa411a9 |
+| Setup, hold at the top (sign-off, SS and FF, both modes) | >= 0 | +2.5 ps, +9.6 ps (42 of 42 slack items) | top whole sign-off run, layout of aa411a9, `runs/signoff.csv` |
+| Clock slew at register pins (sign-off, TT) | <= 60 ps | tile 23.7 ps; top 62.0 ps on 10 pins of one leaf (open) | whole sign-off runs |
 | Setup, hold across the hierarchy (flat, SS and FF) | >= 0 | +15.6 ps, +7.9 ps | `make check-timing`, `runs/checks_m2.rst` |
 | Skew across the hierarchy | <= 120 ps | 61.0 ps (SS) | `make check-timing` |
 | Insertion delay from the port | <= 650 ps | 624.5 ps (SS) | `make check-timing` |
@@ -58,9 +57,9 @@ and the top of aa411a9 (`runs/checks_m2.rst`). Open items stand in
 | Flops behind clock gates | >= 90% | 96.1% | `make check-mix` |
 | SLVT share | <= 28% of cells | 8.1% | `make check-mix` |
 | Tile utilization | 68% at the floorplan | 75.5% routed | `make check-mix` |
-| Coverage | 90% of lines and branches | passed (3 of 3 items) | tile sign-off run |
-| Mutants | 85% of 30, 70% of 20 in control | tile passed; top 26 of 30 and 15 of 20 | sign-off mutants |
-| Static IR drop | 0.8% tile, 2.2% top | passed at both levels (2 of 2 items each) | sign-off ir, tile run and top layout of aa411a9 |
+| Coverage | 90% of lines and branches | tile 100% and 98.5%; top 99.5% and 98.2% | whole sign-off runs |
+| Mutants | 85% of 30, 70% of 20 in control | tile 26 of 30 and 19 of 20; top 26 of 30 and 15 of 20 | whole sign-off runs |
+| Static IR drop | 0.8% tile, 2.2% top | 0.47% tile, 0.77% top | whole sign-off runs |
 | Outline | 1.4:1, die area goal 217,689 um2 | die 552.060 x 394.320 um (217,688 um2), tile 82.134 x 153.090 um | floorplan |
 
 Figures come from the commits that carry their run records. The SRAMs have a
