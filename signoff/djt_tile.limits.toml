@@ -26,3 +26,8 @@ name = "*"
 modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.022]
+
+# Outline at RTL freeze: 68% utilization of the frozen netlist (82.134 x 153.090 um)
+[[goal]]
+figure = "die_area_um2"
+max = 12574

@@ -86,3 +86,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cones_per_crossing"
 min = 544
+
+# Outline at RTL freeze: tiles at 68% utilization, channels of at most 12 um, 1.4:1 (552.060 x 394.320 um)
+[[goal]]
+figure = "die_area_um2"
+max = 217689

@@ -5,11 +5,6 @@ patience = 4
 # The AXI clock is the core clock divided by two outside the block
 related_clocks = [["clk", "axi_aclk"]]
 
-# Die outline from the frozen tile netlist at 68% utilization and 1.4:1 (doc/plan.rst, Floorplan)
-[[goal]]
-figure = "die_area_um2"
-max = 217689
-
 [files]
 synth = "build/flow/djt_top/synth/djt_top.v"
 def = "build/flow/djt_top/final.def"
