@@ -20,6 +20,7 @@ module djt_tb;
   int seed;
   bit verbose;
   int adjacent_loss;
+  int orphan_burst;
   int crossings_option;
   real period_ns;
   int high_ps;
@@ -179,6 +180,7 @@ module djt_tb;
   int plan_seq;
   int offset[3];
   int pending_gap;
+  int orphan_seqs[$];
 
   // Coverage of directed cases
   bit seen_energy_one;
@@ -1345,6 +1347,102 @@ module djt_tb;
     plan_base = last_word + 1 + 34;
   endfunction
 
+  // Lanes that lose cones in the orphan runs, whose track words still come: lane 0 of tile 0,
+  // both lanes of tile 2, lane 1 of tile 5 and lane 0 of tile 7
+  function logic [TRACK_LANES-1:0] orphan_lanes();
+    logic [TRACK_LANES-1:0] lanes;
+    lanes = '0;
+    lanes[0] = 1;
+    lanes[4] = 1;
+    lanes[5] = 1;
+    lanes[11] = 1;
+    lanes[14] = 1;
+    return lanes;
+  endfunction
+
+  // A crossing with a word on every lane and cycle, in which the given lanes lose the cones of
+  // their first head and last tail slots
+  function djt_plan plan_orphan_crossing(logic [TRACK_LANES-1:0] lanes, int head, int tail);
+    djt_plan p;
+    p = next_plan();
+    for (int rel = 0; rel < 34; rel++) begin
+      for (int lane = 0; lane < TRACK_LANES; lane++) begin
+        int index;
+        index = 2 * rel + lane % LANES;
+        if (lanes[lane] && (rel < head || rel >= 34 - tail)) begin
+          p.add_track(lane, index, rel, content.random_count(STYLE_WORKLOAD));
+        end else begin
+          p.add_pair(lane, index, rel, content.random_cells(STYLE_WORKLOAD), content.random_count(STYLE_WORKLOAD));
+        end
+      end
+    end
+    return p;
+  endfunction
+
+  // A crossing of one cycle on every stream, in the cycle after the last word of the crossing
+  // before it. The given lanes send their track word alone, so orphans meet at the boundary.
+  // A cone stream that ended early still waits 34 cycles from its previous start.
+  function void plan_back_to_back(djt_plan previous, logic [TRACK_LANES-1:0] lanes);
+    djt_plan short_one;
+    int latest;
+    int newest;
+    latest = 0;
+    foreach (previous.cone_rel[i]) begin
+      if (previous.start[previous.cone_edge[i]] + previous.cone_rel[i] > latest) begin
+        latest = previous.start[previous.cone_edge[i]] + previous.cone_rel[i];
+      end
+    end
+    foreach (previous.track_rel[i]) begin
+      if (previous.start[TRACK] + previous.track_rel[i] > latest) begin
+        latest = previous.start[TRACK] + previous.track_rel[i];
+      end
+    end
+    short_one = new(plan_seq);
+    newest = 0;
+    for (int s = 0; s < 3; s++) begin
+      short_one.start[s] = latest + 1;
+      if (stim.previous_start[s] + 34 > short_one.start[s]) begin
+        short_one.start[s] = stim.previous_start[s] + 34;
+      end
+      if (short_one.start[s] > newest) begin
+        newest = short_one.start[s];
+      end
+    end
+    for (int lane = 0; lane < TRACK_LANES; lane++) begin
+      if (lanes[lane]) begin
+        short_one.add_track(lane, lane % LANES, 0, content.random_count(STYLE_WORKLOAD));
+      end else begin
+        short_one.add_pair(lane, lane % LANES, 0, content.random_cells(STYLE_WORKLOAD),
+                           content.random_count(STYLE_WORKLOAD));
+      end
+    end
+    stim.add(short_one);
+    plan_seq++;
+    plan_base = newest + 34;
+  endfunction
+
+  // One orphan crossing and its back-to-back follower. With every lane losing its tail, each
+  // cone stream ends before the track stream, so the crossing's last words are orphans.
+  // A crossing that lost its north marker closes only on the next crossing's first word, and its
+  // record then cannot leave in time for a one-cycle crossing, so an ordinary crossing follows it.
+  function void plan_orphan_pair(int head, int tail, bit every_lane, bit lose_north_marker,
+                                 bit follower_orphans);
+    djt_plan p;
+    p = plan_orphan_crossing(every_lane ? '1 : orphan_lanes(), head, tail);
+    p.drop_marker[NORTH] = lose_north_marker;
+    if (verbose) begin
+      $display("orphans: crossing %0d head %0d tail %0d every lane %0d north marker lost %0d, follower %0d orphans %0d",
+               xid_of(p.seq), head, tail, every_lane, lose_north_marker, xid_of(p.seq + 1), follower_orphans);
+    end
+    commit_plan(p);
+    orphan_seqs.push_back(p.seq);
+    if (lose_north_marker) begin
+      plan_traffic(1, 40, STYLE_WORKLOAD);
+    end else begin
+      plan_back_to_back(p, follower_orphans ? orphan_lanes() : '0);
+    end
+  endfunction
+
   // A crossing in which one stream has no word, so that its marker comes alone, as late as the
   // rules allow: no later than the other streams' last word and within 16 cycles of their starts
   function void plan_lone_marker(int stream, int percent);
@@ -1511,6 +1609,49 @@ module djt_tb;
     if (status_seen[0] == 0 || status_seen[2] == 0 || status_seen[3] == 0) begin
       mismatch("offsets: readout across the wrap did not give statuses 0, 2 and 3");
     end
+  endtask
+
+  // Orphan runs at both ends of crossings, back to back, in both sorter banks and at several
+  // stream offsets, then a readout of every orphan crossing
+  task automatic test_orphans();
+    int offsets[4][3];
+    int count;
+    offsets = '{'{0, 0, 0}, '{16, 16, 0}, '{0, 0, 16}, '{16, 0, 8}};
+    count = orphan_burst;
+    if (count < 1 || count > 16) begin
+      mismatch($sformatf("orphans: +orphan_burst=%0d, it must be 1 to 16", count));
+      count = 8;
+    end
+    plan_begin(2000);
+    plan_traffic(8, 40, STYLE_WORKLOAD);
+    for (int o = 0; o < 4; o++) begin
+      set_offsets(offsets[o][NORTH], offsets[o][SOUTH], offsets[o][TRACK]);
+      for (int parity = 0; parity < 2; parity++) begin
+        plan_parity(parity);
+
+        // Both ends, end, start, every lane's end, lost north marker, follower alone
+        plan_orphan_pair(count, count, 0, 0, 1);
+        plan_orphan_pair(0, count, 0, 0, 0);
+        plan_orphan_pair(count, 0, 0, 0, 0);
+        plan_orphan_pair(0, count, 1, 0, 0);
+        plan_orphan_pair(0, count, 0, 1, 0);
+        plan_orphan_pair(0, 0, 0, 0, 1);
+      end
+    end
+    set_offsets(0, 0, 0);
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+
+    wait_record(stim.last_seq);
+    foreach (orphan_seqs[i]) begin
+      request(orphan_seqs[i]);
+    end
+    wait_requests_done();
+    wait_end();
+    read_counters();
   endtask
 
   // Directed cones of the boundary run
@@ -2468,6 +2609,9 @@ module djt_tb;
     if (!$value$plusargs("adjacent_loss=%d", adjacent_loss)) begin
       adjacent_loss = 0;
     end
+    if (!$value$plusargs("orphan_burst=%d", orphan_burst)) begin
+      orphan_burst = 8;
+    end
     if (!$value$plusargs("crossings=%d", crossings_option)) begin
       crossings_option = 0;
     end
@@ -2550,6 +2694,7 @@ module djt_tb;
       "quarter": test_load(25, 0);
       "idle": test_load(0, 1);
       "offsets": test_offsets();
+      "orphans": test_orphans();
       "boundary": test_boundary();
       "config": test_config();
       "errors": test_errors();

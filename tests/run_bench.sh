@@ -6,16 +6,21 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench/verilator}
-tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss"
+tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long"
 
 # Runs beyond the sign-off bench's ten, with their plusargs. idle_long goes past 1,783 crossings
 # after the first one. offsets_loss and offsets_heavy_loss lose 10% and 30% of the cones next to
 # adjacent crossing ends; the second is a listed miss in signoff/pending (one header at 29 cycles).
+# orphan_burst loses eight cones at the start, the end or both of five lanes in full crossings,
+# keeping their track words, and follows each such crossing back to back with a one-cycle
+# crossing, in both sorter banks. orphan_burst_long loses 16. Both are listed misses.
 extra_args() {
   case "$1" in
     idle_long) echo "+test=idle +crossings=1800" ;;
     offsets_loss) echo "+test=offsets +adjacent_loss=10" ;;
     offsets_heavy_loss) echo "+test=offsets +adjacent_loss=30" ;;
+    orphan_burst) echo "+test=orphans +orphan_burst=8" ;;
+    orphan_burst_long) echo "+test=orphans +orphan_burst=16" ;;
     *) echo "+test=$1" ;;
   esac
 }
