@@ -6,6 +6,9 @@ export FLOW_DIR
 
 include tools/tools.mk
 
+# OpenROAD itself, for extraction as sign-off does it and for pictures
+OPENROAD ?= openroad
+
 FILE_LIST := rtl/files.f
 RTL_SOURCES := $(shell sed -e 's|//.*||' $(FILE_LIST) 2>/dev/null | tr -s ' \t' '\n' | grep -v '^+' | grep -v '^$$')
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
@@ -23,17 +26,37 @@ echo "gds $(notdir $(patsubst %/,%,$(dir $(2)))) $$(( $$(date +%s) - start )) s 
 if [ $$status -ne 0 ]; then tail -5 $(dir $(2))gds.log; fi; exit $$status)
 endef
 
+# Parasitics of a routed stage by OpenROAD's extraction, as sign-off extracts:
+# $(call extract,BLOCK,STAGE,SPEF)
+define extract
+(start=$$(date +%s); BLOCK=$(1) STAGE=$(2) SPEF_OUT=$(3) $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) \
+  -exit flow/lib/extract.tcl > $(FLOW_DIR)/$(1)/$(2).extract.log 2>&1; status=$$?; \
+echo "extract $(1) $$(( $$(date +%s) - start )) s exit $$status" >> $(FLOW_DIR)/wall_times.log; \
+if [ $$status -ne 0 ]; then tail -5 $(FLOW_DIR)/$(1)/$(2).extract.log; fi; exit $$status)
+endef
+
+# Timing of the routed level one corner a session, as sign-off times it: $(call corner_timing,BLOCK)
+define corner_timing
+for corner in SS TT FF; do \
+  $(call stage,$(FLOW_DIR)/$(1)/6_final_$$corner.log,flow/lib/corner_timing.tcl,BLOCK=$(1) CORNER=$$corner) \
+    || { tail -5 $(FLOW_DIR)/$(1)/6_final_$$corner.log; exit 1; }; \
+  cat $(FLOW_DIR)/$(1)/6_final_$$corner.summary.rpt; \
+done; \
+for corner in SS TT FF; do sed "s/^/$$corner /" $(FLOW_DIR)/$(1)/6_final_$$corner.summary.rpt; done \
+  > $(FLOW_DIR)/$(1)/6_final_corners.rpt
+endef
+
 # Each run takes up to 8 threads
 .NOTPARALLEL:
 
 .PHONY: all tile top synth-tile synth-top floorplan-tile place-tile cts-tile groute-tile droute-tile final-tile \
-        views-tile floorplan-top place-top cts-top groute-top droute-top final-top handoff handoff-tile handoff-top \
+        corners-tile views-tile floorplan-top place-top cts-top groute-top droute-top final-top corners-top handoff handoff-tile handoff-top \
         check-floorplan check-floorplan-tile check-floorplan-top test-check-floorplan ci-flow ci clean
 
 all: tile top handoff
 
-tile: final-tile views-tile check-floorplan-tile
-top: final-top check-floorplan-top
+tile: final-tile corners-tile views-tile check-floorplan-tile
+top: final-top corners-top check-floorplan-top
 
 # Each layout stage runs in a session of its own and adds its wall time to wall_times.log:
 # $(call stage,LOG,SCRIPT[,VARIABLES])
@@ -66,6 +89,7 @@ cts-tile: $(TILE)/3_cts.odb
 groute-tile: $(TILE)/4_groute.odb
 droute-tile: $(TILE)/5_droute.odb
 final-tile: $(TILE)/final.gds
+corners-tile: $(TILE)/6_final_corners.rpt
 views-tile: $(TILE_VIEWS)
 
 $(TILE)/1_floorplan.odb: $(TILE)/synth/djt_tile.v flow/djt_tile/setup.tcl flow/djt_tile/floorplan.tcl \
@@ -89,13 +113,17 @@ $(TILE)/5_droute.odb: $(TILE)/4_groute.odb flow/djt_tile/route.tcl
 	cat $(TILE)/5_droute.summary.rpt
 
 # The final stage and the GDS are one rule, so that no DEF is ever newer than its GDS
-$(TILE)/final.def $(TILE)/final.gds &: $(TILE)/5_droute.odb flow/djt_tile/final.tcl flow/lib/merge_gds.py
+$(TILE)/final.def $(TILE)/final.gds $(TILE)/final.spef &: $(TILE)/5_droute.odb flow/djt_tile/final.tcl \
+                                                         flow/lib/merge_gds.py flow/lib/extract.tcl
 	@$(call stage,$(TILE)/6_final.log,flow/djt_tile/final.tcl) || (tail -5 $(TILE)/6_final.log; exit 1)
-	cat $(TILE)/6_final.summary.rpt
+	@$(call extract,djt_tile,final,$(TILE)/final.spef)
 	@$(call merge_gds,$(TILE)/final.def,$(TILE)/final.gds)
 
+$(TILE)/6_final_corners.rpt: $(TILE)/final.spef flow/lib/corner_timing.tcl
+	@$(call corner_timing,djt_tile)
+
 # The top's views of the routed tile, one session a corner
-$(TILE_VIEWS) &: $(TILE)/final.def flow/djt_tile/abstract.tcl
+$(TILE_VIEWS) &: $(TILE)/final.spef flow/djt_tile/abstract.tcl
 	for corner in SS TT FF; do \
 	  CORNER=$$corner $(PNR) $(TILE)/views_$$corner.log flow/djt_tile/abstract.tcl > /dev/null || exit 1; \
 	done
@@ -107,6 +135,7 @@ cts-top: $(TOP)/3_cts.odb
 groute-top: $(TOP)/4_groute.odb
 droute-top: $(TOP)/5_droute.odb
 final-top: $(TOP)/final.gds
+corners-top: $(TOP)/6_final_corners.rpt
 
 $(TOP)/1_floorplan.odb: $(TOP)/synth/djt_top.v $(TILE_VIEWS) flow/djt_top/setup.tcl flow/djt_top/floorplan.tcl \
                         flow/djt_top/pdn.tcl constraints/djt_top_func.sdc $(FLOW_LIB)
@@ -128,15 +157,19 @@ $(TOP)/5_droute.odb: $(TOP)/4_groute.odb flow/djt_top/route.tcl
 	@$(call stage,$(TOP)/5_droute.log,flow/djt_top/route.tcl,ROUTE_STEP=detailed) || (tail -5 $(TOP)/5_droute.log; exit 1)
 	cat $(TOP)/5_droute.summary.rpt
 
-$(TOP)/final.def $(TOP)/final.gds &: $(TOP)/5_droute.odb flow/djt_top/final.tcl flow/lib/merge_gds.py $(TILE)/final.gds
+$(TOP)/final.def $(TOP)/final.gds $(TOP)/final.spef &: $(TOP)/5_droute.odb flow/djt_top/final.tcl \
+                                                      flow/lib/merge_gds.py flow/lib/extract.tcl $(TILE)/final.gds
 	@$(call stage,$(TOP)/6_final.log,flow/djt_top/final.tcl) || (tail -5 $(TOP)/6_final.log; exit 1)
-	cat $(TOP)/6_final.summary.rpt
+	@$(call extract,djt_top,final,$(TOP)/final.spef)
 	@$(call merge_gds,$(TOP)/final.def,$(TOP)/final.gds,$(TILE)/final.gds)
+
+$(TOP)/6_final_corners.rpt: $(TOP)/final.spef flow/lib/corner_timing.tcl
+	@$(call corner_timing,djt_top)
 
 # The top's own views for integration, one session a corner
 TOP_VIEWS := $(TOP)/views/djt_top.lef $(TOP)/views/djt_top_SS.lib $(TOP)/views/djt_top_TT.lib $(TOP)/views/djt_top_FF.lib
 
-$(TOP_VIEWS) &: $(TOP)/final.def flow/djt_top/abstract.tcl
+$(TOP_VIEWS) &: $(TOP)/final.spef flow/djt_top/abstract.tcl
 	for corner in SS TT FF; do \
 	  CORNER=$$corner $(PNR) $(TOP)/views_$$corner.log flow/djt_top/abstract.tcl > /dev/null || exit 1; \
 	done
@@ -205,11 +238,12 @@ include checks.mk
 
 # Sign-off of both levels from a clean build: the sign-off command at each level, then
 # equivalence and the project's own checks. Every part runs; the target fails if any failed.
+# The project's own checks run by name, not as $(MAKE), so that make -n only prints this rule
 signoff: tile top handoff
 	status=0; \
 	signoff run signoff/djt_tile.toml -j 4 || status=1; \
 	signoff run signoff/djt_top.toml -j 2 || status=1; \
-	$(MAKE) -k equiv checks || status=1; \
+	make -k BUILD=$(BUILD) equiv checks || status=1; \
 	exit $$status
 
 # What CI runs on every landing

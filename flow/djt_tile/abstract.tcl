@@ -8,8 +8,7 @@ file mkdir $view_dir
 
 flow_load 6_final
 set ::sdc_without_drivers 1
-flow_read_constraints_on_tree $sdc_files
-read_spef $stage_dir/final.spef
+flow_read_constraints_on_tree $sdc_files [list spef $stage_dir/final.spef]
 
 write_timing_model -library_name djt_tile_$corner -cell_name djt_tile $view_dir/djt_tile_$corner.lib
 if {$corner eq "SS"} {

@@ -6,23 +6,22 @@ source flow/djt_tile/setup.tcl
 flow_load 2_place
 flow_read_constraints $sdc_files
 
-# Tree of LVT buffers. The sink slew aim is set at SS so that the edge at the registers stays
-# under 60 ps at TT. The skew bound leaves most of the hierarchy's 120 ps to the top's tree.
+# Tree of LVT buffers. The sink slew bound holds at SS, where edges are about 1.5 times as
+# slow as at TT, so 60 ps there keeps the registers near 40 ps at TT, against the limit of 60.
+# The skew bound leaves most of the hierarchy's 120 ps to the top's tree.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
-  -max_skew 30 -max_sink_slew 75
+flow_clock_tree 30 60 -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers
 report_cts -out_file $stage_dir/3_cts.cts.rpt
 
 # The port budgets follow the tree from here on
-flow_read_constraints_on_tree $sdc_files
-estimate_parasitics -placement
+flow_read_constraints_on_tree $sdc_files placement
 
 # Setup, then hold with a margin of 5 ps, since flat timing across the hierarchy reads hold
 # inside the tile 4 to 6 ps worse than the tile alone. Most hold ends are scan links between
 # neighbouring flops, and the cone inputs, whose registers sit behind the lane gates about
 # 30 ps after the mean arrival that their budget of 0 counts from.
-repair_design -case_ports
-set_opt_config -close_reachable 1
+flow_repair_design
+flow_repair_options
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement
@@ -31,6 +30,6 @@ global_connect
 
 estimate_parasitics -placement
 flow_report_timing 3_cts
-set misses [flow_check 3_cts {setup hold placement supply ports}]
+set misses [flow_check 3_cts {setup hold placement supply ports clock_slew}]
 flow_save 3_cts
 flow_fail_on 3_cts $misses

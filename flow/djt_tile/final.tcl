@@ -1,10 +1,10 @@
-# djt_tile finish: fill, the final database and DEF, netlist, parasitics and constraints
+# djt_tile finish: fill, the final database and DEF, netlist and constraints
 
 set corners {SS TT FF}
 source flow/djt_tile/setup.tcl
 
 flow_load 5_droute
-flow_read_constraints_on_tree $sdc_files
+flow_read_constraints_on_tree $sdc_files placement
 
 # Fill cells only, of both flavours, since a gap takes the implant of its neighbours. Decap
 # cells placed after routing can break spacing to the wires.
@@ -13,23 +13,18 @@ filler_placement $fill_cells
 global_connect
 
 set misses [flow_check 6_final {placement supply routed ports names}]
-detailed_route -check_only -output_drc $stage_dir/6_final.drc.rpt
+flow_route_check $stage_dir/6_final.drc.rpt
 set markers [flow_drc_count $stage_dir/6_final.drc.rpt]
 if {$markers > 0} { lappend misses "router: $markers DRC markers after fill, in 6_final.drc.rpt" }
 
-# Database, DEF and netlist ahead of extraction, which drops the router's patches. The
-# netlist leaves out fill and taps, which have no logic.
+# Database, DEF and netlist. The netlist leaves out fill and taps, which have no logic.
 write_db $stage_dir/6_final.odb
 write_def $stage_dir/final.def
 write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_L] $stage_dir/final.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $stage_dir/final_pg.v
 
-# Timing from the SPEF itself, as the views and the top will read it
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/final.spef
-read_spef $stage_dir/final.spef
 write_sdc $stage_dir/final.sdc
 
-flow_report_timing 6_final
-lappend misses {*}[flow_check 6_final {setup hold}]
+# Parasitics and timing follow in sessions of their own (flow/lib/extract.tcl,
+# flow/lib/corner_timing.tcl)
 flow_fail_on 6_final $misses

@@ -19,15 +19,15 @@ global_placement -incremental -timing_driven -routability_driven -density 0.72
 # Slew, load and fan-out, then setup, on estimated wires; scan_en is held by case analysis and
 # still needs its tree
 estimate_parasitics -placement
-repair_design -case_ports
-set_opt_config -close_reachable 1
+flow_repair_design
+flow_repair_options
 repair_timing -setup
 detailed_placement
 improve_placement
 
 # The annealing can stretch a few nets past their slew limit again
 estimate_parasitics -placement
-repair_design -case_ports
+flow_repair_design
 detailed_placement
 check_placement
 global_connect

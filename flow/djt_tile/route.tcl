@@ -6,7 +6,7 @@ set step $::env(ROUTE_STEP)
 
 if {$step eq "global"} {
   flow_load 3_cts
-  flow_read_constraints_on_tree $sdc_files
+  flow_read_constraints_on_tree $sdc_files placement
   set_routing_layers -signal $plan(djt_tile_signal_layers) -clock $plan(djt_tile_clock_layers)
 
   # A quarter of each layer kept back for detailed routing. With it the first route ended
@@ -17,10 +17,10 @@ if {$step eq "global"} {
     -congestion_report_file $stage_dir/4_groute.congestion.rpt
 
   # Repair on the routes, with the wires that repair moves routed again at the end
-  estimate_parasitics -global_routing
+  flow_read_constraints_on_tree $sdc_files global_routing
   global_route -start_incremental
-  repair_design -case_ports
-  set_opt_config -close_reachable 1
+  flow_repair_design
+  flow_repair_options
   repair_timing -setup
   repair_timing -hold -hold_margin 5
   detailed_placement
@@ -46,15 +46,14 @@ if {$step eq "global"} {
 
 if {$step eq "detailed"} {
   flow_load 4_groute
-  flow_read_constraints_on_tree $sdc_files
+  flow_read_constraints_on_tree $sdc_files global_routing
 
   detailed_route -output_drc $stage_dir/5_droute.drc.rpt -verbose 1
 
   # Repair on extracted wires, routed again. On the routed wires some input and scan ends
   # that met hold at global route miss it by a few ps.
   set rules $platform/rcx_patterns.rules
-  repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $rules] \
-    -design_args -case_ports
+  flow_repair_routed $rules 0 5
   detailed_route -output_drc $stage_dir/5_droute.drc.rpt -verbose 1
 
   set markers [flow_drc_count $stage_dir/5_droute.drc.rpt]
@@ -63,8 +62,8 @@ if {$step eq "detailed"} {
 
   # The database is written ahead of extraction, which drops the router's patches
   flow_save 5_droute
-  extract_parasitics -for_timing -ext_model_file $rules
+  flow_extract $rules
   flow_report_timing 5_droute
-  lappend misses {*}[flow_check 5_droute {setup hold}]
+  lappend misses {*}[flow_check 5_droute {setup hold clock_slew}]
   flow_fail_on 5_droute $misses
 }

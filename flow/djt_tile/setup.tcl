@@ -12,7 +12,7 @@ source flow/lib/scan.tcl
 # stages set corners first, to repair setup at SS and hold at FF in one session.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 flow_read_lefs {}
-if {[info exists corners] && [llength $corners] > 1} {
+if {[info exists corners]} {
   define_corners {*}$corners
   foreach scene $corners { flow_read_liberty $scene {} $scene }
 } else {

@@ -23,14 +23,15 @@ foreach inst [$block getInsts] {
 # timing views, so their registers and the top's come out together. A buffer at least every
 # 80 um: the trunk wires of up to 230 um that the tree built otherwise have to detour around
 # the tiles, which global routing showed as 80 ps more insertion and 109 ps of skew.
+# The sink slew bound holds at SS, as at the tile.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
-  -max_skew 60 -max_sink_slew 75 -distance_between_buffers 80
+flow_clock_tree 60 60 -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers -distance_between_buffers 80
 report_cts -out_file $stage_dir/3_cts.cts.rpt
 
-# Each SRAM onto the nearest leaf of its clock's ungated tree, through a buffer of its own
-# beside its pin, so that the leaf's other registers keep their edge. The nearest such leaf can
-# lie 150 um off, since most registers of the east zone are gated.
+# Each SRAM onto the nearest leaf of its clock's ungated tree, through a branch of its own: one
+# buffer beside the leaf, fed from the leaf's input, and one beside the SRAM's pin. The nearest
+# such leaf can lie 150 um off, since most registers of the east zone are gated, and hung on
+# the leaf itself that wire slowed the leaf's register edge to 62 ps at TT.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach entry $sram_clocks {
   lassign $entry inst root_net
@@ -48,9 +49,15 @@ foreach entry $sram_clocks {
     }
   }
   if {$best eq ""} { error "no leaf of the tree of $root for [$inst getName]" }
-  $iterm connect [[$best findITerm Y] getNet]
+  $iterm connect [[$best findITerm A] getNet]
   set pin [get_full_name [get_pins -of_objects [get_cells [$inst getName]] -filter "name == clk"]]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $pin] -buffer_name sram_clkbuf -net_name sram_clknet
+  set near [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+  set near_input [get_full_name [get_pins -of_objects [get_property $near instance] -filter "direction == input"]]
+  lassign [$best getLocation] leaf_x leaf_y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $near_input] \
+    -location [list [expr {double($leaf_x) / $dbu}] [expr {double($leaf_y) / $dbu}]] \
+    -buffer_name sram_clktap -net_name sram_clktap_net
   puts [format "clock: %s on %s, %.1f um away" [$inst getName] [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 
@@ -79,12 +86,11 @@ for {set step 0} {$step < 24} {incr step} {
 }
 
 # The port budgets follow the trees from here on
-flow_read_constraints_on_tree $sdc_files
-estimate_parasitics -placement
+flow_read_constraints_on_tree $sdc_files placement
 
 # Setup, then hold with the tile's margin of 5 ps
 repair_design_scan_free
-set_opt_config -close_reachable 1
+flow_repair_options
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement
@@ -93,6 +99,6 @@ global_connect
 
 estimate_parasitics -placement
 flow_report_timing 3_cts
-set misses [flow_check 3_cts {setup hold placement macros supply ports}]
+set misses [flow_check 3_cts {setup hold placement macros supply ports clock_slew}]
 flow_save 3_cts
 flow_fail_on 3_cts $misses

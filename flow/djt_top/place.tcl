@@ -9,7 +9,10 @@ flow_read_constraints $sdc_files
 # The last free pair is the AXI domain's chain, the others take the core clock's flops.
 lassign [scan_free_ends] free_inputs free_outputs
 
-global_placement -timing_driven -routability_driven -density 0.70
+# The strips' feeder and capture flops gather at the placer's density target beside the tiles'
+# pins, where the cone and result buses also run. At 0.70 global routing left 10 gcell edges over
+# its reserve there, at 0.60 five.
+global_placement -timing_driven -routability_driven -density 0.60
 
 # Loads of a net, its driver's own pins and scan links aside
 proc sram_side_loads {net driver} {
@@ -117,13 +120,13 @@ scan_stitch [scan_flops_by_location axi_aclk $row_pitch] [lrange $free_inputs en
 # A buffer on every port that switches, scan ends included, so that no port net meets logic
 flow_hook djt_top_place
 buffer_ports -inputs -outputs
-global_placement -incremental -timing_driven -routability_driven -density 0.70
+global_placement -incremental -timing_driven -routability_driven -density 0.60
 place_sram_side_cells
 
 # Slew, load and fan-out, then setup, on estimated wires
 estimate_parasitics -placement
 repair_design_scan_free
-set_opt_config -close_reachable 1
+flow_repair_options
 repair_timing -setup
 detailed_placement
 improve_placement

@@ -6,7 +6,7 @@ set step $::env(ROUTE_STEP)
 
 if {$step eq "global"} {
   flow_load 3_cts
-  flow_read_constraints_on_tree $sdc_files
+  flow_read_constraints_on_tree $sdc_files placement
   set_routing_layers -signal $plan(djt_top_signal_layers) -clock $plan(djt_top_clock_layers)
 
   # A tenth of M2 to M4 kept back for detailed routing, which reaches the cells' and SRAMs' pins
@@ -26,14 +26,14 @@ if {$step eq "global"} {
 
   # Repair on the routes, with the wires that repair moves routed again at the end
   flow_hook djt_top_global_route
-  estimate_parasitics -global_routing
+  flow_read_constraints_on_tree $sdc_files global_routing
   global_route -start_incremental
 
   # A fifth of the slew limit and 10 ps of setup kept in hand for the routed wires. With scan_en
   # held, its tree reached 432 ps of slew at sign-off (limit 320), and an input port path with
   # hold cells missed setup there by 3.6 ps where our own report gave at least +12.4 ps.
   repair_design_scan_free -slew_margin 20
-  set_opt_config -close_reachable 1
+  flow_repair_options
   repair_timing -setup -setup_margin 10
   repair_timing -hold -hold_margin 5
   detailed_placement
@@ -60,14 +60,13 @@ if {$step eq "global"} {
 
 if {$step eq "detailed"} {
   flow_load 4_groute
-  flow_read_constraints_on_tree $sdc_files
+  flow_read_constraints_on_tree $sdc_files global_routing
 
   detailed_route -output_drc $stage_dir/5_droute.drc.rpt -verbose 1
 
   # Repair on extracted wires, routed again
   set rules $platform/rcx_patterns.rules
-  repair_routed_timing -setup_margin 10 -hold_margin 5 -extract_args [list -ext_model_file $rules] \
-    -design_args -case_ports
+  flow_repair_routed $rules 10 5
   detailed_route -output_drc $stage_dir/5_droute.drc.rpt -verbose 1
 
   set markers [flow_drc_count $stage_dir/5_droute.drc.rpt]
@@ -76,8 +75,8 @@ if {$step eq "detailed"} {
 
   # The database is written ahead of extraction, which drops the router's patches
   flow_save 5_droute
-  extract_parasitics -for_timing -ext_model_file $rules
+  flow_extract $rules
   flow_report_timing 5_droute
-  lappend misses {*}[flow_check 5_droute {setup hold}]
+  lappend misses {*}[flow_check 5_droute {setup hold clock_slew}]
   flow_fail_on 5_droute $misses
 }

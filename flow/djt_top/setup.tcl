@@ -13,7 +13,7 @@ source flow/lib/scan.tcl
 # whose only view is typical. The tree and routing stages set corners first.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 flow_read_lefs [list $platform/lef/fakeram7_256x256.lef $tile_views/djt_tile.lef]
-if {[info exists corners] && [llength $corners] > 1} {
+if {[info exists corners]} {
   define_corners {*}$corners
   foreach scene $corners {
     flow_read_liberty $scene [list $lib_dir/fakeram7_256x256.lib $tile_views/djt_tile_$scene.lib] $scene
@@ -26,6 +26,6 @@ if {[info exists corners] && [llength $corners] > 1} {
 # gives the nets of its buffer tree no slew at all, so repair never sees them; sign-off does.
 proc repair_design_scan_free {args} {
   unset_case_analysis [get_ports scan_en]
-  repair_design -case_ports {*}$args
+  flow_repair_design {*}$args
   set_case_analysis 0 [get_ports scan_en]
 }

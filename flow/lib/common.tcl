@@ -37,7 +37,27 @@ proc flow_read_constraints {sdc_files} {
   foreach sdc $sdc_files { read_sdc $sdc }
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
+  flow_cut_resistances
   set_dont_use {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
+}
+
+# OpenROAD's extraction takes each cut's resistance from its technology layer, which the kit's
+# LEF leaves at 0, while the kit's wire values give them in kohm. Sign-off sets them before it
+# extracts, and so does the flow. The layout tool's own extractor counts them either way.
+proc flow_cut_resistances {} {
+  global platform
+  set fh [open $platform/setRC.tcl]
+  set text [read $fh]
+  close $fh
+  set tech [ord::get_db_tech]
+  set count 0
+  foreach {line layer kohm} [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $text] {
+    set cut [$tech findLayer $layer]
+    if {$cut eq "NULL"} { error "no cut layer $layer for its resistance" }
+    $cut setResistance [expr {$kohm * 1000.0}]
+    incr count
+  }
+  if {$count == 0} { error "no cut resistances in $platform/setRC.tcl" }
 }
 
 # The kit's delay cells, which the bar on weak cells above also takes, for the stages behind
@@ -49,10 +69,23 @@ proc flow_free_hold_cells {} {
   unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 }
 
-# Constraints again once the tree stands: the port budgets then count from the mean arrival
-# at the registers
-proc flow_read_constraints_on_tree {sdc_files} {
+# Constraints again once the tree stands: the port budgets then count from the register at the
+# mean arrival, which the constraints' helper picks while they are read. The wires' parasitics
+# come first (placement, global_routing, or spef and a file), as sign-off reads them. On bare
+# wires the registers near the mean lie within 3 ps of each other, and the pick fell on one
+# that sat 12 ps off the mean at SS once the wires were extracted.
+proc flow_read_constraints_on_tree {sdc_files parasitics} {
+  global platform
   set ::clock_tree_built 1
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  flow_cut_resistances
+  switch [lindex $parasitics 0] {
+    placement { estimate_parasitics -placement }
+    global_routing { estimate_parasitics -global_routing }
+    spef { read_spef [lindex $parasitics 1] }
+    default { error "flow_read_constraints_on_tree: no parasitics named $parasitics" }
+  }
   flow_read_constraints $sdc_files
   set_propagated_clock [all_clocks]
   flow_free_hold_cells
@@ -88,6 +121,12 @@ proc flow_hook {name} {
     uplevel #0 [list source $hook]
   }
 }
+
+# Commands and options that only the layout tool has stand in its hook flow_commands: the tree
+# (flow_clock_tree), repairs (flow_repair_design, flow_repair_options, flow_repair_routed),
+# extraction (flow_extract) and the router's check (flow_route_check)
+flow_hook flow_commands
+if {[info procs flow_clock_tree] eq ""} { error "flow: no hook flow_commands in $::env(FLOW_HOOKS)" }
 
 # Every stage leaves a database, which the next one starts from, and a DEF for OpenROAD.
 proc flow_save {stage} {
@@ -168,17 +207,45 @@ proc flow_clock_figures {clock slow fast typical} {
     lappend lines [format "clock_%s_skew_%s_ps %.1f" $clock $scene [expr {$high - $low}]]
   }
   if {$typical ne ""} {
-    set worst 0.0
-    foreach pin $pins {
-      with_output_to_variable text [list report_slews -scenes $typical -digits 2 $pin]
-      if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
-        error "no slew at [get_full_name $pin] in $typical"
-      }
-      set worst [expr {max($worst, $rise, $fall)}]
-    }
+    lassign [flow_clock_slew $clock $typical] worst pin
     lappend lines [format "clock_%s_slew_%s_ps %.1f" $clock $typical $worst]
+    lappend lines "clock_${clock}_slew_${typical}_pin $pin"
   }
   return $lines
+}
+
+# Worst slew at the register clock pins of a clock in one scene, and its pin
+proc flow_clock_slew {clock scene} {
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [flow_clock_pins $clock] {
+    with_output_to_variable text [list report_slews -scenes $scene -digits 2 $pin]
+    if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+      error "no slew at [get_full_name $pin] in $scene"
+    }
+    if {max($rise, $fall) > $worst} {
+      set worst [expr {max($rise, $fall)}]
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  return [list $worst $worst_pin]
+}
+
+# Sign-off allows 60 ps of slew at register clock pins at TT. The flow holds them to 55, since
+# sign-off's own extraction has read up to 5% more capacitance on a clock net than ours.
+set flow_clock_slew_limit 55.0
+proc flow_clock_slew_misses {} {
+  global flow_clock_slew_limit
+  set scenes [lmap scene [get_scenes] { get_name $scene }]
+  if {"TT" ni $scenes} { error "flow_check clock_slew: no TT scene in this session" }
+  set misses {}
+  foreach clock [all_clocks] {
+    lassign [flow_clock_slew [get_name $clock] TT] worst pin
+    if {$worst > $flow_clock_slew_limit} {
+      lappend misses [format "clock slew: %.1f ps at TT on %s (at most %.0f)" $worst $pin $flow_clock_slew_limit]
+    }
+  }
+  return $misses
 }
 
 # Clock pins of the rising-edge registers of a clock, blocks aside
@@ -262,6 +329,9 @@ proc flow_check {stage checks} {
       }
       ports {
         lappend misses {*}[flow_port_misses]
+      }
+      clock_slew {
+        lappend misses {*}[flow_clock_slew_misses]
       }
       default {
         error "flow_check: no check named $check"
