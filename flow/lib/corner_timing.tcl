@@ -1,10 +1,5 @@
-# Timing of a routed level at one corner alone (BLOCK, CORNER), in the order sign-off takes:
-# the database, the constraints on the built tree, then the extracted parasitics.
-#
-# The port budgets count from the register at the mean clock arrival when the constraints are
-# read. A session with all three corners picks another register, whose arrival at the top's SS
-# corner was 11 ps earlier, so the stages' own reports read input paths that much better than
-# sign-off did. These single-corner figures are the ones to compare with sign-off.
+# Timing of a routed level at one corner alone (BLOCK, CORNER), as sign-off times it: the
+# database, the extracted parasitics, then the constraints on the built tree
 
 set block $::env(BLOCK)
 set corners [list $::env(CORNER)]
