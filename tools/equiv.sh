@@ -79,7 +79,8 @@ done
 cp "$platform/lib/NLDM/fakeram7_256x256.lib" "$inputs/lib/" || fail "can't read the SRAM's library"
 libraries+=("in/lib/fakeram7_256x256.lib")
 
-# Reference from the RTL, scan outputs taken off
+# Reference from the RTL, scan outputs taken off. Its array bits are named as synthesis names them
+# (tools/synth.tcl), or the proof of the synthesized netlist finds too few partners to finish.
 sources=()
 while read -r line; do
   line=${line%%//*}
@@ -90,7 +91,7 @@ while read -r line; do
     esac
   done
 done < "$file_list"
-reference_options=(--top "$level" --threads "$threads" --remove-port "$scan_out")
+reference_options=(--top "$level" --threads "$threads" --names slang --remove-port "$scan_out")
 for library in "${libraries[@]}"; do reference_options+=(--lib "$run_dir/$library"); done
 for box in "${boxes[@]}"; do reference_options+=(--blackbox "$box"); done
 gatesyn ref "${reference_options[@]}" --findings "$inputs/findings.txt" -o "$inputs/reference.v" "${sources[@]}" \

@@ -48,7 +48,10 @@ foreach line [split [read $list_fh] "\n"] {
   }
 }
 close $list_fh
-set read_options [list -top $top]
+# Bits of unpacked arrays are named as Yosys with slang names them (a whole array counted as one
+# vector, element 0 highest, or memory rows counted from bit 0), since the sign-off register check
+# reads the RTL so and pairs registers by name. Names by element paired it with the wrong bits.
+set read_options [list -top $top -arrays bits]
 foreach dir $include_dirs { lappend read_options -include $dir }
 foreach box $black_boxes { lappend read_options -blackbox $box }
 read_rtl {*}$read_options {*}$sources
