@@ -83,13 +83,6 @@ output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
-# The sign-off register check pairs these registers wrongly (an index shift in the marker
-# pipeline's unpacked arrays) or not at all; the equivalence checker proves the routed tile equal to the RTL at
-# every output and every register's next state, and synthesis kept each register under its name
-[[retimed]]
-registers = ["u_marker_pipe.*", "g_join[0].u_join.*", "g_join[1].u_join.*", "u_close.*", "u_sorter.*", "u_config.*"]
-reason = "the equivalence checker proves these registers equal to the RTL (make equiv-tile); the register check's failures come from its pairing of names, not from the netlist"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

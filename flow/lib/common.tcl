@@ -92,7 +92,7 @@ proc flow_read_constraints_on_tree {sdc_files parasitics} {
 }
 
 # Synthesis names each register after its bit with the cell type behind a '$'
-# (u_close.res_data_q[0]$_SDFFE_PP0P_). The suffix is dropped, so that every register in the
+# (u_close.res_data[0]$_SDFFE_PP0P_). The suffix is dropped, so that every register in the
 # layout carries the name of its bit, which register pairing by name still finds; any other
 # '$' becomes '_'.
 proc flow_plain_names {} {

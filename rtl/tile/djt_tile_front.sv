@@ -92,7 +92,7 @@ module djt_tile_front
   endfunction
 
   // Input registers
-  logic [LANES-1:0] valid_q [2];
+  logic [1:0][LANES-1:0] valid_q;
   logic [XID_W-1:0] xid_q [2];
   logic last_q [2];
 
@@ -141,8 +141,8 @@ module djt_tile_front
   // Framing state
   logic active_q;
   logic [XID_W-1:0] newest_q;
-  logic [1:0] lag_q [2];
-  logic reached_q [2];
+  logic [1:0][1:0] lag_q;
+  logic [1:0] reached_q;
   logic armed_q [2];
   logic [TIMER_W-1:0] timer_q [2];
   logic [3:0] marked_q [2];

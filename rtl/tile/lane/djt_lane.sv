@@ -99,7 +99,7 @@ module djt_lane
   logic [CONE_CELLS-1:0] late;
   logic [ENERGY_W-1:0] energy_q [CONE_CELLS];
   logic [CONE_CELLS-1:0] late_q;
-  logic [TIME_W-1:0] cell_time_q [CONE_CELLS];
+  logic [CONE_CELLS-1:0][TIME_W-1:0] cell_time_q;
 
   assign cfg = bank_cfg[g_tag[1].xid_q[0]];
 
