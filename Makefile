@@ -11,7 +11,8 @@ OPENROAD ?= openroad
 
 FILE_LIST := rtl/files.f
 RTL_SOURCES := $(shell sed -e 's|//.*||' $(FILE_LIST) 2>/dev/null | tr -s ' \t' '\n' | grep -v '^+' | grep -v '^$$')
-FLOW_LIB := $(wildcard flow/lib/*.tcl)
+# The ECO procedures serve the ECO stage alone, which names them itself
+FLOW_LIB := $(filter-out flow/lib/eco.tcl,$(wildcard flow/lib/*.tcl))
 
 TILE := $(FLOW_DIR)/djt_tile
 TOP := $(FLOW_DIR)/djt_top
@@ -49,8 +50,8 @@ endef
 # Each run takes up to 8 threads
 .NOTPARALLEL:
 
-.PHONY: all tile top synth-tile synth-top floorplan-tile place-tile cts-tile groute-tile droute-tile final-tile \
-        corners-tile views-tile floorplan-top place-top cts-top groute-top droute-top final-top corners-top handoff handoff-tile handoff-top \
+.PHONY: all tile top synth-tile synth-top floorplan-tile place-tile cts-tile groute-tile droute-tile eco-tile final-tile \
+        corners-tile views-tile floorplan-top place-top cts-top groute-top droute-top eco-top final-top corners-top handoff handoff-tile handoff-top \
         check-floorplan check-floorplan-tile check-floorplan-top test-check-floorplan ci-flow ci clean
 
 all: tile top handoff
@@ -88,6 +89,7 @@ place-tile: $(TILE)/2_place.odb
 cts-tile: $(TILE)/3_cts.odb
 groute-tile: $(TILE)/4_groute.odb
 droute-tile: $(TILE)/5_droute.odb
+eco-tile: $(TILE)/5_eco.odb
 final-tile: $(TILE)/final.gds
 corners-tile: $(TILE)/6_final_corners.rpt
 views-tile: $(TILE_VIEWS)
@@ -112,8 +114,15 @@ $(TILE)/5_droute.odb: $(TILE)/4_groute.odb flow/djt_tile/route.tcl
 	@$(call stage,$(TILE)/5_droute.log,flow/djt_tile/route.tcl,ROUTE_STEP=detailed) || (tail -5 $(TILE)/5_droute.log; exit 1)
 	cat $(TILE)/5_droute.summary.rpt
 
+# ECO on the routed database, judged on sign-off's extraction: what is left of the misses, on
+# the touched nets alone
+$(TILE)/5_eco.odb: $(TILE)/5_droute.odb flow/djt_tile/eco.tcl flow/lib/eco.tcl flow/lib/extract.tcl
+	@$(call extract,djt_tile,5_droute,$(TILE)/5_droute.spef)
+	@$(call stage,$(TILE)/5_eco.log,flow/djt_tile/eco.tcl) || (tail -5 $(TILE)/5_eco.log; exit 1)
+	grep -v '^  ' $(TILE)/5_eco.changes.rpt
+
 # The final stage and the GDS are one rule, so that no DEF is ever newer than its GDS
-$(TILE)/final.def $(TILE)/final.gds $(TILE)/final.spef &: $(TILE)/5_droute.odb flow/djt_tile/final.tcl \
+$(TILE)/final.def $(TILE)/final.gds $(TILE)/final.spef &: $(TILE)/5_eco.odb flow/djt_tile/final.tcl \
                                                          flow/lib/merge_gds.py flow/lib/extract.tcl
 	@$(call stage,$(TILE)/6_final.log,flow/djt_tile/final.tcl) || (tail -5 $(TILE)/6_final.log; exit 1)
 	@$(call extract,djt_tile,final,$(TILE)/final.spef)
@@ -134,6 +143,7 @@ place-top: $(TOP)/2_place.odb
 cts-top: $(TOP)/3_cts.odb
 groute-top: $(TOP)/4_groute.odb
 droute-top: $(TOP)/5_droute.odb
+eco-top: $(TOP)/5_eco.odb
 final-top: $(TOP)/final.gds
 corners-top: $(TOP)/6_final_corners.rpt
 
@@ -157,7 +167,14 @@ $(TOP)/5_droute.odb: $(TOP)/4_groute.odb flow/djt_top/route.tcl
 	@$(call stage,$(TOP)/5_droute.log,flow/djt_top/route.tcl,ROUTE_STEP=detailed) || (tail -5 $(TOP)/5_droute.log; exit 1)
 	cat $(TOP)/5_droute.summary.rpt
 
-$(TOP)/final.def $(TOP)/final.gds $(TOP)/final.spef &: $(TOP)/5_droute.odb flow/djt_top/final.tcl \
+# ECO on the routed database, judged on sign-off's extraction: what is left of the misses, on
+# the touched nets alone
+$(TOP)/5_eco.odb: $(TOP)/5_droute.odb flow/djt_top/eco.tcl flow/lib/eco.tcl flow/lib/extract.tcl
+	@$(call extract,djt_top,5_droute,$(TOP)/5_droute.spef)
+	@$(call stage,$(TOP)/5_eco.log,flow/djt_top/eco.tcl) || (tail -5 $(TOP)/5_eco.log; exit 1)
+	grep -v '^  ' $(TOP)/5_eco.changes.rpt
+
+$(TOP)/final.def $(TOP)/final.gds $(TOP)/final.spef &: $(TOP)/5_eco.odb flow/djt_top/final.tcl \
                                                       flow/lib/merge_gds.py flow/lib/extract.tcl $(TILE)/final.gds
 	@$(call stage,$(TOP)/6_final.log,flow/djt_top/final.tcl) || (tail -5 $(TOP)/6_final.log; exit 1)
 	@$(call extract,djt_top,final,$(TOP)/final.spef)
@@ -210,11 +227,12 @@ test-check-floorplan:
 	  || (echo "check_floorplan did not refuse the bad tile on its six counts"; exit 1)
 	echo "check_floorplan refused the bad tile on its six counts, as it must"
 
-# The flow as CI runs it: both levels through detailed routing, with the wall time of each stage
+# The flow as CI runs it: both levels through detailed routing and the ECO, with the wall time
+# of each stage
 ci-flow:
 	rm -f $(FLOW_DIR)/wall_times.log
-	$(MAKE) droute-tile views-tile check-floorplan-tile
-	$(MAKE) droute-top check-floorplan-top
+	$(MAKE) eco-tile views-tile check-floorplan-tile
+	$(MAKE) eco-top check-floorplan-top
 	cat $(FLOW_DIR)/wall_times.log
 
 # Layout picture of the placed top for the README, drawn by OpenROAD from the DEF

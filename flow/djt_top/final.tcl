@@ -3,7 +3,7 @@
 set corners {SS TT FF}
 source flow/djt_top/setup.tcl
 
-flow_load 5_droute
+flow_load 5_eco
 flow_read_constraints_on_tree $sdc_files placement
 
 # Fill cells only, of both flavours, since a gap takes the implant of its neighbours. Decap

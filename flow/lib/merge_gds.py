@@ -64,5 +64,10 @@ for index in top.each_child_cell():
 if empty:
     fail(f"no layout for {len(empty)} cells, such as {', '.join(sorted(empty)[:5])}")
 
-layout.write(gds_file)
+# Written without time stamps, so that a rebuild gives the same bytes and the top's check of
+# hierarchy levels still finds the tile GDS that the tile's own sign-off judged
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"merge_gds: {gds_file} with top cell {top.name}, {len(list(top.each_child_cell()))} cells below it")
