@@ -11,8 +11,9 @@ OPENROAD ?= openroad
 
 FILE_LIST := rtl/files.f
 RTL_SOURCES := $(shell sed -e 's|//.*||' $(FILE_LIST) 2>/dev/null | tr -s ' \t' '\n' | grep -v '^+' | grep -v '^$$')
-# The ECO procedures serve the ECO stage alone, which names them itself
-FLOW_LIB := $(filter-out flow/lib/eco.tcl,$(wildcard flow/lib/*.tcl))
+# The ECO procedures, the extraction and the single-corner timing serve their own rules, which
+# name them
+FLOW_LIB := $(filter-out flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/corner_timing.tcl,$(wildcard flow/lib/*.tcl))
 
 TILE := $(FLOW_DIR)/djt_tile
 TOP := $(FLOW_DIR)/djt_top

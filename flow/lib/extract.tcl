@@ -12,3 +12,6 @@ read_def $stage_dir/$::env(STAGE).def
 flow_cut_resistances
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(SPEF_OUT)
+
+# The SPEF's date goes, so that a rebuild gives the same bytes
+exec sed -i {1,20s/^\*DATE .*/*DATE ""/} $::env(SPEF_OUT)
