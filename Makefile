@@ -192,20 +192,39 @@ $(TOP_VIEWS) &: $(TOP)/final.spef flow/djt_top/abstract.tcl
 	  CORNER=$$corner $(PNR) $(TOP)/views_$$corner.log flow/djt_top/abstract.tcl > /dev/null || exit 1; \
 	done
 
-# Hand-off views of each level under handoff/: GDS, LEF, Liberty, netlist, SPEF and SDC
+# Hand-off views of both levels under handoff/, from the final databases, with a manifest of
+# sizes and checksums. Each file is named after its level. ASAP7 has one set of extraction
+# rules, so the SPEF of each corner is a copy of the one extraction of the level.
 HANDOFF := $(FLOW_DIR)/handoff
+HANDOFF_CORNERS := SS TT FF
 
-handoff-tile: $(TILE)/final.gds $(TILE_VIEWS)
-	mkdir -p $(HANDOFF)/djt_tile
-	cp $(TILE)/final.gds $(TILE)/final.v $(TILE)/final.spef $(TILE)/final.sdc $(TILE_VIEWS) $(HANDOFF)/djt_tile/
-	ls -l $(HANDOFF)/djt_tile
+# $(call handoff_level,BLOCK)
+define handoff_level
+rm -rf $(HANDOFF)/$(1)
+mkdir -p $(HANDOFF)/$(1)
+cp $(FLOW_DIR)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
+cp $(FLOW_DIR)/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
+cp $(FLOW_DIR)/$(1)/final_pg.v $(HANDOFF)/$(1)/$(1)_pg.v
+cp $(FLOW_DIR)/$(1)/views/$(1).lef $(HANDOFF)/$(1)/$(1).lef
+for corner in $(HANDOFF_CORNERS); do \
+  cp $(FLOW_DIR)/$(1)/views/$(1)_$$corner.lib $(HANDOFF)/$(1)/$(1)_$$corner.lib || exit 1; \
+  cp $(FLOW_DIR)/$(1)/final.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; \
+done
+cp constraints/$(1)_func.sdc constraints/$(1)_scan_shift.sdc $(HANDOFF)/$(1)/
+python3 scripts/handoff_manifest.py $(HANDOFF) $(1)
+endef
 
-handoff-top: $(TOP)/final.gds $(TOP_VIEWS)
-	mkdir -p $(HANDOFF)/djt_top
-	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.sdc $(TOP_VIEWS) $(HANDOFF)/djt_top/
-	ls -l $(HANDOFF)/djt_top
+.PHONY: views-top
+views-top: $(TOP_VIEWS)
+
+handoff-tile: $(TILE)/final.gds $(TILE)/final.spef $(TILE_VIEWS)
+	$(call handoff_level,djt_tile)
+
+handoff-top: $(TOP)/final.gds $(TOP)/final.spef $(TOP_VIEWS)
+	$(call handoff_level,djt_top)
 
 handoff: handoff-tile handoff-top
+	python3 scripts/handoff_manifest.py --manifest $(HANDOFF)/MANIFEST.tsv $(HANDOFF) djt_tile djt_top
 
 # Floorplan and scan targets, on the placed DEF
 check-floorplan: check-floorplan-tile check-floorplan-top
