@@ -164,3 +164,71 @@ Second review
      - The commit applies from the newest started crossing plus two, which
        leaves at least 34 cycles for the broadcast.
      - ``config``
+
+Review of the first join change for lost cones
+----------------------------------------------
+
+A first change of the join dropped a run of three or more orphans at a
+crossing's close in one cycle, where the merge drops two a cycle. A reviewer
+who had the specification and the change alone worked the cases below through
+it. The change has not landed: it passed ``offsets_heavy_loss`` at 28 cycles
+(seeds 1 to 3) but not the orphan runs, and it is being reworked with these
+findings. Runs are those of ``tests/run_bench.sh``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - Orphan track words at a crossing's end still went two a cycle when two
+       or more words of a later crossing were stored behind the run. Eight
+       orphans with a two-cycle follower gave 30 cycles; sixteen with an
+       ordinary follower gave 31, and lost pairs in the crossings after it.
+       On the cone side, with the track stream 16 cycles late, eight orphans
+       made the cone FIFO refuse three cones of the next crossing.
+     - serious
+     - open
+     - ``orphan_burst_long``; ``orphan_burst`` with a two-cycle follower
+       (not yet in the bench)
+   * - J2
+     - Orphans at a crossing's start were not addressed: they drain two a
+       cycle, and the pairs behind them one a cycle. Eight lost at the start
+       put the one-cycle crossing after it at 31 cycles; sixteen lost pairs
+       (delayed-jet count 444 against 454 in crossing 2038) and left both
+       unmatched counters wrong.
+     - serious
+     - open
+     - ``orphan_burst``, ``orphan_burst_long``
+   * - J3
+     - A stream that jumps four or more crossings, as the interface allows
+       after missing markers, made the skip take the new crossing's stored
+       words for orphans of the current one, since crossings were compared
+       modulo 4: 56 candidates and 12 unmatched cones where 68 and 0 were
+       due, and the sorter's check on a bank reached in its clear cycle
+       fired. The join before the change handles it.
+     - serious
+     - open: compare whole crossing IDs, or skip only while the newest stored
+       word belongs to the current or the next crossing
+     - a crossing jump with late cones (not yet in the bench)
+   * - J4
+     - ``offsets_heavy_loss`` with seed 4 loses one candidate (delayed-jet
+       count 352 against 353 in crossing 32, unmatched cones one too high),
+       with and without the change: the cone FIFO refuses a cone with a
+       partner when a run of track words is lost while the track stream is
+       late.
+     - serious
+     - open
+     - ``offsets_heavy_loss`` with ``SEED=4``
+   * - J5
+     - Runs of one or two orphans, runs of 3 to 32 with at most one word
+       behind, a lost ``last``, a reset in mid-drain, both sorter banks, the
+       one-cycle follower across the orbit wrap, a full FIFO and saturation at
+       127 were worked through and found right.
+     - none
+     - none needed
+     - ``offsets_loss``, ``offsets_heavy_loss``, ``reset_core``, ``errors``

@@ -1,0 +1,185 @@
+Closure, part 1: flow against sign-off, clock slew, register names, rebuilds, ECO
+==================================================================================
+
+This record covers the flow changes between commit 8d71313 and commit
+6f72acb, and the layouts built on the way. All layout runs used 6 or 8 threads; sign-off runs
+used ``-j 4``. Setup is at SS, hold at FF, clock slew at the register clock
+pins at TT.
+
+Flow against sign-off
+---------------------
+
+On the top of aa411a9 the flow's stage summary read setup 11 ps better than
+sign-off. We traced the gap to three causes.
+
+* The flow timed all three corners in one session and read the constraints
+  before any parasitics. The port budgets count from the register at the mean
+  clock arrival, which the constraints' helper picks while the constraints are
+  read. With bare wires the registers near the mean all lie within 3 ps of
+  each other, and once the wires were extracted the chosen one sat 11 to 20
+  ps away from the mean. Sign-off reads the SPEF first and then the
+  constraints, at one corner a session.
+* The layout tool's own extraction already counts the cut layers'
+  resistances (its SPEF did not change when we set them, and its total
+  resistance on the tile was within 2% of OpenROAD's with the cut values set).
+  It differs from sign-off's OpenROAD extraction in capacitance: 5% less on the
+  leaf net that failed, and 9 ps of setup on the top's worst input path, which
+  runs through a chain of hold cells.
+* The flow's summary value of 47.4 ps for the worst clock slew came from the
+  layout before aa411a9 (139,464 cells, ``make_top2`` log of that build). The
+  summary of aa411a9's own layout (136,552 cells) gave 59.5 ps, equal to a
+  single-corner report on the same SPEF. So the summary reads the right pins at
+  the right corner. The earlier record paired the figure with the wrong layout.
+
+The fixes: every stage after the tree reads its parasitics (placement or
+global-route estimates, or a SPEF) before the constraints; the ECO stage and
+the final timing take OpenROAD's extraction with the kit's rules and the cut
+resistances set, as sign-off extracts (``flow/lib/extract.tcl``); and after
+the final stage each corner is timed in a session of its own
+(``flow/lib/corner_timing.tcl``, ``6_final_corners.rpt``). The flow also sets
+the cut resistances before each of its own extractions, which only
+OpenROAD's extractor reads.
+
+.. list-table:: Flow and sign-off on the same layout (top level)
+   :header-rows: 1
+
+   * - Layout
+     - Flow: setup / hold / clock slew (ps)
+     - Sign-off: setup / hold / clock slew (ps)
+   * - aa411a9: stage summary, three corners a session, the tool's extraction
+     - +13.5 / +9.9 / 59.5
+     - +2.5 / +9.6 / 62.0
+   * - tree fixes only (trees below), same flow timing
+     - +10.5 / +10.2 / 25.7
+     - -3.8 / +10.0 / not run
+   * - all fixes: the flow of commit dcd9d91 on the RTL of 49125bc
+     - +1.4 / +9.9 / 24.8 (one corner a session, OpenROAD's SPEF)
+     - +1.5 / +9.9 / see below
+
+The last row's sign-off run was ``--only slack,clocks``: slack 42 of 42
+passed (1,883 s). The tile's single-corner figures on the same flow were
++20.7 / +5.2 / 24.0 ps; the tile's own sign-off was not rerun on that layout.
+
+Clock slew
+----------
+
+All ten pins over the limit hung on one leaf, ``clkbuf_leaf_114_clk``, which
+besides its 12 formatter flops also drove the clock buffers of two SRAMs, 110
+and 90 um away, that the clock stage had hung on the nearest ungated leaf.
+The next worst leaf of the whole top was at 28.0 ps. Each SRAM now gets a
+branch of its own: a buffer beside the leaf, fed from the leaf's input, and
+one beside its pin, so its latency stays as before. The trees are built with
+a sink slew bound of 60 ps at SS, which keeps the registers near 40 ps at
+TT. The clock stage, the routing stage and the TT session after the final
+stage fail above 55 ps at TT.
+
+Worst TT clock slew at the top went from 59.5 ps (flow) and 62.0 ps
+(sign-off) to 24.8 ps (flow) on the layouts of this record. The tile's worst
+was 24.2 ps before and 22.8 ps after.
+
+Register names
+--------------
+
+A small case of our own (register arrays like the marker pipeline's and the
+merger's queues: a whole unpacked array, rows with a base index of 12, an
+array whose element 0 is a wire) showed the cause. The register check reads
+the RTL with a reader that counts a whole array as one vector with element 0
+highest, and counts memory rows from bit 0; synthesis named them by element.
+The marker pipeline's stages so paired in mirror order, and the merger's
+``first_q[0][12..83]`` paired with the wrong bits while ``[84..95]`` had no
+partner. The check itself pairs correctly named registers correctly, and the
+layout's renaming of '$' names played no part (the same points with and
+without it).
+
+Synthesis now names array bits as that reader does, and the equivalence
+reference likewise (``tools/README.rst``). Four unpacked arrays that only
+constant indexes reach (``valid_q``, ``lag_q``, ``reached_q`` in the tile
+front, ``cell_time_q`` in the lane) are declared packed, since synthesis
+joins their rows in a way the installed reader does not; the netlist of the
+changed RTL passed the register check against the old RTL (39,945 of 39,946
+points proved, one on random runs).
+
+.. list-table:: Register check (``signoff run --only rtl``), nothing listed under [[retimed]]
+   :header-rows: 1
+
+   * - Case
+     - Before
+     - After
+   * - Small case
+     - FAIL: 620 of 1,424 differ, 49 without a partner
+     - PASS: 1,398 proved, 26 on random runs
+   * - Tile, floorplan netlist
+     - FAIL: 313 of 13,384 differ
+     - PASS: 13,280 of 13,280 (85 s)
+   * - Top, routed layout of commit b5c7b43
+     - FAIL: 2,350 of 17,543 differ, 168 without a partner (aa411a9)
+     - PASS: 6 of 6 items (121 s)
+
+``make equiv-tile`` and ``make equiv-top`` pass on the new netlists (11 + 6 s
+and 12 + 2 s).
+
+Rebuilds
+--------
+
+The GDS merge wrote the time of writing into the library and every cell
+header, and OpenROAD's SPEF carries a ``*DATE`` line. Both are now written
+without them. Two builds of the tile from an empty folder at 6 threads then
+gave the same bytes in every output: the synthesized netlist, each stage's
+DEF, the ECO's database, ``final.def``, ``final.gds``, ``final.v``,
+``final_pg.v``, ``final.sdc``, ``6_final.odb``, the LEF and the three Liberty
+views, and ``final.spef`` once its date line was dropped (two extractions after
+the fix were identical). The same comparison of two top builds at 4 threads
+found only the GDS different before the merge fix and nothing after it.
+
+ECO stage
+---------
+
+``flow/BLOCK/eco.tcl`` runs on the routed database with OpenROAD's SPEF of it
+and repairs setup below 5 ps at SS, hold below 3 ps at FF, slew, load and
+fanout misses and clock slew over 55 ps at TT, then routes the touched nets
+again. On the layouts of this record it found nothing to fix at either level
+(top: +15.9 ps, +8.9 ps, 24.8 ps) and passed the database through. On a
+damaged copy of the tile (167 SLVT cells on the worst paths swapped to LVT,
+four leaf buffers cut to BUFx2: setup -81.4 ps, hold -13.8 ps, 103 clock
+pins over 55 ps) it added 984 hold cells, resized 148 cells and rerouted 2,451
+nets in 35 s, ending at +4.3 ps, +7.9 ps and 47.1 ps with no DRC marker. On the
+top of aa411a9 it resized ``clkbuf_leaf_114_clk`` to BUFx8 and brought the
+worst clock slew from 59.5 to 49.9 ps. Its fallback for a router stop on a
+pin without access was not exercised.
+
+Global route overflow
+---------------------
+
+The overflowing gcell edges lie in the strips along the tiles' outer edges,
+beside the result pins of tiles 3 and 7, and in the SRAM channel at SRAM 1's
+pin edge. One 20 x 16 um window below tile 7 held about 1,100 cells, 470 of
+them hold cells on the tile interface paths, beside the feeder and result
+capture flops, where the cone and result buses also run.
+
+.. list-table:: Attempts (top, edges over the reserve after the last global route)
+   :header-rows: 1
+
+   * - Change
+     - Edges
+   * - none (placement density 0.70, reserve 10% on M2 to M4)
+     - 10
+   * - placement density 0.60
+     - 5
+   * - density 0.60 and a free site either side of each hold cell
+     - 11
+   * - density 0.60 and the M5 straps at twice the pitch
+     - 10
+   * - density 0.60 and a reserve of 5% on M4
+     - 2
+
+Density 0.60 stays; the padding, the strap pitch and the smaller reserve do
+not. With the register naming fix the top's netlist changed, and its next
+layout ended global routing with no overflow. Whether that holds on later
+netlists is open.
+
+What was not run
+----------------
+
+No whole sign-off run is in this record. The tile's sign-off was not rerun on
+the changed flow, and DRC, LVS and the constraint audit were not rerun at
+either level.
