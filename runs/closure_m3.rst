@@ -183,3 +183,25 @@ What was not run
 No whole sign-off run is in this record. The tile's sign-off was not rerun on
 the changed flow, and DRC, LVS and the constraint audit were not rerun at
 either level.
+
+Tile whole run
+--------------
+
+On the tile's layout of commit 3ad9b0d (the register-name fix, the packed
+arrays and all flow changes; 56,382 cells, 75.2% utilization), one whole run
+with ``-j 8 --record`` took 37 minutes::
+
+    PASS  lock, placement, size, structure, design, lvs, equiv, electrical, parasitics,
+          corners, slack (30 of 30), grid, crossings, rtl (5 of 5, nothing listed),
+          routing, exceptions, clocks (10 of 10), constrained, sdc, bench (13 of 13),
+          coverage, drc, gatesim (20 of 20), mutants, power, ir, goals
+    N/A   frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS djt_tile: 27 passed
+
+Setup +19.2 ps, hold +7.6 ps, clock slew 22.9 ps at TT (the flow read 22.8),
+IR drop 0.56%, lines 100% and branches 98.5% covered, mutants 26 of 30 and 20
+of 20 in control, 36.5 mW in the command's workload. The DRC deck ran on 36 of
+the 144 windows. ``make checks`` on the same layouts of both levels passed:
+flat setup +18.2 ps (SS) and hold +7.5 ps (FF), scan shift +147.7 and +7.5 ps,
+skew 44.6 ps (SS), insertion 581.5 ps (SS), idle 8.6% and quarter load 34.2% of
+396.8 mW at TT, 96.1% of flops gated, 7.8% SLVT.

@@ -129,3 +129,23 @@ whose files the run used.
      - 0
      - 14,996
      - ``signoff_m2.rst``
+   * - m3-route-1 (flow closure fixes, commit 3ad9b0d)
+     - djt_tile
+     - GDS, whole sign-off run
+     - +18.2
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 9,020
+     - ``closure_m3.rst``
+   * - m3-route-1 (flow closure fixes, commit 3ad9b0d)
+     - djt_top
+     - GDS, sign-off groups
+     - +15.6
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 14,753
+     - ``closure_m3.rst``

@@ -15,56 +15,63 @@ SS, 0.63 V, 100 C, as eight hardened tiles (`djt_tile`), eight
 ## Status
 
 Both levels are built at full size (`LANES` = 2) from RTL to a routed
-database and a merged GDS. **The design is not signed off.**
+database, a merged GDS and the hand-off views. **The design is not signed
+off**: the tile is, the top is not yet.
 
-The RTL was frozen at commit c44a539 (see `doc/plan.rst`, Floorplan, for the
-outline that follows from it). One change followed, for a failing test: after
-an AXI reset dropped a held `COMMIT`, the next read waited for that commit,
-and since commit 45b7dc1 only a `COMMIT` write waits. Later RTL changes need a
-reason from a report, a review finding or a failing test.
+The flow was changed for closure (`runs/closure_m3.rst`): trees with SRAM
+clocks on branches of their own, OpenROAD's extraction as sign-off's, timing
+of each corner in a session of its own after the final stage, an ECO stage
+at both levels, synthesis that names register array bits as the register
+check does, and outputs that rebuild to the same bytes. On the same top
+layout the flow and sign-off now agree within 0.1 ps on setup and hold (+1.4
+and +1.5 ps setup, +9.9 ps hold both).
 
-The tile's whole sign-off runs on its layout of the frozen RTL gave
-**SIGNOFF PASS** (26 checks, `runs/signoff_m2.rst`). The top's whole run on
-its layout of commit aa411a9 (rebuilt from commit ab510fd) gave **SIGNOFF
-FAIL**: 26 checks passed, among them slack (42 of 42, +2.5 ps setup, +9.6 ps
-hold), electrical, the constraint audit groups, drc, lvs, ir, routing and the
-function groups; `clocks` failed on one leaf of the clock tree whose ten
-register clock pins reach 62.0 ps of slew at TT (limit 60 ps); `levels`
-failed because the rebuild wrote a tile GDS with new time stamps that no tile
-run had judged; `rtl` stays open on its register pairing. The tile's run on
-the rebuilt GDS then gave SIGNOFF PASS again, and `levels` alone passed at
-the top after it (`runs/signoff_m2.rst`). The layout has 0 DRC
-markers after detailed routing and one gcell edge one track over the global
-router's reserve. Flat timing, clock, power and mix figures below come from
-`make checks` on the tile of c44a539 and the top of aa411a9
-(`runs/checks_m2.rst`). Open items stand in `signoff/pending`.
+The tile's whole sign-off run on its layout of commit 3ad9b0d gave **SIGNOFF
+PASS** (27 checks, setup +19.2 ps, hold +7.6 ps, `runs/signoff.csv`). The
+top's whole run has not been repeated on the new flow; on the same layout
+the groups run so far passed (rtl 6 of 6 with nothing listed, lvs, grid,
+size, structure), and slack passed 42 of 42 on the top of commit dcd9d91.
+The previous whole run of the top (layout of aa411a9) failed on clock slew
+and on `levels`, and both causes are fixed in the flow.
+
+The RTL was frozen at commit c44a539. Changes since: the AXI slave's wait
+for a held `COMMIT` (45b7dc1, a failing test), and four register arrays of
+the tile front and the lane declared packed (76fc019, no change of logic,
+for the register check). A rework of the join for lost cones, driven by the
+failing runs `offsets_heavy_loss`, `orphan_burst` and `orphan_burst_long`,
+is under review and has not landed (`doc/design_review.rst`, J1 to J5), so
+those runs stay listed misses in `signoff/pending`.
+
+Flat timing, clock, power and mix figures below come from `make checks` on
+the layouts of commit 3ad9b0d (both levels). The layout has no DRC marker
+after detailed routing and no global-route overflow.
 
 ![Routed top level](doc/images/djt_top_routed.png)
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock period | 735 ps | 735 ps in every run | all runs |
-| Setup, hold at the tile (sign-off, SS and FF, both modes) | >= 0 | +20.3 ps, +6.9 ps (30 of 30 slack items) | tile sign-off run, `runs/signoff.csv` |
-| Setup, hold at the top (sign-off, SS and FF, both modes) | >= 0 | +2.5 ps, +9.6 ps (42 of 42 slack items) | top whole sign-off run, layout of aa411a9, `runs/signoff.csv` |
-| Clock slew at register pins (sign-off, TT) | <= 60 ps | tile 23.7 ps; top 62.0 ps on 10 pins of one leaf (open) | whole sign-off runs |
-| Setup, hold across the hierarchy (flat, SS and FF) | >= 0 | +15.6 ps, +7.9 ps | `make check-timing`, `runs/checks_m2.rst` |
-| Skew across the hierarchy | <= 120 ps | 61.0 ps (SS) | `make check-timing` |
-| Insertion delay from the port | <= 650 ps | 624.5 ps (SS) | `make check-timing` |
-| Trigger latency | <= 28 cycles | 24 in ordinary traffic, 28 with adjacent crossing ends and lost cones; 29 with 30% of the cones lost next to crossing ends (listed miss) | testbench |
+| Setup, hold at the tile (sign-off, SS and FF, both modes) | >= 0 | +19.2 ps, +7.6 ps (30 of 30 slack items) | tile whole run, 3ad9b0d, `runs/signoff.csv` |
+| Setup, hold at the top (sign-off, SS and FF, both modes) | >= 0 | +1.5 ps, +9.9 ps (42 of 42 slack items) | `--only slack`, flow of dcd9d91, `runs/closure_m3.rst` |
+| Clock slew at register pins (TT) | <= 60 ps | tile 22.9 ps (sign-off; the flow's 22.8 ps); top 24.8 ps (flow) | tile whole run; `runs/closure_m3.rst` |
+| Setup, hold across the hierarchy (flat, SS and FF) | >= 0 | +18.2 ps, +7.5 ps | `make check-timing`, 3ad9b0d |
+| Skew across the hierarchy | <= 120 ps | 44.6 ps (SS) | `make check-timing` |
+| Insertion delay from the port | <= 650 ps | 581.5 ps (SS) | `make check-timing` |
+| Trigger latency | <= 28 cycles | 24 in ordinary traffic, 28 with adjacent crossing ends and 10% lost cones; 29 with 30% lost, 31 and 35 in the orphan runs (listed misses) | testbench |
 | Throughput | >= 544 cones a crossing | 544 | testbench `workload` |
-| Idle power | <= 15% of full load | 8.0% (31.9 of 400.1 mW) | `make check-power`, TT |
-| Quarter-load power | <= 40% of full load | 33.9% | `make check-power`, TT |
+| Idle power | <= 15% of full load | 8.6% (34.0 of 396.8 mW) | `make check-power`, TT |
+| Quarter-load power | <= 40% of full load | 34.2% (135.8 mW) | `make check-power`, TT |
 | Flops behind clock gates | >= 90% | 96.1% | `make check-mix` |
-| SLVT share | <= 28% of cells | 8.1% | `make check-mix` |
-| Tile utilization | 68% at the floorplan | 75.5% routed | `make check-mix` |
-| Coverage | 90% of lines and branches | tile 100% and 98.5%; top 99.5% and 98.2% | whole sign-off runs |
-| Mutants | 85% of 30, 70% of 20 in control | tile 26 of 30 and 19 of 20; top 26 of 30 and 15 of 20 | whole sign-off runs |
-| Static IR drop | 0.8% tile, 2.2% top | 0.47% tile, 0.77% top | whole sign-off runs |
-| Outline | 1.4:1, die area goal 217,689 um2 | die 552.060 x 394.320 um (217,688 um2), tile 82.134 x 153.090 um | floorplan |
+| SLVT share | <= 28% of cells | 7.8% | `make check-mix` |
+| Tile utilization | 68% at the floorplan | 75.2% routed | `make check-mix` |
+| Coverage | 90% of lines and branches | tile 100% and 98.5% (3ad9b0d); top 99.5% and 98.2% (aa411a9) | whole sign-off runs |
+| Mutants | 85% of 30, 70% of 20 in control | tile 26 of 30 and 20 of 20 (3ad9b0d); top 26 of 30 and 15 of 20 (aa411a9) | whole sign-off runs |
+| Static IR drop | 0.8% tile, 2.2% top | 0.56% tile (3ad9b0d), 0.77% top (aa411a9) | whole sign-off runs |
+| Outline | 1.4:1, die area goal 217,689 um2, tile 12,574 um2 | die 552.060 x 394.320 um (217,688 um2), tile 82.134 x 153.630 um (12,574 um2) | floorplan |
 
 Figures come from the commits that carry their run records. The SRAMs have a
 typical-only timing and power view, so every figure that includes them is an
-estimate.
+estimate. Integration notes are in `doc/integration.rst`.
 
 ## Layout of the repository
 
@@ -87,7 +94,7 @@ estimate.
     make ci             # what CI runs: function checks with coverage and mutants, the flow through routing,
                         # equivalence, early sign-off, and the floorplan check's refusal test
     make tile top       # both levels from RTL to GDS
-    make handoff        # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
+    make handoff        # GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, with a manifest
     make images-routed  # pictures of both routed levels under doc/images
     make signoff        # everything from a clean checkout, the sign-off command and our own checks
     tests/run_bench.sh  # every testbench run
