@@ -27,8 +27,9 @@ mkdir -p $(CHECK_OUT); $(CHECK_TOOLS) $(2) > $(CHECK_OUT)/$(1).log 2>&1; status=
 cat $(CHECK_OUT)/$(1).log; exit $$status
 endef
 
-.PHONY: checks check-scan check-scan-tile check-scan-top check-xstate check-timing check-power check-mix \
-        test-checks test-check-scan test-check-xstate test-check-timing test-check-power test-check-mix
+.PHONY: checks check-scan check-scan-tile check-scan-top check-xstate check-timing check-power check-mix power-reports \
+        test-checks test-check-scan test-check-xstate test-check-timing test-check-power test-check-mix \
+        test-power-reports
 
 checks: check-scan check-xstate check-timing check-mix check-power
 
@@ -75,6 +76,14 @@ check-power: $(CHECK_CELLS)/.done $(VCD_WINDOW)
 	@$(call run_check,power,scripts/check_power.sh $(CHECK_OUT)/power $(CHECK_CELLS) $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) \
 	  $(CHECK_TOP_SPEF) $(CHECK_TILE_SPEF))
 
+# Power reports at full load, quarter load and idle, on the routed netlists with their parasitics
+POWER_DIR := $(BUILD)/power
+
+power-reports: $(CHECK_CELLS)/.done $(VCD_WINDOW)
+	@mkdir -p $(POWER_DIR); $(CHECK_TOOLS) scripts/power_reports.sh $(POWER_DIR) $(CHECK_CELLS) $(TILE)/final.v \
+	  $(TOP)/final.v $(TOP)/final.spef $(TILE)/final.spef > $(POWER_DIR)/power_reports.log 2>&1; status=$$?; \
+	cat $(POWER_DIR)/power_reports.log; exit $$status
+
 # Clock gating, SLVT share and tile utilization
 check-mix:
 	@$(call run_check,mix,scripts/check_mix.sh $(CHECK_OUT)/mix $(CHECK_TILE_DEF) $(CHECK_TOP_DEF) $(TILE)/views/djt_tile.lef)
@@ -90,7 +99,7 @@ if ! grep -q '$(3)' $(1); then echo "$(4): no line '$(3)' in $(1)"; exit 1; fi; 
 echo "$(4): refused, as it must"
 endef
 
-test-checks: test-check-scan test-check-xstate test-check-timing test-check-power test-check-mix
+test-checks: test-check-scan test-check-xstate test-check-timing test-check-power test-check-mix test-power-reports
 
 # A tile chain cut by an SI tied low, and one with an inverter put into a link
 test-check-scan: $(CHECK_CELLS)/.done
@@ -130,6 +139,26 @@ test-check-power:
 	  CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) CHECK_TILE_SPEF=$(CHECK_TILE_SPEF) \
 	  $(CHECK_PNR) $(CASES_DIR)/power.log scripts/check_power.tcl > /dev/null 2>&1
 	@$(call expect_refusal,$(CASES_DIR)/power.log,check_power idle,of the pins have the run.s activity,power without activity)
+
+# A report must refuse a dump that holds none of the design's pins and a tile without its SPEF,
+# and write no report for either. The parasitics are checked before the dump is read, so the
+# second case can take the same small dump.
+POWER_CASES := $(CASES_DIR)/power_reports
+POWER_CASE = POWER_WINDOW_NS="147 995" POWER_TOP_NETLIST=$(TOP)/final.v POWER_TILE_NETLIST=$(TILE)/final.v \
+             POWER_TOP_SPEF=$(TOP)/final.spef $(CHECK_PNR)
+
+test-power-reports:
+	mkdir -p $(POWER_CASES)
+	-POWER_RUN=no_activity POWER_OUT=$(POWER_CASES) POWER_VCD=tests/cases/power_no_activity.vcd \
+	  POWER_TILE_SPEF=$(TILE)/final.spef $(POWER_CASE) $(POWER_CASES)/no_activity.log scripts/power_report.tcl > /dev/null 2>&1
+	-POWER_RUN=no_spef POWER_OUT=$(POWER_CASES) POWER_VCD=tests/cases/power_no_activity.vcd \
+	  POWER_TILE_SPEF=$(POWER_CASES)/djt_tile_missing.spef $(POWER_CASE) $(POWER_CASES)/no_spef.log \
+	  scripts/power_report.tcl > /dev/null 2>&1
+	@$(call expect_refusal,$(POWER_CASES)/no_activity.log,power_report no_activity,of the pins have the run.s activity,power report without activity)
+	@$(call expect_refusal,$(POWER_CASES)/no_spef.log,power_report no_spef,no parasitics in .*djt_tile_missing.spef,power report without the tile SPEF)
+	@for run in no_activity no_spef; do \
+	  if [ -e $(POWER_CASES)/power_$$run.rpt ]; then echo "power report $$run: a report was written"; exit 1; fi; \
+	done; echo "power reports: no report written for either bad input"
 
 # A tile with every logic cell swapped to SLVT
 test-check-mix:

@@ -1,9 +1,11 @@
 /* Cuts a VCD down to the scalar pins under one scope and to a time window, for report_power.
  *   vcd_window SCOPE START END < full.vcd > window.vcd
- * SCOPE is a dotted path (djt_tb.dut); START and END are in the file's time unit. The cell
+ * SCOPE is a dotted path (djt_tb.dut); START and END are in the file's time unit, and an END
+ * of "end" keeps everything to the end of the dump. The cell
  * models' inner wires and every vector are left out: power reads the cells' own pins, and a
  * full dump of a gate netlist is several GB, mostly those wires. */
 
+#include <limits.h>
 #include <stdio.h>
 #include <stdlib.h>
 #include <string.h>
@@ -84,7 +86,8 @@ int main(int argc, char **argv)
   char scope[1024];
   snprintf(scope, sizeof scope, "%s", argv[1]);
   long start = atol(argv[2]);
-  long end = atol(argv[3]);
+  int to_dump_end = strcmp(argv[3], "end") == 0;
+  long end = to_dump_end ? LONG_MAX : atol(argv[3]);
 
   char *wanted[64];
   int wanted_depth = 0;
@@ -204,11 +207,14 @@ int main(int argc, char **argv)
   if (!opened) {
     open_window(start);
   }
-  if (now < end) {
+  if (to_dump_end) {
+    end = now;
+  } else if (now < end) {
     fprintf(stderr, "vcd_window: the dump ends at %ld, before the window's end at %ld\n", now, end);
     return 1;
+  } else {
+    printf("#%ld\n", end);
   }
-  printf("#%ld\n", end);
   fprintf(stderr, "vcd_window: %ld pins from %ld to %ld\n", kept_vars, start, end);
   return 0;
 }
