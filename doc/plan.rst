@@ -352,6 +352,64 @@ and SRAMs and an M8 and M9 mesh fed at bump sites. The static drop limit of
 3% per rail is shared out as 0.8% inside a tile and 2.2% in the top, because
 the two drops add. The IR-drop analysis takes 5 mW for each SRAM.
 
+``make power-reports`` gives the engine's power at idle, quarter load and
+full load from the bench's ``idle``, ``quarter`` and ``workload`` runs, on the
+routed netlists of both levels with their extracted parasitics, at TT. The
+ratios are taken on standard-cell power with the clock network, as the idle
+limit is stated, and the SRAMs are added at 5 mW each as an estimate.
+
+.. list-table:: Power at TT, layouts of commit 3ad9b0d (mW)
+   :header-rows: 1
+
+   * - Load
+     - Clock network
+     - Registers
+     - Logic
+     - Tiles
+     - Top
+     - Standard cells
+     - Share of full load
+   * - full (``workload``)
+     - 84.1
+     - 208.7
+     - 104.0
+     - 358.6
+     - 38.2
+     - 396.8
+     - 100%
+   * - quarter
+     - 37.9
+     - 64.7
+     - 33.1
+     - 117.0
+     - 18.8
+     - 135.8
+     - 34.2% (limit 40%)
+   * - idle
+     - 21.3
+     - 10.4
+     - 2.4
+     - 26.5
+     - 7.5
+     - 34.0
+     - 8.6% (limit 15%)
+
+At idle nearly two thirds of the 34.0 mW is the clock network, and 19.4 mW
+of that is spent in the 2,120 tree buffers ahead of the clock gates (212 in
+each tile, 424 in the top), which toggle at 1.36 GHz at every load. The gates
+sit low in the tree, beside their flops, so the tree still reaches all 1,340
+gate inputs across the die on the free clock. The gates themselves take 1.0
+mW and the gated branches behind them 0.9 mW. Registers take 10.4 mW, of
+which 8.4 mW is in the 4,824 flops on the free clock: the valid bits,
+crossing IDs and timers of the tile front and the feeders, the join FIFOs'
+pointers and entry enables, and the registered gate enables. The lane and
+join gates stay closed through the idle window, while the gates on crossing
+strobes (close, marker pipeline, sorter banks, merger and results) pass 2 to
+10% of the edges, about once a crossing, because crossings are still framed
+at idle. Logic takes 2.4 mW and leakage 1.1 mW. With the 40 mW SRAM estimate
+added to both sides, idle would be 16.9% and quarter load 40.2% of the full
+load's 436.8 mW; the limits are judged on standard-cell power.
+
 Reset and test
 --------------
 
