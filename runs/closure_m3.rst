@@ -205,3 +205,24 @@ the 144 windows. ``make checks`` on the same layouts of both levels passed:
 flat setup +18.2 ps (SS) and hold +7.5 ps (FF), scan shift +147.7 and +7.5 ps,
 skew 44.6 ps (SS), insertion 581.5 ps (SS), idle 8.6% and quarter load 34.2% of
 396.8 mW at TT, 96.1% of flops gated, 7.8% SLVT.
+
+Power reports
+-------------
+
+``make power-reports`` on the routed netlists and SPEF of the layouts of
+commit 3ad9b0d (the same netlists as the layout checked above), 13 minutes
+27 seconds; a second run gave the same figures. The summary
+(``build/power/summary.rpt``)::
+
+    djt_top power, routed, TT, from the testbench runs workload, quarter and idle
+    
+    Load      Window (ns)   Cycles   Pins   Clock    Regs    Comb   Tiles     Top   Cells   SRAMs   Total  Ratio  Limit  Verdict
+    workload  147 to 995      1154  99.6%   84.05  208.70  104.01  358.57   38.19  396.76   40.00  436.76                
+    quarter   147 to 995      1154  99.6%   37.94   64.69   33.13  116.96   18.81  135.77   40.00  175.77  34.2%    40%  PASS
+    idle      147 to 1071     1257  99.6%   21.28   10.35    2.35   26.49    7.49   33.98   40.00   73.98   8.6%    15%  PASS
+
+The standard-cell figures equal those of ``make check-power`` on the same
+layouts. The two refusal tests of ``make test-power-reports`` (a dump with no
+activity, a missing tile SPEF) each ended with a non-zero exit and no report.
+The SRAM figure is a fixed estimate at every load, clocks are ideal, and one
+seed and one window serve each load.
