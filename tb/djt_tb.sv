@@ -181,6 +181,7 @@ module djt_tb;
   int offset[3];
   int pending_gap;
   int orphan_seqs[$];
+  int jump_seqs[$];
 
   // Coverage of directed cases
   bit seen_energy_one;
@@ -1361,15 +1362,17 @@ module djt_tb;
   endfunction
 
   // A crossing with a word on every lane and cycle, in which the given lanes lose the cones of
-  // their first head and last tail slots
-  function djt_plan plan_orphan_crossing(logic [TRACK_LANES-1:0] lanes, int head, int tail);
+  // their first head and last tail slots, or with keep_cones their track words
+  function djt_plan plan_orphan_crossing(logic [TRACK_LANES-1:0] lanes, int head, int tail, bit keep_cones = 0);
     djt_plan p;
     p = next_plan();
     for (int rel = 0; rel < 34; rel++) begin
       for (int lane = 0; lane < TRACK_LANES; lane++) begin
         int index;
         index = 2 * rel + lane % LANES;
-        if (lanes[lane] && (rel < head || rel >= 34 - tail)) begin
+        if (lanes[lane] && (rel < head || rel >= 34 - tail) && keep_cones) begin
+          p.add_cone(lane, index, rel, content.random_cells(STYLE_WORKLOAD));
+        end else if (lanes[lane] && (rel < head || rel >= 34 - tail)) begin
           p.add_track(lane, index, rel, content.random_count(STYLE_WORKLOAD));
         end else begin
           p.add_pair(lane, index, rel, content.random_cells(STYLE_WORKLOAD), content.random_count(STYLE_WORKLOAD));
@@ -1638,6 +1641,200 @@ module djt_tb;
         plan_orphan_pair(0, 0, 0, 0, 1);
       end
     end
+    set_offsets(0, 0, 0);
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+
+    wait_record(stim.last_seq);
+    foreach (orphan_seqs[i]) begin
+      request(orphan_seqs[i]);
+    end
+    wait_requests_done();
+    wait_end();
+    read_counters();
+  endtask
+
+  // A full crossing, then every stream jumps ahead by the given number of crossings, as the
+  // framing allows after lost markers. The crossing jumped to has a word on every lane and cycle,
+  // its track words right after the last words of the full one and its cones 16 cycles later.
+  // The crossings in between close without a word or marker on any stream.
+  function void plan_jump(int jump, bit track_late);
+    djt_plan p;
+    set_offsets(0, 0, track_late ? 16 : 0);
+    p = next_plan();
+    content.fill(p, 100, STYLE_WORKLOAD);
+    commit_plan(p);
+    jump_seqs.push_back(p.seq);
+    for (int k = 1; k < jump; k++) begin
+      djt_plan skipped;
+      skipped = new(plan_seq);
+      skipped.skip = '{1, 1, 1};
+      skipped.relaxed = 1;
+      stim.add(skipped);
+      plan_seq++;
+    end
+    set_offsets(16, 16, 0);
+    p = next_plan();
+    content.fill(p, 100, STYLE_WORKLOAD);
+    if (verbose) begin
+      $display("jump: crossing %0d, then %0d", xid_of(p.seq - jump), xid_of(p.seq));
+    end
+    commit_plan(p);
+    jump_seqs.push_back(p.seq);
+    set_offsets(0, 0, 0);
+    plan_traffic(1, 40, STYLE_WORKLOAD);
+  endfunction
+
+  // Jumps of 4, 5 and 8 (4 and 8 alias modulo 4), from both sorter banks, with the full
+  // crossing's track words on time or 16 cycles late
+  task automatic test_jump();
+    int jumps[3];
+    jumps = '{4, 5, 8};
+    plan_begin(2400);
+    plan_traffic(8, 40, STYLE_WORKLOAD);
+    foreach (jumps[j]) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int late = 0; late < 2; late++) begin
+          plan_parity(parity);
+          plan_jump(jumps[j], late);
+        end
+      end
+    end
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+
+    wait_record(stim.last_seq);
+    foreach (jump_seqs[i]) begin
+      request(jump_seqs[i]);
+    end
+    wait_requests_done();
+    wait_end();
+    read_counters();
+  endtask
+
+  // A crossing of length cycles with a pair on every lane and cycle, which follows a full
+  // crossing on each stream in the next cycle
+  function void plan_follower(int length);
+    djt_plan p;
+    p = next_plan();
+    for (int rel = 0; rel < length; rel++) begin
+      for (int lane = 0; lane < TRACK_LANES; lane++) begin
+        p.add_pair(lane, 2 * rel + lane % LANES, rel, content.random_cells(STYLE_WORKLOAD),
+                   content.random_count(STYLE_WORKLOAD));
+      end
+    end
+    commit_plan(p);
+  endfunction
+
+  // Orphan runs at a crossing's end, of lost cones or of lost track words, with the words of a
+  // two-cycle or a full follower stored behind them
+  task automatic test_orphan_ends();
+    int offsets[4][3];
+    int tails[2];
+    int lengths[2];
+    offsets = '{'{0, 0, 0}, '{16, 16, 0}, '{0, 0, 16}, '{16, 0, 8}};
+    tails = '{8, 16};
+    lengths = '{2, 34};
+    plan_begin(2800);
+    plan_traffic(8, 40, STYLE_WORKLOAD);
+    for (int o = 0; o < 4; o++) begin
+      set_offsets(offsets[o][NORTH], offsets[o][SOUTH], offsets[o][TRACK]);
+      for (int parity = 0; parity < 2; parity++) begin
+        plan_parity(parity);
+        for (int keep_cones = 0; keep_cones < 2; keep_cones++) begin
+          foreach (lengths[l]) begin
+            foreach (tails[t]) begin
+              djt_plan p;
+              p = plan_orphan_crossing(orphan_lanes(), 0, tails[t], keep_cones);
+              if (verbose) begin
+                $display("orphan ends: crossing %0d loses %0d %s, follower of %0d cycles", xid_of(p.seq), tails[t],
+                         keep_cones ? "track words" : "cones", lengths[l]);
+              end
+              commit_plan(p);
+              orphan_seqs.push_back(p.seq);
+              plan_follower(lengths[l]);
+            end
+          end
+        end
+
+        // Every lane loses its last 16 cones, so the cone streams end early
+        begin
+          djt_plan p;
+          p = plan_orphan_crossing('1, 0, 16);
+          commit_plan(p);
+          orphan_seqs.push_back(p.seq);
+          plan_follower(34);
+        end
+      end
+    end
+    set_offsets(0, 0, 0);
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+
+    wait_record(stim.last_seq);
+    foreach (orphan_seqs[i]) begin
+      request(orphan_seqs[i]);
+    end
+    wait_requests_done();
+    wait_end();
+    read_counters();
+  endtask
+
+  // A crossing with a pair on every lane and cycle, but in each tile one lane loses a run of 9
+  // to 16 track words, or with lose_cones their cones, and at least eight pairs follow on that
+  // lane. The round picks the lane, the run length and where the run starts.
+  function void plan_lost_run(int round, bit lose_cones);
+    djt_plan p;
+    p = next_plan();
+    for (int rel = 0; rel < 34; rel++) begin
+      for (int lane = 0; lane < TRACK_LANES; lane++) begin
+        int tile;
+        int run;
+        int first;
+        int index;
+        tile = lane / LANES;
+        run = 9 + (tile + round) % 8;
+        first = (5 * tile + 3 * round) % (34 - run - 8);
+        index = 2 * rel + lane % LANES;
+        if (lane % LANES == (tile + round) % LANES && rel >= first && rel < first + run) begin
+          if (lose_cones) begin
+            p.add_track(lane, index, rel, content.random_count(STYLE_WORKLOAD));
+          end else begin
+            p.add_cone(lane, index, rel, content.random_cells(STYLE_WORKLOAD));
+          end
+        end else begin
+          p.add_pair(lane, index, rel, content.random_cells(STYLE_WORKLOAD), content.random_count(STYLE_WORKLOAD));
+        end
+      end
+    end
+    commit_plan(p);
+    orphan_seqs.push_back(p.seq);
+  endfunction
+
+  // Lost track words while the track stream is 16 cycles late, so that their cones wait in the
+  // join ahead of cones that have partners, then the same with the roles of the streams swapped
+  task automatic test_lost_runs();
+    plan_begin(3200);
+    plan_traffic(8, 40, STYLE_WORKLOAD);
+    set_offsets(0, 0, 16);
+    for (int round = 0; round < 8; round++) begin
+      plan_lost_run(round, 0);
+    end
+    plan_traffic(2, 100, STYLE_WORKLOAD);
+    set_offsets(16, 16, 0);
+    for (int round = 0; round < 8; round++) begin
+      plan_lost_run(round, 1);
+    end
+    plan_traffic(2, 100, STYLE_WORKLOAD);
     set_offsets(0, 0, 0);
     plan_traffic(2, 40, STYLE_WORKLOAD);
     watchdog_limit = stim.last_cycle + 4000;
@@ -2695,6 +2892,9 @@ module djt_tb;
       "idle": test_load(0, 1);
       "offsets": test_offsets();
       "orphans": test_orphans();
+      "jump": test_jump();
+      "orphan_ends": test_orphan_ends();
+      "lost_runs": test_lost_runs();
       "boundary": test_boundary();
       "config": test_config();
       "errors": test_errors();
