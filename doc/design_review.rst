@@ -171,9 +171,10 @@ Review of the first join change for lost cones
 A first change of the join dropped a run of three or more orphans at a
 crossing's close in one cycle, where the merge drops two a cycle. A reviewer
 who had the specification and the change alone worked the cases below through
-it. The change has not landed: it passed ``offsets_heavy_loss`` at 28 cycles
-(seeds 1 to 3) but not the orphan runs, and it is being reworked with these
-findings. Runs are those of ``tests/run_bench.sh``.
+it. It passed ``offsets_heavy_loss`` at 28 cycles (seeds 1 to 3) but not the
+orphan runs, and it was reworked with these findings into the change reviewed
+in the next section. The Fix column gives the state after the rework. Runs
+are those of ``tests/run_bench.sh``.
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +193,9 @@ findings. Runs are those of ``tests/run_bench.sh``.
        On the cone side, with the track stream 16 cycles late, eight orphans
        made the cone FIFO refuse three cones of the next crossing.
      - serious
-     - open
+     - a look-ahead drops track words against the nearest kept cone up to
+       8 stages out, which covers 8 and 16 orphans; longer runs with the
+       track stream leading stay open (F1)
      - ``orphan_burst_long``; ``orphan_burst`` with a two-cycle follower
        (not yet in the bench)
    * - J2
@@ -202,7 +205,7 @@ findings. Runs are those of ``tests/run_bench.sh``.
        (delayed-jet count 444 against 454 in crossing 2038) and left both
        unmatched counters wrong.
      - serious
-     - open
+     - the look-ahead clears up to 16 orphans at a start; more stay open (F2)
      - ``orphan_burst``, ``orphan_burst_long``
    * - J3
      - A stream that jumps four or more crossings, as the interface allows
@@ -212,8 +215,8 @@ findings. Runs are those of ``tests/run_bench.sh``.
        due, and the sorter's check on a bank reached in its clear cycle
        fired. The join before the change handles it.
      - serious
-     - open: compare whole crossing IDs, or skip only while the newest stored
-       word belongs to the current or the next crossing
+     - stored words carry a run number into a table of four whole crossing
+       IDs a FIFO; jumps of 4, 8 and 11 are handled, 12 and more not (F4)
      - a crossing jump with late cones (not yet in the bench)
    * - J4
      - ``offsets_heavy_loss`` with seed 4 loses one candidate (delayed-jet
@@ -222,7 +225,8 @@ findings. Runs are those of ``tests/run_bench.sh``.
        partner when a run of track words is lost while the track stream is
        late.
      - serious
-     - open
+     - the FIFOs count their two window registers as entries, and a cone
+       that meets a full cone FIFO evicts the oldest one
      - ``offsets_heavy_loss`` with ``SEED=4``
    * - J5
      - Runs of one or two orphans, runs of 3 to 32 with at most one word
@@ -232,3 +236,89 @@ findings. Runs are those of ``tests/run_bench.sh``.
      - none
      - none needed
      - ``offsets_loss``, ``offsets_heavy_loss``, ``reset_core``, ``errors``
+
+Review of the reworked join change
+----------------------------------
+
+The rework added the look-ahead, full crossing IDs in the FIFOs and the
+eviction. A second reviewer, again with the specification and the change
+alone, worked the cases through it, and ran a small tile bench and a copy of
+the bench with the orphan limit raised from 16 to 34. Every run of
+``tests/run_bench.sh`` passes on the change (``offsets_heavy_loss`` with seeds
+1 to 6 too). The findings below are open. Their stimuli are given, and none is
+in the bench yet except where named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - With the track stream 16 cycles ahead, orphans at a crossing's end
+       still drain two a cycle, since the next crossing's track words are
+       stored behind the run and the skip needs at most one there: 8, 12 and
+       16 lost cones at the end of lane 0 make the record 3, 5 and 7 cycles
+       late (about 27, 29 and 31 cycles); a one-cycle follower adds 4.
+     - serious
+     - open
+     - ``+test=orphans +orphan_burst=17`` with the bench's limit raised: 29
+       cycles (crossings 2009, 2022, 2035, 2048)
+   * - F2
+     - The look-ahead sees a cone 8 cycles before the join, so it drops at
+       most 16 track words ahead of it; more orphans at a crossing's start
+       delay the pairs and the close.
+     - serious
+     - open
+     - ``+orphan_burst=24`` (limit raised): followers at 32 cycles
+   * - F3
+     - Tail orphans hold the 34-word track FIFO until the cone stream closes
+       the crossing, and the leading track stream's next crossing is refused
+       there: with 20, 24 and 34 lost cones, 4, 8 and 18 matched pairs of the
+       next crossing are lost. It existed before the change.
+     - serious
+     - open
+     - ``+orphan_burst=24`` and ``34`` (limit raised): delayed-jet count 215
+       against 217, and 180 against 212
+   * - F4
+     - After a jump of 12 or more crossings, the tile closes the skipped ones
+       one every two cycles while the new crossing's cones fill the cone
+       FIFO, and the eviction throws out cones whose track words are there:
+       crossing 112 after 100 gets 66 pairs of 68.
+     - serious (error recovery)
+     - open
+     - a jump from 100 to 112 with the tracks 16 cycles late (not yet in the
+       bench)
+   * - F5
+     - The claim that an evicted cone is an orphan needs each pair's two
+       words in the same slot of their windows, which the interface does not
+       state: cones 0 to 19 in cycles 0 to 19 with their track words in the
+       last 20 slots of a window starting at 16 lose two pairs. The earlier
+       refusal lost one here too.
+     - risk
+     - open: state the per-pair alignment in the interface, or deepen the
+       FIFO
+     - the stimulus above (not yet in the bench)
+   * - F6
+     - Refused and evicted words are counted by crossing parity, so a word two
+       or more crossings ahead is counted in the current record, or lost in
+       its bank's clear cycle (the sorter's check fires in F4).
+     - serious (error recovery)
+     - open
+     - as F4
+   * - F7
+     - A run of 33 or 34 track words wraps the run span to 1 or 2 and waits a
+       cycle before the skip; counts stay right.
+     - remark
+     - none needed
+     - the reviewer's bench at 33 and 34
+   * - F8
+     - The run table holds three runs a FIFO under the interface's rule that
+       a crossing starts at least 34 cycles after the previous one; the check
+       against the oldest stored run catches a clash.
+     - remark
+     - none needed
+     - the run-clash assertion
