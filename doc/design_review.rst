@@ -196,8 +196,7 @@ are those of ``tests/run_bench.sh``.
      - a look-ahead drops track words against the nearest kept cone up to
        8 stages out, which covers 8 and 16 orphans; longer runs with the
        track stream leading stay open (F1)
-     - ``orphan_burst_long``; ``orphan_burst`` with a two-cycle follower
-       (not yet in the bench)
+     - ``orphan_burst_long``, ``orphan_follower``
    * - J2
      - Orphans at a crossing's start were not addressed: they drain two a
        cycle, and the pairs behind them one a cycle. Eight lost at the start
@@ -217,7 +216,8 @@ are those of ``tests/run_bench.sh``.
      - serious
      - stored words carry a run number into a table of four whole crossing
        IDs a FIFO; jumps of 4, 8 and 11 are handled, 12 and more not (F4)
-     - a crossing jump with late cones (not yet in the bench)
+     - ``crossing_jump``, which still loses records after a jump of 8 for a
+       cause outside the join
    * - J4
      - ``offsets_heavy_loss`` with seed 4 loses one candidate (delayed-jet
        count 352 against 353 in crossing 32, unmatched cones one too high),
@@ -227,7 +227,7 @@ are those of ``tests/run_bench.sh``.
      - serious
      - the FIFOs count their two window registers as entries, and a cone
        that meets a full cone FIFO evicts the oldest one
-     - ``offsets_heavy_loss`` with ``SEED=4``
+     - ``offsets_heavy_loss`` with ``SEED=4``, ``late_track_loss``
    * - J5
      - Runs of one or two orphans, runs of 3 to 32 with at most one word
        behind, a lost ``last``, a reset in mid-drain, both sorter banks, the

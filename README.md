@@ -34,13 +34,19 @@ size, structure), and slack passed 42 of 42 on the top of commit dcd9d91.
 The previous whole run of the top (layout of aa411a9) failed on clock slew
 and on `levels`, and both causes are fixed in the flow.
 
-The RTL was frozen at commit c44a539. Changes since: the AXI slave's wait
-for a held `COMMIT` (45b7dc1, a failing test), and four register arrays of
-the tile front and the lane declared packed (76fc019, no change of logic,
-for the register check). A rework of the join for lost cones, driven by the
-failing runs `offsets_heavy_loss`, `orphan_burst` and `orphan_burst_long`,
-is under review and has not landed (`doc/design_review.rst`, J1 to J5), so
-those runs stay listed misses in `signoff/pending`.
+The RTL was frozen at commit c44a539. Changes since, each for a report, a
+review finding or a failing test: the AXI slave's wait for a held `COMMIT`
+(45b7dc1, a failing test); four register arrays of the tile front and the
+lane declared packed (76fc019, no change of logic, for the register check);
+and a rework of the join for lost cones (e6916b3, for the failing runs
+`offsets_heavy_loss`, `orphan_burst` and `orphan_burst_long`): a run of three
+or more orphans at a crossing's close goes in one cycle, a look-ahead drops
+track words against the nearest kept cone up to 8 stages out, the FIFOs carry
+whole crossing IDs through a run table, and a cone that meets a full cone
+FIFO evicts the oldest. Those runs, `late_track_loss` and `offsets_heavy_loss`
+with seeds 4 and 11 now pass at 28 cycles or less. Two reviews of the change
+(`doc/design_review.rst`) left open findings, listed in `signoff/pending`
+with the runs `crossing_jump` and `orphan_follower` that still fail.
 
 Flat timing, clock, power and mix figures below come from `make checks` on
 the layouts of commit 3ad9b0d (both levels). The layout has no DRC marker
@@ -57,7 +63,7 @@ after detailed routing and no global-route overflow.
 | Setup, hold across the hierarchy (flat, SS and FF) | >= 0 | +18.2 ps, +7.5 ps | `make check-timing`, 3ad9b0d |
 | Skew across the hierarchy | <= 120 ps | 44.6 ps (SS) | `make check-timing` |
 | Insertion delay from the port | <= 650 ps | 581.5 ps (SS) | `make check-timing` |
-| Trigger latency | <= 28 cycles | 24 in ordinary traffic, 28 with adjacent crossing ends and 10% lost cones; 29 with 30% lost, 31 and 35 in the orphan runs (listed misses) | testbench |
+| Trigger latency | <= 28 cycles | 24 in ordinary traffic, 28 with adjacent crossing ends and lost cones (`offsets_loss`, `offsets_heavy_loss`, `orphan_burst`, `orphan_burst_long`, seeds 1 to 4 and 11); 32 in two headers of `orphan_follower`, and `crossing_jump` loses records (listed misses) | testbench, join of e6916b3 |
 | Throughput | >= 544 cones a crossing | 544 | testbench `workload` |
 | Idle power | <= 15% of full load | 8.6% (34.0 of 396.8 mW) | `make check-power`, TT |
 | Quarter-load power | <= 40% of full load | 34.2% (135.8 mW) | `make check-power`, TT |
