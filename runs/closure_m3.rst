@@ -226,3 +226,54 @@ layouts. The two refusal tests of ``make test-power-reports`` (a dump with no
 activity, a missing tile SPEF) each ended with a non-zero exit and no report.
 The SRAM figure is a fixed estimate at every load, clocks are ideal, and one
 seed and one window serve each load.
+
+Join rework and the layouts of commit e6916b3
+---------------------------------------------
+
+The join was reworked for the failing latency runs (``doc/design_review.rst``
+has both reviews). On its RTL every run of ``tests/run_bench.sh`` passes but
+two: 17 tests with seed 1, and ``offsets_loss``, ``offsets_heavy_loss``,
+``orphan_burst`` and ``orphan_burst_long`` with seeds 2, 3, 4 and 11, all at
+28 cycles or less::
+
+    offsets_heavy_loss PASS    0.7 s  worst_latency_cycles 28 records_checked 44 readouts_checked 16
+    orphan_burst PASS    2.5 s  worst_latency_cycles 28 records_checked 111 readouts_checked 48
+    orphan_burst_long PASS    2.3 s  worst_latency_cycles 28 records_checked 111 readouts_checked 48
+    crossing_jump FAIL worst_latency_cycles 158
+    orphan_follower FAIL worst_latency_cycles 32
+    late_track_loss PASS worst_latency_cycles 24
+
+``crossing_jump`` fails the same way on the join before the rework, and
+``orphan_follower`` improved from 34 headers over the limit with lost pairs
+to two headers at 32 cycles. Both are listed misses.
+
+The tile grew from 45,000 to 47,700 synthesized cells and routes at 73.9%
+(69.3% placed, under the floorplan check's 73.0%). With the reworked tile's
+views the top's timing-driven first placement drew the merger queue flops of
+tile 4 between tiles 6 and 7, and the queue's enable missed setup by 54 ps
+after placement and 93 ps after the tree. A first placement by wire length
+alone (the second, after the port buffers, stays timing-driven) gave +56 ps
+after placement. An inclusive region for the output path in the east zone
+was tried first and broke placement (-3.2 ns), so it was dropped. Global
+routing now ends three gcell edges one track over the reserve, and the row
+is back in ``signoff/pending``.
+
+.. list-table:: Flow figures, one corner a session (ps)
+   :header-rows: 1
+
+   * - Layout
+     - Tile setup / hold / clock slew
+     - Top setup / hold / clock slew
+     - Top overflow
+   * - commit 3ad9b0d
+     - +18.2 / +7.5 / 22.8
+     - +15.6 / +8.9 / 24.8
+     - 0
+   * - commit e6916b3 (with the flow of 244e5fa)
+     - +17.4 / +4.6 / 23.6
+     - +10.3 / +9.5 / 25.3
+     - 3 edges
+
+On the top the ECO stage found setup at +0.2 ps on sign-off's extraction,
+below its 5 ps target, resized 14 cells (input buffers and flops of the track
+feeder) and routed their nets again; the final figure is +10.3 ps.
