@@ -232,7 +232,7 @@ Join rework and the layouts of commit e6916b3
 
 The join was reworked for the failing latency runs (``doc/design_review.rst``
 has both reviews). On its RTL every run of ``tests/run_bench.sh`` passes but
-two: 17 tests with seed 1, and ``offsets_loss``, ``offsets_heavy_loss``,
+two: 16 tests with seed 1, and ``offsets_loss``, ``offsets_heavy_loss``,
 ``orphan_burst`` and ``orphan_burst_long`` with seeds 2, 3, 4 and 11, all at
 28 cycles or less::
 
