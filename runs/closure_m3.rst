@@ -277,3 +277,32 @@ is back in ``signoff/pending``.
 On the top the ECO stage found setup at +0.2 ps on sign-off's extraction,
 below its 5 ps target, resized 14 cells (input buffers and flops of the track
 feeder) and routed their nets again; the final figure is +10.3 ps.
+
+Sign-off on the layouts of commit e6916b3
+-----------------------------------------
+
+The tile's whole run (``-j 8 --record``, 43 minutes)::
+
+    PASS  lock, placement, size, structure, design, lvs, equiv, electrical, parasitics,
+          corners, slack (30 of 30), crossings, grid, exceptions, constrained, clocks,
+          sdc, routing, rtl (5 of 5, nothing listed), coverage, bench (13 of 13), drc,
+          gatesim (20 of 20), power, ir, mutants, goals
+    SIGNOFF PASS djt_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt,
+          levels, faults, record
+
+Setup +17.9 ps and hold +3.6 ps (the flow read +17.4 and +4.6 ps), clock slew
+23.7 ps at TT, IR drop 0.54%, lines 98.4% and branches 96.6% covered (the
+uncovered lines include the join's track-side skip), mutants 27 of 30 and 20
+of 20 in control, 36.8 mW in the command's workload.
+
+At the top, ``--only rtl,slack`` (``-j 4``, 37 minutes): rtl 6 of 6, slack
+42 of 42 with setup +9.8 ps (SS) and hold +9.5 ps (FF), where the flow's
+single-corner sessions read +10.3 and +9.5 ps; scan shift +7.5 ns and +9.5
+ps. The top's whole run, with clocks, drc and the constraint audit, was not
+run on this layout.
+
+``make checks`` on both levels passed: flat setup +11.4 ps (SS) and hold +6.0
+ps (FF), scan shift +156.4 and +6.0 ps, skew 50.1 ps and insertion 608.0 ps at
+SS, 400.8 mW at full load with idle 8.3% and quarter load 34.0%, 95.3% of flops
+gated, 11.9% SLVT, the tile at 73.9% routed, no unknown at any sampled output
+in the four-state runs, every scan chain flushed.

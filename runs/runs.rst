@@ -149,3 +149,23 @@ whose files the run used.
      - 0
      - 14,753
      - ``closure_m3.rst``
+   * - m3-route-2 (join rework, commit e6916b3)
+     - djt_tile
+     - GDS, whole sign-off run
+     - +17.4
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 8,857
+     - ``closure_m3.rst``
+   * - m3-route-2 (join rework, commit e6916b3)
+     - djt_top
+     - GDS, sign-off groups rtl and slack
+     - +10.3
+     - 0
+     - +9.5 (FF)
+     - 3 gcell edges one track over the reserve
+     - 0
+     - 15,134
+     - ``closure_m3.rst``
