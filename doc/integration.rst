@@ -454,8 +454,9 @@ Views and rebuilding
      - ``build/flow/handoff/djt_top/`` and ``build/flow/handoff/djt_tile/``:
        GDS, netlist, SPEF, SDC, abstract LEF and Liberty at SS, TT and FF
    * - Power at idle, quarter and full load
-     - ``make check-power``
-     - ``build/checks/final/power/``
+     - ``make power-reports``
+     - ``build/power/power_workload.rpt``, ``power_quarter.rpt``,
+       ``power_idle.rpt`` and ``summary.rpt``
    * - Sign-off
      - ``make signoff``
      - the sign-off command's reports for both levels, then equivalence and
@@ -471,23 +472,20 @@ listed in ``tools/README.rst``.
 Open items
 ----------
 
-This list reflects commit b5c7b43. The README's Status and
+This list reflects commit e6916b3. The README's Status and
 ``signoff/pending`` carry the current state.
 
-* The design is not signed off. The top's last whole sign-off run, on the
-  layout of commit aa411a9, failed on the TT slew of one clock leaf (62.0 ps
-  at ten register pins, limit 60 ps) and on ``levels``, which passed alone
-  afterwards. The layout of commit b5c7b43 has had no sign-off run yet, and
-  the flow's own report gives it a worst TT clock slew of 24.8 ps.
-* The register check of sign-off finds 2,350 of the top's registers
-  different from the RTL, because it pairs the merger's registers by name.
-  The equivalence checker proves the routed top equal to the RTL with the
-  registers free.
-* In the layout of commit aa411a9 the global router ends one track over its
-  reserve on one gcell edge, and detailed routing of the same database is
-  clean.
-* The 28-cycle trigger latency holds in ordinary traffic and with 10% of the
-  cones lost next to crossing ends. Three testbench runs with heavier or
-  burstier losses there reach 29, 31 and 35 cycles, and a burst of 10 or more
-  lost cones at the start of a lane also breaks later pairs of that
-  crossing.
+* The design is not signed off. The tile passes a whole sign-off run on its
+  layout of commit e6916b3. The top's last whole run, on the layout of commit
+  aa411a9, failed on the TT slew of one clock leaf and on ``levels``; both
+  causes are fixed in the flow, and on the layout of e6916b3 the top's
+  register check and slack (42 of 42) pass, while its whole run is still to
+  come.
+* Global routing of the top ends three gcell edges one track over the
+  router's reserve, all with free tracks, and detailed routing is clean.
+* The 28-cycle trigger latency holds in ordinary traffic and in the bench's
+  runs with lost cones next to crossing ends. A crossing with 16 lost cones at
+  the end of every lane and the cone streams 16 cycles late gives 32 cycles,
+  a jump of eight crossings in the input streams loses records, and the
+  design review lists longer orphan runs, track FIFO refusals and jumps of 12
+  or more crossings as open.
