@@ -106,6 +106,8 @@ estimate. Integration notes are in `doc/integration.rst`.
                         # equivalence, early sign-off, and the floorplan check's refusal test
     make tile top       # both levels from RTL to GDS
     make handoff        # GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, with a manifest
+    make power-reports  # power at idle, quarter and full load from the bench's runs on the routed netlists
+    make checks         # the project's own checks: flat timing, scan, four-state, power ratios, gating and Vt mix
     make images-routed  # pictures of both routed levels under doc/images
     make signoff        # everything from a clean checkout, the sign-off command and our own checks
     tests/run_bench.sh  # every testbench run
