@@ -225,47 +225,14 @@ formatter. The track path is shorter (three feeder stages, the tile's track
 register and the join), so a track word that comes last gives a lower
 latency than a cone that comes last.
 
-Join FIFOs
-----------
+Join FIFO depth
+---------------
 
-A track word reaches the join LANE_LATENCY - 3 = 8 cycles before the cone of
-the same crossing would if both entered together, and the streams may be
-offset by 16 cycles either way. A track word therefore waits up to
-16 + 8 = 24 cycles for its cone, and a cone up to 16 - 8 = 8 cycles for its
-track word. A later crossing may also wait a few cycles while the current one
-closes. Each lane has a track FIFO with 32 store entries and a cone FIFO with
-16. The two oldest words of a FIFO are copied into window registers, which
-frees their entries, so the FIFOs hold 34 and 18 words.
-
-Stored words do not carry their crossing ID. Each word carries a 2-bit run
-number, which steps whenever the crossing changes between two words of the
-lane, and each FIFO keeps a table of four crossing IDs, one for each run. The
-join finds the place of a word (current crossing, next one, or later) by
-comparing the full ID of its run with the tile's current crossing. Full IDs
-are needed because a stream may jump by four or more crossings after lost
-markers. For example, when both streams go from crossing 101 straight to
-105, the track words of 105 reach the join while the tile still closes 101
-to 104 one at a time, and a compare modulo 4 would take them for words of
-101. A crossing starts on a stream no sooner than 34 cycles after the one
-before it, so a FIFO holds words of at most three crossings, and a
-simulation assertion checks that a new run never takes the number of a run
-that is still stored.
-
-When a cone arrives at a full cone FIFO and the join takes no cone in that
-cycle, the oldest cone is pushed out and counted as unmatched in its
-crossing. That cone has waited at least 17 cycles, and no track word is more
-than 8 cycles behind its cone, so the pushed-out cone has no partner. This
-happens, for example, when a lane loses nine or more track words in a row
-while the track stream is 16 cycles late. The track FIFO instead refuses a
-word that finds it full and counts the word as unmatched. A simulation
-assertion in the join checks that no cone whose track word arrives within
-64 cycles is refused or pushed out.
-
-At a crossing's close, a run of three or more orphans of the current
-crossing, with at most one later word stored behind it, leaves the FIFO in
-one cycle. A track word is also dropped as soon as the lane's pipeline shows
-a later kept cone of the same lane, up to eight cycles before that cone
-reaches the join.
+A track word reaches the join LANE_LATENCY - 3 cycles before the cone of the
+same crossing would if both entered together, and the streams may be offset
+by 16 cycles either way. The track FIFO of a lane must hold up to
+16 + 8 = 24 words of one lane, and the cone FIFO up to 16 - 8 = 8 words. The
+tile code gives the depths it uses.
 
 Clock-gate enables
 ------------------

@@ -57,16 +57,8 @@ package djt_pkg;
   localparam int RES1_STALE_LSB = 97;
   localparam int ERROR_COUNT_W = 7;
 
-  // Words one join lane drops in a cycle, into one bank: a refused word, and either two merge
-  // steps or a skipped run of up to 32 stored track words
-  localparam int DROP_W = 6;
-
   // Pipeline depths: a cone at the tile port in cycle t leaves the lane in cycle t + LANE_LATENCY
   localparam int LANE_LATENCY = 11;
-
-  // Lane stages whose kept cones the join looks at, stages 2 to LANE_LATENCY - 2, one cycle
-  // before they reach stages 3 to LANE_LATENCY - 1
-  localparam int LOOK_AHEAD = LANE_LATENCY - 3;
 
   // Configuration broadcast: words 0 to 5 fill the tile's shadow image,
   // word 6 applies the image from the crossing in data 11:0,

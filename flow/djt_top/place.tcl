@@ -11,11 +11,8 @@ lassign [scan_free_ends] free_inputs free_outputs
 
 # The strips' feeder and capture flops gather at the placer's density target beside the tiles'
 # pins, where the cone and result buses also run. At 0.70 global routing left 10 gcell edges over
-# its reserve there, at 0.60 five. The first placement goes by wire length alone: timing-driven,
-# it once drew the merger's queue flops of one tile 100 um west, between two tiles, and their
-# enable from the result registers missed setup by 93 ps. The second one, after the port
-# buffers, is timing-driven.
-global_placement -routability_driven -density 0.60
+# its reserve there, at 0.60 five.
+global_placement -timing_driven -routability_driven -density 0.60
 
 # Loads of a net, its driver's own pins and scan links aside
 proc sram_side_loads {net driver} {

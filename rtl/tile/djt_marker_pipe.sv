@@ -16,7 +16,6 @@ module djt_marker_pipe
   input  logic [XID_W-1:0] in_closed,
 
   output logic [LANES-1:0] keep_soon,
-  output logic [STAGES-2:0][LANES-1:0] keep_ahead,
   output logic [LANES-1:0] keep,
   output logic active,
   output logic [XID_W-1:0] closed
@@ -71,10 +70,6 @@ module djt_marker_pipe
   end
 
   assign keep_soon = keep_q[STAGES-1];
-
-  for (genvar k = 0; k < STAGES - 1; k++) begin : g_ahead
-    assign keep_ahead[k] = keep_q[STAGES-2-k];
-  end
   assign keep = keep_q[STAGES];
   assign active = active_q[STAGES];
   assign closed = closed_stage[STAGES];

@@ -14,8 +14,8 @@ module djt_match
   input  logic signed [TIME_W-1:0] pair_time,
   input  logic [FRACTION_W-1:0] pair_fraction,
   input  logic [TRACK_W-1:0] pair_count,
-  input  logic [DROP_W-1:0] cone_drops [2],
-  input  logic [DROP_W-1:0] track_drops [2],
+  input  logic [1:0] cone_drops [2],
+  input  logic [1:0] track_drops [2],
 
   // Threshold sets of each bank
   input  set_cfg_t [SETS-1:0] bank_sets [2],
@@ -30,8 +30,8 @@ module djt_match
   output logic [SUM_W-1:0] cand_sum,
   output logic signed [TIME_W-1:0] cand_time,
   output logic [SETS-1:0] cand_mask,
-  output logic [DROP_W-1:0] cand_cone_drops [2],
-  output logic [DROP_W-1:0] cand_track_drops [2]
+  output logic [1:0] cand_cone_drops [2],
+  output logic [1:0] cand_track_drops [2]
 );
 
   // Set tests
@@ -63,8 +63,8 @@ module djt_match
 
   // Valid, touch and drop counts on the free clock
   logic cand_valid_q;
-  logic [DROP_W-1:0] cone_drops_q [2];
-  logic [DROP_W-1:0] track_drops_q [2];
+  logic [1:0] cone_drops_q [2];
+  logic [1:0] track_drops_q [2];
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -18,8 +18,8 @@ module djt_sorter
   input  logic [SUM_W-1:0] cand_sum [LANES],
   input  logic signed [TIME_W-1:0] cand_time [LANES],
   input  logic [SETS-1:0] cand_mask [LANES],
-  input  logic [DROP_W-1:0] cand_cone_drops [LANES][2],
-  input  logic [DROP_W-1:0] cand_track_drops [LANES][2],
+  input  logic [1:0] cand_cone_drops [LANES][2],
+  input  logic [1:0] cand_track_drops [LANES][2],
 
   // Bank cleared at the end of the next cycle, after it has been read
   input  logic [1:0] clear_soon,
@@ -37,7 +37,6 @@ module djt_sorter
 
   localparam int ELEMENTS = TILE_SLOTS + LANES;
   localparam int RANK_W = $clog2(ELEMENTS + 1);
-  localparam int DROPPED_W = DROP_W + $clog2(LANES);
 
   typedef struct packed {
     logic [SUM_W-1:0] sum;
@@ -55,13 +54,6 @@ module djt_sorter
     logic [COUNT_W:0] total;
     total = (COUNT_W+1)'(count) + (COUNT_W+1)'(step);
     return total[COUNT_W] ? '1 : total[COUNT_W-1:0];
-  endfunction
-
-  function automatic logic [ERROR_COUNT_W-1:0] saturate_drops(input logic [ERROR_COUNT_W-1:0] count,
-                                                              input logic [DROPPED_W-1:0] step);
-    logic [ERROR_COUNT_W+DROPPED_W-1:0] total;
-    total = (ERROR_COUNT_W+DROPPED_W)'(count) + (ERROR_COUNT_W+DROPPED_W)'(step);
-    return (total > (ERROR_COUNT_W+DROPPED_W)'({ERROR_COUNT_W{1'b1}})) ? '1 : total[ERROR_COUNT_W-1:0];
   endfunction
 
   slot_t fresh [LANES];
@@ -170,8 +162,8 @@ module djt_sorter
     // Counts
     logic [2:0] entered;
     logic [2:0] entered_set [SETS];
-    logic [DROPPED_W-1:0] cone_dropped;
-    logic [DROPPED_W-1:0] track_dropped;
+    logic [2:0] cone_dropped;
+    logic [2:0] track_dropped;
 
     always_comb begin
       entered = '0;
@@ -182,8 +174,8 @@ module djt_sorter
       end
       for (int l = 0; l < LANES; l++) begin
         entered = entered + 3'(entering[l]);
-        cone_dropped = cone_dropped + DROPPED_W'(cand_cone_drops[l][b]);
-        track_dropped = track_dropped + DROPPED_W'(cand_track_drops[l][b]);
+        cone_dropped = cone_dropped + 3'(cand_cone_drops[l][b]);
+        track_dropped = track_dropped + 3'(cand_track_drops[l][b]);
         for (int k = 0; k < SETS; k++) begin
           entered_set[k] = entered_set[k] + 3'(entering[l] && cand_mask[l][k]);
         end
@@ -217,8 +209,8 @@ module djt_sorter
         for (int k = 0; k < SETS; k++) begin
           set_matches_q[k] <= saturate(set_matches_q[k], entered_set[k]);
         end
-        unmatched_cones_q <= saturate_drops(unmatched_cones_q, cone_dropped);
-        unmatched_tracks_q <= saturate_drops(unmatched_tracks_q, track_dropped);
+        unmatched_cones_q <= saturate(unmatched_cones_q, cone_dropped);
+        unmatched_tracks_q <= saturate(unmatched_tracks_q, track_dropped);
       end
     end
 

@@ -70,7 +70,6 @@ module djt_tile
   logic [3:0] track_marked;
   logic marked_clear;
   logic [1:0] marked_clear_slot;
-  logic [LANES-1:0] cone_keep_s2;
   logic [LANES-1:0] cone_keep_s3;
   logic cone_active_s3;
   logic cone_update_s3;
@@ -101,7 +100,6 @@ module djt_tile
     .track_marked(track_marked),
     .marked_clear(marked_clear),
     .marked_clear_slot(marked_clear_slot),
-    .cone_keep_early(cone_keep_s2),
     .cone_keep(cone_keep_s3),
     .cone_active(cone_active_s3),
     .cone_update(cone_update_s3),
@@ -143,8 +141,8 @@ module djt_tile
   logic lane_valid [LANES];
   logic [INDEX_W-1:0] lane_index [LANES];
   logic [XID_W-1:0] lane_xid [LANES];
-  logic [LOOK_AHEAD-1:0][INDEX_W-1:0] lane_index_ahead [LANES];
-  logic [LOOK_AHEAD-1:0][XID_W-1:0] lane_xid_ahead [LANES];
+  logic [INDEX_W-1:0] lane_index_soon [LANES];
+  logic [XID_W-1:0] lane_xid_soon [LANES];
   logic [SUM_W-1:0] lane_sum [LANES];
   logic signed [TIME_W-1:0] lane_time [LANES];
   logic [FRACTION_W-1:0] lane_fraction [LANES];
@@ -162,8 +160,8 @@ module djt_tile
       .out_valid(lane_valid[lane]),
       .out_index(lane_index[lane]),
       .out_xid(lane_xid[lane]),
-      .out_index_ahead(lane_index_ahead[lane]),
-      .out_xid_ahead(lane_xid_ahead[lane]),
+      .out_index_soon(lane_index_soon[lane]),
+      .out_xid_soon(lane_xid_soon[lane]),
       .out_sum(lane_sum[lane]),
       .out_time(lane_time[lane]),
       .out_fraction(lane_fraction[lane])
@@ -171,7 +169,6 @@ module djt_tile
   end
 
   logic [LANES-1:0] cone_keep_soon;
-  logic [LOOK_AHEAD-2:0][LANES-1:0] cone_keep_ahead;
   logic [LANES-1:0] cone_keep;
   logic cone_active;
   logic [XID_W-1:0] cone_closed;
@@ -187,7 +184,6 @@ module djt_tile
     .in_update(cone_update_s3),
     .in_closed(cone_closed_s3),
     .keep_soon(cone_keep_soon),
-    .keep_ahead(cone_keep_ahead),
     .keep(cone_keep),
     .active(cone_active),
     .closed(cone_closed)
@@ -232,8 +228,8 @@ module djt_tile
   logic signed [TIME_W-1:0] pair_time [LANES];
   logic [FRACTION_W-1:0] pair_fraction [LANES];
   logic [TRACK_W-1:0] pair_count [LANES];
-  logic [DROP_W-1:0] pair_cone_drops [LANES][2];
-  logic [DROP_W-1:0] pair_track_drops [LANES][2];
+  logic [1:0] pair_cone_drops [LANES][2];
+  logic [1:0] pair_track_drops [LANES][2];
   logic [1:0] touch_soon [LANES];
   logic cand_valid [LANES];
   logic cand_bank [LANES];
@@ -241,18 +237,10 @@ module djt_tile
   logic [SUM_W-1:0] cand_sum [LANES];
   logic signed [TIME_W-1:0] cand_time [LANES];
   logic [SETS-1:0] cand_mask [LANES];
-  logic [DROP_W-1:0] cand_cone_drops [LANES][2];
-  logic [DROP_W-1:0] cand_track_drops [LANES][2];
+  logic [1:0] cand_cone_drops [LANES][2];
+  logic [1:0] cand_track_drops [LANES][2];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_join
-    logic [LOOK_AHEAD-1:0] keep_ahead;
-
-    for (genvar k = 0; k < LOOK_AHEAD - 1; k++) begin : g_ahead
-      assign keep_ahead[k] = cone_keep_ahead[k][lane];
-    end
-
-    assign keep_ahead[LOOK_AHEAD-1] = cone_keep_s2[lane];
-
     djt_join_lane u_join (
       .clk(clk),
       .reset(reset),
@@ -263,9 +251,8 @@ module djt_tile
       .cone_sum(lane_sum[lane]),
       .cone_time(lane_time[lane]),
       .cone_fraction(lane_fraction[lane]),
-      .cone_keep_ahead(keep_ahead),
-      .cone_index_ahead(lane_index_ahead[lane]),
-      .cone_xid_ahead(lane_xid_ahead[lane]),
+      .cone_xid_soon(lane_xid_soon[lane]),
+      .cone_index_soon(lane_index_soon[lane]),
       .track_push_soon(track_keep_soon[lane]),
       .track_xid(track_xid),
       .track_index(track_index[lane]),

@@ -33,8 +33,7 @@ module djt_tile_front
   input  logic marked_clear,
   input  logic [1:0] marked_clear_slot,
 
-  // Cone stream, two and three cycles after the port
-  output logic [LANES-1:0] cone_keep_early,
+  // Cone stream, three cycles after the port
   output logic [LANES-1:0] cone_keep,
   output logic cone_active,
   output logic cone_update,
@@ -489,7 +488,6 @@ module djt_tile_front
     assign track_count[lane] = count_q;
   end
 
-  assign cone_keep_early = cone_keep_s2_q;
   assign cone_keep = cone_keep_s3_q;
   assign cone_active = cone_active_s3_q;
   assign cone_update = cone_update_s3_q;

@@ -24,8 +24,8 @@ module djt_lane
   output logic out_valid,
   output logic [INDEX_W-1:0] out_index,
   output logic [XID_W-1:0] out_xid,
-  output logic [LOOK_AHEAD-1:0][INDEX_W-1:0] out_index_ahead,
-  output logic [LOOK_AHEAD-1:0][XID_W-1:0] out_xid_ahead,
+  output logic [INDEX_W-1:0] out_index_soon,
+  output logic [XID_W-1:0] out_xid_soon,
   output logic [SUM_W-1:0] out_sum,
   output logic signed [TIME_W-1:0] out_time,
   output logic [FRACTION_W-1:0] out_fraction
@@ -83,12 +83,8 @@ module djt_lane
 
   assign out_index = g_tag[STAGES].index_q;
   assign out_xid = g_tag[STAGES].xid_q;
-
-  // Cones two stages or more before the output, nearest first
-  for (genvar k = 0; k < LOOK_AHEAD; k++) begin : g_ahead
-    assign out_index_ahead[k] = g_tag[STAGES-2-k].index_q;
-    assign out_xid_ahead[k] = g_tag[STAGES-2-k].xid_q;
-  end
+  assign out_index_soon = g_tag[STAGES-1].index_q;
+  assign out_xid_soon = g_tag[STAGES-1].xid_q;
 
   // Input register
   logic [LANE_CELLS_W-1:0] cells_q;
