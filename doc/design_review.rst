@@ -246,7 +246,10 @@ alone, worked the cases through it, and ran a small tile bench and a copy of
 the bench with the orphan limit raised from 16 to 34. Every run of
 ``tests/run_bench.sh`` passes on the change (``offsets_heavy_loss`` with seeds
 1 to 6 too). The findings below are open. Their stimuli are given, and none is
-in the bench yet except where named.
+in the bench yet except where named. The change was then taken back (commit
+a9967f2): with F3 open, the mutant that counts a refused track word in the
+other bank survived the top's mutant check, and no test that passes can fill
+the track FIFO before F1 to F3 are fixed.
 
 .. list-table::
    :header-rows: 1

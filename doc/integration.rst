@@ -472,20 +472,17 @@ listed in ``tools/README.rst``.
 Open items
 ----------
 
-This list reflects commit e6916b3. The README's Status and
-``signoff/pending`` carry the current state.
+This list reflects commit a9967f2, whose RTL and layout scripts are those of
+commit 3ad9b0d. The README's Status and ``signoff/pending`` carry the current
+state.
 
 * The design is not signed off. The tile passes a whole sign-off run on its
-  layout of commit e6916b3. The top's last whole run, on the layout of commit
+  layout of commit 3ad9b0d. The top's last whole run, on the layout of commit
   aa411a9, failed on the TT slew of one clock leaf and on ``levels``; both
-  causes are fixed in the flow, and on the layout of e6916b3 the top's
-  register check and slack (42 of 42) pass, while its whole run is still to
-  come.
-* Global routing of the top ends three gcell edges one track over the
-  router's reserve, all with free tracks, and detailed routing is clean.
-* The 28-cycle trigger latency holds in ordinary traffic and in the bench's
-  runs with lost cones next to crossing ends. A crossing with 16 lost cones at
-  the end of every lane and the cone streams 16 cycles late gives 32 cycles,
-  a jump of eight crossings in the input streams loses records, and the
-  design review lists longer orphan runs, track FIFO refusals and jumps of 12
-  or more crossings as open.
+  causes are fixed in the flow, and on the layout of 3ad9b0d the top's
+  register check, lvs, grid and electrical checks pass, while its whole run is
+  still to come.
+* The 28-cycle trigger latency holds in ordinary traffic and with 10% of the
+  cones lost next to crossing ends. Runs with heavier or burstier losses there
+  reach 29 to 35 cycles and some lose matched pairs, and a jump of eight
+  crossings in the input streams loses records.

@@ -306,3 +306,27 @@ ps (FF), scan shift +156.4 and +6.0 ps, skew 50.1 ps and insertion 608.0 ps at
 SS, 400.8 mW at full load with idle 8.3% and quarter load 34.0%, 95.3% of flops
 gated, 11.9% SLVT, the tile at 73.9% routed, no unknown at any sampled output
 in the four-state runs, every scan chain flushed.
+
+The rework taken back
+---------------------
+
+CI on the commit with the rework (d829e52) failed the top's function group
+on mutants::
+
+    FAIL  mutants      1 of 2 items passed, 1890 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+        note: survivor 4 (all): rtl/tile/djt_join_lane.sv:363: u_tile6.g_join[0].u_join.track_xid[0]
+              inverted in 'track_refused && (track_xid[0] == b[0])', in the logic of
+              u_tile6.g_join[0].u_join.track_drop_count
+
+The mutant counts a refused track word in the other bank. We ran it by hand
+against ``late_track_loss``, ``orphan_follower``, ``orphan_burst``,
+``orphan_burst_long``, ``offsets_heavy_loss`` and ``errors``: none saw it,
+since no run that passes fills the track FIFO, and the runs that do (review
+findings F1 to F3, 20 or more orphans at a crossing's end with the track
+stream leading) fail on latency or lost pairs first. So the top could not
+sign off with the rework until those are fixed and a test covers the refusal.
+The rework and the top's first placement by wire length were taken back
+(commit a9967f2); the RTL and the layout scripts are again those of commit
+3ad9b0d, whose layouts are recorded above, and the latency runs are listed
+misses again. The reworked RTL stays in commit e6916b3 for the next round.
