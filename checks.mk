@@ -27,9 +27,9 @@ mkdir -p $(CHECK_OUT); $(CHECK_TOOLS) $(2) > $(CHECK_OUT)/$(1).log 2>&1; status=
 cat $(CHECK_OUT)/$(1).log; exit $$status
 endef
 
-.PHONY: checks check-scan check-scan-tile check-scan-top check-xstate check-timing check-power check-mix power-reports \
+.PHONY: checks check-scan check-scan-tile check-scan-top check-xstate check-timing check-power check-mix power-reports compare-views \
         test-checks test-check-scan test-check-xstate test-check-timing test-check-power test-check-mix \
-        test-power-reports
+        test-power-reports test-compare-views
 
 checks: check-scan check-xstate check-timing check-mix check-power
 
@@ -84,6 +84,11 @@ power-reports: $(CHECK_CELLS)/.done $(VCD_WINDOW)
 	  $(TOP)/final.v $(TOP)/final.spef $(TILE)/final.spef > $(POWER_DIR)/power_reports.log 2>&1; status=$$?; \
 	cat $(POWER_DIR)/power_reports.log; exit $$status
 
+# The tile's Liberty at SS against flat timing, through the worst tile pins of the routed top
+compare-views:
+	@$(call run_check,compare_views,scripts/compare_views.sh $(CHECK_OUT)/compare_views $(TILE)/views/djt_tile_SS.lib \
+	  $(TILE)/final.v $(TOP)/final.v $(TOP)/final.spef $(TILE)/final.spef)
+
 # Clock gating, SLVT share and tile utilization
 check-mix:
 	@$(call run_check,mix,scripts/check_mix.sh $(CHECK_OUT)/mix $(CHECK_TILE_DEF) $(CHECK_TOP_DEF) $(TILE)/views/djt_tile.lef)
@@ -99,7 +104,7 @@ if ! grep -q '$(3)' $(1); then echo "$(4): no line '$(3)' in $(1)"; exit 1; fi; 
 echo "$(4): refused, as it must"
 endef
 
-test-checks: test-check-scan test-check-xstate test-check-timing test-check-power test-check-mix test-power-reports
+test-checks: test-check-scan test-check-xstate test-check-timing test-check-power test-check-mix test-power-reports test-compare-views
 
 # A tile chain cut by an SI tied low, and one with an inverter put into a link
 test-check-scan: $(CHECK_CELLS)/.done
@@ -130,6 +135,13 @@ test-check-timing:
 	  $(CHECK_TOP_SPEF) $(CHECK_TILE_SPEF) > $(CASES_DIR)/timing.log 2>&1
 	@$(call expect_refusal,$(CASES_DIR)/timing.log,check_timing,^miss: setup slack -[0-9.]* ps in func at SS,timing data detour)
 	@$(call expect_refusal,$(CASES_DIR)/timing.log,check_timing,^miss: skew,timing clock detour)
+
+# The fast corner's view in place of the slow one
+test-compare-views:
+	mkdir -p $(CASES_DIR)
+	-$(CHECK_TOOLS) scripts/compare_views.sh $(CASES_DIR)/compare_views $(TILE)/views/djt_tile_FF.lib \
+	  $(TILE)/final.v $(TOP)/final.v $(TOP)/final.spef $(TILE)/final.spef > $(CASES_DIR)/compare_views.log 2>&1
+	@$(call expect_refusal,$(CASES_DIR)/compare_views.log,compare_views,^miss: u_tile.* max slack,views fast corner)
 
 # An activity dump that holds none of the design's pins
 test-check-power:
