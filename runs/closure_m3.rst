@@ -330,3 +330,82 @@ The rework and the top's first placement by wire length were taken back
 (commit a9967f2); the RTL and the layout scripts are again those of commit
 3ad9b0d, whose layouts are recorded above, and the latency runs are listed
 misses again. The reworked RTL stays in commit e6916b3 for the next round.
+
+Whole runs on the layouts of commit 0c72f3f
+-------------------------------------------
+
+The RTL and layout scripts of commit 0c72f3f are those of 3ad9b0d. Its
+layouts were rebuilt from scratch at 6 threads and compared with a build of
+the same scripts at 8 threads: the GDS, DEF, netlists, synthesized netlists
+and the tile's Liberty views are byte for byte the same at both levels. The
+SPEFs differ only in the ``*DATE`` line, which the older build still wrote.
+
+The tile's whole run (``-j 8 --record``, 39 min 44 s)::
+
+    SIGNOFF PASS djt_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt,
+          levels, faults, record
+
+Setup +19.2 ps, hold +7.6 ps (FF), clock slew 22.9 ps at TT, IR drop 0.56%,
+lines 100% and branches 98.5% covered, mutants 26 of 30 and 20 of 20, 36.5 mW.
+These equal the earlier run on the layout of 3ad9b0d, as the bytes do.
+
+The top's whole run on the same commit (``-j 8 --record``, 4 h 01 min), the
+tile GDS being the one that the tile's run judged::
+
+    PASS  lock, size, structure, design, equiv, rtl (6 of 6), bench (14 of 14), coverage,
+          gatesim (20 of 20), crossings, mutants, power, placement, parasitics, electrical,
+          slack (42 of 42), corners, lvs, drc, grid, constrained, sdc, macros, ir, routing,
+          levels, goals
+    FAIL  clocks       16 of 17 items passed, 13564 s
+        fail pending/slew/*/TT: nothing fails under the pending row djt_top:clocks:slew/*/TT:
+             remove the row
+    SIGNOFF FAIL djt_top (not signed off): 28 passed; failed: clocks
+
+Every check of the design passed. The clocks check failed only on the stale
+pending row for clock slew, which the earlier layout had needed: the worst
+clock pin is now at 24.8 ps at TT (limit 60), as the flow read. The row was
+removed. Top figures: setup +15.6 ps, hold +8.9 ps, clock skew 36.3 ps and
+latency 536.8 ps at the top's own registers, port skew 19.0 ps, IR drop 1.76%,
+lines 99.5% and branches 98.2% covered, mutants 26 of 30 and 15 of 20, 393.3
+mW, no DRC violation, 414,157 cells over both levels.
+
+So the top has no SIGNOFF PASS from a whole run yet: the verdict needs a
+whole run with the row gone. A ``--only clocks`` run with the row removed is
+recorded below if it finished before this landing.
+
+The tile's Liberty against flat timing
+--------------------------------------
+
+``make compare-views`` times the routed top twice at SS: once with the tiles
+as their Liberty view and once flat with the tiles' netlists and parasitics.
+It takes the ten worst tile pins each way for setup and for hold from the
+first session and reports the slack through each pin in both. On the layouts
+of 0c72f3f the view is at most 0.1 ps kinder than flat timing (inputs, setup)
+and up to 3.3 ps more pessimistic (``cone_valid``, setup). The worst pins::
+
+    pin                      dir    check  liberty     flat   error
+    u_tile3/trk_valid[1]     input  max      133.8    133.7     0.1
+    u_tile7/cone_valid[0]    input  max      143.9    146.9    -3.0
+    u_tile4/res_data[4]      output max       98.8     99.1    -0.3
+    u_tile5/cone_xid[7]      input  min       80.5     80.6    -0.1
+    u_tile7/res_data[99]     output min       83.0     83.0     0.0
+
+The check fails where the view is over 5 ps kinder than flat, and
+``make test-compare-views`` shows it refusing the fast corner's view in
+place of the slow one (``miss: u_tile3/trk_count[3] input max slack 152.4 ps
+with the Liberty, 139.3 ps flat``). The top's own Liberty was not compared,
+since no level above it times it.
+
+Not landed: a fix for records lost after a crossing jump
+--------------------------------------------------------
+
+``crossing_jump`` loses the records of 2468, 2469 and 2471 after a jump
+from 2464 to 2472, because the tile closes skipped crossings one every two
+cycles while the top's merger and formatter queues hold two results each and
+drop what arrives when full. A change of the tile's close (results paced at
+one every five cycles, runs of empty crossings kept as a count) passed
+``crossing_jump`` with seeds 1 to 3, the tile unit bench and a routed tile
+(+16.7 ps setup, +4.0 ps hold). CI on it failed: the tile's mutants 25 of 30
+(two survivors in the new pacing and empty-run logic), the top's control
+mutants 13 of 20, and the equivalence checker's refusal test ran out of time.
+It was not landed and the row stays; the tests need to reach the pacing first.

@@ -169,3 +169,23 @@ whose files the run used.
      - 0
      - 15,134
      - ``closure_m3.rst``
+   * - m3-signoff-3 (commit 0c72f3f, layouts of 3ad9b0d)
+     - djt_tile
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +19.2
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 9,025
+     - ``closure_m3.rst``
+   * - m3-signoff-3 (commit 0c72f3f, layouts of 3ad9b0d)
+     - djt_top
+     - GDS, whole sign-off run: 28 passed, clocks failed on a stale pending row
+     - +15.6
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 14,757
+     - ``closure_m3.rst``

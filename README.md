@@ -26,16 +26,15 @@ check does, and outputs that rebuild to the same bytes. On the same top
 layout the flow and sign-off now agree within 0.1 ps on setup and hold (+1.4
 and +1.5 ps setup, +9.9 ps hold both).
 
-The tile's whole sign-off run on its layout of commit 3ad9b0d gave **SIGNOFF
-PASS** (27 checks, setup +19.2 ps, hold +7.6 ps, `runs/signoff.csv`). The
-RTL and flow at this commit are those of 3ad9b0d, so its layouts are the
-ones built now. The top's whole run has not been repeated on the new flow.
-On the same layout the groups run so far passed (rtl 6 of 6 with nothing
-listed, lvs, grid, size, structure, electrical, macros), and slack passed 42
-of 42 on the top of commit dcd9d91. The previous whole run of the top (layout
-of aa411a9) failed on clock slew and on `levels`; both causes are fixed in
-the flow, but sign-off's clocks check has not yet run on a new top layout.
-Next: the top's whole run, then `make signoff` from a clean checkout.
+Whole runs on the layouts of commit 0c72f3f (RTL and layout scripts of
+3ad9b0d, rebuilt to the same bytes; `runs/closure_m3.rst`): the tile gave
+**SIGNOFF PASS** (27 checks, setup +19.2 ps, hold +7.6 ps). The top passed 28
+checks, every check of the design among them (slack 42 of 42, clocks with
+24.8 ps worst slew, drc, lvs, ir, levels, goals), and its verdict was
+SIGNOFF FAIL only because the pending row for the old clock slew failure no
+longer had anything under it. The row is gone, so **the top is not yet
+signed off**: that needs one more whole run on these layouts, about four
+hours. Then `make signoff` from a clean checkout.
 
 The RTL was frozen at commit c44a539. Changes since: the AXI slave's wait
 for a held `COMMIT` (45b7dc1, a failing test), and four register arrays of
@@ -59,9 +58,9 @@ after detailed routing and no global-route overflow.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock period | 735 ps | 735 ps in every run | all runs |
-| Setup, hold at the tile (sign-off, SS and FF, both modes) | >= 0 | +19.2 ps, +7.6 ps (30 of 30 slack items) | tile whole run, 3ad9b0d, `runs/signoff.csv` |
-| Setup, hold at the top (sign-off, SS and FF, both modes) | >= 0 | +1.5 ps, +9.9 ps (42 of 42 slack items) | `--only slack`, flow of dcd9d91, `runs/closure_m3.rst` |
-| Clock slew at register pins (TT) | <= 60 ps | tile 22.9 ps (sign-off; the flow's 22.8 ps); top 24.8 ps (flow) | tile whole run; `runs/closure_m3.rst` |
+| Setup, hold at the tile (sign-off, SS and FF, both modes) | >= 0 | +19.2 ps, +7.6 ps (30 of 30 slack items) | tile whole run, 0c72f3f, `runs/signoff.csv` |
+| Setup, hold at the top (sign-off, SS and FF, both modes) | >= 0 | +15.6 ps, +8.9 ps (42 of 42 slack items) | top whole run, 0c72f3f, `runs/signoff.csv` |
+| Clock slew at register pins (TT) | <= 60 ps | tile 22.9 ps, top 24.8 ps (sign-off) | whole runs, 0c72f3f |
 | Setup, hold across the hierarchy (flat, SS and FF) | >= 0 | +18.2 ps, +7.5 ps | `make check-timing`, 3ad9b0d |
 | Skew across the hierarchy | <= 120 ps | 44.6 ps (SS) | `make check-timing` |
 | Insertion delay from the port | <= 650 ps | 581.5 ps (SS) | `make check-timing` |
@@ -72,9 +71,9 @@ after detailed routing and no global-route overflow.
 | Flops behind clock gates | >= 90% | 96.1% | `make check-mix` |
 | SLVT share | <= 28% of cells | 7.8% | `make check-mix` |
 | Tile utilization | 68% at the floorplan | 75.2% routed | `make check-mix` |
-| Coverage | 90% of lines and branches | tile 100% and 98.5% (3ad9b0d); top 99.5% and 98.2% (aa411a9) | whole sign-off runs |
-| Mutants | 85% of 30, 70% of 20 in control | tile 26 of 30 and 20 of 20 (3ad9b0d); top 26 of 30 and 15 of 20 (aa411a9) | whole sign-off runs |
-| Static IR drop | 0.8% tile, 2.2% top | 0.56% tile (3ad9b0d), 0.77% top (aa411a9) | whole sign-off runs |
+| Coverage | 90% of lines and branches | tile 100% and 98.5%; top 99.5% and 98.2% (0c72f3f) | whole sign-off runs |
+| Mutants | 85% of 30, 70% of 20 in control | tile 26 of 30 and 20 of 20; top 26 of 30 and 15 of 20 (0c72f3f) | whole sign-off runs |
+| Static IR drop | 0.8% tile, 2.2% top | 0.56% tile, 1.76% top (0c72f3f) | whole sign-off runs |
 | Outline | 1.4:1, die area goal 217,689 um2, tile 12,574 um2 | die 552.060 x 394.320 um (217,688 um2), tile 82.134 x 153.630 um (12,574 um2) | floorplan |
 
 Figures come from the commits that carry their run records. The SRAMs have a
@@ -105,6 +104,7 @@ estimate. Integration notes are in `doc/integration.rst`.
     make handoff        # GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, with a manifest
     make power-reports  # power at idle, quarter and full load from the bench's runs on the routed netlists
     make checks         # the project's own checks: flat timing, scan, four-state, power ratios, gating and Vt mix
+    make compare-views  # the tile's Liberty at SS against flat timing through its worst pins
     make images-routed  # pictures of both routed levels under doc/images
     make signoff        # everything from a clean checkout, the sign-off command and our own checks
     tests/run_bench.sh  # every testbench run
