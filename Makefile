@@ -274,14 +274,24 @@ images-routed: $(TILE)/final.def $(TOP)/final.def
 include equiv.mk
 include checks.mk
 
-# Sign-off of both levels from a clean build: the sign-off command at each level, then
-# equivalence and the project's own checks. Every part runs; the target fails if any failed.
+# Sign-off of both levels from a clean build: the sign-off command at each level, the tile first
+# since the top's levels check reads the tile's report; equivalence and the project's own checks
+# run beside the top's sign-off, as they only read the build. Every part runs; the target fails
+# if any failed. SIGNOFF_JOBS pins the cores of each sign-off run; SIGNOFF_FLAGS defaults to
+# --record, so that each whole run adds its figures to runs/signoff.csv.
 # The project's own checks run by name, not as $(MAKE), so that make -n only prints this rule
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?= --record
 signoff: tile top handoff
-	status=0; \
-	signoff run signoff/djt_tile.toml -j 4 || status=1; \
-	signoff run signoff/djt_top.toml -j 2 || status=1; \
+	status=0; start=$$(date +%s); \
+	signoff run signoff/djt_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	echo "signoff djt_tile: wall $$(( $$(date +%s) - start )) s"; \
+	top_start=$$(date +%s); \
+	( signoff run signoff/djt_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+	  rc=$$?; echo "signoff djt_top: wall $$(( $$(date +%s) - top_start )) s"; exit $$rc ) & top_pid=$$!; \
 	make -k BUILD=$(BUILD) equiv checks || status=1; \
+	wait $$top_pid || status=1; \
+	echo "make signoff: wall $$(( $$(date +%s) - start )) s from the first sign-off run, status $$status"; \
 	exit $$status
 
 # What CI runs on every landing
