@@ -325,3 +325,83 @@ the track FIFO before F1 to F3 are fixed.
      - remark
      - none needed
      - the run-clash assertion
+
+Review of the join on cone tags
+-------------------------------
+
+The join on cone tags (commit 1884762, not on the main line) pairs each
+cone's tag with the track words at lane stage 3 and queues the decision for
+the cone's features at the end of the lane. A third reviewer, with the
+specification and the change alone, worked the cases through a copy of the
+tile's unit bench that compares every crossing with a reference pairing on
+crossing, lane and index regardless of timing. The top bench was not run in
+this review. Orphans at a crossing's start and end with the next crossing
+back to back, lost markers (closed by the next crossing across the orbit wrap,
+by the 68-cycle time-out, and "two after"), a reset at ten points of a drain,
+and the bank of every count gave no finding. Cycles are at the tile's ports,
+where a track stream 16 cycles late at the top is 18 cycles late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A pair's two words may lie up to 51 cycles apart at the tile, since
+       each stream places a crossing's words anywhere in 34 cycles and the
+       streams may be offset by 16. The tag FIFO gives up its oldest tag at
+       22 entries with the first merge step, so the second step drops only
+       that tag's partner and the FIFO stays full: with cones 0 to 4 of lane
+       0 lost, the rest sent from the window's first cycle and the track
+       stream 16 cycles late, 8 pairs are lost (13 with 6 lost cones). The
+       track FIFO does the same at 19 entries.
+     - serious
+     - open: bound a pair's distance in the interface, or size the stores
+       for about 51 cycles; a give-up that takes no merge step stops the
+       cascade
+     - the reviewer's unit cases 24, 3556 and 3558 (not yet in the bench)
+   * - T2
+     - 20 cones in 20 cycles with their track words in the last 20 cycles of
+       a track window 16 cycles late: the cone FIFO gives up five cones at 16
+       entries, their tags still pair, and the skip discards those decisions,
+       so five pairs are lost and their five track words are never counted
+       in ``UNMATCHED_TRACKS``.
+     - serious (counters)
+     - open
+     - unit case 27; a bench check that every word entering a tile is in a
+       pair or counted
+   * - T3
+     - A jump of 20 crossings loses all 68 pairs of the new crossing and 38
+       of the next, since the close steps through the skipped ones at one
+       result every five cycles while the new words are given up. Totals of
+       the counters stay right.
+     - error recovery
+     - open
+     - ``crossing_jump_long``
+   * - T4
+     - Markers are kept by crossing modulo 4, so after a jump of 5 or more a
+       skipped crossing takes the markers of the new one: 29 is reported
+       with both markers and 33 with none. ``MISSING_LAST`` totals stay
+       right, the records' flags do not. The main line keeps its markers the
+       same way; it was not run there.
+     - remark
+     - open
+     - the reviewer's unit case 28 to 33
+   * - T5
+     - The first crossing after a jump waits behind the records of the
+       skipped crossings: 32 cycles after its last word at the tile, against
+       13 without the jump. The interface lifts the latency limit only for
+       crossings closed without a marker.
+     - risk (the interface does not cover it)
+     - open: state the latency after a jump in the interface
+     - unit case 28 to 33, measured at the top
+   * - T6
+     - The join's own loss check accepts only partners within 18 cycles, so
+       T1 and T2 pass it silently.
+     - test gap
+     - open
+     - a comparison with a reference at the tile, as in the reviewer's bench
