@@ -370,8 +370,9 @@ lines 99.5% and branches 98.2% covered, mutants 26 of 30 and 15 of 20, 393.3
 mW, no DRC violation, 414,157 cells over both levels.
 
 So the top has no SIGNOFF PASS from a whole run yet: the verdict needs a
-whole run with the row gone. A ``--only clocks`` run with the row removed is
-recorded below if it finished before this landing.
+whole run with the row gone. A ``--only clocks`` run with the row removed
+was stopped before it finished; the clean sign-off below gives the whole
+runs.
 
 The tile's Liberty against flat timing
 --------------------------------------
@@ -409,3 +410,76 @@ one every five cycles, runs of empty crossings kept as a count) passed
 (two survivors in the new pacing and empty-run logic), the top's control
 mutants 13 of 20, and the equivalence checker's refusal test ran out of time.
 It was not landed and the row stays; the tests need to reach the pacing first.
+
+Open rows and their attempts
+----------------------------
+
+Seven rows of ``signoff/pending`` are bench runs beyond the sign-off bench.
+They share one cause: the join of the main line holds a crossing's cone and
+track words in FIFOs sized for the 16-cycle stream offset and drains orphans
+(words whose partner was lost) at two a cycle, so a run of orphans next to a
+crossing's end delays the close, and a pair whose words arrive further apart
+than the FIFOs hold is lost. ``crossing_jump`` has a cause of its own in the
+close (previous section). Four changes of the join were built against them,
+each on a branch of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 52
+
+   * - Commit
+     - Change
+     - Result
+   * - e6916b3
+     - rework: look-ahead over the orphans, eviction of the oldest word
+     - passes ``offsets_heavy_loss``, ``orphan_burst``,
+       ``orphan_burst_long`` and ``late_track_loss`` at 28 cycles or less
+       (seeds 1 to 4 and 11); ``orphan_follower`` two headers at 32 cycles,
+       ``crossing_jump`` fails; tile routed at 73.9% and signed off; the
+       top's mutant on the count of refused track words survives (25 of 30,
+       85% needed), since no passing run fills the track FIFO; taken back
+   * - f06b603
+     - join on cone tags: the pairing is decided at lane stage 3 on tags
+       and queued for the cone's features, track runs dropped together
+     - 15 of 18 runs pass at seed 1, ``offsets_heavy_loss``,
+       ``orphan_burst``, ``orphan_burst_long`` and ``late_track_loss`` among
+       them; ``readout`` regresses and ``orphan_follower`` reaches 29 cycles;
+       not synthesized
+   * - 1884762
+     - second round: no age limit, tag runs closed at a track close,
+       eviction of the oldest track word, refused words kept by bank
+     - 22 of 24 runs pass at seeds 1 to 4, ``readout`` and
+       ``orphan_follower`` among them; ``orphan_lane_tails`` ends on the
+       bench's watchdog and ``crossing_jump_long`` loses pairs after a jump
+       of 20; the tile places at 81.3% against the floorplan check's 73.0%
+       (routed 87.1%, +14.8 ps setup, +8.0 ps hold, no DRC marker, one gcell
+       edge over); review findings T1 to T6 (``doc/design_review.rst``)
+   * - c38104d
+     - third round: a table of four crossing IDs in each join FIFO with
+       2-bit slots, 5-bit track words, tag store 21, cone store 15, track
+       store 24 and decision queue 9 entries
+     - 22 of 24 runs pass at seed 1 with the same two misses; 7,594 um2 and
+       12,981 flops synthesized, placed at 73.2% (limit 73.0%) with +20.4 ps
+       setup and +10.5 ps hold; T1 and T2 stay open and the crossing table's
+       refusal is reached by no run, so a mutant there would survive; not
+       routed
+
+The runs that the later rounds were judged by include five added for the
+review findings (``orphan_burst_24``, ``orphan_burst_34``,
+``orphan_lane_tails``, ``orphan_tails_long``, ``crossing_jump_long``) and
+an out-of-rule overload run that checks that every word forms a pair or is
+counted. All five fail on the main line's RTL. ``orphan_lane_tails`` fails
+there too on the bench's watchdog, since its 200 readouts of 17 beats need
+more than 4,000 cycles, so that run judges the bench as much as the join.
+
+The question behind T1 is how far apart a pair's two words may arrive. The
+interface lets the three streams be offset by up to 16 cycles for a
+crossing, and the plan sizes the join FIFOs for that offset plus the
+feature pipeline. The bench places each stream's words anywhere in the
+crossing's 34 cycles, so a lost word moves the later ones forward and a
+pair may arrive up to 51 cycles apart at the tile. Either the interface
+bounds a pair's distance (a lost word leaves its cycle empty, for example),
+or every store of the join must hold about 51 cycles of words, which the
+tile's area does not allow at 73.0%. The rows stay open until that is
+decided and one change passes every run, places under the floorplan check
+and keeps the mutant scores.

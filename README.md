@@ -15,8 +15,26 @@ SS, 0.63 V, 100 C, as eight hardened tiles (`djt_tile`), eight
 ## Status
 
 Both levels are built at full size (`LANES` = 2) from RTL to a routed
-database, a merged GDS and the hand-off views. **The design is not signed
-off**: the tile is, the top is not yet.
+database, a merged GDS and the hand-off views. The tile is signed off: its
+whole run on the layouts of commit 0c72f3f gave **SIGNOFF PASS**. **The top is not yet signed off.** Its whole runs on those
+layouts passed every check that finished (28 checks on 0c72f3f, where only a
+stale pending row failed), but no whole top run has yet ended in SIGNOFF PASS
+(`runs/closure_m3.rst`). A rebuild gives the same GDS bytes at both levels.
+
+**The design is not released.** Seven rows stay open in `signoff/pending`,
+all of them bench runs beyond the sign-off bench that the join fails under
+lost cones and crossing jumps: latency of 29, 31, 34 and 35 cycles against
+28, lost pairs, and lost records after a jump of eight crossings. The
+release bars allow no open row, so `signoff run --release` was not run.
+Four changes of the join were built against these rows: a rework with
+look-ahead and eviction, and three rounds of a join on cone tags. Each
+passes most of them, and none is on the main line. The rework leaves a
+surviving mutant, the first tag round breaks `readout`, and the later two
+place the tile at 81.3% and 73.2% against the floorplan check's 73.0%, with
+review findings T1 and T2 (pairs lost when a pair's words lie over 21
+cycles apart) open (`runs/closure_m3.rst`, "Open rows and their attempts").
+Whether the interface should bound how far apart a pair's two words may
+lie is the open question behind them.
 
 The flow was changed for closure (`runs/closure_m3.rst`): trees with SRAM
 clocks on branches of their own, OpenROAD's extraction as sign-off's, timing
