@@ -420,7 +420,7 @@ track words in FIFOs sized for the 16-cycle stream offset and drains orphans
 (words whose partner was lost) at two a cycle, so a run of orphans next to a
 crossing's end delays the close, and a pair whose words arrive further apart
 than the FIFOs hold is lost. ``crossing_jump`` has a cause of its own in the
-close (previous section). Four changes of the join were built against them,
+close (previous section). Five changes of the join were built against them,
 each on a branch of its own:
 
 .. list-table::
@@ -463,6 +463,19 @@ each on a branch of its own:
        setup and +10.5 ps hold; T1 and T2 stay open and the crossing table's
        refusal is reached by no run, so a mutant there would survive; not
        routed
+   * - 866199f
+     - fourth round: the FIFO windows kept out of the stores (track store
+       20), skipped crossings closed one a cycle, give-ups only in cycles
+       whose merge steps take no word of that FIFO (T1), the track word of a
+       skipped decision counted in its bank (T2); with the bench's scaled
+       watchdog, conservation check and ``spread_pairs`` run
+     - 23 of 25 runs pass at seed 1 and the loss runs at seeds 2 to 4, every
+       run of the seven rows among them, at 28 cycles or less;
+       ``crossing_jump_long`` and ``spread_pairs`` fail; 7,445 um2 and 12,626
+       flops, placed at 71.7% with +15.5 ps setup and +10.5 ps hold; the
+       layout of its first step (984f613) routes the tile at 76.4% with
+       +13.4 ps setup and +7.2 ps hold and no DRC marker, while the top's
+       global route ends one track over on one gcell edge; not signed off
 
 The runs that the later rounds were judged by include five added for the
 review findings (``orphan_burst_24``, ``orphan_burst_34``,
@@ -483,3 +496,47 @@ or every store of the join must hold about 51 cycles of words, which the
 tile's area does not allow at 73.0%. The rows stay open until that is
 decided and one change passes every run, places under the floorplan check
 and keeps the mutant scores.
+
+The fourth round is the nearest. On it the bench's watchdog scales with the
+readouts that a run asks for, so ``orphan_lane_tails`` passes with its 200
+readouts, and a run that holds ``ro_ready`` low must end on the watchdog
+(``make test-bench-watchdog``). The conservation check compares the words
+that enter each tile with the model's pairs and the unmatched counters, on
+every run. ``spread_pairs`` places up to 26 pairs of lane 0 at the far ends
+of their windows, 24 to 36 cycles apart within the interface's rules::
+
+    cycle 1747: 14081 track words entered the tiles since the counter was cleared,
+          14081 in the model's pairs, 672 counted
+    FIGURE words_unaccounted 1344
+    BENCH FAIL: 147 mismatches in test lost_runs
+
+Both counters now agree (672 cones and 672 track words), so T2 is fixed, but
+672 pairs are lost, which is T1: the stores do not hold pairs that far
+apart. ``crossing_jump_long`` still loses track words after a jump of 12,
+since the skipped crossings close one a cycle only once the late cone
+stream reaches the new crossing, while the track words of 2464 reach the
+give-up level at 2460. The top's one overflowing gcell edge (335.2, 362.0
+um, horizontal, 21 of 21 tracks) lies among the result capture flops of
+tiles 0 to 3 with their hold and buffer cells, the place of the earlier
+overflow. The tree of the candidate was not judged at the top.
+
+The tile's function checks on 866199f (``--only design,bench,coverage,mutants``,
+51 min) pass the bench (14 of 14) and coverage but not the mutants, 24 of
+30 caught (85% needed)::
+
+    note: survivor 1 (all): rtl/tile/djt_join_lane.sv:475: bit 2 of 'passed_count + ...'
+    note: survivor 20 (all): rtl/tile/djt_join_fifo.sv:72: bit 2 of 'position - ...' inverted,
+          in the logic of g_join[0].u_join.u_tag_fifo.third_position
+    note: survivor 23 (all): rtl/tile/djt_join_lane.sv:403: bit 2 of 'taken_q[0]' stuck at 1
+
+Four of the six survivors lie in the new join and one in its decision
+queue. The top's function checks on the same commit (50 min) pass bench (15
+of 15) and coverage, and miss the mutants at 23 of 30 and 13 of 20 in
+control (70% needed), where the main line's layouts gave 26 of 30 and 15 of
+20. The top's draw differs with the design, and of its 14 survivors nine
+lie in the tiles' join, sorter and close, and the other five in the divider, the
+configuration, the readout buffer, the merger and the register file. The sign-off bench runs the eleven base tests, and the loss runs
+that drive the join's give-ups and track runs (``offsets_heavy_loss``,
+``orphan_burst``, ``orphan_tails_long``, for example) are not among them.
+They should join the sign-off bench, and each survivor be run against them,
+before this RTL can pass. That is the next step for it, with the top's overflow.
