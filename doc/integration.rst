@@ -472,17 +472,20 @@ listed in ``tools/README.rst``.
 Open items
 ----------
 
-This list reflects commit a9967f2, whose RTL and layout scripts are those of
-commit 3ad9b0d. The README's Status and ``signoff/pending`` carry the current
+This list reflects commit 5daa1a5, whose layouts are those of commit
+3ad9b0d. The README's Status and ``signoff/pending`` carry the current
 state.
 
-* The design is not signed off. The tile passes a whole sign-off run on its
-  layout of commit 3ad9b0d. The top's last whole run, on the layout of commit
-  aa411a9, failed on the TT slew of one clock leaf and on ``levels``; both
-  causes are fixed in the flow, and on the layout of 3ad9b0d the top's
-  register check, lvs, grid and electrical checks pass, while its whole run is
-  still to come.
+* The tile passes a whole sign-off run and its release run on these
+  layouts. Every check of the top's whole runs that finished passed, but no
+  whole top run has yet ended in SIGNOFF PASS, so the design is not signed
+  off and no release is named.
 * The 28-cycle trigger latency holds in ordinary traffic and with 10% of the
   cones lost next to crossing ends. Runs with heavier or burstier losses there
   reach 29 to 35 cycles and some lose matched pairs, and a jump of eight
-  crossings in the input streams loses records.
+  crossings in the input streams loses records. These seven runs are listed
+  misses in ``signoff/pending``.
+* The interface does not yet say how far apart a cone and its track word
+  may arrive. With lost words moving later ones forward, a pair may arrive up
+  to 51 cycles apart at a tile, while the join holds about 16 cycles of
+  offset plus its pipeline.

@@ -371,8 +371,81 @@ mW, no DRC violation, 414,157 cells over both levels.
 
 So the top has no SIGNOFF PASS from a whole run yet: the verdict needs a
 whole run with the row gone. A ``--only clocks`` run with the row removed
-was stopped before it finished; the clean sign-off below gives the whole
-runs.
+was stopped before it finished, and so was the top's run of the clean
+sign-off below.
+
+Clean sign-off of commit 5daa1a5
+--------------------------------
+
+``make signoff`` ran once from a fresh clone of commit 5daa1a5 with an empty
+build folder (no ``../shared``, so ``lock`` was not applicable there; ``signoff
+lock`` in the working checkout passed). The build took 17 min and gave the same
+GDS bytes as the layouts of 0c72f3f at both levels (SHA-256 of the tile's GDS
+8911c31e..., the top's 18be5526...). The tile's whole run (``-j 8 --record``,
+50 min 22 s) gave the same figures as before::
+
+    SIGNOFF PASS djt_tile: 26 passed; not applicable: lock, frozen, macros, antenna,
+          rebuilt, levels, faults, record
+
+Setup +19.2 ps (SS), hold +7.6 ps (FF), clock slew 22.9 ps at TT, IR drop
+0.56%, 75.2% utilization, lines 100% and branches 98.5% covered, mutants 26 of
+30 and 20 of 20 in control, 36.5 mW.
+
+Beside the top's run, both equivalence proofs (RTL against synthesis and
+synthesis against layout, at both levels) gave EQUIVALENT, and every one of
+``make checks`` passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - Flat setup, hold (func)
+     - +18.2 ps at SS, +7.5 ps at FF
+   * - Flat setup, hold (scan shift)
+     - +147.7 ps at SS, +7.5 ps at FF
+   * - Skew, insertion across the hierarchy
+     - 44.6 ps, 581.5 ps at SS
+   * - Full load, idle, quarter load (TT)
+     - 396.8 mW, 8.6% (34.0 mW), 34.2% (135.8 mW)
+   * - Flops behind clock gates, SLVT share
+     - 96.1%, 7.8% of cells
+   * - Tile utilization
+     - 75.2%
+   * - Scan chains, four-state run
+     - 4 chains of 3,320 flops at the tile and 123,688 scan flops at the top, all flushed; no unknown at any of 86,000 sampled outputs (workload and both resets)
+
+Beside the top's run, the tile's release run on the same clone and layouts
+(``signoff run signoff/djt_tile.toml --release -j 4``, with a folder of its
+own, 83 min 19 s) passed the release bars, its figures matching the recorded
+ones::
+
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS djt_tile: 27 passed; not applicable: lock, frozen, macros, antenna,
+          rebuilt, levels, faults
+
+The release bars judge the sign-off's own open items. The bench rows of
+``signoff/pending`` are the project's own, so they do not stop it, and they
+stay open as listed misses.
+
+The top's whole run (``-j 8 --record``) started right after the tile's and
+was stopped unfinished after 4 h 21 min, in the constraint audit of the
+functional mode at SS, to land this record; so ``make signoff`` gave no
+verdict and no wall time. Every check that had ended passed::
+
+    PASS  size, structure, design, equiv (6 of 6), bench (14 of 14), rtl (6 of 6),
+          coverage, placement, gatesim (20 of 20), mutants, power, crossings (3 of 3),
+          parasitics, electrical, slack (42 of 42), corners, grid, drc
+    not ended: clocks, sdc, constrained, exceptions, lvs, macros, ir, routing,
+          levels, goals, record
+
+The audit of the scan shift mode alone took 1 h 56 min, and the functional
+one started only 3 h 28 min into the run, so the top's whole run needs
+about five and a half hours here. Started together with the tile's run
+rather than after it (the top judges ``levels`` from the tile's report only
+at its end), a clean sign-off of both levels takes about five hours from an
+empty build folder.
+
 
 The tile's Liberty against flat timing
 --------------------------------------

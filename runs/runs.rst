@@ -189,3 +189,43 @@ whose files the run used.
      - 0
      - 14,757
      - ``closure_m3.rst``
+   * - m3-signoff-4 (clean ``make signoff``, commit 5daa1a5)
+     - djt_tile
+     - GDS, whole sign-off run: SIGNOFF PASS; release run: SIGNOFF PASS
+     - +19.2
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 9,025
+     - ``closure_m3.rst``
+   * - m3-signoff-4 (clean ``make signoff``, commit 5daa1a5)
+     - djt_top
+     - GDS, whole sign-off run: stopped in the constraint audit, 18 checks passed, none failed
+     - not reported (run stopped)
+     - not reported
+     - not reported
+     - 0
+     - 0
+     - 14,757
+     - ``closure_m3.rst``
+   * - m3-cand-1 (join, fourth round, commit 984f613)
+     - djt_tile
+     - GDS (flow only, not signed off)
+     - +13.4
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 9,156
+     - ``closure_m3.rst``
+   * - m3-cand-1 (join, fourth round, commit 984f613)
+     - djt_top
+     - global route: one gcell edge over, stopped
+     - +15.9
+     - 0
+     - +8.1 (FF)
+     - 1 gcell edge one track over
+     - not routed
+     - 14,537
+     - ``closure_m3.rst``

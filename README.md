@@ -16,25 +16,30 @@ SS, 0.63 V, 100 C, as eight hardened tiles (`djt_tile`), eight
 
 Both levels are built at full size (`LANES` = 2) from RTL to a routed
 database, a merged GDS and the hand-off views. The tile is signed off: its
-whole run on the layouts of commit 0c72f3f gave **SIGNOFF PASS**. **The top is not yet signed off.** Its whole runs on those
-layouts passed every check that finished (28 checks on 0c72f3f, where only a
-stale pending row failed), but no whole top run has yet ended in SIGNOFF PASS
+whole run on the layouts of commit 0c72f3f gave **SIGNOFF PASS**, and so did
+its run in a clean `make signoff` of commit 5daa1a5 (the same layout bytes),
+with its `--release` run. **The top is not yet signed off.** Every check of
+its whole runs that finished passed, but the clean run's top was stopped
+unfinished, and no whole top run has yet ended in SIGNOFF PASS
 (`runs/closure_m3.rst`). A rebuild gives the same GDS bytes at both levels.
 
 **The design is not released.** Seven rows stay open in `signoff/pending`,
 all of them bench runs beyond the sign-off bench that the join fails under
 lost cones and crossing jumps: latency of 29, 31, 34 and 35 cycles against
-28, lost pairs, and lost records after a jump of eight crossings. The
-release bars allow no open row, so `signoff run --release` was not run.
-Four changes of the join were built against these rows: a rework with
-look-ahead and eviction, and three rounds of a join on cone tags. Each
-passes most of them, and none is on the main line. The rework leaves a
-surviving mutant, the first tag round breaks `readout`, and the later two
-place the tile at 81.3% and 73.2% against the floorplan check's 73.0%, with
-review findings T1 and T2 (pairs lost when a pair's words lie over 21
-cycles apart) open (`runs/closure_m3.rst`, "Open rows and their attempts").
-Whether the interface should bound how far apart a pair's two words may
-lie is the open question behind them.
+28, lost pairs, and lost records after a jump of eight crossings. They are
+the project's own listed misses. The sign-off command's release bars judge
+its own open items, so the tile's `--release` run passed beside them; the
+top's release run (about four and a half hours) has not been run.
+
+Five changes of the join were built against these rows, each on a branch
+of its own (`runs/closure_m3.rst`, "Open rows and their attempts"). The
+nearest, the fourth round of a join on cone tags (866199f), passes every run
+of the seven rows at 28 cycles or less and places the tile at 71.7%, but it
+loses pairs whose words arrive 24 to 36 cycles apart (`spread_pairs`,
+review finding T1) and after a jump of 12 crossings, misses the mutant
+scores at both levels, and leaves one gcell edge over at the top's global
+route. Whether the interface should bound how far apart a pair's two words
+may arrive is the open question behind T1.
 
 The flow was changed for closure (`runs/closure_m3.rst`): trees with SRAM
 clocks on branches of their own, OpenROAD's extraction as sign-off's, timing
@@ -50,9 +55,11 @@ Whole runs on the layouts of commit 0c72f3f (RTL and layout scripts of
 checks, every check of the design among them (slack 42 of 42, clocks with
 24.8 ps worst slew, drc, lvs, ir, levels, goals), and its verdict was
 SIGNOFF FAIL only because the pending row for the old clock slew failure no
-longer had anything under it. The row is gone, so **the top is not yet
-signed off**: that needs one more whole run on these layouts, about four
-hours. Then `make signoff` from a clean checkout.
+longer had anything under it. The row is gone. A clean `make signoff` of commit
+5daa1a5 rebuilt the same bytes, passed the tile, both equivalence proofs and
+every project check, and was stopped in the top's constraint audit with 18
+checks passed and none failed. The top's whole run takes about five and a
+half hours on this machine, best started beside the tile's.
 
 The RTL was frozen at commit c44a539. Changes since: the AXI slave's wait
 for a held `COMMIT` (45b7dc1, a failing test), and four register arrays of
