@@ -243,7 +243,8 @@ Review of the reworked join change
 The rework added the look-ahead, full crossing IDs in the FIFOs and the
 eviction. A second reviewer, again with the specification and the change
 alone, worked the cases through it, and ran a small tile bench and a copy of
-the bench with the orphan limit raised from 16 to 34. Every run of
+the bench with the orphan limit raised from 16 to 34. The bench now takes
+orphan runs of up to 34. Every run of
 ``tests/run_bench.sh`` passes on the change (``offsets_heavy_loss`` with seeds
 1 to 6 too). The findings below are open. Their stimuli are given, and none is
 in the bench yet except where named. The change was then taken back (commit
@@ -268,15 +269,17 @@ the track FIFO before F1 to F3 are fixed.
        late (about 27, 29 and 31 cycles); a one-cycle follower adds 4.
      - serious
      - open
-     - ``+test=orphans +orphan_burst=17`` with the bench's limit raised: 29
-       cycles (crossings 2009, 2022, 2035, 2048)
+     - ``orphan_lane_tails``, and first ``+test=orphans +orphan_burst=17``
+       with the bench's limit raised: 29 cycles (crossings 2009, 2022, 2035,
+       2048)
    * - F2
      - The look-ahead sees a cone 8 cycles before the join, so it drops at
        most 16 track words ahead of it; more orphans at a crossing's start
        delay the pairs and the close.
      - serious
      - open
-     - ``+orphan_burst=24`` (limit raised): followers at 32 cycles
+     - ``orphan_burst_24`` and ``orphan_burst_34``, and first
+       ``+orphan_burst=24`` (limit raised): followers at 32 cycles
    * - F3
      - Tail orphans hold the 34-word track FIFO until the cone stream closes
        the crossing, and the leading track stream's next crossing is refused
@@ -284,7 +287,8 @@ the track FIFO before F1 to F3 are fixed.
        next crossing are lost. It existed before the change.
      - serious
      - open
-     - ``+orphan_burst=24`` and ``34`` (limit raised): delayed-jet count 215
+     - ``orphan_tails_long`` and ``orphan_burst_34``, and first
+       ``+orphan_burst=24`` and ``34`` (limit raised): delayed-jet count 215
        against 217, and 180 against 212
    * - F4
      - After a jump of 12 or more crossings, the tile closes the skipped ones
@@ -293,8 +297,8 @@ the track FIFO before F1 to F3 are fixed.
        crossing 112 after 100 gets 66 pairs of 68.
      - serious (error recovery)
      - open
-     - a jump from 100 to 112 with the tracks 16 cycles late (not yet in the
-       bench)
+     - ``crossing_jump_long`` (jumps of 12, 16 and 20 with the new
+       crossing's track words 16 cycles late)
    * - F5
      - The claim that an evicted cone is an orphan needs each pair's two
        words in the same slot of their windows, which the interface does not
@@ -311,7 +315,8 @@ the track FIFO before F1 to F3 are fixed.
        its bank's clear cycle (the sorter's check fires in F4).
      - serious (error recovery)
      - open
-     - as F4
+     - ``crossing_jump_long``, which reads the counters in a pause after
+       every jump
    * - F7
      - A run of 33 or 34 track words wraps the run span to 1 or 2 and waits a
        cycle before the skip; counts stay right.

@@ -22,6 +22,12 @@ module djt_tb;
   int adjacent_loss;
   int orphan_burst;
   int crossings_option;
+  int orphan_tail_option[$];
+  int follower_length_option[$];
+  logic [TRACK_LANES-1:0] orphan_lane_option;
+  int jump_option[$];
+  string jump_late;
+  int jump_pause;
   real period_ns;
   int high_ps;
   int low_ps;
@@ -182,6 +188,17 @@ module djt_tb;
   int pending_gap;
   int orphan_seqs[$];
   int jump_seqs[$];
+  int pause_seqs[$];
+  int pause_ends[$];
+
+  // Overload phases: their crossings, what was sent and what the records report
+  int overload_phase[int];
+  int overload_crossings[2];
+  int overload_records[2];
+  int overload_cones[2];
+  int overload_tracks[2];
+  int overload_pairs[2];
+  int overload_model_pairs[2];
 
   // Coverage of directed cases
   bit seen_energy_one;
@@ -566,6 +583,10 @@ module djt_tb;
     x = model.done_crossing(r.seq);
     if (x == null) begin
       mismatch($sformatf("%s (header %h): the crossing has not closed in the model", where, r.beat[0]));
+      return;
+    end
+    if (overload_phase.exists(r.seq)) begin
+      judge_overload_record(r, x);
       return;
     end
     good = 1;
@@ -1349,9 +1370,12 @@ module djt_tb;
   endfunction
 
   // Lanes that lose cones in the orphan runs, whose track words still come: lane 0 of tile 0,
-  // both lanes of tile 2, lane 1 of tile 5 and lane 0 of tile 7
+  // both lanes of tile 2, lane 1 of tile 5 and lane 0 of tile 7, or those of +orphan_lanes
   function logic [TRACK_LANES-1:0] orphan_lanes();
     logic [TRACK_LANES-1:0] lanes;
+    if (orphan_lane_option != 0) begin
+      return orphan_lane_option;
+    end
     lanes = '0;
     lanes[0] = 1;
     lanes[4] = 1;
@@ -1535,6 +1559,30 @@ module djt_tb;
     return (crossings_option > 0) ? crossings_option : normal;
   endfunction
 
+  // Comma-separated numbers of a run option, such as +orphan_tails=8,12,16
+  function void number_list(string text, ref int values[$]);
+    int number;
+    bit digits;
+    values.delete();
+    number = 0;
+    digits = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      byte c;
+      c = (i < text.len()) ? text.getc(i) : ",";
+      if (c >= "0" && c <= "9") begin
+        number = 10 * number + (c - "0");
+        digits = 1;
+      end else if (c == "," && digits) begin
+        values.push_back(number);
+        number = 0;
+        digits = 0;
+      end else begin
+        mismatch({"run option: cannot read the list ", text});
+        return;
+      end
+    end
+  endfunction
+
   // Full or partial load, with readouts under back-pressure
   task automatic test_load(int percent, bit quiet);
     int count;
@@ -1621,8 +1669,8 @@ module djt_tb;
     int count;
     offsets = '{'{0, 0, 0}, '{16, 16, 0}, '{0, 0, 16}, '{16, 0, 8}};
     count = orphan_burst;
-    if (count < 1 || count > 16) begin
-      mismatch($sformatf("orphans: +orphan_burst=%0d, it must be 1 to 16", count));
+    if (count < 1 || count > 34) begin
+      mismatch($sformatf("orphans: +orphan_burst=%0d, it must be 1 to 34", count));
       count = 8;
     end
     plan_begin(2000);
@@ -1659,11 +1707,16 @@ module djt_tb;
 
   // A full crossing, then every stream jumps ahead by the given number of crossings, as the
   // framing allows after lost markers. The crossing jumped to has a word on every lane and cycle,
-  // its track words right after the last words of the full one and its cones 16 cycles later.
-  // The crossings in between close without a word or marker on any stream.
-  function void plan_jump(int jump, bit track_late);
+  // its track words right after the last words of the full one and its cones 16 cycles later,
+  // or with tracks_after its cones first and its track words 16 cycles later. The crossings in
+  // between close without a word or marker on any stream.
+  function void plan_jump(int jump, bit late, bit tracks_after);
     djt_plan p;
-    set_offsets(0, 0, track_late ? 16 : 0);
+    if (tracks_after) begin
+      set_offsets(late ? 16 : 0, late ? 16 : 0, 0);
+    end else begin
+      set_offsets(0, 0, late ? 16 : 0);
+    end
     p = next_plan();
     content.fill(p, 100, STYLE_WORKLOAD);
     commit_plan(p);
@@ -1676,30 +1729,98 @@ module djt_tb;
       stim.add(skipped);
       plan_seq++;
     end
-    set_offsets(16, 16, 0);
+    // A tile sees a cone sooner after the port than a track word, so a first cone of the new
+    // crossing right after the full crossing's track marker could reach a tile first and close
+    // the full crossing on the track side, two crossings ahead. Keep them eight cycles apart.
+    if (tracks_after) begin
+      pending_gap += late ? 0 : 8;
+      set_offsets(0, 0, 16);
+    end else begin
+      set_offsets(16, 16, 0);
+    end
     p = next_plan();
     content.fill(p, 100, STYLE_WORKLOAD);
     if (verbose) begin
-      $display("jump: crossing %0d, then %0d", xid_of(p.seq - jump), xid_of(p.seq));
+      $display("jump: crossing %0d, then %0d with its %s 16 cycles late", xid_of(p.seq - jump), xid_of(p.seq),
+               tracks_after ? "track words" : "cones");
     end
     commit_plan(p);
     jump_seqs.push_back(p.seq);
     set_offsets(0, 0, 0);
     plan_traffic(1, 40, STYLE_WORKLOAD);
+    if (jump_pause > 0) begin
+      plan_pause(jump_pause);
+    end
   endfunction
 
-  // Jumps of 4, 5 and 8 (4 and 8 alias modulo 4), from both sorter banks, with the full
-  // crossing's track words on time or 16 cycles late
+  // A pause in all streams after the crossing planned last, in which the counters are read
+  function void plan_pause(int cycles);
+    pending_gap += cycles;
+    pause_seqs.push_back(plan_seq - 1);
+    pause_ends.push_back(plan_base + pending_gap);
+  endfunction
+
+  // Wait for the record of the crossing before a pause, let its counts settle, then read the
+  // counters, or with raw only return them. The reads must end before the pause does, since a
+  // crossing that closes during them makes the comparison ambiguous.
+  task automatic read_in_pause(int pause, bit raw, output logic [31:0] values[COUNTERS]);
+    wait_record(pause_seqs[pause]);
+    repeat (40) @(posedge clk);
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (raw) begin
+        logic [1:0] resp;
+        bit completed;
+        int ar_cycle;
+        int r_cycle;
+        axi_read(ADDR_COUNTER0 + 12'(4 * i), values[i], resp, completed, ar_cycle, r_cycle);
+        if (!completed || resp !== RESP_OKAY) begin
+          mismatch($sformatf("AXI read of counter %0d: completed %b response %b", i, completed, resp));
+        end
+      end else begin
+        read_reg(ADDR_COUNTER0 + 12'(4 * i), values[i]);
+      end
+    end
+    check_pause_end(pause);
+  endtask
+
+  function void check_pause_end(int pause);
+    if (cyc >= pause_ends[pause]) begin
+      mismatch($sformatf("bench: the pause after crossing %0d ended at cycle %0d, before its counter accesses did",
+                         xid_of(pause_seqs[pause]), pause_ends[pause]));
+    end
+  endfunction
+
+  // Jumps of 4, 5 and 8 (4 and 8 alias modulo 4), or those of +jumps, from both sorter banks,
+  // with the full crossing's track words on time or 16 cycles late. +jump_late=tracks makes the
+  // track words of the crossing jumped to late instead of its cones, and both takes each way.
+  // +jump_pause=N leaves N quiet cycles after each jump and reads the counters in them.
   task automatic test_jump();
-    int jumps[3];
-    jumps = '{4, 5, 8};
+    int jumps[$];
+    int ways[$];
+    jumps = (jump_option.size() > 0) ? jump_option : '{4, 5, 8};
+    case (jump_late)
+      "cones": ways = '{0};
+      "tracks": ways = '{1};
+      "both": ways = '{0, 1};
+      default: begin
+        mismatch({"jump: +jump_late=", jump_late, ", it must be cones, tracks or both"});
+        ways = '{0};
+      end
+    endcase
+    foreach (jumps[j]) begin
+      if (jumps[j] < 2 || jumps[j] > 100) begin
+        mismatch($sformatf("jump: a jump of %0d, it must be 2 to 100", jumps[j]));
+      end
+    end
     plan_begin(2400);
     plan_traffic(8, 40, STYLE_WORKLOAD);
     foreach (jumps[j]) begin
-      for (int parity = 0; parity < 2; parity++) begin
-        for (int late = 0; late < 2; late++) begin
-          plan_parity(parity);
-          plan_jump(jumps[j], late);
+      foreach (ways[w]) begin
+        for (int parity = 0; parity < 2; parity++) begin
+          for (int late = 0; late < 2; late++) begin
+            plan_parity(parity);
+            plan_jump(jumps[j], late, ways[w]);
+          end
         end
       end
     end
@@ -1709,6 +1830,10 @@ module djt_tb;
     wait_started();
     configure(busy_settings());
 
+    foreach (pause_seqs[i]) begin
+      logic [31:0] values[COUNTERS];
+      read_in_pause(i, 0, values);
+    end
     wait_record(stim.last_seq);
     foreach (jump_seqs[i]) begin
       request(jump_seqs[i]);
@@ -1733,14 +1858,25 @@ module djt_tb;
   endfunction
 
   // Orphan runs at a crossing's end, of lost cones or of lost track words, with the words of a
-  // two-cycle or a full follower stored behind them
+  // two-cycle or a full follower stored behind them. +orphan_tails and +follower_lengths give
+  // other run lengths and followers.
   task automatic test_orphan_ends();
     int offsets[4][3];
-    int tails[2];
-    int lengths[2];
+    int tails[$];
+    int lengths[$];
     offsets = '{'{0, 0, 0}, '{16, 16, 0}, '{0, 0, 16}, '{16, 0, 8}};
-    tails = '{8, 16};
-    lengths = '{2, 34};
+    tails = (orphan_tail_option.size() > 0) ? orphan_tail_option : '{8, 16};
+    lengths = (follower_length_option.size() > 0) ? follower_length_option : '{2, 34};
+    foreach (tails[t]) begin
+      if (tails[t] < 1 || tails[t] > 34) begin
+        mismatch($sformatf("orphan ends: a run of %0d, it must be 1 to 34", tails[t]));
+      end
+    end
+    foreach (lengths[l]) begin
+      if (lengths[l] < 1 || lengths[l] > 34) begin
+        mismatch($sformatf("orphan ends: a follower of %0d cycles, it must be 1 to 34", lengths[l]));
+      end
+    end
     plan_begin(2800);
     plan_traffic(8, 40, STYLE_WORKLOAD);
     for (int o = 0; o < 4; o++) begin
@@ -1847,6 +1983,195 @@ module djt_tb;
       request(orphan_seqs[i]);
     end
     wait_requests_done();
+    wait_end();
+    read_counters();
+  endtask
+
+  // A crossing whose leading streams carry a word on every lane and cycle, and whose lagging
+  // streams start lead cycles later and carry only the partners of the first lag_cycles cycles.
+  // Every cone has some energy, so that with overload_settings every pair is a candidate.
+  function djt_plan plan_overload_crossing(bit tracks_lead, int lead, int lag_cycles);
+    djt_plan p;
+    p = next_plan();
+    p.relaxed = 1;
+    if (tracks_lead) begin
+      p.start[NORTH] += lead;
+      p.start[SOUTH] += lead;
+    end else begin
+      p.start[TRACK] += lead;
+    end
+    for (int rel = 0; rel < 34; rel++) begin
+      for (int lane = 0; lane < TRACK_LANES; lane++) begin
+        logic [LANE_CELLS_W-1:0] cells;
+        logic [TRACK_W-1:0] count;
+        int index;
+        index = 2 * rel + lane % LANES;
+        cells = content.random_cells(STYLE_WORKLOAD);
+        if (cells[ENERGY_W-1:0] == 0) begin
+          cells[0] = 1'b1;
+        end
+        count = content.random_count(STYLE_WORKLOAD);
+        if (rel < lag_cycles) begin
+          p.add_pair(lane, index, rel, cells, count);
+        end else if (tracks_lead) begin
+          p.add_track(lane, index, rel, count);
+        end else begin
+          p.add_cone(lane, index, rel, cells);
+        end
+      end
+    end
+    return p;
+  endfunction
+
+  // Pause, crossings with one stream far ahead, pause, then full crossings at the largest
+  // offsets that the rules allow. The lagging streams end at least seven cycles before the
+  // leading one shows the crossing two ahead and before the 68-cycle time-out, so that every
+  // crossing still closes by its markers.
+  function void plan_overload(int phase, bit tracks_lead, int lead, int lag_cycles, int count);
+    set_offsets(0, 0, 0);
+    plan_pause(400);
+    for (int i = 0; i < count; i++) begin
+      djt_plan p;
+      p = plan_overload_crossing(tracks_lead, lead, lag_cycles);
+      overload_phase[p.seq] = phase;
+      overload_crossings[phase]++;
+      overload_cones[phase] += p.cone_rel.size();
+      overload_tracks[phase] += p.track_rel.size();
+      if (verbose) begin
+        $display("overload: crossing %0d, %s %0d cycles ahead", xid_of(p.seq), tracks_lead ? "track words" : "cones",
+                 lead);
+      end
+      commit_plan(p);
+    end
+    pending_gap += lead;
+    plan_pause(400);
+    set_offsets(16, 16, 0);
+    plan_traffic(2, 100, STYLE_WORKLOAD);
+    set_offsets(0, 0, 16);
+    plan_traffic(2, 100, STYLE_WORKLOAD);
+    set_offsets(0, 0, 0);
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+  endfunction
+
+  // Every paired cone matches set 0, so the delayed-jet count of a record is its number of pairs
+  function djt_settings overload_settings();
+    djt_settings s;
+    s = busy_settings();
+    s.qualifier = QUALIFIER_RESET;
+    s.set_word[0] = set_word(1, 0, 0, 0, -128, 0);
+    s.mult[0] = 300;
+    return s;
+  endfunction
+
+  // The model cannot know which words a full join FIFO refuses, so a record of an overloaded
+  // crossing is held only to what any refusal leaves true. Its latency is not checked, as for a
+  // crossing closed without its marker, because the streams are outside the 16-cycle rule.
+  function void judge_overload_record(djt_record r, djt_crossing x);
+    djt_settings settings;
+    string where;
+    int pairs;
+    int slots;
+    int model_pairs;
+    int phase;
+    phase = overload_phase[r.seq];
+    where = $sformatf("record of overloaded crossing %0d", xid_of(r.seq));
+    settings = model.settings_for(r.seq);
+    pairs = int'(r.beat[0][21:12]);
+    slots = int'(r.beat[0][29:26]);
+    model_pairs = 0;
+    foreach (x.cones[i]) begin
+      model_pairs += int'(x.cones[i].paired);
+    end
+    if (x.candidate_count != model_pairs || settings.set_word[0] != set_word(1, 0, 0, 0, -128, 0)) begin
+      mismatch($sformatf("%s: bench: %0d pairs but %0d candidates in the model", where, model_pairs,
+                         x.candidate_count));
+    end
+    if (r.beat[0][11:0] !== xid_of(r.seq)) begin
+      mismatch($sformatf("%s: crossing ID got %0d", where, r.beat[0][11:0]));
+    end
+    if (pairs > model_pairs) begin
+      mismatch($sformatf("%s: delayed-jet count %0d, but the crossing has only %0d pairs", where, pairs, model_pairs));
+    end
+    if (slots > TOP_SLOTS || slots > pairs || ((slots == 0) != (pairs == 0))) begin
+      mismatch($sformatf("%s: %0d candidate slots with a delayed-jet count of %0d", where, slots, pairs));
+    end
+    if (r.beat[0][22] !== (pairs >= int'(settings.mult[0][9:0]))) begin
+      mismatch($sformatf("%s: fire bit 0 is %b with a delayed-jet count of %0d", where, r.beat[0][22], pairs));
+    end
+    for (int b = 1; b <= 4; b++) begin
+      for (int half = 0; half < 2; half++) begin
+        logic [31:0] word;
+        word = r.beat[b][32*half +: 32];
+        if ((2*b - 2 + half < slots) != (word != 0) || (word != 0 && (word[31:19] == 0 || word[0] !== 1'b1))) begin
+          mismatch($sformatf("%s: slot %0d holds %s", where, 2*b - 2 + half, candidate_text(word)));
+        end
+      end
+    end
+    overload_records[phase]++;
+    overload_pairs[phase] += pairs;
+    overload_model_pairs[phase] += model_pairs;
+  endfunction
+
+  // Every word of an overloaded crossing either forms a pair or is counted once: with the
+  // counters cleared before the phase and read after it, UNMATCHED_CONES + pairs = cones sent
+  // and UNMATCHED_TRACKS + pairs = track words sent. The other counters follow the framing alone,
+  // which the model knows.
+  function void check_overload(int phase, logic [31:0] values[COUNTERS]);
+    int pairs;
+    pairs = overload_pairs[phase];
+    if (overload_records[phase] != overload_crossings[phase]) begin
+      mismatch($sformatf("overload %0d: %0d records of %0d crossings", phase, overload_records[phase],
+                         overload_crossings[phase]));
+    end
+    if (int'(model.counter[COUNTER_UNMATCHED_CONES]) + overload_model_pairs[phase] != overload_cones[phase] ||
+        int'(model.counter[COUNTER_UNMATCHED_TRACKS]) + overload_model_pairs[phase] != overload_tracks[phase]) begin
+      mismatch($sformatf("overload %0d: bench: the model counts %0d and %0d unmatched with %0d pairs of %0d cones and %0d track words",
+                         phase, model.counter[COUNTER_UNMATCHED_CONES], model.counter[COUNTER_UNMATCHED_TRACKS],
+                         overload_model_pairs[phase], overload_cones[phase], overload_tracks[phase]));
+    end
+    if (int'(values[COUNTER_UNMATCHED_CONES]) + pairs != overload_cones[phase]) begin
+      mismatch($sformatf("overload %0d: UNMATCHED_CONES %0d + pairs %0d = %0d, but %0d cones were sent", phase,
+                         values[COUNTER_UNMATCHED_CONES], pairs, int'(values[COUNTER_UNMATCHED_CONES]) + pairs,
+                         overload_cones[phase]));
+    end
+    if (int'(values[COUNTER_UNMATCHED_TRACKS]) + pairs != overload_tracks[phase]) begin
+      mismatch($sformatf("overload %0d: UNMATCHED_TRACKS %0d + pairs %0d = %0d, but %0d track words were sent", phase,
+                         values[COUNTER_UNMATCHED_TRACKS], pairs, int'(values[COUNTER_UNMATCHED_TRACKS]) + pairs,
+                         overload_tracks[phase]));
+    end
+    foreach (values[i]) begin
+      if (i != COUNTER_UNMATCHED_CONES && i != COUNTER_UNMATCHED_TRACKS && values[i] !== model.counter[i][31:0]) begin
+        mismatch($sformatf("overload %0d: counter %0d got %0d expected %0d", phase, i, values[i], model.counter[i]));
+      end
+    end
+    $display("FIGURE overload_%0d_pairs %0d", phase, pairs);
+    $display("FIGURE overload_%0d_pairs_lost %0d", phase, overload_model_pairs[phase] - pairs);
+  endfunction
+
+  // Track words 40 cycles ahead of their cones, then cones 60 cycles ahead of their track words,
+  // far beyond what the join FIFOs hold. Each phase is checked by conservation, and the
+  // crossings after it, back within the rules, against the model.
+  task automatic test_overload();
+    plan_begin(600);
+    plan_traffic(8, 40, STYLE_WORKLOAD);
+    plan_overload(0, 1, 40, 20, 6);
+    plan_overload(1, 0, 60, 2, 6);
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(overload_settings());
+
+    for (int phase = 0; phase < 2; phase++) begin
+      logic [31:0] values[COUNTERS];
+      read_in_pause(2 * phase, 0, values);
+      clear_counters();
+      check_pause_end(2 * phase);
+      read_in_pause(2 * phase + 1, 1, values);
+      check_overload(phase, values);
+      clear_counters();
+      check_pause_end(2 * phase + 1);
+    end
     wait_end();
     read_counters();
   endtask
@@ -2796,6 +3121,7 @@ module djt_tb;
   // Start
 
   initial begin
+    string option_text;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -2811,6 +3137,24 @@ module djt_tb;
     end
     if (!$value$plusargs("crossings=%d", crossings_option)) begin
       crossings_option = 0;
+    end
+    if ($value$plusargs("orphan_tails=%s", option_text)) begin
+      number_list(option_text, orphan_tail_option);
+    end
+    if ($value$plusargs("follower_lengths=%s", option_text)) begin
+      number_list(option_text, follower_length_option);
+    end
+    if (!$value$plusargs("orphan_lanes=%h", orphan_lane_option)) begin
+      orphan_lane_option = '0;
+    end
+    if ($value$plusargs("jumps=%s", option_text)) begin
+      number_list(option_text, jump_option);
+    end
+    if (!$value$plusargs("jump_late=%s", jump_late)) begin
+      jump_late = "cones";
+    end
+    if (!$value$plusargs("jump_pause=%d", jump_pause)) begin
+      jump_pause = 0;
     end
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.735;
@@ -2895,6 +3239,7 @@ module djt_tb;
       "jump": test_jump();
       "orphan_ends": test_orphan_ends();
       "lost_runs": test_lost_runs();
+      "overload": test_overload();
       "boundary": test_boundary();
       "config": test_config();
       "errors": test_errors();

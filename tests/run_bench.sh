@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
 # Build the testbench once with Verilator and run each test, as the sign-off bench check does.
 # Usage: tests/run_bench.sh [--ports-only] [TEST ...]
-# BENCH_BUILD names another build folder, SEED another seed.
+# BENCH_BUILD names another build folder, SEED another seed, BENCH_JOBS the build's thread count.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench/verilator}
-tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss"
+tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss orphan_burst_24 orphan_burst_34 orphan_lane_tails orphan_tails_long crossing_jump_long overload"
 
 # Runs beyond the sign-off bench's ten, with their plusargs. idle_long goes past 1,783 crossings
 # after the first one. offsets_loss and offsets_heavy_loss lose 10% and 30% of the cones next to
@@ -20,6 +20,14 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # late_track_loss loses a run of 9 to 16 track words on one lane of each tile while the track
 # stream is 16 cycles late, then lost cones with the cone streams late. The three are listed
 # misses.
+# orphan_burst_24 and orphan_burst_34 are the orphan runs with 24 and 34 lost cones.
+# orphan_lane_tails loses 8, 12, 16 or 17 cones or track words at the end of lane 0 alone, with
+# followers of one, two and 34 cycles, and orphan_tails_long loses 20, 24 or 34 on the five orphan
+# lanes, so that the leading stream's next crossing waits behind them. crossing_jump_long jumps
+# 3, 12, 16 and 20 crossings with either stream of the new crossing 16 cycles late, and reads the
+# counters in a pause after each jump. These five are listed misses. overload runs the track words
+# 40 cycles ahead of their cones, then the cones 60 cycles ahead, and checks that every word forms
+# a pair or is counted.
 extra_args() {
   case "$1" in
     idle_long) echo "+test=idle +crossings=1800" ;;
@@ -30,6 +38,11 @@ extra_args() {
     crossing_jump) echo "+test=jump" ;;
     orphan_follower) echo "+test=orphan_ends" ;;
     late_track_loss) echo "+test=lost_runs" ;;
+    orphan_burst_24) echo "+test=orphans +orphan_burst=24" ;;
+    orphan_burst_34) echo "+test=orphans +orphan_burst=34" ;;
+    orphan_lane_tails) echo "+test=orphan_ends +orphan_lanes=1 +orphan_tails=8,12,16,17 +follower_lengths=1,2,34" ;;
+    orphan_tails_long) echo "+test=orphan_ends +orphan_tails=20,24,34 +follower_lengths=2,34" ;;
+    crossing_jump_long) echo "+test=jump +jumps=3,12,16,20 +jump_late=both +jump_pause=300" ;;
     *) echo "+test=$1" ;;
   esac
 }
@@ -71,8 +84,9 @@ if grep -q "fakeram7_256x256" "${rtl[@]}" 2>/dev/null; then
   cells+=(tb/cells/fakeram7_256x256.sv)
 fi
 
+jobs=${BENCH_JOBS:-4}
 echo "building the testbench in $build"
-if ! verilator --binary --timing -Wno-fatal -j 4 --build-jobs 4 --top-module djt_tb \
+if ! verilator --binary --timing -Wno-fatal -j "$jobs" --build-jobs "$jobs" --top-module djt_tb \
     -Mdir "$build/obj" -o djt_tb \
     "${rtl[0]}" model/djt_model.sv tb/djt_tb_pkg.sv "${rtl[@]:1}" "${cells[@]}" tb/djt_tb.sv \
     > "$build/logs/build.log" 2>&1; then
