@@ -484,5 +484,6 @@ state.
   still to come.
 * The 28-cycle trigger latency holds in ordinary traffic and with 10% of the
   cones lost next to crossing ends. Runs with heavier or burstier losses there
-  reach 29 to 35 cycles and some lose matched pairs, and a jump of eight
-  crossings in the input streams loses records.
+  reach 29 to 35 cycles and some lose matched pairs. After a jump of 11 or
+  more crossings in the input streams, the new crossing's header comes late
+  (see the plan, Latency budget).

@@ -133,7 +133,8 @@ Tile units
      - 1
    * - Close
      - Crossing closes on both streams, the bank's result leaves in two
-       beats, and the bank clears.
+       beats, and the bank clears. Results leave at most one every five
+       cycles.
      - 2
 
 Top units
@@ -216,9 +217,22 @@ word and last marker to its header beat. The cone path sets the figure.
 
 A record takes five cycles on the trigger port, so when one crossing ends
 right after another (at the earliest one cycle later), its header waits up
-to four cycles behind the previous record: 24 + 4 = 28. The next crossing
-can start no sooner than 34 cycles after the previous one, so no third
-record can queue. The merge works on the first result beat, which carries
+to four cycles behind the previous record: 24 + 4 = 28. The tile's close
+lets results leave at most one every five cycles, so this wait is spent in
+the tile and the merger's queues and the formatter's record queue never hold
+more than the two records that the 34-cycle crossing spacing allows.
+
+A jump in the streams is the exception. When every stream goes from
+crossing 2464 straight to 2472, each tile closes 2465 to 2470 at once, one
+every two cycles, since the join can only take the new crossing's words once
+they are the current or the next crossing. Those results have no candidate,
+no unmatched word and no marker, so the close keeps them as a count and
+sends them one every five cycles, ahead of any full result that closes
+behind them. With the bench's jump test set to larger jumps, the new
+crossing's header still meets the 28 cycles at a jump of 10. From 11 on, the
+records in front of it hold it back by five cycles for each further crossing
+skipped (29 cycles at 11, 34 at 12), and at 14 the join also loses pairs of
+the new crossing. The bench itself runs jumps of 4, 5 and 8. The merge works on the first result beat, which carries
 the crossing ID, the four sums and the four indices. The second beat, with
 times, masks and counts, follows one cycle behind and is needed only by the
 formatter. The track path is shorter (three feeder stages, the tile's track

@@ -18,7 +18,7 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # crossing's cones 16 cycles behind its track words. orphan_follower ends crossings with 8 or 16
 # lost cones or track words and follows them with a crossing of two cycles or a full one.
 # late_track_loss loses a run of 9 to 16 track words on one lane of each tile while the track
-# stream is 16 cycles late, then lost cones with the cone streams late. The three are listed
+# stream is 16 cycles late, then lost cones with the cone streams late. The last two are listed
 # misses.
 extra_args() {
   case "$1" in

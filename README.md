@@ -65,7 +65,7 @@ after detailed routing and no global-route overflow.
 | Setup, hold across the hierarchy (flat, SS and FF) | >= 0 | +18.2 ps, +7.5 ps | `make check-timing`, 3ad9b0d |
 | Skew across the hierarchy | <= 120 ps | 44.6 ps (SS) | `make check-timing` |
 | Insertion delay from the port | <= 650 ps | 581.5 ps (SS) | `make check-timing` |
-| Trigger latency | <= 28 cycles | 24 in ordinary traffic, 28 with adjacent crossing ends and 10% lost cones; 29 with 30% lost, 31 and 35 in the orphan runs, 34 in `orphan_follower`, and `crossing_jump` and `late_track_loss` lose records or pairs (listed misses) | testbench |
+| Trigger latency | <= 28 cycles | 24 in ordinary traffic, 28 with adjacent crossing ends and 10% lost cones; 29 with 30% lost, 31 and 35 in the orphan runs, 34 in `orphan_follower`, and `late_track_loss` loses pairs (listed misses) | testbench |
 | Throughput | >= 544 cones a crossing | 544 | testbench `workload` |
 | Idle power | <= 15% of full load | 8.6% (34.0 of 396.8 mW) | `make check-power`, TT |
 | Quarter-load power | <= 40% of full load | 34.2% (135.8 mW) | `make check-power`, TT |
