@@ -18,7 +18,7 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # crossing's cones 16 cycles behind its track words. orphan_follower ends crossings with 8 or 16
 # lost cones or track words and follows them with a crossing of two cycles or a full one.
 # late_track_loss loses a run of 9 to 16 track words on one lane of each tile while the track
-# stream is 16 cycles late, then lost cones with the cone streams late. The three are listed
+# stream is 16 cycles late, then lost cones with the cone streams late. The last two are listed
 # misses.
 # orphan_burst_24 and orphan_burst_34 are the orphan runs with 24 and 34 lost cones.
 # orphan_lane_tails loses 8, 12, 16 or 17 cones or track words at the end of lane 0 alone, with
