@@ -57,8 +57,20 @@ package djt_pkg;
   localparam int RES1_STALE_LSB = 97;
   localparam int ERROR_COUNT_W = 7;
 
+  // Track words one join lane can drop in a cycle: a run of a whole FIFO, a refused one
+  localparam int TRACK_DROP_W = 5;
+
   // Pipeline depths: a cone at the tile port in cycle t leaves the lane in cycle t + LANE_LATENCY
   localparam int LANE_LATENCY = 11;
+
+  // The join takes each cone's crossing and index from this lane stage, where the track words of
+  // the same port cycle reach it
+  localparam int TAG_STAGE = 3;
+
+  // The track feeder has two register stages more than the cone feeder, so at the tile a pair's
+  // track word comes up to 18 cycles after its cone or up to 14 cycles before it
+  localparam int PAIR_OFFSET = 16;
+  localparam int TRACK_FEEDER_EXTRA = 2;
 
   // Configuration broadcast: words 0 to 5 fill the tile's shadow image,
   // word 6 applies the image from the crossing in data 11:0,

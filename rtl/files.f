@@ -13,6 +13,7 @@ rtl/tile/lane/djt_sort_network.sv
 rtl/tile/lane/djt_lane.sv
 rtl/tile/djt_close.sv
 rtl/tile/djt_join_fifo.sv
+rtl/tile/djt_join_queue.sv
 rtl/tile/djt_join_lane.sv
 rtl/tile/djt_marker_pipe.sv
 rtl/tile/djt_match.sv

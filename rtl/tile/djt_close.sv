@@ -24,6 +24,7 @@ module djt_close
   // Current crossing
   output logic [XID_W-1:0] current,
   output logic [XID_W-1:0] current_next,
+  output logic [XID_W-1:0] current_previous,
   output logic cone_closed_current,
   output logic cone_closed_next,
   output logic track_closed_current,
@@ -93,6 +94,7 @@ module djt_close
 
   assign current = current_q;
   assign current_next = next_q;
+  assign current_previous = previous_q;
   assign advance = go;
 
   // Close stages: wait one cycle for the last insertion, then read and clear the bank

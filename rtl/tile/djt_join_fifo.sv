@@ -2,7 +2,7 @@
 // Every word is written to the store, whose entry gates open from a register set a cycle
 // ahead. The two oldest words are mirrored in the window registers, so the join reads them
 // without a mux, and a word arriving into an empty FIFO is seen in the cycle it arrives.
-// The join may take up to two words a cycle.
+// The join may take up to two words a cycle, or a registered run of words at once.
 module djt_join_fifo #(
   parameter int DEPTH = 16,
   parameter int WIDTH = 32
@@ -20,6 +20,11 @@ module djt_join_fifo #(
   output logic head_valid [2],
   output logic [WIDTH-1:0] head_data [2],
   input  logic [1:0] pop,
+  input  logic run_pop,
+  input  logic [$clog2(DEPTH+1)-1:0] run_length,
+  output logic [$clog2(DEPTH+1)-1:0] count,
+  output logic [WIDTH-1:0] store [DEPTH],
+  output logic [$clog2(DEPTH)-1:0] read_pointer,
   output logic ready_soon
 );
 
@@ -35,14 +40,20 @@ module djt_join_fifo #(
   logic count_1_q;
   logic count_ge1_q;
   logic count_ge2_q;
-  logic count_ge3_q;
-  logic count_ge4_q;
   logic [COUNT_W-1:0] count_next;
   logic full_soon;
   logic [POINTER_W-1:0] write_next;
+  logic [COUNT_W-1:0] taken;
+  logic [POINTER_W-1:0] read_next;
 
-  assign count_next = count_q + COUNT_W'(push_q) - COUNT_W'(pop);
-  assign write_next = write_q + POINTER_W'(push_q);
+  assign taken = run_pop ? run_length : COUNT_W'(pop);
+  assign count_next = count_q + COUNT_W'(push_q) - taken;
+  function automatic logic [POINTER_W-1:0] wrap(input logic [POINTER_W:0] position);
+    return (position >= (POINTER_W+1)'(DEPTH)) ? POINTER_W'(position - (POINTER_W+1)'(DEPTH)) : POINTER_W'(position);
+  endfunction
+
+  assign write_next = wrap((POINTER_W+1)'(write_q) + (POINTER_W+1)'(push_q));
+  assign read_next = wrap((POINTER_W+1)'(read_q) + (POINTER_W+1)'(taken));
 
   // A pop in the same cycle is not counted, so that the entry enables come from registers
   assign full_soon = (count_q + COUNT_W'(push_q)) >= COUNT_W'(DEPTH);
@@ -57,10 +68,8 @@ module djt_join_fifo #(
       count_1_q <= 1'b0;
       count_ge1_q <= 1'b0;
       count_ge2_q <= 1'b0;
-      count_ge3_q <= 1'b0;
-      count_ge4_q <= 1'b0;
     end else begin
-      read_q <= read_q + POINTER_W'(pop);
+      read_q <= read_next;
       write_q <= write_next;
       count_q <= count_next;
       push_q <= push_soon && !full_soon;
@@ -68,12 +77,12 @@ module djt_join_fifo #(
       count_1_q <= count_next == COUNT_W'(1);
       count_ge1_q <= count_next >= COUNT_W'(1);
       count_ge2_q <= count_next >= COUNT_W'(2);
-      count_ge3_q <= count_next >= COUNT_W'(3);
-      count_ge4_q <= count_next >= COUNT_W'(4);
     end
   end
 
   assign refused = refused_q;
+  assign count = count_q;
+  assign read_pointer = read_q;
   assign ready_soon = (count_next != '0) || (push_soon && !full_soon);
 
   // Store, one gate an entry
@@ -106,6 +115,7 @@ module djt_join_fifo #(
     end
 
     assign entry[i] = entry_q;
+    assign store[i] = entry_q;
   end
 
   // Window of the two oldest words, the arriving word standing in for a missing one
@@ -114,13 +124,19 @@ module djt_join_fifo #(
   logic window_clk;
   logic [WIDTH-1:0] third;
   logic [WIDTH-1:0] fourth;
+  logic [COUNT_W-1:0] skip;
+  logic [COUNT_W-1:0] skip_after;
 
   assign head_valid[0] = count_ge1_q || push_q;
   assign head_data[0] = count_ge1_q ? window_q[0] : push_data;
   assign head_valid[1] = count_ge2_q || (count_1_q && push_q);
   assign head_data[1] = count_ge2_q ? window_q[1] : push_data;
-  assign third = count_ge3_q ? entry[read_q + POINTER_W'(2)] : push_data;
-  assign fourth = count_ge4_q ? entry[read_q + POINTER_W'(3)] : push_data;
+  // Words after the ones taken: the store, or the arriving word past its end
+  assign skip = run_pop ? run_length : COUNT_W'(2);
+  assign skip_after = skip + COUNT_W'(1);
+  assign third = (count_q > skip) ? entry[wrap((POINTER_W+1)'(read_q) + (POINTER_W+1)'(skip))] : push_data;
+  assign fourth = (count_q > skip_after) ? entry[wrap((POINTER_W+1)'(read_q) + (POINTER_W+1)'(skip_after))] :
+                  push_data;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -138,20 +154,16 @@ module djt_join_fifo #(
   );
 
   always_ff @(posedge window_clk) begin
-    case (pop)
-      2'd0: begin
-        window_q[0] <= head_data[0];
-        window_q[1] <= head_data[1];
-      end
-      2'd1: begin
-        window_q[0] <= head_data[1];
-        window_q[1] <= third;
-      end
-      default: begin
-        window_q[0] <= third;
-        window_q[1] <= fourth;
-      end
-    endcase
+    if (run_pop || (pop == 2'd2)) begin
+      window_q[0] <= third;
+      window_q[1] <= fourth;
+    end else if (pop == 2'd1) begin
+      window_q[0] <= head_data[1];
+      window_q[1] <= third;
+    end else begin
+      window_q[0] <= head_data[0];
+      window_q[1] <= head_data[1];
+    end
   end
 
 `ifndef SYNTHESIS
@@ -176,6 +188,8 @@ module djt_join_fifo #(
       assert (pop <= 2'd2) else $error("join FIFO popped %0d words", pop);
       assert ((pop == 2'd0) || head_valid[0]) else $error("join FIFO popped while empty");
       assert ((pop != 2'd2) || head_valid[1]) else $error("join FIFO popped two with one held");
+      assert (!run_pop || ((pop == 2'd0) && (run_length >= COUNT_W'(1)) && (run_length <= count_q)))
+        else $error("join FIFO run of %0d words with %0d held", run_length, count_q);
     end
   end
 `endif

@@ -1,12 +1,9 @@
-// Join of one lane. Cones and track words wait in their FIFOs for the word of the same
-// crossing and index on the other stream. Indices rise on a lane, so when the two oldest
-// words differ the earlier one has no partner and is dropped, and so is a word whose crossing
-// the other stream has closed. A track word is also dropped ahead of a later cone that the lane
-// announces a cycle early, so that a run of lost cones does not hold back the next pair.
-// Only the tile's current crossing and the next one are joined:
-// a later word waits until the current crossing has closed, so that it never meets a sorter
-// bank that is still in use. Two merge steps a cycle, with at most one pair, keep up with a
-// word a cycle on each stream however many words go unmatched.
+// Join of one lane, decided on the cones' tags. Each kept cone's crossing and index enter a tag
+// FIFO at lane stage 3, where track words of the same port cycle enter theirs, and the two are
+// merged there, two steps a cycle: a pair or a tag without a partner gives a decision, in cone
+// order, and a track word without a cone is dropped. When the cone's features leave the lane
+// they take the oldest decision and become a pair or are dropped. Only the tile's current
+// crossing and the next one are merged, so that no word meets a sorter bank still in use.
 module djt_join_lane
   import djt_pkg::*;
 (
@@ -14,15 +11,18 @@ module djt_join_lane
   input  logic reset,
   input  logic scan_en,
 
-  // Cones from the lane, announced a cycle ahead
+  // Cone tags at lane stage 3, announced a cycle ahead
+  input  logic tag_push_soon,
+  input  logic [XID_W-1:0] tag_xid,
+  input  logic [INDEX_W-1:0] tag_index,
+
+  // Cone features from the lane, announced a cycle ahead
   input  logic cone_push_soon,
   input  logic [XID_W-1:0] cone_xid,
   input  logic [INDEX_W-1:0] cone_index,
   input  logic [SUM_W-1:0] cone_sum,
   input  logic signed [TIME_W-1:0] cone_time,
   input  logic [FRACTION_W-1:0] cone_fraction,
-  input  logic [XID_W-1:0] cone_xid_soon,
-  input  logic [INDEX_W-1:0] cone_index_soon,
 
   // Track words, announced a cycle ahead
   input  logic track_push_soon,
@@ -30,9 +30,10 @@ module djt_join_lane
   input  logic [INDEX_W-1:0] track_index,
   input  logic [TRACK_W-1:0] track_count,
 
-  // Tile's current crossing, the one after it, and what each stream has closed
+  // Tile's current crossing, the one after it, and what each stream has closed at stage 3
   input  logic [XID_W-1:0] current,
   input  logic [XID_W-1:0] current_next,
+  input  logic advance,
   input  logic cone_closed_current,
   input  logic cone_closed_next,
   input  logic track_closed_current,
@@ -50,15 +51,36 @@ module djt_join_lane
 
   // Dropped words by bank
   output logic [1:0] cone_drops [2],
-  output logic [1:0] track_drops [2]
+  output logic [TRACK_DROP_W-1:0] track_drops [2]
 );
 
-  // Track words wait for cones up to 24 cycles: a track word may reach the tile 16 cycles
-  // before its cone, and it reaches the join 3 cycles after the port where the cone takes
-  // LANE_LATENCY. Cones wait up to 8 cycles the other way. A later crossing may also wait a
-  // few cycles for the current one to close. 32 and 16 words leave room for both.
-  localparam int CONE_DEPTH = 16;
-  localparam int TRACK_DEPTH = 32;
+  // A word that has waited longer than its partner can be late, while the other FIFO was empty,
+  // has no partner
+  localparam int TAG_AGE_LIMIT = PAIR_OFFSET + TRACK_FEEDER_EXTRA + 1;
+  localparam int TRACK_AGE_LIMIT = PAIR_OFFSET - TRACK_FEEDER_EXTRA + 1;
+  localparam int STAMP_W = 5;
+  localparam int TAG_DEPTH = 22;
+  localparam int TRACK_DEPTH = 22;
+  localparam int CONE_DEPTH = 14;
+  localparam int DECISION_DEPTH = CONE_DEPTH + 12;
+  localparam int TAG_COUNT_W = $clog2(TAG_DEPTH + 1);
+  localparam int TRACK_COUNT_W = $clog2(TRACK_DEPTH + 1);
+  localparam int CONE_COUNT_W = $clog2(CONE_DEPTH + 1);
+  localparam int DECISION_COUNT_W = $clog2(DECISION_DEPTH + 1);
+  localparam int SKIP_W = $clog2(TAG_DEPTH + CONE_DEPTH + 1);
+
+  typedef struct packed {
+    logic [XID_W-1:0] xid;
+    logic [INDEX_W-1:0] index;
+    logic [STAMP_W-1:0] stamp;
+  } tag_word_t;
+
+  typedef struct packed {
+    logic [XID_W-1:0] xid;
+    logic [INDEX_W-1:0] index;
+    logic [TRACK_W-1:0] count;
+    logic [STAMP_W-1:0] stamp;
+  } track_word_t;
 
   typedef struct packed {
     logic [XID_W-1:0] xid;
@@ -69,55 +91,96 @@ module djt_join_lane
   } cone_word_t;
 
   typedef struct packed {
-    logic [XID_W-1:0] xid;
-    logic [INDEX_W-1:0] index;
+    logic partner;
     logic [TRACK_W-1:0] count;
-  } track_word_t;
+  } decision_t;
 
   // Place of a word against the current crossing: 0 current, 1 next, 2 later
   typedef struct packed {
     logic valid;
     logic [1:0] place;
     logic [INDEX_W-1:0] index;
+    logic aged;
   } head_t;
 
   typedef struct packed {
     logic pair;
-    logic drop_cone;
+    logic drop_tag;
     logic drop_track;
   } step_t;
 
-  // FIFOs
-  cone_word_t cone_in;
+  function automatic logic [1:0] place_of(input logic [XID_W-1:0] xid, input logic [XID_W-1:0] now,
+                                         input logic [XID_W-1:0] after);
+    if (xid == now) begin
+      return 2'd0;
+    end
+    if (xid == after) begin
+      return 2'd1;
+    end
+    return 2'd2;
+  endfunction
+
+  // Arrival stamps
+  logic [STAMP_W-1:0] now_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      now_q <= '0;
+    end else begin
+      now_q <= now_q + STAMP_W'(1);
+    end
+  end
+
+  function automatic logic aged_out(input logic [STAMP_W-1:0] stamp, input logic [STAMP_W-1:0] now,
+                                    input int limit);
+    logic [STAMP_W-1:0] age;
+    age = now - stamp;
+    return age >= STAMP_W'(limit);
+  endfunction
+
+  // Tag and track FIFOs
+  tag_word_t tag_in;
   track_word_t track_in;
-  logic cone_head_valid [2];
-  logic [$bits(cone_word_t)-1:0] cone_head_data [2];
+  logic tag_head_valid [2];
+  logic [$bits(tag_word_t)-1:0] tag_head_data [2];
   logic track_head_valid [2];
   logic [$bits(track_word_t)-1:0] track_head_data [2];
-  logic [1:0] cone_pop;
+  logic [1:0] tag_pop;
   logic [1:0] track_pop;
-  logic cone_refused;
+  logic tag_refused;
   logic track_refused;
-  logic cone_ready_soon;
+  logic tag_ready_soon;
   logic track_ready_soon;
+  logic [TAG_COUNT_W-1:0] tag_count;
+  logic [TRACK_COUNT_W-1:0] track_held;
+  logic run_q;
+  logic [TRACK_COUNT_W-1:0] run_length;
+  logic run_start;
+  logic [$bits(track_word_t)-1:0] track_store [TRACK_DEPTH];
+  logic [$clog2(TRACK_DEPTH)-1:0] track_read;
 
-  assign cone_in = '{xid: cone_xid, index: cone_index, sum: cone_sum, median: cone_time, fraction: cone_fraction};
-  assign track_in = '{xid: track_xid, index: track_index, count: track_count};
+  assign tag_in = '{xid: tag_xid, index: tag_index, stamp: now_q};
+  assign track_in = '{xid: track_xid, index: track_index, count: track_count, stamp: now_q};
 
   djt_join_fifo #(
-    .DEPTH(CONE_DEPTH),
-    .WIDTH($bits(cone_word_t))
-  ) u_cone_fifo (
+    .DEPTH(TAG_DEPTH),
+    .WIDTH($bits(tag_word_t))
+  ) u_tag_fifo (
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .push_soon(cone_push_soon),
-    .push_data(cone_in),
-    .refused(cone_refused),
-    .head_valid(cone_head_valid),
-    .head_data(cone_head_data),
-    .pop(cone_pop),
-    .ready_soon(cone_ready_soon)
+    .push_soon(tag_push_soon),
+    .push_data(tag_in),
+    .refused(tag_refused),
+    .head_valid(tag_head_valid),
+    .head_data(tag_head_data),
+    .pop(tag_pop),
+    .run_pop(1'b0),
+    .run_length('0),
+    .count(tag_count),
+    .store(),
+    .read_pointer(),
+    .ready_soon(tag_ready_soon)
   );
 
   djt_join_fifo #(
@@ -133,147 +196,366 @@ module djt_join_lane
     .head_valid(track_head_valid),
     .head_data(track_head_data),
     .pop(track_pop),
+    .run_pop(run_q),
+    .run_length(run_length),
+    .count(track_held),
+    .store(track_store),
+    .read_pointer(track_read),
     .ready_soon(track_ready_soon)
   );
 
   // Heads
-  cone_word_t cone_head [2];
+  tag_word_t tag_head [2];
   track_word_t track_head [2];
-  head_t cone_view [2];
+  head_t tag_view [2];
   head_t track_view [2];
 
-  function automatic logic [1:0] place_of(input logic [XID_W-1:0] xid, input logic [XID_W-1:0] now,
-                                         input logic [XID_W-1:0] after);
-    if (xid == now) begin
-      return 2'd0;
-    end
-    if (xid == after) begin
-      return 2'd1;
-    end
-    return 2'd2;
-  endfunction
-
   for (genvar h = 0; h < 2; h++) begin : g_head
-    assign cone_head[h] = cone_word_t'(cone_head_data[h]);
+    assign tag_head[h] = tag_word_t'(tag_head_data[h]);
     assign track_head[h] = track_word_t'(track_head_data[h]);
-    assign cone_view[h] = '{valid: cone_head_valid[h], place: place_of(cone_head[h].xid, current, current_next),
-                            index: cone_head[h].index};
+    assign tag_view[h] = '{valid: tag_head_valid[h], place: place_of(tag_head[h].xid, current, current_next),
+                           index: tag_head[h].index, aged: aged_out(tag_head[h].stamp, now_q, TAG_AGE_LIMIT)};
     assign track_view[h] = '{valid: track_head_valid[h], place: place_of(track_head[h].xid, current, current_next),
-                             index: track_head[h].index};
+                             index: track_head[h].index, aged: aged_out(track_head[h].stamp, now_q, TRACK_AGE_LIMIT)};
   end
 
-  // One merge step on a cone head and a track head
-  function automatic step_t merge(input head_t cone, input head_t track, input logic allow_pair,
-                                  input logic [1:0] cone_closed, input logic [1:0] track_closed);
+  // One merge step on a tag head and a track head. A head alone goes once the other stream has
+  // closed its crossing or once it has aged out.
+  function automatic step_t merge(input head_t tag, input head_t track, input logic [1:0] tag_closed,
+                                  input logic [1:0] track_closed);
     step_t result;
-    logic cone_live;
+    logic tag_live;
     logic track_live;
     result = '0;
-    cone_live = cone.valid && (cone.place != 2'd2);
+    tag_live = tag.valid && (tag.place != 2'd2);
     track_live = track.valid && (track.place != 2'd2);
-    if (cone.valid && track.valid) begin
-      if ((cone.place == track.place) && (cone.index == track.index)) begin
-        result.pair = cone_live && allow_pair;
-      end else if ((cone.place < track.place) || ((cone.place == track.place) && (cone.index < track.index))) begin
-        result.drop_cone = cone_live;
+    if (tag.valid && track.valid) begin
+      if ((tag.place == track.place) && (tag.index == track.index)) begin
+        result.pair = tag_live;
+      end else if ((tag.place < track.place) || ((tag.place == track.place) && (tag.index < track.index))) begin
+        result.drop_tag = tag_live;
       end else begin
         result.drop_track = track_live;
       end
-    end else if (cone.valid) begin
-      result.drop_cone = cone_live && track_closed[cone.place[0]];
+    end else if (tag.valid) begin
+      result.drop_tag = tag_live && (track_closed[tag.place[0]] || tag.aged);
     end else if (track.valid) begin
-      result.drop_track = track_live && cone_closed[track.place[0]];
+      result.drop_track = track_live && (tag_closed[track.place[0]] || track.aged);
     end
     return result;
   endfunction
 
-  logic [1:0] cone_closed;
+  // Merge. A tag FIFO two short of full gives up its oldest tag without a partner, so that it
+  // never refuses one and the decisions stay in cone order. No step is taken in the cycle that
+  // starts a run drop or in the run drop itself.
+  logic [1:0] tag_closed;
   logic [1:0] track_closed;
+  logic evict_tag;
+  logic hold;
+  step_t first_step;
   step_t first;
   step_t second;
 
-  assign cone_closed = {cone_closed_next, cone_closed_current};
+  assign tag_closed = {cone_closed_next, cone_closed_current};
   assign track_closed = {track_closed_next, track_closed_current};
-  // Announced cone, standing in for an empty cone FIFO. It can only drop track words ahead of
-  // it, since it is not in the FIFO yet.
-  head_t cone_soon_view;
-  head_t cone_front;
-  logic announced;
-  step_t first_step;
-  step_t second_step;
+  assign evict_tag = tag_count >= TAG_COUNT_W'(TAG_DEPTH - 2);
+  assign hold = run_start || freeze_q || run_q;
 
-  assign announced = !cone_view[0].valid;
-  assign cone_soon_view = '{valid: cone_push_soon, place: place_of(cone_xid_soon, current, current_next),
-                            index: cone_index_soon};
-  assign cone_front = announced ? cone_soon_view : cone_view[0];
-
-  assign first_step = merge(cone_front, track_view[0], !announced, cone_closed, track_closed);
-  assign first = announced ? '{pair: 1'b0, drop_cone: 1'b0, drop_track: first_step.drop_track} : first_step;
+  assign first_step = merge(tag_view[0], track_view[0], tag_closed, track_closed);
 
   always_comb begin
-    if (first.pair) begin
-      second_step = merge(cone_view[1], track_view[1], 1'b0, cone_closed, track_closed);
-    end else if (first.drop_cone) begin
-      second_step = merge(cone_view[1], track_view[0], 1'b1, cone_closed, track_closed);
-    end else if (first.drop_track) begin
-      second_step = merge(cone_front, track_view[1], !announced, cone_closed, track_closed);
+    if (evict_tag && (hold || !first_step.pair)) begin
+      first = '{pair: 1'b0, drop_tag: 1'b1, drop_track: 1'b0};
+    end else if (hold) begin
+      first = '0;
     end else begin
-      second_step = '0;
+      first = first_step;
     end
-    second = second_step;
-    if (announced && !first.pair && !first.drop_cone) begin
-      second.pair = 1'b0;
-      second.drop_cone = 1'b0;
+    if (hold) begin
+      second = '0;
+    end else if (first.pair) begin
+      second = merge(tag_view[1], track_view[1], tag_closed, track_closed);
+    end else if (first.drop_tag) begin
+      second = merge(tag_view[1], track_view[0], tag_closed, track_closed);
+    end else if (first.drop_track) begin
+      second = merge(tag_view[0], track_view[1], tag_closed, track_closed);
+    end else begin
+      second = '0;
     end
   end
 
-  assign cone_pop = 2'(first.pair || first.drop_cone) + 2'(second.pair || second.drop_cone);
+  assign tag_pop = 2'(first.pair || first.drop_tag) + 2'(second.pair || second.drop_tag);
   assign track_pop = 2'(first.pair || first.drop_track) + 2'(second.pair || second.drop_track);
-  assign drained = !(cone_view[0].valid && (cone_view[0].place == 2'd0)) &&
-                   !(track_view[0].valid && (track_view[0].place == 2'd0));
 
-  // Drops by bank, with a refused word in the bank of its own crossing
+  // Decisions, in cone order
+  decision_t decision [2];
+  logic [1:0] decisions;
+  logic [TRACK_W-1:0] second_count;
+
+  assign second_count = first.drop_track ? track_head[1].count : (first.pair ? track_head[1].count :
+                                                                  track_head[0].count);
+  assign decision[0] = (first.pair || first.drop_tag) ?
+                       '{partner: first.pair, count: track_head[0].count} :
+                       '{partner: second.pair, count: second_count};
+  assign decision[1] = '{partner: second.pair, count: second_count};
+  assign decisions = tag_pop;
+
+  // Words of the current and the next crossing held in the track FIFO. The counts may fall short
+  // of the FIFO's contents after a jump, which only leaves more words to the merge steps.
+  logic [TRACK_COUNT_W-1:0] current_words_q;
+  logic [TRACK_COUNT_W-1:0] next_words_q;
+  logic track_pushed_q;
+  logic [1:0] arriving_place;
+  logic [1:0] popped_current;
+  logic [1:0] popped_next;
+  logic [TRACK_COUNT_W-1:0] current_base;
+  logic [TRACK_COUNT_W-1:0] current_taken;
+  logic [TRACK_COUNT_W-1:0] next_base;
+  logic arriving_current;
+  logic arriving_next;
+
+  function automatic logic [TRACK_COUNT_W-1:0] less(input logic [TRACK_COUNT_W-1:0] value,
+                                                    input logic [TRACK_COUNT_W-1:0] taken);
+    return (value > taken) ? value - taken : '0;
+  endfunction
+
+  assign arriving_place = place_of(track_xid, current, current_next);
+  assign popped_current = 2'((first.pair || first.drop_track) && (track_view[0].place == 2'd0)) +
+                          2'((second.pair || second.drop_track) &&
+                             ((first.pair || first.drop_track) ? track_view[1].place : track_view[0].place) == 2'd0);
+  assign popped_next = 2'((first.pair || first.drop_track) && (track_view[0].place == 2'd1)) +
+                       2'((second.pair || second.drop_track) &&
+                          ((first.pair || first.drop_track) ? track_view[1].place : track_view[0].place) == 2'd1);
+  assign arriving_current = track_pushed_q && !track_refused && (arriving_place == (advance ? 2'd1 : 2'd0));
+  assign arriving_next = track_pushed_q && !track_refused && !advance && (arriving_place == 2'd1);
+  assign current_taken = run_q ? run_length : TRACK_COUNT_W'(popped_current);
+  assign current_base = advance ? less(next_words_q + TRACK_COUNT_W'(arriving_current), TRACK_COUNT_W'(popped_next)) :
+                        less(current_words_q + TRACK_COUNT_W'(arriving_current), current_taken);
+  assign next_base = advance ? '0 : less(next_words_q + TRACK_COUNT_W'(arriving_next), TRACK_COUNT_W'(popped_next));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      track_pushed_q <= 1'b0;
+      current_words_q <= '0;
+      next_words_q <= '0;
+    end else begin
+      track_pushed_q <= track_push_soon;
+      current_words_q <= current_base;
+      next_words_q <= next_base;
+    end
+  end
+
+  // Run drop. Track words of the current crossing that the tag head has passed, or all of them
+  // once the cone stream has closed the crossing and none of its tags is left, have no partner.
+  // Every cycle each stored word is compared with the tag head and the matches are counted a
+  // cycle later. When that count, less the words taken since, shows a long run, the merge stops
+  // for two cycles so that the count is exact, and the run leaves in the third.
+  localparam int RUN_MIN = 6;
+  localparam int POSITION_W = $clog2(TRACK_DEPTH) + 1;
+
+  logic current_tag_held;
+  logic all_passed;
+  logic [TRACK_DEPTH-1:0] passed;
+  logic [TRACK_DEPTH-1:0] passed_q;
+  logic [TRACK_COUNT_W-1:0] passed_count;
+  logic [TRACK_COUNT_W-1:0] passed_count_q;
+  logic [TRACK_COUNT_W-1:0] taken_q [2];
+  logic advance_q [2];
+  logic [TRACK_COUNT_W-1:0] estimate;
+  logic freeze_q;
+
+  assign current_tag_held = tag_view[0].valid && (tag_view[0].place == 2'd0);
+  assign all_passed = cone_closed_current && !current_tag_held;
+
+  for (genvar k = 0; k < TRACK_DEPTH; k++) begin : g_passed
+    logic signed [POSITION_W:0] offset;
+    logic [POSITION_W-1:0] position;
+    track_word_t word;
+
+    assign word = track_word_t'(track_store[k]);
+    assign offset = (POSITION_W+1)'(k) - (POSITION_W+1)'(track_read);
+    assign position = (offset < 0) ? POSITION_W'(offset + (POSITION_W+1)'(TRACK_DEPTH)) : POSITION_W'(offset);
+    assign passed[k] = (position < POSITION_W'(current_words_q)) &&
+                       (all_passed || (current_tag_held && (word.index < tag_view[0].index)));
+  end
+
+  always_comb begin
+    passed_count = '0;
+    for (int k = 0; k < TRACK_DEPTH; k++) begin
+      passed_count = passed_count + TRACK_COUNT_W'(passed_q[k]);
+    end
+  end
+
+  assign estimate = less(less(passed_count_q, taken_q[0]), taken_q[1]);
+  assign run_start = !freeze_q && !run_q && !advance_q[0] && !advance_q[1] &&
+                     (estimate >= TRACK_COUNT_W'(RUN_MIN));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      passed_q <= '0;
+      passed_count_q <= '0;
+      taken_q[0] <= '0;
+      taken_q[1] <= '0;
+      advance_q[0] <= 1'b0;
+      advance_q[1] <= 1'b0;
+      freeze_q <= 1'b0;
+      run_q <= 1'b0;
+    end else begin
+      passed_q <= passed;
+      passed_count_q <= passed_count;
+      taken_q[0] <= run_q ? run_length : TRACK_COUNT_W'(track_pop);
+      taken_q[1] <= taken_q[0];
+      advance_q[0] <= advance;
+      advance_q[1] <= advance_q[0];
+      freeze_q <= run_start;
+      run_q <= freeze_q && (passed_q != '0);
+    end
+  end
+
+  assign run_length = passed_count_q;
+
+  // Decision queue
+  logic decision_head_valid [2];
+  logic [$bits(decision_t)-1:0] decision_head_data [2];
+  logic [$bits(decision_t)-1:0] decision_in [2];
+  logic [1:0] decision_pop;
+  logic [DECISION_COUNT_W-1:0] decision_count;
+
+  assign decision_in[0] = decision[0];
+  assign decision_in[1] = decision[1];
+
+  djt_join_queue #(
+    .DEPTH(DECISION_DEPTH),
+    .WIDTH($bits(decision_t))
+  ) u_decisions (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .push(decisions),
+    .push_data(decision_in),
+    .enable_soon(tag_ready_soon),
+    .head_valid(decision_head_valid),
+    .head_data(decision_head_data),
+    .pop(decision_pop),
+    .count(decision_count)
+  );
+
+  // Cone FIFO
+  cone_word_t cone_in;
+  logic cone_head_valid [2];
+  logic [$bits(cone_word_t)-1:0] cone_head_data [2];
+  logic [1:0] cone_pop;
+  logic cone_refused;
+  logic cone_ready_soon;
+  logic [CONE_COUNT_W-1:0] cone_count;
+
+  assign cone_in = '{xid: cone_xid, index: cone_index, sum: cone_sum, median: cone_time, fraction: cone_fraction};
+
+  djt_join_fifo #(
+    .DEPTH(CONE_DEPTH),
+    .WIDTH($bits(cone_word_t))
+  ) u_cone_fifo (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .push_soon(cone_push_soon),
+    .push_data(cone_in),
+    .refused(cone_refused),
+    .head_valid(cone_head_valid),
+    .head_data(cone_head_data),
+    .pop(cone_pop),
+    .run_pop(1'b0),
+    .run_length('0),
+    .count(cone_count),
+    .store(),
+    .read_pointer(),
+    .ready_soon(cone_ready_soon)
+  );
+
+  // Cones take their decisions, two a cycle with at most one pair. A cone FIFO two short of full
+  // gives up its oldest cone, and that cone's decision is skipped when it comes.
+  cone_word_t cone_head [2];
+  decision_t decision_head [2];
+  logic cone_live [2];
+  logic evict_cone;
+  logic [SKIP_W-1:0] skip_q;
+  logic skipping;
+  logic first_take;
+  logic second_take;
+  logic first_pair;
+  logic second_pair;
+  logic first_evict;
+  logic [1:0] discarded;
+
+  for (genvar h = 0; h < 2; h++) begin : g_cone_head
+    assign cone_head[h] = cone_word_t'(cone_head_data[h]);
+    assign decision_head[h] = decision_t'(decision_head_data[h]);
+    assign cone_live[h] = cone_head_valid[h] && (place_of(cone_head[h].xid, current, current_next) != 2'd2);
+  end
+
+  assign evict_cone = cone_count >= CONE_COUNT_W'(CONE_DEPTH - 2);
+  assign skipping = skip_q != '0;
+  assign first_take = !skipping && cone_live[0] && decision_head_valid[0];
+  assign first_pair = first_take && decision_head[0].partner;
+  assign first_evict = !first_take && evict_cone && cone_head_valid[0];
+  assign second_take = first_take && cone_live[1] && decision_head_valid[1] &&
+                       !(first_pair && decision_head[1].partner);
+  assign second_pair = second_take && decision_head[1].partner;
+  assign discarded = !skipping ? 2'd0 :
+                     (decision_head_valid[1] && (skip_q >= SKIP_W'(2))) ? 2'd2 : 2'(decision_head_valid[0]);
+
+  assign cone_pop = 2'(first_take || first_evict) + 2'(second_take);
+  assign decision_pop = skipping ? discarded : (2'(first_take || (first_evict && decision_head_valid[0])) +
+                                                2'(second_take));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      skip_q <= '0;
+    end else begin
+      skip_q <= skip_q - SKIP_W'(discarded) + SKIP_W'(first_evict && (skipping || !decision_head_valid[0]));
+    end
+  end
+
+  assign drained = !current_tag_held &&
+                   !(track_view[0].valid && (track_view[0].place == 2'd0)) &&
+                   !(cone_head_valid[0] && (place_of(cone_head[0].xid, current, current_next) == 2'd0));
+
+  // Drops by bank, a refused track word in the bank of its own crossing parity
   logic [1:0] cone_drop_count [2];
-  logic [1:0] track_drop_count [2];
-  logic first_cone_bank;
-  logic second_cone_bank;
+  logic [TRACK_DROP_W-1:0] track_drop_count [2];
   logic first_track_bank;
   logic second_track_bank;
-  logic second_cone_next;
-  logic second_track_next;
+  logic second_track_place;
 
-  assign second_cone_next = first.drop_cone ? cone_view[1].place[0] : cone_view[0].place[0];
-  assign second_track_next = first.drop_track ? track_view[1].place[0] : track_view[0].place[0];
-  assign first_cone_bank = cone_view[0].place[0] ? current_next[0] : current[0];
+  assign second_track_place = (first.pair || first.drop_track) ? track_view[1].place[0] : track_view[0].place[0];
   assign first_track_bank = track_view[0].place[0] ? current_next[0] : current[0];
-  assign second_cone_bank = second_cone_next ? current_next[0] : current[0];
-  assign second_track_bank = second_track_next ? current_next[0] : current[0];
+  assign second_track_bank = second_track_place ? current_next[0] : current[0];
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      cone_drop_count[b] = 2'(first.drop_cone && (first_cone_bank == b[0])) +
-                           2'(second.drop_cone && (second_cone_bank == b[0])) +
-                           2'(cone_refused && (cone_xid[0] == b[0]));
-      track_drop_count[b] = 2'(first.drop_track && (first_track_bank == b[0])) +
-                            2'(second.drop_track && (second_track_bank == b[0])) +
-                            2'(track_refused && (track_xid[0] == b[0]));
+      cone_drop_count[b] = 2'(((first_take && !first_pair) || first_evict) && (cone_head[0].xid[0] == b[0])) +
+                           2'(second_take && !second_pair && (cone_head[1].xid[0] == b[0]));
+      track_drop_count[b] = TRACK_DROP_W'(first.drop_track && (first_track_bank == b[0])) +
+                            TRACK_DROP_W'(second.drop_track && (second_track_bank == b[0])) +
+                            TRACK_DROP_W'(track_refused && (track_xid[0] == b[0])) +
+                            ((run_q && (current[0] == b[0])) ? TRACK_DROP_W'(run_length) : '0);
     end
   end
 
-  // Pair taken by the first step, or by the second after a drop
+  // Pair
   cone_word_t pair_cone;
   logic [TRACK_W-1:0] pair_track_count;
   logic pair_now;
 
-  assign pair_now = first.pair || second.pair;
-  assign pair_cone = (!first.pair && first.drop_cone) ? cone_head[1] : cone_head[0];
-  assign pair_track_count = (!first.pair && first.drop_track) ? track_head[1].count : track_head[0].count;
+  assign pair_now = first_pair || second_pair;
+  assign pair_cone = first_pair ? cone_head[0] : cone_head[1];
+  assign pair_track_count = first_pair ? decision_head[0].count : decision_head[1].count;
 
   // Output registers
   logic pair_valid_q;
   logic pair_enable_q;
   logic [1:0] cone_drops_q [2];
-  logic [1:0] track_drops_q [2];
+  logic [TRACK_DROP_W-1:0] track_drops_q [2];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -285,7 +567,7 @@ module djt_join_lane
       track_drops_q[1] <= '0;
     end else begin
       pair_valid_q <= pair_now;
-      pair_enable_q <= cone_ready_soon && track_ready_soon;
+      pair_enable_q <= cone_ready_soon;
       cone_drops_q <= cone_drop_count;
       track_drops_q <= track_drop_count;
     end
@@ -342,14 +624,135 @@ module djt_join_lane
     end
   end
 
-  logic [XID_W-1:0] pair_track_xid;
+  // No word that has a partner within 16 cycles at the ports may be refused or dropped. Each
+  // word's arrival is kept by crossing and index, and a word given up is looked up on the other
+  // stream, and again when a partner arrives later.
+  int cycle = 0;
+  int tag_arrival [int];
+  int track_arrival [int];
+  int tag_lost [int];
+  int track_lost [int];
+  int decision_key [$];
+  int cone_key [$];
 
-  assign pair_track_xid = (!first.pair && first.drop_track) ? track_head[1].xid : track_head[0].xid;
+  function automatic int key_of(input logic [XID_W-1:0] xid, input logic [INDEX_W-1:0] index);
+    return int'({xid, index});
+  endfunction
+
+  function automatic bit near(input int tag_cycle, input int track_cycle);
+    return (track_cycle - tag_cycle <= PAIR_OFFSET + TRACK_FEEDER_EXTRA) &&
+           (tag_cycle - track_cycle <= PAIR_OFFSET - TRACK_FEEDER_EXTRA);
+  endfunction
+
+  function automatic int arrival(input int key, ref int arrivals [int]);
+    return arrivals.exists(key) ? arrivals[key] : cycle;
+  endfunction
+
+  task automatic lose(input bit is_tag, input string what, input int key, input int when, ref int other [int], ref int lost [int]);
+    lost[key] = when;
+    if (other.exists(key) && (is_tag ? near(when, other[key]) : near(other[key], when))) begin
+      $error("join lost a %s of crossing %0d index %0d whose partner came %0d cycles apart", what,
+             key >> INDEX_W, key % (1 << INDEX_W), when - other[key]);
+    end
+  endtask
 
   always_ff @(posedge clk) begin
-    if (checks_armed && !reset && pair_now) begin
-      assert (pair_cone.xid == pair_track_xid) else $error("join paired words of crossings %0d and %0d",
-                                                          pair_cone.xid, pair_track_xid);
+    cycle <= cycle + 1;
+    if (reset) begin
+      tag_arrival.delete();
+      track_arrival.delete();
+      tag_lost.delete();
+      track_lost.delete();
+      decision_key.delete();
+    end else if (checks_armed) begin
+      logic [1:0] taken;
+      int key;
+
+      // Arrivals
+      if (u_tag_fifo.push_q) begin
+        key = key_of(tag_xid, tag_index);
+        tag_arrival[key] = cycle;
+        if (track_lost.exists(key) && near(cycle, track_lost[key])) begin
+          $error("join dropped the track word of crossing %0d index %0d before its cone came", tag_xid, tag_index);
+        end
+      end
+      if (track_pushed_q) begin
+        key = key_of(track_xid, track_index);
+        track_arrival[key] = cycle;
+        if (tag_lost.exists(key) && near(tag_lost[key], cycle)) begin
+          $error("join gave up the cone of crossing %0d index %0d before its track word came", track_xid,
+                 track_index);
+        end
+        if (track_refused) begin
+          lose(0, "refused track word", key, cycle, tag_arrival, track_lost);
+        end
+      end
+      assert (!tag_refused) else $error("join tag FIFO refused a cone");
+
+      // Merge steps
+      taken = 2'd0;
+      if (first.pair || first.drop_tag) begin
+        decision_key.push_back(key_of(tag_head[0].xid, tag_head[0].index));
+        if (first.drop_tag) begin
+          lose(1, "cone", key_of(tag_head[0].xid, tag_head[0].index), tag_arrival[key_of(tag_head[0].xid,
+               tag_head[0].index)], track_arrival, tag_lost);
+        end
+        taken = 2'd1;
+      end
+      if (second.pair || second.drop_tag) begin
+        tag_word_t word;
+        word = tag_head[taken];
+        decision_key.push_back(key_of(word.xid, word.index));
+        if (second.drop_tag) begin
+          lose(1, "cone", key_of(word.xid, word.index), arrival(key_of(word.xid, word.index), tag_arrival), track_arrival,
+               tag_lost);
+        end
+      end
+      if (first.drop_track) begin
+        lose(0, track_view[0].valid && tag_view[0].valid ? "track word passed by a tag" : "track word alone", key_of(track_head[0].xid, track_head[0].index),
+             track_arrival[key_of(track_head[0].xid, track_head[0].index)], tag_arrival, track_lost);
+      end
+      if (second.drop_track) begin
+        track_word_t word;
+        word = track_head[(first.pair || first.drop_track) ? 1 : 0];
+        lose(0, "track word in a second step", key_of(word.xid, word.index), arrival(key_of(word.xid, word.index), track_arrival), tag_arrival,
+             track_lost);
+      end
+      if (first.pair) begin
+        assert ((tag_head[0].xid == track_head[0].xid) && (tag_head[0].index == track_head[0].index))
+          else $error("join paired tag %0d.%0d with track word %0d.%0d", tag_head[0].xid, tag_head[0].index,
+                      track_head[0].xid, track_head[0].index);
+      end
+      if (run_q) begin
+        for (int k = 0; k < int'(run_length); k++) begin
+          track_word_t word;
+          word = track_word_t'(u_track_fifo.entry[(int'(u_track_fifo.read_q) + k) % TRACK_DEPTH]);
+          assert (word.xid == current) else $error("join run drop took a word of crossing %0d", word.xid);
+          lose(0, "track word of a run", key_of(word.xid, word.index), arrival(key_of(word.xid, word.index), track_arrival),
+               tag_arrival, track_lost);
+        end
+      end
+
+      // Cones against their decisions
+      if (first_take || second_take) begin
+        for (int h = 0; h < 2; h++) begin
+          if ((h == 0) ? first_take : second_take) begin
+            int expected;
+            expected = decision_key.pop_front();
+            assert (expected == key_of(cone_head[h].xid, cone_head[h].index))
+              else $error("join gave cone %0d.%0d the decision of %0d.%0d", cone_head[h].xid, cone_head[h].index,
+                          expected >> INDEX_W, expected % (1 << INDEX_W));
+          end
+        end
+      end
+      if (first_evict) begin
+        lose(1, "cone", key_of(cone_head[0].xid, cone_head[0].index),
+             arrival(key_of(cone_head[0].xid, cone_head[0].index), tag_arrival), track_arrival, tag_lost);
+      end
+      for (int k = 0; k < int'(discarded) + int'(first_evict && !skipping && decision_head_valid[0]); k++) begin
+        void'(decision_key.pop_front());
+      end
+      assert (!cone_refused) else $error("join cone FIFO refused a cone");
     end
   end
 `endif

@@ -19,7 +19,7 @@ module djt_sorter
   input  logic signed [TIME_W-1:0] cand_time [LANES],
   input  logic [SETS-1:0] cand_mask [LANES],
   input  logic [1:0] cand_cone_drops [LANES][2],
-  input  logic [1:0] cand_track_drops [LANES][2],
+  input  logic [TRACK_DROP_W-1:0] cand_track_drops [LANES][2],
 
   // Bank cleared at the end of the next cycle, after it has been read
   input  logic [1:0] clear_soon,
@@ -50,7 +50,7 @@ module djt_sorter
            ((a[SUM_W+INDEX_W-1:INDEX_W] == b[SUM_W+INDEX_W-1:INDEX_W]) && (a[INDEX_W-1:0] < b[INDEX_W-1:0]));
   endfunction
 
-  function automatic logic [COUNT_W-1:0] saturate(input logic [COUNT_W-1:0] count, input logic [2:0] step);
+  function automatic logic [COUNT_W-1:0] saturate(input logic [COUNT_W-1:0] count, input logic [COUNT_W-1:0] step);
     logic [COUNT_W:0] total;
     total = (COUNT_W+1)'(count) + (COUNT_W+1)'(step);
     return total[COUNT_W] ? '1 : total[COUNT_W-1:0];
@@ -163,7 +163,7 @@ module djt_sorter
     logic [2:0] entered;
     logic [2:0] entered_set [SETS];
     logic [2:0] cone_dropped;
-    logic [2:0] track_dropped;
+    logic [TRACK_DROP_W:0] track_dropped;
 
     always_comb begin
       entered = '0;
@@ -175,7 +175,7 @@ module djt_sorter
       for (int l = 0; l < LANES; l++) begin
         entered = entered + 3'(entering[l]);
         cone_dropped = cone_dropped + 3'(cand_cone_drops[l][b]);
-        track_dropped = track_dropped + 3'(cand_track_drops[l][b]);
+        track_dropped = track_dropped + (TRACK_DROP_W+1)'(cand_track_drops[l][b]);
         for (int k = 0; k < SETS; k++) begin
           entered_set[k] = entered_set[k] + 3'(entering[l] && cand_mask[l][k]);
         end
@@ -205,12 +205,12 @@ module djt_sorter
         unmatched_tracks_q <= '0;
       end else begin
         slot_q <= filled;
-        candidates_q <= saturate(candidates_q, entered);
+        candidates_q <= saturate(candidates_q, COUNT_W'(entered));
         for (int k = 0; k < SETS; k++) begin
-          set_matches_q[k] <= saturate(set_matches_q[k], entered_set[k]);
+          set_matches_q[k] <= saturate(set_matches_q[k], COUNT_W'(entered_set[k]));
         end
-        unmatched_cones_q <= saturate(unmatched_cones_q, cone_dropped);
-        unmatched_tracks_q <= saturate(unmatched_tracks_q, track_dropped);
+        unmatched_cones_q <= saturate(unmatched_cones_q, COUNT_W'(cone_dropped));
+        unmatched_tracks_q <= saturate(unmatched_tracks_q, COUNT_W'(track_dropped));
       end
     end
 

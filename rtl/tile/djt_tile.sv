@@ -70,6 +70,7 @@ module djt_tile
   logic [3:0] track_marked;
   logic marked_clear;
   logic [1:0] marked_clear_slot;
+  logic [LANES-1:0] cone_keep_s2;
   logic [LANES-1:0] cone_keep_s3;
   logic cone_active_s3;
   logic cone_update_s3;
@@ -100,6 +101,7 @@ module djt_tile
     .track_marked(track_marked),
     .marked_clear(marked_clear),
     .marked_clear_slot(marked_clear_slot),
+    .cone_keep_soon(cone_keep_s2),
     .cone_keep(cone_keep_s3),
     .cone_active(cone_active_s3),
     .cone_update(cone_update_s3),
@@ -141,8 +143,8 @@ module djt_tile
   logic lane_valid [LANES];
   logic [INDEX_W-1:0] lane_index [LANES];
   logic [XID_W-1:0] lane_xid [LANES];
-  logic [INDEX_W-1:0] lane_index_soon [LANES];
-  logic [XID_W-1:0] lane_xid_soon [LANES];
+  logic [INDEX_W-1:0] lane_tag_index [LANES];
+  logic [XID_W-1:0] lane_tag_xid [LANES];
   logic [SUM_W-1:0] lane_sum [LANES];
   logic signed [TIME_W-1:0] lane_time [LANES];
   logic [FRACTION_W-1:0] lane_fraction [LANES];
@@ -160,8 +162,8 @@ module djt_tile
       .out_valid(lane_valid[lane]),
       .out_index(lane_index[lane]),
       .out_xid(lane_xid[lane]),
-      .out_index_soon(lane_index_soon[lane]),
-      .out_xid_soon(lane_xid_soon[lane]),
+      .tag_index(lane_tag_index[lane]),
+      .tag_xid(lane_tag_xid[lane]),
       .out_sum(lane_sum[lane]),
       .out_time(lane_time[lane]),
       .out_fraction(lane_fraction[lane])
@@ -215,9 +217,13 @@ module djt_tile
   end
 `endif
 
-  // Join, match and sorter
+  // Join, match and sorter. The join merges at lane stage 3, so it takes the cone stream's closes
+  // from there.
+  logic [XID_W-1:0] current_previous;
   logic cone_closed_current;
   logic cone_closed_next;
+  logic tag_closed_current;
+  logic tag_closed_next;
   logic track_closed_current;
   logic track_closed_next;
   logic [LANES-1:0] drained;
@@ -229,7 +235,7 @@ module djt_tile
   logic [FRACTION_W-1:0] pair_fraction [LANES];
   logic [TRACK_W-1:0] pair_count [LANES];
   logic [1:0] pair_cone_drops [LANES][2];
-  logic [1:0] pair_track_drops [LANES][2];
+  logic [TRACK_DROP_W-1:0] pair_track_drops [LANES][2];
   logic [1:0] touch_soon [LANES];
   logic cand_valid [LANES];
   logic cand_bank [LANES];
@@ -238,29 +244,34 @@ module djt_tile
   logic signed [TIME_W-1:0] cand_time [LANES];
   logic [SETS-1:0] cand_mask [LANES];
   logic [1:0] cand_cone_drops [LANES][2];
-  logic [1:0] cand_track_drops [LANES][2];
+  logic [TRACK_DROP_W-1:0] cand_track_drops [LANES][2];
+
+  assign tag_closed_current = cone_active_s3 && (cone_closed_s3 != current_previous);
+  assign tag_closed_next = tag_closed_current && (cone_closed_s3 != current);
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_join
     djt_join_lane u_join (
       .clk(clk),
       .reset(reset),
       .scan_en(scan_en),
+      .tag_push_soon(cone_keep_s2[lane]),
+      .tag_xid(lane_tag_xid[lane]),
+      .tag_index(lane_tag_index[lane]),
       .cone_push_soon(cone_keep_soon[lane]),
       .cone_xid(lane_xid[lane]),
       .cone_index(lane_index[lane]),
       .cone_sum(lane_sum[lane]),
       .cone_time(lane_time[lane]),
       .cone_fraction(lane_fraction[lane]),
-      .cone_xid_soon(lane_xid_soon[lane]),
-      .cone_index_soon(lane_index_soon[lane]),
       .track_push_soon(track_keep_soon[lane]),
       .track_xid(track_xid),
       .track_index(track_index[lane]),
       .track_count(track_count[lane]),
       .current(current),
       .current_next(current_next),
-      .cone_closed_current(cone_closed_current),
-      .cone_closed_next(cone_closed_next),
+      .advance(advance),
+      .cone_closed_current(tag_closed_current),
+      .cone_closed_next(tag_closed_next),
       .track_closed_current(track_closed_current),
       .track_closed_next(track_closed_next),
       .drained(drained[lane]),
@@ -349,6 +360,7 @@ module djt_tile
     .drained(drained),
     .current(current),
     .current_next(current_next),
+    .current_previous(current_previous),
     .cone_closed_current(cone_closed_current),
     .cone_closed_next(cone_closed_next),
     .track_closed_current(track_closed_current),

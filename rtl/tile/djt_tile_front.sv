@@ -33,7 +33,8 @@ module djt_tile_front
   input  logic marked_clear,
   input  logic [1:0] marked_clear_slot,
 
-  // Cone stream, three cycles after the port
+  // Cone stream, three cycles after the port, the kept bits also a cycle ahead
+  output logic [LANES-1:0] cone_keep_soon,
   output logic [LANES-1:0] cone_keep,
   output logic cone_active,
   output logic cone_update,
@@ -488,6 +489,7 @@ module djt_tile_front
     assign track_count[lane] = count_q;
   end
 
+  assign cone_keep_soon = cone_keep_s2_q;
   assign cone_keep = cone_keep_s3_q;
   assign cone_active = cone_active_s3_q;
   assign cone_update = cone_update_s3_q;

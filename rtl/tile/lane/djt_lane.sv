@@ -24,8 +24,8 @@ module djt_lane
   output logic out_valid,
   output logic [INDEX_W-1:0] out_index,
   output logic [XID_W-1:0] out_xid,
-  output logic [INDEX_W-1:0] out_index_soon,
-  output logic [XID_W-1:0] out_xid_soon,
+  output logic [INDEX_W-1:0] tag_index,
+  output logic [XID_W-1:0] tag_xid,
   output logic [SUM_W-1:0] out_sum,
   output logic signed [TIME_W-1:0] out_time,
   output logic [FRACTION_W-1:0] out_fraction
@@ -83,8 +83,8 @@ module djt_lane
 
   assign out_index = g_tag[STAGES].index_q;
   assign out_xid = g_tag[STAGES].xid_q;
-  assign out_index_soon = g_tag[STAGES-1].index_q;
-  assign out_xid_soon = g_tag[STAGES-1].xid_q;
+  assign tag_index = g_tag[TAG_STAGE].index_q;
+  assign tag_xid = g_tag[TAG_STAGE].xid_q;
 
   // Input register
   logic [LANE_CELLS_W-1:0] cells_q;
