@@ -66,8 +66,9 @@ the 68 cones of a crossing in 34 cycles.
      - 8,791
      - 30,000 cells
 
-The tile is 19% over its estimate, mostly in the join FIFOs, whose entries
-each carry a full crossing ID (3,870 flops). The top is 88% over, in the
+The tile is 19% over its estimate, mostly in the join FIFOs (3,870 flops in
+the first synthesis). Their entries now keep a slot in a small table of
+crossing IDs instead of the full ID. The top is 88% over, in the
 merger's result queues and comparator tree, the 1,024-bit staging register
 and the 1,024-bit read buffer. Both stay within the specification's limits
 of 76,000 and 60,000 cells.
@@ -121,8 +122,9 @@ Tile units
      - floor(16 L / S) by a five-step restoring divider, beside the sort.
      - beside the sort
    * - Join
-     - Per-lane FIFOs of cones and track words, paired by crossing and
-       index, orphans dropped.
+     - Pairing decided on each cone's tag at lane stage 3 against the track
+       words, and taken by the cone when it leaves the lane. Orphans
+       dropped, runs of them at once.
      - 1
    * - Match
      - Four threshold sets.
@@ -231,22 +233,132 @@ sends them one every five cycles, ahead of any full result that closes
 behind them. With the bench's jump test set to larger jumps, the new
 crossing's header still meets the 28 cycles at a jump of 10. From 11 on, the
 records in front of it hold it back by five cycles for each further crossing
-skipped (29 cycles at 11, 34 at 12), and at 14 the join also loses pairs of
-the new crossing. The bench itself runs jumps of 4, 5 and 8. The merge works on the first result beat, which carries
+skipped (29 cycles at 11, 34 at 12), and from 12 on the join gives up words of
+the new crossing while the close steps through the skipped ones. The bench
+itself runs jumps of 4, 5 and 8, and ``crossing_jump_long`` those of 3, 12, 16
+and 20.
+
+The merge works on the first result beat, which carries
 the crossing ID, the four sums and the four indices. The second beat, with
 times, masks and counts, follows one cycle behind and is needed only by the
 formatter. The track path is shorter (three feeder stages, the tile's track
 register and the join), so a track word that comes last gives a lower
 latency than a cone that comes last.
 
-Join FIFO depth
----------------
+Join
+----
 
-A track word reaches the join LANE_LATENCY - 3 cycles before the cone of the
-same crossing would if both entered together, and the streams may be offset
-by 16 cycles either way. The track FIFO of a lane must hold up to
-16 + 8 = 24 words of one lane, and the cone FIFO up to 16 - 8 = 8 words. The
-tile code gives the depths it uses.
+The join of a lane pairs on tags. When a cone is kept at lane stage 3, its
+crossing ID and index enter the tag FIFO, in the same cycle in which the
+track words of the same port cycle enter the track FIFO. The two heads are
+merged two steps a cycle. Equal tags give a pair, and since indices rise on
+a lane, the lower of two different heads has no partner. A head alone is
+dropped only once the other stream has closed its crossing. The decisions go
+into a queue in cone order, and when the cone's features leave the lane
+eight cycles later they take the oldest decision and become a pair or an
+unmatched cone. Only the tile's current crossing and the next one are
+merged, so no word reaches a sorter bank that is still in use.
+
+We keep no time limit on a waiting word. The interface bounds the offset of
+the streams' crossings, not of a pair's two words, which may lie anywhere in
+their 34-cycle windows. The ``readout`` run shows it: at 3% load each stream
+starts its crossing at its own first word, and a limit of 19 cycles dropped
+two candidates of crossing 217.
+
+Orphans leave in runs, so that a lost stretch does not cost two cycles a
+word at a crossing's end:
+
+* Track run. Once the tag head has passed them, or the cone stream has
+  closed the crossing, six or more track words of the current crossing are
+  counted, the merge stops for two cycles, and they leave at once.
+* Tag run. Once the track stream has closed the current crossing and none of
+  its track words is left, its tags have no partner. Four to 14 of them
+  leave in one cycle as a single decision, which drops that many cones at
+  once when all of them are held or arriving. The merge and both evictions
+  stop for the two cycles of the run.
+
+As an example, when lane 0 loses its last eight track words and the cones
+come last, the eight tags leave in one run as soon as the track stream
+closes the crossing, and the run decision drops their cones in the cycle in
+which the last of them arrives, as a pair would be taken. A drop of two a
+cycle left the record one cycle later, and the one-cycle crossing behind it
+then missed the 28 cycles.
+
+FIFOs that run short give up their oldest word instead of refusing the
+newest, which is error recovery and counts the word as unmatched. A word
+given up, or refused, of a crossing beyond the next one is counted with the
+next crossing, because its own bank may be in its clear cycle.
+
+The stores keep only what the later steps read. Words in a FIFO come in
+crossing order, so each FIFO has a table of four crossing IDs, and an entry
+holds the two-bit slot of its crossing in that table instead of the full ID.
+The two oldest words, which the merge compares, are kept with their full ID.
+A track word keeps whether it has a prompt track and its displaced count,
+because the match reads nothing else, and a decision carries the same five
+bits or the length of its run.
+
+.. list-table:: Join stores of one lane
+   :header-rows: 1
+
+   * - Store
+     - Entries
+     - Bits
+     - Derivation
+   * - Tag FIFO
+     - 21
+     - 9
+     - A tag whose track word comes within the 16-cycle offset waits at most
+       18 cycles, because the track feeder has two more stages. At most 18
+       are then held beside the arriving one. The oldest is given up when 19
+       are held, two short of full because refusal is decided a cycle ahead.
+       It has waited 19 cycles by then, so it has no partner within the
+       offset.
+   * - Track FIFO
+     - 24
+     - 14
+     - A track word waits at most 14 cycles for its tag. The jump run needs
+       more: after a jump of eight crossings the new crossing's words also
+       wait while the close steps through the seven skipped ones, and
+       ``crossing_jump`` holds 19. The oldest is given up at 19, since the
+       merge stops for three cycles of a track run. With 23 entries
+       ``crossing_jump`` loses a pair.
+   * - Cone FIFO
+     - 15
+     - 36
+     - A cone arrives eight cycles after its tag and its decision comes at
+       most 18 cycles after the tag, so it waits at most 10 cycles. A tag
+       run stops the merge two cycles more, which gives 12 cones with the
+       arriving one. The oldest is given up at 13. A tag run holds at most
+       11 tags, so its cones always fit.
+   * - Decision queue
+     - 9
+     - 6
+     - A decision waits only for its cone, which is at most eight cycles
+       behind in the lane (stages 4 to 11), and one cycle more behind a pair
+       taken in the same cycle. Every bench run stays at 8 or below, and an
+       overflow check guards it.
+
+A word that is given up counts once as unmatched, in its own crossing, or in
+the next crossing when its own lies beyond the next one. A FIFO refuses a
+word while all four slots of its crossing table are taken, counting it in
+the same way. No bench run holds words of more than two crossings in one
+FIFO.
+
+Within these depths no word that has a partner is lost, as long as the two
+words of the pair reach the ports at most 16 cycles apart. The interface
+allows pairs further apart, and these are listed limits:
+
+* A pair's words may lie anywhere in their 34-cycle windows. For example, a
+  lane that sends 25 cones in the first 25 cycles of its window, against
+  track words in the last 25 cycles of a window that starts 16 cycles later,
+  holds 25 tags at once. The oldest tags are given up from 19 on, so those
+  pairs count as an unmatched cone and an unmatched track word each.
+* A jump of 12 or more crossings makes the new crossing's words wait while
+  the close steps through the skipped ones, one every two cycles, and track
+  words are given up (``crossing_jump_long``).
+* A tag or a cone refused by a full crossing table would break the cone order
+  of the decisions. This needs words of five crossings in one FIFO, and no
+  run has more than two.
 
 Clock-gate enables
 ------------------

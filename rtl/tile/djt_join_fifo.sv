@@ -2,10 +2,15 @@
 // Every word is written to the store, whose entry gates open from a register set a cycle
 // ahead. The two oldest words are mirrored in the window registers, so the join reads them
 // without a mux, and a word arriving into an empty FIFO is seen in the cycle it arrives.
-// The join may take up to two words a cycle, or a registered run of words at once.
-module djt_join_fifo #(
+// The join may take up to two words a cycle, or a run of words at once, the arriving one included.
+// A word's crossing ID is its top XID_W bits. The store keeps only the slot of that crossing in a
+// table of the CROSSINGS crossings held, and the window registers keep the full ID.
+module djt_join_fifo
+  import djt_pkg::*;
+#(
   parameter int DEPTH = 16,
-  parameter int WIDTH = 32
+  parameter int WIDTH = 32,
+  parameter int CROSSINGS = 4
 ) (
   input  logic clk,
   input  logic reset,
@@ -30,6 +35,20 @@ module djt_join_fifo #(
 
   localparam int POINTER_W = $clog2(DEPTH);
   localparam int COUNT_W = $clog2(DEPTH + 1);
+  localparam int SLOT_W = $clog2(CROSSINGS);
+  localparam int PAYLOAD_W = WIDTH - XID_W;
+
+  // Crossing table and the slots of the two oldest words
+  logic [XID_W-1:0] crossing_q [CROSSINGS];
+  logic [SLOT_W-1:0] newest_q;
+  logic table_used_q;
+  logic new_crossing;
+  logic [SLOT_W-1:0] push_slot;
+  logic [SLOT_W-1:0] oldest_slot;
+  logic [SLOT_W-1:0] newest_soon;
+  logic table_full_soon;
+  logic table_clk;
+  logic [SLOT_W-1:0] window_slot_q [2];
 
   // Pointers and occupancy
   logic [POINTER_W-1:0] read_q;
@@ -55,8 +74,9 @@ module djt_join_fifo #(
   assign write_next = wrap((POINTER_W+1)'(write_q) + (POINTER_W+1)'(push_q));
   assign read_next = wrap((POINTER_W+1)'(read_q) + (POINTER_W+1)'(taken));
 
-  // A pop in the same cycle is not counted, so that the entry enables come from registers
-  assign full_soon = (count_q + COUNT_W'(push_q)) >= COUNT_W'(DEPTH);
+  // A pop in the same cycle is not counted, so that the entry enables come from registers. A word
+  // is also refused while every slot of the crossing table is taken, whatever its crossing.
+  assign full_soon = ((count_q + COUNT_W'(push_q)) >= COUNT_W'(DEPTH)) || table_full_soon;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -85,9 +105,43 @@ module djt_join_fifo #(
   assign read_pointer = read_q;
   assign ready_soon = (count_next != '0) || (push_soon && !full_soon);
 
+  // Crossing table. A word of a crossing other than the newest one takes the next slot.
+  assign new_crossing = !table_used_q || (push_data[WIDTH-1 -: XID_W] != crossing_q[newest_q]);
+  assign push_slot = new_crossing ? newest_q + SLOT_W'(1) : newest_q;
+  assign newest_soon = push_q ? push_slot : newest_q;
+  assign oldest_slot = count_ge1_q ? window_slot_q[0] : push_slot;
+
+  // Pops are not counted here either, so a full table may refuse a word one cycle early
+  assign table_full_soon = (count_ge1_q || push_q) && ((newest_soon + SLOT_W'(1)) == oldest_slot);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      newest_q <= '0;
+      table_used_q <= 1'b0;
+    end else begin
+      newest_q <= newest_soon;
+      table_used_q <= table_used_q || push_q;
+    end
+  end
+
+  djt_clock_gate u_table_gate (
+    .clk(clk),
+    .enable(push_q),
+    .test_enable(scan_en),
+    .gated_clk(table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    if (new_crossing) begin
+      crossing_q[push_slot] <= push_data[WIDTH-1 -: XID_W];
+    end
+  end
+
   // Store, one gate an entry
   logic [DEPTH-1:0] entry_enable_q;
   logic [WIDTH-1:0] entry [DEPTH];
+  logic [PAYLOAD_W-1:0] payload [DEPTH];
+  logic [SLOT_W-1:0] entry_slot [DEPTH];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -101,7 +155,8 @@ module djt_join_fifo #(
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic entry_clk;
-    logic [WIDTH-1:0] entry_q;
+    logic [SLOT_W-1:0] slot_q;
+    logic [PAYLOAD_W-1:0] entry_q;
 
     djt_clock_gate u_gate (
       .clk(clk),
@@ -111,15 +166,23 @@ module djt_join_fifo #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_q <= push_data;
+      slot_q <= push_slot;
+      entry_q <= push_data[PAYLOAD_W-1:0];
     end
 
-    assign entry[i] = entry_q;
-    assign store[i] = entry_q;
+    assign entry_slot[i] = slot_q;
+    assign payload[i] = entry_q;
+    assign entry[i] = {crossing_q[slot_q], entry_q};
+    assign store[i] = entry[i];
   end
 
   // Window of the two oldest words, the arriving word standing in for a missing one
   logic [WIDTH-1:0] window_q [2];
+  logic [SLOT_W-1:0] head_slot [2];
+  logic [SLOT_W-1:0] third_slot;
+  logic [POINTER_W-1:0] third_position;
+  logic [POINTER_W-1:0] fourth_position;
+  logic [SLOT_W-1:0] fourth_slot;
   logic window_enable_q;
   logic window_clk;
   logic [WIDTH-1:0] third;
@@ -134,9 +197,15 @@ module djt_join_fifo #(
   // Words after the ones taken: the store, or the arriving word past its end
   assign skip = run_pop ? run_length : COUNT_W'(2);
   assign skip_after = skip + COUNT_W'(1);
-  assign third = (count_q > skip) ? entry[wrap((POINTER_W+1)'(read_q) + (POINTER_W+1)'(skip))] : push_data;
-  assign fourth = (count_q > skip_after) ? entry[wrap((POINTER_W+1)'(read_q) + (POINTER_W+1)'(skip_after))] :
-                  push_data;
+  assign head_slot[0] = count_ge1_q ? window_slot_q[0] : push_slot;
+  assign head_slot[1] = count_ge2_q ? window_slot_q[1] : push_slot;
+  // The store is read by slot first, and the crossing table once for each of the two words
+  assign third_position = wrap((POINTER_W+1)'(read_q) + (POINTER_W+1)'(skip));
+  assign fourth_position = wrap((POINTER_W+1)'(read_q) + (POINTER_W+1)'(skip_after));
+  assign third_slot = (count_q > skip) ? entry_slot[third_position] : push_slot;
+  assign fourth_slot = (count_q > skip_after) ? entry_slot[fourth_position] : push_slot;
+  assign third = (count_q > skip) ? {crossing_q[third_slot], payload[third_position]} : push_data;
+  assign fourth = (count_q > skip_after) ? {crossing_q[fourth_slot], payload[fourth_position]} : push_data;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -157,12 +226,18 @@ module djt_join_fifo #(
     if (run_pop || (pop == 2'd2)) begin
       window_q[0] <= third;
       window_q[1] <= fourth;
+      window_slot_q[0] <= third_slot;
+      window_slot_q[1] <= fourth_slot;
     end else if (pop == 2'd1) begin
       window_q[0] <= head_data[1];
       window_q[1] <= third;
+      window_slot_q[0] <= head_slot[1];
+      window_slot_q[1] <= third_slot;
     end else begin
       window_q[0] <= head_data[0];
       window_q[1] <= head_data[1];
+      window_slot_q[0] <= head_slot[0];
+      window_slot_q[1] <= head_slot[1];
     end
   end
 
@@ -188,7 +263,7 @@ module djt_join_fifo #(
       assert (pop <= 2'd2) else $error("join FIFO popped %0d words", pop);
       assert ((pop == 2'd0) || head_valid[0]) else $error("join FIFO popped while empty");
       assert ((pop != 2'd2) || head_valid[1]) else $error("join FIFO popped two with one held");
-      assert (!run_pop || ((pop == 2'd0) && (run_length >= COUNT_W'(1)) && (run_length <= count_q)))
+      assert (!run_pop || ((pop == 2'd0) && (run_length >= COUNT_W'(1)) && (run_length <= count_q + COUNT_W'(push_q))))
         else $error("join FIFO run of %0d words with %0d held", run_length, count_q);
     end
   end
