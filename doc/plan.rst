@@ -225,18 +225,17 @@ the tile and the merger's queues and the formatter's record queue never hold
 more than the two records that the 34-cycle crossing spacing allows.
 
 A jump in the streams is the exception. When every stream goes from
-crossing 2464 straight to 2472, each tile closes 2465 to 2470 at once, one
-every two cycles, since the join can only take the new crossing's words once
-they are the current or the next crossing. Those results have no candidate,
-no unmatched word and no marker, so the close keeps them as a count and
-sends them one every five cycles, ahead of any full result that closes
-behind them. With the bench's jump test set to larger jumps, the new
-crossing's header still meets the 28 cycles at a jump of 10. From 11 on, the
-records in front of it hold it back by five cycles for each further crossing
-skipped (29 cycles at 11, 34 at 12), and from 12 on the join gives up words of
-the new crossing while the close steps through the skipped ones. The bench
-itself runs jumps of 4, 5 and 8, and ``crossing_jump_long`` those of 3, 12, 16
-and 20.
+crossing 2464 straight to 2472, each tile closes 2465 to 2471 at once. A
+crossing whose bank is empty, is reached by nothing in its wait cycle and has
+no marker lets the next one close in the following cycle, so the skipped
+crossings close one a cycle. Those results have no candidate, no unmatched
+word and no marker, so the close keeps them as a count (up to 29) and sends
+them one every five cycles, ahead of any full result that closes behind
+them. With the bench's jump test set to larger jumps, the new crossing's
+header still meets the 28 cycles at a jump of 10. From 11 on, the records in
+front of it hold it back by five cycles for each further crossing skipped.
+The bench itself runs jumps of 4, 5 and 8, and ``crossing_jump_long`` those
+of 3, 12, 16 and 20.
 
 The merge works on the first result beat, which carries
 the crossing ID, the four sums and the four indices. The second beat, with
@@ -289,10 +288,12 @@ newest, which is error recovery and counts the word as unmatched. A word
 given up, or refused, of a crossing beyond the next one is counted with the
 next crossing, because its own bank may be in its clear cycle.
 
-The stores keep only what the later steps read. Words in a FIFO come in
-crossing order, so each FIFO has a table of four crossing IDs, and an entry
-holds the two-bit slot of its crossing in that table instead of the full ID.
-The two oldest words, which the merge compares, are kept with their full ID.
+The stores keep only what the later steps read. The two oldest words of a
+FIFO sit in its window registers, where the merge compares them with their
+full crossing ID, and the store holds only the words behind them, so a FIFO
+of N entries has N - 2 store entries. Words in a FIFO come in crossing order,
+so each FIFO has a table of four crossing IDs, and a store entry holds the
+two-bit slot of its crossing in that table instead of the full ID.
 A track word keeps whether it has a prompt track and its displaced count,
 because the match reads nothing else, and a decision carries the same five
 bits or the length of its run.
@@ -314,14 +315,15 @@ bits or the length of its run.
        It has waited 19 cycles by then, so it has no partner within the
        offset.
    * - Track FIFO
-     - 24
+     - 20
      - 14
-     - A track word waits at most 14 cycles for its tag. The jump run needs
-       more: after a jump of eight crossings the new crossing's words also
-       wait while the close steps through the seven skipped ones, and
-       ``crossing_jump`` holds 19. The oldest is given up at 19, since the
-       merge stops for three cycles of a track run. With 23 entries
-       ``crossing_jump`` loses a pair.
+     - A track word waits at most 14 cycles for its tag, so at most 14 are
+       held beside the arriving one, and the oldest is given up at 15. Five
+       more entries cover the two by which refusal is decided ahead and the
+       three cycles of a track run, in which nothing is given up. A jump adds
+       no wait of its own while the close steps through the skipped crossings
+       one a cycle, and ``crossing_jump`` passes with these 20 entries. The
+       store had 24 entries while the close took two cycles a crossing.
    * - Cone FIFO
      - 15
      - 36
@@ -329,7 +331,9 @@ bits or the length of its run.
        most 18 cycles after the tag, so it waits at most 10 cycles. A tag
        run stops the merge two cycles more, which gives 12 cones with the
        arriving one. The oldest is given up at 13. A tag run holds at most
-       11 tags, so its cones always fit.
+       11 tags, so its cones always fit. With 14 entries
+       ``offsets_heavy_loss`` gives up a cone whose track word came 18 cycles
+       after its tag.
    * - Decision queue
      - 9
      - 6
@@ -353,9 +357,9 @@ allows pairs further apart, and these are listed limits:
   track words in the last 25 cycles of a window that starts 16 cycles later,
   holds 25 tags at once. The oldest tags are given up from 19 on, so those
   pairs count as an unmatched cone and an unmatched track word each.
-* A jump of 12 or more crossings makes the new crossing's words wait while
-  the close steps through the skipped ones, one every two cycles, and track
-  words are given up (``crossing_jump_long``).
+* A jump of 12 or more crossings still makes the new crossing's track words
+  wait too long, and they are given up (``crossing_jump_long``, from the jump
+  from 2452 to 2464 on).
 * A tag or a cone refused by a full crossing table would break the cone order
   of the decisions. This needs words of five crossings in one FIFO, and no
   run has more than two.

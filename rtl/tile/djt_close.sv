@@ -4,11 +4,12 @@
 // and cleared. Results leave in crossing order at most one every five cycles, the length of a
 // record on the trigger port, so that a burst of closes after a jump in the streams never
 // overruns the top's queues. Empty crossings waiting to leave are kept as a count, and one full
-// result can wait behind them.
+// result can wait behind them. A crossing whose bank is seen empty a cycle before its read lets
+// the next one close at once, so the crossings skipped in a jump close one a cycle.
 module djt_close
   import djt_pkg::*;
 #(
-  parameter int RUN_W = 4
+  parameter int RUN_W = 5
 ) (
   input  logic clk,
   input  logic reset,
@@ -37,6 +38,7 @@ module djt_close
 
   // Sorter banks
   output logic [1:0] clear_soon,
+  input  logic [1:0] bank_touched,
   input  logic [SUM_W-1:0] slot_sum [2][TILE_SLOTS],
   input  logic [INDEX_W-1:0] slot_index [2][TILE_SLOTS],
   input  logic [TIME_W-1:0] slot_time [2][TILE_SLOTS],
@@ -69,6 +71,8 @@ module djt_close
   logic read_valid_q;
   logic waiting_q;
   logic [RUN_W-1:0] run_count_q;
+  logic [XID_W-1:0] wait_xid_q;
+  logic [XID_W-1:0] read_xid_q;
 
   // Every stream has closed the crossing before the current one, so one compare each tells
   // whether a stream has closed the current crossing, and one more the next
@@ -78,12 +82,21 @@ module djt_close
   assign track_closed_next = track_closed_current && (track_closed != current_q);
 
   // A close waits until the read before it has left, or joined the run of empty crossings, so
-  // that a full result always finds the waiting entry free. The run stops two short of its
-  // limit, since two reads can still join it.
+  // that a full result always finds the waiting entry free. It need not wait for a crossing in
+  // its wait cycle whose bank holds nothing, is reached by nothing in that cycle and has no
+  // marker, since that read will be empty. The run stops three short of its limit, since three
+  // reads can still join it.
   logic store;
+  logic wait_bank;
+  logic wait_empty;
+
+  assign wait_bank = wait_xid_q[0];
+  assign wait_empty = (candidates[wait_bank] == '0) && (unmatched_cones[wait_bank] == '0) &&
+                      (unmatched_tracks[wait_bank] == '0) && !bank_touched[wait_bank] &&
+                      !cone_marked[wait_xid_q[1:0]] && !track_marked[wait_xid_q[1:0]];
 
   assign go = active_q && !start && (&drained) && cone_closed_current && track_closed_current &&
-              !wait_valid_q && !store && !waiting_q && (run_count_q < RUN_W'((1 << RUN_W) - 2));
+              (!wait_valid_q || wait_empty) && !store && !waiting_q && (run_count_q < RUN_W'((1 << RUN_W) - 3));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -109,8 +122,6 @@ module djt_close
   assign advance = go;
 
   // Close stages: wait one cycle for the last insertion, then read and clear the bank
-  logic [XID_W-1:0] wait_xid_q;
-  logic [XID_W-1:0] read_xid_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin

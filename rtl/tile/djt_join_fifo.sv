@@ -1,10 +1,10 @@
-// Join FIFO of one lane and one stream, with its two oldest words in registers.
-// Every word is written to the store, whose entry gates open from a register set a cycle
-// ahead. The two oldest words are mirrored in the window registers, so the join reads them
-// without a mux, and a word arriving into an empty FIFO is seen in the cycle it arrives.
-// The join may take up to two words a cycle, or a run of words at once, the arriving one included.
-// A word's crossing ID is its top XID_W bits. The store keeps only the slot of that crossing in a
-// table of the CROSSINGS crossings held, and the window registers keep the full ID.
+// Join FIFO of one lane and one stream. The two oldest words sit in window registers, so the
+// join reads them without a mux, and a word arriving into an empty FIFO is seen in the cycle it
+// arrives. The words behind them sit in a store of DEPTH - 2 entries, whose entry gates open from
+// a register set a cycle ahead. The join may take up to two words a cycle, or a run of words at
+// once, the arriving one included. A word's crossing ID is its top XID_W bits. The store keeps only
+// the slot of that crossing in a table of the CROSSINGS crossings held, and the window registers
+// keep the full ID.
 module djt_join_fifo
   import djt_pkg::*;
 #(
@@ -28,12 +28,13 @@ module djt_join_fifo
   input  logic run_pop,
   input  logic [$clog2(DEPTH+1)-1:0] run_length,
   output logic [$clog2(DEPTH+1)-1:0] count,
-  output logic [WIDTH-1:0] store [DEPTH],
-  output logic [$clog2(DEPTH)-1:0] read_pointer,
+  output logic [WIDTH-1:0] store [DEPTH-2],
+  output logic [$clog2(DEPTH-2)-1:0] read_pointer,
   output logic ready_soon
 );
 
-  localparam int POINTER_W = $clog2(DEPTH);
+  localparam int STORE_DEPTH = DEPTH - 2;
+  localparam int POINTER_W = $clog2(STORE_DEPTH);
   localparam int COUNT_W = $clog2(DEPTH + 1);
   localparam int SLOT_W = $clog2(CROSSINGS);
   localparam int PAYLOAD_W = WIDTH - XID_W;
@@ -67,12 +68,15 @@ module djt_join_fifo
 
   assign taken = run_pop ? run_length : COUNT_W'(pop);
   assign count_next = count_q + COUNT_W'(push_q) - taken;
-  function automatic logic [POINTER_W-1:0] wrap(input logic [POINTER_W:0] position);
-    return (position >= (POINTER_W+1)'(DEPTH)) ? POINTER_W'(position - (POINTER_W+1)'(DEPTH)) : POINTER_W'(position);
+  function automatic logic [POINTER_W-1:0] wrap(input logic [POINTER_W+1:0] position);
+    return (position >= (POINTER_W+2)'(STORE_DEPTH)) ? POINTER_W'(position - (POINTER_W+2)'(STORE_DEPTH)) :
+           POINTER_W'(position);
   endfunction
 
-  assign write_next = wrap((POINTER_W+1)'(write_q) + (POINTER_W+1)'(push_q));
-  assign read_next = wrap((POINTER_W+1)'(read_q) + (POINTER_W+1)'(taken));
+  // A word arriving behind two held ones goes to the store, any other to the window. Once two
+  // words or fewer are left the store is empty and its pointers meet.
+  assign write_next = wrap((POINTER_W+2)'(write_q) + (POINTER_W+2)'(push_q && count_ge2_q));
+  assign read_next = (count_next > COUNT_W'(2)) ? wrap((POINTER_W+2)'(read_q) + (POINTER_W+2)'(taken)) : write_next;
 
   // A pop in the same cycle is not counted, so that the entry enables come from registers. A word
   // is also refused while every slot of the crossing table is taken, whatever its crossing.
@@ -137,23 +141,24 @@ module djt_join_fifo
     end
   end
 
-  // Store, one gate an entry
-  logic [DEPTH-1:0] entry_enable_q;
-  logic [WIDTH-1:0] entry [DEPTH];
-  logic [PAYLOAD_W-1:0] payload [DEPTH];
-  logic [SLOT_W-1:0] entry_slot [DEPTH];
+  // Store, one gate an entry. The arriving word is written whether or not it stays there, because
+  // the enables are set a cycle ahead.
+  logic [STORE_DEPTH-1:0] entry_enable_q;
+  logic [WIDTH-1:0] entry [STORE_DEPTH];
+  logic [PAYLOAD_W-1:0] payload [STORE_DEPTH];
+  logic [SLOT_W-1:0] entry_slot [STORE_DEPTH];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       entry_enable_q <= '0;
     end else begin
-      for (int i = 0; i < DEPTH; i++) begin
+      for (int i = 0; i < STORE_DEPTH; i++) begin
         entry_enable_q[i] <= push_soon && !full_soon && (write_next == POINTER_W'(i));
       end
     end
   end
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+  for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_entry
     logic entry_clk;
     logic [SLOT_W-1:0] slot_q;
     logic [PAYLOAD_W-1:0] entry_q;
@@ -194,14 +199,15 @@ module djt_join_fifo
   assign head_data[0] = count_ge1_q ? window_q[0] : push_data;
   assign head_valid[1] = count_ge2_q || (count_1_q && push_q);
   assign head_data[1] = count_ge2_q ? window_q[1] : push_data;
-  // Words after the ones taken: the store, or the arriving word past its end
+  // Words after the ones taken: the store, whose first entry is the third word held, or the
+  // arriving word past its end. A run takes at least two words.
   assign skip = run_pop ? run_length : COUNT_W'(2);
   assign skip_after = skip + COUNT_W'(1);
   assign head_slot[0] = count_ge1_q ? window_slot_q[0] : push_slot;
   assign head_slot[1] = count_ge2_q ? window_slot_q[1] : push_slot;
   // The store is read by slot first, and the crossing table once for each of the two words
-  assign third_position = wrap((POINTER_W+1)'(read_q) + (POINTER_W+1)'(skip));
-  assign fourth_position = wrap((POINTER_W+1)'(read_q) + (POINTER_W+1)'(skip_after));
+  assign third_position = wrap((POINTER_W+2)'(read_q) + (POINTER_W+2)'(skip) - (POINTER_W+2)'(2));
+  assign fourth_position = wrap((POINTER_W+2)'(read_q) + (POINTER_W+2)'(skip) - (POINTER_W+2)'(1));
   assign third_slot = (count_q > skip) ? entry_slot[third_position] : push_slot;
   assign fourth_slot = (count_q > skip_after) ? entry_slot[fourth_position] : push_slot;
   assign third = (count_q > skip) ? {crossing_q[third_slot], payload[third_position]} : push_data;
@@ -263,8 +269,17 @@ module djt_join_fifo
       assert (pop <= 2'd2) else $error("join FIFO popped %0d words", pop);
       assert ((pop == 2'd0) || head_valid[0]) else $error("join FIFO popped while empty");
       assert ((pop != 2'd2) || head_valid[1]) else $error("join FIFO popped two with one held");
-      assert (!run_pop || ((pop == 2'd0) && (run_length >= COUNT_W'(1)) && (run_length <= count_q + COUNT_W'(push_q))))
+      assert (!run_pop || ((pop == 2'd0) && (run_length >= COUNT_W'(2)) && (run_length <= count_q + COUNT_W'(push_q))))
         else $error("join FIFO run of %0d words with %0d held", run_length, count_q);
+    end
+  end
+
+  // Held words, oldest first, for the join's own checks
+  logic [WIDTH-1:0] held_word [DEPTH];
+
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      held_word[k] = (k < 2) ? window_q[k] : entry[(int'(read_q) + k - 2) % STORE_DEPTH];
     end
   end
 `endif

@@ -55,7 +55,7 @@ module djt_join_lane
 );
 
   localparam int TAG_DEPTH = 21;
-  localparam int TRACK_DEPTH = 24;
+  localparam int TRACK_DEPTH = 20;
   localparam int CONE_DEPTH = 15;
   // A decision waits only for a cone still in the lane behind stage 3, or for one more cycle
   // behind the pair taken before it
@@ -136,8 +136,8 @@ module djt_join_lane
   logic run_q;
   logic [TRACK_COUNT_W-1:0] run_length;
   logic run_start;
-  logic [$bits(track_word_t)-1:0] track_store [TRACK_DEPTH];
-  logic [$clog2(TRACK_DEPTH)-1:0] track_read;
+  logic [$bits(track_word_t)-1:0] track_store [TRACK_DEPTH-2];
+  logic [$clog2(TRACK_DEPTH-2)-1:0] track_read;
 
   assign tag_in = '{xid: tag_xid, index: tag_index};
   assign track_in = '{xid: track_xid, index: track_index, count: {track_count[7:4], track_count[3:0] != 4'd0}};
@@ -440,16 +440,22 @@ module djt_join_lane
   assign current_tag_held = tag_view[0].valid && (tag_view[0].place == 2'd0);
   assign all_passed = cone_closed_current && !current_tag_held;
 
-  for (genvar k = 0; k < TRACK_DEPTH; k++) begin : g_passed
+  // The two oldest words are in the window, and the store holds the words behind them
+  for (genvar h = 0; h < 2; h++) begin : g_passed_window
+    assign passed[h] = (TRACK_COUNT_W'(h) < current_words_q) &&
+                       (all_passed || (current_tag_held && (track_head[h].index < tag_view[0].index)));
+  end
+
+  for (genvar k = 0; k < TRACK_DEPTH - 2; k++) begin : g_passed
     logic signed [POSITION_W:0] offset;
     logic [POSITION_W-1:0] position;
     track_word_t word;
 
     assign word = track_word_t'(track_store[k]);
     assign offset = (POSITION_W+1)'(k) - (POSITION_W+1)'(track_read);
-    assign position = (offset < 0) ? POSITION_W'(offset + (POSITION_W+1)'(TRACK_DEPTH)) : POSITION_W'(offset);
-    assign passed[k] = (position < POSITION_W'(current_words_q)) &&
-                       (all_passed || (current_tag_held && (word.index < tag_view[0].index)));
+    assign position = (offset < 0) ? POSITION_W'(offset + (POSITION_W+1)'(TRACK_DEPTH)) : POSITION_W'(offset + 2);
+    assign passed[k + 2] = (position < POSITION_W'(current_words_q)) &&
+                           (all_passed || (current_tag_held && (word.index < tag_view[0].index)));
   end
 
   always_comb begin
@@ -827,7 +833,7 @@ module djt_join_lane
       if (run_q) begin
         for (int k = 0; k < int'(run_length); k++) begin
           track_word_t word;
-          word = track_word_t'(u_track_fifo.entry[(int'(u_track_fifo.read_q) + k) % TRACK_DEPTH]);
+          word = track_word_t'(u_track_fifo.held_word[k]);
           assert (word.xid == current) else $error("join run drop took a word of crossing %0d", word.xid);
           lose(0, "track word of a run", key_of(word.xid, word.index), arrival(key_of(word.xid, word.index), track_arrival),
                tag_arrival, track_lost);
@@ -836,7 +842,7 @@ module djt_join_lane
       if (tag_run_q) begin
         for (int k = 0; k < int'(tag_run_length_q); k++) begin
           tag_word_t word;
-          word = tag_word_t'(u_tag_fifo.entry[(int'(u_tag_fifo.read_q) + k) % TAG_DEPTH]);
+          word = tag_word_t'(u_tag_fifo.held_word[k]);
           assert (word.xid == current) else $error("join tag run took a tag of crossing %0d", word.xid);
           decision_key.push_back(key_of(word.xid, word.index));
           lose(1, "cone of a tag run", key_of(word.xid, word.index), arrival(key_of(word.xid, word.index), tag_arrival),
@@ -865,7 +871,7 @@ module djt_join_lane
           int expected;
           cone_word_t word;
           expected = decision_key.pop_front();
-          word = (k < int'(cone_count)) ? cone_word_t'(u_cone_fifo.entry[(int'(u_cone_fifo.read_q) + k) % CONE_DEPTH]) :
+          word = (k < int'(cone_count)) ? cone_word_t'(u_cone_fifo.held_word[k]) :
                  cone_in;
           assert (expected == key_of(word.xid, word.index))
             else $error("join run dropped cone %0d.%0d for %0d.%0d", word.xid, word.index, expected >> INDEX_W,

@@ -23,6 +23,7 @@ module djt_sorter
 
   // Bank cleared at the end of the next cycle, after it has been read
   input  logic [1:0] clear_soon,
+  output logic [1:0] touched,
 
   // Banks
   output logic [SUM_W-1:0] slot_sum [2][TILE_SLOTS],
@@ -70,20 +71,26 @@ module djt_sorter
     logic clear_q;
     logic bank_clk;
 
+    logic touched_q;
+
     always_ff @(posedge clk) begin
-      logic touched;
-      touched = 1'b0;
+      logic touching;
+      touching = 1'b0;
       for (int l = 0; l < LANES; l++) begin
-        touched = touched || touch_soon[l][b];
+        touching = touching || touch_soon[l][b];
       end
       if (reset) begin
         enable_q <= 1'b1;
         clear_q <= 1'b0;
+        touched_q <= 1'b0;
       end else begin
-        enable_q <= touched || clear_soon[b];
+        enable_q <= touching || clear_soon[b];
         clear_q <= clear_soon[b];
+        touched_q <= touching;
       end
     end
+
+    assign touched[b] = touched_q;
 
     djt_clock_gate u_gate (
       .clk(clk),

@@ -322,6 +322,8 @@ module djt_tile
   logic [ERROR_COUNT_W-1:0] unmatched_cones [2];
   logic [ERROR_COUNT_W-1:0] unmatched_tracks [2];
 
+  logic [1:0] bank_touched;
+
   djt_sorter u_sorter (
     .clk(clk),
     .reset(reset),
@@ -336,6 +338,7 @@ module djt_tile
     .cand_cone_drops(cand_cone_drops),
     .cand_track_drops(cand_track_drops),
     .clear_soon(clear_soon),
+    .touched(bank_touched),
     .slot_sum(slot_sum),
     .slot_index(slot_index),
     .slot_time(slot_time),
@@ -367,6 +370,7 @@ module djt_tile
     .track_closed_next(track_closed_next),
     .advance(advance),
     .clear_soon(clear_soon),
+    .bank_touched(bank_touched),
     .slot_sum(slot_sum),
     .slot_index(slot_index),
     .slot_time(slot_time),
