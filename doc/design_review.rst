@@ -364,10 +364,11 @@ where a track stream 16 cycles late at the top is 18 cycles late.
        stream 16 cycles late, 8 pairs are lost (13 with 6 lost cones). The
        track FIFO does the same at 19 entries.
      - serious
-     - open: bound a pair's distance in the interface, or size the stores
-       for about 51 cycles; a give-up that takes no merge step stops the
-       cascade
-     - the reviewer's unit cases 24, 3556 and 3558 (not yet in the bench)
+     - a give-up takes no merge step and comes only in a cycle whose steps
+       take no word of that FIFO; pairs further apart than the stores hold
+       stay a listed limit of the plan
+     - the reviewer's unit cases 24, 3556 and 3558 (not yet in the bench);
+       no directed case of the cascade is in the tile's unit bench
    * - T2
      - 20 cones in 20 cycles with their track words in the last 20 cycles of
        a track window 16 cycles late: the cone FIFO gives up five cones at 16
@@ -375,9 +376,9 @@ where a track stream 16 cycles late at the top is 18 cycles late.
        so five pairs are lost and their five track words are never counted
        in ``UNMATCHED_TRACKS``.
      - serious (counters)
-     - open
-     - unit case 27; a bench check that every word entering a tile is in a
-       pair or counted
+     - a skipped decision with a partner counts its track word in the bank
+       that the decision carries
+     - crossing 52 of the tile's unit bench, checked for conservation
    * - T3
      - A jump of 20 crossings loses all 68 pairs of the new crossing and 38
        of the next, since the close steps through the skipped ones at one

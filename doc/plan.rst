@@ -231,11 +231,10 @@ no marker lets the next one close in the following cycle, so the skipped
 crossings close one a cycle. Those results have no candidate, no unmatched
 word and no marker, so the close keeps them as a count (up to 29) and sends
 them one every five cycles, ahead of any full result that closes behind
-them. With the bench's jump test set to larger jumps, the new crossing's
-header still meets the 28 cycles at a jump of 10. From 11 on, the records in
-front of it hold it back by five cycles for each further crossing skipped.
-The bench itself runs jumps of 4, 5 and 8, and ``crossing_jump_long`` those
-of 3, 12, 16 and 20.
+them. The new crossing's record then waits five cycles behind each of those
+records, so its header meets the 28 cycles only for short jumps (up to 10
+crossings when the close took two cycles a crossing). The bench itself runs
+jumps of 4, 5 and 8, and ``crossing_jump_long`` those of 3, 12, 16 and 20.
 
 The merge works on the first result beat, which carries
 the crossing ID, the four sums and the four indices. The second beat, with
@@ -288,6 +287,17 @@ newest, which is error recovery and counts the word as unmatched. A word
 given up, or refused, of a crossing beyond the next one is counted with the
 next crossing, because its own bank may be in its clear cycle.
 
+A give-up is made beside the merge steps and takes none of them. It comes
+only in a cycle in which neither step takes a word of that FIFO. When it took
+the first step, a full tag FIFO with an orphan track word at the other head
+gave up the tag whose partner stood right behind that word, and the same
+again in each following cycle.
+
+A cone given up in the cone FIFO may have a tag that still pairs. Its
+decision then finds no cone and is skipped, and the pair's track word is
+counted as unmatched in the bank that the decision carries. A crossing does
+not close in a cycle that skips a decision, as after a drop at the merge.
+
 The stores keep only what the later steps read. The two oldest words of a
 FIFO sit in its window registers, where the merge compares them with their
 full crossing ID, and the store holds only the words behind them, so a FIFO
@@ -296,7 +306,7 @@ so each FIFO has a table of four crossing IDs, and a store entry holds the
 two-bit slot of its crossing in that table instead of the full ID.
 A track word keeps whether it has a prompt track and its displaced count,
 because the match reads nothing else, and a decision carries the same five
-bits or the length of its run.
+bits or the length of its run, and the bank of its crossing.
 
 .. list-table:: Join stores of one lane
    :header-rows: 1
@@ -336,7 +346,7 @@ bits or the length of its run.
        after its tag.
    * - Decision queue
      - 9
-     - 6
+     - 7
      - A decision waits only for its cone, which is at most eight cycles
        behind in the lane (stages 4 to 11), and one cycle more behind a pair
        taken in the same cycle. Every bench run stays at 8 or below, and an

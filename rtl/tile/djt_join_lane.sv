@@ -89,8 +89,11 @@ module djt_join_lane
     logic [FRACTION_W-1:0] fraction;
   } cone_word_t;
 
+  // A decision keeps the bank of its crossing, where a pair whose cone was given up counts its
+  // track word
   typedef struct packed {
     logic partner;
+    logic bank;
     logic [KEPT_W-1:0] count;
   } decision_t;
 
@@ -225,14 +228,10 @@ module djt_join_lane
     return result;
   endfunction
 
-  // Merge. A tag FIFO two short of full gives up its oldest tag without a partner, so that it
-  // never refuses one and the decisions stay in cone order. A track FIFO five short of full gives
-  // up its oldest word, outside the three cycles of a run drop, instead of refusing the newest.
-  // No step is taken in the cycle that starts a run drop or in the run drop itself.
+  // Merge, two steps a cycle. No step is taken in the cycle that starts a run drop or in the
+  // run drop itself.
   logic [1:0] tag_closed;
   logic [1:0] track_closed;
-  logic evict_tag;
-  logic evict_track;
   logic hold;
   step_t first_step;
   step_t first;
@@ -240,25 +239,13 @@ module djt_join_lane
 
   assign tag_closed = {cone_closed_next, cone_closed_current};
   assign track_closed = {track_closed_next, track_closed_current};
-  assign evict_tag = tag_count >= TAG_COUNT_W'(TAG_DEPTH - 2);
-  assign evict_track = track_held >= TRACK_COUNT_W'(TRACK_DEPTH - 5);
   assign hold = run_start || freeze_q || run_q || tag_run_start || tag_run_q;
 
   assign first_step = merge(tag_view[0], track_view[0], tag_closed, track_closed);
+  assign first = hold ? '0 : first_step;
 
   always_comb begin
-    if (evict_tag && !tag_run_start && !tag_run_q && (hold || !first_step.pair)) begin
-      first = '{pair: 1'b0, drop_tag: 1'b1, drop_track: 1'b0};
-    end else if (hold) begin
-      first = '0;
-    end else if (evict_track && !first_step.pair && !first_step.drop_track) begin
-      first = '{pair: 1'b0, drop_tag: 1'b0, drop_track: 1'b1};
-    end else begin
-      first = first_step;
-    end
-    if (hold) begin
-      second = '0;
-    end else if (first.pair) begin
+    if (first.pair) begin
       second = merge(tag_view[1], track_view[1], tag_closed, track_closed);
     end else if (first.drop_tag) begin
       second = merge(tag_view[1], track_view[0], tag_closed, track_closed);
@@ -269,8 +256,27 @@ module djt_join_lane
     end
   end
 
-  assign tag_pop = 2'(first.pair || first.drop_tag) + 2'(second.pair || second.drop_tag);
-  assign track_pop = 2'(first.pair || first.drop_track) + 2'(second.pair || second.drop_track);
+  // Give-ups. A tag FIFO two short of full gives up its oldest tag without a partner, so that it
+  // never refuses one and the decisions stay in cone order. A track FIFO five short of full gives
+  // up its oldest word, outside the three cycles of a run drop, instead of refusing the newest.
+  // A give-up comes only in a cycle whose steps take no word of that FIFO, and takes no step
+  // itself, so that a full FIFO never gives up a word that the second step would have paired.
+  logic evict_tag;
+  logic evict_track;
+  logic tag_stepped;
+  logic track_stepped;
+  logic give_up_tag;
+  logic give_up_track;
+
+  assign evict_tag = tag_count >= TAG_COUNT_W'(TAG_DEPTH - 2);
+  assign evict_track = track_held >= TRACK_COUNT_W'(TRACK_DEPTH - 5);
+  assign tag_stepped = first.pair || first.drop_tag || second.pair || second.drop_tag;
+  assign track_stepped = first.pair || first.drop_track || second.pair || second.drop_track;
+  assign give_up_tag = evict_tag && !tag_run_start && !tag_run_q && !tag_stepped;
+  assign give_up_track = evict_track && !hold && !track_stepped;
+
+  assign tag_pop = give_up_tag ? 2'd1 : 2'(first.pair || first.drop_tag) + 2'(second.pair || second.drop_tag);
+  assign track_pop = give_up_track ? 2'd1 : 2'(first.pair || first.drop_track) + 2'(second.pair || second.drop_track);
 
   // Decisions, in cone order
   decision_t decision [2];
@@ -281,18 +287,23 @@ module djt_join_lane
                                                                   track_head[0].count);
   // A decision without a partner holds the number of cones it drops, one or a whole tag run
   always_comb begin
+    decision[0].bank = tag_head[0].xid[0];
     if (tag_run_start) begin
-      decision[0] = '{partner: 1'b0, count: KEPT_W'(tag_run_length)};
+      decision[0].partner = 1'b0;
+      decision[0].count = KEPT_W'(tag_run_length);
+    end else if (give_up_tag || first.drop_tag) begin
+      decision[0].partner = 1'b0;
+      decision[0].count = KEPT_W'(1);
     end else if (first.pair) begin
-      decision[0] = '{partner: 1'b1, count: track_head[0].count};
-    end else if (first.drop_tag) begin
-      decision[0] = '{partner: 1'b0, count: KEPT_W'(1)};
+      decision[0].partner = 1'b1;
+      decision[0].count = track_head[0].count;
     end else begin
-      decision[0] = '{partner: second.pair, count: second.pair ? second_count : KEPT_W'(1)};
+      decision[0].partner = second.pair;
+      decision[0].count = second.pair ? second_count : KEPT_W'(1);
     end
   end
 
-  assign decision[1] = '{partner: second.pair, count: second.pair ? second_count : KEPT_W'(1)};
+  assign decision[1] = '{partner: second.pair, bank: tag_head[1].xid[0], count: second.pair ? second_count : KEPT_W'(1)};
   assign decisions = tag_run_start ? 2'd1 : tag_pop;
 
   // Tags of the current and the next crossing held in the tag FIFO, kept as the track words are
@@ -317,9 +328,9 @@ module djt_join_lane
 
   assign tag_arriving_place = place_of(tag_xid, current, current_next);
   assign second_tag_place = (first.pair || first.drop_tag) ? tag_view[1].place : tag_view[0].place;
-  assign tags_popped_current = 2'((first.pair || first.drop_tag) && (tag_view[0].place == 2'd0)) +
+  assign tags_popped_current = 2'((first.pair || first.drop_tag || give_up_tag) && (tag_view[0].place == 2'd0)) +
                                2'((second.pair || second.drop_tag) && (second_tag_place == 2'd0));
-  assign tags_popped_next = 2'((first.pair || first.drop_tag) && (tag_view[0].place == 2'd1)) +
+  assign tags_popped_next = 2'((first.pair || first.drop_tag || give_up_tag) && (tag_view[0].place == 2'd1)) +
                             2'((second.pair || second.drop_tag) && (second_tag_place == 2'd1));
   assign tag_arriving_current = tag_pushed_q && (tag_arriving_place == (advance ? 2'd1 : 2'd0));
   assign tag_arriving_next = tag_pushed_q && !advance && (tag_arriving_place == 2'd1);
@@ -393,10 +404,10 @@ module djt_join_lane
   endfunction
 
   assign arriving_place = place_of(track_xid, current, current_next);
-  assign popped_current = 2'((first.pair || first.drop_track) && (track_view[0].place == 2'd0)) +
+  assign popped_current = 2'((first.pair || first.drop_track || give_up_track) && (track_view[0].place == 2'd0)) +
                           2'((second.pair || second.drop_track) &&
                              ((first.pair || first.drop_track) ? track_view[1].place : track_view[0].place) == 2'd0);
-  assign popped_next = 2'((first.pair || first.drop_track) && (track_view[0].place == 2'd1)) +
+  assign popped_next = 2'((first.pair || first.drop_track || give_up_track) && (track_view[0].place == 2'd1)) +
                        2'((second.pair || second.drop_track) &&
                           ((first.pair || first.drop_track) ? track_view[1].place : track_view[0].place) == 2'd1);
   assign arriving_current = track_pushed_q && !track_refused && (arriving_place == (advance ? 2'd1 : 2'd0));
@@ -613,9 +624,19 @@ module djt_join_lane
     end
   end
 
-  assign drained = !current_tag_held &&
+  // A decision skipped in this cycle may count a track word of the current crossing, so the
+  // crossing closes a cycle later, as after a drop at the merge
+  assign drained = !current_tag_held && (discarded == 2'd0) &&
                    !(track_view[0].valid && (track_view[0].place == 2'd0)) &&
                    !(cone_head_valid[0] && (place_of(cone_head[0].xid, current, current_next) == 2'd0));
+
+  // Pairs whose cone was given up: the decision goes unused and its track word is counted
+  logic lost_first;
+  logic lost_second;
+
+  assign lost_first = decision_head[0].partner && ((discarded != 2'd0) ||
+                                                   (first_evict && !skipping && decision_head_valid[0]));
+  assign lost_second = decision_head[1].partner && (discarded == 2'd2);
 
   // Drops by bank, a refused track word in the bank of its own crossing parity
   logic [CONE_DROP_W-1:0] cone_drop_count [2];
@@ -642,9 +663,11 @@ module djt_join_lane
       cone_drop_count[b] = CONE_DROP_W'(((first_take && !first_pair) || first_evict) && (first_cone_bank == b[0])) +
                            CONE_DROP_W'(second_take && !second_pair && (cone_head[1].xid[0] == b[0])) +
                            ((cone_run && (cone_head[0].xid[0] == b[0])) ? CONE_DROP_W'(decision_head[0].count) : '0);
-      track_drop_count[b] = TRACK_DROP_W'(first.drop_track && (first_track_bank == b[0])) +
+      track_drop_count[b] = TRACK_DROP_W'((first.drop_track || give_up_track) && (first_track_bank == b[0])) +
                             TRACK_DROP_W'(second.drop_track && (second_track_bank == b[0])) +
                             TRACK_DROP_W'(track_refused && (refused_bank == b[0])) +
+                            TRACK_DROP_W'(lost_first && (decision_head[0].bank == b[0])) +
+                            TRACK_DROP_W'(lost_second && (decision_head[1].bank == b[0])) +
                             ((run_q && (current[0] == b[0])) ? TRACK_DROP_W'(run_length) : '0);
     end
   end
@@ -796,7 +819,16 @@ module djt_join_lane
       end
       assert (!tag_refused) else $error("join tag FIFO refused a cone");
 
-      // Merge steps
+      // Give-ups and merge steps
+      if (give_up_tag) begin
+        decision_key.push_back(key_of(tag_head[0].xid, tag_head[0].index));
+        lose(1, "cone given up", key_of(tag_head[0].xid, tag_head[0].index), tag_arrival[key_of(tag_head[0].xid,
+             tag_head[0].index)], track_arrival, tag_lost);
+      end
+      if (give_up_track) begin
+        lose(0, "track word given up", key_of(track_head[0].xid, track_head[0].index),
+             arrival(key_of(track_head[0].xid, track_head[0].index), track_arrival), tag_arrival, track_lost);
+      end
       taken = 2'd0;
       if (first.pair || first.drop_tag) begin
         decision_key.push_back(key_of(tag_head[0].xid, tag_head[0].index));

@@ -101,11 +101,14 @@ module djt_tile_tb;
     int displaced;
   } track_t;
 
+  // A crossing whose pairs lie further apart than the join's stores hold loses some of them.
+  // It is checked for conservation instead: every word is in a pair or counted as unmatched.
   typedef struct {
     cone_t cones[$];
     track_t tracks[$];
     bit cone_missing;
     bit track_missing;
+    bit beyond_stores;
   } crossing_t;
 
   crossing_t crossings [int];
@@ -648,6 +651,17 @@ module djt_tile_tb;
     track(678, 1, 51, 4, 0, 0);
     track_marker(678, 51);
 
+    // 52: 20 cones in 20 cycles on lane 0, their track words in the last 20 cycles of a track
+    // window 18 cycles late. The cone FIFO gives up cones whose tags still pair, and each such
+    // pair must count its track word.
+    for (int i = 0; i < 20; i++) begin
+      cone(712 + i, 0, 52, i, cells_of(40 + i, 1));
+      track(744 + i, 0, 52, i, 0, 0);
+    end
+    cone_marker(731, 52);
+    track_marker(763, 52);
+    crossings[52].beyond_stores = 1;
+
     plan_end += 120;
   endtask
 
@@ -726,7 +740,20 @@ module djt_tile_tb;
       want = expected_result(xid);
       want.stale = got.stale;
       stale_seen += got.stale;
-      if (!same(got, want)) begin
+      if (crossings.exists(xid) && crossings[xid].beyond_stores) begin
+        int cones;
+        int tracks;
+        cones = crossings[xid].cones.size();
+        tracks = crossings[xid].tracks.size();
+        if (got.xid != xid || got.candidates > want.candidates || got.candidates + got.unmatched_cones != cones ||
+            got.candidates + got.unmatched_tracks != tracks) begin
+          $error("result %0d: %s does not account for its %0d cones and %0d track words", i, show(got), cones,
+                 tracks);
+          errors++;
+        end else begin
+          $display("result %0d at cycle %0d: %s, beyond the stores", i, seen_cycle[i], show(got));
+        end
+      end else if (!same(got, want)) begin
         $error("result %0d:\n  got  %s\n  want %s", i, show(got), show(want));
         errors++;
       end else begin
@@ -752,8 +779,8 @@ module djt_tile_tb;
       $error("stale words counted %0d, expected %0d", stale_seen, stale_expected);
       errors++;
     end
-    if (seen.size() != 14) begin
-      $error("%0d results, expected 14", seen.size());
+    if (seen.size() != 15) begin
+      $error("%0d results, expected 15", seen.size());
       errors++;
     end
   endtask
