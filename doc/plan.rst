@@ -367,9 +367,12 @@ allows pairs further apart, and these are listed limits:
   track words in the last 25 cycles of a window that starts 16 cycles later,
   holds 25 tags at once. The oldest tags are given up from 19 on, so those
   pairs count as an unmatched cone and an unmatched track word each.
-* A jump of 12 or more crossings still makes the new crossing's track words
-  wait too long, and they are given up (``crossing_jump_long``, from the jump
-  from 2452 to 2464 on).
+* A jump of 12 or more crossings with the cones late still gives up track
+  words of the new crossing. The close can step through the skipped
+  crossings only once the cone stream's jump reaches the end of the lane, and
+  the new crossing's words are merged only once it is the next crossing. In
+  ``crossing_jump_long`` the track words of 2464 wait 15 cycles and are given
+  up while the tile's current crossing is 2460.
 * A tag or a cone refused by a full crossing table would break the cone order
   of the decisions. This needs words of five crossings in one FIFO, and no
   run has more than two.
