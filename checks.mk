@@ -29,7 +29,7 @@ endef
 
 .PHONY: checks check-scan check-scan-tile check-scan-top check-xstate check-timing check-power check-mix power-reports compare-views \
         test-checks test-check-scan test-check-xstate test-check-timing test-check-power test-check-mix \
-        test-power-reports test-compare-views
+        test-power-reports test-compare-views test-bench-watchdog
 
 checks: check-scan check-xstate check-timing check-mix check-power
 
@@ -104,7 +104,8 @@ if ! grep -q '$(3)' $(1); then echo "$(4): no line '$(3)' in $(1)"; exit 1; fi; 
 echo "$(4): refused, as it must"
 endef
 
-test-checks: test-check-scan test-check-xstate test-check-timing test-check-power test-check-mix test-power-reports test-compare-views
+test-checks: test-check-scan test-check-xstate test-check-timing test-check-power test-check-mix test-power-reports test-compare-views \
+             test-bench-watchdog
 
 # A tile chain cut by an SI tied low, and one with an inverter put into a link
 test-check-scan: $(CHECK_CELLS)/.done
@@ -179,3 +180,17 @@ test-check-mix:
 	-$(CHECK_TOOLS) scripts/check_mix.sh $(CASES_DIR)/mix $(CASES_DIR)/mix_all_slvt.def $(CHECK_TOP_DEF) \
 	  $(TILE)/views/djt_tile.lef > $(CASES_DIR)/mix.log 2>&1
 	@$(call expect_refusal,$(CASES_DIR)/mix.log,check_mix,of cells are SLVT,mix all SLVT)
+
+# The testbench with ro_ready held low from the start, so that no readout ends: its watchdog must
+# stop the run and fail it
+BENCH_BUILD ?= $(BUILD)/bench/verilator
+
+test-bench-watchdog:
+	mkdir -p $(CASES_DIR)
+	-BENCH_BUILD=$(abspath $(BENCH_BUILD)) tests/run_bench.sh stalled_readout > $(CASES_DIR)/bench_watchdog.log 2>&1
+	@cat $(CASES_DIR)/bench_watchdog.log
+	@if ! grep -q '^stalled_readout *FAIL' $(CASES_DIR)/bench_watchdog.log; then \
+	  echo "bench watchdog: the stalled readout run did not fail"; exit 1; fi; \
+	if ! grep -q '^MISMATCH cycle [0-9]*: watchdog: test orphan_ends still running' $(BENCH_BUILD)/logs/stalled_readout.log; then \
+	  echo "bench watchdog: no watchdog line in $(BENCH_BUILD)/logs/stalled_readout.log"; exit 1; fi; \
+	echo "bench watchdog: the stalled readout was stopped by the watchdog, as it must"

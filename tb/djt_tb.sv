@@ -11,6 +11,14 @@ module djt_tb;
   localparam int STREAM_START = 64;
   localparam int MISMATCH_LIMIT = 20;
   localparam int DEFER_LIMIT = 3000;
+  // The watchdog allows the planned streams, then this many cycles for the last records, the
+  // commits and the register reads, and each readout its own share on top
+  localparam int WATCHDOG_SLACK = 4000;
+  // A response is one header and 16 data beats. Between two responses the queue decides the
+  // status and reads all eight buffers, and a read that meets a buffer write is repeated, which
+  // takes up to 8 more cycles. Each readout gets twice that at the ready share it was asked at.
+  localparam int READOUT_BEATS = 17;
+  localparam int READOUT_TURNAROUND = 8;
   // A held commit can keep its write response back for about 90 cycles, and a read offered just
   // after an AXI reset must not wait for one that the reset dropped
   localparam int AXI_RESET_READ_LIMIT = 40;
@@ -171,6 +179,7 @@ module djt_tb;
   djt_response response_queue[$];
   int ro_ready_percent;
   bit ro_hold_low;
+  bit stall_readout;
   int requests_taken;
   int responses_checked;
   int status_seen[4];
@@ -362,7 +371,7 @@ module djt_tb;
       l1a_valid = 1;
       l1a_xid = l1a_todo[0][XID_W-1:0];
     end
-    ro_ready = !ro_hold_low && (ro_ready_percent >= 100 || ready_rng.chance(ro_ready_percent));
+    ro_ready = !ro_hold_low && !stall_readout && (ro_ready_percent >= 100 || ready_rng.chance(ro_ready_percent));
   endfunction
 
   //--------------------------------------------------------------------------
@@ -1544,7 +1553,19 @@ module djt_tb;
 
   task automatic request(int seq);
     l1a_todo.push_back(xid_of(seq));
+    watchdog_limit += readout_budget();
   endtask
+
+  // Watchdog bound for the planned streams. Each request adds its own readout to it.
+  function void arm_watchdog();
+    watchdog_limit = stim.last_cycle + WATCHDOG_SLACK;
+  endfunction
+
+  function int readout_budget();
+    int percent;
+    percent = (ro_ready_percent < 1) ? 1 : (ro_ready_percent > 100) ? 100 : ro_ready_percent;
+    return 2 * ((READOUT_BEATS * 100 + percent - 1) / percent + READOUT_TURNAROUND);
+  endfunction
 
   task automatic wait_requests_done();
     while (l1a_todo.size() > 0 || request_queue.size() > 0 || response_current != null) begin
@@ -1589,7 +1610,7 @@ module djt_tb;
     count = crossings(quiet ? 40 : 36);
     plan_begin(1000);
     plan_traffic(2 + count, percent, STYLE_WORKLOAD);
-    watchdog_limit = stim.last_cycle + 4000;
+    arm_watchdog();
     $display("FIGURE load_start_ns %0d", (STREAM_START + 34 * 4) * (high_ps + low_ps) / 1000);
     $display("FIGURE load_end_ns %0d", stim.last_cycle * (high_ps + low_ps) / 1000);
     if (!quiet) begin
@@ -1640,7 +1661,7 @@ module djt_tb;
     plan_traffic(1, 40, STYLE_WORKLOAD);
     plan_adjacent_ends(STYLE_WORKLOAD);
     plan_traffic(2, 40, STYLE_WORKLOAD);
-    watchdog_limit = stim.last_cycle + 4000;
+    arm_watchdog();
 
     wait_started();
     configure(busy_settings());
@@ -1691,7 +1712,7 @@ module djt_tb;
     end
     set_offsets(0, 0, 0);
     plan_traffic(2, 40, STYLE_WORKLOAD);
-    watchdog_limit = stim.last_cycle + 4000;
+    arm_watchdog();
 
     wait_started();
     configure(busy_settings());
@@ -1825,7 +1846,7 @@ module djt_tb;
       end
     end
     plan_traffic(2, 40, STYLE_WORKLOAD);
-    watchdog_limit = stim.last_cycle + 4000;
+    arm_watchdog();
 
     wait_started();
     configure(busy_settings());
@@ -1911,7 +1932,7 @@ module djt_tb;
     end
     set_offsets(0, 0, 0);
     plan_traffic(2, 40, STYLE_WORKLOAD);
-    watchdog_limit = stim.last_cycle + 4000;
+    arm_watchdog();
 
     wait_started();
     configure(busy_settings());
@@ -1973,7 +1994,7 @@ module djt_tb;
     plan_traffic(2, 100, STYLE_WORKLOAD);
     set_offsets(0, 0, 0);
     plan_traffic(2, 40, STYLE_WORKLOAD);
-    watchdog_limit = stim.last_cycle + 4000;
+    arm_watchdog();
 
     wait_started();
     configure(busy_settings());
@@ -2157,7 +2178,7 @@ module djt_tb;
     plan_overload(0, 1, 40, 20, 6);
     plan_overload(1, 0, 60, 2, 6);
     plan_traffic(2, 40, STYLE_WORKLOAD);
-    watchdog_limit = stim.last_cycle + 4000;
+    arm_watchdog();
 
     wait_started();
     configure(overload_settings());
@@ -2411,7 +2432,7 @@ module djt_tb;
       plan_traffic(2, 30, STYLE_EDGE);
     end
     plan_traffic(2, 30, STYLE_EDGE);
-    watchdog_limit = stim.last_cycle + 4000;
+    arm_watchdog();
 
     wait_started();
     fork
@@ -2473,7 +2494,7 @@ module djt_tb;
       north_start.push_back(p.start[NORTH]);
       commit_plan(p);
     end
-    watchdog_limit = stim.last_cycle + 4000;
+    arm_watchdog();
     choice[0] = busy_settings();
     choice[1] = other_settings();
 
@@ -2800,7 +2821,7 @@ module djt_tb;
     commit_plan(p);
     plan_traffic(3, 0, STYLE_WORKLOAD);
     plan_traffic(3, 40, STYLE_WORKLOAD);
-    watchdog_limit = stim.last_cycle + 4000;
+    arm_watchdog();
 
     wait_started();
     configure(busy_settings());
@@ -2831,7 +2852,7 @@ module djt_tb;
     count = crossings(560);
     plan_begin(100);
     plan_traffic(2 + count, 3, STYLE_WORKLOAD);
-    watchdog_limit = stim.last_cycle + 4000;
+    arm_watchdog();
 
     wait_started();
     configure(busy_settings());
@@ -2927,7 +2948,7 @@ module djt_tb;
     plan_traffic(22, 40, STYLE_WORKLOAD);
     set_offsets(0, 16, 16);
     plan_traffic(24, 40, STYLE_WORKLOAD);
-    watchdog_limit = stim.last_cycle + 4000;
+    arm_watchdog();
 
     for (int round = 0; round < 2; round++) begin
       bit completed;
@@ -3001,7 +3022,7 @@ module djt_tb;
     quiet_seq = plan_seq - 1;
     pending_gap += 300;
     plan_traffic(4, 40, STYLE_WORKLOAD);
-    watchdog_limit = stim.last_cycle + 4000;
+    arm_watchdog();
 
     wait_started();
     configure(busy_settings());
@@ -3129,6 +3150,8 @@ module djt_tb;
       seed = 1;
     end
     verbose = $test$plusargs("verbose");
+    // Holds ro_ready low for the whole run, so that the first readout never ends
+    stall_readout = $test$plusargs("stall_readout");
     if (!$value$plusargs("adjacent_loss=%d", adjacent_loss)) begin
       adjacent_loss = 0;
     end

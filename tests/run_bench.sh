@@ -29,6 +29,9 @@ tests_all="workload quarter idle offsets crossing_jump boundary config errors re
 # counters in a pause after each jump. These five are listed misses. overload runs the track words
 # 40 cycles ahead of their cones, then the cones 60 cycles ahead, and checks that every word forms
 # a pair or is counted.
+# stalled_readout is not in the list. It holds ro_ready low for the whole run, so it must fail on
+# the bench's watchdog, and make test-bench-watchdog checks that it does. At SEED=1 on the join
+# on cone tags, crossing_jump_long fails and every other run passes.
 extra_args() {
   case "$1" in
     idle_long) echo "+test=idle +crossings=1800" ;;
@@ -44,6 +47,7 @@ extra_args() {
     orphan_lane_tails) echo "+test=orphan_ends +orphan_lanes=1 +orphan_tails=8,12,16,17 +follower_lengths=1,2,34" ;;
     orphan_tails_long) echo "+test=orphan_ends +orphan_tails=20,24,34 +follower_lengths=2,34" ;;
     crossing_jump_long) echo "+test=jump +jumps=3,12,16,20 +jump_late=both +jump_pause=300" ;;
+    stalled_readout) echo "+test=orphan_ends +orphan_lanes=1 +orphan_tails=8 +follower_lengths=1 +stall_readout" ;;
     *) echo "+test=$1" ;;
   esac
 }
