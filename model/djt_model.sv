@@ -495,6 +495,11 @@ package djt_model_pkg;
 
     longint unsigned counter[COUNTERS];
 
+    // Words that entered the tiles and the pairs among them, since UNMATCHED_CONES (CONE_SIDE)
+    // or UNMATCHED_TRACKS (TRACK_SIDE) was last cleared
+    longint entered[2];
+    longint paired_words[2];
+
     // Faults of the stimulus and of the model's own bookkeeping
     string faults[$];
 
@@ -542,6 +547,8 @@ package djt_model_pkg;
       for (int i = 0; i < COUNTERS; i++) begin
         counter[i] = 0;
       end
+      entered = '{0, 0};
+      paired_words = '{0, 0};
     endfunction
 
     function void release_reset(int cycle);
@@ -894,6 +901,7 @@ package djt_model_pkg;
         if (x.cones[i].tile != t) begin
           continue;
         end
+        entered[CONE_SIDE]++;
         foreach (x.tracks[k]) begin
           if (x.tracks[k].tile == t && !x.tracks[k].paired && x.tracks[k].lane == x.cones[i].lane &&
               x.tracks[k].index == x.cones[i].index) begin
@@ -903,12 +911,19 @@ package djt_model_pkg;
             break;
           end
         end
-        if (!x.cones[i].paired) begin
+        if (x.cones[i].paired) begin
+          paired_words[CONE_SIDE]++;
+          paired_words[TRACK_SIDE]++;
+        end else begin
           count_up(COUNTER_UNMATCHED_CONES, 1);
         end
       end
       foreach (x.tracks[k]) begin
-        if (x.tracks[k].tile == t && !x.tracks[k].paired) begin
+        if (x.tracks[k].tile != t) begin
+          continue;
+        end
+        entered[TRACK_SIDE]++;
+        if (!x.tracks[k].paired) begin
           count_up(COUNTER_UNMATCHED_TRACKS, 1);
         end
       end
@@ -1172,7 +1187,13 @@ package djt_model_pkg;
         k = int'(a - ADDR_MULT0) / 4;
         written.mult[k] = merge_bytes(written.mult[k], data, strb, MULT_MASK);
       end else if (a >= ADDR_COUNTER0) begin
-        counter[int'(a - ADDR_COUNTER0) / 4] = 0;
+        int which;
+        which = int'(a - ADDR_COUNTER0) / 4;
+        counter[which] = 0;
+        if (which == COUNTER_UNMATCHED_CONES || which == COUNTER_UNMATCHED_TRACKS) begin
+          entered[which - COUNTER_UNMATCHED_CONES] = 0;
+          paired_words[which - COUNTER_UNMATCHED_CONES] = 0;
+        end
       end
       return RESP_OKAY;
     endfunction

@@ -209,6 +209,11 @@ module djt_tb;
   int overload_pairs[2];
   int overload_model_pairs[2];
 
+  // Conservation of words at the tiles: pairs lost by each unmatched counter at its last read
+  longint unmatched_lost[2];
+  bit unmatched_read[2];
+  int words_unaccounted;
+
   // Coverage of directed cases
   bit seen_energy_one;
   bit seen_median_low;
@@ -244,6 +249,7 @@ module djt_tb;
     $display("FIGURE worst_latency_cycles %0d", worst_latency);
     $display("FIGURE records_checked %0d", records_checked);
     $display("FIGURE readouts_checked %0d", responses_checked);
+    $display("FIGURE words_unaccounted %0d", words_unaccounted);
     if (mismatches == 0 && latency_checked == 0 && test_name != "errors") begin
       mismatch("no crossing had its latency checked");
     end
@@ -1061,6 +1067,12 @@ module djt_tb;
                            want, want_resp));
       end
     end
+    if (resp === RESP_OKAY && {addr[11:2], 2'b00} == ADDR_COUNTER0 + 12'(4 * COUNTER_UNMATCHED_CONES)) begin
+      note_unmatched(CONE_SIDE, value, r_cycle);
+    end
+    if (resp === RESP_OKAY && {addr[11:2], 2'b00} == ADDR_COUNTER0 + 12'(4 * COUNTER_UNMATCHED_TRACKS)) begin
+      note_unmatched(TRACK_SIDE, value, r_cycle);
+    end
   endtask
 
   function void check_status(logic [31:0] value, logic [1:0] resp, int r_cycle);
@@ -1209,10 +1221,64 @@ module djt_tb;
     end
   endtask
 
-  task automatic clear_counters();
+  // The words since the last clear are accounted for before every clear, except after traffic
+  // outside the interface's rules, which the model cannot pair as the engine may
+  task automatic clear_counters(bit conserve = 1);
+    if (conserve) begin
+      settle_conservation("before a clear");
+    end
+    unmatched_read = '{0, 0};
     for (int i = 0; i < COUNTERS; i++) begin
       write_reg(ADDR_COUNTER0 + 12'(4 * i), 32'hFFFF_FFFF);
     end
+  endtask
+
+  // Every cone and track word that entered a tile is either in a pair or counted in
+  // UNMATCHED_CONES or UNMATCHED_TRACKS. The pairs come from the model, which pairs the words
+  // of a crossing by lane and index however far apart they came, so words that the engine
+  // gives up while their partner is on its way show here even when its own join accepts them.
+  // Each read of either counter is held to the words that had entered the tiles by then.
+  function void note_unmatched(int side, logic [31:0] value, int r_cycle);
+    longint lost;
+    lost = model.paired_words[side] - (model.entered[side] - longint'(value));
+    if (verbose || lost != 0) begin
+      $display("cycle %0d: %0d %s entered the tiles since the counter was cleared, %0d in the model's pairs, %0d counted",
+               r_cycle, model.entered[side], side_name(side), model.paired_words[side], value);
+    end
+    if (lost > 0) begin
+      mismatch($sformatf("conservation: %0d %s counted as unmatched have a partner", lost, side_name(side)));
+    end else if (lost < 0) begin
+      mismatch($sformatf("conservation: %0d %s are neither in a pair nor counted", -lost, side_name(side)));
+    end
+    unmatched_lost[side] = lost;
+    unmatched_read[side] = 1;
+  endfunction
+
+  function string side_name(int side);
+    return (side == CONE_SIDE) ? "cones" : "track words";
+  endfunction
+
+  // Both counters must lose the same pairs. When the cones of lost pairs are counted and their
+  // track words are not, or the other way round, the two differ.
+  function void settle_conservation(string when);
+    if (!unmatched_read[CONE_SIDE] || !unmatched_read[TRACK_SIDE]) begin
+      return;
+    end
+    if (unmatched_lost[CONE_SIDE] != unmatched_lost[TRACK_SIDE]) begin
+      mismatch($sformatf("conservation %s: %0d pairs lost by the cones' count and %0d by the track words'", when,
+                         unmatched_lost[CONE_SIDE], unmatched_lost[TRACK_SIDE]));
+    end
+    for (int side = 0; side < 2; side++) begin
+      words_unaccounted += int'((unmatched_lost[side] < 0) ? -unmatched_lost[side] : unmatched_lost[side]);
+    end
+    unmatched_read = '{0, 0};
+  endfunction
+
+  task automatic check_conservation();
+    logic [31:0] value;
+    read_reg(ADDR_COUNTER0 + 12'(4 * COUNTER_UNMATCHED_CONES), value);
+    read_reg(ADDR_COUNTER0 + 12'(4 * COUNTER_UNMATCHED_TRACKS), value);
+    settle_conservation("at the end");
   endtask
 
   task automatic wait_started();
@@ -2190,7 +2256,7 @@ module djt_tb;
       check_pause_end(2 * phase);
       read_in_pause(2 * phase + 1, 1, values);
       check_overload(phase, values);
-      clear_counters();
+      clear_counters(0);
       check_pause_end(2 * phase + 1);
     end
     wait_end();
@@ -3194,6 +3260,8 @@ module djt_tb;
     model = new();
     stim = new();
     mismatches = 0;
+    words_unaccounted = 0;
+    unmatched_read = '{0, 0};
     watchdog_limit = 200000;
     finishing = 0;
     in_core_reset = 1;
@@ -3271,6 +3339,9 @@ module djt_tb;
       "reset_axi": test_reset_axi();
       default: mismatch({"no test named ", test_name});
     endcase
+    if (!finishing) begin
+      check_conservation();
+    end
     finishing = 1;
     judge_pending();
     finish_run();
