@@ -367,7 +367,8 @@ where a track stream 16 cycles late at the top is 18 cycles late.
      - open: bound a pair's distance in the interface, or size the stores
        for about 51 cycles; a give-up that takes no merge step stops the
        cascade
-     - the reviewer's unit cases 24, 3556 and 3558 (not yet in the bench)
+     - the reviewer's unit cases 24, 3556 and 3558, and ``spread_pairs``
+       (both FIFOs, 14, 20 and 26 pairs spread 36, 30 and 24 cycles apart)
    * - T2
      - 20 cones in 20 cycles with their track words in the last 20 cycles of
        a track window 16 cycles late: the cone FIFO gives up five cones at 16
@@ -376,8 +377,9 @@ where a track stream 16 cycles late at the top is 18 cycles late.
        in ``UNMATCHED_TRACKS``.
      - serious (counters)
      - open
-     - unit case 27; a bench check that every word entering a tile is in a
-       pair or counted
+     - unit case 27, and the bench's conservation check in every run (every
+       word entering a tile is in a pair or counted), which ``spread_pairs``
+       fails
    * - T3
      - A jump of 20 crossings loses all 68 pairs of the new crossing and 38
        of the next, since the close steps through the skipped ones at one
@@ -407,5 +409,6 @@ where a track stream 16 cycles late at the top is 18 cycles late.
      - The join's own loss check accepts only partners within 18 cycles, so
        T1 and T2 pass it silently.
      - test gap
-     - open
-     - a comparison with a reference at the tile, as in the reviewer's bench
+     - the bench's conservation check pairs by crossing, lane and index
+       through the model, whatever the words' distance
+     - every run of ``tests/run_bench.sh``, ``spread_pairs``

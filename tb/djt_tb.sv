@@ -34,6 +34,7 @@ module djt_tb;
   int follower_length_option[$];
   logic [TRACK_LANES-1:0] orphan_lane_option;
   int jump_option[$];
+  int spread_option[$];
   string jump_late;
   int jump_pause;
   real period_ns;
@@ -2043,11 +2044,97 @@ module djt_tb;
     orphan_seqs.push_back(p.seq);
   endfunction
 
+  // A crossing with a pair on every lane and cycle, but on lane 0 of each tile the leading
+  // stream sends its words of spread pairs in the first cycles of its window and the lagging
+  // stream sends their partners in the last cycles of its own, 16 cycles later. The pairs then
+  // lie 50 - spread cycles apart at the ports, and the join FIFO of the leading stream holds
+  // up to spread words before the first partner comes.
+  function djt_plan plan_spread_crossing(int spread, bit tracks_lead);
+    djt_plan p;
+    p = next_plan();
+    for (int rel = 0; rel < 34; rel++) begin
+      for (int lane = 0; lane < TRACK_LANES; lane++) begin
+        logic [LANE_CELLS_W-1:0] cells;
+        logic [TRACK_W-1:0] count;
+        if (lane % LANES != 0) begin
+          p.add_pair(lane, 2 * rel + lane % LANES, rel, content.random_cells(STYLE_WORKLOAD),
+                     content.random_count(STYLE_WORKLOAD));
+          continue;
+        end
+        cells = content.random_cells(STYLE_WORKLOAD);
+        count = content.random_count(STYLE_WORKLOAD);
+        if (rel < spread) begin
+          if (tracks_lead) begin
+            p.add_track(lane, 2 * rel, rel, count);
+          end else begin
+            p.add_cone(lane, 2 * rel, rel, cells);
+          end
+        end
+        if (rel >= 34 - spread) begin
+          if (tracks_lead) begin
+            p.add_cone(lane, 2 * (rel - 34 + spread), rel, cells);
+          end else begin
+            p.add_track(lane, 2 * (rel - 34 + spread), rel, count);
+          end
+        end
+      end
+    end
+    return p;
+  endfunction
+
+  // Spread pairs with either stream 16 cycles ahead, in both sorter banks, each crossing
+  // followed at once by a full one whose leading words queue behind the spread ones
+  function void plan_spread_pairs();
+    foreach (spread_option[i]) begin
+      if (spread_option[i] < 1 || spread_option[i] > 34) begin
+        mismatch($sformatf("spread pairs: a spread of %0d, it must be 1 to 34", spread_option[i]));
+      end
+    end
+    for (int tracks_lead = 0; tracks_lead < 2; tracks_lead++) begin
+      if (tracks_lead) begin
+        set_offsets(16, 16, 0);
+      end else begin
+        set_offsets(0, 0, 16);
+      end
+      for (int parity = 0; parity < 2; parity++) begin
+        plan_parity(parity);
+        foreach (spread_option[i]) begin
+          djt_plan p;
+          p = plan_spread_crossing(spread_option[i], tracks_lead);
+          if (verbose) begin
+            $display("spread pairs: crossing %0d, %0d pairs with the %s ahead", xid_of(p.seq), spread_option[i],
+                     tracks_lead ? "track words" : "cones");
+          end
+          commit_plan(p);
+          orphan_seqs.push_back(p.seq);
+          plan_follower(34);
+        end
+      end
+    end
+  endfunction
+
   // Lost track words while the track stream is 16 cycles late, so that their cones wait in the
-  // join ahead of cones that have partners, then the same with the roles of the streams swapped
+  // join ahead of cones that have partners, then the same with the roles of the streams swapped.
+  // With +spread_pairs the run sends spread pairs instead.
   task automatic test_lost_runs();
     plan_begin(3200);
     plan_traffic(8, 40, STYLE_WORKLOAD);
+    if (spread_option.size() > 0) begin
+      plan_spread_pairs();
+      set_offsets(0, 0, 0);
+      plan_traffic(2, 40, STYLE_WORKLOAD);
+      arm_watchdog();
+      wait_started();
+      configure(busy_settings());
+      wait_record(stim.last_seq);
+      foreach (orphan_seqs[i]) begin
+        request(orphan_seqs[i]);
+      end
+      wait_requests_done();
+      wait_end();
+      read_counters();
+      return;
+    end
     set_offsets(0, 0, 16);
     for (int round = 0; round < 8; round++) begin
       plan_lost_run(round, 0);
@@ -3238,6 +3325,9 @@ module djt_tb;
     end
     if ($value$plusargs("jumps=%s", option_text)) begin
       number_list(option_text, jump_option);
+    end
+    if ($value$plusargs("spread_pairs=%s", option_text)) begin
+      number_list(option_text, spread_option);
     end
     if (!$value$plusargs("jump_late=%s", jump_late)) begin
       jump_late = "cones";

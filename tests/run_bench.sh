@@ -6,7 +6,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench/verilator}
-tests_all="workload quarter idle offsets crossing_jump boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long orphan_follower late_track_loss orphan_burst_24 orphan_burst_34 orphan_lane_tails orphan_tails_long crossing_jump_long overload"
+tests_all="workload quarter idle offsets crossing_jump boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long orphan_follower late_track_loss orphan_burst_24 orphan_burst_34 orphan_lane_tails orphan_tails_long crossing_jump_long overload spread_pairs"
 
 # Runs beyond the sign-off bench's eleven, with their plusargs. idle_long goes past 1,783 crossings
 # after the first one. offsets_loss and offsets_heavy_loss lose 10% and 30% of the cones next to
@@ -29,9 +29,13 @@ tests_all="workload quarter idle offsets crossing_jump boundary config errors re
 # counters in a pause after each jump. These five are listed misses. overload runs the track words
 # 40 cycles ahead of their cones, then the cones 60 cycles ahead, and checks that every word forms
 # a pair or is counted.
+# spread_pairs sends 14, 20 or 26 pairs on lane 0 of each tile with the leading stream's words at
+# the start of its window and their partners at the end of the lagging one's, so that the join
+# FIFOs fill to the point where they give words up. Every run is held to the conservation of
+# words at the tiles (each word entered is in a pair or counted).
 # stalled_readout is not in the list. It holds ro_ready low for the whole run, so it must fail on
 # the bench's watchdog, and make test-bench-watchdog checks that it does. At SEED=1 on the join
-# on cone tags, crossing_jump_long fails and every other run passes.
+# on cone tags, crossing_jump_long and spread_pairs fail, and both stay in the list as misses.
 extra_args() {
   case "$1" in
     idle_long) echo "+test=idle +crossings=1800" ;;
@@ -47,6 +51,7 @@ extra_args() {
     orphan_lane_tails) echo "+test=orphan_ends +orphan_lanes=1 +orphan_tails=8,12,16,17 +follower_lengths=1,2,34" ;;
     orphan_tails_long) echo "+test=orphan_ends +orphan_tails=20,24,34 +follower_lengths=2,34" ;;
     crossing_jump_long) echo "+test=jump +jumps=3,12,16,20 +jump_late=both +jump_pause=300" ;;
+    spread_pairs) echo "+test=lost_runs +spread_pairs=14,20,26" ;;
     stalled_readout) echo "+test=orphan_ends +orphan_lanes=1 +orphan_tails=8 +follower_lengths=1 +stall_readout" ;;
     *) echo "+test=$1" ;;
   esac
