@@ -367,7 +367,8 @@ where a track stream 16 cycles late at the top is 18 cycles late.
      - a give-up takes no merge step and comes only in a cycle whose steps
        take no word of that FIFO; pairs further apart than the stores hold
        stay a listed limit of the plan
-     - the reviewer's unit cases 24, 3556 and 3558 (not yet in the bench);
+     - the reviewer's unit cases 24, 3556 and 3558, and ``spread_pairs``
+       (both FIFOs, 14, 20 and 26 pairs spread 36, 30 and 24 cycles apart);
        no directed case of the cascade is in the tile's unit bench
    * - T2
      - 20 cones in 20 cycles with their track words in the last 20 cycles of
@@ -378,7 +379,9 @@ where a track stream 16 cycles late at the top is 18 cycles late.
      - serious (counters)
      - a skipped decision with a partner counts its track word in the bank
        that the decision carries
-     - crossing 52 of the tile's unit bench, checked for conservation
+     - crossing 52 of the tile's unit bench, checked for conservation, and
+       the bench's conservation check in every run (every word entering a
+       tile is in a pair or counted)
    * - T3
      - A jump of 20 crossings loses all 68 pairs of the new crossing and 38
        of the next, since the close steps through the skipped ones at one
@@ -408,5 +411,6 @@ where a track stream 16 cycles late at the top is 18 cycles late.
      - The join's own loss check accepts only partners within 18 cycles, so
        T1 and T2 pass it silently.
      - test gap
-     - open
-     - a comparison with a reference at the tile, as in the reviewer's bench
+     - the bench's conservation check pairs by crossing, lane and index
+       through the model, whatever the words' distance
+     - every run of ``tests/run_bench.sh``, ``spread_pairs``

@@ -11,6 +11,14 @@ module djt_tb;
   localparam int STREAM_START = 64;
   localparam int MISMATCH_LIMIT = 20;
   localparam int DEFER_LIMIT = 3000;
+  // The watchdog allows the planned streams, then this many cycles for the last records, the
+  // commits and the register reads, and each readout its own share on top
+  localparam int WATCHDOG_SLACK = 4000;
+  // A response is one header and 16 data beats. Between two responses the queue decides the
+  // status and reads all eight buffers, and a read that meets a buffer write is repeated, which
+  // takes up to 8 more cycles. Each readout gets twice that at the ready share it was asked at.
+  localparam int READOUT_BEATS = 17;
+  localparam int READOUT_TURNAROUND = 8;
   // A held commit can keep its write response back for about 90 cycles, and a read offered just
   // after an AXI reset must not wait for one that the reset dropped
   localparam int AXI_RESET_READ_LIMIT = 40;
@@ -26,6 +34,7 @@ module djt_tb;
   int follower_length_option[$];
   logic [TRACK_LANES-1:0] orphan_lane_option;
   int jump_option[$];
+  int spread_option[$];
   string jump_late;
   int jump_pause;
   real period_ns;
@@ -171,6 +180,7 @@ module djt_tb;
   djt_response response_queue[$];
   int ro_ready_percent;
   bit ro_hold_low;
+  bit stall_readout;
   int requests_taken;
   int responses_checked;
   int status_seen[4];
@@ -199,6 +209,11 @@ module djt_tb;
   int overload_tracks[2];
   int overload_pairs[2];
   int overload_model_pairs[2];
+
+  // Conservation of words at the tiles: pairs lost by each unmatched counter at its last read
+  longint unmatched_lost[2];
+  bit unmatched_read[2];
+  int words_unaccounted;
 
   // Coverage of directed cases
   bit seen_energy_one;
@@ -235,6 +250,7 @@ module djt_tb;
     $display("FIGURE worst_latency_cycles %0d", worst_latency);
     $display("FIGURE records_checked %0d", records_checked);
     $display("FIGURE readouts_checked %0d", responses_checked);
+    $display("FIGURE words_unaccounted %0d", words_unaccounted);
     if (mismatches == 0 && latency_checked == 0 && test_name != "errors") begin
       mismatch("no crossing had its latency checked");
     end
@@ -362,7 +378,7 @@ module djt_tb;
       l1a_valid = 1;
       l1a_xid = l1a_todo[0][XID_W-1:0];
     end
-    ro_ready = !ro_hold_low && (ro_ready_percent >= 100 || ready_rng.chance(ro_ready_percent));
+    ro_ready = !ro_hold_low && !stall_readout && (ro_ready_percent >= 100 || ready_rng.chance(ro_ready_percent));
   endfunction
 
   //--------------------------------------------------------------------------
@@ -1052,6 +1068,12 @@ module djt_tb;
                            want, want_resp));
       end
     end
+    if (resp === RESP_OKAY && {addr[11:2], 2'b00} == ADDR_COUNTER0 + 12'(4 * COUNTER_UNMATCHED_CONES)) begin
+      note_unmatched(CONE_SIDE, value, r_cycle);
+    end
+    if (resp === RESP_OKAY && {addr[11:2], 2'b00} == ADDR_COUNTER0 + 12'(4 * COUNTER_UNMATCHED_TRACKS)) begin
+      note_unmatched(TRACK_SIDE, value, r_cycle);
+    end
   endtask
 
   function void check_status(logic [31:0] value, logic [1:0] resp, int r_cycle);
@@ -1200,10 +1222,64 @@ module djt_tb;
     end
   endtask
 
-  task automatic clear_counters();
+  // The words since the last clear are accounted for before every clear, except after traffic
+  // outside the interface's rules, which the model cannot pair as the engine may
+  task automatic clear_counters(bit conserve = 1);
+    if (conserve) begin
+      settle_conservation("before a clear");
+    end
+    unmatched_read = '{0, 0};
     for (int i = 0; i < COUNTERS; i++) begin
       write_reg(ADDR_COUNTER0 + 12'(4 * i), 32'hFFFF_FFFF);
     end
+  endtask
+
+  // Every cone and track word that entered a tile is either in a pair or counted in
+  // UNMATCHED_CONES or UNMATCHED_TRACKS. The pairs come from the model, which pairs the words
+  // of a crossing by lane and index however far apart they came, so words that the engine
+  // gives up while their partner is on its way show here even when its own join accepts them.
+  // Each read of either counter is held to the words that had entered the tiles by then.
+  function void note_unmatched(int side, logic [31:0] value, int r_cycle);
+    longint lost;
+    lost = model.paired_words[side] - (model.entered[side] - longint'(value));
+    if (verbose || lost != 0) begin
+      $display("cycle %0d: %0d %s entered the tiles since the counter was cleared, %0d in the model's pairs, %0d counted",
+               r_cycle, model.entered[side], side_name(side), model.paired_words[side], value);
+    end
+    if (lost > 0) begin
+      mismatch($sformatf("conservation: %0d %s counted as unmatched have a partner", lost, side_name(side)));
+    end else if (lost < 0) begin
+      mismatch($sformatf("conservation: %0d %s are neither in a pair nor counted", -lost, side_name(side)));
+    end
+    unmatched_lost[side] = lost;
+    unmatched_read[side] = 1;
+  endfunction
+
+  function string side_name(int side);
+    return (side == CONE_SIDE) ? "cones" : "track words";
+  endfunction
+
+  // Both counters must lose the same pairs. When the cones of lost pairs are counted and their
+  // track words are not, or the other way round, the two differ.
+  function void settle_conservation(string when);
+    if (!unmatched_read[CONE_SIDE] || !unmatched_read[TRACK_SIDE]) begin
+      return;
+    end
+    if (unmatched_lost[CONE_SIDE] != unmatched_lost[TRACK_SIDE]) begin
+      mismatch($sformatf("conservation %s: %0d pairs lost by the cones' count and %0d by the track words'", when,
+                         unmatched_lost[CONE_SIDE], unmatched_lost[TRACK_SIDE]));
+    end
+    for (int side = 0; side < 2; side++) begin
+      words_unaccounted += int'((unmatched_lost[side] < 0) ? -unmatched_lost[side] : unmatched_lost[side]);
+    end
+    unmatched_read = '{0, 0};
+  endfunction
+
+  task automatic check_conservation();
+    logic [31:0] value;
+    read_reg(ADDR_COUNTER0 + 12'(4 * COUNTER_UNMATCHED_CONES), value);
+    read_reg(ADDR_COUNTER0 + 12'(4 * COUNTER_UNMATCHED_TRACKS), value);
+    settle_conservation("at the end");
   endtask
 
   task automatic wait_started();
@@ -1544,7 +1620,19 @@ module djt_tb;
 
   task automatic request(int seq);
     l1a_todo.push_back(xid_of(seq));
+    watchdog_limit += readout_budget();
   endtask
+
+  // Watchdog bound for the planned streams. Each request adds its own readout to it.
+  function void arm_watchdog();
+    watchdog_limit = stim.last_cycle + WATCHDOG_SLACK;
+  endfunction
+
+  function int readout_budget();
+    int percent;
+    percent = (ro_ready_percent < 1) ? 1 : (ro_ready_percent > 100) ? 100 : ro_ready_percent;
+    return 2 * ((READOUT_BEATS * 100 + percent - 1) / percent + READOUT_TURNAROUND);
+  endfunction
 
   task automatic wait_requests_done();
     while (l1a_todo.size() > 0 || request_queue.size() > 0 || response_current != null) begin
@@ -1589,7 +1677,7 @@ module djt_tb;
     count = crossings(quiet ? 40 : 36);
     plan_begin(1000);
     plan_traffic(2 + count, percent, STYLE_WORKLOAD);
-    watchdog_limit = stim.last_cycle + 4000;
+    arm_watchdog();
     $display("FIGURE load_start_ns %0d", (STREAM_START + 34 * 4) * (high_ps + low_ps) / 1000);
     $display("FIGURE load_end_ns %0d", stim.last_cycle * (high_ps + low_ps) / 1000);
     if (!quiet) begin
@@ -1640,7 +1728,7 @@ module djt_tb;
     plan_traffic(1, 40, STYLE_WORKLOAD);
     plan_adjacent_ends(STYLE_WORKLOAD);
     plan_traffic(2, 40, STYLE_WORKLOAD);
-    watchdog_limit = stim.last_cycle + 4000;
+    arm_watchdog();
 
     wait_started();
     configure(busy_settings());
@@ -1691,7 +1779,7 @@ module djt_tb;
     end
     set_offsets(0, 0, 0);
     plan_traffic(2, 40, STYLE_WORKLOAD);
-    watchdog_limit = stim.last_cycle + 4000;
+    arm_watchdog();
 
     wait_started();
     configure(busy_settings());
@@ -1825,7 +1913,7 @@ module djt_tb;
       end
     end
     plan_traffic(2, 40, STYLE_WORKLOAD);
-    watchdog_limit = stim.last_cycle + 4000;
+    arm_watchdog();
 
     wait_started();
     configure(busy_settings());
@@ -1911,7 +1999,7 @@ module djt_tb;
     end
     set_offsets(0, 0, 0);
     plan_traffic(2, 40, STYLE_WORKLOAD);
-    watchdog_limit = stim.last_cycle + 4000;
+    arm_watchdog();
 
     wait_started();
     configure(busy_settings());
@@ -1956,11 +2044,97 @@ module djt_tb;
     orphan_seqs.push_back(p.seq);
   endfunction
 
+  // A crossing with a pair on every lane and cycle, but on lane 0 of each tile the leading
+  // stream sends its words of spread pairs in the first cycles of its window and the lagging
+  // stream sends their partners in the last cycles of its own, 16 cycles later. The pairs then
+  // lie 50 - spread cycles apart at the ports, and the join FIFO of the leading stream holds
+  // up to spread words before the first partner comes.
+  function djt_plan plan_spread_crossing(int spread, bit tracks_lead);
+    djt_plan p;
+    p = next_plan();
+    for (int rel = 0; rel < 34; rel++) begin
+      for (int lane = 0; lane < TRACK_LANES; lane++) begin
+        logic [LANE_CELLS_W-1:0] cells;
+        logic [TRACK_W-1:0] count;
+        if (lane % LANES != 0) begin
+          p.add_pair(lane, 2 * rel + lane % LANES, rel, content.random_cells(STYLE_WORKLOAD),
+                     content.random_count(STYLE_WORKLOAD));
+          continue;
+        end
+        cells = content.random_cells(STYLE_WORKLOAD);
+        count = content.random_count(STYLE_WORKLOAD);
+        if (rel < spread) begin
+          if (tracks_lead) begin
+            p.add_track(lane, 2 * rel, rel, count);
+          end else begin
+            p.add_cone(lane, 2 * rel, rel, cells);
+          end
+        end
+        if (rel >= 34 - spread) begin
+          if (tracks_lead) begin
+            p.add_cone(lane, 2 * (rel - 34 + spread), rel, cells);
+          end else begin
+            p.add_track(lane, 2 * (rel - 34 + spread), rel, count);
+          end
+        end
+      end
+    end
+    return p;
+  endfunction
+
+  // Spread pairs with either stream 16 cycles ahead, in both sorter banks, each crossing
+  // followed at once by a full one whose leading words queue behind the spread ones
+  function void plan_spread_pairs();
+    foreach (spread_option[i]) begin
+      if (spread_option[i] < 1 || spread_option[i] > 34) begin
+        mismatch($sformatf("spread pairs: a spread of %0d, it must be 1 to 34", spread_option[i]));
+      end
+    end
+    for (int tracks_lead = 0; tracks_lead < 2; tracks_lead++) begin
+      if (tracks_lead) begin
+        set_offsets(16, 16, 0);
+      end else begin
+        set_offsets(0, 0, 16);
+      end
+      for (int parity = 0; parity < 2; parity++) begin
+        plan_parity(parity);
+        foreach (spread_option[i]) begin
+          djt_plan p;
+          p = plan_spread_crossing(spread_option[i], tracks_lead);
+          if (verbose) begin
+            $display("spread pairs: crossing %0d, %0d pairs with the %s ahead", xid_of(p.seq), spread_option[i],
+                     tracks_lead ? "track words" : "cones");
+          end
+          commit_plan(p);
+          orphan_seqs.push_back(p.seq);
+          plan_follower(34);
+        end
+      end
+    end
+  endfunction
+
   // Lost track words while the track stream is 16 cycles late, so that their cones wait in the
-  // join ahead of cones that have partners, then the same with the roles of the streams swapped
+  // join ahead of cones that have partners, then the same with the roles of the streams swapped.
+  // With +spread_pairs the run sends spread pairs instead.
   task automatic test_lost_runs();
     plan_begin(3200);
     plan_traffic(8, 40, STYLE_WORKLOAD);
+    if (spread_option.size() > 0) begin
+      plan_spread_pairs();
+      set_offsets(0, 0, 0);
+      plan_traffic(2, 40, STYLE_WORKLOAD);
+      arm_watchdog();
+      wait_started();
+      configure(busy_settings());
+      wait_record(stim.last_seq);
+      foreach (orphan_seqs[i]) begin
+        request(orphan_seqs[i]);
+      end
+      wait_requests_done();
+      wait_end();
+      read_counters();
+      return;
+    end
     set_offsets(0, 0, 16);
     for (int round = 0; round < 8; round++) begin
       plan_lost_run(round, 0);
@@ -1973,7 +2147,7 @@ module djt_tb;
     plan_traffic(2, 100, STYLE_WORKLOAD);
     set_offsets(0, 0, 0);
     plan_traffic(2, 40, STYLE_WORKLOAD);
-    watchdog_limit = stim.last_cycle + 4000;
+    arm_watchdog();
 
     wait_started();
     configure(busy_settings());
@@ -2157,7 +2331,7 @@ module djt_tb;
     plan_overload(0, 1, 40, 20, 6);
     plan_overload(1, 0, 60, 2, 6);
     plan_traffic(2, 40, STYLE_WORKLOAD);
-    watchdog_limit = stim.last_cycle + 4000;
+    arm_watchdog();
 
     wait_started();
     configure(overload_settings());
@@ -2169,7 +2343,7 @@ module djt_tb;
       check_pause_end(2 * phase);
       read_in_pause(2 * phase + 1, 1, values);
       check_overload(phase, values);
-      clear_counters();
+      clear_counters(0);
       check_pause_end(2 * phase + 1);
     end
     wait_end();
@@ -2411,7 +2585,7 @@ module djt_tb;
       plan_traffic(2, 30, STYLE_EDGE);
     end
     plan_traffic(2, 30, STYLE_EDGE);
-    watchdog_limit = stim.last_cycle + 4000;
+    arm_watchdog();
 
     wait_started();
     fork
@@ -2473,7 +2647,7 @@ module djt_tb;
       north_start.push_back(p.start[NORTH]);
       commit_plan(p);
     end
-    watchdog_limit = stim.last_cycle + 4000;
+    arm_watchdog();
     choice[0] = busy_settings();
     choice[1] = other_settings();
 
@@ -2800,7 +2974,7 @@ module djt_tb;
     commit_plan(p);
     plan_traffic(3, 0, STYLE_WORKLOAD);
     plan_traffic(3, 40, STYLE_WORKLOAD);
-    watchdog_limit = stim.last_cycle + 4000;
+    arm_watchdog();
 
     wait_started();
     configure(busy_settings());
@@ -2831,7 +3005,7 @@ module djt_tb;
     count = crossings(560);
     plan_begin(100);
     plan_traffic(2 + count, 3, STYLE_WORKLOAD);
-    watchdog_limit = stim.last_cycle + 4000;
+    arm_watchdog();
 
     wait_started();
     configure(busy_settings());
@@ -2927,7 +3101,7 @@ module djt_tb;
     plan_traffic(22, 40, STYLE_WORKLOAD);
     set_offsets(0, 16, 16);
     plan_traffic(24, 40, STYLE_WORKLOAD);
-    watchdog_limit = stim.last_cycle + 4000;
+    arm_watchdog();
 
     for (int round = 0; round < 2; round++) begin
       bit completed;
@@ -3001,7 +3175,7 @@ module djt_tb;
     quiet_seq = plan_seq - 1;
     pending_gap += 300;
     plan_traffic(4, 40, STYLE_WORKLOAD);
-    watchdog_limit = stim.last_cycle + 4000;
+    arm_watchdog();
 
     wait_started();
     configure(busy_settings());
@@ -3129,6 +3303,8 @@ module djt_tb;
       seed = 1;
     end
     verbose = $test$plusargs("verbose");
+    // Holds ro_ready low for the whole run, so that the first readout never ends
+    stall_readout = $test$plusargs("stall_readout");
     if (!$value$plusargs("adjacent_loss=%d", adjacent_loss)) begin
       adjacent_loss = 0;
     end
@@ -3149,6 +3325,9 @@ module djt_tb;
     end
     if ($value$plusargs("jumps=%s", option_text)) begin
       number_list(option_text, jump_option);
+    end
+    if ($value$plusargs("spread_pairs=%s", option_text)) begin
+      number_list(option_text, spread_option);
     end
     if (!$value$plusargs("jump_late=%s", jump_late)) begin
       jump_late = "cones";
@@ -3171,6 +3350,8 @@ module djt_tb;
     model = new();
     stim = new();
     mismatches = 0;
+    words_unaccounted = 0;
+    unmatched_read = '{0, 0};
     watchdog_limit = 200000;
     finishing = 0;
     in_core_reset = 1;
@@ -3248,6 +3429,9 @@ module djt_tb;
       "reset_axi": test_reset_axi();
       default: mismatch({"no test named ", test_name});
     endcase
+    if (!finishing) begin
+      check_conservation();
+    end
     finishing = 1;
     judge_pending();
     finish_run();
