@@ -121,8 +121,9 @@ Tile units
      - floor(16 L / S) by a five-step restoring divider, beside the sort.
      - beside the sort
    * - Join
-     - Per-lane FIFOs of cones and track words, paired by crossing and
-       index, orphans dropped.
+     - Pairing decided on each cone's tag at lane stage 3 against the track
+       words, and taken by the cone when it leaves the lane. Orphans
+       dropped, runs of them at once.
      - 1
    * - Match
      - Four threshold sets.
@@ -231,22 +232,100 @@ sends them one every five cycles, ahead of any full result that closes
 behind them. With the bench's jump test set to larger jumps, the new
 crossing's header still meets the 28 cycles at a jump of 10. From 11 on, the
 records in front of it hold it back by five cycles for each further crossing
-skipped (29 cycles at 11, 34 at 12), and at 14 the join also loses pairs of
-the new crossing. The bench itself runs jumps of 4, 5 and 8. The merge works on the first result beat, which carries
+skipped (29 cycles at 11, 34 at 12), and from 12 on the join gives up words of
+the new crossing while the close steps through the skipped ones. The bench
+itself runs jumps of 4, 5 and 8, and ``crossing_jump_long`` those of 3, 12, 16
+and 20.
+
+The merge works on the first result beat, which carries
 the crossing ID, the four sums and the four indices. The second beat, with
 times, masks and counts, follows one cycle behind and is needed only by the
 formatter. The track path is shorter (three feeder stages, the tile's track
 register and the join), so a track word that comes last gives a lower
 latency than a cone that comes last.
 
-Join FIFO depth
----------------
+Join
+----
 
-A track word reaches the join LANE_LATENCY - 3 cycles before the cone of the
-same crossing would if both entered together, and the streams may be offset
-by 16 cycles either way. The track FIFO of a lane must hold up to
-16 + 8 = 24 words of one lane, and the cone FIFO up to 16 - 8 = 8 words. The
-tile code gives the depths it uses.
+The join of a lane pairs on tags. When a cone is kept at lane stage 3, its
+crossing ID and index enter the tag FIFO, in the same cycle in which the
+track words of the same port cycle enter the track FIFO. The two heads are
+merged two steps a cycle. Equal tags give a pair, and since indices rise on
+a lane, the lower of two different heads has no partner. A head alone is
+dropped only once the other stream has closed its crossing. The decisions go
+into a queue in cone order, and when the cone's features leave the lane
+eight cycles later they take the oldest decision and become a pair or an
+unmatched cone. Only the tile's current crossing and the next one are
+merged, so no word reaches a sorter bank that is still in use.
+
+We keep no time limit on a waiting word. The interface bounds the offset of
+the streams' crossings, not of a pair's two words, which may lie anywhere in
+their 34-cycle windows. The ``readout`` run shows it: at 3% load each stream
+starts its crossing at its own first word, and a limit of 19 cycles dropped
+two candidates of crossing 217.
+
+Orphans leave in runs, so that a lost stretch does not cost two cycles a
+word at a crossing's end:
+
+* Track run. Once the tag head has passed them, or the cone stream has
+  closed the crossing, six or more track words of the current crossing are
+  counted, the merge stops for two cycles, and they leave at once.
+* Tag run. Once the track stream has closed the current crossing and none of
+  its track words is left, its tags have no partner. Four to 14 of them
+  leave in one cycle as a single decision, which drops that many cones at
+  once when all of them are held or arriving. The merge and both evictions
+  stop for the two cycles of the run.
+
+As an example, when lane 0 loses its last eight track words and the cones
+come last, the eight tags leave in one run as soon as the track stream
+closes the crossing, and the run decision drops their cones in the cycle in
+which the last of them arrives, as a pair would be taken. A drop of two a
+cycle left the record one cycle later, and the one-cycle crossing behind it
+then missed the 28 cycles.
+
+FIFOs that run short give up their oldest word instead of refusing the
+newest, which is error recovery and counts the word as unmatched. A word
+given up, or refused, of a crossing beyond the next one is counted with the
+next crossing, because its own bank may be in its clear cycle.
+
+.. list-table:: Join depths of one lane
+   :header-rows: 1
+
+   * - Store
+     - Entries
+     - Bits
+     - Derivation
+   * - Tag FIFO
+     - 24
+     - 19
+     - A tag waits up to 18 cycles for a track word 16 cycles late (two more
+       track feeder stages), 19 tags with the arriving one. The oldest is
+       given up at 22, so the FIFO never refuses.
+   * - Track FIFO
+     - 24
+     - 27
+     - A track word waits up to 14 cycles for its tag. The merge may stop
+       for three cycles of a track run, so the oldest is given up at 19.
+   * - Cone FIFO
+     - 18
+     - 46
+     - A cone arrives eight cycles after its tag, whose decision comes at
+       most 22 cycles after the tag, and a tag run stops the merge two
+       cycles more: 16 cones, at which the oldest is given up. A tag run
+       holds at most 14, so its cones always fit below that.
+   * - Decision queue
+     - 30
+     - 9
+     - Cone FIFO depth plus 12, one decision for each cone held, in the
+       lane between stage 3 and the join, or given up before its decision
+       came. Its overflow check holds in every bench run.
+
+Within these depths a pair is lost only when the words waiting in one FIFO
+exceed the figures above. A full lane against a lane of the other stream
+whose words come late in their window can need about 50 entries, and a jump
+of 12 or more crossings makes the new crossing's words wait beyond the next
+crossing while the close steps through the skipped ones. The bench shows the
+second (``crossing_jump_long``), and both are open.
 
 Clock-gate enables
 ------------------

@@ -60,6 +60,9 @@ package djt_pkg;
   // Track words one join lane can drop in a cycle: a run of a whole FIFO, a refused one
   localparam int TRACK_DROP_W = 5;
 
+  // Cones one join lane can drop in a cycle: a tag run of at most 14
+  localparam int CONE_DROP_W = 4;
+
   // Pipeline depths: a cone at the tile port in cycle t leaves the lane in cycle t + LANE_LATENCY
   localparam int LANE_LATENCY = 11;
 

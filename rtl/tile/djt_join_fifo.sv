@@ -2,7 +2,7 @@
 // Every word is written to the store, whose entry gates open from a register set a cycle
 // ahead. The two oldest words are mirrored in the window registers, so the join reads them
 // without a mux, and a word arriving into an empty FIFO is seen in the cycle it arrives.
-// The join may take up to two words a cycle, or a registered run of words at once.
+// The join may take up to two words a cycle, or a run of words at once, the arriving one included.
 module djt_join_fifo #(
   parameter int DEPTH = 16,
   parameter int WIDTH = 32
@@ -188,7 +188,7 @@ module djt_join_fifo #(
       assert (pop <= 2'd2) else $error("join FIFO popped %0d words", pop);
       assert ((pop == 2'd0) || head_valid[0]) else $error("join FIFO popped while empty");
       assert ((pop != 2'd2) || head_valid[1]) else $error("join FIFO popped two with one held");
-      assert (!run_pop || ((pop == 2'd0) && (run_length >= COUNT_W'(1)) && (run_length <= count_q)))
+      assert (!run_pop || ((pop == 2'd0) && (run_length >= COUNT_W'(1)) && (run_length <= count_q + COUNT_W'(push_q))))
         else $error("join FIFO run of %0d words with %0d held", run_length, count_q);
     end
   end

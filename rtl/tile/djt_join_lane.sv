@@ -50,18 +50,13 @@ module djt_join_lane
   output logic [TRACK_W-1:0] pair_count,
 
   // Dropped words by bank
-  output logic [1:0] cone_drops [2],
+  output logic [CONE_DROP_W-1:0] cone_drops [2],
   output logic [TRACK_DROP_W-1:0] track_drops [2]
 );
 
-  // A word that has waited longer than its partner can be late, while the other FIFO was empty,
-  // has no partner
-  localparam int TAG_AGE_LIMIT = PAIR_OFFSET + TRACK_FEEDER_EXTRA + 1;
-  localparam int TRACK_AGE_LIMIT = PAIR_OFFSET - TRACK_FEEDER_EXTRA + 1;
-  localparam int STAMP_W = 5;
-  localparam int TAG_DEPTH = 22;
-  localparam int TRACK_DEPTH = 22;
-  localparam int CONE_DEPTH = 14;
+  localparam int TAG_DEPTH = 24;
+  localparam int TRACK_DEPTH = 24;
+  localparam int CONE_DEPTH = 18;
   localparam int DECISION_DEPTH = CONE_DEPTH + 12;
   localparam int TAG_COUNT_W = $clog2(TAG_DEPTH + 1);
   localparam int TRACK_COUNT_W = $clog2(TRACK_DEPTH + 1);
@@ -72,14 +67,12 @@ module djt_join_lane
   typedef struct packed {
     logic [XID_W-1:0] xid;
     logic [INDEX_W-1:0] index;
-    logic [STAMP_W-1:0] stamp;
   } tag_word_t;
 
   typedef struct packed {
     logic [XID_W-1:0] xid;
     logic [INDEX_W-1:0] index;
     logic [TRACK_W-1:0] count;
-    logic [STAMP_W-1:0] stamp;
   } track_word_t;
 
   typedef struct packed {
@@ -100,7 +93,6 @@ module djt_join_lane
     logic valid;
     logic [1:0] place;
     logic [INDEX_W-1:0] index;
-    logic aged;
   } head_t;
 
   typedef struct packed {
@@ -118,24 +110,6 @@ module djt_join_lane
       return 2'd1;
     end
     return 2'd2;
-  endfunction
-
-  // Arrival stamps
-  logic [STAMP_W-1:0] now_q;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      now_q <= '0;
-    end else begin
-      now_q <= now_q + STAMP_W'(1);
-    end
-  end
-
-  function automatic logic aged_out(input logic [STAMP_W-1:0] stamp, input logic [STAMP_W-1:0] now,
-                                    input int limit);
-    logic [STAMP_W-1:0] age;
-    age = now - stamp;
-    return age >= STAMP_W'(limit);
   endfunction
 
   // Tag and track FIFOs
@@ -159,8 +133,8 @@ module djt_join_lane
   logic [$bits(track_word_t)-1:0] track_store [TRACK_DEPTH];
   logic [$clog2(TRACK_DEPTH)-1:0] track_read;
 
-  assign tag_in = '{xid: tag_xid, index: tag_index, stamp: now_q};
-  assign track_in = '{xid: track_xid, index: track_index, count: track_count, stamp: now_q};
+  assign tag_in = '{xid: tag_xid, index: tag_index};
+  assign track_in = '{xid: track_xid, index: track_index, count: track_count};
 
   djt_join_fifo #(
     .DEPTH(TAG_DEPTH),
@@ -175,8 +149,8 @@ module djt_join_lane
     .head_valid(tag_head_valid),
     .head_data(tag_head_data),
     .pop(tag_pop),
-    .run_pop(1'b0),
-    .run_length('0),
+    .run_pop(tag_run_q),
+    .run_length(tag_run_length_q),
     .count(tag_count),
     .store(),
     .read_pointer(),
@@ -214,13 +188,13 @@ module djt_join_lane
     assign tag_head[h] = tag_word_t'(tag_head_data[h]);
     assign track_head[h] = track_word_t'(track_head_data[h]);
     assign tag_view[h] = '{valid: tag_head_valid[h], place: place_of(tag_head[h].xid, current, current_next),
-                           index: tag_head[h].index, aged: aged_out(tag_head[h].stamp, now_q, TAG_AGE_LIMIT)};
+                           index: tag_head[h].index};
     assign track_view[h] = '{valid: track_head_valid[h], place: place_of(track_head[h].xid, current, current_next),
-                             index: track_head[h].index, aged: aged_out(track_head[h].stamp, now_q, TRACK_AGE_LIMIT)};
+                             index: track_head[h].index};
   end
 
-  // One merge step on a tag head and a track head. A head alone goes once the other stream has
-  // closed its crossing or once it has aged out.
+  // One merge step on a tag head and a track head. A head alone goes only once the other stream
+  // has closed its crossing, because a pair's two words may lie anywhere in their streams' windows.
   function automatic step_t merge(input head_t tag, input head_t track, input logic [1:0] tag_closed,
                                   input logic [1:0] track_closed);
     step_t result;
@@ -238,19 +212,21 @@ module djt_join_lane
         result.drop_track = track_live;
       end
     end else if (tag.valid) begin
-      result.drop_tag = tag_live && (track_closed[tag.place[0]] || tag.aged);
+      result.drop_tag = tag_live && track_closed[tag.place[0]];
     end else if (track.valid) begin
-      result.drop_track = track_live && (tag_closed[track.place[0]] || track.aged);
+      result.drop_track = track_live && tag_closed[track.place[0]];
     end
     return result;
   endfunction
 
   // Merge. A tag FIFO two short of full gives up its oldest tag without a partner, so that it
-  // never refuses one and the decisions stay in cone order. No step is taken in the cycle that
-  // starts a run drop or in the run drop itself.
+  // never refuses one and the decisions stay in cone order. A track FIFO five short of full gives
+  // up its oldest word, outside the three cycles of a run drop, instead of refusing the newest.
+  // No step is taken in the cycle that starts a run drop or in the run drop itself.
   logic [1:0] tag_closed;
   logic [1:0] track_closed;
   logic evict_tag;
+  logic evict_track;
   logic hold;
   step_t first_step;
   step_t first;
@@ -259,15 +235,18 @@ module djt_join_lane
   assign tag_closed = {cone_closed_next, cone_closed_current};
   assign track_closed = {track_closed_next, track_closed_current};
   assign evict_tag = tag_count >= TAG_COUNT_W'(TAG_DEPTH - 2);
-  assign hold = run_start || freeze_q || run_q;
+  assign evict_track = track_held >= TRACK_COUNT_W'(TRACK_DEPTH - 5);
+  assign hold = run_start || freeze_q || run_q || tag_run_start || tag_run_q;
 
   assign first_step = merge(tag_view[0], track_view[0], tag_closed, track_closed);
 
   always_comb begin
-    if (evict_tag && (hold || !first_step.pair)) begin
+    if (evict_tag && !tag_run_start && !tag_run_q && (hold || !first_step.pair)) begin
       first = '{pair: 1'b0, drop_tag: 1'b1, drop_track: 1'b0};
     end else if (hold) begin
       first = '0;
+    end else if (evict_track && !first_step.pair && !first_step.drop_track) begin
+      first = '{pair: 1'b0, drop_tag: 1'b0, drop_track: 1'b1};
     end else begin
       first = first_step;
     end
@@ -294,11 +273,99 @@ module djt_join_lane
 
   assign second_count = first.drop_track ? track_head[1].count : (first.pair ? track_head[1].count :
                                                                   track_head[0].count);
-  assign decision[0] = (first.pair || first.drop_tag) ?
-                       '{partner: first.pair, count: track_head[0].count} :
-                       '{partner: second.pair, count: second_count};
-  assign decision[1] = '{partner: second.pair, count: second_count};
-  assign decisions = tag_pop;
+  // A decision without a partner holds the number of cones it drops, one or a whole tag run
+  always_comb begin
+    if (tag_run_start) begin
+      decision[0] = '{partner: 1'b0, count: TRACK_W'(tag_run_length)};
+    end else if (first.pair) begin
+      decision[0] = '{partner: 1'b1, count: track_head[0].count};
+    end else if (first.drop_tag) begin
+      decision[0] = '{partner: 1'b0, count: TRACK_W'(1)};
+    end else begin
+      decision[0] = '{partner: second.pair, count: second.pair ? second_count : TRACK_W'(1)};
+    end
+  end
+
+  assign decision[1] = '{partner: second.pair, count: second.pair ? second_count : TRACK_W'(1)};
+  assign decisions = tag_run_start ? 2'd1 : tag_pop;
+
+  // Tags of the current and the next crossing held in the tag FIFO, kept as the track words are
+  // below
+  logic [TAG_COUNT_W-1:0] current_tags_q;
+  logic [TAG_COUNT_W-1:0] next_tags_q;
+  logic tag_pushed_q;
+  logic [1:0] tag_arriving_place;
+  logic [1:0] tags_popped_current;
+  logic [1:0] tags_popped_next;
+  logic [1:0] second_tag_place;
+  logic tag_arriving_current;
+  logic tag_arriving_next;
+  logic [TAG_COUNT_W-1:0] tags_taken;
+  logic [TAG_COUNT_W-1:0] current_tags_base;
+  logic [TAG_COUNT_W-1:0] next_tags_base;
+
+  function automatic logic [TAG_COUNT_W-1:0] fewer(input logic [TAG_COUNT_W-1:0] value,
+                                                   input logic [TAG_COUNT_W-1:0] taken);
+    return (value > taken) ? value - taken : '0;
+  endfunction
+
+  assign tag_arriving_place = place_of(tag_xid, current, current_next);
+  assign second_tag_place = (first.pair || first.drop_tag) ? tag_view[1].place : tag_view[0].place;
+  assign tags_popped_current = 2'((first.pair || first.drop_tag) && (tag_view[0].place == 2'd0)) +
+                               2'((second.pair || second.drop_tag) && (second_tag_place == 2'd0));
+  assign tags_popped_next = 2'((first.pair || first.drop_tag) && (tag_view[0].place == 2'd1)) +
+                            2'((second.pair || second.drop_tag) && (second_tag_place == 2'd1));
+  assign tag_arriving_current = tag_pushed_q && (tag_arriving_place == (advance ? 2'd1 : 2'd0));
+  assign tag_arriving_next = tag_pushed_q && !advance && (tag_arriving_place == 2'd1);
+  assign tags_taken = tag_run_q ? tag_run_length_q : TAG_COUNT_W'(tags_popped_current);
+  assign current_tags_base = advance ? fewer(next_tags_q + TAG_COUNT_W'(tag_arriving_current),
+                                             TAG_COUNT_W'(tags_popped_next)) :
+                             fewer(current_tags_q + TAG_COUNT_W'(tag_arriving_current), tags_taken);
+  assign next_tags_base = advance ? '0 : fewer(next_tags_q + TAG_COUNT_W'(tag_arriving_next),
+                                               TAG_COUNT_W'(tags_popped_next));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tag_pushed_q <= 1'b0;
+      current_tags_q <= '0;
+      next_tags_q <= '0;
+    end else begin
+      tag_pushed_q <= tag_push_soon;
+      current_tags_q <= current_tags_base;
+      next_tags_q <= next_tags_base;
+    end
+  end
+
+  // Tag run. Once the track stream has closed the current crossing and none of its track words
+  // is left, every tag of it has no partner. They leave together as one decision, at most
+  // TAG_RUN_MAX at a time so that the cone FIFO can always hold the run's cones. The decision is
+  // queued in the cycle that starts the run and the tags leave in the next one. The merge stops
+  // in both cycles, and so do both evictions. Runs shorter than TAG_RUN_MIN are left to the
+  // merge, which drops them as fast.
+  localparam int TAG_RUN_MAX = CONE_DEPTH - 4;
+  localparam int TAG_RUN_MIN = 4;
+
+  logic tag_run_start;
+  logic tag_run_q;
+  logic [TAG_COUNT_W-1:0] tag_run_length;
+  logic [TAG_COUNT_W-1:0] tag_run_length_q;
+  logic current_track_held;
+
+  assign current_track_held = track_view[0].valid && (track_view[0].place == 2'd0);
+  assign tag_run_length = (current_tags_q > TAG_COUNT_W'(TAG_RUN_MAX)) ? TAG_COUNT_W'(TAG_RUN_MAX) : current_tags_q;
+  assign tag_run_start = !run_start && !freeze_q && !run_q && !tag_run_q && !evict_tag && !evict_cone &&
+                         !skipping && track_closed_current && !current_track_held &&
+                         (current_tags_q >= TAG_COUNT_W'(TAG_RUN_MIN));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tag_run_q <= 1'b0;
+      tag_run_length_q <= '0;
+    end else begin
+      tag_run_q <= tag_run_start;
+      tag_run_length_q <= tag_run_length;
+    end
+  end
 
   // Words of the current and the next crossing held in the track FIFO. The counts may fall short
   // of the FIFO's contents after a jump, which only leaves more words to the merge steps.
@@ -464,8 +531,8 @@ module djt_join_lane
     .head_valid(cone_head_valid),
     .head_data(cone_head_data),
     .pop(cone_pop),
-    .run_pop(1'b0),
-    .run_length('0),
+    .run_pop(cone_run),
+    .run_length(CONE_COUNT_W'(decision_head[0].count)),
     .count(cone_count),
     .store(),
     .read_pointer(),
@@ -486,26 +553,44 @@ module djt_join_lane
   logic second_pair;
   logic first_evict;
   logic [1:0] discarded;
+  logic run_decision [2];
+  logic cone_run;
 
   for (genvar h = 0; h < 2; h++) begin : g_cone_head
     assign cone_head[h] = cone_word_t'(cone_head_data[h]);
     assign decision_head[h] = decision_t'(decision_head_data[h]);
     assign cone_live[h] = cone_head_valid[h] && (place_of(cone_head[h].xid, current, current_next) != 2'd2);
+    assign run_decision[h] = !decision_head[h].partner && (decision_head[h].count != TRACK_W'(1));
   end
+
+  // A run decision waits until all its cones are held or arriving, then drops them at once
+  logic cone_arriving_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cone_arriving_q <= 1'b0;
+    end else begin
+      cone_arriving_q <= cone_push_soon;
+    end
+  end
+
+  assign cone_run = !skipping && cone_live[0] && decision_head_valid[0] && run_decision[0] &&
+                    ((cone_count + CONE_COUNT_W'(cone_arriving_q)) >= CONE_COUNT_W'(decision_head[0].count));
 
   assign evict_cone = cone_count >= CONE_COUNT_W'(CONE_DEPTH - 2);
   assign skipping = skip_q != '0;
-  assign first_take = !skipping && cone_live[0] && decision_head_valid[0];
+  assign first_take = !skipping && cone_live[0] && decision_head_valid[0] && !run_decision[0];
   assign first_pair = first_take && decision_head[0].partner;
-  assign first_evict = !first_take && evict_cone && cone_head_valid[0];
-  assign second_take = first_take && cone_live[1] && decision_head_valid[1] &&
+  assign first_evict = !first_take && !cone_run && evict_cone && cone_head_valid[0] && !tag_run_start && !tag_run_q &&
+                       !(decision_head_valid[0] && run_decision[0]);
+  assign second_take = first_take && cone_live[1] && decision_head_valid[1] && !run_decision[1] &&
                        !(first_pair && decision_head[1].partner);
   assign second_pair = second_take && decision_head[1].partner;
   assign discarded = !skipping ? 2'd0 :
                      (decision_head_valid[1] && (skip_q >= SKIP_W'(2))) ? 2'd2 : 2'(decision_head_valid[0]);
 
   assign cone_pop = 2'(first_take || first_evict) + 2'(second_take);
-  assign decision_pop = skipping ? discarded : (2'(first_take || (first_evict && decision_head_valid[0])) +
+  assign decision_pop = skipping ? discarded : (2'(first_take || cone_run || (first_evict && decision_head_valid[0])) +
                                                 2'(second_take));
 
   always_ff @(posedge clk) begin
@@ -521,23 +606,33 @@ module djt_join_lane
                    !(cone_head_valid[0] && (place_of(cone_head[0].xid, current, current_next) == 2'd0));
 
   // Drops by bank, a refused track word in the bank of its own crossing parity
-  logic [1:0] cone_drop_count [2];
+  logic [CONE_DROP_W-1:0] cone_drop_count [2];
   logic [TRACK_DROP_W-1:0] track_drop_count [2];
   logic first_track_bank;
   logic second_track_bank;
   logic second_track_place;
 
+  logic first_cone_bank;
+  logic refused_bank;
+
   assign second_track_place = (first.pair || first.drop_track) ? track_view[1].place[0] : track_view[0].place[0];
-  assign first_track_bank = track_view[0].place[0] ? current_next[0] : current[0];
+  assign first_track_bank = (track_view[0].place == 2'd0) ? current[0] : current_next[0];
   assign second_track_bank = second_track_place ? current_next[0] : current[0];
+
+  // An evicted or refused word of a crossing beyond the next one is counted with the next one,
+  // whose bank is never in its clear cycle here. Its own bank may be.
+  assign first_cone_bank = (place_of(cone_head[0].xid, current, current_next) == 2'd2) ? current_next[0] :
+                           cone_head[0].xid[0];
+  assign refused_bank = (place_of(track_xid, current, current_next) == 2'd2) ? current_next[0] : track_xid[0];
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      cone_drop_count[b] = 2'(((first_take && !first_pair) || first_evict) && (cone_head[0].xid[0] == b[0])) +
-                           2'(second_take && !second_pair && (cone_head[1].xid[0] == b[0]));
+      cone_drop_count[b] = CONE_DROP_W'(((first_take && !first_pair) || first_evict) && (first_cone_bank == b[0])) +
+                           CONE_DROP_W'(second_take && !second_pair && (cone_head[1].xid[0] == b[0])) +
+                           ((cone_run && (cone_head[0].xid[0] == b[0])) ? CONE_DROP_W'(decision_head[0].count) : '0);
       track_drop_count[b] = TRACK_DROP_W'(first.drop_track && (first_track_bank == b[0])) +
                             TRACK_DROP_W'(second.drop_track && (second_track_bank == b[0])) +
-                            TRACK_DROP_W'(track_refused && (track_xid[0] == b[0])) +
+                            TRACK_DROP_W'(track_refused && (refused_bank == b[0])) +
                             ((run_q && (current[0] == b[0])) ? TRACK_DROP_W'(run_length) : '0);
     end
   end
@@ -554,7 +649,7 @@ module djt_join_lane
   // Output registers
   logic pair_valid_q;
   logic pair_enable_q;
-  logic [1:0] cone_drops_q [2];
+  logic [CONE_DROP_W-1:0] cone_drops_q [2];
   logic [TRACK_DROP_W-1:0] track_drops_q [2];
 
   always_ff @(posedge clk) begin
@@ -732,6 +827,16 @@ module djt_join_lane
                tag_arrival, track_lost);
         end
       end
+      if (tag_run_q) begin
+        for (int k = 0; k < int'(tag_run_length_q); k++) begin
+          tag_word_t word;
+          word = tag_word_t'(u_tag_fifo.entry[(int'(u_tag_fifo.read_q) + k) % TAG_DEPTH]);
+          assert (word.xid == current) else $error("join tag run took a tag of crossing %0d", word.xid);
+          decision_key.push_back(key_of(word.xid, word.index));
+          lose(1, "cone of a tag run", key_of(word.xid, word.index), arrival(key_of(word.xid, word.index), tag_arrival),
+               track_arrival, tag_lost);
+        end
+      end
 
       // Cones against their decisions
       if (first_take || second_take) begin
@@ -748,6 +853,18 @@ module djt_join_lane
       if (first_evict) begin
         lose(1, "cone", key_of(cone_head[0].xid, cone_head[0].index),
              arrival(key_of(cone_head[0].xid, cone_head[0].index), tag_arrival), track_arrival, tag_lost);
+      end
+      if (cone_run) begin
+        for (int k = 0; k < int'(decision_head[0].count); k++) begin
+          int expected;
+          cone_word_t word;
+          expected = decision_key.pop_front();
+          word = (k < int'(cone_count)) ? cone_word_t'(u_cone_fifo.entry[(int'(u_cone_fifo.read_q) + k) % CONE_DEPTH]) :
+                 cone_in;
+          assert (expected == key_of(word.xid, word.index))
+            else $error("join run dropped cone %0d.%0d for %0d.%0d", word.xid, word.index, expected >> INDEX_W,
+                        expected % (1 << INDEX_W));
+        end
       end
       for (int k = 0; k < int'(discarded) + int'(first_evict && !skipping && decision_head_valid[0]); k++) begin
         void'(decision_key.pop_front());

@@ -14,7 +14,7 @@ module djt_match
   input  logic signed [TIME_W-1:0] pair_time,
   input  logic [FRACTION_W-1:0] pair_fraction,
   input  logic [TRACK_W-1:0] pair_count,
-  input  logic [1:0] cone_drops [2],
+  input  logic [CONE_DROP_W-1:0] cone_drops [2],
   input  logic [TRACK_DROP_W-1:0] track_drops [2],
 
   // Threshold sets of each bank
@@ -30,7 +30,7 @@ module djt_match
   output logic [SUM_W-1:0] cand_sum,
   output logic signed [TIME_W-1:0] cand_time,
   output logic [SETS-1:0] cand_mask,
-  output logic [1:0] cand_cone_drops [2],
+  output logic [CONE_DROP_W-1:0] cand_cone_drops [2],
   output logic [TRACK_DROP_W-1:0] cand_track_drops [2]
 );
 
@@ -63,7 +63,7 @@ module djt_match
 
   // Valid, touch and drop counts on the free clock
   logic cand_valid_q;
-  logic [1:0] cone_drops_q [2];
+  logic [CONE_DROP_W-1:0] cone_drops_q [2];
   logic [TRACK_DROP_W-1:0] track_drops_q [2];
 
   always_ff @(posedge clk) begin

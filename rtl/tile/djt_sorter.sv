@@ -18,7 +18,7 @@ module djt_sorter
   input  logic [SUM_W-1:0] cand_sum [LANES],
   input  logic signed [TIME_W-1:0] cand_time [LANES],
   input  logic [SETS-1:0] cand_mask [LANES],
-  input  logic [1:0] cand_cone_drops [LANES][2],
+  input  logic [CONE_DROP_W-1:0] cand_cone_drops [LANES][2],
   input  logic [TRACK_DROP_W-1:0] cand_track_drops [LANES][2],
 
   // Bank cleared at the end of the next cycle, after it has been read
@@ -162,7 +162,7 @@ module djt_sorter
     // Counts
     logic [2:0] entered;
     logic [2:0] entered_set [SETS];
-    logic [2:0] cone_dropped;
+    logic [CONE_DROP_W:0] cone_dropped;
     logic [TRACK_DROP_W:0] track_dropped;
 
     always_comb begin
@@ -174,7 +174,7 @@ module djt_sorter
       end
       for (int l = 0; l < LANES; l++) begin
         entered = entered + 3'(entering[l]);
-        cone_dropped = cone_dropped + 3'(cand_cone_drops[l][b]);
+        cone_dropped = cone_dropped + (CONE_DROP_W+1)'(cand_cone_drops[l][b]);
         track_dropped = track_dropped + (TRACK_DROP_W+1)'(cand_track_drops[l][b]);
         for (int k = 0; k < SETS; k++) begin
           entered_set[k] = entered_set[k] + 3'(entering[l] && cand_mask[l][k]);

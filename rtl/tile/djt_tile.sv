@@ -234,7 +234,7 @@ module djt_tile
   logic signed [TIME_W-1:0] pair_time [LANES];
   logic [FRACTION_W-1:0] pair_fraction [LANES];
   logic [TRACK_W-1:0] pair_count [LANES];
-  logic [1:0] pair_cone_drops [LANES][2];
+  logic [CONE_DROP_W-1:0] pair_cone_drops [LANES][2];
   logic [TRACK_DROP_W-1:0] pair_track_drops [LANES][2];
   logic [1:0] touch_soon [LANES];
   logic cand_valid [LANES];
@@ -243,7 +243,7 @@ module djt_tile
   logic [SUM_W-1:0] cand_sum [LANES];
   logic signed [TIME_W-1:0] cand_time [LANES];
   logic [SETS-1:0] cand_mask [LANES];
-  logic [1:0] cand_cone_drops [LANES][2];
+  logic [CONE_DROP_W-1:0] cand_cone_drops [LANES][2];
   logic [TRACK_DROP_W-1:0] cand_track_drops [LANES][2];
 
   assign tag_closed_current = cone_active_s3 && (cone_closed_s3 != current_previous);
