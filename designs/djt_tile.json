@@ -14,6 +14,7 @@
     "rtl/tile/lane/djt_lane.sv",
     "rtl/tile/djt_close.sv",
     "rtl/tile/djt_join_fifo.sv",
+    "rtl/tile/djt_join_queue.sv",
     "rtl/tile/djt_join_lane.sv",
     "rtl/tile/djt_marker_pipe.sv",
     "rtl/tile/djt_match.sv",
@@ -70,6 +71,7 @@
       "+test=quarter +seed=1",
       "+test=idle +seed=1",
       "+test=offsets +seed=1",
+      "+test=jump +jump_pause=200 +seed=1",
       "+test=boundary +seed=1",
       "+test=config +seed=1",
       "+test=errors +seed=1",

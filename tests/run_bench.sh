@@ -6,16 +6,17 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench/verilator}
-tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss orphan_burst_24 orphan_burst_34 orphan_lane_tails orphan_tails_long crossing_jump_long overload"
+tests_all="workload quarter idle offsets crossing_jump boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long orphan_follower late_track_loss orphan_burst_24 orphan_burst_34 orphan_lane_tails orphan_tails_long crossing_jump_long overload"
 
-# Runs beyond the sign-off bench's ten, with their plusargs. idle_long goes past 1,783 crossings
+# Runs beyond the sign-off bench's eleven, with their plusargs. idle_long goes past 1,783 crossings
 # after the first one. offsets_loss and offsets_heavy_loss lose 10% and 30% of the cones next to
 # adjacent crossing ends; the second is a listed miss in signoff/pending (one header at 29 cycles).
 # orphan_burst loses eight cones at the start, the end or both of five lanes in full crossings,
 # keeping their track words, and follows each such crossing back to back with a one-cycle
 # crossing, in both sorter banks. orphan_burst_long loses 16. Both are listed misses.
-# crossing_jump has every stream jump 4, 5 or 8 crossings after a full crossing, with the new
-# crossing's cones 16 cycles behind its track words. orphan_follower ends crossings with 8 or 16
+# crossing_jump, which is also a sign-off run, has every stream jump 4, 5 or 8 crossings after
+# a full crossing, with the new crossing's cones 16 cycles behind its track words, and reads the
+# counters in a pause after each jump. orphan_follower ends crossings with 8 or 16
 # lost cones or track words and follows them with a crossing of two cycles or a full one.
 # late_track_loss loses a run of 9 to 16 track words on one lane of each tile while the track
 # stream is 16 cycles late, then lost cones with the cone streams late. The last two are listed
@@ -35,7 +36,7 @@ extra_args() {
     offsets_heavy_loss) echo "+test=offsets +adjacent_loss=30" ;;
     orphan_burst) echo "+test=orphans +orphan_burst=8" ;;
     orphan_burst_long) echo "+test=orphans +orphan_burst=16" ;;
-    crossing_jump) echo "+test=jump" ;;
+    crossing_jump) echo "+test=jump +jump_pause=200" ;;
     orphan_follower) echo "+test=orphan_ends" ;;
     late_track_loss) echo "+test=lost_runs" ;;
     orphan_burst_24) echo "+test=orphans +orphan_burst=24" ;;
