@@ -53,7 +53,7 @@ endef
 
 .PHONY: all tile top synth-tile synth-top floorplan-tile place-tile cts-tile groute-tile droute-tile eco-tile final-tile \
         corners-tile views-tile floorplan-top place-top cts-top groute-top droute-top eco-top final-top corners-top handoff handoff-tile handoff-top \
-        check-floorplan check-floorplan-tile check-floorplan-top test-check-floorplan ci-flow ci clean
+        check-floorplan check-floorplan-tile check-floorplan-top test-check-floorplan ci-flow ci clean signoff release
 
 all: tile top handoff
 
@@ -274,24 +274,41 @@ images-routed: $(TILE)/final.def $(TOP)/final.def
 include equiv.mk
 include checks.mk
 
-# Sign-off of both levels from a clean build: the sign-off command at each level, the tile first
-# since the top's levels check reads the tile's report; equivalence and the project's own checks
-# run beside the top's sign-off, as they only read the build. Every part runs; the target fails
-# if any failed. SIGNOFF_JOBS pins the cores of each sign-off run; SIGNOFF_FLAGS defaults to
-# --record, so that each whole run adds its figures to runs/signoff.csv.
+# Sign-off of both levels from a clean build: the sign-off command at each level, both started
+# together. The top's run is about six times the tile's and reads the tile's report only in its
+# levels check, at its end; should the tile's run not have ended by then, that check fails, so
+# the overlap can cost a verdict but never give a false pass. Equivalence and the project's own
+# checks start once the tile's run has ended, beside the rest of the top's, as they only read
+# the build. Every part runs; the target fails if any failed. SIGNOFF_TILE_JOBS and
+# SIGNOFF_TOP_JOBS pin the cores of each run (14 of the machine's 15 while both run);
+# SIGNOFF_FLAGS defaults to --record, so that each whole run adds its figures to runs/signoff.csv.
 # The project's own checks run by name, not as $(MAKE), so that make -n only prints this rule
-SIGNOFF_JOBS ?= 8
+SIGNOFF_TILE_JOBS ?= 6
+SIGNOFF_TOP_JOBS ?= 8
 SIGNOFF_FLAGS ?= --record
 signoff: tile top handoff
 	status=0; start=$$(date +%s); \
-	signoff run signoff/djt_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	( signoff run signoff/djt_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS); \
+	  rc=$$?; echo "signoff djt_top: wall $$(( $$(date +%s) - start )) s"; exit $$rc ) & top_pid=$$!; \
+	signoff run signoff/djt_tile.toml -j $(SIGNOFF_TILE_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	echo "signoff djt_tile: wall $$(( $$(date +%s) - start )) s"; \
-	top_start=$$(date +%s); \
-	( signoff run signoff/djt_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
-	  rc=$$?; echo "signoff djt_top: wall $$(( $$(date +%s) - top_start )) s"; exit $$rc ) & top_pid=$$!; \
 	make -k BUILD=$(BUILD) equiv checks || status=1; \
 	wait $$top_pid || status=1; \
 	echo "make signoff: wall $$(( $$(date +%s) - start )) s from the first sign-off run, status $$status"; \
+	exit $$status
+
+# The release bars at both levels, after make signoff in the same build folder: each run writes
+# into a folder of its own, so that the whole runs' reports, which the top's levels check reads,
+# stay in place. Started together, as in make signoff; the target fails if either fails.
+SIGNOFF_RELEASE_OUT ?= $(BUILD)/signoff-release
+release: tile top handoff
+	status=0; start=$$(date +%s); \
+	( signoff run signoff/djt_top.toml -j $(SIGNOFF_TOP_JOBS) --release --out $(SIGNOFF_RELEASE_OUT)/djt_top; \
+	  rc=$$?; echo "release djt_top: wall $$(( $$(date +%s) - start )) s"; exit $$rc ) & top_pid=$$!; \
+	signoff run signoff/djt_tile.toml -j $(SIGNOFF_TILE_JOBS) --release --out $(SIGNOFF_RELEASE_OUT)/djt_tile || status=1; \
+	echo "release djt_tile: wall $$(( $$(date +%s) - start )) s"; \
+	wait $$top_pid || status=1; \
+	echo "make release: wall $$(( $$(date +%s) - start )) s, status $$status"; \
 	exit $$status
 
 # What CI runs on every landing

@@ -131,7 +131,8 @@ estimate. Integration notes are in `doc/integration.rst`.
     make checks         # the project's own checks: flat timing, scan, four-state, power ratios, gating and Vt mix
     make compare-views  # the tile's Liberty at SS against flat timing through its worst pins
     make images-routed  # pictures of both routed levels under doc/images
-    make signoff        # everything from a clean checkout, the sign-off command and our own checks
+    make signoff        # everything from a clean checkout: both levels' sign-off runs, equivalence and our own checks
+    make release        # after make signoff: the sign-off command's release bars at both levels
     tests/run_bench.sh  # every testbench run
 
 The project needs the installed `signoff` command (the sign-off checks),
