@@ -53,7 +53,7 @@ endef
 
 .PHONY: all tile top synth-tile synth-top floorplan-tile place-tile cts-tile groute-tile droute-tile eco-tile final-tile \
         corners-tile views-tile floorplan-top place-top cts-top groute-top droute-top eco-top final-top corners-top handoff handoff-tile handoff-top \
-        check-floorplan check-floorplan-tile check-floorplan-top test-check-floorplan ci-flow ci clean signoff release
+        check-floorplan check-floorplan-tile check-floorplan-top test-check-floorplan ci-flow ci-flow-tile ci-flow-top ci clean signoff release
 
 all: tile top handoff
 
@@ -248,10 +248,14 @@ test-check-floorplan:
 	echo "check_floorplan refused the bad tile on its six counts, as it must"
 
 # The flow as CI runs it: both levels through detailed routing and the ECO, with the wall time
-# of each stage
-ci-flow:
+# of each stage; CI runs the two levels' parts in turn, with the tile's checks between them
+ci-flow: ci-flow-tile ci-flow-top
+
+ci-flow-tile:
 	rm -f $(FLOW_DIR)/wall_times.log
 	$(MAKE) eco-tile views-tile check-floorplan-tile
+
+ci-flow-top:
 	$(MAKE) eco-top check-floorplan-top
 	cat $(FLOW_DIR)/wall_times.log
 

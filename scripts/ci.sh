@@ -1,6 +1,9 @@
 #!/bin/bash
 # Checks that CI runs on every landing. The function checks of both levels run
-# beside the layout flow, which keeps 8 of the 15 cores.
+# beside the layout flow, which keeps 8 of the 15 cores, each level's in two runs side
+# by side (its bench with coverage, and its mutants), since a level's mutants alone
+# take about as long as its bench. The checks on each level's layout start as soon as
+# that level is laid out.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -50,29 +53,41 @@ signoff_step() {
 
 rm -f build/ci/*.status
 
-# Function checks of both levels side by side, beside the flow
-run_step function_tile signoff_step signoff/djt_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tile -j 3 &
-tile_job=$!
-run_step function_top signoff_step signoff/djt_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j 3 &
-top_job=$!
+# Function checks of both levels, beside the flow
+run_step function_tile signoff_step signoff/djt_tile.toml --only lock,design,bench,coverage --out build/signoff/ci_tile -j 2 &
+function_jobs=($!)
+run_step mutants_tile signoff_step signoff/djt_tile.toml --only mutants --out build/signoff/ci_tile_mutants -j 2 &
+function_jobs+=($!)
+run_step function_top signoff_step signoff/djt_top.toml --only lock,design,bench,coverage --out build/signoff/ci_top -j 3 &
+function_jobs+=($!)
+run_step mutants_top signoff_step signoff/djt_top.toml --only mutants --out build/signoff/ci_top_mutants -j 3 &
+function_jobs+=($!)
 
-# Layout flow at full size, as far as each level goes
-run_step flow make ci-flow
+# Layout flow at full size, the tile first, as far as each level goes
+run_step flow_tile make ci-flow-tile
 
-# The last netlist of each level against the RTL, and a flipped gate that must be refused
-run_step equivalence make equiv
-run_step equivalence_refuses make test-equiv
+# The tile's checks on its layout, beside the top's flow: its last netlist against the RTL, a
+# flipped gate that must be refused, its early sign-off, and the floorplan check's bad input
+tile_checks() {
+  run_step equivalence_tile make equiv-tile
+  run_step equivalence_refuses make test-equiv
+  run_step early_tile signoff_step signoff/djt_tile.toml --early build/flow/djt_tile/2_place.def --out build/signoff/ci_tile_early -j 2
+  run_step floorplan_check_refuses make test-check-floorplan
+}
+tile_checks &
+tile_checks_job=$!
 
-# Early sign-off on each placed level
-run_step early_tile signoff_step signoff/djt_tile.toml --early build/flow/djt_tile/2_place.def --out build/signoff/ci_tile_early -j 4
+run_step flow_top make ci-flow-top
+
+# The top's checks on its layout, side by side
+run_step equivalence_top make equiv-top &
+equiv_top_job=$!
 run_step early_top signoff_step signoff/djt_top.toml --early build/flow/djt_top/2_place.def --out build/signoff/ci_top_early -j 4
 
-# The floorplan check must refuse its bad input
-run_step floorplan_check_refuses make test-check-floorplan
+wait "$tile_checks_job" "$equiv_top_job" "${function_jobs[@]}"
 
-wait "$tile_job" "$top_job"
-
-for name in function_tile function_top flow equivalence equivalence_refuses early_tile early_top floorplan_check_refuses; do
+for name in function_tile mutants_tile function_top mutants_top flow_tile flow_top equivalence_tile equivalence_top equivalence_refuses \
+            early_tile early_top floorplan_check_refuses; do
   report_step "$name"
 done
 
