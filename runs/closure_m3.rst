@@ -447,6 +447,77 @@ at its end), a clean sign-off of both levels takes about five hours from an
 empty build folder.
 
 
+Clean sign-off of commit fc70665
+--------------------------------
+
+``make signoff`` now starts both levels' whole runs together. The top's run
+reads the tile's report only in its ``levels`` check, at its end, and should
+the tile's run not have ended by then that check fails, so the overlap can
+cost a verdict but never give a false pass. Equivalence and the project's own
+checks start once the tile's run has ended.
+
+It ran once from a fresh clone of commit fc70665 with an empty build folder
+(no ``../shared``, so ``lock`` was not applicable there). The build took
+14 min 40 s and gave the same GDS bytes as the layouts of 0c72f3f and
+5daa1a5 at both levels (SHA-256 of the tile's GDS 8911c31e..., the top's
+18be5526...). The tile's whole run (``-j 6 --record``, 74 min 21 s beside
+the top's) gave the figures of the previous section again::
+
+    SIGNOFF PASS djt_tile: 26 passed; not applicable: lock, frozen, macros, antenna,
+          rebuilt, levels, faults, record
+
+Both equivalence proofs gave EQUIVALENT at both levels, and every one of
+``make checks`` passed with the figures of the table above (flat setup +18.2
+ps at SS and hold +7.5 ps at FF, skew 44.6 ps and insertion 581.5 ps at SS,
+396.8 mW at full load, idle 8.6%, quarter load 34.2%, 96.1% of flops gated,
+7.8% SLVT, tile 75.2%).
+
+The top's whole run (``-j 8 --record``) started with the tile's. Up to its
+constraint audits every check that had ended passed (size, structure, design,
+equiv, bench, rtl, coverage, placement, gatesim, mutants, power, crossings,
+lvs, macros, grid, drc, parasitics, electrical, corners, slack 42 of 42, ir);
+its verdict is recorded here once the run ends.
+
+The top's run is bound by one core for most of its length. Its six timing
+sessions (two modes at three corners) ran one after another, from 11 min to
+about 1 h 50 min into the run, and the constraint audits of the two modes
+followed one after the other, about 1 h 40 min each, since each audit walks
+every one of the top's 5,136 inputs and 390 outputs at SS. The function,
+layout and power checks ran beside them on the other cores.
+
+CI within 30 minutes
+--------------------
+
+CI's last runs took 27 min 23 s, 29 min 50 s and 34 min. Its longest step was
+the top's function run (bench, coverage and mutants in one sign-off run at
+three cores), which took 35 min 19 s here, since the mutants start only after
+the bench. Each level's function checks now run as two sign-off runs side by
+side (bench with coverage, and mutants), and each level's equivalence proof
+and early sign-off start as soon as that level is laid out. Every step is
+kept. A local run of ``.ci/run`` on a fresh clone with no HOME, beside the
+top's sign-off run, took 23 min 51 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Seconds
+   * - Tile bench and coverage, mutants (2 cores each)
+     - 1,283 and 1,072
+   * - Top bench and coverage, mutants (3 cores each)
+     - 1,299 and 1,206
+   * - Flow, tile then top (8 cores)
+     - 370 and 610
+   * - Equivalence, tile and top; refusal test
+     - 25 and 27; 29
+   * - Early sign-off, tile and top
+     - 467 and 451
+   * - Floorplan check's refusal test
+     - under 1
+
+The flow and the top's early sign-off (16 min 20 s and 7 min 31 s) are now
+the longest chain.
+
 The tile's Liberty against flat timing
 --------------------------------------
 

@@ -229,3 +229,13 @@ whose files the run used.
      - not routed
      - 14,537
      - ``closure_m3.rst``
+   * - m3-signoff-5 (clean ``make signoff``, commit fc70665)
+     - djt_tile
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +19.2
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 9,025
+     - ``closure_m3.rst``
