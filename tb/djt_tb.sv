@@ -2405,6 +2405,22 @@ module djt_tb;
     end
     commit_plan(p);
 
+    // Four track words without cones ahead of a pair, on every lane. The join drops two of them
+    // when cone 5 is announced and the other two in the next cycle, the last in its second step
+    // against cone 5, which must stay for its own track word. The cone stream starts seven cycles
+    // into the crossing, so the next crossing waits seven cycles more. Fixed content keeps the
+    // later draws as they were.
+    p = next_plan();
+    for (int lane = 0; lane < TRACK_LANES; lane++) begin
+      for (int index = 1; index <= 4; index++) begin
+        p.add_track(lane, index, index - 1, 8'h31);
+      end
+      p.add_track(lane, 5, 4, 8'h20);
+      p.add_cone(lane, 5, 7, cone_of_sum(120, -3));
+    end
+    commit_plan(p);
+    pending_gap += 7;
+
     // Orphans in the join's second step, in an even crossing, then a pause for the counter reads
     plan_parity(0);
     plan_track_orphans();
