@@ -2356,6 +2356,7 @@ module djt_tb;
 
   task automatic test_errors();
     djt_plan p;
+    djt_plan early_close;
     int unmatched_seq;
     int marker_seq;
     logic [XID_W-1:0] stale_xid;
@@ -2491,6 +2492,35 @@ module djt_tb;
     commit_plan(p);
     plan_traffic(3, 0, STYLE_WORKLOAD);
     plan_traffic(3, 40, STYLE_WORKLOAD);
+
+    // A commit that applies from N + 2 while the tiles still hold N + 1 open. N has its words at
+    // its start, so the tiles close it before the commit is taken. N + 1 ends 33 cycles in on
+    // both edges and the track stream, and lane 0 of tile 0 holds six of its cones without track
+    // words, which drain only after the track stream has closed N + 1. Meanwhile lane 1 of
+    // tile 0 matches the first pairs of N + 2, which is odd, against the new settings.
+    plan_parity(1);
+    early_close = next_plan();
+    for (int lane = 0; lane < TRACK_LANES; lane++) begin
+      early_close.add_pair(lane, lane % LANES, 0, cone_of_sum(200, 0), 8'h20);
+    end
+    commit_plan(early_close);
+    p = next_plan();
+    p.add_pair(EDGE_LANES - 1, 1, 0, cone_of_sum(200, 0), 8'h20);
+    p.add_pair(EDGE_LANES - 1, 3, 33, cone_of_sum(200, 0), 8'h20);
+    p.add_pair(TRACK_LANES - 1, 1, 0, cone_of_sum(200, 0), 8'h20);
+    p.add_pair(TRACK_LANES - 1, 3, 33, cone_of_sum(200, 0), 8'h20);
+    for (int rel = 1; rel <= 6; rel++) begin
+      p.add_cone(0, 2 * rel, rel, cone_of_sum(200, 0));
+    end
+    commit_plan(p);
+    p = next_plan();
+    for (int rel = 0; rel < 4; rel++) begin
+      for (int lane = 0; lane < TRACK_LANES; lane++) begin
+        p.add_pair(lane, 2 * rel + lane % LANES, rel, cone_of_sum(200, 0), 8'h20);
+      end
+    end
+    commit_plan(p);
+    plan_traffic(2, 40, STYLE_WORKLOAD);
     watchdog_limit = stim.last_cycle + 4000;
 
     wait_started();
@@ -2506,6 +2536,12 @@ module djt_tb;
     repeat (40) @(posedge clk);
     read_counters();
     clear_counters();
+    write_settings(other_settings());
+    if (cyc > early_close.start[NORTH] + 17) begin
+      mismatch("errors: the commit for crossing N + 2 comes too late");
+    end
+    wait_cycle(early_close.start[NORTH] + 17);
+    commit();
     wait_end();
     read_counters();
     if (model.counter[COUNTER_STALE] == 0 || model.counter[COUNTER_MISSING_NORTH] != 0) begin
