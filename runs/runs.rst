@@ -229,3 +229,23 @@ whose files the run used.
      - not routed
      - 14,537
      - ``closure_m3.rst``
+   * - m3-mutants (mutant and bench checks only, commit 9829492)
+     - djt_tile
+     - function: mutants 27 of 30 and 20 of 20 (26 of 30 on 7a4f6a1), bench 10 of 10
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``mutants_m3.rst``
+   * - m3-mutants (mutant and bench checks only, commit 9829492)
+     - djt_top
+     - function: mutants 26 of 30 and 16 of 20 (15 of 20 on 7a4f6a1), bench 10 of 10
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``mutants_m3.rst``
