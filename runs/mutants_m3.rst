@@ -112,3 +112,13 @@ Top 106, set bank loaded from the shadow   The bank already holds the pending im
 on a pending hit without an apply          changes only with the next commit's words, which the top sends
                                            after every tile has taken the pending image into force.
 =========================================  ==========================================================
+
+Another draw
+------------
+
+The tile's check with ``--seed 2`` on 9829492 fails: 24 of 30 caught (85%
+needed), with six survivors in the close, the tile configuration, the sort
+network's stage register, the front's armed flags and lane 1's join. Its
+control draw leaves six survivors, in the front, the close and the marker
+pipeline. These were not analysed in this round, and the top was not run
+with another seed.
