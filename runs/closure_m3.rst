@@ -555,6 +555,17 @@ one every five cycles, runs of empty crossings kept as a count) passed
 mutants 13 of 20, and the equivalence checker's refusal test ran out of time.
 It was not landed and the row stays; the tests need to reach the pacing first.
 
+A second round on the same change (branch ``wt-jump``, e08beb1) added a
+sign-off run with a jump of eight crossings alone (``+test=jump +jump=8``)
+at both levels. It catches both of the tile's survivors in the pacing, so the
+tile's mutants reach 26 of 30 and 20 of 20, and every run of the bench passes
+but the five loss rows. The top's control draw stays at 13 of 20 (14
+needed). Its seven survivors lie in the close's hold register and output gate,
+a sorter bank gate, a set target, an error counter and two commit paths, and
+none of them is reached by the jump runs or by ``config``, ``boundary``,
+``reset_core`` and ``offsets`` at seeds 1 to 5. The change stays off the main
+line.
+
 Open rows and their attempts
 ----------------------------
 
