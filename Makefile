@@ -278,24 +278,24 @@ images-routed: $(TILE)/final.def $(TOP)/final.def
 include equiv.mk
 include checks.mk
 
-# Sign-off of both levels from a clean build: the sign-off command at each level, both started
-# together. The top's run is about six times the tile's and reads the tile's report only in its
-# levels check, at its end; should the tile's run not have ended by then, that check fails, so
-# the overlap can cost a verdict but never give a false pass. Equivalence and the project's own
-# checks start once the tile's run has ended, beside the rest of the top's, as they only read
-# the build. Every part runs; the target fails if any failed. SIGNOFF_TILE_JOBS and
-# SIGNOFF_TOP_JOBS pin the cores of each run (14 of the machine's 15 while both run);
-# SIGNOFF_FLAGS defaults to --record, so that each whole run adds its figures to runs/signoff.csv.
+# Sign-off of both levels from a clean build: the sign-off command at each level, the tile first.
+# The top's run must start after the tile's has ended, since a run works on a copy of the build
+# folder taken at its start, and its levels check reads the tile's report from that copy.
+# Equivalence and the project's own checks run beside the top's sign-off, as they only read the
+# build. Every part runs; the target fails if any failed. SIGNOFF_TILE_JOBS and SIGNOFF_TOP_JOBS
+# pin the cores of each run; SIGNOFF_FLAGS defaults to --record, so that each whole run adds its
+# figures to runs/signoff.csv.
 # The project's own checks run by name, not as $(MAKE), so that make -n only prints this rule
-SIGNOFF_TILE_JOBS ?= 6
+SIGNOFF_TILE_JOBS ?= 8
 SIGNOFF_TOP_JOBS ?= 8
 SIGNOFF_FLAGS ?= --record
 signoff: tile top handoff
 	status=0; start=$$(date +%s); \
-	( signoff run signoff/djt_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS); \
-	  rc=$$?; echo "signoff djt_top: wall $$(( $$(date +%s) - start )) s"; exit $$rc ) & top_pid=$$!; \
 	signoff run signoff/djt_tile.toml -j $(SIGNOFF_TILE_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	echo "signoff djt_tile: wall $$(( $$(date +%s) - start )) s"; \
+	top_start=$$(date +%s); \
+	( signoff run signoff/djt_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS); \
+	  rc=$$?; echo "signoff djt_top: wall $$(( $$(date +%s) - top_start )) s"; exit $$rc ) & top_pid=$$!; \
 	make -k BUILD=$(BUILD) equiv checks || status=1; \
 	wait $$top_pid || status=1; \
 	echo "make signoff: wall $$(( $$(date +%s) - start )) s from the first sign-off run, status $$status"; \
@@ -303,7 +303,8 @@ signoff: tile top handoff
 
 # The release bars at both levels, after make signoff in the same build folder: each run writes
 # into a folder of its own, so that the whole runs' reports, which the top's levels check reads,
-# stay in place. Started together, as in make signoff; the target fails if either fails.
+# stay in place. Both start together, since the tile's whole-run report is already there when
+# the top's run copies the build folder; the target fails if either fails.
 SIGNOFF_RELEASE_OUT ?= $(BUILD)/signoff-release
 release: tile top handoff
 	status=0; start=$$(date +%s); \

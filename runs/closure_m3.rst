@@ -450,11 +450,10 @@ empty build folder.
 Clean sign-off of commit fc70665
 --------------------------------
 
-``make signoff`` now starts both levels' whole runs together. The top's run
-reads the tile's report only in its ``levels`` check, at its end, and should
-the tile's run not have ended by then that check fails, so the overlap can
-cost a verdict but never give a false pass. Equivalence and the project's own
-checks start once the tile's run has ended.
+For this run ``make signoff`` started both levels' whole runs together,
+expecting the top's ``levels`` check to read the tile's report at its end.
+Equivalence and the project's own checks started once the tile's run had
+ended.
 
 It ran once from a fresh clone of commit fc70665 with an empty build folder
 (no ``../shared``, so ``lock`` was not applicable there). The build took
@@ -472,11 +471,22 @@ ps at SS and hold +7.5 ps at FF, skew 44.6 ps and insertion 581.5 ps at SS,
 396.8 mW at full load, idle 8.6%, quarter load 34.2%, 96.1% of flops gated,
 7.8% SLVT, tile 75.2%).
 
-The top's whole run (``-j 8 --record``) started with the tile's. Up to its
-constraint audits every check that had ended passed (size, structure, design,
-equiv, bench, rtl, coverage, placement, gatesim, mutants, power, crossings,
-lvs, macros, grid, drc, parasitics, electrical, corners, slack 42 of 42, ir);
-its verdict is recorded here once the run ends.
+The top's whole run (``-j 8 --record``, 6 h 08 min, started with the tile's)
+passed every check of the design and failed only ``levels``::
+
+    FAIL  levels       0 of 1 items passed
+            fail djt_tile: no run of its own has judged this GDS
+    SIGNOFF FAIL djt_top (not signed off): 27 passed; failed: levels; not applicable:
+          lock, frozen, antenna, rebuilt, faults, record
+
+A sign-off run works on a copy of the build folder taken at its start, and
+the top's copy was taken before the tile's run had written its report. The
+tile's run on the same GDS bytes passed, but the top could not see it. Setup
++15.6 ps (SS), hold +8.9 ps (FF), 101.5 mW, the same figures as before.
+``make signoff`` ended with status 1 after 6 h 08 min. The target again runs
+the tile first and starts the top's run only after the tile's has ended, so
+the top still owes a whole run with SIGNOFF PASS, about 7 h 30 min for both
+levels on this machine.
 
 The top's run is bound by one core for most of its length. Its six timing
 sessions (two modes at three corners) ran one after another, from 11 min to

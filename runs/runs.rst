@@ -239,6 +239,16 @@ whose files the run used.
      - 0
      - 9,025
      - ``closure_m3.rst``
+   * - m3-signoff-5 (clean ``make signoff``, commit fc70665)
+     - djt_top
+     - GDS, whole sign-off run: SIGNOFF FAIL on levels alone (the tile's report was not in the run's copy), 27 checks passed
+     - +15.6
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 14,757
+     - ``closure_m3.rst``
    * - m3-mutants (mutant and bench checks only, commit 9829492)
      - djt_tile
      - function: mutants 27 of 30 and 20 of 20 (26 of 30 on 7a4f6a1), bench 10 of 10

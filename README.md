@@ -18,10 +18,13 @@ Both levels are built at full size (`LANES` = 2) from RTL to a routed
 database, a merged GDS and the hand-off views. The tile is signed off: its
 whole run on the layouts of commit 0c72f3f gave **SIGNOFF PASS**, and so did
 its run in a clean `make signoff` of commit 5daa1a5 (the same layout bytes),
-with its `--release` run. **The top is not yet signed off.** Every check of
-its whole runs that finished passed, but the clean run's top was stopped
-unfinished, and no whole top run has yet ended in SIGNOFF PASS
-(`runs/closure_m3.rst`). A rebuild gives the same GDS bytes at both levels.
+with its `--release` run, and again in a clean `make signoff` of commit
+fc70665. **The top is not yet signed off.** Its whole run in that clean
+sign-off passed 27 checks, every check of the design among them, and failed
+only `levels`: the run was started beside the tile's and worked on a copy of
+the build folder taken before the tile's report existed. `make signoff` now
+starts the top's run after the tile's, and the top's whole run takes about
+six hours here (`runs/closure_m3.rst`, "Clean sign-off of commit fc70665"). A rebuild gives the same GDS bytes at both levels.
 
 **The design is not released.** Seven rows stay open in `signoff/pending`,
 all of them bench runs beyond the sign-off bench that the join fails under
