@@ -360,9 +360,8 @@ where a track stream 16 cycles late at the top is 18 cycles late.
        stream 16 cycles late, 8 pairs are lost (13 with 6 lost cones). The
        track FIFO does the same at 19 entries.
      - serious
-     - open: bound a pair's distance in the interface, or size the stores
-       for about 51 cycles; a give-up that takes no merge step stops the
-       cascade
+     - closed by the interface, which now bounds a pair's distance at 16
+       cycles at the block
      - the reviewer's unit cases 24, 3556 and 3558 (not yet in the bench)
    * - T2
      - 20 cones in 20 cycles with their track words in the last 20 cycles of
@@ -397,7 +396,8 @@ where a track stream 16 cycles late at the top is 18 cycles late.
        13 without the jump. The interface lifts the latency limit only for
        crossings closed without a marker.
      - risk (the interface does not cover it)
-     - open: state the latency after a jump in the interface
+     - closed by the interface, where the latency limit does not apply to a
+       crossing whose header waits behind such a record
      - unit case 28 to 33, measured at the top
    * - T6
      - The join's own loss check accepts only partners within 18 cycles, so

@@ -485,7 +485,3 @@ state.
   reach 29 to 35 cycles and some lose matched pairs, and a jump of eight
   crossings in the input streams loses records. These seven runs are listed
   misses in ``signoff/pending``.
-* The interface does not yet say how far apart a cone and its track word
-  may arrive. With lost words moving later ones forward, a pair may arrive up
-  to 51 cycles apart at a tile, while the join holds about 16 cycles of
-  offset plus its pipeline.

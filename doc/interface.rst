@@ -135,6 +135,8 @@ The link layer keeps these rules:
   up to 16 cycles, either way.
 * Within a crossing, the cone indices on one lane strictly increase, and so
   do the track indices on one track lane.
+* A cone index appears at most once in a tile in one crossing.
+* A cone and its track word reach the block at most 16 cycles apart.
 * A lone marker comes no later than the last word of that crossing on the
   other two streams. When no stream has a word of the crossing, the markers
   may come anywhere in their windows.
@@ -148,7 +150,8 @@ Missing markers and stale words
 
 A lost marker must not stall a stream, so a crossing also closes on a
 stream when a word or marker of a later crossing arrives on that stream.
-Each tile sees its own cone stream and the track stream. In a tile, a
+Each tile sees only its own lanes of its cone stream and of the track
+stream, and the markers of both streams. In a tile, a
 crossing also closes on both streams 68 cycles after it first appeared on
 either of them, and when either stream shows the crossing two after it.
 Crossings close in order, so a crossing that a stream skipped entirely
@@ -156,7 +159,8 @@ closes there when the stream shows a later one. Each crossing that closes on
 a stream without that stream's marker counts once in ``MISSING_LAST_NORTH``,
 ``MISSING_LAST_SOUTH`` or ``MISSING_LAST_TRACK``, as tile 0 sees the north
 and track streams and tile 4 the south stream. The record of such a crossing
-is still sent, but the 28-cycle latency does not apply to it.
+is still sent, but the 28-cycle latency applies neither to it nor to a
+crossing whose header waits behind its record.
 
 A word whose crossing has already closed in its tile is a stale word. It is
 dropped and counted in ``STALE_WORDS``.
@@ -170,7 +174,9 @@ the reset has been released in every tile, the top watches the three streams
 until each has shown a crossing ID (a valid word or a marker), takes the
 highest ID seen, adds two, and makes that crossing F the first crossing.
 Every tile, the merger and the readout start at F. Words and markers of
-earlier crossings are discarded without counting. The first trigger record
+earlier crossings are discarded without counting until their stream has
+shown F or a later crossing in the tile; after that such a word is a stale
+word. The first trigger record
 after a reset is that of F, and ``STATUS`` shows F. With framed streams, F is
 chosen within about 50 cycles of the release.
 
@@ -307,6 +313,9 @@ Level-1 accept and readout
      - 64
      - Response beat.
 
+Once ``l1a_valid`` is high, it stays high with the same ``l1a_xid`` until the
+request is taken.
+
 The request queue holds eight requests, and ``l1a_ready`` is low when it is
 full. Requests are answered in the order taken. Each response is one header
 beat and 16 data beats, whatever the status.
@@ -315,9 +324,8 @@ When a request leaves the queue, its status is decided against the newest
 crossing that has closed in every tile, N. The age is (N - xid) modulo
 3,564. A crossing is available when its age is at most 509, it has been
 written to the buffer, and it closed after the last core reset. Crossings
-are written in pairs, the first and second crossing after F, then the next
-two, so the newest crossing is not yet written when it is the first of a
-pair. In that same cycle every tile's buffer is read, and all beats of the
+are written in pairs, F with F+1, F+2 with F+3 and so on, so the newest
+crossing is not yet written when it is the first of a pair. In that same cycle every tile's buffer is read, and all beats of the
 response come from that read. A read that meets a buffer write is done one
 cycle later, after the write.
 
@@ -363,9 +371,12 @@ Its ports are ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr``,
 ``s_axi_rdata`` and ``s_axi_rresp``. Registers are word aligned, and the low
 two address bits are ignored. Byte strobes are honoured. An unmapped address
 and a write to a read-only register answer SLVERR (2'b10); a read of an
-unmapped address returns 0. The slave handles one transfer at a time. When a
-write and a read are both waiting, the write goes first, so a read and a
-write of one register offered together return the new value.
+unmapped address returns 0. The slave handles one transfer at a time. When
+the slave is free, it takes the transfer offered first, and the write when a
+read and a write are offered in the same cycle or are both waiting while it
+is busy. A read and a write of one register offered together therefore
+return the new value. During a core reset the slave chooses in the same way,
+and the chosen transfer is taken when the address channels open.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -453,7 +464,13 @@ write of one register offered together return the new value.
 The reset value of ``QUALIFIER`` passes every cell: threshold 0, window -128
 to 127. Error counters are 32 bits and stop at 0xFFFFFFFF. RC means that a
 read returns the count and a write of any value clears it. A clear and an
-event in the same cycle leave a count of that cycle's events.
+event in the same cycle leave a count of that cycle's events. Bits outside
+the listed fields read as 0 and ignore writes. ``COMMIT`` and the error
+counters act on every write, whatever its byte strobes.
+
+A dropped word or a missing marker is counted when the record of its
+crossing is formed, at most one cycle after its header leaves. A stale word
+is counted with the record of the next crossing that its tile closes.
 
 Settings and the crossing they apply from
 -----------------------------------------
@@ -461,16 +478,21 @@ Settings and the crossing they apply from
 Writes to ``QUALIFIER``, ``LATE_TIME``, ``SETk`` and ``MULTk`` change only the
 written settings, which read back at once. They reach the engine on a write
 to ``COMMIT``. The commit applies from crossing C, the newest crossing that
-any stream has started at the commit plus two. Every tile and the merger
+any stream started three or more cycles before the write to ``COMMIT`` is
+taken (the later of its address and data handshakes), plus two. Every tile
+and the merger
 use the old settings for every word of crossings before C and the new ones
 for C and later, so one crossing never mixes two sets of settings. As an
 example, with crossing 100 on the north stream and 101 already started on
-the south stream, a commit applies from 103.
+the south stream, a commit applies from 103. A commit written before F is
+chosen applies from F. Until F is chosen, ``STATUS`` bits 27:16 are not
+defined.
 
 While a commit is pending (from the write until every stream has started C),
 a second write to ``COMMIT`` waits: its write response comes once the first
 commit has applied, at most about 90 core cycles later. The write before it
-still changes the written settings at once.
+still changes the written settings at once. A held commit takes its C when
+it is released, from the crossings started by then.
 
 Resets
 ------

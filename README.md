@@ -41,8 +41,8 @@ of the seven rows at 28 cycles or less and places the tile at 71.7%, but it
 loses pairs whose words arrive 24 to 36 cycles apart (`spread_pairs`,
 review finding T1) and after a jump of 12 crossings, misses the mutant
 scores at both levels, and leaves one gcell edge over at the top's global
-route. Whether the interface should bound how far apart a pair's two words
-may arrive is the open question behind T1.
+route. The interface now bounds how far apart a pair's two words reach the
+block (16 cycles), which settles the question behind T1.
 
 The flow was changed for closure (`runs/closure_m3.rst`): trees with SRAM
 clocks on branches of their own, OpenROAD's extraction as sign-off's, timing
@@ -102,7 +102,7 @@ after detailed routing and no global-route overflow.
 | Coverage | 90% of lines and branches | tile 100% and 98.5%; top 99.5% and 98.2% (0c72f3f) | whole sign-off runs |
 | Mutants | 85% of 30, 70% of 20 in control | tile 26 of 30 and 20 of 20; top 26 of 30 and 15 of 20 (0c72f3f) | whole sign-off runs |
 | Static IR drop | 0.8% tile, 2.2% top | 0.56% tile, 1.76% top (0c72f3f) | whole sign-off runs |
-| Outline | 1.4:1, die area goal 217,689 um2, tile 12,574 um2 | die 552.060 x 394.320 um (217,688 um2), tile 82.134 x 153.630 um (12,574 um2) | floorplan |
+| Outline | 1.4:1, die area goal 217,689 um2, tile 12,574 um2 | die 552.060 x 394.320 um (217,688 um2), tile 82.134 x 153.090 um (12,574 um2) | floorplan |
 
 Figures come from the commits that carry their run records. The SRAMs have a
 typical-only timing and power view, so every figure that includes them is an
