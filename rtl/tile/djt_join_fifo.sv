@@ -2,10 +2,14 @@
 // Every word is written to the store, whose entry gates open from a register set a cycle
 // ahead. The two oldest words are mirrored in the window registers, so the join reads them
 // without a mux, and a word arriving into an empty FIFO is seen in the cycle it arrives.
-// The join may take up to two words a cycle.
+// The join may take up to two words a cycle. Since at most one word arrives a cycle, a FIFO
+// that held N words at the start of a cycle has had its oldest word for at least N cycles, which
+// the waited flags give for the two oldest words.
 module djt_join_fifo #(
   parameter int DEPTH = 16,
-  parameter int WIDTH = 32
+  parameter int WIDTH = 32,
+  parameter int SHORT_WAIT = 8,
+  parameter int LONG_WAIT = 16
 ) (
   input  logic clk,
   input  logic reset,
@@ -14,13 +18,18 @@ module djt_join_fifo #(
   // Arriving word, announced a cycle ahead
   input  logic push_soon,
   input  logic [WIDTH-1:0] push_data,
+  input  logic reject_soon,
   output logic refused,
 
   // Oldest two words
   output logic head_valid [2],
   output logic [WIDTH-1:0] head_data [2],
   input  logic [1:0] pop,
-  output logic ready_soon
+  output logic ready_soon,
+
+  // Oldest two words held for at least SHORT_WAIT and LONG_WAIT cycles
+  output logic waited_short [2],
+  output logic waited_long [2]
 );
 
   localparam int POINTER_W = $clog2(DEPTH);
@@ -37,8 +46,11 @@ module djt_join_fifo #(
   logic count_ge2_q;
   logic count_ge3_q;
   logic count_ge4_q;
+  logic [1:0] short_q;
+  logic [1:0] long_q;
   logic [COUNT_W-1:0] count_next;
   logic full_soon;
+  logic take_soon;
   logic [POINTER_W-1:0] write_next;
 
   assign count_next = count_q + COUNT_W'(push_q) - COUNT_W'(pop);
@@ -46,6 +58,7 @@ module djt_join_fifo #(
 
   // A pop in the same cycle is not counted, so that the entry enables come from registers
   assign full_soon = (count_q + COUNT_W'(push_q)) >= COUNT_W'(DEPTH);
+  assign take_soon = push_soon && !full_soon && !reject_soon;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -59,22 +72,33 @@ module djt_join_fifo #(
       count_ge2_q <= 1'b0;
       count_ge3_q <= 1'b0;
       count_ge4_q <= 1'b0;
+      short_q <= '0;
+      long_q <= '0;
     end else begin
       read_q <= read_q + POINTER_W'(pop);
       write_q <= write_next;
       count_q <= count_next;
-      push_q <= push_soon && !full_soon;
-      refused_q <= push_soon && full_soon;
+      push_q <= take_soon;
+      refused_q <= push_soon && !take_soon;
       count_1_q <= count_next == COUNT_W'(1);
       count_ge1_q <= count_next >= COUNT_W'(1);
       count_ge2_q <= count_next >= COUNT_W'(2);
       count_ge3_q <= count_next >= COUNT_W'(3);
       count_ge4_q <= count_next >= COUNT_W'(4);
+      for (int h = 0; h < 2; h++) begin
+        short_q[h] <= count_next >= COUNT_W'(SHORT_WAIT + h);
+        long_q[h] <= count_next >= COUNT_W'(LONG_WAIT + h);
+      end
     end
   end
 
+  for (genvar h = 0; h < 2; h++) begin : g_waited
+    assign waited_short[h] = short_q[h];
+    assign waited_long[h] = long_q[h];
+  end
+
   assign refused = refused_q;
-  assign ready_soon = (count_next != '0) || (push_soon && !full_soon);
+  assign ready_soon = (count_next != '0) || take_soon;
 
   // Store, one gate an entry
   logic [DEPTH-1:0] entry_enable_q;
@@ -85,7 +109,7 @@ module djt_join_fifo #(
       entry_enable_q <= '0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
-        entry_enable_q[i] <= push_soon && !full_soon && (write_next == POINTER_W'(i));
+        entry_enable_q[i] <= take_soon && (write_next == POINTER_W'(i));
       end
     end
   end

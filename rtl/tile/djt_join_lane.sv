@@ -1,12 +1,11 @@
 // Join of one lane. Cones and track words wait in their FIFOs for the word of the same
-// crossing and index on the other stream. Indices rise on a lane, so when the two oldest
-// words differ the earlier one has no partner and is dropped, and so is a word whose crossing
-// the other stream has closed. A track word is also dropped ahead of a later cone that the lane
-// announces a cycle early, so that a run of lost cones does not hold back the next pair.
-// Only the tile's current crossing and the next one are joined:
-// a later word waits until the current crossing has closed, so that it never meets a sorter
-// bank that is still in use. Two merge steps a cycle, with at most one pair, keep up with a
-// word a cycle on each stream however many words go unmatched.
+// crossing and index on the other stream. Indices rise on a lane, so when the two oldest words
+// differ the earlier one has no partner and is dropped. A word alone at its FIFO head is dropped
+// once its partner can no longer come: the other stream has closed its crossing, the word has
+// waited longer than a pair's two words can lie apart, or, for a track word, the cone stream
+// eight cycles up the lane has closed the current crossing with no cone of it still on the way.
+// Only the tile's current crossing and the next one are joined, so that a word never meets a
+// sorter bank that is still in use. Two merge steps a cycle take at most one pair.
 module djt_join_lane
   import djt_pkg::*;
 (
@@ -24,6 +23,10 @@ module djt_join_lane
   input  logic [XID_W-1:0] cone_xid_soon,
   input  logic [INDEX_W-1:0] cone_index_soon,
 
+  // Cone stream where the lane's cones are eight cycles from the join
+  input  logic cone_keep_early,
+  input  logic [XID_W-1:0] cone_closed_early,
+
   // Track words, announced a cycle ahead
   input  logic track_push_soon,
   input  logic [XID_W-1:0] track_xid,
@@ -37,6 +40,7 @@ module djt_join_lane
   input  logic cone_closed_next,
   input  logic track_closed_current,
   input  logic track_closed_next,
+  input  logic advance,
   output logic drained,
 
   // Joined pair
@@ -53,10 +57,16 @@ module djt_join_lane
   output logic [1:0] track_drops [2]
 );
 
-  // Track words wait for cones up to 24 cycles: a track word may reach the tile 16 cycles
-  // before its cone, and it reaches the join 3 cycles after the port where the cone takes
-  // LANE_LATENCY. Cones wait up to 8 cycles the other way. A later crossing may also wait a
-  // few cycles for the current one to close. 32 and 16 words leave room for both.
+  // A cone and its track word reach the block at most 16 cycles apart. The track word then
+  // takes 6 cycles to the join and the cone 12, so a cone waits at most 10 cycles for its track
+  // word and a track word at most 22 for its cone, and 14 until the cone is eight cycles up the
+  // lane. A word that has waited one cycle longer than that has no partner.
+  localparam int PAIR_SPREAD = 16;
+  localparam int TRACK_LEAD = 6;
+  localparam int AHEAD = LANE_LATENCY - 3;
+  localparam int CONE_WAIT = PAIR_SPREAD - TRACK_LEAD + 1;
+  localparam int TRACK_WAIT = PAIR_SPREAD + TRACK_LEAD + 1;
+  localparam int TRACK_WAIT_AHEAD = TRACK_WAIT - AHEAD;
   localparam int CONE_DEPTH = 16;
   localparam int TRACK_DEPTH = 32;
 
@@ -74,11 +84,13 @@ module djt_join_lane
     logic [TRACK_W-1:0] count;
   } track_word_t;
 
-  // Place of a word against the current crossing: 0 current, 1 next, 2 later
+  // Place of a word against the current crossing (0 current, 1 next, 2 later), and whether its
+  // partner can no longer come
   typedef struct packed {
     logic valid;
     logic [1:0] place;
     logic [INDEX_W-1:0] index;
+    logic alone;
   } head_t;
 
   typedef struct packed {
@@ -100,41 +112,89 @@ module djt_join_lane
   logic track_refused;
   logic cone_ready_soon;
   logic track_ready_soon;
+  logic cone_reject_soon;
+  logic cone_waited [2];
+  // verilator lint_off UNUSEDSIGNAL
+  logic cone_waited_long [2];
+  // verilator lint_on UNUSEDSIGNAL
+  logic track_waited_ahead [2];
+  logic track_waited [2];
 
   assign cone_in = '{xid: cone_xid, index: cone_index, sum: cone_sum, median: cone_time, fraction: cone_fraction};
   assign track_in = '{xid: track_xid, index: track_index, count: track_count};
 
   djt_join_fifo #(
     .DEPTH(CONE_DEPTH),
-    .WIDTH($bits(cone_word_t))
+    .WIDTH($bits(cone_word_t)),
+    .SHORT_WAIT(CONE_WAIT),
+    .LONG_WAIT(CONE_WAIT)
   ) u_cone_fifo (
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
     .push_soon(cone_push_soon),
     .push_data(cone_in),
+    .reject_soon(cone_reject_soon),
     .refused(cone_refused),
     .head_valid(cone_head_valid),
     .head_data(cone_head_data),
     .pop(cone_pop),
-    .ready_soon(cone_ready_soon)
+    .ready_soon(cone_ready_soon),
+    .waited_short(cone_waited),
+    .waited_long(cone_waited_long)
   );
 
   djt_join_fifo #(
     .DEPTH(TRACK_DEPTH),
-    .WIDTH($bits(track_word_t))
+    .WIDTH($bits(track_word_t)),
+    .SHORT_WAIT(TRACK_WAIT_AHEAD),
+    .LONG_WAIT(TRACK_WAIT)
   ) u_track_fifo (
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
     .push_soon(track_push_soon),
     .push_data(track_in),
+    .reject_soon(1'b0),
     .refused(track_refused),
     .head_valid(track_head_valid),
     .head_data(track_head_data),
     .pop(track_pop),
-    .ready_soon(track_ready_soon)
+    .ready_soon(track_ready_soon),
+    .waited_short(track_waited_ahead),
+    .waited_long(track_waited)
   );
+
+  // Current cones still on their way down the lane, which reach the join AHEAD cycles after
+  // they are kept. A cone kept while the cone stream had not yet closed the current crossing
+  // is taken for one of it. This includes a cone of the next crossing that closes the current
+  // one, since the closing word and a marker show alike. At an advance the new current crossing
+  // may have cones anywhere on the way.
+  logic [XID_W-1:0] previous;
+  logic [XID_W-1:0] closed_early_q;
+  logic current_open_early;
+  logic [3:0] on_way_q;
+  logic lane_clear;
+  logic track_unpaired [2];
+
+  assign previous = xid_add(current, XID_W'(XID_WRAP - 1));
+  assign current_open_early = cone_closed_early == previous;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      closed_early_q <= '0;
+      on_way_q <= '0;
+    end else begin
+      closed_early_q <= cone_closed_early;
+      if (advance || (cone_keep_early && (closed_early_q == previous))) begin
+        on_way_q <= 4'(AHEAD);
+      end else if (on_way_q != '0) begin
+        on_way_q <= on_way_q - 4'd1;
+      end
+    end
+  end
+
+  assign lane_clear = on_way_q == '0;
 
   // Heads
   cone_word_t cone_head [2];
@@ -154,12 +214,19 @@ module djt_join_lane
   endfunction
 
   for (genvar h = 0; h < 2; h++) begin : g_head
+    logic [1:0] cone_place;
+    logic [1:0] track_place;
+
     assign cone_head[h] = cone_word_t'(cone_head_data[h]);
     assign track_head[h] = track_word_t'(track_head_data[h]);
-    assign cone_view[h] = '{valid: cone_head_valid[h], place: place_of(cone_head[h].xid, current, current_next),
-                            index: cone_head[h].index};
-    assign track_view[h] = '{valid: track_head_valid[h], place: place_of(track_head[h].xid, current, current_next),
-                             index: track_head[h].index};
+    assign cone_place = place_of(cone_head[h].xid, current, current_next);
+    assign track_place = place_of(track_head[h].xid, current, current_next);
+    assign track_unpaired[h] = track_waited[h] ||
+                               ((track_place == 2'd0) && lane_clear && (!current_open_early || track_waited_ahead[h]));
+    assign cone_view[h] = '{valid: cone_head_valid[h], place: cone_place, index: cone_head[h].index,
+                            alone: cone_waited[h]};
+    assign track_view[h] = '{valid: track_head_valid[h], place: track_place, index: track_head[h].index,
+                             alone: track_unpaired[h]};
   end
 
   // One merge step on a cone head and a track head
@@ -180,9 +247,9 @@ module djt_join_lane
         result.drop_track = track_live;
       end
     end else if (cone.valid) begin
-      result.drop_cone = cone_live && track_closed[cone.place[0]];
+      result.drop_cone = cone_live && (track_closed[cone.place[0]] || cone.alone);
     end else if (track.valid) begin
-      result.drop_track = track_live && cone_closed[track.place[0]];
+      result.drop_track = track_live && (cone_closed[track.place[0]] || track.alone);
     end
     return result;
   endfunction
@@ -204,7 +271,7 @@ module djt_join_lane
 
   assign announced = !cone_view[0].valid;
   assign cone_soon_view = '{valid: cone_push_soon, place: place_of(cone_xid_soon, current, current_next),
-                            index: cone_index_soon};
+                            index: cone_index_soon, alone: 1'b0};
   assign cone_front = announced ? cone_soon_view : cone_view[0];
 
   assign first_step = merge(cone_front, track_view[0], !announced, cone_closed, track_closed);
@@ -227,10 +294,21 @@ module djt_join_lane
     end
   end
 
+  // A cone is dropped as it arrives, without a merge step, when the track stream has passed it:
+  // the oldest track word comes after it, or there is none and the track stream has closed the
+  // cone's crossing.
+  logic track_past;
+
+  assign track_past = track_view[0].valid ?
+                      ((track_view[0].place > cone_soon_view.place) ||
+                       ((track_view[0].place == cone_soon_view.place) && (track_view[0].index > cone_soon_view.index))) :
+                      track_closed[cone_soon_view.place[0]];
+  assign cone_reject_soon = cone_push_soon && (cone_soon_view.place != 2'd2) && track_past;
+
   assign cone_pop = 2'(first.pair || first.drop_cone) + 2'(second.pair || second.drop_cone);
   assign track_pop = 2'(first.pair || first.drop_track) + 2'(second.pair || second.drop_track);
   assign drained = !(cone_view[0].valid && (cone_view[0].place == 2'd0)) &&
-                   !(track_view[0].valid && (track_view[0].place == 2'd0));
+                   !(track_view[0].valid && (track_view[0].place == 2'd0)) && !cone_refused && !track_refused;
 
   // Drops by bank, with a refused word in the bank of its own crossing
   logic [1:0] cone_drop_count [2];
