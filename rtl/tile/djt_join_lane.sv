@@ -23,9 +23,12 @@ module djt_join_lane
   input  logic [XID_W-1:0] cone_xid_soon,
   input  logic [INDEX_W-1:0] cone_index_soon,
 
-  // Cone stream where the lane's cones are eight cycles from the join
+  // Cone stream where the lane's cones are eight cycles from the join, and the tags of the
+  // cones on their way from there
   input  logic cone_keep_early,
   input  logic [XID_W-1:0] cone_closed_early,
+  input  logic [INDEX_W-1:0] cone_index_ahead [LANE_LATENCY-4],
+  input  logic cone_parity_ahead [LANE_LATENCY-4],
 
   // Track words, announced a cycle ahead
   input  logic track_push_soon,
@@ -196,6 +199,42 @@ module djt_join_lane
 
   assign lane_clear = on_way_q == '0;
 
+  // Oldest kept cone on its way, short of the one announced. Its crossing is told by parity
+  // alone: a cone two crossings on can only be taken for a current one once every current cone
+  // has passed, so the track words it drops have no partner either way.
+  logic kept_ahead [AHEAD-1];
+  logic [AHEAD-2:1] kept_ahead_q;
+  logic ahead_valid;
+  logic [INDEX_W-1:0] ahead_index;
+  logic ahead_parity;
+
+  assign kept_ahead[0] = cone_keep_early;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      kept_ahead_q <= '0;
+    end else begin
+      kept_ahead_q <= {kept_ahead_q[AHEAD-3:1], cone_keep_early};
+    end
+  end
+
+  always_comb begin
+    ahead_valid = 1'b0;
+    ahead_index = '0;
+    ahead_parity = 1'b0;
+    for (int m = 0; m < AHEAD - 1; m++) begin
+      if (kept_ahead[m]) begin
+        ahead_valid = 1'b1;
+        ahead_index = cone_index_ahead[m];
+        ahead_parity = cone_parity_ahead[m];
+      end
+    end
+  end
+
+  for (genvar m = 1; m < AHEAD - 1; m++) begin : g_kept_ahead
+    assign kept_ahead[m] = kept_ahead_q[m];
+  end
+
   // Heads
   cone_word_t cone_head [2];
   track_word_t track_head [2];
@@ -261,9 +300,10 @@ module djt_join_lane
 
   assign cone_closed = {cone_closed_next, cone_closed_current};
   assign track_closed = {track_closed_next, track_closed_current};
-  // Announced cone, standing in for an empty cone FIFO. It can only drop track words ahead of
-  // it, since it is not in the FIFO yet.
+  // Announced cone, or else the oldest on its way, standing in for an empty cone FIFO. It can
+  // only drop track words ahead of it, since it is not in the FIFO yet.
   head_t cone_soon_view;
+  head_t cone_ahead_view;
   head_t cone_front;
   logic announced;
   step_t first_step;
@@ -272,7 +312,10 @@ module djt_join_lane
   assign announced = !cone_view[0].valid;
   assign cone_soon_view = '{valid: cone_push_soon, place: place_of(cone_xid_soon, current, current_next),
                             index: cone_index_soon, alone: 1'b0};
-  assign cone_front = announced ? cone_soon_view : cone_view[0];
+  assign cone_ahead_view = cone_push_soon ? cone_soon_view :
+                           '{valid: ahead_valid, place: {1'b0, ahead_parity != current[0]}, index: ahead_index,
+                             alone: 1'b0};
+  assign cone_front = announced ? cone_ahead_view : cone_view[0];
 
   assign first_step = merge(cone_front, track_view[0], !announced, cone_closed, track_closed);
   assign first = announced ? '{pair: 1'b0, drop_cone: 1'b0, drop_track: first_step.drop_track} : first_step;
@@ -305,10 +348,22 @@ module djt_join_lane
                       track_closed[cone_soon_view.place[0]];
   assign cone_reject_soon = cone_push_soon && (cone_soon_view.place != 2'd2) && track_past;
 
+  // The close waits a cycle after a current cone is dropped as it arrives, so that its count
+  // reaches the bank before the bank is read, as it does after a merge step
+  logic reject_current_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reject_current_q <= 1'b0;
+    end else begin
+      reject_current_q <= cone_reject_soon && (cone_soon_view.place == 2'd0);
+    end
+  end
+
   assign cone_pop = 2'(first.pair || first.drop_cone) + 2'(second.pair || second.drop_cone);
   assign track_pop = 2'(first.pair || first.drop_track) + 2'(second.pair || second.drop_track);
   assign drained = !(cone_view[0].valid && (cone_view[0].place == 2'd0)) &&
-                   !(track_view[0].valid && (track_view[0].place == 2'd0)) && !cone_refused && !track_refused;
+                   !(track_view[0].valid && (track_view[0].place == 2'd0)) && !reject_current_q;
 
   // Drops by bank, with a refused word in the bank of its own crossing
   logic [1:0] cone_drop_count [2];
@@ -320,8 +375,8 @@ module djt_join_lane
   logic second_cone_next;
   logic second_track_next;
 
-  assign second_cone_next = first.drop_cone ? cone_view[1].place[0] : cone_view[0].place[0];
-  assign second_track_next = first.drop_track ? track_view[1].place[0] : track_view[0].place[0];
+  assign second_cone_next = (first.pair || first.drop_cone) ? cone_view[1].place[0] : cone_view[0].place[0];
+  assign second_track_next = (first.pair || first.drop_track) ? track_view[1].place[0] : track_view[0].place[0];
   assign first_cone_bank = cone_view[0].place[0] ? current_next[0] : current[0];
   assign first_track_bank = track_view[0].place[0] ? current_next[0] : current[0];
   assign second_cone_bank = second_cone_next ? current_next[0] : current[0];

@@ -143,6 +143,8 @@ module djt_tile
   logic [XID_W-1:0] lane_xid [LANES];
   logic [INDEX_W-1:0] lane_index_soon [LANES];
   logic [XID_W-1:0] lane_xid_soon [LANES];
+  logic [INDEX_W-1:0] lane_ahead_index [LANES][LANE_LATENCY-4];
+  logic lane_ahead_parity [LANES][LANE_LATENCY-4];
   logic [SUM_W-1:0] lane_sum [LANES];
   logic signed [TIME_W-1:0] lane_time [LANES];
   logic [FRACTION_W-1:0] lane_fraction [LANES];
@@ -162,6 +164,8 @@ module djt_tile
       .out_xid(lane_xid[lane]),
       .out_index_soon(lane_index_soon[lane]),
       .out_xid_soon(lane_xid_soon[lane]),
+      .ahead_index(lane_ahead_index[lane]),
+      .ahead_parity(lane_ahead_parity[lane]),
       .out_sum(lane_sum[lane]),
       .out_time(lane_time[lane]),
       .out_fraction(lane_fraction[lane])
@@ -254,6 +258,8 @@ module djt_tile
       .cone_xid_soon(lane_xid_soon[lane]),
       .cone_index_soon(lane_index_soon[lane]),
       .cone_keep_early(cone_keep_s3[lane]),
+      .cone_index_ahead(lane_ahead_index[lane]),
+      .cone_parity_ahead(lane_ahead_parity[lane]),
       .cone_closed_early(cone_closed_s3),
       .track_push_soon(track_keep_soon[lane]),
       .track_xid(track_xid),

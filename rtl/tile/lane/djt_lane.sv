@@ -26,6 +26,8 @@ module djt_lane
   output logic [XID_W-1:0] out_xid,
   output logic [INDEX_W-1:0] out_index_soon,
   output logic [XID_W-1:0] out_xid_soon,
+  output logic [INDEX_W-1:0] ahead_index [LANE_LATENCY-4],
+  output logic ahead_parity [LANE_LATENCY-4],
   output logic [SUM_W-1:0] out_sum,
   output logic signed [TIME_W-1:0] out_time,
   output logic [FRACTION_W-1:0] out_fraction
@@ -85,6 +87,12 @@ module djt_lane
   assign out_xid = g_tag[STAGES].xid_q;
   assign out_index_soon = g_tag[STAGES-1].index_q;
   assign out_xid_soon = g_tag[STAGES-1].xid_q;
+
+  // Tags from stage 3 on, for the join's look-ahead
+  for (genvar s = 3; s < STAGES - 1; s++) begin : g_ahead
+    assign ahead_index[s-3] = g_tag[s].index_q;
+    assign ahead_parity[s-3] = g_tag[s].xid_q[0];
+  end
 
   // Input register
   logic [LANE_CELLS_W-1:0] cells_q;
