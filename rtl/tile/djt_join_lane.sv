@@ -174,8 +174,8 @@ module djt_join_lane
   // one, since the closing word and a marker show alike. At an advance the new current crossing
   // may have cones anywhere on the way.
   logic [XID_W-1:0] previous;
-  logic [XID_W-1:0] closed_early_q;
   logic current_open_early;
+  logic current_open_q;
   logic [3:0] on_way_q;
   logic lane_clear;
   logic track_unpaired [2];
@@ -183,13 +183,15 @@ module djt_join_lane
   assign previous = xid_add(current, XID_W'(XID_WRAP - 1));
   assign current_open_early = cone_closed_early == previous;
 
+  // The compare is registered. Its value from before an advance does no harm, because the
+  // advance itself sets the count.
   always_ff @(posedge clk) begin
     if (reset) begin
-      closed_early_q <= '0;
+      current_open_q <= 1'b0;
       on_way_q <= '0;
     end else begin
-      closed_early_q <= cone_closed_early;
-      if (advance || (cone_keep_early && (closed_early_q == previous))) begin
+      current_open_q <= current_open_early;
+      if (advance || (cone_keep_early && current_open_q)) begin
         on_way_q <= 4'(AHEAD);
       end else if (on_way_q != '0) begin
         on_way_q <= on_way_q - 4'd1;
