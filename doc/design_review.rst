@@ -245,11 +245,13 @@ eviction. A second reviewer, again with the specification and the change
 alone, worked the cases through it, and ran a small tile bench and a copy of
 the bench with the orphan limit raised from 16 to 34. Every run of
 ``tests/run_bench.sh`` passes on the change (``offsets_heavy_loss`` with seeds
-1 to 6 too). The findings below are open. Their stimuli are given, and none is
-in the bench yet except where named. The change was then taken back (commit
-a9967f2): with F3 open, the mutant that counts a refused track word in the
-other bank survived the top's mutant check, and no test that passes can fill
-the track FIFO before F1 to F3 are fixed.
+1 to 6 too). Their stimuli are given, and none is in the bench yet except
+where named. The change was then taken back (commit a9967f2): with F3 open,
+the mutant that counts a refused track word in the other bank survived the
+top's mutant check, and no test that passes can fill the track FIFO before F1
+to F3 are fixed. The present join, which drops a word alone at its FIFO head
+once its partner can no longer come, fixes F1 to F3 as the Fix column says.
+The others are open.
 
 .. list-table::
    :header-rows: 1
@@ -267,25 +269,34 @@ the track FIFO before F1 to F3 are fixed.
        16 lost cones at the end of lane 0 make the record 3, 5 and 7 cycles
        late (about 27, 29 and 31 cycles); a one-cycle follower adds 4.
      - serious
-     - open
-     - ``+test=orphans +orphan_burst=17`` with the bench's limit raised: 29
-       cycles (crossings 2009, 2022, 2035, 2048)
+     - A lone track word is compared with the oldest cone on its way down
+       the lane, and dropped once the cone stream has closed its crossing
+       there with none of its cones on the way. Still open when every lane
+       loses its last 16 cones with the cone streams 16 cycles late: the
+       16 track words then wait behind the crossing's last pairs and leave
+       two a cycle, 32 cycles.
+     - ``orphan_burst``, ``orphan_follower``; ``orphan_burst_long`` and
+       ``orphan_follower`` still give 32 cycles in the case left open
+       (crossings 2040, 2053, 2862 and 2881)
    * - F2
      - The look-ahead sees a cone 8 cycles before the join, so it drops at
        most 16 track words ahead of it; more orphans at a crossing's start
        delay the pairs and the close.
      - serious
-     - open
-     - ``+orphan_burst=24`` (limit raised): followers at 32 cycles
+     - The look-ahead spans lane stages 3 to 10, and a track word that has
+       waited 15 cycles with no cone of its crossing on the way is dropped,
+       so runs of up to 33 lost cones at a start keep 24 cycles.
+     - ``orphan_burst``, ``orphan_burst_long``
    * - F3
      - Tail orphans hold the 34-word track FIFO until the cone stream closes
        the crossing, and the leading track stream's next crossing is refused
        there: with 20, 24 and 34 lost cones, 4, 8 and 18 matched pairs of the
        next crossing are lost. It existed before the change.
      - serious
-     - open
-     - ``+orphan_burst=24`` and ``34`` (limit raised): delayed-jet count 215
-       against 217, and 180 against 212
+     - A word alone at its FIFO head is dropped after the longest wait that
+       the 16-cycle pair distance allows (23 cycles for a track word), so the
+       track FIFO holds at most 24 words and refuses none.
+     - ``late_track_loss``, ``offsets_heavy_loss`` with ``SEED=4``
    * - F4
      - After a jump of 12 or more crossings, the tile closes the skipped ones
        one every two cycles while the new crossing's cones fill the cone

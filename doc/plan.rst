@@ -225,14 +225,39 @@ formatter. The track path is shorter (three feeder stages, the tile's track
 register and the join), so a track word that comes last gives a lower
 latency than a cone that comes last.
 
-Join FIFO depth
----------------
+Join
+----
 
-A track word reaches the join LANE_LATENCY - 3 cycles before the cone of the
-same crossing would if both entered together, and the streams may be offset
-by 16 cycles either way. The track FIFO of a lane must hold up to
-16 + 8 = 24 words of one lane, and the cone FIFO up to 16 - 8 = 8 words. The
-tile code gives the depths it uses.
+Each lane's join pairs at most one cone a cycle, which is also the arrival
+rate at full load, so a word without a partner must never hold back the pairs
+behind it. A cone and its track word reach the block at most 16 cycles apart.
+The track word reaches the join 6 cycles after the pins (three feeder stages
+and three in the tile) and the cone 12 cycles after (the feeder register and
+the 11-cycle lane), so a cone waits at most 10 cycles for its track word and a
+track word at most 22 cycles for its cone.
+
+Cones and track words meet at the two FIFO heads. Indices rise on a lane, so
+when the heads differ the earlier word has no partner and is dropped. A word
+alone at its head, with the other FIFO empty, is dropped as soon as its
+partner can no longer come:
+
+* the other stream has closed the word's crossing,
+* the word has waited one cycle longer than a pair allows (11 cycles for a
+  cone, 23 for a track word), or
+* for a track word, the oldest cone on its way down the lane, between lane
+  stages 3 and 10, comes after it, or the cone stream has closed the current
+  crossing eight cycles up the lane and none of its cones is on the way.
+
+A cone is also dropped as it arrives when the track stream has already passed
+it, so that it takes no merge step. At most one word arrives a cycle, so a
+FIFO holding N words has held its oldest for at least N cycles, and the waits
+are read from the FIFO's fill. The cone FIFO then holds at most 11 waiting
+cones and the track FIFO 23 track words, within their 16 and 32 entries.
+
+As an example, when the last 20 cones of lane 0 are lost in a full crossing,
+the cone stream's marker reaches the marker pipe's input 8 cycles before the
+next crossing's first cone reaches the join. The 20 track words leave two a
+cycle in those cycles, and the next crossing's pairs are not delayed.
 
 Clock-gate enables
 ------------------
