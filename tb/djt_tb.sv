@@ -8,6 +8,7 @@ module djt_tb;
   import djt_tb_pkg::*;
 
   localparam int LATENCY_LIMIT = 28;
+  localparam int ENGINE_LATENCY = 24;
   localparam int STREAM_START = 64;
   localparam int MISMATCH_LIMIT = 20;
   localparam int DEFER_LIMIT = 3000;
@@ -152,6 +153,9 @@ module djt_tb;
   longint cones_good;
   int worst_latency;
   int latency_checked;
+  bit engine_latency_check;
+  int due_seq;
+  int due_cycle;
 
   // Level-1 requests and readout
   int l1a_todo[$];
@@ -218,6 +222,9 @@ module djt_tb;
     $display("FIGURE worst_latency_cycles %0d", worst_latency);
     $display("FIGURE records_checked %0d", records_checked);
     $display("FIGURE readouts_checked %0d", responses_checked);
+    if (stim.pair_rule) begin
+      $display("FIGURE pairs_over_16_cycles %0d", stim.far_pairs);
+    end
     if (mismatches == 0 && latency_checked == 0 && test_name != "errors") begin
       mismatch("no crossing had its latency checked");
     end
@@ -641,10 +648,37 @@ module djt_tb;
         good = 0;
       end
     end
+    if (engine_latency_check && !check_engine_latency(r, x, where)) begin
+      good = 0;
+    end
     if (good) begin
       records_good++;
       cones_good += x.valid_cones;
     end
+  endfunction
+
+  // The engine takes 24 cycles, and a header that finds the previous record still on the port
+  // follows its last beat. The due cycle chains through the previous record's due cycle rather
+  // than its header, so that one late record does not excuse the next.
+  function bit check_engine_latency(djt_record r, djt_crossing x, string where);
+    int due;
+    if (x.latency_exempt) begin
+      due_seq = -1;
+      return 1;
+    end
+    due = x.reference_cycle + ENGINE_LATENCY;
+    if (due_seq == r.seq - 1 && due_cycle + 5 > due) begin
+      due = due_cycle + 5;
+    end
+    due_seq = r.seq;
+    due_cycle = due;
+    $display("FIGURE header_latency_%0d_cycles %0d", xid_of(r.seq), r.header_cycle - x.reference_cycle);
+    if (r.header_cycle > due) begin
+      mismatch($sformatf("%s: header %0d cycles after the crossing's last word or marker, due by %0d",
+                         where, r.header_cycle - x.reference_cycle, due - x.reference_cycle));
+      return 0;
+    end
+    return 1;
   endfunction
 
   function void note_coverage(djt_crossing x);
@@ -1851,6 +1885,159 @@ module djt_tb;
     read_counters();
   endtask
 
+  // A full crossing in which one lane carries no cone and its track lane carries words only in
+  // the cycles set in places
+  function djt_plan plan_bare_lane(int bare, logic [33:0] places);
+    djt_plan p;
+    p = next_plan();
+    for (int rel = 0; rel < 34; rel++) begin
+      for (int lane = 0; lane < TRACK_LANES; lane++) begin
+        int index;
+        index = 2 * rel + lane % LANES;
+        if (lane != bare) begin
+          p.add_pair(lane, index, rel, content.random_cells(STYLE_WORKLOAD), content.random_count(STYLE_WORKLOAD));
+        end else if (places[rel]) begin
+          p.add_track(lane, index, rel, content.random_count(STYLE_WORKLOAD));
+        end
+      end
+    end
+    return p;
+  endfunction
+
+  function logic [TRACK_LANES-1:0] lane_bit(int lane);
+    logic [TRACK_LANES-1:0] lanes;
+    lanes = '0;
+    lanes[lane] = 1;
+    return lanes;
+  endfunction
+
+  // Common part of the runs on words without a partner: start, settings, every record and the
+  // counters against the model, and every header by the engine's own latency. The counters are
+  // also read after the record of each crossing in pauses, while the streams rest.
+  task automatic run_planned(int requests[$], int pauses[$]);
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+    engine_latency_check = 1;
+
+    wait_started();
+    configure(busy_settings());
+
+    foreach (pauses[i]) begin
+      wait_record(pauses[i]);
+      read_counters();
+    end
+    wait_record(stim.last_seq);
+    foreach (requests[i]) begin
+      request(requests[i]);
+    end
+    wait_requests_done();
+    wait_end();
+    read_counters();
+  endtask
+
+  // Track words without cones at the end of a full crossing, each followed in the next cycle by
+  // a crossing of one cycle: three on one lane whose cones stop early, then three and six on a
+  // lane with no cone at all, in both sorter banks and on both edges
+  task automatic test_orphan_tail();
+    int tail_lanes[2];
+    int bare_lanes[2];
+    int requests[$];
+    tail_lanes = '{0, 13};
+    bare_lanes = '{5, 10};
+    stim.pair_rule = 1;
+    plan_begin(100);
+    plan_traffic(8, 40, STYLE_WORKLOAD);
+    for (int parity = 0; parity < 2; parity++) begin
+      djt_plan p;
+      plan_parity(parity);
+      p = plan_orphan_crossing(lane_bit(tail_lanes[parity]), 0, 3);
+      commit_plan(p);
+      requests.push_back(p.seq);
+      plan_back_to_back(p, '0);
+      plan_traffic(1, 40, STYLE_WORKLOAD);
+
+      plan_parity(parity);
+      p = plan_bare_lane(bare_lanes[parity], 34'(1) | 34'(1) << 11 | 34'(1) << 22);
+      commit_plan(p);
+      requests.push_back(p.seq);
+      plan_back_to_back(p, '0);
+      plan_traffic(1, 40, STYLE_WORKLOAD);
+
+      plan_parity(parity);
+      p = plan_bare_lane(bare_lanes[parity], 34'(1) | 34'(1) << 5 | 34'(1) << 11 | 34'(1) << 16 |
+                                             34'(1) << 22 | 34'(1) << 27);
+      commit_plan(p);
+      requests.push_back(p.seq);
+      plan_back_to_back(p, '0);
+      plan_traffic(1, 40, STYLE_WORKLOAD);
+    end
+    run_planned(requests, '{});
+  endtask
+
+  // Full load, crossings back to back every 34 cycles: one crossing loses the last 4 to 20
+  // cones of a lane, or the last 16 to 34 track words, and six full crossings follow before the
+  // streams rest for 150 cycles. Last, a track lane is down for 20 crossings.
+  task automatic test_orphan_load();
+    int cone_tails[5];
+    int track_tails[3];
+    int lanes[8];
+    int requests[$];
+    cone_tails = '{4, 8, 12, 16, 20};
+    track_tails = '{16, 20, 34};
+    lanes = '{0, 9, 3, 14, 6, 11, 4, 15};
+    stim.pair_rule = 1;
+    plan_begin(400);
+    plan_traffic(8, 40, STYLE_WORKLOAD);
+    for (int i = 0; i < 8; i++) begin
+      djt_plan p;
+      bit keep_cones;
+      int tail;
+      keep_cones = (i >= 5);
+      tail = keep_cones ? track_tails[i - 5] : cone_tails[i];
+      plan_traffic(2, 100, STYLE_WORKLOAD);
+      p = plan_orphan_crossing(lane_bit(lanes[i]), 0, tail, keep_cones);
+      if (verbose) begin
+        $display("orphan load: crossing %0d loses the last %0d %s of lane %0d", xid_of(p.seq), tail,
+                 keep_cones ? "track words" : "cones", lanes[i]);
+      end
+      commit_plan(p);
+      plan_traffic(6, 100, STYLE_WORKLOAD);
+      pending_gap += 150;
+    end
+    plan_traffic(2, 100, STYLE_WORKLOAD);
+    for (int k = 0; k < 20; k++) begin
+      commit_plan(plan_orphan_crossing(lane_bit(7), 0, 34, 1));
+    end
+    plan_traffic(6, 100, STYLE_WORKLOAD);
+    run_planned(requests, '{});
+  endtask
+
+  // Full load with one cone lane empty for 20 crossings while its track words come, then a
+  // single crossing whose lane loses all 34 cones. Each is followed by full crossings, whose
+  // pairs must all be kept, and the counters are read once the streams rest.
+  task automatic test_cone_lane_down();
+    int requests[$];
+    int pauses[$];
+    stim.pair_rule = 1;
+    plan_begin(700);
+    plan_traffic(8, 40, STYLE_WORKLOAD);
+    plan_traffic(2, 100, STYLE_WORKLOAD);
+    for (int k = 0; k < 20; k++) begin
+      commit_plan(plan_orphan_crossing(lane_bit(2), 0, 34));
+    end
+    requests.push_back(plan_seq);
+    plan_traffic(4, 100, STYLE_WORKLOAD);
+    pauses.push_back(plan_seq - 1);
+    pending_gap += 150;
+    plan_traffic(2, 100, STYLE_WORKLOAD);
+    commit_plan(plan_orphan_crossing(lane_bit(12), 0, 34));
+    requests.push_back(plan_seq);
+    plan_traffic(4, 100, STYLE_WORKLOAD);
+    pauses.push_back(plan_seq - 1);
+    pending_gap += 150;
+    run_planned(requests, pauses);
+  endtask
+
   // Directed cones of the boundary run
   function logic [LANE_CELLS_W-1:0] cone_of_sum(int sum, int t);
     int energy[CONE_CELLS];
@@ -2878,6 +3065,7 @@ module djt_tb;
     content = new(rng);
     model = new();
     stim = new();
+    stim.pair_rule = $test$plusargs("pair_rule");
     mismatches = 0;
     watchdog_limit = 200000;
     finishing = 0;
@@ -2888,6 +3076,9 @@ module djt_tb;
     last_record_seq = -1;
     worst_latency = 0;
     latency_checked = 0;
+    engine_latency_check = 0;
+    due_seq = -1;
+    due_cycle = 0;
     records_checked = 0;
     records_good = 0;
     cones_good = 0;
@@ -2947,6 +3138,9 @@ module djt_tb;
       "jump": test_jump();
       "orphan_ends": test_orphan_ends();
       "lost_runs": test_lost_runs();
+      "orphan_tail": test_orphan_tail();
+      "orphan_load": test_orphan_load();
+      "cone_lane_down": test_cone_lane_down();
       "boundary": test_boundary();
       "config": test_config();
       "errors": test_errors();

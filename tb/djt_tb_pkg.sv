@@ -126,12 +126,16 @@ package djt_tb_pkg;
     int first_seq;
     int last_seq;
     int last_cycle;
+    bit pair_rule;
+    int far_pairs;
     string errors[$];
 
     function new();
       for (int s = 0; s < 3; s++) begin
         started[s] = 0;
       end
+      pair_rule = 0;
+      far_pairs = 0;
       first_seq = -1;
       last_seq = -1;
       last_cycle = 0;
@@ -317,6 +321,9 @@ package djt_tb_pkg;
           end
         end
         check_lanes(p);
+        if (pair_rule) begin
+          check_pairs(p);
+        end
       end
       for (int s = 0; s < 3; s++) begin
         if (shown[s]) begin
@@ -367,6 +374,29 @@ package djt_tb_pkg;
               error($sformatf("crossing %0d track lane %0d: indices do not increase", xid_of(p.seq), lane));
             end
           end
+        end
+      end
+    endfunction
+
+    // A cone and its track word reach the block at most 16 cycles apart
+    function void check_pairs(djt_plan p);
+      int cone_at[int];
+      foreach (p.cone_rel[i]) begin
+        cone_at[(p.cone_edge[i] * EDGE_LANES + p.cone_lane[i]) * 128 + p.cone_index[i]] =
+            p.start[p.cone_edge[i]] + p.cone_rel[i];
+      end
+      foreach (p.track_rel[i]) begin
+        int key;
+        int apart;
+        key = p.track_lane[i] * 128 + p.track_index[i];
+        if (!cone_at.exists(key)) begin
+          continue;
+        end
+        apart = p.start[TRACK] + p.track_rel[i] - cone_at[key];
+        if (apart > 16 || apart < -16) begin
+          far_pairs++;
+          error($sformatf("crossing %0d lane %0d index %0d: cone and track word %0d cycles apart", xid_of(p.seq),
+                          p.track_lane[i], p.track_index[i], (apart < 0) ? -apart : apart));
         end
       end
     endfunction

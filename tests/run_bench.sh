@@ -6,7 +6,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench/verilator}
-tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss"
+tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss orphan_tail orphan_load cone_lane_down"
 
 # Runs beyond the sign-off bench's ten, with their plusargs. idle_long goes past 1,783 crossings
 # after the first one. offsets_loss and offsets_heavy_loss lose 10% and 30% of the cones next to
@@ -19,7 +19,12 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # lost cones or track words and follows them with a crossing of two cycles or a full one.
 # late_track_loss loses a run of 9 to 16 track words on one lane of each tile while the track
 # stream is 16 cycles late, then lost cones with the cone streams late. The three are listed
-# misses.
+# misses. orphan_tail ends full crossings with three track words whose cones are missing, or has
+# a lane with no cone and three or six track words, each followed by a one-cycle crossing.
+# orphan_load runs full load with the last 4 to 20 cones or 16 to 34 track words of one lane
+# lost in one crossing, then a track lane down for 20 crossings. cone_lane_down has a cone lane
+# empty for 20 crossings, then for one, at full load. These three check every header against
+# the engine's 24 cycles, give each crossing's latency as a figure, and are listed misses.
 extra_args() {
   case "$1" in
     idle_long) echo "+test=idle +crossings=1800" ;;
@@ -30,6 +35,9 @@ extra_args() {
     crossing_jump) echo "+test=jump" ;;
     orphan_follower) echo "+test=orphan_ends" ;;
     late_track_loss) echo "+test=lost_runs" ;;
+    orphan_tail) echo "+test=orphan_tail" ;;
+    orphan_load) echo "+test=orphan_load" ;;
+    cone_lane_down) echo "+test=cone_lane_down" ;;
     *) echo "+test=$1" ;;
   esac
 }
