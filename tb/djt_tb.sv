@@ -659,9 +659,11 @@ module djt_tb;
 
   // The engine takes 24 cycles, and a header that finds the previous record still on the port
   // follows its last beat. The due cycle chains through the previous record's due cycle rather
-  // than its header, so that one late record does not excuse the next.
+  // than its header, so that one late record does not excuse the next. A header over the
+  // 28-cycle limit has been reported already.
   function bit check_engine_latency(djt_record r, djt_crossing x, string where);
     int due;
+    int latency;
     if (x.latency_exempt) begin
       due_seq = -1;
       return 1;
@@ -672,13 +674,16 @@ module djt_tb;
     end
     due_seq = r.seq;
     due_cycle = due;
-    $display("FIGURE header_latency_%0d_cycles %0d", xid_of(r.seq), r.header_cycle - x.reference_cycle);
-    if (r.header_cycle > due) begin
-      mismatch($sformatf("%s: header %0d cycles after the crossing's last word or marker, due by %0d",
-                         where, r.header_cycle - x.reference_cycle, due - x.reference_cycle));
-      return 0;
+    latency = r.header_cycle - x.reference_cycle;
+    $display("FIGURE header_latency_%0d_cycles %0d", xid_of(r.seq), latency);
+    if (r.header_cycle <= due) begin
+      return 1;
     end
-    return 1;
+    if (latency <= LATENCY_LIMIT) begin
+      mismatch($sformatf("%s: header %0d cycles after the crossing's last word or marker, due by %0d",
+                         where, latency, due - x.reference_cycle));
+    end
+    return 0;
   endfunction
 
   function void note_coverage(djt_crossing x);
@@ -2012,9 +2017,9 @@ module djt_tb;
     run_planned(requests, '{});
   endtask
 
-  // Full load with one cone lane empty for 20 crossings while its track words come, then a
-  // single crossing whose lane loses all 34 cones. Each is followed by full crossings, whose
-  // pairs must all be kept, and the counters are read once the streams rest.
+  // Full load with one cone lane empty for a single crossing while its track words come, then
+  // another lane empty for 20 crossings. Each is followed by full crossings, whose pairs must
+  // all be kept, and the counters are read once the streams rest.
   task automatic test_cone_lane_down();
     int requests[$];
     int pauses[$];
@@ -2022,15 +2027,15 @@ module djt_tb;
     plan_begin(700);
     plan_traffic(8, 40, STYLE_WORKLOAD);
     plan_traffic(2, 100, STYLE_WORKLOAD);
-    for (int k = 0; k < 20; k++) begin
-      commit_plan(plan_orphan_crossing(lane_bit(2), 0, 34));
-    end
+    commit_plan(plan_orphan_crossing(lane_bit(12), 0, 34));
     requests.push_back(plan_seq);
     plan_traffic(4, 100, STYLE_WORKLOAD);
     pauses.push_back(plan_seq - 1);
     pending_gap += 150;
     plan_traffic(2, 100, STYLE_WORKLOAD);
-    commit_plan(plan_orphan_crossing(lane_bit(12), 0, 34));
+    for (int k = 0; k < 20; k++) begin
+      commit_plan(plan_orphan_crossing(lane_bit(2), 0, 34));
+    end
     requests.push_back(plan_seq);
     plan_traffic(4, 100, STYLE_WORKLOAD);
     pauses.push_back(plan_seq - 1);

@@ -23,7 +23,7 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # a lane with no cone and three or six track words, each followed by a one-cycle crossing.
 # orphan_load runs full load with the last 4 to 20 cones or 16 to 34 track words of one lane
 # lost in one crossing, then a track lane down for 20 crossings. cone_lane_down has a cone lane
-# empty for 20 crossings, then for one, at full load. These three check every header against
+# empty for one crossing, then another for 20 crossings, at full load. These three check every header against
 # the engine's 24 cycles, give each crossing's latency as a figure, and are listed misses.
 extra_args() {
   case "$1" in
