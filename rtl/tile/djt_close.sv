@@ -1,8 +1,10 @@
 // Close of the tile's crossings, one at a time and in order. The current crossing closes once
 // both streams have closed it at the join and no word of it is left at a join head. Two cycles
 // later its last insertion has reached the sorter, so the bank is read into the two result beats
-// and cleared. Results leave in crossing order through a queue of two, and a close waits while
-// the queue has no room.
+// and cleared. Results leave in crossing order at most one every five cycles, the length of a
+// record on the trigger port. Crossings that closed with nothing in them and without either
+// marker, as after a jump in the streams, wait as a count, and one other result can wait behind
+// them, so that a jump is stepped through at one close every two cycles.
 module djt_close
   import djt_pkg::*;
 (
@@ -54,14 +56,20 @@ module djt_close
   output logic [RESULT_W-1:0] res_data
 );
 
+  localparam int RUN_W = 6;
+  localparam int RUN_LIMIT = (1 << RUN_W) - 3;
+
   // Current crossing, the one after it and the one before it
   logic active_q;
   logic [XID_W-1:0] current_q;
   logic [XID_W-1:0] next_q;
   logic [XID_W-1:0] previous_q;
   logic go;
-  logic [1:0] results_q;
-  logic result_done;
+  logic wait_valid_q;
+  logic read_valid_q;
+  logic waiting_q;
+  logic store;
+  logic [RUN_W-1:0] run_count_q;
 
   // Every stream has closed the crossing before the current one, so one compare each tells
   // whether a stream has closed the current crossing, and one more the next
@@ -70,8 +78,11 @@ module djt_close
   assign track_closed_current = track_active && (track_closed != previous_q);
   assign track_closed_next = track_closed_current && (track_closed != current_q);
 
+  // A close waits until the read before it has been sent, stored or counted, so that the waiting
+  // entry is always free at a read. The count stops two short of its limit, because two reads can
+  // still join it.
   assign go = active_q && !start && (&drained) && cone_closed_current && track_closed_current &&
-              (results_q != 2'd2);
+              !wait_valid_q && !store && !waiting_q && (run_count_q < RUN_W'(RUN_LIMIT));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -96,9 +107,7 @@ module djt_close
   assign advance = go;
 
   // Close stages: wait one cycle for the last insertion, then read and clear the bank
-  logic wait_valid_q;
   logic [XID_W-1:0] wait_xid_q;
-  logic read_valid_q;
   logic [XID_W-1:0] read_xid_q;
 
   always_ff @(posedge clk) begin
@@ -166,45 +175,74 @@ module djt_close
     beat1[RES1_STALE_LSB +: ERROR_COUNT_W] = stale_q;
   end
 
-  // Output queue: the result on the port (first beat in res_data, second in the hold register)
-  // and one waiting result
+  // Empty crossing: no candidate, no dropped or stale word and neither marker
+  logic read_empty;
+
+  assign read_empty = (candidates[bank] == '0) && (unmatched_cones[bank] == '0) &&
+                      (unmatched_tracks[bank] == '0) && (stale_q == '0) &&
+                      !cone_marked[read_xid_q[1:0]] && !track_marked[read_xid_q[1:0]];
+
+  // Result order: the counted empty crossings, then the waiting result, then the one being read.
+  // The selects of the wide registers are ANDs of flops, so the send spacing and whether the
+  // count is zero are registered beside the count.
   logic res_valid_q;
   logic res_first_q;
-  logic waiting_q;
-  logic out_load;
-  logic hold_load;
-  logic waiting_load;
+  logic [2:0] sent_q;
+  logic can_send_q;
+  logic run_pending_q;
+  logic [RUN_W-1:0] run_count_next;
+  logic [XID_W-1:0] run_xid_q;
+  logic from_run;
   logic from_waiting;
+  logic from_read;
+  logic send;
+  logic absorb;
 
-  assign from_waiting = waiting_q;
-  assign out_load = (res_valid_q && res_first_q) || waiting_q || read_valid_q;
-  assign hold_load = !(res_valid_q && res_first_q) && (waiting_q || read_valid_q);
-  assign waiting_load = read_valid_q && ((res_valid_q && res_first_q) || waiting_q);
-  assign result_done = res_valid_q && res_first_q;
+  assign from_run = can_send_q && run_pending_q;
+  assign from_waiting = can_send_q && !run_pending_q && waiting_q;
+  assign from_read = can_send_q && !run_pending_q && !waiting_q && read_valid_q;
+  assign send = from_run || from_waiting || from_read;
+  assign absorb = read_valid_q && !from_read && read_empty;
+  assign store = read_valid_q && !from_read && !read_empty;
+  assign run_count_next = run_count_q + RUN_W'(absorb) - RUN_W'(from_run);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       res_valid_q <= 1'b0;
       res_first_q <= 1'b0;
+      sent_q <= '0;
+      can_send_q <= 1'b1;
       waiting_q <= 1'b0;
-      results_q <= '0;
+      run_count_q <= '0;
+      run_pending_q <= 1'b0;
     end else begin
-      res_valid_q <= out_load;
-      res_first_q <= out_load && !(res_valid_q && res_first_q);
-      waiting_q <= waiting_load || (waiting_q && res_valid_q && res_first_q);
-      results_q <= results_q + 2'(go) - 2'(result_done);
+      res_valid_q <= send || res_first_q;
+      res_first_q <= send;
+      sent_q <= {sent_q[1:0], send};
+      can_send_q <= !(send || (|sent_q));
+      waiting_q <= store || (waiting_q && !from_waiting);
+      run_count_q <= run_count_next;
+      run_pending_q <= run_count_next != '0;
     end
+  end
+
+  // First beat of a counted empty crossing
+  logic [RESULT_W-1:0] run_beat0;
+
+  always_comb begin
+    run_beat0 = '0;
+    run_beat0[RES0_XID_LSB +: XID_W] = run_xid_q;
+    run_beat0[RES0_CONE_MISSING_BIT] = 1'b1;
+    run_beat0[RES0_TRACK_MISSING_BIT] = 1'b1;
   end
 
   // Enables for the wide registers, one cycle ahead
   logic out_enable_q;
   logic hold_enable_q;
   logic waiting_enable_q;
-  logic first_soon;
-  logic waiting_soon;
+  logic pending;
 
-  assign first_soon = out_load && !(res_valid_q && res_first_q);
-  assign waiting_soon = waiting_load || (waiting_q && res_valid_q && res_first_q);
+  assign pending = wait_valid_q || read_valid_q || waiting_q || run_pending_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -212,8 +250,8 @@ module djt_close
       hold_enable_q <= 1'b0;
       waiting_enable_q <= 1'b0;
     end else begin
-      out_enable_q <= first_soon || waiting_soon || wait_valid_q;
-      hold_enable_q <= !first_soon && (waiting_soon || wait_valid_q);
+      out_enable_q <= send || pending;
+      hold_enable_q <= pending;
       waiting_enable_q <= wait_valid_q;
     end
   end
@@ -250,26 +288,41 @@ module djt_close
   always_ff @(posedge out_clk) begin
     if (reset) begin
       res_data_q <= '0;
-    end else if (res_valid_q && res_first_q) begin
+    end else if (res_first_q) begin
       res_data_q <= hold_q;
+    end else if (from_run) begin
+      res_data_q <= run_beat0;
     end else if (from_waiting) begin
       res_data_q <= waiting_beat0_q;
-    end else if (read_valid_q) begin
+    end else if (from_read) begin
       res_data_q <= beat0;
     end
   end
 
+  // The crossing of the first counted result shares the hold register's clock, whose enable covers it
   always_ff @(posedge hold_clk) begin
-    if (hold_load) begin
-      hold_q <= from_waiting ? waiting_beat1_q : beat1;
+    if (from_run) begin
+      run_xid_q <= xid_add(run_xid_q, XID_W'(1));
+    end else if (absorb && !run_pending_q) begin
+      run_xid_q <= read_xid_q;
     end
   end
 
-  always_ff @(posedge waiting_clk) begin
-    if (waiting_load) begin
-      waiting_beat0_q <= beat0;
-      waiting_beat1_q <= beat1;
+  always_ff @(posedge hold_clk) begin
+    if (from_run) begin
+      hold_q <= '0;
+    end else if (from_waiting) begin
+      hold_q <= waiting_beat1_q;
+    end else if (from_read) begin
+      hold_q <= beat1;
     end
+  end
+
+  // The waiting entry is free at every read, so it takes every read, sent or not. This keeps the
+  // empty test off the select of its 208 flops.
+  always_ff @(posedge waiting_clk) begin
+    waiting_beat0_q <= beat0;
+    waiting_beat1_q <= beat1;
   end
 
   assign res_valid = res_valid_q;
@@ -295,7 +348,7 @@ module djt_close
 
   always_ff @(posedge clk) begin
     if (checks_armed && !reset) begin
-      assert (!(waiting_load && waiting_q && !(res_valid_q && res_first_q)))
+      assert (!(store && waiting_q))
         else $error("tile result queue overflow");
     end
   end

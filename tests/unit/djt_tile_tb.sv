@@ -738,9 +738,9 @@ module djt_tile_tb;
       end
       xid = (xid + 1) % XID_WRAP;
     end
-    // Crossings 2 and 3 close a cycle apart, so their results leave back to back
-    if (seen.size() > 7 && seen_cycle[7] - seen_cycle[6] != 2) begin
-      $error("results of crossings 2 and 3 are %0d cycles apart, expected back to back",
+    // Crossings 2 and 3 close a cycle apart, and results leave at most one every five cycles
+    if (seen.size() > 7 && seen_cycle[7] - seen_cycle[6] != 5) begin
+      $error("results of crossings 2 and 3 are %0d cycles apart, expected 5",
              seen_cycle[7] - seen_cycle[6]);
       errors++;
     end
