@@ -838,6 +838,20 @@ module djt_output_tb;
       fail($sformatf("third header %0d cycles after its last first beat, expected 12", last_header_delay));
     end
 
+    // Tiles 0 to 3 give three crossings before tiles 4 to 7 give the first, as when the south
+    // stream loses a marker and the south tiles wait for the time-out. A fourth crossing keeps
+    // the count of crossings even for the readout tests below.
+    $display("TEST tiles ahead");
+    base = cycle + 3;
+    for (int k = 0; k < 4; k++) begin
+      int north;
+      north = (k < 3) ? 10 * k : 70;
+      offset = '{north, north, north, north, 60 + 6 * k, 61 + 6 * k, 62 + 6 * k, 63 + 6 * k};
+      send_crossing(next_xid, random_crossing(1'b0), base, offset, 1'b1);
+      next_xid++;
+    end
+    wait_records();
+
     // Random crossings with random spreads, ties and a multiplicity change
     $display("TEST random crossings");
     apply_multiplicity(next_xid + 20, '{10'd100, 10'd0, 10'd37, 10'd5});

@@ -177,4 +177,17 @@ module djt_output_formatter
   assign trig_valid = out_valid_q & port_enable;
   assign trig_last = out_last_q;
 
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end else if (checks_armed) begin
+      assert (!(merged_valid && !write_record))
+        else $error("trigger record queue overflow");
+    end
+  end
+`endif
+
 endmodule

@@ -56,6 +56,9 @@ module djt_output_merger
   localparam int LIST_TAGS = TOP_SLOTS * TAG_W;
   localparam int COUNTS = 1 + SETS + 3;
 
+  // Results a tile can be ahead of the slowest tile, the head included
+  localparam int QUEUE_DEPTH = 3;
+
   // Start crossing F. A result is kept when the engine has started and its
   // crossing is not before F, that is, not in F-1781 to F-1.
   logic start_pending_q;
@@ -140,7 +143,7 @@ module djt_output_merger
     logic [KEPT_MSB:KEPT_LSB] kept_first;
 
     djt_output_queue #(
-      .DEPTH(2),
+      .DEPTH(QUEUE_DEPTH),
       .FIRST_LSB(KEPT_LSB),
       .FIRST_MSB(KEPT_MSB)
     ) u_queue (

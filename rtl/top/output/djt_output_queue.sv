@@ -89,4 +89,18 @@ module djt_output_queue
   assign head_first = first_q[0];
   assign head_second = second_q[0];
 
+`ifndef SYNTHESIS
+  // Checks start once a reset has been seen, because the state before it is arbitrary
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end else if (checks_armed) begin
+      assert (!(arrive_first && in_keep && !write_first))
+        else $error("merger result queue overflow");
+    end
+  end
+`endif
+
 endmodule
