@@ -41,7 +41,6 @@ module djt_output_queue
   logic [LEVEL_W-1:0] second_place;
   logic [FIRST_MSB:FIRST_LSB] first_q [DEPTH];
   logic [RESULT_W-1:0] second_q [DEPTH];
-  logic gated_clk;
 
   // Occupancy. A first beat is always written into the next free entry, and only
   // counted when it is kept, so that the late keep decision stays off the wide write select.
@@ -63,24 +62,43 @@ module djt_output_queue
     end
   end
 
-  // Entries
-  djt_clock_gate u_gate (
-    .clk(clk),
-    .enable(in_valid | release_gate),
-    .test_enable(scan_en),
-    .gated_clk(gated_clk)
-  );
-
+  // Entries, each behind a gate of its own so that an entry that neither takes a beat nor moves
+  // up needs no hold path. The enables are a few gates from the valid, level and release flops.
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
-    always_ff @(posedge gated_clk) begin
-      if (arrive_first && first_place == LEVEL_W'(k)) begin
+    logic take_first;
+    logic take_second;
+    logic first_clk;
+    logic second_clk;
+
+    assign take_first = arrive_first && (first_place == LEVEL_W'(k));
+    assign take_second = write_second && (second_place == LEVEL_W'(k));
+
+    djt_clock_gate u_first_gate (
+      .clk(clk),
+      .enable(take_first || (release_gate && (k + 1 < DEPTH))),
+      .test_enable(scan_en),
+      .gated_clk(first_clk)
+    );
+
+    djt_clock_gate u_second_gate (
+      .clk(clk),
+      .enable(take_second || (release_gate && (k + 1 < DEPTH))),
+      .test_enable(scan_en),
+      .gated_clk(second_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+      if (take_first || k + 1 >= DEPTH) begin
         first_q[k] <= in_data[FIRST_MSB:FIRST_LSB];
-      end else if (release_head && k + 1 < DEPTH) begin
+      end else begin
         first_q[k] <= first_q[(k+1)%DEPTH];
       end
-      if (write_second && second_place == LEVEL_W'(k)) begin
+    end
+
+    always_ff @(posedge second_clk) begin
+      if (take_second || k + 1 >= DEPTH) begin
         second_q[k] <= in_data;
-      end else if (release_head && k + 1 < DEPTH) begin
+      end else begin
         second_q[k] <= second_q[(k+1)%DEPTH];
       end
     end
