@@ -2,13 +2,12 @@
 // Once every stream has shown a crossing after the reset, the start message goes out with
 // F = newest crossing seen + 2. A commit takes a snapshot of the written settings and
 // C = newest crossing started on any stream + 2, then sends words 0 to 5 and the apply message.
-// After the start or an apply the bus stays quiet until every stream has shown that crossing
-// and its track words, two stages behind the taps, have reached the tiles. A commit is pending
-// until then, and a second commit is held until the first is no longer pending.
+// After an apply the bus stays quiet until every stream has shown C or a later crossing and its
+// track words, two stages behind the taps, have reached the tiles. A commit is pending until
+// then, and a second commit is held until the first is no longer pending.
 //
-// A commit written before the start applies from F and follows the start message at once. A
-// commit written while F settles goes at once if its C is F, and otherwise waits for F; its C
-// is at most F + 1 then, which no stream can start before F has settled and the apply is out.
+// A commit written before the start applies from F and follows the start message at once. Any
+// other commit goes out as soon as the bus is free, since a stream may skip F and start C first.
 module djt_config_sequencer
   import djt_pkg::*;
 (
@@ -59,7 +58,6 @@ module djt_config_sequencer
   logic [XID_W-1:0] first_xid_q;
   logic queued_q;
   logic sending_q;
-  logic start_settling_q;
   logic commit_settling_q;
   logic hold_q;
   logic snapshot_load_q;
@@ -86,10 +84,9 @@ module djt_config_sequencer
   logic [CFG_DATA_W-1:0] word_data;
 
   assign pending = queued_q | sending_q | commit_settling_q | hold_q;
-  assign begin_send = queued_q & started_q & ~start_send_q & ~sending_q & ~commit_settling_q
-                      & (~start_settling_q | (apply_xid_q == first_xid_q));
+  assign begin_send = queued_q & started_q & ~start_send_q & ~sending_q & ~commit_settling_q;
   assign release_hold = hold_q & ~queued_q & ~sending_q & ~commit_settling_q;
-  assign settle_done = (start_settling_q | commit_settling_q) & settle_q[SETTLE_CYCLES-1];
+  assign settle_done = commit_settling_q & settle_q[SETTLE_CYCLES-1];
 
   // Start and commit control
   always_ff @(posedge clk) begin
@@ -99,7 +96,6 @@ module djt_config_sequencer
       first_xid_q <= '0;
       queued_q <= 1'b0;
       sending_q <= 1'b0;
-      start_settling_q <= 1'b0;
       commit_settling_q <= 1'b0;
       hold_q <= 1'b0;
       snapshot_load_q <= 1'b0;
@@ -119,9 +115,6 @@ module djt_config_sequencer
         started_q <= 1'b1;
         start_send_q <= 1'b1;
         first_xid_q <= newest_plus_two;
-        target_xid_q <= newest_plus_two;
-        target_arm_q <= 1'b1;
-        start_settling_q <= 1'b1;
         if (queued_q) begin
           apply_xid_q <= newest_plus_two;
         end
@@ -153,7 +146,6 @@ module djt_config_sequencer
         target_arm_q <= 1'b1;
       end
       if (settle_done) begin
-        start_settling_q <= 1'b0;
         commit_settling_q <= 1'b0;
       end
       if (sending_q) begin

@@ -273,8 +273,8 @@ module djt_top_regs_tb;
 
   // Tile monitors. Each start or apply message must reach a tile before any word or marker of
   // its crossing, and no later configuration word may reach the tile before both of its streams
-  // have shown that crossing. The one exception is a commit right behind the start message,
-  // whose apply message is then for F too. The tiles are promised MARGIN cycles between both
+  // have shown that crossing. The one exception is a commit behind the start message, which
+  // goes out before F has reached the tile and applies from F or a later crossing. The tiles are promised MARGIN cycles between both
   // streams of a crossing reaching the tile port and the next configuration word.
   localparam int MARGIN = 8;
   int smallest_margin = 1000;
@@ -333,8 +333,8 @@ module djt_top_regs_tb;
           if (message_open && reached_cycle < 0 && message_start && addr < CFG_APPLY) begin
             early_words <= 1'b1;
           end else if (message_open && reached_cycle < 0 && (message_start || early_words) && addr == CFG_APPLY) begin
-            check(data_xid == message_xid, $sformatf("tile %0d: early commit applies from %0d, not F = %0d",
-                                                     tile, data_xid, message_xid));
+            check(!xid_before(data_xid, message_xid), $sformatf("tile %0d: early commit applies from %0d, before F = %0d",
+                                                                tile, data_xid, message_xid));
             early_words <= 1'b0;
           end else if (message_open) begin
             check(reached_cycle >= 0 && cycle - reached_cycle >= MARGIN,
