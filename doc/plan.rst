@@ -234,6 +234,48 @@ by 16 cycles either way. The track FIFO of a lane must hold up to
 16 + 8 = 24 words of one lane, and the cone FIFO up to 16 - 8 = 8 words. The
 tile code gives the depths it uses.
 
+Settings
+--------
+
+The register file keeps the settings as written. A write to ``COMMIT``
+takes a snapshot of them, and the configuration sequencer picks C from the
+stream taps, which see a word three cycles after it is on the pins. It then
+sends the six settings words and the apply message with C over the
+configuration bus, which reaches each tile's port 11 cycles after the write
+is taken. A stream starts a crossing no sooner than 34 cycles after the one
+before, so C starts at least 31 cycles after the write. The commit stays
+pending until every stream has shown C or a later crossing, and a second
+commit waits until then. A commit written after the start goes out as soon
+as the bus is free, even while some stream has not yet shown F, because a
+stream that skipped F may start with C.
+
+Each tile keeps the image in force and the pending image with its C, and
+for each sorter bank a copy of the qualifier settings and one of the
+threshold sets. A copy is loaded for the crossing that will use the bank
+next: with the pending image when that crossing is C or later (within half
+an orbit), and with the image in force otherwise. The copies of crossings
+from C on are loaded again in the cycle after an apply, so they hold the new
+settings 14 cycles after the write is taken. The pending image is put in
+force once the tile's current crossing has reached C, since no copy is
+loaded for an earlier crossing after that. The set copies follow the tile's
+current crossing and the next one, the only two that the join pairs, so the
+match always reads the copy of its pair's own crossing.
+
+The lanes read the qualifier copy of their bank one cycle after the tile
+port, before the tile could know that a crossing has started. So a bank's
+qualifier copy is loaded when the cone stream closes the bank's previous
+crossing, and again two cycles after a word or marker of a new newest
+crossing reaches the tile, which covers crossings that the streams skip.
+One case is left. When the streams skip crossings and jump to C or later,
+and the cone stream is first to show the new crossing in a tile, the cones
+at that tile's port in the first two cycles of the jump are qualified with
+the copy of the bank's previous crossing. Until the jump is seen, that copy
+must keep the old settings for the crossing before C (for example C - 1 in
+the bank of C + 1). Deciding cone by cone would put a 12-bit compare in front
+of the qualifier, whose paths have about 25 ps of slack after synthesis. A
+word or marker of the new crossing on the track stream four cycles ahead of
+the cones at the pins avoids the case.
+
 Clock-gate enables
 ------------------
 

@@ -58,7 +58,6 @@ module djt_tile
   logic [XID_W-1:0] start_xid;
   logic [XID_W-1:0] newest;
   logic newest_advance;
-  logic newest_jump;
   logic advance;
   logic [XID_W-1:0] current;
   logic [XID_W-1:0] current_next;
@@ -112,7 +111,6 @@ module djt_tile
     .track_closed(track_closed),
     .newest(newest),
     .newest_advance(newest_advance),
-    .newest_jump(newest_jump),
     .stale_words(stale_words)
   );
 
@@ -127,7 +125,6 @@ module djt_tile
     .start_xid(start_xid),
     .newest(newest),
     .newest_advance(newest_advance),
-    .newest_jump(newest_jump),
     .cone_update(cone_update_s3),
     .cone_closed(cone_closed_s3),
     .advance(advance),

@@ -1,10 +1,14 @@
-// Settings of the tile. Broadcast words fill the shadow image, an apply message makes it the
-// pending image from crossing C on, and the start message puts it in force. Each sorter bank has
-// its own copy, loaded for the crossing that will use the bank next: the pending image for C and
-// later, else the image in force. The lanes read the qualifier settings one cycle after the port,
-// before the tile could see a crossing start, so a bank's qualifier copy is loaded as soon as the
-// cone stream has closed the bank's previous crossing. The threshold sets are read at the match,
-// so a bank's set copy is loaded when the tile closes the bank's previous crossing.
+// Settings of the tile. Broadcast words fill the shadow image, the start message puts it in force
+// and an apply message makes it the pending image from crossing C on. Each sorter bank has its own
+// copy, loaded for the crossing that will use the bank next: the pending image when that crossing
+// is C or later, else the image in force. The pending image is put in force once the tile's
+// current crossing has reached C, since no copy can be loaded for an earlier crossing after that.
+//
+// The lanes read the qualifier settings one cycle after the port, before the tile could see a
+// crossing start, so a bank's qualifier copy is loaded as soon as the cone stream has closed the
+// bank's previous crossing, and again as soon as the tile's newest crossing moves to the bank's
+// parity. The threshold sets are read at the match, so a bank's set copy is loaded when the tile
+// closes the bank's previous crossing.
 module djt_tile_config
   import djt_pkg::*;
 (
@@ -24,7 +28,6 @@ module djt_tile_config
   // Newest crossing started in the tile
   input  logic [XID_W-1:0] newest,
   input  logic newest_advance,
-  input  logic newest_jump,
 
   // Cone stream's closed crossing
   input  logic cone_update,
@@ -77,13 +80,11 @@ module djt_tile_config
 
   logic apply;
   logic [XID_W-1:0] apply_xid;
-  logic [XID_W-1:0] apply_after;
 
   assign start = cfg_valid_q && (cfg_addr_q == CFG_START);
   assign start_xid = cfg_data_q[XID_W-1:0];
   assign apply = cfg_valid_q && (cfg_addr_q == CFG_APPLY);
   assign apply_xid = cfg_data_q[XID_W-1:0];
-  assign apply_after = xid_add(apply_xid, XID_W'(1));
 
   // Shadow image
   tile_cfg_t shadow_q;
@@ -112,31 +113,49 @@ module djt_tile_config
     end
   end
 
-  // Pending image and the crossing it applies from
+  // Pending image and the crossing C it applies from
   tile_cfg_t pending_q;
   logic pending_valid_q;
   logic [XID_W-1:0] pending_xid_q;
-  logic [XID_W-1:0] pending_after_q;
-  logic transition;
+  logic apply_q;
+  logic current_pending;
+  logic current_reached_q;
+  logic hand_over;
 
-  // The crossing that starts is at or after C when it is C or C+1, since C had not started when
-  // the apply arrived; a jump of the stream state is taken to pass C.
-  assign transition = pending_valid_q && newest_advance &&
-                      ((newest == pending_xid_q) || (newest == pending_after_q) || newest_jump);
+  // Taken as xid - C rather than through xid_before, which saves an adder for each of the five
+  // compares: xid is before C when the difference is -1781 to -1, or 1783 and above.
+  localparam logic signed [XID_W:0] HALF_ORBIT = (XID_W + 1)'(XID_WRAP / 2);
+
+  function automatic logic from_pending(input logic [XID_W-1:0] xid);
+    logic signed [XID_W:0] difference;
+    difference = $signed({1'b0, xid}) - $signed({1'b0, pending_xid_q});
+    return pending_valid_q && !(((difference < 0) && (difference > -HALF_ORBIT)) || (difference > HALF_ORBIT));
+  endfunction
+
+  assign current_pending = from_pending(current);
+
+  // Copies loaded in the cycle of an apply were chosen against the previous C, so the copies of
+  // crossings at or after the new C are loaded again in the next cycle, and the image is not
+  // put in force on a compare of that cycle either.
+  assign hand_over = pending_valid_q && current_reached_q && !apply_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pending_valid_q <= 1'b0;
       pending_xid_q <= '0;
-      pending_after_q <= '0;
-    end else if (start) begin
-      pending_valid_q <= 1'b0;
-    end else if (apply) begin
-      pending_valid_q <= 1'b1;
-      pending_xid_q <= apply_xid;
-      pending_after_q <= apply_after;
-    end else if (transition) begin
-      pending_valid_q <= 1'b0;
+      apply_q <= 1'b0;
+      current_reached_q <= 1'b0;
+    end else begin
+      apply_q <= apply;
+      current_reached_q <= current_pending;
+      if (start) begin
+        pending_valid_q <= 1'b0;
+      end else if (apply) begin
+        pending_valid_q <= 1'b1;
+        pending_xid_q <= apply_xid;
+      end else if (hand_over) begin
+        pending_valid_q <= 1'b0;
+      end
     end
   end
 
@@ -161,7 +180,7 @@ module djt_tile_config
 
   djt_clock_gate u_active_gate (
     .clk(clk),
-    .enable(cfg_valid_q || newest_advance),
+    .enable(cfg_valid_q || current_reached_q),
     .test_enable(scan_en),
     .gated_clk(active_clk)
   );
@@ -169,26 +188,10 @@ module djt_tile_config
   always_ff @(posedge active_clk) begin
     if (start) begin
       active_q <= shadow_q;
-    end else if (transition) begin
+    end else if ((apply && pending_valid_q) || hand_over) begin
       active_q <= pending_q;
     end
   end
-
-  // Image for a crossing, taking an apply of this cycle into account
-  logic chosen_valid;
-  logic [XID_W-1:0] chosen_xid;
-  logic [XID_W-1:0] chosen_after;
-  tile_cfg_t chosen;
-
-  assign chosen_valid = apply || pending_valid_q;
-  assign chosen_xid = apply ? apply_xid : pending_xid_q;
-  assign chosen_after = apply ? apply_after : pending_after_q;
-  assign chosen = apply ? shadow_q : pending_q;
-
-  function automatic logic from_pending(input logic [XID_W-1:0] xid, input logic valid,
-                                        input logic [XID_W-1:0] first, input logic [XID_W-1:0] after);
-    return valid && ((xid == first) || (xid == after));
-  endfunction
 
   // Qualifier targets: the two crossings after the cone stream's closed one
   logic qual_step_q;
@@ -209,25 +212,48 @@ module djt_tile_config
     end
   end
 
+  logic plus1_pending;
+  logic plus2_pending;
+  logic newest_pending;
+
+  assign plus1_pending = from_pending(closed_plus1_q);
+  assign plus2_pending = plus1_pending || (pending_valid_q && (closed_plus2_q == pending_xid_q));
+  assign newest_pending = from_pending(newest);
+
   logic [XID_W-1:0] qual_target_q [2];
   qual_cfg_t qual_bank_q [2];
+  logic [1:0] qual_moved_q;
   logic qual_clk;
 
   djt_clock_gate u_qual_gate (
     .clk(clk),
-    .enable(cfg_valid_q || qual_step_q),
+    .enable(cfg_valid_q || qual_step_q || newest_advance || apply_q),
     .test_enable(scan_en),
     .gated_clk(qual_clk)
   );
 
+  // A move to the newest crossing comes two cycles ahead of the same step of the cone stream's
+  // closed crossing, so the steps that arrive with the move and in the cycle after it are older
+  // and are not taken for that copy.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      qual_moved_q <= '0;
+    end else begin
+      qual_moved_q[0] <= newest_advance && !newest[0];
+      qual_moved_q[1] <= newest_advance && newest[0];
+    end
+  end
+
   for (genvar b = 0; b < 2; b++) begin : g_qual
     logic [XID_W-1:0] target;
+    logic target_pending;
+    logic moved;
     logic changed;
-    logic pending_hit;
 
+    assign moved = newest_advance && (newest[0] == b[0]);
     assign target = (closed_plus1_q[0] == b[0]) ? closed_plus1_q : closed_plus2_q;
-    assign changed = qual_step_q && (target != qual_target_q[b]);
-    assign pending_hit = from_pending(changed ? target : qual_target_q[b], chosen_valid, chosen_xid, chosen_after);
+    assign target_pending = (closed_plus1_q[0] == b[0]) ? plus1_pending : plus2_pending;
+    assign changed = qual_step_q && !qual_moved_q[b] && (target != qual_target_q[b]);
 
     always_ff @(posedge qual_clk) begin
       if (reset) begin
@@ -236,11 +262,14 @@ module djt_tile_config
       end else if (start) begin
         qual_target_q[b] <= (start_xid[0] == b[0]) ? start_xid : xid_add(start_xid, XID_W'(1));
         qual_bank_q[b] <= shadow_q.qual;
+      end else if (moved) begin
+        qual_target_q[b] <= newest;
+        qual_bank_q[b] <= newest_pending ? pending_q.qual : active_q.qual;
       end else if (changed) begin
         qual_target_q[b] <= target;
-        qual_bank_q[b] <= pending_hit ? chosen.qual : active_q.qual;
-      end else if (apply && pending_hit) begin
-        qual_bank_q[b] <= shadow_q.qual;
+        qual_bank_q[b] <= target_pending ? pending_q.qual : active_q.qual;
+      end else if (apply_q && from_pending(qual_target_q[b])) begin
+        qual_bank_q[b] <= pending_q.qual;
       end
     end
   end
@@ -258,25 +287,29 @@ module djt_tile_config
     end
   end
 
+  logic next_pending;
+
+  assign next_pending = current_pending || (pending_valid_q && (current_next == pending_xid_q));
+
   logic [XID_W-1:0] set_target_q [2];
   set_cfg_t [SETS-1:0] set_bank_q [2];
   logic set_clk;
 
   djt_clock_gate u_set_gate (
     .clk(clk),
-    .enable(cfg_valid_q || set_step_q),
+    .enable(cfg_valid_q || set_step_q || apply_q),
     .test_enable(scan_en),
     .gated_clk(set_clk)
   );
 
   for (genvar b = 0; b < 2; b++) begin : g_set
     logic [XID_W-1:0] target;
+    logic target_pending;
     logic changed;
-    logic pending_hit;
 
     assign target = (current[0] == b[0]) ? current : current_next;
+    assign target_pending = (current[0] == b[0]) ? current_pending : next_pending;
     assign changed = set_step_q && (target != set_target_q[b]);
-    assign pending_hit = from_pending(changed ? target : set_target_q[b], chosen_valid, chosen_xid, chosen_after);
 
     always_ff @(posedge set_clk) begin
       if (reset) begin
@@ -287,9 +320,9 @@ module djt_tile_config
         set_bank_q[b] <= shadow_q.sets;
       end else if (changed) begin
         set_target_q[b] <= target;
-        set_bank_q[b] <= pending_hit ? chosen.sets : active_q.sets;
-      end else if (apply && pending_hit) begin
-        set_bank_q[b] <= shadow_q.sets;
+        set_bank_q[b] <= target_pending ? pending_q.sets : active_q.sets;
+      end else if (apply_q && target_pending) begin
+        set_bank_q[b] <= pending_q.sets;
       end
     end
   end

@@ -50,7 +50,6 @@ module djt_tile_front
   // Newest crossing started in the tile, two cycles after the port
   output logic [XID_W-1:0] newest,
   output logic newest_advance,
-  output logic newest_jump,
 
   // Stale words of the cycle
   output logic [2:0] stale_words
@@ -353,7 +352,6 @@ module djt_tile_front
   logic [INDEX_W-1:0] index_s2 [LANES];
   logic [TRACK_W-1:0] count_s2 [LANES];
   logic newest_advance_q;
-  logic newest_jump_q;
   logic [2:0] stale_q;
 
   always_ff @(posedge clk) begin
@@ -364,7 +362,6 @@ module djt_tile_front
       track_keep_s2_q <= '0;
       track_xid_s2_q <= '0;
       newest_advance_q <= 1'b0;
-      newest_jump_q <= 1'b0;
       stale_q <= '0;
     end else begin
       cone_keep_s2_q <= keep[CONE];
@@ -373,7 +370,6 @@ module djt_tile_front
       track_keep_s2_q <= keep[TRACK];
       track_xid_s2_q <= xid_q[TRACK];
       newest_advance_q <= active_q && !start && start_newest;
-      newest_jump_q <= active_q && !start && jump;
       stale_q <= 3'(stale[CONE]) + 3'(stale[TRACK]);
     end
   end
@@ -401,7 +397,6 @@ module djt_tile_front
 
   assign track_keep_soon = track_keep_s2_q;
   assign newest_advance = newest_advance_q;
-  assign newest_jump = newest_jump_q;
   assign stale_words = stale_q;
 
   // Closed-through crossing of each stream, N minus its lag
