@@ -648,6 +648,31 @@ module djt_tile_tb;
     track(678, 1, 51, 4, 0, 0);
     track_marker(678, 51);
 
+    // 52 to 55: settings b committed while 52 is the newest crossing, so from 54, then both
+    // streams jump to 55, whose first cones come two cycles after its first track words. The
+    // copy of 55's bank held the old settings for 53 until the jump.
+    cone(710, 0, 52, 1, cells_of(20, 1, 40, 2));
+    cone(710, 1, 52, 2, cells_of(25, 3));
+    cone_marker(710, 52);
+    track(712, 0, 52, 1, 0, 0);
+    track(712, 1, 52, 2, 0, 0);
+    track_marker(712, 52);
+    apply_settings(720, b, 54);
+    for (int k = 0; k < 4; k++) begin
+      track(742 + k, 0, 55, 2 * k, 0, 0);
+      track(742 + k, 1, 55, 2 * k + 1, 0, 0);
+      cone(744 + k, 0, 55, 2 * k, cells_of(20 + k, 1, 40, 2));
+      cone(744 + k, 1, 55, 2 * k + 1, cells_of(26, 3, 22 + k, -1));
+    end
+    track_marker(745, 55);
+    cone_marker(747, 55);
+    for (int x = 53; x < 55; x++) begin
+      crossing_t skipped;
+      skipped.cone_missing = 1;
+      skipped.track_missing = 1;
+      crossings[x] = skipped;
+    end
+
     plan_end += 120;
   endtask
 
@@ -752,8 +777,8 @@ module djt_tile_tb;
       $error("stale words counted %0d, expected %0d", stale_seen, stale_expected);
       errors++;
     end
-    if (seen.size() != 14) begin
-      $error("%0d results, expected 14", seen.size());
+    if (seen.size() != 18) begin
+      $error("%0d results, expected 18", seen.size());
       errors++;
     end
   endtask
