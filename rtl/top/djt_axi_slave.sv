@@ -1,7 +1,9 @@
 // AXI4-Lite slave on axi_aclk. It takes one transfer at a time, a waiting write before a read,
 // passes it to the register file on clk as a request, and answers once the register file has
-// acted. Only this handshake state is on the AXI reset; the address channels stay closed while
-// the core is in reset.
+// acted. Only this handshake state is on the AXI reset. While the core is in reset the address
+// channels are closed, but the slave still chooses its next transfer and takes it when they
+// open. Both resets reach it through axi_aclk registers, so the bus and the slave always agree
+// on a handshake.
 //
 // The request crosses to clk as a level that is high for exactly one axi_aclk cycle, which is
 // two clk cycles because every axi_aclk edge is also a clk edge. The register file acts on the

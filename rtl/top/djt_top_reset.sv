@@ -2,7 +2,9 @@
 // The core reset leaves its synchronizer in the west strip, takes one trunk register there and
 // then one register for each tile column in the centre channel, one for the east logic band and
 // one for the west strip's own logic, so every rst_n is two cycles behind the synchronizer. The
-// ports are opened again only once every tile has had time to release its own flops.
+// ports are opened again only once every tile has had time to release its own flops. The AXI
+// side gets its enables from axi_aclk registers only, so the slave and the bus see each
+// handshake alike however the resets fall within a cycle.
 module djt_top_reset
   import djt_pkg::*;
 (
@@ -19,11 +21,11 @@ module djt_top_reset
   // Reset released in every tile
   output logic released,
 
-  // Port enables, low at once on a core reset
+  // Port enables
   output logic output_port_enable,
   output logic axi_core_open,
 
-  // AXI reset
+  // AXI reset, registered
   output logic axi_rst_n
 );
 
@@ -37,6 +39,7 @@ module djt_top_reset
 
   logic core_sync_n;
   logic core_axi_sync_n;
+  logic axi_sync_n;
   logic trunk_q;
   logic [TILES/2-1:0] column_q;
   logic east_q;
@@ -44,6 +47,7 @@ module djt_top_reset
   logic [RELEASE_DEPTH-1:0] release_q;
   logic output_open_q;
   logic axi_open_q;
+  logic axi_run_q;
 
   // Synchronizers
   djt_reset_sync u_core_sync (
@@ -52,8 +56,7 @@ module djt_top_reset
     .sync_rst_n(core_sync_n)
   );
 
-  // The core reset is also synchronized on axi_aclk, so that it closes the AXI address
-  // channels through an axi_aclk register and that path is timed like the other AXI outputs.
+  // The core reset has its own synchronizer on axi_aclk to close the AXI address channels
   djt_reset_sync u_core_axi_sync (
     .clk(axi_aclk),
     .async_rst_n(rst_n),
@@ -63,7 +66,7 @@ module djt_top_reset
   djt_reset_sync u_axi_sync (
     .clk(axi_aclk),
     .async_rst_n(axi_aresetn),
-    .sync_rst_n(axi_rst_n)
+    .sync_rst_n(axi_sync_n)
   );
 
   // Core reset pipeline
@@ -89,17 +92,23 @@ module djt_top_reset
 
   assign released = release_q[RELEASE_DEPTH-1];
 
-  // Port enables. The synchronizers' outputs close the ports in the cycle the reset comes;
-  // the open registers, one near djt_output and one on axi_aclk, time the reopening.
+  // Output port enable. The synchronizer's output closes the ports in the cycle the reset
+  // comes, and the open register near djt_output times the reopening.
   always_ff @(posedge clk) begin
     output_open_q <= released;
   end
 
+  assign output_port_enable = core_sync_n & output_open_q;
+
+  // AXI enables. Both synchronizer outputs fall at any time in a cycle, so they are registered
+  // here and reach the slave only at an axi_aclk edge. The core reset closes the address
+  // channels at the first edge that sees it, and released times the reopening.
   always_ff @(posedge axi_aclk) begin
-    axi_open_q <= released;
+    axi_open_q <= core_axi_sync_n & released;
+    axi_run_q <= axi_sync_n;
   end
 
-  assign output_port_enable = core_sync_n & output_open_q;
-  assign axi_core_open = core_axi_sync_n & axi_open_q;
+  assign axi_core_open = axi_open_q;
+  assign axi_rst_n = axi_run_q;
 
 endmodule

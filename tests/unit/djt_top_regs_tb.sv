@@ -381,6 +381,13 @@ module djt_top_regs_tb;
     end
   end
 
+  // The AXI handshake outputs change only at a rising edge of axi_aclk, resets included
+  always @(s_axi_awready or s_axi_wready or s_axi_arready or s_axi_bvalid or s_axi_rvalid) begin
+    if ($time > 20 && $time % 20 != 5) begin
+      check(1'b0, "AXI handshake output changed between edges of axi_aclk");
+    end
+  end
+
   // AXI4-Lite master
   task automatic axi_before_edge();
     @(negedge axi_aclk);
@@ -956,9 +963,10 @@ module djt_top_regs_tb;
         @(negedge clk);
         #2;
         axi_aresetn = 1'b0;
+        @(posedge axi_aclk);
         #1;
         check(!s_axi_awready && !s_axi_wready && !s_axi_arready && !s_axi_bvalid && !s_axi_rvalid,
-              "AXI outputs not low at once on the AXI reset");
+              "AXI outputs not low after the first edge of the AXI reset");
         repeat (6) begin
           @(posedge axi_aclk);
           #1;
@@ -1030,11 +1038,14 @@ module djt_top_regs_tb;
         streams_on = 1'b0;
         watch_clear = 1'b1;
         #1;
-        check(!s_axi_awready && !s_axi_arready && !dut.output_port_enable, "ports not closed at once on the core reset");
+        check(!dut.output_port_enable, "output ports not closed at once on the core reset");
+        // The AXI address channels close at the next edge of axi_aclk
+        @(posedge axi_aclk);
+        #1;
         repeat (8) begin
+          check(!s_axi_awready && !s_axi_arready && !dut.output_port_enable, "ports open during the core reset");
           @(posedge clk);
           #1;
-          check(!s_axi_awready && !s_axi_arready && !dut.output_port_enable, "ports open during the core reset");
         end
       end
     join
