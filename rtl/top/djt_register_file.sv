@@ -2,7 +2,8 @@
 // NEWEST, and the decode of the AXI slave's requests. A request acts in the first clk cycle of
 // its level (see djt_axi_slave) and registers its reply there. Writes land one cycle later
 // from registered selects, so that each register's clock gate is enabled straight from a
-// register; the request's data and strobes are still held by the slave then.
+// register; the request's data and strobes are still held by the slave then. A request that
+// arrives while the core is in reset acts on nothing and is answered OKAY with data 0.
 module djt_register_file
   import djt_pkg::*;
 (
@@ -91,6 +92,7 @@ module djt_register_file
   endfunction
 
   logic request_seen_q;
+  logic arrival;
   logic take;
   logic reset_open_q;
   logic [SETTINGS-1:0] setting_write_q;
@@ -121,7 +123,8 @@ module djt_register_file
     request_seen_q <= request;
   end
 
-  assign take = request & ~request_seen_q & rst_n;
+  assign arrival = request & ~request_seen_q;
+  assign take = arrival & rst_n;
   assign commit = take & request_write & (request_word == COMMIT_WORD);
 
   // Address decode
@@ -175,10 +178,10 @@ module djt_register_file
   );
 
   always_ff @(posedge reply_clk) begin
-    if (take) begin
-      reply_data <= read_value;
-      reply_error <= request_write ? ~writable : ~mapped;
-      reply_commit <= request_write & (request_word == COMMIT_WORD);
+    if (arrival) begin
+      reply_data <= take ? read_value : 32'd0;
+      reply_error <= take & (request_write ? ~writable : ~mapped);
+      reply_commit <= take & request_write & (request_word == COMMIT_WORD);
     end
   end
 

@@ -1105,6 +1105,57 @@ module djt_top_regs_tb;
     check_settings("after both resets");
     check_start("both resets", first_xid);
 
+    // Core reset between a write's address and its data, after a refused read: the request
+    // reaches the registers in reset, so it is answered OKAY and changes nothing
+    $display("write data during the core reset");
+    for (int tile = 0; tile < TILES; tile++) begin
+      start_messages[tile] = 0;
+    end
+    expect_read(12'hFFC, 32'd0, SLVERR);
+    fork
+      axi_write(QUALIFIER_ADDR, 32'h0000_0155, 4'hF, resp, 0, 5);
+      begin
+        @(posedge axi_aclk iff (s_axi_awvalid && s_axi_awready));
+        #1;
+        rst_n = 1'b0;
+        watch_clear = 1'b1;
+        @(posedge axi_aclk iff (s_axi_wvalid && s_axi_wready));
+        wait_clk(10);
+        @(negedge clk);
+        rst_n = 1'b1;
+        watch_clear = 1'b0;
+      end
+    join
+    check(resp === OKAY, $sformatf("write with its data in the core reset answered %b", resp));
+    reset_model();
+    check_settings("after the write in the core reset");
+    check_start("write in the core reset", first_xid);
+
+    // Core reset in the cycle in which the slave offers a read's address. The address is taken
+    // at the edge that ends that cycle and reaches the registers in reset, so it reads 0.
+    $display("read offered as the core reset comes");
+    for (int tile = 0; tile < TILES; tile++) begin
+      start_messages[tile] = 0;
+    end
+    fork
+      axi_read(ID_ADDR, data, resp_read);
+      begin
+        @(posedge s_axi_arready);
+        #2;
+        rst_n = 1'b0;
+        watch_clear = 1'b1;
+        wait_clk(12);
+        @(negedge clk);
+        rst_n = 1'b1;
+        watch_clear = 1'b0;
+      end
+    join
+    check(data === 32'd0 && resp_read === OKAY,
+          $sformatf("read taken as the core reset came gave 0x%08h %b", data, resp_read));
+    reset_model();
+    check_start("read at the core reset", first_xid);
+    expect_read(ID_ADDR, 32'h444A5401);
+
     wait_clk(50);
     $display("smallest margin between a crossing reaching a tile and the next configuration word: %0d cycles",
              smallest_margin);
