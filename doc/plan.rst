@@ -419,6 +419,21 @@ edge. Everything else uses synchronous resets, because ASAP7 scan flops have
 no asynchronous reset. The core reset is pipelined out to the tiles, and the
 ready and valid outputs stay low until it has reached the farthest tile.
 
+On the AXI side the synchronizers' outputs are registered once more on
+``axi_aclk``, one register for the AXI reset and one for the core reset's
+open enable, and the slave gates its ready and valid outputs and resets its
+handshake state from these two registers only. A synchronizer's output falls
+at any point of a cycle, so a ready gated by it directly could be seen high
+by the bus and low by the slave's own state at the same edge. With the
+registers, a reset acts on the AXI port at the first rising edge of
+``axi_aclk`` that sees it. For the core reset, ``s_axi_awready`` and
+``s_axi_arready`` are low from that edge until the fifth rising edge after
+``rst_n`` rises, the first edge after every tile has left its reset. The
+write data and response channels stay open, and the slave goes on choosing
+its next transfer, which it takes when the address channels open. A request
+that reaches the register file while the core is in reset changes nothing
+and is answered OKAY with data 0.
+
 Every flop but the synchronizers' is a scan flop. Each tile has four chains,
 stitched by location, and the top joins each tile's chains with its
 neighbour's, giving 16 chains through tile pairs. The top has four chains of
