@@ -152,6 +152,8 @@ module djt_tb;
   longint cones_good;
   int worst_latency;
   int latency_checked;
+  int previous_record_end;
+  bit previous_record_unmarked;
 
   // Level-1 requests and readout
   int l1a_todo[$];
@@ -411,6 +413,7 @@ module djt_tb;
     response_current = null;
     request_queue.delete();
     next_record_seq = -1;
+    previous_record_unmarked = 0;
   endfunction
 
   // Every ready and valid output is low from the first cycle of its domain's reset
@@ -560,6 +563,7 @@ module djt_tb;
     logic [63:0] got;
     logic [63:0] want;
     string where;
+    bit behind_unmarked;
 
     records_checked++;
     where = $sformatf("record of crossing %0d", xid_of(r.seq));
@@ -624,11 +628,16 @@ module djt_tb;
     end
     note_coverage(x);
 
+    // A header that waits behind the record of a crossing closed without a marker is exempt too
+    behind_unmarked = previous_record_unmarked && r.header_cycle == previous_record_end + 1;
+    previous_record_end = r.end_cycle;
+    previous_record_unmarked = x.latency_exempt;
     if (verbose) begin
-      phase($sformatf("%s: header at %0d, last word or marker at %0d%s", where, r.header_cycle,
-                      x.reference_cycle, x.latency_exempt ? ", closed without a marker" : ""));
+      phase($sformatf("%s: header at %0d, last word or marker at %0d%s%s", where, r.header_cycle,
+                      x.reference_cycle, x.latency_exempt ? ", closed without a marker" : "",
+                      behind_unmarked ? ", behind the record of such a crossing" : ""));
     end
-    if (!x.latency_exempt) begin
+    if (!x.latency_exempt && !behind_unmarked) begin
       int latency;
       latency = r.header_cycle - x.reference_cycle;
       latency_checked++;
@@ -1851,6 +1860,181 @@ module djt_tb;
     read_counters();
   endtask
 
+  // Pairs on every lane of the given edges, rel cycles 0 to length - 1, index 2 rel + lane mod 2
+  function void add_pairs(djt_plan p, int length, bit north_lanes, bit south_lanes);
+    for (int rel = 0; rel < length; rel++) begin
+      for (int lane = 0; lane < TRACK_LANES; lane++) begin
+        if ((lane < EDGE_LANES) ? north_lanes : south_lanes) begin
+          p.add_pair(lane, 2 * rel + lane % LANES, rel, content.random_cells(STYLE_WORKLOAD),
+                     content.random_count(STYLE_WORKLOAD));
+        end
+      end
+    end
+  endfunction
+
+  // One cone edge skips two crossings. In crossing X that edge has only cones without track
+  // words, each tile's in its own five cycles from cycle 13 to 35, and no marker, so each of its
+  // tiles closes X by the time-out at its own time. X + 1 and X + 2 come on the other edge and the
+  // track stream only, and X + 3 on all three, the skipping edge's tiles two cycles apart. Cycles
+  // count from X's first word on the other edge.
+  function void plan_edge_skip(int skipping);
+    djt_plan p;
+    int other;
+    int base;
+    other = 1 - skipping;
+
+    p = next_plan();
+    base = p.start[other];
+    p.start[skipping] = base + 13;
+    p.start[TRACK] = base + 8;
+    add_pairs(p, 23, other == NORTH, other == SOUTH);
+    for (int lane = 0; lane < EDGE_LANES; lane++) begin
+      for (int k = 0; k < 5; k++) begin
+        int rel;
+        rel = 6 * (lane / LANES) + k;
+        if (rel <= 22) begin
+          p.add_cone(skipping * EDGE_LANES + lane, 2 * rel + lane % LANES, rel, content.random_cells(STYLE_WORKLOAD));
+        end
+      end
+    end
+    p.drop_marker[skipping] = 1;
+    stim.add(p);
+    jump_seqs.push_back(plan_seq);
+    plan_seq++;
+
+    p = new(plan_seq);
+    p.start[other] = base + 55;
+    p.start[TRACK] = base + 62;
+    add_pairs(p, 18, other == NORTH, other == SOUTH);
+    p.skip[skipping] = 1;
+    p.relaxed = 1;
+    stim.add(p);
+    jump_seqs.push_back(plan_seq);
+    plan_seq++;
+
+    p = new(plan_seq);
+    p.start[other] = base + 107;
+    p.start[TRACK] = base + 96;
+    add_pairs(p, 18, other == NORTH, other == SOUTH);
+    p.skip[skipping] = 1;
+    p.relaxed = 1;
+    stim.add(p);
+    jump_seqs.push_back(plan_seq);
+    plan_seq++;
+
+    p = new(plan_seq);
+    p.start[other] = base + 141;
+    p.start[skipping] = base + 156;
+    p.start[TRACK] = base + 143;
+    add_pairs(p, 8, other == NORTH, other == SOUTH);
+    for (int lane = 0; lane < EDGE_LANES; lane++) begin
+      for (int k = 0; k < 2; k++) begin
+        int rel;
+        rel = 2 * (lane / LANES) + k;
+        p.add_pair(skipping * EDGE_LANES + lane, 2 * rel + lane % LANES, rel, content.random_cells(STYLE_WORKLOAD),
+                   content.random_count(STYLE_WORKLOAD));
+      end
+    end
+    if (verbose) begin
+      $display("edge skip: stream %0d skips crossings %0d and %0d, X at cycle %0d", skipping,
+               xid_of(plan_seq - 2), xid_of(plan_seq - 1), base);
+    end
+    stim.add(p);
+    jump_seqs.push_back(plan_seq);
+    plan_seq++;
+    plan_base = base + 156 + 34;
+  endfunction
+
+  // Each cone edge skips two crossings, from both sorter banks
+  task automatic test_edge_skip();
+    plan_begin(2600);
+    plan_traffic(6, 40, STYLE_WORKLOAD);
+    for (int skipping = SOUTH; skipping >= NORTH; skipping--) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        plan_parity(parity);
+        plan_edge_skip(skipping);
+        plan_traffic(2, 40, STYLE_WORKLOAD);
+      end
+    end
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+
+    wait_record(stim.last_seq);
+    foreach (jump_seqs[i]) begin
+      request(jump_seqs[i]);
+    end
+    wait_requests_done();
+    wait_end();
+    read_counters();
+  endtask
+
+  // Every stream ends a full crossing X in the same cycle and shows nothing of the next
+  // jump - 1 crossings. X + jump then has its words and markers on the north edge 11 to 16
+  // cycles later, on the south edge 15 to 20 and on the track stream 21 to 26.
+  function void plan_all_skip(int jump);
+    djt_plan p;
+    int end_cycle;
+    p = next_plan();
+    add_pairs(p, 34, 1, 1);
+    end_cycle = p.start[NORTH] + 33;
+    commit_plan(p);
+    jump_seqs.push_back(p.seq);
+    for (int k = 1; k < jump; k++) begin
+      djt_plan skipped;
+      skipped = new(plan_seq);
+      skipped.skip = '{1, 1, 1};
+      skipped.relaxed = 1;
+      stim.add(skipped);
+      plan_seq++;
+    end
+    p = new(plan_seq);
+    p.start[NORTH] = end_cycle + 11;
+    p.start[SOUTH] = end_cycle + 15;
+    p.start[TRACK] = end_cycle + 21;
+    add_pairs(p, 6, 1, 1);
+    if (verbose) begin
+      $display("skip: crossing %0d ends at cycle %0d, then %0d", xid_of(p.seq - jump), end_cycle, xid_of(p.seq));
+    end
+    stim.add(p);
+    jump_seqs.push_back(p.seq - 1);
+    jump_seqs.push_back(p.seq);
+    plan_seq++;
+    plan_base = end_cycle + 21 + 34;
+  endfunction
+
+  // Jumps of every stream by 3, 4, 5, 8 and 40 crossings, from both sorter banks. The empty
+  // records of a long jump keep the trigger port busy for five cycles each, so a pause follows.
+  task automatic test_all_skip();
+    int jumps[5];
+    jumps = '{3, 4, 5, 8, 40};
+    plan_begin(2700);
+    plan_traffic(6, 40, STYLE_WORKLOAD);
+    foreach (jumps[j]) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        plan_parity(parity);
+        plan_all_skip(jumps[j]);
+        pending_gap += 5 * jumps[j];
+        plan_traffic(2, 40, STYLE_WORKLOAD);
+      end
+    end
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+
+    wait_record(stim.last_seq);
+    foreach (jump_seqs[i]) begin
+      request(jump_seqs[i]);
+    end
+    wait_requests_done();
+    wait_end();
+    read_counters();
+  endtask
+
   // Directed cones of the boundary run
   function logic [LANE_CELLS_W-1:0] cone_of_sum(int sum, int t);
     int energy[CONE_CELLS];
@@ -2888,6 +3072,8 @@ module djt_tb;
     last_record_seq = -1;
     worst_latency = 0;
     latency_checked = 0;
+    previous_record_end = 0;
+    previous_record_unmarked = 0;
     records_checked = 0;
     records_good = 0;
     cones_good = 0;
@@ -2947,6 +3133,8 @@ module djt_tb;
       "jump": test_jump();
       "orphan_ends": test_orphan_ends();
       "lost_runs": test_lost_runs();
+      "edge_skip": test_edge_skip();
+      "all_skip": test_all_skip();
       "boundary": test_boundary();
       "config": test_config();
       "errors": test_errors();

@@ -6,7 +6,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench/verilator}
-tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss"
+tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss edge_skip all_skip"
 
 # Runs beyond the sign-off bench's ten, with their plusargs. idle_long goes past 1,783 crossings
 # after the first one. offsets_loss and offsets_heavy_loss lose 10% and 30% of the cones next to
@@ -19,7 +19,9 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # lost cones or track words and follows them with a crossing of two cycles or a full one.
 # late_track_loss loses a run of 9 to 16 track words on one lane of each tile while the track
 # stream is 16 cycles late, then lost cones with the cone streams late. The three are listed
-# misses.
+# misses. edge_skip has one cone edge skip two crossings after one that it closed by the
+# time-out, and all_skip has every stream jump 3, 4, 5, 8 or 40 crossings, in both sorter banks;
+# both want one record a crossing with its own candidates.
 extra_args() {
   case "$1" in
     idle_long) echo "+test=idle +crossings=1800" ;;
