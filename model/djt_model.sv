@@ -19,6 +19,10 @@ package djt_model_pkg;
   // Words and markers that close in on such a close are flagged as ambiguous stimulus.
   localparam int AMBIGUITY_CYCLES = 6;
 
+  // A commit may be held until about this many cycles after every stream has started the
+  // previous commit's crossing
+  localparam int HOLD_MARGIN = 12;
+
   // Close causes
   localparam int CAUSE_MARKER = 0;
   localparam int CAUSE_LATER = 1;
@@ -492,6 +496,8 @@ package djt_model_pkg;
     djt_settings commit_snapshot;
     bit commit_open;
     int commit_min_seq;
+    bit commit_before_start;
+    bit commit_maybe_held;
 
     longint unsigned counter[COUNTERS];
 
@@ -713,12 +719,13 @@ package djt_model_pkg;
       shows[TRACK] = track.last || (|track.valid);
       for (int s = 0; s < 3; s++) begin
         seq[s] = shows[s] ? map_xid(xid[s]) : -1;
+        // A commit counts crossings started before F too
+        if (shows[s] && seq[s] > newest_started) begin
+          newest_started = seq[s];
+          started_seq_history.push_back(seq[s]);
+          started_cycle_history.push_back(cycle);
+        end
         if (shows[s] && seq[s] >= first_seq) begin
-          if (seq[s] > newest_started) begin
-            newest_started = seq[s];
-            started_seq_history.push_back(seq[s]);
-            started_cycle_history.push_back(cycle);
-          end
           if (seq[s] > stream_newest[s]) begin
             stream_newest[s] = seq[s];
             stream_seq_history[s].push_back(seq[s]);
@@ -1208,28 +1215,43 @@ package djt_model_pkg;
       return 1;
     endfunction
 
-    // Commit: the settings are taken when the write is, and apply from the crossing that
-    // STATUS then reports
+    // Commit: the settings are taken when the write is. C is the newest crossing that any
+    // stream started three or more cycles before, plus two, or F for a commit written before F
+    // was chosen. A commit held behind a pending one takes its C when it is released, which the
+    // ports do not show, so only a range is known for it.
     function void commit_taken(int cycle);
+      int previous;
       commit_snapshot = written.copy();
       commit_open = 1;
-      commit_min_seq = started_by(cycle - 4) + 2;
+      commit_min_seq = started_by(cycle - 3) + 2;
+      commit_before_start = waiting_start;
+      previous = applied_from[applied_from.size() - 1];
+      commit_maybe_held = previous >= 0 && all_started_by(cycle - HOLD_MARGIN) < previous;
     endfunction
 
     function bit commit_resolve(logic [XID_W-1:0] from_xid, int taken_cycle, int seen_cycle, output string message);
-      int low;
+      int exact;
       int high;
       int seq;
-      low = started_by(taken_cycle - 4) + 2;
+      bit ok;
+      exact = started_by(taken_cycle - 3) + 2;
       high = started_by(seen_cycle) + 2;
-      seq = seq_near(from_xid, low);
+      seq = seq_near(from_xid, high);
       commit_open = 0;
       applied.push_back(commit_snapshot);
       applied_from.push_back(seq);
       message = "";
-      if (seq < low || seq > high) begin
-        message = $sformatf("commit taken at cycle %0d applies from %0d, the newest crossing started then plus two allows %0d to %0d",
-                            taken_cycle, from_xid, xid_of(low), xid_of(high));
+      if (commit_maybe_held) begin
+        ok = seq >= exact && seq <= high;
+      end else if (commit_before_start) begin
+        ok = seq == exact || seq == first_seq;
+      end else begin
+        ok = seq == exact;
+      end
+      if (!ok) begin
+        message = $sformatf("commit taken at cycle %0d applies from %0d, the newest crossing started three cycles before plus two is %0d%s",
+                            taken_cycle, from_xid, xid_of(exact),
+                            commit_maybe_held ? $sformatf(", and %0d when STATUS was read", xid_of(high)) : "");
         return 0;
       end
       if (applied_from.size() > 1 && seq <= applied_from[applied_from.size() - 2]) begin

@@ -2035,6 +2035,139 @@ module djt_tb;
     read_counters();
   endtask
 
+  // Settings that pass far fewer cells than busy_settings, and fire set 2 on every crossing
+  function djt_settings strict_settings();
+    djt_settings s;
+    s = busy_settings();
+    s.qualifier = qualifier_word(300, -100, 100);
+    s.mult[2] = 0;
+    return s;
+  endfunction
+
+  task automatic write_changed(djt_settings s);
+    write_reg(ADDR_QUALIFIER, s.qualifier);
+    write_reg(ADDR_MULT0 + 12'(4 * 2), s.mult[2]);
+  endtask
+
+  // A COMMIT written at cycle aim, checked to be taken between the given cycles
+  task automatic commit_at(int aim, int earliest, int latest, string where);
+    wait_cycle(aim - 3);
+    commit();
+    if (commit_w_cycle < earliest || commit_w_cycle > latest) begin
+      mismatch($sformatf("%s: COMMIT taken at cycle %0d, outside cycles %0d to %0d", where, commit_w_cycle,
+                         earliest, latest));
+    end
+  endtask
+
+  // The first commit after a core reset, while F settles: F - 1 has started 14 cycles before,
+  // so the commit applies from F + 1. The track stream shows nothing of F and starts F + 1 58
+  // cycles after the commit, the cone streams by 64 cycles. F has cones on both edges without
+  // track words.
+  task automatic test_commit_settling();
+    djt_plan p;
+    int before_first;
+    plan_begin(1300);
+    pending_gap += 200;
+    plan_traffic(1, 40, STYLE_WORKLOAD);
+    p = next_plan(40);
+    content.fill(p, 40, STYLE_WORKLOAD);
+    before_first = p.start[NORTH];
+    commit_plan(p);
+
+    p = new(plan_seq);
+    p.start[SOUTH] = before_first + 34;
+    p.start[NORTH] = before_first + 40;
+    for (int lane = 0; lane < EDGE_LANES; lane++) begin
+      p.add_cone(lane, lane % LANES, 0, content.random_cells(STYLE_WORKLOAD));
+      p.add_cone(EDGE_LANES + lane, lane % LANES, 0, content.random_cells(STYLE_WORKLOAD));
+      p.add_cone(EDGE_LANES + lane, 2 + lane % LANES, 1, content.random_cells(STYLE_WORKLOAD));
+    end
+    p.skip[TRACK] = 1;
+    p.relaxed = 1;
+    stim.add(p);
+    plan_seq++;
+
+    p = new(plan_seq);
+    p.start[TRACK] = before_first + 72;
+    p.start[SOUTH] = before_first + 74;
+    p.start[NORTH] = before_first + 78;
+    add_pairs(p, 34, 1, 1);
+    commit_plan(p);
+    plan_base = before_first + 78 + 34;
+    plan_traffic(4, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    write_settings(busy_settings());
+    wait_started();
+    if (cyc > before_first) begin
+      mismatch($sformatf("commit_settling: the engine started only at cycle %0d", cyc));
+    end
+    commit_at(before_first + 14, before_first + 3, before_first + 31, "commit_settling");
+    wait_end();
+    read_counters();
+  endtask
+
+  // A commit while X is the newest crossing started applies from X + 2, then every stream jumps
+  // from X to X + 4 or X + 5, whose cones start 23 cycles after the commit, in both sorter
+  // banks. After the jump of 4 the track stream is 16 cycles behind the cones, so the cone
+  // streams close the skipped crossings first. The settings go from busy to strict and back.
+  task automatic test_commit_jump();
+    int aims[$];
+    plan_begin(1700);
+    plan_traffic(8, 40, STYLE_WORKLOAD);
+    for (int c = 0; c < 4; c++) begin
+      djt_plan p;
+      int start;
+      int jump;
+      jump = (c < 2) ? 4 : 5;
+      plan_parity(c % 2);
+      p = next_plan();
+      add_pairs(p, 34, 1, 1);
+      start = p.start[NORTH];
+      commit_plan(p);
+      jump_seqs.push_back(p.seq);
+      for (int k = 1; k < jump; k++) begin
+        djt_plan skipped;
+        skipped = new(plan_seq);
+        skipped.skip = '{1, 1, 1};
+        skipped.relaxed = 1;
+        stim.add(skipped);
+        plan_seq++;
+      end
+      p = new(plan_seq);
+      p.start[NORTH] = start + 37;
+      p.start[SOUTH] = start + 37;
+      p.start[TRACK] = start + 37 + ((c < 2) ? 16 : 0);
+      add_pairs(p, 34, 1, 1);
+      if (verbose) begin
+        $display("commit jump: crossing %0d, then %0d", xid_of(p.seq - jump), xid_of(p.seq));
+      end
+      stim.add(p);
+      jump_seqs.push_back(p.seq);
+      plan_seq++;
+      plan_base = p.start[TRACK] + 34;
+      aims.push_back(start + 14);
+      plan_traffic(6, 40, STYLE_WORKLOAD);
+    end
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+    foreach (aims[i]) begin
+      write_changed((i % 2 == 0) ? strict_settings() : busy_settings());
+      commit_at(aims[i], aims[i] - 11, aims[i] + 20, "commit_jump");
+    end
+
+    wait_record(stim.last_seq);
+    foreach (jump_seqs[i]) begin
+      request(jump_seqs[i]);
+    end
+    wait_requests_done();
+    wait_end();
+    read_counters();
+  endtask
+
   // Directed cones of the boundary run
   function logic [LANE_CELLS_W-1:0] cone_of_sum(int sum, int t);
     int energy[CONE_CELLS];
@@ -3135,6 +3268,8 @@ module djt_tb;
       "lost_runs": test_lost_runs();
       "edge_skip": test_edge_skip();
       "all_skip": test_all_skip();
+      "commit_settling": test_commit_settling();
+      "commit_jump": test_commit_jump();
       "boundary": test_boundary();
       "config": test_config();
       "errors": test_errors();

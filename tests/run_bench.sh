@@ -6,7 +6,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench/verilator}
-tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss edge_skip all_skip"
+tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss edge_skip all_skip commit_settling commit_jump"
 
 # Runs beyond the sign-off bench's ten, with their plusargs. idle_long goes past 1,783 crossings
 # after the first one. offsets_loss and offsets_heavy_loss lose 10% and 30% of the cones next to
@@ -21,7 +21,9 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # stream is 16 cycles late, then lost cones with the cone streams late. The three are listed
 # misses. edge_skip has one cone edge skip two crossings after one that it closed by the
 # time-out, and all_skip has every stream jump 3, 4, 5, 8 or 40 crossings, in both sorter banks;
-# both want one record a crossing with its own candidates.
+# both want one record a crossing with its own candidates. commit_settling commits from F + 1
+# while the track stream skips F after a core reset, and commit_jump commits from X + 2 just
+# before every stream jumps from X to X + 5.
 extra_args() {
   case "$1" in
     idle_long) echo "+test=idle +crossings=1800" ;;
