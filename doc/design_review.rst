@@ -216,8 +216,7 @@ are those of ``tests/run_bench.sh``.
      - serious
      - stored words carry a run number into a table of four whole crossing
        IDs a FIFO; jumps of 4, 8 and 11 are handled, 12 and more not (F4)
-     - ``crossing_jump``, which still loses records after a jump of 8 for a
-       cause outside the join
+     - ``crossing_jump``
    * - J4
      - ``offsets_heavy_loss`` with seed 4 loses one candidate (delayed-jet
        count 352 against 353 in crossing 32, unmatched cones one too high),

@@ -133,7 +133,8 @@ Tile units
      - 1
    * - Close
      - Crossing closes on both streams, the bank's result leaves in two
-       beats, and the bank clears.
+       beats, and the bank clears. Results leave at most one every five
+       cycles.
      - 2
 
 Top units
@@ -157,8 +158,9 @@ Top units
      - Two register stages that carry each tile's two-beat result east.
    * - Merger
      - east logic band
-     - Waits for the eight results of a crossing and merges eight sorted
-       lists of four into eight, with counts and fire bits.
+     - Holds up to three results a tile, waits for the eight results of a
+       crossing and merges eight sorted lists of four into eight, with
+       counts and fire bits.
    * - Trigger formatter
      - east logic band
      - Header and four candidate beats, a queue of two records.
@@ -216,14 +218,59 @@ word and last marker to its header beat. The cone path sets the figure.
 
 A record takes five cycles on the trigger port, so when one crossing ends
 right after another (at the earliest one cycle later), its header waits up
-to four cycles behind the previous record: 24 + 4 = 28. The next crossing
-can start no sooner than 34 cycles after the previous one, so no third
-record can queue. The merge works on the first result beat, which carries
-the crossing ID, the four sums and the four indices. The second beat, with
-times, masks and counts, follows one cycle behind and is needed only by the
-formatter. The track path is shorter (three feeder stages, the tile's track
+to four cycles behind the previous record: 24 + 4 = 28. The tile's close
+spends this wait itself, since it lets results leave at most one every five
+cycles. The merger then takes a crossing at most every five cycles as well,
+because it waits for the last of the eight results and each tile's results
+are five cycles apart, so the formatter never holds a record that waits
+behind more than the one on the port. The merge works on the first result
+beat, which carries the crossing ID, the four sums and the four indices. The
+second beat, with times, masks and counts, follows one cycle behind and is
+needed only by the formatter. The track path is shorter (three feeder stages, the tile's track
 register and the join), so a track word that comes last gives a lower
 latency than a cone that comes last.
+
+Crossings skipped by the streams
+--------------------------------
+
+After lost markers a stream may go from crossing 2464 straight to 2472, and
+each tile then closes 2465 to 2471 as soon as both its streams show the new
+crossing. Those crossings have no candidate, no dropped or stale word and
+neither marker, so the close does not send them at once. It keeps them as a
+count (up to 61) with the ID of the first, and sends them as empty results
+one every five cycles, ahead of any other result that closes behind them.
+One other result can wait behind the count. The close steps through the
+skipped crossings at one every two cycles, so that the new crossing's words
+are not held back in the join. It only slows to the sending rate when the
+count is full, or when a crossing that is not empty waits behind it.
+
+Every crossing that a jump skips still gives a record of five cycles, so
+after a jump of J crossings the new crossing's result waits about 5 (J - 1)
+cycles behind the count. The crossing after it closes only once that result
+has left, and its words wait in the join meanwhile. In the testbench, jumps of
+up to 13 crossings give every record with its own candidates, also with no
+pause after the jump. From 14 on, a full new crossing whose cones come 16
+cycles after its track words loses words in the join (design review, F4),
+while the records still come one a crossing and in order.
+
+Result queue depth
+------------------
+
+A tile can be several results ahead of another, and the merger must hold
+them until the slowest tile's result of the same crossing is in. A tile
+whose stream lost a crossing's marker closes that crossing on the 68-cycle
+time-out, which runs from the crossing's start in the tile. A tile whose
+streams have their markers closes it as soon as it ends. The crossing starts
+in the slow tile at most 16 cycles after it starts in the fast one, so the
+slow tile's result comes at most 68 + 16 = 84 cycles after the start of the
+crossing in the fast tile. Crossings start at least 34 cycles apart, so in
+that time the fast tile can close the next two crossings (starting at 34 and
+68), but not a third, which starts at 102. The fast tile's queue holds at
+most the waiting crossing and the two after it, so the merger keeps three
+results a tile. The two tiles' close pipelines have the same length, so they
+do not change the figure. For example, when the south stream loses the
+marker of crossing X, the south tiles close X on the time-out while the
+north tiles go on to X + 1 and X + 2.
 
 Join FIFO depth
 ---------------
@@ -244,6 +291,12 @@ slow corner is then about 735 - 22 (uncertainty) - 100 (tree below the gate)
 - 30 (gate setup) - 60 (clock to output) = 520 ps for the enable's wire and
 buffer tree. The widest enables are the lane stage valids, each fanning out
 to about ten gates, and the sorter bank enables.
+
+The entries of the merger's result queues are the exception. Each entry has
+a gate of its own, so that an entry that keeps its result needs no hold
+multiplexer, and its enable is a few gates from the result valid, the queue
+level and the release flop. Three entries a tile then cost about as many
+cells as two entries behind one gate did.
 
 Floorplan
 ---------
