@@ -143,7 +143,9 @@ The link layer keeps these rules:
 
 A cone and a track word of the same crossing with the same lane number and
 cone index form a pair. A cone with no track word, or a track word with no
-cone, is dropped and counted (see the error counters).
+cone, is dropped and counted (see the error counters). A cone and a track
+word that reach the block more than 16 cycles apart may not be paired, and
+are then both dropped and counted.
 
 Missing markers and stale words
 -------------------------------
@@ -501,18 +503,34 @@ A core reset (``rst_n``) clears the whole engine: tiles, merger, trigger
 formatter, request queue, readout, settings and error counters. The buffer
 contents stay, but are reported as status 3. From the first cycle of the
 reset until the reset has been released everywhere behind a port, including
-the farthest tile, ``trig_valid``, ``ro_valid`` and ``l1a_ready`` are low, and
-the AXI slave accepts no address (``s_axi_awready`` and ``s_axi_arready``
-low). A request offered during the reset is not taken. An AXI transfer that
-the slave had already accepted completes with OKAY, and a write among them
-is lost. The first request
-taken after the reset is answered normally. A transfer that was under way on
-the readout port when the reset came is cut off and never completed.
+the farthest tile, ``trig_valid``, ``ro_valid`` and ``l1a_ready`` are low. A
+request offered during the reset is not taken. The first request taken after
+the reset is answered normally. A transfer that was under way on the readout
+port when the reset came is cut off and never completed.
+
+The AXI slave sees the core reset through registers on ``axi_aclk``, so its
+channels change only at a clock edge. Edges are counted from the first
+rising edge of ``axi_aclk`` at which ``rst_n`` is low, and after the release
+from the first at which it is high. A reset that changes within an edge's
+setup window may be counted from the next edge. ``s_axi_awready`` and
+``s_axi_arready`` are low after the first edge of the reset, so an address
+can still be taken at that edge but at no later edge of the reset. They can
+be high again after the fifth edge after the release, so an address that
+waits across the reset is taken at the sixth. The write data and response
+channels stay open. An AXI transfer that the slave had already accepted is
+answered, and a write among them is lost. A transfer whose request reaches
+the registers while the core is in reset has no effect and is answered OKAY,
+with read data 0. One that reached them before keeps its response. A request
+reaches the registers one ``clk`` cycle after the slave takes a read's
+address, or the later of a write's address and data.
 
 An AXI reset (``axi_aresetn``) alone clears only the slave's handshake state:
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready`` and
-``s_axi_rvalid`` are low from its first cycle until it is released, and a
-transfer under way is dropped. The settings, the error counters and the
+``s_axi_rvalid`` are low after the first rising edge of ``axi_aclk`` at which
+``axi_aresetn`` is low, until the fourth rising edge at which it is high, so a
+transfer waiting across the reset is taken at the fifth at the earliest. A
+handshake at the first edge of the reset still counts, and a transfer under
+way after it is dropped. The settings, the error counters and the
 engine are not touched, and the engine keeps running. A write whose data
 had not been taken before the reset is lost; one whose data was taken has
 taken effect. A held write to ``COMMIT`` whose response the reset dropped
