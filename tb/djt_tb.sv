@@ -14,6 +14,11 @@ module djt_tb;
   // A held commit can keep its write response back for about 90 cycles, and a read offered just
   // after an AXI reset must not wait for one that the reset dropped
   localparam int AXI_RESET_READ_LIMIT = 40;
+  // Address channels across a core reset, in rising edges of axi_aclk after rst_n changes: the
+  // last edge of the reset at which an address can still be taken, and the edge after the
+  // release at which the channels open, so that an address is taken from the next one
+  localparam int AXI_CLOSE_EDGE = 1;
+  localparam int AXI_OPEN_EDGE = 5;
 
   // Run options
   string test_name;
@@ -454,6 +459,82 @@ module djt_tb;
   endfunction
 
   //--------------------------------------------------------------------------
+  // AXI address channels across a core reset
+
+  realtime axi_edge_time;
+  realtime core_fall_time;
+  int reset_edges;
+  int release_edges;
+  int reset_address_edge;
+  int channel_open_cycle;
+  int release_address_cycle;
+
+  initial begin
+    forever begin
+      @(posedge axi_aclk);
+      axi_edge_time = $realtime;
+      watch_channels();
+    end
+  end
+
+  always @(negedge rst_n) begin
+    core_fall_time = $realtime;
+  end
+
+  // The ready outputs are registered on axi_aclk. An AXI reset is left out here.
+  always @(s_axi_awready or s_axi_arready) begin
+    if (clock_ready && axi_aresetn === 1'b1 && $realtime != axi_edge_time) begin
+      mismatch($sformatf("s_axi_awready %b s_axi_arready %b changed %0.3f ns after a rising edge of axi_aclk, rst_n %b",
+                         s_axi_awready, s_axi_arready, $realtime - axi_edge_time, rst_n));
+    end
+  end
+
+  // Sampled at each rising edge of axi_aclk, before the edge acts
+  function void watch_channels();
+    bit address_taken;
+    address_taken = (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1) ||
+                    (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1);
+    if (rst_n !== 1'b1) begin
+      release_edges = 0;
+      reset_edges++;
+      if (reset_edges == 1) begin
+        reset_address_edge = 0;
+      end
+      if (address_taken && reset_address_edge == 0) begin
+        reset_address_edge = reset_edges;
+      end
+      if (reset_edges > AXI_CLOSE_EDGE && (s_axi_awready === 1'b1 || s_axi_arready === 1'b1)) begin
+        mismatch($sformatf("core reset: s_axi_awready %b s_axi_arready %b at edge %0d of axi_aclk after rst_n fell, closed after edge %0d",
+                           s_axi_awready, s_axi_arready, reset_edges, AXI_CLOSE_EDGE));
+      end
+      return;
+    end
+    reset_edges = 0;
+    release_edges++;
+    if (release_edges == 1) begin
+      channel_open_cycle = 0;
+      release_address_cycle = 0;
+    end
+    if (release_edges <= AXI_OPEN_EDGE && (s_axi_awready === 1'b1 || s_axi_arready === 1'b1)) begin
+      mismatch($sformatf("core reset: s_axi_awready %b s_axi_arready %b at edge %0d of axi_aclk after rst_n rose, open from edge %0d",
+                         s_axi_awready, s_axi_arready, release_edges, AXI_OPEN_EDGE + 1));
+    end
+    if (release_edges == AXI_OPEN_EDGE + 1) begin
+      channel_open_cycle = cyc;
+    end
+    if (address_taken && release_address_cycle == 0) begin
+      release_address_cycle = cyc;
+    end
+  endfunction
+
+  // A request reaches the register file one clk cycle after its handshake, and the register
+  // file is in reset from the second clk edge of a core reset. A handshake at the first edge
+  // therefore still reaches it before the reset.
+  function bit request_in_reset();
+    return rst_n !== 1'b1 && $realtime - core_fall_time > real'(high_ps + low_ps) / 1000.0;
+  endfunction
+
+  //--------------------------------------------------------------------------
   // Level-1 requests
 
   function int newest_record_before(int cycle);
@@ -845,6 +926,8 @@ module djt_tb;
 
   bit axi_write_busy;
   bit axi_read_busy;
+  bit axi_read_in_reset;
+  bit axi_read_at_reset;
 
   task automatic axi_drive_point();
     @(negedge axi_aclk);
@@ -901,10 +984,16 @@ module djt_tb;
       if (aw_done && w_done && !taken) begin
         taken = 1;
         axi_write_taken_flag = 1;
-        want = model.register_write(addr, data, strb);
-        if ({addr[11:2], 2'b00} == ADDR_COMMIT) begin
-          commit_w_cycle = cyc;
-          model.commit_taken(cyc);
+        // A write taken in a core reset is lost. Its request reaches the registers before the
+        // reset only from the reset's first clk edge, and then keeps its own response.
+        if (rst_n !== 1'b1) begin
+          want = (request_in_reset() || model.writable(addr)) ? RESP_OKAY : RESP_SLVERR;
+        end else begin
+          want = model.register_write(addr, data, strb);
+          if ({addr[11:2], 2'b00} == ADDR_COMMIT) begin
+            commit_w_cycle = cyc;
+            model.commit_taken(cyc);
+          end
         end
       end
       waited++;
@@ -952,6 +1041,8 @@ module djt_tb;
     s_axi_araddr = addr;
     s_axi_rready = !hold_r;
     ar_done = 0;
+    axi_read_in_reset = 0;
+    axi_read_at_reset = 0;
     completed = 0;
     waited = 0;
     data = '0;
@@ -975,6 +1066,8 @@ module djt_tb;
       if (s_axi_arvalid && s_axi_arready === 1'b1) begin
         ar_done = 1;
         ar_cycle = cyc;
+        axi_read_in_reset = request_in_reset();
+        axi_read_at_reset = rst_n !== 1'b1;
       end
       waited++;
       if (waited > 400) begin
@@ -1021,7 +1114,20 @@ module djt_tb;
       end
       return;
     end
-    if ({addr[11:2], 2'b00} == ADDR_STATUS) begin
+    if (axi_read_in_reset) begin
+      if (resp !== RESP_OKAY || value !== 32'd0) begin
+        mismatch($sformatf("AXI read of %h in the core reset: got %h response %b, expected 0 response 00", addr, value,
+                           resp));
+      end
+    end else if (axi_read_at_reset) begin
+      // Taken at the reset's first clk edge, so the value predates the reset that the model has
+      // already applied
+      void'(model.register_value(addr, want, want_resp));
+      if (resp !== want_resp) begin
+        mismatch($sformatf("AXI read of %h at the start of the core reset: response %b, expected %b", addr, resp,
+                           want_resp));
+      end
+    end else if ({addr[11:2], 2'b00} == ADDR_STATUS) begin
       check_status(value, resp, r_cycle);
     end else if ({addr[11:2], 2'b00} == ADDR_NEWEST) begin
       check_newest(value, resp, ar_cycle, r_cycle);
@@ -2647,6 +2753,180 @@ module djt_tb;
     read_counters();
   endtask
 
+  //--------------------------------------------------------------------------
+  // AXI transfers across a core reset, with the streams quiet
+
+  // Delay into an axi_aclk cycle, in 48ths of the cycle
+  function int axi_phase_ps(int share);
+    return 2 * (high_ps + low_ps) * share / 48;
+  endfunction
+
+  // Called just after a rising edge of axi_aclk
+  task automatic core_reset_at(int fall_share, int rise_share);
+    #(axi_phase_ps(fall_share) * 1ps);
+    rst_n = 0;
+    repeat (5) @(posedge axi_aclk);
+    #(axi_phase_ps(rise_share) * 1ps);
+    rst_n = 1;
+  endtask
+
+  // A transfer whose address the slave was ready for when rst_n fell
+  function void check_reset_address(string what);
+    int expected;
+    expected = (AXI_CLOSE_EDGE > 0) ? 1 : 0;
+    if (reset_address_edge != expected && reset_address_edge == 0) begin
+      mismatch($sformatf("reset_core: %s did not have its address taken in the reset, expected at edge %0d of axi_aclk",
+                         what, expected));
+    end else if (reset_address_edge != expected) begin
+      mismatch($sformatf("reset_core: %s had its address taken at edge %0d of axi_aclk in the reset, expected %0d",
+                         what, reset_address_edge, expected));
+    end
+  endfunction
+
+  // Needs a transfer offered before the channels open
+  function void check_reopen(string what);
+    if (release_address_cycle != channel_open_cycle) begin
+      mismatch($sformatf("reset_core: %s: the first address after the reset was taken in cycle %0d, the channels open in cycle %0d",
+                         what, release_address_cycle, channel_open_cycle));
+    end
+  endfunction
+
+  task automatic axi_across_core_resets();
+    int shares[6] = '{2, 12, 23, 25, 36, 46};
+    bit completed;
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+
+    // A write whose address and data the slave is ready for when rst_n falls, from just after
+    // an edge of axi_aclk to just before the next. It is answered, and a read offered after the
+    // release is taken when the channels open.
+    for (int round = 0; round < 6; round++) begin
+      string what;
+      what = $sformatf("the write in flight when rst_n fell %0d ps after an edge of axi_aclk",
+                       axi_phase_ps(shares[round]));
+      fork
+        axi_write(ADDR_QUALIFIER, qualifier_word(round + 1, -64 + round, 64 - round), 4'hF, completed);
+        begin
+          axi_drive_point();
+          @(posedge axi_aclk);
+          core_reset_at(shares[round], shares[5 - round]);
+        end
+      join
+      if (!completed) begin
+        mismatch($sformatf("reset_core: %s was not answered", what));
+      end
+      check_reset_address(what);
+      read_reg(ADDR_QUALIFIER, value);
+      check_reopen(what);
+    end
+
+    // The address of a write is taken, rst_n falls just after that edge, and the data comes four
+    // axi_aclk cycles later. The unmapped read before it was answered SLVERR.
+    read_reg(12'hFFC, value);
+    fork
+      axi_write(ADDR_QUALIFIER, qualifier_word(9, -40, 40), 4'hF, completed, 5);
+      begin
+        do begin
+          @(posedge axi_aclk);
+        end while (!(s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1));
+        #(axi_phase_ps(2) * 1ps);
+        rst_n = 0;
+        repeat (8) begin
+          @(posedge axi_aclk);
+          if (s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1) begin
+            break;
+          end
+        end
+        repeat (10) @(posedge clk);
+        #(axi_phase_ps(7) * 1ps);
+        rst_n = 1;
+      end
+    join
+    if (!completed) begin
+      mismatch("reset_core: the write whose data came in the reset was not answered");
+    end
+    read_reg(ADDR_QUALIFIER, value);
+    read_reg(ADDR_ID, value);
+
+    // A read whose request reaches the registers in the reset, after a write to ID has left the
+    // ID value and an error in the register file's reply
+    write_reg(ADDR_ID, 32'h0);
+    fork
+      read_reg(ADDR_QUALIFIER, value);
+      begin
+        axi_drive_point();
+        @(posedge axi_aclk);
+        core_reset_at(2, 30);
+      end
+    join
+    check_reset_address("the read in flight when rst_n fell");
+    if (AXI_CLOSE_EDGE > 0 && !axi_read_in_reset) begin
+      mismatch("reset_core: the read in flight when rst_n fell did not reach the registers in the reset");
+    end
+    read_reg(ADDR_QUALIFIER, value);
+
+    // In a reset the slave chooses as when free, and the chosen transfer is taken when the
+    // channels open. A read offered a cycle before a write goes first.
+    old_value = model.written.qualifier;
+    fork
+      begin
+        axi_drive_point();
+        @(posedge axi_aclk);
+        core_reset_at(20, 40);
+      end
+      begin
+        repeat (2) axi_drive_point();
+        fork
+          read_reg(ADDR_QUALIFIER, value);
+          begin
+            axi_drive_point();
+            write_reg(ADDR_QUALIFIER, qualifier_word(5, -20, 20));
+          end
+        join
+      end
+    join
+    if (value !== old_value) begin
+      mismatch($sformatf("reset_core: a read offered in the reset before a write returned %h, not %h", value, old_value));
+    end
+    check_reopen("a read offered in the reset before a write");
+
+    // A read and a write offered together in the reset: the write goes first
+    new_value = qualifier_word(6, -30, 30);
+    fork
+      begin
+        axi_drive_point();
+        @(posedge axi_aclk);
+        core_reset_at(30, 10);
+      end
+      begin
+        repeat (2) axi_drive_point();
+        fork
+          read_reg(ADDR_QUALIFIER, value);
+          write_reg(ADDR_QUALIFIER, new_value);
+        join
+      end
+    join
+    if (value !== new_value) begin
+      mismatch($sformatf("reset_core: a read offered with a write in the reset returned %h, not the new value %h",
+                         value, new_value));
+    end
+    check_reopen("a read and a write offered together in the reset");
+
+    // A free slave takes the read offered a cycle before a write first
+    old_value = model.written.qualifier;
+    fork
+      read_reg(ADDR_QUALIFIER, value);
+      begin
+        axi_drive_point();
+        write_reg(ADDR_QUALIFIER, qualifier_word(7, -10, 10));
+      end
+    join
+    if (value !== old_value) begin
+      mismatch($sformatf("reset_core: a read offered before a write returned %h, not %h", value, old_value));
+    end
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] value;
     plan_begin(1500);
@@ -2703,6 +2983,7 @@ module djt_tb;
     if (status_seen[3] == 0 || status_seen[0] == 0) begin
       mismatch("reset_core: readouts after the reset did not give statuses 0 and 3");
     end
+    axi_across_core_resets();
   endtask
 
   task automatic test_reset_axi();
