@@ -75,7 +75,9 @@
       "+test=errors +seed=1",
       "+test=readout +seed=1",
       "+test=reset_core +seed=1",
-      "+test=reset_axi +seed=1"
+      "+test=reset_axi +seed=1",
+      "+test=all_skip +seed=1",
+      "+test=lost_runs +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

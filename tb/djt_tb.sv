@@ -428,7 +428,9 @@ module djt_tb;
     previous_record_unmarked = 0;
   endfunction
 
-  // Every ready and valid output is low from the first cycle of its domain's reset
+  // Every ready and valid output is low from the first edge of its domain's reset
+  int axi_reset_edges;
+
   function void check_reset_outputs(bit axi_edge);
     if (in_core_reset && cyc > core_reset_cycle + 1 && cyc > 2) begin
       if (trig_valid !== 1'b0 || ro_valid !== 1'b0 || l1a_ready !== 1'b0) begin
@@ -440,7 +442,11 @@ module djt_tb;
                            s_axi_awready, s_axi_arready));
       end
     end
-    if (axi_edge && axi_aresetn !== 1'b1 && cyc > 4) begin
+    // The slave takes the AXI reset from a register, so its outputs fall at the reset's first edge
+    if (axi_edge) begin
+      axi_reset_edges = (axi_aresetn !== 1'b1) ? axi_reset_edges + 1 : 0;
+    end
+    if (axi_edge && axi_reset_edges > 1 && cyc > 4) begin
       if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_bvalid !== 1'b0 ||
           s_axi_arready !== 1'b0 || s_axi_rvalid !== 1'b0) begin
         mismatch($sformatf("AXI reset: awready %b wready %b bvalid %b arready %b rvalid %b, all must be 0",
