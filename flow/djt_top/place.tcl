@@ -12,7 +12,7 @@ lassign [scan_free_ends] free_inputs free_outputs
 # The strips' feeder and capture flops gather at the placer's density target beside the tiles'
 # pins, where the cone and result buses also run. At 0.70 global routing left 10 gcell edges over
 # its reserve there, at 0.60 five.
-global_placement -timing_driven -routability_driven -density 0.55
+global_placement -timing_driven -routability_driven -density 0.60
 
 # Loads of a net, its driver's own pins and scan links aside
 proc sram_side_loads {net driver} {
@@ -120,7 +120,7 @@ scan_stitch [scan_flops_by_location axi_aclk $row_pitch] [lrange $free_inputs en
 # A buffer on every port that switches, scan ends included, so that no port net meets logic
 flow_hook djt_top_place
 buffer_ports -inputs -outputs
-global_placement -incremental -timing_driven -routability_driven -density 0.55
+global_placement -incremental -timing_driven -routability_driven -density 0.60
 place_sram_side_cells
 
 # Slew, load and fan-out, then setup, on estimated wires
