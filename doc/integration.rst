@@ -472,16 +472,14 @@ listed in ``tools/README.rst``.
 Open items
 ----------
 
-This list reflects commit 5daa1a5, whose layouts are those of commit
-3ad9b0d. The README's Status and ``signoff/pending`` carry the current
-state.
+The README's Status and ``signoff/pending`` carry the current state. In
+short:
 
-* The tile passes a whole sign-off run and its release run on these
-  layouts. Every check of the top's whole runs that finished passed, but no
-  whole top run has yet ended in SIGNOFF PASS, so the design is not signed
-  off and no release is named.
-* The 28-cycle trigger latency holds in ordinary traffic and with 10% of the
-  cones lost next to crossing ends. Runs with heavier or burstier losses there
-  reach 29 to 35 cycles and some lose matched pairs, and a jump of eight
-  crossings in the input streams loses records. These seven runs are listed
-  misses in ``signoff/pending``.
+* No whole top run has ended in SIGNOFF PASS on the current layouts, so the
+  design is not signed off and no release is named.
+* The 28-cycle trigger latency holds in ordinary traffic, under lost cones
+  and track words next to crossing ends and at full load. When every lane
+  loses its last 16 cones while the cone streams are 16 cycles late, a
+  header can come 32 cycles after its crossing's last word.
+* After the streams jump past the crossing from which a commit applies, the
+  first cones of the new crossing can be qualified with the old settings.

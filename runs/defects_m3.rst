@@ -61,7 +61,7 @@ bench's AXI-reset check now starts at the second.
 Bench runs
 ----------
 
-``tests/run_bench.sh`` at seed 1 on the merged tree (commit 1ade8ec), 22 of
+``tests/run_bench.sh`` at seed 1 on the merged tree (commit 1ade8ec, the RTL and bench of 02c6474), 22 of
 25 runs passing. The ten sign-off runs pass with the same figures as before,
 and ``all_skip`` and ``lost_runs`` join the sign-off bench, which now takes
 about 17 s.
@@ -113,6 +113,9 @@ were not run on the merged tree.
 Layout
 ------
 
+Both levels were laid out from the files of commit 02c6474 (``make tile top``,
+8 threads).
+
 .. list-table::
    :header-rows: 1
 
@@ -147,3 +150,37 @@ A placement density of 0.55 in place of 0.60 made it worse (nine edges, five
 of them one track over, in both strips), so we kept 0.60, listed the edges in
 ``signoff/pending`` and routed: detailed routing ended with no violation. The
 GDS hashes are 89d9578b... (tile) and 5d071864... (top).
+
+Sign-off
+--------
+
+The tile's whole run (``signoff run signoff/djt_tile.toml -j 6 --record``)
+and two groups of the top (``--only lock,design,bench,coverage,mutants`` and
+``--only slack,clocks,electrical,corners,parasitics``, ``-j 4`` each, own
+``--out``) were started on these layouts. The tile's run is much slower than
+before, since the larger bench takes about 30 minutes to compile, and it had
+not ended when this record was written. What had finished:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Passed
+     - Figures
+   * - ``djt_tile``
+     - lock, placement, size, structure, design, crossings, lvs, equiv,
+       grid, electrical, parasitics, slack (30 of 30), corners, rtl, bench
+       (15 of 15), exceptions, constrained, clocks, sdc
+     - setup +19.6 ps (func, SS), hold +7.4 ps (func, FF)
+   * - ``djt_top``
+     - lock, design, electrical, parasitics, slack (42 of 42), corners
+     - setup +14.3 ps (func, SS), hold +9.6 ps (func, FF)
+
+No check failed. ``make equiv`` proved the tile's synthesized and layout
+netlists equal to its RTL (24 s and 5 s). The top's proof of the synthesized
+netlist against the RTL ran out of its 600 s budget::
+
+    equiv djt_top: RTL and synthesized netlist, exit 2 in 595 s: INCONCLUSIVE (exit 2): budget-exhausted
+
+which counts as a failure. The top's whole run, its release run, the tile's
+release run and ``make checks`` were not run on these layouts.

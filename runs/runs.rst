@@ -269,3 +269,23 @@ whose files the run used.
      - not run
      - not run
      - ``mutants_m3.rst``
+   * - m3-mends (commit 02c6474)
+     - djt_tile
+     - routed, sign-off whole run unfinished (19 checks passed, none failed)
+     - +19.6
+     - 0
+     - +7.4
+     - none
+     - 0
+     - 7,270
+     - ``defects_m3.rst``
+   * - m3-mends (commit 02c6474)
+     - djt_top
+     - routed, sign-off timing checks only
+     - +14.3
+     - 0
+     - +9.6
+     - 4 gcell edges at capacity, none over (listed)
+     - 0
+     - 9,136
+     - ``defects_m3.rst``

@@ -14,91 +14,76 @@ SS, 0.63 V, 100 C, as eight hardened tiles (`djt_tile`), eight
 
 ## Status
 
-Both levels are built at full size (`LANES` = 2) from RTL to a routed
-database, a merged GDS and the hand-off views. The tile is signed off: its
-whole run on the layouts of commit 0c72f3f gave **SIGNOFF PASS**, and so did
-its run in a clean `make signoff` of commit 5daa1a5 (the same layout bytes),
-with its `--release` run, and again in a clean `make signoff` of commit
-fc70665. **The top is not yet signed off.** Its whole run in that clean
-sign-off passed 27 checks, every check of the design among them, and failed
-only `levels`: the run was started beside the tile's and worked on a copy of
-the build folder taken before the tile's report existed. `make signoff` now
-starts the top's run after the tile's, and the top's whole run takes about
-six hours here (`runs/closure_m3.rst`, "Clean sign-off of commit fc70665"). A rebuild gives the same GDS bytes at both levels.
+The RTL now holds four mends made together (`runs/defects_m3.rst`): the join
+drops a word without a partner as soon as its partner can no longer come,
+each tile paces its results at one a record and the merger keeps three
+results a tile, so that skipped crossings give one record each, a commit's
+settings reach every tile before C, and the AXI slave takes both resets from
+`axi_aclk` registers and answers a request that reaches the registers in a
+core reset with OKAY and data 0. Both levels were laid out again from this
+RTL (tile GDS 89d9578b..., top GDS 5d071864...), and the figures below that
+name commit 02c6474 come from these layouts.
 
-**The design is not released.** Seven rows stay open in `signoff/pending`,
-all of them bench runs beyond the sign-off bench that the join fails under
-lost cones and crossing jumps: latency of 29, 31, 34 and 35 cycles against
-28, lost pairs, and lost records after a jump of eight crossings. They are
-the project's own listed misses. The sign-off command's release bars judge
-its own open items, so the tile's `--release` run passed beside them; the
-top's release run (about four and a half hours) has not been run.
+**The tile's whole run on these layouts was still running at the time of
+this commit.** Every check that had finished passed: lock, placement,
+size, structure, design, crossings, lvs, equiv, grid, electrical,
+parasitics, slack (30 of 30, setup +19.6 ps, hold +7.4 ps), corners, rtl,
+bench (15 of 15), exceptions, constrained, clocks and sdc. Its verdict is
+not known here, so the tile is not signed off on these layouts.
 
-Five changes of the join were built against these rows, each on a branch
-of its own (`runs/closure_m3.rst`, "Open rows and their attempts"). The
-nearest, the fourth round of a join on cone tags (866199f), passes every run
-of the seven rows at 28 cycles or less and places the tile at 71.7%, but it
-loses pairs whose words arrive 24 to 36 cycles apart (`spread_pairs`,
-review finding T1) and after a jump of 12 crossings, misses the mutant
-scores at both levels, and leaves one gcell edge over at the top's global
-route. The interface now bounds how far apart a pair's two words reach the
-block (16 cycles), which settles the question behind T1.
+**The top is not signed off on these layouts.** Its whole run takes about
+six hours on this machine and was not run. Its timing checks ran on their own (`--only
+slack,clocks,electrical,corners,parasitics`): slack passed 42 of 42 items
+(setup +14.3 ps, hold +9.6 ps), and electrical, parasitics and corners
+passed. Its function checks (`--only lock,design,bench,coverage,mutants`)
+passed lock and design and were still running. The checks that were not
+run at the top are its constraint audits (`sdc`, `constrained`,
+`exceptions`), `gatesim`, `power`, `ir`, `drc`, `lvs`, `routing`, `levels`
+and `goals`. `make equiv` proved the tile's netlists equal to its RTL, but
+the top's proof of its synthesized netlist against the RTL gave no answer in
+its 600 s budget, which is a failure, and a second try with 2,400 s was
+still running. The project's own checks (`make checks`) were not run on
+these layouts, so the flat timing, power and mix rows of the table still
+come from the layouts of commit 3ad9b0d.
 
-The flow was changed for closure (`runs/closure_m3.rst`): trees with SRAM
-clocks on branches of their own, OpenROAD's extraction as sign-off's, timing
-of each corner in a session of its own after the final stage, an ECO stage
-at both levels, synthesis that names register array bits as the register
-check does, and outputs that rebuild to the same bytes. On the same top
-layout the flow and sign-off now agree within 0.1 ps on setup and hold (+1.4
-and +1.5 ps setup, +9.9 ps hold both).
+**The design is not released.** Four rows stay open in `signoff/pending`:
+`orphan_burst_long` and `orphan_follower` give two headers each at 32
+cycles (limit 28) when every lane loses its last 16 cones with the cone
+streams 16 cycles late; `commit_jump` qualifies the first cones of a
+crossing reached by a jump past C with the old settings (delayed-jet count
+240 against 223); and the top's global route leaves four gcell edges at
+their capacity, none over, with no DRC violation after detailed routing.
+The interface now bounds how far apart a pair's two words reach the block
+(16 cycles), though some runs of the sign-off bench still place pairs up to
+26 cycles apart and pass.
 
-Whole runs on the layouts of commit 0c72f3f (RTL and layout scripts of
-3ad9b0d, rebuilt to the same bytes; `runs/closure_m3.rst`): the tile gave
-**SIGNOFF PASS** (27 checks, setup +19.2 ps, hold +7.6 ps). The top passed 28
-checks, every check of the design among them (slack 42 of 42, clocks with
-24.8 ps worst slew, drc, lvs, ir, levels, goals), and its verdict was
-SIGNOFF FAIL only because the pending row for the old clock slew failure no
-longer had anything under it. The row is gone. A clean `make signoff` of commit
-5daa1a5 rebuilt the same bytes, passed the tile, both equivalence proofs and
-every project check, and was stopped in the top's constraint audit with 18
-checks passed and none failed. The top's whole run takes about five and a
-half hours on this machine, best started beside the tile's.
-
-The RTL was frozen at commit c44a539. Changes since: the AXI slave's wait
-for a held `COMMIT` (45b7dc1, a failing test), and four register arrays of
-the tile front and the lane declared packed (76fc019, no change of logic,
-for the register check). A rework of the join for lost cones (e6916b3) passed
-`offsets_heavy_loss`, `orphan_burst`, `orphan_burst_long` and
-`late_track_loss` at 28 cycles or less and its tile signed off, but it was
-taken back (a9967f2): its second review left the track FIFO's refusal of a
-leading crossing open, and the mutant on the count of refused track words
-then survived at the top (25 of 30 caught, 85% needed), with no passing test
-able to reach it. The rework, its reviews and its runs are in
-`doc/design_review.rst` and `runs/closure_m3.rst`; the failing runs stay
-listed misses in `signoff/pending`.
-
-Flat timing, clock, power and mix figures below come from `make checks` on
-the layouts of commit 3ad9b0d (both levels). The layout has no DRC marker
-after detailed routing and no global-route overflow.
+Earlier whole runs, all on the RTL before the mends: the tile gave
+**SIGNOFF PASS** on the layouts of commits 0c72f3f, 5daa1a5 and fc70665,
+with a `--release` run on 5daa1a5's. The top's whole run of fc70665 passed 27
+checks and failed only `levels`, since it had started before the tile's
+report existed, and its whole run on 0c72f3f passed 28 checks
+(`runs/closure_m3.rst`). The flow's closure changes, the join attempts that
+did not land and their reviews are recorded in `runs/closure_m3.rst` and
+`doc/design_review.rst`.
 
 ![Routed top level](doc/images/djt_top_routed.png)
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock period | 735 ps | 735 ps in every run | all runs |
-| Setup, hold at the tile (sign-off, SS and FF, both modes) | >= 0 | +19.2 ps, +7.6 ps (30 of 30 slack items) | tile whole run, 0c72f3f, `runs/signoff.csv` |
-| Setup, hold at the top (sign-off, SS and FF, both modes) | >= 0 | +15.6 ps, +8.9 ps (42 of 42 slack items) | top whole run, 0c72f3f, `runs/signoff.csv` |
+| Setup, hold at the tile (sign-off, SS and FF, both modes) | >= 0 | +19.6 ps, +7.4 ps (30 of 30 slack items) | tile whole run, 02c6474 (unfinished) |
+| Setup, hold at the top (sign-off, SS and FF, both modes) | >= 0 | +14.3 ps, +9.6 ps (42 of 42 slack items) | top timing checks, 02c6474 |
 | Clock slew at register pins (TT) | <= 60 ps | tile 22.9 ps, top 24.8 ps (sign-off) | whole runs, 0c72f3f |
 | Setup, hold across the hierarchy (flat, SS and FF) | >= 0 | +18.2 ps, +7.5 ps | `make check-timing`, 3ad9b0d |
 | Skew across the hierarchy | <= 120 ps | 44.6 ps (SS) | `make check-timing` |
 | Insertion delay from the port | <= 650 ps | 581.5 ps (SS) | `make check-timing` |
-| Trigger latency | <= 28 cycles | 24 in ordinary traffic, 28 with adjacent crossing ends and 10% lost cones; 29 with 30% lost, 31 and 35 in the orphan runs, 34 in `orphan_follower`, and `crossing_jump` and `late_track_loss` lose records or pairs (listed misses) | testbench |
+| Trigger latency | <= 28 cycles | 24 in ordinary traffic and at full load with lost words, 28 with adjacent crossing ends; 32 in two crossings each of `orphan_burst_long` and `orphan_follower` (listed misses) | `tests/run_bench.sh`, seed 1, 02c6474 |
 | Throughput | >= 544 cones a crossing | 544 | testbench `workload` |
 | Idle power | <= 15% of full load | 8.6% (34.0 of 396.8 mW) | `make check-power`, TT |
 | Quarter-load power | <= 40% of full load | 34.2% (135.8 mW) | `make check-power`, TT |
 | Flops behind clock gates | >= 90% | 96.1% | `make check-mix` |
 | SLVT share | <= 28% of cells | 7.8% | `make check-mix` |
-| Tile utilization | 68% at the floorplan | 75.2% routed | `make check-mix` |
+| Tile utilization | 68% at the floorplan | 70.8% placed, 76.0% routed | floorplan check and final report, 02c6474 |
 | Coverage | 90% of lines and branches | tile 100% and 98.5%; top 99.5% and 98.2% (0c72f3f) | whole sign-off runs |
 | Mutants | 85% of 30, 70% of 20 in control | tile 26 of 30 and 20 of 20; top 26 of 30 and 15 of 20 (0c72f3f) | whole sign-off runs |
 | Static IR drop | 0.8% tile, 2.2% top | 0.56% tile, 1.76% top (0c72f3f) | whole sign-off runs |
