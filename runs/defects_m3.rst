@@ -142,7 +142,6 @@ At the top, global routing left four gcell edges at their adjusted capacity
 beside tile column 3 in the north strip (x 291.8 and 372.8 to 373.9 um, y 357
 to 362 um), where the north tiles' result buses run to the merger::
 
-    [INFO GRT-9010] 4 gcell edges exceed the adjusted capacity by 4 tracks; all have free tracks.
     comment: capacity:27 usage:27 congestion:1
     bbox = (291.8400, 357.3900) - (292.4100, 357.9600)
 
@@ -178,9 +177,6 @@ not ended when this record was written. What had finished:
 
 No check failed. ``make equiv`` proved the tile's synthesized and layout
 netlists equal to its RTL (24 s and 5 s). The top's proof of the synthesized
-netlist against the RTL ran out of its 600 s budget::
-
-    equiv djt_top: RTL and synthesized netlist, exit 2 in 595 s: INCONCLUSIVE (exit 2): budget-exhausted
-
-which counts as a failure. The top's whole run, its release run, the tile's
+netlist against the RTL ended undecided at its 600 s budget, which counts as
+a failure, and a second try with 2,400 s had not ended. The top's whole run, its release run, the tile's
 release run and ``make checks`` were not run on these layouts.
