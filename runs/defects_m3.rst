@@ -169,14 +169,22 @@ not ended when this record was written. What had finished:
    * - ``djt_tile``
      - lock, placement, size, structure, design, crossings, lvs, equiv,
        grid, electrical, parasitics, slack (30 of 30), corners, rtl, bench
-       (15 of 15), exceptions, constrained, clocks, sdc
+       (15 of 15), exceptions, constrained, clocks, sdc, coverage, power,
+       routing, ir, drc
      - setup +19.6 ps (func, SS), hold +7.4 ps (func, FF)
    * - ``djt_top``
-     - lock, design, electrical, parasitics, slack (42 of 42), corners
+     - lock, design, bench (16 of 16), coverage, electrical, parasitics,
+       slack (42 of 42), corners
      - setup +14.3 ps (func, SS), hold +9.6 ps (func, FF)
 
-No check failed. ``make equiv`` proved the tile's synthesized and layout
+The top's mutants failed, the one check that did: 13 of 20 caught in
+control logic, 14 needed. The survivors lie in the tile close's hold
+register (``djt_close.sv`` line 317) and output enable (line 253), a sorter
+bank's clock-gate enable, the tile settings' change and target logic
+(``djt_tile_config.sv`` lines 256, 315 and 318) and bit 19 of an error
+counter, none of them yet seen by a sign-off run. They need better tests and
+stay listed in ``signoff/pending``. ``make equiv`` proved the tile's synthesized and layout
 netlists equal to its RTL (24 s and 5 s). The top's proof of the synthesized
 netlist against the RTL ended undecided at its 600 s budget, which counts as
-a failure, and a second try with 2,400 s had not ended. The top's whole run, its release run, the tile's
+a failure, and so did a second try with 2,400 s. The top's whole run, its release run, the tile's
 release run and ``make checks`` were not run on these layouts.

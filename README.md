@@ -28,25 +28,27 @@ name commit 02c6474 come from these layouts.
 this commit.** Every check that had finished passed: lock, placement,
 size, structure, design, crossings, lvs, equiv, grid, electrical,
 parasitics, slack (30 of 30, setup +19.6 ps, hold +7.4 ps), corners, rtl,
-bench (15 of 15), exceptions, constrained, clocks and sdc. Its verdict is
-not known here, so the tile is not signed off on these layouts.
+bench (15 of 15), exceptions, constrained, clocks, sdc, coverage, power,
+routing, ir and drc. Its mutants and gatesim checks had not ended, so its
+verdict is not known and the tile is not signed off on these layouts.
 
 **The top is not signed off on these layouts.** Its whole run takes about
 six hours on this machine and was not run. Its timing checks ran on their own (`--only
 slack,clocks,electrical,corners,parasitics`): slack passed 42 of 42 items
 (setup +14.3 ps, hold +9.6 ps), and electrical, parasitics and corners
 passed. Its function checks (`--only lock,design,bench,coverage,mutants`)
-passed lock and design and were still running. The checks that were not
+passed lock, design, bench (16 of 16) and coverage, and failed mutants: 13
+of 20 caught in control logic, where 14 are needed (listed in
+`signoff/pending` with its survivors). The checks that were not
 run at the top are its constraint audits (`sdc`, `constrained`,
 `exceptions`), `gatesim`, `power`, `ir`, `drc`, `lvs`, `routing`, `levels`
 and `goals`. `make equiv` proved the tile's netlists equal to its RTL, but
 the top's proof of its synthesized netlist against the RTL gave no answer in
-its 600 s budget, which is a failure, and a second try with 2,400 s was
-still running. The project's own checks (`make checks`) were not run on
+its 600 s budget, nor in a second try with 2,400 s, which is a failure. The project's own checks (`make checks`) were not run on
 these layouts, so the flat timing, power and mix rows of the table still
 come from the layouts of commit 3ad9b0d.
 
-**The design is not released.** Four rows stay open in `signoff/pending`:
+**The design is not released.** Besides the top's mutants, four rows stay open in `signoff/pending`:
 `orphan_burst_long` and `orphan_follower` give two headers each at 32
 cycles (limit 28) when every lane loses its last 16 cones with the cone
 streams 16 cycles late; `commit_jump` qualifies the first cones of a
