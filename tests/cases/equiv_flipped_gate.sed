@@ -1,2 +1,5 @@
-# The first two-input XOR of the netlist becomes an XNOR
-0,/^ XOR2x1_ASAP7_75t_L /s// XNOR2x1_ASAP7_75t_L /
+# The output buffer of res_valid becomes an inverter
+/^ HB1xp67_ASAP7_75t_L output[0-9]* (\.A([^)]*),$/{
+N
+s/^ HB1xp67_ASAP7_75t_L \(output[0-9]* (\.A([^)]*),\n *\.Y(res_valid));\)$/ INVx1_ASAP7_75t_L \1/
+}
