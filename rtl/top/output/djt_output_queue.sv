@@ -64,11 +64,15 @@ module djt_output_queue
 
   // Entries, each behind a gate of its own so that an entry that neither takes a beat nor moves
   // up needs no hold path. The enables are a few gates from the valid, level and release flops.
+  // Each entry is a register of its own, not a row of an array written on several clocks, which
+  // the RTL readers of the sign-off's checks keep as a memory.
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
     logic take_first;
     logic take_second;
     logic first_clk;
     logic second_clk;
+    logic [FIRST_MSB:FIRST_LSB] first_entry_q;
+    logic [RESULT_W-1:0] second_entry_q;
 
     assign take_first = arrive_first && (first_place == LEVEL_W'(k));
     assign take_second = write_second && (second_place == LEVEL_W'(k));
@@ -89,19 +93,22 @@ module djt_output_queue
 
     always_ff @(posedge first_clk) begin
       if (take_first || k + 1 >= DEPTH) begin
-        first_q[k] <= in_data[FIRST_MSB:FIRST_LSB];
+        first_entry_q <= in_data[FIRST_MSB:FIRST_LSB];
       end else begin
-        first_q[k] <= first_q[(k+1)%DEPTH];
+        first_entry_q <= first_q[(k+1)%DEPTH];
       end
     end
 
     always_ff @(posedge second_clk) begin
       if (take_second || k + 1 >= DEPTH) begin
-        second_q[k] <= in_data;
+        second_entry_q <= in_data;
       end else begin
-        second_q[k] <= second_q[(k+1)%DEPTH];
+        second_entry_q <= second_q[(k+1)%DEPTH];
       end
     end
+
+    assign first_q[k] = first_entry_q;
+    assign second_q[k] = second_entry_q;
   end
 
   assign head_first = first_q[0];
