@@ -17,14 +17,12 @@ equiv-tile:
 	  --out $(EQUIV_DIR)/djt_tile --clock clk --reset rst_n --reset-cycles 4
 
 # The tile and the SRAMs are boxes, compared at their pins. Ten reset cycles cover the two of the
-# synchronizers and the six of the reset pipeline out to the tiles. The merger queues' rows, each
-# behind its own clock gate, are named for the first proof as the reference names them.
+# synchronizers and the six of the reset pipeline out to the tiles.
 equiv-top:
 	$(EQUIV) --level djt_top --netlist $(EQUIV_TOP_NETLIST) --synth $(FLOW_DIR)/djt_top/synth/djt_top.v \
 	  --stages $(FLOW_DIR)/djt_top/synth/stages \
 	  --out $(EQUIV_DIR)/djt_top --clock clk --clock axi_aclk --reset rst_n --reset axi_aresetn \
-	  --reset-cycles 10 --box djt_tile \
-	  --rows u_queue.first_q=head_first --rows u_queue.second_q=head_second
+	  --reset-cycles 10 --box djt_tile
 
 # One gate of the routed tile turned into its complement must be refused as a difference
 EQUIV_BAD_TILE := $(EQUIV_DIR)/tests/djt_tile_flipped_gate.v
