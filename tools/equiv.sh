@@ -2,7 +2,6 @@
 # Equivalence of a level's netlist with the RTL, by gatesyn's reference and eqcheck
 #   tools/equiv.sh --level TOP --netlist FILE --synth FILE --stages DIR --out DIR --clock NAME...
 #                  --reset NAME... --reset-cycles N [--box MODULE...] [--scan-enable NAME] [--scan-out NAME]
-#                  [--rows ARRAY=ALIAS...]
 
 set -u -o pipefail
 
@@ -17,7 +16,6 @@ scan_out=scan_out
 clocks=()
 resets=()
 boxes=()
-rows=()
 
 fail() {
   echo "equiv $level: FAIL, $*"
@@ -35,7 +33,6 @@ while [ $# -gt 0 ]; do
     --reset) resets+=("$2") ;;
     --reset-cycles) reset_cycles=$2 ;;
     --box) boxes+=("$2") ;;
-    --rows) rows+=("$2") ;;
     --scan-enable) scan_enable=$2 ;;
     --scan-out) scan_out=$2 ;;
     *) fail "unknown option $1" ;;
@@ -131,16 +128,6 @@ remove_port() {
 remove_port "$inputs/layout_as_written.v" "$inputs/layout.v"
 remove_port "$inputs/synth_as_written.v" "$inputs/synth.v"
 
-# Rows of register arrays behind clock gates of their own, named for the first proof as the
-# reference names them (tools/equiv_rows.py), or it pairs each row with the wrong one
-synth_candidate=in/synth.v
-if [ ${#rows[@]} -gt 0 ]; then
-  python3 "$repo/tools/equiv_rows.py" "$inputs/reference.v" "$inputs/synth.v" "$inputs/synth_rows.v" "${rows[@]}" \
-    > "$run_dir/rows.log" 2>&1 || { cat "$run_dir/rows.log"; fail "the array rows were not renamed"; }
-  echo "equiv $level: $(cat "$run_dir/rows.log")"
-  synth_candidate=in/synth_rows.v
-fi
-
 # Hints of the synthesis stages
 cp -r "$stages" "$inputs/stages" || fail "can't copy $stages"
 
@@ -178,7 +165,7 @@ write_job() {
     echo "budget_wall_s: $wall_s"
   } > "$run_dir/$job.yaml"
 }
-write_job rtl_synth "['in/reference.v', 'in/reference.v.boxes']" "['$synth_candidate', 'in/reference.v.boxes']"
+write_job rtl_synth "['in/reference.v', 'in/reference.v.boxes']" "['in/synth.v', 'in/reference.v.boxes']"
 echo "coarse_cells: true" >> "$run_dir/rtl_synth.yaml"
 echo "hints: ['in/stages']" >> "$run_dir/rtl_synth.yaml"
 write_job synth_layout "['in/synth.v', 'in/reference.v.boxes']" "['in/layout.v', 'in/reference.v.boxes']"
