@@ -38,6 +38,15 @@ if {$step eq "global"} {
   repair_timing -hold -hold_margin 5
   detailed_placement
   global_connect
+  global_route -end_incremental -allow_congestion
+
+  # Setup once more on the routes of the repaired nets. The hold cells go in on estimated wires,
+  # and a hold cell on a trk_count input path missed setup by 17.4 ps once routed.
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 5
+  detailed_placement
+  global_connect
   file delete -force $stage_dir/4_groute.congestion.rpt
   global_route -end_incremental -allow_congestion -congestion_report_file $stage_dir/4_groute.congestion.rpt
 
