@@ -2309,12 +2309,63 @@ module djt_tb;
     plan_base = end_cycle + 21 + 34;
   endfunction
 
+  // Every stream frames an empty crossing, shows nothing of the next jump - 1 crossings and then
+  // frames the one after them, with a pause for the empty records
+  function void plan_leap(int jump);
+    commit_plan(next_plan());
+    for (int k = 1; k < jump; k++) begin
+      djt_plan skipped;
+      skipped = new(plan_seq);
+      skipped.skip = '{1, 1, 1};
+      skipped.relaxed = 1;
+      stim.add(skipped);
+      plan_seq++;
+    end
+    commit_plan(next_plan());
+    pending_gap += 5 * jump;
+  endfunction
+
+  // The streams go once round the orbit in leaps of at most 1,000 crossings, back to A, the odd
+  // one of F and F + 1. A tile takes its bank copy of the threshold sets for A at the start, so
+  // the copy for A in the next orbit must be loaded again. The commit while A - 2 is the newest
+  // crossing applies from A and changes every set. Its apply reaches the tiles while A - 2 is
+  // still open, so before A becomes a tile's next crossing. A - 2 and A are full crossings.
+  // Returns the cycle at which to write the commit.
+  function int plan_orbit(int first_seq);
+    djt_plan p;
+    int again;
+    int aim;
+    again = first_seq + 1 - first_seq % 2 + XID_WRAP;
+    while (plan_seq < again - 5) begin
+      plan_leap((again - 5 - plan_seq > 1000) ? 1000 : again - 5 - plan_seq);
+    end
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    p = next_plan();
+    add_pairs(p, 34, 1, 1);
+    aim = p.start[NORTH] + 10;
+    commit_plan(p);
+    plan_traffic(1, 40, STYLE_WORKLOAD);
+    p = next_plan();
+    add_pairs(p, 34, 1, 1);
+    if (verbose) begin
+      $display("orbit: back to crossing %0d at cycle %0d, commit at cycle %0d", xid_of(p.seq), p.start[NORTH], aim);
+    end
+    commit_plan(p);
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    return aim;
+  endfunction
+
   // Jumps of every stream by 3, 4, 5, 8 and 40 crossings, from both sorter banks. The empty
   // records of a long jump keep the trigger port busy for five cycles each, so a pause follows.
+  // Then the orbit and its commit.
   task automatic test_all_skip();
     int jumps[5];
+    int first_seq;
+    int jumps_last;
+    int orbit_aim;
     jumps = '{3, 4, 5, 8, 40};
     plan_begin(2700);
+    first_seq = plan_seq + 2;
     plan_traffic(6, 40, STYLE_WORKLOAD);
     foreach (jumps[j]) begin
       for (int parity = 0; parity < 2; parity++) begin
@@ -2325,16 +2376,26 @@ module djt_tb;
       end
     end
     plan_traffic(2, 40, STYLE_WORKLOAD);
+    jumps_last = stim.last_seq;
+    // The readouts of the jumps end before the first leap
+    pending_gap += 1000;
+    orbit_aim = plan_orbit(first_seq);
     watchdog_limit = stim.last_cycle + 4000;
 
     wait_started();
+    if (model.first_seq != first_seq) begin
+      mismatch($sformatf("all_skip: F is %0d, the orbit was planned for F = %0d", xid_of(model.first_seq),
+                         xid_of(first_seq)));
+    end
     configure(busy_settings());
 
-    wait_record(stim.last_seq);
+    wait_record(jumps_last);
     foreach (jump_seqs[i]) begin
       request(jump_seqs[i]);
     end
     wait_requests_done();
+    write_settings(other_settings());
+    commit_at(orbit_aim, orbit_aim - 7, orbit_aim + 10, "all_skip orbit");
     wait_end();
     read_counters();
   endtask

@@ -8,7 +8,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench/verilator}
 tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss orphan_tail orphan_load cone_lane_down edge_skip all_skip commit_settling commit_jump"
 
-# Runs beyond the sign-off bench's ten, with their plusargs. idle_long goes past 1,783 crossings
+# Runs beyond the sign-off bench's twelve, with their plusargs. idle_long goes past 1,783 crossings
 # after the first one. offsets_loss and offsets_heavy_loss lose 10% and 30% of the cones next to
 # adjacent crossing ends; the second is a listed miss in signoff/pending (one header at 29 cycles).
 # orphan_burst loses eight cones at the start, the end or both of five lanes in full crossings,
@@ -27,7 +27,8 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # the engine's 24 cycles, give each crossing's latency as a figure, and are listed misses.
 # edge_skip has one cone edge skip two crossings after one that it closed by the time-out, and
 # all_skip has every stream jump 3, 4, 5, 8 or 40 crossings, in both sorter banks; both want one
-# record a crossing with its own candidates. commit_settling commits from F + 1 while the track
+# record a crossing with its own candidates. all_skip then goes once round the orbit in leaps of
+# up to 1,000 crossings, back to the odd one of F and F + 1, whose threshold sets a commit changes. commit_settling commits from F + 1 while the track
 # stream skips F after a core reset, and commit_jump commits from X + 2 just before every stream
 # jumps from X to X + 4 or X + 5.
 extra_args() {
