@@ -2309,10 +2309,9 @@ module djt_tb;
     plan_base = end_cycle + 21 + 34;
   endfunction
 
-  // Every stream frames an empty crossing, shows nothing of the next jump - 1 crossings and then
-  // frames the one after them, with a pause for the empty records
+  // Every stream shows nothing of jump - 1 crossings and then frames an empty one, with a pause
+  // for their records
   function void plan_leap(int jump);
-    commit_plan(next_plan());
     for (int k = 1; k < jump; k++) begin
       djt_plan skipped;
       skipped = new(plan_seq);
@@ -2325,7 +2324,7 @@ module djt_tb;
     pending_gap += 5 * jump;
   endfunction
 
-  // The streams go once round the orbit in leaps of at most 1,000 crossings, back to A, the odd
+  // The streams go once round the orbit in leaps of at most 100 crossings, back to A, the odd
   // one of F and F + 1. A tile takes its bank copy of the threshold sets for A at the start, so
   // the copy for A in the next orbit must be loaded again. The commit while A - 2 is the newest
   // crossing applies from A and changes every set. Its apply reaches the tiles while A - 2 is
@@ -2336,8 +2335,8 @@ module djt_tb;
     int again;
     int aim;
     again = first_seq + 1 - first_seq % 2 + XID_WRAP;
-    while (plan_seq < again - 5) begin
-      plan_leap((again - 5 - plan_seq > 1000) ? 1000 : again - 5 - plan_seq);
+    while (plan_seq < again - 4) begin
+      plan_leap((again - 4 - plan_seq > 100) ? 100 : again - 4 - plan_seq);
     end
     plan_traffic(2, 40, STYLE_WORKLOAD);
     p = next_plan();

@@ -28,9 +28,9 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # edge_skip has one cone edge skip two crossings after one that it closed by the time-out, and
 # all_skip has every stream jump 3, 4, 5, 8 or 40 crossings, in both sorter banks; both want one
 # record a crossing with its own candidates. all_skip then goes once round the orbit in leaps of
-# up to 1,000 crossings, back to the odd one of F and F + 1, whose threshold sets a commit changes. commit_settling commits from F + 1 while the track
-# stream skips F after a core reset, and commit_jump commits from X + 2 just before every stream
-# jumps from X to X + 4 or X + 5.
+# up to 100 crossings, back to the odd one of F and F + 1, whose threshold sets a commit changes.
+# commit_settling commits from F + 1 while the track stream skips F after a core reset, and
+# commit_jump commits from X + 2 just before every stream jumps from X to X + 4 or X + 5.
 extra_args() {
   case "$1" in
     idle_long) echo "+test=idle +crossings=1800" ;;
