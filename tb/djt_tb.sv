@@ -1980,6 +1980,32 @@ module djt_tb;
     orphan_seqs.push_back(p.seq);
   endfunction
 
+  // Two crossings for lane 1 of tile 0. In the first, thirty track words without cones come
+  // ahead of a pair whose track word is 8 cycles behind its cone, and tile 1 starts the north
+  // stream in time. The join can drop
+  // only 16 of them while the cone is on its way down the lane, so the cone reaches the head of
+  // its FIFO with orphans still in front of its partner, and the second merge step must drop an
+  // orphan and keep the cone. In the second, a lone cone of even index comes 8 cycles after its
+  // track word, which must wait at the head while the look-ahead shows that cone.
+  function void plan_join_lane1();
+    djt_plan p;
+    set_offsets(0, 0, 8);
+    p = next_plan();
+    for (int index = 0; index < 30; index++) begin
+      p.add_track(1, index, index, content.random_count(STYLE_WORKLOAD));
+    end
+    p.add_pair(1, 40, 30, cone_of_sum(400, 0), 8'hF0);
+    for (int rel = 14; rel < 30; rel += 4) begin
+      p.add_pair(LANES, rel, rel, content.random_cells(STYLE_WORKLOAD), content.random_count(STYLE_WORKLOAD));
+    end
+    commit_plan(p);
+
+    set_offsets(8, 8, 0);
+    p = next_plan();
+    p.add_pair(1, 10, 0, cone_of_sum(300, 0), 8'hF0);
+    commit_plan(p);
+  endfunction
+
   // Lost track words while the track stream is 16 cycles late, so that their cones wait in the
   // join ahead of cones that have partners, then the same with the roles of the streams swapped
   task automatic test_lost_runs();
@@ -1995,6 +2021,7 @@ module djt_tb;
       plan_lost_run(round, 1);
     end
     plan_traffic(2, 100, STYLE_WORKLOAD);
+    plan_join_lane1();
     set_offsets(0, 0, 0);
     plan_traffic(2, 40, STYLE_WORKLOAD);
     watchdog_limit = stim.last_cycle + 4000;
