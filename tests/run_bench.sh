@@ -18,9 +18,12 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # crossing's cones 16 cycles behind its track words. orphan_follower ends crossings with 8 or 16
 # lost cones or track words and follows them with a crossing of two cycles or a full one.
 # late_track_loss loses a run of 9 to 16 track words on one lane of each tile while the track
-# stream is 16 cycles late, then lost cones with the cone streams late. The three are listed
-# misses. orphan_tail ends full crossings with three track words whose cones are missing, or has
-# a lane with no cone and three or six track words, each followed by a one-cycle crossing.
+# stream is 16 cycles late, then lost cones with the cone streams late, and ends with lane 1 of
+# tile 0 alone in two crossings: thirty track words without cones ahead of a pair whose track
+# word is 8 cycles behind its cone, then a lone cone 8 cycles behind its track word.
+# orphan_follower is a listed miss. orphan_tail ends full crossings with three track words
+# whose cones are missing, or has a lane with no cone and three or six track words, each
+# followed by a one-cycle crossing.
 # orphan_load runs full load with the last 4 to 20 cones or 16 to 34 track words of one lane
 # lost in one crossing, then a track lane down for 20 crossings. cone_lane_down has a cone lane
 # empty for one crossing, then another for 20 crossings, at full load. These three check every header against
