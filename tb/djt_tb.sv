@@ -1981,12 +1981,12 @@ module djt_tb;
   endfunction
 
   // Two crossings for lane 1 of tile 0. In the first, thirty track words without cones come
-  // ahead of a pair whose track word is 8 cycles behind its cone, and tile 1 starts the north
-  // stream in time. The join can drop
-  // only 16 of them while the cone is on its way down the lane, so the cone reaches the head of
-  // its FIFO with orphans still in front of its partner, and the second merge step must drop an
-  // orphan and keep the cone. In the second, a lone cone of even index comes 8 cycles after its
-  // track word, which must wait at the head while the look-ahead shows that cone.
+  // ahead of a pair whose track word is 8 cycles behind its cone (tile 1's pairs start the north
+  // stream within 16 cycles of the track stream). The join drops at most 16 of them while the
+  // cone is on its way down the lane, so the cone reaches the head of its FIFO with orphans still
+  // in front of its partner, and the second merge step must drop an orphan and keep the cone.
+  // In the second, a lone cone of even index comes 8 cycles after its track word, which must
+  // wait at the head while the look-ahead shows that cone.
   function void plan_join_lane1();
     djt_plan p;
     set_offsets(0, 0, 8);
