@@ -10,10 +10,11 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 
 # Runs beyond the sign-off bench's twelve, with their plusargs. idle_long goes past 1,783 crossings
 # after the first one. offsets_loss and offsets_heavy_loss lose 10% and 30% of the cones next to
-# adjacent crossing ends; the second is a listed miss in signoff/pending (one header at 29 cycles).
+# adjacent crossing ends.
 # orphan_burst loses eight cones at the start, the end or both of five lanes in full crossings,
 # keeping their track words, and follows each such crossing back to back with a one-cycle
-# crossing, in both sorter banks. orphan_burst_long loses 16. Both are listed misses.
+# crossing, in both sorter banks. orphan_burst_long loses 16 and is a listed miss in
+# signoff/pending.
 # crossing_jump has every stream jump 4, 5 or 8 crossings after a full crossing, with the new
 # crossing's cones 16 cycles behind its track words. orphan_follower ends crossings with 8 or 16
 # lost cones or track words and follows them with a crossing of two cycles or a full one.
@@ -27,13 +28,14 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # orphan_load runs full load with the last 4 to 20 cones or 16 to 34 track words of one lane
 # lost in one crossing, then a track lane down for 20 crossings. cone_lane_down has a cone lane
 # empty for one crossing, then another for 20 crossings, at full load. These three check every header against
-# the engine's 24 cycles, give each crossing's latency as a figure, and are listed misses.
+# the engine's 24 cycles and give each crossing's latency as a figure.
 # edge_skip has one cone edge skip two crossings after one that it closed by the time-out, and
 # all_skip has every stream jump 3, 4, 5, 8 or 40 crossings, in both sorter banks; both want one
 # record a crossing with its own candidates. all_skip then goes once round the orbit in leaps of
 # up to 100 crossings, back to the odd one of F and F + 1, whose threshold sets a commit changes.
 # commit_settling commits from F + 1 while the track stream skips F after a core reset, and
-# commit_jump commits from X + 2 just before every stream jumps from X to X + 4 or X + 5.
+# commit_jump commits from X + 2 just before every stream jumps from X to X + 4 or X + 5, and is
+# a listed miss.
 extra_args() {
   case "$1" in
     idle_long) echo "+test=idle +crossings=1800" ;;
