@@ -289,3 +289,23 @@ whose files the run used.
      - 0
      - 9,136
      - ``defects_m3.rst``
+   * - m4-top (merger queue entries as registers, second setup repair at the global route, commit 2af53df)
+     - djt_top
+     - GDS, sign-off in groups: every check that ended passed (logic, slack 42 of 42, layout, lvs, function with mutants 14 of 20 in control, levels)
+     - +18.4
+     - 0
+     - +9.6
+     - 3 gcell edges at capacity, none over (listed)
+     - 0
+     - 9,136
+     - ``signoff_m4.rst``
+   * - m4-signoff (tile layout of 02c6474, RTL and bench of commit d217b0b)
+     - djt_tile
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +19.6
+     - 0
+     - +7.4
+     - none
+     - 0
+     - 7,270
+     - ``signoff_m4.rst``

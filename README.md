@@ -14,50 +14,47 @@ SS, 0.63 V, 100 C, as eight hardened tiles (`djt_tile`), eight
 
 ## Status
 
-The RTL now holds four mends made together (`runs/defects_m3.rst`): the join
+The RTL holds four mends made together (`runs/defects_m3.rst`): the join
 drops a word without a partner as soon as its partner can no longer come,
 each tile paces its results at one a record and the merger keeps three
 results a tile, so that skipped crossings give one record each, a commit's
 settings reach every tile before C, and the AXI slave takes both resets from
 `axi_aclk` registers and answers a request that reaches the registers in a
-core reset with OKAY and data 0. Both levels were laid out again from this
-RTL (tile GDS 89d9578b..., top GDS 5d071864...), and the figures below that
-name commit 02c6474 come from these layouts.
+core reset with OKAY and data 0. Since then the merger queue holds each entry
+as a register of its own, which the sign-off's RTL reader had kept as a
+memory, and the top was laid out again with one more setup repair at its
+global route (`runs/signoff_m4.rst`). The tile's layout is that of commit
+02c6474 (GDS 89d9578b...), the top's that of commit 2af53df (GDS
+8fbd49bd...), and the figures below that name these commits come from them.
 
-**The tile's whole run on these layouts was still running at the time of
-this commit.** Every check that had finished passed: lock, placement,
-size, structure, design, crossings, lvs, equiv, grid, electrical,
-parasitics, slack (30 of 30, setup +19.6 ps, hold +7.4 ps), corners, rtl,
-bench (15 of 15), exceptions, constrained, clocks, sdc, coverage, power,
-routing, ir and drc. Its mutants and gatesim checks had not ended, so its
-verdict is not known and the tile is not signed off on these layouts.
+**The tile is signed off.** Its whole run on the files of commit d217b0b
+(RTL and bench) and the tile layout of 02c6474 ended in **SIGNOFF PASS**,
+27 checks passed (setup +19.6 ps, hold +7.4 ps, mutants 26 of 30 and 20 of
+20, bench 15 of 15, gatesim 24 of 24).
 
-**The top is not signed off on these layouts.** Its whole run takes about
-six hours on this machine and was not run. Its timing checks ran on their own (`--only
-slack,clocks,electrical,corners,parasitics`): slack passed 42 of 42 items
-(setup +14.3 ps, hold +9.6 ps), and electrical, parasitics and corners
-passed. Its function checks (`--only lock,design,bench,coverage,mutants`)
-passed lock, design, bench (16 of 16) and coverage, and failed mutants: 13
-of 20 caught in control logic, where 14 are needed (listed in
-`signoff/pending` with its survivors). The checks that were not
-run at the top are its constraint audits (`sdc`, `constrained`,
-`exceptions`), `gatesim`, `power`, `ir`, `drc`, `lvs`, `routing`, `levels`
-and `goals`. `make equiv` proved the tile's netlists equal to its RTL, but
-the top's proof of its synthesized netlist against the RTL gave no answer in
-its 600 s budget, nor in a second try with 2,400 s, which is a failure. The project's own checks (`make checks`) were not run on
-these layouts, so the flat timing, power and mix rows of the table still
-come from the layouts of commit 3ad9b0d.
+**The top is not signed off.** Its whole run takes about six hours on this
+machine and was not run on this layout. Its checks ran in groups instead
+(`runs/signoff_m4.rst`): logic (rtl, equiv, size, structure, crossings),
+slack (42 of 42, setup and hold as in the table), electrical, parasitics,
+corners, placement, grid, macros, power, ir, lvs, bench (16 of 16),
+coverage, gatesim (24 of 24), mutants (26 of 30 and 14 of 20), lock and
+levels all passed. Its constraint audits (`sdc`, `constrained`, `exceptions`) and `clocks`, and its `routing` and `drc` checks, were still running at the time of this commit. `make equiv` proves both levels' netlists equal
+to the RTL, and the project's own checks (`make checks`) pass on these
+layouts.
 
-**The design is not released.** Besides the top's mutants, four rows stay open in `signoff/pending`:
+**The design is not released.** Four rows stay open in `signoff/pending`:
 `orphan_burst_long` and `orphan_follower` give two headers each at 32
 cycles (limit 28) when every lane loses its last 16 cones with the cone
 streams 16 cycles late; `commit_jump` qualifies the first cones of a
 crossing reached by a jump past C with the old settings (delayed-jet count
-240 against 223); and the top's global route leaves four gcell edges at
+240 against 223); and the top's global route leaves three gcell edges at
 their capacity, none over, with no DRC violation after detailed routing.
-The interface now bounds how far apart a pair's two words reach the block
-(16 cycles), though some runs of the sign-off bench still place pairs up to
-26 cycles apart and pass.
+The interface bounds how far apart a pair's two words reach the block (16
+cycles), though some runs of the sign-off bench still place pairs up to 26
+cycles apart and pass. Two observations are not settled: a readout during
+leaps of 1,000 crossings returned candidates where the model expected an
+empty response, and `offsets` fails in the event simulator with unknown bits
+in a trigger beat while it passes in Verilator (`runs/signoff_m4.rst`).
 
 Earlier whole runs, all on the RTL before the mends: the tile gave
 **SIGNOFF PASS** on the layouts of commits 0c72f3f, 5daa1a5 and fc70665,
@@ -73,22 +70,22 @@ did not land and their reviews are recorded in `runs/closure_m3.rst` and
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock period | 735 ps | 735 ps in every run | all runs |
-| Setup, hold at the tile (sign-off, SS and FF, both modes) | >= 0 | +19.6 ps, +7.4 ps (30 of 30 slack items) | tile whole run, 02c6474 (unfinished) |
-| Setup, hold at the top (sign-off, SS and FF, both modes) | >= 0 | +14.3 ps, +9.6 ps (42 of 42 slack items) | top timing checks, 02c6474 |
-| Clock slew at register pins (TT) | <= 60 ps | tile 22.9 ps, top 24.8 ps (sign-off) | whole runs, 0c72f3f |
-| Setup, hold across the hierarchy (flat, SS and FF) | >= 0 | +18.2 ps, +7.5 ps | `make check-timing`, 3ad9b0d |
-| Skew across the hierarchy | <= 120 ps | 44.6 ps (SS) | `make check-timing` |
-| Insertion delay from the port | <= 650 ps | 581.5 ps (SS) | `make check-timing` |
+| Setup, hold at the tile (sign-off, SS and FF, both modes) | >= 0 | +19.6 ps, +7.4 ps (30 of 30 slack items) | tile whole run, d217b0b files, 02c6474 layout |
+| Setup, hold at the top (sign-off, SS and FF, both modes) | >= 0 | +18.4 ps, +9.6 ps (42 of 42 slack items) | top timing group, 2af53df layout |
+| Clock slew at register pins (TT) | <= 60 ps | tile 24.3 ps (tile whole run, 02c6474 layout); top 24.8 ps (whole run, 0c72f3f) | sign-off |
+| Setup, hold across the hierarchy (flat, SS and FF) | >= 0 | +17.4 ps, +7.4 ps | `make check-timing`, 2af53df layouts |
+| Skew across the hierarchy | <= 120 ps | 38.1 ps (SS) | `make check-timing` |
+| Insertion delay from the port | <= 650 ps | 548.4 ps (SS) | `make check-timing` |
 | Trigger latency | <= 28 cycles | 24 in ordinary traffic and at full load with lost words, 28 with adjacent crossing ends; 32 in two crossings each of `orphan_burst_long` and `orphan_follower` (listed misses) | `tests/run_bench.sh`, seed 1, 02c6474 |
 | Throughput | >= 544 cones a crossing | 544 | testbench `workload` |
-| Idle power | <= 15% of full load | 8.6% (34.0 of 396.8 mW) | `make check-power`, TT |
-| Quarter-load power | <= 40% of full load | 34.2% (135.8 mW) | `make check-power`, TT |
-| Flops behind clock gates | >= 90% | 96.1% | `make check-mix` |
-| SLVT share | <= 28% of cells | 7.8% | `make check-mix` |
+| Idle power | <= 15% of full load | 8.5% (33.5 of 395.1 mW) | `make check-power`, TT, 2af53df layouts |
+| Quarter-load power | <= 40% of full load | 34.3% (135.5 mW) | `make check-power`, TT |
+| Flops behind clock gates | >= 90% | 95.9% | `make check-mix`, 2af53df layouts |
+| SLVT share | <= 28% of cells | 7.6% | `make check-mix` |
 | Tile utilization | 68% at the floorplan | 70.8% placed, 76.0% routed | floorplan check and final report, 02c6474 |
-| Coverage | 90% of lines and branches | tile 100% and 98.5%; top 99.5% and 98.2% (0c72f3f) | whole sign-off runs |
-| Mutants | 85% of 30, 70% of 20 in control | tile 26 of 30 and 20 of 20; top 26 of 30 and 15 of 20 (0c72f3f) | whole sign-off runs |
-| Static IR drop | 0.8% tile, 2.2% top | 0.56% tile, 1.76% top (0c72f3f) | whole sign-off runs |
+| Coverage | 90% of lines and branches | tile 100% and 99.0%; top 99.5% and 98.1% | tile whole run and top function group, d217b0b |
+| Mutants | 85% of 30, 70% of 20 in control | tile 26 of 30 and 20 of 20; top 26 of 30 and 14 of 20 | tile whole run and top function group, d217b0b |
+| Static IR drop | 0.8% tile, 2.2% top | 0.53% tile (tile whole run); the top passed its ir check on the 2af53df layout, but its run was killed before it wrote the figure | sign-off |
 | Outline | 1.4:1, die area goal 217,689 um2, tile 12,574 um2 | die 552.060 x 394.320 um (217,688 um2), tile 82.134 x 153.090 um (12,574 um2) | floorplan |
 
 Figures come from the commits that carry their run records. The SRAMs have a
