@@ -20,9 +20,9 @@ each tile paces its results at one a record and the merger keeps three
 results a tile, so that skipped crossings give one record each, a commit's
 settings reach every tile before C, and the AXI slave takes both resets from
 `axi_aclk` registers and answers a request that reaches the registers in a
-core reset with OKAY and data 0. Since then the merger queue holds each entry
-as a register of its own, which the sign-off's RTL reader had kept as a
-memory, and the top was laid out again with one more setup repair at its
+core reset with OKAY and data 0. Since then each entry of the merger queue
+is a register of its own (the sign-off's RTL reader had kept the array of
+entries as a memory), and the top was laid out again with one more setup repair at its
 global route (`runs/signoff_m4.rst`). The tile's layout is that of commit
 02c6474 (GDS 89d9578b...), the top's that of commit 2af53df (GDS
 8fbd49bd...), and the figures below that name these commits come from them.
@@ -38,9 +38,11 @@ machine and was not run on this layout. Its checks ran in groups instead
 slack (42 of 42, setup and hold as in the table), electrical, parasitics,
 corners, placement, grid, macros, power, ir, lvs, bench (16 of 16),
 coverage, gatesim (24 of 24), mutants (26 of 30 and 14 of 20), lock and
-levels all passed. Its constraint audits (`sdc`, `constrained`, `exceptions`) and `clocks`, and its `routing` and `drc` checks, were still running at the time of this commit. `make equiv` proves both levels' netlists equal
-to the RTL, and the project's own checks (`make checks`) pass on these
-layouts.
+levels all passed. Its constraint audits (`sdc`, `constrained`, `exceptions`)
+and `clocks`, and its `routing` and `drc` checks, were still running at the
+time of this commit. `make equiv` proves both levels' netlists equal to the
+RTL, and the project's own checks (`make checks`) pass on these layouts.
+Neither level has had a release run on these layouts.
 
 **The design is not released.** Four rows stay open in `signoff/pending`:
 `orphan_burst_long` and `orphan_follower` give two headers each at 32
