@@ -149,11 +149,11 @@ that ended passed, apart from those named below:
    * - ``--only logic``
      - size, structure, equiv, rtl (6 of 6), crossings pass; frozen N/A
    * - ``--only timing``
-     - slack (42 of 42), electrical, parasitics and corners pass; clocks, sdc, constrained and exceptions were still running at the time of this record
+     - slack (42 of 42), electrical, parasitics and corners pass; clocks, sdc, constrained and exceptions had not ended after 3 h 40 min (one audit of the scan shift mode at SS ran 2 h 30 min alone) and were stopped unfinished, so they have no verdict. The early run on this layout's placement (``--early``) passed sdc (21 of 21), constrained (19 of 19) and exceptions (3 of 3)
    * - ``--only layout,decks``
      - placement, grid, macros, power, ir and lvs pass; antenna N/A. The run
        was then killed by the machine's memory limit (a 13 GB process), so
-       routing and drc ran again alone, and were still running at the time of this record
+       routing and drc ran again alone (``-j 2``); after 45 min the DRC had finished 14 of its 448 windows, and the run was stopped unfinished, so routing and drc have no verdict on this layout
    * - ``--only function``
      - design, bench (16 of 16), coverage (99.5% of lines, 98.1% of
        branches) and gatesim (24 of 24) pass. Mutants catch 26 of 30 and 14
@@ -170,7 +170,7 @@ quarter-load power 34.3% (135.5 mW) of full load, 95.9% of flops behind
 clock gates and 7.6% SLVT cells. ``make equiv`` proves both levels' netlists
 equal to the RTL (the top in 17 s and 6 s).
 
-Not run: the top's whole run and the release runs of both levels.
+Not run: the top's whole run and the release runs of both levels. The top's clocks, sdc, constrained, exceptions, routing and drc checks were started and stopped unfinished, as above.
 
 Seen and not settled
 --------------------

@@ -39,8 +39,10 @@ slack (42 of 42, setup and hold as in the table), electrical, parasitics,
 corners, placement, grid, macros, power, ir, lvs, bench (16 of 16),
 coverage, gatesim (24 of 24), mutants (26 of 30 and 14 of 20), lock and
 levels all passed. Its constraint audits (`sdc`, `constrained`, `exceptions`)
-and `clocks`, and its `routing` and `drc` checks, were still running at the
-time of this commit. `make equiv` proves both levels' netlists equal to the
+and `clocks` had not ended after 3 h 40 min, nor its `routing` and `drc`
+checks after 45 min (14 of 448 DRC windows), and were stopped unfinished,
+so they have no verdict on this layout. The same constraint audits passed in
+the top's early run on this layout's placement. `make equiv` proves both levels' netlists equal to the
 RTL, and the project's own checks (`make checks`) pass on these layouts.
 Neither level has had a release run on these layouts.
 
