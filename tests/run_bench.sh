@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Build the testbench once with Verilator and run each test, as the sign-off bench check does.
 # Usage: tests/run_bench.sh [--ports-only] [TEST ...]
-# BENCH_BUILD names another build folder, SEED another seed.
+# BENCH_BUILD names another build folder, SEED another seed, BENCH_OPT the C++ optimization
+# of the build (for example -O1, which builds much faster than the default).
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -90,9 +91,14 @@ if grep -q "fakeram7_256x256" "${rtl[@]}" 2>/dev/null; then
   cells+=(tb/cells/fakeram7_256x256.sv)
 fi
 
+opt=()
+if [ -n "${BENCH_OPT:-}" ]; then
+  opt=(-MAKEFLAGS "OPT_FAST=$BENCH_OPT OPT_SLOW=$BENCH_OPT OPT_GLOBAL=$BENCH_OPT")
+fi
+
 echo "building the testbench in $build"
 if ! verilator --binary --timing -Wno-fatal -j 4 --build-jobs 4 --top-module djt_tb \
-    -Mdir "$build/obj" -o djt_tb \
+    -Mdir "$build/obj" -o djt_tb "${opt[@]}" \
     "${rtl[0]}" model/djt_model.sv tb/djt_tb_pkg.sv "${rtl[@]:1}" "${cells[@]}" tb/djt_tb.sv \
     > "$build/logs/build.log" 2>&1; then
   tail -20 "$build/logs/build.log"
