@@ -271,20 +271,21 @@ every flop behind them.
 
    * - Reset
      - Synchronized on
-     - Held low from assertion
+     - Outputs held low
      - Open again after the release
    * - ``rst_n``
      - ``clk``, and again on ``axi_aclk`` for the AXI address channels
-     - ``trig_valid``, ``ro_valid``, ``l1a_ready``, ``s_axi_awready``,
-       ``s_axi_arready``
-     - 9 rising edges of ``clk`` for the trigger and readout ports, and the
-       first rising edge of ``axi_aclk`` from then on for the AXI address
-       channels (9 or 10 edges of ``clk``)
+     - ``trig_valid``, ``ro_valid`` and ``l1a_ready`` from the assertion;
+       ``s_axi_awready`` and ``s_axi_arready`` as the interface's section
+       Resets gives
+     - 9 rising edges of ``clk`` for the trigger and readout ports; the AXI
+       address channels as the interface's section Resets gives
    * - ``axi_aresetn``
      - ``axi_aclk``
      - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
-       ``s_axi_arready``, ``s_axi_rvalid``
-     - 2 rising edges of ``axi_aclk``
+       ``s_axi_arready``, ``s_axi_rvalid``, as the interface's section Resets
+       gives
+     - as the interface's section Resets gives
 
 The core reset leaves its synchronizer on the second edge after the release
 and is then pipelined out to the tiles, where the farthest flops see it six
@@ -295,9 +296,9 @@ crossing's record, and words of earlier crossings are dropped without being
 counted.
 
 While the core is in reset, the cone and track inputs are ignored and need
-not stop, a Level-1 request is not taken, an AXI transfer already accepted
-completes with OKAY (a write among them is lost) and a readout response under
-way is cut off. The data outputs are not specified while their valid is low.
+not stop, a Level-1 request is not taken, an AXI transfer already accepted keeps
+its own answer unless its request reaches the registers in reset, and a
+readout response under way is cut off. The data outputs are not specified while their valid is low.
 An AXI reset alone drops the transfer under way and leaves the settings, the
 counters and the engine as they were, so the trigger stream goes on. The
 section Resets of the quail-djt interface gives the full rules.

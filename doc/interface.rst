@@ -373,10 +373,12 @@ Its ports are ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr``,
 ``s_axi_rdata`` and ``s_axi_rresp``. Registers are word aligned, and the low
 two address bits are ignored. Byte strobes are honoured. An unmapped address
 and a write to a read-only register answer SLVERR (2'b10); a read of an
-unmapped address returns 0. The slave handles one transfer at a time. When
-the slave is free, it takes the transfer offered first, and the write when a
-read and a write are offered in the same cycle or are both waiting while it
-is busy. A read and a write of one register offered together therefore
+unmapped address returns 0. The slave handles one transfer at a time. The
+slave is free from the first rising edge of ``axi_aclk`` after a response is
+taken, and after an AXI reset from the fourth edge at which ``axi_aresetn``
+is high. At each edge at which it is free, it chooses the write if
+``s_axi_awvalid`` or ``s_axi_wvalid`` is high and otherwise the read if
+``s_axi_arvalid`` is high, and then takes the chosen transfer. A read and a write of one register offered together therefore
 return the new value. During a core reset the slave chooses in the same way,
 and the chosen transfer is taken when the address channels open.
 
@@ -490,9 +492,9 @@ the south stream, a commit applies from 103. A commit written before F is
 chosen applies from F. Until F is chosen, ``STATUS`` bits 27:16 are not
 defined.
 
-While a commit is pending (from the write until every stream has started C),
-a second write to ``COMMIT`` waits: its write response comes once the first
-commit has applied, at most about 90 core cycles later. The write before it
+While a commit is pending (from the write until six cycles after every stream
+has started C), a second write to ``COMMIT`` waits: its write response comes
+once the first commit has applied, at most about 90 core cycles later. The write before it
 still changes the written settings at once. A held commit takes its C when
 it is released, from the crossings started by then.
 
@@ -522,7 +524,9 @@ answered, and a write among them is lost. A transfer whose request reaches
 the registers while the core is in reset has no effect and is answered OKAY,
 with read data 0. One that reached them before keeps its response. A request
 reaches the registers one ``clk`` cycle after the slave takes a read's
-address, or the later of a write's address and data.
+address, or the later of a write's address and data. A request reaches the
+registers in reset from the third rising edge of ``clk`` at which ``rst_n`` is
+low to the fourth at which it is high again.
 
 An AXI reset (``axi_aresetn``) alone clears only the slave's handshake state:
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready`` and
