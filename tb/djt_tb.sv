@@ -2203,6 +2203,227 @@ module djt_tb;
     end
   endfunction
 
+  // UNMATCHED_CONES and UNMATCHED_TRACKS against the model, by name
+  task automatic check_unmatched(string where);
+    int which[2];
+    string names[2];
+    which = '{COUNTER_UNMATCHED_CONES, COUNTER_UNMATCHED_TRACKS};
+    names = '{"UNMATCHED_CONES", "UNMATCHED_TRACKS"};
+    foreach (which[i]) begin
+      logic [31:0] value;
+      logic [1:0] resp;
+      bit completed;
+      int ar_cycle;
+      int r_cycle;
+      axi_read(ADDR_COUNTER0 + 12'(4 * which[i]), value, resp, completed, ar_cycle, r_cycle);
+      if (completed && value !== model.counter[which[i]][31:0]) begin
+        mismatch($sformatf("%s: %s got %0d expected %0d", where, names[i], value, model.counter[which[i]]));
+      end
+    end
+  endtask
+
+  // Crossing X - 1 has a cone on every lane and cycle and its track word 8 cycles later. In X the
+  // other edge's lanes carry one pair each, and the given lane, alone on its edge, two pairs of
+  // index 2 and 4 (or 3 and 5) eight cycles apart. Every track word of X is ahead cycles before
+  // its cone, and X starts later cycles after X - 1's last track word. The second cone brings
+  // its edge's marker, so it closes X on that edge in the cycles in which the first one pairs.
+  function void plan_join_close(int lane, int ahead, int later);
+    djt_plan p;
+    int base;
+    int edge_of_lane;
+    edge_of_lane = lane / EDGE_LANES;
+    p = next_plan();
+    base = p.start[NORTH];
+    p.start[SOUTH] = base;
+    p.start[TRACK] = base + 8;
+    add_pairs(p, 34, 1, 1);
+    stim.add(p);
+    plan_seq++;
+
+    p = new(plan_seq);
+    p.start[TRACK] = base + 42 + later;
+    p.start[NORTH] = base + 42 + later + ahead;
+    p.start[SOUTH] = base + 42 + later + ahead;
+    for (int other = 0; other < EDGE_LANES; other++) begin
+      p.add_pair((1 - edge_of_lane) * EDGE_LANES + other, other % LANES, 0, content.random_cells(STYLE_WORKLOAD),
+                 content.random_count(STYLE_WORKLOAD));
+    end
+    p.add_pair(lane, 2 + lane % LANES, 0, cone_of_sum(400, 0), 8'hF0);
+    p.add_pair(lane, 4 + lane % LANES, 8, cone_of_sum(500, 0), 8'hF0);
+    if (verbose) begin
+      $display("join close: crossing %0d, lane %0d, track words %0d cycles ahead, X at cycle %0d", xid_of(p.seq),
+               lane, ahead, p.start[TRACK] - base);
+    end
+    stim.add(p);
+    plan_seq++;
+    plan_base = p.start[NORTH] + 34;
+  endfunction
+
+  // A lane's last cone closes the crossing on its edge while the cone before it pairs, in both
+  // sorter banks, with the track words 1 to 3 cycles ahead of their cones, on south and north
+  // lanes. Both pairs must be kept.
+  task automatic test_join_close();
+    int lanes[5];
+    int ahead[5];
+    int later[5];
+    int closing[$];
+    lanes = '{14, 14, 9, 3, 14};
+    ahead = '{3, 2, 3, 3, 1};
+    later = '{0, 1, 0, 0, 2};
+    stim.pair_rule = 1;
+    plan_begin(500);
+    plan_traffic(8, 40, STYLE_WORKLOAD);
+    for (int parity = 0; parity < 2; parity++) begin
+      foreach (lanes[i]) begin
+        plan_parity(1 - parity);
+        plan_join_close(lanes[i], ahead[i], later[i]);
+        closing.push_back(plan_seq - 1);
+        plan_traffic(1, 40, STYLE_WORKLOAD);
+      end
+    end
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+
+    foreach (closing[i]) begin
+      wait_record(closing[i]);
+      check_unmatched($sformatf("after crossing %0d", xid_of(closing[i])));
+    end
+    wait_record(stim.last_seq);
+    foreach (closing[i]) begin
+      request(closing[i]);
+    end
+    wait_requests_done();
+    wait_end();
+    read_counters();
+  endtask
+
+  // Crossing X has its track words in cycles 0 to 33 and its cones behind cycles later, a pair
+  // at every place of every lane but two of one tile. Of those, the even lane is empty and the
+  // odd one carries even indices only: cones 4 to 66 from relative cycle 2, track words 4 to 64
+  // from cycle 0, then 65 without a cone, 66, and 67 without a cone. X + 1 has one pair a lane,
+  // its track words in the cycle after X's last and its cones as far behind.
+  function void plan_orphan_last_cone(int behind, int tile);
+    djt_plan p;
+    int base;
+    int odd;
+    odd = tile * LANES + 1;
+    p = next_plan();
+    base = p.start[TRACK];
+    p.start[NORTH] = base + behind;
+    p.start[SOUTH] = base + behind;
+    for (int rel = 0; rel < 34; rel++) begin
+      for (int lane = 0; lane < TRACK_LANES; lane++) begin
+        if (lane / LANES != tile) begin
+          p.add_pair(lane, 2 * rel + lane % LANES, rel, content.random_cells(STYLE_WORKLOAD),
+                     content.random_count(STYLE_WORKLOAD));
+        end
+      end
+    end
+    for (int k = 0; k < 32; k++) begin
+      p.add_cone(odd, 4 + 2 * k, 2 + k, content.random_cells(STYLE_WORKLOAD));
+    end
+    for (int k = 0; k < 31; k++) begin
+      p.add_track(odd, 4 + 2 * k, k, content.random_count(STYLE_WORKLOAD));
+    end
+    p.add_track(odd, 65, 31, content.random_count(STYLE_WORKLOAD));
+    p.add_track(odd, 66, 32, content.random_count(STYLE_WORKLOAD));
+    p.add_track(odd, 67, 33, content.random_count(STYLE_WORKLOAD));
+    if (verbose) begin
+      $display("orphan last cone: crossing %0d, lane %0d, cones %0d cycles behind", xid_of(p.seq), odd, behind);
+    end
+    stim.add(p);
+    plan_seq++;
+
+    p = new(plan_seq);
+    p.start[TRACK] = base + 34;
+    p.start[NORTH] = base + 34 + behind;
+    p.start[SOUTH] = base + 34 + behind;
+    for (int lane = 0; lane < TRACK_LANES; lane++) begin
+      p.add_pair(lane, lane % LANES, 0, content.random_cells(STYLE_WORKLOAD), content.random_count(STYLE_WORKLOAD));
+    end
+    stim.add(p);
+    plan_seq++;
+    plan_base = base + 34 + behind + 34;
+  endfunction
+
+  // Track words without a cone next to a lane's last cone, with the cone streams 1 to 14
+  // cycles behind, after a rest. Every header is held to the engine's 24 cycles.
+  task automatic test_orphan_last_cone();
+    int behind[6];
+    int tiles[6];
+    int requests[$];
+    behind = '{8, 1, 4, 11, 14, 8};
+    tiles = '{6, 6, 6, 6, 6, 2};
+    stim.pair_rule = 1;
+    plan_begin(600);
+    plan_traffic(8, 40, STYLE_WORKLOAD);
+    foreach (behind[i]) begin
+      pending_gap += 60;
+      plan_orphan_last_cone(behind[i], tiles[i]);
+      requests.push_back(plan_seq - 2);
+    end
+    pending_gap += 60;
+    run_planned(requests, '{});
+  endtask
+
+  // A full crossing, then gap cycles after its last word a crossing of length cycles with a
+  // pair on every lane and cycle, but the given lanes carry track words only
+  function void plan_track_only_lanes(int length, int gap, logic [TRACK_LANES-1:0] lanes);
+    djt_plan p;
+    p = next_plan();
+    add_pairs(p, 34, 1, 1);
+    commit_plan(p);
+    p = next_plan(gap);
+    for (int rel = 0; rel < length; rel++) begin
+      for (int lane = 0; lane < TRACK_LANES; lane++) begin
+        if (lanes[lane]) begin
+          p.add_track(lane, 2 * rel + lane % LANES, rel, content.random_count(STYLE_WORKLOAD));
+        end else begin
+          p.add_pair(lane, 2 * rel + lane % LANES, rel, content.random_cells(STYLE_WORKLOAD),
+                     content.random_count(STYLE_WORKLOAD));
+        end
+      end
+    end
+    if (verbose) begin
+      $display("track only lanes: crossing %0d of %0d cycles, %0d cycles after the one before, lanes %b",
+               xid_of(p.seq), length, gap, lanes);
+    end
+    commit_plan(p);
+  endfunction
+
+  // Lanes with track words only in a crossing that follows a full one, of several lengths and
+  // gaps, with one or two such lanes in a tile, after a rest. Every header is held to the
+  // engine's 24 cycles.
+  task automatic test_orphan_track_lane();
+    int lengths[8];
+    int gaps[8];
+    int first_lane[8];
+    int second_lane[8];
+    int requests[$];
+    lengths = '{10, 2, 16, 6, 10, 4, 13, 8};
+    gaps = '{0, 0, 0, 2, 4, 1, 3, 0};
+    first_lane = '{7, 7, 7, 7, 6, 12, 9, 6};
+    second_lane = '{-1, -1, -1, -1, -1, 13, -1, 7};
+    stim.pair_rule = 1;
+    plan_begin(900);
+    plan_traffic(8, 40, STYLE_WORKLOAD);
+    foreach (lengths[i]) begin
+      logic [TRACK_LANES-1:0] lanes;
+      lanes = lane_bit(first_lane[i]);
+      if (second_lane[i] >= 0) begin
+        lanes |= lane_bit(second_lane[i]);
+      end
+      pending_gap += 60;
+      plan_track_only_lanes(lengths[i], gaps[i], lanes);
+      requests.push_back(plan_seq - 1);
+    end
+    pending_gap += 60;
+    run_planned(requests, '{});
+  endtask
+
   // One cone edge skips two crossings. In crossing X that edge has only cones without track
   // words, each tile's in its own five cycles from cycle 13 to 35, and no marker, so each of its
   // tiles closes X by the time-out at its own time. X + 1 and X + 2 come on the other edge and the
@@ -3843,6 +4064,9 @@ module djt_tb;
       "all_skip": test_all_skip();
       "commit_settling": test_commit_settling();
       "commit_jump": test_commit_jump();
+      "join_close": test_join_close();
+      "orphan_last_cone": test_orphan_last_cone();
+      "orphan_track_lane": test_orphan_track_lane();
       "boundary": test_boundary();
       "config": test_config();
       "errors": test_errors();

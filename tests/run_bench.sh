@@ -7,7 +7,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench/verilator}
-tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss orphan_tail orphan_load cone_lane_down edge_skip all_skip commit_settling commit_jump"
+tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss orphan_tail orphan_load cone_lane_down edge_skip all_skip commit_settling commit_jump join_close orphan_last_cone orphan_track_lane"
 
 # Runs beyond the sign-off bench's twelve, with their plusargs. idle_long goes past 1,783 crossings
 # after the first one. offsets_loss and offsets_heavy_loss lose 10% and 30% of the cones next to
@@ -37,6 +37,11 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # commit_settling commits from F + 1 while the track stream skips F after a core reset, and
 # commit_jump commits from X + 2 just before every stream jumps from X to X + 4 or X + 5, and is
 # a listed miss.
+# join_close has a lane's last cone close its crossing on its edge while the cone before it
+# pairs, and wants both pairs kept and UNMATCHED_CONES and UNMATCHED_TRACKS unchanged.
+# orphan_last_cone puts track words without a cone beside a lane's last cone, with the cone
+# streams 1 to 14 cycles late, and orphan_track_lane has lanes with track words only in a
+# crossing that follows a full one. Both hold every header to the engine's 24 cycles.
 extra_args() {
   case "$1" in
     idle_long) echo "+test=idle +crossings=1800" ;;
@@ -50,6 +55,9 @@ extra_args() {
     orphan_tail) echo "+test=orphan_tail" ;;
     orphan_load) echo "+test=orphan_load" ;;
     cone_lane_down) echo "+test=cone_lane_down" ;;
+    join_close) echo "+test=join_close" ;;
+    orphan_last_cone) echo "+test=orphan_last_cone" ;;
+    orphan_track_lane) echo "+test=orphan_track_lane" ;;
     *) echo "+test=$1" ;;
   esac
 }
