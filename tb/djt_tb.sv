@@ -2647,6 +2647,171 @@ module djt_tb;
     read_counters();
   endtask
 
+  // Every stream shows nothing of the next jump - 1 crossings
+  function void plan_skipped(int jump);
+    for (int k = 1; k < jump; k++) begin
+      djt_plan skipped;
+      skipped = new(plan_seq);
+      skipped.skip = '{1, 1, 1};
+      skipped.relaxed = 1;
+      stim.add(skipped);
+      plan_seq++;
+    end
+  endfunction
+
+  // Every stream ends a full crossing X in cycle E and jumps to X + jump. Its south cones come
+  // from E + 16, the cones of north lanes 0, 2, 3, 6 and 7 from E + 23, and the track words of
+  // these lanes from E + 26, each lane with a pair in 33 cycles. Tile 2 sees the new crossing
+  // only at the north marker, about 40 cycles after tiles 4 to 7 see it.
+  function void plan_jump_bare_tile(int jump);
+    djt_plan p;
+    int end_cycle;
+    p = next_plan();
+    add_pairs(p, 34, 1, 1);
+    end_cycle = p.start[NORTH] + 33;
+    commit_plan(p);
+    plan_skipped(jump);
+    p = new(plan_seq);
+    p.start[SOUTH] = end_cycle + 16;
+    p.start[NORTH] = end_cycle + 23;
+    p.start[TRACK] = end_cycle + 26;
+    for (int rel = 0; rel < 33; rel++) begin
+      for (int lane = 0; lane < TRACK_LANES; lane++) begin
+        if (!(lane inside {1, 4, 5})) begin
+          p.add_pair(lane, 2 * rel + lane % LANES, rel, content.random_cells(STYLE_WORKLOAD),
+                     content.random_count(STYLE_WORKLOAD));
+        end
+      end
+    end
+    if (verbose) begin
+      $display("jump, tile 2 bare: crossing %0d ends at cycle %0d, then %0d", xid_of(p.seq - jump), end_cycle,
+               xid_of(p.seq));
+    end
+    stim.add(p);
+    plan_seq++;
+    plan_base = end_cycle + 26 + 34;
+  endfunction
+
+  // Jumps of 4, 5 and 8 to a crossing that one tile sees only at its marker, from both sorter
+  // banks, with a pause for the empty records. Every record must come, in order.
+  task automatic test_jump_records();
+    int jumps[3];
+    jumps = '{5, 4, 8};
+    plan_begin(1100);
+    plan_traffic(8, 40, STYLE_WORKLOAD);
+    foreach (jumps[j]) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        plan_parity(parity);
+        plan_jump_bare_tile(jumps[j]);
+        jump_seqs.push_back(plan_seq - 1);
+        pending_gap += 5 * jumps[j] + 60;
+        plan_traffic(2, 40, STYLE_WORKLOAD);
+      end
+    end
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+
+    wait_record(stim.last_seq);
+    foreach (jump_seqs[i]) begin
+      request(jump_seqs[i]);
+    end
+    wait_requests_done();
+    wait_end();
+    read_counters();
+  endtask
+
+  // Every stream ends a full crossing X in cycle E and jumps to X + jump, which starts at E + 9
+  // on all three streams with a pair on every lane and cycle for length cycles. Returns X + jump.
+  function int plan_jump_full(int jump, int length);
+    djt_plan p;
+    int end_cycle;
+    p = next_plan();
+    add_pairs(p, 34, 1, 1);
+    end_cycle = p.start[NORTH] + 33;
+    commit_plan(p);
+    plan_skipped(jump);
+    p = new(plan_seq);
+    for (int s = 0; s < 3; s++) begin
+      p.start[s] = end_cycle + 9;
+    end
+    add_pairs(p, length, 1, 1);
+    if (verbose) begin
+      $display("jump: crossing %0d ends at cycle %0d, then %0d of %0d cycles", xid_of(p.seq - jump), end_cycle,
+               xid_of(p.seq), length);
+    end
+    stim.add(p);
+    plan_seq++;
+    plan_base = end_cycle + 9 + 34;
+    return p.seq;
+  endfunction
+
+  // Jumps of 13, 12 and 10 to a crossing of 20 cycles of pairs on every lane, from both sorter
+  // banks, with a pause for the empty records. Every pair must be kept.
+  task automatic test_jump_pairs();
+    int jumps[3];
+    jumps = '{13, 12, 10};
+    plan_begin(1200);
+    plan_traffic(8, 40, STYLE_WORKLOAD);
+    foreach (jumps[j]) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        plan_parity(parity);
+        jump_seqs.push_back(plan_jump_full(jumps[j], 20));
+        pending_gap += 5 * jumps[j] + 60;
+        plan_traffic(2, 40, STYLE_WORKLOAD);
+      end
+    end
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+
+    wait_record(stim.last_seq);
+    foreach (jump_seqs[i]) begin
+      request(jump_seqs[i]);
+    end
+    wait_requests_done();
+    wait_end();
+    read_counters();
+  endtask
+
+  // Jumps of 9, 7 and 5 to a full crossing, followed in the next cycle by an ordinary crossing
+  // with all its markers, full or at 40%, from both sorter banks. Both headers are held to the
+  // 28-cycle limit.
+  task automatic test_jump_follower();
+    int jumps[4];
+    int percent[4];
+    jumps = '{9, 9, 5, 7};
+    percent = '{100, 40, 100, 100};
+    plan_begin(1400);
+    plan_traffic(8, 40, STYLE_WORKLOAD);
+    foreach (jumps[j]) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        plan_parity(parity);
+        jump_seqs.push_back(plan_jump_full(jumps[j], 34));
+        plan_traffic(1, percent[j], STYLE_WORKLOAD);
+        pending_gap += 5 * jumps[j] + 60;
+        plan_traffic(1, 40, STYLE_WORKLOAD);
+      end
+    end
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+
+    wait_record(stim.last_seq);
+    foreach (jump_seqs[i]) begin
+      request(jump_seqs[i]);
+    end
+    wait_requests_done();
+    wait_end();
+    read_counters();
+  endtask
+
   // Settings that pass far fewer cells than busy_settings, and fire set 2 on every crossing
   function djt_settings strict_settings();
     djt_settings s;
@@ -4067,6 +4232,9 @@ module djt_tb;
       "join_close": test_join_close();
       "orphan_last_cone": test_orphan_last_cone();
       "orphan_track_lane": test_orphan_track_lane();
+      "jump_records": test_jump_records();
+      "jump_pairs": test_jump_pairs();
+      "jump_follower": test_jump_follower();
       "boundary": test_boundary();
       "config": test_config();
       "errors": test_errors();
