@@ -2945,6 +2945,90 @@ module djt_tb;
     read_counters();
   endtask
 
+  // A commit while X is the newest crossing started applies from C = X + 2. With a jump, every
+  // stream goes from X to X + 3, which has 20 cycles of pairs on every lane, all streams
+  // together. Without one, C - 1 and C lose their north markers, tile 2's lanes carry nothing
+  // of C, and C + 1 comes on all streams together. Returns the cycle at which to commit.
+  function int plan_settings_past_c(bit jump);
+    djt_plan p;
+    int start;
+    p = next_plan();
+    add_pairs(p, 34, 1, 1);
+    start = p.start[NORTH];
+    commit_plan(p);
+    if (jump) begin
+      plan_skipped(3);
+      p = new(plan_seq);
+      for (int s = 0; s < 3; s++) begin
+        p.start[s] = start + 37;
+      end
+      add_pairs(p, 20, 1, 1);
+      stim.add(p);
+      plan_seq++;
+      plan_base = start + 37 + 34;
+    end else begin
+      p = next_plan();
+      add_pairs(p, 34, 1, 1);
+      p.drop_marker[NORTH] = 1;
+      commit_plan(p);
+      p = next_plan();
+      for (int rel = 0; rel < 34; rel++) begin
+        for (int lane = 0; lane < TRACK_LANES; lane++) begin
+          if (lane / LANES != 2) begin
+            p.add_pair(lane, 2 * rel + lane % LANES, rel, content.random_cells(STYLE_WORKLOAD),
+                       content.random_count(STYLE_WORKLOAD));
+          end
+        end
+      end
+      p.drop_marker[NORTH] = 1;
+      commit_plan(p);
+      p = next_plan();
+      add_pairs(p, 20, 1, 1);
+      commit_plan(p);
+    end
+    if (verbose) begin
+      string route;
+      route = jump ? "jump" : "lost north markers";
+      $display("settings past C: commit in crossing %0d, %s to %0d", xid_of(plan_seq - 4), route, xid_of(plan_seq - 1));
+    end
+    jump_seqs.push_back(plan_seq - 1);
+    return start + 14;
+  endfunction
+
+  // Commits that raise and lower the qualifier's threshold, each reaching C + 1 by a jump or
+  // over lost markers, from both sorter banks. Every cone of C + 1 must use the new settings.
+  task automatic test_settings_past_c();
+    int aims[$];
+    plan_begin(1900);
+    plan_traffic(8, 40, STYLE_WORKLOAD);
+    for (int jump = 1; jump >= 0; jump--) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int change = 0; change < 2; change++) begin
+          plan_parity(parity);
+          aims.push_back(plan_settings_past_c(jump));
+          plan_traffic(6, 40, STYLE_WORKLOAD);
+        end
+      end
+    end
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+    foreach (aims[i]) begin
+      write_changed((i % 2 == 0) ? strict_settings() : busy_settings());
+      commit_at(aims[i], aims[i] - 11, aims[i] + 20, "settings_past_c");
+    end
+
+    wait_record(stim.last_seq);
+    foreach (jump_seqs[i]) begin
+      request(jump_seqs[i]);
+    end
+    wait_requests_done();
+    wait_end();
+    read_counters();
+  endtask
+
   // Directed cones of the boundary run
   function logic [LANE_CELLS_W-1:0] cone_of_sum(int sum, int t);
     int energy[CONE_CELLS];
@@ -4235,6 +4319,7 @@ module djt_tb;
       "jump_records": test_jump_records();
       "jump_pairs": test_jump_pairs();
       "jump_follower": test_jump_follower();
+      "settings_past_c": test_settings_past_c();
       "boundary": test_boundary();
       "config": test_config();
       "errors": test_errors();
