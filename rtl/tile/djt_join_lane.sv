@@ -322,18 +322,29 @@ module djt_join_lane
   assign first_step = merge(cone_front, track_view[0], !announced, cone_closed, track_closed);
   assign first = announced ? '{pair: 1'b0, drop_cone: 1'b0, drop_track: first_step.drop_track} : first_step;
 
+  // After the first step has taken the oldest cone, the announced cone or the oldest on its
+  // way stands in for a missing second one, so that a track word ahead of it leaves now
+  head_t cone_second;
+  logic second_stands_in;
+
+  assign cone_second = cone_view[1].valid ? cone_view[1] : cone_ahead_view;
+
   always_comb begin
     if (first.pair) begin
-      second_step = merge(cone_view[1], track_view[1], 1'b0, cone_closed, track_closed);
+      second_step = merge(cone_second, track_view[1], 1'b0, cone_closed, track_closed);
+      second_stands_in = !cone_view[1].valid;
     end else if (first.drop_cone) begin
-      second_step = merge(cone_view[1], track_view[0], 1'b1, cone_closed, track_closed);
+      second_step = merge(cone_second, track_view[0], 1'b1, cone_closed, track_closed);
+      second_stands_in = !cone_view[1].valid;
     end else if (first.drop_track) begin
       second_step = merge(cone_front, track_view[1], !announced, cone_closed, track_closed);
+      second_stands_in = announced;
     end else begin
       second_step = '0;
+      second_stands_in = 1'b0;
     end
     second = second_step;
-    if (announced && !first.pair && !first.drop_cone) begin
+    if (second_stands_in) begin
       second.pair = 1'b0;
       second.drop_cone = 1'b0;
     end
