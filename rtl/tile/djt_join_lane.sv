@@ -168,38 +168,14 @@ module djt_join_lane
     .waited_long(track_waited)
   );
 
-  // Current cones still on their way down the lane, which reach the join AHEAD cycles after
-  // they are kept. A cone kept while the cone stream had not yet closed the current crossing
-  // is taken for one of it. This includes a cone of the next crossing that closes the current
-  // one, since the closing word and a marker show alike. At an advance the new current crossing
-  // may have cones anywhere on the way.
+  // Cone stream eight cycles up the lane. Once it has closed the current crossing, every cone of
+  // that crossing is in the FIFO or on its way, where the merge steps see it.
   logic [XID_W-1:0] previous;
   logic current_open_early;
-  logic current_open_q;
-  logic [3:0] on_way_q;
-  logic lane_clear;
   logic track_unpaired [2];
 
   assign previous = xid_add(current, XID_W'(XID_WRAP - 1));
   assign current_open_early = cone_closed_early == previous;
-
-  // The compare is registered. Its value from before an advance does no harm, because the
-  // advance itself sets the count.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      current_open_q <= 1'b0;
-      on_way_q <= '0;
-    end else begin
-      current_open_q <= current_open_early;
-      if (advance || (cone_keep_early && current_open_q)) begin
-        on_way_q <= 4'(AHEAD);
-      end else if (on_way_q != '0) begin
-        on_way_q <= on_way_q - 4'd1;
-      end
-    end
-  end
-
-  assign lane_clear = on_way_q == '0;
 
   // Oldest kept cone on its way, short of the one announced. Its crossing is told by parity
   // alone: a cone two crossings on can only be taken for a current one once every current cone
@@ -263,7 +239,7 @@ module djt_join_lane
     assign cone_place = place_of(cone_head[h].xid, current, current_next);
     assign track_place = place_of(track_head[h].xid, current, current_next);
     assign track_unpaired[h] = track_waited[h] ||
-                               ((track_place == 2'd0) && lane_clear && (!current_open_early || track_waited_ahead[h]));
+                               ((track_place == 2'd0) && (!current_open_early || track_waited_ahead[h]));
     assign cone_view[h] = '{valid: cone_head_valid[h], place: cone_place, index: cone_head[h].index,
                             alone: cone_waited[h]};
     assign track_view[h] = '{valid: track_head_valid[h], place: track_place, index: track_head[h].index,
