@@ -292,8 +292,17 @@ partner can no longer come:
 * the word has waited one cycle longer than a pair allows (11 cycles for a
   cone, 23 for a track word), or
 * for a track word, the oldest cone on its way down the lane, between lane
-  stages 3 and 10, comes after it, or the cone stream has closed the current
-  crossing eight cycles up the lane and none of its cones is on the way.
+  stages 3 and 10, comes after it, or no cone is on its way and the cone
+  stream has closed the current crossing eight cycles up the lane.
+
+Two merge steps a cycle take at most one pair. Where the cone FIFO holds no
+cone for a step, the announced cone or else the oldest one on its way stands
+in for it, in the second step too once the first has taken the oldest cone.
+Such a cone can only drop the track words ahead of it. A track word without a
+partner just ahead of a lane's last pair therefore leaves in the cycle of that
+pair, and a lane that carries no cone of the tile's current crossing drops the
+crossing's track words as soon as the cone stream has closed it eight cycles
+up the lane, also right after the tile has moved on to that crossing.
 
 A cone is also dropped as it arrives when the track stream has already passed
 it, so that it takes no merge step. At most one word arrives a cycle, so a
@@ -305,6 +314,13 @@ As an example, when the last 20 cones of lane 0 are lost in a full crossing,
 the cone stream's marker reaches the marker pipe's input 8 cycles before the
 next crossing's first cone reaches the join. The 20 track words leave two a
 cycle in those cycles, and the next crossing's pairs are not delayed.
+
+Track words without a partner that wait behind a lane's last pairs can only
+leave after those pairs, at two merge steps a cycle. When every lane loses its
+last 16 cones with the cone streams 16 cycles behind the track stream, the 16
+track words are known to be unpaired only when the last cone passes lane
+stage 3, with eight pairs still ahead of them. The record then comes 32 cycles
+after the crossing's last word, and with 8 lost cones 28 cycles.
 
 Settings
 --------
