@@ -43,7 +43,6 @@ module djt_join_lane
   input  logic cone_closed_next,
   input  logic track_closed_current,
   input  logic track_closed_next,
-  input  logic advance,
   output logic drained,
 
   // Joined pair
@@ -168,38 +167,14 @@ module djt_join_lane
     .waited_long(track_waited)
   );
 
-  // Current cones still on their way down the lane, which reach the join AHEAD cycles after
-  // they are kept. A cone kept while the cone stream had not yet closed the current crossing
-  // is taken for one of it. This includes a cone of the next crossing that closes the current
-  // one, since the closing word and a marker show alike. At an advance the new current crossing
-  // may have cones anywhere on the way.
+  // Cone stream eight cycles up the lane. Once it has closed the current crossing, every cone of
+  // that crossing is in the FIFO or on its way, where the merge steps see it.
   logic [XID_W-1:0] previous;
   logic current_open_early;
-  logic current_open_q;
-  logic [3:0] on_way_q;
-  logic lane_clear;
   logic track_unpaired [2];
 
   assign previous = xid_add(current, XID_W'(XID_WRAP - 1));
   assign current_open_early = cone_closed_early == previous;
-
-  // The compare is registered. Its value from before an advance does no harm, because the
-  // advance itself sets the count.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      current_open_q <= 1'b0;
-      on_way_q <= '0;
-    end else begin
-      current_open_q <= current_open_early;
-      if (advance || (cone_keep_early && current_open_q)) begin
-        on_way_q <= 4'(AHEAD);
-      end else if (on_way_q != '0) begin
-        on_way_q <= on_way_q - 4'd1;
-      end
-    end
-  end
-
-  assign lane_clear = on_way_q == '0;
 
   // Oldest kept cone on its way, short of the one announced. Its crossing is told by parity
   // alone: a cone two crossings on can only be taken for a current one once every current cone
@@ -263,7 +238,7 @@ module djt_join_lane
     assign cone_place = place_of(cone_head[h].xid, current, current_next);
     assign track_place = place_of(track_head[h].xid, current, current_next);
     assign track_unpaired[h] = track_waited[h] ||
-                               ((track_place == 2'd0) && lane_clear && (!current_open_early || track_waited_ahead[h]));
+                               ((track_place == 2'd0) && (!current_open_early || track_waited_ahead[h]));
     assign cone_view[h] = '{valid: cone_head_valid[h], place: cone_place, index: cone_head[h].index,
                             alone: cone_waited[h]};
     assign track_view[h] = '{valid: track_head_valid[h], place: track_place, index: track_head[h].index,
@@ -322,18 +297,29 @@ module djt_join_lane
   assign first_step = merge(cone_front, track_view[0], !announced, cone_closed, track_closed);
   assign first = announced ? '{pair: 1'b0, drop_cone: 1'b0, drop_track: first_step.drop_track} : first_step;
 
+  // After the first step has taken the oldest cone, the announced cone or the oldest on its
+  // way stands in for a missing second one, so that a track word ahead of it leaves now
+  head_t cone_second;
+  logic second_stands_in;
+
+  assign cone_second = cone_view[1].valid ? cone_view[1] : cone_ahead_view;
+
   always_comb begin
     if (first.pair) begin
-      second_step = merge(cone_view[1], track_view[1], 1'b0, cone_closed, track_closed);
+      second_step = merge(cone_second, track_view[1], 1'b0, cone_closed, track_closed);
+      second_stands_in = !cone_view[1].valid;
     end else if (first.drop_cone) begin
-      second_step = merge(cone_view[1], track_view[0], 1'b1, cone_closed, track_closed);
+      second_step = merge(cone_second, track_view[0], 1'b1, cone_closed, track_closed);
+      second_stands_in = !cone_view[1].valid;
     end else if (first.drop_track) begin
       second_step = merge(cone_front, track_view[1], !announced, cone_closed, track_closed);
+      second_stands_in = announced;
     end else begin
       second_step = '0;
+      second_stands_in = 1'b0;
     end
     second = second_step;
-    if (announced && !first.pair && !first.drop_cone) begin
+    if (second_stands_in) begin
       second.pair = 1'b0;
       second.drop_cone = 1'b0;
     end
