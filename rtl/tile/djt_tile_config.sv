@@ -1,14 +1,8 @@
 // Settings of the tile. Broadcast words fill the shadow image, the start message puts it in force
-// and an apply message makes it the pending image from crossing C on. Each sorter bank has its own
-// copy, loaded for the crossing that will use the bank next: the pending image when that crossing
-// is C or later, else the image in force. The pending image is put in force once the tile's
-// current crossing has reached C, since no copy can be loaded for an earlier crossing after that.
-//
-// The lanes read the qualifier settings one cycle after the port, before the tile could see a
-// crossing start, so a bank's qualifier copy is loaded as soon as the cone stream has closed the
-// bank's previous crossing, and again as soon as the tile's newest crossing moves to the bank's
-// parity. The threshold sets are read at the match, so a bank's set copy is loaded when the tile
-// closes the bank's previous crossing.
+// and an apply message makes it the pending image from crossing C on, until the tile's current
+// crossing reaches C and it is put in force. The lanes choose between the two qualifier images
+// cone by cone, from the cone's own crossing. The threshold sets are read at the match, so each
+// sorter bank has its own set copy, loaded when the tile closes the bank's previous crossing.
 module djt_tile_config
   import djt_pkg::*;
 (
@@ -25,21 +19,18 @@ module djt_tile_config
   output logic start,
   output logic [XID_W-1:0] start_xid,
 
-  // Newest crossing started in the tile
-  input  logic [XID_W-1:0] newest,
-  input  logic newest_advance,
-
-  // Cone stream's closed crossing
-  input  logic cone_update,
-  input  logic [XID_W-1:0] cone_closed,
-
   // Tile's current crossing, after an advance
   input  logic advance,
   input  logic [XID_W-1:0] current,
   input  logic [XID_W-1:0] current_next,
 
-  // Bank copies
-  output qual_cfg_t qual_bank [2],
+  // Qualifier images of each lane, before C and from C on, and the crossings that take the second
+  output qual_cfg_t qual_cfg [LANES][2],
+  output logic [XID_W-1:0] from_first,
+  output logic [XID_W-1:0] from_last,
+  output logic from_flip,
+
+  // Threshold set copies of each sorter bank
   output set_cfg_t [SETS-1:0] set_bank [2]
 );
 
@@ -113,8 +104,7 @@ module djt_tile_config
     end
   end
 
-  // Pending image and the crossing C it applies from
-  tile_cfg_t pending_q;
+  // Crossing C of the pending image
   logic pending_valid_q;
   logic [XID_W-1:0] pending_xid_q;
   logic apply_q;
@@ -122,8 +112,8 @@ module djt_tile_config
   logic current_reached_q;
   logic hand_over;
 
-  // Taken as xid - C rather than through xid_before, which saves an adder for each of the five
-  // compares: xid is before C when the difference is -1781 to -1, or 1783 and above.
+  // Taken as xid - C rather than through xid_before, which saves an adder: xid is before C when
+  // the difference is -1781 to -1, or 1783 and above.
   localparam logic signed [XID_W:0] HALF_ORBIT = (XID_W + 1)'(XID_WRAP / 2);
 
   function automatic logic from_pending(input logic [XID_W-1:0] xid);
@@ -134,9 +124,9 @@ module djt_tile_config
 
   assign current_pending = from_pending(current);
 
-  // Copies loaded in the cycle of an apply were chosen against the previous C, so the copies of
-  // crossings at or after the new C are loaded again in the next cycle, and the image is not
-  // put in force on a compare of that cycle either.
+  // Set copies loaded in the cycle of an apply were chosen against the previous C, so those of
+  // crossings at or after the new C are loaded again in the next cycle, and the image is not put
+  // in force on a compare of that cycle either.
   assign hand_over = pending_valid_q && current_reached_q && !apply_q;
 
   always_ff @(posedge clk) begin
@@ -159,7 +149,16 @@ module djt_tile_config
     end
   end
 
+  // Pending image and image in force. The qualifier's part of each is kept once a lane, below.
+  set_cfg_t [SETS-1:0] pending_sets_q;
+  set_cfg_t [SETS-1:0] active_sets_q;
+  qual_cfg_t qual_before_q [LANES];
+  qual_cfg_t qual_from_q [LANES];
   logic pending_clk;
+  logic active_clk;
+  logic put_in_force;
+
+  assign put_in_force = (apply && pending_valid_q) || hand_over;
 
   djt_clock_gate u_pending_gate (
     .clk(clk),
@@ -168,113 +167,76 @@ module djt_tile_config
     .gated_clk(pending_clk)
   );
 
-  always_ff @(posedge pending_clk) begin
-    if (apply) begin
-      pending_q <= shadow_q;
-    end
-  end
-
-  // Image in force
-  tile_cfg_t active_q;
-  logic active_clk;
-
   djt_clock_gate u_active_gate (
     .clk(clk),
-    .enable(cfg_valid_q || current_reached_q),
+    .enable(cfg_valid_q || current_reached_q || reset),
     .test_enable(scan_en),
     .gated_clk(active_clk)
   );
 
+  always_ff @(posedge pending_clk) begin
+    if (apply) begin
+      pending_sets_q <= shadow_q.sets;
+    end
+  end
+
   always_ff @(posedge active_clk) begin
     if (start) begin
-      active_q <= shadow_q;
-    end else if ((apply && pending_valid_q) || hand_over) begin
-      active_q <= pending_q;
+      active_sets_q <= shadow_q.sets;
+    end else if (put_in_force) begin
+      active_sets_q <= pending_sets_q;
     end
   end
 
-  // Qualifier targets: the two crossings after the cone stream's closed one
-  logic qual_step_q;
-  logic [XID_W-1:0] closed_plus1_q;
-  logic [XID_W-1:0] closed_plus2_q;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      qual_step_q <= 1'b1;
-      closed_plus1_q <= XID_W'(1);
-      closed_plus2_q <= XID_W'(2);
-    end else begin
-      qual_step_q <= cone_update;
-      if (cone_update) begin
-        closed_plus1_q <= xid_add(cone_closed, XID_W'(1));
-        closed_plus2_q <= xid_add(cone_closed, XID_W'(2));
+  // Each lane has a copy of both qualifier images next to its cells, since every bit feeds the
+  // lane's 16 cell qualifiers
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_image
+    always_ff @(posedge pending_clk) begin
+      if (apply) begin
+        qual_from_q[lane] <= shadow_q.qual;
       end
     end
-  end
 
-  logic plus1_pending;
-  logic plus2_pending;
-  logic newest_pending;
-
-  assign plus1_pending = from_pending(closed_plus1_q);
-  assign plus2_pending = plus1_pending || (pending_valid_q && (closed_plus2_q == pending_xid_q));
-  assign newest_pending = from_pending(newest);
-
-  logic [XID_W-1:0] qual_target_q [2];
-  qual_cfg_t qual_bank_q [2];
-  logic [1:0] qual_moved_q;
-  logic qual_clk;
-
-  djt_clock_gate u_qual_gate (
-    .clk(clk),
-    .enable(cfg_valid_q || qual_step_q || newest_advance || apply_q),
-    .test_enable(scan_en),
-    .gated_clk(qual_clk)
-  );
-
-  // A move to the newest crossing comes two cycles ahead of the same step of the cone stream's
-  // closed crossing, so the steps that arrive with the move and in the cycle after it are older
-  // and are not taken for that copy.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      qual_moved_q <= '0;
-    end else begin
-      qual_moved_q[0] <= newest_advance && !newest[0];
-      qual_moved_q[1] <= newest_advance && newest[0];
-    end
-  end
-
-  for (genvar b = 0; b < 2; b++) begin : g_qual
-    logic [XID_W-1:0] target;
-    logic target_pending;
-    logic moved;
-    logic changed;
-
-    assign moved = newest_advance && (newest[0] == b[0]);
-    assign target = (closed_plus1_q[0] == b[0]) ? closed_plus1_q : closed_plus2_q;
-    assign target_pending = (closed_plus1_q[0] == b[0]) ? plus1_pending : plus2_pending;
-    assign changed = qual_step_q && !qual_moved_q[b] && (target != qual_target_q[b]);
-
-    always_ff @(posedge qual_clk) begin
+    always_ff @(posedge active_clk) begin
       if (reset) begin
-        qual_target_q[b] <= XID_W'(b);
-        qual_bank_q[b] <= QUAL_RESET;
+        qual_before_q[lane] <= QUAL_RESET;
       end else if (start) begin
-        qual_target_q[b] <= (start_xid[0] == b[0]) ? start_xid : xid_add(start_xid, XID_W'(1));
-        qual_bank_q[b] <= shadow_q.qual;
-      end else if (moved) begin
-        qual_target_q[b] <= newest;
-        qual_bank_q[b] <= newest_pending ? pending_q.qual : active_q.qual;
-      end else if (changed) begin
-        qual_target_q[b] <= target;
-        qual_bank_q[b] <= target_pending ? pending_q.qual : active_q.qual;
-      end else if (apply_q && from_pending(qual_target_q[b])) begin
-        qual_bank_q[b] <= pending_q.qual;
+        qual_before_q[lane] <= shadow_q.qual;
+      end else if (put_in_force) begin
+        qual_before_q[lane] <= qual_from_q[lane];
       end
+    end
+
+    assign qual_cfg[lane][0] = qual_before_q[lane];
+    assign qual_cfg[lane][1] = qual_from_q[lane];
+  end
+
+  // Crossings on the pending qualifier image. A lane takes it when
+  // (xid >= first) ^ (xid > last) ^ flip. While a commit is pending, first is C, last is C plus
+  // half an orbit and flip marks a span that wraps. Otherwise first 0, last 4095 and flip set
+  // make the term false for every crossing.
+  logic [XID_W-1:0] apply_last;
+  logic [XID_W-1:0] from_first_q;
+  logic [XID_W-1:0] from_last_q;
+  logic from_flip_q;
+
+  assign apply_last = xid_add(apply_xid, XID_W'(XID_WRAP / 2));
+
+  always_ff @(posedge clk) begin
+    if (reset || start || (hand_over && !apply)) begin
+      from_first_q <= '0;
+      from_last_q <= '1;
+      from_flip_q <= 1'b1;
+    end else if (apply) begin
+      from_first_q <= apply_xid;
+      from_last_q <= apply_last;
+      from_flip_q <= apply_last < apply_xid;
     end
   end
 
-  assign qual_bank = qual_bank_q;
+  assign from_first = from_first_q;
+  assign from_last = from_last_q;
+  assign from_flip = from_flip_q;
 
   // Set targets: the tile's current crossing and the one after it
   logic set_step_q;
@@ -320,9 +282,9 @@ module djt_tile_config
         set_bank_q[b] <= shadow_q.sets;
       end else if (changed) begin
         set_target_q[b] <= target;
-        set_bank_q[b] <= target_pending ? pending_q.sets : active_q.sets;
+        set_bank_q[b] <= target_pending ? pending_sets_q : active_sets_q;
       end else if (apply_q && target_pending) begin
-        set_bank_q[b] <= pending_q.sets;
+        set_bank_q[b] <= pending_sets_q;
       end
     end
   end

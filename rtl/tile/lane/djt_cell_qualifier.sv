@@ -4,7 +4,7 @@ module djt_cell_qualifier
 (
   input  logic [CELL_W-1:0] in_cell,
   input  qual_cfg_t cfg,
-  output logic [ENERGY_W-1:0] energy,
+  output logic qualified,
   output logic late
 );
 
@@ -18,7 +18,7 @@ module djt_cell_qualifier
 
   assign above_threshold = raw_energy >= cfg.cell_threshold;
   assign in_window = (cell_time >= $signed(cfg.window_low)) && (cell_time <= $signed(cfg.window_high));
-  assign energy = (above_threshold && in_window) ? raw_energy : '0;
+  assign qualified = above_threshold && in_window;
 
   // Raw flag, since an unqualified cell already carries zero energy
   assign late = cell_time > $signed(cfg.late_time);

@@ -17,8 +17,12 @@ module djt_lane
   input  logic [LANE_CELLS_W-1:0] in_cells,
   input  logic [XID_W-1:0] in_xid,
 
-  // Settings of each sorter bank
-  input  qual_cfg_t bank_cfg [2],
+  // Qualifier images before crossing C and from C on. A cone takes the second when
+  // (xid >= from_first) ^ (xid > from_last) ^ from_flip.
+  input  qual_cfg_t qual_cfg [2],
+  input  logic [XID_W-1:0] from_first,
+  input  logic [XID_W-1:0] from_last,
+  input  logic from_flip,
 
   // Cone features
   output logic out_valid,
@@ -101,27 +105,46 @@ module djt_lane
     cells_q <= in_cells;
   end
 
-  // Qualifier, on the settings of the word's bank
-  qual_cfg_t cfg;
-  logic [ENERGY_W-1:0] qualified_energy [CONE_CELLS];
-  logic [CONE_CELLS-1:0] late;
+  // Qualifier. Each cell is qualified on both images and the cone's own crossing picks the result,
+  // which keeps the compare against C out of the path into the qualifiers.
+  logic after_first;
+  logic after_last;
+  logic from_new;
   logic [ENERGY_W-1:0] energy_q [CONE_CELLS];
   logic [CONE_CELLS-1:0] late_q;
   logic [CONE_CELLS-1:0][TIME_W-1:0] cell_time_q;
 
-  assign cfg = bank_cfg[g_tag[1].xid_q[0]];
+  // Each compare is written as two halves of six bits, since synthesis builds a 12-bit compare as
+  // one long ripple chain
+  localparam int HALF_W = XID_W / 2;
+
+  logic [HALF_W-1:0] xid_high;
+  logic [HALF_W-1:0] xid_low;
+
+  assign xid_high = g_tag[1].xid_q[XID_W-1:HALF_W];
+  assign xid_low = g_tag[1].xid_q[HALF_W-1:0];
+  assign after_first = (xid_high > from_first[XID_W-1:HALF_W]) ||
+                       ((xid_high == from_first[XID_W-1:HALF_W]) && (xid_low >= from_first[HALF_W-1:0]));
+  assign after_last = (xid_high > from_last[XID_W-1:HALF_W]) ||
+                      ((xid_high == from_last[XID_W-1:HALF_W]) && (xid_low > from_last[HALF_W-1:0]));
+  assign from_new = after_first ^ after_last ^ from_flip;
 
   for (genvar x = 0; x < CONE_CELLS; x++) begin : g_cell
-    djt_cell_qualifier u_qualifier (
-      .in_cell(cells_q[CELL_W*x +: CELL_W]),
-      .cfg(cfg),
-      .energy(qualified_energy[x]),
-      .late(late[x])
-    );
+    logic [1:0] qualified;
+    logic [1:0] late;
+
+    for (genvar image = 0; image < 2; image++) begin : g_image
+      djt_cell_qualifier u_qualifier (
+        .in_cell(cells_q[CELL_W*x +: CELL_W]),
+        .cfg(qual_cfg[image]),
+        .qualified(qualified[image]),
+        .late(late[image])
+      );
+    end
 
     always_ff @(posedge stage_clk[2]) begin
-      energy_q[x] <= qualified_energy[x];
-      late_q[x] <= late[x];
+      energy_q[x] <= qualified[from_new] ? cells_q[CELL_W*x +: ENERGY_W] : '0;
+      late_q[x] <= late[from_new];
       cell_time_q[x] <= cells_q[CELL_W*x+ENERGY_W +: TIME_W];
     end
   end
