@@ -56,12 +56,13 @@ module djt_tile
   // Settings
   logic start;
   logic [XID_W-1:0] start_xid;
-  logic [XID_W-1:0] newest;
-  logic newest_advance;
   logic advance;
   logic [XID_W-1:0] current;
   logic [XID_W-1:0] current_next;
-  qual_cfg_t qual_bank [2];
+  qual_cfg_t qual_cfg [LANES][2];
+  logic [XID_W-1:0] from_first;
+  logic [XID_W-1:0] from_last;
+  logic from_flip;
   set_cfg_t [SETS-1:0] set_bank [2];
 
   // Stream framing
@@ -109,8 +110,6 @@ module djt_tile
     .track_xid(track_xid),
     .track_active(track_active),
     .track_closed(track_closed),
-    .newest(newest),
-    .newest_advance(newest_advance),
     .stale_words(stale_words)
   );
 
@@ -123,14 +122,13 @@ module djt_tile
     .cfg_data(cfg_data),
     .start(start),
     .start_xid(start_xid),
-    .newest(newest),
-    .newest_advance(newest_advance),
-    .cone_update(cone_update_s3),
-    .cone_closed(cone_closed_s3),
     .advance(advance),
     .current(current),
     .current_next(current_next),
-    .qual_bank(qual_bank),
+    .qual_cfg(qual_cfg),
+    .from_first(from_first),
+    .from_last(from_last),
+    .from_flip(from_flip),
     .set_bank(set_bank)
   );
 
@@ -155,7 +153,10 @@ module djt_tile
       .in_index(cone_index[INDEX_W*lane +: INDEX_W]),
       .in_cells(cone_cells[LANE_CELLS_W*lane +: LANE_CELLS_W]),
       .in_xid(cone_xid),
-      .bank_cfg(qual_bank),
+      .qual_cfg(qual_cfg[lane]),
+      .from_first(from_first),
+      .from_last(from_last),
+      .from_flip(from_flip),
       .out_valid(lane_valid[lane]),
       .out_index(lane_index[lane]),
       .out_xid(lane_xid[lane]),
