@@ -13,6 +13,9 @@ module djt_lane_tb;
   logic [LANE_CELLS_W-1:0] in_cells;
   logic [XID_W-1:0] in_xid;
   qual_cfg_t bank_cfg [2];
+  logic [XID_W-1:0] from_first;
+  logic [XID_W-1:0] from_last;
+  logic from_flip;
   logic out_valid;
   logic [INDEX_W-1:0] out_index;
   logic [XID_W-1:0] out_xid;
@@ -28,7 +31,10 @@ module djt_lane_tb;
     .in_index(in_index),
     .in_cells(in_cells),
     .in_xid(in_xid),
-    .bank_cfg(bank_cfg),
+    .qual_cfg(bank_cfg),
+    .from_first(from_first),
+    .from_last(from_last),
+    .from_flip(from_flip),
     .out_valid(out_valid),
     .out_index(out_index),
     .out_xid(out_xid),
@@ -66,6 +72,27 @@ module djt_lane_tb;
   logic reset_release;
 
   qual_cfg_t pass_all;
+  logic from_valid;
+  int from_xid;
+
+  // Settings from crossing C on take bank 1, as in the tile: C to half an orbit after it
+  task automatic set_from(input logic valid, input int xid);
+    from_valid = valid;
+    from_xid = xid;
+    if (valid) begin
+      from_first = XID_W'(xid);
+      from_last = xid_add(XID_W'(xid), XID_W'(XID_WRAP / 2));
+      from_flip = from_last < from_first;
+    end else begin
+      from_first = '0;
+      from_last = '1;
+      from_flip = 1'b1;
+    end
+  endtask
+
+  function automatic int bank_of(input int xid);
+    return (from_valid && xid_distance(XID_W'(xid), XID_W'(from_xid)) <= XID_W'(XID_WRAP / 2)) ? 1 : 0;
+  endfunction
 
   // Reference features of one cone
   function automatic void reference(input logic [LANE_CELLS_W-1:0] cells, input qual_cfg_t cfg,
@@ -208,7 +235,7 @@ module djt_lane_tb;
     in_index = INDEX_W'(index);
     in_xid = XID_W'(xid);
     if (valid && rst_n) begin
-      bank = xid % 2;
+      bank = bank_of(xid);
       word.cycle = cycle;
       word.index = index;
       word.xid = xid;
@@ -265,6 +292,7 @@ module djt_lane_tb;
   int energy [CONE_CELLS];
   int cell_time [CONE_CELLS];
   int load;
+  int from_step;
   int xid;
   int index;
   int bank;
@@ -289,6 +317,7 @@ module djt_lane_tb;
     in_xid = '0;
     bank_cfg[0] = pass_all;
     bank_cfg[1] = pass_all;
+    set_from(1'b1, 3563);
     idle(4);
     reset_release = 1'b1;
 
@@ -385,18 +414,30 @@ module djt_lane_tb;
     directed(energy, cell_time, make_cfg(0, -128, 127, 19));
     directed(energy, cell_time, make_cfg(0, -128, 127, 20));
 
-    // Random traffic at several loads, each bank on its own settings
+    // Random traffic at several loads, each bank on its own settings, with C moving every 3,000
+    // cones: just ahead of the crossing on the lane, off, and far ahead
     xid = 3500;
     index = 0;
+    from_step = 0;
+    set_from(1'b1, 236);
     for (int n = 0; n < RANDOM_CONES;) begin
       if (n % 2000 == 0) begin
         load = $urandom_range(3);
+      end
+      if (n >= 3000 * (from_step + 1)) begin
+        from_step++;
+        idle(2);
+        case (from_step % 3)
+          0: set_from(1'b1, int'(xid_add(XID_W'(xid), 12'd2)));
+          1: set_from(1'b0, 0);
+          default: set_from(1'b1, int'(xid_add(XID_W'(xid), 12'd1700)));
+        endcase
       end
       if ($urandom_range(33) == 0) begin
         xid = int'(xid_add(XID_W'(xid), 12'd1));
         index = 0;
       end
-      bank = xid % 2;
+      bank = bank_of(xid);
 
       // Settings change only while no word of that bank is in flight
       if (cycle - last_word_cycle[bank] > LANE_LATENCY && $urandom_range(15) == 0) begin

@@ -673,6 +673,29 @@ module djt_tile_tb;
       crossings[x] = skipped;
     end
 
+    // 56 to 59: settings a committed while 56 is the newest crossing, so from 58, then both
+    // streams jump to 59 with its first cones four cycles ahead of its first track words. The
+    // first cones of 59 are qualified on a, though no word of 58 or later has reached the tile.
+    cone(780, 0, 56, 1, cells_of(20, 1, 40, 2));
+    cone_marker(780, 56);
+    track(782, 0, 56, 1, 0, 0);
+    track_marker(782, 56);
+    apply_settings(790, a, 58);
+    for (int k = 0; k < 4; k++) begin
+      cone(812 + k, 0, 59, 2 * k, cells_of(20 + k, 1, 40, 2));
+      cone(812 + k, 1, 59, 2 * k + 1, cells_of(26, 3, 22 + k, -1));
+      track(816 + k, 0, 59, 2 * k, 0, 0);
+      track(816 + k, 1, 59, 2 * k + 1, 0, 0);
+    end
+    cone_marker(815, 59);
+    track_marker(819, 59);
+    for (int x = 57; x < 59; x++) begin
+      crossing_t skipped;
+      skipped.cone_missing = 1;
+      skipped.track_missing = 1;
+      crossings[x] = skipped;
+    end
+
     plan_end += 120;
   endtask
 
@@ -777,8 +800,8 @@ module djt_tile_tb;
       $error("stale words counted %0d, expected %0d", stale_seen, stale_expected);
       errors++;
     end
-    if (seen.size() != 18) begin
-      $error("%0d results, expected 18", seen.size());
+    if (seen.size() != 22) begin
+      $error("%0d results, expected 22", seen.size());
       errors++;
     end
   endtask
