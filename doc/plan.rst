@@ -102,7 +102,8 @@ Tile units
        registered valid.
      - 1
    * - Qualifier
-     - Energy threshold and signed time window per cell, late flag.
+     - Energy threshold and signed time window per cell, late flag, on
+       both settings images. The cone's crossing picks the result.
      - 1
    * - Energy sums
      - Qualified sum S and late sum L, 16-input adder trees.
@@ -321,32 +322,54 @@ commit waits until then. A commit written after the start goes out as soon
 as the bus is free, even while some stream has not yet shown F, because a
 stream that skipped F may start with C.
 
-Each tile keeps the image in force and the pending image with its C, and
-for each sorter bank a copy of the qualifier settings and one of the
-threshold sets. A copy is loaded for the crossing that will use the bank
-next: with the pending image when that crossing is C or later (within half
-an orbit), and with the image in force otherwise. The copies of crossings
-from C on are loaded again in the cycle after an apply, so they hold the new
-settings 14 cycles after the write is taken. The pending image is put in
-force once the tile's current crossing has reached C, since no copy is
-loaded for an earlier crossing after that. The set copies follow the tile's
-current crossing and the next one, the only two that the join pairs, so the
-match always reads the copy of its pair's own crossing.
+Each tile keeps the image in force and the pending image with its C. The
+pending image is put in force once the tile's current crossing has reached
+C, since no word of an earlier crossing is taken after that. The threshold
+sets are read at the match, so each sorter bank has a copy of the sets,
+loaded for the crossing that will use the bank next: with the pending sets
+when that crossing is C or later (within half an orbit), and with the sets
+in force otherwise. The set copies follow the tile's current crossing and
+the next one, the only two that the join pairs, so the match always reads
+the copy of its pair's own crossing. The copies of crossings from C on are
+loaded again in the cycle after an apply, so they hold the new settings 14
+cycles after the write is taken.
 
-The lanes read the qualifier copy of their bank one cycle after the tile
-port, before the tile could know that a crossing has started. So a bank's
-qualifier copy is loaded when the cone stream closes the bank's previous
-crossing, and again two cycles after a word or marker of a new newest
-crossing reaches the tile, which covers crossings that the streams skip.
-One case is left. When the streams skip crossings and jump to C or later,
-and the cone stream is first to show the new crossing in a tile, the cones
-at that tile's port in the first two cycles of the jump are qualified with
-the copy of the bank's previous crossing. Until the jump is seen, that copy
-must keep the old settings for the crossing before C (for example C - 1 in
-the bank of C + 1). Deciding cone by cone would put a 12-bit compare in front
-of the qualifier, whose paths have about 25 ps of slack after synthesis. A
-word or marker of the new crossing on the track stream four cycles ahead of
-the cones at the pins avoids the case.
+The qualifier settings are chosen cone by cone. A lane has the cone's
+crossing at its input register, one cycle after the tile port and before
+the tile could know that a crossing has started. It qualifies every cell on
+both images and keeps the result (qualified or not, late or not) of the
+image that the cone's crossing takes. The pending image is taken when::
+
+    (xid >= first) xor (xid > last) xor flip
+
+with the three bound registers set as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - first
+     - last
+     - flip
+   * - Commit pending
+     - C
+     - C + 1782, modulo 3564
+     - set when that span wraps past 3563
+   * - No commit pending
+     - 0
+     - 4095
+     - set
+
+The second row makes the term false for every crossing. For example, with C
+= X + 2 and every stream jumping from X to X + 3, the first cones of X + 3
+take the new settings, though no word of X + 1 or X + 2 has reached the
+tile, and so do the cones of C + 1 in a tile that saw nothing of C. The
+compares run beside the qualifiers and select only their one-bit results,
+so none of them stands in front of the qualifier's inputs. Each lane has its
+own copy of both qualifier images, since every bit feeds the lane's 16
+cells. The second qualifier of each cell and the image copies cost 79 um2
+of cells in the tile's synthesis, and the worst path into the qualified
+energies has 36 ps of slack there.
 
 Clock-gate enables
 ------------------
