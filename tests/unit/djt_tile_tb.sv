@@ -696,6 +696,31 @@ module djt_tile_tb;
       crossings[x] = skipped;
     end
 
+    // 60 to 63: settings b committed while 60 is the newest crossing, so from 62. Crossing 61
+    // reaches the tile late and loses its cone marker, 62 shows only its track marker, and the
+    // cones of 63 come with its track words while 61 is still open on the cone stream.
+    cone(850, 0, 60, 1, cells_of(20, 1, 40, 2));
+    cone_marker(850, 60);
+    track(852, 0, 60, 1, 0, 0);
+    track_marker(852, 60);
+    apply_settings(860, b, 62);
+    cone(898, 0, 61, 1, cells_of(20, 1, 40, 2));
+    cone(898, 1, 61, 2, cells_of(25, 3));
+    track(900, 0, 61, 1, 0, 0);
+    track(900, 1, 61, 2, 0, 0);
+    track_marker(903, 61);
+    crossings[61].cone_missing = 1;
+    track_marker(937, 62);
+    crossings[62].cone_missing = 1;
+    for (int k = 0; k < 4; k++) begin
+      cone(938 + k, 0, 63, 2 * k, cells_of(20 + k, 1, 40, 2));
+      cone(938 + k, 1, 63, 2 * k + 1, cells_of(26, 3, 22 + k, -1));
+      track(938 + k, 0, 63, 2 * k, 0, 0);
+      track(938 + k, 1, 63, 2 * k + 1, 0, 0);
+    end
+    cone_marker(941, 63);
+    track_marker(941, 63);
+
     plan_end += 120;
   endtask
 
@@ -800,8 +825,8 @@ module djt_tile_tb;
       $error("stale words counted %0d, expected %0d", stale_seen, stale_expected);
       errors++;
     end
-    if (seen.size() != 22) begin
-      $error("%0d results, expected 22", seen.size());
+    if (seen.size() != 26) begin
+      $error("%0d results, expected 26", seen.size());
       errors++;
     end
   endtask
