@@ -351,14 +351,17 @@ module djt_join_lane
   assign cone_reject_soon = cone_push_soon && (cone_soon_view.place != 2'd2) && track_past;
 
   // The close waits a cycle after a current cone is dropped as it arrives, so that its count
-  // reaches the bank before the bank is read, as it does after a merge step
+  // reaches the bank before the bank is read, as it does after a merge step. A cone of the next
+  // crossing counts too when the tile advances in that cycle, since the close can follow an
+  // empty crossing at once.
   logic reject_current_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       reject_current_q <= 1'b0;
     end else begin
-      reject_current_q <= cone_reject_soon && (cone_soon_view.place == 2'd0);
+      reject_current_q <= cone_reject_soon &&
+                          ((cone_soon_view.place == 2'd0) || (advance && (cone_soon_view.place == 2'd1)));
     end
   end
 
