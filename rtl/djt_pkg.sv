@@ -39,7 +39,8 @@ package djt_pkg;
 
   // Tile result, two beats of RESULT_W bits on consecutive cycles.
   // First beat: crossing ID 11:0, then for slot s (0 best) the sum at 12+21s and the index at 26+21s,
-  // then the flags of a crossing that closed without its cone or track marker.
+  // then the flags of a crossing that closed without its cone or track marker, and the flag of an
+  // empty crossing, which has neither marker and nothing in its counts or slots.
   // Second beat: for slot s the median time at 8s and the mask at 32+4s, then the counts,
   // which saturate at their all-ones value.
   localparam int RESULT_W = 104;
@@ -48,6 +49,7 @@ package djt_pkg;
   localparam int RES0_SLOT_W = SUM_W + INDEX_W;
   localparam int RES0_CONE_MISSING_BIT = 96;
   localparam int RES0_TRACK_MISSING_BIT = 97;
+  localparam int RES0_EMPTY_BIT = 98;
   localparam int RES1_TIME_LSB = 0;
   localparam int RES1_MASK_LSB = 32;
   localparam int RES1_CAND_COUNT_LSB = 48;

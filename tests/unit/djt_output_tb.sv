@@ -302,13 +302,17 @@ module djt_output_tb;
     schedule[key] = {first, data};
   endtask
 
-  // Schedule one crossing: tile t's first beat in cycle base + offset[t]
+  // Schedule one crossing: tile t's first beat in cycle base + offset[t]. An empty crossing has
+  // the empty flag in every tile's first beat.
   task automatic send_crossing(input int xid, input crossing_t crossing, input int base, input int offset [TILES],
-                               input bit kept);
+                               input bit kept, input bit empty = 1'b0);
     int last;
     last = 0;
     for (int t = 0; t < TILES; t++) begin
-      put_beat(base + offset[t], t, 1'b1, first_beat(xid, crossing[t]));
+      logic [RESULT_W-1:0] first;
+      first = first_beat(xid, crossing[t]);
+      first[RES0_EMPTY_BIT] = empty;
+      put_beat(base + offset[t], t, 1'b1, first);
       put_beat(base + offset[t] + 1, t, 1'b0, second_beat(crossing[t]));
       if (base + offset[t] > last) begin
         last = base + offset[t];
@@ -429,11 +433,11 @@ module djt_output_tb;
       end
     end
 
-    // Timing: a merge starts two cycles after the last first beat, at most every third
-    // cycle; the header follows 4 cycles later unless the record before it is still out
+    // Timing: a merge starts two cycles after the last first beat, at most every fifth
+    // cycle; the header follows 4 cycles later
     go = int'(entry.last_first) + 2;
-    if (go < previous_go + 3) begin
-      go = previous_go + 3;
+    if (go < previous_go + 5) begin
+      go = previous_go + 5;
     end
     due = go + 4;
     if (due < previous_header + 5) begin
@@ -814,8 +818,8 @@ module djt_output_tb;
     end
 
     // Crossings whose last first beats are two cycles apart, the closest that a
-    // tile's two-beat results allow. The second header waits three cycles for the
-    // first record. Three in a row fill the record queue.
+    // tile's two-beat results allow. The second merge waits three cycles for the
+    // first, so that its header follows the first record.
     $display("TEST back to back");
     base = cycle + 3;
     offset = '{0, 0, 0, 0, 0, 0, 10, 0};
@@ -850,6 +854,35 @@ module djt_output_tb;
       send_crossing(next_xid, random_crossing(1'b0), base, offset, 1'b1);
       next_xid++;
     end
+    wait_records();
+
+    // Empty results in a row share an entry. Every tile but 2 gives six empty crossings two
+    // cycles apart and then a full one, and tile 2 gives the same 60 cycles later, as after a
+    // jump that tile 2 sees only at a marker. The empty crossing after them joins no entry that
+    // is being released.
+    $display("TEST empty runs");
+    base = cycle + 3;
+    for (int k = 0; k < 7; k++) begin
+      for (int t = 0; t < TILES; t++) begin
+        crossing[t] = empty_tile();
+        crossing[t].missing_cone = 1'b1;
+        crossing[t].missing_track = 1'b1;
+        offset[t] = ((t == 2) ? 60 : 0) + ((k < 6) ? 2 * k : 40 + 2 * k);
+      end
+      if (k == 6) begin
+        crossing = random_crossing(1'b0);
+      end
+      send_crossing(next_xid, crossing, base, offset, 1'b1, k < 6);
+      next_xid++;
+    end
+    for (int t = 0; t < TILES; t++) begin
+      crossing[t] = empty_tile();
+      crossing[t].missing_cone = 1'b1;
+      crossing[t].missing_track = 1'b1;
+      offset[t] = (t == 2) ? 140 : 100;
+    end
+    send_crossing(next_xid, crossing, base, offset, 1'b1, 1'b1);
+    next_xid++;
     wait_records();
 
     // Random crossings with random spreads, ties and a multiplicity change

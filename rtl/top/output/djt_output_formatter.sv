@@ -1,8 +1,8 @@
 // Trigger formatter. A ranked crossing becomes a five-beat record (header, then
-// four beats of two candidates) that goes into a record queue of two. When the
-// port is idle the header goes to the output register in the same cycle, so it
-// leaves one cycle after the merger's last stage; else it follows the record
-// ahead of it without a gap.
+// four beats of two candidates). The merger starts a merge at most every five
+// cycles, so the port is always free when a ranked crossing comes: the header
+// goes to the output register in the same cycle, and it leaves one cycle after
+// the merger's last stage, while the candidate beats wait in the record register.
 module djt_output_formatter
   import djt_pkg::*;
 (
@@ -66,12 +66,8 @@ module djt_output_formatter
     end
   end
 
-  // Record queue
-  logic [1:0] record_valid_q;
-  logic write_place_q;
-  logic read_place_q;
-  logic [63:0] record_header_q [2];
-  logic [BODY_W-1:0] record_body_q [2];
+  // Record register of the candidate beats
+  logic [BODY_W-1:0] record_body_q;
   logic record_clk;
 
   // Output sequence: beat 0 is the header
@@ -83,28 +79,20 @@ module djt_output_formatter
   logic out_clk;
   logic finishing;
   logic between;
-  logic start_waiting;
   logic start_new;
-  logic free_head;
-  logic write_record;
   logic [63:0] next_data;
   logic next_valid;
 
   assign between = ~sending_q | (beat_q == 3'(BEATS));
   assign finishing = sending_q & (beat_q == 3'(BEATS - 1));
-  assign start_waiting = between & record_valid_q[read_place_q];
-  assign start_new = between & ~record_valid_q[read_place_q] & merged_valid;
-  assign free_head = finishing;
-  assign write_record = merged_valid & (~record_valid_q[write_place_q] | (free_head & (write_place_q == read_place_q)));
+  assign start_new = between & merged_valid;
 
   always_comb begin
     next_valid = 1'b1;
-    if (start_waiting) begin
-      next_data = record_header_q[read_place_q];
-    end else if (start_new) begin
+    if (start_new) begin
       next_data = header;
     end else if (sending_q && beat_q != 3'(BEATS)) begin
-      next_data = record_body_q[read_place_q][beat_q[1:0]*64 +: 64];
+      next_data = record_body_q[beat_q[1:0]*64 +: 64];
     end else begin
       next_data = '0;
       next_valid = 1'b0;
@@ -113,23 +101,12 @@ module djt_output_formatter
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      record_valid_q <= '0;
-      write_place_q <= 1'b0;
-      read_place_q <= 1'b0;
       sending_q <= 1'b0;
       beat_q <= '0;
       out_valid_q <= 1'b0;
       out_last_q <= 1'b0;
     end else begin
-      if (free_head) begin
-        record_valid_q[read_place_q] <= 1'b0;
-        read_place_q <= ~read_place_q;
-      end
-      if (write_record) begin
-        record_valid_q[write_place_q] <= 1'b1;
-        write_place_q <= ~write_place_q;
-      end
-      if (start_waiting || start_new) begin
+      if (start_new) begin
         sending_q <= 1'b1;
         beat_q <= '0;
       end else if (sending_q && beat_q != 3'(BEATS)) begin
@@ -150,10 +127,7 @@ module djt_output_formatter
   );
 
   always_ff @(posedge record_clk) begin
-    if (write_record) begin
-      record_header_q[write_place_q] <= header;
-      record_body_q[write_place_q] <= body;
-    end
+    record_body_q <= body;
   end
 
   // Output register, open while a record is under way or about to start, and in reset
@@ -184,7 +158,7 @@ module djt_output_formatter
     if (!rst_n) begin
       checks_armed <= 1'b1;
     end else if (checks_armed) begin
-      assert (!(merged_valid && !write_record))
+      assert (!(merged_valid && !between))
         else $error("trigger record queue overflow");
     end
   end

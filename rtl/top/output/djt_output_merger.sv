@@ -2,7 +2,8 @@
 // candidates in three merge levels (pairs of tiles, quarters, halves) on the
 // first beats, one level a cycle, while the second beats give the candidate
 // words and the counts. Each level carries only the sum and the tile slot of
-// every place; the formatter picks the words by tile slot.
+// every place; the formatter picks the words by tile slot. A merge starts at
+// most every five cycles, the length of a record on the trigger port.
 module djt_output_merger
   import djt_pkg::*;
 (
@@ -56,7 +57,8 @@ module djt_output_merger
   localparam int LIST_TAGS = TOP_SLOTS * TAG_W;
   localparam int COUNTS = 1 + SETS + 3;
 
-  // Results a tile can be ahead of the slowest tile, the head included
+  // Entries a tile can be ahead of the slowest tile, the head included. Empty
+  // results in a row share an entry.
   localparam int QUEUE_DEPTH = 3;
 
   // Start crossing F. A result is kept when the engine has started and its
@@ -136,8 +138,8 @@ module djt_output_merger
       end
     end
 
-    // Tile 0 keeps the crossing ID and its marker flags, tile 4 its cone marker flag
-    localparam int KEPT_LSB = (t == 0) ? RES0_XID_LSB : RES0_SLOT_LSB;
+    // Tile 0 keeps its marker flags, tile 4 its cone marker flag
+    localparam int KEPT_LSB = RES0_SLOT_LSB;
     localparam int KEPT_MSB = (t == 0) ? RES0_TRACK_MISSING_BIT
                             : (t == 4) ? RES0_CONE_MISSING_BIT : RES0_SLOT_LSB + TILE_SLOTS * RES0_SLOT_W - 1;
     logic [KEPT_MSB:KEPT_LSB] kept_first;
@@ -168,7 +170,7 @@ module djt_output_merger
   end
 
   // Merge start. A merge starts once every head holds a first beat, at most
-  // every third cycle. The queues' ready flags are registered where they are
+  // every fifth cycle. The queues' ready flags are registered where they are
   // made, because the queues lie spread over the east band and the flags
   // would otherwise carry the keep compare across it. A flag that is still
   // high from before a release is masked by release_q.
@@ -187,7 +189,7 @@ module djt_output_merger
       s3_valid_q <= 1'b0;
     end else begin
       ready_q <= ready_next;
-      go_q <= (&ready_q) & ~go_q & ~release_q;
+      go_q <= (&ready_q) & ~go_q & ~release_q & ~s2_valid_q & ~s3_valid_q;
       release_q <= go_q;
       s2_valid_q <= release_q;
       s3_valid_q <= s2_valid_q;
@@ -196,6 +198,26 @@ module djt_output_merger
 
   always_ff @(posedge clk) begin
     release_gate_q <= go_q | ~rst_n;
+  end
+
+  // Crossing of the next merge. Every crossing from the first one gives a
+  // result in every tile, in order, so the merges count the crossings.
+  logic [XID_W-1:0] merge_xid_q;
+  logic merge_xid_clk;
+
+  djt_clock_gate u_merge_xid_gate (
+    .clk(clk),
+    .enable(start_valid | go_q),
+    .test_enable(scan_en),
+    .gated_clk(merge_xid_clk)
+  );
+
+  always_ff @(posedge merge_xid_clk) begin
+    if (start_valid) begin
+      merge_xid_q <= start_xid;
+    end else if (go_q) begin
+      merge_xid_q <= xid_add(merge_xid_q, XID_W'(1));
+    end
   end
 
   // Stage 1: pairs of tiles, from the first beats
@@ -244,7 +266,7 @@ module djt_output_merger
   always_ff @(posedge stage1_clk) begin
     pair_keys_q <= pair_keys;
     pair_tags_q <= pair_tags;
-    s1_xid_q <= head_first[0][RES0_XID_LSB +: XID_W];
+    s1_xid_q <= merge_xid_q;
     s1_missing_q <= {head_first[0][RES0_TRACK_MISSING_BIT], head_first[4][RES0_CONE_MISSING_BIT],
                      head_first[0][RES0_CONE_MISSING_BIT]};
   end
@@ -398,7 +420,7 @@ module djt_output_merger
     .apply_xid(mult_apply_xid),
     .image(mult_image),
     .check_valid(go_q),
-    .check_xid(head_first[0][RES0_XID_LSB +: XID_W]),
+    .check_xid(merge_xid_q),
     .decide_valid(release_q),
     .multiplicity(merged_multiplicity)
   );
