@@ -1,10 +1,11 @@
 // Close of the tile's crossings, one at a time and in order. The current crossing closes once
 // both streams have closed it at the join and no word of it is left at a join head. Two cycles
 // later its last insertion has reached the sorter, so the bank is read into the two result beats
-// and cleared. Results leave in crossing order at most one every five cycles, the length of a
-// record on the trigger port. Crossings that closed with nothing in them and without either
-// marker, as after a jump in the streams, wait as a count, and one other result can wait behind
-// them, so that a jump is stepped through at one close every two cycles.
+// and cleared. Results leave in crossing order, one every two cycles at most. An empty crossing
+// (nothing in its bank and neither marker, as after a jump in the streams) is known to be empty
+// one cycle before its read, so the next close may follow it at once, and a jump is stepped
+// through at one close a cycle. Empty crossings that cannot leave at once wait as a count, and one
+// other result can wait behind them.
 module djt_close
   import djt_pkg::*;
 (
@@ -42,6 +43,7 @@ module djt_close
   input  logic [COUNT_W-1:0] set_matches [2][SETS],
   input  logic [ERROR_COUNT_W-1:0] unmatched_cones [2],
   input  logic [ERROR_COUNT_W-1:0] unmatched_tracks [2],
+  input  logic [1:0] bank_busy,
 
   // Marker record and stale words from the stream framing
   input  logic [3:0] cone_marked,
@@ -57,7 +59,13 @@ module djt_close
 );
 
   localparam int RUN_W = 6;
-  localparam int RUN_LIMIT = (1 << RUN_W) - 3;
+
+  // The merger takes a crossing every five cycles at most. Each empty result sent adds five
+  // cycles to an estimate of the merger's backlog, and the close steps on only while the
+  // estimate is below 12 results, so that the merger's count of waiting empty results stays small.
+  localparam int DEBT_W = 7;
+  localparam int DEBT_STEP = 5;
+  localparam int DEBT_LIMIT = 12 * DEBT_STEP;
 
   // Current crossing, the one after it and the one before it
   logic active_q;
@@ -70,6 +78,8 @@ module djt_close
   logic waiting_q;
   logic store;
   logic [RUN_W-1:0] run_count_q;
+  logic wait_empty;
+  logic [DEBT_W-1:0] debt_q;
 
   // Every stream has closed the crossing before the current one, so one compare each tells
   // whether a stream has closed the current crossing, and one more the next
@@ -78,11 +88,11 @@ module djt_close
   assign track_closed_current = track_active && (track_closed != previous_q);
   assign track_closed_next = track_closed_current && (track_closed != current_q);
 
-  // A close waits until the read before it has been sent, stored or counted, so that the waiting
-  // entry is always free at a read. The count stops two short of its limit, because two reads can
-  // still join it.
+  // A close may follow the one before it at once only when that crossing is empty. After a
+  // crossing that is not empty it waits until the read has been sent or stored, so that two
+  // results are never read in a row and the waiting entry is always free at a read.
   assign go = active_q && !start && (&drained) && cone_closed_current && track_closed_current &&
-              !wait_valid_q && !store && !waiting_q && (run_count_q < RUN_W'(RUN_LIMIT));
+              !(wait_valid_q && !wait_empty) && !store && !waiting_q && (debt_q < DEBT_W'(DEBT_LIMIT));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -109,6 +119,7 @@ module djt_close
   // Close stages: wait one cycle for the last insertion, then read and clear the bank
   logic [XID_W-1:0] wait_xid_q;
   logic [XID_W-1:0] read_xid_q;
+  logic read_empty_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -116,16 +127,20 @@ module djt_close
       wait_xid_q <= '0;
       read_valid_q <= 1'b0;
       read_xid_q <= '0;
+      read_empty_q <= 1'b0;
     end else begin
       wait_valid_q <= go;
       wait_xid_q <= current_q;
       read_valid_q <= wait_valid_q;
       read_xid_q <= wait_xid_q;
+      read_empty_q <= wait_empty;
     end
   end
 
   assign clear_soon = {wait_valid_q && wait_xid_q[0], wait_valid_q && !wait_xid_q[0]};
-  assign marked_clear = read_valid_q;
+  // An empty crossing had no marker in the wait cycle, so a marker in its slot at the read
+  // belongs to a crossing four or more later and is kept
+  assign marked_clear = read_valid_q && !read_empty_q;
   assign marked_clear_slot = read_xid_q[1:0];
 
   // Stale words, counted in the next result read
@@ -160,6 +175,7 @@ module djt_close
     end
     beat0[RES0_CONE_MISSING_BIT] = !cone_marked[read_xid_q[1:0]];
     beat0[RES0_TRACK_MISSING_BIT] = !track_marked[read_xid_q[1:0]];
+    beat0[RES0_EMPTY_BIT] = read_empty_q;
 
     beat1 = '0;
     for (int s = 0; s < TILE_SLOTS; s++) begin
@@ -175,19 +191,23 @@ module djt_close
     beat1[RES1_STALE_LSB +: ERROR_COUNT_W] = stale_q;
   end
 
-  // Empty crossing: no candidate, no dropped or stale word and neither marker
-  logic read_empty;
+  // Empty crossing: no candidate, no dropped or stale word and neither marker. It is decided in
+  // the wait cycle, from the bank's counts, the insertion or drop that reaches the bank at the
+  // end of that cycle, and the stale words that the read will carry, and kept for the read.
+  logic wait_bank;
+  logic wait_stale_free;
 
-  assign read_empty = (candidates[bank] == '0) && (unmatched_cones[bank] == '0) &&
-                      (unmatched_tracks[bank] == '0) && (stale_q == '0) &&
-                      !cone_marked[read_xid_q[1:0]] && !track_marked[read_xid_q[1:0]];
+  assign wait_bank = wait_xid_q[0];
+  assign wait_stale_free = (read_valid_q || (stale_q == '0)) && (stale_words == '0);
+  assign wait_empty = (candidates[wait_bank] == '0) && (unmatched_cones[wait_bank] == '0) &&
+                      (unmatched_tracks[wait_bank] == '0) && !bank_busy[wait_bank] && wait_stale_free &&
+                      !cone_marked[wait_xid_q[1:0]] && !track_marked[wait_xid_q[1:0]];
 
   // Result order: the counted empty crossings, then the waiting result, then the one being read.
-  // The selects of the wide registers are ANDs of flops, so the send spacing and whether the
-  // count is zero are registered beside the count.
+  // The selects of the wide registers are ANDs of flops, so whether the port is free and whether
+  // the count is zero are registered beside the count.
   logic res_valid_q;
   logic res_first_q;
-  logic [2:0] sent_q;
   logic can_send_q;
   logic run_pending_q;
   logic [RUN_W-1:0] run_count_next;
@@ -202,15 +222,14 @@ module djt_close
   assign from_waiting = can_send_q && !run_pending_q && waiting_q;
   assign from_read = can_send_q && !run_pending_q && !waiting_q && read_valid_q;
   assign send = from_run || from_waiting || from_read;
-  assign absorb = read_valid_q && !from_read && read_empty;
-  assign store = read_valid_q && !from_read && !read_empty;
+  assign absorb = read_valid_q && !from_read && read_empty_q;
+  assign store = read_valid_q && !from_read && !read_empty_q;
   assign run_count_next = run_count_q + RUN_W'(absorb) - RUN_W'(from_run);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       res_valid_q <= 1'b0;
       res_first_q <= 1'b0;
-      sent_q <= '0;
       can_send_q <= 1'b1;
       waiting_q <= 1'b0;
       run_count_q <= '0;
@@ -218,8 +237,7 @@ module djt_close
     end else begin
       res_valid_q <= send || res_first_q;
       res_first_q <= send;
-      sent_q <= {sent_q[1:0], send};
-      can_send_q <= !(send || (|sent_q));
+      can_send_q <= !send;
       waiting_q <= store || (waiting_q && !from_waiting);
       run_count_q <= run_count_next;
       run_pending_q <= run_count_next != '0;
@@ -234,6 +252,20 @@ module djt_close
     run_beat0[RES0_XID_LSB +: XID_W] = run_xid_q;
     run_beat0[RES0_CONE_MISSING_BIT] = 1'b1;
     run_beat0[RES0_TRACK_MISSING_BIT] = 1'b1;
+    run_beat0[RES0_EMPTY_BIT] = 1'b1;
+  end
+
+  // Backlog estimate of empty results at the merger
+  logic [DEBT_W-1:0] debt_drained;
+
+  assign debt_drained = debt_q - DEBT_W'(debt_q != '0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      debt_q <= '0;
+    end else begin
+      debt_q <= debt_drained + ((read_valid_q && read_empty_q) ? DEBT_W'(DEBT_STEP) : '0);
+    end
   end
 
   // Enables for the wide registers, one cycle ahead
@@ -350,6 +382,8 @@ module djt_close
     if (checks_armed && !reset) begin
       assert (!(store && waiting_q))
         else $error("tile result queue overflow");
+      assert (!(absorb && (run_count_q == '1)))
+        else $error("tile count of empty crossings overflow");
     end
   end
 `endif

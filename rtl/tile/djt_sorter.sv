@@ -21,8 +21,10 @@ module djt_sorter
   input  logic [1:0] cand_cone_drops [LANES][2],
   input  logic [1:0] cand_track_drops [LANES][2],
 
-  // Bank cleared at the end of the next cycle, after it has been read
+  // Bank cleared at the end of the next cycle, after it has been read, and bank written at the
+  // end of this cycle
   input  logic [1:0] clear_soon,
+  output logic [1:0] bank_busy,
 
   // Banks
   output logic [SUM_W-1:0] slot_sum [2][TILE_SLOTS],
@@ -91,6 +93,8 @@ module djt_sorter
       .test_enable(scan_en),
       .gated_clk(bank_clk)
     );
+
+    assign bank_busy[b] = enable_q;
 
     // Held state. A bank is cleared two cycles after its crossing closes at the join, and the
     // next crossing of the same parity reaches the sorter no sooner than a cycle after that, so

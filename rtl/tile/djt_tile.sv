@@ -308,6 +308,7 @@ module djt_tile
   end
 
   logic [1:0] clear_soon;
+  logic [1:0] bank_busy;
   logic [SUM_W-1:0] slot_sum [2][TILE_SLOTS];
   logic [INDEX_W-1:0] slot_index [2][TILE_SLOTS];
   logic [TIME_W-1:0] slot_time [2][TILE_SLOTS];
@@ -331,6 +332,7 @@ module djt_tile
     .cand_cone_drops(cand_cone_drops),
     .cand_track_drops(cand_track_drops),
     .clear_soon(clear_soon),
+    .bank_busy(bank_busy),
     .slot_sum(slot_sum),
     .slot_index(slot_index),
     .slot_time(slot_time),
@@ -369,6 +371,7 @@ module djt_tile
     .set_matches(set_matches),
     .unmatched_cones(unmatched_cones),
     .unmatched_tracks(unmatched_tracks),
+    .bank_busy(bank_busy),
     .cone_marked(cone_marked),
     .track_marked(track_marked),
     .marked_clear(marked_clear),

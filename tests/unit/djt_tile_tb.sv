@@ -673,6 +673,24 @@ module djt_tile_tb;
       crossings[x] = skipped;
     end
 
+    // 56 to 68: both streams jump from 55 to 68, nine cycles after the last words of 55, with a
+    // pair on both lanes in each of 20 cycles, the track words two cycles behind as at the pins.
+    // The close steps through the twelve skipped crossings one a cycle, so no cone is refused.
+    for (int k = 0; k < 20; k++) begin
+      cone(756 + k, 0, 68, 2 * k, cells_of(30 + k, 1, 40, 2));
+      cone(756 + k, 1, 68, 2 * k + 1, cells_of(26, 3, 21 + k, -1));
+      track(758 + k, 0, 68, 2 * k, 0, 0);
+      track(758 + k, 1, 68, 2 * k + 1, 0, 0);
+    end
+    cone_marker(775, 68);
+    track_marker(777, 68);
+    for (int x = 56; x < 68; x++) begin
+      crossing_t skipped;
+      skipped.cone_missing = 1;
+      skipped.track_missing = 1;
+      crossings[x] = skipped;
+    end
+
     plan_end += 120;
   endtask
 
@@ -763,9 +781,9 @@ module djt_tile_tb;
       end
       xid = (xid + 1) % XID_WRAP;
     end
-    // Crossings 2 and 3 close a cycle apart, and results leave at most one every five cycles
-    if (seen.size() > 7 && seen_cycle[7] - seen_cycle[6] != 5) begin
-      $error("results of crossings 2 and 3 are %0d cycles apart, expected 5",
+    // Crossings 2 and 3 close a cycle apart, and results leave at most one every two cycles
+    if (seen.size() > 7 && seen_cycle[7] - seen_cycle[6] != 2) begin
+      $error("results of crossings 2 and 3 are %0d cycles apart, expected 2",
              seen_cycle[7] - seen_cycle[6]);
       errors++;
     end
@@ -777,8 +795,8 @@ module djt_tile_tb;
       $error("stale words counted %0d, expected %0d", stale_seen, stale_expected);
       errors++;
     end
-    if (seen.size() != 18) begin
-      $error("%0d results, expected 18", seen.size());
+    if (seen.size() != 31) begin
+      $error("%0d results, expected 31", seen.size());
       errors++;
     end
   endtask
