@@ -139,8 +139,9 @@ Second review
      - Two crossings ending in adjacent cycles gave 29 cycles for the second
        header with a 25-cycle engine.
      - serious
-     - The merge starts on the first result beat (24 cycles), and records
-       queue at the formatter, so the second header leaves at 28.
+     - The merge starts on the first result beat (24 cycles), and a result
+       waits in the merger's queue for the record ahead, so the second
+       header leaves at 28.
      - ``offsets`` (adjacent crossing ends)
    * - S4
      - One missing track word at the head of a lane's FIFO blocked the rest
@@ -302,9 +303,12 @@ The others are open.
        FIFO, and the eviction throws out cones whose track words are there:
        crossing 112 after 100 gets 66 pairs of 68.
      - serious (error recovery)
-     - open
-     - a jump from 100 to 112 with the tracks 16 cycles late (not yet in the
-       bench)
+     - The close tells an empty crossing in its wait cycle and steps through
+       skipped crossings at one a cycle, about 15 before it slows to the
+       merger's rate, so the new crossing is the tile's next one while its
+       cone FIFO holds at most J - 2 cones of it. Longer jumps stay open.
+     - ``jump_pairs`` (jumps of 13, 12 and 10 to 20 cycles of pairs on all
+       streams together), ``crossing_jump``
    * - F5
      - The claim that an evicted cone is an orphan needs each pair's two
        words in the same slot of their windows, which the interface does not
@@ -320,7 +324,8 @@ The others are open.
        or more crossings ahead is counted in the current record, or lost in
        its bank's clear cycle (the sorter's check fires in F4).
      - serious (error recovery)
-     - open
+     - open for jumps longer than F4's fix covers; up to those no word is
+       refused while the close steps through a jump
      - as F4
    * - F7
      - A run of 33 or 34 track words wraps the run span to 1 or 2 and waits a
@@ -389,7 +394,8 @@ where a track stream 16 cycles late at the top is 18 cycles late.
        result every five cycles while the new words are given up. Totals of
        the counters stay right.
      - error recovery
-     - open
+     - open; the close now steps about 15 skipped crossings at one a cycle
+       and the rest at one every five cycles (F4)
      - ``crossing_jump_long``
    * - T4
      - Markers are kept by crossing modulo 4, so after a jump of 5 or more a
@@ -398,8 +404,11 @@ where a track stream 16 cycles late at the top is 18 cycles late.
        right, the records' flags do not. The main line keeps its markers the
        same way; it was not run there.
      - remark
-     - open
-     - the reviewer's unit case 28 to 33
+     - open for a marker that reaches its slot before the skipped
+       crossing's wait cycle. One that comes later stays for its own
+       crossing, since the read of an empty crossing leaves its slot alone.
+     - the reviewer's unit case 28 to 33; the tile unit bench's jump from
+       55 to 68
    * - T5
      - The first crossing after a jump waits behind the records of the
        skipped crossings: 32 cycles after its last word at the tile, against

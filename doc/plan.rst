@@ -133,7 +133,7 @@ Tile units
      - 1
    * - Close
      - Crossing closes on both streams, the bank's result leaves in two
-       beats, and the bank clears. Results leave at most one every five
+       beats, and the bank clears. Results leave at most one every two
        cycles.
      - 2
 
@@ -158,12 +158,13 @@ Top units
      - Two register stages that carry each tile's two-beat result east.
    * - Merger
      - east logic band
-     - Holds up to three results a tile, waits for the eight results of a
-       crossing and merges eight sorted lists of four into eight, with
-       counts and fire bits.
+     - Holds up to three entries a tile, where empty results in a row share
+       one, waits for the eight results of a crossing and merges eight
+       sorted lists of four into eight, with counts and fire bits. Starts a
+       merge at most every five cycles.
    * - Trigger formatter
      - east logic band
-     - Header and four candidate beats, a queue of two records.
+     - Header and four candidate beats, one record register.
    * - Readout buffer
      - east zone
      - One SRAM a tile, two crossings a word, a staging register for the
@@ -218,12 +219,12 @@ word and last marker to its header beat. The cone path sets the figure.
 
 A record takes five cycles on the trigger port, so when one crossing ends
 right after another (at the earliest one cycle later), its header waits up
-to four cycles behind the previous record: 24 + 4 = 28. The tile's close
-spends this wait itself, since it lets results leave at most one every five
-cycles. The merger then takes a crossing at most every five cycles as well,
-because it waits for the last of the eight results and each tile's results
-are five cycles apart, so the formatter never holds a record that waits
-behind more than the one on the port. The merge works on the first result
+to four cycles behind the previous record: 24 + 4 = 28. The merger spends
+this wait. It starts a merge at most every five cycles and the result waits
+in its queue meanwhile, so the formatter always finds the port free when a
+ranked crossing comes. The spacing delays no header, because a header
+follows its merge by a fixed four cycles and must follow the previous record
+anyway. The merge works on the first result
 beat, which carries the crossing ID, the four sums and the four indices. The
 second beat, with times, masks and counts, follows one cycle behind and is
 needed only by the formatter. The track path is shorter (three feeder stages, the tile's track
@@ -235,42 +236,90 @@ Crossings skipped by the streams
 
 After lost markers a stream may go from crossing 2464 straight to 2472, and
 each tile then closes 2465 to 2471 as soon as both its streams show the new
-crossing. Those crossings have no candidate, no dropped or stale word and
-neither marker, so the close does not send them at once. It keeps them as a
-count (up to 61) with the ID of the first, and sends them as empty results
-one every five cycles, ahead of any other result that closes behind them.
-One other result can wait behind the count. The close steps through the
-skipped crossings at one every two cycles, so that the new crossing's words
-are not held back in the join. It only slows to the sending rate when the
-count is full, or when a crossing that is not empty waits behind it.
+crossing. Those crossings are empty: no candidate, no dropped or stale word
+and neither marker. The close tells in the wait cycle whether a crossing is
+empty, from its bank's counts, the insertion or drop that reaches the bank at
+the end of that cycle, the stale words that its result would carry and the
+marker record. The next close may then follow an empty crossing in the next
+cycle, so a jump is stepped through at one crossing a cycle. After a crossing
+that is not empty the next close waits one cycle more, so that two results
+are never read in a row. An empty crossing gives a two-beat result with the
+empty flag (bit 98 of the first beat) and all zeros but its crossing ID and
+marker flags. Results leave at most one every two cycles, and empty results
+that find the port busy wait as a count, with one other result behind them.
 
-Every crossing that a jump skips still gives a record of five cycles, so
-after a jump of J crossings the new crossing's result waits about 5 (J - 1)
-cycles behind the count. The crossing after it closes only once that result
-has left, and its words wait in the join meanwhile. In the testbench, jumps of
-up to 13 crossings give every record with its own candidates, also with no
-pause after the jump. From 14 on, a full new crossing whose cones come 16
-cycles after its track words loses words in the join (design review, F4),
-while the records still come one a crossing and in order.
+The merger takes a crossing at most every five cycles, so the tile keeps an
+estimate of the empty results that the merger still holds: five cycles for
+each empty crossing read, less one every cycle. The close steps on only while
+the estimate is below 60 cycles (12 crossings), and then at the merger's rate.
+About 15 skipped crossings are therefore stepped through at one a cycle.
+
+For example, when every stream ends crossing X in cycle 0 and starts X + 13 in
+cycle 9 with a pair on every lane in each of its 20 cycles, the cone stream's
+close of X + 1 to X + 12 reaches the join with the first cone of X + 13, in
+cycle 21. The close steps through the twelve skipped crossings in cycles 21
+to 32, and X + 13 is the tile's next crossing from cycle 32. By then each lane
+has 11 cones of X + 13 in its cone FIFO of 16 and 17 track words in its track
+FIFO of 32, and the join pairs one a cycle from there on, so no word is
+refused. Twelve empty records then take the trigger port for 60 cycles, and
+the result of X + 13 waits behind them in the merger's queue, not in the
+tile, so the close goes on to the crossings after X + 13 as they end. A header
+that comes right behind the empty records is exempt from the latency limit.
+
+The cones that wait in the cone FIFO while the close steps through a jump of
+J crossings, J - 2 of them, stay that many cycles behind their arrival as long
+as a cone arrives every cycle, since the join pairs one a cycle. A full
+crossing that follows the new one at once then closes J - 2 cycles late, and
+its header comes 24 + J - 2 cycles after its last word: within the limit for
+jumps of up to 6, and 29 and 31 cycles after jumps of 7 and 9. A gap of J - 2
+cycles without cones on a lane drains the backlog.
+
+In the testbench, jumps of up to 13 crossings give every record with its own
+candidates. A longer jump is stepped at the
+merger's rate after its first 15 or so skipped crossings, and a full new
+crossing then loses words in the join (design review, F4), while the records
+still come one a crossing and in order.
 
 Result queue depth
 ------------------
 
 A tile can be several results ahead of another, and the merger must hold
-them until the slowest tile's result of the same crossing is in. A tile
-whose stream lost a crossing's marker closes that crossing on the 68-cycle
-time-out, which runs from the crossing's start in the tile. A tile whose
-streams have their markers closes it as soon as it ends. The crossing starts
-in the slow tile at most 16 cycles after it starts in the fast one, so the
-slow tile's result comes at most 68 + 16 = 84 cycles after the start of the
-crossing in the fast tile. Crossings start at least 34 cycles apart, so in
-that time the fast tile can close the next two crossings (starting at 34 and
-68), but not a third, which starts at 102. The fast tile's queue holds at
-most the waiting crossing and the two after it, so the merger keeps three
-results a tile. The two tiles' close pipelines have the same length, so they
-do not change the figure. For example, when the south stream loses the
-marker of crossing X, the south tiles close X on the time-out while the
-north tiles go on to X + 1 and X + 2.
+them until the slowest tile's result of the same crossing is in. Each queue
+entry holds one result, or a run of empty results in a row, which share the
+entry with a count of up to 63. A tile whose stream lost a crossing's marker
+closes that crossing on the 68-cycle time-out, which runs from the crossing's
+start in the tile. A tile whose streams have their markers closes it as soon
+as it ends. The crossing starts in the slow tile at most 16 cycles after it
+starts in the fast one, so the slow tile's result comes at most 68 + 16 = 84
+cycles after the start of the crossing in the fast tile. Crossings start at
+least 34 cycles apart, so in that time the fast tile can close the next two
+crossings (starting at 34 and 68), but not a third, which starts at 102. The
+fast tile's queue holds at most the waiting crossing and the two after it, so
+the merger keeps three entries a tile. The two tiles' close pipelines have the
+same length, so they do not change the figure. For example, when the south
+stream loses the marker of crossing X, the south tiles close X on the time-out
+while the north tiles go on to X + 1 and X + 2.
+
+After a jump from X to X + J, a tile whose lanes carry nothing of X + J sees
+it only at a marker, at most 16 + 33 = 49 cycles after another tile sees its
+first word, and its first empty result reaches the merger about 67 cycles
+after that first word. Until then the fast tile's queue holds the run of
+X + 1 to X + J - 1 in one entry, the result of X + J, and that of X + J + 1,
+which starts at least 34 cycles after X + J. The run leaves with the last of
+the J - 1 empty records, 5 (J - 2) cycles after the first. The result of
+X + J + 2, which starts at least 68 cycles after X + J, comes at least 17
+cycles after its start, so three entries hold every jump of up to 5
+crossings. For a longer jump they hold when X + J + 2 ends late enough: a
+full X + J + 2 keeps jumps of up to 12 within three entries, and so does a
+pause after the jump, as the testbench's jump runs leave for the empty
+records. A short X + J + 2 soon after a longer jump that one tile sees only
+at its marker would need a fourth entry (188 flops a tile), and overflows the
+queue instead.
+
+For example, in a jump from X to X + 5 in which tile 2 carries nothing of
+X + 5 and sees it only at its north marker, 39 cycles after the south tiles
+see their first cone, each south tile's queue holds the run of X + 1 to
+X + 4 and the result of X + 5 until tile 2's empty results come in.
 
 Join
 ----
@@ -362,8 +411,8 @@ to about ten gates, and the sorter bank enables.
 The entries of the merger's result queues are the exception. Each entry has
 a gate of its own, so that an entry that keeps its result needs no hold
 multiplexer, and its enable is a few gates from the result valid, the queue
-level and the release flop. Three entries a tile then cost about as many
-cells as two entries behind one gate did.
+level, the head entry's count and the release flop. Three entries a tile then
+cost about as many cells as two entries behind one gate did.
 
 Floorplan
 ---------
