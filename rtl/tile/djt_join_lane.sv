@@ -43,6 +43,7 @@ module djt_join_lane
   input  logic cone_closed_next,
   input  logic track_closed_current,
   input  logic track_closed_next,
+  input  logic advance,
   output logic drained,
 
   // Joined pair

@@ -269,6 +269,7 @@ module djt_tile
       .cone_closed_next(cone_closed_next),
       .track_closed_current(track_closed_current),
       .track_closed_next(track_closed_next),
+      .advance(advance),
       .drained(drained[lane]),
       .pair_valid(pair_valid[lane]),
       .pair_bank(pair_bank[lane]),
