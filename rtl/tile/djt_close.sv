@@ -17,6 +17,10 @@ module djt_close
   input  logic start,
   input  logic [XID_W-1:0] start_xid,
 
+  // Newest crossing started in the tile
+  input  logic [XID_W-1:0] newest,
+  input  logic newest_advance,
+
   // Streams at the join
   input  logic cone_active,
   input  logic [XID_W-1:0] cone_closed,
@@ -116,6 +120,45 @@ module djt_close
   assign current_next = next_q;
   assign advance = go;
 
+  // Crossings that a jump of the newest crossing passed over, from the one after the old newest
+  // to two before the new one, were shown by neither stream, so a marker in their slot belongs
+  // to a crossing four or more later. The test is registered one cycle ahead of the close.
+  logic [XID_W-1:0] newest_before_q;
+  logic [XID_W-1:0] skip_low_q;
+  logic [XID_W-1:0] skip_span_q;
+  logic [XID_W-1:0] newest_step;
+  logic [XID_W-1:0] current_distance;
+  logic [XID_W-1:0] next_distance;
+  logic current_in_skip;
+  logic next_in_skip;
+  logic current_skipped_q;
+  logic wait_skipped_q;
+  logic read_skipped_q;
+
+  assign newest_step = xid_distance(newest, newest_before_q);
+  assign current_distance = xid_distance(current_q, skip_low_q);
+  assign next_distance = xid_distance(next_q, skip_low_q);
+  assign current_in_skip = (current_distance != '0) && (current_distance <= skip_span_q);
+  assign next_in_skip = (next_distance != '0) && (next_distance <= skip_span_q);
+
+  always_ff @(posedge clk) begin
+    if (reset || start) begin
+      skip_low_q <= '0;
+      skip_span_q <= '0;
+      current_skipped_q <= 1'b0;
+    end else begin
+      if (newest_advance && (newest_step > XID_W'(2))) begin
+        skip_low_q <= newest_before_q;
+        skip_span_q <= newest_step - XID_W'(2);
+      end
+      current_skipped_q <= go ? next_in_skip : current_in_skip;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    newest_before_q <= newest;
+  end
+
   // Close stages: wait one cycle for the last insertion, then read and clear the bank
   logic [XID_W-1:0] wait_xid_q;
   logic [XID_W-1:0] read_xid_q;
@@ -128,19 +171,23 @@ module djt_close
       read_valid_q <= 1'b0;
       read_xid_q <= '0;
       read_empty_q <= 1'b0;
+      wait_skipped_q <= 1'b0;
+      read_skipped_q <= 1'b0;
     end else begin
       wait_valid_q <= go;
       wait_xid_q <= current_q;
       read_valid_q <= wait_valid_q;
       read_xid_q <= wait_xid_q;
       read_empty_q <= wait_empty;
+      wait_skipped_q <= current_skipped_q;
+      read_skipped_q <= wait_skipped_q;
     end
   end
 
   assign clear_soon = {wait_valid_q && wait_xid_q[0], wait_valid_q && !wait_xid_q[0]};
   // An empty crossing had no marker in the wait cycle, so a marker in its slot at the read
   // belongs to a crossing four or more later and is kept
-  assign marked_clear = read_valid_q && !read_empty_q;
+  assign marked_clear = read_valid_q && !read_empty_q && !read_skipped_q;
   assign marked_clear_slot = read_xid_q[1:0];
 
   // Stale words, counted in the next result read
@@ -173,8 +220,8 @@ module djt_close
       beat0[RES0_SLOT_LSB + RES0_SLOT_W*s +: SUM_W] = slot_sum[bank][s];
       beat0[RES0_SLOT_LSB + RES0_SLOT_W*s + SUM_W +: INDEX_W] = slot_index[bank][s];
     end
-    beat0[RES0_CONE_MISSING_BIT] = !cone_marked[read_xid_q[1:0]];
-    beat0[RES0_TRACK_MISSING_BIT] = !track_marked[read_xid_q[1:0]];
+    beat0[RES0_CONE_MISSING_BIT] = read_skipped_q || !cone_marked[read_xid_q[1:0]];
+    beat0[RES0_TRACK_MISSING_BIT] = read_skipped_q || !track_marked[read_xid_q[1:0]];
     beat0[RES0_EMPTY_BIT] = read_empty_q;
 
     beat1 = '0;
@@ -201,7 +248,7 @@ module djt_close
   assign wait_stale_free = (read_valid_q || (stale_q == '0)) && (stale_words == '0);
   assign wait_empty = (candidates[wait_bank] == '0) && (unmatched_cones[wait_bank] == '0) &&
                       (unmatched_tracks[wait_bank] == '0) && !bank_busy[wait_bank] && wait_stale_free &&
-                      !cone_marked[wait_xid_q[1:0]] && !track_marked[wait_xid_q[1:0]];
+                      (wait_skipped_q || (!cone_marked[wait_xid_q[1:0]] && !track_marked[wait_xid_q[1:0]]));
 
   // Result order: the counted empty crossings, then the waiting result, then the one being read.
   // The selects of the wide registers are ANDs of flops, so whether the port is free and whether

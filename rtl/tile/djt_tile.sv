@@ -350,6 +350,8 @@ module djt_tile
     .scan_en(scan_en),
     .start(start),
     .start_xid(start_xid),
+    .newest(newest),
+    .newest_advance(newest_advance),
     .cone_active(cone_active),
     .cone_closed(cone_closed),
     .track_active(track_active),

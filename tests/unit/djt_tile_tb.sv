@@ -691,6 +691,19 @@ module djt_tile_tb;
       crossings[x] = skipped;
     end
 
+    // 69 to 84: both streams jump from 68 to 84, a crossing of one cycle whose markers come with
+    // its words, before the close steps through 72, 76 and 80, which share its marker slot
+    cone(820, 0, 84, 3, cells_of(50, 1));
+    cone_marker(820, 84);
+    track(822, 0, 84, 3, 0, 0);
+    track_marker(822, 84);
+    for (int x = 69; x < 84; x++) begin
+      crossing_t skipped;
+      skipped.cone_missing = 1;
+      skipped.track_missing = 1;
+      crossings[x] = skipped;
+    end
+
     plan_end += 120;
   endtask
 
@@ -795,8 +808,8 @@ module djt_tile_tb;
       $error("stale words counted %0d, expected %0d", stale_seen, stale_expected);
       errors++;
     end
-    if (seen.size() != 31) begin
-      $error("%0d results, expected 31", seen.size());
+    if (seen.size() != 47) begin
+      $error("%0d results, expected 47", seen.size());
       errors++;
     end
   endtask
