@@ -739,6 +739,19 @@ module djt_tile_tb;
       crossings[x] = skipped;
     end
 
+    // 77 to 92: both streams jump from 76 to 92, a crossing of one cycle whose markers come with
+    // its words, before the close steps through 80, 84 and 88, which share its marker slot
+    cone(1014, 0, 92, 3, cells_of(50, 1));
+    cone_marker(1014, 92);
+    track(1016, 0, 92, 3, 0, 0);
+    track_marker(1016, 92);
+    for (int x = 77; x < 92; x++) begin
+      crossing_t skipped;
+      skipped.cone_missing = 1;
+      skipped.track_missing = 1;
+      crossings[x] = skipped;
+    end
+
     plan_end += 120;
   endtask
 
@@ -843,8 +856,8 @@ module djt_tile_tb;
       $error("stale words counted %0d, expected %0d", stale_seen, stale_expected);
       errors++;
     end
-    if (seen.size() != 39) begin
-      $error("%0d results, expected 39", seen.size());
+    if (seen.size() != 55) begin
+      $error("%0d results, expected 55", seen.size());
       errors++;
     end
   endtask
