@@ -7,7 +7,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench/verilator}
-tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss orphan_tail orphan_load cone_lane_down edge_skip all_skip commit_settling commit_jump"
+tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss orphan_tail orphan_load cone_lane_down edge_skip all_skip commit_settling commit_jump join_close orphan_last_cone orphan_track_lane jump_records jump_pairs jump_follower settings_past_c"
 
 # Runs beyond the sign-off bench's twelve, with their plusargs. idle_long goes past 1,783 crossings
 # after the first one. offsets_loss and offsets_heavy_loss lose 10% and 30% of the cones next to
@@ -37,6 +37,17 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # commit_settling commits from F + 1 while the track stream skips F after a core reset, and
 # commit_jump commits from X + 2 just before every stream jumps from X to X + 4 or X + 5, and is
 # a listed miss.
+# join_close has a lane's last cone close its crossing on its edge while the cone before it
+# pairs, and wants both pairs kept and UNMATCHED_CONES and UNMATCHED_TRACKS unchanged.
+# orphan_last_cone puts track words without a cone beside a lane's last cone, with the cone
+# streams 1 to 14 cycles late, and orphan_track_lane has lanes with track words only in a
+# crossing that follows a full one. Both hold every header to the engine's 24 cycles.
+# jump_records has every stream jump 4, 5 or 8 crossings to one that tile 2 sees only at its
+# marker and wants every record in order. jump_pairs jumps 10 to 13 crossings to 20 cycles of
+# pairs on every lane and wants each pair kept, and jump_follower jumps to a full crossing
+# followed by an ordinary one and holds both headers to 28 cycles.
+# settings_past_c reaches C + 1 by a jump or over lost north markers right after a commit and
+# wants its cones qualified with the new settings.
 extra_args() {
   case "$1" in
     idle_long) echo "+test=idle +crossings=1800" ;;
@@ -50,6 +61,13 @@ extra_args() {
     orphan_tail) echo "+test=orphan_tail" ;;
     orphan_load) echo "+test=orphan_load" ;;
     cone_lane_down) echo "+test=cone_lane_down" ;;
+    join_close) echo "+test=join_close" ;;
+    orphan_last_cone) echo "+test=orphan_last_cone" ;;
+    orphan_track_lane) echo "+test=orphan_track_lane" ;;
+    jump_records) echo "+test=jump_records" ;;
+    jump_pairs) echo "+test=jump_pairs" ;;
+    jump_follower) echo "+test=jump_follower" ;;
+    settings_past_c) echo "+test=settings_past_c" ;;
     *) echo "+test=$1" ;;
   esac
 }
