@@ -404,11 +404,14 @@ where a track stream 16 cycles late at the top is 18 cycles late.
        right, the records' flags do not. The main line keeps its markers the
        same way; it was not run there.
      - remark
-     - open for a marker that reaches its slot before the skipped
-       crossing's wait cycle. One that comes later stays for its own
-       crossing, since the read of an empty crossing leaves its slot alone.
-     - the reviewer's unit case 28 to 33; the tile unit bench's jump from
-       55 to 68
+     - The close keeps the range of crossings that a jump of the newest
+       crossing passed over, and a crossing in it takes no marker and
+       leaves its slot alone, as does an empty crossing whose slot gets a
+       marker after its wait cycle. A crossing that a stream showed, closed
+       four or more crossings behind the newest one, can still share its
+       slot.
+     - the tile unit bench's jumps from 55 to 68 and 68 to 84,
+       ``all_skip``, ``jump_pairs``
    * - T5
      - The first crossing after a jump waits behind the records of the
        skipped crossings: 32 cycles after its last word at the tile, against

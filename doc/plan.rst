@@ -248,6 +248,14 @@ empty flag (bit 98 of the first beat) and all zeros but its crossing ID and
 marker flags. Results leave at most one every two cycles, and empty results
 that find the port busy wait as a count, with one other result behind them.
 
+Markers are kept by crossing modulo 4, so the marker of a jumped-to crossing
+can reach the slot of a skipped crossing before the close does. At each jump
+of the newest crossing by more than two, the close therefore keeps the range
+from the crossing after the old newest one to two before the new one, which
+neither stream showed. A crossing in that range takes no marker from its slot
+and leaves the slot alone, and so does an empty crossing whose slot gets a
+marker between its wait cycle and its read.
+
 The merger takes a crossing at most every five cycles, so the tile keeps an
 estimate of the empty results that the merger still holds: five cycles for
 each empty crossing read, less one every cycle. The close steps on only while
