@@ -56,6 +56,8 @@ module djt_tile
   // Settings
   logic start;
   logic [XID_W-1:0] start_xid;
+  logic [XID_W-1:0] newest;
+  logic newest_advance;
   logic advance;
   logic [XID_W-1:0] current;
   logic [XID_W-1:0] current_next;
@@ -110,6 +112,8 @@ module djt_tile
     .track_xid(track_xid),
     .track_active(track_active),
     .track_closed(track_closed),
+    .newest(newest),
+    .newest_advance(newest_advance),
     .stale_words(stale_words)
   );
 

@@ -47,6 +47,10 @@ module djt_tile_front
   output logic track_active,
   output logic [XID_W-1:0] track_closed,
 
+  // Newest crossing started in the tile, two cycles after the port
+  output logic [XID_W-1:0] newest,
+  output logic newest_advance,
+
   // Stale words of the cycle
   output logic [2:0] stale_words
 );
@@ -320,6 +324,7 @@ module djt_tile_front
 
   assign cone_marked = marked_q[CONE];
   assign track_marked = marked_q[TRACK];
+  assign newest = newest_q;
 
   // Kept and stale words
   logic [LANES-1:0] keep [2];
@@ -346,6 +351,7 @@ module djt_tile_front
   logic [XID_W-1:0] track_xid_s2_q;
   logic [INDEX_W-1:0] index_s2 [LANES];
   logic [TRACK_W-1:0] count_s2 [LANES];
+  logic newest_advance_q;
   logic [2:0] stale_q;
 
   always_ff @(posedge clk) begin
@@ -355,6 +361,7 @@ module djt_tile_front
       track_update_s2_q <= 1'b1;
       track_keep_s2_q <= '0;
       track_xid_s2_q <= '0;
+      newest_advance_q <= 1'b0;
       stale_q <= '0;
     end else begin
       cone_keep_s2_q <= keep[CONE];
@@ -362,6 +369,7 @@ module djt_tile_front
       track_update_s2_q <= start || (active_q && (start_newest || (lag_next[TRACK] != lag_q[TRACK])));
       track_keep_s2_q <= keep[TRACK];
       track_xid_s2_q <= xid_q[TRACK];
+      newest_advance_q <= active_q && !start && start_newest;
       stale_q <= 3'(stale[CONE]) + 3'(stale[TRACK]);
     end
   end
@@ -388,6 +396,7 @@ module djt_tile_front
   end
 
   assign track_keep_soon = track_keep_s2_q;
+  assign newest_advance = newest_advance_q;
   assign stale_words = stale_q;
 
   // Closed-through crossing of each stream, N minus its lag
