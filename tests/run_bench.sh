@@ -35,8 +35,7 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # record a crossing with its own candidates. all_skip then goes once round the orbit in leaps of
 # up to 100 crossings, back to the odd one of F and F + 1, whose threshold sets a commit changes.
 # commit_settling commits from F + 1 while the track stream skips F after a core reset, and
-# commit_jump commits from X + 2 just before every stream jumps from X to X + 4 or X + 5, and is
-# a listed miss.
+# commit_jump commits from X + 2 just before every stream jumps from X to X + 4 or X + 5.
 # join_close has a lane's last cone close its crossing on its edge while the cone before it
 # pairs, and wants both pairs kept and UNMATCHED_CONES and UNMATCHED_TRACKS unchanged.
 # orphan_last_cone puts track words without a cone beside a lane's last cone, with the cone
@@ -45,7 +44,7 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # jump_records has every stream jump 4, 5 or 8 crossings to one that tile 2 sees only at its
 # marker and wants every record in order. jump_pairs jumps 10 to 13 crossings to 20 cycles of
 # pairs on every lane and wants each pair kept, and jump_follower jumps to a full crossing
-# followed by an ordinary one and holds both headers to 28 cycles.
+# followed by an ordinary one and holds both headers to 28 cycles; it is a listed miss.
 # settings_past_c reaches C + 1 by a jump or over lost north markers right after a commit and
 # wants its cones qualified with the new settings.
 extra_args() {
