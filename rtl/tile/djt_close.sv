@@ -4,8 +4,8 @@
 // and cleared. Results leave in crossing order, one every two cycles at most. An empty crossing
 // (nothing in its bank and neither marker, as after a jump in the streams) is known to be empty
 // one cycle before its read, so the next close may follow it at once, and a jump is stepped
-// through at one close a cycle. Empty crossings that cannot leave at once wait as a count, and one
-// other result can wait behind them.
+// through at one close a cycle, from the cycle after the front has seen it. Empty crossings that
+// cannot leave at once wait as a count, and one other result can wait behind them.
 module djt_close
   import djt_pkg::*;
 (
@@ -24,6 +24,7 @@ module djt_close
   // Streams at the join
   input  logic cone_active,
   input  logic [XID_W-1:0] cone_closed,
+  input  logic cone_closed_changing,
   input  logic track_active,
   input  logic [XID_W-1:0] track_closed,
   input  logic [LANES-1:0] drained,
@@ -84,10 +85,15 @@ module djt_close
   logic [RUN_W-1:0] run_count_q;
   logic wait_empty;
   logic [DEBT_W-1:0] debt_q;
+  logic current_skipped_q;
+  logic cone_behind_q;
 
   // Every stream has closed the crossing before the current one, so one compare each tells
-  // whether a stream has closed the current crossing, and one more the next
-  assign cone_closed_current = cone_active && (cone_closed != previous_q);
+  // whether a stream has closed the current crossing, and one more the next. The close steps
+  // through the crossings that a jump passed over without waiting for the cone stream's close,
+  // which reaches the join only with the first cones after the jump. Until the cone stream's
+  // closed crossing next changes at the join, it then lies behind the close and closes nothing.
+  assign cone_closed_current = cone_active && (cone_closed != previous_q) && !cone_behind_q;
   assign cone_closed_next = cone_closed_current && (cone_closed != current_q);
   assign track_closed_current = track_active && (track_closed != previous_q);
   assign track_closed_next = track_closed_current && (track_closed != current_q);
@@ -95,8 +101,9 @@ module djt_close
   // A close may follow the one before it at once only when that crossing is empty. After a
   // crossing that is not empty it waits until the read has been sent or stored, so that two
   // results are never read in a row and the waiting entry is always free at a read.
-  assign go = active_q && !start && (&drained) && cone_closed_current && track_closed_current &&
-              !(wait_valid_q && !wait_empty) && !store && !waiting_q && (debt_q < DEBT_W'(DEBT_LIMIT));
+  assign go = active_q && !start && (&drained) && (cone_closed_current || current_skipped_q) &&
+              track_closed_current && !(wait_valid_q && !wait_empty) && !store && !waiting_q &&
+              (debt_q < DEBT_W'(DEBT_LIMIT));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -116,13 +123,22 @@ module djt_close
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (reset || start) begin
+      cone_behind_q <= 1'b0;
+    end else begin
+      cone_behind_q <= (cone_behind_q || (go && !cone_closed_current)) && !cone_closed_changing;
+    end
+  end
+
   assign current = current_q;
   assign current_next = next_q;
   assign advance = go;
 
   // Crossings that a jump of the newest crossing passed over, from the one after the old newest
   // to two before the new one, were shown by neither stream, so a marker in their slot belongs
-  // to a crossing four or more later. The test is registered one cycle ahead of the close.
+  // to a crossing four or more later. The test is registered one cycle ahead of the close. The
+  // range is dropped once the close has left it, so that it does not apply an orbit later.
   logic [XID_W-1:0] newest_before_q;
   logic [XID_W-1:0] skip_low_q;
   logic [XID_W-1:0] skip_span_q;
@@ -131,7 +147,6 @@ module djt_close
   logic [XID_W-1:0] next_distance;
   logic current_in_skip;
   logic next_in_skip;
-  logic current_skipped_q;
   logic wait_skipped_q;
   logic read_skipped_q;
 
@@ -150,6 +165,8 @@ module djt_close
       if (newest_advance && (newest_step > XID_W'(2))) begin
         skip_low_q <= newest_before_q;
         skip_span_q <= newest_step - XID_W'(2);
+      end else if (go && current_skipped_q && !next_in_skip) begin
+        skip_span_q <= '0;
       end
       current_skipped_q <= go ? next_in_skip : current_in_skip;
     end

@@ -18,7 +18,8 @@ module djt_marker_pipe
   output logic [LANES-1:0] keep_soon,
   output logic [LANES-1:0] keep,
   output logic active,
-  output logic [XID_W-1:0] closed
+  output logic [XID_W-1:0] closed,
+  output logic closed_changing
 );
 
   logic [LANES-1:0] keep_q [STAGES+1];
@@ -73,5 +74,6 @@ module djt_marker_pipe
   assign keep = keep_q[STAGES];
   assign active = active_q[STAGES];
   assign closed = closed_stage[STAGES];
+  assign closed_changing = update_q[STAGES-1];
 
 endmodule

@@ -178,6 +178,7 @@ module djt_tile
   logic [LANES-1:0] cone_keep;
   logic cone_active;
   logic [XID_W-1:0] cone_closed;
+  logic cone_closed_changing;
 
   djt_marker_pipe #(
     .STAGES(LANE_LATENCY - 3)
@@ -192,7 +193,8 @@ module djt_tile
     .keep_soon(cone_keep_soon),
     .keep(cone_keep),
     .active(cone_active),
-    .closed(cone_closed)
+    .closed(cone_closed),
+    .closed_changing(cone_closed_changing)
   );
 
 `ifndef SYNTHESIS
@@ -359,6 +361,7 @@ module djt_tile
     .newest_advance(newest_advance),
     .cone_active(cone_active),
     .cone_closed(cone_closed),
+    .cone_closed_changing(cone_closed_changing),
     .track_active(track_active),
     .track_closed(track_closed),
     .drained(drained),
