@@ -304,9 +304,10 @@ The others are open.
        crossing 112 after 100 gets 66 pairs of 68.
      - serious (error recovery)
      - The close tells an empty crossing in its wait cycle and steps through
-       skipped crossings at one a cycle, about 15 before it slows to the
-       merger's rate, so the new crossing is the tile's next one while its
-       cone FIFO holds at most J - 2 cones of it. Longer jumps stay open.
+       skipped crossings at one a cycle from two cycles after the front has
+       seen the jump, about 15 before it slows to the merger's rate, so the
+       new crossing is the tile's next one while its cone FIFO holds at most
+       J - 8 cones of it. Longer jumps stay open.
      - ``jump_pairs`` (jumps of 13, 12 and 10 to 20 cycles of pairs on all
        streams together), ``crossing_jump``
    * - F5

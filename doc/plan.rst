@@ -255,7 +255,17 @@ of the newest crossing by more than two, the close therefore keeps the range
 from the crossing after the old newest one to two before the new one, which
 neither stream showed. A crossing in that range takes no marker from its slot
 and leaves the slot alone, and so does an empty crossing whose slot gets a
-marker between its wait cycle and its read.
+marker between its wait cycle and its read. The range is dropped once the
+close has left it.
+
+The close steps through the crossings in the range as soon as it knows the
+range, two cycles after the front has seen the jump. It does not wait for the
+cone stream's close of those crossings, which reaches the join only with the
+first cones after the jump, since every cone before the jump has reached the
+join once the close has closed the crossing before the range. Until the cone
+stream's closed crossing next changes at the join, it then lies behind the
+close, so the close takes it as closing nothing, neither for its own steps
+after the range nor for the join's drops.
 
 The merger takes a crossing at most every five cycles, so the tile keeps an
 estimate of the empty results that the merger still holds: five cycles for
@@ -264,24 +274,28 @@ the estimate is below 60 cycles (12 crossings), and then at the merger's rate.
 About 15 skipped crossings are therefore stepped through at one a cycle.
 
 For example, when every stream ends crossing X in cycle 0 and starts X + 13 in
-cycle 9 with a pair on every lane in each of its 20 cycles, the cone stream's
-close of X + 1 to X + 12 reaches the join with the first cone of X + 13, in
-cycle 21. The close steps through the twelve skipped crossings in cycles 21
-to 32, and X + 13 is the tile's next crossing from cycle 32. By then each lane
-has 11 cones of X + 13 in its cone FIFO of 16 and 17 track words in its track
-FIFO of 32, and the join pairs one a cycle from there on, so no word is
-refused. Twelve empty records then take the trigger port for 60 cycles, and
-the result of X + 13 waits behind them in the merger's queue, not in the
-tile, so the close goes on to the crossings after X + 13 as they end. A header
-that comes right behind the empty records is exempt from the latency limit.
+cycle 9 with a pair on every lane in each of its 20 cycles, the close keeps
+the range X + 1 to X + 11 from cycle 12 and closes X in cycle 13. Since X is
+not empty, the close waits one cycle and then steps through the range in
+cycles 15 to 25. The cone stream's close of X + 12 reaches the join with the
+first cone of X + 13, in cycle 21, and X + 13 is the tile's next crossing from
+cycle 26. By then each lane has 5 cones of X + 13 in its cone FIFO of 16 and
+11 track words in its track FIFO of 32, and the join pairs one a cycle from
+there on, so no word is refused. Twelve empty records then take the trigger
+port for 60 cycles, and the result of X + 13 waits behind them in the merger's
+queue, not in the tile, so the close goes on to the crossings after X + 13 as
+they end. A header that comes right behind the empty records is exempt from
+the latency limit.
 
-The cones that wait in the cone FIFO while the close steps through a jump of
-J crossings, J - 2 of them, stay that many cycles behind their arrival as long
-as a cone arrives every cycle, since the join pairs one a cycle. A full
-crossing that follows the new one at once then closes J - 2 cycles late, and
-its header comes 24 + J - 2 cycles after its last word: within the limit for
-jumps of up to 6, and 29 and 31 cycles after jumps of 7 and 9. A gap of J - 2
-cycles without cones on a lane drains the backlog.
+Cones that wait in the cone FIFO while the close steps through a jump stay
+that many cycles behind their arrival as long as a cone arrives every cycle,
+since the join pairs one a cycle. A full crossing that follows the new one at
+once then closes as many cycles late. With the timing of the example, a jump
+of J crossings leaves J - 8 cones waiting, none for a jump of up to 8, so the
+follower's header comes 24 + J - 8 cycles after its last word. That is 25
+cycles after a jump of 9, within the limit for jumps of up to 12, and 29
+cycles after a jump of 13. A gap without cones on a lane as long as the
+backlog drains it.
 
 In the testbench, jumps of up to 13 crossings give every record with its own
 candidates. A longer jump is stepped at the
@@ -311,7 +325,7 @@ while the north tiles go on to X + 1 and X + 2.
 
 After a jump from X to X + J, a tile whose lanes carry nothing of X + J sees
 it only at a marker, at most 16 + 33 = 49 cycles after another tile sees its
-first word, and its first empty result reaches the merger about 67 cycles
+first word, and its first empty result reaches the merger about 60 cycles
 after that first word. Until then the fast tile's queue holds the run of
 X + 1 to X + J - 1 in one entry, the result of X + J, and that of X + J + 1,
 which starts at least 34 cycles after X + J. The run leaves with the last of

@@ -4,8 +4,8 @@
 // and cleared. Results leave in crossing order, one every two cycles at most. An empty crossing
 // (nothing in its bank and neither marker, as after a jump in the streams) is known to be empty
 // one cycle before its read, so the next close may follow it at once, and a jump is stepped
-// through at one close a cycle, from the cycle after the front has seen it. Empty crossings that
-// cannot leave at once wait as a count, and one other result can wait behind them.
+// through at one close a cycle, from two cycles after the front has seen it. Empty crossings
+// that cannot leave at once wait as a count, and one other result can wait behind them.
 module djt_close
   import djt_pkg::*;
 (
