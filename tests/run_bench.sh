@@ -44,7 +44,7 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # jump_records has every stream jump 4, 5 or 8 crossings to one that tile 2 sees only at its
 # marker and wants every record in order. jump_pairs jumps 10 to 13 crossings to 20 cycles of
 # pairs on every lane and wants each pair kept, and jump_follower jumps to a full crossing
-# followed by an ordinary one and holds both headers to 28 cycles; it is a listed miss.
+# followed by an ordinary one and holds both headers to 28 cycles.
 # settings_past_c reaches C + 1 by a jump or over lost north markers right after a commit and
 # wants its cones qualified with the new settings.
 extra_args() {
