@@ -1,0 +1,180 @@
+Mends: a pair lost at the join, unpaired words beside a lane's last cone, jumps, settings past C
+===============================================================================================
+
+Four defects found against the interface after the mends of
+``runs/defects_m3.rst`` were mended together. Each has bench runs that fail
+on the RTL before the mends (commit 0caf22f) and pass after them, and both
+levels were laid out again from the new RTL (commit b25b048).
+
+A pair lost at the join
+-----------------------
+
+The join kept a count of cones on their way down the lane (``on_way_q``),
+set in full by each advance of the tile. When a lane's last cone carried the
+stream's marker and was kept at the early tap in the cycle in which the count
+ran out, the lane looked clear, and the second merge step dropped the next
+track word, whose cone was eight cycles behind. The cone was then dropped
+too, and both were counted as unmatched.
+
+The second merge step now compares the next track word with the cone on its
+way down the lane whenever the cone FIFO holds no second cone, as the first
+step already did. That cone stands in for the FIFO's head: it can only drop
+track words ahead of it. With the stand-in in both steps the count added
+nothing, so it went, together with the lane's advance input for it.
+
+Unpaired words beside a lane's last cone
+----------------------------------------
+
+A track word without a cone next to a lane's last cone waited for that cone
+(2a), and a lane that carried only track words after a full crossing waited
+for the full count of cones that the advance had set (2b). Both now leave at
+once with the stand-in cone: the headers of ``orphan_last_cone`` and
+``orphan_track_lane`` come 24 cycles after their crossing's last word, and
+those behind them at most 28.
+
+Two crossings each of ``orphan_burst_long`` and ``orphan_follower`` still give
+32 cycles. Every lane loses its last 16 cones while the cone streams are 16
+cycles late. The 16 track words are known to have no cone only when the last
+cone passes the lane's third stage, with eight pairs still ahead of them in
+the track FIFO, and they leave two a cycle after the last pair. Draining them
+faster would take two more 32-entry read multiplexers a lane or wider drop
+counts through the match and the sorter, which the tile's area does not
+allow. Both stay listed in ``signoff/pending``.
+
+Records and pairs after a jump
+------------------------------
+
+The merger kept three results a tile, while after a jump a tile whose lanes
+carried nothing of the new crossing saw it only at its marker, up to about 50
+cycles after the other tiles, which sent one result every five cycles (3a).
+A tile's empty result now carries a flag, and empty results in a row share
+one queue entry with a count of up to 63. The merger's crossing ID comes from
+a merge counter started at F, and merges start at most every five cycles, so
+the formatter holds one record.
+
+The close stepped through skipped crossings at two cycles each, so the cone
+FIFOs filled during a jump of 13 and refused cones of the new crossing, which
+were counted in the bank of a skipped crossing (3b). The close now tells in
+its wait cycle whether a crossing is empty and steps through a jump at one
+crossing a cycle. Results leave the tile as soon as they are read, at most
+one every two cycles, and the tile slows its steps to the merger's rate once
+its estimate of the empty results that the merger still holds reaches 12.
+Markers are kept by crossing number modulo four, and a crossing that a jump
+passed over neither takes nor clears a marker in its slot.
+
+The crossing after a jumped-to one waited for that one's result to leave the
+tile behind the empty results (3c). It no longer waits, and the close now
+starts stepping through the skipped crossings two cycles after the front sees
+the jump, instead of when the cone stream's close reaches the join together
+with the new crossing's first cone. While the close is ahead of the cone
+stream, it reads that stream as having closed nothing until the jump's own
+update reaches the join. A jump of J now leaves J - 8 cones of the new
+crossing in each cone FIFO, none up to a jump of 8, and since the join pairs
+one a cycle, a full crossing that follows at once gets its header 24 + J - 8
+cycles after its last word. ``jump_follower`` (jumps of 5, 7 and 9) gives 25
+cycles. By that count a jump of 13 gives 29 (limit 28); no run covers it, and
+it is listed in ``signoff/pending``.
+
+Settings after a jump past C
+----------------------------
+
+A bank's qualifier copy served both C - 1 and C + 1 and moved to the new
+crossing only two cycles after its first word reached the tile, so the first
+cones of C + 1 reached by a jump past C, or over lost markers, were qualified
+with the old settings. Each lane now qualifies every cell with both the
+settings in force and the pending ones, and the cone's own crossing picks the
+one-bit results, against registered bounds of C (``doc/plan.rst``, Settings).
+The per-bank qualifier copies are gone. ``commit_jump``, a listed miss
+before, now passes.
+
+Integration
+-----------
+
+Two changes of the separate mends met in the tile and had to be put back
+together. The join's wait after a cone dropped as it arrives uses the tile's
+advance again, and the front drives the newest crossing and its advance to
+the close, which marks the crossings that a jump passed over. Without the
+second, the close stepped through no jump and ``all_skip`` overflowed the
+merger's queue.
+
+Bench runs
+----------
+
+``tests/run_bench.sh`` with ``BENCH_OPT=-O0``, seed 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before (0caf22f)
+     - After (b25b048)
+   * - ``join_close``
+     - pairs lost in 8 of 10 cases
+     - pass, 24 cycles
+   * - ``orphan_last_cone``
+     - X at 25, X + 1 at 29
+     - pass, X at 24, X + 1 at 28
+   * - ``orphan_track_lane``
+     - 25 to 28 cycles
+     - pass, 24 (27 in one crossing behind its predecessor)
+   * - ``jump_records``
+     - merger queue overflow
+     - pass, 24
+   * - ``jump_pairs``
+     - delayed-jet count 248 against 310
+     - pass, 24
+   * - ``jump_follower``
+     - 37 cycles
+     - pass, 25
+   * - ``settings_past_c``
+     - 8 of 8 cases wrong on C + 1
+     - pass, 24
+   * - ``commit_jump``
+     - delayed-jet count 240 against 223, 29 cycles
+     - pass, 26
+   * - ``orphan_burst_long``, ``orphan_follower``
+     - 32 cycles
+     - 32 cycles (listed)
+
+The twelve runs of the sign-off bench and the other runs of the script pass
+as before.
+
+Layout
+------
+
+Both levels were laid out from the files of commit b25b048 (``make tile top``
+at eight threads). Synthesis gives 7,419 um2 for the tile, against 7,270 um2
+before the mends, and 9,024 um2 for the top's own logic, against 9,136 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed utilization
+     - Setup WNS, SS (ps)
+     - Hold WNS, FF (ps)
+     - DRC
+     - GDS (sha256)
+   * - ``djt_tile``
+     - 72.1% (limit 73%)
+     - +13.6
+     - +7.2
+     - 0
+     - 3f5d0a31...
+   * - ``djt_top``
+     - 7.3% of the die
+     - +26.9
+     - +7.0
+     - 0
+     - cc2b4b66...
+
+The top's global route ends with one gcell edge one track over its capacity
+(usage 25 of 24) in the south strip at x 356.8 um, y 31.4 um, and three at
+their capacity, where the tiles' result buses run to the merger. Detailed
+routing leaves no violation. The earlier layout had three edges at capacity
+and none over, so the new netlist moved the crowding rather than adding to it.
+The row stays in ``signoff/pending``.
+
+``make checks`` was started on an intermediate layout and stopped when the
+close changed again, so its figures in the README are from the earlier
+layouts unless the README names commit b25b048.
