@@ -178,3 +178,36 @@ The row stays in ``signoff/pending``.
 ``make checks`` was started on an intermediate layout and stopped when the
 close changed again, so its figures in the README are from the earlier
 layouts unless the README names commit b25b048.
+
+Sign-off
+--------
+
+No whole run was made on these layouts. The checks ran in groups, each with
+its own output folder (``signoff run signoff/djt_tile.toml --only logic,timing
+-j 2``, ``--only layout,decks,project -j 2``, ``--only function -j 3``, and
+the same for ``djt_top``), from 11:24 to 12:45 UTC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Passed
+     - No verdict (stopped unfinished)
+   * - ``djt_tile``
+     - lock, size, structure, crossings, equiv (one compare point of 40,117 on
+       20,000 random cycles), rtl, electrical 13 of 13, parasitics, corners,
+       slack 30 of 30 (setup +17.0 ps SS, hold +7.2 ps FF), placement, grid,
+       lvs, routing
+     - bench, coverage, gatesim, mutants (the bench build had run 75 minutes),
+       sdc, constrained, exceptions, clocks, drc, power, ir, the project checks
+   * - ``djt_top``
+     - size, structure, equiv, rtl, crossings
+     - slack, electrical, parasitics, corners (the functional corners' tables
+       were written: setup +27.2 ps SS, hold +7.0 ps FF), the function checks,
+       and the layout checks, stopped after a few minutes when free memory
+       fell to 2 GB with two bench builds running
+
+``make check-timing`` and ``make check-mix`` pass on these layouts (flat
+setup +13.6 ps SS, hold +7.0 ps FF, skew 42.9 ps, insertion 551.7 ps,
+gated flops 95.6%, SLVT 7.5%). ``make check-power`` and the scan and
+four-state checks were not run on them.

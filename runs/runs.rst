@@ -309,3 +309,23 @@ whose files the run used.
      - 0
      - 7,270
      - ``signoff_m4.rst``
+   * - m5-tile (second round of mends, commit b25b048)
+     - djt_tile
+     - GDS, sign-off in groups: logic, slack 30 of 30 (+17.0, +7.2), electrical, parasitics, corners, placement, grid, lvs and routing passed; function, constraint audits, clocks, drc, power and ir stopped unfinished
+     - +13.6
+     - 0
+     - +7.2
+     - none
+     - 0
+     - 7,419
+     - ``defects_m5.rst``
+   * - m5-top (second round of mends, commit b25b048)
+     - djt_top
+     - GDS, sign-off in groups: logic passed; slack and the layout checks stopped unfinished (functional mode +27.2, +7.0 from the sign-off's tables)
+     - +26.9
+     - 0
+     - +7.0
+     - 1 gcell edge one track over, 3 at capacity (listed)
+     - 0
+     - 9,024
+     - ``defects_m5.rst``
