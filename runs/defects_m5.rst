@@ -196,10 +196,11 @@ the same for ``djt_top``), from 11:24 to 12:45 UTC.
    * - ``djt_tile``
      - lock, size, structure, crossings, equiv (one compare point of 40,117 on
        20,000 random cycles), rtl, electrical 13 of 13, parasitics, corners,
-       slack 30 of 30 (setup +17.0 ps SS, hold +7.2 ps FF), placement, grid,
-       lvs, routing
+       slack 30 of 30 (setup +17.0 ps SS, hold +7.2 ps FF), sdc 20 of 20,
+       constrained 19 of 19, exceptions, clocks 10 of 10 (slew 24.0 ps TT),
+       placement, grid, lvs, routing
      - bench, coverage, gatesim, mutants (the bench build had run 75 minutes),
-       sdc, constrained, exceptions, clocks, drc, power, ir, the project checks
+       drc, power, ir, the project checks
    * - ``djt_top``
      - size, structure, equiv, rtl, crossings
      - slack, electrical, parasitics, corners (the functional corners' tables

@@ -311,7 +311,7 @@ whose files the run used.
      - ``signoff_m4.rst``
    * - m5-tile (second round of mends, commit b25b048)
      - djt_tile
-     - GDS, sign-off in groups: logic, slack 30 of 30 (+17.0, +7.2), electrical, parasitics, corners, placement, grid, lvs and routing passed; function, constraint audits, clocks, drc, power and ir stopped unfinished
+     - GDS, sign-off in groups: logic, slack 30 of 30 (+17.0, +7.2), electrical, parasitics, corners, constraint audits, clocks, placement, grid, lvs and routing passed; function, drc, power and ir stopped unfinished
      - +13.6
      - 0
      - +7.2
