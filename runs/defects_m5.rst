@@ -202,11 +202,11 @@ the same for ``djt_top``), from 11:24 to 12:45 UTC.
      - bench, coverage, gatesim, mutants (the bench build had run 75 minutes),
        drc, power, ir, the project checks
    * - ``djt_top``
-     - size, structure, equiv, rtl, crossings
-     - slack, electrical, parasitics, corners (the functional corners' tables
-       were written: setup +27.2 ps SS, hold +7.0 ps FF), the function checks,
-       and the layout checks, stopped after a few minutes when free memory
-       fell to 2 GB with two bench builds running
+     - size, structure, equiv, rtl, crossings, slack 42 of 42 (setup +27.2 ps
+       SS, hold +7.0 ps FF), electrical 13 of 13, parasitics, corners
+     - the function checks, the constraint audits, clocks, and the layout
+       checks, stopped after a few minutes when free memory fell to 2 GB with
+       two bench builds running
 
 ``make check-timing`` and ``make check-mix`` pass on these layouts (flat
 setup +13.6 ps SS, hold +7.0 ps FF, skew 42.9 ps, insertion 551.7 ps,

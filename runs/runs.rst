@@ -321,7 +321,7 @@ whose files the run used.
      - ``defects_m5.rst``
    * - m5-top (second round of mends, commit b25b048)
      - djt_top
-     - GDS, sign-off in groups: logic passed; slack and the layout checks stopped unfinished (functional mode +27.2, +7.0 from the sign-off's tables)
+     - GDS, sign-off in groups: logic, slack 42 of 42 (+27.2, +7.0), electrical, parasitics and corners passed; function, constraint audits, clocks and the layout checks stopped unfinished
      - +26.9
      - 0
      - +7.0

@@ -33,9 +33,8 @@ the tile, logic (size, structure, crossings, equiv, rtl), slack (30 of 30,
 setup +17.0 ps at SS, hold +7.2 ps at FF), electrical, parasitics, corners,
 the constraint audits (`sdc`, `constrained`, `exceptions`), `clocks` (slew
 24.0 ps at TT), placement, grid, lvs and routing passed. At the top, logic (size, structure,
-equiv, rtl, crossings) passed, and the sign-off's timing tables of the
-functional mode, read before its slack check had ended, give setup +27.2 ps
-at SS and hold +7.0 ps at FF. The function checks (bench,
+equiv, rtl, crossings), slack (42 of 42, setup +27.2 ps at SS, hold +7.0 ps
+at FF), electrical, parasitics and corners passed. The function checks (bench,
 coverage, gatesim, mutants), `drc`, `power` and `ir` at both levels, and the
 top's constraint audits and `clocks`, had not ended after 60 to 80 minutes, the
 function checks still building the bench, and were stopped, so they have no
@@ -72,7 +71,7 @@ started before the tile's report existed, and its whole run on 0c72f3f passed
 |---|---|---|---|
 | Clock period | 735 ps | 735 ps in every run | all runs |
 | Setup, hold at the tile (sign-off, SS and FF, both modes) | >= 0 | +17.0 ps, +7.2 ps (30 of 30 slack items) | tile slack check, b25b048 layout |
-| Setup, hold at the top (sign-off, SS and FF, both modes) | >= 0 | functional mode +27.2 ps, +7.0 ps from the sign-off's timing tables; the slack check had not ended | top timing group, b25b048 layout |
+| Setup, hold at the top (sign-off, SS and FF, both modes) | >= 0 | +27.2 ps, +7.0 ps (42 of 42 slack items) | top slack check, b25b048 layout |
 | Clock slew at register pins (TT) | <= 60 ps | tile 24.0 ps (tile `clocks` check, b25b048 layout); top 25.1 ps in the flow's own report (b25b048), where the sign-off's `clocks` check has no verdict, and in an earlier run it read higher than the flow | sign-off, flow |
 | Setup, hold across the hierarchy (flat, SS and FF) | >= 0 | +13.6 ps, +7.0 ps | `make check-timing`, b25b048 layouts |
 | Skew across the hierarchy | <= 120 ps | 42.9 ps (SS) | `make check-timing`, b25b048 |
