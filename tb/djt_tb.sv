@@ -2812,6 +2812,38 @@ module djt_tb;
     read_counters();
   endtask
 
+  // Jumps of 13, 12, 11 and 10 to a full crossing, followed in the next cycle by an ordinary
+  // full crossing with all its markers, from both sorter banks. Both headers are held to the
+  // 28-cycle limit.
+  task automatic test_jump_follower_long();
+    int jumps[4];
+    jumps = '{13, 12, 11, 10};
+    plan_begin(1500);
+    plan_traffic(8, 40, STYLE_WORKLOAD);
+    foreach (jumps[j]) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        plan_parity(parity);
+        jump_seqs.push_back(plan_jump_full(jumps[j], 34));
+        plan_traffic(1, 100, STYLE_WORKLOAD);
+        pending_gap += 5 * jumps[j] + 60;
+        plan_traffic(1, 40, STYLE_WORKLOAD);
+      end
+    end
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+
+    wait_record(stim.last_seq);
+    foreach (jump_seqs[i]) begin
+      request(jump_seqs[i]);
+    end
+    wait_requests_done();
+    wait_end();
+    read_counters();
+  endtask
+
   // Settings that pass far fewer cells than busy_settings, and fire set 2 on every crossing
   function djt_settings strict_settings();
     djt_settings s;
@@ -4319,6 +4351,7 @@ module djt_tb;
       "jump_records": test_jump_records();
       "jump_pairs": test_jump_pairs();
       "jump_follower": test_jump_follower();
+      "jump_follower_long": test_jump_follower_long();
       "settings_past_c": test_settings_past_c();
       "boundary": test_boundary();
       "config": test_config();
