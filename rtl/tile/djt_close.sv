@@ -4,8 +4,10 @@
 // and cleared. Results leave in crossing order, one every two cycles at most. An empty crossing
 // (nothing in its bank and neither marker, as after a jump in the streams) is known to be empty
 // one cycle before its read, so the next close may follow it at once, and a jump is stepped
-// through at one close a cycle, from two cycles after the front has seen it. Empty crossings
-// that cannot leave at once wait as a count, and one other result can wait behind them.
+// through at one close a cycle, from two cycles after the front has seen it. A crossing that a
+// jump passed over may also follow one that is not empty at once, when nothing else is read,
+// waiting or counted, since that one's read then leaves as it is read. Empty crossings that
+// cannot leave at once wait as a count, and one other result can wait behind them.
 module djt_close
   import djt_pkg::*;
 (
@@ -86,6 +88,7 @@ module djt_close
   logic wait_empty;
   logic [DEBT_W-1:0] debt_q;
   logic current_skipped_q;
+  logic run_pending_q;
   logic cone_behind_q;
 
   // Every stream has closed the crossing before the current one, so one compare each tells
@@ -100,10 +103,15 @@ module djt_close
 
   // A close may follow the one before it at once only when that crossing is empty. After a
   // crossing that is not empty it waits until the read has been sent or stored, so that two
-  // results are never read in a row and the waiting entry is always free at a read.
+  // results are never read in a row and the waiting entry is always free at a read. A crossing
+  // that a jump passed over may follow a crossing that is not empty at once when nothing is
+  // read, waiting or counted: that crossing's read is then sent as it is read.
+  logic follow_at_once;
+
+  assign follow_at_once = current_skipped_q && !read_valid_q && !waiting_q && !run_pending_q;
   assign go = active_q && !start && (&drained) && (cone_closed_current || current_skipped_q) &&
-              track_closed_current && !(wait_valid_q && !wait_empty) && !store && !waiting_q &&
-              (debt_q < DEBT_W'(DEBT_LIMIT));
+              track_closed_current && !(wait_valid_q && !wait_empty && !follow_at_once) && !store &&
+              !waiting_q && (debt_q < DEBT_W'(DEBT_LIMIT));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -273,7 +281,6 @@ module djt_close
   logic res_valid_q;
   logic res_first_q;
   logic can_send_q;
-  logic run_pending_q;
   logic [RUN_W-1:0] run_count_next;
   logic [XID_W-1:0] run_xid_q;
   logic from_run;
