@@ -305,11 +305,12 @@ The others are open.
      - serious (error recovery)
      - The close tells an empty crossing in its wait cycle and steps through
        skipped crossings at one a cycle from two cycles after the front has
-       seen the jump, about 15 before it slows to the merger's rate, so the
-       new crossing is the tile's next one while its cone FIFO holds at most
-       J - 8 cones of it. Longer jumps stay open.
+       seen the jump, the first of them right after the crossing before the
+       jump when the port is free, about 15 before it slows to the merger's
+       rate, so the new crossing is the tile's next one while its cone FIFO
+       holds at most J - 9 cones of it. Longer jumps stay open.
      - ``jump_pairs`` (jumps of 13, 12 and 10 to 20 cycles of pairs on all
-       streams together), ``crossing_jump``
+       streams together), ``jump_follower_long``, ``crossing_jump``
    * - F5
      - The claim that an evicted cone is an orphan needs each pair's two
        words in the same slot of their windows, which the interface does not

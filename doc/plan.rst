@@ -273,15 +273,21 @@ each empty crossing read, less one every cycle. The close steps on only while
 the estimate is below 60 cycles (12 crossings), and then at the merger's rate.
 About 15 skipped crossings are therefore stepped through at one a cycle.
 
+After a crossing that is not empty, the close waits until its read has been
+sent or stored, so that the waiting entry is free at every read. A crossing in
+the range is empty, so it may follow at once when nothing else is read,
+waiting or counted in that cycle: the read before it then leaves as it is
+read.
+
 For example, when every stream ends crossing X in cycle 0 and starts X + 13 in
 cycle 9 with a pair on every lane in each of its 20 cycles, the close keeps
-the range X + 1 to X + 11 from cycle 12 and closes X in cycle 13. Since X is
-not empty, the close waits one cycle and then steps through the range in
-cycles 15 to 25. The cone stream's close of X + 12 reaches the join with the
-first cone of X + 13, in cycle 21, and X + 13 is the tile's next crossing from
-cycle 26. By then each lane has 5 cones of X + 13 in its cone FIFO of 16 and
-11 track words in its track FIFO of 32, and the join pairs one a cycle from
-there on, so no word is refused. Twelve empty records then take the trigger
+the range X + 1 to X + 11 from cycle 12 and closes X in cycle 13. X is not
+empty, but nothing else is read, waiting or counted, so the close steps
+through the range in cycles 14 to 24. The cone stream's close of X + 12
+reaches the join with the first cone of X + 13, in cycle 21, and X + 13 is the
+tile's next crossing from cycle 25. By then each lane has 4 cones of X + 13 in
+its cone FIFO of 16 and 10 track words in its track FIFO of 32, and the join
+pairs one a cycle from there on, so no word is refused. Twelve empty records then take the trigger
 port for 60 cycles, and the result of X + 13 waits behind them in the merger's
 queue, not in the tile, so the close goes on to the crossings after X + 13 as
 they end. A header that comes right behind the empty records is exempt from
@@ -291,10 +297,9 @@ Cones that wait in the cone FIFO while the close steps through a jump stay
 that many cycles behind their arrival as long as a cone arrives every cycle,
 since the join pairs one a cycle. A full crossing that follows the new one at
 once then closes as many cycles late. With the timing of the example, a jump
-of J crossings leaves J - 8 cones waiting, none for a jump of up to 8, so the
-follower's header comes 24 + J - 8 cycles after its last word. That is 25
-cycles after a jump of 9, within the limit for jumps of up to 12, and 29
-cycles after a jump of 13. A gap without cones on a lane as long as the
+of J crossings leaves J - 9 cones waiting, none for a jump of up to 9, so the
+follower's header comes 24 + J - 9 cycles after its last word: 28 cycles
+after a jump of 13, within the limit for jumps of up to 13. A gap without cones on a lane as long as the
 backlog drains it.
 
 In the testbench, jumps of up to 13 crossings give every record with its own
