@@ -115,11 +115,12 @@ judge placement:taps [expr {$taps > 0}] "$taps tap cells"
 
 # Scan: no flop without a scan twin is left, and the chains run from each scan input to its output
 # What a chain net leads to, through buffers and inverters: scan flops' SI pins, the scan_in
-# pins of a tile, and scan_out ports
+# pins of a tile, and scan_out ports. Timing repair can put a long run of buffers on a chain's
+# wire from a port across the die (22 at the top), so up to 128 are followed.
 proc chain_successors {net} {
   set found {}
   set nets [list $net]
-  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 128 && [llength $nets]} {incr depth} {
     set further {}
     foreach net $nets {
       foreach bterm [$net getBTerms] {
