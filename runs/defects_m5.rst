@@ -72,8 +72,21 @@ update reaches the join. A jump of J now leaves J - 8 cones of the new
 crossing in each cone FIFO, none up to a jump of 8, and since the join pairs
 one a cycle, a full crossing that follows at once gets its header 24 + J - 8
 cycles after its last word. ``jump_follower`` (jumps of 5, 7 and 9) gives 25
-cycles. By that count a jump of 13 gives 29 (limit 28); no run covers it, and
-it is listed in ``signoff/pending``.
+cycles. By that count a jump of 13 gives 29 (limit 28).
+
+``jump_follower_long`` (commit 6efdf68) jumps 13, 12, 11 and 10 crossings to
+a full crossing, each followed at once by another full one, in both sorter
+banks. On the RTL of commit cd5ff36 the followers of both jumps of 13 get
+their headers 29 cycles after their last word (crossings 1522 and 1539); the
+others stay within 28. After the crossing before the jump, which is not
+empty, the close waited a cycle for that crossing's read to be sent or
+stored before its first step into the jump. A crossing that a jump passed
+over is empty, so it may now follow at once when nothing else is read,
+waiting or counted: the read before it then leaves as it is read, and the
+waiting entry stays free (commit 9e89943). The steps start a cycle earlier,
+a jump of J leaves J - 9 cones in each cone FIFO, and the run passes with 28
+cycles. ``jump_follower`` gives 24 cycles and ``commit_jump`` 25. The row in
+``signoff/pending`` went with the mend.
 
 Settings after a jump past C
 ----------------------------
@@ -139,6 +152,12 @@ Bench runs
 The twelve runs of the sign-off bench and the other runs of the script pass
 as before.
 
+On commit 9e89943 (``BENCH_OPT=-O0``, seed 1) 31 of the 33 runs pass:
+``jump_follower_long`` passes at 28 cycles (29 on cd5ff36), ``jump_follower``
+at 24 and ``commit_jump`` at 25, every other run as in the table above, and
+``orphan_burst_long`` and ``orphan_follower`` fail at 32 cycles as listed.
+The tile's unit bench (``tests/unit/djt_tile_tb.sv``) passes.
+
 Layout
 ------
 
@@ -179,6 +198,84 @@ The row stays in ``signoff/pending``.
 close changed again, so its figures in the README are from the earlier
 layouts unless the README names commit b25b048.
 
+Layout after the mend of the jump's first step
+----------------------------------------------
+
+Both levels were laid out again from the files of commit 5c9659d (``make
+PNR_THREADS=8 tile top``), with the close of commit 9e89943. Synthesis gives
+7,411 um2 for the tile and 9,024 um2 for the top's own logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed utilization
+     - Setup WNS, SS (ps)
+     - Hold WNS, FF (ps)
+     - DRC
+     - GDS (sha256)
+   * - ``djt_tile``
+     - 72.2% (limit 73%)
+     - +33.1
+     - +7.5
+     - 0
+     - 32308ada...
+   * - ``djt_top``
+     - 7.4% of the die
+     - +23.3
+     - +9.1
+     - 0
+     - 0a9a6c9f...
+
+The top's global route ends with one gcell edge one track over its capacity
+(usage 24 of 23) at x 291.8 um, y 196.1 um, in the channel between the two
+rows of tiles, and two at capacity (x 291.8 um, y 195.5 um; x 335.2 um,
+y 31.4 um in the south strip). Detailed routing leaves no violation. The row
+in ``signoff/pending`` gives these figures.
+
+The floorplan check first refused the top: it followed at most 16 buffers
+along a scan chain's wire, and timing repair had put 22 on the wire from
+``scan_in[19]`` to the chain's first flop in the merger. It now follows up to
+128 (commit 356a319), passes on the top, and still refuses the bad tile of
+``tests/cases`` on its six counts.
+
+``make check-timing`` and ``make check-mix`` pass on these layouts: flat
+setup +21.3 ps at SS and hold +7.5 ps at FF, skew 42.1 ps and insertion
+delay 602.4 ps at SS, 95.6% of flops behind clock gates, 8.3% SLVT cells.
+
+Mutants that survive the tile's sign-off bench
+----------------------------------------------
+
+The tile's whole run on these layouts meets both mutant bars with four
+survivors of 30 and three of 20 in control. Four of them are in the close,
+and each was put into a copy of the RTL by hand and run through every run of
+``tests/run_bench.sh`` (``BENCH_OPT=-O0``, seed 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - ``tests/run_bench.sh``
+   * - 106 (control)
+     - ``!follow_at_once`` stuck at 1 in ``go``: the close waits after a
+       crossing that is not empty before its first step into a jump
+     - caught by ``jump_follower_long`` (29 cycles), which is not one of the
+       twelve runs of the sign-off bench
+   * - 90 (control)
+     - the skip range is never dropped once the close has left it
+     - not caught: the range would only matter an orbit of 4,096 crossings
+       later with no jump between, which no run reaches
+   * - 4 (all)
+     - bit 9 of the skip range's span stuck at 0
+     - not caught: only a jump of more than 513 crossings sets that bit, and
+       all_skip leaps at most 100
+   * - 102 (control)
+     - the cone marker's sense inverted in the empty test of the wait cycle
+     - not caught: it changes only crossings with no candidate and no
+       dropped or stale word that lack a marker, which then leave as an
+       ordinary result instead of an empty one or the other way round
+
 Sign-off
 --------
 
@@ -212,3 +309,27 @@ the same for ``djt_top``), from 11:24 to 12:45 UTC.
 setup +13.6 ps SS, hold +7.0 ps FF, skew 42.9 ps, insertion 551.7 ps,
 gated flops 95.6%, SLVT 7.5%). ``make check-power`` and the scan and
 four-state checks were not run on them.
+
+Sign-off of the layouts made from 5c9659d
+-----------------------------------------
+
+The tile's whole run (``signoff run signoff/djt_tile.toml -j 7 --record``,
+14:55 to 18:01 UTC, 3 h 06 min) on the tile's layout made from commit
+5c9659d ends in SIGNOFF PASS::
+
+    PASS  slack        30 of 30 items passed, 392 s
+    PASS  sdc          20 of 20 items passed, 2045 s
+    PASS  coverage     3 of 3 items passed, 5601 s
+    PASS  bench        15 of 15 items passed, 6682 s
+    PASS  drc          3 of 3 items passed, 6927 s
+    PASS  gatesim      24 of 24 items passed, 8450 s
+    PASS  mutants      2 of 2 items passed, 8712 s
+    PASS  power        3 of 3 items passed, 11088 s
+    PASS  ir           2 of 2 items passed, 11198 s
+    SIGNOFF PASS djt_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Its figures: setup +34.1 ps at SS and hold +7.5 ps at FF, clock slew 24.1 ps
+at TT, mutants 26 of 30 and 17 of 20 in control, coverage 100% of lines and
+99.0% of branches, static IR drop 0.51%, power 37.0 mW, no DRC violation on
+the 36 of 144 windows that the deck drew. The run wrote its figures to
+``runs/signoff.csv``.

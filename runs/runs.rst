@@ -329,3 +329,23 @@ whose files the run used.
      - 0
      - 9,024
      - ``defects_m5.rst``
+   * - m5-tile-2 (first step into a jump, layouts made from commit 5c9659d)
+     - djt_tile
+     - GDS, whole sign-off run: SIGNOFF PASS (27 passed)
+     - +33.1
+     - 0
+     - +7.5
+     - none
+     - 0
+     - 7,411
+     - ``defects_m5.rst``
+   * - m5-top-2 (first step into a jump, layouts made from commit 5c9659d)
+     - djt_top
+     - GDS, sign-off in groups (no whole run): see the record for the checks that passed and those with no verdict
+     - +23.3
+     - 0
+     - +9.1
+     - 1 gcell edge one track over, 2 at capacity (listed)
+     - 0
+     - 9,024
+     - ``defects_m5.rst``

@@ -19,44 +19,54 @@ the join compares the next track word with the cone on its way down the lane
 in both merge steps, so a pair is no longer lost when its cone closes the
 crossing and a word without a partner beside a lane's last cone no longer
 delays the close; the close steps through a jump at one crossing a cycle from
-two cycles after the front sees it, and the merger keeps a run of empty
-results as one queue entry with a count, so every record after a jump comes in
-order with its own candidates and no cone is refused; and each lane chooses
-the qualifier settings cone by cone from the cone's own crossing, so every
-cone of C and later uses the new settings. Both levels were laid out again
-from the files of commit b25b048 (tile GDS 3f5d0a31..., top GDS cc2b4b66...),
-and the figures below that name that commit come from these layouts.
+two cycles after the front sees it, the first step right after the crossing
+before the jump when nothing else is read, waiting or counted, and the merger
+keeps a run of empty results as one queue entry with a count, so every record
+after a jump comes in order with its own candidates, no cone is refused, and
+a full crossing that follows a jump of up to 13 at once keeps the 28-cycle
+limit; and each lane chooses the qualifier settings cone by cone from the
+cone's own crossing, so every cone of C and later uses the new settings. Both
+levels were laid out again from the files of commit 5c9659d (tile GDS
+32308ada..., top GDS 0a9a6c9f...), and the figures below that name that
+commit come from these layouts.
 
-**Neither level is signed off on these layouts.** No whole sign-off run was
-made on them. Their checks ran in groups instead (`runs/defects_m5.rst`). At
-the tile, logic (size, structure, crossings, equiv, rtl), slack (30 of 30,
-setup +17.0 ps at SS, hold +7.2 ps at FF), electrical, parasitics, corners,
-the constraint audits (`sdc`, `constrained`, `exceptions`), `clocks` (slew
-24.0 ps at TT), placement, grid, lvs and routing passed. At the top, logic (size, structure,
-equiv, rtl, crossings), slack (42 of 42, setup +27.2 ps at SS, hold +7.0 ps
-at FF), electrical, parasitics and corners passed. The function checks (bench,
-coverage, gatesim, mutants), `drc`, `power` and `ir` at both levels, and the
-top's constraint audits and `clocks`, had not ended after 60 to 80 minutes, the
-function checks still building the bench, and were stopped, so they have no
-verdict on these layouts. The top's layout checks were stopped after a few
-minutes when the machine ran short of memory. The project's bench (`tests/run_bench.sh`, seed 1)
-passes 30 of its 32 runs on b25b048, the twelve runs of the sign-off bench
-among them, and `make check-timing` and `make check-mix` pass on these
-layouts.
+**The tile is signed off on its layout.** Its whole run (`signoff run
+signoff/djt_tile.toml -j 7 --record`, 3 h 06 min) on the layout made from
+commit 5c9659d ends in **SIGNOFF PASS** with 27 checks passed: setup +34.1 ps
+at SS, hold +7.5 ps at FF, mutants 26 of 30 and 17 of 20 in control, coverage
+100% of lines and 99.0% of branches (`runs/defects_m5.rst`).
 
-**The design is not released.** Four rows stay open in `signoff/pending`:
+**The top is not signed off on its layout.** Its whole run takes about six
+hours here and needs the tile's whole-run report before it starts, so it was
+not made. Its checks ran in groups instead, each with its own output folder
+(`runs/defects_m5.rst`). Passed: lock, levels (taking the tile's whole run),
+size, structure, equiv, rtl, crossings, slack (42 of 42, setup +22.2 ps at SS,
+hold +9.7 ps at FF), electrical, parasitics, corners, design, bench (16 of
+16), coverage, gatesim (24 of 24), placement, grid, lvs, macros and power. Not ended when these figures
+were written: mutants, ir, routing, the constraint audits (`sdc`,
+`constrained`, `exceptions`) and `clocks`. Not run: `drc`, whose deck had
+finished 14 of the top's 448 windows after 45 minutes in an earlier run.
+
+**The design is not released.** Three rows stay open in `signoff/pending`:
 `orphan_burst_long` and `orphan_follower` give two headers each at 32
 cycles (limit 28) when every lane loses its last 16 cones with the cone
-streams 16 cycles late; a full crossing that follows a crossing reached by a
-jump of 13 at once gets its header at 29 cycles by the plan's count, which no
-run covers; and the top's global route leaves one gcell edge one track over
-its capacity and three at capacity, with no DRC violation after detailed
-routing. The interface bounds how far apart a pair's two words reach the
-block (16 cycles), though some runs of the sign-off bench still place pairs
-up to 26 cycles apart and pass. Two observations are not settled: a readout
-during leaps of 1,000 crossings returned candidates where the model expected
-an empty response, and `offsets` fails in the event simulator with unknown
-bits in a trigger beat while it passes in Verilator (`runs/signoff_m4.rst`).
+streams 16 cycles late, and the top's global route leaves one gcell edge one
+track over its capacity (24 of 23) and two at capacity, with no DRC violation
+after detailed routing. The project's bench (`tests/run_bench.sh`, seed 1)
+passes 31 of its 33 runs on commit 9e89943, the twelve runs of the sign-off
+bench among them; the two misses are those rows. `make check-timing`,
+`make check-mix`, `make check-power`, `make check-scan` and `make
+check-xstate` pass on these layouts. Four mutants survive the tile's
+sign-off bench within its bars; the one that delays the close's first step
+into a jump is caught only by `jump_follower_long`, which is not one of the
+sign-off bench's twelve runs, and three in the close's skip range and empty
+test survive every run (`runs/defects_m5.rst`). The interface bounds how far apart a
+pair's two words reach the block (16 cycles), though some runs of the
+sign-off bench still place pairs up to 26 cycles apart and pass. Two
+observations are not settled: a readout during leaps of 1,000 crossings
+returned candidates where the model expected an empty response, and
+`offsets` fails in the event simulator with unknown bits in a trigger beat
+while it passes in Verilator (`runs/signoff_m4.rst`).
 
 Earlier whole runs were made on the RTL before these mends. The tile gave
 **SIGNOFF PASS** on the layouts of commits 02c6474 (with the RTL of d217b0b),
@@ -70,22 +80,22 @@ started before the tile's report existed, and its whole run on 0c72f3f passed
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock period | 735 ps | 735 ps in every run | all runs |
-| Setup, hold at the tile (sign-off, SS and FF, both modes) | >= 0 | +17.0 ps, +7.2 ps (30 of 30 slack items) | tile slack check, b25b048 layout |
-| Setup, hold at the top (sign-off, SS and FF, both modes) | >= 0 | +27.2 ps, +7.0 ps (42 of 42 slack items) | top slack check, b25b048 layout |
+| Setup, hold at the tile (sign-off, SS and FF, both modes) | >= 0 | +34.1 ps, +7.5 ps (30 of 30 slack items) | tile whole run, 5c9659d layout |
+| Setup, hold at the top (sign-off, SS and FF, both modes) | >= 0 | +22.2 ps, +9.7 ps (42 of 42 slack items) | top slack check, 5c9659d layout |
 | Clock slew at register pins (TT) | <= 60 ps | tile 24.0 ps (tile `clocks` check, b25b048 layout); top 25.1 ps in the flow's own report (b25b048), where the sign-off's `clocks` check has no verdict, and in an earlier run it read higher than the flow | sign-off, flow |
-| Setup, hold across the hierarchy (flat, SS and FF) | >= 0 | +13.6 ps, +7.0 ps | `make check-timing`, b25b048 layouts |
-| Skew across the hierarchy | <= 120 ps | 42.9 ps (SS) | `make check-timing`, b25b048 |
-| Insertion delay from the port | <= 650 ps | 551.7 ps (SS) | `make check-timing`, b25b048 |
-| Trigger latency | <= 28 cycles | 24 in ordinary traffic and at full load with lost words, 25 after a jump, 28 with adjacent crossing ends; 32 in two crossings each of `orphan_burst_long` and `orphan_follower` (listed misses) | `tests/run_bench.sh`, seed 1, b25b048 |
+| Setup, hold across the hierarchy (flat, SS and FF) | >= 0 | +21.3 ps, +7.5 ps | `make check-timing`, 5c9659d layouts |
+| Skew across the hierarchy | <= 120 ps | 42.1 ps (SS) | `make check-timing`, 5c9659d |
+| Insertion delay from the port | <= 650 ps | 602.4 ps (SS) | `make check-timing`, 5c9659d |
+| Trigger latency | <= 28 cycles | 24 in ordinary traffic, at full load with lost words and after a jump of up to 9; 28 with adjacent crossing ends and after a jump of 13; 32 in two crossings each of `orphan_burst_long` and `orphan_follower` (listed misses) | `tests/run_bench.sh`, seed 1, 9e89943 |
 | Throughput | >= 544 cones a crossing | 544 | testbench `workload` |
-| Idle power | <= 15% of full load | 8.5% (33.5 of 395.1 mW) | `make check-power`, TT, 2af53df layouts (not run on b25b048) |
-| Quarter-load power | <= 40% of full load | 34.3% (135.5 mW) | `make check-power`, TT, 2af53df layouts |
-| Flops behind clock gates | >= 90% | 95.6% | `make check-mix`, b25b048 layouts |
-| SLVT share | <= 28% of cells | 7.5% | `make check-mix`, b25b048 |
-| Tile utilization | 68% at the floorplan | 72.1% placed, 77.1% routed | floorplan check and final report, b25b048 |
-| Coverage | 90% of lines and branches | tile 100% and 99.0%; top 99.5% and 98.1% | tile whole run and top function group, d217b0b (no verdict on b25b048) |
+| Idle power | <= 15% of full load | 8.5% (34.0 of 402.0 mW) | `make check-power`, TT, 5c9659d layouts |
+| Quarter-load power | <= 40% of full load | 34.3% (137.9 mW) | `make check-power`, TT, 5c9659d layouts |
+| Flops behind clock gates | >= 90% | 95.6% | `make check-mix`, 5c9659d layouts |
+| SLVT share | <= 28% of cells | 8.3% | `make check-mix`, 5c9659d |
+| Tile utilization | 68% at the floorplan | 72.2% placed, 76.9% routed | floorplan check and final report, 5c9659d |
+| Coverage | 90% of lines and branches | tile 100% and 99.0% | tile whole run, 5c9659d (the top's check passes in its function group; its figures in `runs/defects_m5.rst`) |
 | Mutants | 85% of 30, 70% of 20 in control | tile 26 of 30 and 20 of 20; top 26 of 30 and 14 of 20 | tile whole run and top function group, d217b0b (no verdict on b25b048) |
-| Static IR drop | 0.8% tile, 2.2% top | 0.53% tile (tile whole run, 02c6474 layout); no figure on b25b048 | sign-off |
+| Static IR drop | 0.8% tile, 2.2% top | 0.51% tile | tile whole run, 5c9659d layout |
 | Outline | 1.4:1, die area goal 217,689 um2, tile 12,574 um2 | die 552.060 x 394.320 um (217,688 um2), tile 82.134 x 153.090 um (12,574 um2) | floorplan |
 
 Figures come from the commits that carry their run records. The SRAMs have a
