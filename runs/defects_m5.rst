@@ -333,3 +333,36 @@ at TT, mutants 26 of 30 and 17 of 20 in control, coverage 100% of lines and
 99.0% of branches, static IR drop 0.51%, power 37.0 mW, no DRC violation on
 the 36 of 144 windows that the deck drew. The run wrote its figures to
 ``runs/signoff.csv``.
+
+The top's whole run takes about six hours here and must start after the
+tile's report exists, so it was not made in this session. Its checks ran in
+groups on the top's layout made from commit 5c9659d, each with its own
+``--out`` (``--only logic,slack,electrical,parasitics,corners -j 2``,
+``--only function -j 3``, ``--only placement,grid,macros,power,ir,lvs``,
+``--only lock,levels`` after the tile's whole run, ``--only routing -j 1`` and
+``--only sdc,constrained,exceptions,clocks -j 2``)::
+
+    PASS  size, structure, equiv (6 of 6), rtl (6 of 6), crossings (3 of 3)
+    PASS  electrical   13 of 13 items passed, 3932 s
+    PASS  slack        42 of 42 items passed, 3942 s
+    PASS  corners      11 of 11 items passed, 3943 s
+    PASS  bench        16 of 16 items passed, 9672 s
+    PASS  coverage     3 of 3 items passed, 9684 s
+    PASS  gatesim      24 of 24 items passed, 9847 s
+    PASS  mutants      2 of 2 items passed, 12247 s
+    PASS  grid, lvs, placement, macros (11 of 11), power (4 of 4), ir (2 of 2)
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  levels       1 of 1 items passed, 89 s
+
+Its figures: setup +22.2 ps at SS and hold +9.7 ps at FF, coverage 99.7% of
+lines and 98.3% of branches, mutants 26 of 30 and 14 of 20 in control (both
+bars met with nothing to spare), static IR drop 1.78%, power 397.6 mW. The
+top's mutant check names ten survivors: three on enables (an SRAM's, a
+sorter bank's clock gate and the close's output register gate), the close's
+hold register select, the merger queue's last-empty compare, three in the
+tile's settings (the qualifier copy, the commit hand-over and a set's
+target), the fraction divider's zero test and bit 19 of a counter. The check notes that survivors
+were not tried for differences that no output uses, the design being too
+large, and none was tried against the project's bench.
+
+@@TOPOPEN@@

@@ -42,8 +42,9 @@ not made. Its checks ran in groups instead, each with its own output folder
 (`runs/defects_m5.rst`). Passed: lock, levels (taking the tile's whole run),
 size, structure, equiv, rtl, crossings, slack (42 of 42, setup +22.2 ps at SS,
 hold +9.7 ps at FF), electrical, parasitics, corners, design, bench (16 of
-16), coverage, gatesim (24 of 24), placement, grid, lvs, macros and power. Not ended when these figures
-were written: mutants, ir, routing, the constraint audits (`sdc`,
+16), coverage, gatesim (24 of 24), mutants (26 of 30 and 14 of 20 in
+control), placement, grid, lvs, macros, power and ir (static IR drop 1.78%).
+Not ended when these figures were written: routing, the constraint audits (`sdc`,
 `constrained`, `exceptions`) and `clocks`. Not run: `drc`, whose deck had
 finished 14 of the top's 448 windows after 45 minutes in an earlier run.
 
@@ -82,7 +83,7 @@ started before the tile's report existed, and its whole run on 0c72f3f passed
 | Clock period | 735 ps | 735 ps in every run | all runs |
 | Setup, hold at the tile (sign-off, SS and FF, both modes) | >= 0 | +34.1 ps, +7.5 ps (30 of 30 slack items) | tile whole run, 5c9659d layout |
 | Setup, hold at the top (sign-off, SS and FF, both modes) | >= 0 | +22.2 ps, +9.7 ps (42 of 42 slack items) | top slack check, 5c9659d layout |
-| Clock slew at register pins (TT) | <= 60 ps | tile 24.0 ps (tile `clocks` check, b25b048 layout); top 25.1 ps in the flow's own report (b25b048), where the sign-off's `clocks` check has no verdict, and in an earlier run it read higher than the flow | sign-off, flow |
+| Clock slew at register pins (TT) | <= 60 ps | tile 24.1 ps (tile whole run, 5c9659d layout); top 24.7 ps in the flow's own report (5c9659d), where the sign-off's `clocks` check has no verdict, and in an earlier run it read higher than the flow | sign-off, flow |
 | Setup, hold across the hierarchy (flat, SS and FF) | >= 0 | +21.3 ps, +7.5 ps | `make check-timing`, 5c9659d layouts |
 | Skew across the hierarchy | <= 120 ps | 42.1 ps (SS) | `make check-timing`, 5c9659d |
 | Insertion delay from the port | <= 650 ps | 602.4 ps (SS) | `make check-timing`, 5c9659d |
@@ -93,9 +94,9 @@ started before the tile's report existed, and its whole run on 0c72f3f passed
 | Flops behind clock gates | >= 90% | 95.6% | `make check-mix`, 5c9659d layouts |
 | SLVT share | <= 28% of cells | 8.3% | `make check-mix`, 5c9659d |
 | Tile utilization | 68% at the floorplan | 72.2% placed, 76.9% routed | floorplan check and final report, 5c9659d |
-| Coverage | 90% of lines and branches | tile 100% and 99.0% | tile whole run, 5c9659d (the top's check passes in its function group; its figures in `runs/defects_m5.rst`) |
-| Mutants | 85% of 30, 70% of 20 in control | tile 26 of 30 and 20 of 20; top 26 of 30 and 14 of 20 | tile whole run and top function group, d217b0b (no verdict on b25b048) |
-| Static IR drop | 0.8% tile, 2.2% top | 0.51% tile | tile whole run, 5c9659d layout |
+| Coverage | 90% of lines and branches | tile 100% and 99.0%; top 99.7% and 98.3% | tile whole run and top function group, 5c9659d |
+| Mutants | 85% of 30, 70% of 20 in control | tile 26 of 30 and 17 of 20; top 26 of 30 and 14 of 20 | tile whole run and top function group, 5c9659d |
+| Static IR drop | 0.8% tile, 2.2% top | 0.51% tile, 1.78% top | tile whole run and top `ir` check, 5c9659d layouts |
 | Outline | 1.4:1, die area goal 217,689 um2, tile 12,574 um2 | die 552.060 x 394.320 um (217,688 um2), tile 82.134 x 153.090 um (12,574 um2) | floorplan |
 
 Figures come from the commits that carry their run records. The SRAMs have a
