@@ -353,6 +353,7 @@ groups on the top's layout made from commit 5c9659d, each with its own
     PASS  grid, lvs, placement, macros (11 of 11), power (4 of 4), ir (2 of 2)
     PASS  lock         2 of 2 items passed, 0 s
     PASS  levels       1 of 1 items passed, 89 s
+    PASS  routing      6 of 6 items passed, 3094 s
 
 Its figures: setup +22.2 ps at SS and hold +9.7 ps at FF, coverage 99.7% of
 lines and 98.3% of branches, mutants 26 of 30 and 14 of 20 in control (both
@@ -365,4 +366,13 @@ target), the fraction divider's zero test and bit 19 of a counter. The check not
 were not tried for differences that no output uses, the design being too
 large, and none was tried against the project's bench.
 
-@@TOPOPEN@@
+No verdict: the constraint audits (``sdc``, ``constrained``,
+``exceptions``) and ``clocks``. The audit of the functional mode at SS ran
+from 16:19 to 19:06 UTC and that of the scan shift mode had started at 19:06
+when the session's time ran out, so the group was stopped unfinished. The
+early run on an earlier layout passed the audits, but that says nothing of
+this one. ``drc`` was not run at the top: in an earlier run its deck had
+finished 14 of the top's 448 windows after 45 minutes at two threads, far
+beyond the time left. The top's whole run is still owed; it must start after
+the tile's whole run has written its report.
+

@@ -341,7 +341,7 @@ whose files the run used.
      - ``defects_m5.rst``
    * - m5-top-2 (first step into a jump, layouts made from commit 5c9659d)
      - djt_top
-     - GDS, sign-off in groups (no whole run): see the record for the checks that passed and those with no verdict
+     - GDS, sign-off in groups (no whole run): logic, slack 42 of 42 (+22.2, +9.7), electrical, parasitics, corners, function (mutants 26 of 30 and 14 of 20), layout checks but drc, lock and levels passed; constraint audits and clocks stopped unfinished; drc not run
      - +23.3
      - 0
      - +9.1

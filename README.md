@@ -43,10 +43,12 @@ not made. Its checks ran in groups instead, each with its own output folder
 size, structure, equiv, rtl, crossings, slack (42 of 42, setup +22.2 ps at SS,
 hold +9.7 ps at FF), electrical, parasitics, corners, design, bench (16 of
 16), coverage, gatesim (24 of 24), mutants (26 of 30 and 14 of 20 in
-control), placement, grid, lvs, macros, power and ir (static IR drop 1.78%).
-Not ended when these figures were written: routing, the constraint audits (`sdc`,
-`constrained`, `exceptions`) and `clocks`. Not run: `drc`, whose deck had
-finished 14 of the top's 448 windows after 45 minutes in an earlier run.
+control), placement, grid, lvs, macros, power, ir (static IR drop 1.78%)
+and routing. No verdict: the constraint audits (`sdc`, `constrained`,
+`exceptions`) and `clocks`, stopped unfinished in the audit of the scan
+shift mode after the functional mode's had taken 2 h 47 min. Not run:
+`drc`, whose deck had finished 14 of the top's 448 windows after 45 minutes
+in an earlier run. The top's whole run is still owed.
 
 **The design is not released.** Three rows stay open in `signoff/pending`:
 `orphan_burst_long` and `orphan_follower` give two headers each at 32
