@@ -335,7 +335,7 @@ the 36 of 144 windows that the deck drew. The run wrote its figures to
 ``runs/signoff.csv``.
 
 The top's whole run takes about six hours here and must start after the
-tile's report exists, so it was not made in this session. Its checks ran in
+tile's report exists, so it was not made. Its checks ran in
 groups on the top's layout made from commit 5c9659d, each with its own
 ``--out`` (``--only logic,slack,electrical,parasitics,corners -j 2``,
 ``--only function -j 3``, ``--only placement,grid,macros,power,ir,lvs``,
@@ -368,11 +368,11 @@ large, and none was tried against the project's bench.
 
 No verdict: the constraint audits (``sdc``, ``constrained``,
 ``exceptions``) and ``clocks``. The audit of the functional mode at SS ran
-from 16:19 to 19:06 UTC and that of the scan shift mode had started at 19:06
-when the session's time ran out, so the group was stopped unfinished. The
+from 16:19 to 19:06 UTC, and the group was stopped unfinished in the audit
+of the scan shift mode, which had started at 19:06 and took about two hours
+in earlier runs. The
 early run on an earlier layout passed the audits, but that says nothing of
 this one. ``drc`` was not run at the top: in an earlier run its deck had
-finished 14 of the top's 448 windows after 45 minutes at two threads, far
-beyond the time left. The top's whole run is still owed; it must start after
+finished 14 of the top's 448 windows after 45 minutes at two threads. The top's whole run is still owed; it must start after
 the tile's whole run has written its report.
 
