@@ -1,5 +1,5 @@
-# The output buffer of res_valid becomes an inverter
-/^ HB1xp67_ASAP7_75t_L output[0-9]* (\.A([^)]*),$/{
+# The output buffer of res_valid, whatever its drive strength, becomes an inverter
+/^ [A-Za-z0-9]*_ASAP7_75t_[LRS]L* output[0-9]* (\.A([^)]*),$/{
 N
-s/^ HB1xp67_ASAP7_75t_L \(output[0-9]* (\.A([^)]*),\n *\.Y(res_valid));\)$/ INVx1_ASAP7_75t_L \1/
+s/^ \(BUF\|HB\)[A-Za-z0-9]*_ASAP7_75t_[LRS]L* \(output[0-9]* (\.A([^)]*),\n *\.Y(res_valid));\)$/ INVx1_ASAP7_75t_L \2/
 }
