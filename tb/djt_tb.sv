@@ -3061,6 +3061,68 @@ module djt_tb;
     read_counters();
   endtask
 
+  // A commit while X is the newest crossing applies from C = X + 2, and a second COMMIT written
+  // as soon as STATUS shows C is held until every stream has started C. X + 1 has no south
+  // marker and tile 5's lanes carry nothing of C before its cycle 24, so tile 5 still has X + 1
+  // open when the second commit reaches it. Returns the cycle at which to commit.
+  function int plan_tile_behind();
+    djt_plan p;
+    int aim;
+    p = next_plan();
+    add_pairs(p, 34, 1, 1);
+    aim = p.start[NORTH] + 10;
+    commit_plan(p);
+
+    p = next_plan();
+    add_pairs(p, 34, 1, 1);
+    p.drop_marker[SOUTH] = 1;
+    commit_plan(p);
+
+    p = next_plan();
+    for (int rel = 0; rel < 34; rel++) begin
+      for (int lane = 0; lane < TRACK_LANES; lane++) begin
+        if (lane / LANES != 5 || rel >= 24) begin
+          p.add_pair(lane, 2 * rel + lane % LANES, rel, content.random_cells(STYLE_WORKLOAD),
+                     content.random_count(STYLE_WORKLOAD));
+        end
+      end
+    end
+    if (verbose) begin
+      $display("tile behind: commit in crossing %0d, tile 5 starts %0d at cycle %0d", xid_of(p.seq - 2),
+               xid_of(p.seq), p.start[SOUTH] + 24);
+    end
+    commit_plan(p);
+    return aim;
+  endfunction
+
+  // Commits that raise and lower the qualifier's threshold, each followed at once by a held
+  // second commit that reaches tile 5 before it has closed the crossing before C. Every cone of
+  // C must use the first commit's settings.
+  task automatic test_commit_tile_behind();
+    int aims[$];
+    plan_begin(1500);
+    plan_traffic(8, 40, STYLE_WORKLOAD);
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int change = 0; change < 2; change++) begin
+        plan_parity(parity);
+        aims.push_back(plan_tile_behind());
+        plan_traffic(5, 40, STYLE_WORKLOAD);
+      end
+    end
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+    foreach (aims[i]) begin
+      write_changed((i % 2 == 0) ? strict_settings() : busy_settings());
+      commit_at(aims[i], aims[i] - 11, aims[i] + 20, "commit_tile_behind");
+      commit();
+    end
+    wait_end();
+    read_counters();
+  endtask
+
   // Directed cones of the boundary run
   function logic [LANE_CELLS_W-1:0] cone_of_sum(int sum, int t);
     int energy[CONE_CELLS];
@@ -4353,6 +4415,7 @@ module djt_tb;
       "jump_follower": test_jump_follower();
       "jump_follower_long": test_jump_follower_long();
       "settings_past_c": test_settings_past_c();
+      "commit_tile_behind": test_commit_tile_behind();
       "boundary": test_boundary();
       "config": test_config();
       "errors": test_errors();
