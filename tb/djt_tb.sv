@@ -3123,6 +3123,83 @@ module djt_tb;
     read_counters();
   endtask
 
+  // Every stream ends X, which has no north marker, and jumps to X + jump. The south lanes and
+  // their track words carry pairs from eight cycles after X, and the north lanes of tiles 0, 1
+  // and 3 two pairs 16 and 26 cycles later. Tile 2 carries nothing, so it closes X only at the
+  // track marker of X + jump. Tile 4 meanwhile steps through most of the skipped crossings, whose
+  // empty results share one entry of its merger queue behind X. X + jump + 1 follows at once,
+  // without its north marker, so that its header may wait behind the empty records, and a
+  // pause lets them leave.
+  function void plan_queue_run(int jump);
+    djt_plan p;
+    int at;
+    p = next_plan();
+    add_pairs(p, 34, 1, 1);
+    p.drop_marker[NORTH] = 1;
+    at = p.start[NORTH] + 42;
+    commit_plan(p);
+    plan_skipped(jump);
+
+    p = new(plan_seq);
+    p.start[SOUTH] = at;
+    p.start[TRACK] = at;
+    p.start[NORTH] = at + 16;
+    for (int rel = 0; rel < 4; rel++) begin
+      for (int lane = EDGE_LANES; lane < TRACK_LANES; lane++) begin
+        p.add_pair(lane, 2 * rel + lane % LANES, rel, content.random_cells(STYLE_WORKLOAD),
+                   content.random_count(STYLE_WORKLOAD));
+      end
+    end
+    for (int rel = 0; rel <= 10; rel += 10) begin
+      for (int lane = 0; lane < EDGE_LANES; lane++) begin
+        if (lane / LANES != 2) begin
+          p.add_cone(lane, 2 * rel + lane % LANES, rel, content.random_cells(STYLE_WORKLOAD));
+          p.add_track(lane, 2 * rel + lane % LANES, rel + 16, content.random_count(STYLE_WORKLOAD));
+        end
+      end
+    end
+    if (verbose) begin
+      $display("queue run: crossing %0d without its north marker, then %0d from cycle %0d", xid_of(p.seq - jump),
+               xid_of(p.seq), at);
+    end
+    stim.add(p);
+    plan_seq++;
+
+    p = new(plan_seq);
+    p.start[SOUTH] = at + 34;
+    p.start[TRACK] = at + 34;
+    p.start[NORTH] = at + 50;
+    for (int lane = EDGE_LANES; lane < TRACK_LANES; lane++) begin
+      p.add_pair(lane, lane % LANES, 0, content.random_cells(STYLE_WORKLOAD), content.random_count(STYLE_WORKLOAD));
+    end
+    p.add_cone(0, 0, 0, content.random_cells(STYLE_WORKLOAD));
+    p.add_track(0, 0, 0, content.random_count(STYLE_WORKLOAD));
+    p.drop_marker[NORTH] = 1;
+    stim.add(p);
+    plan_seq++;
+    plan_base = at + 50 + 34;
+    pending_gap += 5 * jump + 60;
+  endfunction
+
+  // Jumps of 23 and 21 crossings while the slowest tile still holds the crossing before them.
+  // Every record must come, in order and with its own candidates.
+  task automatic test_queue_runs();
+    int jumps[2];
+    jumps = '{23, 21};
+    plan_begin(1300);
+    plan_traffic(8, 40, STYLE_WORKLOAD);
+    foreach (jumps[j]) begin
+      plan_queue_run(jumps[j]);
+      plan_traffic(2, 40, STYLE_WORKLOAD);
+    end
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+    wait_end();
+    read_counters();
+  endtask
+
   // Directed cones of the boundary run
   function logic [LANE_CELLS_W-1:0] cone_of_sum(int sum, int t);
     int energy[CONE_CELLS];
@@ -4416,6 +4493,7 @@ module djt_tb;
       "jump_follower_long": test_jump_follower_long();
       "settings_past_c": test_settings_past_c();
       "commit_tile_behind": test_commit_tile_behind();
+      "queue_runs": test_queue_runs();
       "boundary": test_boundary();
       "config": test_config();
       "errors": test_errors();
