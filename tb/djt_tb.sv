@@ -3200,6 +3200,91 @@ module djt_tb;
     read_counters();
   endtask
 
+  // Every stream ends X and jumps to T = X + jump, even, which has 12 pairs on each lane of tile
+  // 0 and nothing elsewhere. T + 1 is skipped, and T + 2 starts on every stream offset cycles
+  // after T with four pairs on every lane but tile 0's. T and T + 2 have no markers, so that a
+  // tile without words of them takes each as an empty crossing and no merger queue needs a
+  // fourth entry. A commit written 10 cycles into T applies from T + 2, and a second COMMIT
+  // follows at once.
+  // Tile 0 steps through the skipped crossings at the merger's rate and takes T as its next
+  // crossing shortly before the second commit reaches it, so most pairs of T meet the threshold
+  // sets after it. Returns the cycle at which to commit.
+  function int plan_jump_commit(int jump, int offset);
+    djt_plan p;
+    int at;
+    int aim;
+    plan_parity(jump % 2);
+    p = next_plan();
+    add_pairs(p, 34, 1, 1);
+    at = p.start[NORTH] + 42;
+    commit_plan(p);
+    plan_skipped(jump);
+
+    p = new(plan_seq);
+    for (int s = 0; s < 3; s++) begin
+      p.start[s] = at;
+      p.drop_marker[s] = 1;
+    end
+    for (int rel = 0; rel < 12; rel++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        p.add_pair(lane, 2 * rel + lane, rel, content.random_cells(STYLE_WORKLOAD),
+                   content.random_count(STYLE_WORKLOAD));
+      end
+    end
+    p.relaxed = 1;
+    aim = at + 10;
+    if (verbose) begin
+      $display("jump commit: crossing %0d, then %0d at cycle %0d and %0d at cycle %0d", xid_of(p.seq - jump),
+               xid_of(p.seq), at, xid_of(p.seq + 2), at + offset);
+    end
+    stim.add(p);
+    plan_seq++;
+    plan_skipped(2);
+
+    p = new(plan_seq);
+    for (int s = 0; s < 3; s++) begin
+      p.start[s] = at + offset;
+      p.drop_marker[s] = 1;
+    end
+    for (int rel = 0; rel < 4; rel++) begin
+      for (int lane = LANES; lane < TRACK_LANES; lane++) begin
+        p.add_pair(lane, 2 * rel + lane % LANES, rel, content.random_cells(STYLE_WORKLOAD),
+                   content.random_count(STYLE_WORKLOAD));
+      end
+    end
+    stim.add(p);
+    plan_seq++;
+    plan_base = at + offset + 34;
+    pending_gap += 100;
+    return aim;
+  endfunction
+
+  // The threshold sets change from busy to other and back, each time with a held second commit.
+  // After a jump of 28, tile 0 takes T as its next crossing about 66 cycles after T starts, and
+  // the second commit reaches it about 16 cycles after every stream has started T + 2, so T + 2
+  // starts 54 cycles after T. The pairs of T must use the sets from before the first commit.
+  task automatic test_jump_commit();
+    int aims[$];
+    plan_begin(1400);
+    plan_traffic(8, 40, STYLE_WORKLOAD);
+    for (int change = 0; change < 2; change++) begin
+      aims.push_back(plan_jump_commit(28, 54));
+      plan_traffic(6, 40, STYLE_WORKLOAD);
+    end
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+    foreach (aims[i]) begin
+      write_settings((i % 2 == 0) ? other_settings() : busy_settings());
+      commit_at(aims[i], aims[i] - 11, aims[i] + 20, "jump_commit");
+      commit();
+    end
+    wait_end();
+    read_counters();
+  endtask
+
   // Directed cones of the boundary run
   function logic [LANE_CELLS_W-1:0] cone_of_sum(int sum, int t);
     int energy[CONE_CELLS];
@@ -4494,6 +4579,7 @@ module djt_tb;
       "settings_past_c": test_settings_past_c();
       "commit_tile_behind": test_commit_tile_behind();
       "queue_runs": test_queue_runs();
+      "jump_commit": test_jump_commit();
       "boundary": test_boundary();
       "config": test_config();
       "errors": test_errors();
