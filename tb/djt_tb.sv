@@ -3181,11 +3181,13 @@ module djt_tb;
     pending_gap += 5 * jump + 60;
   endfunction
 
-  // Jumps of 23 and 21 crossings while the slowest tile still holds the crossing before them.
-  // Every record must come, in order and with its own candidates.
-  task automatic test_queue_runs();
+  // Two jumps while the slowest tile still holds the crossing before them. Every record must
+  // come, in order and with its own candidates, and every counter must match the model.
+  // queue_runs jumps 23 and 21. queue_runs_aligned jumps 24 and 20, so that the crossing before
+  // each jump and the crossing after it share their low two bits.
+  task automatic test_queue_runs(int first, int second);
     int jumps[2];
-    jumps = '{23, 21};
+    jumps = '{first, second};
     plan_begin(1300);
     plan_traffic(8, 40, STYLE_WORKLOAD);
     foreach (jumps[j]) begin
@@ -3261,14 +3263,16 @@ module djt_tb;
 
   // The threshold sets change from busy to other and back, each time with a held second commit.
   // After a jump of 28, tile 0 takes T as its next crossing about 66 cycles after T starts, and
-  // the second commit reaches it about 16 cycles after every stream has started T + 2, so T + 2
-  // starts 54 cycles after T. The pairs of T must use the sets from before the first commit.
-  task automatic test_jump_commit();
+  // the second commit reaches it about 16 cycles after every stream has started T + 2. With
+  // T + 2 starting 54 cycles after T (jump_commit) that is just after tile 0 has taken T, and
+  // with 44 (jump_commit_behind) tile 0 is still stepping through the skipped crossings. The
+  // pairs of T must use the sets from before the first commit in both.
+  task automatic test_jump_commit(int offset);
     int aims[$];
     plan_begin(1400);
     plan_traffic(8, 40, STYLE_WORKLOAD);
     for (int change = 0; change < 2; change++) begin
-      aims.push_back(plan_jump_commit(28, 54));
+      aims.push_back(plan_jump_commit(28, offset));
       plan_traffic(6, 40, STYLE_WORKLOAD);
     end
     plan_traffic(2, 40, STYLE_WORKLOAD);
@@ -4578,8 +4582,10 @@ module djt_tb;
       "jump_follower_long": test_jump_follower_long();
       "settings_past_c": test_settings_past_c();
       "commit_tile_behind": test_commit_tile_behind();
-      "queue_runs": test_queue_runs();
-      "jump_commit": test_jump_commit();
+      "queue_runs": test_queue_runs(23, 21);
+      "queue_runs_aligned": test_queue_runs(24, 20);
+      "jump_commit": test_jump_commit(54);
+      "jump_commit_behind": test_jump_commit(44);
       "boundary": test_boundary();
       "config": test_config();
       "errors": test_errors();

@@ -7,7 +7,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench/verilator}
-tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss orphan_tail orphan_load cone_lane_down edge_skip all_skip commit_settling commit_jump join_close orphan_last_cone orphan_track_lane jump_records jump_pairs jump_follower jump_follower_long settings_past_c commit_tile_behind queue_runs jump_commit"
+tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss orphan_tail orphan_load cone_lane_down edge_skip all_skip commit_settling commit_jump join_close orphan_last_cone orphan_track_lane jump_records jump_pairs jump_follower jump_follower_long settings_past_c commit_tile_behind queue_runs queue_runs_aligned jump_commit jump_commit_behind"
 
 # Runs beyond the sign-off bench's twelve, with their plusargs. idle_long goes past 1,783 crossings
 # after the first one. offsets_loss and offsets_heavy_loss lose 10% and 30% of the cones next to
@@ -57,6 +57,9 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # jump_commit commits 10 cycles into a crossing T reached by a jump of 28 and at once again, so
 # that the second commit reaches tile 0 just after it has taken T as its next crossing, and wants
 # the pairs of T matched with the threshold sets from before the first commit.
+# queue_runs_aligned jumps 24 and 20, so that the crossing before each jump shares its low two bits
+# with the crossing after it, and jump_commit_behind has the second commit reach tile 0 while it
+# still steps through the skipped crossings. Both are listed misses in signoff/pending.
 extra_args() {
   case "$1" in
     idle_long) echo "+test=idle +crossings=1800" ;;
@@ -81,6 +84,8 @@ extra_args() {
     commit_tile_behind) echo "+test=commit_tile_behind" ;;
     queue_runs) echo "+test=queue_runs" ;;
     jump_commit) echo "+test=jump_commit" ;;
+    queue_runs_aligned) echo "+test=queue_runs_aligned" ;;
+    jump_commit_behind) echo "+test=jump_commit_behind" ;;
     *) echo "+test=$1" ;;
   esac
 }
