@@ -2844,6 +2844,41 @@ module djt_tb;
     read_counters();
   endtask
 
+  // Crossing X has its cone markers alone and the track stream skips it, so a tile closes it with
+  // an empty bank and its cone marker. X + 4, which shares its marker slot, then loses its north
+  // marker.
+  function void plan_cone_markers_only();
+    djt_plan p;
+    p = next_plan();
+    p.skip[TRACK] = 1;
+    p.relaxed = 1;
+    commit_plan(p);
+    plan_traffic(3, 40, STYLE_WORKLOAD);
+    p = next_plan();
+    add_pairs(p, 34, 1, 1);
+    p.drop_marker[NORTH] = 1;
+    commit_plan(p);
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+  endfunction
+
+  // A crossing framed by its cone markers alone, from both sorter banks, each followed four
+  // crossings later by one without its north marker. Both must count in MISSING_LAST_NORTH.
+  task automatic test_marker_slot();
+    plan_begin(1700);
+    plan_traffic(6, 40, STYLE_WORKLOAD);
+    for (int parity = 0; parity < 2; parity++) begin
+      plan_parity(parity);
+      plan_cone_markers_only();
+    end
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+    wait_end();
+    read_counters();
+  endtask
+
   // Settings that pass far fewer cells than busy_settings, and fire set 2 on every crossing
   function djt_settings strict_settings();
     djt_settings s;
@@ -4352,6 +4387,7 @@ module djt_tb;
       "jump_pairs": test_jump_pairs();
       "jump_follower": test_jump_follower();
       "jump_follower_long": test_jump_follower_long();
+      "marker_slot": test_marker_slot();
       "settings_past_c": test_settings_past_c();
       "boundary": test_boundary();
       "config": test_config();
