@@ -2879,6 +2879,119 @@ module djt_tb;
     read_counters();
   endtask
 
+  // The north edge leaps from X to X + leap in cycle E, with a lone marker, and the south edge and
+  // the track stream leap to X + short_leap eight cycles later. The north tiles step through the
+  // whole leap, while the south tiles wait after X + short_leap, so the records stop there until
+  // every stream shows X + leap + 1 in cycle E + pause. Returns E.
+  function int plan_split_leap(int leap, int short_leap, int pause);
+    djt_plan p;
+    int edge_cycle;
+    p = next_plan();
+    edge_cycle = p.start[NORTH];
+    for (int k = 1; k <= leap + 1; k++) begin
+      p = new(plan_seq);
+      p.skip = '{1, 1, 1};
+      p.relaxed = (k != leap + 1);
+      if (k == short_leap) begin
+        p.skip[SOUTH] = 0;
+        p.skip[TRACK] = 0;
+        p.start[SOUTH] = edge_cycle + 8;
+        p.start[TRACK] = edge_cycle + 8;
+      end
+      if (k == leap) begin
+        p.skip[NORTH] = 0;
+        p.start[NORTH] = edge_cycle;
+      end
+      if (k == leap + 1) begin
+        p.skip = '{0, 0, 0};
+        p.start = '{edge_cycle + pause, edge_cycle + pause, edge_cycle + pause};
+      end
+      stim.add(p);
+      plan_seq++;
+    end
+    plan_base = edge_cycle + pause + 34;
+    return edge_cycle;
+  endfunction
+
+  // The missing-marker counters, read while no record can be formed, against the markers that
+  // tiles 0 and 4 missed in the records from first_seq to the last one out
+  task automatic check_missing_counts(int first_seq, int resume_cycle, string where);
+    int which[3];
+    int tile[3];
+    int side[3];
+    string names[3];
+    which = '{COUNTER_MISSING_NORTH, COUNTER_MISSING_SOUTH, COUNTER_MISSING_TRACK};
+    tile = '{0, TILES / 2, 0};
+    side = '{CONE_SIDE, CONE_SIDE, TRACK_SIDE};
+    names = '{"MISSING_LAST_NORTH", "MISSING_LAST_SOUTH", "MISSING_LAST_TRACK"};
+    foreach (which[i]) begin
+      logic [31:0] value;
+      logic [1:0] resp;
+      bit completed;
+      int ar_cycle;
+      int r_cycle;
+      int last_seq;
+      int want;
+      last_seq = last_record_seq;
+      axi_read(ADDR_COUNTER0 + 12'(4 * which[i]), value, resp, completed, ar_cycle, r_cycle);
+      if (!completed || last_record_seq != last_seq || trig_beat != 0 || r_cycle >= resume_cycle) begin
+        mismatch($sformatf("%s: %s was not read while the records were stopped (read at cycle %0d)", where,
+                           names[i], r_cycle));
+        continue;
+      end
+      want = 0;
+      for (int seq = first_seq; seq <= last_seq; seq++) begin
+        djt_crossing x;
+        x = model.done_crossing(seq);
+        if (x == null) begin
+          mismatch($sformatf("%s: crossing %0d has a record but has not closed in the model", where, xid_of(seq)));
+        end else if (x.missing[tile[i]][side[i]]) begin
+          want++;
+        end
+      end
+      if (resp !== RESP_OKAY || value !== 32'(want)) begin
+        mismatch($sformatf("%s: %s got %0d expected %0d after the record of crossing %0d", where, names[i], value,
+                           want, xid_of(last_seq)));
+      end
+    end
+  endtask
+
+  // The north tiles step through a leap of 600 crossings, while the south tiles wait after 100,
+  // so the records stop after X + 100 for about 100 cycles. Every marker missing in the records so
+  // far has been counted by then, and no later one can be, so the counters are read in that pause.
+  task automatic test_split_leap();
+    int leap;
+    int short_leap;
+    int pause;
+    int edge_cycle;
+    int before_seq;
+    int cleared_seq;
+    leap = 600;
+    short_leap = 100;
+    pause = 640;
+    plan_begin(1800);
+    plan_traffic(6, 40, STYLE_WORKLOAD);
+    before_seq = plan_seq - 1;
+    pending_gap += 800;
+    edge_cycle = plan_split_leap(leap, short_leap, pause);
+    pending_gap += 5 * leap + 300;
+    plan_traffic(3, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+    wait_record(before_seq);
+    clear_counters();
+    cleared_seq = last_record_seq;
+    if (cyc > edge_cycle - 20) begin
+      mismatch($sformatf("split_leap: counters cleared at cycle %0d, the leap starts at %0d", cyc, edge_cycle));
+    end
+    wait_record(before_seq + short_leap);
+    check_missing_counts(cleared_seq + 1, edge_cycle + pause, "split_leap");
+    wait_end();
+    read_counters();
+  endtask
+
   // Settings that pass far fewer cells than busy_settings, and fire set 2 on every crossing
   function djt_settings strict_settings();
     djt_settings s;
@@ -4388,6 +4501,7 @@ module djt_tb;
       "jump_follower": test_jump_follower();
       "jump_follower_long": test_jump_follower_long();
       "marker_slot": test_marker_slot();
+      "split_leap": test_split_leap();
       "settings_past_c": test_settings_past_c();
       "boundary": test_boundary();
       "config": test_config();
