@@ -2992,6 +2992,67 @@ module djt_tb;
     read_counters();
   endtask
 
+  // Every stream jumps from X to X + jump, and then goes once round the orbit without another
+  // jump: the cone edges show every fourth crossing by its marker alone and the track stream the
+  // crossing two after it, 17 cycles later, so each tile's newest crossing steps by two. The
+  // streams frame every crossing again from X - 4 or X - 3 of the next orbit. Returns X.
+  function int plan_orbit_steps(int jump);
+    int x;
+    int at;
+    int turn;
+    x = plan_seq;
+    plan_all_skip(jump);
+    pending_gap += 5 * jump;
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    at = plan_base + pending_gap;
+    pending_gap = 0;
+    turn = 0;
+    while (plan_seq < x + XID_WRAP - 4) begin
+      djt_plan p;
+      p = new(plan_seq);
+      p.relaxed = 1;
+      if (turn % 2 == 0) begin
+        p.skip[TRACK] = 1;
+        p.start[NORTH] = at;
+        p.start[SOUTH] = at;
+      end else begin
+        p.skip[NORTH] = 1;
+        p.skip[SOUTH] = 1;
+        p.start[TRACK] = at;
+      end
+      stim.add(p);
+      plan_seq++;
+      plan_skipped(2);
+      at += 17;
+      turn++;
+    end
+    plan_base = at + 17;
+    return x;
+  endfunction
+
+  // A jump of 8, once round the orbit in steps of two, and traffic in the crossings that the jump
+  // passed over, which are ordinary crossings this time
+  task automatic test_orbit_steps();
+    int x;
+    int again;
+    plan_begin(1900);
+    plan_traffic(6, 40, STYLE_WORKLOAD);
+    x = plan_orbit_steps(8);
+    again = plan_seq;
+    pending_gap += 100;
+    plan_traffic(x + XID_WRAP + 12 - plan_seq, 40, STYLE_WORKLOAD);
+    if (verbose) begin
+      $display("orbit steps: jump from crossing %0d, traffic again from %0d at cycle %0d", xid_of(x),
+               xid_of(again), plan_base - 34 * (plan_seq - again));
+    end
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+    wait_end();
+    read_counters();
+  endtask
+
   // Settings that pass far fewer cells than busy_settings, and fire set 2 on every crossing
   function djt_settings strict_settings();
     djt_settings s;
@@ -4502,6 +4563,7 @@ module djt_tb;
       "jump_follower_long": test_jump_follower_long();
       "marker_slot": test_marker_slot();
       "split_leap": test_split_leap();
+      "orbit_steps": test_orbit_steps();
       "settings_past_c": test_settings_past_c();
       "boundary": test_boundary();
       "config": test_config();

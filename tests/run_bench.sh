@@ -7,7 +7,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench/verilator}
-tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss orphan_tail orphan_load cone_lane_down edge_skip all_skip commit_settling commit_jump join_close orphan_last_cone orphan_track_lane jump_records jump_pairs jump_follower jump_follower_long marker_slot split_leap settings_past_c"
+tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss orphan_tail orphan_load cone_lane_down edge_skip all_skip commit_settling commit_jump join_close orphan_last_cone orphan_track_lane jump_records jump_pairs jump_follower jump_follower_long marker_slot split_leap orbit_steps settings_past_c"
 
 # Runs beyond the sign-off bench's twelve, with their plusargs. idle_long goes past 1,783 crossings
 # after the first one. offsets_loss and offsets_heavy_loss lose 10% and 30% of the cones next to
@@ -50,6 +50,8 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # four crossings later one that loses its north marker, which must still be counted.
 # split_leap has the north edge leap 600 crossings and the south edge and the track stream 100,
 # and reads the missing-marker counters while the records wait for the south tiles.
+# orbit_steps jumps 8 crossings, goes once round the orbit in steps of two crossings with lone
+# markers, and then has traffic in the crossings that the jump passed over.
 # settings_past_c reaches C + 1 by a jump or over lost north markers right after a commit and
 # wants its cones qualified with the new settings.
 extra_args() {
@@ -74,6 +76,7 @@ extra_args() {
     jump_follower_long) echo "+test=jump_follower_long" ;;
     marker_slot) echo "+test=marker_slot" ;;
     split_leap) echo "+test=split_leap" ;;
+    orbit_steps) echo "+test=orbit_steps" ;;
     settings_past_c) echo "+test=settings_past_c" ;;
     *) echo "+test=$1" ;;
   esac
