@@ -127,14 +127,18 @@ test-check-xstate:
 	  > $(CASES_DIR)/xstate.log 2>&1
 	@$(call expect_refusal,$(CASES_DIR)/xstate.log,check_xstate,s_axi_bvalid unknown in,xstate unreset output)
 
-# A tile with a long buffer chain in one flop's clock and another in a second flop's data
+# A tile with a long buffer chain in one flop's clock and another in a second flop's data, timed
+# against functional constraints that leave the track words without an input delay
 test-check-timing:
-	mkdir -p $(CASES_DIR)
+	mkdir -p $(CASES_DIR)/sdc
 	awk -f tests/cases/timing_detours.awk $(CHECK_TILE_NETLIST) > $(CASES_DIR)/timing_detours.v
-	-$(CHECK_TOOLS) scripts/check_timing.sh $(CASES_DIR)/timing $(CASES_DIR)/timing_detours.v $(CHECK_TOP_NETLIST) \
-	  $(CHECK_TOP_SPEF) $(CHECK_TILE_SPEF) > $(CASES_DIR)/timing.log 2>&1
+	sed -f tests/cases/sdc_no_track_delay.sed constraints/djt_top_func.sdc > $(CASES_DIR)/sdc/djt_top_func.sdc
+	cp constraints/djt_top_scan_shift.sdc $(CASES_DIR)/sdc/djt_top_scan_shift.sdc
+	-CHECK_SDC_DIR=$(CASES_DIR)/sdc $(CHECK_TOOLS) scripts/check_timing.sh $(CASES_DIR)/timing $(CASES_DIR)/timing_detours.v \
+	  $(CHECK_TOP_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_TILE_SPEF) > $(CASES_DIR)/timing.log 2>&1
 	@$(call expect_refusal,$(CASES_DIR)/timing.log,check_timing,^miss: setup slack -[0-9.]* ps in func at SS,timing data detour)
 	@$(call expect_refusal,$(CASES_DIR)/timing.log,check_timing,^miss: skew,timing clock detour)
+	@$(call expect_refusal,$(CASES_DIR)/timing.log,check_timing,^miss: [0-9]* input ports missing set_input_delay in func beyond,timing input without delay)
 
 # The fast corner's view in place of the slow one
 test-compare-views:

@@ -47,11 +47,57 @@ if {$parasitics} {
 # The top's constraints of the mode. Without a tree the clocks stay ideal for setup and hold,
 # as in placement, and are propagated only for the clock figures below.
 set ::clock_tree_built $parasitics
-read_sdc constraints/djt_top_$mode.sdc
+set sdc constraints/djt_top_$mode.sdc
+if {[info exists ::env(CHECK_SDC_DIR)] && $::env(CHECK_SDC_DIR) ne ""} {
+  set sdc $::env(CHECK_SDC_DIR)/djt_top_$mode.sdc
+}
+read_sdc $sdc
 if {$parasitics} { set_propagated_clock [all_clocks] }
 set report $::env(CHECK_OUT)/timing_${mode}_$corner.rpt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $report
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $report
+
+# Constraint coverage of the mode: every endpoint constrained, every register clocked, every
+# input with a delay, no combinational loop and no register on two clocks. The two resets have
+# no input delay, since a set_max_delay of one period bounds them into their synchronizers, and
+# the two low bits of each AXI address are unread, since the registers are word aligned.
+set expected_findings {
+  {input ports missing set_input_delay} {axi_aresetn rst_n}
+  {unconstrained endpoints} {s_axi_araddr[0] s_axi_araddr[1] s_axi_awaddr[0] s_axi_awaddr[1]}
+}
+if {$corner eq "SS"} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -loops -multiple_clock -generated_clocks
+  set setup_report [sta::redirect_string_end]
+  set file [open $::env(CHECK_OUT)/constraints_$mode.rpt w]
+  puts -nonewline $file $setup_report
+  close $file
+
+  set found [dict create]
+  set what ""
+  foreach line [split $setup_report \n] {
+    if {[regexp {^Warning: There (?:are|is) ([0-9]+) (.*)\.$} $line -> count what]} {
+      dict set found $what [list $count {}]
+    } elseif {$what ne "" && [regexp {^  (\S+)$} $line -> name]} {
+      dict set found $what [list $count [lsort [concat [lindex [dict get $found $what] 1] $name]]]
+    } elseif {[string trim $line] ne ""} {
+      miss "unread line of the constraint report in $mode: $line"
+    }
+  }
+  set findings 0
+  dict for {what entry} $found {
+    lassign $entry count names
+    set allowed [expr {[dict exists $expected_findings $what] ? [lsort [dict get $expected_findings $what]] : {}}]
+    set others [lmap name $names { expr {$name in $allowed ? [continue] : $name} }]
+    if {[llength $names] != $count} {
+      miss "$count $what in $mode, but [llength $names] named"
+    } elseif {[llength $others]} {
+      miss "[llength $others] $what in $mode beyond the expected ones: [lrange $others 0 9]"
+    }
+    incr findings [llength $others]
+  }
+  figure constraint_findings_$mode $findings
+}
 
 # Setup and hold, judged at the slow and fast corners
 if {$corner in {SS FF}} {
