@@ -1,5 +1,5 @@
 Mends: a pair lost at the join, unpaired words beside a lane's last cone, jumps, settings past C
-===============================================================================================
+================================================================================================
 
 Four defects found against the interface after the mends of
 ``runs/defects_m3.rst`` were mended together. Each has bench runs that fail
@@ -375,4 +375,48 @@ early run on an earlier layout passed the audits, but that says nothing of
 this one. ``drc`` was not run at the top: in an earlier run its deck had
 finished 14 of the top's 448 windows after 45 minutes at two threads. The top's whole run is still owed; it must start after
 the tile's whole run has written its report.
+
+The top's whole run
+-------------------
+
+The top's whole run (``signoff run signoff/djt_top.toml -j 14 --record``) was
+started at 20:41 UTC on 25 December on the same layouts, after the tile's
+whole run had written its report, and stopped unfinished before the work was
+handed over::
+
+    PASS  grid         7 of 7 items passed, 2997 s
+    PASS  bench        16 of 16 items passed, 3149 s
+    PASS  gatesim      24 of 24 items passed, 4952 s
+    PASS  mutants      2 of 2 items passed, 5646 s
+    PASS  drc          3 of 3 items passed, 6115 s
+            note: the deck ran on 448 of the die's 2240 windows; --seed draws others
+    PASS  slack        42 of 42 items passed, 8356 s
+    PASS  corners      11 of 11 items passed, 8358 s
+
+Twenty checks passed and none failed: lock, size, structure, design, equiv,
+rtl, grid, placement, bench, coverage, lvs, macros, gatesim, crossings,
+mutants (the same ten survivors as the function group), drc, parasitics,
+electrical, slack and corners. This is the first time the top's drc ran to
+an end on a layout of the mended RTL. The run then spent its time in the
+constraint audits, which take each mode's 5,322 port bits one at a time on
+one core: the scan shift audit began at 23:01 UTC and had gone through 4,087
+port bits of its first pass an hour later, and the functional audit, which
+took 2 h 47 min alone in the group run, waits behind it. ``sdc``,
+``constrained``, ``exceptions``, ``clocks``, ``power``, ``ir``, ``routing``
+and ``levels`` have no verdict from this run. At this pace a whole run of
+the top needs about eight hours, which no working session gives, so the
+audits stand as a tool row in ``signoff/pending``.
+
+In their place ``make check-timing`` now also checks the constraint
+coverage of each mode at SS with OpenROAD's ``check_setup``: every endpoint
+constrained, every register clocked, every input with a delay, no loop and
+no register on two clocks. The only findings it accepts are the two resets,
+which have no input delay because a ``set_max_delay`` of one period bounds
+them into their synchronizers, and the four unread low bits of the AXI
+addresses. On the layouts made from 5c9659d it finds nothing else in either
+mode, and with the track words' input delays taken out of the functional
+constraints (``tests/cases/sdc_no_track_delay.sed``) it refuses them with
+269 inputs and 277 endpoints. This covers the part of ``constrained`` that
+concerns unconstrained paths; it does not judge the port budgets, derates
+and exceptions that ``sdc`` and ``exceptions`` audit.
 

@@ -349,3 +349,13 @@ whose files the run used.
      - 0
      - 9,024
      - ``defects_m5.rst``
+   * - m5-top-3 (whole sign-off run on the layout of m5-top-2)
+     - djt_top
+     - GDS, whole sign-off run stopped unfinished in the scan shift audit: 20 checks passed (drc 3 of 3 among them), none failed; sdc, constrained, exceptions, clocks, power, ir, routing and levels without a verdict
+     - +23.3
+     - 0
+     - +9.1
+     - 1 gcell edge one track over, 2 at capacity (listed)
+     - 0
+     - 9,024
+     - ``defects_m5.rst``

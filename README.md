@@ -36,40 +36,58 @@ commit 5c9659d ends in **SIGNOFF PASS** with 27 checks passed: setup +34.1 ps
 at SS, hold +7.5 ps at FF, mutants 26 of 30 and 17 of 20 in control, coverage
 100% of lines and 99.0% of branches (`runs/defects_m5.rst`).
 
-**The top is not signed off on its layout.** Its whole run takes about six
-hours here and needs the tile's whole-run report before it starts, so it was
-not made. Its checks ran in groups instead, each with its own output folder
-(`runs/defects_m5.rst`). Passed: lock, levels (taking the tile's whole run),
-size, structure, equiv, rtl, crossings, slack (42 of 42, setup +22.2 ps at SS,
-hold +9.7 ps at FF), electrical, parasitics, corners, design, bench (16 of
-16), coverage, gatesim (24 of 24), mutants (26 of 30 and 14 of 20 in
-control), placement, grid, lvs, macros, power, ir (static IR drop 1.78%)
-and routing. No verdict: the constraint audits (`sdc`, `constrained`,
-`exceptions`) and `clocks`, stopped unfinished in the audit of the scan
-shift mode after the functional mode's had taken 2 h 47 min. Not run:
-`drc`, whose deck had finished 14 of the top's 448 windows after 45 minutes
-in an earlier run. The top's whole run is still owed.
+**The top is not signed off on its layout.** Its whole run (`signoff run
+signoff/djt_top.toml -j 14 --record`, started at 20:41 UTC on 25 December on
+the layout made from 5c9659d, after the tile's whole run had written its
+report) passed lock, size, structure, design, equiv, rtl, grid, placement,
+bench, coverage, lvs, macros, gatesim, crossings, mutants (26 of 30 and 14 of
+20 in control), drc (3 of 3, on the 448 windows that the deck drew),
+parasitics, electrical, slack and corners, and was stopped unfinished in the
+audit of the scan shift mode (`runs/defects_m5.rst`). The constraint audits
+(`sdc`, `constrained`, `exceptions`) take each mode's 5,322 port bits one at a
+time on one core, about 2 h 45 min a mode and one mode after the other, and
+start about 2 h 20 min into the run, so the top's whole run needs about
+eight hours, more than a working session gives. That is listed as a tool row
+in `signoff/pending` (`djt_top_constraint_audits`). The constraint coverage
+that `make check-timing` now checks in both modes (every endpoint
+constrained, every register clocked, every input but the two resets with a
+delay, no loop) stands in for the audits and passes on these layouts.
+`clocks`, `power`, `ir`, `routing` and `levels` have no verdict from the
+whole run; `power` (397.6 mW), `ir` (1.78%), `routing` (6 of 6) and `levels`
+passed on the same layout in separate groups, and `clocks` has not been
+judged on it.
 
-**The design is not released.** Three rows stay open in `signoff/pending`:
-`orphan_burst_long` and `orphan_follower` give two headers each at 32
-cycles (limit 28) when every lane loses its last 16 cones with the cone
-streams 16 cycles late, and the top's global route leaves one gcell edge one
-track over its capacity (24 of 23) and two at capacity, with no DRC violation
-after detailed routing. The project's bench (`tests/run_bench.sh`, seed 1)
-passes 31 of its 33 runs on commit 9e89943, the twelve runs of the sign-off
-bench among them; the two misses are those rows. `make check-timing`,
-`make check-mix`, `make check-power`, `make check-scan` and `make
-check-xstate` pass on these layouts. Four mutants survive the tile's
-sign-off bench within its bars; the one that delays the close's first step
-into a jump is caught only by `jump_follower_long`, which is not one of the
-sign-off bench's twelve runs, and three in the close's skip range and empty
-test survive every run (`runs/defects_m5.rst`). The interface bounds how far apart a
-pair's two words reach the block (16 cycles), though some runs of the
-sign-off bench still place pairs up to 26 cycles apart and pass. Two
-observations are not settled: a readout during leaps of 1,000 crossings
-returned candidates where the model expected an empty response, and
-`offsets` fails in the event simulator with unknown bits in a trigger beat
-while it passes in Verilator (`runs/signoff_m4.rst`).
+**The design is not released.** Seven rows stay open in `signoff/pending`.
+`orphan_burst_long` and `orphan_follower` give two headers each at 32 cycles
+(limit 28) when every lane loses its last 16 cones with the cone streams 16
+cycles late. Three runs added with the tests for the surviving mutants fail
+on the present RTL (`runs/mutants_m5.rst`): after jumps that are multiples of
+4, `MISSING_LAST_SOUTH` counts two crossings too many (`queue_runs_aligned`);
+a second commit that reaches a tile while it still steps through a jump
+gives a crossing before C the new threshold sets (`jump_commit_behind`); and
+with the south tiles waiting 1,000 cycles in a split leap of 600 crossings,
+the north tiles' run of empty results outgrows the merger queue's count
+(`split_leap_long`). The top's global route leaves one gcell edge one track
+over its capacity (24 of 23) and two at capacity, with no DRC violation after
+detailed routing, and the top's constraint audits are the tool row above.
+The project's bench (`tests/run_bench.sh`, seed 1) passes 37 of its 42 runs
+on commit d9c9ee4, the twelve runs of the sign-off bench among them; the five
+misses are the five bench rows. `make check-timing`, `make check-mix`, `make
+check-power`, `make check-scan` and `make check-xstate` pass on these
+layouts.
+
+Seven of the mutants that survived the sign-off benches are now caught by
+runs of the project's bench (tile 4, 90, 102 and 106, top 6, 92 and 96), and
+the other ten are shown to change no port or, for bit 19 of a counter, to
+need 2.6 million cycles (`runs/mutants_m5.rst`). The new runs are not yet
+part of the sign-off bench, whose twelve runs are unchanged, so the sign-off
+mutant figures in the table still come from the old twelve. The interface
+bounds how far apart a pair's two words reach the block (16 cycles), though
+some runs of the sign-off bench still place pairs up to 26 cycles apart and
+pass. Two observations are not settled: a readout during leaps of 1,000
+crossings returned candidates where the model expected an empty response,
+and `offsets` fails in the event simulator with unknown bits in a trigger
+beat while it passes in Verilator (`runs/signoff_m4.rst`).
 
 Earlier whole runs were made on the RTL before these mends. The tile gave
 **SIGNOFF PASS** on the layouts of commits 02c6474 (with the RTL of d217b0b),
@@ -84,7 +102,7 @@ started before the tile's report existed, and its whole run on 0c72f3f passed
 |---|---|---|---|
 | Clock period | 735 ps | 735 ps in every run | all runs |
 | Setup, hold at the tile (sign-off, SS and FF, both modes) | >= 0 | +34.1 ps, +7.5 ps (30 of 30 slack items) | tile whole run, 5c9659d layout |
-| Setup, hold at the top (sign-off, SS and FF, both modes) | >= 0 | +22.2 ps, +9.7 ps (42 of 42 slack items) | top slack check, 5c9659d layout |
+| Setup, hold at the top (sign-off, SS and FF, both modes) | >= 0 | +22.2 ps, +9.7 ps (42 of 42 slack items) | top slack group; the unfinished whole run passes the same 42 items, 5c9659d layout |
 | Clock slew at register pins (TT) | <= 60 ps | tile 24.1 ps (tile whole run, 5c9659d layout); top 24.7 ps in the flow's own report (5c9659d), where the sign-off's `clocks` check has no verdict, and in an earlier run it read higher than the flow | sign-off, flow |
 | Setup, hold across the hierarchy (flat, SS and FF) | >= 0 | +21.3 ps, +7.5 ps | `make check-timing`, 5c9659d layouts |
 | Skew across the hierarchy | <= 120 ps | 42.1 ps (SS) | `make check-timing`, 5c9659d |
@@ -97,7 +115,7 @@ started before the tile's report existed, and its whole run on 0c72f3f passed
 | SLVT share | <= 28% of cells | 8.3% | `make check-mix`, 5c9659d |
 | Tile utilization | 68% at the floorplan | 72.2% placed, 76.9% routed | floorplan check and final report, 5c9659d |
 | Coverage | 90% of lines and branches | tile 100% and 99.0%; top 99.7% and 98.3% | tile whole run and top function group, 5c9659d |
-| Mutants | 85% of 30, 70% of 20 in control | tile 26 of 30 and 17 of 20; top 26 of 30 and 14 of 20 | tile whole run and top function group, 5c9659d |
+| Mutants | 85% of 30, 70% of 20 in control | tile 26 of 30 and 17 of 20; top 26 of 30 and 14 of 20, the same survivors in the top's group and unfinished whole run | tile whole run, top runs, 5c9659d |
 | Static IR drop | 0.8% tile, 2.2% top | 0.51% tile, 1.78% top | tile whole run and top `ir` check, 5c9659d layouts |
 | Outline | 1.4:1, die area goal 217,689 um2, tile 12,574 um2 | die 552.060 x 394.320 um (217,688 um2), tile 82.134 x 153.090 um (12,574 um2) | floorplan |
 
