@@ -21,7 +21,9 @@ unmutated RTL was run the same way on the merged bench of commit d9c9ee4.
 The new runs were not tried against the sign-off check's own mutated
 netlists, and the sign-off's mutant check was not run again: the sign-off
 bench is still the twelve runs of ``design.json``, so the new runs are not
-yet part of it.
+yet part of it. The top's sign-off bench check on the merged bench
+(``signoff run signoff/djt_top.toml --only bench``, its own output folder)
+passes 16 of 16 items, and its ``design`` check passes 14 of 14.
 
 Survivors caught by new runs
 ----------------------------
