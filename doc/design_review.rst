@@ -308,7 +308,8 @@ The others are open.
        seen the jump, the first of them right after the crossing before the
        jump when the port is free, about 15 before it slows to the merger's
        rate, so the new crossing is the tile's next one while its cone FIFO
-       holds at most J - 9 cones of it. Longer jumps stay open.
+       holds at most J - 9 cones of it. The interface allows no longer
+       jump (at most 12 skipped crossings).
      - ``jump_pairs`` (jumps of 13, 12 and 10 to 20 cycles of pairs on all
        streams together), ``jump_follower_long``, ``crossing_jump``
    * - F5
@@ -326,7 +327,7 @@ The others are open.
        or more crossings ahead is counted in the current record, or lost in
        its bank's clear cycle (the sorter's check fires in F4).
      - serious (error recovery)
-     - open for jumps longer than F4's fix covers; up to those no word is
+     - closed: up to the longest jump that the interface allows, no word is
        refused while the close steps through a jump
      - as F4
    * - F7
@@ -396,8 +397,9 @@ where a track stream 16 cycles late at the top is 18 cycles late.
        result every five cycles while the new words are given up. Totals of
        the counters stay right.
      - error recovery
-     - open; the close now steps about 15 skipped crossings at one a cycle
-       and the rest at one every five cycles (F4)
+     - closed by the interface, which allows no jump of more than 13
+       crossings; the close steps about 15 skipped crossings at one a cycle
+       (F4)
      - ``crossing_jump_long``
    * - T4
      - Markers are kept by crossing modulo 4, so after a jump of 5 or more a

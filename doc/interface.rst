@@ -140,6 +140,9 @@ The link layer keeps these rules:
 * A lone marker comes no later than the last word of that crossing on the
   other two streams. When no stream has a word of the crossing, the markers
   may come anywhere in their windows.
+* A stream skips at most 12 crossings in a row (after lost markers, section
+  Missing markers and stale words). After a longer jump the trigger stream
+  is not defined until a core reset.
 
 A cone and a track word of the same crossing with the same lane number and
 cone index form a pair. A cone with no track word, or a track word with no
@@ -162,7 +165,8 @@ a stream without that stream's marker counts once in ``MISSING_LAST_NORTH``,
 ``MISSING_LAST_SOUTH`` or ``MISSING_LAST_TRACK``, as tile 0 sees the north
 and track streams and tile 4 the south stream. The record of such a crossing
 is still sent, but the 28-cycle latency applies neither to it nor to a
-crossing whose header waits behind its record.
+crossing whose header waits behind its record, or behind records that wait
+behind it, with the port busy from one to the next.
 
 A word whose crossing has already closed in its tile is a stale word. It is
 dropped and counted in ``STALE_WORDS``.
@@ -285,7 +289,10 @@ with beat 4.
 
 The header of a crossing leaves at most 28 cycles after the later of the
 crossing's last cone, last track word and last marker. The engine takes 24
-cycles. When the previous crossing ended up to four cycles earlier, its
+cycles. The crossing that follows the new crossing of a jump of J crossings
+(every stream going from X straight to X + J, section Missing markers and
+stale words) at once takes up to 24 + J - 9 cycles, within the 28-cycle
+limit. When the previous crossing ended up to four cycles earlier, its
 record is still on the port, and the header waits for it. Records never
 overlap.
 

@@ -290,8 +290,11 @@ its cone FIFO of 16 and 10 track words in its track FIFO of 32, and the join
 pairs one a cycle from there on, so no word is refused. Twelve empty records then take the trigger
 port for 60 cycles, and the result of X + 13 waits behind them in the merger's
 queue, not in the tile, so the close goes on to the crossings after X + 13 as
-they end. A header that comes right behind the empty records is exempt from
-the latency limit.
+they end. A header that waits behind the empty records is exempt from the
+latency limit, and so is one that waits behind records queued behind them
+with the port busy from one to the next. When X + 14 ends in cycle 56, for
+example, its header comes 38 cycles after its last word, behind the records
+of X + 1 to X + 13.
 
 Cones that wait in the cone FIFO while the close steps through a jump stay
 that many cycles behind their arrival as long as a cone arrives every cycle,
@@ -303,10 +306,9 @@ after a jump of 13, within the limit for jumps of up to 13. A gap without cones 
 backlog drains it.
 
 In the testbench, jumps of up to 13 crossings give every record with its own
-candidates. A longer jump is stepped at the
-merger's rate after its first 15 or so skipped crossings, and a full new
-crossing then loses words in the join (design review, F4), while the records
-still come one a crossing and in order.
+candidates. The interface allows no longer jump: such a jump is stepped at
+the merger's rate after its first 15 or so skipped crossings, and a full new
+crossing then loses words in the join (design review, F4).
 
 Result queue depth
 ------------------
