@@ -2424,6 +2424,67 @@ module djt_tb;
     run_planned(requests, '{});
   endtask
 
+  // Crossing X has a track word on every lane but the partner of the given lane in each of its
+  // length cycles, index 2 rel + lane mod 2, each with its cone. The given lane's last orphans
+  // track words have no cone, and its cones come lag cycles after their track words, the other
+  // lanes' lag - orphans cycles after theirs, so that both cone streams end with the lane's last
+  // pair. The partner lane is empty. X + 1 has one pair a lane, as soon after X's last word as
+  // each stream allows.
+  function void plan_orphans_behind_pair(int lane, int orphans, int lag, int length);
+    djt_plan p;
+    p = next_plan();
+    p.start[NORTH] = p.start[TRACK] + lag - orphans;
+    p.start[SOUTH] = p.start[NORTH];
+    for (int rel = 0; rel < length; rel++) begin
+      for (int other = 0; other < TRACK_LANES; other++) begin
+        int index;
+        index = 2 * rel + other % LANES;
+        if (other == lane) begin
+          p.add_track(other, index, rel, content.random_count(STYLE_WORKLOAD));
+          if (rel < length - orphans) begin
+            p.add_cone(other, index, rel + orphans, content.random_cells(STYLE_WORKLOAD));
+          end
+        end else if (other != (lane ^ 1)) begin
+          p.add_pair(other, index, rel, content.random_cells(STYLE_WORKLOAD), content.random_count(STYLE_WORKLOAD));
+        end
+      end
+    end
+    if (verbose) begin
+      $display("orphans behind pair: crossing %0d of %0d cycles, lane %0d, %0d track words without a cone, lag %0d",
+               xid_of(p.seq), length, lane, orphans, lag);
+    end
+    commit_plan(p);
+    plan_back_to_back(p, '0);
+  endfunction
+
+  // Two or three track words without a cone right behind a lane's last pair, whose cone is the
+  // crossing's last word, over cone lags from 2 to 16 and crossings of 4 to 34 cycles, on south
+  // and north lanes, in both sorter banks, each after a rest. One such word is there as well.
+  // Every header is held to the engine's 24 cycles, and the follower to 28.
+  task automatic test_orphan_last_pair();
+    int lanes[12];
+    int orphans[12];
+    int lags[12];
+    int lengths[12];
+    int requests[$];
+    lanes = '{12, 12, 12, 12, 12, 12, 12, 12, 12, 3, 6, 12};
+    orphans = '{2, 2, 2, 2, 2, 2, 3, 3, 3, 2, 3, 1};
+    lags = '{9, 2, 16, 5, 12, 7, 9, 4, 16, 9, 13, 8};
+    lengths = '{34, 34, 34, 4, 17, 10, 34, 34, 10, 34, 25, 34};
+    stim.pair_rule = 1;
+    plan_begin(2100);
+    plan_traffic(8, 40, STYLE_WORKLOAD);
+    foreach (lanes[i]) begin
+      pending_gap += 60;
+      plan_parity(i % 2);
+      pending_gap += 60;
+      plan_orphans_behind_pair(lanes[i], orphans[i], lags[i], lengths[i]);
+      requests.push_back(plan_seq - 2);
+    end
+    pending_gap += 60;
+    run_planned(requests, '{});
+  endtask
+
   // One cone edge skips two crossings. In crossing X that edge has only cones without track
   // words, each tile's in its own five cycles from cycle 13 to 35, and no marker, so each of its
   // tiles closes X by the time-out at its own time. X + 1 and X + 2 come on the other edge and the
@@ -4785,6 +4846,7 @@ module djt_tb;
       "join_close": test_join_close();
       "orphan_last_cone": test_orphan_last_cone();
       "orphan_track_lane": test_orphan_track_lane();
+      "orphan_last_pair": test_orphan_last_pair();
       "jump_records": test_jump_records();
       "jump_pairs": test_jump_pairs();
       "jump_follower": test_jump_follower();

@@ -7,7 +7,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench/verilator}
-tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss orphan_tail orphan_load cone_lane_down edge_skip all_skip commit_settling commit_jump join_close orphan_last_cone orphan_track_lane jump_records jump_pairs jump_follower jump_follower_long marker_slot split_leap split_leap_long orbit_steps settings_past_c commit_tile_behind queue_runs queue_runs_aligned jump_commit jump_commit_behind"
+tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss orphan_tail orphan_load cone_lane_down edge_skip all_skip commit_settling commit_jump join_close orphan_last_cone orphan_track_lane orphan_last_pair jump_records jump_pairs jump_follower jump_follower_long marker_slot split_leap split_leap_long orbit_steps settings_past_c commit_tile_behind queue_runs queue_runs_aligned jump_commit jump_commit_behind"
 
 # Runs beyond the sign-off bench's twelve, with their plusargs. idle_long goes past 1,783 crossings
 # after the first one. offsets_loss and offsets_heavy_loss lose 10% and 30% of the cones next to
@@ -41,6 +41,10 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # orphan_last_cone puts track words without a cone beside a lane's last cone, with the cone
 # streams 1 to 14 cycles late, and orphan_track_lane has lanes with track words only in a
 # crossing that follows a full one. Both hold every header to the engine's 24 cycles.
+# orphan_last_pair has two or three track words without a cone right behind a lane's last pair,
+# whose cone is the crossing's last word, over several cone lags and crossing lengths, and
+# holds each such crossing's header to the engine's 24 cycles and the one-cycle crossing that
+# follows it to 28.
 # jump_records has every stream jump 4, 5 or 8 crossings to one that tile 2 sees only at its
 # marker and wants every record in order. jump_pairs jumps 10 to 13 crossings to 20 cycles of
 # pairs on every lane and wants each pair kept, and jump_follower jumps to a full crossing
@@ -84,6 +88,7 @@ extra_args() {
     join_close) echo "+test=join_close" ;;
     orphan_last_cone) echo "+test=orphan_last_cone" ;;
     orphan_track_lane) echo "+test=orphan_track_lane" ;;
+    orphan_last_pair) echo "+test=orphan_last_pair" ;;
     jump_records) echo "+test=jump_records" ;;
     jump_pairs) echo "+test=jump_pairs" ;;
     jump_follower) echo "+test=jump_follower" ;;
