@@ -2940,6 +2940,108 @@ module djt_tb;
     read_counters();
   endtask
 
+  // Crossing X has a pair on every lane in each of 20 cycles and loses the given stream's marker.
+  // Every stream then jumps to X + jump, 40 cycles after X, with a pair on every lane but those
+  // of tiles 0 and 4 in each of 10 cycles and all its markers, so that tiles 0 and 4 close X on
+  // that stream only at the marker of X + jump.
+  function void plan_marker_jump(int stream, int jump);
+    djt_plan p;
+    int at;
+    p = next_plan();
+    add_pairs(p, 20, 1, 1);
+    p.drop_marker[stream] = 1;
+    at = p.start[TRACK] + 40;
+    commit_plan(p);
+    plan_skipped(jump);
+
+    p = new(plan_seq);
+    p.start = '{at, at, at};
+    for (int rel = 0; rel < 10; rel++) begin
+      for (int lane = 0; lane < TRACK_LANES; lane++) begin
+        if (lane / LANES != 0 && lane / LANES != TILES / 2) begin
+          p.add_pair(lane, 2 * rel + lane % LANES, rel, content.random_cells(STYLE_WORKLOAD),
+                     content.random_count(STYLE_WORKLOAD));
+        end
+      end
+    end
+    if (verbose) begin
+      $display("marker jump: crossing %0d without marker %0d, then %0d at cycle %0d", xid_of(p.seq - jump), stream,
+               xid_of(p.seq), at);
+    end
+    stim.add(p);
+    plan_seq++;
+    plan_base = at + 34;
+  endfunction
+
+  task automatic read_counter(int which, output logic [31:0] value);
+    logic [1:0] resp;
+    bit completed;
+    int ar_cycle;
+    int r_cycle;
+    axi_read(ADDR_COUNTER0 + 12'(4 * which), value, resp, completed, ar_cycle, r_cycle);
+    if (!completed || resp !== RESP_OKAY) begin
+      mismatch($sformatf("read of counter %0d not answered with OKAY", which));
+    end
+  endtask
+
+  // A lost marker on each stream in turn, then a jump of 4, 8, 12, 5 or 9. While the streams
+  // rest after each case, each missing-marker counter must have grown by the jump on the stream
+  // that lost its marker and by one less on the others. The counters are read without the
+  // model's check there, so that one miscount does not show again in every later read.
+  task automatic test_marker_jump();
+    int sizes[5];
+    int streams[15];
+    int jumps[15];
+    int ends[$];
+    int which[3];
+    string names[3];
+    string stream_names[3];
+    logic [31:0] previous[3];
+    sizes = '{4, 8, 12, 5, 9};
+    which = '{COUNTER_MISSING_NORTH, COUNTER_MISSING_SOUTH, COUNTER_MISSING_TRACK};
+    names = '{"MISSING_LAST_NORTH", "MISSING_LAST_SOUTH", "MISSING_LAST_TRACK"};
+    stream_names = '{"north", "south", "track"};
+    foreach (streams[i]) begin
+      streams[i] = i % 3;
+      jumps[i] = sizes[i / 3];
+    end
+    plan_begin(2300);
+    plan_traffic(8, 40, STYLE_WORKLOAD);
+    pending_gap += 150;
+    foreach (streams[i]) begin
+      plan_marker_jump(streams[i], jumps[i]);
+      ends.push_back(plan_seq - 1);
+      pending_gap += 5 * jumps[i] + 150;
+    end
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+    wait_record(ends[0] - jumps[0] - 1);
+    foreach (which[k]) begin
+      read_counter(which[k], previous[k]);
+    end
+
+    foreach (ends[i]) begin
+      wait_record(ends[i]);
+      foreach (which[k]) begin
+        logic [31:0] value;
+        int due;
+        read_counter(which[k], value);
+        due = (k == streams[i]) ? jumps[i] : jumps[i] - 1;
+        if (value - previous[k] != 32'(due)) begin
+          mismatch($sformatf("%s grew by %0d where %0d are due: crossing %0d lost its %s marker and the streams jumped %0d",
+                             names[k], value - previous[k], due, xid_of(ends[i] - jumps[i]),
+                             stream_names[streams[i]], jumps[i]));
+        end
+        previous[k] = value;
+      end
+    end
+    wait_end();
+    read_counters();
+  endtask
+
   // The north edge leaps from X to X + leap in cycle E, with a lone marker, and the south edge and
   // the track stream leap to X + short_leap eight cycles later. The north tiles step through the
   // whole leap, while the south tiles wait after X + short_leap, so the records stop there until
@@ -4852,6 +4954,7 @@ module djt_tb;
       "jump_follower": test_jump_follower();
       "jump_follower_long": test_jump_follower_long();
       "marker_slot": test_marker_slot();
+      "marker_jump": test_marker_jump();
       "split_leap": test_split_leap(640);
       "split_leap_long": test_split_leap(1000);
       "orbit_steps": test_orbit_steps();

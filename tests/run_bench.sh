@@ -7,7 +7,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench/verilator}
-tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss orphan_tail orphan_load cone_lane_down edge_skip all_skip commit_settling commit_jump join_close orphan_last_cone orphan_track_lane orphan_last_pair jump_records jump_pairs jump_follower jump_follower_long marker_slot split_leap split_leap_long orbit_steps settings_past_c commit_tile_behind queue_runs queue_runs_aligned jump_commit jump_commit_behind"
+tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss orphan_tail orphan_load cone_lane_down edge_skip all_skip commit_settling commit_jump join_close orphan_last_cone orphan_track_lane orphan_last_pair jump_records jump_pairs jump_follower jump_follower_long marker_slot marker_jump split_leap split_leap_long orbit_steps settings_past_c commit_tile_behind queue_runs queue_runs_aligned jump_commit jump_commit_behind"
 
 # Runs beyond the sign-off bench's twelve, with their plusargs. idle_long goes past 1,783 crossings
 # after the first one. offsets_loss and offsets_heavy_loss lose 10% and 30% of the cones next to
@@ -52,6 +52,9 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # same with jumps of 10 to 13.
 # marker_slot has a crossing framed by its cone markers alone, which the track stream skips, and
 # four crossings later one that loses its north marker, which must still be counted.
+# marker_jump loses the north, south or track marker of a crossing, then jumps 4, 8, 12, 5 or 9
+# crossings to one that tiles 0 and 4 do not see, and wants each missing-marker counter to grow
+# by exactly the crossings that closed without its marker.
 # split_leap has the north edge leap 600 crossings and the south edge and the track stream 100,
 # and reads the missing-marker counters while the records wait for the south tiles. In
 # split_leap_long the south tiles wait 1,000 cycles in place of 640, and the north tiles' runs of
@@ -94,6 +97,7 @@ extra_args() {
     jump_follower) echo "+test=jump_follower" ;;
     jump_follower_long) echo "+test=jump_follower_long" ;;
     marker_slot) echo "+test=marker_slot" ;;
+    marker_jump) echo "+test=marker_jump" ;;
     split_leap) echo "+test=split_leap" ;;
     split_leap_long) echo "+test=split_leap_long" ;;
     orbit_steps) echo "+test=orbit_steps" ;;
