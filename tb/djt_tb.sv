@@ -3411,6 +3411,123 @@ module djt_tb;
     read_counters();
   endtask
 
+  // The edges split after a full crossing X. Of the next jump - 1 crossings the other edge shows
+  // none, and the fast edge and the track stream only those whose bit is set in shown (bit k for
+  // X + k). X + jump then comes on every stream. A shown crossing has a cone on each of lanes 0
+  // to 5 of the fast edge and a track word on each of these lanes but lane 3, so that lane 3's
+  // cone has no partner, and one on every lane of the other edge, whose tiles see only these
+  // words and the track marker. With hidden they see nothing of it, because the track marker is
+  // lost and the track words stay on the fast edge. In X + jump, lag_tile has pairs only in the
+  // last six cycles of each stream, so it is the last tile to learn that the skipped crossings
+  // are over.
+  // Cycles count from X's first cone on the fast edge. X has a pair on every lane in each cycle,
+  // with the fast edge's cones from 0 to 19, the track words from 4 to 23 and the other edge's
+  // cones from 9 to 28. Shown crossing i has its track words in cycle 40 + 36 i and its cones
+  // four cycles later. X + jump starts on the fast edge 46 cycles after the last shown cones,
+  // two cycles later on the track stream and five on the other edge, and lasts length cycles.
+  function void plan_split_edges(int fast, int lag_tile, int shown, int jump, int length, bit hidden);
+    djt_plan p;
+    int slow;
+    int base;
+    int fast_at;
+    int count;
+    slow = 1 - fast;
+
+    p = next_plan();
+    base = p.start[fast];
+    p.start[TRACK] = base + 4;
+    p.start[slow] = base + 9;
+    add_pairs(p, 20, 1, 1);
+    commit_plan(p);
+
+    fast_at = base;
+    count = 0;
+    for (int k = 1; k < jump; k++) begin
+      p = new(plan_seq);
+      p.skip = '{1, 1, 1};
+      p.relaxed = 1;
+      if (shown[k]) begin
+        p.skip[fast] = 0;
+        p.skip[TRACK] = 0;
+        p.start[TRACK] = base + 40 + 36 * count;
+        p.start[fast] = p.start[TRACK] + 4;
+        fast_at = p.start[fast];
+        for (int lane = 0; lane < EDGE_LANES; lane++) begin
+          if (lane < 6) begin
+            p.add_cone(fast * EDGE_LANES + lane, lane % LANES, 0, content.random_cells(STYLE_WORKLOAD));
+          end
+          if (lane < 6 && lane != 3) begin
+            p.add_track(fast * EDGE_LANES + lane, lane % LANES, 0, content.random_count(STYLE_WORKLOAD));
+          end
+          if (!hidden) begin
+            p.add_track(slow * EDGE_LANES + lane, lane % LANES, 0, content.random_count(STYLE_WORKLOAD));
+          end
+        end
+        p.drop_marker[TRACK] = hidden;
+        count++;
+      end
+      stim.add(p);
+      plan_seq++;
+    end
+
+    p = new(plan_seq);
+    p.start[fast] = fast_at + 46;
+    p.start[TRACK] = fast_at + 48;
+    p.start[slow] = fast_at + 51;
+    for (int rel = 0; rel < length; rel++) begin
+      for (int lane = 0; lane < TRACK_LANES; lane++) begin
+        if (lane / LANES != lag_tile || rel >= length - 6) begin
+          p.add_pair(lane, 2 * rel + lane % LANES, rel, content.random_cells(STYLE_WORKLOAD),
+                     content.random_count(STYLE_WORKLOAD));
+        end
+      end
+    end
+    if (verbose) begin
+      $display("split edges: crossing %0d from cycle %0d, then %0d from cycle %0d, tile %0d behind",
+               xid_of(p.seq - jump), base, xid_of(p.seq), p.start[fast], lag_tile);
+    end
+    stim.add(p);
+    plan_seq++;
+    plan_base = fast_at + 51 + 34;
+    pending_gap += 5 * jump + 60;
+  endfunction
+
+  // Splits of the edges, each followed by ordinary traffic. The first is the case as found: the
+  // south edge shows X + 2 and tile 1 lags in X + 4. The others move the lagging tile and the
+  // fast edge, split the skipped crossings into up to four runs, hide the shown crossings from
+  // the other edge and jump up to 13. Every record must come, in order and with its own
+  // candidates, and every counter must match the model.
+  task automatic test_split_edges();
+    int fast[8];
+    int lag_tile[8];
+    int shown[8];
+    int jumps[8];
+    int lengths[8];
+    bit hidden[8];
+    fast = '{SOUTH, SOUTH, NORTH, SOUTH, NORTH, SOUTH, NORTH, SOUTH};
+    lag_tile = '{1, 3, 6, 0, 7, 2, 4, 1};
+    shown = '{'b100, 'b10100, 'b100, 'b1000, 'b10100, 'b10001000100, 'b1000100100, 'b1100};
+    jumps = '{4, 6, 4, 5, 8, 12, 13, 5};
+    lengths = '{17, 17, 20, 12, 8, 12, 17, 34};
+    hidden = '{0, 0, 0, 0, 0, 0, 1, 1};
+    plan_begin(3000);
+    plan_traffic(8, 40, STYLE_WORKLOAD);
+    foreach (jumps[v]) begin
+      plan_split_edges(fast[v], lag_tile[v], shown[v], jumps[v], lengths[v], hidden[v]);
+      plan_traffic(2, 40, STYLE_WORKLOAD);
+    end
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+    wait_end();
+    read_counters();
+    if (records_checked != stim.last_seq - model.first_seq + 1) begin
+      mismatch($sformatf("split_edges: %0d records judged, %0d crossings from F", records_checked,
+                         stim.last_seq - model.first_seq + 1));
+    end
+  endtask
+
   // Every stream ends X and jumps to T = X + jump, even, which has 12 pairs on each lane of tile
   // 0 and nothing elsewhere. T + 1 is skipped, and T + 2 starts on every stream offset cycles
   // after T with four pairs on every lane but tile 0's. T and T + 2 have no markers, so that a
@@ -4797,6 +4914,7 @@ module djt_tb;
       "commit_tile_behind": test_commit_tile_behind();
       "queue_runs": test_queue_runs(23, 21);
       "queue_runs_aligned": test_queue_runs(24, 20);
+      "split_edges": test_split_edges();
       "jump_commit": test_jump_commit(54);
       "jump_commit_behind": test_jump_commit(44);
       "boundary": test_boundary();
