@@ -3615,6 +3615,80 @@ module djt_tb;
     read_counters();
   endtask
 
+  // Every stream has X with eight pairs on each lane, spread over cycles 0 to 19, shows nothing
+  // of the next jump - 1 crossings, and has X + jump with a pair on every lane in each of cycles
+  // 40 to 59, cycles counting from X's first word. X starts on the cycle parity that lets a
+  // COMMIT be taken offset cycles after it, since the slave takes writes on every other cycle.
+  // Returns the cycle at which the COMMIT is to be taken.
+  function int plan_commit_into_jump(int jump, int offset);
+    djt_plan p;
+    int rels[8];
+    int start;
+    rels = '{0, 3, 5, 8, 11, 13, 16, 19};
+    if ((plan_base + pending_gap + offset) % 2 == 0) begin
+      pending_gap += 1;
+    end
+    p = next_plan();
+    start = p.start[NORTH];
+    foreach (rels[k]) begin
+      for (int lane = 0; lane < TRACK_LANES; lane++) begin
+        p.add_pair(lane, 2 * k + lane % LANES, rels[k], content.random_cells(STYLE_WORKLOAD),
+                   content.random_count(STYLE_WORKLOAD));
+      end
+    end
+    commit_plan(p);
+    plan_skipped(jump);
+
+    p = new(plan_seq);
+    for (int s = 0; s < 3; s++) begin
+      p.start[s] = start + 40;
+    end
+    add_pairs(p, 20, 1, 1);
+    if (verbose) begin
+      $display("commit into jump: crossing %0d from cycle %0d, then %0d, COMMIT at cycle %0d", xid_of(p.seq - jump),
+               start, xid_of(p.seq), start + offset);
+    end
+    stim.add(p);
+    plan_seq++;
+    plan_base = start + 40 + 34;
+    return start + offset;
+  endfunction
+
+  // Commits that raise and lower the qualifier's threshold, taken in each cycle from 28 to 44
+  // after the start of a crossing that every stream follows with a jump of two, and in a few of
+  // them with jumps of three and eight. C comes from STATUS, and every record must match the
+  // model with the settings of its own side of that C.
+  task automatic test_commit_into_jump();
+    int jumps[$];
+    int offsets[$];
+    int aims[$];
+    for (int offset = 28; offset <= 44; offset++) begin
+      jumps.push_back(2);
+      offsets.push_back(offset);
+    end
+    jumps = {jumps, 3, 3, 3, 3, 8, 8, 8, 8};
+    offsets = {offsets, 31, 35, 39, 42, 30, 34, 38, 41};
+    plan_begin(2300);
+    plan_traffic(8, 40, STYLE_WORKLOAD);
+    foreach (jumps[i]) begin
+      aims.push_back(plan_commit_into_jump(jumps[i], offsets[i]));
+      plan_traffic(3, 40, STYLE_WORKLOAD);
+    end
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+    // commit_at's write is taken two cycles after the cycle it aims at
+    foreach (aims[i]) begin
+      write_changed((i % 2 == 0) ? strict_settings() : busy_settings());
+      commit_at(aims[i] - 2, aims[i], aims[i], $sformatf("commit_into_jump, jump %0d, offset %0d", jumps[i],
+                                                         offsets[i]));
+    end
+    wait_end();
+    read_counters();
+  endtask
+
   // Directed cones of the boundary run
   function logic [LANE_CELLS_W-1:0] cone_of_sum(int sum, int t);
     int energy[CONE_CELLS];
@@ -4917,6 +4991,7 @@ module djt_tb;
       "split_edges": test_split_edges();
       "jump_commit": test_jump_commit(54);
       "jump_commit_behind": test_jump_commit(44);
+      "commit_into_jump": test_commit_into_jump();
       "boundary": test_boundary();
       "config": test_config();
       "errors": test_errors();

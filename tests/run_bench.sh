@@ -7,7 +7,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench/verilator}
-tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss orphan_tail orphan_load cone_lane_down edge_skip all_skip commit_settling commit_jump join_close orphan_last_cone orphan_track_lane jump_records jump_pairs jump_follower jump_follower_long marker_slot split_leap split_leap_long orbit_steps settings_past_c commit_tile_behind queue_runs queue_runs_aligned jump_commit jump_commit_behind split_edges"
+tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss orphan_tail orphan_load cone_lane_down edge_skip all_skip commit_settling commit_jump join_close orphan_last_cone orphan_track_lane jump_records jump_pairs jump_follower jump_follower_long marker_slot split_leap split_leap_long orbit_steps settings_past_c commit_tile_behind queue_runs queue_runs_aligned jump_commit jump_commit_behind split_edges commit_into_jump"
 
 # Runs beyond the sign-off bench's twelve, with their plusargs. idle_long goes past 1,783 crossings
 # after the first one. offsets_loss and offsets_heavy_loss lose 10% and 30% of the cones next to
@@ -74,6 +74,9 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # and wants every record in order with its own candidates. The first split is the one found
 # (south edge ahead, tile 1 behind, jump of 4), and the others move both, split the empty
 # results into up to four runs and jump up to 13.
+# commit_into_jump takes a COMMIT in each cycle from 28 to 44 after the start of a crossing X
+# that every stream follows with a jump to X + 2, and in a few of those cycles with jumps of 3
+# and 8, and judges each record by the settings of its side of the C that STATUS shows.
 extra_args() {
   case "$1" in
     idle_long) echo "+test=idle +crossings=1800" ;;
