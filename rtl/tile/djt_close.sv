@@ -53,10 +53,10 @@ module djt_close
   input  logic [1:0] bank_busy,
 
   // Marker record and stale words from the stream framing
-  input  logic [3:0] cone_marked,
-  input  logic [3:0] track_marked,
+  input  logic [15:0] cone_marked,
+  input  logic [15:0] track_marked,
   output logic marked_clear,
-  output logic [1:0] marked_clear_slot,
+  output logic [3:0] marked_clear_slot,
   input  logic [2:0] stale_words,
 
   // Result
@@ -184,10 +184,17 @@ module djt_close
     newest_before_q <= newest;
   end
 
-  // Close stages: wait one cycle for the last insertion, then read and clear the bank
+  // Close stages: wait one cycle for the last insertion, then read and clear the bank.
+  // The marker flags are taken as the close steps on, since both streams have closed the
+  // crossing by then and no later marker of its own can come. A marker that reaches its slot
+  // after that belongs to a crossing 16 or more later.
   logic [XID_W-1:0] wait_xid_q;
   logic [XID_W-1:0] read_xid_q;
   logic read_empty_q;
+  logic wait_cone_marked_q;
+  logic wait_track_marked_q;
+  logic read_cone_marked_q;
+  logic read_track_marked_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -198,6 +205,10 @@ module djt_close
       read_empty_q <= 1'b0;
       wait_skipped_q <= 1'b0;
       read_skipped_q <= 1'b0;
+      wait_cone_marked_q <= 1'b0;
+      wait_track_marked_q <= 1'b0;
+      read_cone_marked_q <= 1'b0;
+      read_track_marked_q <= 1'b0;
     end else begin
       wait_valid_q <= go;
       wait_xid_q <= current_q;
@@ -206,14 +217,17 @@ module djt_close
       read_empty_q <= wait_empty;
       wait_skipped_q <= current_skipped_q;
       read_skipped_q <= wait_skipped_q;
+      wait_cone_marked_q <= cone_marked[current_q[3:0]];
+      wait_track_marked_q <= track_marked[current_q[3:0]];
+      read_cone_marked_q <= wait_cone_marked_q;
+      read_track_marked_q <= wait_track_marked_q;
     end
   end
 
   assign clear_soon = {wait_valid_q && wait_xid_q[0], wait_valid_q && !wait_xid_q[0]};
-  // An empty crossing had no marker in the wait cycle, so a marker in its slot at the read
-  // belongs to a crossing four or more later and is kept
+  // The slot of an empty or skipped crossing can only hold a later crossing's marker, which is kept
   assign marked_clear = read_valid_q && !read_empty_q && !read_skipped_q;
-  assign marked_clear_slot = read_xid_q[1:0];
+  assign marked_clear_slot = read_xid_q[3:0];
 
   // Stale words, counted in the next result read
   logic [ERROR_COUNT_W-1:0] stale_q;
@@ -245,8 +259,8 @@ module djt_close
       beat0[RES0_SLOT_LSB + RES0_SLOT_W*s +: SUM_W] = slot_sum[bank][s];
       beat0[RES0_SLOT_LSB + RES0_SLOT_W*s + SUM_W +: INDEX_W] = slot_index[bank][s];
     end
-    beat0[RES0_CONE_MISSING_BIT] = read_skipped_q || !cone_marked[read_xid_q[1:0]];
-    beat0[RES0_TRACK_MISSING_BIT] = read_skipped_q || !track_marked[read_xid_q[1:0]];
+    beat0[RES0_CONE_MISSING_BIT] = read_skipped_q || !read_cone_marked_q;
+    beat0[RES0_TRACK_MISSING_BIT] = read_skipped_q || !read_track_marked_q;
     beat0[RES0_EMPTY_BIT] = read_empty_q;
 
     beat1 = '0;
@@ -273,7 +287,7 @@ module djt_close
   assign wait_stale_free = (read_valid_q || (stale_q == '0)) && (stale_words == '0);
   assign wait_empty = (candidates[wait_bank] == '0) && (unmatched_cones[wait_bank] == '0) &&
                       (unmatched_tracks[wait_bank] == '0) && !bank_busy[wait_bank] && wait_stale_free &&
-                      (wait_skipped_q || (!cone_marked[wait_xid_q[1:0]] && !track_marked[wait_xid_q[1:0]]));
+                      (wait_skipped_q || (!wait_cone_marked_q && !wait_track_marked_q));
 
   // Result order: the counted empty crossings, then the waiting result, then the one being read.
   // The selects of the wide registers are ANDs of flops, so whether the port is free and whether

@@ -68,10 +68,10 @@ module djt_tile
   set_cfg_t [SETS-1:0] set_bank [2];
 
   // Stream framing
-  logic [3:0] cone_marked;
-  logic [3:0] track_marked;
+  logic [15:0] cone_marked;
+  logic [15:0] track_marked;
   logic marked_clear;
-  logic [1:0] marked_clear_slot;
+  logic [3:0] marked_clear_slot;
   logic [LANES-1:0] cone_keep_s3;
   logic cone_active_s3;
   logic cone_update_s3;

@@ -27,11 +27,11 @@ module djt_tile_front
   input  logic start,
   input  logic [XID_W-1:0] start_xid,
 
-  // Markers seen, by crossing modulo 4, cleared when the tile closes the crossing
-  output logic [3:0] cone_marked,
-  output logic [3:0] track_marked,
+  // Markers seen, by crossing modulo 16, cleared when the tile closes the crossing
+  output logic [15:0] cone_marked,
+  output logic [15:0] track_marked,
   input  logic marked_clear,
-  input  logic [1:0] marked_clear_slot,
+  input  logic [3:0] marked_clear_slot,
 
   // Cone stream, three cycles after the port
   output logic [LANES-1:0] cone_keep,
@@ -144,7 +144,7 @@ module djt_tile_front
   logic [1:0] reached_q;
   logic armed_q [2];
   logic [TIMER_W-1:0] timer_q [2];
-  logic [3:0] marked_q [2];
+  logic [15:0] marked_q [2];
 
   // Where each stream's crossing lies against N
   logic shows [2];
@@ -311,10 +311,10 @@ module djt_tile_front
       end
 
       for (int s = 0; s < 2; s++) begin
-        for (int m = 0; m < 4; m++) begin
-          if (last_q[s] && open[s] && (xid_q[s][1:0] == 2'(m))) begin
+        for (int m = 0; m < 16; m++) begin
+          if (last_q[s] && open[s] && (xid_q[s][3:0] == 4'(m))) begin
             marked_q[s][m] <= 1'b1;
-          end else if (marked_clear && (marked_clear_slot == 2'(m))) begin
+          end else if (marked_clear && (marked_clear_slot == 4'(m))) begin
             marked_q[s][m] <= 1'b0;
           end
         end
