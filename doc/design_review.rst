@@ -406,14 +406,15 @@ where a track stream 16 cycles late at the top is 18 cycles late.
        right, the records' flags do not. The main line keeps its markers the
        same way; it was not run there.
      - remark
-     - The close keeps the range of crossings that a jump of the newest
-       crossing passed over, and a crossing in it takes no marker and
-       leaves its slot alone, as does an empty crossing whose slot gets a
-       marker after its wait cycle. A crossing that a stream showed, closed
-       four or more crossings behind the newest one, can still share its
-       slot.
+     - Markers are kept by crossing modulo 16 and the close takes a
+       crossing's flags when it steps on to it, so after a jump of up to 13
+       no crossing shares its slot with one that the close still holds.
+       After a longer jump the close keeps the range of crossings that the
+       jump passed over, and a crossing in it takes no marker and leaves its
+       slot alone, as does an empty crossing.
      - the tile unit bench's jumps from 55 to 68 and 68 to 84,
-       ``all_skip``, ``jump_pairs``
+       ``all_skip``, ``jump_pairs``, ``marker_slot``,
+       ``queue_runs_aligned``
    * - T5
      - The first crossing after a jump waits behind the records of the
        skipped crossings: 32 cycles after its last word at the tile, against

@@ -249,14 +249,23 @@ empty flag (bit 98 of the first beat) and all zeros but its crossing ID and
 marker flags. Results leave at most one every two cycles, and empty results
 that find the port busy wait as a count, with one other result behind them.
 
-Markers are kept by crossing modulo 4, so the marker of a jumped-to crossing
-can reach the slot of a skipped crossing before the close does. At each jump
-of the newest crossing by more than two, the close therefore keeps the range
-from the crossing after the old newest one to two before the new one, which
-neither stream showed. A crossing in that range takes no marker from its slot
-and leaves the slot alone, and so does an empty crossing whose slot gets a
-marker between its wait cycle and its read. The range is dropped once the
-close has left it.
+The front keeps the markers of each stream by crossing modulo 16. The close
+takes a crossing's two flags as it steps on to the crossing's wait cycle, when
+both streams have closed it and no marker of its own can still come, and
+clears the slot at the read. After a jump of up to 13 the oldest crossing
+that the close still holds is at most 14 behind the newest one, so a marker
+never reaches the slot of a crossing that has not yet taken its flags. For
+example, when tile 0 loses the north marker of X and every stream then jumps
+to X + 4, which tile 0 sees only at its markers, those markers close X on the
+north stream but lie four slots further on, so X is counted without its north
+marker and X + 4 keeps both.
+
+After a longer jump the new crossing's marker can reach the slot of a skipped
+crossing before the close does. At each jump of the newest crossing by more
+than two, the close therefore keeps the range from the crossing after the old
+newest one to two before the new one, which neither stream showed. A crossing
+in that range takes no marker and leaves its slot alone, and so does an empty
+crossing. The range is dropped once the close has left it.
 
 The close steps through the crossings in the range as soon as it knows the
 range, two cycles after the front has seen the jump. It does not wait for the
