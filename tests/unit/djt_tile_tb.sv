@@ -740,7 +740,7 @@ module djt_tile_tb;
     end
 
     // 77 to 92: both streams jump from 76 to 92, a crossing of one cycle whose markers come with
-    // its words, before the close steps through 80, 84 and 88, which share its marker slot
+    // its words before the close steps through 77 to 91, and which shares its marker slot with 76
     cone(1014, 0, 92, 3, cells_of(50, 1));
     cone_marker(1014, 92);
     track(1016, 0, 92, 3, 0, 0);
