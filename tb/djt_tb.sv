@@ -2424,6 +2424,67 @@ module djt_tb;
     run_planned(requests, '{});
   endtask
 
+  // Crossing X has a track word on every lane but the partner of the given lane in each of its
+  // length cycles, index 2 rel + lane mod 2, each with its cone. The given lane's last orphans
+  // track words have no cone, and its cones come lag cycles after their track words, the other
+  // lanes' lag - orphans cycles after theirs, so that both cone streams end with the lane's last
+  // pair. The partner lane is empty. X + 1 has one pair a lane, as soon after X's last word as
+  // each stream allows.
+  function void plan_orphans_behind_pair(int lane, int orphans, int lag, int length);
+    djt_plan p;
+    p = next_plan();
+    p.start[NORTH] = p.start[TRACK] + lag - orphans;
+    p.start[SOUTH] = p.start[NORTH];
+    for (int rel = 0; rel < length; rel++) begin
+      for (int other = 0; other < TRACK_LANES; other++) begin
+        int index;
+        index = 2 * rel + other % LANES;
+        if (other == lane) begin
+          p.add_track(other, index, rel, content.random_count(STYLE_WORKLOAD));
+          if (rel < length - orphans) begin
+            p.add_cone(other, index, rel + orphans, content.random_cells(STYLE_WORKLOAD));
+          end
+        end else if (other != (lane ^ 1)) begin
+          p.add_pair(other, index, rel, content.random_cells(STYLE_WORKLOAD), content.random_count(STYLE_WORKLOAD));
+        end
+      end
+    end
+    if (verbose) begin
+      $display("orphans behind pair: crossing %0d of %0d cycles, lane %0d, %0d track words without a cone, lag %0d",
+               xid_of(p.seq), length, lane, orphans, lag);
+    end
+    commit_plan(p);
+    plan_back_to_back(p, '0);
+  endfunction
+
+  // Two or three track words without a cone right behind a lane's last pair, whose cone is the
+  // crossing's last word, over cone lags from 2 to 16 and crossings of 4 to 34 cycles, on south
+  // and north lanes, in both sorter banks, each after a rest. One such word is there as well.
+  // Every header is held to the engine's 24 cycles, and the follower to 28.
+  task automatic test_orphan_last_pair();
+    int lanes[12];
+    int orphans[12];
+    int lags[12];
+    int lengths[12];
+    int requests[$];
+    lanes = '{12, 12, 12, 12, 12, 12, 12, 12, 12, 3, 6, 12};
+    orphans = '{2, 2, 2, 2, 2, 2, 3, 3, 3, 2, 3, 1};
+    lags = '{9, 2, 16, 5, 12, 7, 9, 4, 16, 9, 13, 8};
+    lengths = '{34, 34, 34, 4, 17, 10, 34, 34, 10, 34, 25, 34};
+    stim.pair_rule = 1;
+    plan_begin(2100);
+    plan_traffic(8, 40, STYLE_WORKLOAD);
+    foreach (lanes[i]) begin
+      pending_gap += 60;
+      plan_parity(i % 2);
+      pending_gap += 60;
+      plan_orphans_behind_pair(lanes[i], orphans[i], lags[i], lengths[i]);
+      requests.push_back(plan_seq - 2);
+    end
+    pending_gap += 60;
+    run_planned(requests, '{});
+  endtask
+
   // One cone edge skips two crossings. In crossing X that edge has only cones without track
   // words, each tile's in its own five cycles from cycle 13 to 35, and no marker, so each of its
   // tiles closes X by the time-out at its own time. X + 1 and X + 2 come on the other edge and the
@@ -2875,6 +2936,108 @@ module djt_tb;
 
     wait_started();
     configure(busy_settings());
+    wait_end();
+    read_counters();
+  endtask
+
+  // Crossing X has a pair on every lane in each of 20 cycles and loses the given stream's marker.
+  // Every stream then jumps to X + jump, 40 cycles after X, with a pair on every lane but those
+  // of tiles 0 and 4 in each of 10 cycles and all its markers, so that tiles 0 and 4 close X on
+  // that stream only at the marker of X + jump.
+  function void plan_marker_jump(int stream, int jump);
+    djt_plan p;
+    int at;
+    p = next_plan();
+    add_pairs(p, 20, 1, 1);
+    p.drop_marker[stream] = 1;
+    at = p.start[TRACK] + 40;
+    commit_plan(p);
+    plan_skipped(jump);
+
+    p = new(plan_seq);
+    p.start = '{at, at, at};
+    for (int rel = 0; rel < 10; rel++) begin
+      for (int lane = 0; lane < TRACK_LANES; lane++) begin
+        if (lane / LANES != 0 && lane / LANES != TILES / 2) begin
+          p.add_pair(lane, 2 * rel + lane % LANES, rel, content.random_cells(STYLE_WORKLOAD),
+                     content.random_count(STYLE_WORKLOAD));
+        end
+      end
+    end
+    if (verbose) begin
+      $display("marker jump: crossing %0d without marker %0d, then %0d at cycle %0d", xid_of(p.seq - jump), stream,
+               xid_of(p.seq), at);
+    end
+    stim.add(p);
+    plan_seq++;
+    plan_base = at + 34;
+  endfunction
+
+  task automatic read_counter(int which, output logic [31:0] value);
+    logic [1:0] resp;
+    bit completed;
+    int ar_cycle;
+    int r_cycle;
+    axi_read(ADDR_COUNTER0 + 12'(4 * which), value, resp, completed, ar_cycle, r_cycle);
+    if (!completed || resp !== RESP_OKAY) begin
+      mismatch($sformatf("read of counter %0d not answered with OKAY", which));
+    end
+  endtask
+
+  // A lost marker on each stream in turn, then a jump of 4, 8, 12, 5 or 9. While the streams
+  // rest after each case, each missing-marker counter must have grown by the jump on the stream
+  // that lost its marker and by one less on the others. The counters are read without the
+  // model's check there, so that one miscount does not show again in every later read.
+  task automatic test_marker_jump();
+    int sizes[5];
+    int streams[15];
+    int jumps[15];
+    int ends[$];
+    int which[3];
+    string names[3];
+    string stream_names[3];
+    logic [31:0] previous[3];
+    sizes = '{4, 8, 12, 5, 9};
+    which = '{COUNTER_MISSING_NORTH, COUNTER_MISSING_SOUTH, COUNTER_MISSING_TRACK};
+    names = '{"MISSING_LAST_NORTH", "MISSING_LAST_SOUTH", "MISSING_LAST_TRACK"};
+    stream_names = '{"north", "south", "track"};
+    foreach (streams[i]) begin
+      streams[i] = i % 3;
+      jumps[i] = sizes[i / 3];
+    end
+    plan_begin(2300);
+    plan_traffic(8, 40, STYLE_WORKLOAD);
+    pending_gap += 150;
+    foreach (streams[i]) begin
+      plan_marker_jump(streams[i], jumps[i]);
+      ends.push_back(plan_seq - 1);
+      pending_gap += 5 * jumps[i] + 150;
+    end
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+    wait_record(ends[0] - jumps[0] - 1);
+    foreach (which[k]) begin
+      read_counter(which[k], previous[k]);
+    end
+
+    foreach (ends[i]) begin
+      wait_record(ends[i]);
+      foreach (which[k]) begin
+        logic [31:0] value;
+        int due;
+        read_counter(which[k], value);
+        due = (k == streams[i]) ? jumps[i] : jumps[i] - 1;
+        if (value - previous[k] != 32'(due)) begin
+          mismatch($sformatf("%s grew by %0d where %0d are due: crossing %0d lost its %s marker and the streams jumped %0d",
+                             names[k], value - previous[k], due, xid_of(ends[i] - jumps[i]),
+                             stream_names[streams[i]], jumps[i]));
+        end
+        previous[k] = value;
+      end
+    end
     wait_end();
     read_counters();
   endtask
@@ -4785,11 +4948,13 @@ module djt_tb;
       "join_close": test_join_close();
       "orphan_last_cone": test_orphan_last_cone();
       "orphan_track_lane": test_orphan_track_lane();
+      "orphan_last_pair": test_orphan_last_pair();
       "jump_records": test_jump_records();
       "jump_pairs": test_jump_pairs();
       "jump_follower": test_jump_follower();
       "jump_follower_long": test_jump_follower_long();
       "marker_slot": test_marker_slot();
+      "marker_jump": test_marker_jump();
       "split_leap": test_split_leap(640);
       "split_leap_long": test_split_leap(1000);
       "orbit_steps": test_orbit_steps();
