@@ -413,7 +413,7 @@ where a track stream 16 cycles late at the top is 18 cycles late.
        jump passed over, and a crossing in it takes no marker and leaves its
        slot alone, as does an empty crossing.
      - the tile unit bench's jumps from 55 to 68 and 68 to 84,
-       ``all_skip``, ``jump_pairs``, ``marker_slot``,
+       ``all_skip``, ``jump_pairs``, ``marker_slot``, ``marker_jump``,
        ``queue_runs_aligned``
    * - T5
      - The first crossing after a jump waits behind the records of the
