@@ -406,7 +406,13 @@ Settings
 
 The register file keeps the settings as written. A write to ``COMMIT``
 takes a snapshot of them, and the configuration sequencer picks C from the
-stream taps, which see a word three cycles after it is on the pins. It then
+stream taps, which see a word three cycles after it is on the pins. C is the
+newest crossing that any stream started three or more cycles before the
+write is taken, plus 14. A stream may jump by up to 13 crossings, so any
+crossing up to the newest plus 13 can start on the pins right after the
+write, before the new settings reach the tiles. A held commit takes its C
+by the same rule when it is released, and a commit written before F applies
+from F. The sequencer then
 sends the six settings words and the apply message with C over the
 configuration bus, which reaches each tile's port 11 cycles after the write
 is taken. A stream starts a crossing no sooner than 34 cycles after the one
