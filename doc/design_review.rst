@@ -162,8 +162,8 @@ Second review
      - A settings update for crossing 101 chosen at cycle 0 could reach a far
        tile after crossing 101 had started there.
      - serious
-     - The commit applies from the newest started crossing plus two, which
-       leaves at least 34 cycles for the broadcast.
+     - The commit applies from the newest started crossing plus 14, one past
+       the longest jump, which leaves at least 32 cycles for the broadcast.
      - ``config``
 
 Review of the first join change for lost cones

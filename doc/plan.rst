@@ -412,15 +412,25 @@ write is taken, plus 14. A stream may jump by up to 13 crossings, so any
 crossing up to the newest plus 13 can start on the pins right after the
 write, before the new settings reach the tiles. A held commit takes its C
 by the same rule when it is released, and a commit written before F applies
-from F. The sequencer then
-sends the six settings words and the apply message with C over the
-configuration bus, which reaches each tile's port 11 cycles after the write
-is taken. A stream starts a crossing no sooner than 34 cycles after the one
-before, so C starts at least 31 cycles after the write. The commit stays
-pending until every stream has shown C or a later crossing, and a second
-commit waits until then. A commit written after the start goes out as soon
-as the bus is free, even while some stream has not yet shown F, because a
-stream that skipped F may start with C.
+from F.
+
+The sequencer then sends the six settings words and the apply message with
+C over the configuration bus, which reaches each tile's port 11 cycles after
+the write is taken, and the lanes compare against the new C two cycles
+later. A stream starts a crossing no sooner than 34 cycles after the one
+before, so C starts on the pins at least 32 cycles after the write, after a
+jump as well, and its first cones reach a lane's input register 21 cycles
+after the lane has the new C. For example, with crossing 100 on the north stream and 101 started on
+the south stream, C is 115. The south stream can jump to 114 at once, but
+it starts 115 no sooner than 34 cycles later.
+
+The commit stays pending until every stream has shown C or a later
+crossing, and a second commit waits until then. With a crossing every 34
+cycles that takes at most about 500 cycles from the write: 14 crossings
+from one that started three cycles before it, the streams' offset of 16
+cycles and six cycles for the taps and the track words. A commit written
+after the start goes out as soon as the bus is free, even while some stream
+has not yet shown F, because a stream that skipped F may start with C.
 
 Each tile keeps the image in force and the pending image with its C. The
 pending image is put in force once the tile's current crossing has reached
@@ -461,9 +471,9 @@ with the three bound registers set as follows.
      - set
 
 The second row makes the term false for every crossing. For example, with C
-= X + 2 and every stream jumping from X to X + 3, the first cones of X + 3
-take the new settings, though no word of X + 1 or X + 2 has reached the
-tile, and so do the cones of C + 1 in a tile that saw nothing of C. The
+= X + 14 and every stream jumping from X + 5 to X + 16, the first cones of
+X + 16 take the new settings, though no word of X + 14 or X + 15 has reached
+the tile, and so do the cones of C + 1 in a tile that saw nothing of C. The
 compares run beside the qualifiers and select only their one-bit results,
 so none of them stands in front of the qualifier's inputs. Each lane has its
 own copy of both qualifier images, since every bit feeds the lane's 16
