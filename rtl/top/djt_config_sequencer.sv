@@ -1,7 +1,7 @@
 // Start after a core reset and commit of the settings, on the configuration bus to every tile.
 // Once every stream has shown a crossing after the reset, the start message goes out with
 // F = newest crossing seen + 2. A commit takes a snapshot of the written settings and
-// C = newest crossing started on any stream + 2, then sends words 0 to 5 and the apply message.
+// C = newest crossing started on any stream + 14, then sends words 0 to 5 and the apply message.
 // After an apply the bus stays quiet until every stream has shown C or a later crossing and its
 // track words, two stages behind the taps, have reached the tiles. A commit is pending until
 // then, and a second commit is held until the first is no longer pending.
@@ -50,6 +50,11 @@ module djt_config_sequencer
   // The track words of C leave the taps' stage two cycles before they reach a tile port.
   localparam int SETTLE_CYCLES = 2;
 
+  // A jump can start any crossing up to 13 past the newest right after the write, well before
+  // the apply message reaches the lanes. C is one past the longest jump, so no stream starts it
+  // before its next crossing, 32 or more cycles after the write.
+  localparam logic [XID_W-1:0] PAST_JUMP = XID_W'(12);
+
   // Meaningful bits of words 0 and 1; the rest of those words is 0
   localparam int QUALIFIER_W = ENERGY_W + 2 * TIME_W;
 
@@ -82,11 +87,15 @@ module djt_config_sequencer
   logic bus_clk;
   logic snapshot_clk;
   logic [CFG_DATA_W-1:0] word_data;
+  logic [XID_W-1:0] commit_xid;
 
   assign pending = queued_q | sending_q | commit_settling_q | hold_q;
   assign begin_send = queued_q & started_q & ~start_send_q & ~sending_q & ~commit_settling_q;
   assign release_hold = hold_q & ~queued_q & ~sending_q & ~commit_settling_q;
   assign settle_done = commit_settling_q & settle_q[SETTLE_CYCLES-1];
+
+  // A commit taken before the start or in its cycle applies from F
+  assign commit_xid = started_q ? xid_add(newest_plus_two, PAST_JUMP) : newest_plus_two;
 
   // Start and commit control
   always_ff @(posedge clk) begin
@@ -127,14 +136,14 @@ module djt_config_sequencer
         end else begin
           queued_q <= 1'b1;
           snapshot_load_q <= 1'b1;
-          apply_xid_q <= newest_plus_two;
+          apply_xid_q <= commit_xid;
         end
       end
       if (release_hold) begin
         hold_q <= 1'b0;
         queued_q <= 1'b1;
         snapshot_load_q <= 1'b1;
-        apply_xid_q <= newest_plus_two;
+        apply_xid_q <= commit_xid;
       end
 
       // Broadcast: words 0 to 5, then the apply message
