@@ -23,6 +23,9 @@ package djt_model_pkg;
   // previous commit's crossing
   localparam int HOLD_MARGIN = 12;
 
+  // A commit applies from the newest crossing started three cycles before it, plus this
+  localparam int COMMIT_AHEAD = 14;
+
   // Close causes
   localparam int CAUSE_MARKER = 0;
   localparam int CAUSE_LATER = 1;
@@ -1216,15 +1219,15 @@ package djt_model_pkg;
     endfunction
 
     // Commit: the settings are taken when the write is. C is the newest crossing that any
-    // stream started three or more cycles before, plus two, or F for a commit written before F
+    // stream started three or more cycles before, plus 14, or F for a commit written before F
     // was chosen. A commit held behind a pending one takes its C when it is released, which the
     // ports do not show, so only a range is known for it.
     function void commit_taken(int cycle);
       int previous;
       commit_snapshot = written.copy();
       commit_open = 1;
-      commit_min_seq = started_by(cycle - 3) + 2;
       commit_before_start = waiting_start;
+      commit_min_seq = started_by(cycle - 3) + (commit_before_start ? 2 : COMMIT_AHEAD);
       previous = applied_from[applied_from.size() - 1];
       commit_maybe_held = previous >= 0 && all_started_by(cycle - HOLD_MARGIN) < previous;
     endfunction
@@ -1234,8 +1237,8 @@ package djt_model_pkg;
       int high;
       int seq;
       bit ok;
-      exact = started_by(taken_cycle - 3) + 2;
-      high = started_by(seen_cycle) + 2;
+      exact = started_by(taken_cycle - 3) + COMMIT_AHEAD;
+      high = started_by(seen_cycle) + COMMIT_AHEAD;
       seq = seq_near(from_xid, high);
       commit_open = 0;
       applied.push_back(commit_snapshot);
@@ -1249,8 +1252,8 @@ package djt_model_pkg;
         ok = seq == exact;
       end
       if (!ok) begin
-        message = $sformatf("commit taken at cycle %0d applies from %0d, the newest crossing started three cycles before plus two is %0d%s",
-                            taken_cycle, from_xid, xid_of(exact),
+        message = $sformatf("commit taken at cycle %0d applies from %0d, the newest crossing started three cycles before plus %0d is %0d%s",
+                            taken_cycle, from_xid, COMMIT_AHEAD, xid_of(exact),
                             commit_maybe_held ? $sformatf(", and %0d when STATUS was read", xid_of(high)) : "");
         return 0;
       end
