@@ -8,6 +8,8 @@ module djt_top_regs_tb;
   import djt_pkg::*;
 
   localparam int CROSSING_CYCLES = 34;
+  localparam int COMMIT_AHEAD = 14;
+  localparam int HELD_LIMIT = COMMIT_AHEAD * CROSSING_CYCLES + 40;
   localparam int WORD_PHASES = 5;
   localparam int TIMEOUT = 400;
 
@@ -194,10 +196,10 @@ module djt_top_regs_tb;
     newest_history[0] <= newest_of_pins();
   end
 
-  // True when xid is the newest crossing on the pins plus two at one of the last few cycles
-  function automatic bit near_newest_plus_two(input logic [XID_W-1:0] xid, input int depth);
+  // True when xid is the newest crossing on the pins plus 14 at one of the last few cycles
+  function automatic bit near_newest_commit(input logic [XID_W-1:0] xid, input int depth);
     for (int i = 0; i < depth; i++) begin
-      if (xid == add_xid(newest_history[i], 2)) begin
+      if (xid == add_xid(newest_history[i], COMMIT_AHEAD)) begin
         return 1'b1;
       end
     end
@@ -207,9 +209,9 @@ module djt_top_regs_tb;
   // The same, against a copy of the history taken when a write was answered
   logic [XID_W-1:0] saved_history [HISTORY];
 
-  function automatic bit near_saved_plus_two(input logic [XID_W-1:0] xid);
+  function automatic bit near_saved_commit(input logic [XID_W-1:0] xid);
     for (int i = 0; i < HISTORY; i++) begin
-      if (xid == add_xid(saved_history[i], 2)) begin
+      if (xid == add_xid(saved_history[i], COMMIT_AHEAD)) begin
         return 1'b1;
       end
     end
@@ -622,7 +624,7 @@ module djt_top_regs_tb;
     do begin
       read_value(STATUS_ADDR, status);
       cycles++;
-    end while (status[13] && cycles < 100);
+    end while (status[13] && cycles < HELD_LIMIT);
     check(!status[13], "commit still pending");
   endtask
 
@@ -850,7 +852,7 @@ module djt_top_regs_tb;
     read_value(STATUS_ADDR, status);
     check(status[13], "commit not pending right after the write");
     apply_xid = status[27:16];
-    check(apply_xid == add_xid(expected_newest, 2), $sformatf("commit applies from %0d, newest on the pins %0d",
+    check(apply_xid == add_xid(expected_newest, COMMIT_AHEAD), $sformatf("commit applies from %0d, newest on the pins %0d",
                                                              apply_xid, expected_newest));
     wait_not_pending(wait_cycles);
     check_commit_broadcast(apply_xid, image);
@@ -868,7 +870,7 @@ module djt_top_regs_tb;
     write_ok(COMMIT_ADDR, 32'd0);
     response_cycle = cycle;
     $display("  second commit answered after %0d cycles", response_cycle - write_cycle);
-    check(response_cycle - write_cycle <= 100, "second commit waited more than 100 cycles");
+    check(response_cycle - write_cycle <= HELD_LIMIT, $sformatf("second commit waited more than %0d cycles", HELD_LIMIT));
     check(response_cycle - write_cycle >= 10, "second commit was not held");
     check(cfg_log.size() >= 7, "first of two commits not sent");
     if (cfg_log.size() >= 7) begin
@@ -900,7 +902,7 @@ module djt_top_regs_tb;
       saved_history = newest_history;
       read_value(STATUS_ADDR, status);
       apply_xid = status[27:16];
-      check(near_saved_plus_two(apply_xid), $sformatf("phase %0d: commit applies from %0d, newest on the pins %0d",
+      check(near_saved_commit(apply_xid), $sformatf("phase %0d: commit applies from %0d, newest on the pins %0d",
                                                       phase, apply_xid, saved_history[0]));
       wait_not_pending(wait_cycles);
       check_commit_broadcast(apply_xid, image);
