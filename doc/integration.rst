@@ -482,5 +482,3 @@ short:
   and track words next to crossing ends and at full load. When every lane
   loses its last 16 cones while the cone streams are 16 cycles late, a
   header can come 32 cycles after its crossing's last word.
-* After the streams jump past the crossing from which a commit applies, the
-  first cones of the new crossing can be qualified with the old settings.

@@ -490,18 +490,19 @@ Writes to ``QUALIFIER``, ``LATE_TIME``, ``SETk`` and ``MULTk`` change only the
 written settings, which read back at once. They reach the engine on a write
 to ``COMMIT``. The commit applies from crossing C, the newest crossing that
 any stream started three or more cycles before the write to ``COMMIT`` is
-taken (the later of its address and data handshakes), plus two. Every tile
-and the merger
-use the old settings for every word of crossings before C and the new ones
-for C and later, so one crossing never mixes two sets of settings. As an
-example, with crossing 100 on the north stream and 101 already started on
-the south stream, a commit applies from 103. A commit written before F is
-chosen applies from F. Until F is chosen, ``STATUS`` bits 27:16 are not
-defined.
+taken (the later of its address and data handshakes), plus 14. A stream
+skips at most 12 crossings in a row, so no stream can start C before the new
+settings have reached every tile. Every tile and the merger use the old
+settings for every word of crossings before C and the new ones for C and
+later, so one crossing never mixes two sets of settings. As an example, with
+crossing 100 on the north stream and 101 already started on the south
+stream, a commit applies from 115. A commit written before F is chosen
+applies from F. Until F is chosen, ``STATUS`` bits 27:16 are not defined.
 
 While a commit is pending (from the write until six cycles after every stream
 has started C), a second write to ``COMMIT`` waits: its write response comes
-once the first commit has applied, at most about 90 core cycles later. The write before it
+once the first commit has applied, at most about 500 core cycles later while
+every stream starts a crossing every 34 cycles. The write before it
 still changes the written settings at once. A held commit takes its C when
 it is released, from the crossings started by then.
 
