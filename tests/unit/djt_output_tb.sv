@@ -885,6 +885,26 @@ module djt_output_tb;
     next_xid++;
     wait_records();
 
+    // Empty results ahead of a result share its entry. Every tile but 1 gives an empty, a full,
+    // an empty, a full and two empty crossings four cycles apart, and tile 1 gives the same 80
+    // cycles later, as when skipped crossings lie on both sides of one that tile 1 does not see.
+    $display("TEST empty runs between results");
+    base = cycle + 3;
+    for (int k = 0; k < 6; k++) begin
+      for (int t = 0; t < TILES; t++) begin
+        crossing[t] = empty_tile();
+        crossing[t].missing_cone = 1'b1;
+        crossing[t].missing_track = 1'b1;
+        offset[t] = ((t == 1) ? 80 : 0) + 4 * k;
+      end
+      if (k == 1 || k == 3) begin
+        crossing = random_crossing(1'b0);
+      end
+      send_crossing(next_xid, crossing, base, offset, 1'b1, k != 1 && k != 3);
+      next_xid++;
+    end
+    wait_records();
+
     // Random crossings with random spreads, ties and a multiplicity change
     $display("TEST random crossings");
     apply_multiplicity(next_xid + 20, '{10'd100, 10'd0, 10'd37, 10'd5});

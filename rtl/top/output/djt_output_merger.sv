@@ -58,7 +58,7 @@ module djt_output_merger
   localparam int COUNTS = 1 + SETS + 3;
 
   // Entries a tile can be ahead of the slowest tile, the head included. Empty
-  // results in a row share an entry.
+  // results share the entry of the result that follows them.
   localparam int QUEUE_DEPTH = 3;
 
   // Start crossing F. A result is kept when the engine has started and its

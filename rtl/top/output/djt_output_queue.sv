@@ -1,10 +1,9 @@
 // Result queue of one tile. Entry 0 is always the oldest crossing, so the
 // merger reads it without a multiplexer, and the entries move up by one when
-// the merger releases the head. The second beat of a result goes into the
-// entry that took its first beat in the cycle before. Empty results in a row
-// share one entry, which keeps the first of them (all zeros but its marker
-// flags) and a count, and the head entry moves up only when its last empty
-// result is released.
+// the merger releases the head. Each entry holds one result and a count of the
+// empty results that came just before it. Only the last entry can be open,
+// with its count but no result yet, and the next result fills it. The head
+// shows an empty result while its count is not zero.
 module djt_output_queue
   import djt_pkg::*;
 #(
@@ -40,45 +39,56 @@ module djt_output_queue
   logic second_due_q;
   logic arrive_first;
   logic arrive_empty;
-  logic write_first;
   logic write_second;
   logic [LEVEL_W-1:0] first_place;
   logic [LEVEL_W-1:0] second_place;
   logic [FIRST_MSB:FIRST_LSB] first_q [DEPTH];
   logic [RESULT_W-1:0] second_q [DEPTH];
 
-  // Empty results that each entry stands for, 0 for an entry that holds a result
+  // Empty results ahead of each entry's result, and whether the result is in
   logic [REPEAT_W-1:0] repeat_q [DEPTH];
-  logic head_repeats;
+  logic [DEPTH-1:0] filled_q;
+  logic [REPEAT_W-1:0] repeat_next [DEPTH];
+  logic head_stays;
   logic pop;
   logic shorten;
-  logic last_empty;
+  logic tail_open;
+  logic open_stays;
+  logic take_result;
+  logic take_empty;
+  logic allocate;
   logic join_empty;
+  logic fill_open;
 
-  assign head_repeats = repeat_q[0] > REPEAT_W'(1);
-  assign pop = release_head & ~head_repeats;
-  assign shorten = release_head & head_repeats;
+  // The head stays after a release while it has empty results left or its result still to show
+  assign head_stays = (repeat_q[0] > REPEAT_W'(1)) || ((repeat_q[0] == REPEAT_W'(1)) && filled_q[0]);
+  assign pop = release_head & ~head_stays;
+  assign shorten = release_head & head_stays;
 
   always_comb begin
-    last_empty = 1'b0;
+    tail_open = 1'b0;
     for (int k = 0; k < DEPTH; k++) begin
       if (level_q == LEVEL_W'(k + 1)) begin
-        last_empty = repeat_q[k] != '0;
+        tail_open = !filled_q[k];
       end
     end
   end
 
-  // Occupancy. A first beat is always written into the next free entry, and only
-  // counted when it is kept, so that the late keep decision stays off the wide write select.
-  // An empty result joins the last entry when that entry is an empty one that stays.
+  // Occupancy. A first beat is always written into the open entry or else the next free one,
+  // and only counted when it is kept, so that the late keep decision stays off the wide write
+  // select. The open entry takes the beats of an empty result too, which it does not show.
+  assign open_stays = tail_open & ~(pop & (level_q == LEVEL_W'(1)));
   assign arrive_first = in_valid & in_first;
   assign arrive_empty = arrive_first & in_data[RES0_EMPTY_BIT];
-  assign join_empty = arrive_empty & in_keep & last_empty & ~(pop & (level_q == LEVEL_W'(1)));
-  assign write_first = arrive_first & in_keep & ~join_empty & ((level_q != LEVEL_W'(DEPTH)) | pop);
+  assign take_result = arrive_first & in_keep & ~arrive_empty;
+  assign take_empty = arrive_empty & in_keep;
+  assign join_empty = take_empty & open_stays;
+  assign fill_open = take_result & open_stays;
+  assign allocate = (take_empty | take_result) & ~open_stays & ((level_q != LEVEL_W'(DEPTH)) | pop);
   assign write_second = in_valid & ~in_first & second_due_q;
-  assign first_place = level_q - LEVEL_W'(pop);
+  assign first_place = level_q - LEVEL_W'(open_stays) - LEVEL_W'(pop);
   assign second_place = level_q - LEVEL_W'(1) - LEVEL_W'(pop);
-  assign level_next = level_q + LEVEL_W'(write_first) - LEVEL_W'(pop);
+  assign level_next = level_q + LEVEL_W'(allocate) - LEVEL_W'(pop);
   assign ready_next = level_next != '0;
 
   always_ff @(posedge clk) begin
@@ -87,7 +97,7 @@ module djt_output_queue
       second_due_q <= 1'b0;
     end else begin
       level_q <= level_next;
-      second_due_q <= write_first;
+      second_due_q <= fill_open | (allocate & ~arrive_empty);
     end
   end
 
@@ -103,21 +113,23 @@ module djt_output_queue
     logic [FIRST_MSB:FIRST_LSB] first_entry_q;
     logic [RESULT_W-1:0] second_entry_q;
     logic [REPEAT_W-1:0] repeat_entry_q;
+    logic filled_entry_q;
     logic [REPEAT_W-1:0] moved;
+    logic moved_filled;
 
     assign take_first = arrive_first && (first_place == LEVEL_W'(k));
     assign take_second = write_second && (second_place == LEVEL_W'(k));
 
     djt_clock_gate u_first_gate (
       .clk(clk),
-      .enable(take_first || (release_gate && !head_repeats && (k + 1 < DEPTH))),
+      .enable(take_first || (release_gate && !head_stays && (k + 1 < DEPTH))),
       .test_enable(scan_en),
       .gated_clk(first_clk)
     );
 
     djt_clock_gate u_second_gate (
       .clk(clk),
-      .enable(take_second || (release_gate && !head_repeats && (k + 1 < DEPTH))),
+      .enable(take_second || (release_gate && !head_stays && (k + 1 < DEPTH))),
       .test_enable(scan_en),
       .gated_clk(second_clk)
     );
@@ -141,30 +153,67 @@ module djt_output_queue
     assign first_q[k] = first_entry_q;
     assign second_q[k] = second_entry_q;
 
-    // Count, which moves up with the entry and counts down at the head
+    // Count and result flag, which move up with the entry; the count goes down at the head
     if (k + 1 < DEPTH) begin : g_moved
       assign moved = pop ? repeat_q[k+1] : (k == 0 && shorten) ? repeat_entry_q - REPEAT_W'(1) : repeat_entry_q;
+      assign moved_filled = pop ? filled_q[k+1] : filled_entry_q;
     end else begin : g_moved_last
       assign moved = pop ? '0 : (k == 0 && shorten) ? repeat_entry_q - REPEAT_W'(1) : repeat_entry_q;
+      assign moved_filled = pop ? 1'b0 : filled_entry_q;
+    end
+
+    always_comb begin
+      if (allocate && (first_place == LEVEL_W'(k))) begin
+        repeat_next[k] = REPEAT_W'(take_empty);
+      end else if (join_empty && (first_place == LEVEL_W'(k))) begin
+        repeat_next[k] = moved + REPEAT_W'(1);
+      end else begin
+        repeat_next[k] = moved;
+      end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         repeat_entry_q <= '0;
-      end else if (write_first && (first_place == LEVEL_W'(k))) begin
-        repeat_entry_q <= REPEAT_W'(arrive_empty);
-      end else if (join_empty && (second_place == LEVEL_W'(k))) begin
-        repeat_entry_q <= moved + REPEAT_W'(1);
+        filled_entry_q <= 1'b0;
       end else begin
-        repeat_entry_q <= moved;
+        repeat_entry_q <= repeat_next[k];
+        if ((allocate || fill_open) && (first_place == LEVEL_W'(k))) begin
+          filled_entry_q <= take_result;
+        end else begin
+          filled_entry_q <= moved_filled;
+        end
       end
     end
 
     assign repeat_q[k] = repeat_entry_q;
+    assign filled_q[k] = filled_entry_q;
   end
 
-  assign head_first = first_q[0];
-  assign head_second = second_q[0];
+  // Head. An empty result shows no candidate, zero counts and both markers missing.
+  logic head_empty_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_empty_q <= 1'b0;
+    end else begin
+      head_empty_q <= repeat_next[0] != '0;
+    end
+  end
+
+  always_comb begin
+    head_first = first_q[0];
+    head_second = second_q[0];
+    if (head_empty_q) begin
+      head_first = '0;
+      head_second = '0;
+      for (int b = FIRST_LSB; b <= FIRST_MSB; b++) begin
+        if (b == RES0_CONE_MISSING_BIT || b == RES0_TRACK_MISSING_BIT) begin
+          head_first[b] = 1'b1;
+        end
+      end
+    end
+  end
 
 `ifndef SYNTHESIS
   // Checks start once a reset has been seen, because the state before it is arbitrary
@@ -184,7 +233,7 @@ module djt_output_queue
     if (!rst_n) begin
       checks_armed <= 1'b1;
     end else if (checks_armed) begin
-      assert (!(arrive_first && in_keep && !write_first && !join_empty))
+      assert (!((take_empty || take_result) && !allocate && !join_empty && !fill_open))
         else $error("merger result queue overflow");
       assert (!(join_empty && last_full))
         else $error("merger count of empty results overflow");
