@@ -311,43 +311,66 @@ still come one a crossing and in order.
 Result queue depth
 ------------------
 
-A tile can be several results ahead of another, and the merger must hold
-them until the slowest tile's result of the same crossing is in. Each queue
-entry holds one result, or a run of empty results in a row, which share the
-entry with a count of up to 63. A tile whose stream lost a crossing's marker
-closes that crossing on the 68-cycle time-out, which runs from the crossing's
-start in the tile. A tile whose streams have their markers closes it as soon
-as it ends. The crossing starts in the slow tile at most 16 cycles after it
-starts in the fast one, so the slow tile's result comes at most 68 + 16 = 84
-cycles after the start of the crossing in the fast tile. Crossings start at
-least 34 cycles apart, so in that time the fast tile can close the next two
-crossings (starting at 34 and 68), but not a third, which starts at 102. The
-fast tile's queue holds at most the waiting crossing and the two after it, so
-the merger keeps three entries a tile. The two tiles' close pipelines have the
-same length, so they do not change the figure. For example, when the south
-stream loses the marker of crossing X, the south tiles close X on the time-out
-while the north tiles go on to X + 1 and X + 2.
+A tile can be several results ahead of another, and the merger must hold them
+until the slowest tile's result of the same crossing is in. Each queue entry
+holds one result and a count of up to 63 empty results that came just before
+it. Only the last entry can hold a count without a result, and the next
+result fills it. The head shows its empty results first, one a merge, and
+then its result. A fast tile's queue therefore needs one entry for each
+result that is not empty, and one more when it ends in empty results. Each
+entry is 188 flops of result (84 of the first beat and 104 of the second),
+the count and a flag, and eight tiles' entries take about 2,700 cells.
 
-After a jump from X to X + J, a tile whose lanes carry nothing of X + J sees
-it only at a marker, at most 16 + 33 = 49 cycles after another tile sees its
-first word, and its first empty result reaches the merger about 60 cycles
-after that first word. Until then the fast tile's queue holds the run of
-X + 1 to X + J - 1 in one entry, the result of X + J, and that of X + J + 1,
-which starts at least 34 cycles after X + J. The run leaves with the last of
-the J - 1 empty records, 5 (J - 2) cycles after the first. The result of
-X + J + 2, which starts at least 68 cycles after X + J, comes at least 17
-cycles after its start, so three entries hold every jump of up to 5
-crossings. For a longer jump they hold when X + J + 2 ends late enough: a
-full X + J + 2 keeps jumps of up to 12 within three entries, and so does a
-pause after the jump, as the testbench's jump runs leave for the empty
-records. A short X + J + 2 soon after a longer jump that one tile sees only
-at its marker would need a fourth entry (188 flops a tile), and overflows the
-queue instead.
+A slow tile S holds up the merge of crossing H until it closes H. It does so
+as soon as its own lanes or the markers of its cone edge and the track stream
+show H + 2 or a later crossing, and 68 cycles after they first show H or
+H + 1 at the latest. Every tile sees the track markers in the same cycle. A
+fast tile F closes a crossing on the track stream either at that crossing's
+marker, when its own track lanes show a later crossing, or when its cone edge
+shows the crossing two after it. Each result of F that is not empty is a
+crossing that F has seen.
 
-For example, in a jump from X to X + 5 in which tile 2 carries nothing of
-X + 5 and sees it only at its north marker, 39 cycles after the south tiles
-see their first cone, each south tile's queue holds the run of X + 1 to
-X + 4 and the result of X + 5 until tile 2's empty results come in.
+When S sees H or H + 1, the time-out bounds the wait. H starts in S at most
+16 cycles after it starts in F, so S's result comes at most 68 + 16 = 84
+cycles after the start of H in F. Crossings start at least 34 cycles apart,
+so F can close H + 1 in that time. H + 2, which starts at 68, closes in F
+only at its track marker, which S sees as well, or once H + 3 starts at 102.
+F then holds H, H + 1 and H + 2 at most, with any empty results between
+them, in three entries.
+
+After a jump from X to X + J that S sees only at a marker, S closes X + 1 when
+that marker comes, and F's close of X + J needs the same track marker or a
+later crossing. F's head entry holds X + 1 to X + J - 1 and the result of
+X + J, and the J merges of that entry take 5 J cycles from about 12 cycles
+after the marker. The marker comes at most 33 cycles after X + J starts on
+the track stream, and X + J + k closes in F no sooner than 34 k cycles after
+that start, so the head entry has left before X + J + 3 comes (34 x 3 + 17
+against 33 + 12 + 5 x 13 cycles). F then needs the head entry and those of
+X + J + 1 and X + J + 2, three in all, for jumps of up to 13.
+
+For example, when every stream skips X + 1 and X + 3, the north edge also
+skips X + 2, and tile 1's lanes carry nothing of X + 4 until its last six
+cycles, the south tiles have sent X + 1 to X + 4 before tile 1 closes X + 1
+at the first word of X + 4 on its lanes. Each south tile's queue then holds
+two entries, X + 1 with X + 2 and X + 3 with X + 4.
+
+The queue fills only when S cannot see crossings that F sees. This happens
+when S's cone edge and the track stream both skip crossings that the other
+edge carries, or lose the markers of crossings whose words lie on other
+tiles' lanes. During a run of b such crossings from H, F closes each of them
+with a result that is not empty, and S closes H only when it sees H + b, at
+the track marker of H + b at the latest. F's close of H + b needs that same
+marker, and its result reaches the merger a few cycles after S's result of
+H, whose merge has freed an entry by then. F therefore needs b entries.
+Three entries hold runs of up to three crossings. In simulation, with the
+north edge and the track stream skipping b crossings that the south edge
+frames with its markers, and H + b carrying pairs on the south lanes only,
+tile 4's queue overflows from b = 4 on. The interface's
+skip rule allows runs of 12, which would take nine more entries a tile,
+about 24,000 cells in all, while the top has some 1,200 cells left below its
+limit of 60,000. Lost markers of crossings that only other tiles' lanes carry
+make such runs longer still. Beyond three such crossings in a row the queue
+overflows, and the records of those crossings lose results.
 
 Join
 ----
@@ -477,7 +500,8 @@ to about ten gates, and the sorter bank enables.
 The entries of the merger's result queues are the exception. Each entry has
 a gate of its own, so that an entry that keeps its result needs no hold
 multiplexer, and its enable is a few gates from the result valid, the queue
-level, the head entry's count and the release flop. Three entries a tile then
+level, the last entry's result flag, the head entry's count and the release
+flop. Three entries a tile then
 cost about as many cells as two entries behind one gate did.
 
 Floorplan
