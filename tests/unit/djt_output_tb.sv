@@ -905,6 +905,24 @@ module djt_output_tb;
     end
     wait_records();
 
+    // Three results and then two empty ones fill the three entries and the count behind them.
+    // A sixth crossing comes once the first merges have freed entries.
+    base = cycle + 3;
+    for (int k = 0; k < 6; k++) begin
+      for (int t = 0; t < TILES; t++) begin
+        crossing[t] = empty_tile();
+        crossing[t].missing_cone = 1'b1;
+        crossing[t].missing_track = 1'b1;
+        offset[t] = (k == 5) ? 120 + t : ((t == 1) ? 80 : 0) + 4 * k;
+      end
+      if (k < 3 || k == 5) begin
+        crossing = random_crossing(1'b0);
+      end
+      send_crossing(next_xid, crossing, base, offset, 1'b1, k == 3 || k == 4);
+      next_xid++;
+    end
+    wait_records();
+
     // Random crossings with random spreads, ties and a multiplicity change
     $display("TEST random crossings");
     apply_multiplicity(next_xid + 20, '{10'd100, 10'd0, 10'd37, 10'd5});

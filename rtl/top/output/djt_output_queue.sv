@@ -2,8 +2,9 @@
 // merger reads it without a multiplexer, and the entries move up by one when
 // the merger releases the head. Each entry holds one result and a count of the
 // empty results that came just before it. Only the last entry can be open,
-// with its count but no result yet, and the next result fills it. The head
-// shows an empty result while its count is not zero.
+// with its count but no result yet, and the next result fills it. Behind the
+// DEPTH entries one more holds a count alone, so a run of empty results at the
+// end takes no result registers until a result fills it.
 module djt_output_queue
   import djt_pkg::*;
 #(
@@ -31,7 +32,7 @@ module djt_output_queue
   output logic [RESULT_W-1:0] head_second
 );
 
-  localparam int LEVEL_W = $clog2(DEPTH + 1);
+  localparam int LEVEL_W = $clog2(DEPTH + 2);
   localparam int REPEAT_W = 6;
 
   logic [LEVEL_W-1:0] level_q;
@@ -46,14 +47,15 @@ module djt_output_queue
   logic [RESULT_W-1:0] second_q [DEPTH];
 
   // Empty results ahead of each entry's result, and whether the result is in
-  logic [REPEAT_W-1:0] repeat_q [DEPTH];
-  logic [DEPTH-1:0] filled_q;
-  logic [REPEAT_W-1:0] repeat_next [DEPTH];
+  logic [REPEAT_W-1:0] repeat_q [DEPTH+1];
+  logic [DEPTH:0] filled_q;
+  logic [REPEAT_W-1:0] repeat_next [DEPTH+1];
   logic head_stays;
   logic pop;
   logic shorten;
   logic tail_open;
   logic open_stays;
+  logic open_has_room;
   logic take_result;
   logic take_empty;
   logic allocate;
@@ -67,7 +69,7 @@ module djt_output_queue
 
   always_comb begin
     tail_open = 1'b0;
-    for (int k = 0; k < DEPTH; k++) begin
+    for (int k = 0; k <= DEPTH; k++) begin
       if (level_q == LEVEL_W'(k + 1)) begin
         tail_open = !filled_q[k];
       end
@@ -76,15 +78,18 @@ module djt_output_queue
 
   // Occupancy. A first beat is always written into the open entry or else the next free one,
   // and only counted when it is kept, so that the late keep decision stays off the wide write
-  // select. The open entry takes the beats of an empty result too, which it does not show.
+  // select. The open entry takes the beats of an empty result too, which it does not show. A
+  // result fills the open entry or takes a new one only where the entry has result registers.
   assign open_stays = tail_open & ~(pop & (level_q == LEVEL_W'(1)));
+  assign open_has_room = (level_q != LEVEL_W'(DEPTH + 1)) | pop;
   assign arrive_first = in_valid & in_first;
   assign arrive_empty = arrive_first & in_data[RES0_EMPTY_BIT];
   assign take_result = arrive_first & in_keep & ~arrive_empty;
   assign take_empty = arrive_empty & in_keep;
   assign join_empty = take_empty & open_stays;
-  assign fill_open = take_result & open_stays;
-  assign allocate = (take_empty | take_result) & ~open_stays & ((level_q != LEVEL_W'(DEPTH)) | pop);
+  assign fill_open = take_result & open_stays & open_has_room;
+  assign allocate = ~open_stays & ((take_empty & ((level_q != LEVEL_W'(DEPTH + 1)) | pop)) |
+                                   (take_result & ((level_q < LEVEL_W'(DEPTH)) | (pop & (level_q == LEVEL_W'(DEPTH))))));
   assign write_second = in_valid & ~in_first & second_due_q;
   assign first_place = level_q - LEVEL_W'(open_stays) - LEVEL_W'(pop);
   assign second_place = level_q - LEVEL_W'(1) - LEVEL_W'(pop);
@@ -112,10 +117,6 @@ module djt_output_queue
     logic second_clk;
     logic [FIRST_MSB:FIRST_LSB] first_entry_q;
     logic [RESULT_W-1:0] second_entry_q;
-    logic [REPEAT_W-1:0] repeat_entry_q;
-    logic filled_entry_q;
-    logic [REPEAT_W-1:0] moved;
-    logic moved_filled;
 
     assign take_first = arrive_first && (first_place == LEVEL_W'(k));
     assign take_second = write_second && (second_place == LEVEL_W'(k));
@@ -152,14 +153,22 @@ module djt_output_queue
 
     assign first_q[k] = first_entry_q;
     assign second_q[k] = second_entry_q;
+  end
 
-    // Count and result flag, which move up with the entry; the count goes down at the head
-    if (k + 1 < DEPTH) begin : g_moved
+  // Count and result flag of each entry and of the count-only one behind them. Both move up with
+  // the entry, and the count goes down at the head.
+  for (genvar k = 0; k <= DEPTH; k++) begin : g_count
+    logic [REPEAT_W-1:0] repeat_entry_q;
+    logic filled_entry_q;
+    logic [REPEAT_W-1:0] moved;
+    logic moved_filled;
+
+    if (k < DEPTH) begin : g_moved
       assign moved = pop ? repeat_q[k+1] : (k == 0 && shorten) ? repeat_entry_q - REPEAT_W'(1) : repeat_entry_q;
       assign moved_filled = pop ? filled_q[k+1] : filled_entry_q;
     end else begin : g_moved_last
-      assign moved = pop ? '0 : (k == 0 && shorten) ? repeat_entry_q - REPEAT_W'(1) : repeat_entry_q;
-      assign moved_filled = pop ? 1'b0 : filled_entry_q;
+      assign moved = pop ? '0 : repeat_entry_q;
+      assign moved_filled = 1'b0;
     end
 
     always_comb begin
@@ -178,7 +187,7 @@ module djt_output_queue
         filled_entry_q <= 1'b0;
       end else begin
         repeat_entry_q <= repeat_next[k];
-        if ((allocate || fill_open) && (first_place == LEVEL_W'(k))) begin
+        if (k < DEPTH && (allocate || fill_open) && (first_place == LEVEL_W'(k))) begin
           filled_entry_q <= take_result;
         end else begin
           filled_entry_q <= moved_filled;
@@ -190,28 +199,42 @@ module djt_output_queue
     assign filled_q[k] = filled_entry_q;
   end
 
-  // Head. An empty result shows no candidate, zero counts and both markers missing.
-  logic head_empty_q;
+  // Head. An empty result shows zero sums and counts and both marker flags set. The merger reads
+  // a slot's index, time and mask only where its sum is not zero, so those fields are left as
+  // they are. The sums and counts lie on the merger's slowest paths, so the flag is kept in one
+  // flop a slot and one for each quarter of the counts, which keeps its fan-out near that of an
+  // entry's own bits.
+  localparam int COUNT_QUARTER = (RESULT_W - RES1_CAND_COUNT_LSB + 3) / 4;
+
+  logic head_empty_next;
+  logic [TILE_SLOTS-1:0] slot_empty_q;
+  logic [3:0] count_empty_q;
+
+  assign head_empty_next = repeat_next[0] != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_empty_q <= 1'b0;
+      slot_empty_q <= '0;
+      count_empty_q <= '0;
     end else begin
-      head_empty_q <= repeat_next[0] != '0;
+      slot_empty_q <= {TILE_SLOTS{head_empty_next}};
+      count_empty_q <= {4{head_empty_next}};
     end
   end
 
   always_comb begin
     head_first = first_q[0];
     head_second = second_q[0];
-    if (head_empty_q) begin
-      head_first = '0;
-      head_second = '0;
-      for (int b = FIRST_LSB; b <= FIRST_MSB; b++) begin
-        if (b == RES0_CONE_MISSING_BIT || b == RES0_TRACK_MISSING_BIT) begin
-          head_first[b] = 1'b1;
-        end
+    for (int b = FIRST_LSB; b <= FIRST_MSB; b++) begin
+      if (b == RES0_CONE_MISSING_BIT || b == RES0_TRACK_MISSING_BIT) begin
+        head_first[b] = first_q[0][b] | slot_empty_q[0];
+      end else if (b >= RES0_SLOT_LSB && b < RES0_SLOT_LSB + TILE_SLOTS * RES0_SLOT_W &&
+                   (b - RES0_SLOT_LSB) % RES0_SLOT_W < SUM_W) begin
+        head_first[b] = first_q[0][b] & ~slot_empty_q[(b - RES0_SLOT_LSB) / RES0_SLOT_W];
       end
+    end
+    for (int b = RES1_CAND_COUNT_LSB; b < RESULT_W; b++) begin
+      head_second[b] = second_q[0][b] & ~count_empty_q[(b - RES1_CAND_COUNT_LSB) / COUNT_QUARTER];
     end
   end
 
@@ -222,7 +245,7 @@ module djt_output_queue
 
   always_comb begin
     last_full = 1'b0;
-    for (int k = 0; k < DEPTH; k++) begin
+    for (int k = 0; k <= DEPTH; k++) begin
       if (level_q == LEVEL_W'(k + 1)) begin
         last_full = repeat_q[k] == '1;
       end
