@@ -315,11 +315,14 @@ A tile can be several results ahead of another, and the merger must hold them
 until the slowest tile's result of the same crossing is in. Each queue entry
 holds one result and a count of up to 63 empty results that came just before
 it. Only the last entry can hold a count without a result, and the next
-result fills it. The head shows its empty results first, one a merge, and
-then its result. A fast tile's queue therefore needs one entry for each
-result that is not empty, and one more when it ends in empty results. Each
-entry is 188 flops of result (84 of the first beat and 104 of the second),
-the count and a flag, and eight tiles' entries take about 2,700 cells.
+result fills it. The head shows its empty results first, one a merge, with
+zero sums and counts and both marker flags set, and then its result. Behind
+the three entries a fourth holds a count alone, so a run of empty results at
+the end of a queue needs no result registers until its result comes. A fast
+tile's queue therefore needs one entry for each result that is not empty.
+Each entry is 188 flops of result (84 of the first beat and 104 of the
+second), the count and a flag, and one more entry in each of the eight
+queues would take about 2,700 cells.
 
 A slow tile S holds up the merge of crossing H until it closes H. It does so
 as soon as its own lanes or the markers of its cone edge and the track stream
@@ -357,20 +360,23 @@ two entries, X + 1 with X + 2 and X + 3 with X + 4.
 The queue fills only when S cannot see crossings that F sees. This happens
 when S's cone edge and the track stream both skip crossings that the other
 edge carries, or lose the markers of crossings whose words lie on other
-tiles' lanes. During a run of b such crossings from H, F closes each of them
-with a result that is not empty, and S closes H only when it sees H + b, at
-the track marker of H + b at the latest. F's close of H + b needs that same
-marker, and its result reaches the merger a few cycles after S's result of
-H, whose merge has freed an entry by then. F therefore needs b entries.
-Three entries hold runs of up to three crossings. In simulation, with the
-north edge and the track stream skipping b crossings that the south edge
-frames with its markers, and H + b carrying pairs on the south lanes only,
-tile 4's queue overflows from b = 4 on. The interface's
+tiles' lanes. During a run of b such crossings from H, F closes those that it
+sees with a result that is not empty, and S closes H only when it sees
+H + b, at the track marker of H + b at the latest. F's close of H + b needs
+that same marker, and its result reaches the merger a few cycles after S's
+result of H, whose merge has freed an entry by then. F therefore needs one
+entry for each crossing of the run that it sees, b at most.
+
+Three entries hold every run in which F sees at most three crossings. In
+simulation, with the north edge and the track stream skipping b crossings
+that the south edge frames with its markers, and H + b carrying pairs on the
+south lanes only, tile 4's queue overflows from b = 4 on. The interface's
 skip rule allows runs of 12, which would take nine more entries a tile,
-about 24,000 cells in all, while the top has some 1,200 cells left below its
-limit of 60,000. Lost markers of crossings that only other tiles' lanes carry
-make such runs longer still. Beyond three such crossings in a row the queue
-overflows, and the records of those crossings lose results.
+about 24,000 cells in all, while the top synthesizes to 59,774 cells against
+its limit of 60,000. Lost markers of crossings that only other tiles'
+lanes carry make such runs longer still. Where F sees four or more crossings
+of such a run, the queue overflows and the records of those crossings lose
+results.
 
 Join
 ----
