@@ -57,8 +57,9 @@ module djt_output_merger
   localparam int LIST_TAGS = TOP_SLOTS * TAG_W;
   localparam int COUNTS = 1 + SETS + 3;
 
-  // Entries a tile can be ahead of the slowest tile, the head included. Empty
-  // results share the entry of the result that follows them.
+  // Results a tile can be ahead of the slowest tile, the head included. Empty
+  // results share the entry of the result that follows them, and a run of them
+  // at the end of a queue waits in a count-only entry.
   localparam int QUEUE_DEPTH = 3;
 
   // Start crossing F. A result is kept when the engine has started and its
