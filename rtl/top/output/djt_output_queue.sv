@@ -1,10 +1,10 @@
 // Result queue of one tile. Entry 0 is always the oldest crossing, so the
 // merger reads it without a multiplexer, and the entries move up by one when
-// the merger releases the head. The second beat of a result goes into the
-// entry that took its first beat in the cycle before. Empty results in a row
-// share one entry, which keeps the first of them (all zeros but its marker
-// flags) and a count, and the head entry moves up only when its last empty
-// result is released.
+// the merger releases the head. Each entry holds one result and a count of the
+// empty results that came just before it. Only the last entry can be open,
+// with its count but no result yet, and the next result fills it. Behind the
+// DEPTH entries one more holds a count alone, so a run of empty results at the
+// end takes no result registers until a result fills it.
 module djt_output_queue
   import djt_pkg::*;
 #(
@@ -32,7 +32,7 @@ module djt_output_queue
   output logic [RESULT_W-1:0] head_second
 );
 
-  localparam int LEVEL_W = $clog2(DEPTH + 1);
+  localparam int LEVEL_W = $clog2(DEPTH + 2);
   localparam int REPEAT_W = 6;
 
   logic [LEVEL_W-1:0] level_q;
@@ -40,45 +40,60 @@ module djt_output_queue
   logic second_due_q;
   logic arrive_first;
   logic arrive_empty;
-  logic write_first;
   logic write_second;
   logic [LEVEL_W-1:0] first_place;
   logic [LEVEL_W-1:0] second_place;
   logic [FIRST_MSB:FIRST_LSB] first_q [DEPTH];
   logic [RESULT_W-1:0] second_q [DEPTH];
 
-  // Empty results that each entry stands for, 0 for an entry that holds a result
-  logic [REPEAT_W-1:0] repeat_q [DEPTH];
-  logic head_repeats;
+  // Empty results ahead of each entry's result, and whether the result is in
+  logic [REPEAT_W-1:0] repeat_q [DEPTH+1];
+  logic [DEPTH:0] filled_q;
+  logic [REPEAT_W-1:0] repeat_next [DEPTH+1];
+  logic head_stays;
   logic pop;
   logic shorten;
-  logic last_empty;
+  logic tail_open;
+  logic open_stays;
+  logic open_has_room;
+  logic take_result;
+  logic take_empty;
+  logic allocate;
   logic join_empty;
+  logic fill_open;
 
-  assign head_repeats = repeat_q[0] > REPEAT_W'(1);
-  assign pop = release_head & ~head_repeats;
-  assign shorten = release_head & head_repeats;
+  // The head stays after a release while it has empty results left or its result still to show
+  assign head_stays = (repeat_q[0] > REPEAT_W'(1)) || ((repeat_q[0] == REPEAT_W'(1)) && filled_q[0]);
+  assign pop = release_head & ~head_stays;
+  assign shorten = release_head & head_stays;
 
   always_comb begin
-    last_empty = 1'b0;
-    for (int k = 0; k < DEPTH; k++) begin
+    tail_open = 1'b0;
+    for (int k = 0; k <= DEPTH; k++) begin
       if (level_q == LEVEL_W'(k + 1)) begin
-        last_empty = repeat_q[k] != '0;
+        tail_open = !filled_q[k];
       end
     end
   end
 
-  // Occupancy. A first beat is always written into the next free entry, and only
-  // counted when it is kept, so that the late keep decision stays off the wide write select.
-  // An empty result joins the last entry when that entry is an empty one that stays.
+  // Occupancy. A first beat is always written into the open entry or else the next free one,
+  // and only counted when it is kept, so that the late keep decision stays off the wide write
+  // select. The open entry takes the beats of an empty result too, which it does not show. A
+  // result fills the open entry or takes a new one only where the entry has result registers.
+  assign open_stays = tail_open & ~(pop & (level_q == LEVEL_W'(1)));
+  assign open_has_room = (level_q != LEVEL_W'(DEPTH + 1)) | pop;
   assign arrive_first = in_valid & in_first;
   assign arrive_empty = arrive_first & in_data[RES0_EMPTY_BIT];
-  assign join_empty = arrive_empty & in_keep & last_empty & ~(pop & (level_q == LEVEL_W'(1)));
-  assign write_first = arrive_first & in_keep & ~join_empty & ((level_q != LEVEL_W'(DEPTH)) | pop);
+  assign take_result = arrive_first & in_keep & ~arrive_empty;
+  assign take_empty = arrive_empty & in_keep;
+  assign join_empty = take_empty & open_stays;
+  assign fill_open = take_result & open_stays & open_has_room;
+  assign allocate = ~open_stays & ((take_empty & ((level_q != LEVEL_W'(DEPTH + 1)) | pop)) |
+                                   (take_result & ((level_q < LEVEL_W'(DEPTH)) | (pop & (level_q == LEVEL_W'(DEPTH))))));
   assign write_second = in_valid & ~in_first & second_due_q;
-  assign first_place = level_q - LEVEL_W'(pop);
+  assign first_place = level_q - LEVEL_W'(open_stays) - LEVEL_W'(pop);
   assign second_place = level_q - LEVEL_W'(1) - LEVEL_W'(pop);
-  assign level_next = level_q + LEVEL_W'(write_first) - LEVEL_W'(pop);
+  assign level_next = level_q + LEVEL_W'(allocate) - LEVEL_W'(pop);
   assign ready_next = level_next != '0;
 
   always_ff @(posedge clk) begin
@@ -87,7 +102,7 @@ module djt_output_queue
       second_due_q <= 1'b0;
     end else begin
       level_q <= level_next;
-      second_due_q <= write_first;
+      second_due_q <= fill_open | (allocate & ~arrive_empty);
     end
   end
 
@@ -102,22 +117,20 @@ module djt_output_queue
     logic second_clk;
     logic [FIRST_MSB:FIRST_LSB] first_entry_q;
     logic [RESULT_W-1:0] second_entry_q;
-    logic [REPEAT_W-1:0] repeat_entry_q;
-    logic [REPEAT_W-1:0] moved;
 
     assign take_first = arrive_first && (first_place == LEVEL_W'(k));
     assign take_second = write_second && (second_place == LEVEL_W'(k));
 
     djt_clock_gate u_first_gate (
       .clk(clk),
-      .enable(take_first || (release_gate && !head_repeats && (k + 1 < DEPTH))),
+      .enable(take_first || (release_gate && !head_stays && (k + 1 < DEPTH))),
       .test_enable(scan_en),
       .gated_clk(first_clk)
     );
 
     djt_clock_gate u_second_gate (
       .clk(clk),
-      .enable(take_second || (release_gate && !head_repeats && (k + 1 < DEPTH))),
+      .enable(take_second || (release_gate && !head_stays && (k + 1 < DEPTH))),
       .test_enable(scan_en),
       .gated_clk(second_clk)
     );
@@ -140,31 +153,90 @@ module djt_output_queue
 
     assign first_q[k] = first_entry_q;
     assign second_q[k] = second_entry_q;
+  end
 
-    // Count, which moves up with the entry and counts down at the head
-    if (k + 1 < DEPTH) begin : g_moved
+  // Count and result flag of each entry and of the count-only one behind them. Both move up with
+  // the entry, and the count goes down at the head.
+  for (genvar k = 0; k <= DEPTH; k++) begin : g_count
+    logic [REPEAT_W-1:0] repeat_entry_q;
+    logic filled_entry_q;
+    logic [REPEAT_W-1:0] moved;
+    logic moved_filled;
+
+    if (k < DEPTH) begin : g_moved
       assign moved = pop ? repeat_q[k+1] : (k == 0 && shorten) ? repeat_entry_q - REPEAT_W'(1) : repeat_entry_q;
+      assign moved_filled = pop ? filled_q[k+1] : filled_entry_q;
     end else begin : g_moved_last
-      assign moved = pop ? '0 : (k == 0 && shorten) ? repeat_entry_q - REPEAT_W'(1) : repeat_entry_q;
+      assign moved = pop ? '0 : repeat_entry_q;
+      assign moved_filled = 1'b0;
+    end
+
+    always_comb begin
+      if (allocate && (first_place == LEVEL_W'(k))) begin
+        repeat_next[k] = REPEAT_W'(take_empty);
+      end else if (join_empty && (first_place == LEVEL_W'(k))) begin
+        repeat_next[k] = moved + REPEAT_W'(1);
+      end else begin
+        repeat_next[k] = moved;
+      end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         repeat_entry_q <= '0;
-      end else if (write_first && (first_place == LEVEL_W'(k))) begin
-        repeat_entry_q <= REPEAT_W'(arrive_empty);
-      end else if (join_empty && (second_place == LEVEL_W'(k))) begin
-        repeat_entry_q <= moved + REPEAT_W'(1);
+        filled_entry_q <= 1'b0;
       end else begin
-        repeat_entry_q <= moved;
+        repeat_entry_q <= repeat_next[k];
+        if (k < DEPTH && (allocate || fill_open) && (first_place == LEVEL_W'(k))) begin
+          filled_entry_q <= take_result;
+        end else begin
+          filled_entry_q <= moved_filled;
+        end
       end
     end
 
     assign repeat_q[k] = repeat_entry_q;
+    assign filled_q[k] = filled_entry_q;
   end
 
-  assign head_first = first_q[0];
-  assign head_second = second_q[0];
+  // Head. An empty result shows zero sums and counts and both marker flags set. The merger reads
+  // a slot's index, time and mask only where its sum is not zero, so those fields are left as
+  // they are. The sums and counts lie on the merger's slowest paths, so the flag is kept in one
+  // flop a slot and one for each quarter of the counts, which keeps its fan-out near that of an
+  // entry's own bits.
+  localparam int COUNT_QUARTER = (RESULT_W - RES1_CAND_COUNT_LSB + 3) / 4;
+
+  logic head_empty_next;
+  logic [TILE_SLOTS-1:0] slot_empty_q;
+  logic [3:0] count_empty_q;
+
+  assign head_empty_next = repeat_next[0] != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_empty_q <= '0;
+      count_empty_q <= '0;
+    end else begin
+      slot_empty_q <= {TILE_SLOTS{head_empty_next}};
+      count_empty_q <= {4{head_empty_next}};
+    end
+  end
+
+  always_comb begin
+    head_first = first_q[0];
+    head_second = second_q[0];
+    for (int b = FIRST_LSB; b <= FIRST_MSB; b++) begin
+      if (b == RES0_CONE_MISSING_BIT || b == RES0_TRACK_MISSING_BIT) begin
+        head_first[b] = first_q[0][b] | slot_empty_q[0];
+      end else if (b >= RES0_SLOT_LSB && b < RES0_SLOT_LSB + TILE_SLOTS * RES0_SLOT_W &&
+                   (b - RES0_SLOT_LSB) % RES0_SLOT_W < SUM_W) begin
+        head_first[b] = first_q[0][b] & ~slot_empty_q[(b - RES0_SLOT_LSB) / RES0_SLOT_W];
+      end
+    end
+    for (int b = RES1_CAND_COUNT_LSB; b < RESULT_W; b++) begin
+      head_second[b] = second_q[0][b] & ~count_empty_q[(b - RES1_CAND_COUNT_LSB) / COUNT_QUARTER];
+    end
+  end
 
 `ifndef SYNTHESIS
   // Checks start once a reset has been seen, because the state before it is arbitrary
@@ -173,7 +245,7 @@ module djt_output_queue
 
   always_comb begin
     last_full = 1'b0;
-    for (int k = 0; k < DEPTH; k++) begin
+    for (int k = 0; k <= DEPTH; k++) begin
       if (level_q == LEVEL_W'(k + 1)) begin
         last_full = repeat_q[k] == '1;
       end
@@ -184,7 +256,7 @@ module djt_output_queue
     if (!rst_n) begin
       checks_armed <= 1'b1;
     end else if (checks_armed) begin
-      assert (!(arrive_first && in_keep && !write_first && !join_empty))
+      assert (!((take_empty || take_result) && !allocate && !join_empty && !fill_open))
         else $error("merger result queue overflow");
       assert (!(join_empty && last_full))
         else $error("merger count of empty results overflow");
