@@ -58,6 +58,8 @@ package djt_pkg;
   localparam int RES1_UNMATCHED_TRACKS_LSB = 90;
   localparam int RES1_STALE_LSB = 97;
   localparam int ERROR_COUNT_W = 7;
+  // Width of the track words one lane drops from one bank in a cycle
+  localparam int TRACK_DROPS_W = 5;
 
   // Pipeline depths: a cone at the tile port in cycle t leaves the lane in cycle t + LANE_LATENCY
   localparam int LANE_LATENCY = 11;

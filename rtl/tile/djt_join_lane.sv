@@ -57,7 +57,7 @@ module djt_join_lane
 
   // Dropped words by bank
   output logic [1:0] cone_drops [2],
-  output logic [1:0] track_drops [2]
+  output logic [TRACK_DROPS_W-1:0] track_drops [2]
 );
 
   // A cone and its track word reach the block at most 16 cycles apart. The track word then
@@ -359,7 +359,7 @@ module djt_join_lane
 
   // Drops by bank, with a refused word in the bank of its own crossing
   logic [1:0] cone_drop_count [2];
-  logic [1:0] track_drop_count [2];
+  logic [TRACK_DROPS_W-1:0] track_drop_count [2];
   logic first_cone_bank;
   logic second_cone_bank;
   logic first_track_bank;
@@ -379,9 +379,9 @@ module djt_join_lane
       cone_drop_count[b] = 2'(first.drop_cone && (first_cone_bank == b[0])) +
                            2'(second.drop_cone && (second_cone_bank == b[0])) +
                            2'(cone_refused && (cone_xid[0] == b[0]));
-      track_drop_count[b] = 2'(first.drop_track && (first_track_bank == b[0])) +
-                            2'(second.drop_track && (second_track_bank == b[0])) +
-                            2'(track_refused && (track_xid[0] == b[0]));
+      track_drop_count[b] = TRACK_DROPS_W'(first.drop_track && (first_track_bank == b[0])) +
+                            TRACK_DROPS_W'(second.drop_track && (second_track_bank == b[0])) +
+                            TRACK_DROPS_W'(track_refused && (track_xid[0] == b[0]));
     end
   end
 
@@ -398,7 +398,7 @@ module djt_join_lane
   logic pair_valid_q;
   logic pair_enable_q;
   logic [1:0] cone_drops_q [2];
-  logic [1:0] track_drops_q [2];
+  logic [TRACK_DROPS_W-1:0] track_drops_q [2];
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -15,7 +15,7 @@ module djt_match
   input  logic [FRACTION_W-1:0] pair_fraction,
   input  logic [TRACK_W-1:0] pair_count,
   input  logic [1:0] cone_drops [2],
-  input  logic [1:0] track_drops [2],
+  input  logic [TRACK_DROPS_W-1:0] track_drops [2],
 
   // Threshold sets of each bank
   input  set_cfg_t [SETS-1:0] bank_sets [2],
@@ -31,7 +31,7 @@ module djt_match
   output logic signed [TIME_W-1:0] cand_time,
   output logic [SETS-1:0] cand_mask,
   output logic [1:0] cand_cone_drops [2],
-  output logic [1:0] cand_track_drops [2]
+  output logic [TRACK_DROPS_W-1:0] cand_track_drops [2]
 );
 
   // Set tests
@@ -64,7 +64,7 @@ module djt_match
   // Valid, touch and drop counts on the free clock
   logic cand_valid_q;
   logic [1:0] cone_drops_q [2];
-  logic [1:0] track_drops_q [2];
+  logic [TRACK_DROPS_W-1:0] track_drops_q [2];
 
   always_ff @(posedge clk) begin
     if (reset) begin

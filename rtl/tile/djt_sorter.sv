@@ -19,7 +19,7 @@ module djt_sorter
   input  logic signed [TIME_W-1:0] cand_time [LANES],
   input  logic [SETS-1:0] cand_mask [LANES],
   input  logic [1:0] cand_cone_drops [LANES][2],
-  input  logic [1:0] cand_track_drops [LANES][2],
+  input  logic [TRACK_DROPS_W-1:0] cand_track_drops [LANES][2],
 
   // Bank cleared at the end of the next cycle, after it has been read, and bank written at the
   // end of this cycle
@@ -167,7 +167,8 @@ module djt_sorter
     logic [2:0] entered;
     logic [2:0] entered_set [SETS];
     logic [2:0] cone_dropped;
-    logic [2:0] track_dropped;
+    logic [TRACK_DROPS_W:0] track_dropped;
+    logic [ERROR_COUNT_W:0] tracks_total;
 
     always_comb begin
       entered = '0;
@@ -179,12 +180,15 @@ module djt_sorter
       for (int l = 0; l < LANES; l++) begin
         entered = entered + 3'(entering[l]);
         cone_dropped = cone_dropped + 3'(cand_cone_drops[l][b]);
-        track_dropped = track_dropped + 3'(cand_track_drops[l][b]);
+        track_dropped = track_dropped + (TRACK_DROPS_W+1)'(cand_track_drops[l][b]);
         for (int k = 0; k < SETS; k++) begin
           entered_set[k] = entered_set[k] + 3'(entering[l] && cand_mask[l][k]);
         end
       end
     end
+
+    // A lane drops up to 31 track words at once when its join skips the rest of a crossing
+    assign tracks_total = (ERROR_COUNT_W+1)'(unmatched_tracks_q) + (ERROR_COUNT_W+1)'(track_dropped);
 
     always_ff @(posedge bank_clk) begin
       if (reset) begin
@@ -214,7 +218,7 @@ module djt_sorter
           set_matches_q[k] <= saturate(set_matches_q[k], entered_set[k]);
         end
         unmatched_cones_q <= saturate(unmatched_cones_q, cone_dropped);
-        unmatched_tracks_q <= saturate(unmatched_tracks_q, track_dropped);
+        unmatched_tracks_q <= tracks_total[ERROR_COUNT_W] ? '1 : tracks_total[ERROR_COUNT_W-1:0];
       end
     end
 

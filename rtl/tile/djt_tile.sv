@@ -237,7 +237,7 @@ module djt_tile
   logic [FRACTION_W-1:0] pair_fraction [LANES];
   logic [TRACK_W-1:0] pair_count [LANES];
   logic [1:0] pair_cone_drops [LANES][2];
-  logic [1:0] pair_track_drops [LANES][2];
+  logic [TRACK_DROPS_W-1:0] pair_track_drops [LANES][2];
   logic [1:0] touch_soon [LANES];
   logic cand_valid [LANES];
   logic cand_bank [LANES];
@@ -246,7 +246,7 @@ module djt_tile
   logic signed [TIME_W-1:0] cand_time [LANES];
   logic [SETS-1:0] cand_mask [LANES];
   logic [1:0] cand_cone_drops [LANES][2];
-  logic [1:0] cand_track_drops [LANES][2];
+  logic [TRACK_DROPS_W-1:0] cand_track_drops [LANES][2];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_join
     djt_join_lane u_join (
