@@ -5,7 +5,9 @@
 // waited longer than a pair's two words can lie apart, or, for a track word, the cone stream
 // eight cycles up the lane has closed the current crossing with no cone of it still on the way.
 // Only the tile's current crossing and the next one are joined, so that a word never meets a
-// sorter bank that is still in use. Two merge steps a cycle take at most one pair.
+// sorter bank that is still in use. Two merge steps a cycle take at most one pair. Once no cone
+// of the current crossing can still come, its track words left in the FIFO are counted as
+// dropped at once and skipped in the next cycle, however many wait behind the last pair.
 module djt_join_lane
   import djt_pkg::*;
 (
@@ -72,6 +74,8 @@ module djt_join_lane
   localparam int TRACK_WAIT_AHEAD = TRACK_WAIT - AHEAD;
   localparam int CONE_DEPTH = 16;
   localparam int TRACK_DEPTH = 32;
+  // Most track words a skip counts, so that a bank's drops in one cycle fit their count
+  localparam int TRACK_SKIP_MAX = (1 << TRACK_DROPS_W) - 1;
 
   typedef struct packed {
     logic [XID_W-1:0] xid;
@@ -122,6 +126,18 @@ module djt_join_lane
   // verilator lint_on UNUSEDSIGNAL
   logic track_waited_ahead [2];
   logic track_waited [2];
+  logic [1:0] track_push_place;
+  logic [$clog2(TRACK_DEPTH+1)-1:0] track_held;
+  logic track_skip_soon;
+  logic track_skipping;
+  logic track_skip_all;
+  logic track_skip_done;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [$clog2(CONE_DEPTH+1)-1:0] cone_held_unused;
+  logic cone_skipping_unused;
+  logic cone_skip_all_unused;
+  logic cone_skip_done_unused;
+  // verilator lint_on UNUSEDSIGNAL
 
   assign cone_in = '{xid: cone_xid, index: cone_index, sum: cone_sum, median: cone_time, fraction: cone_fraction};
   assign track_in = '{xid: track_xid, index: track_index, count: track_count};
@@ -144,14 +160,22 @@ module djt_join_lane
     .pop(cone_pop),
     .ready_soon(cone_ready_soon),
     .waited_short(cone_waited),
-    .waited_long(cone_waited_long)
+    .waited_long(cone_waited_long),
+    .push_place(2'd2),
+    .advance(1'b0),
+    .current_held(cone_held_unused),
+    .skip_soon(1'b0),
+    .skipping(cone_skipping_unused),
+    .skip_all(cone_skip_all_unused),
+    .skip_done(cone_skip_done_unused)
   );
 
   djt_join_fifo #(
     .DEPTH(TRACK_DEPTH),
     .WIDTH($bits(track_word_t)),
     .SHORT_WAIT(TRACK_WAIT_AHEAD),
-    .LONG_WAIT(TRACK_WAIT)
+    .LONG_WAIT(TRACK_WAIT),
+    .ENDS(1'b1)
   ) u_track_fifo (
     .clk(clk),
     .reset(reset),
@@ -165,7 +189,14 @@ module djt_join_lane
     .pop(track_pop),
     .ready_soon(track_ready_soon),
     .waited_short(track_waited_ahead),
-    .waited_long(track_waited)
+    .waited_long(track_waited),
+    .push_place(track_push_place),
+    .advance(advance),
+    .current_held(track_held),
+    .skip_soon(track_skip_soon),
+    .skipping(track_skipping),
+    .skip_all(track_skip_all),
+    .skip_done(track_skip_done)
   );
 
   // Cone stream eight cycles up the lane. Once it has closed the current crossing, every cone of
@@ -283,16 +314,19 @@ module djt_join_lane
   head_t cone_soon_view;
   head_t cone_ahead_view;
   head_t cone_front;
+  logic [1:0] ahead_place;
   logic announced;
   step_t first_step;
   step_t second_step;
 
   assign announced = !cone_view[0].valid;
+  // While the track words of the current crossing are skipped, a cone of its parity on the way
+  // is two crossings on
+  assign ahead_place = (ahead_parity != current[0]) ? 2'd1 : track_skipping ? 2'd2 : 2'd0;
   assign cone_soon_view = '{valid: cone_push_soon, place: place_of(cone_xid_soon, current, current_next),
                             index: cone_index_soon, alone: 1'b0};
   assign cone_ahead_view = cone_push_soon ? cone_soon_view :
-                           '{valid: ahead_valid, place: {1'b0, ahead_parity != current[0]}, index: ahead_index,
-                             alone: 1'b0};
+                           '{valid: ahead_valid, place: ahead_place, index: ahead_index, alone: 1'b0};
   assign cone_front = announced ? cone_ahead_view : cone_view[0];
 
   assign first_step = merge(cone_front, track_view[0], !announced, cone_closed, track_closed);
@@ -354,8 +388,29 @@ module djt_join_lane
 
   assign cone_pop = 2'(first.pair || first.drop_cone) + 2'(second.pair || second.drop_cone);
   assign track_pop = 2'(first.pair || first.drop_track) + 2'(second.pair || second.drop_track);
+
+  // Skip of the current crossing's track words once no cone of it is left in the FIFO, announced
+  // or on its way, and the cone stream has closed it eight cycles up the lane. An ahead cone two
+  // crossings on is taken for a current one, which only puts the skip off. Every track word of
+  // the crossing that is not paired now is counted as dropped in this cycle, and those left
+  // leave in the next, when the close may already take the crossing. The merge steps' drops of
+  // them in that cycle are not counted again.
+  logic cone_left;
+  logic pair_now;
+  logic [TRACK_DROPS_W-1:0] track_skipped;
+
+  assign track_push_place = place_of(track_xid, current, current_next);
+  assign cone_left = ((cone_pop == 2'd0) ? (cone_view[0].valid && (cone_view[0].place == 2'd0)) :
+                                           (cone_view[1].valid && (cone_view[1].place == 2'd0))) ||
+                     (cone_push_soon && (cone_soon_view.place == 2'd0)) ||
+                     (ahead_valid && (ahead_parity == current[0]));
+  assign track_skip_soon = !current_open_early && !cone_left && (track_held > 6'(track_pop)) &&
+                           (track_held < 6'(TRACK_SKIP_MAX)) && !track_skipping;
+  assign track_skipped = TRACK_DROPS_W'(track_held) - TRACK_DROPS_W'(pair_now);
+
   assign drained = !(cone_view[0].valid && (cone_view[0].place == 2'd0)) &&
-                   !(track_view[0].valid && (track_view[0].place == 2'd0)) && !reject_current_q;
+                   (!(track_view[0].valid && (track_view[0].place == 2'd0)) || track_skip_done) &&
+                   !reject_current_q;
 
   // Drops by bank, with a refused word in the bank of its own crossing
   logic [1:0] cone_drop_count [2];
@@ -379,16 +434,16 @@ module djt_join_lane
       cone_drop_count[b] = 2'(first.drop_cone && (first_cone_bank == b[0])) +
                            2'(second.drop_cone && (second_cone_bank == b[0])) +
                            2'(cone_refused && (cone_xid[0] == b[0]));
-      track_drop_count[b] = TRACK_DROPS_W'(first.drop_track && (first_track_bank == b[0])) +
-                            TRACK_DROPS_W'(second.drop_track && (second_track_bank == b[0])) +
-                            TRACK_DROPS_W'(track_refused && (track_xid[0] == b[0]));
+      track_drop_count[b] = TRACK_DROPS_W'(track_refused && (track_xid[0] == b[0])) +
+                            ((track_skip_soon && (current[0] == b[0])) ? track_skipped :
+                             TRACK_DROPS_W'(first.drop_track && !track_skipping && (first_track_bank == b[0])) +
+                             TRACK_DROPS_W'(second.drop_track && !track_skip_all && (second_track_bank == b[0])));
     end
   end
 
   // Pair taken by the first step, or by the second after a drop
   cone_word_t pair_cone;
   logic [TRACK_W-1:0] pair_track_count;
-  logic pair_now;
 
   assign pair_now = first.pair || second.pair;
   assign pair_cone = (!first.pair && first.drop_cone) ? cone_head[1] : cone_head[0];
