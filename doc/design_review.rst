@@ -271,13 +271,12 @@ The others are open.
      - serious
      - A lone track word is compared with the oldest cone on its way down
        the lane, and dropped once the cone stream has closed its crossing
-       there with none of its cones on the way. Still open when every lane
-       loses its last 16 cones with the cone streams 16 cycles late: the
-       16 track words then wait behind the crossing's last pairs and leave
-       two a cycle, 32 cycles.
-     - ``orphan_burst``, ``orphan_follower``; ``orphan_burst_long`` and
-       ``orphan_follower`` still give 32 cycles in the case left open
-       (crossings 2040, 2053, 2862 and 2881)
+       there with none of its cones on the way. Track words that wait behind
+       the crossing's last pair are counted as dropped in the cycle of that
+       pair and skipped in the next, so 16 lost cones at the end of every
+       lane with the cone streams 16 cycles late keep 24 cycles.
+     - ``orphan_burst``, ``orphan_burst_long``, ``orphan_follower``,
+       ``orphan_last_pair``
    * - F2
      - The look-ahead sees a cone 8 cycles before the join, so it drops at
        most 16 track words ahead of it; more orphans at a crossing's start

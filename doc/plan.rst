@@ -392,12 +392,33 @@ the cone stream's marker reaches the marker pipe's input 8 cycles before the
 next crossing's first cone reaches the join. The 20 track words leave two a
 cycle in those cycles, and the next crossing's pairs are not delayed.
 
-Track words without a partner that wait behind a lane's last pairs can only
-leave after those pairs, at two merge steps a cycle. When every lane loses its
-last 16 cones with the cone streams 16 cycles behind the track stream, the 16
-track words are known to be unpaired only when the last cone passes lane
-stage 3, with eight pairs still ahead of them. The record then comes 32 cycles
-after the crossing's last word, and with 8 lost cones 28 cycles.
+Track words without a partner that wait behind a lane's last pair cannot
+leave before that pair, and at two merge steps a cycle they would hold the
+close back by a cycle for every two of them. The track FIFO therefore keeps
+where the current crossing's words end (known once one of them has arrived
+while the crossing was current, or at the advance when no word beyond the next
+crossing is held). In the cycle in which the cone stream has closed the
+crossing eight cycles up the lane and no cone of it is left in the cone FIFO,
+announced or on its way, every track word of the crossing that is not paired
+in that cycle has no partner. The join counts them all as dropped in that
+cycle, so the track drop counts from the join to the sorter are five bits
+wide. In the next cycle the merge steps drop the two oldest without counting
+them again, the FIFO moves its read pointer two words short of the
+crossing's end so that the window refills from there, and the close may take
+the crossing, as it would have without those words. A skip counts at most 30
+words, more than the track FIFO's 23 waiting words. While it runs, a cone of
+the current crossing's parity on its way is taken as one two crossings on,
+so that both merge steps drop the words left at the heads.
+
+For example, when lane 12 carries track words 0 to 66 in cycles 0 to 33 and
+cones 0 to 62 nine cycles after their track words, as the crossing's last
+words, track words 64 and 66 wait behind track word 62 until cone 62 reaches
+the join. In that cycle the first merge step takes the pair, the second drops
+64, and the join counts 64 and 66 as dropped. Word 66 leaves in the next
+cycle, together with the close. When every lane loses its last 16 cones with
+the cone streams 16 cycles behind the track stream, the 16 track words leave
+in the same way in the cycle after the last pair, and the record comes 24
+cycles after the crossing's last word.
 
 Settings
 --------
