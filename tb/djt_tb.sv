@@ -1423,9 +1423,13 @@ module djt_tb;
   //--------------------------------------------------------------------------
   // Stream plans
 
+  // Where a check that follows the run's own test lays out its streams
+  int plan_origin = 0;
+  int plan_floor = -1;
+
   function void plan_begin(int first_xid);
-    plan_base = STREAM_START;
-    plan_seq = 4 * XID_WRAP + first_xid;
+    plan_base = plan_origin + STREAM_START;
+    plan_seq = above_floor(4 * XID_WRAP + first_xid);
     offset = '{0, 0, 0};
     pending_gap = 0;
   endfunction
@@ -4667,6 +4671,60 @@ module djt_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // A second check in the same run, after a core reset
+
+  string then_name;
+
+  // The crossings of the second check lie above every earlier one, and the model is told,
+  // because it takes a crossing ID as the one nearest the newest crossing it has seen
+  function int above_floor(int seq);
+    if (plan_floor < 0) begin
+      return seq;
+    end
+    while (seq <= plan_floor) begin
+      seq += XID_WRAP;
+    end
+    model.bump_reference(seq);
+    return seq;
+  endfunction
+
+  // The run's own test has judged every record and response by now. The check then starts as
+  // in a run of its own, with the same random content.
+  task automatic run_then(string name);
+    phase({"core reset before ", name});
+    @(negedge clk);
+    rst_n = 0;
+    repeat (8) @(negedge clk);
+    rst_n = 1;
+
+    plan_floor = model.reference_seq;
+    if (stim.last_seq > plan_floor) begin
+      plan_floor = stim.last_seq;
+    end
+    if (last_record_seq > plan_floor) begin
+      plan_floor = last_record_seq;
+    end
+    plan_origin = cyc;
+    stim = new();
+    stim.pair_rule = $test$plusargs("pair_rule");
+    rng = new(seed * 7919 + name.len());
+    content = new(rng);
+    jump_seqs.delete();
+    orphan_seqs.delete();
+    engine_latency_check = 0;
+    ro_ready_percent = 100;
+    ro_hold_low = 0;
+
+    case (name)
+      "marker_slot": test_marker_slot();
+      "orbit_steps": test_orbit_steps();
+      "jump_follower_long": test_jump_follower_long();
+      "commit_tile_behind": test_commit_tile_behind();
+      default: mismatch({"no check named ", name});
+    endcase
+  endtask
+
+  //--------------------------------------------------------------------------
   // Start
 
   initial begin
@@ -4807,6 +4865,9 @@ module djt_tb;
       "reset_axi": test_reset_axi();
       default: mismatch({"no test named ", test_name});
     endcase
+    if ($value$plusargs("then=%s", then_name)) begin
+      run_then(then_name);
+    end
     finishing = 1;
     judge_pending();
     finish_run();

@@ -68,6 +68,8 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # queue_runs_aligned jumps 24 and 20, so that the crossing before each jump shares its low two bits
 # with the crossing after it, and jump_commit_behind has the second commit reach tile 0 while it
 # still steps through the skipped crossings. Both are listed misses in signoff/pending.
+# A name of the form TEST+CHECK runs CHECK after TEST in the same run, from a core reset, as the
+# sign-off bench does with +then.
 extra_args() {
   case "$1" in
     idle_long) echo "+test=idle +crossings=1800" ;;
@@ -98,6 +100,7 @@ extra_args() {
     jump_commit) echo "+test=jump_commit" ;;
     queue_runs_aligned) echo "+test=queue_runs_aligned" ;;
     jump_commit_behind) echo "+test=jump_commit_behind" ;;
+    *+*) echo "+test=${1%%+*} +then=${1#*+}" ;;
     *) echo "+test=$1" ;;
   esac
 }
