@@ -3415,6 +3415,58 @@ module djt_tb;
     read_counters();
   endtask
 
+  // Tile 4 queues X, X + 1 and then the empty results of a jump of 13 while X waits for tile 2.
+  // The south edge runs 16 cycles ahead of the other streams. X has lost its north marker, and
+  // X + 1 has a pair on every lane but tile 2's and no north marker, so tile 2 sees X + 1 only at
+  // its track marker and closes X 68 cycles after it first saw it, when X + 14 reaches its
+  // streams. Tile 4 sees X + 14 on the south edge 16 cycles earlier and steps through the
+  // skipped crossings. With follow, X + 15 comes right after X + 14, else after a pause that
+  // lets the records of the jump leave.
+  function void plan_queue_held(bit follow);
+    djt_plan p;
+    set_offsets(16, 0, 16);
+    p = next_plan();
+    add_pairs(p, 34, 1, 1);
+    p.drop_marker[NORTH] = 1;
+    commit_plan(p);
+
+    p = next_plan();
+    for (int lane = 0; lane < TRACK_LANES; lane++) begin
+      if (lane / LANES != 2) begin
+        p.add_pair(lane, lane % LANES, 0, content.random_cells(STYLE_WORKLOAD),
+                   content.random_count(STYLE_WORKLOAD));
+      end
+    end
+    p.drop_marker[NORTH] = 1;
+    commit_plan(p);
+    plan_skipped(13);
+    plan_traffic(1, 40, STYLE_WORKLOAD);
+    if (!follow) begin
+      pending_gap += 5 * 13 + 60;
+    end
+    plan_traffic(1, 40, STYLE_WORKLOAD);
+    set_offsets(0, 0, 0);
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+  endfunction
+
+  // The held crossing from both sorter banks. Every record must come with its own candidates.
+  // In queue_held_follow the header of X + 15 comes 30 cycles after its last word.
+  task automatic test_queue_held(bit follow);
+    plan_begin(1600);
+    plan_traffic(8, 40, STYLE_WORKLOAD);
+    for (int parity = 0; parity < 2; parity++) begin
+      plan_parity(parity);
+      plan_queue_held(follow);
+    end
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+    wait_end();
+    read_counters();
+  endtask
+
   // Every stream ends X and jumps to T = X + jump, even, which has 12 pairs on each lane of tile
   // 0 and nothing elsewhere. T + 1 is skipped, and T + 2 starts on every stream offset cycles
   // after T with four pairs on every lane but tile 0's. T and T + 2 have no markers, so that a
@@ -4720,6 +4772,7 @@ module djt_tb;
       "orbit_steps": test_orbit_steps();
       "jump_follower_long": test_jump_follower_long();
       "commit_tile_behind": test_commit_tile_behind();
+      "queue_held": test_queue_held(0);
       default: mismatch({"no check named ", name});
     endcase
   endtask
@@ -4855,6 +4908,8 @@ module djt_tb;
       "commit_tile_behind": test_commit_tile_behind();
       "queue_runs": test_queue_runs(23, 21);
       "queue_runs_aligned": test_queue_runs(24, 20);
+      "queue_held": test_queue_held(0);
+      "queue_held_follow": test_queue_held(1);
       "jump_commit": test_jump_commit(54);
       "jump_commit_behind": test_jump_commit(44);
       "boundary": test_boundary();

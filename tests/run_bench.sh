@@ -7,7 +7,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench/verilator}
-tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss orphan_tail orphan_load cone_lane_down edge_skip all_skip commit_settling commit_jump join_close orphan_last_cone orphan_track_lane jump_records jump_pairs jump_follower jump_follower_long marker_slot split_leap split_leap_long orbit_steps settings_past_c commit_tile_behind queue_runs queue_runs_aligned jump_commit jump_commit_behind"
+tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss orphan_tail orphan_load cone_lane_down edge_skip all_skip commit_settling commit_jump join_close orphan_last_cone orphan_track_lane jump_records jump_pairs jump_follower jump_follower_long marker_slot split_leap split_leap_long orbit_steps settings_past_c commit_tile_behind queue_runs queue_runs_aligned queue_held queue_held_follow jump_commit jump_commit_behind"
 
 # Runs beyond the sign-off bench's twelve, with their plusargs. idle_long goes past 1,783 crossings
 # after the first one. offsets_loss and offsets_heavy_loss lose 10% and 30% of the cones next to
@@ -68,6 +68,10 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # queue_runs_aligned jumps 24 and 20, so that the crossing before each jump shares its low two bits
 # with the crossing after it, and jump_commit_behind has the second commit reach tile 0 while it
 # still steps through the skipped crossings. Both are listed misses in signoff/pending.
+# queue_held has tile 4 queue a crossing, the one after it and the empty results of a jump of 13
+# while tile 2 holds the first, from both sorter banks, and wants every record with its own
+# candidates. queue_held_follow sends the next crossing right after the jump's new one, and is a
+# listed miss in signoff/pending.
 # A name of the form TEST+CHECK runs CHECK after TEST in the same run, from a core reset, as the
 # sign-off bench does with +then.
 extra_args() {
