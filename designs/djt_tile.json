@@ -69,15 +69,15 @@
       "+test=workload +seed=1",
       "+test=quarter +seed=1",
       "+test=idle +seed=1",
-      "+test=offsets +seed=1",
-      "+test=boundary +seed=1",
-      "+test=config +seed=1",
-      "+test=errors +seed=1",
+      "+test=offsets +then=orbit_steps +seed=1",
+      "+test=boundary +then=jump_follower_long +seed=1",
+      "+test=config +then=commit_tile_behind +seed=1",
+      "+test=errors +then=marker_slot +seed=1",
       "+test=readout +seed=1",
       "+test=reset_core +seed=1",
       "+test=reset_axi +seed=1",
       "+test=all_skip +seed=1",
-      "+test=lost_runs +seed=1"
+      "+test=lost_runs +then=queue_held +seed=1"
     ],
     "timescale": "1ns/1ps"
   },
