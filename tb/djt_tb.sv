@@ -1423,9 +1423,13 @@ module djt_tb;
   //--------------------------------------------------------------------------
   // Stream plans
 
+  // Where a check that follows the run's own test lays out its streams
+  int plan_origin = 0;
+  int plan_floor = -1;
+
   function void plan_begin(int first_xid);
-    plan_base = STREAM_START;
-    plan_seq = 4 * XID_WRAP + first_xid;
+    plan_base = plan_origin + STREAM_START;
+    plan_seq = above_floor(4 * XID_WRAP + first_xid);
     offset = '{0, 0, 0};
     pending_gap = 0;
   endfunction
@@ -3691,6 +3695,58 @@ module djt_tb;
     end
   endtask
 
+  // Tile 4 queues X, X + 1 and then the empty results of a jump of 13 while X waits for tile 2.
+  // The south edge runs 16 cycles ahead of the other streams. X has lost its north marker, and
+  // X + 1 has a pair on every lane but tile 2's and no north marker, so tile 2 sees X + 1 only at
+  // its track marker and closes X 68 cycles after it first saw it, when X + 14 reaches its
+  // streams. Tile 4 sees X + 14 on the south edge 16 cycles earlier and steps through the
+  // skipped crossings. With follow, X + 15 comes right after X + 14, else after a pause that
+  // lets the records of the jump leave.
+  function void plan_queue_held(bit follow);
+    djt_plan p;
+    set_offsets(16, 0, 16);
+    p = next_plan();
+    add_pairs(p, 34, 1, 1);
+    p.drop_marker[NORTH] = 1;
+    commit_plan(p);
+
+    p = next_plan();
+    for (int lane = 0; lane < TRACK_LANES; lane++) begin
+      if (lane / LANES != 2) begin
+        p.add_pair(lane, lane % LANES, 0, content.random_cells(STYLE_WORKLOAD),
+                   content.random_count(STYLE_WORKLOAD));
+      end
+    end
+    p.drop_marker[NORTH] = 1;
+    commit_plan(p);
+    plan_skipped(13);
+    plan_traffic(1, 40, STYLE_WORKLOAD);
+    if (!follow) begin
+      pending_gap += 5 * 13 + 60;
+    end
+    plan_traffic(1, 40, STYLE_WORKLOAD);
+    set_offsets(0, 0, 0);
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+  endfunction
+
+  // The held crossing from both sorter banks. Every record must come with its own candidates.
+  // In queue_held_follow the header of X + 15 comes 30 cycles after its last word.
+  task automatic test_queue_held(bit follow);
+    plan_begin(1600);
+    plan_traffic(8, 40, STYLE_WORKLOAD);
+    for (int parity = 0; parity < 2; parity++) begin
+      plan_parity(parity);
+      plan_queue_held(follow);
+    end
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+    wait_end();
+    read_counters();
+  endtask
+
   // Every stream ends X and jumps to T = X + jump, even, which has 12 pairs on each lane of tile
   // 0 and nothing elsewhere. T + 1 is skipped, and T + 2 starts on every stream offset cycles
   // after T with four pairs on every lane but tile 0's. T and T + 2 have no markers, so that a
@@ -5021,6 +5077,61 @@ module djt_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // A second check in the same run, after a core reset
+
+  string then_name;
+
+  // The crossings of the second check lie above every earlier one, and the model is told,
+  // because it takes a crossing ID as the one nearest the newest crossing it has seen
+  function int above_floor(int seq);
+    if (plan_floor < 0) begin
+      return seq;
+    end
+    while (seq <= plan_floor) begin
+      seq += XID_WRAP;
+    end
+    model.bump_reference(seq);
+    return seq;
+  endfunction
+
+  // The run's own test has judged every record and response by now. The check then starts as
+  // in a run of its own, with the same random content.
+  task automatic run_then(string name);
+    phase({"core reset before ", name});
+    @(negedge clk);
+    rst_n = 0;
+    repeat (8) @(negedge clk);
+    rst_n = 1;
+
+    plan_floor = model.reference_seq;
+    if (stim.last_seq > plan_floor) begin
+      plan_floor = stim.last_seq;
+    end
+    if (last_record_seq > plan_floor) begin
+      plan_floor = last_record_seq;
+    end
+    plan_origin = cyc;
+    stim = new();
+    stim.pair_rule = $test$plusargs("pair_rule");
+    rng = new(seed * 7919 + name.len());
+    content = new(rng);
+    jump_seqs.delete();
+    orphan_seqs.delete();
+    engine_latency_check = 0;
+    ro_ready_percent = 100;
+    ro_hold_low = 0;
+
+    case (name)
+      "marker_slot": test_marker_slot();
+      "orbit_steps": test_orbit_steps();
+      "jump_follower_long": test_jump_follower_long();
+      "commit_tile_behind": test_commit_tile_behind();
+      "queue_held": test_queue_held(0);
+      default: mismatch({"no check named ", name});
+    endcase
+  endtask
+
+  //--------------------------------------------------------------------------
   // Start
 
   initial begin
@@ -5154,6 +5265,8 @@ module djt_tb;
       "queue_runs": test_queue_runs(23, 21);
       "queue_runs_aligned": test_queue_runs(24, 20);
       "split_edges": test_split_edges();
+      "queue_held": test_queue_held(0);
+      "queue_held_follow": test_queue_held(1);
       "jump_commit": test_jump_commit(54);
       "jump_commit_behind": test_jump_commit(44);
       "commit_into_jump": test_commit_into_jump();
@@ -5165,6 +5278,9 @@ module djt_tb;
       "reset_axi": test_reset_axi();
       default: mismatch({"no test named ", test_name});
     endcase
+    if ($value$plusargs("then=%s", then_name)) begin
+      run_then(then_name);
+    end
     finishing = 1;
     judge_pending();
     finish_run();
