@@ -722,10 +722,11 @@ module djt_tb;
     end
     note_coverage(x);
 
-    // A header that waits behind the record of a crossing closed without a marker is exempt too
+    // A header that waits behind the record of a crossing closed without a marker is exempt too,
+    // and so is one behind a record exempt that way, while the port stays busy
     behind_unmarked = previous_record_unmarked && r.header_cycle == previous_record_end + 1;
     previous_record_end = r.end_cycle;
-    previous_record_unmarked = x.latency_exempt;
+    previous_record_unmarked = x.latency_exempt || behind_unmarked;
     if (verbose) begin
       phase($sformatf("%s: header at %0d, last word or marker at %0d%s%s", where, r.header_cycle,
                       x.reference_cycle, x.latency_exempt ? ", closed without a marker" : "",
