@@ -3691,6 +3691,86 @@ module djt_tb;
     end
   endtask
 
+  // Every stream has a full crossing X, then the north edge and the track stream skip X + 1 to
+  // X + blind, which the south edge frames with three cones each on lanes of tiles 4 to 7 and its
+  // markers. X + blind + 1 follows on every stream with a pair on every lane in each of 20 cycles.
+  // It starts 70 cycles after X + blind on the south edge, so that every south tile has closed
+  // all the skipped crossings before a north tile learns that they are over.
+  function int plan_blind_edge(int blind);
+    djt_plan p;
+    int base;
+    int at;
+    p = next_plan();
+    base = p.start[SOUTH];
+    add_pairs(p, 20, 1, 1);
+    commit_plan(p);
+
+    for (int k = 1; k <= blind; k++) begin
+      int lanes[3];
+      lanes = '{EDGE_LANES + k % EDGE_LANES, EDGE_LANES + (k + 3) % EDGE_LANES, EDGE_LANES + (k + 6) % EDGE_LANES};
+      p = new(plan_seq);
+      p.skip[NORTH] = 1;
+      p.skip[TRACK] = 1;
+      p.relaxed = 1;
+      p.start[SOUTH] = base + 34 * k;
+      foreach (lanes[i]) begin
+        for (int rel = 0; rel < 3; rel++) begin
+          p.add_cone(lanes[i], 2 * rel + lanes[i] % LANES, 4 * i + rel, content.random_cells(STYLE_WORKLOAD));
+        end
+      end
+      stim.add(p);
+      plan_seq++;
+    end
+
+    at = base + 34 * blind + 70;
+    p = new(plan_seq);
+    p.start = '{at, at, at};
+    add_pairs(p, 20, 1, 1);
+    if (verbose) begin
+      $display("blind edge: crossing %0d from cycle %0d, %0d on the south edge alone, then %0d from cycle %0d",
+               xid_of(p.seq - blind - 1), base, blind, xid_of(p.seq), at);
+    end
+    stim.add(p);
+    plan_seq++;
+    plan_base = at + 34;
+    return p.seq - blind - 1;
+  endfunction
+
+  // Runs of 4, 8 and 12 crossings that only the south edge shows, each after a rest. Every
+  // record and every tile's readout of X to X + blind + 1 must match the model, and so must the
+  // counters.
+  task automatic test_blind_edge();
+    int blinds[3];
+    int firsts[3];
+    blinds = '{4, 8, 12};
+    plan_begin(3100);
+    plan_traffic(8, 40, STYLE_WORKLOAD);
+    foreach (blinds[i]) begin
+      pending_gap += 200;
+      firsts[i] = plan_blind_edge(blinds[i]);
+      plan_traffic(2, 40, STYLE_WORKLOAD);
+    end
+    pending_gap += 100;
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+    wait_record(stim.last_seq);
+    foreach (blinds[i]) begin
+      for (int seq = firsts[i]; seq <= firsts[i] + blinds[i] + 1; seq++) begin
+        request(seq);
+      end
+    end
+    wait_requests_done();
+    wait_end();
+    read_counters();
+    if (records_checked != stim.last_seq - model.first_seq + 1) begin
+      mismatch($sformatf("blind_edge: %0d records judged, %0d crossings from F", records_checked,
+                         stim.last_seq - model.first_seq + 1));
+    end
+  endtask
+
   // Every stream ends X and jumps to T = X + jump, even, which has 12 pairs on each lane of tile
   // 0 and nothing elsewhere. T + 1 is skipped, and T + 2 starts on every stream offset cycles
   // after T with four pairs on every lane but tile 0's. T and T + 2 have no markers, so that a
@@ -5154,6 +5234,7 @@ module djt_tb;
       "queue_runs": test_queue_runs(23, 21);
       "queue_runs_aligned": test_queue_runs(24, 20);
       "split_edges": test_split_edges();
+      "blind_edge": test_blind_edge();
       "jump_commit": test_jump_commit(54);
       "jump_commit_behind": test_jump_commit(44);
       "commit_into_jump": test_commit_into_jump();

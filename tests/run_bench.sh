@@ -7,7 +7,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench/verilator}
-tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss orphan_tail orphan_load cone_lane_down edge_skip all_skip commit_settling commit_jump join_close orphan_last_cone orphan_track_lane orphan_last_pair jump_records jump_pairs jump_follower jump_follower_long marker_slot marker_jump split_leap split_leap_long orbit_steps settings_past_c commit_tile_behind queue_runs queue_runs_aligned jump_commit jump_commit_behind split_edges commit_into_jump"
+tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss orphan_tail orphan_load cone_lane_down edge_skip all_skip commit_settling commit_jump join_close orphan_last_cone orphan_track_lane orphan_last_pair jump_records jump_pairs jump_follower jump_follower_long marker_slot marker_jump split_leap split_leap_long orbit_steps settings_past_c commit_tile_behind queue_runs queue_runs_aligned jump_commit jump_commit_behind split_edges commit_into_jump blind_edge"
 
 # Runs beyond the sign-off bench's twelve, with their plusargs. idle_long goes past 1,783 crossings
 # after the first one. offsets_loss and offsets_heavy_loss lose 10% and 30% of the cones next to
@@ -84,6 +84,9 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # commit_into_jump takes a COMMIT in each cycle from 28 to 44 after the start of a crossing X
 # that every stream follows with a jump to X + 2, and in a few of those cycles with jumps of 3
 # and 8, and judges each record by the settings of its side of the C that STATUS shows.
+# blind_edge has the north edge and the track stream skip 4, 8 and 12 crossings that the south
+# edge frames with a few cones and its markers, and wants every record, the readouts of these
+# crossings and the counters to match the model. It is a listed miss in signoff/pending.
 extra_args() {
   case "$1" in
     idle_long) echo "+test=idle +crossings=1800" ;;
