@@ -7,7 +7,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench/verilator}
-tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss orphan_tail orphan_load cone_lane_down edge_skip all_skip commit_settling commit_jump join_close orphan_last_cone orphan_track_lane orphan_last_pair jump_records jump_pairs jump_follower jump_follower_long marker_slot marker_jump split_leap split_leap_long orbit_steps settings_past_c commit_tile_behind queue_runs queue_runs_aligned jump_commit jump_commit_behind split_edges commit_into_jump queue_held queue_held_follow"
+tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss orphan_tail orphan_load cone_lane_down edge_skip all_skip commit_settling commit_jump join_close orphan_last_cone orphan_track_lane orphan_last_pair jump_records jump_pairs jump_follower jump_follower_long marker_slot marker_jump split_leap split_leap_long orbit_steps settings_past_c commit_tile_behind queue_runs queue_runs_aligned jump_commit jump_commit_behind split_edges commit_into_jump queue_held queue_held_follow blind_edge"
 
 # Runs beyond the sign-off bench's twelve, with their plusargs. idle_long goes past 1,783 crossings
 # after the first one. offsets_loss and offsets_heavy_loss lose 10% and 30% of the cones next to
@@ -90,6 +90,9 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # listed miss in signoff/pending.
 # A name of the form TEST+CHECK runs CHECK after TEST in the same run, from a core reset, as the
 # sign-off bench does with +then.
+# blind_edge has the north edge and the track stream skip 4, 8 and 12 crossings that the south
+# edge frames with a few cones and its markers, and wants every record, the readouts of these
+# crossings and the counters to match the model. It is a listed miss in signoff/pending.
 extra_args() {
   case "$1" in
     idle_long) echo "+test=idle +crossings=1800" ;;
