@@ -12,8 +12,9 @@ module djt_tb;
   localparam int STREAM_START = 64;
   localparam int MISMATCH_LIMIT = 20;
   localparam int DEFER_LIMIT = 3000;
-  // A held commit can keep its write response back for about 90 cycles, and a read offered just
+  // A held commit can keep its write response back for about 500 cycles, and a read offered just
   // after an AXI reset must not wait for one that the reset dropped
+  localparam int COMMIT_HOLD_LIMIT = 520;
   localparam int AXI_RESET_READ_LIMIT = 40;
   // Address channels across a core reset, in rising edges of axi_aclk after rst_n changes: the
   // last edge of the reset at which an address can still be taken, and the edge after the
@@ -1218,7 +1219,7 @@ module djt_tb;
         mismatch($sformatf("STATUS shows the last commit applying from %0d, expected %0d", value[27:16],
                            (from < 0) ? 0 : xid_of(from)));
       end
-      if (cyc - last_commit_b_cycle > 200 && value[13] !== 1'b0) begin
+      if (cyc - last_commit_b_cycle > COMMIT_HOLD_LIMIT + 100 && value[13] !== 1'b0) begin
         mismatch("STATUS shows a commit pending long after the last commit");
       end
       check_pending(value, r_cycle);
@@ -1271,9 +1272,11 @@ module djt_tb;
     bit completed;
     int ar_cycle;
     int r_cycle;
+    int first_cycle;
     string message;
     value = '0;
-    for (int poll = 0; poll < 40; poll++) begin
+    first_cycle = cyc;
+    for (int poll = 0; poll < 40 || cyc - first_cycle < 2 * COMMIT_HOLD_LIMIT; poll++) begin
       axi_read(ADDR_STATUS, value, resp, completed, ar_cycle, r_cycle);
       if (completed && int'(value[27:16]) != previous) begin
         break;
@@ -4122,6 +4125,28 @@ module djt_tb;
     return k;
   endfunction
 
+  function int latest_start(djt_plan p);
+    int latest;
+    latest = p.start[0];
+    for (int s = 1; s < 3; s++) begin
+      latest = (p.start[s] > latest) ? p.start[s] : latest;
+    end
+    return latest;
+  endfunction
+
+  // First cycle at which a commit is no longer held behind the last one, from the planned
+  // crossings and the last cycle by which every stream has started each
+  function automatic int commit_ready(ref int shown_seq[$], ref int shown_by[$]);
+    int from;
+    from = model.applied_from[model.applied_from.size() - 1];
+    foreach (shown_seq[i]) begin
+      if (shown_seq[i] >= from) begin
+        return shown_by[i] + 14;
+      end
+    end
+    return 1 << 30;
+  endfunction
+
   task automatic test_config();
     bit offset_hit[34];
     int hits;
@@ -4130,25 +4155,57 @@ module djt_tb;
     bit completed;
     djt_settings choice[2];
     int north_start[$];
+    int shown_seq[$];
+    int shown_by[$];
+    int groups;
+    int sweep_end;
+    int hold_start;
+    int ready;
 
     for (int o = 0; o < 34; o++) begin
       offset_hit[o] = 0;
     end
     plan_begin(2000);
     set_offsets(0, 16, 8);
-    for (int i = 0; i < crossings(120); i++) begin
-      djt_plan p;
+    // Each commit of the sweep goes into the first crossing of a group of three, A, A + 13 and
+    // A + 14, so that it has applied by the next group. The jump to A + 13 starts 24 cycles
+    // late, so that no tile sees it just after a word of A on the stream that lags.
+    groups = crossings(120) / 3;
+    for (int g = 0; g < groups; g++) begin
       // The second half has the south stream 16 cycles ahead of the others, so that commits
       // also meet a crossing that only one stream has started
-      if (i == crossings(120) / 2) begin
+      if (g == groups / 2) begin
         set_offsets(16, 0, 16);
       end
-      // Every other crossing starts a cycle late, so that commits on axi_aclk reach both parities
-      p = next_plan(i % 2);
+      // Groups start 127 cycles apart, so that commits on axi_aclk reach both parities
+      for (int k = 0; k < 3; k++) begin
+        djt_plan p;
+        p = next_plan((k == 0) ? 1 : ((k == 1) ? 24 : 0));
+        content.fill(p, 50, STYLE_WORKLOAD);
+        if (k == 0) begin
+          north_start.push_back(p.start[NORTH]);
+        end
+        shown_seq.push_back(p.seq);
+        shown_by.push_back(latest_start(p));
+        commit_plan(p);
+        if (k == 0) begin
+          plan_skipped(13);
+        end
+      end
+    end
+    sweep_end = plan_base;
+
+    // Crossings at the normal rate for a held commit and the register checks. The counters are
+    // read only here, since they count a jump's skipped crossings over the following cycles.
+    for (int i = 0; i < 36; i++) begin
+      djt_plan p;
+      p = next_plan();
       content.fill(p, 50, STYLE_WORKLOAD);
-      north_start.push_back(p.start[NORTH]);
+      shown_seq.push_back(p.seq);
+      shown_by.push_back(latest_start(p));
       commit_plan(p);
     end
+    hold_start = sweep_end + 2 * 34;
     watchdog_limit = stim.last_cycle + 4000;
     choice[0] = busy_settings();
     choice[1] = other_settings();
@@ -4171,15 +4228,16 @@ module djt_tb;
       write_reg(ADDR_SET0, choice[attempt % 2].set_word[0]);
       write_reg(ADDR_QUALIFIER, choice[attempt % 2].qualifier);
       write_reg(ADDR_MULT0, choice[attempt % 2].mult[0]);
+      ready = commit_ready(shown_seq, shown_by);
       goal = -1;
       foreach (north_start[i]) begin
         int at;
         at = north_start[i] + target - lag;
-        if (goal < 0 && at > cyc + 12 && (at % 2) == 1) begin
+        if (goal < 0 && at > cyc + 12 && north_start[i] + target > ready && (at % 2) == 1) begin
           goal = at;
         end
       end
-      if (goal < 0 || goal > stim.last_cycle - 300) begin
+      if (goal < 0 || goal > sweep_end - 40) begin
         break;
       end
       wait_cycle(goal - 3);
@@ -4205,11 +4263,14 @@ module djt_tb;
     end
 
     // A second commit waits until the first has applied
+    ready = commit_ready(shown_seq, shown_by);
+    wait_cycle((ready > hold_start) ? ready : hold_start);
     write_reg(ADDR_LATE_TIME, 32'h20);
     commit();
     write_reg(ADDR_LATE_TIME, 32'h05);
     commit();
-    if (last_commit_b_cycle - commit_w_cycle > 100) begin
+    phase($sformatf("second commit answered %0d cycles after it was taken", last_commit_b_cycle - commit_w_cycle));
+    if (last_commit_b_cycle - commit_w_cycle > COMMIT_HOLD_LIMIT) begin
       mismatch($sformatf("second commit answered %0d cycles after it was taken", last_commit_b_cycle - commit_w_cycle));
     end
 
@@ -4888,7 +4949,7 @@ module djt_tb;
     int ar_cycle;
     int r_cycle;
     int previous;
-    int pause_seq;
+    int held_seq;
     int quiet_seq;
     int offered;
     bit read_done;
@@ -4897,13 +4958,16 @@ module djt_tb;
     plan_begin(3561);
     set_offsets(0, 8, 4);
     plan_traffic(36, 40, STYLE_WORKLOAD);
-    // Pauses in the streams keep a commit pending, so that a second one is held
-    pause_seq = plan_seq - 1;
-    pending_gap += 300;
-    plan_traffic(8, 40, STYLE_WORKLOAD);
+    // A commit after held_seq is pending for 14 crossings, so that a second one is held. Every
+    // stream then jumps 13 crossings, 12 cycles late so that no tile sees the jump just after a
+    // word of the stream that lags, and the held commit has applied by quiet_seq.
+    held_seq = plan_seq - 1;
+    plan_traffic(17, 40, STYLE_WORKLOAD);
+    plan_skipped(13);
+    pending_gap += 12;
+    plan_traffic(2, 40, STYLE_WORKLOAD);
     quiet_seq = plan_seq - 1;
-    pending_gap += 300;
-    plan_traffic(4, 40, STYLE_WORKLOAD);
+    plan_traffic(24, 40, STYLE_WORKLOAD);
     watchdog_limit = stim.last_cycle + 4000;
 
     wait_started();
@@ -4948,7 +5012,7 @@ module djt_tb;
     // A second commit held behind the first, then the reset while it waits for its response and
     // a read soon after it, which must not wait for the held commit. The held commit has taken
     // effect and still applies.
-    wait_record(pause_seq);
+    wait_record(held_seq);
     write_reg(ADDR_LATE_TIME, 32'h0000_0012);
     commit();
     write_reg(ADDR_LATE_TIME, 32'h0000_0013);
