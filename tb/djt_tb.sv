@@ -3291,24 +3291,33 @@ module djt_tb;
     read_counters();
   endtask
 
-  // A commit while X is the newest crossing started applies from X + 2, then every stream jumps
-  // from X to X + 4 or X + 5, whose cones start 23 cycles after the commit, in both sorter
-  // banks. After the jump of 4 the track stream is 16 cycles behind the cones, so the cone
-  // streams close the skipped crossings first. The settings go from busy to strict and back.
+  // A commit while X is the newest crossing started applies from C = X + 14. Every stream then
+  // jumps 13 crossings, from X to C - 1 or from X + 1 to C, and the crossing after the jump
+  // starts 37 cycles after the one before, in both sorter banks. A jump past C would be longer
+  // than the interface allows. After the jump to C - 1 the track stream is 16 cycles behind the
+  // cones, so the cone streams close the skipped crossings first. The settings go from busy to
+  // strict and back.
   task automatic test_commit_jump();
     int aims[$];
     plan_begin(1700);
-    plan_traffic(8, 40, STYLE_WORKLOAD);
+    plan_traffic(22, 40, STYLE_WORKLOAD);
     for (int c = 0; c < 4; c++) begin
       djt_plan p;
       int start;
       int jump;
-      jump = (c < 2) ? 4 : 5;
+      jump = 13;
       plan_parity(c % 2);
       p = next_plan();
       add_pairs(p, 34, 1, 1);
       start = p.start[NORTH];
+      aims.push_back(start + 14);
       commit_plan(p);
+      if (c >= 2) begin
+        p = next_plan();
+        add_pairs(p, 34, 1, 1);
+        start = p.start[NORTH];
+        commit_plan(p);
+      end
       jump_seqs.push_back(p.seq);
       for (int k = 1; k < jump; k++) begin
         djt_plan skipped;
@@ -3330,7 +3339,6 @@ module djt_tb;
       jump_seqs.push_back(p.seq);
       plan_seq++;
       plan_base = p.start[TRACK] + 34;
-      aims.push_back(start + 14);
       plan_traffic(6, 40, STYLE_WORKLOAD);
     end
     plan_traffic(2, 40, STYLE_WORKLOAD);
@@ -3352,19 +3360,30 @@ module djt_tb;
     read_counters();
   endtask
 
-  // A commit while X is the newest crossing started applies from C = X + 2. With a jump, every
-  // stream goes from X to X + 3, which has 20 cycles of pairs on every lane, all streams
-  // together. Without one, C - 1 and C lose their north markers, tile 2's lanes carry nothing
-  // of C, and C + 1 comes on all streams together. Returns the cycle at which to commit.
+  // A commit while X is the newest crossing started applies from C = X + 14. With a jump, every
+  // stream goes from X + 2 to X + 15, which has 20 cycles of pairs on every lane, all streams
+  // together. X + 2 is the first crossing from which a jump of 13 reaches C + 1. Without a jump,
+  // C - 1 and C lose their north markers, tile 2's lanes carry nothing of C, and C + 1 comes on
+  // all streams together. Returns the cycle at which to commit.
   function int plan_settings_past_c(bit jump);
     djt_plan p;
     int start;
+    int aim;
+    int first;
     p = next_plan();
     add_pairs(p, 34, 1, 1);
     start = p.start[NORTH];
+    aim = start + 14;
+    first = p.seq;
     commit_plan(p);
     if (jump) begin
-      plan_skipped(3);
+      for (int k = 0; k < 2; k++) begin
+        p = next_plan();
+        add_pairs(p, 34, 1, 1);
+        start = p.start[NORTH];
+        commit_plan(p);
+      end
+      plan_skipped(13);
       p = new(plan_seq);
       for (int s = 0; s < 3; s++) begin
         p.start[s] = start + 37;
@@ -3374,6 +3393,7 @@ module djt_tb;
       plan_seq++;
       plan_base = start + 37 + 34;
     end else begin
+      plan_traffic(12, 40, STYLE_WORKLOAD);
       p = next_plan();
       add_pairs(p, 34, 1, 1);
       p.drop_marker[NORTH] = 1;
@@ -3396,10 +3416,10 @@ module djt_tb;
     if (verbose) begin
       string route;
       route = jump ? "jump" : "lost north markers";
-      $display("settings past C: commit in crossing %0d, %s to %0d", xid_of(plan_seq - 4), route, xid_of(plan_seq - 1));
+      $display("settings past C: commit in crossing %0d, %s to %0d", xid_of(first), route, xid_of(plan_seq - 1));
     end
     jump_seqs.push_back(plan_seq - 1);
-    return start + 14;
+    return aim;
   endfunction
 
   // Commits that raise and lower the qualifier's threshold, each reaching C + 1 by a jump or
@@ -3407,7 +3427,7 @@ module djt_tb;
   task automatic test_settings_past_c();
     int aims[$];
     plan_begin(1900);
-    plan_traffic(8, 40, STYLE_WORKLOAD);
+    plan_traffic(22, 40, STYLE_WORKLOAD);
     for (int jump = 1; jump >= 0; jump--) begin
       for (int parity = 0; parity < 2; parity++) begin
         for (int change = 0; change < 2; change++) begin
@@ -3436,9 +3456,9 @@ module djt_tb;
     read_counters();
   endtask
 
-  // A commit while X is the newest crossing applies from C = X + 2, and a second COMMIT written
-  // as soon as STATUS shows C is held until every stream has started C. X + 1 has no south
-  // marker and tile 5's lanes carry nothing of C before its cycle 24, so tile 5 still has X + 1
+  // A commit while X is the newest crossing applies from C = X + 14, and a second COMMIT written
+  // as soon as STATUS shows C is held until every stream has started C. C - 1 has no south
+  // marker and tile 5's lanes carry nothing of C before its cycle 24, so tile 5 still has C - 1
   // open when the second commit reaches it. Returns the cycle at which to commit.
   function int plan_tile_behind();
     djt_plan p;
@@ -3447,6 +3467,7 @@ module djt_tb;
     add_pairs(p, 34, 1, 1);
     aim = p.start[NORTH] + 10;
     commit_plan(p);
+    plan_traffic(12, 40, STYLE_WORKLOAD);
 
     p = next_plan();
     add_pairs(p, 34, 1, 1);
@@ -3463,7 +3484,7 @@ module djt_tb;
       end
     end
     if (verbose) begin
-      $display("tile behind: commit in crossing %0d, tile 5 starts %0d at cycle %0d", xid_of(p.seq - 2),
+      $display("tile behind: commit in crossing %0d, tile 5 starts %0d at cycle %0d", xid_of(p.seq - 14),
                xid_of(p.seq), p.start[SOUTH] + 24);
     end
     commit_plan(p);
@@ -3472,16 +3493,17 @@ module djt_tb;
 
   // Commits that raise and lower the qualifier's threshold, each followed at once by a held
   // second commit that reaches tile 5 before it has closed the crossing before C. Every cone of
-  // C must use the first commit's settings.
+  // C must use the first commit's settings. The second commit applies 14 crossings after C, so
+  // the next pair waits 17 crossings.
   task automatic test_commit_tile_behind();
     int aims[$];
     plan_begin(1500);
-    plan_traffic(8, 40, STYLE_WORKLOAD);
+    plan_traffic(22, 40, STYLE_WORKLOAD);
     for (int parity = 0; parity < 2; parity++) begin
       for (int change = 0; change < 2; change++) begin
         plan_parity(parity);
         aims.push_back(plan_tile_behind());
-        plan_traffic(5, 40, STYLE_WORKLOAD);
+        plan_traffic(17, 40, STYLE_WORKLOAD);
       end
     end
     plan_traffic(2, 40, STYLE_WORKLOAD);
@@ -3823,7 +3845,8 @@ module djt_tb;
   // Commits that raise and lower the qualifier's threshold, taken in each cycle from 28 to 44
   // after the start of a crossing that every stream follows with a jump of two, and in a few of
   // them with jumps of three and eight. C comes from STATUS, and every record must match the
-  // model with the settings of its own side of that C.
+  // model with the settings of its own side of that C. The jump lands short of C, which is at
+  // least 14 crossings ahead, and 16 crossings follow it so that the next commit is not held.
   task automatic test_commit_into_jump();
     int jumps[$];
     int offsets[$];
@@ -3835,10 +3858,10 @@ module djt_tb;
     jumps = {jumps, 3, 3, 3, 3, 8, 8, 8, 8};
     offsets = {offsets, 31, 35, 39, 42, 30, 34, 38, 41};
     plan_begin(2300);
-    plan_traffic(8, 40, STYLE_WORKLOAD);
+    plan_traffic(22, 40, STYLE_WORKLOAD);
     foreach (jumps[i]) begin
       aims.push_back(plan_commit_into_jump(jumps[i], offsets[i]));
-      plan_traffic(3, 40, STYLE_WORKLOAD);
+      plan_traffic(16, 40, STYLE_WORKLOAD);
     end
     plan_traffic(2, 40, STYLE_WORKLOAD);
     watchdog_limit = stim.last_cycle + 4000;

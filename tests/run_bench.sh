@@ -35,7 +35,8 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # record a crossing with its own candidates. all_skip then goes once round the orbit in leaps of
 # up to 100 crossings, back to the odd one of F and F + 1, whose threshold sets a commit changes.
 # commit_settling commits from F + 1 while the track stream skips F after a core reset, and
-# commit_jump commits from X + 2 just before every stream jumps from X to X + 4 or X + 5.
+# commit_jump commits from C = X + 14 just before every stream jumps 13 crossings, from X to
+# C - 1 or from X + 1 to C.
 # join_close has a lane's last cone close its crossing on its edge while the cone before it
 # pairs, and wants both pairs kept and UNMATCHED_CONES and UNMATCHED_TRACKS unchanged.
 # orphan_last_cone puts track words without a cone beside a lane's last cone, with the cone
@@ -61,7 +62,7 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # empty results outgrow the merger's count. It is a listed miss in signoff/pending.
 # orbit_steps jumps 8 crossings, goes once round the orbit in steps of two crossings with lone
 # markers, and then has traffic in the crossings that the jump passed over.
-# settings_past_c reaches C + 1 by a jump or over lost north markers right after a commit and
+# settings_past_c reaches C + 1 by a jump of 13 or over lost north markers after a commit and
 # wants its cones qualified with the new settings.
 # commit_tile_behind follows each commit at once with a second one, which reaches tile 5 while a
 # lost south marker still keeps it in the crossing before C, and wants the cones of C qualified
@@ -83,7 +84,8 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # results into up to four runs and jump up to 13.
 # commit_into_jump takes a COMMIT in each cycle from 28 to 44 after the start of a crossing X
 # that every stream follows with a jump to X + 2, and in a few of those cycles with jumps of 3
-# and 8, and judges each record by the settings of its side of the C that STATUS shows.
+# and 8, and judges each record by the settings of its side of the C that STATUS shows. The
+# jumps land short of C, and would land on C if C were two crossings ahead.
 extra_args() {
   case "$1" in
     idle_long) echo "+test=idle +crossings=1800" ;;
