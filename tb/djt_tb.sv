@@ -3720,15 +3720,19 @@ module djt_tb;
   // 0 and nothing elsewhere. T + 1 is skipped, and T + 2 starts on every stream offset cycles
   // after T with four pairs on every lane but tile 0's. T and T + 2 have no markers, so that a
   // tile without words of them takes each as an empty crossing and no merger queue needs a
-  // fourth entry. A commit written 10 cycles into T applies from T + 2, and a second COMMIT
-  // follows at once.
-  // Tile 0 steps through the skipped crossings at the merger's rate and takes T as its next
-  // crossing shortly before the second commit reaches it, so most pairs of T meet the threshold
-  // sets after it. Returns the cycle at which to commit.
+  // fourth entry. A commit written 10 cycles into T applies from C, and a second COMMIT follows
+  // at once. After a jump of 12, the pairs of T come from its cycle offset - 34, the latest that
+  // keeps T + 2 34 cycles behind, so no stream has started T at the commit and C is T + 2. Tile
+  // 0 steps through the skipped crossings at one a cycle once it sees T and has taken T about
+  // 35 cycles before the second commit reaches it. After a jump of 28, the pairs of T come from
+  // its first cycle and C is T + 14. Tile 0 steps through the skipped crossings at the merger's
+  // rate and takes T as its next crossing about 66 cycles after T starts. Returns the cycle at
+  // which to commit.
   function int plan_jump_commit(int jump, int offset);
     djt_plan p;
     int at;
     int aim;
+    int first_rel;
     plan_parity(jump % 2);
     p = next_plan();
     add_pairs(p, 34, 1, 1);
@@ -3741,9 +3745,10 @@ module djt_tb;
       p.start[s] = at;
       p.drop_marker[s] = 1;
     end
+    first_rel = (jump < COMMIT_AHEAD) ? offset - 34 : 0;
     for (int rel = 0; rel < 12; rel++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        p.add_pair(lane, 2 * rel + lane, rel, content.random_cells(STYLE_WORKLOAD),
+        p.add_pair(lane, 2 * rel + lane, first_rel + rel, content.random_cells(STYLE_WORKLOAD),
                    content.random_count(STYLE_WORKLOAD));
       end
     end
@@ -3775,19 +3780,20 @@ module djt_tb;
     return aim;
   endfunction
 
-  // The threshold sets change from busy to other and back, each time with a held second commit.
-  // After a jump of 28, tile 0 takes T as its next crossing about 66 cycles after T starts, and
-  // the second commit reaches it about 16 cycles after every stream has started T + 2. With
-  // T + 2 starting 54 cycles after T (jump_commit) that is just after tile 0 has taken T, and
-  // with 44 (jump_commit_behind) tile 0 is still stepping through the skipped crossings. The
-  // pairs of T must use the sets from before the first commit in both.
-  task automatic test_jump_commit(int offset);
+  // The threshold sets change from busy to other and back, each time with a held second commit,
+  // which reaches tile 0 about 16 cycles after every stream has started C. The pairs of T must
+  // use the sets from before the first commit. In jump_commit, a jump of 12 with T + 2 starting
+  // 54 cycles after T, the second commit comes while tile 0 is in T. A jump within the
+  // interface cannot put it closer to the moment tile 0 takes T. jump_commit_behind keeps the
+  // jump of 28, which the interface does not allow, with T + 2 44 cycles after T. C is then T +
+  // 14, so the second commit comes long after tile 0 has stepped through the skipped crossings.
+  task automatic test_jump_commit(int jump, int offset);
     int aims[$];
     plan_begin(1400);
-    plan_traffic(8, 40, STYLE_WORKLOAD);
+    plan_traffic(22, 40, STYLE_WORKLOAD);
     for (int change = 0; change < 2; change++) begin
-      aims.push_back(plan_jump_commit(28, offset));
-      plan_traffic(6, 40, STYLE_WORKLOAD);
+      aims.push_back(plan_jump_commit(jump, offset));
+      plan_traffic(30, 40, STYLE_WORKLOAD);
     end
     plan_traffic(2, 40, STYLE_WORKLOAD);
     watchdog_limit = stim.last_cycle + 4000;
@@ -5241,8 +5247,8 @@ module djt_tb;
       "queue_runs": test_queue_runs(23, 21);
       "queue_runs_aligned": test_queue_runs(24, 20);
       "split_edges": test_split_edges();
-      "jump_commit": test_jump_commit(54);
-      "jump_commit_behind": test_jump_commit(44);
+      "jump_commit": test_jump_commit(12, 54);
+      "jump_commit_behind": test_jump_commit(28, 44);
       "commit_into_jump": test_commit_into_jump();
       "boundary": test_boundary();
       "config": test_config();

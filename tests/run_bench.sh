@@ -70,12 +70,14 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # queue_runs has every stream jump 23 or 21 crossings while tile 2 still holds the crossing before
 # the jump, so that the empty results of the jump fill one entry of tile 4's merger queue from
 # behind that crossing, and wants every record with its own candidates.
-# jump_commit commits 10 cycles into a crossing T reached by a jump of 28 and at once again, so
-# that the second commit reaches tile 0 just after it has taken T as its next crossing, and wants
-# the pairs of T matched with the threshold sets from before the first commit.
+# jump_commit commits 10 cycles into a crossing T reached by a jump of 12, before any stream
+# shows T, and at once again, so that the second commit reaches tile 0 just after it has taken T
+# as its next crossing, and wants the pairs of T matched with the threshold sets from before the
+# first commit.
 # queue_runs_aligned jumps 24 and 20, so that the crossing before each jump shares its low two bits
 # with the crossing after it, and jump_commit_behind has the second commit reach tile 0 while it
-# still steps through the skipped crossings. Both are listed misses in signoff/pending.
+# still steps through the skipped crossings after a jump of 28, longer than the interface allows.
+# Both are listed misses in signoff/pending.
 # split_edges has one cone edge and the track stream show only some of the crossings that the
 # other edge skips after a full crossing, so that the fast edge's tiles close the skipped ones
 # well before a tile of the other edge that sees the next crossing only in its last six cycles,
