@@ -12,8 +12,9 @@ module djt_tb;
   localparam int STREAM_START = 64;
   localparam int MISMATCH_LIMIT = 20;
   localparam int DEFER_LIMIT = 3000;
-  // A held commit can keep its write response back for about 90 cycles, and a read offered just
+  // A held commit can keep its write response back for about 500 cycles, and a read offered just
   // after an AXI reset must not wait for one that the reset dropped
+  localparam int COMMIT_HOLD_LIMIT = 520;
   localparam int AXI_RESET_READ_LIMIT = 40;
   // Address channels across a core reset, in rising edges of axi_aclk after rst_n changes: the
   // last edge of the reset at which an address can still be taken, and the edge after the
@@ -1219,7 +1220,7 @@ module djt_tb;
         mismatch($sformatf("STATUS shows the last commit applying from %0d, expected %0d", value[27:16],
                            (from < 0) ? 0 : xid_of(from)));
       end
-      if (cyc - last_commit_b_cycle > 200 && value[13] !== 1'b0) begin
+      if (cyc - last_commit_b_cycle > COMMIT_HOLD_LIMIT + 100 && value[13] !== 1'b0) begin
         mismatch("STATUS shows a commit pending long after the last commit");
       end
       check_pending(value, r_cycle);
@@ -1272,9 +1273,11 @@ module djt_tb;
     bit completed;
     int ar_cycle;
     int r_cycle;
+    int first_cycle;
     string message;
     value = '0;
-    for (int poll = 0; poll < 40; poll++) begin
+    first_cycle = cyc;
+    for (int poll = 0; poll < 40 || cyc - first_cycle < 2 * COMMIT_HOLD_LIMIT; poll++) begin
       axi_read(ADDR_STATUS, value, resp, completed, ar_cycle, r_cycle);
       if (completed && int'(value[27:16]) != previous) begin
         break;
@@ -3293,24 +3296,33 @@ module djt_tb;
     read_counters();
   endtask
 
-  // A commit while X is the newest crossing started applies from X + 2, then every stream jumps
-  // from X to X + 4 or X + 5, whose cones start 23 cycles after the commit, in both sorter
-  // banks. After the jump of 4 the track stream is 16 cycles behind the cones, so the cone
-  // streams close the skipped crossings first. The settings go from busy to strict and back.
+  // A commit while X is the newest crossing started applies from C = X + 14. Every stream then
+  // jumps 13 crossings, from X to C - 1 or from X + 1 to C, and the crossing after the jump
+  // starts 37 cycles after the one before, in both sorter banks. A jump past C would be longer
+  // than the interface allows. After the jump to C - 1 the track stream is 16 cycles behind the
+  // cones, so the cone streams close the skipped crossings first. The settings go from busy to
+  // strict and back.
   task automatic test_commit_jump();
     int aims[$];
     plan_begin(1700);
-    plan_traffic(8, 40, STYLE_WORKLOAD);
+    plan_traffic(22, 40, STYLE_WORKLOAD);
     for (int c = 0; c < 4; c++) begin
       djt_plan p;
       int start;
       int jump;
-      jump = (c < 2) ? 4 : 5;
+      jump = 13;
       plan_parity(c % 2);
       p = next_plan();
       add_pairs(p, 34, 1, 1);
       start = p.start[NORTH];
+      aims.push_back(start + 14);
       commit_plan(p);
+      if (c >= 2) begin
+        p = next_plan();
+        add_pairs(p, 34, 1, 1);
+        start = p.start[NORTH];
+        commit_plan(p);
+      end
       jump_seqs.push_back(p.seq);
       for (int k = 1; k < jump; k++) begin
         djt_plan skipped;
@@ -3332,7 +3344,6 @@ module djt_tb;
       jump_seqs.push_back(p.seq);
       plan_seq++;
       plan_base = p.start[TRACK] + 34;
-      aims.push_back(start + 14);
       plan_traffic(6, 40, STYLE_WORKLOAD);
     end
     plan_traffic(2, 40, STYLE_WORKLOAD);
@@ -3354,19 +3365,30 @@ module djt_tb;
     read_counters();
   endtask
 
-  // A commit while X is the newest crossing started applies from C = X + 2. With a jump, every
-  // stream goes from X to X + 3, which has 20 cycles of pairs on every lane, all streams
-  // together. Without one, C - 1 and C lose their north markers, tile 2's lanes carry nothing
-  // of C, and C + 1 comes on all streams together. Returns the cycle at which to commit.
+  // A commit while X is the newest crossing started applies from C = X + 14. With a jump, every
+  // stream goes from X + 2 to X + 15, which has 20 cycles of pairs on every lane, all streams
+  // together. X + 2 is the first crossing from which a jump of 13 reaches C + 1. Without a jump,
+  // C - 1 and C lose their north markers, tile 2's lanes carry nothing of C, and C + 1 comes on
+  // all streams together. Returns the cycle at which to commit.
   function int plan_settings_past_c(bit jump);
     djt_plan p;
     int start;
+    int aim;
+    int first;
     p = next_plan();
     add_pairs(p, 34, 1, 1);
     start = p.start[NORTH];
+    aim = start + 14;
+    first = p.seq;
     commit_plan(p);
     if (jump) begin
-      plan_skipped(3);
+      for (int k = 0; k < 2; k++) begin
+        p = next_plan();
+        add_pairs(p, 34, 1, 1);
+        start = p.start[NORTH];
+        commit_plan(p);
+      end
+      plan_skipped(13);
       p = new(plan_seq);
       for (int s = 0; s < 3; s++) begin
         p.start[s] = start + 37;
@@ -3376,6 +3398,7 @@ module djt_tb;
       plan_seq++;
       plan_base = start + 37 + 34;
     end else begin
+      plan_traffic(12, 40, STYLE_WORKLOAD);
       p = next_plan();
       add_pairs(p, 34, 1, 1);
       p.drop_marker[NORTH] = 1;
@@ -3398,10 +3421,10 @@ module djt_tb;
     if (verbose) begin
       string route;
       route = jump ? "jump" : "lost north markers";
-      $display("settings past C: commit in crossing %0d, %s to %0d", xid_of(plan_seq - 4), route, xid_of(plan_seq - 1));
+      $display("settings past C: commit in crossing %0d, %s to %0d", xid_of(first), route, xid_of(plan_seq - 1));
     end
     jump_seqs.push_back(plan_seq - 1);
-    return start + 14;
+    return aim;
   endfunction
 
   // Commits that raise and lower the qualifier's threshold, each reaching C + 1 by a jump or
@@ -3409,7 +3432,7 @@ module djt_tb;
   task automatic test_settings_past_c();
     int aims[$];
     plan_begin(1900);
-    plan_traffic(8, 40, STYLE_WORKLOAD);
+    plan_traffic(22, 40, STYLE_WORKLOAD);
     for (int jump = 1; jump >= 0; jump--) begin
       for (int parity = 0; parity < 2; parity++) begin
         for (int change = 0; change < 2; change++) begin
@@ -3438,9 +3461,9 @@ module djt_tb;
     read_counters();
   endtask
 
-  // A commit while X is the newest crossing applies from C = X + 2, and a second COMMIT written
-  // as soon as STATUS shows C is held until every stream has started C. X + 1 has no south
-  // marker and tile 5's lanes carry nothing of C before its cycle 24, so tile 5 still has X + 1
+  // A commit while X is the newest crossing applies from C = X + 14, and a second COMMIT written
+  // as soon as STATUS shows C is held until every stream has started C. C - 1 has no south
+  // marker and tile 5's lanes carry nothing of C before its cycle 24, so tile 5 still has C - 1
   // open when the second commit reaches it. Returns the cycle at which to commit.
   function int plan_tile_behind();
     djt_plan p;
@@ -3449,6 +3472,7 @@ module djt_tb;
     add_pairs(p, 34, 1, 1);
     aim = p.start[NORTH] + 10;
     commit_plan(p);
+    plan_traffic(12, 40, STYLE_WORKLOAD);
 
     p = next_plan();
     add_pairs(p, 34, 1, 1);
@@ -3465,7 +3489,7 @@ module djt_tb;
       end
     end
     if (verbose) begin
-      $display("tile behind: commit in crossing %0d, tile 5 starts %0d at cycle %0d", xid_of(p.seq - 2),
+      $display("tile behind: commit in crossing %0d, tile 5 starts %0d at cycle %0d", xid_of(p.seq - 14),
                xid_of(p.seq), p.start[SOUTH] + 24);
     end
     commit_plan(p);
@@ -3474,16 +3498,17 @@ module djt_tb;
 
   // Commits that raise and lower the qualifier's threshold, each followed at once by a held
   // second commit that reaches tile 5 before it has closed the crossing before C. Every cone of
-  // C must use the first commit's settings.
+  // C must use the first commit's settings. The second commit applies 14 crossings after C, so
+  // the next pair waits 17 crossings.
   task automatic test_commit_tile_behind();
     int aims[$];
     plan_begin(1500);
-    plan_traffic(8, 40, STYLE_WORKLOAD);
+    plan_traffic(22, 40, STYLE_WORKLOAD);
     for (int parity = 0; parity < 2; parity++) begin
       for (int change = 0; change < 2; change++) begin
         plan_parity(parity);
         aims.push_back(plan_tile_behind());
-        plan_traffic(5, 40, STYLE_WORKLOAD);
+        plan_traffic(17, 40, STYLE_WORKLOAD);
       end
     end
     plan_traffic(2, 40, STYLE_WORKLOAD);
@@ -3832,15 +3857,19 @@ module djt_tb;
   // 0 and nothing elsewhere. T + 1 is skipped, and T + 2 starts on every stream offset cycles
   // after T with four pairs on every lane but tile 0's. T and T + 2 have no markers, so that a
   // tile without words of them takes each as an empty crossing and no merger queue needs a
-  // fourth entry. A commit written 10 cycles into T applies from T + 2, and a second COMMIT
-  // follows at once.
-  // Tile 0 steps through the skipped crossings at the merger's rate and takes T as its next
-  // crossing shortly before the second commit reaches it, so most pairs of T meet the threshold
-  // sets after it. Returns the cycle at which to commit.
+  // fourth entry. A commit written 10 cycles into T applies from C, and a second COMMIT follows
+  // at once. After a jump of 12, the pairs of T come from its cycle offset - 34, the latest that
+  // keeps T + 2 34 cycles behind, so no stream has started T at the commit and C is T + 2. Tile
+  // 0 steps through the skipped crossings at one a cycle once it sees T and has taken T about
+  // 35 cycles before the second commit reaches it. After a jump of 28, the pairs of T come from
+  // its first cycle and C is T + 14. Tile 0 steps through the skipped crossings at the merger's
+  // rate and takes T as its next crossing about 66 cycles after T starts. Returns the cycle at
+  // which to commit.
   function int plan_jump_commit(int jump, int offset);
     djt_plan p;
     int at;
     int aim;
+    int first_rel;
     plan_parity(jump % 2);
     p = next_plan();
     add_pairs(p, 34, 1, 1);
@@ -3853,9 +3882,10 @@ module djt_tb;
       p.start[s] = at;
       p.drop_marker[s] = 1;
     end
+    first_rel = (jump < COMMIT_AHEAD) ? offset - 34 : 0;
     for (int rel = 0; rel < 12; rel++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        p.add_pair(lane, 2 * rel + lane, rel, content.random_cells(STYLE_WORKLOAD),
+        p.add_pair(lane, 2 * rel + lane, first_rel + rel, content.random_cells(STYLE_WORKLOAD),
                    content.random_count(STYLE_WORKLOAD));
       end
     end
@@ -3887,19 +3917,20 @@ module djt_tb;
     return aim;
   endfunction
 
-  // The threshold sets change from busy to other and back, each time with a held second commit.
-  // After a jump of 28, tile 0 takes T as its next crossing about 66 cycles after T starts, and
-  // the second commit reaches it about 16 cycles after every stream has started T + 2. With
-  // T + 2 starting 54 cycles after T (jump_commit) that is just after tile 0 has taken T, and
-  // with 44 (jump_commit_behind) tile 0 is still stepping through the skipped crossings. The
-  // pairs of T must use the sets from before the first commit in both.
-  task automatic test_jump_commit(int offset);
+  // The threshold sets change from busy to other and back, each time with a held second commit,
+  // which reaches tile 0 about 16 cycles after every stream has started C. The pairs of T must
+  // use the sets from before the first commit. In jump_commit, a jump of 12 with T + 2 starting
+  // 54 cycles after T, the second commit comes while tile 0 is in T. A jump within the
+  // interface cannot put it closer to the moment tile 0 takes T. jump_commit_behind keeps the
+  // jump of 28, which the interface does not allow, with T + 2 44 cycles after T. C is then T +
+  // 14, so the second commit comes long after tile 0 has stepped through the skipped crossings.
+  task automatic test_jump_commit(int jump, int offset);
     int aims[$];
     plan_begin(1400);
-    plan_traffic(8, 40, STYLE_WORKLOAD);
+    plan_traffic(22, 40, STYLE_WORKLOAD);
     for (int change = 0; change < 2; change++) begin
-      aims.push_back(plan_jump_commit(28, offset));
-      plan_traffic(6, 40, STYLE_WORKLOAD);
+      aims.push_back(plan_jump_commit(jump, offset));
+      plan_traffic(30, 40, STYLE_WORKLOAD);
     end
     plan_traffic(2, 40, STYLE_WORKLOAD);
     watchdog_limit = stim.last_cycle + 4000;
@@ -3957,7 +3988,8 @@ module djt_tb;
   // Commits that raise and lower the qualifier's threshold, taken in each cycle from 28 to 44
   // after the start of a crossing that every stream follows with a jump of two, and in a few of
   // them with jumps of three and eight. C comes from STATUS, and every record must match the
-  // model with the settings of its own side of that C.
+  // model with the settings of its own side of that C. The jump lands short of C, which is at
+  // least 14 crossings ahead, and 16 crossings follow it so that the next commit is not held.
   task automatic test_commit_into_jump();
     int jumps[$];
     int offsets[$];
@@ -3969,10 +4001,10 @@ module djt_tb;
     jumps = {jumps, 3, 3, 3, 3, 8, 8, 8, 8};
     offsets = {offsets, 31, 35, 39, 42, 30, 34, 38, 41};
     plan_begin(2300);
-    plan_traffic(8, 40, STYLE_WORKLOAD);
+    plan_traffic(22, 40, STYLE_WORKLOAD);
     foreach (jumps[i]) begin
       aims.push_back(plan_commit_into_jump(jumps[i], offsets[i]));
-      plan_traffic(3, 40, STYLE_WORKLOAD);
+      plan_traffic(16, 40, STYLE_WORKLOAD);
     end
     plan_traffic(2, 40, STYLE_WORKLOAD);
     watchdog_limit = stim.last_cycle + 4000;
@@ -4259,6 +4291,28 @@ module djt_tb;
     return k;
   endfunction
 
+  function int latest_start(djt_plan p);
+    int latest;
+    latest = p.start[0];
+    for (int s = 1; s < 3; s++) begin
+      latest = (p.start[s] > latest) ? p.start[s] : latest;
+    end
+    return latest;
+  endfunction
+
+  // First cycle at which a commit is no longer held behind the last one, from the planned
+  // crossings and the last cycle by which every stream has started each
+  function automatic int commit_ready(ref int shown_seq[$], ref int shown_by[$]);
+    int from;
+    from = model.applied_from[model.applied_from.size() - 1];
+    foreach (shown_seq[i]) begin
+      if (shown_seq[i] >= from) begin
+        return shown_by[i] + 14;
+      end
+    end
+    return 1 << 30;
+  endfunction
+
   task automatic test_config();
     bit offset_hit[34];
     int hits;
@@ -4267,25 +4321,57 @@ module djt_tb;
     bit completed;
     djt_settings choice[2];
     int north_start[$];
+    int shown_seq[$];
+    int shown_by[$];
+    int groups;
+    int sweep_end;
+    int hold_start;
+    int ready;
 
     for (int o = 0; o < 34; o++) begin
       offset_hit[o] = 0;
     end
     plan_begin(2000);
     set_offsets(0, 16, 8);
-    for (int i = 0; i < crossings(120); i++) begin
-      djt_plan p;
+    // Each commit of the sweep goes into the first crossing of a group of three, A, A + 13 and
+    // A + 14, so that it has applied by the next group. The jump to A + 13 starts 24 cycles
+    // late, so that no tile sees it just after a word of A on the stream that lags.
+    groups = crossings(120) / 3;
+    for (int g = 0; g < groups; g++) begin
       // The second half has the south stream 16 cycles ahead of the others, so that commits
       // also meet a crossing that only one stream has started
-      if (i == crossings(120) / 2) begin
+      if (g == groups / 2) begin
         set_offsets(16, 0, 16);
       end
-      // Every other crossing starts a cycle late, so that commits on axi_aclk reach both parities
-      p = next_plan(i % 2);
+      // Groups start 127 cycles apart, so that commits on axi_aclk reach both parities
+      for (int k = 0; k < 3; k++) begin
+        djt_plan p;
+        p = next_plan((k == 0) ? 1 : ((k == 1) ? 24 : 0));
+        content.fill(p, 50, STYLE_WORKLOAD);
+        if (k == 0) begin
+          north_start.push_back(p.start[NORTH]);
+        end
+        shown_seq.push_back(p.seq);
+        shown_by.push_back(latest_start(p));
+        commit_plan(p);
+        if (k == 0) begin
+          plan_skipped(13);
+        end
+      end
+    end
+    sweep_end = plan_base;
+
+    // Crossings at the normal rate for a held commit and the register checks. The counters are
+    // read only here, since they count a jump's skipped crossings over the following cycles.
+    for (int i = 0; i < 36; i++) begin
+      djt_plan p;
+      p = next_plan();
       content.fill(p, 50, STYLE_WORKLOAD);
-      north_start.push_back(p.start[NORTH]);
+      shown_seq.push_back(p.seq);
+      shown_by.push_back(latest_start(p));
       commit_plan(p);
     end
+    hold_start = sweep_end + 2 * 34;
     watchdog_limit = stim.last_cycle + 4000;
     choice[0] = busy_settings();
     choice[1] = other_settings();
@@ -4308,15 +4394,16 @@ module djt_tb;
       write_reg(ADDR_SET0, choice[attempt % 2].set_word[0]);
       write_reg(ADDR_QUALIFIER, choice[attempt % 2].qualifier);
       write_reg(ADDR_MULT0, choice[attempt % 2].mult[0]);
+      ready = commit_ready(shown_seq, shown_by);
       goal = -1;
       foreach (north_start[i]) begin
         int at;
         at = north_start[i] + target - lag;
-        if (goal < 0 && at > cyc + 12 && (at % 2) == 1) begin
+        if (goal < 0 && at > cyc + 12 && north_start[i] + target > ready && (at % 2) == 1) begin
           goal = at;
         end
       end
-      if (goal < 0 || goal > stim.last_cycle - 300) begin
+      if (goal < 0 || goal > sweep_end - 40) begin
         break;
       end
       wait_cycle(goal - 3);
@@ -4342,11 +4429,14 @@ module djt_tb;
     end
 
     // A second commit waits until the first has applied
+    ready = commit_ready(shown_seq, shown_by);
+    wait_cycle((ready > hold_start) ? ready : hold_start);
     write_reg(ADDR_LATE_TIME, 32'h20);
     commit();
     write_reg(ADDR_LATE_TIME, 32'h05);
     commit();
-    if (last_commit_b_cycle - commit_w_cycle > 100) begin
+    phase($sformatf("second commit answered %0d cycles after it was taken", last_commit_b_cycle - commit_w_cycle));
+    if (last_commit_b_cycle - commit_w_cycle > COMMIT_HOLD_LIMIT) begin
       mismatch($sformatf("second commit answered %0d cycles after it was taken", last_commit_b_cycle - commit_w_cycle));
     end
 
@@ -5025,7 +5115,7 @@ module djt_tb;
     int ar_cycle;
     int r_cycle;
     int previous;
-    int pause_seq;
+    int held_seq;
     int quiet_seq;
     int offered;
     bit read_done;
@@ -5034,13 +5124,16 @@ module djt_tb;
     plan_begin(3561);
     set_offsets(0, 8, 4);
     plan_traffic(36, 40, STYLE_WORKLOAD);
-    // Pauses in the streams keep a commit pending, so that a second one is held
-    pause_seq = plan_seq - 1;
-    pending_gap += 300;
-    plan_traffic(8, 40, STYLE_WORKLOAD);
+    // A commit after held_seq is pending for 14 crossings, so that a second one is held. Every
+    // stream then jumps 13 crossings, 12 cycles late so that no tile sees the jump just after a
+    // word of the stream that lags, and the held commit has applied by quiet_seq.
+    held_seq = plan_seq - 1;
+    plan_traffic(17, 40, STYLE_WORKLOAD);
+    plan_skipped(13);
+    pending_gap += 12;
+    plan_traffic(2, 40, STYLE_WORKLOAD);
     quiet_seq = plan_seq - 1;
-    pending_gap += 300;
-    plan_traffic(4, 40, STYLE_WORKLOAD);
+    plan_traffic(24, 40, STYLE_WORKLOAD);
     watchdog_limit = stim.last_cycle + 4000;
 
     wait_started();
@@ -5085,7 +5178,7 @@ module djt_tb;
     // A second commit held behind the first, then the reset while it waits for its response and
     // a read soon after it, which must not wait for the held commit. The held commit has taken
     // effect and still applies.
-    wait_record(pause_seq);
+    wait_record(held_seq);
     write_reg(ADDR_LATE_TIME, 32'h0000_0012);
     commit();
     write_reg(ADDR_LATE_TIME, 32'h0000_0013);
@@ -5349,8 +5442,8 @@ module djt_tb;
       "queue_held": test_queue_held(0);
       "queue_held_follow": test_queue_held(1);
       "blind_edge": test_blind_edge();
-      "jump_commit": test_jump_commit(54);
-      "jump_commit_behind": test_jump_commit(44);
+      "jump_commit": test_jump_commit(12, 54);
+      "jump_commit_behind": test_jump_commit(28, 44);
       "commit_into_jump": test_commit_into_jump();
       "boundary": test_boundary();
       "config": test_config();

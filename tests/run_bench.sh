@@ -35,7 +35,8 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # record a crossing with its own candidates. all_skip then goes once round the orbit in leaps of
 # up to 100 crossings, back to the odd one of F and F + 1, whose threshold sets a commit changes.
 # commit_settling commits from F + 1 while the track stream skips F after a core reset, and
-# commit_jump commits from X + 2 just before every stream jumps from X to X + 4 or X + 5.
+# commit_jump commits from C = X + 14 just before every stream jumps 13 crossings, from X to
+# C - 1 or from X + 1 to C.
 # join_close has a lane's last cone close its crossing on its edge while the cone before it
 # pairs, and wants both pairs kept and UNMATCHED_CONES and UNMATCHED_TRACKS unchanged.
 # orphan_last_cone puts track words without a cone beside a lane's last cone, with the cone
@@ -61,7 +62,7 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # empty results outgrow the merger's count. It is a listed miss in signoff/pending.
 # orbit_steps jumps 8 crossings, goes once round the orbit in steps of two crossings with lone
 # markers, and then has traffic in the crossings that the jump passed over.
-# settings_past_c reaches C + 1 by a jump or over lost north markers right after a commit and
+# settings_past_c reaches C + 1 by a jump of 13 or over lost north markers after a commit and
 # wants its cones qualified with the new settings.
 # commit_tile_behind follows each commit at once with a second one, which reaches tile 5 while a
 # lost south marker still keeps it in the crossing before C, and wants the cones of C qualified
@@ -69,12 +70,14 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # queue_runs has every stream jump 23 or 21 crossings while tile 2 still holds the crossing before
 # the jump, so that the empty results of the jump fill one entry of tile 4's merger queue from
 # behind that crossing, and wants every record with its own candidates.
-# jump_commit commits 10 cycles into a crossing T reached by a jump of 28 and at once again, so
-# that the second commit reaches tile 0 just after it has taken T as its next crossing, and wants
-# the pairs of T matched with the threshold sets from before the first commit.
+# jump_commit commits 10 cycles into a crossing T reached by a jump of 12, before any stream
+# shows T, and at once again, so that the second commit reaches tile 0 just after it has taken T
+# as its next crossing, and wants the pairs of T matched with the threshold sets from before the
+# first commit.
 # queue_runs_aligned jumps 24 and 20, so that the crossing before each jump shares its low two bits
 # with the crossing after it, and jump_commit_behind has the second commit reach tile 0 while it
-# still steps through the skipped crossings. Both are listed misses in signoff/pending.
+# still steps through the skipped crossings after a jump of 28, longer than the interface allows.
+# Both are listed misses in signoff/pending.
 # split_edges has one cone edge and the track stream show only some of the crossings that the
 # other edge skips after a full crossing, so that the fast edge's tiles close the skipped ones
 # well before a tile of the other edge that sees the next crossing only in its last six cycles,
@@ -83,11 +86,12 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # results into up to four runs and jump up to 13.
 # commit_into_jump takes a COMMIT in each cycle from 28 to 44 after the start of a crossing X
 # that every stream follows with a jump to X + 2, and in a few of those cycles with jumps of 3
-# and 8, and judges each record by the settings of its side of the C that STATUS shows.
+# and 8, and judges each record by the settings of its side of the C that STATUS shows. The
+# jumps land short of C, and would land on C if C were two crossings ahead.
 # queue_held has tile 4 queue a crossing, the one after it and the empty results of a jump of 13
 # while tile 2 holds the first, from both sorter banks, and wants every record with its own
-# candidates. queue_held_follow sends the next crossing right after the jump's new one, and is a
-# listed miss in signoff/pending.
+# candidates. queue_held_follow sends the next crossing right after the jump's new one, whose
+# header waits behind the records of the jump.
 # A name of the form TEST+CHECK runs CHECK after TEST in the same run, from a core reset, as the
 # sign-off bench does with +then.
 # blind_edge has the north edge and the track stream skip 4, 8 and 12 crossings that the south
