@@ -378,13 +378,13 @@ that same marker, and its result reaches the merger a few cycles after S's
 result of H, whose merge has freed an entry by then. F therefore needs one
 entry for each crossing of the run that it sees, b at most.
 
-Three entries hold every run in which F sees at most three crossings. In
-simulation, with the north edge and the track stream skipping b crossings
-that the south edge frames with its markers, and H + b carrying pairs on the
-south lanes only, tile 4's queue overflows from b = 4 on. The interface's
-skip rule allows runs of 12, which would take nine more entries a tile,
-about 24,000 cells in all, while the top synthesizes to 59,774 cells against
-its limit of 60,000. Lost markers of crossings that only other tiles'
+Three entries hold every run in which F sees at most three crossings. With
+the north edge and the track stream skipping b crossings that the south edge
+frames with its markers (the testbench's ``blind_edge``), a south tile's
+queue overflows from b = 4 on. The interface's skip rule allows runs of 12,
+which would take nine more entries a tile, about 24,000 cells in all, while
+the top's own logic synthesizes to 59,832 cells against the 60,000 planned.
+Lost markers of crossings that only other tiles'
 lanes carry make such runs longer still. Where F sees four or more crossings
 of such a run, the queue overflows and the records of those crossings lose
 results.
