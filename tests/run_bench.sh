@@ -7,7 +7,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench/verilator}
-tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss orphan_tail orphan_load cone_lane_down edge_skip all_skip commit_settling commit_jump join_close orphan_last_cone orphan_track_lane orphan_last_pair jump_records jump_pairs jump_follower jump_follower_long marker_slot marker_jump split_leap orbit_steps settings_past_c commit_tile_behind queue_runs queue_runs_aligned jump_commit split_edges commit_into_jump queue_held queue_held_follow blind_edge"
+tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss orphan_tail orphan_load cone_lane_down edge_skip all_skip commit_settling commit_jump join_close orphan_last_cone orphan_track_lane orphan_last_pair jump_records jump_pairs jump_follower jump_follower_long marker_slot marker_jump split_leap orbit_steps settings_past_c commit_tile_behind queue_runs queue_runs_aligned jump_commit jump_commit_behind split_edges commit_into_jump queue_held queue_held_follow blind_edge"
 
 # Runs beyond the sign-off bench's twelve, with their plusargs. idle_long goes past 1,783 crossings
 # after the first one. offsets_loss and offsets_heavy_loss lose 10% and 30% of the cones next to
@@ -76,10 +76,10 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # queue_runs_aligned jumps 24 and 20, so that the crossing before each jump shares its low two bits
 # with the crossing after it, and jump_commit_behind has the second commit reach tile 0 while it
 # still steps through the skipped crossings after a jump of 28.
-# all_skip, split_leap, queue_runs and queue_runs_aligned also jump further than the interface
-# allows (at most 12 skipped crossings), where the trigger stream is not defined, and still pass.
-# split_leap_long and jump_commit_behind fail there, so they are left out of the default list
-# and run only when named.
+# all_skip, split_leap, queue_runs, queue_runs_aligned and jump_commit_behind also jump further
+# than the interface allows (at most 12 skipped crossings), where the trigger stream is not
+# defined, and still pass. split_leap_long fails there, so it is left out of the default list and
+# runs only when named.
 # split_edges has one cone edge and the track stream show only some of the crossings that the
 # other edge skips after a full crossing, so that the fast edge's tiles close the skipped ones
 # well before a tile of the other edge that sees the next crossing only in its last six cycles,
