@@ -478,7 +478,14 @@ short:
 
 * No whole top run has ended in SIGNOFF PASS on the current layouts, so the
   design is not signed off and no release is named.
-* The 28-cycle trigger latency holds in ordinary traffic, under lost cones
-  and track words next to crossing ends and at full load. When every lane
-  loses its last 16 cones while the cone streams are 16 cycles late, a
-  header can come 32 cycles after its crossing's last word.
+* The 28-cycle trigger latency holds as the interface states it in every run
+  of the testbench but ``blind_edge``, which stops at the queue's overflow:
+  in ordinary traffic, under lost cones and track words next to crossing
+  ends, at full load and after jumps of up to 13 crossings.
+* When one cone edge and the track stream skip four or more crossings that
+  the other edge frames with its markers, a merger queue overflows and
+  records of those crossings lose results (``blind_edge``).
+* F is the newest crossing seen after a core reset plus two, so a jump right
+  after the start can reach F before the tiles know it, and F's first words
+  in a tile could be discarded. This was found by reading the RTL and has
+  not been run.
