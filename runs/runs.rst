@@ -359,3 +359,23 @@ whose files the run used.
      - 0
      - 9,024
      - ``defects_m5.rst``
+   * - m6-tile (third round of mends, layouts made from commit 526af4c)
+     - djt_tile
+     - GDS, whole sign-off run unfinished at landing: 20 checks passed (slack 30 of 30, bench 15 of 15, routing, rtl, constraint audits), none failed; drc, gatesim, mutants, coverage, power and ir without a verdict
+     - +15.2
+     - 0
+     - +7.5
+     - 1 gcell edge one track over (listed)
+     - 0
+     - 7,471
+     - ``defects_m6.rst``
+   * - m6-top (third round of mends, layouts made from commit 526af4c)
+     - djt_top
+     - GDS, sign-off in groups: size, structure, equiv, rtl, crossings, electrical, parasitics, slack 42 of 42 (+9.3, +9.4), corners, design, grid, placement, lvs and macros passed; function checks, routing, power, ir and drc unfinished; constraint audits not run (tool row)
+     - +9.1
+     - 0
+     - +9.5
+     - 1 gcell edge one track over (listed)
+     - 0
+     - 9,202
+     - ``defects_m6.rst``

@@ -14,109 +14,95 @@ SS, 0.63 V, 100 C, as eight hardened tiles (`djt_tile`), eight
 
 ## Status
 
-The RTL holds a second round of mends made together (`runs/defects_m5.rst`):
-the join compares the next track word with the cone on its way down the lane
-in both merge steps, so a pair is no longer lost when its cone closes the
-crossing and a word without a partner beside a lane's last cone no longer
-delays the close; the close steps through a jump at one crossing a cycle from
-two cycles after the front sees it, the first step right after the crossing
-before the jump when nothing else is read, waiting or counted, and the merger
-keeps a run of empty results as one queue entry with a count, so every record
-after a jump comes in order with its own candidates, no cone is refused, and
-a full crossing that follows a jump of up to 13 at once keeps the 28-cycle
-limit; and each lane chooses the qualifier settings cone by cone from the
-cone's own crossing, so every cone of C and later uses the new settings. Both
-levels were laid out again from the files of commit 5c9659d (tile GDS
-32308ada..., top GDS 0a9a6c9f...), and the figures below that name that
-commit come from these layouts.
-
-**The tile is signed off on its layout.** Its whole run (`signoff run
-signoff/djt_tile.toml -j 7 --record`, 3 h 06 min) on the layout made from
-commit 5c9659d ends in **SIGNOFF PASS** with 27 checks passed: setup +34.1 ps
-at SS, hold +7.5 ps at FF, mutants 26 of 30 and 17 of 20 in control, coverage
-100% of lines and 99.0% of branches (`runs/defects_m5.rst`).
-
-**The top is not signed off on its layout.** Its whole run (`signoff run
-signoff/djt_top.toml -j 14 --record`, started at 20:41 UTC on 25 December on
-the layout made from 5c9659d, after the tile's whole run had written its
-report) passed lock, size, structure, design, equiv, rtl, grid, placement,
-bench, coverage, lvs, macros, gatesim, crossings, mutants (26 of 30 and 14 of
-20 in control), drc (3 of 3, on the 448 windows that the deck drew),
-parasitics, electrical, slack and corners, and was stopped unfinished in the
-audit of the scan shift mode (`runs/defects_m5.rst`). The constraint audits
-(`sdc`, `constrained`, `exceptions`) take each mode's 5,322 port bits one at a
-time on one core, about 2 h 45 min a mode and one mode after the other, and
-start about 2 h 20 min into the run, so the top's whole run needs about
-eight hours, more than a working session gives. That is listed as a tool row
-in `signoff/pending` (`djt_top_constraint_audits`). The constraint coverage
-that `make check-timing` now checks in both modes (every endpoint
-constrained, every register clocked, every input but the two resets with a
-delay, no loop) stands in for the audits and passes on these layouts.
-`clocks`, `power`, `ir`, `routing` and `levels` have no verdict from the
-whole run; `power` (397.6 mW), `ir` (1.78%), `routing` (6 of 6) and `levels`
-passed on the same layout in separate groups, and `clocks` has not been
-judged on it.
-
-**The design is not released.** Seven rows stay open in `signoff/pending`.
-`orphan_burst_long` and `orphan_follower` give two headers each at 32 cycles
-(limit 28) when every lane loses its last 16 cones with the cone streams 16
-cycles late. Three runs added with the tests for the surviving mutants fail
-on the present RTL (`runs/mutants_m5.rst`): after jumps that are multiples of
-4, `MISSING_LAST_SOUTH` counts two crossings too many (`queue_runs_aligned`);
-a second commit that reaches a tile while it still steps through a jump
-gives a crossing before C the new threshold sets (`jump_commit_behind`); and
-with the south tiles waiting 1,000 cycles in a split leap of 600 crossings,
-the north tiles' run of empty results outgrows the merger queue's count
-(`split_leap_long`). The top's global route leaves one gcell edge one track
-over its capacity (24 of 23) and two at capacity, with no DRC violation after
-detailed routing, and the top's constraint audits are the tool row above.
-The project's bench (`tests/run_bench.sh`, seed 1) passes 37 of its 42 runs
-on commit d9c9ee4, the twelve runs of the sign-off bench among them; the five
-misses are the five bench rows. `make check-timing`, `make check-mix`, `make
-check-power`, `make check-scan` and `make check-xstate` pass on these
+The RTL holds a third round of mends made together (`runs/defects_m6.rst`).
+Track words without a cone that wait behind a lane's last pair are counted
+and skipped in one cycle, so they no longer delay the close. A merger queue
+entry holds one result with the empty results before it, so runs of empty
+results between results take no entry of their own. A commit applies from
+the newest started crossing plus 14, so no jump can start C before the new
+settings reach the tiles. Marker flags are kept by crossing modulo 16 and
+taken as the close steps on, so no crossing shares its slot across a jump.
+The interface now bounds a jump to 12 skipped crossings. Both levels were
+laid out again from the files of commit 526af4c (tile GDS a3f30859..., top GDS
+c9cb1fed...), and the figures below that name that commit come from these
 layouts.
 
-Seven of the mutants that survived the sign-off benches are now caught by
-runs of the project's bench (tile 4, 90, 102 and 106, top 6, 92 and 96), and
-the other ten are shown to change no port or, for bit 19 of a counter, to
-need 2.6 million cycles (`runs/mutants_m5.rst`). The new runs are not yet
-part of the sign-off bench, whose twelve runs are unchanged, so the sign-off
-mutant figures in the table still come from the old twelve. The interface
-bounds how far apart a pair's two words reach the block (16 cycles), though
-some runs of the sign-off bench still place pairs up to 26 cycles apart and
-pass. Two observations are not settled: a readout during leaps of 1,000
-crossings returned candidates where the model expected an empty response,
-and `offsets` fails in the event simulator with unknown bits in a trigger
-beat while it passes in Verilator (`runs/signoff_m4.rst`).
+**The tile is not yet signed off on its new layout.** Its whole run
+(`signoff run signoff/djt_tile.toml -j 10 --record`, started at 06:34 UTC on
+26 December on the layout made from 526af4c) had passed 20 checks and failed
+none when this was written: lock, placement, size, structure, grid, design,
+equiv, lvs, parasitics, electrical, slack (30 of 30, setup +16.0 ps at SS,
+hold +7.4 ps at FF), corners, crossings, the constraint audits (sdc,
+constrained, exceptions), clocks, routing, rtl and bench (15 of 15). drc,
+gatesim, mutants, coverage, power and ir had no verdict yet
+(`runs/defects_m6.rst`). The tile's last SIGNOFF PASS is that of the layout
+made from 5c9659d, before this round.
+
+**The top is not signed off on its layout.** In group runs on the layout
+made from 526af4c, size, structure, equiv, rtl, crossings, electrical,
+parasitics, slack (42 of 42, setup +9.3 ps at SS, hold +9.4 ps at FF),
+corners, design, grid, placement, lvs and macros passed and none failed. Its
+function checks (bench, coverage, gatesim, mutants) were still building the
+bench at landing, and routing, power, ir and drc were stopped unfinished to
+leave the cores to the tile's whole run. A whole run of the top needs about
+eight hours, because the constraint audits take each mode's 5,322 port bits
+one at a time; that is the tool row `djt_top_constraint_audits` in
+`signoff/pending`, and the constraint coverage of `make check-timing` stands
+in for it and passes on these layouts.
+
+**The design is not released.** Four rows stay open in `signoff/pending`.
+`blind_edge` overflows a south tile's merger queue when the north edge and
+the track stream skip four or more crossings that the south edge frames with
+its markers; the queue would need up to nine more entries a tile, which the
+top's cell budget does not allow. Each level's global route ends with one
+gcell edge one track over its capacity, with no DRC violation after detailed
+routing, and the top's constraint audits are a tool row (above). Found by
+reading the RTL and not run: F, like C before this round, is the newest
+crossing seen plus two, so a jump right after the start can reach F before
+the tiles know it, and F's first words in a tile could then be discarded.
+The project's bench (`tests/run_bench.sh`, seed 1) passes 47 of its 48 runs
+on the bench of commit 1cf235d, the twelve runs of the sign-off bench among
+them; the miss is `blind_edge`. The twelve sign-off runs now go on, after a
+core reset, with the runs that caught the last draw's surviving mutants
+outside the twelve.
+
+Two observations from earlier rounds are not settled: a readout during leaps
+of 1,000 crossings returned candidates where the model expected an empty
+response, and `offsets` fails in the event simulator with unknown bits in a
+trigger beat while it passes in Verilator (`runs/signoff_m4.rst`). Some runs
+of the project's bench (`all_skip`, `split_leap`, `queue_runs`,
+`queue_runs_aligned`, `jump_commit_behind`) jump further than the interface
+now allows and still pass; `split_leap_long` fails there and runs only when
+named.
 
 Earlier whole runs were made on the RTL before these mends. The tile gave
-**SIGNOFF PASS** on the layouts of commits 02c6474 (with the RTL of d217b0b),
-0c72f3f, 5daa1a5 and fc70665, with a `--release` run on 5daa1a5's. The top's
-whole run of fc70665 passed 27 checks and failed only `levels`, since it had
-started before the tile's report existed, and its whole run on 0c72f3f passed
-28 checks (`runs/closure_m3.rst`, `runs/signoff_m4.rst`).
+**SIGNOFF PASS** on the layouts of commits 5c9659d, 02c6474 (with the RTL of
+d217b0b), 0c72f3f, 5daa1a5 and fc70665, with a `--release` run on 5daa1a5's.
+The top's whole run on 5c9659d's layout passed 20 checks, drc among them,
+before it was stopped in the constraint audits, and its whole run of 0c72f3f
+passed 28 checks (`runs/defects_m5.rst`, `runs/closure_m3.rst`).
 
 ![Routed top level](doc/images/djt_top_routed.png)
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock period | 735 ps | 735 ps in every run | all runs |
-| Setup, hold at the tile (sign-off, SS and FF, both modes) | >= 0 | +34.1 ps, +7.5 ps (30 of 30 slack items) | tile whole run, 5c9659d layout |
-| Setup, hold at the top (sign-off, SS and FF, both modes) | >= 0 | +22.2 ps, +9.7 ps (42 of 42 slack items) | top slack group; the unfinished whole run passes the same 42 items, 5c9659d layout |
-| Clock slew at register pins (TT) | <= 60 ps | tile 24.1 ps (tile whole run, 5c9659d layout); top 24.7 ps in the flow's own report (5c9659d), where the sign-off's `clocks` check has no verdict, and in an earlier run it read higher than the flow | sign-off, flow |
-| Setup, hold across the hierarchy (flat, SS and FF) | >= 0 | +21.3 ps, +7.5 ps | `make check-timing`, 5c9659d layouts |
-| Skew across the hierarchy | <= 120 ps | 42.1 ps (SS) | `make check-timing`, 5c9659d |
-| Insertion delay from the port | <= 650 ps | 602.4 ps (SS) | `make check-timing`, 5c9659d |
-| Trigger latency | <= 28 cycles | 24 in ordinary traffic, at full load with lost words and after a jump of up to 9; 28 with adjacent crossing ends and after a jump of 13; 32 in two crossings each of `orphan_burst_long` and `orphan_follower` (listed misses) | `tests/run_bench.sh`, seed 1, 9e89943 |
+| Setup, hold at the tile (sign-off, SS and FF, both modes) | >= 0 | +16.0 ps, +7.4 ps (30 of 30 slack items) | tile whole run (unfinished), 526af4c layout |
+| Setup, hold at the top (sign-off, SS and FF, both modes) | >= 0 | +9.3 ps, +9.4 ps (42 of 42 slack items) | top slack group, 526af4c layout |
+| Clock slew at register pins (TT) | <= 60 ps | tile 24.6 ps, top 24.6 ps in the flow's own reports; the tile's sign-off `clocks` check passes, the top's has no verdict | flow, 526af4c layouts |
+| Setup, hold across the hierarchy (flat, SS and FF) | >= 0 | +3.4 ps, +7.5 ps | `make check-timing`, 526af4c layouts |
+| Skew across the hierarchy | <= 120 ps | 60.3 ps (SS) | `make check-timing`, 526af4c |
+| Insertion delay from the port | <= 650 ps | 620.7 ps (SS) | `make check-timing`, 526af4c |
+| Trigger latency | <= 28 cycles | 24 in ordinary traffic, at full load with lost words and after a jump of up to 9; 28 with adjacent crossing ends, behind the record before it and after a jump of 13; `blind_edge` stops at the merger queue's overflow (listed miss) | `tests/run_bench.sh`, seed 1, 1cf235d |
 | Throughput | >= 544 cones a crossing | 544 | testbench `workload` |
-| Idle power | <= 15% of full load | 8.5% (34.0 of 402.0 mW) | `make check-power`, TT, 5c9659d layouts |
-| Quarter-load power | <= 40% of full load | 34.3% (137.9 mW) | `make check-power`, TT, 5c9659d layouts |
-| Flops behind clock gates | >= 90% | 95.6% | `make check-mix`, 5c9659d layouts |
-| SLVT share | <= 28% of cells | 8.3% | `make check-mix`, 5c9659d |
-| Tile utilization | 68% at the floorplan | 72.2% placed, 76.9% routed | floorplan check and final report, 5c9659d |
-| Coverage | 90% of lines and branches | tile 100% and 99.0%; top 99.7% and 98.3% | tile whole run and top function group, 5c9659d |
-| Mutants | 85% of 30, 70% of 20 in control | tile 26 of 30 and 17 of 20; top 26 of 30 and 14 of 20, the same survivors in the top's group and unfinished whole run | tile whole run, top runs, 5c9659d |
-| Static IR drop | 0.8% tile, 2.2% top | 0.51% tile, 1.78% top | tile whole run and top `ir` check, 5c9659d layouts |
+| Idle power | <= 15% of full load | 8.5% (34.0 of 402.0 mW) | `make check-power`, TT, 5c9659d layouts, not rerun on 526af4c |
+| Quarter-load power | <= 40% of full load | 34.3% (137.9 mW) | `make check-power`, TT, 5c9659d layouts, not rerun on 526af4c |
+| Flops behind clock gates | >= 90% | 95.0% | `make check-mix`, 526af4c layouts |
+| SLVT share | <= 28% of cells | 8.0% | `make check-mix`, 526af4c |
+| Tile utilization | 68% at the floorplan | 72.7% placed, 78.0% routed | floorplan check and final report, 526af4c |
+| Coverage | 90% of lines and branches | tile 100% and 99.0%; top 99.7% and 98.3% | tile whole run and top function group on the 5c9659d RTL and bench, not yet judged on 526af4c |
+| Mutants | 85% of 30, 70% of 20 in control | tile 26 of 30 and 17 of 20; top 26 of 30 and 14 of 20 | tile whole run and top runs on the 5c9659d RTL and bench, not yet judged on 526af4c |
+| Static IR drop | 0.8% tile, 2.2% top | 0.51% tile, 1.78% top | tile whole run and top `ir` check, 5c9659d layouts, not yet judged on 526af4c |
 | Outline | 1.4:1, die area goal 217,689 um2, tile 12,574 um2 | die 552.060 x 394.320 um (217,688 um2), tile 82.134 x 153.090 um (12,574 um2) | floorplan |
 
 Figures come from the commits that carry their run records. The SRAMs have a
@@ -151,7 +137,7 @@ estimate. Integration notes are in `doc/integration.rst`.
     make images-routed  # pictures of both routed levels under doc/images
     make signoff        # everything from a clean checkout: both levels' sign-off runs, equivalence and our own checks
     make release        # after make signoff: the sign-off command's release bars at both levels
-    tests/run_bench.sh  # every testbench run
+    tests/run_bench.sh  # the testbench runs (split_leap_long, outside the interface, only when named)
 
 The project needs the installed `signoff` command (the sign-off checks),
 Verilator, OpenROAD, KLayout, and the synthesis, layout, simulation and
