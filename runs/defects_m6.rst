@@ -205,7 +205,8 @@ into the track feeder) and +9.4 ps for hold at FF. ``make check-timing``
 gives +3.4 ps and +7.5 ps flat across the hierarchy, 60.3 ps of skew and
 620.7 ps of insertion delay at SS, and no constraint finding in either mode.
 ``make check-mix`` gives 95.0% of flops behind clock gates and 8.0% SLVT
-cells. ``make check-power`` was not run on these layouts.
+cells. ``make check-power`` gives 399.5 mW at full load, 8.6% of it at idle
+and 34.3% at quarter load, at TT.
 
 The top's routing, power, ir and drc were stopped to leave the cores to the
 tile's whole run, and its constraint audits are the tool row

@@ -95,8 +95,8 @@ passed 28 checks (`runs/defects_m5.rst`, `runs/closure_m3.rst`).
 | Insertion delay from the port | <= 650 ps | 620.7 ps (SS) | `make check-timing`, 526af4c |
 | Trigger latency | <= 28 cycles | 24 in ordinary traffic, at full load with lost words and after a jump of up to 9; 28 with adjacent crossing ends, behind the record before it and after a jump of 13; `blind_edge` stops at the merger queue's overflow (listed miss) | `tests/run_bench.sh`, seed 1, 1cf235d |
 | Throughput | >= 544 cones a crossing | 544 | testbench `workload` |
-| Idle power | <= 15% of full load | 8.5% (34.0 of 402.0 mW) | `make check-power`, TT, 5c9659d layouts, not rerun on 526af4c |
-| Quarter-load power | <= 40% of full load | 34.3% (137.9 mW) | `make check-power`, TT, 5c9659d layouts, not rerun on 526af4c |
+| Idle power | <= 15% of full load | 8.6% (34.6 of 399.5 mW) | `make check-power`, TT, 526af4c layouts |
+| Quarter-load power | <= 40% of full load | 34.3% (136.9 mW) | `make check-power`, TT, 526af4c layouts |
 | Flops behind clock gates | >= 90% | 95.0% | `make check-mix`, 526af4c layouts |
 | SLVT share | <= 28% of cells | 8.0% | `make check-mix`, 526af4c |
 | Tile utilization | 68% at the floorplan | 72.7% placed, 78.0% routed | floorplan check and final report, 526af4c |
