@@ -5295,15 +5295,85 @@ module djt_tb;
     ro_ready_percent = 100;
     ro_hold_low = 0;
 
-    case (name)
-      "marker_slot": test_marker_slot();
-      "orbit_steps": test_orbit_steps();
-      "jump_follower_long": test_jump_follower_long();
-      "commit_tile_behind": test_commit_tile_behind();
-      "queue_held": test_queue_held(0);
-      default: mismatch({"no check named ", name});
-    endcase
+    run_named(name);
   endtask
+
+  //--------------------------------------------------------------------------
+  // Tests
+
+  // Each test runs in a process of its own, which waits for its turn. The simulator's compiler
+  // then builds each test apart; one process holding every test took an hour to compile.
+  typedef enum int {
+    NO_TEST,
+    WORKLOAD, QUARTER, IDLE, OFFSETS, ORPHANS, JUMP, ORPHAN_ENDS, LOST_RUNS, ORPHAN_TAIL,
+    ORPHAN_LOAD, CONE_LANE_DOWN, EDGE_SKIP, ALL_SKIP, COMMIT_SETTLING, COMMIT_JUMP, JOIN_CLOSE,
+    ORPHAN_LAST_CONE, ORPHAN_TRACK_LANE, ORPHAN_LAST_PAIR, JUMP_RECORDS, JUMP_PAIRS, JUMP_FOLLOWER,
+    JUMP_FOLLOWER_LONG, MARKER_SLOT, MARKER_JUMP, SPLIT_LEAP, SPLIT_LEAP_LONG, ORBIT_STEPS,
+    SETTINGS_PAST_C, COMMIT_TILE_BEHIND, QUEUE_RUNS, QUEUE_RUNS_ALIGNED, SPLIT_EDGES, QUEUE_HELD,
+    QUEUE_HELD_FOLLOW, BLIND_EDGE, JUMP_COMMIT, JUMP_COMMIT_BEHIND, COMMIT_INTO_JUMP, BOUNDARY,
+    CONFIG, ERRORS, READOUT, RESET_CORE, RESET_AXI
+  } test_id_e;
+
+  test_id_e running = NO_TEST;
+
+  task automatic run_named(string name);
+    test_id_e id = NO_TEST;
+    do begin
+      id = id.next();
+    end while (id != NO_TEST && id.name() != name.toupper());
+    if (id == NO_TEST) begin
+      mismatch({"no test named ", name});
+    end else begin
+      running = id;
+      wait (running == NO_TEST);
+    end
+  endtask
+
+  initial forever begin wait (running == WORKLOAD); test_load(100, 0); running = NO_TEST; end
+  initial forever begin wait (running == QUARTER); test_load(25, 0); running = NO_TEST; end
+  initial forever begin wait (running == IDLE); test_load(0, 1); running = NO_TEST; end
+  initial forever begin wait (running == OFFSETS); test_offsets(); running = NO_TEST; end
+  initial forever begin wait (running == ORPHANS); test_orphans(); running = NO_TEST; end
+  initial forever begin wait (running == JUMP); test_jump(); running = NO_TEST; end
+  initial forever begin wait (running == ORPHAN_ENDS); test_orphan_ends(); running = NO_TEST; end
+  initial forever begin wait (running == LOST_RUNS); test_lost_runs(); running = NO_TEST; end
+  initial forever begin wait (running == ORPHAN_TAIL); test_orphan_tail(); running = NO_TEST; end
+  initial forever begin wait (running == ORPHAN_LOAD); test_orphan_load(); running = NO_TEST; end
+  initial forever begin wait (running == CONE_LANE_DOWN); test_cone_lane_down(); running = NO_TEST; end
+  initial forever begin wait (running == EDGE_SKIP); test_edge_skip(); running = NO_TEST; end
+  initial forever begin wait (running == ALL_SKIP); test_all_skip(); running = NO_TEST; end
+  initial forever begin wait (running == COMMIT_SETTLING); test_commit_settling(); running = NO_TEST; end
+  initial forever begin wait (running == COMMIT_JUMP); test_commit_jump(); running = NO_TEST; end
+  initial forever begin wait (running == JOIN_CLOSE); test_join_close(); running = NO_TEST; end
+  initial forever begin wait (running == ORPHAN_LAST_CONE); test_orphan_last_cone(); running = NO_TEST; end
+  initial forever begin wait (running == ORPHAN_TRACK_LANE); test_orphan_track_lane(); running = NO_TEST; end
+  initial forever begin wait (running == ORPHAN_LAST_PAIR); test_orphan_last_pair(); running = NO_TEST; end
+  initial forever begin wait (running == JUMP_RECORDS); test_jump_records(); running = NO_TEST; end
+  initial forever begin wait (running == JUMP_PAIRS); test_jump_pairs(); running = NO_TEST; end
+  initial forever begin wait (running == JUMP_FOLLOWER); test_jump_follower(); running = NO_TEST; end
+  initial forever begin wait (running == JUMP_FOLLOWER_LONG); test_jump_follower_long(); running = NO_TEST; end
+  initial forever begin wait (running == MARKER_SLOT); test_marker_slot(); running = NO_TEST; end
+  initial forever begin wait (running == MARKER_JUMP); test_marker_jump(); running = NO_TEST; end
+  initial forever begin wait (running == SPLIT_LEAP); test_split_leap(640); running = NO_TEST; end
+  initial forever begin wait (running == SPLIT_LEAP_LONG); test_split_leap(1000); running = NO_TEST; end
+  initial forever begin wait (running == ORBIT_STEPS); test_orbit_steps(); running = NO_TEST; end
+  initial forever begin wait (running == SETTINGS_PAST_C); test_settings_past_c(); running = NO_TEST; end
+  initial forever begin wait (running == COMMIT_TILE_BEHIND); test_commit_tile_behind(); running = NO_TEST; end
+  initial forever begin wait (running == QUEUE_RUNS); test_queue_runs(23, 21); running = NO_TEST; end
+  initial forever begin wait (running == QUEUE_RUNS_ALIGNED); test_queue_runs(24, 20); running = NO_TEST; end
+  initial forever begin wait (running == SPLIT_EDGES); test_split_edges(); running = NO_TEST; end
+  initial forever begin wait (running == QUEUE_HELD); test_queue_held(0); running = NO_TEST; end
+  initial forever begin wait (running == QUEUE_HELD_FOLLOW); test_queue_held(1); running = NO_TEST; end
+  initial forever begin wait (running == BLIND_EDGE); test_blind_edge(); running = NO_TEST; end
+  initial forever begin wait (running == JUMP_COMMIT); test_jump_commit(12, 54); running = NO_TEST; end
+  initial forever begin wait (running == JUMP_COMMIT_BEHIND); test_jump_commit(28, 44); running = NO_TEST; end
+  initial forever begin wait (running == COMMIT_INTO_JUMP); test_commit_into_jump(); running = NO_TEST; end
+  initial forever begin wait (running == BOUNDARY); test_boundary(); running = NO_TEST; end
+  initial forever begin wait (running == CONFIG); test_config(); running = NO_TEST; end
+  initial forever begin wait (running == ERRORS); test_errors(); running = NO_TEST; end
+  initial forever begin wait (running == READOUT); test_readout(); running = NO_TEST; end
+  initial forever begin wait (running == RESET_CORE); test_reset_core(); running = NO_TEST; end
+  initial forever begin wait (running == RESET_AXI); test_reset_axi(); running = NO_TEST; end
 
   //--------------------------------------------------------------------------
   // Start
@@ -5405,54 +5475,7 @@ module djt_tb;
     axi_aresetn = 1;
 
     $display("test %s, seed %0d, clock period %0d ps", test_name, seed, high_ps + low_ps);
-    case (test_name)
-      "workload": test_load(100, 0);
-      "quarter": test_load(25, 0);
-      "idle": test_load(0, 1);
-      "offsets": test_offsets();
-      "orphans": test_orphans();
-      "jump": test_jump();
-      "orphan_ends": test_orphan_ends();
-      "lost_runs": test_lost_runs();
-      "orphan_tail": test_orphan_tail();
-      "orphan_load": test_orphan_load();
-      "cone_lane_down": test_cone_lane_down();
-      "edge_skip": test_edge_skip();
-      "all_skip": test_all_skip();
-      "commit_settling": test_commit_settling();
-      "commit_jump": test_commit_jump();
-      "join_close": test_join_close();
-      "orphan_last_cone": test_orphan_last_cone();
-      "orphan_track_lane": test_orphan_track_lane();
-      "orphan_last_pair": test_orphan_last_pair();
-      "jump_records": test_jump_records();
-      "jump_pairs": test_jump_pairs();
-      "jump_follower": test_jump_follower();
-      "jump_follower_long": test_jump_follower_long();
-      "marker_slot": test_marker_slot();
-      "marker_jump": test_marker_jump();
-      "split_leap": test_split_leap(640);
-      "split_leap_long": test_split_leap(1000);
-      "orbit_steps": test_orbit_steps();
-      "settings_past_c": test_settings_past_c();
-      "commit_tile_behind": test_commit_tile_behind();
-      "queue_runs": test_queue_runs(23, 21);
-      "queue_runs_aligned": test_queue_runs(24, 20);
-      "split_edges": test_split_edges();
-      "queue_held": test_queue_held(0);
-      "queue_held_follow": test_queue_held(1);
-      "blind_edge": test_blind_edge();
-      "jump_commit": test_jump_commit(12, 54);
-      "jump_commit_behind": test_jump_commit(28, 44);
-      "commit_into_jump": test_commit_into_jump();
-      "boundary": test_boundary();
-      "config": test_config();
-      "errors": test_errors();
-      "readout": test_readout();
-      "reset_core": test_reset_core();
-      "reset_axi": test_reset_axi();
-      default: mismatch({"no test named ", test_name});
-    endcase
+    run_named(test_name);
     if ($value$plusargs("then=%s", then_name)) begin
       run_then(then_name);
     end
