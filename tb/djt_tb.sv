@@ -5251,6 +5251,118 @@ module djt_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Track words stored ahead of their crossing, and a jump over the end of the orbit
+
+  // A full crossing X whose cones come 16 cycles after its track words, and right behind it on
+  // each stream a crossing X + 1 with the given number of pairs on every lane. Lane 0 of every
+  // tile follows its pairs with orphans track words without a cone. All track words of X + 1 are
+  // in their FIFO before the tile closes X, so the FIFO must know where they end from the advance
+  // on, and skip those left behind the last pair at once.
+  function int plan_stored_orphans(int pairs, int orphans);
+    djt_plan p;
+    set_offsets(16, 16, 0);
+    p = next_plan();
+    add_pairs(p, 34, 1, 1);
+    commit_plan(p);
+    p = next_plan();
+    for (int lane = 0; lane < TRACK_LANES; lane++) begin
+      for (int rel = 0; rel < pairs; rel++) begin
+        p.add_pair(lane, 2 * rel + lane % LANES, rel, content.random_cells(STYLE_WORKLOAD),
+                   content.random_count(STYLE_WORKLOAD));
+      end
+      if (lane % LANES == 0) begin
+        for (int rel = pairs; rel < pairs + orphans; rel++) begin
+          p.add_track(lane, 2 * rel, rel, content.random_count(STYLE_WORKLOAD));
+        end
+      end
+    end
+    if (verbose) begin
+      $display("stored orphans: crossing %0d, %0d pairs and %0d track words without a cone on lane 0",
+               xid_of(p.seq), pairs, orphans);
+    end
+    commit_plan(p);
+    set_offsets(0, 0, 0);
+    return p.seq;
+  endfunction
+
+  // The orbit's 3,564 crossings are 12 short of a multiple of 16, so across its end a crossing
+  // shares its marker slot with the one 12 later. Here the track stream ends crossing 3555 and
+  // jumps with a lone marker to 4, whose slot is that of 3556, the first crossing skipped. Tile 0's
+  // cones of 3555 go on for nine cycles after the jump as stale words, from seven cycles after
+  // it, and a pair of it seven cycles before the jump holds the close of 3555 until they come.
+  // 3556 then closes with a stale count while the track marker of 4 waits in the slot, which
+  // must stay there. The cone streams come 16 cycles after the track stream.
+  function int plan_orbit_end_jump();
+    djt_plan p;
+    while (xid_of(plan_seq) != 3555) begin
+      plan_traffic(1, 40, STYLE_WORKLOAD);
+    end
+    set_offsets(16, 16, 0);
+    p = next_plan();
+    p.add_pair(2, 0, 0, content.random_cells(STYLE_WORKLOAD), content.random_count(STYLE_WORKLOAD));
+    p.add_track(1, 3, 27, content.random_count(STYLE_WORKLOAD));
+    p.add_cone(1, 3, 11, content.random_cells(STYLE_WORKLOAD));
+    for (int rel = 25; rel < 34; rel++) begin
+      p.add_cone(0, 2 * rel, rel, content.random_cells(STYLE_WORKLOAD));
+      p.add_cone(1, 2 * rel + 1, rel, content.random_cells(STYLE_WORKLOAD));
+    end
+    commit_plan(p);
+    plan_skipped(13);
+
+    // Cones alone on the other tiles, the track stream's lone marker first
+    p = next_plan();
+    for (int rel = 0; rel < 4; rel++) begin
+      for (int lane = LANES; lane < TRACK_LANES; lane++) begin
+        p.add_cone(lane, 2 * rel + lane % LANES, rel, content.random_cells(STYLE_WORKLOAD));
+      end
+    end
+    if (verbose) begin
+      $display("orbit end jump: crossing %0d, then %0d at cycle %0d", xid_of(p.seq - 13), xid_of(p.seq),
+               p.start[TRACK]);
+    end
+    commit_plan(p);
+    set_offsets(0, 0, 0);
+    return p.seq;
+  endfunction
+
+  // Runs of 16, 12 and 6 track words without a cone behind their crossing's pairs, stored before
+  // the tile takes up the crossing, in both sorter banks, then the jump over the end of the orbit.
+  // Headers are held to the 28-cycle limit, and every counter must match the model at the end.
+  task automatic test_orbit_end();
+    int pairs[3];
+    int orphans[3];
+    int requests[$];
+    int landing;
+    pairs = '{2, 1, 2};
+    orphans = '{16, 12, 6};
+    stim.pair_rule = 1;
+    plan_begin(3523);
+    plan_traffic(6, 40, STYLE_WORKLOAD);
+    foreach (pairs[i]) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        pending_gap += 60;
+        plan_parity(parity);
+        requests.push_back(plan_stored_orphans(pairs[i], orphans[i]));
+      end
+    end
+    landing = plan_orbit_end_jump();
+    requests.push_back(landing - 13);
+    requests.push_back(landing);
+    plan_traffic(3, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+    wait_record(stim.last_seq);
+    foreach (requests[i]) begin
+      request(requests[i]);
+    end
+    wait_requests_done();
+    wait_end();
+    read_counters();
+  endtask
+
+  //--------------------------------------------------------------------------
   // A second check in the same run, after a core reset
 
   string then_name;
@@ -5311,7 +5423,7 @@ module djt_tb;
     JUMP_FOLLOWER_LONG, MARKER_SLOT, MARKER_JUMP, SPLIT_LEAP, SPLIT_LEAP_LONG, ORBIT_STEPS,
     SETTINGS_PAST_C, COMMIT_TILE_BEHIND, QUEUE_RUNS, QUEUE_RUNS_ALIGNED, SPLIT_EDGES, QUEUE_HELD,
     QUEUE_HELD_FOLLOW, BLIND_EDGE, JUMP_COMMIT, JUMP_COMMIT_BEHIND, COMMIT_INTO_JUMP, BOUNDARY,
-    CONFIG, ERRORS, READOUT, RESET_CORE, RESET_AXI
+    CONFIG, ERRORS, READOUT, RESET_CORE, RESET_AXI, ORBIT_END
   } test_id_e;
 
   test_id_e running = NO_TEST;
@@ -5374,6 +5486,7 @@ module djt_tb;
   initial forever begin wait (running == READOUT); test_readout(); running = NO_TEST; end
   initial forever begin wait (running == RESET_CORE); test_reset_core(); running = NO_TEST; end
   initial forever begin wait (running == RESET_AXI); test_reset_axi(); running = NO_TEST; end
+  initial forever begin wait (running == ORBIT_END); test_orbit_end(); running = NO_TEST; end
 
   //--------------------------------------------------------------------------
   // Start
