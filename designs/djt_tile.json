@@ -73,7 +73,7 @@
       "+test=boundary +then=jump_follower_long +seed=1",
       "+test=config +then=commit_tile_behind +seed=1",
       "+test=errors +then=marker_slot +seed=1",
-      "+test=readout +seed=1",
+      "+test=readout +then=orbit_end +seed=1",
       "+test=reset_core +seed=1",
       "+test=reset_axi +seed=1",
       "+test=all_skip +seed=1",

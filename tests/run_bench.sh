@@ -7,7 +7,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench/verilator}
-tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss orphan_tail orphan_load cone_lane_down edge_skip all_skip commit_settling commit_jump join_close orphan_last_cone orphan_track_lane orphan_last_pair jump_records jump_pairs jump_follower jump_follower_long marker_slot marker_jump split_leap orbit_steps settings_past_c commit_tile_behind queue_runs queue_runs_aligned jump_commit jump_commit_behind split_edges commit_into_jump queue_held queue_held_follow blind_edge"
+tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss orphan_tail orphan_load cone_lane_down edge_skip all_skip commit_settling commit_jump join_close orphan_last_cone orphan_track_lane orphan_last_pair jump_records jump_pairs jump_follower jump_follower_long marker_slot marker_jump split_leap orbit_steps settings_past_c commit_tile_behind queue_runs queue_runs_aligned jump_commit jump_commit_behind split_edges commit_into_jump queue_held queue_held_follow orbit_end blind_edge"
 
 # Runs beyond the sign-off bench's twelve, with their plusargs. idle_long goes past 1,783 crossings
 # after the first one. offsets_loss and offsets_heavy_loss lose 10% and 30% of the cones next to
@@ -94,6 +94,10 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # while tile 2 holds the first, from both sorter banks, and wants every record with its own
 # candidates. queue_held_follow sends the next crossing right after the jump's new one, whose
 # header waits behind the records of the jump.
+# orbit_end stores runs of 16, 12 and 6 track words without a cone behind the pairs of a crossing
+# before the tile takes it up, and holds its header to 28 cycles. It then has the track stream jump
+# 13 crossings over the end of the orbit, from 3555 to 4, whose marker slot is that of 3556, the
+# first crossing skipped, and closes 3556 with stale words while the marker of 4 waits there.
 # A name of the form TEST+CHECK runs CHECK after TEST in the same run, from a core reset, as the
 # sign-off bench does with +then.
 # blind_edge has the north edge and the track stream skip 4, 8 and 12 crossings that the south
