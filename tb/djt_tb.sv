@@ -5294,8 +5294,11 @@ module djt_tb;
   // must stay there. The cone streams come 16 cycles after the track stream.
   function int plan_orbit_end_jump();
     djt_plan p;
-    while (xid_of(plan_seq) != 3555) begin
+    while (xid_of(plan_seq) < 3555) begin
       plan_traffic(1, 40, STYLE_WORKLOAD);
+    end
+    if (xid_of(plan_seq) != 3555) begin
+      mismatch($sformatf("orbit end jump: planned from crossing %0d, past 3555", xid_of(plan_seq)));
     end
     set_offsets(16, 16, 0);
     p = next_plan();
@@ -5336,7 +5339,7 @@ module djt_tb;
     pairs = '{2, 1, 2};
     orphans = '{16, 12, 6};
     stim.pair_rule = 1;
-    plan_begin(3523);
+    plan_begin(3531);
     plan_traffic(6, 40, STYLE_WORKLOAD);
     foreach (pairs[i]) begin
       for (int parity = 0; parity < 2; parity++) begin
