@@ -74,7 +74,7 @@
       "+test=config +then=commit_tile_behind +seed=1",
       "+test=errors +then=marker_slot +seed=1",
       "+test=readout +seed=1",
-      "+test=reset_core +seed=1",
+      "+test=reset_core +then=lagging_commit +seed=1",
       "+test=reset_axi +seed=1",
       "+test=all_skip +seed=1",
       "+test=lost_runs +then=queue_held +seed=1"

@@ -4021,6 +4021,89 @@ module djt_tb;
     read_counters();
   endtask
 
+  // Every stream jumps 13 crossings several times in a row, one crossing with a few pairs
+  // between jumps, so each tile steps through the skipped crossings at the merger's rate and
+  // falls behind the streams. A commit written in the last crossing last_start the last jump, C - 14,
+  // applies from C, and a held second commit reaches the tiles while they still step towards
+  // C - 1, which carries 12 pairs on each of tile 0's lanes. Those pairs wait in the join until
+  // C - 1 is the tile's next crossing and are matched around the close of C - 2, so their sets
+  // must be the ones from before the first commit, whichever side of that close they meet.
+  // Returns the cycle at which to commit.
+  function int plan_lagging_commit(int jumps, int gap);
+    djt_plan p;
+    int aim;
+    int last_start;
+    plan_parity(jumps % 2);
+    for (int j = 0; j <= jumps; j++) begin
+      p = next_plan();
+      for (int lane = 0; lane < TRACK_LANES; lane += LANES) begin
+        p.add_pair(lane + 1, 1, 0, content.random_cells(STYLE_WORKLOAD), content.random_count(STYLE_WORKLOAD));
+      end
+      aim = p.start[NORTH] + 10;
+      commit_plan(p);
+      plan_skipped(13);
+    end
+
+    p = next_plan();
+    for (int rel = 0; rel < 12; rel++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        p.add_pair(lane, 2 * rel + lane, rel, content.random_cells(STYLE_WORKLOAD),
+                   content.random_count(STYLE_WORKLOAD));
+      end
+    end
+    last_start = p.start[NORTH];
+    commit_plan(p);
+
+    plan_base = last_start + gap;
+    p = next_plan();
+    for (int lane = LANES; lane < TRACK_LANES; lane += LANES) begin
+      p.add_pair(lane, 0, 0, content.random_cells(STYLE_WORKLOAD), content.random_count(STYLE_WORKLOAD));
+    end
+    if (verbose) begin
+      $display("lagging commit: COMMIT at cycle %0d in crossing %0d, C - 1 at cycle %0d, C at cycle %0d", aim,
+               xid_of(p.seq - 14), last_start, p.start[NORTH]);
+    end
+    commit_plan(p);
+    pending_gap += 100;
+    return aim;
+  endfunction
+
+  // The threshold sets change from busy to other and back, each time with a held second commit.
+  // The second commit must reach tile 0 in the one or two cycles in which C - 2 is its current
+  // crossing, which three jumps with C 56 cycles after C - 1 and two jumps with C right after it
+  // each hit. lagging_commit_behind has C 50 cycles after C - 1, so that the second commit
+  // comes while tile 0 still steps towards C - 2 and loads the sets of C - 1 after it.
+  task automatic test_lagging_commit(bit behind);
+    int jumps[$];
+    int gaps[$];
+    int aims[$];
+    if (behind) begin
+      jumps = '{3};
+      gaps = '{50};
+    end else begin
+      jumps = '{3, 2};
+      gaps = '{56, 34};
+    end
+    plan_begin(1600);
+    plan_traffic(8, 40, STYLE_WORKLOAD);
+    foreach (jumps[i]) begin
+      aims.push_back(plan_lagging_commit(jumps[i], gaps[i]));
+      plan_traffic(17, 40, STYLE_WORKLOAD);
+    end
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+    foreach (aims[i]) begin
+      write_settings((i % 2 == 0) ? other_settings() : busy_settings());
+      commit_at(aims[i], aims[i] - 11, aims[i] + 20, "lagging_commit");
+      commit();
+    end
+    wait_end();
+    read_counters();
+  endtask
+
   // Directed cones of the boundary run
   function logic [LANE_CELLS_W-1:0] cone_of_sum(int sum, int t);
     int energy[CONE_CELLS];
@@ -5311,7 +5394,8 @@ module djt_tb;
     JUMP_FOLLOWER_LONG, MARKER_SLOT, MARKER_JUMP, SPLIT_LEAP, SPLIT_LEAP_LONG, ORBIT_STEPS,
     SETTINGS_PAST_C, COMMIT_TILE_BEHIND, QUEUE_RUNS, QUEUE_RUNS_ALIGNED, SPLIT_EDGES, QUEUE_HELD,
     QUEUE_HELD_FOLLOW, BLIND_EDGE, JUMP_COMMIT, JUMP_COMMIT_BEHIND, COMMIT_INTO_JUMP, BOUNDARY,
-    CONFIG, ERRORS, READOUT, RESET_CORE, RESET_AXI
+    CONFIG, ERRORS, READOUT, RESET_CORE, RESET_AXI,
+    LAGGING_COMMIT, LAGGING_COMMIT_BEHIND
   } test_id_e;
 
   test_id_e running = NO_TEST;
@@ -5374,6 +5458,8 @@ module djt_tb;
   initial forever begin wait (running == READOUT); test_readout(); running = NO_TEST; end
   initial forever begin wait (running == RESET_CORE); test_reset_core(); running = NO_TEST; end
   initial forever begin wait (running == RESET_AXI); test_reset_axi(); running = NO_TEST; end
+  initial forever begin wait (running == LAGGING_COMMIT); test_lagging_commit(0); running = NO_TEST; end
+  initial forever begin wait (running == LAGGING_COMMIT_BEHIND); test_lagging_commit(1); running = NO_TEST; end
 
   //--------------------------------------------------------------------------
   // Start

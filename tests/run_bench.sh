@@ -7,7 +7,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench/verilator}
-tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss orphan_tail orphan_load cone_lane_down edge_skip all_skip commit_settling commit_jump join_close orphan_last_cone orphan_track_lane orphan_last_pair jump_records jump_pairs jump_follower jump_follower_long marker_slot marker_jump split_leap orbit_steps settings_past_c commit_tile_behind queue_runs queue_runs_aligned jump_commit jump_commit_behind split_edges commit_into_jump queue_held queue_held_follow blind_edge"
+tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss orphan_tail orphan_load cone_lane_down edge_skip all_skip commit_settling commit_jump join_close orphan_last_cone orphan_track_lane orphan_last_pair jump_records jump_pairs jump_follower jump_follower_long marker_slot marker_jump split_leap orbit_steps settings_past_c commit_tile_behind queue_runs queue_runs_aligned jump_commit jump_commit_behind split_edges commit_into_jump queue_held queue_held_follow blind_edge lagging_commit lagging_commit_behind"
 
 # Runs beyond the sign-off bench's twelve, with their plusargs. idle_long goes past 1,783 crossings
 # after the first one. offsets_loss and offsets_heavy_loss lose 10% and 30% of the cones next to
@@ -99,6 +99,14 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # blind_edge has the north edge and the track stream skip 4, 8 and 12 crossings that the south
 # edge frames with a few cones and its markers, and wants every record, the readouts of these
 # crossings and the counters to match the model. It is a listed miss in signoff/pending.
+# lagging_commit has every stream jump 13 crossings two or three times in a row, so that the
+# tiles step through the skipped crossings at the merger's rate and fall behind, and commits twice
+# in the crossing before the last jump, so that the held second commit reaches tile 0 while C - 2
+# is its current crossing. The pairs of C - 1 wait in tile 0's join until then and must be matched
+# with the threshold sets from before the first commit. lagging_commit_behind brings the second
+# commit six cycles sooner, while tile 0 still steps towards C - 2, and fails: tile 0 loads the
+# sets of C - 1 after the second commit has put the first in force. It is a listed miss in
+# signoff/pending.
 extra_args() {
   case "$1" in
     idle_long) echo "+test=idle +crossings=1800" ;;
