@@ -4068,11 +4068,50 @@ module djt_tb;
     return aim;
   endfunction
 
+  // Four crossings, from one whose low four bits are 0, have pairs on every lane but tile 5's and
+  // lose their track marker, so that tile 5 sees each by its south marker alone. The next four
+  // have no marker on any stream and a pair on lane 0 of tiles 1 and 5 alone, so that the other
+  // tiles wait for a later crossing to step through them. Tile 5's pairs have no energy, so it
+  // closes each with an empty result. Tile 1's second and third pairs are candidates, so its
+  // merger queue holds a count of one empty result, a result, another result and a count.
+  function void plan_two_tiles_alone();
+    djt_plan p;
+    while (xid_of(plan_seq) % 16 != 0) begin
+      plan_traffic(1, 40, STYLE_WORKLOAD);
+    end
+    for (int k = 0; k < 4; k++) begin
+      p = next_plan();
+      for (int rel = 0; rel < 4; rel++) begin
+        for (int lane = 0; lane < TRACK_LANES; lane++) begin
+          if (lane / LANES != 5) begin
+            p.add_pair(lane, 2 * rel + lane % LANES, rel, content.random_cells(STYLE_WORKLOAD),
+                       content.random_count(STYLE_WORKLOAD));
+          end
+        end
+      end
+      p.drop_marker[TRACK] = 1;
+      commit_plan(p);
+    end
+    for (int k = 0; k < 4; k++) begin
+      p = next_plan();
+      p.add_pair(LANES, 0, 0, (k == 1 || k == 2) ? content.random_cells(STYLE_WORKLOAD) : '0,
+                 content.random_count(STYLE_WORKLOAD));
+      p.add_pair(5 * LANES, 0, 0, '0, content.random_count(STYLE_WORKLOAD));
+      p.drop_marker = '{1, 1, 1};
+      p.relaxed = 1;
+      commit_plan(p);
+    end
+    if (verbose) begin
+      $display("tiles 1 and 5 alone: crossings %0d to %0d", xid_of(plan_seq - 4), xid_of(plan_seq - 1));
+    end
+  endfunction
+
   // The threshold sets change from busy to other and back, each time with a held second commit.
   // The second commit must reach tile 0 in the one or two cycles in which C - 2 is its current
   // crossing, which three jumps with C 56 cycles after C - 1 and two jumps with C right after it
-  // each hit. lagging_commit_behind has C 50 cycles after C - 1, so that the second commit
-  // comes while tile 0 still steps towards C - 2 and loads the sets of C - 1 after it.
+  // each hit. lagging_commit then ends with the crossings that tiles 1 and 5 alone see.
+  // lagging_commit_behind has C 50 cycles after C - 1, so that the second commit comes while
+  // tile 0 still steps towards C - 2 and loads the sets of C - 1 after it.
   task automatic test_lagging_commit(bit behind);
     int jumps[$];
     int gaps[$];
@@ -4089,6 +4128,9 @@ module djt_tb;
     foreach (jumps[i]) begin
       aims.push_back(plan_lagging_commit(jumps[i], gaps[i]));
       plan_traffic(17, 40, STYLE_WORKLOAD);
+    end
+    if (!behind) begin
+      plan_two_tiles_alone();
     end
     plan_traffic(2, 40, STYLE_WORKLOAD);
     watchdog_limit = stim.last_cycle + 4000;

@@ -103,10 +103,11 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # tiles step through the skipped crossings at the merger's rate and fall behind, and commits twice
 # in the crossing before the last jump, so that the held second commit reaches tile 0 while C - 2
 # is its current crossing. The pairs of C - 1 wait in tile 0's join until then and must be matched
-# with the threshold sets from before the first commit. lagging_commit_behind brings the second
-# commit six cycles sooner, while tile 0 still steps towards C - 2, and fails: tile 0 loads the
-# sets of C - 1 after the second commit has put the first in force. It is a listed miss in
-# signoff/pending.
+# with the threshold sets from before the first commit. It ends with four crossings that only
+# tiles 1 and 5 see, over lost markers, after four that tile 5 sees by its south marker alone,
+# and wants every record in order. lagging_commit_behind brings the second commit six cycles
+# sooner, while tile 0 still steps towards C - 2, and fails: tile 0 loads the sets of C - 1 after
+# the second commit has put the first in force. It is a listed miss in signoff/pending.
 extra_args() {
   case "$1" in
     idle_long) echo "+test=idle +crossings=1800" ;;
