@@ -4023,7 +4023,7 @@ module djt_tb;
 
   // Every stream jumps 13 crossings several times in a row, one crossing with a few pairs
   // between jumps, so each tile steps through the skipped crossings at the merger's rate and
-  // falls behind the streams. A commit written in the last crossing last_start the last jump, C - 14,
+  // falls behind the streams. A commit written in C - 14, the crossing before the last jump,
   // applies from C, and a held second commit reaches the tiles while they still step towards
   // C - 1, which carries 12 pairs on each of tile 0's lanes. Those pairs wait in the join until
   // C - 1 is the tile's next crossing and are matched around the close of C - 2, so their sets
