@@ -485,6 +485,12 @@ short:
 * When one cone edge and the track stream skip four or more crossings that
   the other edge frames with its markers, a merger queue overflows and
   records of those crossings lose results (``blind_edge``).
+* A second commit written right behind the first is held until every
+  stream has started C. When the streams jump 13 crossings two or three
+  times in a row, tile 0 falls behind them while it steps through the
+  skipped crossings, and the held commit can reach it before it has taken
+  C - 1, whose pairs then get the first commit's threshold sets
+  (``lagging_commit_behind``).
 * F is the newest crossing seen after a core reset plus two, so a jump right
   after the start can reach F before the tiles know it, and F's first words
   in a tile could be discarded. This was found by reading the RTL and has
