@@ -134,7 +134,9 @@ sign-off bench among them; the miss is ``blind_edge``. The worst header comes
 ``orphan_burst_long`` behind the record before it, and in
 ``jump_follower_long`` right after the new crossing of a jump of 13.
 ``split_leap_long``, which leaps 600 crossings and runs only when named,
-still stops on the merger's count of empty results.
+still stops on the merger's count of empty results. On the bench of commit
+a3842a4, which adds the checks of ``mutants_m6.rst``, 49 of 51 runs pass; the
+misses are ``blind_edge`` and ``lagging_commit_behind``.
 
 Layout
 ------
@@ -175,16 +177,20 @@ the earlier 24 of 23, and detailed routing leaves no violation there either.
 Sign-off
 --------
 
-The tile's whole run (``signoff run signoff/djt_tile.toml -j 10 --record``)
-started at 06:34 UTC on the layout made from 526af4c. By the time of this
-record it had passed 20 checks and failed none: lock, placement, size,
-structure, grid, design, equiv, lvs, parasitics, electrical, slack, corners,
-crossings, exceptions, clocks, constrained, sdc, routing, rtl and bench
-(15 of 15, the twelve runs with their added checks). drc, gatesim, mutants,
-coverage, power and ir had no verdict yet. From its timing reports::
+A first whole run of the tile on the layout made from 526af4c was stopped
+unfinished at a landing. The next one, on the bench of commit 463c1a2, passed
+26 checks and failed the mutant check (25 of 30 where 26 are due), because
+the mends had changed the draw. Checks for the survivors were then added
+(``mutants_m6.rst``), and the tile's whole run on the bench of commit a3842a4
+(``signoff run signoff/djt_tile.toml -j 8 --record``, 14:21 to 15:38 UTC)
+gave SIGNOFF PASS with 27 checks passed::
 
-    setup  func SS   0.0160   slack (MET)
-    hold   func FF   0.0074   slack (MET)
+    SIGNOFF PASS djt_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    setup  func SS   0.016025 ns   g_lane[0].u_lane.u_prefix.local_sum_q[96]/QN to g_lane[0].u_lane.u_prefix.prefix[110]/D
+    hold   func FF   0.007427 ns
+    coverage lines 99.752 %, branches 98.392 %
+    mutants all 26 of 30, control 20 of 20
+    ir drop/VSS 0.599 % (at most 0.8)
 
 The top ran in groups on the same layout, each with its own ``--out``:
 
@@ -193,12 +199,19 @@ Group          Checks                                                      Verdi
 =============  ==========================================================  ==========================
 top_lt29       size, structure, equiv, rtl, crossings, electrical,         9 passed
                parasitics, slack (42 of 42), corners
-top_lay29      grid, placement, lvs, macros                                4 passed; routing, power,
-                                                                           ir and drc stopped
-top_func29     design                                                      1 passed; bench, coverage,
-                                                                           gatesim and mutants still
-                                                                           building at landing
+top_lay29      grid, placement, lvs, macros                                4 passed
+top_func31b    design, bench (16 of 16), coverage (99.5%, 98.1%),          4 passed
+               mutants (27 of 30, control 15 of 20)
+top_gate31     gatesim (24 of 24)                                          1 passed
+top_levels31   levels, after the tile's whole run                          1 passed
+top_lay31b     routing, power, ir, drc                                     power, ir passed;
+                                                                           routing and drc unfinished
 =============  ==========================================================  ==========================
+
+An earlier function group on the bench of 463c1a2 (top_func31) failed only
+the mutant check, with 13 of 20 in control logic. A first run of the layout
+group was killed by the machine running out of memory while too many runs
+shared it, and was started again.
 
 The top's sign-off slack is +9.3 ps for setup at SS (from ``trk_index[49]``
 into the track feeder) and +9.4 ps for hold at FF. ``make check-timing``
@@ -208,14 +221,20 @@ gives +3.4 ps and +7.5 ps flat across the hierarchy, 60.3 ps of skew and
 cells. ``make check-power`` gives 399.5 mW at full load, 8.6% of it at idle
 and 34.3% at quarter load, at TT.
 
-The top's routing, power, ir and drc were stopped to leave the cores to the
-tile's whole run, and its constraint audits are the tool row
-``djt_top_constraint_audits``, so no whole top run was tried.
+The top's constraint audits are the tool row ``djt_top_constraint_audits``,
+so no whole top run was tried. A group run of them alone (sdc, constrained,
+exceptions, clocks) started at 12:21 UTC to see whether they now finish
+sooner. The audit of the functional mode alone ran on one core from 13:26
+to 16:49 UTC, and the scan shift audit that followed could not end before
+this landing, so the tool row stays.
 
 Left open
 ---------
 
 * ``blind_edge``, above.
+* ``lagging_commit_behind`` (``mutants_m6.rst``): a held second commit that
+  reaches tile 0 while it still steps through three jumps of 13 in a row
+  gives the crossing before C the first commit's threshold sets.
 * Found by reading the RTL and not run: F, like C before this change, is the
   newest crossing seen plus two, and a jump can reach it before the start
   message reaches the tiles, so the first words of F in a tile could be

@@ -361,21 +361,21 @@ whose files the run used.
      - ``defects_m5.rst``
    * - m6-tile (third round of mends, layouts made from commit 526af4c)
      - djt_tile
-     - GDS, whole sign-off run unfinished at landing: 20 checks passed (slack 30 of 30, bench 15 of 15, routing, rtl, constraint audits), none failed; drc, gatesim, mutants, coverage, power and ir without a verdict
+     - GDS, whole sign-off run on the bench of a3842a4: SIGNOFF PASS, 27 checks (slack 30 of 30, drc 0, coverage 99.8% and 98.4%, mutants 26 of 30 and 20 of 20, IR 0.60%)
      - +15.2
      - 0
      - +7.5
      - 1 gcell edge one track over (listed)
      - 0
      - 7,471
-     - ``defects_m6.rst``
+     - ``defects_m6.rst``, ``mutants_m6.rst``
    * - m6-top (third round of mends, layouts made from commit 526af4c)
      - djt_top
-     - GDS, sign-off in groups: size, structure, equiv, rtl, crossings, electrical, parasitics, slack 42 of 42 (+9.3, +9.4), corners, design, grid, placement, lvs and macros passed; function checks, routing, power, ir and drc unfinished; constraint audits not run (tool row)
+     - GDS, sign-off in groups: size, structure, equiv, rtl, crossings, electrical, parasitics, slack 42 of 42 (+9.3, +9.4), corners, design, grid, placement, lvs, macros, bench, coverage, mutants (27 of 30, 15 of 20), gatesim and levels passed; power and ir (1.78%) passed; routing and drc unfinished (448 drc windows, about five hours at three jobs); constraint audits not ended (tool row)
      - +9.1
      - 0
      - +9.5
      - 1 gcell edge one track over (listed)
      - 0
      - 9,202
-     - ``defects_m6.rst``
+     - ``defects_m6.rst``, ``mutants_m6.rst``
