@@ -27,44 +27,56 @@ laid out again from the files of commit 526af4c (tile GDS a3f30859..., top GDS
 c9cb1fed...), and the figures below that name that commit come from these
 layouts.
 
-**The tile is not yet signed off on its new layout.** Its whole run
-(`signoff run signoff/djt_tile.toml -j 10 --record`, started at 06:34 UTC on
-26 December on the layout made from 526af4c) had passed 20 checks and failed
-none when this was written: lock, placement, size, structure, grid, design,
-equiv, lvs, parasitics, electrical, slack (30 of 30, setup +16.0 ps at SS,
-hold +7.4 ps at FF), corners, crossings, the constraint audits (sdc,
-constrained, exceptions), clocks, routing, rtl and bench (15 of 15). drc,
-gatesim, mutants, coverage, power and ir had no verdict yet
-(`runs/defects_m6.rst`). The tile's last SIGNOFF PASS is that of the layout
-made from 5c9659d, before this round.
+**The tile is signed off on its new layout.** Its whole run
+(`signoff run signoff/djt_tile.toml -j 8 --record`, from 14:21 to 15:38 UTC on
+26 December, on the layout made from 526af4c with the bench of commit
+a3842a4) gave **SIGNOFF PASS** with 27 checks passed: slack 30 of 30 (setup
++16.0 ps at SS, hold +7.4 ps at FF), drc 0, coverage 99.8% of lines and
+98.4% of branches, mutants 26 of 30 and 20 of 20 in control logic, gatesim
+24 of 24, power 36.8 mW, IR drop 0.60% (`runs/defects_m6.rst`). The twelve
+sign-off runs took 39.8 s together in that run, on a loaded machine, against
+the 40 s that `design.json` declares for them.
 
 **The top is not signed off on its layout.** In group runs on the layout
 made from 526af4c, size, structure, equiv, rtl, crossings, electrical,
 parasitics, slack (42 of 42, setup +9.3 ps at SS, hold +9.4 ps at FF),
-corners, design, grid, placement, lvs and macros passed and none failed. Its
-function checks (bench, coverage, gatesim, mutants) were still building the
-bench at landing, and routing, power, ir and drc were stopped unfinished to
-leave the cores to the tile's whole run. A whole run of the top needs about
-eight hours, because the constraint audits take each mode's 5,322 port bits
-one at a time; that is the tool row `djt_top_constraint_audits` in
-`signoff/pending`, and the constraint coverage of `make check-timing` stands
-in for it and passes on these layouts.
+corners, design, grid, placement, lvs, macros, bench (16 of 16), coverage
+(99.5% of lines, 98.1% of branches), mutants (27 of 30, control 15 of 20)
+and gatesim (24 of 24) passed and none failed, the function checks on the
+bench of commit a3842a4.
+In the layout group on the same layout, power (4 of 4) and ir (1.78%
+against 2.2%) passed; routing and drc had no verdict when this was written,
+because the deck draws 448 windows on the top, which take about five hours
+at three jobs. The top's drc last passed on the layout made from 5c9659d,
+and the router reports no violation on this one. A whole run of the top needs about eight hours, because the
+constraint audits take each mode's 5,322 port bits one at a time; that is
+the tool row `djt_top_constraint_audits` in `signoff/pending`, and the
+constraint coverage of `make check-timing` stands in for it and passes on
+these layouts.
 
-**The design is not released.** Four rows stay open in `signoff/pending`.
+**The design is not released.** Five rows stay open in `signoff/pending`.
 `blind_edge` overflows a south tile's merger queue when the north edge and
 the track stream skip four or more crossings that the south edge frames with
 its markers; the queue would need up to nine more entries a tile, which the
-top's cell budget does not allow. Each level's global route ends with one
-gcell edge one track over its capacity, with no DRC violation after detailed
+top's cell budget does not allow. `lagging_commit_behind` puts the sets of
+the first of two commits on the crossing before C when the held second
+commit reaches tile 0 while it still steps through three jumps of 13 in a
+row (`runs/mutants_m6.rst`). Each level's global route ends with one gcell
+edge one track over its capacity, with no DRC violation after detailed
 routing, and the top's constraint audits are a tool row (above). Found by
-reading the RTL and not run: F, like C before this round, is the newest
+reading the RTL and not run: F, like C before the last round, is the newest
 crossing seen plus two, so a jump right after the start can reach F before
 the tiles know it, and F's first words in a tile could then be discarded.
-The project's bench (`tests/run_bench.sh`, seed 1) passes 47 of its 48 runs
-on the bench of commit 1cf235d, the twelve runs of the sign-off bench among
-them; the miss is `blind_edge`. The twelve sign-off runs now go on, after a
-core reset, with the runs that caught the last draw's surviving mutants
-outside the twelve.
+The project's bench (`tests/run_bench.sh`, `BENCH_OPT=-O0`, seed 1) passes 49
+of its 51 runs on commit a3842a4, the twelve runs of the sign-off bench among
+them; the misses are `blind_edge` and `lagging_commit_behind`. The sign-off
+bench's twelve runs go on, after a core reset, with the checks that catch
+the surviving mutants of the last draws (`runs/mutants_m6.rst`).
+
+CI (`.ci/run`, which calls `make ci`) passes all 12 of its steps on a fresh
+clone of commit a3842a4 in 2,517 s, with the machine shared with sign-off
+runs. The bench now builds in about six minutes where it took over an hour,
+which had made CI run past its time limit (`runs/bench_build_m6.rst`).
 
 Two observations from earlier rounds are not settled: a readout during leaps
 of 1,000 crossings returned candidates where the model expected an empty
@@ -87,22 +99,22 @@ passed 28 checks (`runs/defects_m5.rst`, `runs/closure_m3.rst`).
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock period | 735 ps | 735 ps in every run | all runs |
-| Setup, hold at the tile (sign-off, SS and FF, both modes) | >= 0 | +16.0 ps, +7.4 ps (30 of 30 slack items) | tile whole run (unfinished), 526af4c layout |
+| Setup, hold at the tile (sign-off, SS and FF, both modes) | >= 0 | +16.0 ps, +7.4 ps (30 of 30 slack items) | tile whole run, 526af4c layout |
 | Setup, hold at the top (sign-off, SS and FF, both modes) | >= 0 | +9.3 ps, +9.4 ps (42 of 42 slack items) | top slack group, 526af4c layout |
-| Clock slew at register pins (TT) | <= 60 ps | tile 24.6 ps, top 24.6 ps in the flow's own reports; the tile's sign-off `clocks` check passes, the top's has no verdict | flow, 526af4c layouts |
+| Clock slew at register pins (TT) | <= 60 ps | tile 24.6 ps (sign-off `clocks`), top 24.6 ps in the flow's own report; the top's `clocks` check has no verdict | tile whole run and flow, 526af4c layouts |
 | Setup, hold across the hierarchy (flat, SS and FF) | >= 0 | +3.4 ps, +7.5 ps | `make check-timing`, 526af4c layouts |
 | Skew across the hierarchy | <= 120 ps | 60.3 ps (SS) | `make check-timing`, 526af4c |
 | Insertion delay from the port | <= 650 ps | 620.7 ps (SS) | `make check-timing`, 526af4c |
-| Trigger latency | <= 28 cycles | 24 in ordinary traffic, at full load with lost words and after a jump of up to 9; 28 with adjacent crossing ends, behind the record before it and after a jump of 13; `blind_edge` stops at the merger queue's overflow (listed miss) | `tests/run_bench.sh`, seed 1, 1cf235d |
+| Trigger latency | <= 28 cycles | 24 in ordinary traffic, at full load with lost words and after a jump of up to 9; 28 with adjacent crossing ends, behind the record before it and after a jump of 13; `blind_edge` stops at the merger queue's overflow (listed miss) | `tests/run_bench.sh`, seed 1, a3842a4 |
 | Throughput | >= 544 cones a crossing | 544 | testbench `workload` |
 | Idle power | <= 15% of full load | 8.6% (34.6 of 399.5 mW) | `make check-power`, TT, 526af4c layouts |
 | Quarter-load power | <= 40% of full load | 34.3% (136.9 mW) | `make check-power`, TT, 526af4c layouts |
 | Flops behind clock gates | >= 90% | 95.0% | `make check-mix`, 526af4c layouts |
 | SLVT share | <= 28% of cells | 8.0% | `make check-mix`, 526af4c |
 | Tile utilization | 68% at the floorplan | 72.7% placed, 78.0% routed | floorplan check and final report, 526af4c |
-| Coverage | 90% of lines and branches | tile 100% and 99.0%; top 99.7% and 98.3% | tile whole run and top function group on the 5c9659d RTL and bench, not yet judged on 526af4c |
-| Mutants | 85% of 30, 70% of 20 in control | tile 26 of 30 and 17 of 20; top 26 of 30 and 14 of 20 | tile whole run and top runs on the 5c9659d RTL and bench, not yet judged on 526af4c |
-| Static IR drop | 0.8% tile, 2.2% top | 0.51% tile, 1.78% top | tile whole run and top `ir` check, 5c9659d layouts, not yet judged on 526af4c |
+| Coverage | 90% of lines and branches | tile 99.8% and 98.4%; top 99.5% and 98.1% | tile whole run and top function group, 526af4c RTL, bench of a3842a4 |
+| Mutants | 85% of 30, 70% of 20 in control | tile 26 of 30 and 20 of 20; top 27 of 30 and 15 of 20 | tile whole run and top function group, 526af4c RTL, bench of a3842a4 |
+| Static IR drop | 0.8% tile, 2.2% top | 0.60% tile, 1.78% top | tile whole run and top layout group, 526af4c layouts |
 | Outline | 1.4:1, die area goal 217,689 um2, tile 12,574 um2 | die 552.060 x 394.320 um (217,688 um2), tile 82.134 x 153.090 um (12,574 um2) | floorplan |
 
 Figures come from the commits that carry their run records. The SRAMs have a
