@@ -204,14 +204,18 @@ top_func31b    design, bench (16 of 16), coverage (99.5%, 98.1%),          4 pas
                mutants (27 of 30, control 15 of 20)
 top_gate31     gatesim (24 of 24)                                          1 passed
 top_levels31   levels, after the tile's whole run                          1 passed
-top_lay31b     routing, power, ir, drc                                     power, ir passed;
-                                                                           routing and drc unfinished
+top_lay31b     routing (6 of 6), power, ir (1.78%)                         3 passed; its drc stopped
+top_drc31      drc (448 windows, 9 jobs)                                   1 passed
 =============  ==========================================================  ==========================
 
 An earlier function group on the bench of 463c1a2 (top_func31) failed only
 the mutant check, with 13 of 20 in control logic. A first run of the layout
 group was killed by the machine running out of memory while too many runs
-shared it, and was started again.
+shared it, and was started again. Its drc ran at three jobs and was
+stopped once a drc run of its own at nine jobs had passed::
+
+    PASS  drc          3 of 3 items passed, 4023 s
+            note: the deck ran on 448 of the die's 2240 windows; --seed draws others
 
 The top's sign-off slack is +9.3 ps for setup at SS (from ``trk_index[49]``
 into the track feeder) and +9.4 ps for hold at FF. ``make check-timing``

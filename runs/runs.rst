@@ -371,7 +371,7 @@ whose files the run used.
      - ``defects_m6.rst``, ``mutants_m6.rst``
    * - m6-top (third round of mends, layouts made from commit 526af4c)
      - djt_top
-     - GDS, sign-off in groups: size, structure, equiv, rtl, crossings, electrical, parasitics, slack 42 of 42 (+9.3, +9.4), corners, design, grid, placement, lvs, macros, bench, coverage, mutants (27 of 30, 15 of 20), gatesim and levels passed; power and ir (1.78%) passed; routing and drc unfinished (448 drc windows, about five hours at three jobs); constraint audits not ended (tool row)
+     - GDS, sign-off in groups: size, structure, equiv, rtl, crossings, electrical, parasitics, slack 42 of 42 (+9.3, +9.4), corners, design, grid, placement, lvs, macros, bench, coverage, mutants (27 of 30, 15 of 20), gatesim and levels passed; routing, power, ir (1.78%) and drc (448 windows) passed; constraint audits and clocks not ended (tool row)
      - +9.1
      - 0
      - +9.5

@@ -37,18 +37,18 @@ a3842a4) gave **SIGNOFF PASS** with 27 checks passed: slack 30 of 30 (setup
 sign-off runs took 39.8 s together in that run, on a loaded machine, against
 the 40 s that `design.json` declares for them.
 
-**The top is not signed off on its layout.** In group runs on the layout
+**The top is not signed off on its layout, though every check that ended
+passed.** In group runs on the layout
 made from 526af4c, size, structure, equiv, rtl, crossings, electrical,
 parasitics, slack (42 of 42, setup +9.3 ps at SS, hold +9.4 ps at FF),
 corners, design, grid, placement, lvs, macros, bench (16 of 16), coverage
 (99.5% of lines, 98.1% of branches), mutants (27 of 30, control 15 of 20)
 and gatesim (24 of 24) passed and none failed, the function checks on the
 bench of commit a3842a4.
-In the layout group on the same layout, power (4 of 4) and ir (1.78%
-against 2.2%) passed; routing and drc had no verdict when this was written,
-because the deck draws 448 windows on the top, which take about five hours
-at three jobs. The top's drc last passed on the layout made from 5c9659d,
-and the router reports no violation on this one. A whole run of the top needs about eight hours, because the
+On the same layout, routing (6 of 6), power (4 of 4), ir (1.78% against
+2.2%), levels and drc (3 of 3, on 448 windows) passed as well. Only the
+constraint audits (sdc, constrained, exceptions) and clocks have no verdict
+on this layout. A whole run of the top needs about eight hours, because the
 constraint audits take each mode's 5,322 port bits one at a time; that is
 the tool row `djt_top_constraint_audits` in `signoff/pending`, and the
 constraint coverage of `make check-timing` stands in for it and passes on
