@@ -160,7 +160,11 @@ stream, and the markers of both streams. In a tile, a
 crossing also closes on both streams 68 cycles after it first appeared on
 either of them, and when either stream shows the crossing two after it.
 Crossings close in order, so a crossing that a stream skipped entirely
-closes there when the stream shows a later one. Each crossing that closes on
+closes there when the stream shows a later one. In a tile whose own lanes
+and the markers of its two streams have shown neither a crossing nor any
+later one, the crossing also closes, empty, once the crossings before it
+have closed there and any of the three streams shows the crossing two after
+it: within the rules above, nothing of it can come after that. Each crossing that closes on
 a stream without that stream's marker counts once in ``MISSING_LAST_NORTH``,
 ``MISSING_LAST_SOUTH`` or ``MISSING_LAST_TRACK``, as tile 0 sees the north
 and track streams and tile 4 the south stream. The record of such a crossing
@@ -499,10 +503,11 @@ crossing 100 on the north stream and 101 already started on the south
 stream, a commit applies from 115. A commit written before F is chosen
 applies from F. Until F is chosen, ``STATUS`` bits 27:16 are not defined.
 
-While a commit is pending (from the write until six cycles after every stream
-has started C), a second write to ``COMMIT`` waits: its write response comes
-once the first commit has applied, at most about 500 core cycles later while
-every stream starts a crossing every 34 cycles. The write before it
+While a commit is pending (from the write until every stream has started C
+and every tile has closed the crossings before C, plus six cycles), a second
+write to ``COMMIT`` waits: its write response comes once the first commit has
+applied, at most about 500 core cycles later while every stream starts a
+crossing every 34 cycles. The write before it
 still changes the written settings at once. A held commit takes its C when
 it is released, from the crossings started by then.
 

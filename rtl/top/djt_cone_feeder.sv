@@ -2,7 +2,7 @@
 // Each lane's clock gate is enabled by the lane's raw valid pin, so the gates sit beside the
 // pins and an idle lane sees no clock edge. The valid bits, the crossing ID and the end marker
 // run on the free clock, with one copy of the ID and marker for each tile of the edge and one
-// for the stream tap that the start and commit logic watch.
+// for the stream tap that the start, commit and merger logic watch.
 module djt_cone_feeder
   import djt_pkg::*;
 (
@@ -25,7 +25,8 @@ module djt_cone_feeder
 
   // Stream tap
   output logic stream_shown,
-  output logic [XID_W-1:0] stream_xid
+  output logic [XID_W-1:0] stream_xid,
+  output logic stream_last
 );
 
   // Lane words
@@ -78,6 +79,7 @@ module djt_cone_feeder
     tap_xid_q <= cone_xid;
     stream_shown <= (|lane_valid) | tap_last_q;
     stream_xid <= tap_xid_q;
+    stream_last <= tap_last_q;
   end
 
 endmodule

@@ -2,9 +2,11 @@
 // Once every stream has shown a crossing after the reset, the start message goes out with
 // F = newest crossing seen + 2. A commit takes a snapshot of the written settings and
 // C = newest crossing started on any stream + 14, then sends words 0 to 5 and the apply message.
-// After an apply the bus stays quiet until every stream has shown C or a later crossing and its
-// track words, two stages behind the taps, have reached the tiles. A commit is pending until
-// then, and a second commit is held until the first is no longer pending.
+// After an apply the bus stays quiet until every stream has shown C or a later crossing, its
+// track words, two stages behind the taps, have reached the tiles, and the merger has taken every
+// tile's result of C - 1, so that every tile has closed the crossings before C and put the new
+// settings in force. A commit is pending until then, and a second commit is held until the first
+// is no longer pending.
 //
 // A commit written before the start applies from F and follows the start message at once. Any
 // other commit goes out as soon as the bus is free, since a stream may skip F and start C first.

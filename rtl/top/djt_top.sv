@@ -101,6 +101,11 @@ module djt_top
   logic [TILES-1:0] track_last;
   logic [2:0] stream_shown;
   logic [3*XID_W-1:0] stream_xid;
+  logic [2:0] stream_last;
+  logic [TRACK_LANES-1:0] track_tap_valid;
+  logic [TILES-1:0] blind;
+  logic merge_started;
+  logic [XID_W-1:0] merge_xid;
 
   // Tile ports
   logic [TILE_CHAINS-1:0] tile_scan_in [TILES];
@@ -203,7 +208,8 @@ module djt_top
     .tile_xid(north_xid),
     .tile_last(north_last),
     .stream_shown(stream_shown[0]),
-    .stream_xid(stream_xid[0*XID_W +: XID_W])
+    .stream_xid(stream_xid[0*XID_W +: XID_W]),
+    .stream_last(stream_last[0])
   );
 
   djt_cone_feeder u_feeder_south (
@@ -220,7 +226,8 @@ module djt_top
     .tile_xid(south_xid),
     .tile_last(south_last),
     .stream_shown(stream_shown[1]),
-    .stream_xid(stream_xid[1*XID_W +: XID_W])
+    .stream_xid(stream_xid[1*XID_W +: XID_W]),
+    .stream_last(stream_last[1])
   );
 
   // Track feeder
@@ -238,7 +245,9 @@ module djt_top
     .tile_xid(track_xid),
     .tile_last(track_last),
     .stream_shown(stream_shown[2]),
-    .stream_xid(stream_xid[2*XID_W +: XID_W])
+    .stream_xid(stream_xid[2*XID_W +: XID_W]),
+    .stream_last(stream_last[2]),
+    .tap_valid(track_tap_valid)
   );
 
   // Lanes to tiles: north lanes to tiles 0 to 3, south lanes to tiles 4 to 7, and track lanes
@@ -557,6 +566,12 @@ module djt_top
     .released(released),
     .stream_shown(stream_shown),
     .stream_xid(stream_xid),
+    .cone_lane_valid({south_valid, north_valid}),
+    .track_lane_valid(track_tap_valid),
+    .stream_last(stream_last),
+    .merge_started(merge_started),
+    .merge_xid(merge_xid),
+    .blind(blind),
     .all_seen(all_seen),
     .newest_plus_two(newest_plus_two),
     .target_arm(target_arm),
@@ -621,6 +636,9 @@ module djt_top
     .res_valid(res_valid),
     .res_first(res_first),
     .res_data(res_data),
+    .blind(blind),
+    .merge_started(merge_started),
+    .merge_xid(merge_xid),
     .start_valid(east_start_valid),
     .start_xid(east_start_xid),
     .mult_apply_valid(east_mult_apply_valid),

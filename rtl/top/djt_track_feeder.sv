@@ -24,7 +24,9 @@ module djt_track_feeder
 
   // Stream tap
   output logic stream_shown,
-  output logic [XID_W-1:0] stream_xid
+  output logic [XID_W-1:0] stream_xid,
+  output logic stream_last,
+  output logic [TRACK_LANES-1:0] tap_valid
 );
 
   localparam int WORD_W = INDEX_W + TRACK_W;
@@ -51,6 +53,7 @@ module djt_track_feeder
     xid0_q <= trk_xid;
     last0_q <= trk_last;
     stream_shown <= (|valid0_q) | last0_q;
+    stream_last <= last0_q;
     tap_xid_q <= xid0_q;
   end
 
@@ -86,6 +89,7 @@ module djt_track_feeder
   // Stream tap, one cycle behind the input register, because the valid pins
   // are spread along the west edge
   assign stream_xid = tap_xid_q;
+  assign tap_valid = valid0_q;
 
   // Words, one group of LANES lanes for each tile
   for (genvar tile = 0; tile < TILES; tile++) begin : g_group

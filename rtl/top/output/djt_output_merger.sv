@@ -17,6 +17,11 @@ module djt_output_merger
   input  logic [TILES-1:0] res_first,
   input  logic [TILES*RESULT_W-1:0] res_data,
 
+  // Tiles whose result of the next merge's crossing is known to be empty, and that crossing
+  input  logic [TILES-1:0] blind,
+  output logic merge_started,
+  output logic [XID_W-1:0] merge_xid,
+
   // Start and multiplicities
   input  logic start_valid,
   input  logic [XID_W-1:0] start_xid,
@@ -111,6 +116,24 @@ module djt_output_merger
   logic [TILES-1:0] ready_q;
   logic [FIRST_W-1:0] head_first [TILES];
   logic [RESULT_W-1:0] head_second [TILES];
+  logic s2_valid_q;
+  logic s3_valid_q;
+
+  // Empty results taken ahead of a tile that has seen nothing of the next merge's crossing. The
+  // blind flags follow the merge crossing a few cycles late, so they are taken only outside a
+  // merge and the three cycles after it, when they have caught up.
+  logic [TILES-1:0] phantom_q;
+  logic merge_quiet;
+
+  assign merge_quiet = started_q & ~go_q & ~release_q & ~s2_valid_q & ~s3_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phantom_q <= '0;
+    end else begin
+      phantom_q <= blind;
+    end
+  end
 
   for (genvar t = 0; t < TILES; t++) begin : g_tile
     logic [XID_W-1:0] in_xid;
@@ -157,6 +180,7 @@ module djt_output_merger
       .in_first(res_first[t]),
       .in_data(res_data[t*RESULT_W +: RESULT_W]),
       .in_keep(keep),
+      .phantom(phantom_q[t] & merge_quiet),
       .release_head(release_q),
       .release_gate(release_gate_q),
       .ready_next(ready_next[t]),
@@ -175,8 +199,6 @@ module djt_output_merger
   // made, because the queues lie spread over the east band and the flags
   // would otherwise carry the keep compare across it. A flag that is still
   // high from before a release is masked by release_q.
-  logic s2_valid_q;
-  logic s3_valid_q;
   logic stage1_clk;
   logic stage2_clk;
   logic stage3_clk;
@@ -220,6 +242,9 @@ module djt_output_merger
       merge_xid_q <= xid_add(merge_xid_q, XID_W'(1));
     end
   end
+
+  assign merge_started = started_q;
+  assign merge_xid = merge_xid_q;
 
   // Stage 1: pairs of tiles, from the first beats
   logic [SUM_W-1:0] head_sum [TILES][TILE_SLOTS];

@@ -5,6 +5,10 @@
 // with its count but no result yet, and the next result fills it. Behind the
 // DEPTH entries one more holds a count alone, so a run of empty results at the
 // end takes no result registers until a result fills it.
+//
+// An empty queue can also take an empty result that the tile has not sent yet, when the top knows
+// that the tile's lanes and markers have shown nothing of that crossing and never will. It counts
+// each such result, and drops as many of the tile's own results as they arrive.
 module djt_output_queue
   import djt_pkg::*;
 #(
@@ -22,6 +26,9 @@ module djt_output_queue
   input  logic [RESULT_W-1:0] in_data,
   input  logic in_keep,
 
+  // The tile's next result is known to be empty
+  input  logic phantom,
+
   // Release of the head at this edge, and its clock enable, which is also high in reset
   input  logic release_head,
   input  logic release_gate,
@@ -34,6 +41,7 @@ module djt_output_queue
 
   localparam int LEVEL_W = $clog2(DEPTH + 2);
   localparam int REPEAT_W = 6;
+  localparam int CREDIT_W = 4;
 
   logic [LEVEL_W-1:0] level_q;
   logic [LEVEL_W-1:0] level_next;
@@ -61,6 +69,10 @@ module djt_output_queue
   logic allocate;
   logic join_empty;
   logic fill_open;
+  logic [CREDIT_W-1:0] credit_q;
+  logic owed;
+  logic drop;
+  logic inject;
 
   // The head stays after a release while it has empty results left or its result still to show
   assign head_stays = (repeat_q[0] > REPEAT_W'(1)) || ((repeat_q[0] == REPEAT_W'(1)) && filled_q[0]);
@@ -84,8 +96,11 @@ module djt_output_queue
   assign open_has_room = (level_q != LEVEL_W'(DEPTH + 1)) | pop;
   assign arrive_first = in_valid & in_first;
   assign arrive_empty = arrive_first & in_data[RES0_EMPTY_BIT];
-  assign take_result = arrive_first & in_keep & ~arrive_empty;
-  assign take_empty = arrive_empty & in_keep;
+  assign owed = credit_q != '0;
+  assign drop = arrive_first & in_keep & owed;
+  assign inject = phantom & (level_q == '0) & ~arrive_first & (credit_q != '1);
+  assign take_result = arrive_first & in_keep & ~arrive_empty & ~owed;
+  assign take_empty = (arrive_empty & in_keep & ~owed) | inject;
   assign join_empty = take_empty & open_stays;
   assign fill_open = take_result & open_stays & open_has_room;
   assign allocate = ~open_stays & ((take_empty & ((level_q != LEVEL_W'(DEPTH + 1)) | pop)) |
@@ -102,7 +117,16 @@ module djt_output_queue
       second_due_q <= 1'b0;
     end else begin
       level_q <= level_next;
-      second_due_q <= fill_open | (allocate & ~arrive_empty);
+      second_due_q <= fill_open | (allocate & take_result);
+    end
+  end
+
+  // Empty results taken ahead of the tile, and not yet dropped
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_q <= '0;
+    end else begin
+      credit_q <= credit_q + CREDIT_W'(inject) - CREDIT_W'(drop);
     end
   end
 
@@ -260,6 +284,8 @@ module djt_output_queue
         else $error("merger result queue overflow");
       assert (!(join_empty && last_full))
         else $error("merger count of empty results overflow");
+      assert (!(drop && !in_data[RES0_EMPTY_BIT]))
+        else $error("merger dropped a tile result that is not empty");
     end
   end
 `endif
