@@ -26,7 +26,7 @@ module djt_cone_feeder
   // Stream tap
   output logic stream_shown,
   output logic [XID_W-1:0] stream_xid,
-  output logic stream_last
+  output logic [EDGE_LANES/LANES-1:0] tile_shown
 );
 
   // Lane words
@@ -79,7 +79,13 @@ module djt_cone_feeder
     tap_xid_q <= cone_xid;
     stream_shown <= (|lane_valid) | tap_last_q;
     stream_xid <= tap_xid_q;
-    stream_last <= tap_last_q;
+  end
+
+  // Whether each tile's lanes or the marker showed stream_xid
+  for (genvar tile = 0; tile < EDGE_LANES / LANES; tile++) begin : g_tap
+    always_ff @(posedge clk) begin
+      tile_shown[tile] <= (|lane_valid[tile*LANES +: LANES]) | tap_last_q;
+    end
   end
 
 endmodule

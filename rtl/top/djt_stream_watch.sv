@@ -4,11 +4,11 @@
 // stream has shown the commit's crossing or a later one and the merger has taken every tile's
 // result of the crossing before it.
 //
-// For each tile it keeps the newest crossing that the tile's own lanes or the markers have shown
-// on its cone edge and on the track stream, as the tile sees them. When neither has reached the
-// merger's next crossing H while some stream has shown H + 2, the tile has seen nothing of H and,
-// with the streams at most 16 cycles apart and crossings 34 cycles apart on a stream, never
-// will, so its result of H is empty and the merger may take it ahead of the tile.
+// For each tile it also tells whether the tile's own lanes and the markers of its cone edge and
+// the track stream have shown nothing of the merger's next crossing H or a later one. When some
+// stream has shown H + 2 as well, nothing of H can still come, since the streams are at most 16
+// cycles apart and start crossings 34 cycles apart, so the tile's result of H is empty and the
+// merger may take it ahead of the tile.
 module djt_stream_watch
   import djt_pkg::*;
 (
@@ -21,14 +21,14 @@ module djt_stream_watch
   input  logic [2:0] stream_shown,
   input  logic [3*XID_W-1:0] stream_xid,
 
-  // Taps of each stream's lane valids and marker, a cycle after the feeders' first stage, in
-  // step with stream_xid: north lanes 0 to 7, south lanes 0 to 7, then track lanes 0 to 15
-  input  logic [2*EDGE_LANES-1:0] cone_lane_valid,
-  input  logic [TRACK_LANES-1:0] track_lane_valid,
-  input  logic [2:0] stream_last,
+  // Whether each tile's lanes or the marker showed stream_xid, north and south tiles, then tracks
+  input  logic [TILES-1:0] cone_tile_shown,
+  input  logic [TILES-1:0] track_tile_shown,
 
-  // Merger's next crossing, and the tiles whose result of it is known to be empty
+  // Merger's next crossing, which steps on after a cycle with merge_step, and the tiles whose
+  // result of it is known to be empty
   input  logic merge_started,
+  input  logic merge_step,
   input  logic [XID_W-1:0] merge_xid,
   output logic [TILES-1:0] blind,
 
@@ -158,43 +158,65 @@ module djt_stream_watch
     end
   end
 
-  // Newest crossing each tile has seen on its cone edge and on the track stream
-  logic [2*EDGE_LANES-1:0] cone_valid_q;
-  logic [TRACK_LANES-1:0] track_valid_q;
-  logic [XID_W-1:0] merge_plus_two;
+  // How far each tile's newest crossing on its cone edge and on the track stream lies ahead of
+  // the merger's next crossing H: 0 before H, 1 at H, and so on, 15 for 14 or more ahead or not
+  // known. A step of H takes one off, and a new crossing on a tile's lanes or marker sets it anew,
+  // from one distance a stream.
+  localparam int LEAD_W = 4;
+  localparam logic [LEAD_W-1:0] LEAD_FAR = '1;
+
+  logic merge_step_q;
+  logic [XID_W-1:0] merge_plus_four;
   logic merge_later_shown;
+  logic [LEAD_W-1:0] stream_lead [3];
   logic [TILES-1:0] blind_q;
 
   always_ff @(posedge clk) begin
-    cone_valid_q <= cone_lane_valid;
-    track_valid_q <= track_lane_valid;
+    if (!rst_n) begin
+      merge_step_q <= 1'b0;
+    end else begin
+      merge_step_q <= merge_step;
+    end
+  end
+
+  for (genvar stream = 0; stream < 3; stream++) begin : g_lead
+    logic [XID_W-1:0] ahead;
+    logic [XID_W-1:0] lead_after;
+
+    assign ahead = xid_distance(stream_xid[stream*XID_W +: XID_W], merge_xid_q);
+    assign lead_after = ahead + XID_W'(!merge_step_q);
+
+    always_comb begin
+      if (ahead >= XID_W'(XID_WRAP / 2)) begin
+        stream_lead[stream] = '0;
+      end else if (lead_after >= XID_W'(LEAD_FAR)) begin
+        stream_lead[stream] = LEAD_FAR;
+      end else begin
+        stream_lead[stream] = LEAD_W'(lead_after);
+      end
+    end
   end
 
   // Some stream has shown H + 2: newest + 2 is not before H + 4
-  assign merge_plus_two = xid_add(merge_xid_q, XID_W'(4));
-  assign merge_later_shown = ~xid_before(newest_plus_two_q, merge_plus_two);
+  assign merge_plus_four = xid_add(merge_xid_q, XID_W'(4));
+  assign merge_later_shown = ~xid_before(newest_plus_two_q, merge_plus_four);
 
   for (genvar tile = 0; tile < TILES; tile++) begin : g_tile
     localparam int EDGE = tile / (TILES / 2);
-    logic cone_shown;
-    logic track_shown;
-    logic [XID_W-1:0] cone_seen_q;
-    logic [XID_W-1:0] track_seen_q;
+    logic [LEAD_W-1:0] cone_lead_q;
+    logic [LEAD_W-1:0] track_lead_q;
 
-    assign cone_shown = (|cone_valid_q[tile*LANES +: LANES]) | stream_last[EDGE];
-    assign track_shown = (|track_valid_q[tile*LANES +: LANES]) | stream_last[2];
+    function automatic logic [LEAD_W-1:0] stepped(input logic [LEAD_W-1:0] lead);
+      return (merge_step_q && (lead != '0) && (lead != LEAD_FAR)) ? lead - LEAD_W'(1) : lead;
+    endfunction
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        cone_seen_q <= '0;
-        track_seen_q <= '0;
+      if (!rst_n || !merge_started_q) begin
+        cone_lead_q <= LEAD_FAR;
+        track_lead_q <= LEAD_FAR;
       end else begin
-        if (cone_shown) begin
-          cone_seen_q <= stream_xid[EDGE*XID_W +: XID_W];
-        end
-        if (track_shown) begin
-          track_seen_q <= stream_xid[2*XID_W +: XID_W];
-        end
+        cone_lead_q <= cone_tile_shown[tile] ? stream_lead[EDGE] : stepped(cone_lead_q);
+        track_lead_q <= track_tile_shown[tile] ? stream_lead[2] : stepped(track_lead_q);
       end
     end
 
@@ -202,8 +224,7 @@ module djt_stream_watch
       if (!rst_n) begin
         blind_q[tile] <= 1'b0;
       end else begin
-        blind_q[tile] <= merge_started_q & merge_later_shown & xid_before(cone_seen_q, merge_xid_q) &
-                         xid_before(track_seen_q, merge_xid_q);
+        blind_q[tile] <= merge_started_q & merge_later_shown & (cone_lead_q == '0) & (track_lead_q == '0);
       end
     end
   end

@@ -101,8 +101,9 @@ module djt_top
   logic [TILES-1:0] track_last;
   logic [2:0] stream_shown;
   logic [3*XID_W-1:0] stream_xid;
-  logic [2:0] stream_last;
-  logic [TRACK_LANES-1:0] track_tap_valid;
+  logic [TILES-1:0] cone_tile_shown;
+  logic [TILES-1:0] track_tile_shown;
+  logic merge_step;
   logic [TILES-1:0] blind;
   logic merge_started;
   logic [XID_W-1:0] merge_xid;
@@ -209,7 +210,7 @@ module djt_top
     .tile_last(north_last),
     .stream_shown(stream_shown[0]),
     .stream_xid(stream_xid[0*XID_W +: XID_W]),
-    .stream_last(stream_last[0])
+    .tile_shown(cone_tile_shown[0 +: EDGE_TILES])
   );
 
   djt_cone_feeder u_feeder_south (
@@ -227,7 +228,7 @@ module djt_top
     .tile_last(south_last),
     .stream_shown(stream_shown[1]),
     .stream_xid(stream_xid[1*XID_W +: XID_W]),
-    .stream_last(stream_last[1])
+    .tile_shown(cone_tile_shown[EDGE_TILES +: EDGE_TILES])
   );
 
   // Track feeder
@@ -246,8 +247,7 @@ module djt_top
     .tile_last(track_last),
     .stream_shown(stream_shown[2]),
     .stream_xid(stream_xid[2*XID_W +: XID_W]),
-    .stream_last(stream_last[2]),
-    .tap_valid(track_tap_valid)
+    .tile_shown(track_tile_shown)
   );
 
   // Lanes to tiles: north lanes to tiles 0 to 3, south lanes to tiles 4 to 7, and track lanes
@@ -566,10 +566,10 @@ module djt_top
     .released(released),
     .stream_shown(stream_shown),
     .stream_xid(stream_xid),
-    .cone_lane_valid({south_valid, north_valid}),
-    .track_lane_valid(track_tap_valid),
-    .stream_last(stream_last),
+    .cone_tile_shown(cone_tile_shown),
+    .track_tile_shown(track_tile_shown),
     .merge_started(merge_started),
+    .merge_step(merge_step),
     .merge_xid(merge_xid),
     .blind(blind),
     .all_seen(all_seen),
@@ -638,6 +638,7 @@ module djt_top
     .res_data(res_data),
     .blind(blind),
     .merge_started(merge_started),
+    .merge_step(merge_step),
     .merge_xid(merge_xid),
     .start_valid(east_start_valid),
     .start_xid(east_start_xid),

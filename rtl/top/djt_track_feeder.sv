@@ -25,8 +25,7 @@ module djt_track_feeder
   // Stream tap
   output logic stream_shown,
   output logic [XID_W-1:0] stream_xid,
-  output logic stream_last,
-  output logic [TRACK_LANES-1:0] tap_valid
+  output logic [TILES-1:0] tile_shown
 );
 
   localparam int WORD_W = INDEX_W + TRACK_W;
@@ -53,7 +52,6 @@ module djt_track_feeder
     xid0_q <= trk_xid;
     last0_q <= trk_last;
     stream_shown <= (|valid0_q) | last0_q;
-    stream_last <= last0_q;
     tap_xid_q <= xid0_q;
   end
 
@@ -89,7 +87,13 @@ module djt_track_feeder
   // Stream tap, one cycle behind the input register, because the valid pins
   // are spread along the west edge
   assign stream_xid = tap_xid_q;
-  assign tap_valid = valid0_q;
+
+  // Whether each tile's lanes or the marker showed stream_xid
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_tap
+    always_ff @(posedge clk) begin
+      tile_shown[tile] <= (|valid0_q[tile*LANES +: LANES]) | last0_q;
+    end
+  end
 
   // Words, one group of LANES lanes for each tile
   for (genvar tile = 0; tile < TILES; tile++) begin : g_group

@@ -15,6 +15,7 @@ module djt_output
   // Tiles whose next result is known to be empty, and the crossing of the next merge
   input  logic [TILES-1:0] blind,
   output logic merge_started,
+  output logic merge_step,
   output logic [XID_W-1:0] merge_xid,
 
   // Start and committed multiplicities
@@ -80,6 +81,7 @@ module djt_output
     .res_data(res_data),
     .blind(blind),
     .merge_started(merge_started),
+    .merge_step(merge_step),
     .merge_xid(merge_xid),
     .start_valid(start_valid),
     .start_xid(start_xid),
