@@ -25,11 +25,11 @@ module djt_stream_watch
   input  logic [TILES-1:0] cone_tile_shown,
   input  logic [TILES-1:0] track_tile_shown,
 
-  // Merger's next crossing, which steps on after a cycle with merge_step, and the tiles whose
-  // result of it is known to be empty
-  input  logic merge_started,
+  // Start, a merge in the merger, and the tiles whose result of the merger's next crossing is
+  // known to be empty
+  input  logic start_valid,
+  input  logic [XID_W-1:0] start_xid,
   input  logic merge_step,
-  input  logic [XID_W-1:0] merge_xid,
   output logic [TILES-1:0] blind,
 
   // Newest crossing started on any stream, plus two
@@ -120,19 +120,31 @@ module djt_stream_watch
   assign newest_first = ~xid_before(latest[0], latest[1]) & ~xid_before(latest[0], latest[2]);
   assign newest_second = ~xid_before(latest[1], latest[2]);
 
-  // The merger has taken every tile's result of the crossing before the target once its next
-  // crossing is the target. It steps by one, so it meets the target on the way.
+  // The merger's next crossing H, counted here from F, one up a merge, so that only the merge
+  // pulse crosses from the merger. H moves at the end of a cycle with merge_step_q. The merger
+  // has taken every tile's result of the crossing before the target once H is the target, and H
+  // steps by one, so it meets the target on the way.
   logic [XID_W-1:0] merge_xid_q;
   logic merge_started_q;
+  logic merge_step_q;
   logic merged_q;
 
   always_ff @(posedge clk) begin
-    merge_xid_q <= merge_xid;
+    if (start_valid) begin
+      merge_xid_q <= start_xid;
+    end else if (merge_step_q) begin
+      merge_xid_q <= xid_add(merge_xid_q, XID_W'(1));
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       merge_started_q <= 1'b0;
+      merge_step_q <= 1'b0;
       merged_q <= 1'b0;
     end else begin
-      merge_started_q <= merge_started;
+      merge_started_q <= merge_started_q | start_valid;
+      merge_step_q <= merge_step;
       if (target_arm) begin
         merged_q <= 1'b0;
       end else if (merge_started_q && (merge_xid_q == target_xid)) begin
@@ -165,19 +177,10 @@ module djt_stream_watch
   localparam int LEAD_W = 4;
   localparam logic [LEAD_W-1:0] LEAD_FAR = '1;
 
-  logic merge_step_q;
   logic [XID_W-1:0] merge_plus_four;
   logic merge_later_shown;
   logic [LEAD_W-1:0] stream_lead [3];
   logic [TILES-1:0] blind_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      merge_step_q <= 1'b0;
-    end else begin
-      merge_step_q <= merge_step;
-    end
-  end
 
   for (genvar stream = 0; stream < 3; stream++) begin : g_lead
     logic [XID_W-1:0] ahead;

@@ -105,8 +105,6 @@ module djt_top
   logic [TILES-1:0] track_tile_shown;
   logic merge_step;
   logic [TILES-1:0] blind;
-  logic merge_started;
-  logic [XID_W-1:0] merge_xid;
 
   // Tile ports
   logic [TILE_CHAINS-1:0] tile_scan_in [TILES];
@@ -568,9 +566,9 @@ module djt_top
     .stream_xid(stream_xid),
     .cone_tile_shown(cone_tile_shown),
     .track_tile_shown(track_tile_shown),
-    .merge_started(merge_started),
+    .start_valid(start_valid),
+    .start_xid(start_xid),
     .merge_step(merge_step),
-    .merge_xid(merge_xid),
     .blind(blind),
     .all_seen(all_seen),
     .newest_plus_two(newest_plus_two),
@@ -637,9 +635,7 @@ module djt_top
     .res_first(res_first),
     .res_data(res_data),
     .blind(blind),
-    .merge_started(merge_started),
     .merge_step(merge_step),
-    .merge_xid(merge_xid),
     .start_valid(east_start_valid),
     .start_xid(east_start_xid),
     .mult_apply_valid(east_mult_apply_valid),

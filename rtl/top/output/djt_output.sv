@@ -12,11 +12,9 @@ module djt_output
   input  logic [TILES-1:0] res_first,
   input  logic [TILES*RESULT_W-1:0] res_data,
 
-  // Tiles whose next result is known to be empty, and the crossing of the next merge
+  // Tiles whose next result is known to be empty, and a merge
   input  logic [TILES-1:0] blind,
-  output logic merge_started,
   output logic merge_step,
-  output logic [XID_W-1:0] merge_xid,
 
   // Start and committed multiplicities
   input  logic start_valid,
@@ -80,9 +78,7 @@ module djt_output
     .res_first(res_first),
     .res_data(res_data),
     .blind(blind),
-    .merge_started(merge_started),
     .merge_step(merge_step),
-    .merge_xid(merge_xid),
     .start_valid(start_valid),
     .start_xid(start_xid),
     .mult_apply_valid(mult_apply_valid),

@@ -17,12 +17,9 @@ module djt_output_merger
   input  logic [TILES-1:0] res_first,
   input  logic [TILES*RESULT_W-1:0] res_data,
 
-  // Tiles whose result of the next merge's crossing is known to be empty, and that crossing,
-  // which steps on at the end of a cycle with merge_step
+  // Tiles whose result of the next merge's crossing is known to be empty, and a merge
   input  logic [TILES-1:0] blind,
-  output logic merge_started,
   output logic merge_step,
-  output logic [XID_W-1:0] merge_xid,
 
   // Start and multiplicities
   input  logic start_valid,
@@ -245,9 +242,7 @@ module djt_output_merger
     end
   end
 
-  assign merge_started = started_q;
   assign merge_step = go_q;
-  assign merge_xid = merge_xid_q;
 
   // Stage 1: pairs of tiles, from the first beats
   logic [SUM_W-1:0] head_sum [TILES][TILE_SLOTS];
