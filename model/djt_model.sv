@@ -31,6 +31,7 @@ package djt_model_pkg;
   localparam int CAUSE_LATER = 1;
   localparam int CAUSE_AHEAD = 2;
   localparam int CAUSE_TIMER = 3;
+  localparam int CAUSE_BLIND = 4;
 
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -372,6 +373,7 @@ package djt_model_pkg;
     int tile;
     bit local_view;
     int closed_upto[2];
+    int newest_shown;
     int first_seen[int];
     int close_cycle[2][int];
     int close_cause[2][int];
@@ -383,6 +385,7 @@ package djt_model_pkg;
       this.local_view = local_view;
       closed_upto[0] = first_seq - 1;
       closed_upto[1] = first_seq - 1;
+      newest_shown = first_seq - 1;
     endfunction
 
     function bit is_closed(int side, int seq);
@@ -423,11 +426,27 @@ package djt_model_pkg;
     endfunction
 
     function void show(int cycle, int side, int seq);
+      if (seq > newest_shown) begin
+        newest_shown = seq;
+      end
       if (!(is_closed(0, seq) && is_closed(1, seq)) && !first_seen.exists(seq)) begin
         first_seen[seq] = cycle;
       end
       close_to(side, seq - 1, -1, cycle, CAUSE_LATER);
       close_to(1 - side, seq - 2, -1, cycle, CAUSE_AHEAD);
+    endfunction
+
+    // A crossing that this view has not shown, with nothing later shown either, closes empty on
+    // both streams once the crossing before it has closed and some stream at the pins has shown
+    // the crossing two after it. ahead is the newest crossing that any stream has shown.
+    function void close_unseen(int cycle, int ahead);
+      int seq;
+      seq = closed_upto[0] + 1;
+      while (closed_upto[1] == seq - 1 && seq > newest_shown && seq + 2 <= ahead) begin
+        close_to(0, seq, -1, cycle, CAUSE_BLIND);
+        close_to(1, seq, -1, cycle, CAUSE_BLIND);
+        seq++;
+      end
     endfunction
 
     function void marker(int cycle, int side, int seq);
@@ -713,6 +732,7 @@ package djt_model_pkg;
       bit shows[3];
       int seq[3];
       logic [XID_W-1:0] xid[3];
+      int ahead;
 
       xid[NORTH] = north.xid;
       xid[SOUTH] = south.xid;
@@ -735,6 +755,12 @@ package djt_model_pkg;
             stream_cycle_history[s].push_back(cycle);
           end
           bump_reference(seq[s]);
+        end
+      end
+      ahead = stream_newest[NORTH];
+      for (int s = 1; s < 3; s++) begin
+        if (stream_newest[s] > ahead) begin
+          ahead = stream_newest[s];
         end
       end
 
@@ -760,6 +786,10 @@ package djt_model_pkg;
         if (shows[TRACK] && seq[TRACK] >= first_seq) begin
           side_cycle(t, TRACK_SIDE, cycle, seq[TRACK], track.last, own_tracks, cone, track);
         end
+
+        frame_wide[t].close_unseen(cycle, ahead);
+        frame_local[t].close_unseen(cycle, ahead);
+        drain(t, cycle);
       end
     endfunction
 
@@ -817,6 +847,10 @@ package djt_model_pkg;
             cycle - frame_wide[t].close_cycle[side][seq] <= AMBIGUITY_CYCLES) begin
           fault($sformatf("cycle %0d: tile %0d gets a word or marker of crossing %0d just after it closed by %s",
                           cycle, t, xid_of(seq), cause == CAUSE_TIMER ? "time-out" : "a crossing two ahead"));
+        end
+        if (cause == CAUSE_BLIND) begin
+          fault($sformatf("cycle %0d: tile %0d gets a word or marker of crossing %0d after closing it unseen",
+                          cycle, t, xid_of(seq)));
         end
       end
     endfunction
