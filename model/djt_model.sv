@@ -20,7 +20,7 @@ package djt_model_pkg;
   localparam int AMBIGUITY_CYCLES = 6;
 
   // A commit may be held until about this many cycles after every stream has started the
-  // previous commit's crossing
+  // previous commit's crossing and every tile has closed the crossing before it
   localparam int HOLD_MARGIN = 12;
 
   // A commit applies from the newest crossing started three cycles before it, plus this
@@ -1263,7 +1263,8 @@ package djt_model_pkg;
       commit_before_start = waiting_start;
       commit_min_seq = started_by(cycle - 3) + (commit_before_start ? 2 : COMMIT_AHEAD);
       previous = applied_from[applied_from.size() - 1];
-      commit_maybe_held = previous >= 0 && all_started_by(cycle - HOLD_MARGIN) < previous;
+      commit_maybe_held = previous >= 0 && (all_started_by(cycle - HOLD_MARGIN) < previous ||
+                                            done_by(cycle - HOLD_MARGIN) < previous - 1);
     endfunction
 
     function bit commit_resolve(logic [XID_W-1:0] from_xid, int taken_cycle, int seen_cycle, output string message);
