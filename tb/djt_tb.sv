@@ -3853,6 +3853,103 @@ module djt_tb;
     end
   endtask
 
+  // Every stream has a full crossing X, then X + 1 to X + blind carry four cycles of pairs on the
+  // lanes of tiles 4 to 7 alone and lose their north and track markers. Tiles 0 to 3 see nothing
+  // of them until X + blind + 1, a full crossing 70 cycles after X + blind on the south edge. The
+  // track stream leads the south edge by lead cycles. It must not lag it, because the model's
+  // wide view sees the track lanes of tiles 4 to 7 in tiles 0 to 3 and would close each crossing
+  // there later than the south edge's crossing two ahead closes it at the pins.
+  function int plan_blind_lanes(int blind, int lead);
+    djt_plan p;
+    int base[3];
+    int at;
+    set_offsets(0, 0, -lead);
+    p = next_plan();
+    base = p.start;
+    add_pairs(p, 20, 1, 1);
+    commit_plan(p);
+
+    for (int k = 1; k <= blind; k++) begin
+      p = new(plan_seq);
+      for (int s = 0; s < 3; s++) begin
+        p.start[s] = base[s] + 34 * k;
+      end
+      p.drop_marker[NORTH] = 1;
+      p.drop_marker[TRACK] = 1;
+      p.relaxed = 1;
+      add_pairs(p, 4, 0, 1);
+      stim.add(p);
+      plan_seq++;
+    end
+
+    at = base[SOUTH] + 34 * blind + 70;
+    p = new(plan_seq);
+    p.start = '{at, at, at - lead};
+    add_pairs(p, 20, 1, 1);
+    if (verbose) begin
+      $display("blind lanes: crossing %0d from cycle %0d, %0d on tiles 4 to 7 alone, then %0d from cycle %0d",
+               xid_of(p.seq - blind - 1), base[SOUTH], blind, xid_of(p.seq), at);
+    end
+    stim.add(p);
+    plan_seq++;
+    plan_base = at + 34;
+    set_offsets(0, 0, 0);
+    return p.seq - blind - 1;
+  endfunction
+
+  // Runs of 4, 6 and 8 crossings that only tiles 4 to 7 see, with the track stream 0, 8 and 16
+  // cycles ahead. The settings are in force before the first run, so the south tiles' results
+  // carry candidates. Every record, every tile's readout of X to X + blind + 1 and the counters
+  // must match the model.
+  task automatic test_blind_lanes();
+    int blinds[3];
+    int leads[3];
+    int firsts[3];
+    blinds = '{4, 6, 8};
+    leads = '{0, 8, 16};
+    plan_begin(2200);
+    plan_traffic(20, 40, STYLE_WORKLOAD);
+    foreach (blinds[i]) begin
+      pending_gap += 200;
+      firsts[i] = plan_blind_lanes(blinds[i], leads[i]);
+      plan_traffic(2, 40, STYLE_WORKLOAD);
+    end
+    pending_gap += 100;
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+    if (model.applied_from[model.applied_from.size() - 1] > firsts[0]) begin
+      mismatch($sformatf("blind_lanes: the settings apply from %0d, after the first run at %0d",
+                         xid_of(model.applied_from[model.applied_from.size() - 1]), xid_of(firsts[0])));
+    end
+    wait_record(stim.last_seq);
+    foreach (blinds[i]) begin
+      int with_candidates;
+      with_candidates = 0;
+      for (int seq = firsts[i]; seq <= firsts[i] + blinds[i] + 1; seq++) begin
+        djt_crossing x;
+        request(seq);
+        x = model.done_crossing(seq);
+        if (x != null && seq > firsts[i] && seq <= firsts[i] + blinds[i] && x.candidate_count > 0) begin
+          with_candidates++;
+        end
+      end
+      if (with_candidates < blinds[i]) begin
+        mismatch($sformatf("blind_lanes: %0d of the %0d crossings after %0d have candidates", with_candidates,
+                           blinds[i], xid_of(firsts[i])));
+      end
+    end
+    wait_requests_done();
+    wait_end();
+    read_counters();
+    if (records_checked != stim.last_seq - model.first_seq + 1) begin
+      mismatch($sformatf("blind_lanes: %0d records judged, %0d crossings from F", records_checked,
+                         stim.last_seq - model.first_seq + 1));
+    end
+  endtask
+
   // Every stream ends X and jumps to T = X + jump, even, which has 12 pairs on each lane of tile
   // 0 and nothing elsewhere. T + 1 is skipped, and T + 2 starts on every stream offset cycles
   // after T with four pairs on every lane but tile 0's. T and T + 2 have no markers, so that a
@@ -5552,7 +5649,7 @@ module djt_tb;
     SETTINGS_PAST_C, COMMIT_TILE_BEHIND, QUEUE_RUNS, QUEUE_RUNS_ALIGNED, SPLIT_EDGES, QUEUE_HELD,
     QUEUE_HELD_FOLLOW, BLIND_EDGE, JUMP_COMMIT, JUMP_COMMIT_BEHIND, COMMIT_INTO_JUMP, BOUNDARY,
     CONFIG, ERRORS, READOUT, RESET_CORE, RESET_AXI, ORBIT_END,
-    LAGGING_COMMIT, LAGGING_COMMIT_BEHIND
+    LAGGING_COMMIT, LAGGING_COMMIT_BEHIND, BLIND_LANES
   } test_id_e;
 
   test_id_e running = NO_TEST;
@@ -5618,6 +5715,7 @@ module djt_tb;
   initial forever begin wait (running == ORBIT_END); test_orbit_end(); running = NO_TEST; end
   initial forever begin wait (running == LAGGING_COMMIT); test_lagging_commit(0); running = NO_TEST; end
   initial forever begin wait (running == LAGGING_COMMIT_BEHIND); test_lagging_commit(1); running = NO_TEST; end
+  initial forever begin wait (running == BLIND_LANES); test_blind_lanes(); running = NO_TEST; end
 
   //--------------------------------------------------------------------------
   // Start
