@@ -436,13 +436,15 @@ package djt_model_pkg;
       close_to(1 - side, seq - 2, -1, cycle, CAUSE_AHEAD);
     endfunction
 
-    // A crossing that this view has not shown, with nothing later shown either, closes empty on
-    // both streams once the crossing before it has closed and some stream at the pins has shown
-    // the crossing two after it. ahead is the newest crossing that any stream has shown.
-    function void close_unseen(int cycle, int ahead);
+    // A crossing that the tile's own lanes and markers have not shown, with nothing later shown
+    // either, closes empty on both streams once the crossing before it has closed and some stream
+    // at the pins has shown the crossing two after it. ahead is the newest crossing that any
+    // stream has shown. Both views go by the local view's newest crossing, because the wide view
+    // would otherwise close such a crossing later than the local one whenever other lanes show it.
+    function void close_unseen(int cycle, int ahead, int newest_own);
       int seq;
-      seq = closed_upto[0] + 1;
-      while (closed_upto[1] == seq - 1 && seq > newest_shown && seq + 2 <= ahead) begin
+      seq = ((closed_upto[0] < closed_upto[1]) ? closed_upto[0] : closed_upto[1]) + 1;
+      while (seq > newest_own && seq + 2 <= ahead) begin
         close_to(0, seq, -1, cycle, CAUSE_BLIND);
         close_to(1, seq, -1, cycle, CAUSE_BLIND);
         seq++;
@@ -787,8 +789,8 @@ package djt_model_pkg;
           side_cycle(t, TRACK_SIDE, cycle, seq[TRACK], track.last, own_tracks, cone, track);
         end
 
-        frame_wide[t].close_unseen(cycle, ahead);
-        frame_local[t].close_unseen(cycle, ahead);
+        frame_wide[t].close_unseen(cycle, ahead, frame_local[t].newest_shown);
+        frame_local[t].close_unseen(cycle, ahead, frame_local[t].newest_shown);
         drain(t, cycle);
       end
     endfunction
