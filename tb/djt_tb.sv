@@ -3856,14 +3856,12 @@ module djt_tb;
   // Every stream has a full crossing X, then X + 1 to X + blind carry four cycles of pairs on the
   // lanes of tiles 4 to 7 alone and lose their north and track markers. Tiles 0 to 3 see nothing
   // of them until X + blind + 1, a full crossing 70 cycles after X + blind on the south edge. The
-  // track stream leads the south edge by lead cycles. It must not lag it, because the model's
-  // wide view sees the track lanes of tiles 4 to 7 in tiles 0 to 3 and would close each crossing
-  // there later than the south edge's crossing two ahead closes it at the pins.
-  function int plan_blind_lanes(int blind, int lead);
+  // track stream runs track_offset cycles behind the south edge throughout.
+  function int plan_blind_lanes(int blind, int track_offset);
     djt_plan p;
     int base[3];
     int at;
-    set_offsets(0, 0, -lead);
+    set_offsets(0, 0, track_offset);
     p = next_plan();
     base = p.start;
     add_pairs(p, 20, 1, 1);
@@ -3884,7 +3882,7 @@ module djt_tb;
 
     at = base[SOUTH] + 34 * blind + 70;
     p = new(plan_seq);
-    p.start = '{at, at, at - lead};
+    p.start = '{at, at, at + track_offset};
     add_pairs(p, 20, 1, 1);
     if (verbose) begin
       $display("blind lanes: crossing %0d from cycle %0d, %0d on tiles 4 to 7 alone, then %0d from cycle %0d",
@@ -3897,21 +3895,21 @@ module djt_tb;
     return p.seq - blind - 1;
   endfunction
 
-  // Runs of 4, 6 and 8 crossings that only tiles 4 to 7 see, with the track stream 0, 8 and 16
-  // cycles ahead. The settings are in force before the first run, so the south tiles' results
-  // carry candidates. Every record, every tile's readout of X to X + blind + 1 and the counters
-  // must match the model.
+  // Runs of 4, 6 and 8 crossings that only tiles 4 to 7 see, with the track stream level with the
+  // south edge, 8 cycles ahead and 16 behind. The settings must be in force before the first run
+  // and every crossing of a run must have candidates. Every record, every tile's readout of X to
+  // X + blind + 1 and the counters must match the model.
   task automatic test_blind_lanes();
     int blinds[3];
-    int leads[3];
+    int track_offsets[3];
     int firsts[3];
     blinds = '{4, 6, 8};
-    leads = '{0, 8, 16};
+    track_offsets = '{0, -8, 16};
     plan_begin(2200);
     plan_traffic(20, 40, STYLE_WORKLOAD);
     foreach (blinds[i]) begin
       pending_gap += 200;
-      firsts[i] = plan_blind_lanes(blinds[i], leads[i]);
+      firsts[i] = plan_blind_lanes(blinds[i], track_offsets[i]);
       plan_traffic(2, 40, STYLE_WORKLOAD);
     end
     pending_gap += 100;
