@@ -3050,10 +3050,12 @@ module djt_tb;
     read_counters();
   endtask
 
-  // The north edge leaps from X to X + leap in cycle E, with a lone marker, and the south edge and
-  // the track stream leap to X + short_leap eight cycles later. The north tiles step through the
-  // whole leap, while the south tiles wait after X + short_leap, so the records stop there until
-  // every stream shows X + leap + 1 in cycle E + pause. Returns E.
+  // The north edge leaps from X to X + leap in cycle E, with a lone marker. The south edge leaps
+  // to X + short_leap eight cycles before, and the track stream eight cycles after. The north
+  // tiles step through the whole leap, while the south tiles wait after X + short_leap, so the
+  // records stop soon after it until every stream shows X + leap + 1 in cycle E + pause. The
+  // south edge comes first because the north edge's leap closes every crossing up to X + leap - 2
+  // in a south tile that has shown none of them. Returns E.
   function int plan_split_leap(int leap, int short_leap, int pause);
     djt_plan p;
     int edge_cycle;
@@ -3066,7 +3068,7 @@ module djt_tb;
       if (k == short_leap) begin
         p.skip[SOUTH] = 0;
         p.skip[TRACK] = 0;
-        p.start[SOUTH] = edge_cycle + 8;
+        p.start[SOUTH] = edge_cycle - 8;
         p.start[TRACK] = edge_cycle + 8;
       end
       if (k == leap) begin
@@ -3128,10 +3130,11 @@ module djt_tb;
   endtask
 
   // The north tiles step through a leap of 600 crossings, while the south tiles wait after 100,
-  // so the records stop after X + 100 until every stream shows X + 601, pause cycles after the
-  // leap. Every marker missing in the records so far has been counted by then, and no later one
-  // can be, so the counters are read in that pause. split_leap waits 640 cycles and
-  // split_leap_long 1,000.
+  // so the records stop until every stream shows X + 601, pause cycles after the leap. The merger
+  // takes the south tiles' empty results of a few crossings after X + 100 ahead of them, so the
+  // records stop a little after X + 100. Every marker missing in the records so far has been
+  // counted by then, and no later one can be, so the counters are read in that pause.
+  // split_leap waits 700 cycles and split_leap_long 1,000.
   task automatic test_split_leap(int pause);
     int leap;
     int short_leap;
@@ -3158,6 +3161,9 @@ module djt_tb;
       mismatch($sformatf("split_leap: counters cleared at cycle %0d, the leap starts at %0d", cyc, edge_cycle));
     end
     wait_record(before_seq + short_leap);
+    while (cyc - record_done_cycle[record_done_cycle.size() - 1] < 20) begin
+      @(posedge clk);
+    end
     check_missing_counts(cleared_seq + 1, edge_cycle + pause, "split_leap");
     wait_end();
     read_counters();
@@ -5690,7 +5696,7 @@ module djt_tb;
   initial forever begin wait (running == JUMP_FOLLOWER_LONG); test_jump_follower_long(); running = NO_TEST; end
   initial forever begin wait (running == MARKER_SLOT); test_marker_slot(); running = NO_TEST; end
   initial forever begin wait (running == MARKER_JUMP); test_marker_jump(); running = NO_TEST; end
-  initial forever begin wait (running == SPLIT_LEAP); test_split_leap(640); running = NO_TEST; end
+  initial forever begin wait (running == SPLIT_LEAP); test_split_leap(700); running = NO_TEST; end
   initial forever begin wait (running == SPLIT_LEAP_LONG); test_split_leap(1000); running = NO_TEST; end
   initial forever begin wait (running == ORBIT_STEPS); test_orbit_steps(); running = NO_TEST; end
   initial forever begin wait (running == SETTINGS_PAST_C); test_settings_past_c(); running = NO_TEST; end
