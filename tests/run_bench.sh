@@ -56,9 +56,9 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # crossings to one that tiles 0 and 4 do not see, and wants each missing-marker counter to grow
 # by exactly the crossings that closed without its marker.
 # split_leap has the north edge leap 600 crossings and the south edge and the track stream 100,
-# and reads the missing-marker counters while the records wait for the south tiles. In
-# split_leap_long the south tiles wait 1,000 cycles in place of 640, and the north tiles' runs of
-# empty results outgrow the merger's count.
+# the south edge first, and reads the missing-marker counters while the records wait for the
+# south tiles. In split_leap_long the south tiles wait 1,000 cycles in place of 700, and the north
+# tiles' runs of empty results outgrow the merger's count.
 # orbit_steps jumps 8 crossings, goes once round the orbit in steps of two crossings with lone
 # markers, and then has traffic in the crossings that the jump passed over.
 # settings_past_c reaches C + 1 by a jump of 13 or over lost north markers after a commit and
@@ -102,7 +102,7 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # sign-off bench does with +then.
 # blind_edge has the north edge and the track stream skip 4, 8 and 12 crossings that the south
 # edge frames with a few cones and its markers, and wants every record, the readouts of these
-# crossings and the counters to match the model. It is a listed miss in signoff/pending.
+# crossings and the counters to match the model.
 # lagging_commit has every stream jump 13 crossings two or three times in a row, so that the
 # tiles step through the skipped crossings at the merger's rate and fall behind, and commits twice
 # in the crossing before the last jump, so that the held second commit reaches tile 0 while C - 2
@@ -110,11 +110,11 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # with the threshold sets from before the first commit. It ends with four crossings that only
 # tiles 1 and 5 see, over lost markers, after four that tile 5 sees by its south marker alone,
 # and wants every record in order. lagging_commit_behind brings the second commit six cycles
-# sooner, while tile 0 still steps towards C - 2, and fails: tile 0 loads the sets of C - 1 after
-# the second commit has put the first in force. It is a listed miss in signoff/pending.
+# sooner, while tile 0 still steps towards C - 2, and wants the same.
 # blind_lanes has runs of 4, 6 and 8 crossings whose pairs lie on the lanes of tiles 4 to 7 alone,
 # with the north and track markers lost, so that tiles 0 to 3 see nothing of them until a full
-# crossing, and wants every record, the readouts of these crossings and the counters to match.
+# crossing, and the track stream level with the south edge, ahead of it or behind it. It wants
+# every record, the readouts of these crossings and the counters to match the model.
 extra_args() {
   case "$1" in
     idle_long) echo "+test=idle +crossings=1800" ;;
