@@ -31,7 +31,7 @@ package djt_model_pkg;
   localparam int CAUSE_LATER = 1;
   localparam int CAUSE_AHEAD = 2;
   localparam int CAUSE_TIMER = 3;
-  localparam int CAUSE_BLIND = 4;
+  localparam int CAUSE_UNSEEN = 4;
 
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -445,8 +445,8 @@ package djt_model_pkg;
       int seq;
       seq = ((closed_upto[0] < closed_upto[1]) ? closed_upto[0] : closed_upto[1]) + 1;
       while (seq > newest_own && seq + 2 <= ahead) begin
-        close_to(0, seq, -1, cycle, CAUSE_BLIND);
-        close_to(1, seq, -1, cycle, CAUSE_BLIND);
+        close_to(0, seq, -1, cycle, CAUSE_UNSEEN);
+        close_to(1, seq, -1, cycle, CAUSE_UNSEEN);
         seq++;
       end
     endfunction
@@ -850,7 +850,7 @@ package djt_model_pkg;
           fault($sformatf("cycle %0d: tile %0d gets a word or marker of crossing %0d just after it closed by %s",
                           cycle, t, xid_of(seq), cause == CAUSE_TIMER ? "time-out" : "a crossing two ahead"));
         end
-        if (cause == CAUSE_BLIND) begin
+        if (cause == CAUSE_UNSEEN) begin
           fault($sformatf("cycle %0d: tile %0d gets a word or marker of crossing %0d after closing it unseen",
                           cycle, t, xid_of(seq)));
         end
