@@ -20,7 +20,7 @@ package djt_model_pkg;
   localparam int AMBIGUITY_CYCLES = 6;
 
   // A commit may be held until about this many cycles after every stream has started the
-  // previous commit's crossing
+  // previous commit's crossing and every tile has closed the crossing before it
   localparam int HOLD_MARGIN = 12;
 
   // A commit applies from the newest crossing started three cycles before it, plus this
@@ -31,6 +31,7 @@ package djt_model_pkg;
   localparam int CAUSE_LATER = 1;
   localparam int CAUSE_AHEAD = 2;
   localparam int CAUSE_TIMER = 3;
+  localparam int CAUSE_UNSEEN = 4;
 
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -372,6 +373,7 @@ package djt_model_pkg;
     int tile;
     bit local_view;
     int closed_upto[2];
+    int newest_shown;
     int first_seen[int];
     int close_cycle[2][int];
     int close_cause[2][int];
@@ -383,6 +385,7 @@ package djt_model_pkg;
       this.local_view = local_view;
       closed_upto[0] = first_seq - 1;
       closed_upto[1] = first_seq - 1;
+      newest_shown = first_seq - 1;
     endfunction
 
     function bit is_closed(int side, int seq);
@@ -423,11 +426,29 @@ package djt_model_pkg;
     endfunction
 
     function void show(int cycle, int side, int seq);
+      if (seq > newest_shown) begin
+        newest_shown = seq;
+      end
       if (!(is_closed(0, seq) && is_closed(1, seq)) && !first_seen.exists(seq)) begin
         first_seen[seq] = cycle;
       end
       close_to(side, seq - 1, -1, cycle, CAUSE_LATER);
       close_to(1 - side, seq - 2, -1, cycle, CAUSE_AHEAD);
+    endfunction
+
+    // A crossing that the tile's own lanes and markers have not shown, with nothing later shown
+    // either, closes empty on both streams once the crossing before it has closed and some stream
+    // at the pins has shown the crossing two after it. ahead is the newest crossing that any
+    // stream has shown. Both views go by the local view's newest crossing, because the wide view
+    // would otherwise close such a crossing later than the local one whenever other lanes show it.
+    function void close_unseen(int cycle, int ahead, int newest_own);
+      int seq;
+      seq = ((closed_upto[0] < closed_upto[1]) ? closed_upto[0] : closed_upto[1]) + 1;
+      while (seq > newest_own && seq + 2 <= ahead) begin
+        close_to(0, seq, -1, cycle, CAUSE_UNSEEN);
+        close_to(1, seq, -1, cycle, CAUSE_UNSEEN);
+        seq++;
+      end
     endfunction
 
     function void marker(int cycle, int side, int seq);
@@ -713,6 +734,7 @@ package djt_model_pkg;
       bit shows[3];
       int seq[3];
       logic [XID_W-1:0] xid[3];
+      int ahead;
 
       xid[NORTH] = north.xid;
       xid[SOUTH] = south.xid;
@@ -735,6 +757,12 @@ package djt_model_pkg;
             stream_cycle_history[s].push_back(cycle);
           end
           bump_reference(seq[s]);
+        end
+      end
+      ahead = stream_newest[NORTH];
+      for (int s = 1; s < 3; s++) begin
+        if (stream_newest[s] > ahead) begin
+          ahead = stream_newest[s];
         end
       end
 
@@ -760,6 +788,10 @@ package djt_model_pkg;
         if (shows[TRACK] && seq[TRACK] >= first_seq) begin
           side_cycle(t, TRACK_SIDE, cycle, seq[TRACK], track.last, own_tracks, cone, track);
         end
+
+        frame_wide[t].close_unseen(cycle, ahead, frame_local[t].newest_shown);
+        frame_local[t].close_unseen(cycle, ahead, frame_local[t].newest_shown);
+        drain(t, cycle);
       end
     endfunction
 
@@ -817,6 +849,10 @@ package djt_model_pkg;
             cycle - frame_wide[t].close_cycle[side][seq] <= AMBIGUITY_CYCLES) begin
           fault($sformatf("cycle %0d: tile %0d gets a word or marker of crossing %0d just after it closed by %s",
                           cycle, t, xid_of(seq), cause == CAUSE_TIMER ? "time-out" : "a crossing two ahead"));
+        end
+        if (cause == CAUSE_UNSEEN) begin
+          fault($sformatf("cycle %0d: tile %0d gets a word or marker of crossing %0d after closing it unseen",
+                          cycle, t, xid_of(seq)));
         end
       end
     endfunction
@@ -1229,7 +1265,8 @@ package djt_model_pkg;
       commit_before_start = waiting_start;
       commit_min_seq = started_by(cycle - 3) + (commit_before_start ? 2 : COMMIT_AHEAD);
       previous = applied_from[applied_from.size() - 1];
-      commit_maybe_held = previous >= 0 && all_started_by(cycle - HOLD_MARGIN) < previous;
+      commit_maybe_held = previous >= 0 && (all_started_by(cycle - HOLD_MARGIN) < previous ||
+                                            done_by(cycle - HOLD_MARGIN) < previous - 1);
     endfunction
 
     function bit commit_resolve(logic [XID_W-1:0] from_xid, int taken_cycle, int seen_cycle, output string message);

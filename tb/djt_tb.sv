@@ -3050,10 +3050,12 @@ module djt_tb;
     read_counters();
   endtask
 
-  // The north edge leaps from X to X + leap in cycle E, with a lone marker, and the south edge and
-  // the track stream leap to X + short_leap eight cycles later. The north tiles step through the
-  // whole leap, while the south tiles wait after X + short_leap, so the records stop there until
-  // every stream shows X + leap + 1 in cycle E + pause. Returns E.
+  // The north edge leaps from X to X + leap in cycle E, with a lone marker. The south edge leaps
+  // to X + short_leap eight cycles before, and the track stream eight cycles after. The north
+  // tiles step through the whole leap, while the south tiles wait after X + short_leap, so the
+  // records stop soon after it until every stream shows X + leap + 1 in cycle E + pause. The
+  // south edge comes first because the north edge's leap closes every crossing up to X + leap - 2
+  // in a south tile that has shown none of them. Returns E.
   function int plan_split_leap(int leap, int short_leap, int pause);
     djt_plan p;
     int edge_cycle;
@@ -3066,7 +3068,7 @@ module djt_tb;
       if (k == short_leap) begin
         p.skip[SOUTH] = 0;
         p.skip[TRACK] = 0;
-        p.start[SOUTH] = edge_cycle + 8;
+        p.start[SOUTH] = edge_cycle - 8;
         p.start[TRACK] = edge_cycle + 8;
       end
       if (k == leap) begin
@@ -3128,10 +3130,11 @@ module djt_tb;
   endtask
 
   // The north tiles step through a leap of 600 crossings, while the south tiles wait after 100,
-  // so the records stop after X + 100 until every stream shows X + 601, pause cycles after the
-  // leap. Every marker missing in the records so far has been counted by then, and no later one
-  // can be, so the counters are read in that pause. split_leap waits 640 cycles and
-  // split_leap_long 1,000.
+  // so the records stop until every stream shows X + 601, pause cycles after the leap. The merger
+  // takes the south tiles' empty results of a few crossings after X + 100 ahead of them, so the
+  // records stop a little after X + 100. Every marker missing in the records so far has been
+  // counted by then, and no later one can be, so the counters are read in that pause.
+  // split_leap waits 700 cycles and split_leap_long 1,000.
   task automatic test_split_leap(int pause);
     int leap;
     int short_leap;
@@ -3158,6 +3161,9 @@ module djt_tb;
       mismatch($sformatf("split_leap: counters cleared at cycle %0d, the leap starts at %0d", cyc, edge_cycle));
     end
     wait_record(before_seq + short_leap);
+    while (cyc - record_done_cycle[record_done_cycle.size() - 1] < 20) begin
+      @(posedge clk);
+    end
     check_missing_counts(cleared_seq + 1, edge_cycle + pause, "split_leap");
     wait_end();
     read_counters();
@@ -3849,6 +3855,101 @@ module djt_tb;
     read_counters();
     if (records_checked != stim.last_seq - model.first_seq + 1) begin
       mismatch($sformatf("blind_edge: %0d records judged, %0d crossings from F", records_checked,
+                         stim.last_seq - model.first_seq + 1));
+    end
+  endtask
+
+  // Every stream has a full crossing X, then X + 1 to X + blind carry four cycles of pairs on the
+  // lanes of tiles 4 to 7 alone and lose their north and track markers. Tiles 0 to 3 see nothing
+  // of them until X + blind + 1, a full crossing 70 cycles after X + blind on the south edge. The
+  // track stream runs track_offset cycles behind the south edge throughout.
+  function int plan_blind_lanes(int blind, int track_offset);
+    djt_plan p;
+    int base[3];
+    int at;
+    set_offsets(0, 0, track_offset);
+    p = next_plan();
+    base = p.start;
+    add_pairs(p, 20, 1, 1);
+    commit_plan(p);
+
+    for (int k = 1; k <= blind; k++) begin
+      p = new(plan_seq);
+      for (int s = 0; s < 3; s++) begin
+        p.start[s] = base[s] + 34 * k;
+      end
+      p.drop_marker[NORTH] = 1;
+      p.drop_marker[TRACK] = 1;
+      p.relaxed = 1;
+      add_pairs(p, 4, 0, 1);
+      stim.add(p);
+      plan_seq++;
+    end
+
+    at = base[SOUTH] + 34 * blind + 70;
+    p = new(plan_seq);
+    p.start = '{at, at, at + track_offset};
+    add_pairs(p, 20, 1, 1);
+    if (verbose) begin
+      $display("blind lanes: crossing %0d from cycle %0d, %0d on tiles 4 to 7 alone, then %0d from cycle %0d",
+               xid_of(p.seq - blind - 1), base[SOUTH], blind, xid_of(p.seq), at);
+    end
+    stim.add(p);
+    plan_seq++;
+    plan_base = at + 34;
+    set_offsets(0, 0, 0);
+    return p.seq - blind - 1;
+  endfunction
+
+  // Runs of 4, 6 and 8 crossings that only tiles 4 to 7 see, with the track stream level with the
+  // south edge, 8 cycles ahead and 16 behind. The settings must be in force before the first run
+  // and every crossing of a run must have candidates. Every record, every tile's readout of X to
+  // X + blind + 1 and the counters must match the model.
+  task automatic test_blind_lanes();
+    int blinds[3];
+    int track_offsets[3];
+    int firsts[3];
+    blinds = '{4, 6, 8};
+    track_offsets = '{0, -8, 16};
+    plan_begin(2200);
+    plan_traffic(20, 40, STYLE_WORKLOAD);
+    foreach (blinds[i]) begin
+      pending_gap += 200;
+      firsts[i] = plan_blind_lanes(blinds[i], track_offsets[i]);
+      plan_traffic(2, 40, STYLE_WORKLOAD);
+    end
+    pending_gap += 100;
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+    if (model.applied_from[model.applied_from.size() - 1] > firsts[0]) begin
+      mismatch($sformatf("blind_lanes: the settings apply from %0d, after the first run at %0d",
+                         xid_of(model.applied_from[model.applied_from.size() - 1]), xid_of(firsts[0])));
+    end
+    wait_record(stim.last_seq);
+    foreach (blinds[i]) begin
+      int with_candidates;
+      with_candidates = 0;
+      for (int seq = firsts[i]; seq <= firsts[i] + blinds[i] + 1; seq++) begin
+        djt_crossing x;
+        request(seq);
+        x = model.done_crossing(seq);
+        if (x != null && seq > firsts[i] && seq <= firsts[i] + blinds[i] && x.candidate_count > 0) begin
+          with_candidates++;
+        end
+      end
+      if (with_candidates < blinds[i]) begin
+        mismatch($sformatf("blind_lanes: %0d of the %0d crossings after %0d have candidates", with_candidates,
+                           blinds[i], xid_of(firsts[i])));
+      end
+    end
+    wait_requests_done();
+    wait_end();
+    read_counters();
+    if (records_checked != stim.last_seq - model.first_seq + 1) begin
+      mismatch($sformatf("blind_lanes: %0d records judged, %0d crossings from F", records_checked,
                          stim.last_seq - model.first_seq + 1));
     end
   endtask
@@ -5552,7 +5653,7 @@ module djt_tb;
     SETTINGS_PAST_C, COMMIT_TILE_BEHIND, QUEUE_RUNS, QUEUE_RUNS_ALIGNED, SPLIT_EDGES, QUEUE_HELD,
     QUEUE_HELD_FOLLOW, BLIND_EDGE, JUMP_COMMIT, JUMP_COMMIT_BEHIND, COMMIT_INTO_JUMP, BOUNDARY,
     CONFIG, ERRORS, READOUT, RESET_CORE, RESET_AXI, ORBIT_END,
-    LAGGING_COMMIT, LAGGING_COMMIT_BEHIND
+    LAGGING_COMMIT, LAGGING_COMMIT_BEHIND, BLIND_LANES
   } test_id_e;
 
   test_id_e running = NO_TEST;
@@ -5595,7 +5696,7 @@ module djt_tb;
   initial forever begin wait (running == JUMP_FOLLOWER_LONG); test_jump_follower_long(); running = NO_TEST; end
   initial forever begin wait (running == MARKER_SLOT); test_marker_slot(); running = NO_TEST; end
   initial forever begin wait (running == MARKER_JUMP); test_marker_jump(); running = NO_TEST; end
-  initial forever begin wait (running == SPLIT_LEAP); test_split_leap(640); running = NO_TEST; end
+  initial forever begin wait (running == SPLIT_LEAP); test_split_leap(700); running = NO_TEST; end
   initial forever begin wait (running == SPLIT_LEAP_LONG); test_split_leap(1000); running = NO_TEST; end
   initial forever begin wait (running == ORBIT_STEPS); test_orbit_steps(); running = NO_TEST; end
   initial forever begin wait (running == SETTINGS_PAST_C); test_settings_past_c(); running = NO_TEST; end
@@ -5618,6 +5719,7 @@ module djt_tb;
   initial forever begin wait (running == ORBIT_END); test_orbit_end(); running = NO_TEST; end
   initial forever begin wait (running == LAGGING_COMMIT); test_lagging_commit(0); running = NO_TEST; end
   initial forever begin wait (running == LAGGING_COMMIT_BEHIND); test_lagging_commit(1); running = NO_TEST; end
+  initial forever begin wait (running == BLIND_LANES); test_blind_lanes(); running = NO_TEST; end
 
   //--------------------------------------------------------------------------
   // Start
