@@ -368,26 +368,37 @@ cycles, the south tiles have sent X + 1 to X + 4 before tile 1 closes X + 1
 at the first word of X + 4 on its lanes. Each south tile's queue then holds
 two entries, X + 1 with X + 2 and X + 3 with X + 4.
 
-The queue fills only when S cannot see crossings that F sees. This happens
-when S's cone edge and the track stream both skip crossings that the other
-edge carries, or lose the markers of crossings whose words lie on other
-tiles' lanes. During a run of b such crossings from H, F closes those that it
-sees with a result that is not empty, and S closes H only when it sees
-H + b, at the track marker of H + b at the latest. F's close of H + b needs
-that same marker, and its result reaches the merger a few cycles after S's
-result of H, whose merge has freed an entry by then. F therefore needs one
-entry for each crossing of the run that it sees, b at most.
+Without help, the queue fills when S cannot see crossings that F sees. This
+happens when S's cone edge and the track stream both skip crossings that the
+other edge carries, or lose the markers of crossings whose words lie on
+other tiles' lanes. S then learns that such a crossing is over only when it
+sees a later one, while F closes each crossing of the run that it sees with
+a result that is not empty. With the north edge and the track stream
+skipping 4 crossings that the south edge frames (the testbench's
+``blind_edge``), a south tile's queue used to overflow, and the skip rule
+allows runs of 12.
 
-Three entries hold every run in which F sees at most three crossings. With
-the north edge and the track stream skipping b crossings that the south edge
-frames with its markers (the testbench's ``blind_edge``), a south tile's
-queue overflows from b = 4 on. The interface's skip rule allows runs of 12,
-which would take nine more entries a tile, about 24,000 cells in all, while
-the top's own logic synthesizes to 59,832 cells against the 60,000 planned.
-Lost markers of crossings that only other tiles'
-lanes carry make such runs longer still. Where F sees four or more crossings
-of such a run, the queue overflows and the records of those crossings lose
-results.
+The stream watch therefore keeps, for each tile, the newest crossing that
+the tile's own lanes and the markers of its two streams have shown, taken
+at the feeders' taps two cycles after the pins. When neither has reached
+the merger's next crossing H while some stream has shown H + 2, the tile has
+seen nothing of H, and nothing of H can still come: every word and marker
+of H lies within 34 + 16 cycles of H's start on the stream that shows
+H + 2, which started H + 2 at least 68 cycles after H. The tile's result of
+H is then empty, so its queue, if it is empty, takes an empty result at once
+and drops the tile's own result when it comes, keeping a count of up to 15
+such results. The flags follow H a few cycles late, so a queue takes one only
+outside a merge and the three cycles after it. The interface states this as
+a closing rule of its own.
+
+During a run of b such crossings from H, the merger now takes S's empty
+result of H + k once some stream shows H + k + 2. F closes H + k by then at
+the latest, since its cone edge showing H + k + 2 or the time-out closes
+it, so F holds H + k and H + k + 1 at most, and the three entries hold every
+run. ``blind_edge`` (runs of 4, 8 and 12) and ``blind_lanes`` (runs whose
+words lie only on the south tiles' lanes, with the north and track markers
+lost) pass with every record in order. The watch adds 16 crossing registers
+of 12 bits with their compares, and a four-bit count to each queue.
 
 Join
 ----
@@ -484,10 +495,16 @@ the south stream, C is 115. The south stream can jump to 114 at once, but
 it starts 115 no sooner than 34 cycles later.
 
 The commit stays pending until every stream has shown C or a later
-crossing, and a second commit waits until then. With a crossing every 34
-cycles that takes at most about 500 cycles from the write: 14 crossings
-from one that started three cycles before it, the streams' offset of 16
-cycles and six cycles for the taps and the track words. A commit written
+crossing and the merger has taken every tile's result of C - 1, and a
+second commit waits until then. A tile puts the pending image in force two
+cycles after its current crossing reaches C, long before its result of
+C - 1 reaches the merger, so the second apply message never finds a tile
+still short of C. Without that wait, a tile that steps through a long jump
+at the merger's rate could still be a few crossings short of C when the
+second apply came, and would put the first commit in force for crossings
+before C. With a crossing every 34 cycles the commit is pending at most
+about 500 cycles from the write: 14 crossings from one that started three
+cycles before it, the streams' offset of 16 cycles and the closing of C - 1. A commit written
 after the start goes out as soon as the bus is free, even while some stream
 has not yet shown F, because a stream that skipped F may start with C.
 
