@@ -479,18 +479,14 @@ short:
 * No whole top run has ended in SIGNOFF PASS on the current layouts, so the
   design is not signed off and no release is named.
 * The 28-cycle trigger latency holds as the interface states it in every run
-  of the testbench but ``blind_edge``, which stops at the queue's overflow:
-  in ordinary traffic, under lost cones and track words next to crossing
-  ends, at full load and after jumps of up to 13 crossings.
-* When one cone edge and the track stream skip four or more crossings that
-  the other edge frames with its markers, a merger queue overflows and
-  records of those crossings lose results (``blind_edge``).
-* A second commit written right behind the first is held until every
-  stream has started C. When the streams jump 13 crossings two or three
-  times in a row, tile 0 falls behind them while it steps through the
-  skipped crossings, and the held commit can reach it before it has taken
-  C - 1, whose pairs then get the first commit's threshold sets
-  (``lagging_commit_behind``).
+  of the testbench: in ordinary traffic, under lost cones and track words
+  next to crossing ends, at full load and after jumps of up to 13 crossings.
+* A tile whose own lanes and markers show nothing of a crossing is taken to
+  have an empty result once some stream shows the crossing two after it, so
+  the records of crossings that one cone edge and the track stream skip no
+  longer wait for that edge's tiles (``blind_edge``, ``blind_lanes``).
+* A commit stays pending until every tile has closed the crossings before C,
+  so a second commit can wait somewhat longer after long jumps.
 * F is the newest crossing seen after a core reset plus two, so a jump right
   after the start can reach F before the tiles know it, and F's first words
   in a tile could be discarded. This was found by reading the RTL and has
