@@ -67,8 +67,8 @@
     "instance": "dut.u_tile0",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=quarter +seed=1",
-      "+test=idle +seed=1",
+      "+test=quarter +then=commit_rest +seed=1",
+      "+test=idle +then=blind_tile +seed=1",
       "+test=offsets +then=orbit_steps +seed=1",
       "+test=boundary +then=jump_follower_long +seed=1",
       "+test=config +then=commit_tile_behind +seed=1",

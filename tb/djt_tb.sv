@@ -3954,6 +3954,117 @@ module djt_tb;
     end
   endtask
 
+  // Every stream has a full crossing X, then X + 1 to X + blind carry four cycles of pairs on
+  // every lane but the given tile's and lose the markers of its cone edge and of the track
+  // stream. That tile alone sees nothing of them, while its edge's crossing ID shows each of them,
+  // until X + blind + 1, a full crossing 70 cycles after X + blind.
+  function int plan_blind_tile(int tile, int blind);
+    djt_plan p;
+    int base;
+    int at;
+    p = next_plan();
+    base = p.start[NORTH];
+    add_pairs(p, 20, 1, 1);
+    commit_plan(p);
+
+    for (int k = 1; k <= blind; k++) begin
+      p = new(plan_seq);
+      p.start = '{base + 34 * k, base + 34 * k, base + 34 * k};
+      p.drop_marker[tile / (TILES / 2)] = 1;
+      p.drop_marker[TRACK] = 1;
+      p.relaxed = 1;
+      for (int rel = 0; rel < 4; rel++) begin
+        for (int lane = 0; lane < TRACK_LANES; lane++) begin
+          if (lane / LANES != tile) begin
+            p.add_pair(lane, 2 * rel + lane % LANES, rel, content.random_cells(STYLE_WORKLOAD),
+                       content.random_count(STYLE_WORKLOAD));
+          end
+        end
+      end
+      stim.add(p);
+      plan_seq++;
+    end
+
+    at = base + 34 * blind + 70;
+    p = new(plan_seq);
+    p.start = '{at, at, at};
+    add_pairs(p, 20, 1, 1);
+    if (verbose) begin
+      $display("blind tile: crossing %0d from cycle %0d, %0d without tile %0d, then %0d from cycle %0d",
+               xid_of(p.seq - blind - 1), base, blind, tile, xid_of(p.seq), at);
+    end
+    stim.add(p);
+    plan_seq++;
+    plan_base = at + 34;
+    return p.seq - blind - 1;
+  endfunction
+
+  // A run of 6 crossings that every tile but tile 2 sees, with the settings in force. Every record
+  // must match the model.
+  task automatic test_blind_tile();
+    int first;
+    int records_before;
+    records_before = records_checked;
+    plan_begin(2700);
+    plan_traffic(15, 40, STYLE_WORKLOAD);
+    first = plan_blind_tile(2, 6);
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    write_settings(busy_settings());
+    wait_started();
+    commit();
+    if (model.applied_from[model.applied_from.size() - 1] > first) begin
+      mismatch($sformatf("blind_tile: the settings apply from %0d, after the run at %0d",
+                         xid_of(model.applied_from[model.applied_from.size() - 1]), xid_of(first)));
+    end
+    wait_end();
+    if (records_checked - records_before != stim.last_seq - model.first_seq + 1) begin
+      mismatch($sformatf("blind_tile: %0d records judged, %0d crossings from F", records_checked - records_before,
+                         stim.last_seq - model.first_seq + 1));
+    end
+  endtask
+
+  // A commit taken in crossing W applies from C = W + 14, past crossing 1,782, so that the half
+  // orbit of crossings that count as C or later runs over the end of the orbit. Every stream
+  // then rests for 100 cycles after C - 1, which closes on its markers, so the merger passes
+  // C - 1 long before any stream starts C. STATUS is read through the rest, and the commit must
+  // stay pending until every stream has started C.
+  task automatic test_commit_rest();
+    djt_plan p;
+    int aim;
+    int rest_end;
+    logic [31:0] value;
+    logic [1:0] resp;
+    bit completed;
+    int ar_cycle;
+    int r_cycle;
+    plan_begin(2400);
+    plan_traffic(4, 40, STYLE_WORKLOAD);
+    p = next_plan();
+    content.fill(p, 40, STYLE_WORKLOAD);
+    aim = p.start[NORTH] + 10;
+    commit_plan(p);
+    plan_traffic(13, 40, STYLE_WORKLOAD);
+    pending_gap += 100;
+    p = next_plan();
+    content.fill(p, 40, STYLE_WORKLOAD);
+    rest_end = p.start[NORTH];
+    commit_plan(p);
+    plan_traffic(1, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    commit_at(aim, aim - 7, aim + 20, "commit_rest");
+    while (cyc < rest_end) begin
+      axi_read(ADDR_STATUS, value, resp, completed, ar_cycle, r_cycle);
+      if (completed) begin
+        check_status(value, resp, r_cycle);
+      end
+    end
+    wait_end();
+  endtask
+
   // Every stream ends X and jumps to T = X + jump, even, which has 12 pairs on each lane of tile
   // 0 and nothing elsewhere. T + 1 is skipped, and T + 2 starts on every stream offset cycles
   // after T with four pairs on every lane but tile 0's. T and T + 2 have no markers, so that a
@@ -5653,7 +5764,7 @@ module djt_tb;
     SETTINGS_PAST_C, COMMIT_TILE_BEHIND, QUEUE_RUNS, QUEUE_RUNS_ALIGNED, SPLIT_EDGES, QUEUE_HELD,
     QUEUE_HELD_FOLLOW, BLIND_EDGE, JUMP_COMMIT, JUMP_COMMIT_BEHIND, COMMIT_INTO_JUMP, BOUNDARY,
     CONFIG, ERRORS, READOUT, RESET_CORE, RESET_AXI, ORBIT_END,
-    LAGGING_COMMIT, LAGGING_COMMIT_BEHIND, BLIND_LANES
+    LAGGING_COMMIT, LAGGING_COMMIT_BEHIND, BLIND_LANES, BLIND_TILE, COMMIT_REST
   } test_id_e;
 
   test_id_e running = NO_TEST;
@@ -5720,6 +5831,8 @@ module djt_tb;
   initial forever begin wait (running == LAGGING_COMMIT); test_lagging_commit(0); running = NO_TEST; end
   initial forever begin wait (running == LAGGING_COMMIT_BEHIND); test_lagging_commit(1); running = NO_TEST; end
   initial forever begin wait (running == BLIND_LANES); test_blind_lanes(); running = NO_TEST; end
+  initial forever begin wait (running == BLIND_TILE); test_blind_tile(); running = NO_TEST; end
+  initial forever begin wait (running == COMMIT_REST); test_commit_rest(); running = NO_TEST; end
 
   //--------------------------------------------------------------------------
   // Start
