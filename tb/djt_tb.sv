@@ -3173,11 +3173,12 @@ module djt_tb;
   // jump: the cone edges show every fourth crossing by its marker alone and the track stream the
   // crossing two after it, 17 cycles later, so each tile's newest crossing steps by two. The
   // streams frame every crossing again from X - 4 or X - 3 of the next orbit. Returns X.
-  function int plan_orbit_steps(int jump);
+  function int plan_orbit_steps(int jump, int aim_seq, output int aim);
     int x;
     int at;
     int turn;
     x = plan_seq;
+    aim = -1;
     plan_all_skip(jump);
     pending_gap += 5 * jump;
     plan_traffic(2, 40, STYLE_WORKLOAD);
@@ -3197,6 +3198,9 @@ module djt_tb;
         p.skip[SOUTH] = 1;
         p.start[TRACK] = at;
       end
+      if (p.seq <= aim_seq) begin
+        aim = at + 10;
+      end
       stim.add(p);
       plan_seq++;
       plan_skipped(2);
@@ -3208,13 +3212,21 @@ module djt_tb;
   endfunction
 
   // A jump of 8, once round the orbit in steps of two, and traffic in the crossings that the jump
-  // passed over, which are ordinary crossings this time
+  // passed over, which are ordinary crossings this time. Tile 0 loads its bank copy of the
+  // threshold sets for A, the odd one of F and F + 1, at the start, so the copy for A in the next
+  // orbit must be loaded again. A commit in A - 14 or A - 15 of that orbit, a stepped crossing,
+  // changes every set from A or A - 1 on, and A then carries pairs.
   task automatic test_orbit_steps();
     int x;
     int again;
+    int first_seq;
+    int orbit_again;
+    int aim;
     plan_begin(1900);
+    first_seq = plan_seq + 2;
+    orbit_again = first_seq + 1 - first_seq % 2 + XID_WRAP;
     plan_traffic(6, 40, STYLE_WORKLOAD);
-    x = plan_orbit_steps(8);
+    x = plan_orbit_steps(8, orbit_again - 14, aim);
     again = plan_seq;
     pending_gap += 100;
     plan_traffic(x + XID_WRAP + 12 - plan_seq, 40, STYLE_WORKLOAD);
@@ -3225,7 +3237,13 @@ module djt_tb;
     watchdog_limit = stim.last_cycle + 4000;
 
     wait_started();
+    if (model.first_seq != first_seq) begin
+      mismatch($sformatf("orbit_steps: F is %0d, the orbit was planned for F = %0d", xid_of(model.first_seq),
+                         xid_of(first_seq)));
+    end
     configure(busy_settings());
+    write_settings(other_settings());
+    commit_at(aim, aim - 7, aim + 9, "orbit_steps");
     wait_end();
     read_counters();
   endtask

@@ -60,7 +60,9 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # south tiles. In split_leap_long the south tiles wait 1,000 cycles in place of 700, and the north
 # tiles' runs of empty results outgrow the merger's count.
 # orbit_steps jumps 8 crossings, goes once round the orbit in steps of two crossings with lone
-# markers, and then has traffic in the crossings that the jump passed over.
+# markers, and then has traffic in the crossings that the jump passed over. A commit in its last
+# steps changes the threshold sets from the odd one of F and F + 1 in the next orbit, where tile 0
+# must load its bank copy again.
 # settings_past_c reaches C + 1 by a jump of 13 or over lost north markers after a commit and
 # wants its cones qualified with the new settings.
 # commit_tile_behind follows each commit at once with a second one, which reaches tile 5 while a
