@@ -75,7 +75,7 @@
       "+test=errors +then=marker_slot +seed=1",
       "+test=readout +then=orbit_end +seed=1",
       "+test=reset_core +then=lagging_commit +seed=1",
-      "+test=reset_axi +seed=1",
+      "+test=reset_axi +then=blind_commit +seed=1",
       "+test=all_skip +seed=1",
       "+test=lost_runs +then=queue_held +seed=1"
     ],

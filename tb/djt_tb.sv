@@ -4265,6 +4265,75 @@ module djt_tb;
     read_counters();
   endtask
 
+  // A commit in X applies from C = X + 14. Tile 5 sees C - 2 last and then nothing until C + 3:
+  // its lanes are empty and the south and track markers are lost from C - 1 to C + 2, while the
+  // other tiles' pairs keep every stream framed. The merger takes tile 5's empty result of C - 1
+  // once C + 1 starts, so the held second commit reaches tile 5 while the first one is still
+  // pending there, with C - 1 its current crossing. Returns the cycle at which to commit.
+  function int plan_blind_commit();
+    djt_plan p;
+    int aim;
+    p = next_plan();
+    add_pairs(p, 34, 1, 1);
+    aim = p.start[NORTH] + 10;
+    commit_plan(p);
+    plan_traffic(11, 40, STYLE_WORKLOAD);
+
+    p = next_plan();
+    add_pairs(p, 34, 1, 1);
+    commit_plan(p);
+
+    for (int k = 0; k < 4; k++) begin
+      p = next_plan();
+      for (int rel = 0; rel < 8; rel++) begin
+        for (int lane = 0; lane < TRACK_LANES; lane++) begin
+          if (lane / LANES != 5) begin
+            p.add_pair(lane, 2 * rel + lane % LANES, rel, content.random_cells(STYLE_WORKLOAD),
+                       content.random_count(STYLE_WORKLOAD));
+          end
+        end
+      end
+      p.drop_marker[SOUTH] = 1;
+      p.drop_marker[TRACK] = 1;
+      commit_plan(p);
+    end
+
+    p = next_plan();
+    add_pairs(p, 34, 1, 1);
+    if (verbose) begin
+      $display("blind commit: COMMIT at cycle %0d in crossing %0d, tile 5 blind from %0d, pairs again in %0d at cycle %0d",
+               aim, xid_of(p.seq - 17), xid_of(p.seq - 4), xid_of(p.seq), p.start[SOUTH]);
+    end
+    commit_plan(p);
+    return aim;
+  endfunction
+
+  // Two commits back to back from each sorter bank, the first changing every setting. The second
+  // is held until the merger has passed C - 1 and then meets the first still pending in tile 5,
+  // whose pairs of C + 3 must be judged by the first commit's settings.
+  task automatic test_blind_commit();
+    int aims[$];
+    plan_begin(2400);
+    plan_traffic(20, 40, STYLE_WORKLOAD);
+    for (int parity = 0; parity < 2; parity++) begin
+      plan_parity(parity);
+      aims.push_back(plan_blind_commit());
+      plan_traffic(16, 40, STYLE_WORKLOAD);
+    end
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+    foreach (aims[i]) begin
+      write_settings((i % 2 == 0) ? other_settings() : busy_settings());
+      commit_at(aims[i], aims[i] - 7, aims[i] + 20, "blind_commit");
+      commit();
+    end
+    wait_end();
+    read_counters();
+  endtask
+
   // Directed cones of the boundary run
   function logic [LANE_CELLS_W-1:0] cone_of_sum(int sum, int t);
     int energy[CONE_CELLS];
@@ -5671,7 +5740,7 @@ module djt_tb;
     SETTINGS_PAST_C, COMMIT_TILE_BEHIND, QUEUE_RUNS, QUEUE_RUNS_ALIGNED, SPLIT_EDGES, QUEUE_HELD,
     QUEUE_HELD_FOLLOW, BLIND_EDGE, JUMP_COMMIT, JUMP_COMMIT_BEHIND, COMMIT_INTO_JUMP, BOUNDARY,
     CONFIG, ERRORS, READOUT, RESET_CORE, RESET_AXI, ORBIT_END,
-    LAGGING_COMMIT, LAGGING_COMMIT_BEHIND, BLIND_LANES
+    LAGGING_COMMIT, LAGGING_COMMIT_BEHIND, BLIND_LANES, BLIND_COMMIT
   } test_id_e;
 
   test_id_e running = NO_TEST;
@@ -5738,6 +5807,7 @@ module djt_tb;
   initial forever begin wait (running == LAGGING_COMMIT); test_lagging_commit(0); running = NO_TEST; end
   initial forever begin wait (running == LAGGING_COMMIT_BEHIND); test_lagging_commit(1); running = NO_TEST; end
   initial forever begin wait (running == BLIND_LANES); test_blind_lanes(); running = NO_TEST; end
+  initial forever begin wait (running == BLIND_COMMIT); test_blind_commit(); running = NO_TEST; end
 
   //--------------------------------------------------------------------------
   // Start
