@@ -3173,11 +3173,12 @@ module djt_tb;
   // jump: the cone edges show every fourth crossing by its marker alone and the track stream the
   // crossing two after it, 17 cycles later, so each tile's newest crossing steps by two. The
   // streams frame every crossing again from X - 4 or X - 3 of the next orbit. Returns X.
-  function int plan_orbit_steps(int jump);
+  function int plan_orbit_steps(int jump, int aim_seq, output int aim);
     int x;
     int at;
     int turn;
     x = plan_seq;
+    aim = -1;
     plan_all_skip(jump);
     pending_gap += 5 * jump;
     plan_traffic(2, 40, STYLE_WORKLOAD);
@@ -3197,6 +3198,9 @@ module djt_tb;
         p.skip[SOUTH] = 1;
         p.start[TRACK] = at;
       end
+      if (p.seq <= aim_seq) begin
+        aim = at + 10;
+      end
       stim.add(p);
       plan_seq++;
       plan_skipped(2);
@@ -3208,13 +3212,21 @@ module djt_tb;
   endfunction
 
   // A jump of 8, once round the orbit in steps of two, and traffic in the crossings that the jump
-  // passed over, which are ordinary crossings this time
+  // passed over, which are ordinary crossings this time. Tile 0 loads its bank copy of the
+  // threshold sets for A, the odd one of F and F + 1, at the start, so the copy for A in the next
+  // orbit must be loaded again. A commit in A - 14 or A - 15 of that orbit, a stepped crossing,
+  // changes every set from A or A - 1 on, and A then carries pairs.
   task automatic test_orbit_steps();
     int x;
     int again;
+    int first_seq;
+    int orbit_again;
+    int aim;
     plan_begin(1900);
+    first_seq = plan_seq + 2;
+    orbit_again = first_seq + 1 - first_seq % 2 + XID_WRAP;
     plan_traffic(6, 40, STYLE_WORKLOAD);
-    x = plan_orbit_steps(8);
+    x = plan_orbit_steps(8, orbit_again - 14, aim);
     again = plan_seq;
     pending_gap += 100;
     plan_traffic(x + XID_WRAP + 12 - plan_seq, 40, STYLE_WORKLOAD);
@@ -3225,7 +3237,13 @@ module djt_tb;
     watchdog_limit = stim.last_cycle + 4000;
 
     wait_started();
+    if (model.first_seq != first_seq) begin
+      mismatch($sformatf("orbit_steps: F is %0d, the orbit was planned for F = %0d", xid_of(model.first_seq),
+                         xid_of(first_seq)));
+    end
     configure(busy_settings());
+    write_settings(other_settings());
+    commit_at(aim, aim - 7, aim + 9, "orbit_steps");
     wait_end();
     read_counters();
   endtask
@@ -4352,6 +4370,75 @@ module djt_tb;
     foreach (aims[i]) begin
       write_settings((i % 2 == 0) ? other_settings() : busy_settings());
       commit_at(aims[i], aims[i] - 11, aims[i] + 20, "lagging_commit");
+      commit();
+    end
+    wait_end();
+    read_counters();
+  endtask
+
+  // A commit in X applies from C = X + 14. Tile 5 sees C - 2 last and then nothing until C + 3:
+  // its lanes are empty and the south and track markers are lost from C - 1 to C + 2, while the
+  // other tiles' pairs keep every stream framed. The merger takes tile 5's empty result of C - 1
+  // once C + 1 starts, so the held second commit reaches tile 5 while the first one is still
+  // pending there, with C - 1 its current crossing. Returns the cycle at which to commit.
+  function int plan_blind_commit();
+    djt_plan p;
+    int aim;
+    p = next_plan();
+    add_pairs(p, 34, 1, 1);
+    aim = p.start[NORTH] + 10;
+    commit_plan(p);
+    plan_traffic(11, 40, STYLE_WORKLOAD);
+
+    p = next_plan();
+    add_pairs(p, 34, 1, 1);
+    commit_plan(p);
+
+    for (int k = 0; k < 4; k++) begin
+      p = next_plan();
+      for (int rel = 0; rel < 8; rel++) begin
+        for (int lane = 0; lane < TRACK_LANES; lane++) begin
+          if (lane / LANES != 5) begin
+            p.add_pair(lane, 2 * rel + lane % LANES, rel, content.random_cells(STYLE_WORKLOAD),
+                       content.random_count(STYLE_WORKLOAD));
+          end
+        end
+      end
+      p.drop_marker[SOUTH] = 1;
+      p.drop_marker[TRACK] = 1;
+      commit_plan(p);
+    end
+
+    p = next_plan();
+    add_pairs(p, 34, 1, 1);
+    if (verbose) begin
+      $display("blind commit: COMMIT at cycle %0d in crossing %0d, tile 5 blind from %0d, pairs again in %0d at cycle %0d",
+               aim, xid_of(p.seq - 17), xid_of(p.seq - 4), xid_of(p.seq), p.start[SOUTH]);
+    end
+    commit_plan(p);
+    return aim;
+  endfunction
+
+  // Two commits back to back from each sorter bank, the first changing every setting. The second
+  // is held until the merger has passed C - 1 and then meets the first still pending in tile 5,
+  // whose pairs of C + 3 must be judged by the first commit's settings.
+  task automatic test_blind_commit();
+    int aims[$];
+    plan_begin(2400);
+    plan_traffic(20, 40, STYLE_WORKLOAD);
+    for (int parity = 0; parity < 2; parity++) begin
+      plan_parity(parity);
+      aims.push_back(plan_blind_commit());
+      plan_traffic(16, 40, STYLE_WORKLOAD);
+    end
+    plan_traffic(2, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    configure(busy_settings());
+    foreach (aims[i]) begin
+      write_settings((i % 2 == 0) ? other_settings() : busy_settings());
+      commit_at(aims[i], aims[i] - 7, aims[i] + 20, "blind_commit");
       commit();
     end
     wait_end();
@@ -5764,7 +5851,7 @@ module djt_tb;
     SETTINGS_PAST_C, COMMIT_TILE_BEHIND, QUEUE_RUNS, QUEUE_RUNS_ALIGNED, SPLIT_EDGES, QUEUE_HELD,
     QUEUE_HELD_FOLLOW, BLIND_EDGE, JUMP_COMMIT, JUMP_COMMIT_BEHIND, COMMIT_INTO_JUMP, BOUNDARY,
     CONFIG, ERRORS, READOUT, RESET_CORE, RESET_AXI, ORBIT_END,
-    LAGGING_COMMIT, LAGGING_COMMIT_BEHIND, BLIND_LANES, BLIND_TILE, COMMIT_REST
+    LAGGING_COMMIT, LAGGING_COMMIT_BEHIND, BLIND_LANES, BLIND_TILE, COMMIT_REST, BLIND_COMMIT
   } test_id_e;
 
   test_id_e running = NO_TEST;
@@ -5833,6 +5920,7 @@ module djt_tb;
   initial forever begin wait (running == BLIND_LANES); test_blind_lanes(); running = NO_TEST; end
   initial forever begin wait (running == BLIND_TILE); test_blind_tile(); running = NO_TEST; end
   initial forever begin wait (running == COMMIT_REST); test_commit_rest(); running = NO_TEST; end
+  initial forever begin wait (running == BLIND_COMMIT); test_blind_commit(); running = NO_TEST; end
 
   //--------------------------------------------------------------------------
   // Start
