@@ -397,8 +397,12 @@ the latest, since its cone edge showing H + k + 2 or the time-out closes
 it, so F holds H + k and H + k + 1 at most, and the three entries hold every
 run. ``blind_edge`` (runs of 4, 8 and 12) and ``blind_lanes`` (runs whose
 words lie only on the south tiles' lanes, with the north and track markers
-lost) pass with every record in order. The watch adds 16 crossing registers
-of 12 bits with their compares, and a four-bit count to each queue.
+lost) pass with every record in order. For each tile and stream the watch
+keeps how far the newest crossing shown lies ahead of H in four bits (15
+for far ahead or not known, as after a start), set from one distance a
+stream and stepped down at each merge, and it counts H itself from F, so
+that only the merge pulse comes from the merger. Each queue adds a four-bit
+count, and the top's own logic grows to 61,211 cells.
 
 Join
 ----
