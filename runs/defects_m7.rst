@@ -39,14 +39,13 @@ still took the merger's crossing ID across the centre channel (71 tracks
 over). The version laid out counts H in the watch, so only the merge pulse
 crosses.
 
-=======================  ======================================  ===========================
-Run (seed 1)             Before (c3296b5)                        After
-=======================  ======================================  ===========================
-``blind_edge``           merger queue overflow, tile 6           passes, 44 records
-``blind_lanes`` (new)    merger queue overflow, tile 4,          passes, 50 records,
-                         cycle 1155                              24 readouts
-``lagging_commit_behind`` delayed-jet count got 19 expected 24   passes
-=======================  ======================================  ===========================
+===========================  ===========================================  ================================
+Run (seed 1)                 Before (c3296b5)                             After
+===========================  ===========================================  ================================
+``blind_edge``               merger queue overflow, tile 6                passes, 44 records
+``blind_lanes`` (new)        merger queue overflow, tile 4, cycle 1155    passes, 50 records, 24 readouts
+``lagging_commit_behind``    delayed-jet count got 19 expected 24         passes
+===========================  ===========================================  ================================
 
 ``blind_lanes`` has runs of 4, 6 and 8 crossings whose pairs lie only on
 the south lanes and track lanes 8 to 15, with the north and track markers
@@ -119,7 +118,54 @@ one before; detailed routing leaves no violation. The row in
 Sign-off
 --------
 
-SIGNOFF_RESULTS
+The tile's whole run (``signoff run signoff/djt_tile.toml -j 4 --record``,
+21:22 to 23:09 UTC, on the bench of commit d51022e) gave SIGNOFF PASS with 27
+checks passed and the same figures as the last round's whole run on the same
+layout::
+
+    SIGNOFF PASS djt_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    mutants all 26 of 30, control 20 of 20
+    ir drop/VSS 0.599 % (at most 0.8)
+
+A first whole run of the tile, started on the bench of c5cfd52, was stopped
+when the survivor checks were merged, so that the record names one bench.
+
+The top ran in groups on its new layout, each with its own ``--out``:
+
+=============  ==========================================================  ==========================
+Group          Checks                                                      Verdict
+=============  ==========================================================  ==========================
+top_lt32       size, structure, equiv, rtl, crossings, electrical,         9 passed
+               parasitics, slack (42 of 42), corners
+top_drc32      drc (448 windows, 4 jobs, 6,251 s)                          1 passed
+top_func32     design, bench, coverage, mutants, on the bench of c5cfd52   mutants failed (25 of 30,
+                                                                           13 of 20)
+top_func32b    design, bench (16 of 16), coverage (99.6%, 98.2%),          4 passed
+               mutants (27 of 30, control 15 of 20), bench of d51022e
+top_lay32b     grid, placement, lvs, macros                                4 passed
+top_gate32     gatesim (24 of 24), bench of d51022e                        1 passed
+top_levels32   levels, after the tile's whole run                          1 passed
+top_route32c   routing (6 of 6), power (4 of 4), ir (0.64%)                3 passed
+=============  ==========================================================  ==========================
+
+The new draw's survivors and the checks that now catch four of them are in
+the record of the fourth round's mutant survivors. The first runs of the
+layout groups (top_lay32, top_route32) were killed by the machine running
+out of memory while six sign-off runs and two bench builds shared it, and a
+second routing run was stopped to leave room for the CI replica; each was
+run again.
+
+The top's sign-off slack is +7.4 ps for setup at SS and +10.0 ps for hold at
+FF. ``make check-timing`` gives +2.9 ps and +7.5 ps flat across the
+hierarchy, 48.5 ps of skew and 579.4 ps of insertion delay at SS, and no
+constraint finding in either mode. ``make check-mix`` gives 94.9% of flops
+behind clock gates and 8.2% SLVT cells, and ``make check-power`` 399.8 mW at
+full load, 8.8% of it at idle and 34.4% at quarter load, at TT. The constraint
+audits of the top were not run (tool row ``djt_top_constraint_audits``).
+
+CI's steps (``.ci/run``) on a fresh clone of d51022e with an empty HOME passed
+12 of 12 in 2,080 s. ``tests/run_bench.sh`` with ``BENCH_OPT=-O0`` and seed 1
+passes all 53 runs on d51022e.
 
 Left open
 ---------

@@ -379,3 +379,23 @@ whose files the run used.
      - 0
      - 9,202
      - ``defects_m6.rst``, ``mutants_m6.rst``
+   * - m7-tile (fourth round of mends, layouts made from commit bb9c0c0)
+     - djt_tile
+     - GDS, the same as m6-tile's; whole sign-off run on the bench of d51022e: SIGNOFF PASS, 27 checks (slack 30 of 30, drc 0, coverage 99.8% and 98.4%, mutants 26 of 30 and 20 of 20, IR 0.60%)
+     - +15.2
+     - 0
+     - +7.5
+     - 1 gcell edge one track over (listed)
+     - 0
+     - 7,471
+     - ``defects_m7.rst``, ``mutants_m7.rst``
+   * - m7-top (fourth round of mends, layouts made from commit bb9c0c0)
+     - djt_top
+     - GDS, sign-off in groups: size, structure, equiv, rtl, crossings, electrical, parasitics, slack 42 of 42 (+7.4, +10.0), corners, drc (448 windows), design, bench, coverage and mutants (27 of 30, 15 of 20) passed; grid, placement, lvs, macros, gatesim (24 of 24), levels, routing, power and ir (0.64%) passed; constraint audits and clocks not run (tool row)
+     - +7.6
+     - 0
+     - +10.0
+     - 162 gcell edges one track over (listed)
+     - 0
+     - 9,370
+     - ``defects_m7.rst``, ``mutants_m7.rst``

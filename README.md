@@ -14,69 +14,66 @@ SS, 0.63 V, 100 C, as eight hardened tiles (`djt_tile`), eight
 
 ## Status
 
-The RTL holds a third round of mends made together (`runs/defects_m6.rst`).
-Track words without a cone that wait behind a lane's last pair are counted
-and skipped in one cycle, so they no longer delay the close. A merger queue
-entry holds one result with the empty results before it, so runs of empty
-results between results take no entry of their own. A commit applies from
-the newest started crossing plus 14, so no jump can start C before the new
-settings reach the tiles. Marker flags are kept by crossing modulo 16 and
-taken as the close steps on, so no crossing shares its slot across a jump.
-The interface now bounds a jump to 12 skipped crossings. Both levels were
-laid out again from the files of commit 526af4c (tile GDS a3f30859..., top GDS
-c9cb1fed...), and the figures below that name that commit come from these
-layouts.
+The RTL holds a fourth round of mends, in the top alone
+(`runs/defects_m7.rst`). A tile whose own lanes and markers show nothing of
+a crossing is taken to have an empty result once some stream shows the
+crossing two after it, so the merger no longer waits for the tiles of an
+edge that a run of skipped crossings leaves blind, and its queues of three
+hold every run. A commit stays pending until the merger has passed C - 1, so
+a held second commit never reaches a tile that is still short of C. The
+third round's mends (`runs/defects_m6.rst`) stand. The tile's RTL is
+unchanged. Both levels were laid out again from the files of commit bb9c0c0
+(tile GDS a3f30859..., the same as before; top GDS b5514c84...), and the
+figures below that name that commit come from these layouts.
 
-**The tile is signed off on its new layout.** Its whole run
-(`signoff run signoff/djt_tile.toml -j 8 --record`, from 14:21 to 15:38 UTC on
-26 December, on the layout made from 526af4c with the bench of commit
-a3842a4) gave **SIGNOFF PASS** with 27 checks passed: slack 30 of 30 (setup
+**The tile is signed off on its layout.** Its whole run
+(`signoff run signoff/djt_tile.toml -j 4 --record`, from 21:22 to 23:09 UTC on
+26 December, on the layout made from bb9c0c0 with the bench of commit
+d51022e) gave **SIGNOFF PASS** with 27 checks passed: slack 30 of 30 (setup
 +16.0 ps at SS, hold +7.4 ps at FF), drc 0, coverage 99.8% of lines and
 98.4% of branches, mutants 26 of 30 and 20 of 20 in control logic, gatesim
-24 of 24, power 36.8 mW, IR drop 0.60% (`runs/defects_m6.rst`). The twelve
-sign-off runs took 39.8 s together in that run, on a loaded machine, against
-the 40 s that `design.json` declares for them.
+24 of 24, power 36.8 mW, IR drop 0.60% (`runs/defects_m7.rst`). Its figures
+equal those of the whole run on the same layout in the last round.
 
-**The top is not signed off on its layout, though every check that ended
-passed.** In group runs on the layout
-made from 526af4c, size, structure, equiv, rtl, crossings, electrical,
-parasitics, slack (42 of 42, setup +9.3 ps at SS, hold +9.4 ps at FF),
-corners, design, grid, placement, lvs, macros, bench (16 of 16), coverage
-(99.5% of lines, 98.1% of branches), mutants (27 of 30, control 15 of 20)
-and gatesim (24 of 24) passed and none failed, the function checks on the
-bench of commit a3842a4.
-On the same layout, routing (6 of 6), power (4 of 4), ir (1.78% against
-2.2%), levels and drc (3 of 3, on 448 windows) passed as well. Only the
-constraint audits (sdc, constrained, exceptions) and clocks have no verdict
-on this layout. A whole run of the top needs about eight hours, because the
-constraint audits take each mode's 5,322 port bits one at a time; that is
-the tool row `djt_top_constraint_audits` in `signoff/pending`, and the
-constraint coverage of `make check-timing` stands in for it and passes on
-these layouts.
+**The top is not signed off on its layout.** In group runs on the layout made
+from bb9c0c0, each with its own `--out`, size (61,154 cells against 90,000
+allowed and 60,000 planned), structure, equiv, rtl, crossings, electrical,
+parasitics, slack (42 of 42, setup +7.4 ps at SS, hold +10.0 ps at FF),
+corners and drc (3 of 3 on 448 windows) passed, and so did design, bench (16
+of 16), coverage (99.6% of lines, 98.2% of branches) and mutants (27 of 30,
+control 15 of 20) on the bench of commit d51022e. On the same layout grid, placement, lvs, macros, gatesim (24 of 24, on the
+same bench), power (4 of 4), levels, routing (6 of 6) and ir (0.64% against 2.2%) passed
+as well, so every check that ran on the top passed. The constraint
+audits (sdc, constrained, exceptions) and clocks were not run on this
+layout: a whole run of the top needs about eight hours, because they take
+each mode's 5,322 port bits one at a time, which is the tool row
+`djt_top_constraint_audits` in `signoff/pending`, and the constraint
+coverage of `make check-timing` stands in for it and passes on these
+layouts.
 
-**The design is not released.** Five rows stay open in `signoff/pending`.
-`blind_edge` overflows a south tile's merger queue when the north edge and
-the track stream skip four or more crossings that the south edge frames with
-its markers; the queue would need up to nine more entries a tile, which the
-top's cell budget does not allow. `lagging_commit_behind` puts the sets of
-the first of two commits on the crossing before C when the held second
-commit reaches tile 0 while it still steps through three jumps of 13 in a
-row (`runs/mutants_m6.rst`). Each level's global route ends with one gcell
-edge one track over its capacity, with no DRC violation after detailed
-routing, and the top's constraint audits are a tool row (above). Found by
-reading the RTL and not run: F, like C before the last round, is the newest
-crossing seen plus two, so a jump right after the start can reach F before
-the tiles know it, and F's first words in a tile could then be discarded.
-The project's bench (`tests/run_bench.sh`, `BENCH_OPT=-O0`, seed 1) passes 49
-of its 51 runs on commit a3842a4, the twelve runs of the sign-off bench among
-them; the misses are `blind_edge` and `lagging_commit_behind`. The sign-off
-bench's twelve runs go on, after a core reset, with the checks that catch
-the surviving mutants of the last draws (`runs/mutants_m6.rst`).
+**The design is not released.** Three rows stay open in `signoff/pending`.
+Each level's global route ends over its capacity with no DRC violation after
+detailed routing: the tile's by one track, and the top's by 162 tracks in the
+centre channel beside the stream watch, which holds the new per-tile counts
+(it ended one track over before). The top's constraint audits are a tool row
+(above). Found by reading the RTL and not run: F is the newest crossing seen
+plus two, so a jump right after the start can reach F before the tiles know
+it, and F's first words in a tile could then be discarded.
+The project's bench (`tests/run_bench.sh`, `BENCH_OPT=-O0`, seed 1) passes all
+53 of its runs on commit d51022e, `blind_edge`, `lagging_commit_behind` and
+the new `blind_lanes` and `blind_commit` among them; the worst header comes
+28 cycles after its crossing's last word. The sign-off bench's twelve runs go on, after a core reset, with
+the checks that catch the surviving mutants of the draws
+(`runs/mutants_m6.rst`, `runs/mutants_m7.rst`). `blind_lanes` and
+`blind_edge` count every record since the start of a run, so they fail when
+run with `+then` behind another test; neither is run that way.
 
 CI (`.ci/run`, which calls `make ci`) passes all 12 of its steps on a fresh
-clone of commit a3842a4 in 2,517 s, with the machine shared with sign-off
-runs. The bench now builds in about six minutes where it took over an hour,
-which had made CI run past its time limit (`runs/bench_build_m6.rst`).
+clone of commit d51022e with an empty HOME in 2,080 s, with sign-off runs
+sharing the machine: both levels' function checks and mutants (tile 26 of 30
+and 20 of 20, top 27 of 30 and 15 of 20), both flows (tile GDS a3f30859...),
+equivalence, early sign-off and both refusal tests. The commits after
+d51022e change documents only.
 
 Two observations from earlier rounds are not settled: a readout during leaps
 of 1,000 crossings returned candidates where the model expected an empty
@@ -85,11 +82,15 @@ trigger beat while it passes in Verilator (`runs/signoff_m4.rst`). Some runs
 of the project's bench (`all_skip`, `split_leap`, `queue_runs`,
 `queue_runs_aligned`, `jump_commit_behind`) jump further than the interface
 now allows and still pass; `split_leap_long` fails there and runs only when
-named.
+named. `split_leap` now has the south edge leap before the north edge: with
+the north edge first, its leap closes crossings unseen whose south markers
+were still to come, which the framing rules no longer allow, and the model
+reports that stimulus (`runs/defects_m7.rst`).
 
 Earlier whole runs were made on the RTL before these mends. The tile gave
-**SIGNOFF PASS** on the layouts of commits 5c9659d, 02c6474 (with the RTL of
-d217b0b), 0c72f3f, 5daa1a5 and fc70665, with a `--release` run on 5daa1a5's.
+**SIGNOFF PASS** on the layouts of commits 526af4c (the same tile layout as
+now, on the bench of a3842a4), 5c9659d, 02c6474 (with the RTL of d217b0b),
+0c72f3f, 5daa1a5 and fc70665, with a `--release` run on 5daa1a5's.
 The top's whole run on 5c9659d's layout passed 20 checks, drc among them,
 before it was stopped in the constraint audits, and its whole run of 0c72f3f
 passed 28 checks (`runs/defects_m5.rst`, `runs/closure_m3.rst`).
@@ -99,22 +100,22 @@ passed 28 checks (`runs/defects_m5.rst`, `runs/closure_m3.rst`).
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock period | 735 ps | 735 ps in every run | all runs |
-| Setup, hold at the tile (sign-off, SS and FF, both modes) | >= 0 | +16.0 ps, +7.4 ps (30 of 30 slack items) | tile whole run, 526af4c layout |
-| Setup, hold at the top (sign-off, SS and FF, both modes) | >= 0 | +9.3 ps, +9.4 ps (42 of 42 slack items) | top slack group, 526af4c layout |
-| Clock slew at register pins (TT) | <= 60 ps | tile 24.6 ps (sign-off `clocks`), top 24.6 ps in the flow's own report; the top's `clocks` check has no verdict | tile whole run and flow, 526af4c layouts |
-| Setup, hold across the hierarchy (flat, SS and FF) | >= 0 | +3.4 ps, +7.5 ps | `make check-timing`, 526af4c layouts |
-| Skew across the hierarchy | <= 120 ps | 60.3 ps (SS) | `make check-timing`, 526af4c |
-| Insertion delay from the port | <= 650 ps | 620.7 ps (SS) | `make check-timing`, 526af4c |
-| Trigger latency | <= 28 cycles | 24 in ordinary traffic, at full load with lost words and after a jump of up to 9; 28 with adjacent crossing ends, behind the record before it and after a jump of 13; `blind_edge` stops at the merger queue's overflow (listed miss) | `tests/run_bench.sh`, seed 1, a3842a4 |
+| Setup, hold at the tile (sign-off, SS and FF, both modes) | >= 0 | +16.0 ps, +7.4 ps (30 of 30 slack items) | tile whole run, bb9c0c0 layout |
+| Setup, hold at the top (sign-off, SS and FF, both modes) | >= 0 | +7.4 ps, +10.0 ps (42 of 42 slack items) | top slack group, bb9c0c0 layout |
+| Clock slew at register pins (TT) | <= 60 ps | tile 24.6 ps (sign-off `clocks`), top 25.6 ps in the flow's own report; the top's `clocks` check has no verdict | tile whole run and flow, bb9c0c0 layouts |
+| Setup, hold across the hierarchy (flat, SS and FF) | >= 0 | +2.9 ps, +7.5 ps | `make check-timing`, bb9c0c0 layouts |
+| Skew across the hierarchy | <= 120 ps | 48.5 ps (SS) | `make check-timing`, bb9c0c0 |
+| Insertion delay from the port | <= 650 ps | 579.4 ps (SS) | `make check-timing`, bb9c0c0 |
+| Trigger latency | <= 28 cycles | 24 in ordinary traffic, at full load with lost words and after a jump of up to 9; 28 with adjacent crossing ends, behind the record before it and after a jump of 13 | `tests/run_bench.sh`, seed 1, d51022e |
 | Throughput | >= 544 cones a crossing | 544 | testbench `workload` |
-| Idle power | <= 15% of full load | 8.6% (34.6 of 399.5 mW) | `make check-power`, TT, 526af4c layouts |
-| Quarter-load power | <= 40% of full load | 34.3% (136.9 mW) | `make check-power`, TT, 526af4c layouts |
-| Flops behind clock gates | >= 90% | 95.0% | `make check-mix`, 526af4c layouts |
-| SLVT share | <= 28% of cells | 8.0% | `make check-mix`, 526af4c |
-| Tile utilization | 68% at the floorplan | 72.7% placed, 78.0% routed | floorplan check and final report, 526af4c |
-| Coverage | 90% of lines and branches | tile 99.8% and 98.4%; top 99.5% and 98.1% | tile whole run and top function group, 526af4c RTL, bench of a3842a4 |
-| Mutants | 85% of 30, 70% of 20 in control | tile 26 of 30 and 20 of 20; top 27 of 30 and 15 of 20 | tile whole run and top function group, 526af4c RTL, bench of a3842a4 |
-| Static IR drop | 0.8% tile, 2.2% top | 0.60% tile, 1.78% top | tile whole run and top layout group, 526af4c layouts |
+| Idle power | <= 15% of full load | 8.8% (35.2 of 399.8 mW) | `make check-power`, TT, bb9c0c0 layouts |
+| Quarter-load power | <= 40% of full load | 34.4% (137.7 mW) | `make check-power`, TT, bb9c0c0 layouts |
+| Flops behind clock gates | >= 90% | 94.9% | `make check-mix`, bb9c0c0 layouts |
+| SLVT share | <= 28% of cells | 8.2% | `make check-mix`, bb9c0c0 |
+| Tile utilization | 68% at the floorplan | 72.7% placed, 78.0% routed | floorplan check and final report, bb9c0c0 (the same tile layout as 526af4c) |
+| Coverage | 90% of lines and branches | tile 99.8% and 98.4%; top 99.6% and 98.2% | tile whole run and top function group, bb9c0c0 RTL, bench of d51022e |
+| Mutants | 85% of 30, 70% of 20 in control | tile 26 of 30 and 20 of 20; top 27 of 30 and 15 of 20 | tile whole run and top function group, bb9c0c0 RTL, bench of d51022e |
+| Static IR drop | 0.8% tile, 2.2% top | 0.60% tile, 0.64% top | tile whole run and top layout group, bb9c0c0 layouts |
 | Outline | 1.4:1, die area goal 217,689 um2, tile 12,574 um2 | die 552.060 x 394.320 um (217,688 um2), tile 82.134 x 153.090 um (12,574 um2) | floorplan |
 
 Figures come from the commits that carry their run records. The SRAMs have a
