@@ -512,6 +512,12 @@ package djt_model_pkg;
     int stream_newest[3];
     int stream_seq_history[3][$];
     int stream_cycle_history[3][$];
+    // Every stream's starts again, in flat lists that commit_release reads. Verilator 5.046
+    // pushes into the wrong queue of an array of queues under a variable index, so the two
+    // histories above lose entries. The older checks that read them are left as they are.
+    int start_stream[$];
+    int start_seq[$];
+    int start_cycle[$];
 
     // Settings: what the registers hold, and what the engine applies from which crossing
     djt_settings written;
@@ -522,6 +528,11 @@ package djt_model_pkg;
     int commit_min_seq;
     bit commit_before_start;
     bit commit_maybe_held;
+    // Commits taken while an earlier one is still open, oldest first, each with the settings
+    // written before it
+    djt_settings later_snapshot[$];
+    int later_cycle[$];
+    bit later_before_start[$];
 
     longint unsigned counter[COUNTERS];
 
@@ -562,6 +573,9 @@ package djt_model_pkg;
         stream_seq_history[s].delete();
         stream_cycle_history[s].delete();
       end
+      start_stream.delete();
+      start_seq.delete();
+      start_cycle.delete();
       written = new();
       defaults = new();
       applied.delete();
@@ -569,6 +583,9 @@ package djt_model_pkg;
       applied.push_back(defaults);
       applied_from.push_back(-1);
       commit_open = 0;
+      later_snapshot.delete();
+      later_cycle.delete();
+      later_before_start.delete();
       for (int i = 0; i < COUNTERS; i++) begin
         counter[i] = 0;
       end
@@ -755,6 +772,9 @@ package djt_model_pkg;
             stream_newest[s] = seq[s];
             stream_seq_history[s].push_back(seq[s]);
             stream_cycle_history[s].push_back(cycle);
+            start_stream.push_back(s);
+            start_seq.push_back(seq[s]);
+            start_cycle.push_back(cycle);
           end
           bump_reference(seq[s]);
         end
@@ -996,6 +1016,11 @@ package djt_model_pkg;
       while (started_seq_history.size() > 4 * AGE_LIMIT) begin
         void'(started_seq_history.pop_front());
         void'(started_cycle_history.pop_front());
+      end
+      while (start_seq.size() > 12 * AGE_LIMIT) begin
+        void'(start_stream.pop_front());
+        void'(start_seq.pop_front());
+        void'(start_cycle.pop_front());
       end
       for (int s = 0; s < 3; s++) begin
         while (stream_seq_history[s].size() > 4 * AGE_LIMIT) begin
@@ -1257,16 +1282,38 @@ package djt_model_pkg;
     // Commit: the settings are taken when the write is. C is the newest crossing that any
     // stream started three or more cycles before, plus 14, or F for a commit written before F
     // was chosen. A commit held behind a pending one takes its C when it is released, which the
-    // ports do not show, so only a range is known for it.
+    // ports do not show, so only a range is known for it. A commit taken while an earlier one is
+    // still open waits behind it, with its own settings.
     function void commit_taken(int cycle);
       int previous;
-      commit_snapshot = written.copy();
-      commit_open = 1;
-      commit_before_start = waiting_start;
-      commit_min_seq = started_by(cycle - 3) + (commit_before_start ? 2 : COMMIT_AHEAD);
+      if (commit_open) begin
+        later_snapshot.push_back(written.copy());
+        later_cycle.push_back(cycle);
+        later_before_start.push_back(waiting_start);
+        return;
+      end
       previous = applied_from[applied_from.size() - 1];
-      commit_maybe_held = previous >= 0 && (all_started_by(cycle - HOLD_MARGIN) < previous ||
-                                            done_by(cycle - HOLD_MARGIN) < previous - 1);
+      open_commit(written.copy(), cycle, waiting_start,
+                  previous >= 0 && (all_started_by(cycle - HOLD_MARGIN) < previous ||
+                                    done_by(cycle - HOLD_MARGIN) < previous - 1));
+    endfunction
+
+    function void open_commit(djt_settings snapshot, int cycle, bit before_start, bit maybe_held);
+      commit_snapshot = snapshot;
+      commit_open = 1;
+      commit_before_start = before_start;
+      commit_min_seq = started_by(cycle - 3) + (before_start ? 2 : COMMIT_AHEAD);
+      commit_maybe_held = maybe_held;
+    endfunction
+
+    // The open commit applies from seq, and the next one waiting behind it opens, held
+    function void apply_open(int seq);
+      commit_open = 0;
+      applied.push_back(commit_snapshot);
+      applied_from.push_back(seq);
+      if (later_snapshot.size() > 0) begin
+        open_commit(later_snapshot.pop_front(), later_cycle.pop_front(), later_before_start.pop_front(), 1);
+      end
     endfunction
 
     function bit commit_resolve(logic [XID_W-1:0] from_xid, int taken_cycle, int seen_cycle, output string message);
@@ -1274,13 +1321,11 @@ package djt_model_pkg;
       int high;
       int seq;
       bit ok;
+      bit maybe_held;
       exact = started_by(taken_cycle - 3) + COMMIT_AHEAD;
       high = started_by(seen_cycle) + COMMIT_AHEAD;
       seq = seq_near(from_xid, high);
-      commit_open = 0;
-      applied.push_back(commit_snapshot);
-      applied_from.push_back(seq);
-      message = "";
+      maybe_held = commit_maybe_held;
       if (commit_maybe_held) begin
         ok = seq >= exact && seq <= high;
       end else if (commit_before_start) begin
@@ -1288,15 +1333,87 @@ package djt_model_pkg;
       end else begin
         ok = seq == exact;
       end
+      apply_open(seq);
+      message = "";
       if (!ok) begin
         message = $sformatf("commit taken at cycle %0d applies from %0d, the newest crossing started three cycles before plus %0d is %0d%s",
                             taken_cycle, from_xid, COMMIT_AHEAD, xid_of(exact),
-                            commit_maybe_held ? $sformatf(", and %0d when STATUS was read", xid_of(high)) : "");
+                            maybe_held ? $sformatf(", and %0d when STATUS was read", xid_of(high)) : "");
         return 0;
       end
       if (applied_from.size() > 1 && seq <= applied_from[applied_from.size() - 2]) begin
         message = $sformatf("commit applies from %0d, not after the previous commit's %0d",
                             from_xid, xid_of(applied_from[applied_from.size() - 2]));
+        return 0;
+      end
+      return 1;
+    endfunction
+
+    // First cycle at which every stream had shown seq or a later crossing, -1 if one has not yet
+    function int all_reached(int seq);
+      int result;
+      result = -1;
+      for (int s = 0; s < 3; s++) begin
+        int shown;
+        shown = -1;
+        foreach (start_seq[i]) begin
+          if (start_stream[i] == s && start_seq[i] >= seq) begin
+            shown = start_cycle[i];
+            break;
+          end
+        end
+        if (shown < 0) begin
+          return -1;
+        end
+        result = (shown > result) ? shown : result;
+      end
+      return result;
+    endfunction
+
+    // First cycle at which seq or a later crossing had closed in every tile, -1 if none has yet
+    function int done_reached(int seq);
+      foreach (done_seq_history[i]) begin
+        if (done_seq_history[i] >= seq) begin
+          return done_cycle_history[i];
+        end
+      end
+      return -1;
+    endfunction
+
+    // The open commit, held behind the last one applied, resolved from the streams alone, for a
+    // bench that cannot read STATUS between its release and a later commit's. It is released once
+    // the last commit is no longer pending, which is when every stream has started that commit's
+    // C and every tile has closed the crossing before it, plus six cycles, and it applies from the
+    // newest crossing started by then plus 14. Every release cycle within the model's margin must
+    // give the same crossing.
+    function bit commit_release(output int seq, output string message);
+      int previous;
+      int ready;
+      int started;
+      int high;
+      seq = -1;
+      message = "";
+      previous = applied_from[applied_from.size() - 1];
+      if (!commit_open || previous < 0) begin
+        message = "model: no commit is held behind an applied one";
+        return 0;
+      end
+      ready = done_reached(previous - 1);
+      started = all_reached(previous);
+      if (ready < 0 || started < 0) begin
+        message = $sformatf("the commit that applies from %0d is still pending, so the commit held behind it has not been released",
+                            xid_of(previous));
+        return 0;
+      end
+      if (started > ready) begin
+        ready = started;
+      end
+      seq = started_by(ready + 3) + COMMIT_AHEAD;
+      high = started_by(ready + HOLD_MARGIN) + COMMIT_AHEAD;
+      apply_open(seq);
+      if (high != seq) begin
+        message = $sformatf("stimulus: the held commit may be released from cycle %0d to %0d, so it applies from %0d or %0d",
+                            ready + 3, ready + HOLD_MARGIN, xid_of(seq), xid_of(high));
         return 0;
       end
       return 1;

@@ -5675,6 +5675,278 @@ module djt_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Settings written around a held commit whose response an AXI reset dropped
+
+  localparam int SETTING_REGISTERS = 2 + 2 * SETS;
+
+  // Setting registers by index: QUALIFIER, LATE_TIME, SET0 to SET3, MULT0 to MULT3
+  function logic [11:0] setting_address(int index);
+    if (index == 0) begin
+      return ADDR_QUALIFIER;
+    end else if (index == 1) begin
+      return ADDR_LATE_TIME;
+    end else if (index < 2 + SETS) begin
+      return ADDR_SET0 + 12'(4 * (index - 2));
+    end
+    return ADDR_MULT0 + 12'(4 * (index - 2 - SETS));
+  endfunction
+
+  function logic [31:0] setting_word(djt_settings s, int index);
+    if (index == 0) begin
+      return s.qualifier;
+    end else if (index == 1) begin
+      return s.late_time;
+    end else if (index < 2 + SETS) begin
+      return s.set_word[index - 2];
+    end
+    return s.mult[index - 2 - SETS];
+  endfunction
+
+  function djt_settings drawn_settings();
+    djt_settings s;
+    s = new();
+    s.qualifier = qualifier_word(rng.range(0, 60), rng.range(-128, -10), rng.range(10, 127));
+    s.late_time = 32'(rng.range(-30, 40)) & 32'hFF;
+    for (int k = 0; k < SETS; k++) begin
+      s.set_word[k] = set_word(rng.chance(85), rng.chance(25), rng.range(0, 4), rng.range(0, 10),
+                               rng.range(-60, 20), rng.range(0, 1500));
+      s.mult[k] = rng.range(0, 200);
+    end
+    return s;
+  endfunction
+
+  // While the held commit waits, the first commit is still pending and STATUS shows its C
+  task automatic check_held_status(int first_from);
+    logic [31:0] value;
+    logic [1:0] resp;
+    bit completed;
+    int ar_cycle;
+    int r_cycle;
+    axi_read(ADDR_STATUS, value, resp, completed, ar_cycle, r_cycle);
+    if (!completed) begin
+      mismatch("held_commit_settings: the STATUS read while the held commit waits was not answered");
+    end else if (model.started_by(r_cycle) < first_from &&
+                 (value[13] !== 1'b1 || value[27:16] !== xid_of(first_from))) begin
+      mismatch($sformatf("held_commit_settings: STATUS read at cycle %0d shows C %0d with pending %b, expected %0d pending while the held commit waits",
+                         r_cycle, value[27:16], value[13], xid_of(first_from)));
+    end
+  endtask
+
+  // Poll STATUS until no commit is pending
+  task automatic wait_commit_applied();
+    logic [31:0] value;
+    int from;
+    from = model.applied_from[model.applied_from.size() - 1];
+    while (model.all_reached(from) < 0) begin
+      @(posedge clk);
+    end
+    value = '0;
+    for (int poll = 0; poll < 100; poll++) begin
+      read_reg(ADDR_STATUS, value);
+      if (value[13] === 1'b0) begin
+        break;
+      end
+    end
+    if (value[13] !== 1'b0) begin
+      mismatch($sformatf("held_commit_settings: a commit is still pending at cycle %0d, long after every stream started %0d",
+                         cyc, xid_of(from)));
+    end
+  endtask
+
+  // A COMMIT, held_values written while it is pending, a second COMMIT held behind it whose
+  // response an AXI reset drops, and later_values written while that one still waits. With
+  // third, one more COMMIT follows them before the held one is released. The held commit must
+  // apply held_values and the third later_values. A drawn round takes its delays from the run's
+  // generator, each whether it is used or not, so that the draws do not depend on the RTL.
+  task automatic held_commit_round(djt_settings held_values, int held_writes[$], djt_settings later_values,
+                                   int later_writes[$], bit drawn, bit third);
+    logic [31:0] value;
+    bit completed;
+    bit held_completed;
+    int first_from;
+    int held_from;
+    int third_from;
+    int held_delay;
+    int reset_delay;
+    int reset_length;
+    int first_delay;
+    int third_ahead;
+    int offered;
+    int answered;
+    string message;
+
+    held_delay = drawn ? rng.range(0, 40) : 0;
+    reset_delay = drawn ? rng.range(1, 5) : 4;
+    reset_length = drawn ? rng.range(4, 7) : 5;
+    first_delay = (drawn && rng.chance(50)) ? rng.range(1, 60) : 0;
+    third_ahead = rng.range(2, 3);
+
+    commit();
+    first_from = model.applied_from[model.applied_from.size() - 1];
+    foreach (held_writes[i]) begin
+      write_reg(setting_address(held_writes[i]), setting_word(held_values, held_writes[i]));
+    end
+    repeat (held_delay) @(posedge clk);
+
+    // Held commit and the AXI reset
+    axi_write_taken_flag = 0;
+    fork
+      axi_write(ADDR_COMMIT, 32'h1, 4'hF, held_completed);
+      begin
+        while (!axi_write_taken_flag) begin
+          @(posedge axi_aclk);
+        end
+        repeat (reset_delay) axi_drive_point();
+        axi_aresetn = 0;
+        repeat (reset_length) axi_drive_point();
+        axi_aresetn = 1;
+        if (first_delay == 0) begin
+          offered = cyc;
+          axi_write(setting_address(later_writes[0]), setting_word(later_values, later_writes[0]), 4'hF, completed, 0, 0, 1);
+          if (!completed) begin
+            mismatch("held_commit_settings: the first write after the AXI reset was not answered");
+          end else if (cyc - offered > AXI_RESET_READ_LIMIT) begin
+            mismatch($sformatf("held_commit_settings: the first write after the AXI reset took %0d cycles, the limit is %0d",
+                               cyc - offered, AXI_RESET_READ_LIMIT));
+          end
+        end
+      end
+    join
+    if (held_completed) begin
+      mismatch("held_commit_settings: the second COMMIT was answered before the AXI reset, so no held commit was dropped");
+    end
+    phase($sformatf("held_commit_settings: COMMIT taken at cycle %0d held behind the one that applies from %0d",
+                    commit_w_cycle, xid_of(first_from)));
+
+    // Settings after the reset, while the held commit waits
+    repeat (first_delay) @(posedge clk);
+    foreach (later_writes[i]) begin
+      int gap;
+      bit read_back;
+      gap = rng.range(0, 8);
+      read_back = rng.chance(40);
+      if (i > 0 || first_delay > 0) begin
+        if (drawn && model.started_by(cyc) < first_from - 2) begin
+          repeat (gap) @(posedge clk);
+        end
+        write_reg(setting_address(later_writes[i]), setting_word(later_values, later_writes[i]));
+      end
+      if (read_back || !drawn) begin
+        read_reg(setting_address(later_writes[i]), value);
+      end
+    end
+    if (model.started_by(cyc) >= first_from - 1) begin
+      mismatch($sformatf("held_commit_settings: the writes after the AXI reset ran until cycle %0d, too close to crossing %0d for the held commit to wait through them",
+                         cyc, xid_of(first_from)));
+    end
+    check_held_status(first_from);
+
+    if (third) begin
+      while (model.started_by(cyc) < first_from - third_ahead) begin
+        @(posedge clk);
+      end
+      axi_write(ADDR_COMMIT, 32'h1, 4'hF, completed);
+      answered = last_commit_b_cycle;
+      if (!completed) begin
+        mismatch("held_commit_settings: the COMMIT written after the AXI reset was not answered");
+      end
+      if (!model.commit_release(held_from, message)) begin
+        mismatch(message);
+      end
+      phase($sformatf("held_commit_settings: COMMIT taken at cycle %0d answered at cycle %0d, the held one applies from %0d",
+                      commit_w_cycle, answered, xid_of(held_from)));
+      if (completed && (model.all_reached(held_from) < 0 || model.all_reached(held_from) > answered)) begin
+        mismatch($sformatf("held_commit_settings: the COMMIT written after the AXI reset was answered at cycle %0d, before every stream had started %0d, from which the held commit applies",
+                           answered, xid_of(held_from)));
+      end
+      await_commit(xid_of(held_from));
+      third_from = model.applied_from[model.applied_from.size() - 1];
+
+      // A write after the third commit waits for the next one
+      begin
+        int index;
+        index = rng.below(SETTING_REGISTERS);
+        write_reg(setting_address(index), setting_word(held_values, index));
+      end
+    end else begin
+      await_commit(xid_of(first_from));
+      held_from = model.applied_from[model.applied_from.size() - 1];
+      last_commit_b_cycle = cyc;
+    end
+    phase($sformatf("held_commit_settings: the held commit applies from %0d", xid_of(held_from)));
+
+    // Readouts on both sides of each change
+    wait_record(held_from + 1);
+    request(held_from - 1);
+    request(held_from);
+    if (third) begin
+      wait_record(third_from + 1);
+      request(third_from - 1);
+      request(third_from);
+    end
+    wait_requests_done();
+    wait_commit_applied();
+    read_all_registers();
+  endtask
+
+  // The first round is the case found: with the qualifier at its reset value, the threshold goes
+  // to 1 before the held commit and to 1023 after the AXI reset. The other rounds draw every
+  // setting on both sides, and two of them add a third commit.
+  task automatic test_held_commit_settings();
+    djt_settings in_force;
+    djt_settings held_values;
+    djt_settings later_values;
+    int held_writes[$];
+    int later_writes[$];
+
+    plan_begin(1550);
+    plan_traffic(230, 40, STYLE_WORKLOAD);
+    watchdog_limit = stim.last_cycle + 4000;
+
+    wait_started();
+    in_force = busy_settings();
+    in_force.qualifier = QUALIFIER_RESET;
+    write_settings(in_force);
+    held_values = in_force.copy();
+    held_values.qualifier = 32'h01FE_0001;
+    later_values = in_force.copy();
+    later_values.qualifier = 32'h01FE_03FF;
+    held_writes.push_back(0);
+    later_writes.push_back(0);
+    wait_cycle(797);
+    held_commit_round(held_values, held_writes, later_values, later_writes, 0, 0);
+
+    for (int round = 1; round < 4; round++) begin
+      held_values = drawn_settings();
+      later_values = drawn_settings();
+      held_writes.delete();
+      later_writes.delete();
+      for (int index = 0; index < SETTING_REGISTERS; index++) begin
+        if (rng.chance(70)) begin
+          held_writes.push_back(index);
+        end
+        later_writes.push_back(index);
+      end
+      for (int i = SETTING_REGISTERS - 1; i > 0; i--) begin
+        int j;
+        int keep;
+        j = rng.below(i + 1);
+        keep = later_writes[i];
+        later_writes[i] = later_writes[j];
+        later_writes[j] = keep;
+      end
+      repeat (rng.range(0, 33)) @(posedge clk);
+      held_commit_round(held_values, held_writes, later_values, later_writes, 1, round >= 2);
+    end
+    if (model.started_by(cyc) > stim.last_seq - 4) begin
+      mismatch($sformatf("held_commit_settings: the rounds ran until crossing %0d, too near the last one planned",
+                         xid_of(model.started_by(cyc))));
+    end
+    wait_end();
+    read_all_registers();
+  endtask
+
+  //--------------------------------------------------------------------------
   // Track words stored ahead of their crossing, and a jump over the end of the orbit
 
   // A full crossing X whose cones come 16 cycles after its track words, and right behind it on
@@ -5851,7 +6123,8 @@ module djt_tb;
     SETTINGS_PAST_C, COMMIT_TILE_BEHIND, QUEUE_RUNS, QUEUE_RUNS_ALIGNED, SPLIT_EDGES, QUEUE_HELD,
     QUEUE_HELD_FOLLOW, BLIND_EDGE, JUMP_COMMIT, JUMP_COMMIT_BEHIND, COMMIT_INTO_JUMP, BOUNDARY,
     CONFIG, ERRORS, READOUT, RESET_CORE, RESET_AXI, ORBIT_END,
-    LAGGING_COMMIT, LAGGING_COMMIT_BEHIND, BLIND_LANES, BLIND_TILE, COMMIT_REST, BLIND_COMMIT
+    LAGGING_COMMIT, LAGGING_COMMIT_BEHIND, BLIND_LANES, BLIND_TILE, COMMIT_REST, BLIND_COMMIT,
+    HELD_COMMIT_SETTINGS
   } test_id_e;
 
   test_id_e running = NO_TEST;
@@ -5921,6 +6194,7 @@ module djt_tb;
   initial forever begin wait (running == BLIND_TILE); test_blind_tile(); running = NO_TEST; end
   initial forever begin wait (running == COMMIT_REST); test_commit_rest(); running = NO_TEST; end
   initial forever begin wait (running == BLIND_COMMIT); test_blind_commit(); running = NO_TEST; end
+  initial forever begin wait (running == HELD_COMMIT_SETTINGS); test_held_commit_settings(); running = NO_TEST; end
 
   //--------------------------------------------------------------------------
   // Start

@@ -7,7 +7,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench/verilator}
-tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss orphan_tail orphan_load cone_lane_down edge_skip all_skip commit_settling commit_jump join_close orphan_last_cone orphan_track_lane orphan_last_pair jump_records jump_pairs jump_follower jump_follower_long marker_slot marker_jump split_leap orbit_steps settings_past_c commit_tile_behind queue_runs queue_runs_aligned jump_commit jump_commit_behind split_edges commit_into_jump queue_held queue_held_follow orbit_end blind_edge lagging_commit lagging_commit_behind blind_lanes blind_commit"
+tests_all="workload quarter idle offsets boundary config errors readout reset_core reset_axi idle_long offsets_loss offsets_heavy_loss orphan_burst orphan_burst_long crossing_jump orphan_follower late_track_loss orphan_tail orphan_load cone_lane_down edge_skip all_skip commit_settling commit_jump join_close orphan_last_cone orphan_track_lane orphan_last_pair jump_records jump_pairs jump_follower jump_follower_long marker_slot marker_jump split_leap orbit_steps settings_past_c commit_tile_behind queue_runs queue_runs_aligned jump_commit jump_commit_behind split_edges commit_into_jump queue_held queue_held_follow orbit_end blind_edge lagging_commit lagging_commit_behind blind_lanes blind_commit held_commit_settings"
 
 # Runs beyond the sign-off bench's twelve, with their plusargs. idle_long goes past 1,783 crossings
 # after the first one. offsets_loss and offsets_heavy_loss lose 10% and 30% of the cones next to
@@ -120,6 +120,10 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # blind_commit keeps tile 5 blind from C - 1 to C + 2 over lost south and track markers, so that
 # the merger passes C - 1 with its empty result taken ahead and a held second commit meets the
 # first one still pending there. Tile 5's pairs of C + 3 must take the first commit's settings.
+# held_commit_settings holds a second COMMIT behind a pending one, drops its response with an AXI
+# reset and writes the settings again while it still waits, in two rounds followed by a third
+# COMMIT. The held commit must apply the settings written before it, the third the ones written
+# after the reset, and every record, readout and counter must match the model.
 extra_args() {
   case "$1" in
     idle_long) echo "+test=idle +crossings=1800" ;;
