@@ -1,12 +1,14 @@
 // Start after a core reset and commit of the settings, on the configuration bus to every tile.
 // Once every stream has shown a crossing after the reset, the start message goes out with
-// F = newest crossing seen + 2. A commit takes a snapshot of the written settings and
-// C = newest crossing started on any stream + 14, then sends words 0 to 5 and the apply message.
+// F = newest crossing seen + 2. A commit takes a snapshot of the written settings when it is
+// written, and C = newest crossing started on any stream + 14 when it goes out, then sends words
+// 0 to 5 and the apply message.
 // After an apply the bus stays quiet until every stream has shown C or a later crossing, its
 // track words, two stages behind the taps, have reached the tiles, and the merger has taken every
 // tile's result of C - 1, so that every tile has closed the crossings before C and put the new
 // settings in force. A commit is pending until then, and a second commit is held until the first
-// is no longer pending.
+// is no longer pending. A held commit keeps its own copy of the settings, taken at its write,
+// because an AXI reset that drops its response lets later settings writes in before it goes out.
 //
 // A commit written before the start applies from F and follows the start message at once. Any
 // other commit goes out as soon as the bus is free, since a stream may skip F and start C first.
@@ -67,7 +69,9 @@ module djt_config_sequencer
   logic sending_q;
   logic commit_settling_q;
   logic hold_q;
+  logic hold_load_q;
   logic snapshot_load_q;
+  logic snapshot_from_hold_q;
   logic [CFG_ADDR_W-1:0] word_q;
   logic [XID_W-1:0] apply_xid_q;
   logic [XID_W-1:0] target_xid_q;
@@ -81,6 +85,10 @@ module djt_config_sequencer
   logic [TIME_W-1:0] snapshot_late_q;
   logic [SETS*CFG_DATA_W-1:0] snapshot_sets_q;
   logic [SETS*10-1:0] snapshot_mult_q;
+  logic [QUALIFIER_W-1:0] held_qualifier_q;
+  logic [TIME_W-1:0] held_late_q;
+  logic [SETS*CFG_DATA_W-1:0] held_sets_q;
+  logic [SETS*10-1:0] held_mult_q;
 
   logic begin_send;
   logic release_hold;
@@ -88,6 +96,7 @@ module djt_config_sequencer
   logic bus_load;
   logic bus_clk;
   logic snapshot_clk;
+  logic held_clk;
   logic [CFG_DATA_W-1:0] word_data;
   logic [XID_W-1:0] commit_xid;
 
@@ -109,7 +118,9 @@ module djt_config_sequencer
       sending_q <= 1'b0;
       commit_settling_q <= 1'b0;
       hold_q <= 1'b0;
+      hold_load_q <= 1'b0;
       snapshot_load_q <= 1'b0;
+      snapshot_from_hold_q <= 1'b0;
       word_q <= '0;
       apply_xid_q <= '0;
       target_xid_q <= '0;
@@ -117,7 +128,9 @@ module djt_config_sequencer
       mult_apply_valid_q <= 1'b0;
     end else begin
       start_send_q <= 1'b0;
+      hold_load_q <= 1'b0;
       snapshot_load_q <= 1'b0;
+      snapshot_from_hold_q <= 1'b0;
       target_arm_q <= 1'b0;
       mult_apply_valid_q <= 1'b0;
 
@@ -135,16 +148,21 @@ module djt_config_sequencer
       if (commit) begin
         if (pending) begin
           hold_q <= 1'b1;
+          hold_load_q <= 1'b1;
         end else begin
           queued_q <= 1'b1;
           snapshot_load_q <= 1'b1;
           apply_xid_q <= commit_xid;
         end
       end
+
+      // A commit written in the release cycle joins the held one with its own, newer settings
       if (release_hold) begin
         hold_q <= 1'b0;
+        hold_load_q <= 1'b0;
         queued_q <= 1'b1;
         snapshot_load_q <= 1'b1;
+        snapshot_from_hold_q <= ~commit;
         apply_xid_q <= commit_xid;
       end
 
@@ -187,10 +205,32 @@ module djt_config_sequencer
   );
 
   always_ff @(posedge snapshot_clk) begin
-    snapshot_qualifier_q <= tile_words[0 +: QUALIFIER_W];
-    snapshot_late_q <= tile_words[CFG_DATA_W +: TIME_W];
-    snapshot_sets_q <= tile_words[2*CFG_DATA_W +: SETS*CFG_DATA_W];
-    snapshot_mult_q <= mult_settings;
+    if (snapshot_from_hold_q) begin
+      snapshot_qualifier_q <= held_qualifier_q;
+      snapshot_late_q <= held_late_q;
+      snapshot_sets_q <= held_sets_q;
+      snapshot_mult_q <= held_mult_q;
+    end else begin
+      snapshot_qualifier_q <= tile_words[0 +: QUALIFIER_W];
+      snapshot_late_q <= tile_words[CFG_DATA_W +: TIME_W];
+      snapshot_sets_q <= tile_words[2*CFG_DATA_W +: SETS*CFG_DATA_W];
+      snapshot_mult_q <= mult_settings;
+    end
+  end
+
+  // Settings of a held commit, as written before it
+  djt_clock_gate u_held_gate (
+    .clk(clk),
+    .enable(hold_load_q),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_qualifier_q <= tile_words[0 +: QUALIFIER_W];
+    held_late_q <= tile_words[CFG_DATA_W +: TIME_W];
+    held_sets_q <= tile_words[2*CFG_DATA_W +: SETS*CFG_DATA_W];
+    held_mult_q <= mult_settings;
   end
 
   // verilator lint_off UNUSEDSIGNAL
