@@ -508,8 +508,9 @@ and every tile has closed the crossings before C, plus six cycles), a second
 write to ``COMMIT`` waits: its write response comes once the first commit has
 applied, at most about 500 core cycles later while every stream starts a
 crossing every 34 cycles. The write before it
-still changes the written settings at once. A held commit takes its C when
-it is released, from the crossings started by then.
+still changes the written settings at once. A held commit applies the
+settings written before it, and takes its C when it is released, from the
+crossings started by then.
 
 Resets
 ------

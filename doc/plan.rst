@@ -484,9 +484,11 @@ stream taps, which see a word three cycles after it is on the pins. C is the
 newest crossing that any stream started three or more cycles before the
 write is taken, plus 14. A stream may jump by up to 13 crossings, so any
 crossing up to the newest plus 13 can start on the pins right after the
-write, before the new settings reach the tiles. A held commit takes its C
-by the same rule when it is released, and a commit written before F applies
-from F.
+write, before the new settings reach the tiles. A held commit takes its
+snapshot when it is written, into a copy of its own, and its C by the same
+rule when it is released. The copy is needed because an AXI reset can drop
+the held commit's response and so let later settings writes in before it
+goes out. A commit written before F applies from F.
 
 The sequencer then sends the six settings words and the apply message with
 C over the configuration bus, which reaches each tile's port 11 cycles after
