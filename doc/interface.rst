@@ -554,7 +554,9 @@ had not been taken before the reset is lost; one whose data was taken has
 taken effect. A held write to ``COMMIT`` whose response the reset dropped
 still applies later, but gets no response. The first request taken after
 the reset is answered normally and never waits for that held commit, except
-another write to ``COMMIT``, which waits as any second commit does.
+another write to ``COMMIT``, which waits as any second commit does. That
+write joins the held commit, so both apply from the one C taken at the
+release, with the settings written before the later of them.
 
 Port timing
 -----------
