@@ -508,8 +508,9 @@ and every tile has closed the crossings before C, plus six cycles), a second
 write to ``COMMIT`` waits: its write response comes once the first commit has
 applied, at most about 500 core cycles later while every stream starts a
 crossing every 34 cycles. The write before it
-still changes the written settings at once. A held commit takes its C when
-it is released, from the crossings started by then.
+still changes the written settings at once. A held commit applies the
+settings written before it, and takes its C when it is released, from the
+crossings started by then.
 
 Resets
 ------
@@ -553,7 +554,9 @@ had not been taken before the reset is lost; one whose data was taken has
 taken effect. A held write to ``COMMIT`` whose response the reset dropped
 still applies later, but gets no response. The first request taken after
 the reset is answered normally and never waits for that held commit, except
-another write to ``COMMIT``, which waits as any second commit does.
+another write to ``COMMIT``, which waits as any second commit does. That
+write joins the held commit, so both apply from the one C taken at the
+release, with the settings written before the later of them.
 
 Port timing
 -----------
