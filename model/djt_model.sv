@@ -528,7 +528,7 @@ package djt_model_pkg;
     int commit_min_seq;
     bit commit_before_start;
     bit commit_maybe_held;
-    // Commits taken while an earlier one is still open, oldest first, each with the settings
+    // Commits taken after the open one was released, oldest first, each with the settings
     // written before it
     djt_settings later_snapshot[$];
     int later_cycle[$];
@@ -1282,17 +1282,31 @@ package djt_model_pkg;
     // Commit: the settings are taken when the write is. C is the newest crossing that any
     // stream started three or more cycles before, plus 14, or F for a commit written before F
     // was chosen. A commit held behind a pending one takes its C when it is released, which the
-    // ports do not show, so only a range is known for it. A commit taken while an earlier one is
-    // still open waits behind it, with its own settings.
+    // ports do not show, so only a range is known for it.
+    //
+    // A COMMIT taken while the open commit is still held (after an AXI reset dropped the held
+    // one's response) joins it, and the joined commit applies the settings written before the
+    // later write. A COMMIT taken after the release waits behind the open one with its own
+    // settings, as any second commit does.
     function void commit_taken(int cycle);
       int previous;
+      int ready;
+      previous = applied_from[applied_from.size() - 1];
       if (commit_open) begin
+        ready = pending_until(previous);
+        if (previous >= 0 && (ready < 0 || cycle < ready + 3)) begin
+          commit_snapshot = written.copy();
+          return;
+        end
+        if (previous >= 0 && cycle <= ready + HOLD_MARGIN) begin
+          fault($sformatf("stimulus: COMMIT taken at cycle %0d, when the held commit may be released (cycles %0d to %0d)",
+                          cycle, ready + 3, ready + HOLD_MARGIN));
+        end
         later_snapshot.push_back(written.copy());
         later_cycle.push_back(cycle);
         later_before_start.push_back(waiting_start);
         return;
       end
-      previous = applied_from[applied_from.size() - 1];
       open_commit(written.copy(), cycle, waiting_start,
                   previous >= 0 && (all_started_by(cycle - HOLD_MARGIN) < previous ||
                                     done_by(cycle - HOLD_MARGIN) < previous - 1));
@@ -1380,16 +1394,27 @@ package djt_model_pkg;
       return -1;
     endfunction
 
+    // First cycle at which every stream had started seq and every tile had closed the crossing
+    // before it, -1 if that has not happened yet. A commit that applies from seq is pending for a
+    // few cycles more, and one held behind it is released then.
+    function int pending_until(int seq);
+      int closed;
+      int started;
+      closed = done_reached(seq - 1);
+      started = all_reached(seq);
+      if (closed < 0 || started < 0) begin
+        return -1;
+      end
+      return (started > closed) ? started : closed;
+    endfunction
+
     // The open commit, held behind the last one applied, resolved from the streams alone, for a
     // bench that cannot read STATUS between its release and a later commit's. It is released once
-    // the last commit is no longer pending, which is when every stream has started that commit's
-    // C and every tile has closed the crossing before it, plus six cycles, and it applies from the
-    // newest crossing started by then plus 14. Every release cycle within the model's margin must
-    // give the same crossing.
+    // the last commit is no longer pending, and it applies from the newest crossing started by
+    // then plus 14. Every release cycle within the model's margin must give the same crossing.
     function bit commit_release(output int seq, output string message);
       int previous;
       int ready;
-      int started;
       int high;
       seq = -1;
       message = "";
@@ -1398,15 +1423,11 @@ package djt_model_pkg;
         message = "model: no commit is held behind an applied one";
         return 0;
       end
-      ready = done_reached(previous - 1);
-      started = all_reached(previous);
-      if (ready < 0 || started < 0) begin
+      ready = pending_until(previous);
+      if (ready < 0) begin
         message = $sformatf("the commit that applies from %0d is still pending, so the commit held behind it has not been released",
                             xid_of(previous));
         return 0;
-      end
-      if (started > ready) begin
-        ready = started;
       end
       seq = started_by(ready + 3) + COMMIT_AHEAD;
       high = started_by(ready + HOLD_MARGIN) + COMMIT_AHEAD;

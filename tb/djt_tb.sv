@@ -5754,10 +5754,12 @@ module djt_tb;
   endtask
 
   // A COMMIT, held_values written while it is pending, a second COMMIT held behind it whose
-  // response an AXI reset drops, and later_values written while that one still waits. With
-  // third, one more COMMIT follows them before the held one is released. The held commit must
-  // apply held_values and the third later_values. A drawn round takes its delays from the run's
-  // generator, each whether it is used or not, so that the draws do not depend on the RTL.
+  // response an AXI reset drops, and later_values written while that one still waits. The held
+  // commit must apply held_values. With third, one more COMMIT is written before the release and
+  // joins the held one, so the joined commit must apply later_values, and the third COMMIT gets
+  // its response only once the first commit is no longer pending. A drawn round takes its delays
+  // from the run's generator, each whether it is used or not, so that the draws do not depend on
+  // the RTL.
   task automatic held_commit_round(djt_settings held_values, int held_writes[$], djt_settings later_values,
                                    int later_writes[$], bit drawn, bit third);
     logic [31:0] value;
@@ -5765,7 +5767,6 @@ module djt_tb;
     bit held_completed;
     int first_from;
     int held_from;
-    int third_from;
     int held_delay;
     int reset_delay;
     int reset_length;
@@ -5773,6 +5774,7 @@ module djt_tb;
     int third_ahead;
     int offered;
     int answered;
+    int ready;
     string message;
 
     held_delay = drawn ? rng.range(0, 40) : 0;
@@ -5850,19 +5852,19 @@ module djt_tb;
       if (!completed) begin
         mismatch("held_commit_settings: the COMMIT written after the AXI reset was not answered");
       end
+      ready = model.pending_until(first_from);
       if (!model.commit_release(held_from, message)) begin
         mismatch(message);
       end
-      phase($sformatf("held_commit_settings: COMMIT taken at cycle %0d answered at cycle %0d, the held one applies from %0d",
-                      commit_w_cycle, answered, xid_of(held_from)));
-      if (completed && (model.all_reached(held_from) < 0 || model.all_reached(held_from) > answered)) begin
-        mismatch($sformatf("held_commit_settings: the COMMIT written after the AXI reset was answered at cycle %0d, before every stream had started %0d, from which the held commit applies",
-                           answered, xid_of(held_from)));
+      phase($sformatf("held_commit_settings: COMMIT taken at cycle %0d joins the held one and is answered at cycle %0d",
+                      commit_w_cycle, answered));
+      if (completed && (ready < 0 || answered < ready + 3)) begin
+        mismatch($sformatf("held_commit_settings: the COMMIT written after the AXI reset was answered at cycle %0d, while the commit that applies from %0d was still pending",
+                           answered, xid_of(first_from)));
       end
-      await_commit(xid_of(held_from));
-      third_from = model.applied_from[model.applied_from.size() - 1];
+      read_reg(ADDR_STATUS, value);
 
-      // A write after the third commit waits for the next one
+      // A write after the joined commit waits for the next one
       begin
         int index;
         index = rng.below(SETTING_REGISTERS);
@@ -5875,15 +5877,10 @@ module djt_tb;
     end
     phase($sformatf("held_commit_settings: the held commit applies from %0d", xid_of(held_from)));
 
-    // Readouts on both sides of each change
+    // Readouts on both sides of the change
     wait_record(held_from + 1);
     request(held_from - 1);
     request(held_from);
-    if (third) begin
-      wait_record(third_from + 1);
-      request(third_from - 1);
-      request(third_from);
-    end
     wait_requests_done();
     wait_commit_applied();
     read_all_registers();
@@ -5891,7 +5888,7 @@ module djt_tb;
 
   // The first round is the case found: with the qualifier at its reset value, the threshold goes
   // to 1 before the held commit and to 1023 after the AXI reset. The other rounds draw every
-  // setting on both sides, and two of them add a third commit.
+  // setting on both sides, and in two of them a third commit joins the held one.
   task automatic test_held_commit_settings();
     djt_settings in_force;
     djt_settings held_values;

@@ -121,9 +121,10 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # the merger passes C - 1 with its empty result taken ahead and a held second commit meets the
 # first one still pending there. Tile 5's pairs of C + 3 must take the first commit's settings.
 # held_commit_settings holds a second COMMIT behind a pending one, drops its response with an AXI
-# reset and writes the settings again while it still waits, in two rounds followed by a third
-# COMMIT. The held commit must apply the settings written before it, the third the ones written
-# after the reset, and every record, readout and counter must match the model.
+# reset and writes the settings again while it still waits. The held commit must apply the
+# settings written before it. In two rounds a third COMMIT written before the release joins the
+# held one, which must then apply the settings written after the reset, and the third COMMIT is
+# answered at the release. Every record, readout and counter must match the model.
 extra_args() {
   case "$1" in
     idle_long) echo "+test=idle +crossings=1800" ;;
