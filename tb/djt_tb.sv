@@ -5715,6 +5715,77 @@ module djt_tb;
     return s;
   endfunction
 
+  // Settings on the two sides of the AXI reset that differ in every register, such that a held
+  // commit that took LATE_TIME or one MULTk from the wrong side changes the records. LATE_TIME is
+  // below the held window on one side and at or above it on the other, so every qualified cell is
+  // late on one side only, and one held set asks for a late fraction. One MULTk is 0 on one side
+  // and beyond the 544 cones of a crossing on the other, so its fire bit differs in every crossing.
+  function void contrasting_settings(output djt_settings held, output djt_settings later);
+    int window_low;
+    int window_high;
+    int early;
+    int late;
+    int late_set;
+    int fire_set;
+    int never;
+
+    held = drawn_settings();
+    later = drawn_settings();
+    window_low = rng.range(-100, -10);
+    window_high = rng.range(10, 100);
+    held.qualifier = qualifier_word(rng.range(0, 60), window_low, window_high);
+
+    // Late time on both sides of the held window
+    early = rng.range(-128, window_low - 1);
+    late = rng.range(window_high, 127);
+    if (rng.chance(50)) begin
+      held.late_time = 32'(early) & 32'hFF;
+      later.late_time = 32'(late) & 32'hFF;
+    end else begin
+      held.late_time = 32'(late) & 32'hFF;
+      later.late_time = 32'(early) & 32'hFF;
+    end
+    late_set = rng.below(SETS);
+    held.set_word[late_set] = set_word(1, 0, rng.range(0, 3), rng.range(1, 16), rng.range(-128, window_low),
+                                       rng.range(0, 200));
+
+    // Multiplicity always met on one side and never on the other
+    fire_set = rng.below(SETS);
+    never = rng.range(TILES * CONES_PER_TILE + 1, 1023);
+    if (rng.chance(50)) begin
+      held.mult[fire_set] = 0;
+      later.mult[fire_set] = never;
+    end else begin
+      held.mult[fire_set] = never;
+      later.mult[fire_set] = 0;
+    end
+
+    // Every register changes
+    if (later.qualifier == held.qualifier) begin
+      later.qualifier ^= 32'h1;
+    end
+    for (int k = 0; k < SETS; k++) begin
+      if (later.set_word[k] == held.set_word[k]) begin
+        later.set_word[k] ^= 32'h1;
+      end
+      if (later.mult[k] == held.mult[k]) begin
+        later.mult[k] ^= 32'h1;
+      end
+    end
+  endfunction
+
+  // Writes in drawn order
+  function automatic void shuffle_writes(ref int writes[$]);
+    for (int i = writes.size() - 1; i > 0; i--) begin
+      int j;
+      int keep;
+      j = rng.below(i + 1);
+      keep = writes[i];
+      writes[i] = writes[j];
+      writes[j] = keep;
+    end
+  endfunction
+
   // While the held commit waits, the first commit is still pending and STATUS shows its C
   task automatic check_held_status(int first_from);
     logic [31:0] value;
@@ -5888,7 +5959,9 @@ module djt_tb;
 
   // The first round is the case found: with the qualifier at its reset value, the threshold goes
   // to 1 before the held commit and to 1023 after the AXI reset. The other rounds draw every
-  // setting on both sides, and in two of them a third commit joins the held one.
+  // setting on both sides, and in two of them a third commit joins the held one. In the last
+  // three every register changes at the reset, and LATE_TIME and one MULTk are drawn so that
+  // either one taken from after the reset changes the records.
   task automatic test_held_commit_settings();
     djt_settings in_force;
     djt_settings held_values;
@@ -5897,7 +5970,7 @@ module djt_tb;
     int later_writes[$];
 
     plan_begin(1550);
-    plan_traffic(230, 40, STYLE_WORKLOAD);
+    plan_traffic(320, 40, STYLE_WORKLOAD);
     watchdog_limit = stim.last_cycle + 4000;
 
     wait_started();
@@ -5924,16 +5997,23 @@ module djt_tb;
         end
         later_writes.push_back(index);
       end
-      for (int i = SETTING_REGISTERS - 1; i > 0; i--) begin
-        int j;
-        int keep;
-        j = rng.below(i + 1);
-        keep = later_writes[i];
-        later_writes[i] = later_writes[j];
-        later_writes[j] = keep;
-      end
+      shuffle_writes(later_writes);
       repeat (rng.range(0, 33)) @(posedge clk);
       held_commit_round(held_values, held_writes, later_values, later_writes, 1, round >= 2);
+    end
+
+    // Rounds without a third commit in which LATE_TIME or one MULTk alone shows
+    repeat (3) begin
+      contrasting_settings(held_values, later_values);
+      held_writes.delete();
+      later_writes.delete();
+      for (int index = 0; index < SETTING_REGISTERS; index++) begin
+        held_writes.push_back(index);
+        later_writes.push_back(index);
+      end
+      shuffle_writes(later_writes);
+      repeat (rng.range(0, 33)) @(posedge clk);
+      held_commit_round(held_values, held_writes, later_values, later_writes, 1, 0);
     end
     if (model.started_by(cyc) > stim.last_seq - 4) begin
       mismatch($sformatf("held_commit_settings: the rounds ran until crossing %0d, too near the last one planned",

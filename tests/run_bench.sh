@@ -124,7 +124,11 @@ tests_all="workload quarter idle offsets boundary config errors readout reset_co
 # reset and writes the settings again while it still waits. The held commit must apply the
 # settings written before it. In two rounds a third COMMIT written before the release joins the
 # held one, which must then apply the settings written after the reset, and the third COMMIT is
-# answered at the release. Every record, readout and counter must match the model.
+# answered at the release. In the last three rounds every register changes at the reset,
+# LATE_TIME lies below the held qualifier window on one side and at or above its top on the other,
+# and one MULTk is 0 on one side and above 544 on the other, so that a held commit that takes
+# either of them from after the reset changes the records. Every record, readout and counter must
+# match the model.
 extra_args() {
   case "$1" in
     idle_long) echo "+test=idle +crossings=1800" ;;
