@@ -487,6 +487,11 @@ short:
   longer wait for that edge's tiles (``blind_edge``, ``blind_lanes``).
 * A commit stays pending until every tile has closed the crossings before C,
   so a second commit can wait somewhat longer after long jumps.
+* After an AXI reset has dropped a held commit's response, settings written
+  in the meantime reach the engine only with a later ``COMMIT``, and a
+  ``COMMIT`` written while the held one waits joins it, so software that
+  resets the AXI side alone should write ``COMMIT`` again once its settings
+  are in.
 * F is the newest crossing seen after a core reset plus two, so a jump right
   after the start can reach F before the tiles know it, and F's first words
   in a tile could be discarded. This was found by reading the RTL and has

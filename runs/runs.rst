@@ -399,3 +399,23 @@ whose files the run used.
      - 0
      - 9,370
      - ``defects_m7.rst``, ``mutants_m7.rst``
+   * - m8-tile (fifth round of mends, layouts made from commit a6ec943)
+     - djt_tile
+     - GDS, the same as m7-tile's; whole sign-off run on the files of 2d91d94: SIGNOFF PASS, 27 checks (slack 30 of 30, drc 0, coverage 99.8% and 98.4%, mutants 26 of 30 and 20 of 20, IR 0.60%)
+     - +15.2
+     - 0
+     - +7.5
+     - 1 gcell edge one track over (listed)
+     - 0
+     - 7,471
+     - ``defects_m8.rst``
+   * - m8-top (fifth round of mends, layouts made from commit a6ec943)
+     - djt_top
+     - GDS, sign-off in groups: size, structure, equiv, rtl, crossings, electrical, parasitics, slack 42 of 42 (+16.9, +1.8), corners, placement, grid, lvs, macros, drc (448 windows), routing, power, ir (0.69%), levels, design, bench, coverage, mutants (27 of 30, 15 of 20) and gatesim (24 of 24) passed; constraint audits and clocks not ended (tool row)
+     - +15.8
+     - 0
+     - +3.5
+     - 87 tracks over on 86 gcell edges (listed)
+     - 0
+     - 9,470
+     - ``defects_m8.rst``
