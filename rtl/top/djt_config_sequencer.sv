@@ -1,8 +1,9 @@
 // Start after a core reset and commit of the settings, on the configuration bus to every tile.
 // Once every stream has shown a crossing after the reset, the start message goes out with
-// F = newest crossing seen + 2. A commit takes a snapshot of the written settings when it is
-// written, and C = newest crossing started on any stream + 14 when it goes out, then sends words
-// 0 to 5 and the apply message.
+// F = newest crossing seen + 2. A commit takes a snapshot of the written settings and
+// C = newest crossing started on any stream + 14, then sends words 0 to 5 and the apply message.
+// A commit taken at once does both at its write. A held commit takes its snapshot at its write
+// and its C at its release.
 // After an apply the bus stays quiet until every stream has shown C or a later crossing, its
 // track words, two stages behind the taps, have reached the tiles, and the merger has taken every
 // tile's result of C - 1, so that every tile has closed the crossings before C and put the new
