@@ -92,6 +92,8 @@ Layout
 
 The top was laid out again from the files of commit a6ec943. The tile's
 layout, rebuilt from the same tile RTL, is the same GDS as before.
+Synthesis of commit 459f398, whose RTL differs only in a comment, gives the
+same top netlist (sha256 611e5372...).
 
 .. list-table::
    :header-rows: 1
@@ -127,10 +129,11 @@ there. Detailed routing leaves no violation, and the row in
 Sign-off
 --------
 
-The tile's whole run (``signoff run signoff/djt_tile.toml -j 4 --record``,
-07:32 to 08:53 UTC, on the files of commit 2d91d94, whose RTL is a6ec943's)
-gave SIGNOFF PASS with the same figures as the last two whole runs on the
-same layout::
+The tile's whole run (``signoff run signoff/djt_tile.toml -j 8 --record``,
+09:41 to 10:27 UTC, on the files of commit 459f398, whose RTL differs from
+a6ec943's only in the sequencer's header comment) gave SIGNOFF PASS with the
+same figures as the last two whole runs on the same layout. A whole run on
+the files of 2d91d94 (07:32 to 08:53 UTC, -j 4) had given the same::
 
     SIGNOFF PASS djt_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
@@ -151,6 +154,8 @@ top_gate33     gatesim (24 of 24), bench of 934c289                        1 pas
 top_func33b    design, bench, coverage, mutants (the same figures),            4 passed
                bench of e4a2a04
 top_gate33b    gatesim (24 of 24), bench of e4a2a04                        1 passed
+top_rtl33c     design, size, structure, equiv, rtl, files of 459f398       5 passed
+top_levels33b  levels, after the tile's whole run on 459f398               1 passed
 =============  ==========================================================  ==========================
 
 The top's sign-off slack is +16.9 ps for setup at SS and +1.8 ps for hold at
@@ -163,7 +168,14 @@ TT (+2.3 ps at SS, +4.0 ps at FF)::
 insertion delay at SS, and no constraint finding in either mode. ``make
 check-mix`` gives 94.9% of flops behind clock gates and 8.6% SLVT cells,
 and ``make check-power`` 400.3 mW at full load, 8.8% of it at idle and 34.5%
-at quarter load, at TT. AUDIT_TEXT
+at quarter load, at TT.
+
+The constraint audits were tried again in a group run of sdc, constrained
+and exceptions alone, from 08:35, with a run of clocks alone beside it, which
+runs the same audits first. The functional mode's audit at SS began at 09:21
+and had taken all 5,322 port bits of its first pass by 10:32, about 70
+minutes, and then went on. Both runs were stopped at the landing with
+neither mode's audit done, so the tool row stays.
 
 CI's steps (``.ci/run``) on a fresh clone of e4a2a04 with an empty HOME
 passed 12 of 12 in 1,553 s, with sign-off group runs sharing the machine:

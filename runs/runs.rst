@@ -401,7 +401,7 @@ whose files the run used.
      - ``defects_m7.rst``, ``mutants_m7.rst``
    * - m8-tile (fifth round of mends, layouts made from commit a6ec943)
      - djt_tile
-     - GDS, the same as m7-tile's; whole sign-off run on the files of 2d91d94: SIGNOFF PASS, 27 checks (slack 30 of 30, drc 0, coverage 99.8% and 98.4%, mutants 26 of 30 and 20 of 20, IR 0.60%)
+     - GDS, the same as m7-tile's; whole sign-off run on the files of 459f398: SIGNOFF PASS, 27 checks (slack 30 of 30, drc 0, coverage 99.8% and 98.4%, mutants 26 of 30 and 20 of 20, IR 0.60%)
      - +15.2
      - 0
      - +7.5

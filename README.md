@@ -22,12 +22,13 @@ while one is held joins it with the settings written before it. The fourth
 round's mends (`runs/defects_m7.rst`) stand. The tile's RTL is unchanged.
 The top was laid out again from the files of commit a6ec943 (top GDS
 2b5c3fe9...), and the tile's layout, rebuilt from the same tile RTL, gives
-the same GDS as before (a3f30859...). The figures below that name a6ec943
-come from these layouts.
+the same GDS as before (a3f30859...). The later commits change the RTL only
+in a comment, and synthesis of 459f398 gives the same top netlist. The
+figures below that name a6ec943 come from these layouts.
 
 **The tile is signed off on its layout.** Its whole run
-(`signoff run signoff/djt_tile.toml -j 4 --record`, from 07:32 to 08:53 UTC on
-27 December, on the files of commit 2d91d94, whose RTL is that of a6ec943)
+(`signoff run signoff/djt_tile.toml -j 8 --record`, from 09:41 to 10:27 UTC on
+27 December, on the files of commit 459f398)
 gave **SIGNOFF PASS** with 27 checks passed: slack 30 of 30 (setup +16.0 ps
 at SS, hold +7.4 ps at FF), drc 0, coverage 99.8% of lines and 98.4% of
 branches, mutants 26 of 30 and 20 of 20 in control logic, gatesim 24 of 24,
@@ -45,11 +46,16 @@ levels passed, and so did design, bench (16 of 16), coverage (99.6% of lines,
 24) on the bench of commit 934c289. On the bench of commit e4a2a04, which adds
 `held_commit_settings` outside the twelve sign-off runs, design, bench,
 coverage, mutants and gatesim passed again with the same figures, so every
-check that ran on the top passed.
+check that ran on the top passed. On the files of 459f398, design, size,
+structure, equiv, rtl and levels (after the tile's whole run) passed again.
 The constraint audits (sdc, constrained, exceptions) and clocks have no
 verdict on this layout: a whole run of the top needs about eight hours,
 because the audits take each mode's 5,322 port bits one at a time, which is
-the tool row `djt_top_constraint_audits` in `signoff/pending`. AUDIT_NOTE
+the tool row `djt_top_constraint_audits` in `signoff/pending`. A group run
+of the audits alone was tried again on this layout from 08:35: its
+functional-mode audit at SS began at 09:21 and took the 5,322 port bits of
+its first pass by 10:32, and it was stopped at the landing with neither mode
+done.
 The constraint coverage of `make check-timing` stands in for them and
 passes on these layouts.
 
@@ -116,7 +122,7 @@ audits, and its whole run of 0c72f3f passed 28 checks
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock period | 735 ps | 735 ps in every run | all runs |
-| Setup, hold at the tile (sign-off, SS and FF, both modes) | >= 0 | +16.0 ps, +7.4 ps (30 of 30 slack items) | tile whole run, a6ec943 layout |
+| Setup, hold at the tile (sign-off, SS and FF, both modes) | >= 0 | +16.0 ps, +7.4 ps (30 of 30 slack items) | tile whole run, a6ec943 layout, files of 459f398 |
 | Setup, hold at the top (sign-off, every corner, both modes) | >= 0 | +16.9 ps (SS), +1.8 ps (TT; +4.0 ps at FF) (42 of 42 slack items) | top slack group, a6ec943 layout |
 | Clock slew at register pins (TT) | <= 60 ps | tile 24.6 ps (sign-off `clocks`), top 25.7 ps in the flow's own report; the top's `clocks` check has no verdict | tile whole run and flow, a6ec943 layouts |
 | Setup, hold across the hierarchy (flat, SS and FF) | >= 0 | +15.2 ps (SS), +6.3 ps (FF; +3.2 ps at SS) | `make check-timing`, a6ec943 layouts |
