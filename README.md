@@ -94,7 +94,7 @@ clone of commit e4a2a04 with an empty HOME in 1,553 s, with sign-off runs
 sharing the machine: both levels' function checks and mutants (tile 26 of 30
 and 20 of 20, top 27 of 30 and 15 of 20), both flows (tile GDS a3f30859...),
 equivalence, early sign-off and both refusal tests. The commits after
-e4a2a04 change documents and records only.
+e4a2a04 change documents, records and a comment in the sequencer.
 
 Two observations from earlier rounds are not settled: a readout during leaps
 of 1,000 crossings returned candidates where the model expected an empty
